@@ -1,0 +1,462 @@
+Interface specification
+=======================
+
+horncastle-nsb forms four beams from the channelized samples of one eight-element feed cluster. This document gives what is seen at the ports of ``nsb_top`` and of its partition ``nsb_beam``, the in-band configuration and read formats, the number formats that cross between units, and the behaviour around resets and faults. A testbench can be written from it alone, with the reference model for the expected beam data.
+
+Conventions
+-----------
+
+A frequency is counted in bins (one bin is the channelizer's bin spacing). A delay is counted in units of the reciprocal bin spacing, so that the phase in turns of element delay ``tau`` at bin frequency ``f`` is ``f * tau``. Bit fields are written ``[msb:lsb]``. A signed field is two's complement. "Clock" without a name means a clk_core cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - function
+   * - ``clk_core``
+     - 150 MHz core clock. Every input port but ``m_axis_tready`` and every partition port is on it.
+   * - ``clk_link``
+     - 100 MHz link clock, asynchronous to ``clk_core``. The output stream is on it.
+   * - ``rst_core_n``
+     - Core reset, active low. It must be held low for at least four ``clk_core`` cycles with the clock running.
+   * - ``rst_link_n``
+     - Link reset, active low, asserted asynchronously. It must be held low for at least four ``clk_link`` cycles.
+
+``rst_core_n`` is sampled by a two-stage synchronizer on ``clk_core``. The clock edge at which the sampled value goes low stops every write into the output FIFO, and the core logic enters reset one clock later, from a register. The core logic leaves reset three clocks after ``rst_core_n`` rises. The FIFO's write pointer is not reset by ``rst_core_n``, so that the words already written can drain.
+
+``rst_link_n`` clears the link side of the output FIFO and the output register at once. It reaches the write side through a reset synchronizer on ``clk_core``, which clears the write pointer while the read side is still held in reset. Both sides leave reset through their own synchronizers. No FIFO pointer is ever cleared while the other side can read it.
+
+``scan_mode`` high bypasses every synchronizer on a reset, so that the resets are controllable from their ports during test.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     -
+     - core clock and reset
+   * - ``clk_link``, ``rst_link_n``
+     - in
+     - 1
+     -
+     - link clock and reset
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk_core
+     - beat valid; there is no ``tready``, so every valid beat is taken
+   * - ``s_axis_tdata``
+     - in
+     - 160
+     - clk_core
+     - eight samples (bin beats) or a configuration command
+   * - ``s_axis_tuser``
+     - in
+     - 3
+     - clk_core
+     - bit 0 start of frame, bits 2:1 beat type
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk_link
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk_link
+     - output beat accepted
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - clk_link
+     - four beam samples, or a read response
+   * - ``m_axis_tuser``
+     - out
+     - 2
+     - clk_link
+     - bit 0 start of frame (bin 0), bit 1 read response
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk_link
+     - bin 255
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - static test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37
+     -
+     - chains 0 to 31 are the partitions' (``u_beam0`` holds 7:0), 32 to 35 the top's core chains, 36 its link chain
+
+``scan_out`` is driven low until the chains are stitched. ``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Input stream
+------------
+
+A beat is taken at every ``clk_core`` edge at which ``s_axis_tvalid`` is high and the core is out of reset. Beats that arrive while the core is in reset are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tuser[2:1]``
+     - beat type
+     - ``tdata``
+   * - 0
+     - data bin
+     - element ``e`` in ``[20e+19:20e]``, with Q in ``[20e+19:20e+10]`` and I in ``[20e+9:20e]``, signed 10 bits each
+   * - 1
+     - pilot bin
+     - as a data bin
+   * - 2
+     - configuration write
+     - ``[15:0]`` register address, ``[47:16]`` data, the rest ignored
+   * - 3
+     - configuration read
+     - ``[15:0]`` register address, the rest ignored
+
+``tuser[0]`` marks bin 0 of a frame and is read only on bin beats. A frame is 256 bins, and bins 0, 16, ..., 240 are pilots. Bin beats must be at least two clocks apart, and a frame starts every 512 clocks. A configuration beat may take any cycle that carries no bin, so the stream can carry one beat every clock.
+
+Frame checks
+~~~~~~~~~~~~
+
+The ingress counts bins from each start of frame. Its faults set sticky bits in ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+     - status bit
+   * - start of frame before bin 256
+     - the new frame starts
+     - ``FRAME_FAULT``
+   * - a 257th bin without start of frame
+     - the bin is passed on and counts on from 256
+     - ``FRAME_FAULT``
+   * - pilot type at a non-pilot position, or data type at a pilot position
+     - the bin is treated by its position
+     - ``PILOT_FAULT``
+   * - a bin beat one clock after a bin beat
+     - the second beat is dropped and not counted
+     - ``SPACING_FAULT``
+
+Bins before the first start of frame after a reset are passed on and never captured. The partitions ignore them, because they are not aligned.
+
+Frames and schedule
+~~~~~~~~~~~~~~~~~~~
+
+Frames are numbered from 0 at the first start of frame that the core takes after it leaves reset. Everything that decides the beam data happens at a start of frame, so the expected output depends on frame numbers and not on the phase of the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - frame
+   * - pilot snapshots of frame ``F`` are written into slot ``F mod 2``
+     - every frame
+   * - initialization (factors, snapshots, pilot stores, fits), which ends within 1,000 clocks of leaving reset
+     - before frame 2
+   * - first beam output (conventional beams), beginning at bin 0
+     - frame 2
+   * - solve ``s`` starts, for pilot ``s mod 16``, with the snapshot of frame ``F - 1``, where ``F = 2s + 2``
+     - ``F``
+   * - pending commit or reinitialization takes effect
+     - the next even frame ``F`` from 2 on, at its start
+   * - the solve's weights reach the beams
+     - ``F + 3``
+   * - ``SOLVED`` rises, after solve 15 has completed
+     - during frame 33
+
+Frame numbers count starts of frame, so the table holds for frames at the nominal pitch of 512 clocks. With frames that are short or long, solves still start only at even frames that find the solver idle, but the frame at which their weights reach the beams is not specified.
+
+The solve of pilot ``p`` takes at most 1,024 clocks and its count of clocks, from its start to the last write into the partitions, is readable in ``SOLVE_CLOCKS``. The loading row of solve ``s`` is on element ``(s div 16) mod 8``.
+
+Output stream
+-------------
+
+The link side sends every word of the output FIFO as one beat, in the order written, and holds ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` steady until the beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``tuser``
+     - ``tlast``
+     - ``tdata``
+   * - beam bin
+     - bit 0 at bin 0
+     - at bin 255
+     - beam ``b`` in ``[32b+31:32b]``, with Q in ``[32b+31:32b+16]`` and I in ``[32b+15:32b]``, signed 16 bits each
+   * - read response
+     - 2
+     - 0
+     - ``[31:0]`` register value, ``[47:32]`` register address, the rest 0
+
+A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. For the look direction ``w^H a = 1``, so a plane wave from that direction leaves at 64 times its input amplitude.
+
+Beam beats keep bin order within a frame. Read responses are not ordered against beam beats: a response takes a FIFO slot in a cycle without a beam word and leaves between two beam beats or after them. A response is written within 64 clocks of its request while the output is drained at the rate below.
+
+Output FIFO and framer rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 16 beats. Beam words arrive at one every two clocks (75 million a second), and the link drains up to 100 million. The framer must take at least 12 beats in every 16 link clocks, and may hold ``m_axis_tready`` low for at most 8 link clocks in a row. Within those limits no beam word is lost. A read response is written only while more than 8 slots are free.
+
+A beam word that finds the FIFO full is dropped, and so is every beam word after it up to the next bin 0. ``OUTPUT_OVERFLOW`` is set. The output then resumes with a whole frame.
+
+Latency
+~~~~~~~
+
+A bin beat taken at clock edge ``t`` by the input register is written into the output FIFO at edge ``t + 11``. The specification's limit is 13 clocks.
+
+Resets alone
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input stream
+     - output stream
+   * - core reset alone
+     - beats are ignored while the core is in reset
+     - FIFO writes stop at a clock edge. The link side drains every word written before it, so the last frame can end without ``tlast``. ``m_axis_tvalid`` never falls before its handshake. Beam beats resume at bin 0 of frame 2 after the reset.
+   * - link reset alone
+     - taken as usual
+     - ``m_axis_tvalid`` falls at once. Beam words are dropped until both FIFO sides are out of reset, and the output resumes at the next bin 0 after that.
+   * - both
+     - as core reset
+     - as link reset, then as core reset
+
+After the core leaves reset, the first beat that arrives is taken. The output port can send its first beat in the first link cycle after ``rst_link_n`` has been seen high by its synchronizer. The core's configuration registers are reset with the core. A core reset restarts the solve count, clears ``SOLVED`` and every sticky bit, and runs the initialization again.
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits wide and addressed by word. A write goes to the register's shadow copy in the clock after its beat, and a later read of that address returns the new value. Writes to a read-only or unmapped address are ignored. A read of an unmapped address returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ``CONTROL``
+     - W
+     - 0
+     - bit 0 ``COMMIT``, bit 1 ``REINIT``. Writing 1 requests the action. Reads show the requests still pending.
+   * - 0x0001
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - status bits, below
+   * - 0x0002
+     - ``FORGET``
+     - RW
+     - 0xFEB8
+     - ``[15:0]`` square root of the forgetting factor ``lambda``, unsigned, LSB ``2^-16``
+   * - 0x0003
+     - ``LOAD_INIT``
+     - RW
+     - see the solver
+     - ``[15:0]`` ``sqrt(delta)``, in factor units
+   * - 0x0004
+     - ``LOAD_STEP``
+     - RW
+     - see the solver
+     - ``[15:0]`` ``sqrt(delta (1 - lambda^8))``, in factor units
+   * - 0x0005
+     - ``CARRIER_BIN``
+     - RW
+     - 68000
+     - ``[16:0]`` frequency of bin 0, in bins
+   * - 0x0006
+     - ``SOLVE_COUNT``
+     - R
+     - 0
+     - ``[15:0]`` solves completed since the last reset or reinitialization
+   * - 0x0007
+     - ``SOLVE_CLOCKS``
+     - R
+     - 0
+     - ``[10:0]`` clocks of the last completed solve
+   * - 0x0100 + 8b + e
+     - ``LOOK_DELAY``
+     - RW
+     - 0
+     - look-direction delay of beam ``b``, element ``e``, in the delay format
+
+The host computes ``LOAD_STEP`` and ``FORGET`` from ``delta`` and ``lambda``. The loading row of each update adds ``LOAD_STEP^2`` on one element, so that each element's loading lies between ``delta lambda^7`` and ``delta``.
+
+Commit and reinitialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every RW register but ``CONTROL`` and ``STATUS`` has a shadow copy, which the host writes, and an active copy, which the design uses. ``COMMIT`` copies every shadow register into its active copy at the start of the next even frame from frame 2 on, and shadow writes made before that start are included. The solve that starts there uses the new values. A change of ``CARRIER_BIN`` rewrites the partitions' pilot periods in that solve, and the partitions take the new carrier at the start of the frame after it. Because the stored pilot delays were unwrapped with the old periods, the beams are only specified again from the frame at which that solve's weights arrive, and the host commits a new carrier with ``REINIT``.
+
+``REINIT`` acts as a commit and then repeats the initialization in that even frame's solve slot, in place of a solve. The factors return to ``sqrt(delta) I``, the pilot stores get the conventional weights for the new look directions, the solve count returns to 0 and ``SOLVED`` falls. The snapshots are kept. The beams change over to the new conventional weights at frame ``F + 3`` without a gap, and the next solve starts at frame ``F + 2``.
+
+Reads
+~~~~~
+
+One read may be outstanding, from the clock its beat is taken until its response is written into the FIFO. A read that arrives while one is outstanding is dropped and sets ``READ_DROPPED``. A host therefore waits for each response, or spaces its reads by more than 64 clocks.
+
+Status bits
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - function
+   * - 0
+     - ``SOLVED``
+     - all sixteen pilots have been solved since the last reset or reinitialization (not sticky, not cleared by writes)
+   * - 1
+     - ``FRAME_FAULT``
+     - sticky: a short or long frame
+   * - 2
+     - ``PILOT_FAULT``
+     - sticky: a pilot flag out of place
+   * - 3
+     - ``SPACING_FAULT``
+     - sticky: a bin beat dropped for spacing
+   * - 4
+     - ``READ_DROPPED``
+     - sticky: a read dropped
+   * - 5
+     - ``OUTPUT_OVERFLOW``
+     - sticky: beam words dropped at a full FIFO
+   * - 11:8
+     - ``ALIGN_FAULT``
+     - partition ``b``'s alignment fault (bit ``8 + b``), read-only until the next core reset
+   * - 15:12
+     - ``FIT_OVERRUN``
+     - partition ``b``'s fit overrun (bit ``12 + b``), read-only until the next core reset
+
+Writing 1 to a sticky bit clears it. A fault and a clearing write in the same clock leave the bit set. ``OUTPUT_OVERFLOW`` is detected on the write side and is visible in ``STATUS`` within 8 clocks.
+
+Number formats between units
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample
+     - signed 10 bits, I and Q
+   * - pilot gain
+     - unsigned, ``[15:0]`` with LSB ``2^-15`` (0 to just under 2), upper bits 0
+   * - delay
+     - signed 32 bits, LSB ``2^-32`` (the delay times the bin spacing times ``2^32``)
+   * - pilot period
+     - unsigned 32 bits in the delay LSB, ``round(2^32 / f_p)`` for pilot frequency ``f_p = CARRIER_BIN + 16p``
+   * - phase
+     - unsigned 16 bits of a turn, the bits of ``f * tau`` below one turn
+
+A weight is ``w = g exp(-j 2 pi f tau)`` for gain ``g`` and delay ``tau`` at bin frequency ``f``.
+
+Partition ports (``nsb_beam``)
+------------------------------
+
+Every port is on ``clk_core``, and every output is driven by a register. ``rst_core_n`` is the top's synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - clock and reset
+   * - ``bin_valid``, ``bin_sof``, ``bin_pilot``
+     - in
+     - 1
+     - bin strobe, start of frame, pilot position
+   * - ``bin_data``
+     - in
+     - 160
+     - the eight samples, packed as on ``s_axis_tdata``
+   * - ``pilot_wr_valid``, ``pilot_wr_addr``, ``pilot_wr_data``
+     - in
+     - 1, 9, 32
+     - a write from the solver
+   * - ``pilot_done``
+     - in
+     - 1
+     - one-clock pulse after the last write of a solve or an initialization
+   * - ``carrier_bin``
+     - in
+     - 17
+     - active ``CARRIER_BIN``
+   * - ``beam_valid``, ``beam_sof``, ``beam_data``
+     - out
+     - 1, 1, 32
+     - one beamformed bin, Q in ``[31:16]`` and I in ``[15:0]``
+   * - ``beam_status``
+     - out
+     - 4
+     - bit 0 alignment fault (sticky), bit 1 fit overrun (sticky), bit 2 weight underrun (sticky), bit 3 a complete bank is in use
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - test control
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - eight chains, ``scan_out`` low until stitched
+
+``bin_valid`` pulses at most every two clocks, and ``bin_pilot`` is set by position (bins 0, 16, ..., 240). ``beam_valid`` follows ``bin_valid`` by exactly 8 clocks for every bin that is output.
+
+Pilot writes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pilot_wr_addr``
+     - content
+   * - ``{p[3:0], e[2:0], 0}`` (0 to 255)
+     - gain of pilot ``p``, element ``e``
+   * - ``{p[3:0], e[2:0], 1}``
+     - delay of pilot ``p``, element ``e``, on the branch nearest the look delay
+   * - 256 + ``p``
+     - period of pilot ``p``
+
+A solve writes the 16 words of its pilot, and an initialization writes all 256 words and the 16 periods, each followed by ``pilot_done``. Writes and the pulse come at most once every 1,024 clocks, and never while a fit reads the store.
+
+Fit and banks
+~~~~~~~~~~~~~
+
+After each ``pilot_done`` the partition unwraps the delays of pilots 1 to 15 of every element, each onto the branch within half a period of its lower neighbour, fits the quadratics and rewrites its inactive bank. The fit ends within 512 clocks of ``pilot_done``. A bank becomes active at the first wrap of the weight generator from bin 255 to bin 0 after its fit has ended. A ``pilot_done`` that arrives while a fit runs restarts the fit and sets the fit overrun bit, and no incomplete bank is ever used.
+
+Alignment
+~~~~~~~~~
+
+The weight generator runs ahead of the data and holds the weights of the next bins. A bin with ``bin_sof`` must meet the generator's bin 0, and a bin without it must meet any other bin. Otherwise the partition sets its alignment fault, restarts the generator at bin 0 and outputs nothing until the next bin that has ``bin_sof``. After a reset the partition outputs nothing until a bank is active and a start of frame has met bin 0. The carrier frequency is taken from ``carrier_bin`` at each wrap.
