@@ -1,0 +1,16 @@
+# the team's tools, named only here
+SYNTH := gatesyn
+PNR := laypnr
+VIEWER := openroad
+
+# $(call synthesize,TOP,FILE_LIST,SDC,OUTPUT_DIR,BLACK_BOXES)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1
+
+# $(call layout,LEVEL,SCRIPT,LOG)
+layout = LEVEL=$(1) $(PNR) -exit $(2) > $(3) 2>&1
+
+# $(call picture,LEVEL,SCRIPT,LOG); the viewer reads DEF, since it can't read the router's database
+picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(2) > $(3) 2>&1
+
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -1)
+PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -1)
