@@ -1,0 +1,29 @@
+source flow/open.tcl
+
+read_views
+read_verilog $build/synth.v
+link_design $level
+read_sdc $sdc
+source $platform/setRC.tcl
+
+# die and rows
+if {$level eq "nsb_top"} {
+    initialize_floorplan -die_area $top_die -core_area $top_core -site CoreSite
+} else {
+    initialize_floorplan -die_area $beam_die -core_area $beam_core -site CoreSite
+}
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+if {$level eq "nsb_top"} {
+    set_routing_layers -signal $top_signal_layers
+} else {
+    set_routing_layers -signal $beam_signal_layers
+}
+
+save_stage 1_floorplan

@@ -1,0 +1,53 @@
+# design
+set level $::env(LEVEL)
+set build build/$level
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set partition nsb_beam
+set corners {slow_1p08V_125C}
+set sdc constraints/$level.func.sdc
+set threads 8
+
+# floorplan
+# Die and core in um. The partition keeps the plan's width, so that two of them and the channel span the top,
+# and takes the height that its cell count needs at the target utilization.
+set beam_die {0 0 1470 816}
+set beam_core {5 5 1465 811}
+set top_die {0 0 3000 2000}
+set top_core {5 5 2995 1995}
+set channel 40
+set edge_gap 10
+set beam_utilization 0.66
+
+# macro placement
+set macro_halo 10
+set band_sram_gap 6
+set band_sram_west 80
+set band_sram_spacing 40
+
+# pins
+# Partition pins take the east part of its south edge, clear of the south bank.
+set beam_pin_span {840 1440}
+set pin_layers_horizontal Metal3
+set pin_layers_vertical Metal4
+
+# routing layers
+set beam_signal_layers Metal2-Metal5
+set top_signal_layers Metal2-TopMetal1
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set metal5_strap_width 1.8
+set metal5_strap_pitch 20.0
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+
+# placement
+set beam_density 0.72
+set top_density 0.60
+
+# repair
+set setup_margin 0.0
