@@ -8,6 +8,12 @@ source $platform/setRC.tcl
 
 # die and rows
 if {$level eq "nsb_top"} {
+    set master [[ord::get_db] findMaster $partition]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {2 * [$master getWidth] / double($dbu) + $channel + 2 * $edge_gap}]
+    set height [expr {2 * [$master getHeight] / double($dbu) + $band_height + 2 * $edge_gap}]
+    set top_die [list 0 0 $width $height]
+    set top_core [list $top_core_margin $top_core_margin [expr {$width - $top_core_margin}] [expr {$height - $top_core_margin}]]
     initialize_floorplan -die_area $top_die -core_area $top_core -site CoreSite
 } else {
     initialize_floorplan -die_area $beam_die -core_area $beam_core -site CoreSite

@@ -11,13 +11,16 @@ set threads 8
 
 # floorplan
 # Die and core in um. The partition keeps the plan's width, so that two of them and the channel span the top,
-# and takes the height that its cell count needs at the target utilization.
-set beam_die {0 0 1470 816}
-set beam_core {5 5 1465 811}
-set top_die {0 0 3000 2000}
-set top_core {5 5 2995 1995}
-set channel 40
-set edge_gap 10
+# and takes the height that its cell count needs at the target utilization. Its size and every offset at the
+# top are whole multiples of 0.48 um across and 0.42 um up, so that its pins stay on the top's tracks in
+# every orientation.
+set beam_die {0 0 1470.24 816.48}
+set beam_core {5.28 7.56 1464.96 808.92}
+# The top's die follows from the partition: two of them and the channel across, two and the band high.
+set channel 40.32
+set band_height 350.28
+set edge_gap 10.08
+set top_core_margin 5.04
 set beam_utilization 0.66
 
 # macro placement

@@ -1,0 +1,9 @@
+source flow/settings.tcl
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram $srams { read_lef $kit/sg13g2_sram/lef/$sram.lef }
+if {$level eq "nsb_top"} { read_lef build/$partition/abstract/$partition.lef }
+read_def $build/7_placed.def
+
+save_image -resolution 2 $build/7_placed.png
