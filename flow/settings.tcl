@@ -48,6 +48,12 @@ set metal5_strap_pitch 20.0
 set top_strap_width 4.0
 set top_strap_pitch 75.6
 
+# scan
+# Chains per clock, each under 1,500 flops, never mixing clocks.
+set beam_chains {clk_core 8}
+set top_chains {clk_core 4 clk_link 1}
+set chain_limit 1500
+
 # placement
 set beam_density 0.72
 set top_density 0.60

@@ -1,0 +1,182 @@
+source flow/open.tcl
+read_views
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+} else {
+    read_db $build/7_placed.odb
+}
+read_sdc $sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "check $name pass $detail"
+    } else {
+        puts "check $name FAIL $detail"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+proc box_um {box} {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# true if the two boxes {x0 y0 x1 y1} overlap by more than a nanometre
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {min($ax1, $bx1) - max($ax0, $bx0) > 0.001 && min($ay1, $by1) - max($ay0, $by0) > 0.001}
+}
+
+proc bloat {box margin} {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
+set die [box_um [$block getDieArea]]
+lassign $die die_left die_bottom die_right die_top
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+
+# macro orientation and place
+if {$level eq "nsb_beam"} {
+    set expected {*u_coef0* R0 north *u_pilot* R0 north *u_coef1* MX south}
+} else {
+    set expected {*u_snap* R0 north *u_factor0* R0 north *u_factor1* MX south *u_factor2* MX south}
+    set beams [lsort -dictionary [lmap inst $macros {
+        if {[[$inst getMaster] getName] ne $partition} continue
+        $inst getName
+    }]]
+    foreach name $beams orientation {R0 MY MX R180} {
+        set inst [$block findInst $name]
+        check orientation/$name [expr {[$inst getOrient] eq $orientation}] "[$inst getOrient], plan $orientation"
+    }
+}
+set die_middle [expr {($die_bottom + $die_top) / 2}]
+foreach {pattern orientation side} $expected {
+    set inst [macro_named $pattern]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set placed [expr {($y0 + $y1) / 2 > $die_middle ? "north" : "south"}]
+    check orientation/[$inst getName] [expr {[$inst getOrient] eq $orientation && $placed eq $side}] \
+        "[$inst getOrient] in the $placed half, plan $orientation in the $side half"
+}
+
+# keep-outs: no row and no cell within the halo of a macro
+set rows [lmap row [$block getRows] { box_um [$row getBBox] }]
+foreach inst $macros {
+    set keep_out [bloat [box_um [$inst getBBox]] [expr {$macro_halo - 0.01}]]
+    set intruders 0
+    foreach row $rows { if {[overlaps $row $keep_out]} { incr intruders } }
+    foreach cell $cells { if {[overlaps [box_um [$cell getBBox]] $keep_out]} { incr intruders } }
+    check keep_out/[$inst getName] [expr {$intruders == 0}] "$intruders rows or cells within $macro_halo um"
+}
+
+# utilization of the free area, outside macros and their halos
+set core [box_um [$block getCoreArea]]
+lassign $core core_left core_bottom core_right core_top
+set free [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+foreach inst $macros {
+    lassign [bloat [box_um [$inst getBBox]] $macro_halo] x0 y0 x1 y1
+    set free [expr {$free - ($x1 - $x0) * ($y1 - $y0)}]
+}
+set area 0.0
+foreach cell $cells {
+    set master [$cell getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$area / $free}]
+if {$level eq "nsb_beam"} {
+    check utilization [expr {abs($utilization - $beam_utilization) <= 0.04}] \
+        [format "%.1f%% of %.0f um2 free, plan %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $beam_utilization}]]
+} else {
+    check utilization [expr {$utilization <= $top_density}] \
+        [format "%.1f%% of %.0f um2 free, at most %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $top_density}]]
+}
+
+# pin sides
+if {$level eq "nsb_beam"} {
+    lassign $beam_pin_span pin_west pin_east
+    set sides [list [get_ports *] bottom $pin_west $pin_east]
+} else {
+    set beam_height [um [[[ord::get_db] findMaster $partition] getHeight]]
+    set band_bottom [expr {$die_bottom + $edge_gap + $beam_height}]
+    set band_top [expr {$die_top - $edge_gap - $beam_height}]
+    set sides [list [get_ports {clk_core rst_core_n s_axis_* scan_en scan_mode scan_in[*]}] left $band_bottom $band_top \
+                    [get_ports {clk_link rst_link_n m_axis_* scan_out[*]}] right $band_bottom $band_top]
+}
+foreach {ports side low high} $sides {
+    set wrong {}
+    foreach port $ports {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            lassign [box_um [$pin getBBox]] x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            switch $side {
+                bottom { set ok [expr {$y0 <= $die_bottom + 0.001 && $x >= $low && $x <= $high}] }
+                left { set ok [expr {$x0 <= $die_left + 0.001 && $y >= $low && $y <= $high}] }
+                right { set ok [expr {$x1 >= $die_right - 0.001 && $y >= $low && $y <= $high}] }
+            }
+            if {!$ok} { lappend wrong [$bterm getName] }
+        }
+    }
+    check pins/$side [expr {[llength $wrong] == 0}] [format "%d ports, %d off the %s edge from %.2f to %.2f %s" [llength $ports] [llength $wrong] $side $low $high [lrange $wrong 0 4]]
+}
+
+# scan flops and chains
+set plain 0
+foreach cell $cells {
+    if {[string match sg13g2_df* [[$cell getMaster] getName]]} { incr plain }
+}
+check scan/swapped [expr {$plain == 0}] "$plain flops without scan"
+set chains [expr {$level eq "nsb_beam" ? $beam_chains : $top_chains}]
+dict for {clock count} $chains {
+    set flops [llength [all_registers -clock $clock -edge_triggered -cells]]
+    set per_chain [expr {int(ceil($flops / double($count)))}]
+    check scan/$clock [expr {$per_chain < $chain_limit}] "$flops flops on $count chains, $per_chain a chain, under $chain_limit"
+}
+
+# routing layers
+set tech [ord::get_db_tech]
+set limit [expr {$level eq "nsb_beam" ? $beam_signal_layers : $top_signal_layers}]
+set top_signal [lindex [split $limit -] 1]
+set top_supply [expr {$level eq "nsb_beam" ? "TopMetal1" : "TopMetal2"}]
+set highest [[$tech findLayer $top_signal] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $highest} { lappend high_pins [$bterm getName] }
+        }
+    }
+}
+check layers/signal [expr {[llength $high_pins] == 0}] "signal layers up to $top_signal, [llength $high_pins] pins above"
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] }
+        }
+    }
+}
+set supply_layers [lsort -unique $supply_layers]
+check layers/supply [expr {$supply_layers eq [list $top_supply]}] "supply pins on $supply_layers, plan $top_supply"
+
+puts "check_floorplan: $failures failed"
+if {$failures} { exit 1 }
