@@ -1,0 +1,51 @@
+BENCH_BUILD ?= build/tb
+BENCH_JOBS ?= 4
+VERILATOR ?= verilator
+PDK_ROOT ?= /opt/pdk
+PERIOD_NS ?= 6.666
+
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+              $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+              $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+BENCH_RTL ?= -f rtl/files.f
+BENCH_RTL_DEPS ?= rtl/files.f $(wildcard rtl/*.sv)
+BENCH_TB := tb/nsb_tb_monitor.sv tb/nsb_tb.sv
+BENCH_RUNS := workload null solver core_reset link_reset init_random config reads errors overflow stall_limit
+BENCH_PLUSARGS_init_random := +verilator+rand+reset+2
+
+BENCH_BINARY := $(BENCH_BUILD)/obj/Vnsb_tb
+
+.PHONY: bench bench-build bench-cases
+
+$(BENCH_BINARY): $(BENCH_RTL_DEPS) $(BENCH_TB) tb/bench.mk
+	@mkdir -p $(BENCH_BUILD)
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  +define+FUNCTIONAL --top-module nsb_tb --Mdir $(BENCH_BUILD)/obj \
+	  $(KIT_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+
+bench-build: $(BENCH_BINARY)
+
+# every run, each judged by its last line
+bench: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  case $$run in init_random) extra="$(BENCH_PLUSARGS_init_random)";; *) extra="";; esac; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=$$run $$extra +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(tail -1 $(BENCH_BUILD)/logs/$$run.log); \
+	  printf "%-12s %6.1f s  %s\n" $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | sed 's/^/             /'; \
+	  test "$$verdict" = "BENCH PASS" || failed=1; \
+	done; \
+	exit $$failed
+
+# stimulus of every run but null
+bench-cases:
+	python3 tests/gen_cases.py
