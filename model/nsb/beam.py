@@ -1,0 +1,215 @@
+"""Bit-accurate model of the beam partition nsb_beam: fit, weight generator and beamformer."""
+
+BINS = 256
+ELEMENTS = 8
+PILOTS = 16
+SEGMENT = 16
+PERIOD_BASE = 256
+
+MASK32 = (1 << 32) - 1
+MASK37 = (1 << 37) - 1
+
+# gain path: fitted values are gain * K in units of 2^-16, coefficients with 10 fraction bits
+GAIN_SCALE = 39797
+GAIN_BITS = 17
+GAIN_FRACTION = 10
+GAIN_FIRST_BITS = 25
+GAIN_SECOND_BITS = 22
+
+# delay path: values in the delay format, coefficients with 5 fraction bits
+DELAY_FRACTION = 5
+DELAY_FIRST_BITS = 18
+DELAY_SECOND_BITS = 14
+
+# rotation: atan(2^-i) in units of 2^-18 turn, 13 micro-rotations whose gain 1/K the fit takes out
+ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10]
+CORDIC_WIDTH = 19
+
+WEIGHT_FRACTION = 14
+OUTPUT_SHIFT = 8
+
+LAST_SEGMENT_METHODS = ("virtual", "quadratic")
+
+# clocks, from the RTL (checked by the partition's unit testbench)
+FIT_CLOCKS = 299
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    limit = 1 << (bits - 1)
+    return max(-limit, min(limit - 1, value))
+
+
+def address(p, e, quantity):
+    """Pilot store and bank address of pilot (or segment) p, element e, quantity 0 gain or 1 delay."""
+    return (p << 4) | (e << 1) | quantity
+
+
+def unwrap(delays, periods, enabled=True):
+    """Each delay after the first onto the branch within half a period of its lower neighbour, modulo 2^32."""
+    result = [delays[0] & MASK32]
+    for p in range(1, PILOTS):
+        tau = delays[p] & MASK32
+        difference = signed(result[-1] - tau, 32)
+        period = periods[p]
+        step = 0
+        if enabled and 2 * difference >= period:
+            step = 1
+        elif enabled and 2 * difference < -period:
+            step = -1
+        result.append((tau + step * period) & MASK32)
+    return result
+
+
+def segment_terms(steps, s, last="virtual"):
+    """(a, c) of segment s from the pilot steps, steps[p] = y[p] - y[p - 1].
+
+    The segment is y[s] + a t + (c / 4) t (t - 1) for t = k / 16. Inner segments take the mean of the
+    second differences on either side, the first and the fifteenth take the one of their three pilots,
+    and the last runs to a virtual pilot at bin 256 on the cubic through pilots 12 to 15."""
+    if s == 0:
+        return steps[1], 2 * (steps[2] - steps[1])
+    if s < PILOTS - 2:
+        return steps[s + 1], steps[s + 2] - steps[s]
+    if s == PILOTS - 2:
+        return steps[15], 2 * (steps[15] - steps[14])
+    if last == "virtual":
+        return 3 * steps[15] - 3 * steps[14] + steps[13], 2 * (2 * steps[15] - 3 * steps[14] + steps[13])
+    if last == "quadratic":
+        return 2 * steps[15] - steps[14], 2 * (steps[15] - steps[14])
+    raise ValueError(f"unknown last-segment method {last}")
+
+
+def curve(values, last="virtual"):
+    """Floating-point value at every bin of the piecewise quadratic through the 16 pilot values."""
+    steps = [0.0] + [values[p] - values[p - 1] for p in range(1, PILOTS)]
+    result = []
+    for s in range(PILOTS):
+        a, c = segment_terms(steps, s, last)
+        result.extend(values[s] + a * k / SEGMENT + c * k * (k - SEGMENT) / 1024.0 for k in range(SEGMENT))
+    return result
+
+
+def scaled_gain(gain):
+    return (gain * GAIN_SCALE + (1 << 14)) >> 15
+
+
+def gain_word(value, a, c):
+    first = saturate(64 * a - 15 * c, GAIN_FIRST_BITS)
+    second = saturate(2 * c, GAIN_SECOND_BITS)
+    return (value | (first & ((1 << GAIN_FIRST_BITS) - 1)) << GAIN_BITS
+            | (second & ((1 << GAIN_SECOND_BITS) - 1)) << (GAIN_BITS + GAIN_FIRST_BITS))
+
+
+def delay_word(value, a, c):
+    first = saturate((64 * a - 15 * c + 16) >> 5, DELAY_FIRST_BITS)
+    second = saturate((c + 8) >> 4, DELAY_SECOND_BITS)
+    return (value | (first & ((1 << DELAY_FIRST_BITS) - 1)) << 32
+            | (second & ((1 << DELAY_SECOND_BITS) - 1)) << (32 + DELAY_FIRST_BITS))
+
+
+def rotate(gain, phase):
+    """CORDIC rotation of (gain, 0) by -2 pi phase / 2^16: the weight g exp(-j 2 pi phase), LSB 2^-14."""
+    x = gain
+    z = phase
+    if ((phase >> 15) ^ (phase >> 14)) & 1:
+        x = -gain
+        z = phase ^ 0x8000
+    z = signed(z, 16) << 2
+    y = 0
+    for i, angle in enumerate(ATAN):
+        if z >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z - angle
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z + angle
+        x = signed(x, CORDIC_WIDTH)
+        y = signed(y, CORDIC_WIDTH)
+        z = signed(z, 18)
+    return saturate((x + 2) >> 2, 16), saturate((y + 2) >> 2, 16)
+
+
+class Beam:
+    def __init__(self):
+        self.store = [0] * BINS
+        self.periods = [0] * PILOTS
+
+    def write(self, addr, data):
+        data &= MASK32
+        if addr < BINS:
+            self.store[addr] = data
+        elif addr < PERIOD_BASE + PILOTS:
+            self.periods[addr - PERIOD_BASE] = data
+
+    def pilot_values(self, e, unwrapped=True):
+        """Scaled gains and unwrapped delays of element e at the 16 pilots."""
+        gains = [scaled_gain(self.store[address(p, e, 0)] & 0xFFFF) for p in range(PILOTS)]
+        delays = unwrap([self.store[address(p, e, 1)] for p in range(PILOTS)], self.periods, unwrapped)
+        return gains, delays
+
+    def fit(self, unwrapped=True):
+        bank = [0] * BINS
+        for e in range(ELEMENTS):
+            gains, delays = self.pilot_values(e, unwrapped)
+            gain_steps = [0] + [gains[p] - gains[p - 1] for p in range(1, PILOTS)]
+            delay_steps = [0] + [signed(delays[p] - delays[p - 1], 32) for p in range(1, PILOTS)]
+            for s in range(PILOTS):
+                a, c = segment_terms(gain_steps, s)
+                bank[address(s, e, 0)] = gain_word(gains[s], a, c)
+                a, c = segment_terms(delay_steps, s)
+                bank[address(s, e, 1)] = delay_word(delays[s], a, c)
+        return bank
+
+    def evaluate(self, bank):
+        """(scaled gain, delay) of every bin and element, as the generator's forward differences give them."""
+        result = [[None] * ELEMENTS for _ in range(BINS)]
+        for s in range(PILOTS):
+            for e in range(ELEMENTS):
+                word = bank[address(s, e, 0)]
+                gain = (word & ((1 << GAIN_BITS) - 1)) << GAIN_FRACTION
+                gain_first = signed(word >> GAIN_BITS, GAIN_FIRST_BITS)
+                gain_second = signed(word >> (GAIN_BITS + GAIN_FIRST_BITS), GAIN_SECOND_BITS)
+                word = bank[address(s, e, 1)]
+                delay = (word & MASK32) << DELAY_FRACTION
+                delay_first = signed(word >> 32, DELAY_FIRST_BITS)
+                delay_second = signed(word >> (32 + DELAY_FIRST_BITS), DELAY_SECOND_BITS)
+                for k in range(SEGMENT):
+                    rounded = (gain + (1 << (GAIN_FRACTION - 1))) >> GAIN_FRACTION
+                    rounded = max(0, min((1 << GAIN_BITS) - 1, rounded))
+                    result[s * SEGMENT + k][e] = (rounded, (delay >> DELAY_FRACTION) & MASK32)
+                    gain = signed(gain + gain_first, 32)
+                    gain_first = signed(gain_first + gain_second, 27)
+                    delay = (delay + delay_first) & MASK37
+                    delay_first = signed(delay_first + delay_second, 19)
+        return result
+
+    def phases(self, bank, carrier_bin):
+        """(scaled gain, phase) of every bin and element, the phase in units of 2^-16 turn."""
+        values = self.evaluate(bank)
+        result = []
+        for k in range(BINS):
+            frequency = (carrier_bin & 0x1FFFF) + k
+            result.append([(gain, ((frequency * delay) & MASK32) >> 16) for gain, delay in values[k]])
+        return result
+
+    def weights(self, bank, carrier_bin):
+        """The lane operands w (I + jQ, LSB 2^-14) of every bin and element; the lanes use conj(w)."""
+        return [[complex(*rotate(gain, phase)) for gain, phase in row] for row in self.phases(bank, carrier_bin)]
+
+    def frame(self, bank, carrier_bin, bins):
+        weights = self.weights(bank, carrier_bin)
+        result = []
+        for k in range(BINS):
+            real = 0
+            imaginary = 0
+            for w, (i, q) in zip(weights[k], bins[k]):
+                wi = int(w.real)
+                wq = int(w.imag)
+                real += wi * i + wq * q
+                imaginary += wi * q - wq * i
+            bias = 1 << (OUTPUT_SHIFT - 1)
+            result.append((saturate((real + bias) >> OUTPUT_SHIFT, 16), saturate((imaginary + bias) >> OUTPUT_SHIFT, 16)))
+        return result

@@ -1,0 +1,157 @@
+import math
+import random
+
+import numpy as np
+
+from model.nsb import beam, exact, interp_float
+from model.nsb.exact import DEPTH_MARGIN_DB
+from model.nsb.scenario import MAIN_LOBE, SCENARIOS
+
+
+def loaded(scenario, b):
+    """A partition model holding beam b's exact weights at the pilots, as the solver writes them."""
+    frequency = scenario.pilot_frequencies
+    weights = exact.exact_weights(scenario, frequency)[b]
+    gain, delay = interp_float.gain_delay(weights, frequency, scenario.look_delays()[b])
+    model = beam.Beam()
+    for p in range(beam.PILOTS):
+        for e in range(beam.ELEMENTS):
+            model.write(beam.address(p, e, 0), int(round(gain[p, e] * 2 ** 15)))
+            model.write(beam.address(p, e, 1), int(round(delay[p, e] * 2 ** 32)))
+        model.write(beam.PERIOD_BASE + p, int(round(2 ** 32 / frequency[p])))
+    return model
+
+
+def partition_weights(scenario, unwrapped=True):
+    result = []
+    for b in range(4):
+        model = loaded(scenario, b)
+        bank = model.fit(unwrapped)
+        result.append(np.array(model.weights(bank, scenario.carrier_bin)) / 2 ** beam.WEIGHT_FRACTION)
+    return result
+
+
+# number formats
+
+def test_rotation_table():
+    assert beam.ATAN == [round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** 18) for i in range(len(beam.ATAN))]
+    gain = 1.0
+    for i in range(len(beam.ATAN)):
+        gain /= math.sqrt(1 + 2.0 ** (-2 * i))
+    assert beam.GAIN_SCALE == round(gain * 2 ** 16)
+
+
+def test_rotation_accuracy():
+    rng = random.Random(1)
+    worst = 0.0
+    for _ in range(4000):
+        gain = rng.randrange(1 << 16)
+        phase = rng.randrange(1 << 16)
+        i, q = beam.rotate(beam.scaled_gain(gain), phase)
+        expected = gain / 2 ** 15 * np.exp(-2j * np.pi * phase / 2 ** 16)
+        worst = max(worst, abs(complex(i, q) / 2 ** 14 - expected) / max(abs(expected), 2 ** -10))
+    print(f"rotation: worst relative weight error {20 * math.log10(worst):.1f} dB")
+    assert worst < 4e-4
+
+
+def test_look_direction_gain():
+    """Conventional weights pass a plane wave from the look direction at 64 times its amplitude."""
+    rng = random.Random(2)
+    carrier = 68000
+    looks = [rng.randrange(-200000, 200000) for _ in range(beam.ELEMENTS)]
+    model = beam.Beam()
+    for p in range(beam.PILOTS):
+        for e in range(beam.ELEMENTS):
+            model.write(beam.address(p, e, 0), 0x1000)
+            model.write(beam.address(p, e, 1), looks[e])
+        model.write(beam.PERIOD_BASE + p, round(2 ** 32 / (carrier + 16 * p)))
+    bank = model.fit()
+    bins = []
+    for k in range(beam.BINS):
+        f = carrier + k
+        bins.append([(round(300 * math.cos(-2 * math.pi * f * tau / 2 ** 32)),
+                      round(300 * math.sin(-2 * math.pi * f * tau / 2 ** 32))) for tau in looks])
+    out = model.frame(bank, carrier, bins)
+    worst = max(abs(complex(*y) - 64 * 300) for y in out)
+    print(f"look direction: worst output error {worst:.1f} LSB of {64 * 300}")
+    assert worst < 64 * 2
+
+
+# interpolation
+
+def smooth_pilots(rng):
+    """Gains and delays of one element that follow a cubic across the band, with the delays unwrapped."""
+    base_gain = rng.uniform(0.05, 0.3)
+    base_delay = rng.uniform(-2e5, 2e5)
+    gains = [base_gain * (1 + 0.3 * math.sin(0.2 * p + 0.5)) for p in range(beam.PILOTS)]
+    delays = [base_delay + 9000 * math.sin(0.25 * p) + 300 * p for p in range(beam.PILOTS)]
+    return gains, delays
+
+
+def test_interpolation_error():
+    """The forward differences stay within a few LSB of the floating-point quadratics over every segment."""
+    rng = random.Random(3)
+    carrier = 68000
+    worst_gain = worst_delay = 0.0
+    for _ in range(20):
+        model = beam.Beam()
+        element_curves = []
+        for e in range(beam.ELEMENTS):
+            gains, delays = smooth_pilots(rng)
+            for p in range(beam.PILOTS):
+                model.write(beam.address(p, e, 0), round(gains[p] * 2 ** 15))
+                model.write(beam.address(p, e, 1), round(delays[p]))
+            scaled, unwrapped = model.pilot_values(e)
+            element_curves.append((beam.curve([float(v) for v in scaled]),
+                                   beam.curve([float(beam.signed(v, 32)) for v in unwrapped])))
+        for p in range(beam.PILOTS):
+            model.write(beam.PERIOD_BASE + p, round(2 ** 32 / (carrier + 16 * p)))
+        values = model.evaluate(model.fit())
+        for k in range(beam.BINS):
+            for e in range(beam.ELEMENTS):
+                gain, delay = values[k][e]
+                worst_gain = max(worst_gain, abs(gain - element_curves[e][0][k]))
+                worst_delay = max(worst_delay, abs(beam.signed(delay, 32) - element_curves[e][1][k]))
+    print(f"forward differences: worst gain error {worst_gain:.2f} LSB, worst delay error {worst_delay:.2f} LSB")
+    assert worst_gain <= 0.5
+    assert worst_delay <= 3.0
+
+
+def test_last_segment_methods():
+    """The virtual pilot keeps the last segment's error near that of the inner segments."""
+    x = np.arange(beam.BINS) / 16.0
+    truth = np.exp(0.15 * x) + 0.4 * np.sin(0.7 * x)
+    pilots = list(truth[::16])
+    errors = {}
+    for method in beam.LAST_SEGMENT_METHODS:
+        error = np.abs(np.array(beam.curve(pilots, method)) - truth)
+        errors[method] = (error[16:240].max(), error[241:].max())
+    for method, (inner, last) in errors.items():
+        print(f"{method}: inner error {inner:.2e}, bins 241-255 {last:.2e} ({last / inner:.1f} x inner)")
+    assert errors["virtual"][1] < errors["quadratic"][1] / 4
+    assert errors["virtual"][1] < 4 * errors["virtual"][0]
+
+
+def test_null_fixed_point():
+    for scenario in SCENARIOS:
+        weights = partition_weights(scenario)
+        worst, per_beam = interp_float.shortfall(scenario, weights)
+        last, _ = interp_float.shortfall(scenario, weights, bins=np.arange(241, beam.BINS))
+        print(f"{scenario.name}: shortfall {worst:.1f} dB, bins 241-255 {last:.1f} dB")
+        assert worst <= DEPTH_MARGIN_DB
+        assert last <= DEPTH_MARGIN_DB
+
+
+def test_null_fails_without_unwrap():
+    """Beam 0 of the main-lobe case has an element that crosses half a turn between two pilots."""
+    weights = partition_weights(MAIN_LOBE, unwrapped=False)
+    worst, _ = interp_float.shortfall(MAIN_LOBE, weights)
+    print(f"{MAIN_LOBE.name} without unwrap: shortfall {worst:.1f} dB")
+    assert worst > DEPTH_MARGIN_DB
+
+
+def test_unwrap_steps():
+    periods = [1000] * beam.PILOTS
+    delays = [0, 480, -490, 20, 499, -499] + [0] * 10
+    result = [beam.signed(v, 32) for v in beam.unwrap(delays, periods)]
+    assert result[:6] == [0, 480, 510, 20, 499, 501]
