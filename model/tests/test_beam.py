@@ -42,16 +42,17 @@ def test_rotation_table():
 
 
 def test_rotation_accuracy():
+    """Within 2 LSB plus the 13 micro-rotations' residual angle and table rounding, 4e-4 rad."""
     rng = random.Random(1)
     worst = 0.0
     for _ in range(4000):
         gain = rng.randrange(1 << 16)
         phase = rng.randrange(1 << 16)
         i, q = beam.rotate(beam.scaled_gain(gain), phase)
-        expected = gain / 2 ** 15 * np.exp(-2j * np.pi * phase / 2 ** 16)
-        worst = max(worst, abs(complex(i, q) / 2 ** 14 - expected) / max(abs(expected), 2 ** -10))
-    print(f"rotation: worst relative weight error {20 * math.log10(worst):.1f} dB")
-    assert worst < 4e-4
+        expected = gain / 2 ** 15 * np.exp(-2j * np.pi * phase / 2 ** 16) * 2 ** 14
+        worst = max(worst, abs(complex(i, q) - expected) / (2 + 4e-4 * abs(expected)))
+    print(f"rotation: worst error {worst:.2f} of the bound")
+    assert worst <= 1.0
 
 
 def test_look_direction_gain():
