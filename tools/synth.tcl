@@ -2,7 +2,7 @@
 lassign $argv top file_list sdc output_dir
 set black_boxes [lrange $argv 4 end]
 set grade build/grade/slow_1p08V_125C
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 set_thread_count 8
 
@@ -10,8 +10,8 @@ set_thread_count 8
 read_liberty $grade/sg13g2_stdcell.lib
 read_liberty $grade/RM_IHPSG13_1P_256x32_c2_bm_bist.lib
 read_liberty $grade/RM_IHPSG13_1P_256x64_c2_bm_bist.lib
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
 
 # clock gates only where the text instantiates them, hold cells and ties for layout
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate4sd* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_decap_* sg13g2_fill_*}
