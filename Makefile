@@ -62,8 +62,11 @@ $(eval $(call level_rules,$(PARTITION),,))
 $(eval $(call level_rules,$(TOP),$(PARTITION),$(ABSTRACT)))
 
 # partition views for the top
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 $(ABSTRACT): $(BUILD)/$(PARTITION)/7_placed.odb $(call key,$(BUILD)/$(PARTITION)/abstract.key,flow/abstract.tcl $(FLOW))
-	$(call layout,$(PARTITION),flow/abstract.tcl,$(BUILD)/$(PARTITION)/abstract.log)
+	for corner in $(CORNERS); do \
+		CORNER=$$corner $(call layout,$(PARTITION),flow/abstract.tcl,$(BUILD)/$(PARTITION)/abstract.$$corner.log) || exit 1; \
+	done
 
 synth: $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(TOP)/synth.v
 abstract: $(ABSTRACT)

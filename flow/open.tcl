@@ -10,9 +10,9 @@ proc liberty_files {corner} {
 }
 
 proc read_views {} {
-    global kit srams level partition corners
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    global kit srams level partition corners tech_lef cell_lef
+    read_lef $tech_lef
+    read_lef $cell_lef
     foreach sram $srams { read_lef $kit/sg13g2_sram/lef/$sram.lef }
     if {$level eq "nsb_top"} { read_lef build/$partition/abstract/$partition.lef }
     define_corners {*}$corners

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $tech_lef
+read_lef $cell_lef
 foreach sram $srams { read_lef $kit/sg13g2_sram/lef/$sram.lef }
 if {$level eq "nsb_top"} { read_lef build/$partition/abstract/$partition.lef }
 read_def $build/7_placed.def

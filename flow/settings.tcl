@@ -3,9 +3,15 @@ set level $::env(LEVEL)
 set build build/$level
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# the technology and cell views that sign-off reads, with the router's via rules
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set partition nsb_beam
+# Layout stages time setup at the slow corner. A partition's views are written one corner a session, so
+# that no view takes another corner's delays.
 set corners {slow_1p08V_125C}
+if {[info exists ::env(CORNER)]} { set corners [list $::env(CORNER)] }
 set sdc constraints/$level.func.sdc
 set threads 8
 
