@@ -84,11 +84,12 @@ module nsb_config #(
   assign write_look_page = config_write && (config_address[15:5] == PAGE_LOOK_DELAY);
   assign commit = slot_start && (commit_request || reinit_request);
 
-  // shadow copies
-  nsb_clock_gate u_gate_forget (.clk(clk_core), .enable(write_forget), .scan_en(scan_en), .gclk(clk_forget));
-  nsb_clock_gate u_gate_load_init (.clk(clk_core), .enable(write_load_init), .scan_en(scan_en), .gclk(clk_load_init));
-  nsb_clock_gate u_gate_load_step (.clk(clk_core), .enable(write_load_step), .scan_en(scan_en), .gclk(clk_load_step));
-  nsb_clock_gate u_gate_carrier_bin (.clk(clk_core), .enable(write_carrier_bin), .scan_en(scan_en), .gclk(clk_carrier_bin));
+  // shadow copies; every gate is open during reset so that a simulation that starts in reset
+  // still clocks the reset values in
+  nsb_clock_gate u_gate_forget (.clk(clk_core), .enable(write_forget || !rst_n), .scan_en(scan_en), .gclk(clk_forget));
+  nsb_clock_gate u_gate_load_init (.clk(clk_core), .enable(write_load_init || !rst_n), .scan_en(scan_en), .gclk(clk_load_init));
+  nsb_clock_gate u_gate_load_step (.clk(clk_core), .enable(write_load_step || !rst_n), .scan_en(scan_en), .gclk(clk_load_step));
+  nsb_clock_gate u_gate_carrier_bin (.clk(clk_core), .enable(write_carrier_bin || !rst_n), .scan_en(scan_en), .gclk(clk_carrier_bin));
 
   always_ff @(posedge clk_forget or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,7 +131,7 @@ module nsb_config #(
 
     assign write_look = write_look_page && (config_address[4:0] == 5'(i));
 
-    nsb_clock_gate u_gate (.clk(clk_core), .enable(write_look), .scan_en(scan_en), .gclk(clk_look));
+    nsb_clock_gate u_gate (.clk(clk_core), .enable(write_look || !rst_n), .scan_en(scan_en), .gclk(clk_look));
 
     always_ff @(posedge clk_look or negedge rst_n) begin
       if (!rst_n) begin
@@ -153,7 +154,7 @@ module nsb_config #(
   end
 
   // active copies, loaded at a slot start with a request pending
-  nsb_clock_gate u_gate_active (.clk(clk_core), .enable(commit), .scan_en(scan_en), .gclk(clk_active));
+  nsb_clock_gate u_gate_active (.clk(clk_core), .enable(commit || !rst_n), .scan_en(scan_en), .gclk(clk_active));
 
   always_ff @(posedge clk_active or negedge rst_n) begin
     if (!rst_n) begin

@@ -27,6 +27,7 @@ module nsb_egress (
 );
 
   localparam int WORD_BITS = 131;
+  localparam int RESPONSE_USED_LIMIT = 8;
 
   logic                 write_rst_n;
   logic                 link_rst_n;
@@ -124,7 +125,7 @@ module nsb_egress (
   // write side
   assign used = write_pointer - read_pointer_synced;
   assign full = used[4];
-  assign response_room = !used[4] && !used[3];
+  assign response_room = used < 5'(RESPONSE_USED_LIMIT);
   assign frame_wanted = pack_sof ? pack_ready : streaming;
   assign beam_write = pack_valid && frame_wanted && !full && write_open && core_write_enable;
   assign response_write = hold_valid && !pack_valid && response_room && write_open && core_write_enable;
@@ -157,15 +158,17 @@ module nsb_egress (
     if (!write_rst_n) begin
       write_pointer <= 5'd0;
       write_gray <= 5'd0;
-      read_pointer_synced <= 5'd0;
     end else begin
       if (fifo_write) begin
         write_pointer <= write_pointer + 5'd1;
         write_gray <= (write_pointer + 5'd1) ^ ((write_pointer + 5'd1) >> 1);
       end
-      for (int i = 0; i < 5; i++) begin
-        read_pointer_synced[i] <= ^(read_gray_synced >> i);
-      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      read_pointer_synced[i] = ^(read_gray_synced >> i);
     end
   end
 

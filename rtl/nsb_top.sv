@@ -318,14 +318,15 @@ module nsb_top (
   // the top's own chains are stitched after synthesis
   assign scan_out[36:32] = 5'd0;
 
-  // bin to FIFO latency
+  // bin to FIFO latency: bin_taken is high in the clock after the input register takes the beat,
+  // and beam_write in the clock before the FIFO write edge, hence one clock less between them
   latency_within_limit : assert property (
     @(posedge clk_core) BIN_TO_FIFO_CLOCKS <= BIN_TO_FIFO_LIMIT
   );
 
   latency_held : assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
-    beam_write |-> $past(bin_taken, BIN_TO_FIFO_CLOCKS)
+    beam_write |-> $past(bin_taken, BIN_TO_FIFO_CLOCKS - 1)
   );
 
   partitions_agree : assert property (
