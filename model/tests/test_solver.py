@@ -1,0 +1,185 @@
+import numpy as np
+
+from model.nsb.solver import Solver, pilot_frequency, period, unpack
+
+FORGET = 0xFEB8
+LOAD_INIT = 0x1400
+LOAD_STEP = 0x058E
+CARRIER_BIN = 68000
+SOLVES = 400
+
+# weights within 0.5 dB of the floating-point null, down to the 40 dB floor
+DEPTH_FLOOR_DB = 40.0
+DEPTH_MARGIN_DB = 0.5
+
+
+def config(look):
+    return {'FORGET': FORGET, 'LOAD_INIT': LOAD_INIT, 'LOAD_STEP': LOAD_STEP,
+            'CARRIER_BIN': CARRIER_BIN, 'LOOK_DELAY': look}
+
+
+def delays(turns_per_element, frequency):
+    return [int(round(e * turns_per_element / frequency * 2**32)) for e in range(8)]
+
+
+def vector(delay, frequency):
+    return np.exp(-2j * np.pi * frequency * np.asarray(delay, dtype=float) / 2**32)
+
+
+def case(seed):
+    rng = np.random.default_rng(seed)
+    frequency = pilot_frequency(CARRIER_BIN, 0)
+    look = []
+    for b in range(4):
+        look += delays(rng.uniform(-0.5, 0.5), frequency)
+    interferers = [vector(delays(rng.uniform(-0.5, 0.5), frequency), frequency) for _ in range(rng.integers(1, 4))]
+    amplitudes = rng.uniform(30, 150, len(interferers))
+    noise = rng.uniform(1.0, 6.0)
+    return look, interferers, amplitudes, noise, rng
+
+
+def snapshots(interferers, amplitudes, noise, rng, count):
+    result = []
+    for _ in range(count):
+        x = noise * (rng.standard_normal(8) + 1j * rng.standard_normal(8)) / np.sqrt(2)
+        for a, amplitude in zip(interferers, amplitudes):
+            x = x + amplitude * a * np.exp(2j * np.pi * rng.uniform())
+        x = np.clip(np.round(x.real), -512, 511) + 1j * np.clip(np.round(x.imag), -512, 511)
+        result.append(x)
+    return result
+
+
+def float_weights(data, look, frequency, loading_of):
+    lam = (FORGET / 2**16) ** 2
+    covariance = LOAD_INIT**2 * np.eye(8, dtype=complex)
+    for n, x in enumerate(data):
+        x = 512 * x
+        covariance = lam * covariance + np.outer(x, x.conj())
+        covariance[loading_of(n), loading_of(n)] += LOAD_STEP**2
+    weights = []
+    for b in range(4):
+        a = vector(look[8 * b:8 * b + 8], frequency)
+        z = np.linalg.solve(covariance, a)
+        weights.append(z / np.vdot(a, z))
+    return weights
+
+
+def model_weights(data, look, frequency):
+    solver = Solver()
+    cfg = config(look)
+    solver.initialize(cfg)
+    for n, x in enumerate(data):
+        snapshot = [(int(v.real), int(v.imag)) for v in x]
+        writes = solver.solve(16 * n, snapshot, cfg, False)
+    gains = {}
+    taus = {}
+    for address, words in writes:
+        e = (address >> 1) & 7
+        if address & 1:
+            taus[e] = [w - (1 << 32) if w >> 31 else w for w in words]
+        else:
+            gains[e] = words
+    weights = []
+    for b in range(4):
+        g = np.array([gains[e][b] for e in range(8)]) / 2**15
+        t = np.array([taus[e][b] for e in range(8)], dtype=float)
+        weights.append(g * np.exp(-2j * np.pi * frequency * t / 2**32))
+    return weights
+
+
+def depth_db(w, a):
+    return -20 * np.log10(max(abs(np.vdot(w, a)), 1e-12))
+
+
+def compare(seed, loading_of):
+    look, interferers, amplitudes, noise, rng = case(seed)
+    frequency = pilot_frequency(CARRIER_BIN, 0)
+    data = snapshots(interferers, amplitudes, noise, rng, SOLVES)
+    reference = float_weights(data, look, frequency, loading_of)
+    fixed = model_weights(data, look, frequency)
+    worst = -np.inf
+    lines = []
+    for b in range(4):
+        a = vector(look[8 * b:8 * b + 8], frequency)
+        error = np.linalg.norm(fixed[b] - reference[b]) / np.linalg.norm(reference[b])
+        for i, interferer in enumerate(interferers):
+            exact = depth_db(reference[b], interferer)
+            measured = depth_db(fixed[b], interferer)
+            worst = max(worst, min(exact, DEPTH_FLOOR_DB) - measured)
+            lines.append(f"seed {seed} beam {b} interferer {i}: float {exact:6.1f} dB, model {measured:6.1f} dB, "
+                         f"weight error {20 * np.log10(error):6.1f} dB, look gain {abs(np.vdot(fixed[b], a)):.5f}")
+    return worst, lines
+
+
+def correct_loading(n):
+    return n % 8
+
+
+def wrong_loading(n):
+    return (n + 3) % 8
+
+
+def loading_error(loading_of, updates=128):
+    # zero snapshots leave only the forgetting and the loading rows in the factor
+    solver = Solver()
+    cfg = config([0] * 32)
+    solver.initialize(cfg)
+    lam = (FORGET / 2**16) ** 2
+    covariance = LOAD_INIT**2 * np.eye(8)
+    for n in range(updates):
+        solver.solve(16 * n, [(0, 0)] * 8, cfg, False)
+        covariance = lam * covariance
+        covariance[loading_of(n), loading_of(n)] += LOAD_STEP**2
+    factor = np.array([[complex(*unpack(solver.factors[0][k][j])) if j >= k else 0 for j in range(8)] for k in range(8)])
+    product = factor.conj().T @ factor
+    return np.max(np.abs(product - covariance)) / np.max(np.abs(covariance))
+
+
+def test_weights_against_float_mvdr():
+    for seed in range(4):
+        worst, lines = compare(seed, correct_loading)
+        print("\n".join(lines))
+        print(f"seed {seed}: shortfall {worst:.2f} dB")
+        assert worst <= DEPTH_MARGIN_DB
+
+
+def test_loading_cycle():
+    error = loading_error(correct_loading)
+    print(f"loading over 128 updates: largest error {100 * error:.2f} % of the diagonal")
+    assert error < 0.01
+
+
+def test_wrong_loading_fails():
+    # the same comparison must catch a factor loaded on the wrong element
+    error = loading_error(wrong_loading)
+    print(f"reference loaded on the wrong element: largest error {100 * error:.2f} %")
+    assert error >= 0.01
+
+
+def test_initialization_writes():
+    look = list(range(-16, 16))
+    writes = Solver().initialize(config(look))
+    assert len(writes) == 272
+    addresses = sorted(address for address, _ in writes)
+    assert addresses == list(range(272))
+    for address, words in writes:
+        if address >= 256:
+            assert words == [period(pilot_frequency(CARRIER_BIN, address - 256))] * 4
+        elif address & 1:
+            e = (address >> 1) & 7
+            assert words == [look[8 * b + e] & 0xFFFFFFFF for b in range(4)]
+        else:
+            assert words == [0x1000] * 4
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, test in list(globals().items()):
+        if name.startswith("test_"):
+            try:
+                test()
+                print(f"{name}: passed")
+            except AssertionError:
+                failures += 1
+                print(f"{name}: FAILED")
+    raise SystemExit(1 if failures else 0)
