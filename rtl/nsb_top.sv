@@ -325,12 +325,12 @@ module nsb_top (
   );
 
   latency_held : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     beam_write |-> $past(bin_taken, BIN_TO_FIFO_CLOCKS - 1)
   );
 
   partitions_agree : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     (beam_valid == {4{beam_valid[0]}}) && (!beam_valid[0] || (beam_sof == {4{beam_sof[0]}}))
   );
 
