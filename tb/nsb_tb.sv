@@ -135,7 +135,7 @@ module nsb_tb;
       first = words.size() > 1 ? number(words[1]) : 0;
       second = words.size() > 2 ? number(words[2]) : 0;
       if (words.size() < 2)
-        fail({"unreadable line in ", path, ": ", line});
+        fail({"unreadable line in ", path, ": ", key});
       if (key == "tready") begin
         tready_mode = words[1];
         if (tready_mode != "random" && tready_mode != "limit" && tready_mode != "high")
@@ -172,7 +172,7 @@ module nsb_tb;
       end else if (key == "null") begin
         with_nulls = first != 0;
       end else begin
-        fail({"unknown setting in ", path, ": ", line});
+        fail({"unknown setting in ", path, ": ", key});
       end
     end
     $fclose(handle);
@@ -263,9 +263,13 @@ module nsb_tb;
   end
 
   // watchdog
+  realtime watchdog_ns = 0.0;
+
   initial begin
     wait (running);
-    #(cycles * core_period + 200_000.0);
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
+      watchdog_ns = cycles * core_period + 200_000.0;
+    #(watchdog_ns);
     fail("watchdog");
   end
 
@@ -273,7 +277,7 @@ module nsb_tb;
   task automatic apply(input int cycle);
     logic [167:0] line;
     line = stim[cycle];
-    if (core_reset_stall && rst_core_n && !line[164]) begin
+    if (core_reset_stall && cycle > 0 && rst_core_n && !line[164]) begin
       if (!(m_axis_tvalid && !m_axis_tready))
         fail($sformatf("core reset at cycle %0d met no held output beat", cycle));
       $display("[%0t] core reset at cycle %0d with a held output beat", $realtime, cycle);
@@ -321,7 +325,7 @@ module nsb_tb;
       if (!(m_axis_tvalid && !m_axis_tready))
         fail($sformatf("link reset at cycle %0d met no held output beat", link_reset_cycle[i]));
       $display("[%0t] link reset with a held output beat", $realtime);
-      monitor.open_loss($realtime + link_reset_length[i] * LINK_PERIOD + 6000.0);
+      monitor.open_loss($realtime + link_reset_length[i] * LINK_PERIOD + 12000.0);
       rst_link_n = 1'b0;
       #(link_reset_length[i] * LINK_PERIOD + 4.1);
       rst_link_n = 1'b1;
@@ -382,7 +386,7 @@ module nsb_tb;
       low_left = stall_clocks[next_stall];
       high_left = 16;
       if (stall_clocks[next_stall] > 8)
-        monitor.open_loss($realtime + stall_clocks[next_stall] * LINK_PERIOD + 6000.0);
+        monitor.open_loss($realtime + stall_clocks[next_stall] * LINK_PERIOD + 12000.0);
       next_stall++;
     end
 

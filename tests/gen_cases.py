@@ -252,6 +252,217 @@ def core_reset():
     return case
 
 
+def link_reset():
+    case = Case("link_reset", 4, 18 * FRAME + 200)
+    case.setting("tready", "random")
+    case.setting("max_skip", 1)
+    case.reset(0, 8)
+    sc = scene(14)
+    first = 40
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, 17, sc)
+    sofs = case.frame_starts[1:]
+    cycle = case.writes(first + 3, look_writes(BEAMS_B))
+    case.write(cycle, CONTROL, REINIT)
+
+    # link reset alone at three bins, then with a core reset
+    for frame, position, clocks in [(3, 77, 6), (5, 200, 9), (8, 10, 4), (10, 60, 6)]:
+        case.setting("link_reset", sofs[frame] + 2 * position, clocks)
+    case.reset(sofs[10] + 120, 7)
+    for frame in [2, 4, 7, 14, 16]:
+        case.reads(sofs[frame] + 301, [STATUS, FORGET])
+    tail(case, end)
+    return case
+
+
+def init_random():
+    case = Case("init_random", 5, 11 * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, 8)
+    sc = scene(15)
+    first = 30
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, 10, sc)
+    sofs = case.frame_starts[1:]
+
+    # reset values, then a second start from stale memory
+    case.reads(first + 1, [CONTROL, STATUS, FORGET, CARRIER_BIN, SOLVE_COUNT, SOLVE_CLOCKS,
+                           LOOK_DELAY, LOOK_DELAY + 31, 0x0008])
+    case.write(sofs[2] + 7, FORGET, 0xFD70)
+    case.reset(sofs[5] + 201, 6)
+    case.reads(sofs[6] + 1, [FORGET, STATUS, SOLVE_COUNT])
+    tail(case, end)
+    return case
+
+
+def config():
+    case = Case("config", 6, 24 * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, 8)
+    first = 40
+    sc = scene(16)
+    case.frame(first - FRAME, sc)
+    case.frames(first, 16, sc)
+    sofs = case.frame_starts[1:]
+
+    # look directions with reinitialization, pending request visible
+    cycle = case.writes(first + 3, look_writes(BEAMS_A))
+    case.write(cycle, CONTROL, REINIT)
+    case.reads(sofs[1] + 101, [CONTROL, SOLVE_COUNT])
+
+    # solver settings written while a solve runs, then committed
+    case.writes(sofs[4] + 301, [(FORGET, 0xFD70), (LOAD_INIT, 0x0200), (LOAD_STEP, 0x00C6)])
+    case.write(sofs[5] + 11, CONTROL, COMMIT)
+    case.reads(sofs[5] + 21, [CONTROL])
+    case.reads(sofs[6] + 101, [CONTROL, FORGET])
+
+    # read-only and unmapped writes are ignored
+    case.writes(sofs[6] + 301, [(SOLVE_COUNT, 0x1234), (SOLVE_CLOCKS, 0x55), (0x0009, 7), (0x0120, 9)])
+
+    # every register back
+    addresses = [CONTROL, STATUS, FORGET, LOAD_INIT, LOAD_STEP, CARRIER_BIN, SOLVE_COUNT, SOLVE_CLOCKS]
+    addresses += [LOOK_DELAY + i for i in range(32)]
+    addresses += [0x0008, 0x0009, 0x00FF, 0x0120, 0x8000, 0xFFFF]
+    case.reads(sofs[7] + 1, addresses, spacing=70)
+
+    # READ_DROPPED from back-to-back reads, then cleared by a write of one
+    burst = sofs[14] + 1
+    for c in range(burst, burst + 80, 2):
+        case.read(c, CARRIER_BIN)
+    case.setting("read_group", f"0x{CARRIER_BIN:04x}")
+    case.reads(burst + 200, [STATUS])
+    case.write(burst + 301, STATUS, READ_DROPPED)
+    case.reads(burst + 321, [STATUS])
+
+    # new carrier with reinitialization: only frames F+1 and F+2 go unchecked
+    carrier = CARRIER + 100
+    case.write(sofs[15] + 11, CARRIER_BIN, carrier)
+    case.write(sofs[15] + 13, CONTROL, REINIT)
+    case.setting("nodata", 17, 18)
+    sc_new = scene(26, carrier)
+    end = case.frames(sofs[15] + FRAME, 8, sc_new)
+    sofs = case.frame_starts[1:]
+    case.reads(sofs[16] + 51, [CARRIER_BIN, CONTROL, SOLVE_COUNT])
+    case.reads(sofs[21] + 51, [STATUS, SOLVE_COUNT, CARRIER_BIN])
+    tail(case, end)
+    return case
+
+
+def reads():
+    case = Case("reads", 7, 12 * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, 8)
+    first = 40
+    sc = scene(17)
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, 11, sc)
+    sofs = case.frame_starts[1:]
+    case.writes(first + 3, [(LOOK_DELAY + 5, 0x13579BDF), (LOOK_DELAY + 6, 0x2468ACE0), (FORGET, 0xFE00)])
+
+    # pairs two clocks apart: the second may be dropped or answered
+    group = [FORGET, CARRIER_BIN, LOOK_DELAY + 6, 0x0040]
+    for n in range(2, 6):
+        for k in range(6):
+            address = group[(n + k) % len(group)]
+            cycle = case.read(sofs[n] + 1 + 80 * k, address)
+            case.read(cycle + 2, address)
+    for address in group + [LOOK_DELAY + 5]:
+        case.setting("read_group", f"0x{address:04x}")
+
+    # a read on every free cycle for a whole frame
+    for c in range(sofs[6] + 1, sofs[7], 2):
+        case.read(c, LOOK_DELAY + 5)
+    case.reads(sofs[7] + 101, [STATUS])
+    case.write(sofs[7] + 201, STATUS, READ_DROPPED)
+    case.reads(sofs[7] + 221, [STATUS, SOLVE_COUNT])
+
+    # spaced reads are all answered
+    case.reads(sofs[8] + 1, [SOLVE_COUNT, STATUS, LOOK_DELAY + 6, FORGET, SOLVE_COUNT, STATUS], spacing=70)
+    tail(case, end)
+    return case
+
+
+def errors():
+    case = Case("errors", 8, 16 * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, 8)
+    first = 40
+    sc = scene(18)
+    case.frame(first - FRAME, sc)
+    start = case.frames(first, 3, sc)
+
+    # frame 3: data type on pilot bin 16, pilot type on bin 37
+    start = case.frame(start, sc, pilots={16: 0, 37: 1})
+    sofs = case.frame_starts[1:]
+    case.reads(sofs[3] + 301, [STATUS])
+    start = case.frame(start, sc)
+    sofs = case.frame_starts[1:]
+    case.write(sofs[4] + 11, STATUS, 0x04)
+    case.reads(sofs[4] + 31, [STATUS])
+
+    # frame 5: an extra bin beat one clock after bin 100
+    start = case.frame(start, sc)
+    sofs = case.frame_starts[1:]
+    case.put(sofs[5] + 201, 0b000, sc.bin(101))
+    case.reads(sofs[5] + 301, [STATUS])
+    start = case.frame(start, sc)
+    sofs = case.frame_starts[1:]
+    case.write(sofs[6] + 11, STATUS, 0x08)
+    case.reads(sofs[6] + 31, [STATUS])
+
+    # frame 7 short, frame 10 long
+    start = case.frame(start, sc, bins=200)
+    start = case.frames(start, 2, sc)
+    start = case.frame(start, sc, bins=258)
+    end = case.frames(start, 5, sc)
+    sofs = case.frame_starts[1:]
+    case.reads(sofs[8] + 101, [STATUS])
+    case.write(sofs[9] + 11, STATUS, 0x02)
+    case.reads(sofs[9] + 31, [STATUS])
+    case.reads(sofs[11] + 101, [STATUS])
+    case.reads(sofs[13] + 101, [STATUS, SOLVE_COUNT])
+    tail(case, end)
+    return case
+
+
+def overflow():
+    case = Case("overflow", 9, 11 * FRAME + 200)
+    case.setting("tready", "random")
+    case.setting("expect_loss", 1)
+    case.setting("max_skip", 1)
+    case.reset(0, 8)
+    first = 40
+    sc = scene(19)
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, 10, sc)
+    sofs = case.frame_starts[1:]
+
+    # 300 link clocks low from bin 100 of frame 4
+    case.setting("stall", sofs[4] + 200, 300)
+    case.reads(sofs[3] + 101, [STATUS])
+    case.reads(sofs[7] + 101, [STATUS])
+    case.setting("overflow_read", 1)
+    case.write(sofs[8] + 11, STATUS, OUTPUT_OVERFLOW)
+    case.reads(sofs[8] + 31, [STATUS])
+    tail(case, end)
+    return case
+
+
+def stall_limit():
+    case = Case("stall_limit", 10, 10 * FRAME + 200)
+    case.setting("tready", "limit")
+    case.reset(0, 8)
+    first = 40
+    sc = scene(20)
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, 9, sc)
+    sofs = case.frame_starts[1:]
+    # at the minimum drain rate a read response is never drained, so only one read at the end
+    case.reads(sofs[8] + 201, [STATUS])
+    tail(case, end)
+    return case
+
+
 def main():
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
     makers = {m.__name__: m for m in RUNS}
@@ -260,7 +471,7 @@ def main():
         makers[name]().save(root)
 
 
-RUNS = [workload, solver, core_reset]
+RUNS = [workload, solver, core_reset, link_reset, init_random, config, reads, errors, overflow, stall_limit]
 
 if __name__ == "__main__":
     main()
