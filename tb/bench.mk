@@ -19,7 +19,11 @@ BENCH_PLUSARGS_init_random := +verilator+rand+reset+2
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vnsb_tb
 
-.PHONY: bench bench-build bench-cases
+.PHONY: bench bench-build bench-sim bench-cases
+
+ifndef simulate
+-include tools/tools.mk
+endif
 
 $(BENCH_BINARY): $(BENCH_RTL_DEPS) $(BENCH_TB) tb/bench.mk
 	@mkdir -p $(BENCH_BUILD)
@@ -39,9 +43,28 @@ bench: $(BENCH_BINARY)
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BINARY) +test=$$run $$extra +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  verdict=$$(tail -1 $(BENCH_BUILD)/logs/$$run.log); \
+	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -1); \
 	  printf "%-12s %6.1f s  %s\n" $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	  grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | sed 's/^/             /'; \
+	  test "$$verdict" = "BENCH PASS" || failed=1; \
+	done; \
+	exit $$failed
+
+# the same runs in the team's simulator, whose command tools/tools.mk gives as
+# $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG), with SIM_RANDOM_START for init_random
+$(BENCH_BUILD)/sim.f: $(BENCH_RTL_DEPS) $(BENCH_TB) tb/bench.mk
+	@mkdir -p $(BENCH_BUILD)
+	printf "%s\n" +define+FUNCTIONAL $(KIT_MODELS) $(BENCH_RTL) $(BENCH_TB) > $@
+
+bench-sim: $(BENCH_BUILD)/sim.f
+	@test -n "$(value simulate)" || { echo "tools/tools.mk gives no simulate command"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)/sim_logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  case $$run in init_random) extra="$(SIM_RANDOM_START)";; *) extra="";; esac; \
+	  $(call simulate,$(BENCH_BUILD)/sim.f,nsb_tb,+test=$$run $$extra +period_ns=$(PERIOD_NS),$(BENCH_BUILD)/sim_logs/$$run.log); \
+	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/sim_logs/$$run.log | tail -1); \
+	  printf "%-12s %s\n" $$run "$$verdict"; \
 	  test "$$verdict" = "BENCH PASS" || failed=1; \
 	done; \
 	exit $$failed

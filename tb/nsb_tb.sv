@@ -96,15 +96,17 @@ module nsb_tb;
 
   function automatic void split(input string line, output string words [$]);
     string word;
+    byte character;
     words.delete();
     word = "";
     for (int i = 0; i < line.len(); i++) begin
-      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+      character = line.getc(i);
+      if (character == 8'h20 || character == 8'h09 || character == 8'h0a || character == 8'h0d) begin
         if (word.len() > 0)
           words.push_back(word);
         word = "";
       end else begin
-        word = {word, string'(line[i])};
+        word = {word, line.substr(i, i)};
       end
     end
     if (word.len() > 0)
@@ -129,7 +131,7 @@ module nsb_tb;
       fail({"missing ", path});
     while ($fgets(line, handle) > 0) begin
       split(line, words);
-      if (words.size() == 0 || words[0][0] == "#")
+      if (words.size() == 0 || words[0].getc(0) == 8'h23)
         continue;
       key = words[0];
       first = words.size() > 1 ? number(words[1]) : 0;

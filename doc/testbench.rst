@@ -1,0 +1,265 @@
+Top-level testbench
+===================
+
+The testbench ``nsb_tb`` drives ``nsb_top`` from the case files of one run and checks every beat that leaves the output port. Beam beats and read responses are compared with the reference model's, each stream in its own order, since the order between them is free. The testbench also checks what the model does not give: the output handshake, both resets alone, the framer's rate limits and the output rate. It was written from the interface specification alone, without the RTL.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/nsb_tb.sv``
+     - the bench top: clocks, the input stream, the framer (``m_axis_tready``), the link reset, the run settings, the end of the run and the figures
+   * - ``tb/nsb_tb_monitor.sv``
+     - the output checker: the handshake rules, the comparison with the expected files, resynchronization after allowed loss, the null measurement
+   * - ``tb/bench.mk``
+     - the build and the runs (``make -f tb/bench.mk bench``)
+   * - ``tests/gen_cases.py``
+     - the input stream and settings of every run but ``null``
+
+The design stands once, as ``dut``, with ``scan_en``, ``scan_mode`` and ``scan_in`` held at 0. The testbench reaches into no instance of it, uses no DPI and writes no file.
+
+Clocks and stimulus
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - driven as
+   * - ``clk_core``
+     - period from ``+period_ns`` (6.666 ns), first rising edge at half a period
+   * - ``clk_link``
+     - 10 ns, first rising edge at 7.417 ns, so that its phase against ``clk_core`` drifts through the run
+   * - ``rst_core_n``, ``s_axis_*``
+     - one line of ``stim.hex`` for each ``clk_core`` edge, applied 1 ns after the previous edge
+   * - ``rst_link_n``
+     - low from 1 ns for 6.3 link periods, then at the run's link-reset events, asserted and released between link edges
+   * - ``m_axis_tready``
+     - changed 1 ns after a ``clk_link`` edge, by the framer below
+
+The input stream never stops for a reset, as a channelizer's would not. Every generated run has plane waves from two interferers and a weaker source at broadside, each with a new random complex envelope in every bin, so the pilot bins change from frame to frame. The stream ends with a whole frame and 100 idle cycles.
+
+Framer
+~~~~~~
+
+The framer works in blocks of 16 link clocks. In the ``random`` mode each block holds ``tready`` low for 0 to 4 clocks at random places, so that at least 12 beats can pass in every block and at most 8 clocks are low in a row. The ``limit`` mode sits exactly on both limits: four low clocks at the end of one block and four at the start of the next, 8 in a row every 32 clocks. The ``high`` mode never stalls. A stall of a run's settings holds ``tready`` low for a number of link clocks, keeps it high for 16 clocks after, and keeps it high for 9 clocks before, so that a stall of 8 stays within the limits.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - beam beats
+     - every beat with ``tuser[1]`` low equals the next line of ``beams.hex`` in ``tdata``, ``tuser`` and ``tlast``
+   * - read responses
+     - every beat with ``tuser[1]`` high equals the next line of ``reads.hex``, with ``tlast`` low and ``tdata[127:48]`` zero
+   * - handshake
+     - while ``rst_link_n`` is high, a beat that is not accepted keeps ``m_axis_tvalid`` high and ``tdata``, ``tuser`` and ``tlast`` unchanged at the next link edge
+   * - link reset
+     - ``m_axis_tvalid`` is low at every link edge while ``rst_link_n`` is low
+   * - reset meets a held beat
+     - at each core reset of ``core_reset`` and each link reset of ``link_reset``, ``m_axis_tvalid`` is high and ``m_axis_tready`` low
+   * - completeness
+     - every expected line has been received within 40 us of the end of the stimulus, and no beat follows in the next 2 us
+   * - case files
+     - each file exists, the stimulus has exactly ``cycles`` lines, and the line counts agree with ``case.txt``
+   * - watchdog
+     - a run ends by the length of its stimulus plus 200 us (``+watchdog_ns`` sets another limit)
+
+A run that passes prints ``BENCH PASS`` as its last line. Any failed check prints ``BENCH FAIL`` with its reason and ends the run, after the expected and received beats where they differ.
+
+Allowed loss
+~~~~~~~~~~~~
+
+Beam words may be lost only after a link reset and after a stall longer than 8 link clocks. Each such event opens a window that closes 12 us after the event ends and allows one resynchronization. A frame that is received in part may then be followed by bin 0 of a later expected frame, at most ``max_skip`` whole frames beyond the next one. Outside a window, and after its one resynchronization, every beat must be the next expected one. Frames are counted by the expected file, which starts a frame at each bin 0 and at each change of frame number, so the frame that a core reset cuts short counts as a frame.
+
+Read groups
+~~~~~~~~~~~
+
+The specification bounds the time from a read to its response by 64 clocks but does not fix it, so a read that follows another within 64 clocks may be answered or dropped. For the addresses listed as read groups of a run, a run of equal expected responses may be matched by any number of equal responses from one on. Every read group reads a register that keeps its value through the group.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and settings
+     - what it checks
+     - covers
+   * - ``workload``
+     - 16 frames, look directions written with ``REINIT``, one read a frame, framer random
+     - every beam and response; prints ``clocks_per_bin``, which also gives the activity for power
+     - DR6
+   * - ``null``
+     - the model's null scenario
+     - every beam and response; prints ``null_shortfall_db`` from the measuring bins of ``null.hex``
+     - R3 (bins 241 to 255), DR1, DR8
+   * - ``solver``
+     - 36 frames with interferers, ``SOLVE_COUNT``, ``SOLVE_CLOCKS`` and ``STATUS`` read every two frames
+     - every beam and response, ``SOLVED`` during frame 33; prints ``solve_clocks``
+     -
+   * - ``core_reset``
+     - four core resets in mid-traffic, released 9, 100, 257 and 506 clocks before a start of frame, with a held beat at each; register writes in every free cycle from 2 clocks before to 8 after each release, read back later
+     - the drained words are whole beats and the cut frame ends where the model says; output resumes at bin 0 of frame 2; each beat around the release is taken or ignored as the model says; weights of solves from each reset phase
+     - DR3, DR9, R1, R4
+   * - ``link_reset``
+     - link resets of 4 to 9 link clocks at bins 77, 200 and 10 of frames 3, 5 and 8, and one together with a core reset, each with a held beat
+     - ``tvalid`` low during the reset, output resumes at a bin 0 with at most one whole frame lost, every read answered
+     - DR9
+   * - ``init_random``
+     - starts from random register and memory content (``+verilator+rand+reset+2``); reset values read back; a second core reset from stale memory
+     - output starts at bin 0 of frame 2 after each reset, and every register holds its reset value
+     - DR2
+   * - ``config``
+     - ``REINIT`` with new look directions, solver settings written during a solve and committed, ``CONTROL`` read while requests pend, writes to read-only and unmapped addresses, every register read back, ``READ_DROPPED`` set by back-to-back reads and cleared by a write of one, a new ``CARRIER_BIN`` with ``REINIT``
+     - every beam and response; the beam data of frames 17 and 18, where the new carrier meets pilot delays unwrapped with the old one, is left unchecked (``nodata``)
+     - R1
+   * - ``reads``
+     - pairs of reads two clocks apart, then a read in every free cycle for a whole frame, with the framer random; ``STATUS`` cleared and spaced reads after
+     - every beam word, every response, ``READ_DROPPED``
+     - DR7
+   * - ``errors``
+     - misplaced pilot flags in frame 3, an extra bin beat one clock after bin 100 of frame 5, a short frame 7 (200 bins) and a long frame 10 (258 bins), ``STATUS`` read and cleared after each
+     - each fault sets its bit, and output resumes at the next good frame as the model says
+     - R1
+   * - ``overflow``
+     - ``tready`` low for 300 link clocks from bin 100 of frame 4
+     - a resynchronization at a later bin 0 with whole frames after it; ``OUTPUT_OVERFLOW`` set in the next ``STATUS`` read and cleared by a write of one
+     - R2
+   * - ``stall_limit``
+     - framer at exactly its limits for 9 frames
+     - no beam word lost, ``OUTPUT_OVERFLOW`` still clear
+     - R2
+
+The model knows nothing of ``m_axis_tready`` or the link reset, so the ``overflow`` run marks the ``STATUS`` read after the stall (``overflow_read``) as expecting ``OUTPUT_OVERFLOW`` in addition to the model's value. At exactly the framer's limits the link drains 75 million beats a second, no more than the beam words need, so a read response never drains again. The ``stall_limit`` run therefore reads only once, at its end.
+
+Run settings
+~~~~~~~~~~~~
+
+``case.txt`` holds ``key value`` lines. The model adds ``beams`` and ``reads``, and lines starting with ``#`` are comments. An unknown key fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - values
+     - meaning
+   * - ``cycles``
+     - N
+     - lines of ``stim.hex``
+   * - ``beams``, ``reads``
+     - N
+     - lines of ``beams.hex`` and ``reads.hex``
+   * - ``seed``
+     - N
+     - seed of the framer's draws
+   * - ``tready``
+     - ``random``, ``limit``, ``high``
+     - framer mode
+   * - ``stall``
+     - CYCLE CLOCKS
+     - ``tready`` low for CLOCKS link clocks from the time of stimulus line CYCLE
+   * - ``link_reset``
+     - CYCLE CLOCKS
+     - ``rst_link_n`` low for CLOCKS link clocks from 2.9 ns after stimulus line CYCLE, with ``tready`` low for the 4 link clocks before
+   * - ``core_reset_stall``
+     - 1
+     - ``tready`` low for 8 link clocks around each core reset after the first
+   * - ``max_skip``
+     - N
+     - whole frames that one resynchronization may skip (default 1)
+   * - ``expect_loss``
+     - N
+     - resynchronizations that the run must see
+   * - ``overflow_read``
+     - INDEX
+     - read response INDEX (from 0) must also have ``OUTPUT_OVERFLOW`` set
+   * - ``read_group``
+     - ADDRESS
+     - see Read groups
+   * - ``nodata``
+     - FIRST LAST
+     - frames whose beam data is not compared
+   * - ``null``
+     - 1
+     - read ``null.hex`` (always for the run ``null``)
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - computed as
+   * - ``clocks_per_bin``
+     - ``workload``
+     - input clocks from the start of the first output frame to the start of the last, divided by the beam beats received for those frames
+   * - ``null_shortfall_db``
+     - ``null``
+     - the largest ``min(exact, 40) - measured`` over the listed bins and the four beams, with ``measured = -20 log10(|y| / (64 a))`` for beam sample ``y`` and interferer amplitude ``a``; a zero sample counts as half an LSB
+   * - ``solve_clocks``
+     - ``solver``
+     - the largest ``SOLVE_CLOCKS`` read
+
+Running
+-------
+
+``make -f tb/bench.mk bench`` builds the testbench with Verilator (``--binary --timing``, ``+define+FUNCTIONAL``) from ``rtl/files.f``, the kit's SRAM models and its cell models, into ``build/tb/``, then runs every run from the project's root with ``+test=NAME`` and ``+period_ns=6.666`` last, as sign-off does. Each log goes to ``build/tb/logs/``. ``make -f tb/bench.mk bench-sim`` runs the same runs in the simulator named in ``tools/``. ``make -f tb/bench.mk bench-cases`` writes the stimulus again, and ``python3 -m model.run tests/cases/NAME`` then writes the expected files of a run.
+
+Checks seen to fail
+-------------------
+
+Before the RTL existed, the testbench ran against a small behavioural stand-in for ``nsb_top`` (an output FIFO with its resets and a register file, not committed) and a matching script for the expected files. Every run but ``solver`` passed in Verilator and in the four-state simulator. Each check below was then seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - one hex digit changed in ``beams.hex``
+     - ``beam beat 498 differs from the model``
+   * - one hex digit changed in ``reads.hex``
+     - ``read response 3 differs from the model``
+   * - last line of ``beams.hex`` removed
+     - ``beam beat 3583 differs from the model``, and with ``beams`` in ``case.txt``, ``beams.hex has 3583 lines, case.txt says 3584``
+   * - a line added to ``reads.hex``
+     - ``14 of 15 read responses received after the stimulus ended``
+   * - unknown key in ``case.txt``, ``beams.hex`` removed, ``stim.hex`` cut short, no ``+test``
+     - ``unknown setting``, ``missing``, ``stimulus shorter than its cycles setting``, ``missing tests/cases//case.txt``
+   * - ``+watchdog_ns=20000``
+     - ``watchdog``
+   * - stand-in lowers ``tvalid`` without a handshake
+     - ``m_axis_tvalid fell before its handshake``
+   * - stand-in changes ``tdata`` of a held beat
+     - ``output beat changed before its handshake``
+   * - stand-in keeps ``tvalid`` through a link reset
+     - ``m_axis_tvalid high while rst_link_n is low``
+   * - stand-in loses one beam word without cause
+     - ``beam beat 1713 differs from the model``
+   * - stand-in read pointer wrapping wrongly after a core reset
+     - ``beam beat 2490 differs from the model`` in ``core_reset``
+   * - ``overflow_read`` removed from ``overflow``
+     - ``read response 1 differs from the model``
+   * - ``expect_loss 1`` added to ``stall_limit``
+     - ``0 resyncs, the run needs 1``
+   * - ``max_skip 0`` in ``link_reset``
+     - ``beam beat 1281 differs from the model``
+   * - a link reset before any output, a core reset before any output with ``core_reset_stall``
+     - ``link reset at cycle 100 met no held output beat``, ``core reset at cycle 700 met no held output beat``
+   * - read groups removed from ``reads``
+     - ``read response 79 differs from the model``
+   * - a ``null.hex`` bin that is never output
+     - ``null bin of frame 25349 bin 0 never received``
+
+The null figure was checked on the stand-in against the same formula worked out separately from its output (44.00 dB for both).
