@@ -27,7 +27,9 @@ Clocks and resets
 
 ``rst_core_n`` is sampled by a two-stage synchronizer on ``clk_core``. The clock edge at which the sampled value goes low stops every write into the output FIFO, and the core logic enters reset one clock later, from a register. The core logic leaves reset three clocks after ``rst_core_n`` rises. The FIFO's write pointer is not reset by ``rst_core_n``, so that the words already written can drain.
 
-``rst_link_n`` clears the link side of the output FIFO and the output register at once. It reaches the write side through a reset synchronizer on ``clk_core``, which clears the write pointer while the read side is still held in reset. Both sides leave reset through their own synchronizers. No FIFO pointer is ever cleared while the other side can read it.
+``rst_link_n`` clears the link side of the output FIFO and the output register at once. It also reaches the write side at once, through a reset synchronizer on ``clk_core`` that asserts asynchronously, and clears the write pointer and the write side's copy of the read pointer. Both sides leave reset through their own synchronizers. No FIFO pointer is ever cleared while the other side can read it, and a link reset never sets ``OUTPUT_OVERFLOW``.
+
+At power-on both resets must be asserted together, with both clocks running, for at least four cycles of each clock. The write pointer is reset only by ``rst_link_n``.
 
 ``scan_mode`` high bypasses every synchronizer on a reset, so that the resets are controllable from their ports during test.
 
@@ -178,18 +180,20 @@ Frames are numbered from 0 at the first start of frame that the core takes after
      - before frame 2
    * - first beam output (conventional beams), beginning at bin 0
      - frame 2
-   * - solve ``s`` starts, for pilot ``s mod 16``, with the snapshot of frame ``F - 1``, where ``F = 2s + 2``
+   * - solve ``s`` starts, for pilot ``s mod 16``, with the snapshot of frame ``F - 1``, where ``F = F0 + 2s + 2``
      - ``F``
    * - pending commit or reinitialization takes effect
      - the next even frame ``F`` from 2 on, at its start
    * - the solve's weights reach the beams
      - ``F + 3``
-   * - ``SOLVED`` rises, after solve 15 has completed
-     - during frame 33
+   * - ``SOLVED`` rises, at the end of solve 15
+     - ``F0 + 32``
 
-Frame numbers count starts of frame, so the table holds for frames at the nominal pitch of 512 clocks. With frames that are short or long, solves still start only at even frames that find the solver idle, but the frame at which their weights reach the beams is not specified.
+``F0`` is 0 after a reset and the frame of the last reinitialization after one. Frame numbers count starts of frame, so the table holds for frames at the nominal pitch of 512 clocks. With frames that are short or long, solves still start only at even frames that find the solver idle, but the frame at which their weights reach the beams is not specified.
 
-The solve of pilot ``p`` takes at most 1,024 clocks and its count of clocks, from its start to the last write into the partitions, is readable in ``SOLVE_CLOCKS``. The loading row of solve ``s`` is on element ``(s div 16) mod 8``.
+Every solve slot, whether it holds a solve or a reinitialization, takes the same fixed number of clocks, ``SOLVE_CLOCKS``, from its start to its last write into the partitions, and ends with ``pilot_done``. The figure is readable in ``SOLVE_CLOCKS`` and lies between 900 and 1,000. The solver reads its snapshot within the first 64 clocks of the slot, before capture starts to rewrite that slot in frame ``F + 1``. A solve's weights reach the beams at ``F + 3`` because the fit ends between ``SOLVE_CLOCKS + 256`` and ``SOLVE_CLOCKS + 400`` clocks after the slot starts, which is after the wrap into frame ``F + 2`` and before the wrap into frame ``F + 3``, since the weight generator runs at most 64 clocks ahead of the data.
+
+The initialization after a reset writes the pilot stores and pulses ``pilot_done`` within 400 clocks, and capture clears both snapshot slots within 200 clocks, so both end before frame 1 can write a pilot. With the fit, a bank is in use before the wrap into frame 2 at any reset phase. Slot 0 is written in every even frame but, with solves at even frames only, every solve reads slot 1. The loading row of solve ``s`` is on element ``(s div 16) mod 8``.
 
 Output stream
 -------------
@@ -214,12 +218,12 @@ The link side sends every word of the output FIFO as one beat, in the order writ
 
 A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. For the look direction ``w^H a = 1``, so a plane wave from that direction leaves at 64 times its input amplitude.
 
-Beam beats keep bin order within a frame. Read responses are not ordered against beam beats: a response takes a FIFO slot in a cycle without a beam word and leaves between two beam beats or after them. A response is written within 64 clocks of its request while the output is drained at the rate below.
+Beam beats keep bin order within a frame. Read responses are not ordered against beam beats: a response takes a FIFO slot in a cycle without a beam word and leaves between two beam beats or after them. A response is written within 128 clocks of its request while the output is drained at the rate below.
 
 Output FIFO and framer rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The FIFO holds 16 beats. Beam words arrive at one every two clocks (75 million a second), and the link drains up to 100 million. The framer must take at least 12 beats in every 16 link clocks, and may hold ``m_axis_tready`` low for at most 8 link clocks in a row. Within those limits no beam word is lost. A read response is written only while more than 8 slots are free.
+The FIFO holds 16 beats. Beam words arrive at one every two clocks (75 million a second), and the link drains up to 100 million. In every 32 consecutive link clocks the framer must take at least 26 beats, and it may hold ``m_axis_tready`` low for at most 6 link clocks in a row. The worst pattern within those limits is 6 clocks low followed by 26 high. No beam word is lost within these limits, and the FIFO then drains faster than beam words arrive, so read responses are not held back for long. A read response is written only while more than 8 slots are free.
 
 A beam word that finds the FIFO full is dropped, and so is every beam word after it up to the next bin 0. ``OUTPUT_OVERFLOW`` is set. The output then resumes with a whole frame.
 
@@ -291,7 +295,7 @@ Registers are 32 bits wide and addressed by word. A write goes to the register's
      - ``CARRIER_BIN``
      - RW
      - 68000
-     - ``[16:0]`` frequency of bin 0, in bins
+     - ``[16:0]`` frequency of bin 0, in bins, from 4,096 to 130,815
    * - 0x0006
      - ``SOLVE_COUNT``
      - R
@@ -308,7 +312,7 @@ Registers are 32 bits wide and addressed by word. A write goes to the register's
      - 0
      - look-direction delay of beam ``b``, element ``e``, in the delay format
 
-The host computes ``LOAD_STEP`` and ``FORGET`` from ``delta`` and ``lambda``. The loading row of each update adds ``LOAD_STEP^2`` on one element, so that each element's loading lies between ``delta lambda^7`` and ``delta``.
+The host computes ``LOAD_STEP`` and ``FORGET`` from ``delta`` and ``lambda``. The loading row of each update adds ``LOAD_STEP^2`` on one element. Once every element of a pilot has been loaded, each element's loading lies between ``delta lambda^7`` and ``delta``. Before that, the decaying ``delta I`` of the initialization adds to it, and the first update gives ``delta (1 + lambda - lambda^8)``.
 
 Commit and reinitialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +324,7 @@ Every RW register but ``CONTROL`` and ``STATUS`` has a shadow copy, which the ho
 Reads
 ~~~~~
 
-One read may be outstanding, from the clock its beat is taken until its response is written into the FIFO. A read that arrives while one is outstanding is dropped and sets ``READ_DROPPED``. A host therefore waits for each response, or spaces its reads by more than 64 clocks.
+One read may be outstanding, from the clock its beat is taken until its response is written into the FIFO. A read that arrives while one is outstanding is dropped and sets ``READ_DROPPED``. A host therefore waits for each response, or spaces its reads by more than 128 clocks. A response that meets a link reset is lost, and its read counts as answered.
 
 Status bits
 ~~~~~~~~~~~
@@ -449,12 +453,12 @@ Pilot writes
    * - 256 + ``p``
      - period of pilot ``p``
 
-A solve writes the 16 words of its pilot, and an initialization writes all 256 words and the 16 periods, each followed by ``pilot_done``. Writes and the pulse come at most once every 1,024 clocks, and never while a fit reads the store.
+A solve writes the 16 words of its pilot, preceded by the 16 periods when its commit changed ``CARRIER_BIN``. An initialization writes all 256 words and the 16 periods. Every group of writes comes at the end of its slot and is followed by ``pilot_done``, so writes never arrive while a fit runs.
 
 Fit and banks
 ~~~~~~~~~~~~~
 
-After each ``pilot_done`` the partition unwraps the delays of pilots 1 to 15 of every element, each onto the branch within half a period of its lower neighbour, fits the quadratics and rewrites its inactive bank. The fit ends within 512 clocks of ``pilot_done``. A bank becomes active at the first wrap of the weight generator from bin 255 to bin 0 after its fit has ended. A ``pilot_done`` that arrives while a fit runs restarts the fit and sets the fit overrun bit, and no incomplete bank is ever used.
+After each ``pilot_done`` the partition unwraps the delays of pilots 1 to 15 of every element, each onto the branch within half a period of its lower neighbour, fits the quadratics and rewrites its inactive bank. The fit ends between 256 and 400 clocks after ``pilot_done``, which leaves more than 100 clocks to the specification's bound of 512, and the weight generator runs at most 64 clocks ahead of the data. A bank becomes active at the first wrap of the weight generator from bin 255 to bin 0 after its fit has ended. A ``pilot_done`` that arrives while a fit runs restarts the fit and sets the fit overrun bit, and no incomplete bank is ever used.
 
 Alignment
 ~~~~~~~~~

@@ -1,0 +1,220 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown on a concrete case, and the plan was changed before the RTL was written. A second reading of the plan raised the cases R1 to R5, and changes to the architecture made since are listed last. Run names refer to the testbench (:doc:`testbench`) and the model's tests (:doc:`model`).
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Each pilot's delay was put on the branch nearest the look direction on its own. An element at +170 degrees from the look phase at one pilot and -170 degrees at the next gets delays almost a period apart, and the quadratic turns the phase through half a turn between them, so the null is lost on that segment.
+     - high
+     - The fitter unwraps each element's sixteen delays before every fit. Pilot 0 is on the branch nearest the look delay, and each later pilot is put within half a period of its lower neighbour, using the table of pilot periods that the solver writes.
+     - model test ``test_null`` on the scenario with an interferer near the main lobe, and its failing twin with the unwrap turned off; bench run ``null``
+   * - DR2
+     - No memory was written after reset, so outputs came from never-written banks and factors, and stayed unknown in four-state simulation. Clearing a factor to zero would divide by zero.
+     - high
+     - After every core reset the solver writes each factor as ``sqrt(delta) I``, capture clears the snapshots, and the pilot stores get the conventional weights, which the partitions fit. Output starts at frame 2. SRAM input registers have no asynchronous reset.
+     - bench run ``init_random``, the sign-off gate runs from random and all-ones states, and the four-state reset simulation
+   * - DR3
+     - With one snapshot slot per pilot, the solver could read a pilot while capture rewrote it, at a phase fixed at reset, so every solve of that pilot mixed two frames.
+     - high
+     - Two slots per pilot, by frame parity. A solve that starts at frame ``F`` reads the slot of frame ``F - 1``, which capture never writes during frame ``F``. Capture has priority on the port.
+     - bench run ``core_reset``, which releases the reset at several phases against the start of frame with pilot data that changes every frame
+   * - DR4
+     - The 160-bit input ran through a 40 um channel between two partitions, with 204 nets against 190 tracks before the clock trunk.
+     - high
+     - A horizontal solver band carries the bus on the whole layer stack, with two partitions north of it and two south. The channels carry almost nothing.
+     - global route of the top at its first floorplan with no overflow in the band, and the floorplan check on pin sides and macro orientation
+   * - DR5
+     - Two 256x32 SRAMs side by side did not fit the centre column, and stacked pairs had a pin edge facing the other macro.
+     - medium
+     - The top's SRAMs sit in one row along each edge of the band, with pins facing its middle.
+     - floorplan check on macro orientation and pin sides, and placement of the top
+   * - DR6
+     - Two or three lanes take four or three clocks a bin, while bins arrive every two clocks with no backpressure.
+     - medium
+     - ``LANES`` is 4. Any smaller value would be listed as a throughput miss.
+     - bench run ``workload``, which prints ``clocks_per_bin`` with every beam matched
+   * - DR7
+     - Reads could fill the output with 256 responses a frame on top of 256 beam words, beyond what the link drains.
+     - medium
+     - One read outstanding, a read that finds one pending is dropped with a sticky bit, and responses take only slots above a reserve of 8.
+     - bench run ``reads``, with back-to-back reads while ``tready`` is throttled
+   * - DR8
+     - The loading element stepped once per solve, so pilot ``p`` was always loaded on element ``p mod 8``.
+     - medium
+     - The loading row of solve ``s`` is on element ``(s div 16) mod 8``, so each pilot's loading cycles over all elements and lies between ``delta lambda^7`` and ``delta``.
+     - model test of the loading over 16 updates of every pilot, and bench run ``null``
+   * - DR9
+     - A core reset alone cleared the link-side output register, so ``m_axis_tvalid`` could fall while ``tready`` was low.
+     - medium
+     - Only ``rst_link_n`` clears the output register. A core reset stops FIFO writes at a clock edge, and the link side drains what was written.
+     - bench runs ``core_reset`` and ``link_reset``, which check that ``tvalid`` holds until its handshake
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A fit longer than 512 clocks, with frame wraps at a fixed phase to ``pilot_done``, could hit a half-written bank at every wrap, so new weights never reached the beams, or old and new segments were mixed.
+     - high
+     - The fit ends within 512 clocks of ``pilot_done``, held by an assertion, and a bank is taken only at a wrap and only when complete. The schedule is tied to frames, so a solve's weights reach the beams three frames after it starts, whatever the reset phase.
+     - the fit assertion in every bench run, and bench run ``core_reset`` at several reset phases
+   * - R2
+     - The output FIFO had no depth and no stated longest stall, so beam words could be lost in mid-frame with no rule for the framer.
+     - medium
+     - The FIFO holds 16 beats. The framer must take 12 beats in every 16 link clocks and stall at most 8 in a row. Beyond that, beam words are dropped to the next bin 0 and a sticky bit is set.
+     - bench runs ``stall_limit`` (no loss at the limits) and ``overflow``
+   * - R3
+     - Bins 241 to 255 lie beyond the last pilot, where an extrapolated quadratic has about 14 times the interior error.
+     - medium
+     - The last segment has its own fit, given in :doc:`beam`.
+     - model test ``test_null``, which includes bins 241 to 255, and bench run ``null``
+   * - R4
+     - An asynchronous core reset could change the FIFO write enable inside its setup window, so the write pointer could capture a mixture of old and new values.
+     - high
+     - ``rst_core_n`` is sampled on ``clk_core``. The sampled value stops FIFO writes, and the core logic enters reset one clock later from a register, so no pointer input changes near a clock edge. The write pointer is never reset by the core reset.
+     - timing of the reset register's paths (recovery and removal) at sign-off, and bench run ``core_reset``
+   * - R5
+     - The fitter was to put pilot 0 on the look-delay branch, but the partition never receives the look delays once a solve overwrites the initial ones.
+     - medium
+     - The solver, which holds the look delays, writes every pilot's delay on the branch nearest the look delay. The fitter unwraps only pilots 1 to 15.
+     - model test ``test_null`` and bench run ``null``
+
+Changes to the architecture
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - change
+     - reason
+     - covered by
+   * - Solves start at even frames from frame 2 on, and output starts at frame 2, counted from the first start of frame after reset.
+     - Every event that decides the beam data falls at a start of frame, with hundreds of clocks of margin, so the expected output does not depend on the reset phase.
+     - bench run ``core_reset``
+   * - The core reset asserts from a register one clock after FIFO writes stop, not asynchronously.
+     - Case R4.
+     - as R4
+   * - A reinitialization keeps the snapshots and changes the beams over without a gap.
+     - Clearing a slot while capture writes it would race, and the snapshots are valid data.
+     - bench run ``config``
+
+Review of the changed plan
+--------------------------
+
+The changes above were reviewed in the same way, by a reviewer given only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With only upper bounds on the solve and the fit, a fast solve put weights into the beams at ``F + 2`` and a slow one at ``F + 4``, and a solve's writes could meet the previous fit.
+     - high
+     - Every slot takes exactly ``SOLVE_CLOCKS`` (900 to 1,000) and ends with its writes and ``pilot_done``. The fit ends 256 to 400 clocks later and the generator runs at most 64 clocks ahead, so the bank is taken at the wrap into ``F + 3``. Periods are written at the end of the slot too.
+     - the fit-time assertion, and bench runs ``solver`` and ``config`` against the model
+   * - C2
+     - At exactly 12 beats in every 16 link clocks the link drains no faster than beam words arrive, so a read response raises the FIFO level for good and later responses starve.
+     - high
+     - The framer takes at least 26 beats in every 32 link clocks and stalls at most 6 in a row. Responses are written within 128 clocks.
+     - bench runs ``reads`` and ``stall_limit``
+   * - C3
+     - Output could start at frame 1 or 3 depending on the reset phase.
+     - medium
+     - The egress writes beam words only from bin 0 of frame 2, and initialization ends early enough for the bank to be in use before that wrap.
+     - bench run ``core_reset`` at several phases
+   * - C4
+     - Clearing the snapshots after reset could wipe pilots that capture had already written.
+     - medium
+     - Capture skips the clear of every pilot and slot it has written since reset, and the clear ends in about 260 clocks.
+     - bench run ``core_reset``
+   * - C5
+     - A solve could still read slot 1 when frame ``F + 1`` starts to rewrite it.
+     - medium
+     - The solver reads its snapshot in the first 64 clocks of its slot. Slot 0 is written but not read under this schedule.
+     - bench run ``solver``
+   * - C6
+     - A link reset that reached the write side through a plain synchronizer let the write side sample a read pointer already cleared, and see a false full.
+     - medium
+     - The write side's reset asserts asynchronously with the link side's. A response that meets a link reset is lost and its read counts as answered. A link reset never sets ``OUTPUT_OVERFLOW``.
+     - bench run ``link_reset``
+   * - C7
+     - With only the core reset pulsed at power-on, the write pointer stayed unknown.
+     - medium
+     - Both resets are asserted together at power-on with both clocks running.
+     - four-state reset simulation
+   * - C8
+     - The framer rule could be read as a sliding or a fixed window, and two benches would differ.
+     - medium
+     - Stated as any 32 consecutive link clocks, with the worst pattern given.
+     - bench run ``stall_limit``
+   * - C9
+     - Requests that meet in one clock (a beat at the edge the reset ends, a write just before a commit, a read as its predecessor's response is written, a status read just after a fault) had no stated outcome.
+     - medium
+     - Each is given to the edge in :doc:`top`, and the model follows it.
+     - model tests of the stream, and bench runs ``config``, ``reads`` and ``errors``
+   * - C10
+     - After a reinitialization, the next pilot could be read as ``s mod 16`` of the old count or as pilot 0.
+     - medium
+     - The count returns to 0, so the next solve is of pilot 0 at ``F0 + 2``, with ``F0`` the frame of the reinitialization.
+     - bench run ``config``
+   * - C11
+     - A carrier change rewrote the periods, but the partition's rule allowed only 16 words a solve.
+     - medium
+     - A solve writes the periods before its 16 words when its commit changed the carrier.
+     - bench run ``config``
+   * - C12
+     - The packing of one partition's missing word was undefined.
+     - medium
+     - The egress follows ``u_beam0``. The four partitions see the same bins and resets, so they output the same bins.
+     - every bench run
+   * - C13
+     - ``SOLVED`` had no exact frame.
+     - low
+     - It rises at the end of solve 15, in frame ``F0 + 32``.
+     - bench run ``solver``
+   * - C14
+     - The top's four core chains hold at most 6,000 flops, and the register file and FIFO alone take about 4,700.
+     - low
+     - Open until the first synthesis count, which is recorded in :doc:`plan`.
+     - scan chain check
+   * - C15
+     - The FIFO's storage-to-link paths had no bound.
+     - low
+     - Every path from ``clk_core`` to ``clk_link`` is bounded by ``set_max_delay`` at 6.666 ns.
+     - sign-off timing, check ``constrained``
+   * - C16
+     - The band's own grid and the top SRAMs' nets were left out of the track count.
+     - low
+     - The track count in :doc:`plan` includes them.
+     - global route of the top
+   * - C17
+     - ``CARRIER_BIN`` of 0 or 1 overflows the period, the SRAM read margin was taken at the lightest clock slew, and the loading bound failed just after initialization.
+     - low
+     - The register's range is stated, the margin is taken at 0.4 ns clock slew, and the loading bound is stated with its transient.
+     - model tests

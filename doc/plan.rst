@@ -1,0 +1,196 @@
+Specification
+=============
+
+horncastle-nsb is the frequency-interpolated null-steering beamformer of a multibeam payload chip. One instance serves one eight-element feed cluster and forms four beams from a channelized input of 256 bins a frame. The weights are solved exactly at the sixteen pilot bins of each frame and interpolated in gain and delay between them. The block closes on IHP SG13G2 at 150 MHz under the project's space grade, at about 128,000 placed cells and sixteen SRAMs.
+
+The ports, formats, registers and reset behaviour are in :doc:`interface`. The solver is described in :doc:`solver`, the partition in :doc:`beam`, the top-level units in :doc:`top`, the reference model in :doc:`model` and the testbench in :doc:`testbench`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``nsb_top``
+     - 1
+     - ingress, configuration, capture, solver with its CORDIC, egress and output FIFO, four 256x32 SRAMs
+   * - partition
+     - ``nsb_beam``
+     - ``u_beam0`` to ``u_beam3``
+     - pilot store, fit, coefficient banks, interpolator, phase, weight FIFO, four lanes, combiner, one 256x32 and two 256x64 SRAMs
+
+The partition is hardened once and placed four times. ``LANES`` is 4, the only value that keeps one bin every two clocks. With fewer lanes a bin takes ``8 / LANES`` clocks while bins arrive every two, so bins would be lost.
+
+Data flow
+---------
+
+A bin beat enters the input register at the west end of the solver band and is registered again in the hub at the die centre, beside the partitions' pins. Each partition multiplies the eight samples by eight complex weights in four lanes over two clocks and sums them. The four beam words are packed into one 128-bit word, written into an asynchronous FIFO and sent on ``clk_link`` from the east end of the band.
+
+The weights come from the pilots. Capture stores each pilot bin's snapshot. Every 1,024 clocks the solver updates one pilot's QR factor by Givens rotations, solves each beam's unit-gain constraint on it, converts the weights to a gain and a delay per element, and writes them into every partition's pilot store. The partition unwraps the delays, fits a quadratic per segment of 16 bins, and evaluates gain and delay at every bin by forward differences. The phase is the bin frequency times the delay, and a CORDIC turns gain and phase into the complex weight.
+
+Latency
+-------
+
+The specification's limit is 13 clocks from the input register to the output FIFO write. An RTL assertion holds the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clocks
+   * - hub register
+     - 1
+   * - partition input register
+     - 1
+   * - lane operand select
+     - 1
+   * - complex multiply
+     - 2
+   * - lane adder tree
+     - 1
+   * - pass accumulation
+     - 2
+   * - rounding and partition output register
+     - 1
+   * - beam packing
+     - 1
+   * - FIFO write
+     - 1
+   * - total
+     - 11
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - 6.666 ns
+     - 40 ns
+     - 0.2 ns
+     - 0.05 ns
+   * - ``clk_link``
+     - 10 ns
+     - 40 ns
+     - 0.3 ns
+     - 0.05 ns
+
+``clk_core`` runs at twice the channelizer's 75 MS/s. The two clocks are asynchronous, and the only data crossing is the output FIFO. Its Gray pointers pass through two-stage synchronizers and are bounded by ``set_max_delay -ignore_clock_latency`` at 6.666 ns, the faster period. The resets cross through their own synchronizers.
+
+The ``clk_core`` pin is on the west edge in the band. Its trunk runs along the band to the partitions' clock pins near the die centre, and its trunks from the root to the last buffer level above the leaves use a non-default rule of double width and spacing on Metal4 and Metal5, at both levels. The ``clk_link`` pin is on the east edge in the band and feeds only the link side of the FIFO. The limits are 0.7 ns of skew across the hierarchy and 5.1 ns of insertion delay, from the ``clk_core`` port to every register of both levels.
+
+Clock gates are the kit's ``sg13g2_slgcp_1``, held open by ``scan_en``. They gate the configuration and factor registers, the solver between solves, the fitter, and the weight path while its FIFO is full.
+
+Modes and corners
+-----------------
+
+The functional mode ``func`` and the scan shift mode ``shift`` are timed at ``slow_1p08V_125C`` with maximum RC, ``typ_1p20V_25C``, and ``fast_1p32V_m40C`` with minimum RC. In shift both clocks are 40 ns (25 MHz) and ``scan_en`` and ``scan_mode`` are held high by case analysis.
+
+Grade
+-----
+
+The grade is derived from the installed kit at build time by ``scripts/grade``, and it only tightens the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+   * - every ``max_capacitance`` at 80% of the kit's value, every ``max_transition`` at most 0.8 ns
+     - Liberty copies of the cells and SRAMs, used by synthesis, the flow and sign-off
+   * - 0.8 ns maximum transition on data nets and 0.4 ns on clock nets
+     - SDC
+   * - cell derate 1.134 late (5% OCV times 8% aging) and 0.95 early, nets 5% both ways
+     - SDC
+   * - double width and spacing on Metal4 and Metal5 for clock trunks
+     - clock tree stage, both levels
+
+The aging derate is applied to data and launch clock paths in setup and to capture clock paths in hold, which is what a late derate on every cell delay gives.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+The slow-corner clock-to-output of both SRAMs is 5.13 ns at a light load, 5.82 ns with the late derate. With 0.2 ns of uncertainty this leaves about 0.6 ns for the wire and the setup time of the register that takes the read data. Read data therefore goes into a register beside the macro, with no logic between, and that register is on the macro's clock leaf. Address hold is 0.85 ns at the slow corner and 0.34 ns at the fast one.
+
+Floorplan
+---------
+
+The die is about 3,000 by 2,000 um (6.0 mm2, 1.5:1), under the specification's 7 mm2. A horizontal solver band about 350 um tall runs from the west edge to the east edge through the middle. P0 and P1 sit north of it and P2 and P3 south of it, so that the 160-bit input runs along the band on the whole layer stack and never through a channel between partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - placement
+   * - partition
+     - 1,470 x 816
+     - ``u_beam0`` R0 (north-west), ``u_beam1`` MY (north-east), ``u_beam2`` MX (south-west), ``u_beam3`` R180 (south-east), so that every pin edge faces the band
+   * - channel between partitions
+     - 40
+     - plain vertical channels
+   * - solver band
+     - 3,000 x 350
+     - input register at the west end, hub at the centre, egress and FIFO towards the east end, two 256x32 along each edge of the west part with pins facing the middle
+
+Inside a partition, in its own coordinates, ``u_coef0`` and ``u_pilot`` sit side by side along the north edge with their pins facing south. ``u_coef1`` sits in MX at the west end of the south edge with its pins facing north. The partition's pins take the east part of the south edge. The lanes sit near the pins, and the interpolator and phase units between the two banks, so the 160-bit bus reaches the lanes without crossing an SRAM strip.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - 256x32 SRAM
+     - 416.64 x 118.78 um, 0.049 mm2
+   * - 256x64 SRAM
+     - 784.48 x 118.78 um, 0.093 mm2
+   * - partition outline
+     - 1.20 mm2
+   * - partition SRAMs
+     - 0.236 mm2
+   * - partition placeable area after SRAMs and halos
+     - about 0.93 mm2
+   * - partition cells at 66%
+     - about 0.62 mm2
+   * - two partitions and a channel across the die
+     - 2 x 1,470 + 40 = 2,980 um
+   * - two partitions and the band up the die
+     - 2 x 816 + 350 = 1,982 um
+
+The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,201 um of its 1,470. The band's two SRAM rows take 238 um of its height and leave 112 um between them.
+
+Routing resources
+~~~~~~~~~~~~~~~~~
+
+Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, Metal3 and Metal5 give 833 tracks each. Past the top's SRAMs, which block Metal1 to Metal4, the bus has 266 Metal3 tracks between the rows and Metal5 above them, shared with the grid and the clock trunk. The bus needs 165 of them, and the pilot write and beam buses to the hub another 320. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
+
+Utilization is 66% in the partitions, for die cost, and about 55% in the band.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5, with Metal5 and TopMetal1 for their grid and their supply pins on TopMetal1. The top also routes on TopMetal1, and TopMetal2 carries its power straps.
+
+Power
+-----
+
+Partitions use Metal1 rails with Metal5 and TopMetal1 straps, and Metal5 stripes across the SRAMs' Metal4 supply pins. The top adds TopMetal2 straps over the whole die and joins them to the partitions' TopMetal1 by ``add_pdn_connect``. The static IR-drop limit of 2.5% per rail is shared between the levels, since their drops add: 1.5% inside a partition and 1.0% at the top.
+
+Scan
+----
+
+Scan is full, with mux-D flops, and every chain stays in one clock domain and under 1,500 flops. A partition has eight chains, and the top has four on ``clk_core`` and one on ``clk_link``, which gives the 37 scan ports. No chain ends on the first stage of a synchronizer. Scan ports are declared in the RTL, with outputs tied low until the chains are stitched.
