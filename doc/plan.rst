@@ -121,7 +121,7 @@ The aging derate is applied to data and launch clock paths in setup and to captu
 SRAM read margin
 ~~~~~~~~~~~~~~~~
 
-The slow-corner clock-to-output of both SRAMs is 5.13 ns at a light load, 5.82 ns with the late derate. With 0.2 ns of uncertainty this leaves about 0.6 ns for the wire and the setup time of the register that takes the read data. Read data therefore goes into a register beside the macro, with no logic between, and that register is on the macro's clock leaf. Address hold is 0.85 ns at the slow corner and 0.34 ns at the fast one.
+The slow-corner clock-to-output of both SRAMs is 5.13 ns with a sharp clock and a light load, and 5.92 to 5.98 ns with the late derate at the 0.2 to 0.4 ns clock slew of a built tree. With 0.2 ns of uncertainty this leaves about 0.5 ns for the wire and the setup time of the register that takes the read data. Read data therefore goes into a register beside the macro, with no logic between, and that register is on the macro's clock leaf. Address hold is 0.92 to 1.11 ns at the slow corner over the same slews.
 
 Floorplan
 ---------
@@ -176,7 +176,7 @@ The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,201 um of i
 Routing resources
 ~~~~~~~~~~~~~~~~~
 
-Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, Metal3 and Metal5 give 833 tracks each. Past the top's SRAMs, which block Metal1 to Metal4, the bus has 266 Metal3 tracks between the rows and Metal5 above them, shared with the grid and the clock trunk. The bus needs 165 of them, and the pilot write and beam buses to the hub another 320. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
+Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, Metal3 and Metal5 give 833 tracks each. The top's SRAMs block Metal1 to Metal4 in their rows, and each has about 110 signal pins on its edge facing the middle, so the 112 um between the rows (266 Metal3 tracks) also carries about 430 nets of those SRAMs, mostly vertical within their own length. The bus (165 nets) therefore runs along the band on Metal5 above the SRAM rows, where the band's grid takes one strap in every 30 or so tracks, and on Metal3 east of the SRAMs. The pilot write buses (170 nets) and the beam buses (152 nets) run vertically from the hub into the partitions' pin regions on Metal2 and Metal4. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
 
 Utilization is 66% in the partitions, for die cost, and about 55% in the band.
 
