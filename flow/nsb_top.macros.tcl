@@ -60,4 +60,10 @@ foreach upper $north_row lower $south_row {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# the top's cells stay in the band, so the channels and the margins beside the partitions keep no rows
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($band_bottom * $dbu) || [$box yMax] > round($band_top * $dbu)} { odb::dbRow_destroy $row }
+}
+
 save_stage 2_macros

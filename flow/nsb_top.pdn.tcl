@@ -11,9 +11,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # band rails and straps, with TopMetal2 over the whole die
+# One pair of TopMetal1 straps sits in the middle of each channel, since only they join the TopMetal2 straps
+# over the partitions to those over the band. The other pairs repeat from there across the band.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set beam_width [expr {[[[ord::get_db] findMaster $partition] getWidth] / double($dbu)}]
+set channel_middle [expr {$edge_gap + $beam_width + $channel / 2}]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set strap_offset [expr {fmod($channel_middle - $core_left - $pair_width / 2, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -31,13 +31,14 @@ set beam_utilization 0.66
 
 # macro placement
 set macro_halo 10
-set band_sram_gap 6
+set band_sram_gap 2
 set band_sram_west 80
 set band_sram_spacing 40
 
 # pins
-# Partition pins take the east part of its south edge, clear of the south bank.
-set beam_pin_span {840 1440}
+# Partition pins take the east part of its south edge, clear of the south bank here and of the band SRAMs at
+# the top.
+set beam_pin_span {980 1460}
 set pin_layers_horizontal Metal3
 set pin_layers_vertical Metal4
 
@@ -49,8 +50,9 @@ set top_signal_layers Metal2-TopMetal1
 set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 75.6
+set strap_spacing 6.0
 set metal5_strap_width 1.8
-set metal5_strap_pitch 20.0
+set metal5_strap_pitch 40.0
 set top_strap_width 4.0
 set top_strap_pitch 75.6
 
