@@ -64,6 +64,8 @@ Checks
      - while ``rst_link_n`` is high, a beat that is not accepted keeps ``m_axis_tvalid`` high and ``tdata``, ``tuser`` and ``tlast`` unchanged at the next link edge
    * - link reset
      - ``m_axis_tvalid`` is low at every link edge while ``rst_link_n`` is low
+   * - known values
+     - after the first link reset, ``m_axis_tvalid`` is never unknown, nor any bit of a valid beat (four-state simulation)
    * - reset meets a held beat
      - at each core reset of ``core_reset`` and each link reset of ``link_reset``, ``m_axis_tvalid`` is high and ``m_axis_tready`` low
    * - completeness
@@ -190,8 +192,11 @@ Run settings
      - FIRST LAST
      - frames whose beam data is not compared
    * - ``null``
-     - 1
-     - read ``null.hex`` (always for the run ``null``)
+     - N
+     - ``null.hex`` holds N measuring bins (always read in the run ``null``)
+   * - ``null_frames``
+     - FRAME ...
+     - the frames that ``null.hex`` may measure
 
 Figures
 ~~~~~~~
@@ -243,6 +248,8 @@ Before the RTL existed, the testbench ran against a small behavioural stand-in f
      - ``m_axis_tvalid fell before its handshake``
    * - stand-in changes ``tdata`` of a held beat
      - ``output beat changed before its handshake``
+   * - stand-in sends an unknown ``tdata`` bit (four-state simulator)
+     - ``output beat with unknown bits``
    * - stand-in keeps ``tvalid`` through a link reset
      - ``m_axis_tvalid high while rst_link_n is low``
    * - stand-in loses one beam word without cause

@@ -64,6 +64,8 @@ module nsb_tb;
   bit core_reset_stall = 1'b0;
   int expect_loss = 0;
   bit with_nulls = 1'b0;
+  int expected_nulls = -1;
+  int null_frames [$];
   bit running = 1'b0;
   bit stim_done = 1'b0;
 
@@ -173,6 +175,10 @@ module nsb_tb;
         monitor.nodata_last = second;
       end else if (key == "null") begin
         with_nulls = first != 0;
+        expected_nulls = first;
+      end else if (key == "null_frames") begin
+        for (int i = 1; i < words.size(); i++)
+          null_frames.push_back(number(words[i]));
       end else begin
         fail({"unknown setting in ", path, ": ", key});
       end
@@ -190,6 +196,21 @@ module nsb_tb;
       fail({"stimulus shorter than its cycles setting: ", path});
     if (cycles < MAX_CYCLES && stim[cycles][167:165] != 3'b111)
       fail({"stimulus longer than its cycles setting: ", path});
+  endtask
+
+  // measuring bins against the case's own count and frame list
+  task automatic check_nulls();
+    bit listed;
+    if (expected_nulls > 0 && expected_nulls != monitor.null_count)
+      fail($sformatf("null.hex has %0d lines, case.txt says %0d", monitor.null_count, expected_nulls));
+    for (int i = 0; i < monitor.null_count && null_frames.size() > 0; i++) begin
+      listed = 1'b0;
+      foreach (null_frames[j])
+        if (null_frames[j] == int'(monitor.nulls[i][103:88]))
+          listed = 1'b1;
+      if (!listed)
+        fail($sformatf("null.hex measures frame %0d, which null_frames does not list", monitor.nulls[i][103:88]));
+    end
   endtask
 
   // frame starts after the last release, as the frame numbers of the expected files count them
@@ -246,6 +267,8 @@ module nsb_tb;
       fail($sformatf("beams.hex has %0d lines, case.txt says %0d", monitor.beam_count, expected_beams));
     if (expected_reads >= 0 && expected_reads != monitor.read_count)
       fail($sformatf("reads.hex has %0d lines, case.txt says %0d", monitor.read_count, expected_reads));
+    if (with_nulls)
+      check_nulls();
     find_frames();
     plan_stalls();
     $display("run %s: %0d cycles, %0d beam beats, %0d read responses expected", test, cycles, monitor.beam_count, monitor.read_count);

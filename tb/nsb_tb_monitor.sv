@@ -295,6 +295,10 @@ module nsb_tb_monitor (
   always @(posedge clk_link) begin
     if (loss_open && $realtime > loss_until)
       loss_open = 1'b0;
+    if (armed && $isunknown(m_axis_tvalid))
+      fail("m_axis_tvalid unknown after reset");
+    if (armed && m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+      fail("output beat with unknown bits");
     if (!rst_link_n) begin
       if (armed && m_axis_tvalid)
         fail("m_axis_tvalid high while rst_link_n is low");
