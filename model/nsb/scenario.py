@@ -1,5 +1,5 @@
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -62,8 +62,6 @@ class Scenario:
     noise_power: float = 1.0
     loading_db: float = 0.0
     carrier_bin: int = CARRIER_BIN
-    note: str = ""
-    unwrap_element: tuple = field(default=None)
 
     @property
     def frequencies(self):
@@ -106,14 +104,19 @@ class Scenario:
             result += self.interferer_power(source) * a[:, :, None] * a[:, None, :].conj()
         return result
 
-    def snapshot(self, rng, frequency, sources=None, noise=True):
-        """One bin of the channelizer output: random-phase interferers plus noise, as 8 (I, Q) 10-bit pairs."""
+    def snapshot(self, rng, frequency, sources=None, noise=True, constant_envelope=False):
+        """One bin of the channelizer output, interferers plus noise, as 8 (I, Q) 10-bit pairs.
+
+        The interferers have a Gaussian envelope, or with constant_envelope their rms amplitude at a random phase."""
         if sources is None:
             sources = self.interferers
         x = np.zeros(ELEMENTS, dtype=complex)
         for source in sources:
             power = self.interferer_power(source)
-            amplitude = math.sqrt(power / 2.0) * complex(rng.standard_normal(), rng.standard_normal())
+            if constant_envelope:
+                amplitude = math.sqrt(power) * np.exp(2j * np.pi * rng.uniform())
+            else:
+                amplitude = math.sqrt(power / 2.0) * complex(rng.standard_normal(), rng.standard_normal())
             x += amplitude * steering(frequency, source.delays(self.carrier_bin))[0]
         if noise:
             x += math.sqrt(self.noise_power / 2.0) * (rng.standard_normal(ELEMENTS) + 1j * rng.standard_normal(ELEMENTS))
@@ -138,3 +141,23 @@ MAIN_LOBE = Scenario("main_lobe", LOOKS, [Source(0.07, 0.045, 40.0), Source(0.02
 WIDEBAND = Scenario("wideband", LOOKS, [Source(0.14, -0.02, 45.0), Source(-0.12, -0.08, 45.0)])
 SEVERAL = Scenario("several", LOOKS, [Source(0.10, 0.09, 35.0), Source(-0.11, 0.0, 40.0), Source(0.0, -0.12, 30.0)])
 SCENARIOS = [MAIN_LOBE, WIDEBAND, SEVERAL]
+
+# bench case: the main-lobe interferer alone, at a constant envelope of 400 LSB, because one update per
+# pilot learns one direction only
+NULL_AMPLITUDE = 400.0
+NULL_NOISE = 0.1
+NULL_CASE = Scenario("null", LOOKS, [Source(0.07, 0.045, 10.0 * math.log10(NULL_AMPLITUDE ** 2 / NULL_NOISE))],
+                     noise_power=NULL_NOISE)
+
+
+def principal_snapshots(scenario, frequency):
+    """Snapshots that rebuild the interferers' covariance at one frequency, one principal component each.
+
+    Fed in turn, each once every K updates, they give a factor whose data part is the true interferer
+    covariance over (1 - lambda), so the noise enters only as loading."""
+    vectors = scenario.interferer_vectors(frequency)
+    covariance = sum(scenario.interferer_power(s) * a[0][:, None] * a[0][None, :].conj()
+                     for s, a in zip(scenario.interferers, vectors))
+    values, bases = np.linalg.eigh(covariance)
+    count = len(scenario.interferers)
+    return [quantize(math.sqrt(count * values[-1 - k]) * bases[:, -1 - k]) for k in range(count)]
