@@ -46,7 +46,7 @@ The input stream never stops for a reset, as a channelizer's would not. Every ge
 Framer
 ~~~~~~
 
-The framer works in blocks of 16 link clocks. In the ``random`` mode each block holds ``tready`` low for 0 to 4 clocks at random places, so that at least 12 beats can pass in every block and at most 8 clocks are low in a row. The ``limit`` mode sits exactly on both limits: four low clocks at the end of one block and four at the start of the next, 8 in a row every 32 clocks. The ``high`` mode never stalls. A stall of a run's settings holds ``tready`` low for a number of link clocks, keeps it high for 16 clocks after, and keeps it high for 9 clocks before, so that a stall of 8 stays within the limits.
+The framer decides ``tready`` at every link clock so that at most 6 of any 32 consecutive link clocks are low and at most 6 are low in a row. In the ``random`` mode a stall starts with a chance of one in eight where the window allows it and goes on with a chance of two in three, up to either limit. The ``limit`` mode repeats the worst pattern, 6 clocks low and 26 high. The ``high`` mode never stalls. A stall of a run's settings holds ``tready`` low for a number of link clocks and keeps it high for the 32 clocks before, so that a stall of 6 stays within the limits.
 
 Checks
 ------
@@ -72,6 +72,8 @@ Checks
      - every expected line has been received within 40 us of the end of the stimulus, and no beat follows in the next 2 us
    * - case files
      - each file exists, the stimulus has exactly ``cycles`` lines, and the line counts agree with ``case.txt``
+   * - framer
+     - outside a stall meant to overflow, ``tready`` as sampled is low in at most 6 of the last 32 link clocks and at most 6 in a row
    * - watchdog
      - a run ends by the length of its stimulus plus 200 us (``+watchdog_ns`` sets another limit)
 
@@ -80,12 +82,12 @@ A run that passes prints ``BENCH PASS`` as its last line. Any failed check print
 Allowed loss
 ~~~~~~~~~~~~
 
-Beam words may be lost only after a link reset and after a stall longer than 8 link clocks. Each such event opens a window that closes 12 us after the event ends and allows one resynchronization. A frame that is received in part may then be followed by bin 0 of a later expected frame, at most ``max_skip`` whole frames beyond the next one. Outside a window, and after its one resynchronization, every beat must be the next expected one. Frames are counted by the expected file, which starts a frame at each bin 0 and at each change of frame number, so the frame that a core reset cuts short counts as a frame.
+Beam words may be lost only after a link reset and after a stall longer than 6 link clocks. Each such event opens a window that closes 12 us after the event ends and allows one resynchronization. A frame that is received in part may then be followed by bin 0 of a later expected frame, at most ``max_skip`` whole frames beyond the next one. Outside a window, and after its one resynchronization, every beat must be the next expected one. Frames are counted by the expected file, which starts a frame at each bin 0 and at each change of frame number, so the frame that a core reset cuts short counts as a frame.
 
 Read groups
 ~~~~~~~~~~~
 
-The specification bounds the time from a read to its response by 64 clocks but does not fix it, so a read that follows another within 64 clocks may be answered or dropped. For the addresses listed as read groups of a run, a run of equal expected responses may be matched by any number of equal responses from one on. Every read group reads a register that keeps its value through the group.
+The specification bounds the time from a read to its response by 128 clocks but does not fix it, so a read that follows another within 128 clocks may be answered or dropped. Every other read of the generated runs comes more than 128 clocks after the one before. For the addresses listed as read groups of a run, a run of equal expected responses may be matched by any number of equal responses from one on. Every read group reads a register that keeps its value through the group.
 
 Runs
 ----
@@ -122,11 +124,11 @@ Runs
      - output starts at bin 0 of frame 2 after each reset, and every register holds its reset value
      - DR2
    * - ``config``
-     - ``REINIT`` with new look directions, solver settings written during a solve and committed, ``CONTROL`` read while requests pend, writes to read-only and unmapped addresses, every register read back, ``READ_DROPPED`` set by back-to-back reads and cleared by a write of one, a new ``CARRIER_BIN`` with ``REINIT``
-     - every beam and response; the beam data of frames 17 and 18, where the new carrier meets pilot delays unwrapped with the old one, is left unchecked (``nodata``)
+     - ``REINIT`` with new look directions, solver settings written during a solve and committed, ``CONTROL`` read while requests pend, writes to read-only and unmapped addresses, every register read back, ``READ_DROPPED`` set by back-to-back reads and cleared by a write of one, a new ``CARRIER_BIN`` with ``REINIT`` in frame 21
+     - every beam and response; the beam data of frames 23 and 24, where the new carrier meets pilot delays unwrapped with the old one, is left unchecked (``nodata``)
      - R1
    * - ``reads``
-     - pairs of reads two clocks apart, then a read in every free cycle for a whole frame, with the framer random; ``STATUS`` cleared and spaced reads after
+     - pairs of reads two clocks apart, then a read in every free cycle for a whole frame, with the framer random; ``STATUS`` cleared and reads 140 clocks apart after
      - every beam word, every response, ``READ_DROPPED``
      - DR7
    * - ``errors``
@@ -138,11 +140,11 @@ Runs
      - a resynchronization at a later bin 0 with whole frames after it; ``OUTPUT_OVERFLOW`` set in the next ``STATUS`` read and cleared by a write of one
      - R2
    * - ``stall_limit``
-     - framer at exactly its limits for 9 frames
-     - no beam word lost, ``OUTPUT_OVERFLOW`` still clear
+     - framer at exactly its limits (6 low, 26 high) for 9 frames, two reads a frame
+     - no beam word lost, every response, ``OUTPUT_OVERFLOW`` still clear
      - R2
 
-The model knows nothing of ``m_axis_tready`` or the link reset, so the ``overflow`` run marks the ``STATUS`` read after the stall (``overflow_read``) as expecting ``OUTPUT_OVERFLOW`` in addition to the model's value. At exactly the framer's limits the link drains 75 million beats a second, no more than the beam words need, so a read response never drains again. The ``stall_limit`` run therefore reads only once, at its end.
+The model knows nothing of ``m_axis_tready`` or the link reset, so the ``overflow`` run marks the ``STATUS`` read after the stall (``overflow_read``) as expecting ``OUTPUT_OVERFLOW`` in addition to the model's value.
 
 Run settings
 ~~~~~~~~~~~~
@@ -172,10 +174,10 @@ Run settings
      - ``tready`` low for CLOCKS link clocks from the time of stimulus line CYCLE
    * - ``link_reset``
      - CYCLE CLOCKS
-     - ``rst_link_n`` low for CLOCKS link clocks from 2.9 ns after stimulus line CYCLE, with ``tready`` low for the 4 link clocks before
+     - ``rst_link_n`` low for CLOCKS link clocks from 2.9 ns after stimulus line CYCLE, with ``tready`` low for 6 link clocks from 4 before
    * - ``core_reset_stall``
      - 1
-     - ``tready`` low for 8 link clocks around each core reset after the first
+     - ``tready`` low for 6 link clocks from 4 before each core reset after the first
    * - ``max_skip``
      - N
      - whole frames that one resynchronization may skip (default 1)
@@ -265,7 +267,9 @@ Before the RTL existed, the testbench ran against a small behavioural stand-in f
    * - a link reset before any output, a core reset before any output with ``core_reset_stall``
      - ``link reset at cycle 100 met no held output beat``, ``core reset at cycle 700 met no held output beat``
    * - read groups removed from ``reads``
-     - ``read response 79 differs from the model``
+     - ``read response 51 differs from the model``
+   * - two planned stalls of 6 link clocks, 2 core clocks apart
+     - ``the framer broke the specification's limits``
    * - a ``null.hex`` bin that is never output
      - ``null bin of frame 25349 bin 0 never received``
 

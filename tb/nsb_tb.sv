@@ -16,7 +16,7 @@ module nsb_tb;
   logic [159:0] s_axis_tdata = '0;
   logic [2:0] s_axis_tuser = '0;
   logic m_axis_tvalid;
-  logic m_axis_tready = 1'b0;
+  logic m_axis_tready = 1'b1;
   logic [127:0] m_axis_tdata;
   logic [1:0] m_axis_tuser;
   logic m_axis_tlast;
@@ -240,13 +240,13 @@ module nsb_tb;
       for (int c = 1; c < cycles; c++)
         if (!stim[c][164] && stim[c - 1][164] && forced_count < MAX_EVENTS) begin
           stall_start[forced_count] = cycle_time(c) - 4.0 * LINK_PERIOD;
-          stall_clocks[forced_count] = 8;
+          stall_clocks[forced_count] = 6;
           forced_count++;
         end
     for (int i = 0; i < link_reset_count; i++)
       if (forced_count < MAX_EVENTS) begin
         stall_start[forced_count] = cycle_time(link_reset_cycle[i]) - 4.0 * LINK_PERIOD;
-        stall_clocks[forced_count] = 8;
+        stall_clocks[forced_count] = 6;
         forced_count++;
       end
   endtask
@@ -357,15 +357,18 @@ module nsb_tb;
     end
   end
 
-  // framer: blocks of 16 link clocks with at most 4 low, so at most 8 low in a row
+  // framer: at most 6 low in any 32 link clocks, at most 6 in a row
+  localparam int WINDOW = 32;
+  localparam int MAX_LOW = 6;
+
   int unsigned random_state = 1;
-  int block_position = 0;
-  logic [15:0] block_mask = '1;
+  logic [WINDOW-2:0] history = '1;
+  int low_run = 0;
   int low_left = 0;
-  int high_left = 0;
+  int position = 0;
   int next_stall = 0;
   bit stalls_sorted = 1'b0;
-  bit odd_block = 1'b0;
+  bit ready = 1'b1;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -374,14 +377,13 @@ module nsb_tb;
     return random_state;
   endfunction
 
-  function automatic logic [15:0] random_block();
-    logic [15:0] mask;
-    int lows;
-    mask = '1;
-    lows = int'(next_random() % 5);
-    for (int i = 0; i < lows; i++)
-      mask[next_random() % 16] = 1'b0;
-    return mask;
+  function automatic int lows_in_history();
+    int count;
+    count = 0;
+    for (int i = 0; i < WINDOW - 1; i++)
+      if (!history[i])
+        count++;
+    return count;
   endfunction
 
   task automatic sort_stalls();
@@ -409,36 +411,34 @@ module nsb_tb;
 
     if (next_stall < forced_count && $realtime >= stall_start[next_stall]) begin
       low_left = stall_clocks[next_stall];
-      high_left = 16;
-      if (stall_clocks[next_stall] > 8)
+      if (stall_clocks[next_stall] > MAX_LOW)
         monitor.open_loss($realtime + stall_clocks[next_stall] * LINK_PERIOD + 12000.0);
       next_stall++;
     end
 
-    if (block_position == 0) begin
-      if (tready_mode == "limit")
-        block_mask = odd_block ? 16'hfff0 : 16'h0fff;
-      else if (tready_mode == "random")
-        block_mask = random_block();
+    // a planned stall takes the whole window, so the clocks before it stay high
+    if (low_left > 0) begin
+      ready = 1'b0;
+      low_left--;
+    end else if (next_stall < forced_count && stall_start[next_stall] - $realtime < WINDOW * LINK_PERIOD) begin
+      ready = 1'b1;
+    end else if (tready_mode == "limit") begin
+      ready = position >= MAX_LOW;
+    end else if (tready_mode == "random") begin
+      if (low_run >= MAX_LOW || lows_in_history() >= MAX_LOW)
+        ready = 1'b1;
+      else if (low_run > 0)
+        ready = next_random() % 3 == 0;
       else
-        block_mask = '1;
-      odd_block = !odd_block;
+        ready = next_random() % 8 != 0;
+    end else begin
+      ready = 1'b1;
     end
 
-    if (low_left == 0 && high_left == 0 && next_stall < forced_count && stall_start[next_stall] - $realtime < 9.0 * LINK_PERIOD) begin
-      m_axis_tready <= 1'b1;
-    end else if (low_left > 0) begin
-      m_axis_tready <= 1'b0;
-      low_left--;
-    end else if (high_left > 0) begin
-      m_axis_tready <= 1'b1;
-      high_left--;
-      if (high_left == 0)
-        block_position = 15;
-    end else begin
-      m_axis_tready <= block_mask[block_position];
-    end
-    block_position = (block_position + 1) % 16;
+    m_axis_tready <= ready;
+    low_run = ready ? 0 : low_run + 1;
+    history = {history[WINDOW-3:0], ready};
+    position = (position + 1) % WINDOW;
   end
 
   // end of run

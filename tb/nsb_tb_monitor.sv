@@ -291,6 +291,17 @@ module nsb_tb_monitor (
     reads_received++;
   endtask
 
+  // the framer's own limits, except in a stall meant to overflow
+  logic [31:0] ready_history = '1;
+  int ready_run = 0;
+
+  always @(posedge clk_link) begin
+    ready_history = {ready_history[30:0], m_axis_tready};
+    ready_run = m_axis_tready ? 0 : ready_run + 1;
+    if (armed && !loss_open && ($countones(~ready_history) > 6 || ready_run > 6))
+      fail($sformatf("the framer broke the specification's limits: %032b", ready_history));
+  end
+
   // output port
   always @(posedge clk_link) begin
     if (loss_open && $realtime > loss_until)

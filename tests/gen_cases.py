@@ -136,7 +136,7 @@ class Case:
         self.put(cycle, 0b110, address)
         return cycle
 
-    def reads(self, cycle, addresses, spacing=80):
+    def reads(self, cycle, addresses, spacing=140):
         for address in addresses:
             self.read(cycle, address)
             cycle += spacing
@@ -296,13 +296,13 @@ def init_random():
 
 
 def config():
-    case = Case("config", 6, 24 * FRAME + 200)
+    case = Case("config", 6, 30 * FRAME + 200)
     case.setting("tready", "random")
     case.reset(0, 8)
     first = 40
     sc = scene(16)
     case.frame(first - FRAME, sc)
-    case.frames(first, 16, sc)
+    case.frames(first, 22, sc)
     sofs = case.frame_starts[1:]
 
     # look directions with reinitialization, pending request visible
@@ -323,27 +323,27 @@ def config():
     addresses = [CONTROL, STATUS, FORGET, LOAD_INIT, LOAD_STEP, CARRIER_BIN, SOLVE_COUNT, SOLVE_CLOCKS]
     addresses += [LOOK_DELAY + i for i in range(32)]
     addresses += [0x0008, 0x0009, 0x00FF, 0x0120, 0x8000, 0xFFFF]
-    case.reads(sofs[7] + 1, addresses, spacing=70)
+    case.reads(sofs[7] + 1, addresses)
 
     # READ_DROPPED from back-to-back reads, then cleared by a write of one
-    burst = sofs[14] + 1
+    burst = sofs[20] + 1
     for c in range(burst, burst + 80, 2):
         case.read(c, CARRIER_BIN)
     case.setting("read_group", f"0x{CARRIER_BIN:04x}")
-    case.reads(burst + 200, [STATUS])
-    case.write(burst + 301, STATUS, READ_DROPPED)
-    case.reads(burst + 321, [STATUS])
+    case.reads(burst + 240, [STATUS])
+    case.write(burst + 401, STATUS, READ_DROPPED)
+    case.reads(burst + 421, [STATUS])
 
     # new carrier with reinitialization: only frames F+1 and F+2 go unchecked
     carrier = CARRIER + 100
-    case.write(sofs[15] + 11, CARRIER_BIN, carrier)
-    case.write(sofs[15] + 13, CONTROL, REINIT)
-    case.setting("nodata", 17, 18)
+    case.write(sofs[21] + 11, CARRIER_BIN, carrier)
+    case.write(sofs[21] + 13, CONTROL, REINIT)
+    case.setting("nodata", 23, 24)
     sc_new = scene(26, carrier)
-    end = case.frames(sofs[15] + FRAME, 8, sc_new)
+    end = case.frames(sofs[21] + FRAME, 8, sc_new)
     sofs = case.frame_starts[1:]
-    case.reads(sofs[16] + 51, [CARRIER_BIN, CONTROL, SOLVE_COUNT])
-    case.reads(sofs[21] + 51, [STATUS, SOLVE_COUNT, CARRIER_BIN])
+    case.reads(sofs[22] + 51, [CARRIER_BIN, CONTROL, SOLVE_COUNT])
+    case.reads(sofs[27] + 51, [STATUS, SOLVE_COUNT, CARRIER_BIN])
     tail(case, end)
     return case
 
@@ -362,9 +362,9 @@ def reads():
     # pairs two clocks apart: the second may be dropped or answered
     group = [FORGET, CARRIER_BIN, LOOK_DELAY + 6, 0x0040]
     for n in range(2, 6):
-        for k in range(6):
+        for k in range(3):
             address = group[(n + k) % len(group)]
-            cycle = case.read(sofs[n] + 1 + 80 * k, address)
+            cycle = case.read(sofs[n] + 1 + 140 * k, address)
             case.read(cycle + 2, address)
     for address in group + [LOOK_DELAY + 5]:
         case.setting("read_group", f"0x{address:04x}")
@@ -372,12 +372,12 @@ def reads():
     # a read on every free cycle for a whole frame
     for c in range(sofs[6] + 1, sofs[7], 2):
         case.read(c, LOOK_DELAY + 5)
-    case.reads(sofs[7] + 101, [STATUS])
-    case.write(sofs[7] + 201, STATUS, READ_DROPPED)
-    case.reads(sofs[7] + 221, [STATUS, SOLVE_COUNT])
+    case.reads(sofs[7] + 151, [STATUS])
+    case.write(sofs[7] + 301, STATUS, READ_DROPPED)
+    case.reads(sofs[7] + 321, [STATUS])
 
     # spaced reads are all answered
-    case.reads(sofs[8] + 1, [SOLVE_COUNT, STATUS, LOOK_DELAY + 6, FORGET, SOLVE_COUNT, STATUS], spacing=70)
+    case.reads(sofs[8] + 1, [SOLVE_COUNT, STATUS, LOOK_DELAY + 6, FORGET, SOLVE_COUNT, STATUS])
     tail(case, end)
     return case
 
@@ -457,8 +457,8 @@ def stall_limit():
     case.frame(first - FRAME, sc)
     end = case.frames(first, 9, sc)
     sofs = case.frame_starts[1:]
-    # at the minimum drain rate a read response is never drained, so only one read at the end
-    case.reads(sofs[8] + 201, [STATUS])
+    for n in range(2, 9):
+        case.reads(sofs[n] + 201, [STATUS, SOLVE_COUNT])
     tail(case, end)
     return case
 
