@@ -1,0 +1,290 @@
+module nsb_beam #(
+  parameter int LANES = 4
+) (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+
+  input  logic         bin_valid,
+  input  logic         bin_sof,
+  input  logic         bin_pilot,
+  input  logic [159:0] bin_data,
+
+  input  logic         pilot_wr_valid,
+  input  logic [8:0]   pilot_wr_addr,
+  input  logic [31:0]  pilot_wr_data,
+  input  logic         pilot_done,
+  input  logic [16:0]  carrier_bin,
+
+  output logic         beam_valid,
+  output logic         beam_sof,
+  output logic [31:0]  beam_data,
+  output logic [3:0]   beam_status,
+
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  localparam int FIFO_DEPTH = 4;
+  localparam int PHASE_LATENCY = 10;
+
+  // bin_pilot and scan_mode are not used by the partition
+  assign scan_out = '0;
+
+  // fit of the pilot store into the inactive bank
+  logic        store_read;
+  logic [7:0]  store_address;
+  logic [31:0] store_data;
+  logic [3:0]  period_index;
+  logic [31:0] period;
+  logic        fit_busy;
+  logic        fit_write;
+  logic [7:0]  fit_address;
+  logic [63:0] fit_data;
+  logic        fit_overrun;
+
+  nsb_pilot_store u_pilot_store (
+    .clk            (clk_core),
+    .write_valid    (pilot_wr_valid),
+    .write_address  (pilot_wr_addr),
+    .write_data     (pilot_wr_data),
+    .read           (store_read),
+    .read_address   (store_address),
+    .read_data      (store_data),
+    .period_index   (period_index),
+    .period         (period)
+  );
+
+  nsb_fit u_fit (
+    .clk_core       (clk_core),
+    .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
+    .pilot_done     (pilot_done),
+    .store_read     (store_read),
+    .store_address  (store_address),
+    .store_data     (store_data),
+    .period_index   (period_index),
+    .period         (period),
+    .busy           (fit_busy),
+    .write          (fit_write),
+    .write_address  (fit_address),
+    .write_data     (fit_data),
+    .overrun        (fit_overrun)
+  );
+
+  // coefficient banks
+  logic        bank_read;
+  logic [7:0]  bank_address;
+  logic [63:0] bank_data;
+  logic        wrap;
+  logic        bank_ready;
+  logic        bank_in_use;
+
+  nsb_coef_bank u_coef_bank (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .fit_busy       (fit_busy),
+    .fit_write      (fit_write),
+    .fit_address    (fit_address),
+    .fit_data       (fit_data),
+    .read           (bank_read),
+    .read_address   (bank_address),
+    .read_data      (bank_data),
+    .wrap           (wrap),
+    .ready          (bank_ready),
+    .in_use         (bank_in_use)
+  );
+
+  // weight path, stopped by its clock gate while the weight FIFO is full
+  logic                  weight_enable;
+  logic                  weight_clk;
+  logic                  restart;
+  logic                  generator_waiting;
+  logic                  generated_valid;
+  logic [17:0]           generated_frequency;
+  logic [LANES*17-1:0]   generated_gain;
+  logic [LANES*32-1:0]   generated_delay;
+  logic [PHASE_LATENCY-1:0] phase_valid;
+  logic [LANES*32-1:0]   weight;
+  logic [2:0]            fifo_count;
+  logic                  fifo_full;
+  logic [LANES*32-1:0]   fifo_head;
+
+  assign fifo_full = (fifo_count == 3'(FIFO_DEPTH));
+  assign weight_enable = restart | (bank_in_use & ~fifo_full & ~generator_waiting);
+
+  nsb_clock_gate u_weight_gate (
+    .clk      (clk_core),
+    .enable   (weight_enable),
+    .scan_en  (scan_en),
+    .gclk     (weight_clk)
+  );
+
+  nsb_interp #(.LANES(LANES)) u_interp (
+    .clk_core       (clk_core),
+    .weight_clk     (weight_clk),
+    .rst_n          (rst_core_n),
+    .enable         (weight_enable),
+    .restart        (restart),
+    .carrier_bin    (carrier_bin),
+    .bank_ready     (bank_ready),
+    .bank_in_use    (bank_in_use),
+    .bank_read      (bank_read),
+    .bank_address   (bank_address),
+    .bank_data      (bank_data),
+    .wrap           (wrap),
+    .waiting        (generator_waiting),
+    .out_valid      (generated_valid),
+    .out_frequency  (generated_frequency),
+    .out_gain       (generated_gain),
+    .out_delay      (generated_delay)
+  );
+
+  for (genvar j = 0; j < LANES; j++) begin : g_phase
+    nsb_phase u_phase (
+      .clk        (weight_clk),
+      .frequency  (generated_frequency),
+      .gain       (generated_gain[17*j +: 17]),
+      .delay      (generated_delay[32*j +: 32]),
+      .weight     (weight[32*j +: 32])
+    );
+  end
+
+  always_ff @(posedge weight_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase_valid <= '0;
+    end else if (restart) begin
+      phase_valid <= '0;
+    end else begin
+      phase_valid <= {phase_valid[PHASE_LATENCY-2:0], generated_valid};
+    end
+  end
+
+  // input register
+  logic         input_valid;
+  logic         input_sof;
+  logic [159:0] input_data;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      input_valid <= 1'b0;
+      input_sof <= 1'b0;
+    end else begin
+      input_valid <= bin_valid;
+      input_sof <= bin_sof;
+    end
+  end
+
+  // held for both passes of the bin
+  always_ff @(posedge clk_core) begin
+    if (bin_valid) begin
+      input_data <= bin_data;
+    end
+  end
+
+  // alignment of the bins with the generator's count
+  logic       aligned;
+  logic [7:0] data_bin;
+  logic       second_pass;
+  logic       bin_ready;
+  logic       bin_matches;
+  logic       take;
+  logic       misaligned;
+  logic       underrun;
+  logic       align_fault;
+  logic       underrun_fault;
+
+  assign bin_ready = (fifo_count >= 3'd2);
+  assign bin_matches = (input_sof == (data_bin == 8'd0));
+  assign take = input_valid & bin_ready & (aligned ? bin_matches : (input_sof & bank_in_use));
+  assign misaligned = input_valid & aligned & ~bin_matches;
+  assign underrun = input_valid & aligned & bin_matches & ~bin_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      aligned <= 1'b0;
+      data_bin <= 8'd0;
+      second_pass <= 1'b0;
+      restart <= 1'b0;
+      align_fault <= 1'b0;
+      underrun_fault <= 1'b0;
+    end else begin
+      second_pass <= take;
+      restart <= misaligned | underrun;
+      if (misaligned | underrun) begin
+        aligned <= 1'b0;
+        data_bin <= 8'd0;
+      end else if (take) begin
+        aligned <= 1'b1;
+        data_bin <= data_bin + 8'd1;
+      end
+      if (misaligned) begin
+        align_fault <= 1'b1;
+      end
+      if (underrun) begin
+        underrun_fault <= 1'b1;
+      end
+    end
+  end
+
+  nsb_weight_fifo #(.WIDTH(LANES * 32), .DEPTH(FIFO_DEPTH)) u_weight_fifo (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .flush      (restart),
+    .push       (weight_enable & phase_valid[PHASE_LATENCY-1]),
+    .push_data  (weight),
+    .pop        (take | second_pass),
+    .head       (fifo_head),
+    .count      (fifo_count)
+  );
+
+  // lanes, pass 0 takes elements 0 to 3 and pass 1 elements 4 to 7
+  logic [LANES*27-1:0] lane_real;
+  logic [LANES*27-1:0] lane_imag;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    nsb_lane u_lane (
+      .clk          (clk_core),
+      .second_pass  (second_pass),
+      .sample_low   (input_data[20*j +: 20]),
+      .sample_high  (input_data[20*(j+LANES) +: 20]),
+      .weight       (fifo_head[32*j +: 32]),
+      .out_real     (lane_real[27*j +: 27]),
+      .out_imag     (lane_imag[27*j +: 27])
+    );
+  end
+
+  // pass flags beside the lanes' operand and multiply stages
+  logic [2:0] first_delay;
+  logic [2:0] last_delay;
+  logic [2:0] sof_delay;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      first_delay <= '0;
+      last_delay <= '0;
+      sof_delay <= '0;
+    end else begin
+      first_delay <= {first_delay[1:0], take};
+      last_delay <= {last_delay[1:0], second_pass};
+      sof_delay <= {sof_delay[1:0], input_sof & take};
+    end
+  end
+
+  nsb_combine #(.LANES(LANES)) u_combine (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .first       (first_delay[2]),
+    .last        (last_delay[2]),
+    .sof         (sof_delay[2]),
+    .lane_real   (lane_real),
+    .lane_imag   (lane_imag),
+    .beam_valid  (beam_valid),
+    .beam_sof    (beam_sof),
+    .beam_data   (beam_data)
+  );
+
+  assign beam_status = {bank_in_use, underrun_fault, fit_overrun, align_fault};
+
+endmodule

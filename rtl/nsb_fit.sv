@@ -1,0 +1,372 @@
+module nsb_fit (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        pilot_done,
+
+  output logic        store_read,
+  output logic [7:0]  store_address,
+  input  logic [31:0] store_data,
+  output logic [3:0]  period_index,
+  input  logic [31:0] period,
+
+  output logic        busy,
+  output logic        write,
+  output logic [7:0]  write_address,
+  output logic [63:0] write_data,
+  output logic        overrun
+);
+
+  localparam int LAST_PHASE = 35;
+  localparam int DRAIN = 10;
+  localparam logic [16:0] GAIN_SCALE = 17'd39797;
+
+  logic fit_clk;
+
+  nsb_clock_gate u_fit_gate (
+    .clk      (clk_core),
+    .enable   (busy | pilot_done),
+    .scan_en  (scan_en),
+    .gclk     (fit_clk)
+  );
+
+  // slots: 36 per element, 32 reads of (pilot, quantity) then 4 for the last two segments
+  logic       slot_valid;
+  logic [2:0] element;
+  logic [5:0] phase;
+  logic [3:0] drain;
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      overrun <= 1'b0;
+      slot_valid <= 1'b0;
+      element <= '0;
+      phase <= '0;
+      drain <= '0;
+    end else if (pilot_done) begin
+      busy <= 1'b1;
+      slot_valid <= 1'b1;
+      element <= '0;
+      phase <= '0;
+      drain <= '0;
+      if (busy) begin
+        overrun <= 1'b1;
+      end
+    end else if (slot_valid) begin
+      if (phase == 6'(LAST_PHASE)) begin
+        phase <= '0;
+        element <= element + 3'd1;
+        if (element == 3'd7) begin
+          slot_valid <= 1'b0;
+        end
+      end else begin
+        phase <= phase + 6'd1;
+      end
+    end else if (busy) begin
+      drain <= drain + 4'd1;
+      if (drain == 4'(DRAIN - 1)) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (busy) begin
+      assert (32'(element) * 36 + 32'(phase) + 32'(drain) < 512);
+    end
+  end
+
+  assign store_read = slot_valid & ~phase[5];
+  assign store_address = {phase[4:1], element, phase[0]};
+
+  // tags beside the store's address register, macro and read register
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] element;
+    logic [5:0] phase;
+  } tag_t;
+
+  tag_t tag1;
+  tag_t tag2;
+  tag_t tag3;
+  tag_t a1_tag;
+  tag_t a2_tag;
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag1 <= '0;
+      tag2 <= '0;
+      tag3 <= '0;
+      a1_tag <= '0;
+      a2_tag <= '0;
+    end else if (pilot_done) begin
+      tag1 <= '0;
+      tag2 <= '0;
+      tag3 <= '0;
+      a1_tag <= '0;
+      a2_tag <= '0;
+    end else begin
+      tag1 <= '{slot_valid, element, phase};
+      tag2 <= tag1;
+      tag3 <= tag2;
+      a1_tag <= tag3;
+      a2_tag <= a1_tag;
+    end
+  end
+
+  // a1: read data
+  logic [31:0] a1_data;
+
+  always_ff @(posedge fit_clk) begin
+    a1_data <= store_data;
+  end
+
+  // a2: gain scaled by the rotation's gain, delay difference to the unwrapped lower neighbour
+  logic [16:0] gain_values [3];
+  logic [17:0] gain_steps [3];
+  logic [31:0] delay_values [3];
+  logic [31:0] delay_steps [3];
+
+  logic [32:0] scaled_product;
+  logic [16:0] a2_gain;
+  logic [31:0] a2_difference;
+  logic [31:0] a2_delay;
+  logic [31:0] a2_period;
+
+  assign period_index = a1_tag.phase[4:1];
+  assign scaled_product = a1_data[15:0] * GAIN_SCALE + 33'd16384;
+
+  always_ff @(posedge fit_clk) begin
+    a2_gain <= scaled_product[31:15];
+    a2_difference <= delay_values[0] - a1_data;
+    a2_delay <= a1_data;
+    a2_period <= period;
+  end
+
+  // a3: unwrap and push into the windows of the latest three values and steps
+  logic        a2_arrival;
+  logic        a2_first_pilot;
+  logic signed [33:0] twice_difference;
+  logic signed [33:0] period_wide;
+  logic        branch_up;
+  logic        branch_down;
+  logic [31:0] branch_offset;
+  logic [31:0] unwrapped;
+  logic [31:0] unwrapped_step;
+
+  assign a2_arrival = a2_tag.valid & ~a2_tag.phase[5];
+  assign a2_first_pilot = (a2_tag.phase[4:1] == 4'd0);
+  assign twice_difference = {a2_difference[31], a2_difference, 1'b0};
+  assign period_wide = {2'b00, a2_period};
+  assign branch_up = ~a2_first_pilot & (twice_difference >= period_wide);
+  assign branch_down = ~a2_first_pilot & (twice_difference < -period_wide);
+  assign branch_offset = branch_up ? a2_period : (branch_down ? -a2_period : 32'd0);
+  assign unwrapped = a2_delay + branch_offset;
+  assign unwrapped_step = branch_offset - a2_difference;
+
+  always_ff @(posedge fit_clk) begin
+    if (a2_arrival && !a2_tag.phase[0]) begin
+      gain_values[0] <= a2_gain;
+      gain_values[1] <= gain_values[0];
+      gain_values[2] <= gain_values[1];
+      gain_steps[0] <= {1'b0, a2_gain} - {1'b0, gain_values[0]};
+      gain_steps[1] <= gain_steps[0];
+      gain_steps[2] <= gain_steps[1];
+    end
+    if (a2_arrival && a2_tag.phase[0]) begin
+      delay_values[0] <= unwrapped;
+      delay_values[1] <= delay_values[0];
+      delay_values[2] <= delay_values[1];
+      delay_steps[0] <= unwrapped_step;
+      delay_steps[1] <= delay_steps[0];
+      delay_steps[2] <= delay_steps[1];
+    end
+  end
+
+  // word requests: a segment once its pilot two above is in, the last two after pilot 15
+  typedef enum logic [1:0] {
+    FIRST_SEGMENT,
+    INNER_SEGMENT,
+    SEGMENT_14,
+    SEGMENT_15
+  } mode_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       quantity;
+    logic [2:0] element;
+    logic [3:0] segment;
+    mode_t      mode;
+  } word_tag_t;
+
+  word_tag_t a3_tag;
+  word_tag_t w1_tag;
+  word_tag_t w2_tag;
+  logic [3:0] a2_pilot;
+
+  assign a2_pilot = a2_tag.phase[4:1];
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a3_tag <= '0;
+    end else if (pilot_done) begin
+      a3_tag <= '0;
+    end else begin
+      a3_tag.valid <= a2_tag.valid & (a2_tag.phase[5] | (a2_pilot >= 4'd2));
+      a3_tag.quantity <= a2_tag.phase[0];
+      a3_tag.element <= a2_tag.element;
+      if (a2_tag.phase[5]) begin
+        a3_tag.segment <= a2_tag.phase[1] ? 4'd15 : 4'd14;
+        a3_tag.mode <= a2_tag.phase[1] ? SEGMENT_15 : SEGMENT_14;
+      end else begin
+        a3_tag.segment <= a2_pilot - 4'd2;
+        a3_tag.mode <= (a2_pilot == 4'd2) ? FIRST_SEGMENT : INNER_SEGMENT;
+      end
+    end
+  end
+
+  // w1: slope a and curvature c of the segment y[s] + a t + (c / 4) t (t - 1)
+  logic signed [35:0] step0;
+  logic signed [35:0] step1;
+  logic signed [35:0] step2;
+  logic [31:0] value;
+  logic signed [35:0] slope;
+  logic signed [36:0] curvature;
+  logic signed [35:0] w1_slope;
+  logic signed [36:0] w1_curvature;
+  logic [31:0] w1_value;
+
+  always_comb begin
+    if (a3_tag.quantity) begin
+      step0 = 36'(signed'(delay_steps[2]));
+      step1 = 36'(signed'(delay_steps[1]));
+      step2 = 36'(signed'(delay_steps[0]));
+    end else begin
+      step0 = 36'(signed'(gain_steps[2]));
+      step1 = 36'(signed'(gain_steps[1]));
+      step2 = 36'(signed'(gain_steps[0]));
+    end
+    case (a3_tag.mode)
+      FIRST_SEGMENT: begin
+        slope = step1;
+        curvature = 37'(step2 - step1) <<< 1;
+      end
+      INNER_SEGMENT: begin
+        slope = step1;
+        curvature = 37'(step2) - 37'(step0);
+      end
+      SEGMENT_14: begin
+        slope = step2;
+        curvature = 37'(step2 - step1) <<< 1;
+      end
+      default: begin
+        slope = 3 * step2 - 3 * step1 + step0;
+        curvature = 37'(4) * step2 - 37'(6) * step1 + 37'(2) * step0;
+      end
+    endcase
+    if (a3_tag.quantity) begin
+      case (a3_tag.mode)
+        SEGMENT_15: value = delay_values[0];
+        SEGMENT_14: value = delay_values[1];
+        default: value = delay_values[2];
+      endcase
+    end else begin
+      case (a3_tag.mode)
+        SEGMENT_15: value = 32'(gain_values[0]);
+        SEGMENT_14: value = 32'(gain_values[1]);
+        default: value = 32'(gain_values[2]);
+      endcase
+    end
+  end
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w1_tag <= '0;
+    end else if (pilot_done) begin
+      w1_tag <= '0;
+    end else begin
+      w1_tag <= a3_tag;
+    end
+  end
+
+  always_ff @(posedge fit_clk) begin
+    w1_slope <= slope;
+    w1_curvature <= curvature;
+    w1_value <= value;
+  end
+
+  // w2: first and second differences, 10 fraction bits for the gain and 5 for the delay
+  logic signed [43:0] first_exact;
+  logic signed [43:0] w2_first;
+  logic signed [37:0] w2_second;
+  logic [31:0] w2_value;
+
+  assign first_exact = (44'(w1_slope) <<< 6) - 44'(15) * 44'(w1_curvature);
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w2_tag <= '0;
+    end else if (pilot_done) begin
+      w2_tag <= '0;
+    end else begin
+      w2_tag <= w1_tag;
+    end
+  end
+
+  always_ff @(posedge fit_clk) begin
+    w2_value <= w1_value;
+    if (w1_tag.quantity) begin
+      w2_first <= (first_exact + 44'sd16) >>> 5;
+      w2_second <= (38'(w1_curvature) + 38'sd8) >>> 4;
+    end else begin
+      w2_first <= first_exact;
+      w2_second <= 38'(w1_curvature) <<< 1;
+    end
+  end
+
+  // w3: saturate and pack
+  function automatic logic [43:0] clip(input logic signed [43:0] x, input int bits);
+    logic signed [43:0] high;
+    logic signed [43:0] low;
+    high = (44'sd1 <<< (bits - 1)) - 44'sd1;
+    low = -(44'sd1 <<< (bits - 1));
+    if (x > high) begin
+      return high;
+    end
+    if (x < low) begin
+      return low;
+    end
+    return x;
+  endfunction
+
+  logic [43:0] gain_first;
+  logic [43:0] gain_second;
+  logic [43:0] delay_first;
+  logic [43:0] delay_second;
+
+  assign gain_first = clip(w2_first, 25);
+  assign gain_second = clip(44'(w2_second), 22);
+  assign delay_first = clip(w2_first, 18);
+  assign delay_second = clip(44'(w2_second), 14);
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+    end else if (pilot_done) begin
+      write <= 1'b0;
+    end else begin
+      write <= w2_tag.valid;
+    end
+  end
+
+  always_ff @(posedge fit_clk) begin
+    write_address <= {w2_tag.segment, w2_tag.element, w2_tag.quantity};
+    if (w2_tag.quantity) begin
+      write_data <= {delay_second[13:0], delay_first[17:0], w2_value};
+    end else begin
+      write_data <= {gain_second[21:0], gain_first[24:0], w2_value[16:0]};
+    end
+  end
+
+endmodule

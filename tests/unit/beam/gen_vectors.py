@@ -1,0 +1,168 @@
+"""Stimulus and expected beam outputs of the partition's unit testbench, from the bit-accurate model.
+
+Run from the repository root: python3 -m tests.unit.beam.gen_vectors
+"""
+
+import pathlib
+import random
+
+import numpy as np
+
+from model.nsb import beam, exact, interp_float
+from model.nsb.scenario import MAIN_LOBE
+
+HERE = pathlib.Path(__file__).parent
+FRAME = 512
+FIRST_SOF = 1200
+FRAMES = 14
+CARRIER = 68000
+
+# clocks from a wrap of the weight generator (the fetch of a frame's segment 0) to the input cycle
+# of that frame's bin 0 in steady state, and from a restart to its wrap
+WRAP_LEAD = 44
+RESTART_TO_WRAP = 0
+
+
+class Stimulus:
+    def __init__(self, cycles):
+        self.rows = [dict(rst=1, valid=0, sof=0, wr=0, addr=0, wdata=0, done=0, carrier=CARRIER, data=0)
+                     for _ in range(cycles)]
+        for c in range(4):
+            self.rows[c]["rst"] = 0
+        self.writes = []
+        self.dones = []
+
+    def write(self, cycle, address, data):
+        self.rows[cycle].update(wr=1, addr=address, wdata=data & 0xFFFFFFFF)
+        self.writes.append((cycle, address, data & 0xFFFFFFFF))
+
+    def done(self, cycle):
+        self.rows[cycle]["done"] = 1
+        self.dones.append(cycle)
+
+    def carrier(self, cycle, value):
+        for row in self.rows[cycle:]:
+            row["carrier"] = value
+
+    def bin(self, cycle, sof, samples):
+        data = 0
+        for e, (i, q) in enumerate(samples):
+            data |= ((q & 0x3FF) << (20 * e + 10)) | ((i & 0x3FF) << (20 * e))
+        self.rows[cycle].update(valid=1, sof=sof, data=data)
+
+    def lines(self):
+        for row in self.rows:
+            word = (row["rst"] << 222) | (row["valid"] << 221) | (row["sof"] << 220) | (row["wr"] << 219) \
+                | (row["addr"] << 210) | (row["wdata"] << 178) | (row["done"] << 177) | (row["carrier"] << 160) \
+                | row["data"]
+            yield f"{word:056x}"
+
+
+def scenario_pilots():
+    """Beam 0 of the main-lobe case, whose element 2 crosses half a turn between pilots 4 and 5."""
+    frequency = MAIN_LOBE.pilot_frequencies
+    weights = exact.exact_weights(MAIN_LOBE, frequency)[0]
+    gain, delay = interp_float.gain_delay(weights, frequency, MAIN_LOBE.look_delays()[0])
+    words = {}
+    for p in range(beam.PILOTS):
+        for e in range(beam.ELEMENTS):
+            words[beam.address(p, e, 0)] = int(round(gain[p, e] * 2 ** 15))
+            words[beam.address(p, e, 1)] = int(round(delay[p, e] * 2 ** 32))
+    return words
+
+
+def main():
+    rng = random.Random(7)
+    cycles = FIRST_SOF + FRAMES * FRAME + 40
+    stim = Stimulus(cycles)
+
+    # initialization: every pilot word, the periods, then the fit
+    words = scenario_pilots()
+    words[beam.address(3, 6, 1)] = rng.randrange(1 << 32)
+    words[beam.address(9, 7, 0)] = 0xFFFF
+    cycle = 10
+    for address in range(256):
+        stim.write(cycle, address, words[address])
+        cycle += 1
+    for p in range(beam.PILOTS):
+        stim.write(cycle, beam.PERIOD_BASE + p, round(2 ** 32 / (CARRIER + 16 * p)))
+        cycle += 1
+    stim.done(cycle + 1)
+
+    # frames: 256 bins two clocks apart, frame 7 cut short at bin 200
+    starts = []
+    frame_bins = []
+    cycle = FIRST_SOF
+    for f in range(FRAMES):
+        length = 200 if f == 7 else 256
+        starts.append(cycle)
+        samples = [[(rng.randrange(-512, 512), rng.randrange(-512, 512)) for _ in range(8)] for _ in range(256)]
+        frame_bins.append(samples)
+        for k in range(length):
+            stim.bin(cycle + 2 * k, int(k == 0), samples[k])
+        cycle += 2 * length
+
+    # a solve of pilot 5 in frame 2, a carrier change in frame 4, an overrun in frame 5
+    cycle = starts[2] + 20
+    for e in range(beam.ELEMENTS):
+        stim.write(cycle, beam.address(5, e, 0), rng.randrange(0x0800, 0x1800))
+        stim.write(cycle + 1, beam.address(5, e, 1), words[beam.address(5, e, 1)] + rng.randrange(-9000, 9000))
+        cycle += 2
+    stim.done(cycle + 1)
+    stim.carrier(starts[4] + 50, 70001)
+    stim.done(starts[5] + 4)
+    cycle = starts[5] + 40
+    for e in range(beam.ELEMENTS):
+        stim.write(cycle, beam.address(11, e, 1), words[beam.address(11, e, 1)] - 20000)
+        cycle += 1
+    stim.done(cycle + 1)
+    stim.carrier(starts[10] + 30, 66000)
+
+    # fits in order; a fit restarted by a later pilot_done never completes
+    model = beam.Beam()
+    fits = []
+    writes = list(stim.writes)
+    for n, done in enumerate(stim.dones):
+        while writes and writes[0][0] < done:
+            _, address, data = writes.pop(0)
+            model.write(address, data)
+        following = stim.dones[n + 1] if n + 1 < len(stim.dones) else None
+        end = done + beam.FIT_CLOCKS + 1
+        if following is None or following >= end:
+            fits.append((end, model.fit()))
+
+    def decision(cycle):
+        bank = None
+        for end, candidate in fits:
+            if end <= cycle:
+                bank = candidate
+        return bank, stim.rows[cycle]["carrier"]
+
+    # expected outputs: the short frame 7 faults at the early start of frame 8, which is then not output
+    fault_cycle = starts[8]
+    expected = []
+    for f in range(FRAMES):
+        if f == 8:
+            continue
+        wrap = fault_cycle + 2 + RESTART_TO_WRAP if f == 9 else starts[f] - WRAP_LEAD
+        bank, carrier = decision(wrap)
+        outputs = model.frame(bank, carrier, frame_bins[f])
+        length = 200 if f == 7 else 256
+        for k in range(length):
+            i, q = outputs[k]
+            expected.append((starts[f] + 2 * k, int(k == 0), ((q & 0xFFFF) << 16) | (i & 0xFFFF)))
+
+    header = "// generated by tests/unit/beam/gen_vectors.py"
+    (HERE / "stim.hex").write_text("\n".join([header, *stim.lines()]) + "\n")
+    lines = [f"{(c << 33) | (s << 32) | d:016x}" for c, s, d in expected]
+    (HERE / "expected.hex").write_text("\n".join([header, *lines]) + "\n")
+    wrap_cycles = [s - WRAP_LEAD for s in starts]
+    (HERE / "case.txt").write_text(f"{header}\ncycles {cycles}\nbeams {len(expected)}\nstatus 11\n"
+                                   f"fits {' '.join(str(d) for d in stim.dones)}\n"
+                                   f"wraps {' '.join(str(w) for w in wrap_cycles)}\n")
+    print(f"{cycles} cycles, {len(expected)} beam outputs")
+
+
+if __name__ == "__main__":
+    np.seterr(all="ignore")
+    main()
