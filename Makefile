@@ -6,7 +6,7 @@ TOP := nsb_top
 
 include tools/tools.mk
 
-.PHONY: all grade synth place abstract pictures check-floorplan clean
+.PHONY: all grade synth place global-route abstract pictures check-floorplan clean
 all: place
 
 # A target's key holds the hash of its inputs and is rewritten only when that changes, so stages rerun on
@@ -48,6 +48,9 @@ $(BUILD)/$(1)/6_global_place.odb: $(BUILD)/$(1)/5_scan.odb $(call key,$(BUILD)/$
 $(BUILD)/$(1)/7_placed.odb: $(BUILD)/$(1)/6_global_place.odb $(call key,$(BUILD)/$(1)/detail_place.key,flow/detail_place.tcl $(FLOW))
 	$$(call layout,$(1),flow/detail_place.tcl,$(BUILD)/$(1)/7_placed.log)
 
+$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_placed.odb $(call key,$(BUILD)/$(1)/global_route.key,flow/global_route.tcl $(FLOW))
+	$$(call layout,$(1),flow/global_route.tcl,$(BUILD)/$(1)/8_global_route.log)
+
 $(BUILD)/$(1)/7_placed.png: $(BUILD)/$(1)/7_placed.odb flow/picture.tcl
 	$$(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log)
 
@@ -71,6 +74,7 @@ $(ABSTRACT): $(BUILD)/$(PARTITION)/7_placed.odb $(call key,$(BUILD)/$(PARTITION)
 synth: $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(TOP)/synth.v
 abstract: $(ABSTRACT)
 place: $(BUILD)/$(PARTITION)/7_placed.odb $(BUILD)/$(TOP)/7_placed.odb
+global-route: $(BUILD)/$(PARTITION)/8_global_route.odb $(BUILD)/$(TOP)/8_global_route.odb
 pictures: $(BUILD)/$(PARTITION)/7_placed.png $(BUILD)/$(TOP)/7_placed.png
 check-floorplan: $(PARTITION)-check $(TOP)-check
 

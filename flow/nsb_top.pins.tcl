@@ -13,6 +13,6 @@ set west [get_ports {clk_core rst_core_n s_axis_* scan_en scan_mode scan_in[*]}]
 set east [get_ports {clk_link rst_link_n m_axis_* scan_out[*]}]
 set_io_pin_constraint -pin_names $west -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $east -region right:$band_bottom-$band_top
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 save_stage 3_pins

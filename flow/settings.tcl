@@ -24,7 +24,7 @@ set beam_die {0 0 1470.24 1281.42}
 set beam_core {5.28 7.56 1464.96 1273.86}
 # The top's die follows from the partition: two of them and the channel across, two and the band high.
 set channel 40.32
-set band_height 350.28
+set band_height 499.8
 set edge_gap 10.08
 set top_core_margin 5.04
 set beam_utilization 0.66
@@ -41,6 +41,8 @@ set band_sram_spacing 40
 set beam_pin_span {980 1460}
 set pin_layers_horizontal Metal3
 set pin_layers_vertical Metal4
+# Three tracks between partition pins spread the 1,124 pins that meet at the die centre.
+set pin_spacing_tracks 3
 
 # routing layers
 set beam_signal_layers Metal2-Metal5

@@ -83,13 +83,11 @@ foreach inst $macros {
     check keep_out/[$inst getName] [expr {$intruders == 0}] "$intruders rows or cells within $macro_halo um"
 }
 
-# utilization of the free area, outside macros and their halos
-set core [box_um [$block getCoreArea]]
-lassign $core core_left core_bottom core_right core_top
-set free [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-foreach inst $macros {
-    lassign [bloat [box_um [$inst getBBox]] $macro_halo] x0 y0 x1 y1
-    set free [expr {$free - ($x1 - $x0) * ($y1 - $y0)}]
+# utilization of the rows, which the halos and the plan's keep-outs have already cut
+set free 0.0
+foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    set free [expr {$free + ($x1 - $x0) * ($y1 - $y0)}]
 }
 set area 0.0
 foreach cell $cells {
@@ -100,10 +98,10 @@ foreach cell $cells {
 set utilization [expr {$area / $free}]
 if {$level eq "nsb_beam"} {
     check utilization [expr {abs($utilization - $beam_utilization) <= 0.04}] \
-        [format "%.1f%% of %.0f um2 free, plan %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $beam_utilization}]]
+        [format "%.1f%% of %.0f um2 of rows, plan %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $beam_utilization}]]
 } else {
     check utilization [expr {$utilization <= $top_density}] \
-        [format "%.1f%% of %.0f um2 free, at most %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $top_density}]]
+        [format "%.1f%% of %.0f um2 of rows, at most %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $top_density}]]
 }
 
 # pin sides
