@@ -1,12 +1,15 @@
 import importlib.util
+import math
 import os
+import shutil
+import tempfile
 import unittest
 
 import numpy as np
 
 from model.nsb import exact, interp_float
 from model.nsb.exact import DEPTH_MARGIN_DB
-from model.nsb.scenario import MAIN_LOBE, PILOT_BINS, SCENARIOS
+from model.nsb.scenario import BEAMS, MAIN_LOBE, PILOT_BINS, SCENARIOS, principal_snapshots
 
 LAST_SEGMENT = "virtual"
 BIT_ACCURATE = ("model.nsb.solver", "model.nsb.beam")
@@ -111,10 +114,128 @@ def test_loading_float_fails_with_element_per_solve():
 
 # bit-accurate model
 
+BIT_LAMBDA = 0.9
+BIT_ROUNDS = 60
+
+
+def configuration(scenario, lam, delta):
+    """Registers for forgetting factor lam and loading delta in input LSB squared."""
+    from model.nsb import solver
+    unit = 2 ** solver.SAMPLE_SHIFT
+    return {"FORGET": round(math.sqrt(lam) * 2 ** 16), "LOAD_INIT": round(math.sqrt(delta) * unit),
+            "LOAD_STEP": round(math.sqrt(delta * (1.0 - lam ** 8)) * unit), "CARRIER_BIN": scenario.carrier_bin,
+            "LOOK_DELAY": scenario.look_registers()}
+
+
+def bit_accurate_weights(scenario, lam=BIT_LAMBDA, rounds=BIT_ROUNDS, unwrapped=True):
+    """Per-bin weights of the four partitions after the solver has taken the principal snapshots of every pilot.
+
+    Returns the weights and the loading, in input LSB squared, that the exact solution must use."""
+    from model.nsb import beam, solver
+    loading = scenario.noise_power + scenario.loading
+    cfg = configuration(scenario, lam, loading / (1.0 - lam))
+    actual = (cfg["FORGET"] / 2 ** 16) ** 2
+    delta = (cfg["LOAD_INIT"] / 2 ** solver.SAMPLE_SHIFT) ** 2
+    engine = solver.Solver()
+    partitions = [beam.Beam() for _ in range(BEAMS)]
+
+    def deliver(writes):
+        for address, data in writes:
+            for b, partition in enumerate(partitions):
+                partition.write(address, data[b])
+
+    deliver(engine.initialize(cfg))
+    snapshots = [principal_snapshots(scenario, f) for f in scenario.pilot_frequencies]
+    for s in range(len(PILOT_BINS) * rounds):
+        p = s % len(PILOT_BINS)
+        deliver(engine.solve(s, snapshots[p][(s // len(PILOT_BINS)) % len(snapshots[p])], cfg, False))
+    weights = [np.array(partition.weights(partition.fit(unwrapped), scenario.carrier_bin)) / 2 ** beam.WEIGHT_FRACTION
+               for partition in partitions]
+    return weights, delta * (1.0 - actual) - scenario.noise_power
+
+
+def bit_accurate_shortfall(scenario, **options):
+    weights, loading = bit_accurate_weights(scenario, **options)
+    pilots = interp_float.shortfall(scenario, weights, bins=PILOT_BINS, loading=loading)[0]
+    inner = interp_float.shortfall(scenario, weights, bins=np.arange(240), loading=loading)[0]
+    last = interp_float.shortfall(scenario, weights, bins=np.arange(240, 256), loading=loading)[0]
+    print(f"{scenario.name}: bit-accurate shortfall {pilots:.1f} dB at the pilots, {inner:.1f} dB on bins 0-239, "
+          f"{last:.1f} dB on bins 240-255")
+    return interp_float.shortfall(scenario, weights, loading=loading)
+
+
 def test_null_bit_accurate():
     bit_accurate_modules()
+    failing = []
     for scenario in SCENARIOS:
         worst, per_beam = bit_accurate_shortfall(scenario)
         print(f"{scenario.name}: bit-accurate shortfall {worst:.1f} dB, beams " + " ".join(f"{s:.1f}" for s in per_beam))
-        assert worst <= DEPTH_MARGIN_DB, scenario.name
+        if worst > DEPTH_MARGIN_DB:
+            failing.append(scenario.name)
+    assert not failing, failing
+
+
+def test_null_case_bit_accurate():
+    bit_accurate_modules()
+    from model import run
+    source = os.path.join("tests", "cases", "null")
+    with tempfile.TemporaryDirectory() as folder:
+        for name in ("stim.hex", "null.hex", "case.txt"):
+            shutil.copy(os.path.join(source, name), folder)
+        run.run(folder)
+        worst = bench_shortfall(folder)
+    print(f"null run: model shortfall {worst:.1f} dB over {len(read_hex(os.path.join(source, 'null.hex')))} bins")
+    assert worst <= DEPTH_MARGIN_DB
+
+
+def read_hex(path):
+    with open(path) as lines:
+        return [int(line, 16) for line in lines if line.strip() and not line.startswith("//")]
+
+
+def bench_shortfall(folder):
+    """The bench's figure from the model's expected beams: min(exact, 40 dB) minus the measured depth."""
+    measured = {}
+    for line in read_hex(os.path.join(folder, "null.hex")):
+        measured[(line >> 88, (line >> 80) & 0xFF)] = line
+    worst = None
+    for word in read_hex(os.path.join(folder, "beams.hex")):
+        line = measured.pop((word >> 140, (word >> 132) & 0xFF), None)
+        if line is None:
+            continue
+        amplitude = ((line >> 64) & 0xFFFF) / 16.0
+        for b in range(BEAMS):
+            sample = complex(signed16(word >> (32 * b)), signed16(word >> (32 * b + 16)))
+            depth = -20.0 * math.log10(max(abs(sample), 0.5) / (64.0 * amplitude))
+            shortfall = min(((line >> (16 * b)) & 0xFFFF) / 256.0, exact.DEPTH_FLOOR_DB) - depth
+            worst = shortfall if worst is None else max(worst, shortfall)
+    assert not measured, f"{len(measured)} measured bins have no beam beat"
+    return worst
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def test_loading_bit_accurate():
+    bit_accurate_modules()
+    from model.nsb import solver
+    for lam in (0.99, 0.5):
+        cfg = configuration(MAIN_LOBE, lam, 64.0)
+        delta = cfg["LOAD_INIT"] ** 2
+        actual = (cfg["FORGET"] / 2 ** 16) ** 2
+        engine = solver.Solver()
+        engine.initialize(cfg)
+        low = high = 1.0
+        for s in range(16 * len(PILOT_BINS)):
+            engine.solve(s, [(0, 0)] * 8, cfg, False)
+            k = s // 16 + 1
+            factor = [[complex(*solver.unpack(entry)) for entry in row] for row in engine.factors[s % 16]]
+            diagonal = np.sum(np.abs(np.array(factor)) ** 2, axis=0) / delta
+            low = min(low, diagonal.min())
+            high = max(high, diagonal.max())
+            assert diagonal.min() >= actual ** 7 * 0.99, (lam, k, diagonal)
+            assert diagonal.max() <= (1 + actual ** k * (1 - actual ** 7)) * 1.01, (lam, k, diagonal)
+        print(f"lambda {lam}: bit-accurate loading from {low:.4f} to {high:.4f} delta")
 
