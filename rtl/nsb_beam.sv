@@ -27,7 +27,7 @@ module nsb_beam #(
 );
 
   localparam int FIFO_DEPTH = 4;
-  localparam int PHASE_LATENCY = 10;
+  localparam int PHASE_LATENCY = 9;
 
   // bin_pilot and scan_mode are not used by the partition
   assign scan_out = '0;

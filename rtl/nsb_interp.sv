@@ -24,6 +24,9 @@ module nsb_interp #(
 
   localparam int WORDS = 4 * LANES;
 
+  // largest scaled gain whose rotation stays within the rotator's 18 bits
+  localparam int GAIN_LIMIT = 79580;
+
   // generator position, on the weight path's gated clock
   logic [7:0]  bin;
   logic        pass;
@@ -185,8 +188,8 @@ module nsb_interp #(
       out_delay[32*j +: 32] <= source.delay[36:5];
       if (gain_rounded < 0) begin
         out_gain[17*j +: 17] <= '0;
-      end else if (gain_rounded > 33'sd131071) begin
-        out_gain[17*j +: 17] <= '1;
+      end else if (gain_rounded > 33'(GAIN_LIMIT)) begin
+        out_gain[17*j +: 17] <= 17'(GAIN_LIMIT);
       end else begin
         out_gain[17*j +: 17] <= gain_rounded[16:0];
       end

@@ -8,49 +8,64 @@ module nsb_lane (
   output logic signed [26:0] out_imag
 );
 
-  // operand select
+  // conj(w) x with three products: k1 = wr (xr + xi), k2 = xr (-wi - wr), k3 = xi (wr - wi),
+  // real part k1 - k3 and imaginary part k1 + k2
+
+  // operand select and pre-adds
+  logic signed [9:0]  sample_real;
+  logic signed [9:0]  sample_imag;
+  logic signed [15:0] weight_real;
+  logic signed [15:0] weight_imag;
   logic signed [9:0]  x_real;
   logic signed [9:0]  x_imag;
+  logic signed [10:0] x_sum;
   logic signed [15:0] w_real;
-  logic signed [15:0] w_imag;
+  logic signed [16:0] w_negative_sum;
+  logic signed [16:0] w_difference;
+
+  assign sample_real = second_pass ? sample_high[9:0] : sample_low[9:0];
+  assign sample_imag = second_pass ? sample_high[19:10] : sample_low[19:10];
+  assign weight_real = weight[15:0];
+  assign weight_imag = weight[31:16];
 
   always_ff @(posedge clk) begin
-    if (second_pass) begin
-      x_real <= sample_high[9:0];
-      x_imag <= sample_high[19:10];
-    end else begin
-      x_real <= sample_low[9:0];
-      x_imag <= sample_low[19:10];
-    end
-    w_real <= weight[15:0];
-    w_imag <= weight[31:16];
+    x_real <= sample_real;
+    x_imag <= sample_imag;
+    x_sum <= 11'(sample_real) + 11'(sample_imag);
+    w_real <= weight_real;
+    w_negative_sum <= -17'(weight_imag) - 17'(weight_real);
+    w_difference <= 17'(weight_real) - 17'(weight_imag);
   end
 
-  // multiply, in the high and low bytes of the weight
-  logic signed [17:0] rr_high;
-  logic signed [17:0] ii_high;
-  logic signed [17:0] ri_high;
-  logic signed [17:0] ir_high;
-  logic signed [18:0] rr_low;
-  logic signed [18:0] ii_low;
-  logic signed [18:0] ri_low;
-  logic signed [18:0] ir_low;
+  // multiply, each weight operand in a high part and an unsigned low byte
+  logic signed [18:0] k1_high;
+  logic signed [19:0] k1_low;
+  logic signed [18:0] k2_high;
+  logic signed [18:0] k2_low;
+  logic signed [18:0] k3_high;
+  logic signed [18:0] k3_low;
 
   always_ff @(posedge clk) begin
-    rr_high <= $signed(w_real[15:8]) * x_real;
-    ii_high <= $signed(w_imag[15:8]) * x_imag;
-    ri_high <= $signed(w_real[15:8]) * x_imag;
-    ir_high <= $signed(w_imag[15:8]) * x_real;
-    rr_low <= $signed({1'b0, w_real[7:0]}) * x_real;
-    ii_low <= $signed({1'b0, w_imag[7:0]}) * x_imag;
-    ri_low <= $signed({1'b0, w_real[7:0]}) * x_imag;
-    ir_low <= $signed({1'b0, w_imag[7:0]}) * x_real;
+    k1_high <= $signed(w_real[15:8]) * x_sum;
+    k1_low <= $signed({1'b0, w_real[7:0]}) * x_sum;
+    k2_high <= $signed(w_negative_sum[16:8]) * x_real;
+    k2_low <= $signed({1'b0, w_negative_sum[7:0]}) * x_real;
+    k3_high <= $signed(w_difference[16:8]) * x_imag;
+    k3_low <= $signed({1'b0, w_difference[7:0]}) * x_imag;
   end
 
-  // conj(w) x
+  // sums
+  logic signed [27:0] k1;
+  logic signed [27:0] k2;
+  logic signed [27:0] k3;
+
+  assign k1 = (28'(k1_high) <<< 8) + 28'(k1_low);
+  assign k2 = (28'(k2_high) <<< 8) + 28'(k2_low);
+  assign k3 = (28'(k3_high) <<< 8) + 28'(k3_low);
+
   always_ff @(posedge clk) begin
-    out_real <= (27'(rr_high) <<< 8) + (27'(ii_high) <<< 8) + 27'(rr_low) + 27'(ii_low);
-    out_imag <= (27'(ri_high) <<< 8) - (27'(ir_high) <<< 8) + 27'(ri_low) - 27'(ir_low);
+    out_real <= 27'(k1 - k3);
+    out_imag <= 27'(k1 + k2);
   end
 
 endmodule

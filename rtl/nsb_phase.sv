@@ -6,11 +6,11 @@ module nsb_phase (
   output logic [31:0] weight
 );
 
-  localparam int STEPS = 13;
-  localparam int STAGES = 7;
+  localparam int STEPS = 12;
+  localparam int STAGES = STEPS / 2;
   localparam logic [17:0] ATAN [STEPS] = '{
-    18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303, 18'd652,
-    18'd326, 18'd163, 18'd81, 18'd41, 18'd20, 18'd10
+    18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303,
+    18'd652, 18'd326, 18'd163, 18'd81, 18'd41, 18'd20
   };
 
   // phase: bits of frequency times delay below one turn, multiplied in two halves of the frequency
@@ -36,64 +36,85 @@ module nsb_phase (
 
   // half-turn fold so the micro-rotations cover the remaining quarter turn either way
   logic               fold;
-  logic signed [18:0] x [STAGES + 1];
-  logic signed [18:0] y [STAGES + 1];
-  logic signed [17:0] z [STAGES + 1];
+  logic signed [17:0] x0;
+  logic signed [17:0] y0;
+  logic signed [17:0] z0;
 
   assign fold = phase[15] ^ phase[14];
 
   always_ff @(posedge clk) begin
-    x[0] <= fold ? -19'(gain2) : 19'(gain2);
-    y[0] <= '0;
-    z[0] <= 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
+    x0 <= fold ? -18'(gain2) : 18'(gain2);
+    y0 <= '0;
+    z0 <= 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
   end
 
-  // two micro-rotations a stage, the last stage one and the rounding; each turns by -atan(2^-i)
-  // towards the remaining angle, which gives g exp(-j 2 pi phase)
+  // two micro-rotations a stage, each turning by -atan(2^-i) towards the remaining angle, which gives
+  // g exp(-j 2 pi phase); the remaining angle loses two bits a stage
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int FIRST = 2 * stage;
-    localparam int COUNT = (FIRST + 2 <= STEPS) ? 2 : STEPS - FIRST;
-    logic signed [18:0] xs [COUNT + 1];
-    logic signed [18:0] ys [COUNT + 1];
-    logic signed [17:0] zs [COUNT + 1];
+    localparam int ANGLE_IN = 18 - 2 * stage;
+    localparam int ANGLE_OUT = ANGLE_IN - 2;
+    logic signed [17:0]          x_in;
+    logic signed [17:0]          y_in;
+    logic signed [ANGLE_IN-1:0]  z_in;
+    logic signed [17:0]          xs [3];
+    logic signed [17:0]          ys [3];
+    logic signed [ANGLE_IN-1:0]  zs [3];
+    logic signed [17:0]          x;
+    logic signed [17:0]          y;
+    logic signed [ANGLE_OUT-1:0] z;
+
+    if (stage == 0) begin : g_input
+      assign x_in = x0;
+      assign y_in = y0;
+      assign z_in = z0;
+    end else begin : g_input
+      assign x_in = g_stage[stage - 1].x;
+      assign y_in = g_stage[stage - 1].y;
+      assign z_in = ANGLE_IN'(g_stage[stage - 1].z);
+    end
 
     always_comb begin
-      xs[0] = x[stage];
-      ys[0] = y[stage];
-      zs[0] = z[stage];
-      for (int n = 0; n < COUNT; n++) begin
-        if (!zs[n][17]) begin
+      xs[0] = x_in;
+      ys[0] = y_in;
+      zs[0] = z_in;
+      for (int n = 0; n < 2; n++) begin
+        if (!zs[n][ANGLE_IN-1]) begin
           xs[n + 1] = xs[n] + (ys[n] >>> (FIRST + n));
           ys[n + 1] = ys[n] - (xs[n] >>> (FIRST + n));
-          zs[n + 1] = zs[n] - ATAN[FIRST + n];
+          zs[n + 1] = zs[n] - ANGLE_IN'(ATAN[FIRST + n]);
         end else begin
           xs[n + 1] = xs[n] - (ys[n] >>> (FIRST + n));
           ys[n + 1] = ys[n] + (xs[n] >>> (FIRST + n));
-          zs[n + 1] = zs[n] + ATAN[FIRST + n];
+          zs[n + 1] = zs[n] + ANGLE_IN'(ATAN[FIRST + n]);
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      x[stage + 1] <= xs[COUNT];
-      y[stage + 1] <= ys[COUNT];
-      z[stage + 1] <= zs[COUNT];
+      x <= xs[2];
+      y <= ys[2];
+    end
+
+    if (stage < STAGES - 1) begin : g_angle
+      always_ff @(posedge clk) begin
+        z <= ANGLE_OUT'(zs[2]);
+      end
+    end else begin : g_angle
+      assign z = '0;
     end
   end
 
   // weight, LSB 2^-14, Q above I
-  function automatic logic [15:0] round_weight(input logic signed [18:0] value);
-    logic signed [17:0] rounded;
-    rounded = 18'((20'(value) + 20'sd2) >>> 2);
-    if (rounded > 18'sd32767) begin
+  function automatic logic [15:0] round_weight(input logic signed [17:0] value);
+    logic signed [16:0] rounded;
+    rounded = 17'((19'(value) + 19'sd2) >>> 2);
+    if (rounded > 17'sd32767) begin
       return 16'h7FFF;
-    end
-    if (rounded < -18'sd32768) begin
-      return 16'h8000;
     end
     return rounded[15:0];
   endfunction
 
-  assign weight = {round_weight(y[STAGES]), round_weight(x[STAGES])};
+  assign weight = {round_weight(g_stage[STAGES - 1].y), round_weight(g_stage[STAGES - 1].x)};
 
 endmodule

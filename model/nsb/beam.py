@@ -21,9 +21,11 @@ DELAY_FRACTION = 5
 DELAY_FIRST_BITS = 18
 DELAY_SECOND_BITS = 14
 
-# rotation: atan(2^-i) in units of 2^-18 turn, 13 micro-rotations whose gain 1/K the fit takes out
-ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10]
-CORDIC_WIDTH = 19
+# rotation: atan(2^-i) in units of 2^-18 turn, 12 micro-rotations whose gain 1/K the fit takes out;
+# the gain limit keeps every rotated value within 18 bits
+ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20]
+CORDIC_WIDTH = 18
+GAIN_LIMIT = 79580
 
 WEIGHT_FRACTION = 14
 OUTPUT_SHIFT = 8
@@ -32,6 +34,7 @@ LAST_SEGMENT_METHODS = ("virtual", "quadratic")
 
 # clocks, from the RTL (checked by the partition's unit testbench)
 FIT_CLOCKS = 299
+WRAP_LEAD = 43
 
 
 def signed(value, bits):
@@ -178,7 +181,7 @@ class Beam:
                 delay_second = signed(word >> (32 + DELAY_FIRST_BITS), DELAY_SECOND_BITS)
                 for k in range(SEGMENT):
                     rounded = (gain + (1 << (GAIN_FRACTION - 1))) >> GAIN_FRACTION
-                    rounded = max(0, min((1 << GAIN_BITS) - 1, rounded))
+                    rounded = max(0, min(GAIN_LIMIT, rounded))
                     result[s * SEGMENT + k][e] = (rounded, (delay >> DELAY_FRACTION) & MASK32)
                     gain = signed(gain + gain_first, 32)
                     gain_first = signed(gain_first + gain_second, 27)

@@ -42,7 +42,7 @@ def test_rotation_table():
 
 
 def test_rotation_accuracy():
-    """Within 2 LSB plus the 13 micro-rotations' residual angle and table rounding, 4e-4 rad."""
+    """Within 2 LSB plus the 12 micro-rotations' residual angle and table rounding, 6e-4 rad."""
     rng = random.Random(1)
     worst = 0.0
     for _ in range(4000):
@@ -50,9 +50,26 @@ def test_rotation_accuracy():
         phase = rng.randrange(1 << 16)
         i, q = beam.rotate(beam.scaled_gain(gain), phase)
         expected = gain / 2 ** 15 * np.exp(-2j * np.pi * phase / 2 ** 16) * 2 ** 14
-        worst = max(worst, abs(complex(i, q) - expected) / (2 + 4e-4 * abs(expected)))
+        worst = max(worst, abs(complex(i, q) - expected) / (2 + 6e-4 * abs(expected)))
     print(f"rotation: worst error {worst:.2f} of the bound")
     assert worst <= 1.0
+
+
+def test_rotation_range():
+    """At the gain limit no rotated value leaves the 18-bit registers, whatever the phase."""
+    largest = 0
+    for phase in range(1 << 16):
+        x = -beam.GAIN_LIMIT if ((phase >> 15) ^ (phase >> 14)) & 1 else beam.GAIN_LIMIT
+        z = beam.signed(phase ^ 0x8000 if x < 0 else phase, 16) << 2
+        y = 0
+        for i, angle in enumerate(beam.ATAN):
+            if z >= 0:
+                x, y, z = x + (y >> i), y - (x >> i), z - angle
+            else:
+                x, y, z = x - (y >> i), y + (x >> i), z + angle
+            largest = max(largest, abs(x), abs(y))
+    print(f"rotation: largest value {largest} of {1 << (beam.CORDIC_WIDTH - 1)}")
+    assert largest < 1 << (beam.CORDIC_WIDTH - 1)
 
 
 def test_look_direction_gain():
