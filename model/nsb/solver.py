@@ -19,7 +19,7 @@ STEER_AMPLITUDE = 1 << 20
 CONVERT_SHIFT = 2
 GAIN_CONVENTIONAL = 0x1000
 PERIOD_DIVIDEND = 1 << 32
-NORM_DIVIDEND = 1 << 33
+NORM_DIVIDEND = (1 << 33) - 1
 QUOTIENT_MAX = (1 << 34) - 1
 
 
@@ -86,7 +86,7 @@ def load_exponent(load_init):
 
 
 class Solver:
-    SOLVE_CLOCKS = 0
+    SOLVE_CLOCKS = 956
 
     def __init__(self):
         self.cordic = Cordic()
@@ -186,7 +186,7 @@ class Solver:
                 mantissa = norm >> norm_shift
             else:
                 mantissa = norm << -norm_shift
-            inverse = divide(NORM_DIVIDEND, mantissa)
+            inverse = min(divide(NORM_DIVIDEND, mantissa), 0x1FFFF)
 
             for e in range(ELEMENTS):
                 magnitude, _, phase = self.cordic.run(VECTOR, round_shift(z[e][0], CONVERT_SHIFT),

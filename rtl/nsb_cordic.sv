@@ -1,0 +1,235 @@
+module nsb_cordic #(
+  parameter int WIDTH = 30,
+  parameter int ANGLE = 18,
+  parameter int TAG = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    in_valid,
+  input  logic [1:0]              in_mode,
+  input  logic                    in_set,
+  input  logic signed [WIDTH-1:0] in_x,
+  input  logic signed [WIDTH-1:0] in_y,
+  input  logic signed [ANGLE-1:0] in_z,
+  input  logic [TAG-1:0]          in_tag,
+  output logic                    out_valid,
+  output logic signed [WIDTH-1:0] out_x,
+  output logic signed [WIDTH-1:0] out_y,
+  output logic signed [ANGLE-1:0] out_z,
+  output logic [TAG-1:0]          out_tag
+);
+
+  localparam logic [1:0] VECTOR = 2'd0;
+  localparam logic [1:0] FOLLOW = 2'd1;
+  localparam int STAGES = 8;
+  localparam int PIPE = STAGES + 4;
+  localparam logic [15:0] COMPENSATION = 16'd39797;
+
+  // atan(2^-i) in units of 2^-18 turn
+  localparam logic [ANGLE-1:0] ATAN [16] = '{
+    18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303, 18'd652, 18'd326,
+    18'd163, 18'd81, 18'd41, 18'd20, 18'd10, 18'd5, 18'd3, 18'd1
+  };
+
+  logic signed [WIDTH-1:0] x [PIPE];
+  logic signed [WIDTH-1:0] y [PIPE];
+  logic signed [ANGLE-1:0] z [PIPE];
+  logic [1:0]              mode [PIPE];
+  logic                    set [PIPE];
+  logic                    bypass [PIPE];
+  logic                    valid [PIPE];
+  logic [TAG-1:0]          tag [PIPE];
+
+  logic [1:0] turn_of_set;
+  logic [1:0] bypass_of_set;
+  logic [1:0] direction_of_set [STAGES][2];
+
+  logic signed [WIDTH+15:0] product_x_high;
+  logic signed [WIDTH+15:0] product_x_low;
+  logic signed [WIDTH+15:0] product_y_high;
+  logic signed [WIDTH+15:0] product_y_low;
+
+  // input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid[0] <= 1'b0;
+    end else begin
+      valid[0] <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x[0] <= in_x;
+    y[0] <= in_y;
+    z[0] <= in_z;
+    mode[0] <= in_mode;
+    set[0] <= in_set;
+    tag[0] <= in_tag;
+    bypass[0] <= 1'b0;
+  end
+
+  // pre-rotation by half a turn and bypass of a vector already on the x axis
+  logic turn;
+  logic skip;
+
+  always_comb begin
+    if (mode[0] == VECTOR) begin
+      turn = x[0][WIDTH-1];
+      skip = y[0] == '0;
+    end else if (mode[0] == FOLLOW) begin
+      turn = turn_of_set[set[0]];
+      skip = bypass_of_set[set[0]];
+    end else begin
+      turn = z[0][ANGLE-1] != z[0][ANGLE-2];
+      skip = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_of_set <= '0;
+      bypass_of_set <= '0;
+      valid[1] <= 1'b0;
+    end else begin
+      valid[1] <= valid[0];
+      if (valid[0] && mode[0] == VECTOR) begin
+        turn_of_set[set[0]] <= turn;
+        bypass_of_set[set[0]] <= skip;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x[1] <= turn ? -x[0] : x[0];
+    y[1] <= turn ? -y[0] : y[0];
+    z[1] <= turn ? z[0] + {1'b1, {(ANGLE-1){1'b0}}} : z[0];
+    mode[1] <= mode[0];
+    set[1] <= set[0];
+    tag[1] <= tag[0];
+    bypass[1] <= skip;
+  end
+
+  // micro-rotations, two a stage
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam int FIRST = 2 * s;
+    logic signed [WIDTH-1:0] x_middle;
+    logic signed [WIDTH-1:0] y_middle;
+    logic signed [ANGLE-1:0] z_middle;
+    logic signed [WIDTH-1:0] x_next;
+    logic signed [WIDTH-1:0] y_next;
+    logic signed [ANGLE-1:0] z_next;
+    logic [1:0] clockwise;
+
+    always_comb begin
+      logic signed [WIDTH-1:0] shifted_x;
+      logic signed [WIDTH-1:0] shifted_y;
+      logic [ANGLE-1:0] angle;
+
+      if (mode[s+1] == VECTOR) begin
+        clockwise[0] = !y[s+1][WIDTH-1];
+      end else if (mode[s+1] == FOLLOW) begin
+        clockwise[0] = direction_of_set[s][set[s+1]][0];
+      end else begin
+        clockwise[0] = z[s+1][ANGLE-1];
+      end
+      shifted_x = bypass[s+1] ? '0 : x[s+1] >>> FIRST;
+      shifted_y = bypass[s+1] ? '0 : y[s+1] >>> FIRST;
+      angle = bypass[s+1] ? '0 : ATAN[FIRST];
+      if (clockwise[0]) begin
+        x_middle = x[s+1] + shifted_y;
+        y_middle = y[s+1] - shifted_x;
+        z_middle = z[s+1] + angle;
+      end else begin
+        x_middle = x[s+1] - shifted_y;
+        y_middle = y[s+1] + shifted_x;
+        z_middle = z[s+1] - angle;
+      end
+
+      if (mode[s+1] == VECTOR) begin
+        clockwise[1] = !y_middle[WIDTH-1];
+      end else if (mode[s+1] == FOLLOW) begin
+        clockwise[1] = direction_of_set[s][set[s+1]][1];
+      end else begin
+        clockwise[1] = z_middle[ANGLE-1];
+      end
+      shifted_x = bypass[s+1] ? '0 : x_middle >>> (FIRST + 1);
+      shifted_y = bypass[s+1] ? '0 : y_middle >>> (FIRST + 1);
+      angle = bypass[s+1] ? '0 : ATAN[FIRST+1];
+      if (clockwise[1]) begin
+        x_next = x_middle + shifted_y;
+        y_next = y_middle - shifted_x;
+        z_next = z_middle + angle;
+      end else begin
+        x_next = x_middle - shifted_y;
+        y_next = y_middle + shifted_x;
+        z_next = z_middle - angle;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid[s+2] <= 1'b0;
+        direction_of_set[s][0] <= '0;
+        direction_of_set[s][1] <= '0;
+      end else begin
+        valid[s+2] <= valid[s+1];
+        if (valid[s+1] && mode[s+1] == VECTOR) begin
+          direction_of_set[s][set[s+1]] <= clockwise;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      x[s+2] <= x_next;
+      y[s+2] <= y_next;
+      z[s+2] <= z_next;
+      mode[s+2] <= mode[s+1];
+      set[s+2] <= set[s+1];
+      tag[s+2] <= tag[s+1];
+      bypass[s+2] <= bypass[s+1];
+    end
+  end
+
+  // gain compensation, the constant product split over two stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid[STAGES+2] <= 1'b0;
+      valid[STAGES+3] <= 1'b0;
+    end else begin
+      valid[STAGES+2] <= valid[STAGES+1];
+      valid[STAGES+3] <= valid[STAGES+2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_x_high <= x[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
+    product_x_low <= x[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]});
+    product_y_high <= y[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
+    product_y_low <= y[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]});
+    x[STAGES+2] <= x[STAGES+1];
+    y[STAGES+2] <= y[STAGES+1];
+    z[STAGES+2] <= z[STAGES+1];
+    tag[STAGES+2] <= tag[STAGES+1];
+    bypass[STAGES+2] <= bypass[STAGES+1];
+  end
+
+  logic signed [WIDTH+23:0] compensated_x;
+  logic signed [WIDTH+23:0] compensated_y;
+
+  assign compensated_x = (product_x_high <<< 8) + product_x_low + (1 <<< 15);
+  assign compensated_y = (product_y_high <<< 8) + product_y_low + (1 <<< 15);
+
+  always_ff @(posedge clk) begin
+    x[STAGES+3] <= bypass[STAGES+2] ? x[STAGES+2] : WIDTH'(compensated_x >>> 16);
+    y[STAGES+3] <= bypass[STAGES+2] ? y[STAGES+2] : WIDTH'(compensated_y >>> 16);
+    z[STAGES+3] <= z[STAGES+2];
+    tag[STAGES+3] <= tag[STAGES+2];
+  end
+
+  assign out_valid = valid[STAGES+3];
+  assign out_x = x[STAGES+3];
+  assign out_y = y[STAGES+3];
+  assign out_z = z[STAGES+3];
+  assign out_tag = tag[STAGES+3];
+
+endmodule

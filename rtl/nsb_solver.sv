@@ -1,0 +1,1325 @@
+module nsb_solver (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         sof_pulse,
+  input  logic         frame_parity,
+  input  logic         frame_ready,
+
+  input  logic [15:0]  forget,
+  input  logic [15:0]  load_init,
+  input  logic [15:0]  load_step,
+  input  logic [16:0]  carrier_bin,
+  output logic [4:0]   look_index,
+  input  logic [31:0]  look_delay,
+  input  logic         reinit_pending,
+  output logic         slot_start,
+  input  logic         carrier_changed,
+
+  output logic         snap_rd_req,
+  output logic         snap_rd_slot,
+  output logic [3:0]   snap_rd_pilot,
+  output logic [2:0]   snap_rd_word,
+  input  logic         snap_rd_grant,
+  input  logic         snap_rd_valid,
+  input  logic [31:0]  snap_rd_data,
+
+  output logic         pilot_wr_valid,
+  output logic [8:0]   pilot_wr_addr,
+  output logic [127:0] pilot_wr_data,
+  output logic         pilot_done,
+
+  output logic [15:0]  solve_count,
+  output logic [10:0]  solve_clocks,
+  output logic         solved,
+  output logic         init_done
+);
+
+  // schedule of a solve, in clocks after the slot_start clock minus one
+  localparam int SOLVE_CLOCKS = 956;
+  localparam int SRAM_LATENCY = 3;
+  localparam int QR_START = 24;
+  localparam int COLUMN = 29;
+  localparam int FORWARD_START = 490;
+  localparam int LEAD = 16;
+  localparam int CONVERT_START = FORWARD_START + 384;
+  localparam int PERIOD_START = 505;
+  localparam int NORM_START = PERIOD_START + 16 * 18;
+  localparam int LAST_STEP = SOLVE_CLOCKS - 1;
+  localparam int INIT_BLOCK = 42;
+  localparam int INIT_LAST = 8 * INIT_BLOCK;
+  localparam int REINIT_WAIT = 448;
+
+  localparam int W = 30;
+
+  // cordic tags
+  localparam logic [2:0] TAG_MAGNITUDE = 3'd0;
+  localparam logic [2:0] TAG_ROW = 3'd1;
+  localparam logic [2:0] TAG_DIAGONAL = 3'd2;
+  localparam logic [2:0] TAG_REAL = 3'd3;
+  localparam logic [2:0] TAG_IMAGINARY = 3'd4;
+  localparam logic [2:0] TAG_STEER = 3'd5;
+  localparam logic [2:0] TAG_CONVERT = 3'd6;
+
+  // multiplier operations
+  localparam logic [2:0] OP_INIT = 3'd0;
+  localparam logic [2:0] OP_MAC = 3'd1;
+  localparam logic [2:0] OP_SCALE = 3'd2;
+  localparam logic [2:0] OP_NORM = 3'd3;
+  localparam logic [2:0] OP_GAIN = 3'd4;
+  localparam logic [2:0] OP_DELAY = 3'd5;
+
+  // divider uses
+  localparam logic [1:0] DIVIDE_RECIPROCAL = 2'd0;
+  localparam logic [1:0] DIVIDE_PERIOD = 2'd1;
+  localparam logic [1:0] DIVIDE_NORM = 2'd2;
+
+  function automatic logic signed [63:0] round_shift(input logic signed [63:0] value, input int n);
+    if (n <= 0) begin
+      return value;
+    end
+    return (value + (64'sd1 <<< (n - 1))) >>> n;
+  endfunction
+
+  function automatic logic signed [63:0] saturate(input logic signed [63:0] value, input int bits);
+    logic signed [63:0] high;
+    logic signed [63:0] low;
+    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    low = -(64'sd1 <<< (bits - 1));
+    if (value > high) begin
+      return high;
+    end
+    if (value < low) begin
+      return low;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [5:0] length_of(input logic [63:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (value[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  // factor word: exponent in [31:28], Q mantissa in [27:14], I mantissa in [13:0]
+  function automatic logic [31:0] pack(input logic signed [22:0] re, input logic signed [22:0] im);
+    logic [5:0] length;
+    logic [5:0] length_im;
+    logic [3:0] exponent;
+    length = length_of(64'(re ^ (re >>> 22)));
+    length_im = length_of(64'(im ^ (im >>> 22)));
+    if (length_im > length) begin
+      length = length_im;
+    end
+    exponent = length > 6'd13 ? 4'(length - 6'd13) : 4'd0;
+    return {exponent, 14'(saturate(round_shift(64'(im), int'(exponent)), 14)),
+            14'(saturate(round_shift(64'(re), int'(exponent)), 14))};
+  endfunction
+
+  function automatic logic [3:0] row_base(input logic [2:0] k);
+    case (k)
+      3'd3: return 4'd8;
+      3'd4: return 4'd7;
+      3'd5: return 4'd6;
+      3'd6: return 4'd13;
+      3'd7: return 4'd11;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] row_memory(input logic [2:0] k);
+    return 2'(k % 3);
+  endfunction
+
+  // sequencing
+  logic        initializing;
+  logic        solving;
+  logic        busy;
+  logic        reinit_wait;
+  logic [10:0] step;
+  logic        post_reset;
+  logic [15:0] count;
+  logic [3:0]  pilot;
+  logic [2:0]  loading_element;
+  logic        write_periods;
+  logic [17:0] frequency;
+  logic [3:0]  load_exponent;
+
+  logic gclk;
+
+  nsb_clock_gate u_gate (
+    .clk     (clk_core),
+    .enable  (busy),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  assign busy = initializing || solving;
+  assign pilot = count[3:0];
+  assign loading_element = count[6:4];
+  assign frequency = {1'b0, carrier_bin} + {10'd0, pilot, 4'd0};
+
+  always_comb begin
+    load_exponent = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (load_init[i]) begin
+        load_exponent = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_start <= 1'b0;
+    end else begin
+      slot_start <= sof_pulse && !frame_parity && frame_ready && !busy && !slot_start;
+    end
+  end
+
+  logic solve_end;
+  logic init_end;
+
+  assign solve_end = solving && step == 11'(LAST_STEP);
+  assign init_end = initializing && !reinit_wait && step == 11'(INIT_LAST);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      initializing <= 1'b1;
+      solving <= 1'b0;
+      reinit_wait <= 1'b0;
+      post_reset <= 1'b1;
+      step <= '0;
+      count <= '0;
+      solved <= 1'b0;
+      solve_clocks <= '0;
+      init_done <= 1'b0;
+      write_periods <= 1'b0;
+      snap_rd_slot <= 1'b1;
+    end else begin
+      step <= step + 11'd1;
+      if (slot_start) begin
+        step <= '0;
+        if (reinit_pending) begin
+          initializing <= 1'b1;
+          reinit_wait <= 1'b1;
+        end else begin
+          solving <= 1'b1;
+        end
+      end
+      if (reinit_wait && step == 11'(REINIT_WAIT)) begin
+        reinit_wait <= 1'b0;
+        step <= '0;
+      end
+      if (solving && step == 11'd0) begin
+        write_periods <= carrier_changed;
+      end
+      if (init_end) begin
+        initializing <= 1'b0;
+        post_reset <= 1'b0;
+        init_done <= 1'b1;
+        count <= '0;
+        solved <= 1'b0;
+      end
+      if (solve_end) begin
+        solving <= 1'b0;
+        count <= count + 16'd1;
+        solve_clocks <= 11'(SOLVE_CLOCKS);
+        if (count == 16'd15) begin
+          solved <= 1'b1;
+        end
+      end
+      if (sof_pulse) begin
+        snap_rd_slot <= !frame_parity;
+      end
+    end
+  end
+
+  assign solve_count = count;
+
+  // snapshot read
+  logic [2:0]   words_requested;
+  logic [2:0]   words_received;
+  logic [159:0] snapshot;
+
+  assign snap_rd_req = solving && step < 11'(QR_START) && words_requested != 3'd5;
+  assign snap_rd_word = words_requested;
+  assign snap_rd_pilot = pilot;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      words_requested <= '0;
+      words_received <= '0;
+    end else if (slot_start) begin
+      words_requested <= '0;
+      words_received <= '0;
+    end else begin
+      if (snap_rd_req && snap_rd_grant) begin
+        words_requested <= words_requested + 3'd1;
+      end
+      if (solving && snap_rd_valid) begin
+        words_received <= words_received + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (solving && snap_rd_valid) begin
+      snapshot <= {snap_rd_data, snapshot[159:32]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && solving && step == 11'(QR_START - 1)) begin
+      assert (words_received == 3'd5)
+        else $error("snapshot not read before the factor update");
+    end
+  end
+
+  // qr column counters
+  logic       qr_active;
+  logic [3:0] column;
+  logic [4:0] column_time;
+  logic [2:0] k_column;
+  logic       loading_pass;
+
+  assign k_column = column[2:0];
+  assign loading_pass = column[3];
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      qr_active <= 1'b0;
+      column <= '0;
+      column_time <= '0;
+    end else if (solving && step == 11'(QR_START - 1)) begin
+      qr_active <= 1'b1;
+      column <= '0;
+      column_time <= '0;
+    end else if (qr_active) begin
+      column_time <= column_time + 5'd1;
+      if (column_time == 5'(COLUMN - 1)) begin
+        column_time <= '0;
+        column <= column + 4'd1;
+        if (column == 4'd15) begin
+          qr_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // row of the update
+  logic signed [W-1:0] row_re [8];
+  logic signed [W-1:0] row_im [8];
+
+  logic                cordic_valid;
+  logic [1:0]          cordic_mode;
+  logic                cordic_set;
+  logic signed [W-1:0] cordic_x;
+  logic signed [W-1:0] cordic_y;
+  logic signed [17:0]  cordic_z;
+  logic [9:0]          cordic_tag;
+  logic                result_valid;
+  logic signed [W-1:0] result_x;
+  logic signed [W-1:0] result_y;
+  logic signed [17:0]  result_z;
+  logic [9:0]          result_tag;
+  logic [2:0]          result_kind;
+  logic [2:0]          result_j;
+  logic [2:0]          result_k;
+
+  assign result_kind = result_tag[9:7];
+  assign result_j = result_tag[5:3];
+  assign result_k = result_tag[2:0];
+
+  logic signed [W-1:0] scaled_re;
+  logic signed [W-1:0] scaled_im;
+  logic signed [W-1:0] held_real;
+
+  always_ff @(posedge gclk) begin
+    if (solving && step == 11'(QR_START - 1)) begin
+      for (int e = 0; e < 8; e++) begin
+        row_re[e] <= W'($signed(snapshot[20*e+:10])) <<< 13;
+        row_im[e] <= -(W'($signed(snapshot[20*e+10+:10])) <<< 13);
+      end
+    end else if (qr_active && column == 4'd7 && column_time == 5'(COLUMN - 1)) begin
+      for (int e = 0; e < 8; e++) begin
+        row_re[e] <= e == int'(loading_element) ? W'({load_step, 4'd0}) : '0;
+        row_im[e] <= '0;
+      end
+    end else if (result_valid) begin
+      if (result_kind == TAG_ROW) begin
+        row_re[result_j] <= result_x;
+        row_im[result_j] <= result_y;
+      end
+      if (result_kind == TAG_REAL) begin
+        row_re[result_j] <= result_y;
+      end
+      if (result_kind == TAG_IMAGINARY) begin
+        row_im[result_j] <= result_y;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (result_valid && result_kind == TAG_REAL) begin
+      held_real <= result_x;
+    end
+  end
+
+  // qr issue
+  logic       qr_issue;
+  logic [1:0] qr_mode;
+  logic       qr_set;
+  logic [2:0] qr_kind;
+  logic [2:0] qr_j;
+  logic signed [W-1:0] qr_x;
+  logic signed [W-1:0] qr_y;
+  logic [2:0] followers;
+  logic [3:0] follow_step;
+
+  assign followers = 3'd7 - k_column;
+
+  always_comb begin
+    qr_issue = 1'b0;
+    qr_mode = 2'd0;
+    qr_set = 1'b0;
+    qr_kind = TAG_MAGNITUDE;
+    qr_j = k_column;
+    qr_x = row_re[k_column];
+    qr_y = row_im[k_column];
+    follow_step = '0;
+    if (qr_active) begin
+      if (column_time == 5'd0) begin
+        qr_issue = 1'b1;
+      end else if (column_time <= 5'd13 && column_time[0]) begin
+        follow_step = 4'((column_time + 5'd1) >> 1);
+        if (follow_step <= {1'b0, followers}) begin
+          qr_issue = 1'b1;
+          qr_mode = 2'd1;
+          qr_kind = TAG_ROW;
+          qr_j = k_column + 3'(follow_step);
+          qr_x = row_re[qr_j];
+          qr_y = row_im[qr_j];
+        end
+      end else if (column_time == 5'd12) begin
+        qr_issue = 1'b1;
+        qr_set = 1'b1;
+        qr_kind = TAG_DIAGONAL;
+        qr_x = scaled_re;
+        qr_y = result_x;
+      end else if (column_time >= 5'd14) begin
+        follow_step = 4'((column_time - 5'd12) >> 1);
+        if (follow_step <= {1'b0, followers}) begin
+          qr_issue = 1'b1;
+          qr_mode = 2'd1;
+          qr_set = 1'b1;
+          qr_j = k_column + 3'(follow_step);
+          if (!column_time[0]) begin
+            qr_kind = TAG_REAL;
+            qr_x = scaled_re;
+            qr_y = row_re[qr_j];
+          end else begin
+            qr_kind = TAG_IMAGINARY;
+            qr_x = scaled_im;
+            qr_y = row_im[qr_j];
+          end
+        end
+      end
+    end
+  end
+
+  // factor memories
+  logic        memory_cs [3];
+  logic        memory_we [3];
+  logic [7:0]  memory_address [3];
+  logic [31:0] memory_wdata [3];
+  logic [31:0] memory_rdata [3];
+
+  logic        read_request;
+  logic [1:0]  read_memory;
+  logic [3:0]  read_offset;
+  logic        write_request;
+  logic [1:0]  write_memory;
+  logic [3:0]  write_offset;
+  logic [31:0] write_word;
+
+  for (genvar m = 0; m < 3; m++) begin : g_factor
+    nsb_sram_256x32 u_factor (
+      .clk   (clk_core),
+      .cs    (memory_cs[m]),
+      .we    (memory_we[m]),
+      .addr  (memory_address[m]),
+      .wdata (memory_wdata[m]),
+      .rdata (memory_rdata[m])
+    );
+  end
+
+  logic [3:0]  init_offset;
+  logic [31:0] init_diagonal;
+  logic        init_factor;
+
+  assign init_factor = initializing && !reinit_wait && step < 11'd256;
+  assign init_offset = step[3:0];
+  assign init_diagonal = pack(23'(load_init), 23'd0);
+
+  for (genvar m = 0; m < 3; m++) begin : g_port
+    logic diagonal;
+    always_comb begin
+      case (m)
+        0: diagonal = init_offset == 4'd0 || init_offset == 4'd8 || init_offset == 4'd13;
+        1: diagonal = init_offset == 4'd0 || init_offset == 4'd7 || init_offset == 4'd11;
+        default: diagonal = init_offset == 4'd0 || init_offset == 4'd6;
+      endcase
+    end
+
+    // address, data and enable registers without reset
+    always_ff @(posedge clk_core) begin
+      memory_cs[m] <= 1'b0;
+      memory_we[m] <= 1'b0;
+      if (init_factor) begin
+        memory_cs[m] <= 1'b1;
+        memory_we[m] <= 1'b1;
+        memory_address[m] <= step[7:0];
+        memory_wdata[m] <= diagonal ? init_diagonal : 32'd0;
+      end else if (write_request && write_memory == 2'(m)) begin
+        memory_cs[m] <= 1'b1;
+        memory_we[m] <= 1'b1;
+        memory_address[m] <= {pilot, write_offset};
+        memory_wdata[m] <= write_word;
+      end else if (read_request && read_memory == 2'(m)) begin
+        memory_cs[m] <= 1'b1;
+        memory_address[m] <= {pilot, read_offset};
+      end
+    end
+  end
+
+  // factor reads of the update, scaled by the forgetting factor
+  logic       qr_read;
+  logic [3:0] qr_read_step;
+
+  always_comb begin
+    qr_read = 1'b0;
+    qr_read_step = '0;
+    if (qr_active && column_time >= 5'(12 - SRAM_LATENCY - 2) && column_time[0] == 1'(12 - SRAM_LATENCY - 2)) begin
+      qr_read_step = 4'((column_time - 5'(12 - SRAM_LATENCY - 2)) >> 1);
+      qr_read = qr_read_step <= {1'b0, followers};
+    end
+  end
+
+  logic [31:0]        factor_word;
+  logic [16:0]        forget_factor;
+  logic signed [31:0] forget_re;
+  logic signed [31:0] forget_im;
+  logic [3:0]         forget_exponent;
+  logic               forget_valid;
+  logic               read_pending [SRAM_LATENCY];
+  logic [1:0]         read_source [SRAM_LATENCY];
+
+  assign forget_factor = loading_pass ? 17'h10000 : {1'b0, forget};
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SRAM_LATENCY; i++) begin
+        read_pending[i] <= 1'b0;
+      end
+      forget_valid <= 1'b0;
+    end else begin
+      read_pending[0] <= qr_read;
+      for (int i = 1; i < SRAM_LATENCY; i++) begin
+        read_pending[i] <= read_pending[i-1];
+      end
+      forget_valid <= read_pending[SRAM_LATENCY-1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    read_source[0] <= read_memory;
+    for (int i = 1; i < SRAM_LATENCY; i++) begin
+      read_source[i] <= read_source[i-1];
+    end
+  end
+
+  assign factor_word = memory_rdata[read_source[SRAM_LATENCY-1]];
+
+  always_ff @(posedge gclk) begin
+    if (read_pending[SRAM_LATENCY-1]) begin
+      forget_re <= $signed(factor_word[13:0]) * $signed({1'b0, forget_factor});
+      forget_im <= $signed(factor_word[27:14]) * $signed({1'b0, forget_factor});
+      forget_exponent <= factor_word[31:28];
+    end
+    if (forget_valid) begin
+      scaled_re <= W'(round_shift(64'(forget_re), 12 - int'(forget_exponent)));
+      scaled_im <= W'(round_shift(64'(forget_im), 12 - int'(forget_exponent)));
+    end
+  end
+
+  // write-back of rotated factor entries
+  logic               back_valid;
+  logic signed [22:0] back_re;
+  logic signed [22:0] back_im;
+  logic [2:0]         back_k;
+  logic [2:0]         back_j;
+  logic               pack_valid;
+  logic [31:0]        pack_word;
+  logic [2:0]         pack_k;
+  logic [2:0]         pack_j;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      back_valid <= 1'b0;
+      pack_valid <= 1'b0;
+    end else begin
+      back_valid <= result_valid && (result_kind == TAG_DIAGONAL || result_kind == TAG_IMAGINARY);
+      pack_valid <= back_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (result_valid && result_kind == TAG_DIAGONAL) begin
+      back_re <= 23'(saturate(round_shift(64'(result_x), 4), 23));
+      back_im <= '0;
+    end
+    if (result_valid && result_kind == TAG_IMAGINARY) begin
+      back_re <= 23'(saturate(round_shift(64'(held_real), 4), 23));
+      back_im <= 23'(saturate(round_shift(64'(result_x), 4), 23));
+    end
+    if (result_valid && (result_kind == TAG_DIAGONAL || result_kind == TAG_IMAGINARY)) begin
+      back_k <= result_k;
+      back_j <= result_j;
+    end
+    if (back_valid) begin
+      pack_word <= pack(back_re, back_im);
+      pack_k <= back_k;
+      pack_j <= back_j;
+    end
+  end
+
+  // substitution walkers: the lead one runs LEAD clocks ahead and fetches the steering vectors
+  logic       walk_active;
+  logic       walk_backward;
+  logic [2:0] walk_k;
+  logic [3:0] walk_group;
+  logic [1:0] walk_beam;
+  logic [3:0] walk_groups;
+  logic [2:0] walk_macs;
+  logic       lead_active;
+  logic       lead_backward;
+  logic [2:0] lead_k;
+  logic [3:0] lead_group;
+  logic [1:0] lead_beam;
+  logic [3:0] lead_groups;
+
+  assign walk_macs = walk_backward ? 3'd7 - walk_k : walk_k;
+  assign walk_groups = walk_backward ? 4'd9 - {1'b0, walk_k} : {1'b0, walk_k} + 4'd3;
+  assign lead_groups = lead_backward ? 4'd9 - {1'b0, lead_k} : {1'b0, lead_k} + 4'd3;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_backward <= 1'b0;
+      walk_k <= '0;
+      walk_group <= '0;
+      walk_beam <= '0;
+    end else if (solving && step == 11'(FORWARD_START - 1)) begin
+      walk_active <= 1'b1;
+      walk_backward <= 1'b0;
+      walk_k <= '0;
+      walk_group <= '0;
+      walk_beam <= '0;
+    end else if (walk_active) begin
+      walk_beam <= walk_beam + 2'd1;
+      if (walk_beam == 2'd3) begin
+        walk_group <= walk_group + 4'd1;
+        if (walk_group == walk_groups - 4'd1) begin
+          walk_group <= '0;
+          if (!walk_backward) begin
+            if (walk_k == 3'd7) begin
+              walk_backward <= 1'b1;
+            end else begin
+              walk_k <= walk_k + 3'd1;
+            end
+          end else begin
+            walk_k <= walk_k - 3'd1;
+            if (walk_k == 3'd0) begin
+              walk_active <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_active <= 1'b0;
+      lead_backward <= 1'b0;
+      lead_k <= '0;
+      lead_group <= '0;
+      lead_beam <= '0;
+    end else if (solving && step == 11'(FORWARD_START - LEAD - 1)) begin
+      lead_active <= 1'b1;
+      lead_backward <= 1'b0;
+      lead_k <= '0;
+      lead_group <= '0;
+      lead_beam <= '0;
+    end else if (lead_active) begin
+      lead_beam <= lead_beam + 2'd1;
+      if (lead_beam == 2'd3) begin
+        lead_group <= lead_group + 4'd1;
+        if (lead_group == lead_groups - 4'd1) begin
+          lead_group <= '0;
+          lead_k <= lead_k + 3'd1;
+          if (lead_k == 3'd7) begin
+            lead_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // factor reads of the substitution, one group ahead
+  logic       walk_read;
+  logic [2:0] walk_read_j;
+  logic [3:0] next_group;
+
+  assign next_group = walk_group + 4'd1;
+
+  always_comb begin
+    walk_read = walk_active && walk_beam == 2'd0 && next_group >= 4'd1 && next_group <= {1'b0, walk_macs};
+    walk_read_j = walk_backward ? walk_k + 3'(next_group) : 3'(next_group - 4'd1);
+  end
+
+  always_comb begin
+    read_request = 1'b0;
+    read_memory = '0;
+    read_offset = '0;
+    if (qr_read) begin
+      read_request = 1'b1;
+      read_memory = row_memory(k_column);
+      read_offset = row_base(k_column) + 4'(qr_read_step);
+    end else if (walk_read) begin
+      read_request = 1'b1;
+      if (walk_backward) begin
+        read_memory = row_memory(walk_k);
+        read_offset = row_base(walk_k) + 4'(walk_read_j - walk_k);
+      end else begin
+        read_memory = row_memory(walk_read_j);
+        read_offset = row_base(walk_read_j) + 4'(walk_k - walk_read_j);
+      end
+    end
+  end
+
+  always_comb begin
+    write_request = pack_valid;
+    write_memory = row_memory(pack_k);
+    write_offset = row_base(pack_k) + 4'(pack_j - pack_k);
+    write_word = pack_word;
+  end
+
+  logic signed [13:0] operand_u_re;
+  logic signed [13:0] operand_u_im;
+  logic [3:0]         operand_u_exponent;
+
+  always_ff @(posedge gclk) begin
+    if (walk_active && walk_beam == 2'd3) begin
+      operand_u_re <= $signed(factor_word[13:0]);
+      operand_u_im <= $signed(factor_word[27:14]);
+      operand_u_exponent <= factor_word[31:28];
+    end
+  end
+
+  // reciprocals of the diagonal
+  logic [16:0] reciprocal_mantissa [8];
+  logic [4:0]  reciprocal_shift [8];
+
+  // phase of the look delay at the pilot frequency
+  logic        phase_request;
+  logic [3:0]  phase_pending;
+  logic [31:0] phase_low;
+  logic [31:0] phase_high;
+  logic [17:0] theta;
+  logic [4:0]  look_next;
+  logic        look_load;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_pending <= '0;
+      look_index <= '0;
+    end else begin
+      phase_pending <= {phase_pending[2:0], phase_request};
+      if (look_load) begin
+        look_index <= look_next;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    phase_low <= look_delay * {23'd0, frequency[8:0]};
+    phase_high <= look_delay * {23'd0, frequency[17:9]};
+    theta <= 18'((phase_low + (phase_high << 9)) >> 14);
+  end
+
+  // conversion counters
+  logic       convert_active;
+  logic [6:0] convert_time;
+  logic [4:0] convert_issue;
+  logic [4:0] convert_theta;
+  logic [4:0] convert_delay;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      convert_active <= 1'b0;
+      convert_time <= '0;
+    end else if (solving && step == 11'(CONVERT_START - 1)) begin
+      convert_active <= 1'b1;
+      convert_time <= '0;
+    end else if (convert_active) begin
+      convert_time <= convert_time + 7'd1;
+      if (convert_time == 7'd82) begin
+        convert_active <= 1'b0;
+      end
+    end
+  end
+
+  assign convert_issue = convert_time[5:1];
+  assign convert_theta = 5'((convert_time - 7'd8) >> 1);
+  assign convert_delay = 5'((convert_time - 7'd15) >> 1);
+
+  // init sequence
+  logic [2:0] init_block;
+  logic [5:0] init_time;
+  logic       init_writing;
+
+  assign init_writing = initializing && !reinit_wait && step < 11'(INIT_LAST);
+  assign init_block = 3'(step / INIT_BLOCK);
+  assign init_time = 6'(step % INIT_BLOCK);
+
+  always_comb begin
+    look_load = 1'b0;
+    look_next = '0;
+    phase_request = 1'b0;
+    if (init_writing && init_time < 6'd4) begin
+      look_load = 1'b1;
+      look_next = {init_time[1:0], init_block};
+    end
+    if (lead_active && !lead_backward && lead_group == 4'd0) begin
+      look_load = 1'b1;
+      look_next = {lead_beam, lead_k};
+      phase_request = 1'b1;
+    end
+    if (convert_active && convert_time >= 7'd8 && !convert_time[0] && convert_time < 7'd72) begin
+      look_load = 1'b1;
+      look_next = {convert_theta[1:0], convert_theta[4:2]};
+    end
+    if (convert_active && convert_time >= 7'd15 && convert_time[0] && convert_time < 7'd79) begin
+      look_load = 1'b1;
+      look_next = {convert_delay[1:0], convert_delay[4:2]};
+    end
+  end
+
+  // cordic
+  logic signed [W-1:0] converted_re;
+  logic signed [W-1:0] converted_im;
+  logic signed [23:0]  regfile_re [32];
+  logic signed [23:0]  regfile_im [32];
+  logic [4:0]          regfile_read;
+  logic signed [23:0]  read_re;
+  logic signed [23:0]  read_im;
+
+  assign read_re = regfile_re[regfile_read];
+  assign read_im = regfile_im[regfile_read];
+  assign converted_re = W'(round_shift(64'(read_re), 2));
+  assign converted_im = -W'(round_shift(64'(read_im), 2));
+
+  always_comb begin
+    cordic_valid = 1'b0;
+    cordic_mode = 2'd0;
+    cordic_set = 1'b0;
+    cordic_x = qr_x;
+    cordic_y = qr_y;
+    cordic_z = '0;
+    cordic_tag = {qr_kind, 1'b0, qr_j, k_column};
+    if (qr_issue) begin
+      cordic_valid = 1'b1;
+      cordic_mode = qr_mode;
+      cordic_set = qr_set;
+    end else if (phase_pending[3]) begin
+      cordic_valid = 1'b1;
+      cordic_mode = 2'd2;
+      cordic_x = W'(1 << 20);
+      cordic_y = '0;
+      cordic_z = -$signed(theta);
+      cordic_tag = {TAG_STEER, 7'd0};
+    end else if (convert_active && !convert_time[0] && convert_time < 7'd64) begin
+      cordic_valid = 1'b1;
+      cordic_x = converted_re;
+      cordic_y = converted_im;
+      cordic_tag = {TAG_CONVERT, 2'd0, convert_issue};
+    end
+  end
+
+  nsb_cordic #(
+    .WIDTH (W),
+    .ANGLE (18),
+    .TAG   (10)
+  ) u_cordic (
+    .clk       (gclk),
+    .rst_n     (rst_n),
+    .in_valid  (cordic_valid),
+    .in_mode   (cordic_mode),
+    .in_set    (cordic_set),
+    .in_x      (cordic_x),
+    .in_y      (cordic_y),
+    .in_z      (cordic_z),
+    .in_tag    (cordic_tag),
+    .out_valid (result_valid),
+    .out_x     (result_x),
+    .out_y     (result_y),
+    .out_z     (result_z),
+    .out_tag   (result_tag)
+  );
+
+  // multiplier operands
+  logic        issue_valid;
+  logic [2:0]  issue_op;
+  logic [1:0]  issue_beam;
+  logic [2:0]  issue_k;
+  logic [4:0]  issue_shift;
+  logic signed [17:0] issue_a_re;
+  logic signed [17:0] issue_a_im;
+  logic signed [24:0] issue_b_re;
+  logic signed [24:0] issue_b_im;
+
+  logic signed [51:0] accumulator_re [4];
+  logic signed [51:0] accumulator_im [4];
+  logic [16:0]        norm_inverse [4];
+  logic [5:0]         norm_shift [4];
+  logic [31:0]        pilot_period;
+  logic signed [17:0] difference;
+  logic [1:0]         convert_beam;
+  logic               delay_issue;
+
+  always_comb begin
+    regfile_read = {walk_beam, walk_k};
+    if (walk_active) begin
+      if (walk_group != 4'd0 && walk_group <= {1'b0, walk_macs}) begin
+        regfile_read = {walk_beam, walk_backward ? walk_k + 3'(walk_group) : 3'(walk_group - 4'd1)};
+      end
+    end else if (convert_active) begin
+      regfile_read = {convert_issue[1:0], convert_issue[4:2]};
+    end
+  end
+
+  always_comb begin
+    logic signed [63:0] residual_re;
+    logic signed [63:0] residual_im;
+    issue_valid = 1'b0;
+    issue_op = OP_INIT;
+    issue_beam = walk_beam;
+    issue_k = walk_k;
+    issue_shift = '0;
+    issue_a_re = '0;
+    issue_a_im = '0;
+    issue_b_re = '0;
+    issue_b_im = '0;
+    residual_re = round_shift(64'(accumulator_re[walk_beam]), int'(reciprocal_shift[walk_k]));
+    residual_im = round_shift(64'(accumulator_im[walk_beam]), int'(reciprocal_shift[walk_k]));
+    if (walk_active) begin
+      issue_valid = 1'b1;
+      if (walk_group == 4'd0) begin
+        issue_op = OP_INIT;
+        issue_a_re = 18'sd1;
+        if (walk_backward) begin
+          issue_shift = {1'b0, load_exponent};
+          issue_b_re = 25'(read_re);
+          issue_b_im = 25'(read_im);
+        end else begin
+          issue_shift = {1'b0, load_exponent} + 5'd1;
+          issue_b_re = 25'(result_x);
+          issue_b_im = 25'(result_y);
+        end
+      end else if (walk_group <= {1'b0, walk_macs}) begin
+        issue_op = OP_MAC;
+        issue_shift = {1'b0, operand_u_exponent};
+        issue_a_re = 18'(operand_u_re);
+        issue_a_im = walk_backward ? -18'(operand_u_im) : 18'(operand_u_im);
+        issue_b_re = 25'(read_re);
+        issue_b_im = 25'(read_im);
+      end else if (walk_group == {1'b0, walk_macs} + 4'd1) begin
+        issue_op = OP_SCALE;
+        issue_a_re = 18'({1'b0, reciprocal_mantissa[walk_k]});
+        issue_b_re = 25'(saturate(residual_re, 25));
+        issue_b_im = 25'(saturate(residual_im, 25));
+      end else begin
+        issue_op = OP_NORM;
+        issue_a_re = 18'(read_re >>> 6);
+        issue_a_im = 18'(read_im >>> 6);
+        issue_b_re = 25'(read_re);
+        issue_b_im = 25'(read_im);
+      end
+    end else if (result_valid && result_kind == TAG_CONVERT) begin
+      issue_valid = 1'b1;
+      issue_op = OP_GAIN;
+      issue_beam = result_k[1:0];
+      issue_a_re = 18'({1'b0, norm_inverse[result_k[1:0]]});
+      issue_b_re = 25'(result_x);
+    end else if (delay_issue) begin
+      issue_valid = 1'b1;
+      issue_op = OP_DELAY;
+      issue_beam = convert_beam;
+      issue_a_re = difference;
+      issue_b_re = 25'({1'b0, pilot_period[31:16]});
+      issue_b_im = 25'({1'b0, pilot_period[15:0]});
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_issue <= 1'b0;
+    end else begin
+      delay_issue <= result_valid && result_kind == TAG_CONVERT;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (result_valid && result_kind == TAG_CONVERT) begin
+      difference <= result_z - $signed(theta);
+      convert_beam <= result_k[1:0];
+    end
+  end
+
+  // complex multiplier, conj(a) b, over two stages
+  logic        stage1_valid;
+  logic        stage2_valid;
+  logic        stage3_valid;
+  logic [2:0]  stage1_op;
+  logic [2:0]  stage2_op;
+  logic [2:0]  stage3_op;
+  logic [1:0]  stage1_beam;
+  logic [1:0]  stage2_beam;
+  logic [1:0]  stage3_beam;
+  logic [2:0]  stage1_k;
+  logic [2:0]  stage2_k;
+  logic [2:0]  stage3_k;
+  logic [4:0]  stage1_shift;
+  logic [4:0]  stage2_shift;
+  logic [4:0]  stage3_shift;
+  logic signed [17:0] operand_a_re;
+  logic signed [17:0] operand_a_im;
+  logic signed [24:0] operand_b_re;
+  logic signed [24:0] operand_b_im;
+  logic signed [31:0] partial_low [4];
+  logic signed [30:0] partial_high [4];
+  logic signed [44:0] product_re;
+  logic signed [44:0] product_im;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage1_op <= issue_op;
+    stage1_beam <= issue_beam;
+    stage1_k <= issue_k;
+    stage1_shift <= issue_shift;
+    operand_a_re <= issue_a_re;
+    operand_a_im <= issue_a_im;
+    operand_b_re <= issue_b_re;
+    operand_b_im <= issue_b_im;
+
+    stage2_op <= stage1_op;
+    stage2_beam <= stage1_beam;
+    stage2_k <= stage1_k;
+    stage2_shift <= stage1_shift;
+    partial_low[0] <= operand_a_re * $signed({1'b0, operand_b_re[12:0]});
+    partial_low[1] <= operand_a_im * $signed({1'b0, operand_b_im[12:0]});
+    partial_low[2] <= operand_a_re * $signed({1'b0, operand_b_im[12:0]});
+    partial_low[3] <= operand_a_im * $signed({1'b0, operand_b_re[12:0]});
+    partial_high[0] <= operand_a_re * $signed(operand_b_re[24:13]);
+    partial_high[1] <= operand_a_im * $signed(operand_b_im[24:13]);
+    partial_high[2] <= operand_a_re * $signed(operand_b_im[24:13]);
+    partial_high[3] <= operand_a_im * $signed(operand_b_re[24:13]);
+
+    stage3_op <= stage2_op;
+    stage3_beam <= stage2_beam;
+    stage3_k <= stage2_k;
+    stage3_shift <= stage2_shift;
+    product_re <= (45'(partial_high[0]) <<< 13) + 45'(partial_low[0]) + (45'(partial_high[1]) <<< 13) + 45'(partial_low[1]);
+    product_im <= (45'(partial_high[2]) <<< 13) + 45'(partial_low[2]) - (45'(partial_high[3]) <<< 13) - 45'(partial_low[3]);
+  end
+
+  // accumulate stage
+  logic signed [51:0] shifted_re;
+  logic signed [51:0] shifted_im;
+  logic [45:0]        norm [4];
+  logic [15:0]        gain_word [4];
+  logic [31:0]        delay_word [4];
+  logic signed [31:0] delay_step;
+  logic [1:0]         delay_beam;
+  logic               delay_step_valid;
+
+  assign shifted_re = 52'(product_re) <<< stage3_shift;
+  assign shifted_im = 52'(product_im) <<< stage3_shift;
+
+  always_ff @(posedge gclk) begin
+    if (stage3_valid) begin
+      case (stage3_op)
+        OP_INIT: begin
+          accumulator_re[stage3_beam] <= shifted_re;
+          accumulator_im[stage3_beam] <= shifted_im;
+        end
+        OP_MAC: begin
+          accumulator_re[stage3_beam] <= accumulator_re[stage3_beam] - shifted_re;
+          accumulator_im[stage3_beam] <= accumulator_im[stage3_beam] - shifted_im;
+        end
+        OP_SCALE: begin
+          regfile_re[{stage3_beam, stage3_k}] <= 24'(saturate(round_shift(64'(product_re), 16), 24));
+          regfile_im[{stage3_beam, stage3_k}] <= 24'(saturate(round_shift(64'(product_im), 16), 24));
+        end
+        OP_NORM: begin
+          norm[stage3_beam] <= norm[stage3_beam] + 46'(product_re);
+        end
+        OP_GAIN: begin
+          logic signed [63:0] gain;
+          gain = round_shift(64'(product_re) <<< 16, int'(norm_shift[stage3_beam]));
+          gain_word[stage3_beam] <= gain > 64'sd65535 ? 16'hFFFF : gain < 0 ? 16'h0000 : 16'(gain);
+        end
+        OP_DELAY: begin
+          delay_step <= 32'(round_shift((64'(product_re) <<< 16) + 64'(product_im), 18));
+          delay_beam <= stage3_beam;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (solving && step == 11'(FORWARD_START - 1)) begin
+      for (int b = 0; b < 4; b++) begin
+        norm[b] <= '0;
+      end
+    end
+    if (delay_step_valid) begin
+      delay_word[delay_beam] <= look_delay + delay_step;
+    end
+    if (init_writing && init_time >= 6'd2 && init_time < 6'd6) begin
+      delay_word[init_time[1:0] - 2'd2] <= look_delay;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_step_valid <= 1'b0;
+    end else begin
+      delay_step_valid <= stage3_valid && stage3_op == OP_DELAY;
+    end
+  end
+
+  // divider
+  logic        divide_start;
+  logic [33:0] divide_dividend;
+  logic [17:0] divide_divisor;
+  logic        divide_busy;
+  logic        divide_busy_last;
+  logic [33:0] quotient;
+  logic [1:0]  divide_use;
+  logic [3:0]  divide_index;
+  logic [1:0]  divide_use_next;
+  logic [3:0]  divide_index_next;
+  logic        divide_done;
+  logic [31:0] period_value;
+  logic [17:0] period_frequency;
+
+  nsb_divider u_divider (
+    .clk      (gclk),
+    .rst_n    (rst_n),
+    .start    (divide_start),
+    .dividend (divide_dividend),
+    .divisor  (divide_divisor),
+    .busy     (divide_busy),
+    .quotient (quotient)
+  );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_busy_last <= 1'b0;
+    end else begin
+      divide_busy_last <= divide_busy;
+    end
+  end
+
+  assign divide_done = divide_busy_last && !divide_busy;
+  assign period_value = quotient[33:32] != 2'd0 ? 32'hFFFFFFFF : quotient[31:0];
+
+  // normalized diagonal and norm for their reciprocals
+  logic [22:0] diagonal_value;
+  logic [4:0]  diagonal_length;
+  logic [16:0] diagonal_normal;
+  logic [5:0]  norm_length;
+  logic [16:0] norm_normal;
+  logic [3:0]  norm_index;
+  logic [10:0] period_step;
+  logic [10:0] norm_step;
+
+  assign diagonal_value = 23'({9'd0, pack_word[13:0]} << pack_word[31:28]);
+  assign norm_index = 4'(norm_step / 18);
+  assign period_step = step - 11'(PERIOD_START);
+  assign norm_step = step - 11'(NORM_START);
+
+  always_comb begin
+    diagonal_length = 5'(length_of(64'(diagonal_value)));
+    norm_length = length_of(64'(norm[norm_index[1:0]]));
+  end
+
+  always_comb begin
+    logic [4:0] msb;
+    msb = diagonal_length == 5'd0 ? 5'd0 : diagonal_length - 5'd1;
+    if (diagonal_value == '0) begin
+      diagonal_normal = 17'h10000;
+    end else if (msb >= 5'd16) begin
+      diagonal_normal = 17'(diagonal_value >> (msb - 5'd16));
+    end else begin
+      diagonal_normal = 17'(diagonal_value << (5'd16 - msb));
+    end
+    if (norm_length >= 6'd17) begin
+      norm_normal = 17'(norm[norm_index[1:0]] >> (norm_length - 6'd17));
+    end else begin
+      norm_normal = 17'(norm[norm_index[1:0]] << (6'd17 - (norm_length == 6'd0 ? 6'd1 : norm_length)));
+    end
+  end
+
+  always_comb begin
+    divide_start = 1'b0;
+    divide_dividend = '0;
+    divide_divisor = '0;
+    divide_use_next = DIVIDE_PERIOD;
+    divide_index_next = '0;
+    period_frequency = {1'b0, carrier_bin};
+    if (init_writing && (init_time == 6'd0 || init_time == 6'd22)) begin
+      period_frequency = {1'b0, carrier_bin} + {9'd0, init_block, init_time == 6'd22, 4'd0};
+      divide_start = 1'b1;
+      divide_dividend = 34'(1) << 32 | 34'(period_frequency >> 1);
+      divide_divisor = period_frequency;
+    end
+    if (solving && loading_pass && qr_active && column_time == 5'd27) begin
+      divide_start = 1'b1;
+      divide_dividend = (34'(1) << 32) | 34'(diagonal_normal >> 1);
+      divide_divisor = {1'b0, diagonal_normal};
+      divide_use_next = DIVIDE_RECIPROCAL;
+      divide_index_next = {1'b0, k_column};
+    end
+    if (solving && step >= 11'(PERIOD_START) && step < 11'(NORM_START) && period_step % 18 == 0) begin
+      period_frequency = {1'b0, carrier_bin} + {10'd0, 4'(period_step / 18), 4'd0};
+      divide_start = 1'b1;
+      divide_dividend = 34'(1) << 32 | 34'(period_frequency >> 1);
+      divide_divisor = period_frequency;
+      divide_index_next = 4'(period_step / 18);
+    end
+    if (solving && step >= 11'(NORM_START) && step < 11'(NORM_START + 72) && norm_step % 18 == 0) begin
+      divide_start = 1'b1;
+      divide_dividend = (34'(1) << 33) - 34'd1;
+      divide_divisor = {1'b0, norm_normal};
+      divide_use_next = DIVIDE_NORM;
+      divide_index_next = norm_index;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (divide_start) begin
+      divide_use <= divide_use_next;
+      divide_index <= divide_index_next;
+      if (divide_use_next == DIVIDE_RECIPROCAL) begin
+        reciprocal_shift[divide_index_next[2:0]] <= diagonal_length == 5'd0 ? 5'd0 : diagonal_length - 5'd1;
+      end
+      if (divide_use_next == DIVIDE_NORM) begin
+        norm_shift[divide_index_next[1:0]] <= norm_length == 6'd0 ? 6'd1 : norm_length;
+      end
+    end
+    if (divide_done && solving) begin
+      case (divide_use)
+        DIVIDE_RECIPROCAL: reciprocal_mantissa[divide_index[2:0]] <= quotient[16:0];
+        DIVIDE_NORM: norm_inverse[divide_index[1:0]] <= quotient[16:0];
+        default: begin
+          if (divide_index == pilot) begin
+            pilot_period <= period_value;
+          end
+        end
+      endcase
+    end
+  end
+
+  // partition writes
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_wr_valid <= 1'b0;
+      pilot_done <= 1'b0;
+    end else begin
+      pilot_wr_valid <= 1'b0;
+      pilot_done <= 1'b0;
+      if (init_writing && ((init_time >= 6'd6 && init_time <= 6'd38) || init_time == 6'd40)) begin
+        pilot_wr_valid <= 1'b1;
+      end
+      if (init_end) begin
+        pilot_done <= 1'b1;
+      end
+      if (solving && divide_done && divide_use == DIVIDE_PERIOD && write_periods) begin
+        pilot_wr_valid <= 1'b1;
+      end
+      if (convert_active && convert_time >= 7'd22 && (convert_time - 7'd22) % 8 == 0) begin
+        pilot_wr_valid <= 1'b1;
+      end
+      if (convert_active && convert_time >= 7'd24 && (convert_time - 7'd24) % 8 == 0) begin
+        pilot_wr_valid <= 1'b1;
+      end
+      if (solve_end) begin
+        pilot_done <= 1'b1;
+      end
+    end
+  end
+
+  logic [2:0] init_pilot;
+  logic [2:0] convert_element;
+
+  assign convert_element = 3'((convert_time - 7'd22) >> 3);
+
+  always_ff @(posedge clk_core) begin
+    if (init_writing) begin
+      if (init_time == 6'd22 || init_time == 6'd40) begin
+        pilot_wr_addr <= {5'b10000, init_block, init_time == 6'd40};
+        pilot_wr_data <= {4{period_value}};
+      end else if (init_time >= 6'd6 && init_time <= 6'd38) begin
+        pilot_wr_addr <= {1'b0, init_time < 6'd22 ? 4'(init_time - 6'd6) >> 1 : 4'd8 + (4'(init_time - 6'd23) >> 1),
+                          init_block, init_time < 6'd22 ? init_time[0] : !init_time[0]};
+        if (init_time < 6'd22 ? init_time[0] : !init_time[0]) begin
+          pilot_wr_data <= {delay_word[3], delay_word[2], delay_word[1], delay_word[0]};
+        end else begin
+          pilot_wr_data <= {4{16'd0, 16'h1000}};
+        end
+      end
+    end
+    if (solving && divide_done && divide_use == DIVIDE_PERIOD) begin
+      pilot_wr_addr <= {5'b10000, divide_index};
+      pilot_wr_data <= {4{period_value}};
+    end
+    if (convert_active && convert_time >= 7'd22 && (convert_time - 7'd22) % 8 == 0) begin
+      pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b0};
+      pilot_wr_data <= {16'd0, gain_word[3], 16'd0, gain_word[2], 16'd0, gain_word[1], 16'd0, gain_word[0]};
+    end
+    if (convert_active && convert_time >= 7'd24 && (convert_time - 7'd24) % 8 == 0) begin
+      pilot_wr_addr <= {1'b0, pilot, 3'((convert_time - 7'd24) >> 3), 1'b1};
+      pilot_wr_data <= {delay_word[3], delay_word[2], delay_word[1], delay_word[0]};
+    end
+  end
+
+endmodule
