@@ -125,6 +125,7 @@ module nsb_beam #(
     .clk_core       (clk_core),
     .weight_clk     (weight_clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .enable         (weight_enable),
     .restart        (restart),
     .carrier_bin    (carrier_bin),

@@ -126,7 +126,7 @@ module nsb_fit (
   logic [16:0] gain_values [3];
   logic [17:0] gain_steps [3];
   logic [31:0] delay_values [3];
-  logic [31:0] delay_steps [3];
+  logic [19:0] delay_steps [3];
 
   logic [32:0] scaled_product;
   logic [16:0] a2_gain;
@@ -153,7 +153,8 @@ module nsb_fit (
   logic        branch_down;
   logic [31:0] branch_offset;
   logic [31:0] unwrapped;
-  logic [31:0] unwrapped_step;
+  logic signed [31:0] unwrapped_step;
+  logic [19:0] held_step;
 
   assign a2_arrival = a2_tag.valid & ~a2_tag.phase[5];
   assign a2_first_pilot = (a2_tag.phase[4:1] == 4'd0);
@@ -164,6 +165,17 @@ module nsb_fit (
   assign branch_offset = branch_up ? a2_period : (branch_down ? -a2_period : 32'd0);
   assign unwrapped = a2_delay + branch_offset;
   assign unwrapped_step = branch_offset - a2_difference;
+
+  // a step of more than half a period of a 4,096-bin carrier is held to 20 bits
+  always_comb begin
+    if (unwrapped_step > 32'sd524287) begin
+      held_step = 20'h7FFFF;
+    end else if (unwrapped_step < -32'sd524288) begin
+      held_step = 20'h80000;
+    end else begin
+      held_step = unwrapped_step[19:0];
+    end
+  end
 
   always_ff @(posedge fit_clk) begin
     if (a2_arrival && !a2_tag.phase[0]) begin
@@ -178,7 +190,7 @@ module nsb_fit (
       delay_values[0] <= unwrapped;
       delay_values[1] <= delay_values[0];
       delay_values[2] <= delay_values[1];
-      delay_steps[0] <= unwrapped_step;
+      delay_steps[0] <= held_step;
       delay_steps[1] <= delay_steps[0];
       delay_steps[2] <= delay_steps[1];
     end
@@ -227,42 +239,42 @@ module nsb_fit (
   end
 
   // w1: slope a and curvature c of the segment y[s] + a t + (c / 4) t (t - 1)
-  logic signed [35:0] step0;
-  logic signed [35:0] step1;
-  logic signed [35:0] step2;
+  logic signed [23:0] step0;
+  logic signed [23:0] step1;
+  logic signed [23:0] step2;
   logic [31:0] value;
-  logic signed [35:0] slope;
-  logic signed [36:0] curvature;
-  logic signed [35:0] w1_slope;
-  logic signed [36:0] w1_curvature;
+  logic signed [23:0] slope;
+  logic signed [24:0] curvature;
+  logic signed [23:0] w1_slope;
+  logic signed [24:0] w1_curvature;
   logic [31:0] w1_value;
 
   always_comb begin
     if (a3_tag.quantity) begin
-      step0 = 36'(signed'(delay_steps[2]));
-      step1 = 36'(signed'(delay_steps[1]));
-      step2 = 36'(signed'(delay_steps[0]));
+      step0 = 24'(signed'(delay_steps[2]));
+      step1 = 24'(signed'(delay_steps[1]));
+      step2 = 24'(signed'(delay_steps[0]));
     end else begin
-      step0 = 36'(signed'(gain_steps[2]));
-      step1 = 36'(signed'(gain_steps[1]));
-      step2 = 36'(signed'(gain_steps[0]));
+      step0 = 24'(signed'(gain_steps[2]));
+      step1 = 24'(signed'(gain_steps[1]));
+      step2 = 24'(signed'(gain_steps[0]));
     end
     case (a3_tag.mode)
       FIRST_SEGMENT: begin
         slope = step1;
-        curvature = 37'(step2 - step1) <<< 1;
+        curvature = 25'(step2 - step1) <<< 1;
       end
       INNER_SEGMENT: begin
         slope = step1;
-        curvature = 37'(step2) - 37'(step0);
+        curvature = 25'(step2) - 25'(step0);
       end
       SEGMENT_14: begin
         slope = step2;
-        curvature = 37'(step2 - step1) <<< 1;
+        curvature = 25'(step2 - step1) <<< 1;
       end
       default: begin
         slope = 3 * step2 - 3 * step1 + step0;
-        curvature = 37'(4) * step2 - 37'(6) * step1 + 37'(2) * step0;
+        curvature = 25'(4) * step2 - 25'(6) * step1 + 25'(2) * step0;
       end
     endcase
     if (a3_tag.quantity) begin
@@ -297,12 +309,12 @@ module nsb_fit (
   end
 
   // w2: first and second differences, 10 fraction bits for the gain and 5 for the delay
-  logic signed [43:0] first_exact;
-  logic signed [43:0] w2_first;
-  logic signed [37:0] w2_second;
+  logic signed [31:0] first_exact;
+  logic signed [31:0] w2_first;
+  logic signed [25:0] w2_second;
   logic [31:0] w2_value;
 
-  assign first_exact = (44'(w1_slope) <<< 6) - 44'(15) * 44'(w1_curvature);
+  assign first_exact = (32'(w1_slope) <<< 6) - 32'(15) * 32'(w1_curvature);
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -317,20 +329,20 @@ module nsb_fit (
   always_ff @(posedge fit_clk) begin
     w2_value <= w1_value;
     if (w1_tag.quantity) begin
-      w2_first <= (first_exact + 44'sd16) >>> 5;
-      w2_second <= (38'(w1_curvature) + 38'sd8) >>> 4;
+      w2_first <= (first_exact + 32'sd16) >>> 5;
+      w2_second <= (26'(w1_curvature) + 26'sd8) >>> 4;
     end else begin
       w2_first <= first_exact;
-      w2_second <= 38'(w1_curvature) <<< 1;
+      w2_second <= 26'(w1_curvature) <<< 1;
     end
   end
 
   // w3: saturate and pack
-  function automatic logic [43:0] clip(input logic signed [43:0] x, input int bits);
-    logic signed [43:0] high;
-    logic signed [43:0] low;
-    high = (44'sd1 <<< (bits - 1)) - 44'sd1;
-    low = -(44'sd1 <<< (bits - 1));
+  function automatic logic [31:0] clip(input logic signed [31:0] x, input int bits);
+    logic signed [31:0] high;
+    logic signed [31:0] low;
+    high = (32'sd1 <<< (bits - 1)) - 32'sd1;
+    low = -(32'sd1 <<< (bits - 1));
     if (x > high) begin
       return high;
     end
@@ -340,15 +352,15 @@ module nsb_fit (
     return x;
   endfunction
 
-  logic [43:0] gain_first;
-  logic [43:0] gain_second;
-  logic [43:0] delay_first;
-  logic [43:0] delay_second;
+  logic [31:0] gain_first;
+  logic [31:0] gain_second;
+  logic [31:0] delay_first;
+  logic [31:0] delay_second;
 
   assign gain_first = clip(w2_first, 25);
-  assign gain_second = clip(44'(w2_second), 22);
+  assign gain_second = clip(32'(w2_second), 22);
   assign delay_first = clip(w2_first, 18);
-  assign delay_second = clip(44'(w2_second), 14);
+  assign delay_second = clip(32'(w2_second), 14);
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module nsb_interp #(
   input  logic                clk_core,
   input  logic                weight_clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                enable,
   input  logic                restart,
   input  logic [16:0]         carrier_bin,
@@ -105,9 +106,23 @@ module nsb_interp #(
     if (wrap) begin
       next_carrier <= carrier_bin;
     end
-    if (fetch_tags[2].valid) begin
-      next_words[fetch_tags[2].word] <= bank_data;
+  end
+
+  // the sixteen words arrive in order and shift down, so a fetch ends with word w in next_words[w]
+  logic next_clk;
+
+  nsb_clock_gate u_next_gate (
+    .clk      (clk_core),
+    .enable   (fetch_tags[2].valid),
+    .scan_en  (scan_en),
+    .gclk     (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    for (int w = 0; w < WORDS - 1; w++) begin
+      next_words[w] <= next_words[w + 1];
     end
+    next_words[WORDS - 1] <= bank_data;
   end
 
   // forward differences, each engine holds elements j and j + 4 and takes them in turn

@@ -16,7 +16,8 @@ GAIN_FRACTION = 10
 GAIN_FIRST_BITS = 25
 GAIN_SECOND_BITS = 22
 
-# delay path: values in the delay format, coefficients with 5 fraction bits
+# delay path: values in the delay format, steps between pilots held to 20 bits, coefficients with 5 fraction bits
+STEP_BITS = 20
 DELAY_FRACTION = 5
 DELAY_FIRST_BITS = 18
 DELAY_SECOND_BITS = 14
@@ -158,7 +159,7 @@ class Beam:
         for e in range(ELEMENTS):
             gains, delays = self.pilot_values(e, unwrapped)
             gain_steps = [0] + [gains[p] - gains[p - 1] for p in range(1, PILOTS)]
-            delay_steps = [0] + [signed(delays[p] - delays[p - 1], 32) for p in range(1, PILOTS)]
+            delay_steps = [0] + [saturate(signed(delays[p] - delays[p - 1], 32), STEP_BITS) for p in range(1, PILOTS)]
             for s in range(PILOTS):
                 a, c = segment_terms(gain_steps, s)
                 bank[address(s, e, 0)] = gain_word(gains[s], a, c)
