@@ -132,9 +132,14 @@ module nsb_cordic #(
       end else begin
         clockwise[0] = z[s+1][ANGLE-1];
       end
-      shifted_x = bypass[s+1] ? '0 : x[s+1] >>> FIRST;
-      shifted_y = bypass[s+1] ? '0 : y[s+1] >>> FIRST;
-      angle = bypass[s+1] ? '0 : ATAN[FIRST];
+      shifted_x = x[s+1] >>> FIRST;
+      shifted_y = y[s+1] >>> FIRST;
+      angle = ATAN[FIRST];
+      if (bypass[s+1]) begin
+        shifted_x = '0;
+        shifted_y = '0;
+        angle = '0;
+      end
       if (clockwise[0]) begin
         x_middle = x[s+1] + shifted_y;
         y_middle = y[s+1] - shifted_x;
@@ -152,9 +157,14 @@ module nsb_cordic #(
       end else begin
         clockwise[1] = z_middle[ANGLE-1];
       end
-      shifted_x = bypass[s+1] ? '0 : x_middle >>> (FIRST + 1);
-      shifted_y = bypass[s+1] ? '0 : y_middle >>> (FIRST + 1);
-      angle = bypass[s+1] ? '0 : ATAN[FIRST+1];
+      shifted_x = x_middle >>> (FIRST + 1);
+      shifted_y = y_middle >>> (FIRST + 1);
+      angle = ATAN[FIRST+1];
+      if (bypass[s+1]) begin
+        shifted_x = '0;
+        shifted_y = '0;
+        angle = '0;
+      end
       if (clockwise[1]) begin
         x_next = x_middle + shifted_y;
         y_next = y_middle - shifted_x;

@@ -14,5 +14,5 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
   rtl/nsb_sram_256x32.sv rtl/nsb_clock_gate.sv rtl/nsb_divider.sv rtl/nsb_cordic.sv rtl/nsb_solver.sv \
   tests/unit/solver/tb_solver.sv > $build/build.log 2>&1 || { tail -30 $build/build.log; exit 1; }
 $build/obj/Vtb_solver "$@" > $build/sim.log 2>&1 || true
-tail -20 $build/sim.log
-tail -1 $build/sim.log | grep -q '^SOLVER UNIT PASS$'
+grep -v '^- ' $build/sim.log | tail -20
+grep -v '^- ' $build/sim.log | tail -1 | grep -q '^SOLVER UNIT PASS$'

@@ -80,11 +80,12 @@ module tb_solver;
   int dones;
   int slot_cycle;
   int last_write_cycle;
+  int solved_slot;
 
   // frames of 512 clocks from cycle 40 after reset
   always_ff @(posedge clk_core) begin
     cycle <= cycle + 1;
-    sof_pulse <= rst_n && cycle >= 40 && (cycle - 40) % 512 == 0;
+    sof_pulse <= rst_n && cycle >= 40 && (cycle - 40) % 512 == 0 && frame < 2 * SLOTS + 2;
     if (sof_pulse) begin
       frame <= frame + 1;
     end
@@ -134,6 +135,9 @@ module tb_solver;
       writes <= writes + 1;
       last_write_cycle <= cycle;
     end
+    if (rst_n && solved && solved_slot < 0) begin
+      solved_slot <= slot;
+    end
     if (rst_n && pilot_done) begin
       dones <= dones + 1;
       if (slot > 0 && slot != REINIT_SLOT + 1 && last_write_cycle - slot_cycle != SOLVE_CLOCKS) begin
@@ -161,6 +165,7 @@ module tb_solver;
     writes = 0;
     errors = 0;
     dones = 0;
+    solved_slot = -1;
     grant_delay = '0;
     carrier_changed = 1'b0;
     repeat (5) @(posedge clk_core);
@@ -176,8 +181,10 @@ module tb_solver;
       $display("writes %0d, expected %0d", writes, total);
       errors++;
     end
-    if (solve_clocks != 11'(SOLVE_CLOCKS) || !solved || solve_count != 16'd2) begin
-      $display("status: solve_clocks %0d solved %0d solve_count %0d", solve_clocks, solved, solve_count);
+    // solved rises with the sixteenth solve and falls at the reinitialization
+    if (solve_clocks != 11'(SOLVE_CLOCKS) || solved || solve_count != 16'd2 || solved_slot != 16) begin
+      $display("status: solve_clocks %0d solved %0d solve_count %0d, solved from slot %0d", solve_clocks, solved,
+               solve_count, solved_slot);
       errors++;
     end
     if (errors == 0) begin
