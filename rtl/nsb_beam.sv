@@ -232,6 +232,7 @@ module nsb_beam #(
   nsb_weight_fifo #(.WIDTH(LANES * 32), .DEPTH(FIFO_DEPTH)) u_weight_fifo (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
     .flush      (restart),
     .push       (weight_enable & phase_valid[PHASE_LATENCY-1]),
     .push_data  (weight),

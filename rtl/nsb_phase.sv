@@ -37,14 +37,12 @@ module nsb_phase (
   // half-turn fold so the micro-rotations cover the remaining quarter turn either way
   logic               fold;
   logic signed [17:0] x0;
-  logic signed [17:0] y0;
   logic signed [17:0] z0;
 
   assign fold = phase[15] ^ phase[14];
 
   always_ff @(posedge clk) begin
     x0 <= fold ? -18'(gain2) : 18'(gain2);
-    y0 <= '0;
     z0 <= 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
   end
 
@@ -66,7 +64,7 @@ module nsb_phase (
 
     if (stage == 0) begin : g_input
       assign x_in = x0;
-      assign y_in = y0;
+      assign y_in = '0;
       assign z_in = z0;
     end else begin : g_input
       assign x_in = g_stage[stage - 1].x;

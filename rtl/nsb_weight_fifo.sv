@@ -4,6 +4,7 @@ module nsb_weight_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       flush,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -38,9 +39,19 @@ module nsb_weight_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // each entry on its own gated clock, so its bits need no load multiplexer
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    nsb_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (push && write_pointer == POINTER_BITS'(i)),
+      .scan_en  (scan_en),
+      .gclk     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[i] <= push_data;
     end
   end
 
