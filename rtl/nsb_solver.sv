@@ -45,7 +45,6 @@ module nsb_solver (
   localparam int LEAD = 16;
   localparam int CONVERT_START = FORWARD_START + 384;
   localparam int PERIOD_START = 505;
-  localparam int NORM_START = PERIOD_START + 16 * 18;
   localparam int LAST_STEP = SOLVE_CLOCKS - 1;
   localparam int INIT_BLOCK = 42;
   localparam int INIT_LAST = 8 * INIT_BLOCK;
@@ -796,8 +795,21 @@ module nsb_solver (
   logic       init_writing;
 
   assign init_writing = initializing && !reinit_wait && step < 11'(INIT_LAST);
-  assign init_block = 3'(step / INIT_BLOCK);
-  assign init_time = 6'(step % INIT_BLOCK);
+  // block and time within it, counted beside step
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      init_block <= '0;
+      init_time <= '0;
+    end else if (!init_writing) begin
+      init_block <= '0;
+      init_time <= '0;
+    end else if (init_time == 6'(INIT_BLOCK - 1)) begin
+      init_block <= init_block + 3'd1;
+      init_time <= '0;
+    end else begin
+      init_time <= init_time + 6'd1;
+    end
+  end
 
   always_comb begin
     look_load = 1'b0;
@@ -1169,13 +1181,34 @@ module nsb_solver (
   logic [5:0]  norm_length;
   logic [16:0] norm_normal;
   logic [3:0]  norm_index;
-  logic [10:0] period_step;
-  logic [10:0] norm_step;
+  logic        sequence_active;
+  logic [4:0]  sequence_time;
+  logic [4:0]  sequence_index;
 
   assign diagonal_value = 23'({9'd0, pack_word[13:0]} << pack_word[31:28]);
-  assign norm_index = 4'(norm_step / 18);
-  assign period_step = step - 11'(PERIOD_START);
-  assign norm_step = step - 11'(NORM_START);
+  assign norm_index = {2'd0, sequence_index[1:0]};
+
+  // sixteen periods, then the four norms, one division every 18 clocks
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_active <= 1'b0;
+      sequence_time <= '0;
+      sequence_index <= '0;
+    end else if (solving && step == 11'(PERIOD_START - 1)) begin
+      sequence_active <= 1'b1;
+      sequence_time <= '0;
+      sequence_index <= '0;
+    end else if (sequence_active) begin
+      sequence_time <= sequence_time + 5'd1;
+      if (sequence_time == 5'd17) begin
+        sequence_time <= '0;
+        sequence_index <= sequence_index + 5'd1;
+        if (sequence_index == 5'd19) begin
+          sequence_active <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     diagonal_length = 5'(length_of(64'(diagonal_value)));
@@ -1219,14 +1252,14 @@ module nsb_solver (
       divide_use_next = DIVIDE_RECIPROCAL;
       divide_index_next = {1'b0, k_column};
     end
-    if (solving && step >= 11'(PERIOD_START) && step < 11'(NORM_START) && period_step % 18 == 0) begin
-      period_frequency = {1'b0, carrier_bin} + {10'd0, 4'(period_step / 18), 4'd0};
+    if (sequence_active && sequence_time == 5'd0 && !sequence_index[4]) begin
+      period_frequency = {1'b0, carrier_bin} + {10'd0, sequence_index[3:0], 4'd0};
       divide_start = 1'b1;
       divide_dividend = 34'(1) << 32 | 34'(period_frequency >> 1);
       divide_divisor = period_frequency;
-      divide_index_next = 4'(period_step / 18);
+      divide_index_next = sequence_index[3:0];
     end
-    if (solving && step >= 11'(NORM_START) && step < 11'(NORM_START + 72) && norm_step % 18 == 0) begin
+    if (sequence_active && sequence_time == 5'd0 && sequence_index[4]) begin
       divide_start = 1'b1;
       divide_dividend = (34'(1) << 33) - 34'd1;
       divide_divisor = {1'b0, norm_normal};
