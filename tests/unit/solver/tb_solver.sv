@@ -21,7 +21,7 @@ module tb_solver;
   logic [31:0]  look_delay;
   logic         reinit_pending;
   logic         slot_start;
-  logic         carrier_changed;
+  logic         carrier_changed = 1'b0;
   logic         snap_rd_req;
   logic         snap_rd_slot;
   logic [3:0]   snap_rd_pilot;
@@ -71,16 +71,17 @@ module tb_solver;
     .init_done       (init_done)
   );
 
-  int cycle;
-  int frame;
-  int slot;
-  int writes;
+  int cycle = 0;
+  int frame = 0;
+  int slot = 0;
+  int writes = 0;
   int total;
-  int errors;
-  int dones;
+  int errors = 0;
+  int failures;
+  int dones = 0;
   int slot_cycle;
   int last_write_cycle;
-  int solved_slot;
+  int solved_slot = -1;
 
   // frames of 512 clocks from cycle 40 after reset
   always_ff @(posedge clk_core) begin
@@ -107,7 +108,7 @@ module tb_solver;
   assign reinit_pending = slot == REINIT_SLOT;
 
   // capture stub: the port is taken five clocks in every 32 by capture writes
-  logic [2:0] grant_delay;
+  logic [2:0] grant_delay = '0;
   logic [2:0] word_delay [3];
 
   assign snap_rd_grant = snap_rd_req && (cycle % 32) >= 5;
@@ -159,39 +160,31 @@ module tb_solver;
     while (total < MAX_WRITES && expected[total] != '1) begin
       total++;
     end
-    cycle = 0;
-    frame = 0;
-    slot = 0;
-    writes = 0;
-    errors = 0;
-    dones = 0;
-    solved_slot = -1;
-    grant_delay = '0;
-    carrier_changed = 1'b0;
     repeat (5) @(posedge clk_core);
     rst_n = 1'b1;
     wait (init_done);
     $display("initialization done at cycle %0d, %0d writes", cycle, writes);
     repeat ((SLOTS + 2) * 1024 + 600) @(posedge clk_core);
+    failures = errors;
     if (dones != SLOTS + 1) begin
       $display("pilot_done pulses %0d, expected %0d", dones, SLOTS + 1);
-      errors++;
+      failures++;
     end
     if (writes != total) begin
       $display("writes %0d, expected %0d", writes, total);
-      errors++;
+      failures++;
     end
     // solved rises with the sixteenth solve and falls at the reinitialization
     if (solve_clocks != 11'(SOLVE_CLOCKS) || solved || solve_count != 16'd2 || solved_slot != 16) begin
       $display("status: solve_clocks %0d solved %0d solve_count %0d, solved from slot %0d", solve_clocks, solved,
                solve_count, solved_slot);
-      errors++;
+      failures++;
     end
-    if (errors == 0) begin
+    if (failures == 0) begin
       $display("%0d writes matched", writes);
       $display("SOLVER UNIT PASS");
     end else begin
-      $display("SOLVER UNIT FAIL (%0d errors)", errors);
+      $display("SOLVER UNIT FAIL (%0d errors)", failures);
     end
     $finish;
   end
