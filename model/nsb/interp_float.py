@@ -4,7 +4,7 @@ from . import exact
 from .scenario import BINS
 
 SEGMENT = 16
-LAST_SEGMENT_METHODS = ("virtual", "quadratic")
+LAST_SEGMENT_METHODS = ("virtual", "quadratic", "linear")
 
 
 def gain_delay(weights, frequency, look_delay):
@@ -31,13 +31,21 @@ def quadratic(nodes, values):
 
 
 def fit(values, last="virtual"):
-    """Piecewise quadratic over the pilots, one per segment of 16 bins, in the bin offset from the segment start."""
+    """Piecewise quadratic over the pilots, one per segment of 16 bins, in the bin offset from the segment start.
+
+    An inner segment takes the mean of the quadratics through the pilots on either side, the first and the
+    fifteenth the quadratic through their three nearest pilots."""
     count = len(values)
     coefficients = []
     for j in range(count):
-        if j < count - 2:
+        if j == 0:
             nodes = [0, SEGMENT, 2 * SEGMENT]
             points = values[j:j + 3]
+        elif j < count - 2:
+            lower = quadratic([-SEGMENT, 0, SEGMENT], np.asarray(values[j - 1:j + 2]))
+            upper = quadratic([0, SEGMENT, 2 * SEGMENT], np.asarray(values[j:j + 3]))
+            coefficients.append((lower + upper) / 2.0)
+            continue
         elif j == count - 2:
             nodes = [-SEGMENT, 0, SEGMENT]
             points = values[j - 1:j + 2]
@@ -48,6 +56,10 @@ def fit(values, last="virtual"):
         elif last == "quadratic":
             nodes = [-2 * SEGMENT, -SEGMENT, 0]
             points = values[j - 2:j + 1]
+        elif last == "linear":
+            slope = (values[j] - values[j - 1]) / SEGMENT
+            coefficients.append(np.array([values[j], slope, 0.0]))
+            continue
         else:
             raise ValueError(f"unknown last-segment method {last}")
         coefficients.append(quadratic(nodes, np.asarray(points)))
@@ -64,6 +76,11 @@ def interpolate(pilot_weights, pilot_frequency, frequency, look_delay, last="vir
     gain, delay = gain_delay(pilot_weights, pilot_frequency, look_delay)
     if unwrapped:
         delay = unwrap(delay, pilot_frequency)
+    return weights_from(gain, delay, frequency, last)
+
+
+def weights_from(gain, delay, frequency, last="virtual"):
+    """Per-bin weights from the pilot gains and unwrapped delays."""
     gains = np.stack([evaluate(fit(gain[:, e], last)) for e in range(gain.shape[1])], axis=1)
     delays = np.stack([evaluate(fit(delay[:, e], last)) for e in range(delay.shape[1])], axis=1)
     return gains * np.exp(-2j * np.pi * frequency[:, None] * delays)

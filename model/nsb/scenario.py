@@ -151,13 +151,14 @@ NULL_CASE = Scenario("null", LOOKS, [Source(0.07, 0.045, 10.0 * math.log10(NULL_
 
 
 def principal_snapshots(scenario, frequency):
-    """Snapshots that rebuild the interferers' covariance at one frequency, one principal component each.
+    """Vectors that rebuild the interferers' covariance at one frequency, one principal component each.
 
-    Fed in turn, each once every K updates, they give a factor whose data part is the true interferer
-    covariance over (1 - lambda), so the noise enters only as loading."""
+    Fed in turn, each once every K updates and at a new random phase each time, they give a factor whose
+    data part is the true interferer covariance over (1 - lambda), with the rounding to 10 bits averaged
+    over the window, so the noise enters only as loading."""
     vectors = scenario.interferer_vectors(frequency)
     covariance = sum(scenario.interferer_power(s) * a[0][:, None] * a[0][None, :].conj()
                      for s, a in zip(scenario.interferers, vectors))
     values, bases = np.linalg.eigh(covariance)
     count = len(scenario.interferers)
-    return [quantize(math.sqrt(count * values[-1 - k]) * bases[:, -1 - k]) for k in range(count)]
+    return [math.sqrt(count * values[-1 - k]) * bases[:, -1 - k] for k in range(count)]

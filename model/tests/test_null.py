@@ -1,7 +1,6 @@
 import importlib.util
 import math
 import os
-import shutil
 import tempfile
 import unittest
 
@@ -9,7 +8,7 @@ import numpy as np
 
 from model.nsb import exact, interp_float
 from model.nsb.exact import DEPTH_MARGIN_DB
-from model.nsb.scenario import BEAMS, MAIN_LOBE, PILOT_BINS, SCENARIOS, principal_snapshots
+from model.nsb.scenario import BEAMS, MAIN_LOBE, PILOT_BINS, SCENARIOS, principal_snapshots, quantize
 
 LAST_SEGMENT = "virtual"
 BIT_ACCURATE = ("model.nsb.solver", "model.nsb.beam")
@@ -114,8 +113,8 @@ def test_loading_float_fails_with_element_per_solve():
 
 # bit-accurate model
 
-BIT_LAMBDA = 0.9
-BIT_ROUNDS = 60
+BIT_LAMBDA = 0.99
+BIT_ROUNDS = 300
 
 
 def configuration(scenario, lam, delta):
@@ -127,7 +126,7 @@ def configuration(scenario, lam, delta):
             "LOOK_DELAY": scenario.look_registers()}
 
 
-def bit_accurate_weights(scenario, lam=BIT_LAMBDA, rounds=BIT_ROUNDS, unwrapped=True):
+def bit_accurate_weights(scenario, lam=BIT_LAMBDA, rounds=BIT_ROUNDS, unwrapped=True, seed=1):
     """Per-bin weights of the four partitions after the solver has taken the principal snapshots of every pilot.
 
     Returns the weights and the loading, in input LSB squared, that the exact solution must use."""
@@ -145,22 +144,44 @@ def bit_accurate_weights(scenario, lam=BIT_LAMBDA, rounds=BIT_ROUNDS, unwrapped=
                 partition.write(address, data[b])
 
     deliver(engine.initialize(cfg))
-    snapshots = [principal_snapshots(scenario, f) for f in scenario.pilot_frequencies]
+    rng = np.random.default_rng(seed)
+    components = [principal_snapshots(scenario, f) for f in scenario.pilot_frequencies]
     for s in range(len(PILOT_BINS) * rounds):
         p = s % len(PILOT_BINS)
-        deliver(engine.solve(s, snapshots[p][(s // len(PILOT_BINS)) % len(snapshots[p])], cfg, False))
+        vector = components[p][(s // len(PILOT_BINS)) % len(components[p])]
+        deliver(engine.solve(s, quantize(vector * np.exp(2j * np.pi * rng.uniform())), cfg, False))
     weights = [np.array(partition.weights(partition.fit(unwrapped), scenario.carrier_bin)) / 2 ** beam.WEIGHT_FRACTION
                for partition in partitions]
-    return weights, delta * (1.0 - actual) - scenario.noise_power
+    return weights, delta * (1.0 - actual) - scenario.noise_power, partitions
+
+
+def stored_pilots(partition):
+    """Pilot gains and unwrapped delays that a partition holds, in floating point."""
+    from model.nsb import beam
+    gain = np.array([[partition.store[beam.address(p, e, 0)] / 2 ** 15 for e in range(8)] for p in range(16)])
+    delay = np.array([[beam.signed(partition.store[beam.address(p, e, 1)], 32) / 2 ** 32 for e in range(8)]
+                      for p in range(16)])
+    return gain, delay
 
 
 def bit_accurate_shortfall(scenario, **options):
-    weights, loading = bit_accurate_weights(scenario, **options)
+    weights, loading, partitions = bit_accurate_weights(scenario, **options)
+    last = np.arange(240, 256)
+    refits = []
+    for method in interp_float.LAST_SEGMENT_METHODS:
+        refit = []
+        for partition in partitions:
+            gain, delay = stored_pilots(partition)
+            delay = interp_float.unwrap(delay, scenario.pilot_frequencies)
+            refit.append(interp_float.weights_from(gain, delay, scenario.frequencies, method))
+        refits.append(f"{method} {interp_float.shortfall(scenario, refit, bins=last, loading=loading)[0]:.1f}")
+    print(f"{scenario.name}: the partitions' pilot values refitted in floating point, shortfall on bins 240-255 "
+          f"by last-segment fit: " + ", ".join(refits) + " dB")
     pilots = interp_float.shortfall(scenario, weights, bins=PILOT_BINS, loading=loading)[0]
     inner = interp_float.shortfall(scenario, weights, bins=np.arange(240), loading=loading)[0]
-    last = interp_float.shortfall(scenario, weights, bins=np.arange(240, 256), loading=loading)[0]
+    outer = interp_float.shortfall(scenario, weights, bins=last, loading=loading)[0]
     print(f"{scenario.name}: bit-accurate shortfall {pilots:.1f} dB at the pilots, {inner:.1f} dB on bins 0-239, "
-          f"{last:.1f} dB on bins 240-255")
+          f"{outer:.1f} dB on bins 240-255")
     return interp_float.shortfall(scenario, weights, loading=loading)
 
 
@@ -177,11 +198,13 @@ def test_null_bit_accurate():
 
 def test_null_case_bit_accurate():
     bit_accurate_modules()
-    from model import run
+    from model import gen_null_case, run
     source = os.path.join("tests", "cases", "null")
     with tempfile.TemporaryDirectory() as folder:
+        gen_null_case.main(["gen_null_case", folder])
         for name in ("stim.hex", "null.hex", "case.txt"):
-            shutil.copy(os.path.join(source, name), folder)
+            with open(os.path.join(source, name)) as committed, open(os.path.join(folder, name)) as fresh:
+                assert committed.read() == fresh.read(), f"{source}/{name} is out of date, rerun model/gen_null_case.py"
         run.run(folder)
         worst = bench_shortfall(folder)
     print(f"null run: model shortfall {worst:.1f} dB over {len(read_hex(os.path.join(source, 'null.hex')))} bins")
