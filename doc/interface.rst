@@ -284,12 +284,12 @@ Registers are 32 bits wide and addressed by word. A write goes to the register's
    * - 0x0003
      - ``LOAD_INIT``
      - RW
-     - see the solver
-     - ``[15:0]`` ``sqrt(delta)``, in factor units
+     - 0x1400
+     - ``[15:0]`` ``sqrt(delta)``, in factor units of ``2^-9`` input LSB (the reset value gives ``delta`` = 100 LSB squared)
    * - 0x0004
      - ``LOAD_STEP``
      - RW
-     - see the solver
+     - 0x058E
      - ``[15:0]`` ``sqrt(delta (1 - lambda^8))``, in factor units
    * - 0x0005
      - ``CARRIER_BIN``

@@ -1,6 +1,6 @@
 module nsb_config #(
-  parameter logic [15:0] LOAD_INIT_RESET = 16'h0100,
-  parameter logic [15:0] LOAD_STEP_RESET = 16'h0040
+  parameter logic [15:0] LOAD_INIT_RESET = 16'h1400,
+  parameter logic [15:0] LOAD_STEP_RESET = 16'h058E
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -50,8 +50,8 @@ STICKY = (FRAME_FAULT, PILOT_FAULT, SPACING_FAULT, READ_DROPPED, OUTPUT_OVERFLOW
 # reset values of the shadowed registers and their widths
 REGISTERS = {
     FORGET: ("FORGET", 0xFEB8, 16),
-    LOAD_INIT: ("LOAD_INIT", 0x0100, 16),
-    LOAD_STEP: ("LOAD_STEP", 0x0040, 16),
+    LOAD_INIT: ("LOAD_INIT", 0x1400, 16),
+    LOAD_STEP: ("LOAD_STEP", 0x058E, 16),
     CARRIER_BIN: ("CARRIER_BIN", 68000, 17),
 }
 
