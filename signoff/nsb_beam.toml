@@ -1,0 +1,41 @@
+include = "signoff/nsb_beam.limits.toml"
+design = "designs/nsb_beam.json"
+
+[files]
+synth = "build/nsb_beam/synth.v"
+def = "build/nsb_beam/final.def"
+gds = "build/nsb_beam/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nsb_beam.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nsb_beam.shift.sdc"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/grade/slow_1p08V_125C/sg13g2_stdcell.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/grade/typ_1p20V_25C/sg13g2_stdcell.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/grade/fast_1p32V_m40C/sg13g2_stdcell.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "build/grade/slow_1p08V_125C/RM_IHPSG13_1P_256x32_c2_bm_bist.lib", typical = "build/grade/typ_1p20V_25C/RM_IHPSG13_1P_256x32_c2_bm_bist.lib", fast = "build/grade/fast_1p32V_m40C/RM_IHPSG13_1P_256x32_c2_bm_bist.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "build/grade/slow_1p08V_125C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib", typical = "build/grade/typ_1p20V_25C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib", fast = "build/grade/fast_1p32V_m40C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, so the RTL ties scan_out low"

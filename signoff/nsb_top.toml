@@ -1,0 +1,48 @@
+include = "signoff/nsb_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/nsb_top/synth.v"
+def = "build/nsb_top/final.def"
+gds = "build/nsb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nsb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nsb_top.shift.sdc"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/grade/slow_1p08V_125C/sg13g2_stdcell.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/grade/typ_1p20V_25C/sg13g2_stdcell.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/grade/fast_1p32V_m40C/sg13g2_stdcell.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "build/grade/slow_1p08V_125C/RM_IHPSG13_1P_256x32_c2_bm_bist.lib", typical = "build/grade/typ_1p20V_25C/RM_IHPSG13_1P_256x32_c2_bm_bist.lib", fast = "build/grade/fast_1p32V_m40C/RM_IHPSG13_1P_256x32_c2_bm_bist.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "build/grade/slow_1p08V_125C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib", typical = "build/grade/typ_1p20V_25C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib", fast = "build/grade/fast_1p32V_m40C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib" }
+
+[[macro]]
+name = "nsb_beam"
+lef = "build/nsb_beam/abstract/nsb_beam.lef"
+gds = "build/nsb_beam/final.gds"
+lib = { slow = "build/nsb_beam/abstract/nsb_beam.slow_1p08V_125C.lib", typical = "build/nsb_beam/abstract/nsb_beam.typ_1p20V_25C.lib", fast = "build/nsb_beam/abstract/nsb_beam.fast_1p32V_m40C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, so the RTL ties scan_out low"
