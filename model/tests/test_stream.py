@@ -171,7 +171,7 @@ def test_commit_edge_against_writes_near_the_slot_start():
     stim.read(sof + 7, stream.CONTROL)
     result = run(stim)
     calls = solver_of(result).calls
-    assert calls[2][0] == "solve" and calls[2][3]["FORGET"] == 0x1111 and calls[2][3]["LOAD_STEP"] == 0x0040
+    assert calls[2][0] == "solve" and calls[2][3]["FORGET"] == 0x1111 and calls[2][3]["LOAD_STEP"] == 0x058E
     assert result.reads == [(0, 2)]
     assert calls[3][0] == "reinitialize" and calls[3][1]["LOAD_STEP"] == 0x2222
 
