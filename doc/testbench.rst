@@ -224,6 +224,67 @@ Running
 
 ``make -f tb/bench.mk bench`` builds the testbench with Verilator (``--binary --timing``, ``+define+FUNCTIONAL``) from ``rtl/files.f``, the kit's SRAM models and its cell models, into ``build/tb/``, then runs every run from the project's root with ``+test=NAME`` and ``+period_ns=6.666`` last, as sign-off does. Each log goes to ``build/tb/logs/``. ``make -f tb/bench.mk bench-sim`` runs the same runs in the simulator named in ``tools/``. ``make -f tb/bench.mk bench-cases`` writes the stimulus again, and ``python3 -m model.run tests/cases/NAME`` then writes the expected files of a run.
 
+Results
+-------
+
+Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046, ``--assert``) on the RTL as first listed in ``rtl/files.f``, with the expected files from the model, and again in the four-state simulator with the same file list. Both simulators gave the same verdicts. The whole set takes about 3 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figure
+     - time (s)
+   * - ``workload``
+     - pass
+     - ``clocks_per_bin`` 2.000
+     - 0.3
+   * - ``null``
+     - pass
+     - ``null_shortfall_db`` -7.66
+     - 0.6
+   * - ``solver``
+     - pass
+     - ``solve_clocks`` 956
+     - 0.4
+   * - ``core_reset``
+     - pass
+     -
+     - 0.3
+   * - ``link_reset``
+     - pass
+     -
+     - 0.2
+   * - ``init_random``
+     - pass
+     -
+     - 0.2
+   * - ``config``
+     - fail
+     -
+     - 0.3
+   * - ``reads``
+     - pass
+     -
+     - 0.2
+   * - ``errors``
+     - fail
+     -
+     - 0.2
+   * - ``overflow``
+     - pass
+     -
+     - 0.2
+   * - ``stall_limit``
+     - pass
+     -
+     - 0.2
+
+The ``config`` run fails at read response 75, a read of ``SOLVE_COUNT`` taken 331 clocks after the start of frame 22, in which ``REINIT`` takes effect. The model gives 0 and the design 9. The interface specification says that the request takes effect at the start of the frame and that the count returns to 0, but not at which clock. The ``errors`` run fails at beam beat 1992 (40.6 us): after the long frame 10 the design sends no frame 11 and resumes with frame 12, while the model sends frame 11, the next frame that starts with ``bin_sof`` at bin 0. Both runs stay in ``tb/pending`` until the specification or the design settles the case.
+
+The ``init_random`` run starts from random content in Verilator through ``+verilator+rand+reset+2``, which the run passes as a plusarg. In the four-state simulator the same start was tried with the design run in two states from random values. It passed, but the design's own assertion ``partitions_agree`` failed at the first clock edge (3.3 ns) from one of two seeds, before the core reset had acted.
+
 Checks seen to fail
 -------------------
 

@@ -27,7 +27,7 @@ endif
 
 $(BENCH_BINARY): $(BENCH_RTL_DEPS) $(BENCH_TB) tb/bench.mk
 	@mkdir -p $(BENCH_BUILD)
-	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --assert -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  +define+FUNCTIONAL --top-module nsb_tb --Mdir $(BENCH_BUILD)/obj \
 	  $(KIT_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
@@ -42,8 +42,10 @@ bench: $(BENCH_BINARY)
 	  case $$run in init_random) extra="$(BENCH_PLUSARGS_init_random)";; *) extra="";; esac; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BINARY) +test=$$run $$extra +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
+	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -1); \
+	  if [ $$status -ne 0 ] || grep -q -i -E 'assertion failed|^%Error|^ERROR' $(BENCH_BUILD)/logs/$$run.log; then verdict="$$verdict (exit $$status, see its log)"; fi; \
 	  printf "%-12s %6.1f s  %s\n" $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	  grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | sed 's/^/             /'; \
 	  test "$$verdict" = "BENCH PASS" || failed=1; \
@@ -63,7 +65,9 @@ bench-sim: $(BENCH_BUILD)/sim.f
 	for run in $(BENCH_RUNS); do \
 	  case $$run in init_random) extra="$(SIM_RANDOM_START)";; *) extra="";; esac; \
 	  $(call simulate,$(BENCH_BUILD)/sim.f,nsb_tb,+test=$$run $$extra +period_ns=$(PERIOD_NS),$(BENCH_BUILD)/sim_logs/$$run.log); \
+	  status=$$?; \
 	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/sim_logs/$$run.log | tail -1); \
+	  if [ $$status -ne 0 ] || grep -q -i -E 'assertion failed|^%Error|^ERROR' $(BENCH_BUILD)/sim_logs/$$run.log; then verdict="$$verdict (exit $$status, see its log)"; fi; \
 	  printf "%-12s %s\n" $$run "$$verdict"; \
 	  test "$$verdict" = "BENCH PASS" || failed=1; \
 	done; \

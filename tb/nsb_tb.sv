@@ -171,8 +171,8 @@ module nsb_tb;
       end else if (key == "read_group") begin
         monitor.read_groups.push_back(first);
       end else if (key == "nodata" && words.size() == 3) begin
-        monitor.nodata_first = first;
-        monitor.nodata_last = second;
+        monitor.nodata_first.push_back(first);
+        monitor.nodata_last.push_back(second);
       end else if (key == "null") begin
         with_nulls = first != 0;
         expected_nulls = first;
@@ -449,6 +449,8 @@ module nsb_tb;
     limit = $realtime + 40_000.0;
     while (!monitor.complete() && $realtime < limit)
       #100.0;
+    if (!monitor.complete() && monitor.beam_index < monitor.beam_count)
+      $display("next expected beam beat: %s", monitor.beam_text(monitor.beam_index));
     if (!monitor.complete())
       fail($sformatf("%0d of %0d beam beats and %0d of %0d read responses received after the stimulus ended",
                      monitor.beam_index, monitor.beam_count, monitor.read_index, monitor.read_count));

@@ -29,8 +29,8 @@ module nsb_tb_monitor (
 
   // run settings, set by the bench top
   int max_skip = 1;
-  int nodata_first = -1;
-  int nodata_last = -1;
+  int nodata_first [$];
+  int nodata_last [$];
   int overflow_reads [$];
   int read_groups [$];
 
@@ -137,7 +137,10 @@ module nsb_tb_monitor (
   endtask
 
   function automatic bit is_nodata(input int frame);
-    return frame >= nodata_first && frame <= nodata_last;
+    foreach (nodata_first[i])
+      if (frame >= nodata_first[i] && frame <= nodata_last[i])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit beam_matches(input int index, input logic [127:0] data, input logic [1:0] user, input logic last);

@@ -207,16 +207,16 @@ def workload():
 
 
 def solver():
-    case = Case("solver", 2, 37 * FRAME + 200)
+    case = Case("solver", 2, 39 * FRAME + 200)
     case.setting("tready", "random")
     case.reset(0, 8)
     first = 24
     sc = scene(12)
     case.frame(first - FRAME, sc)
-    end = case.frames(first, 36, sc)
+    end = case.frames(first, 38, sc)
     cycle = case.writes(first + 5, look_writes(BEAMS_B))
     case.write(cycle, CONTROL, REINIT)
-    for n in range(3, 36, 2):
+    for n in range(3, 38, 2):
         case.reads(first + n * FRAME + 33, [SOLVE_COUNT, SOLVE_CLOCKS, STATUS])
     tail(case, end)
     return case
@@ -383,7 +383,7 @@ def reads():
 
 
 def errors():
-    case = Case("errors", 8, 16 * FRAME + 200)
+    case = Case("errors", 8, 18 * FRAME + 200)
     case.setting("tready", "random")
     case.reset(0, 8)
     first = 40
@@ -410,17 +410,19 @@ def errors():
     case.write(sofs[6] + 11, STATUS, 0x08)
     case.reads(sofs[6] + 31, [STATUS])
 
-    # frame 7 short, frame 10 long
+    # frame 7 short, frame 10 long: the solve in flight across frame 7 may reach the beams at frame 9 or 10
+    case.setting("nodata", 9, 10)
     start = case.frame(start, sc, bins=200)
     start = case.frames(start, 2, sc)
     start = case.frame(start, sc, bins=258)
-    end = case.frames(start, 5, sc)
+    end = case.frames(start, 7, sc)
     sofs = case.frame_starts[1:]
     case.reads(sofs[8] + 101, [STATUS])
     case.write(sofs[9] + 11, STATUS, 0x02)
     case.reads(sofs[9] + 31, [STATUS])
     case.reads(sofs[11] + 101, [STATUS])
     case.reads(sofs[13] + 101, [STATUS, SOLVE_COUNT])
+    case.reads(sofs[16] + 101, [STATUS, SOLVE_COUNT])
     tail(case, end)
     return case
 
