@@ -26,7 +26,7 @@ module nsb_beam #(
   output logic [7:0]   scan_out
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 2;
   localparam int PHASE_LATENCY = 9;
 
   // bin_pilot and scan_mode are not used by the partition
@@ -37,7 +37,7 @@ module nsb_beam #(
   logic [7:0]  store_address;
   logic [31:0] store_data;
   logic [3:0]  period_index;
-  logic [31:0] period;
+  logic [20:0] period;
   logic        fit_busy;
   logic        fit_write;
   logic [7:0]  fit_address;
@@ -107,11 +107,13 @@ module nsb_beam #(
   logic [LANES*32-1:0]   generated_delay;
   logic [PHASE_LATENCY-1:0] phase_valid;
   logic [LANES*32-1:0]   weight;
-  logic [2:0]            fifo_count;
+  logic [1:0]            fifo_count;
   logic                  fifo_full;
+  logic                  fifo_pop;
   logic [LANES*32-1:0]   fifo_head;
 
-  assign fifo_full = (fifo_count == 3'(FIFO_DEPTH));
+  // a pop frees its entry for a push in the same clock, so two entries keep up with a bin every two clocks
+  assign fifo_full = (fifo_count == 2'(FIFO_DEPTH)) & ~fifo_pop;
   assign weight_enable = restart | (bank_in_use & ~fifo_full & ~generator_waiting);
 
   nsb_clock_gate u_weight_gate (
@@ -196,11 +198,12 @@ module nsb_beam #(
   logic       align_fault;
   logic       underrun_fault;
 
-  assign bin_ready = (fifo_count >= 3'd2);
+  assign bin_ready = (fifo_count == 2'd2);
   assign bin_matches = (input_sof == (data_bin == 8'd0));
   assign take = input_valid & bin_ready & (aligned ? bin_matches : (input_sof & bank_in_use));
   assign misaligned = input_valid & aligned & ~bin_matches;
   assign underrun = input_valid & aligned & bin_matches & ~bin_ready;
+  assign fifo_pop = take | second_pass;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -236,7 +239,7 @@ module nsb_beam #(
     .flush      (restart),
     .push       (weight_enable & phase_valid[PHASE_LATENCY-1]),
     .push_data  (weight),
-    .pop        (take | second_pass),
+    .pop        (fifo_pop),
     .head       (fifo_head),
     .count      (fifo_count)
   );

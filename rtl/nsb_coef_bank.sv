@@ -47,21 +47,20 @@ module nsb_coef_bank (
   logic        cs0;
   logic        we0;
   logic [7:0]  address0;
-  logic [63:0] data0;
   logic        cs1;
   logic        we1;
   logic [7:0]  address1;
-  logic [63:0] data1;
+  logic [63:0] data;
 
+  // one data register between the two macros, since only the inactive bank is written
   always_ff @(posedge clk) begin
     cs0 <= active ? fit_write : read;
     we0 <= active & fit_write;
     address0 <= active ? fit_address : read_address;
-    data0 <= fit_data;
     cs1 <= active ? read : fit_write;
     we1 <= ~active & fit_write;
     address1 <= active ? read_address : fit_address;
-    data1 <= fit_data;
+    data <= fit_data;
   end
 
   logic [63:0] rdata0;
@@ -72,7 +71,7 @@ module nsb_coef_bank (
     .cs     (cs0),
     .we     (we0),
     .addr   (address0),
-    .wdata  (data0),
+    .wdata  (data),
     .rdata  (rdata0)
   );
 
@@ -81,7 +80,7 @@ module nsb_coef_bank (
     .cs     (cs1),
     .we     (we1),
     .addr   (address1),
-    .wdata  (data1),
+    .wdata  (data),
     .rdata  (rdata1)
   );
 

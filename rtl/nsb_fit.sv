@@ -8,7 +8,7 @@ module nsb_fit (
   output logic [7:0]  store_address,
   input  logic [31:0] store_data,
   output logic [3:0]  period_index,
-  input  logic [31:0] period,
+  input  logic [20:0] period,
 
   output logic        busy,
   output logic        write,
@@ -18,7 +18,7 @@ module nsb_fit (
 );
 
   localparam int LAST_PHASE = 35;
-  localparam int DRAIN = 10;
+  localparam int DRAIN = 8;
   localparam logic [16:0] GAIN_SCALE = 17'd39797;
 
   logic fit_clk;
@@ -90,7 +90,6 @@ module nsb_fit (
   tag_t tag1;
   tag_t tag2;
   tag_t tag3;
-  tag_t a1_tag;
   tag_t a2_tag;
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
@@ -98,31 +97,22 @@ module nsb_fit (
       tag1 <= '0;
       tag2 <= '0;
       tag3 <= '0;
-      a1_tag <= '0;
       a2_tag <= '0;
     end else if (pilot_done) begin
       tag1 <= '0;
       tag2 <= '0;
       tag3 <= '0;
-      a1_tag <= '0;
       a2_tag <= '0;
     end else begin
       tag1 <= '{slot_valid, element, phase};
       tag2 <= tag1;
       tag3 <= tag2;
-      a1_tag <= tag3;
-      a2_tag <= a1_tag;
+      a2_tag <= tag3;
     end
   end
 
-  // a1: read data
-  logic [31:0] a1_data;
-
-  always_ff @(posedge fit_clk) begin
-    a1_data <= store_data;
-  end
-
-  // a2: gain scaled by the rotation's gain, delay difference to the unwrapped lower neighbour
+  // a2: gain scaled by the rotation's gain, delay difference to the unwrapped lower neighbour, from the
+  // store's read register
   logic [16:0] gain_values [3];
   logic [17:0] gain_steps [3];
   logic [31:0] delay_values [3];
@@ -132,15 +122,15 @@ module nsb_fit (
   logic [16:0] a2_gain;
   logic [31:0] a2_difference;
   logic [31:0] a2_delay;
-  logic [31:0] a2_period;
+  logic [20:0] a2_period;
 
-  assign period_index = a1_tag.phase[4:1];
-  assign scaled_product = a1_data[15:0] * GAIN_SCALE + 33'd16384;
+  assign period_index = tag3.phase[4:1];
+  assign scaled_product = store_data[15:0] * GAIN_SCALE + 33'd16384;
 
   always_ff @(posedge fit_clk) begin
     a2_gain <= scaled_product[31:15];
-    a2_difference <= delay_values[0] - a1_data;
-    a2_delay <= a1_data;
+    a2_difference <= delay_values[0] - store_data;
+    a2_delay <= store_data;
     a2_period <= period;
   end
 
@@ -159,10 +149,10 @@ module nsb_fit (
   assign a2_arrival = a2_tag.valid & ~a2_tag.phase[5];
   assign a2_first_pilot = (a2_tag.phase[4:1] == 4'd0);
   assign twice_difference = {a2_difference[31], a2_difference, 1'b0};
-  assign period_wide = {2'b00, a2_period};
+  assign period_wide = 34'(a2_period);
   assign branch_up = ~a2_first_pilot & (twice_difference >= period_wide);
   assign branch_down = ~a2_first_pilot & (twice_difference < -period_wide);
-  assign branch_offset = branch_up ? a2_period : (branch_down ? -a2_period : 32'd0);
+  assign branch_offset = branch_up ? 32'(a2_period) : (branch_down ? -32'(a2_period) : 32'd0);
   assign unwrapped = a2_delay + branch_offset;
   assign unwrapped_step = branch_offset - a2_difference;
 
@@ -337,7 +327,7 @@ module nsb_fit (
     end
   end
 
-  // w3: saturate and pack
+  // saturate and pack
   function automatic logic [31:0] clip(input logic signed [31:0] x, input int bits);
     logic signed [31:0] high;
     logic signed [31:0] low;
@@ -362,23 +352,10 @@ module nsb_fit (
   assign delay_first = clip(w2_first, 18);
   assign delay_second = clip(32'(w2_second), 14);
 
-  always_ff @(posedge fit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write <= 1'b0;
-    end else if (pilot_done) begin
-      write <= 1'b0;
-    end else begin
-      write <= w2_tag.valid;
-    end
-  end
-
-  always_ff @(posedge fit_clk) begin
-    write_address <= {w2_tag.segment, w2_tag.element, w2_tag.quantity};
-    if (w2_tag.quantity) begin
-      write_data <= {delay_second[13:0], delay_first[17:0], w2_value};
-    end else begin
-      write_data <= {gain_second[21:0], gain_first[24:0], w2_value[16:0]};
-    end
-  end
+  // the bank's input register takes the packed word
+  assign write = w2_tag.valid;
+  assign write_address = {w2_tag.segment, w2_tag.element, w2_tag.quantity};
+  assign write_data = w2_tag.quantity ? {delay_second[13:0], delay_first[17:0], w2_value}
+                                      : {gain_second[21:0], gain_first[24:0], w2_value[16:0]};
 
 endmodule

@@ -10,7 +10,7 @@ module nsb_pilot_store (
   output logic [31:0] read_data,
 
   input  logic [3:0]  period_index,
-  output logic [31:0] period
+  output logic [20:0] period
 );
 
   logic        sram_cs;
@@ -38,12 +38,12 @@ module nsb_pilot_store (
     .rdata  (read_data)
   );
 
-  // pilot periods
-  logic [31:0] periods [16];
+  // pilot periods, at most 2^20 for a carrier of 4,096 bins or more, so only bits 20:0 are kept
+  logic [20:0] periods [16];
 
   always_ff @(posedge clk) begin
     if (write_valid && write_address[8:4] == 5'b10000) begin
-      periods[write_address[3:0]] <= write_data;
+      periods[write_address[3:0]] <= write_data[20:0];
     end
   end
 

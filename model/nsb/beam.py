@@ -16,6 +16,9 @@ GAIN_FRACTION = 10
 GAIN_FIRST_BITS = 25
 GAIN_SECOND_BITS = 22
 
+# pilot periods: at most 2^20 for a carrier of 4,096 bins or more, so the partition keeps 21 bits
+PERIOD_BITS = 21
+
 # delay path: values in the delay format, steps between pilots held to 20 bits, coefficients with 5 fraction bits
 STEP_BITS = 20
 DELAY_FRACTION = 5
@@ -34,8 +37,8 @@ OUTPUT_SHIFT = 8
 LAST_SEGMENT_METHODS = ("virtual", "quadratic")
 
 # clocks, from the RTL (checked by the partition's unit testbench)
-FIT_CLOCKS = 299
-WRAP_LEAD = 43
+FIT_CLOCKS = 297
+WRAP_LEAD = 42
 
 
 def signed(value, bits):
@@ -146,7 +149,7 @@ class Beam:
         if addr < BINS:
             self.store[addr] = data
         elif addr < PERIOD_BASE + PILOTS:
-            self.periods[addr - PERIOD_BASE] = data
+            self.periods[addr - PERIOD_BASE] = data & ((1 << PERIOD_BITS) - 1)
 
     def pilot_values(self, e, unwrapped=True):
         """Scaled gains and unwrapped delays of element e at the 16 pilots."""

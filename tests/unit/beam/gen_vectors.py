@@ -19,7 +19,7 @@ CARRIER = 68000
 
 # clocks from a wrap of the weight generator (the fetch of a frame's segment 0) to the input cycle
 # of that frame's bin 0 in steady state, and from a restart to its wrap
-WRAP_LEAD = 43
+WRAP_LEAD = beam.WRAP_LEAD
 RESTART_TO_WRAP = 0
 
 

@@ -2,7 +2,7 @@
 # builds the partition's unit testbench in build/beam and runs it; the last line is the verdict
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/beam
+build=${BEAM_BUILD:-build/beam}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p $build
 python3 -m tests.unit.beam.gen_vectors > $build/gen.log
