@@ -73,6 +73,7 @@ bench-sim: $(BENCH_BUILD)/sim.f
 	done; \
 	exit $$failed
 
-# stimulus of every run but null
+# stimulus of every run but null, then the expected files of every run from the model
 bench-cases:
 	python3 tests/gen_cases.py
+	for run in $(BENCH_RUNS); do python3 -m model.run tests/cases/$$run || exit 1; done
