@@ -104,8 +104,8 @@ Runs
      - every beam and response; prints ``clocks_per_bin``, which also gives the activity for power
      - DR6
    * - ``null``
-     - the model's null scenario
-     - every beam and response; prints ``null_shortfall_db`` from the measuring bins of ``null.hex``
+     - the model's null scenario, measured in frames 37 and 38
+     - every beam and response; prints ``null_shortfall_db`` from the measuring bins of ``null.hex``, which must include bins beyond the last pilot (241 to 255), and the shortfall over those bins alone
      - R3 (bins 241 to 255), DR1, DR8
    * - ``solver``
      - 36 frames with interferers, ``SOLVE_COUNT``, ``SOLVE_CLOCKS`` and ``STATUS`` read every two frames
@@ -242,7 +242,7 @@ Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046,
      - 0.3
    * - ``null``
      - pass
-     - ``null_shortfall_db`` -7.66
+     - ``null_shortfall_db`` -7.66 (-7.66 over the 30 bins beyond the last pilot)
      - 0.6
    * - ``solver``
      - pass
@@ -333,5 +333,7 @@ Before the RTL existed, the testbench ran against a small behavioural stand-in f
      - ``the framer broke the specification's limits``
    * - a ``null.hex`` bin that is never output
      - ``null bin of frame 25349 bin 0 never received``
+   * - a ``null.hex`` with no bin above 240
+     - ``null.hex measures no bin beyond the last pilot``
 
 The null figure was checked on the stand-in against the same formula worked out separately from its output (44.00 dB for both).

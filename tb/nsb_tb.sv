@@ -466,6 +466,8 @@ module nsb_tb;
     real measured;
     real exact;
     real amplitude;
+    real tail_worst;
+    int tail_bins;
     logic [103:0] line;
     int solve_clocks;
 
@@ -495,6 +497,8 @@ module nsb_tb;
     // null depth against the exact per-bin solution
     if (with_nulls) begin
       worst = -1000.0;
+      tail_worst = -1000.0;
+      tail_bins = 0;
       for (int i = 0; i < monitor.null_count; i++) begin
         line = monitor.nulls[i];
         if (!monitor.null_seen[i])
@@ -510,8 +514,15 @@ module nsb_tb;
             measured = -20.0 * $log10(monitor.null_magnitude[i][b] / (64.0 * amplitude));
           if (exact - measured > worst)
             worst = exact - measured;
+          if (line[87:80] > 8'd240 && exact - measured > tail_worst)
+            tail_worst = exact - measured;
         end
+        if (line[87:80] > 8'd240)
+          tail_bins++;
       end
+      if (tail_bins == 0)
+        fail("null.hex measures no bin beyond the last pilot");
+      $display("shortfall over %0d bins beyond the last pilot: %0.2f dB", tail_bins, tail_worst);
       $display("FIGURE null_shortfall_db %0.2f", worst);
     end
 
