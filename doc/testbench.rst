@@ -116,8 +116,8 @@ Runs
      - the drained words are whole beats and the cut frame ends where the model says; output resumes at bin 0 of frame 2; each beat around the release is taken or ignored as the model says; weights of solves from each reset phase
      - DR3, DR9, R1, R4
    * - ``link_reset``
-     - link resets of 4 to 9 link clocks at bins 77, 200 and 10 of frames 3, 5 and 8, and one together with a core reset, each with a held beat
-     - ``tvalid`` low during the reset, output resumes at a bin 0 with at most one whole frame lost, every read answered
+     - link resets of 4 to 9 link clocks at bins 77, 200 and 10 of frames 3, 5 and 8, one together with a core reset, and one released 5 clocks before the start of frame 4 after that core reset, each with a held beat
+     - ``tvalid`` low during the reset, output resumes at a bin 0 with at most one whole frame lost, and with frame 4 itself after the last reset, whose bin 0 is the first beam word written after it; every read answered
      - DR9
    * - ``init_random``
      - starts from random register and memory content (``+verilator+rand+reset+2``); reset values read back; a second core reset from stale memory
@@ -173,8 +173,8 @@ Run settings
      - CYCLE CLOCKS
      - ``tready`` low for CLOCKS link clocks from the time of stimulus line CYCLE
    * - ``link_reset``
-     - CYCLE CLOCKS
-     - ``rst_link_n`` low for CLOCKS link clocks from 2.9 ns after stimulus line CYCLE, with ``tready`` low for 6 link clocks from 4 before
+     - CYCLE CLOCKS [FRAME]
+     - ``rst_link_n`` low for CLOCKS link clocks from 2.9 ns after stimulus line CYCLE, with ``tready`` low for 6 link clocks from 4 before; the output must resume with FRAME where it is given
    * - ``core_reset_stall``
      - 1
      - ``tready`` low for 6 link clocks from 4 before each core reset after the first
@@ -325,6 +325,8 @@ Before the RTL existed, the testbench ran against a small behavioural stand-in f
      - ``0 resyncs, the run needs 1``
    * - ``max_skip 0`` in ``link_reset``
      - ``beam beat 1281 differs from the model``
+   * - frame 5 given as the resume frame of the last link reset
+     - ``beam beat 2087 differs from the model``
    * - a link reset before any output, a core reset before any output with ``core_reset_stall``
      - ``link reset at cycle 100 met no held output beat``, ``core reset at cycle 700 met no held output beat``
    * - read groups removed from ``reads``

@@ -72,6 +72,7 @@ module nsb_tb;
   // link events, in core cycles of the stimulus
   int link_reset_cycle [MAX_EVENTS];
   int link_reset_length [MAX_EVENTS];
+  int link_reset_resume [MAX_EVENTS];
   int link_reset_count = 0;
   int stall_cycle [MAX_EVENTS];
   int stall_length [MAX_EVENTS];
@@ -154,9 +155,10 @@ module nsb_tb;
         seed = first;
       end else if (key == "core_reset_stall") begin
         core_reset_stall = first != 0;
-      end else if (key == "link_reset" && words.size() == 3 && link_reset_count < MAX_EVENTS) begin
+      end else if (key == "link_reset" && words.size() >= 3 && link_reset_count < MAX_EVENTS) begin
         link_reset_cycle[link_reset_count] = first;
         link_reset_length[link_reset_count] = second;
+        link_reset_resume[link_reset_count] = words.size() > 3 ? number(words[3]) : -1;
         link_reset_count++;
       end else if (key == "stall" && words.size() == 3 && stall_count < MAX_EVENTS) begin
         stall_cycle[stall_count] = first;
@@ -350,7 +352,7 @@ module nsb_tb;
       if (!(m_axis_tvalid && !m_axis_tready))
         fail($sformatf("link reset at cycle %0d met no held output beat", link_reset_cycle[i]));
       $display("[%0t] link reset with a held output beat", $realtime);
-      monitor.open_loss($realtime + link_reset_length[i] * LINK_PERIOD + 12000.0);
+      monitor.open_loss($realtime + link_reset_length[i] * LINK_PERIOD + 12000.0, link_reset_resume[i]);
       rst_link_n = 1'b0;
       #(link_reset_length[i] * LINK_PERIOD + 4.1);
       rst_link_n = 1'b1;
@@ -412,7 +414,7 @@ module nsb_tb;
     if (next_stall < forced_count && $realtime >= stall_start[next_stall]) begin
       low_left = stall_clocks[next_stall];
       if (stall_clocks[next_stall] > MAX_LOW)
-        monitor.open_loss($realtime + stall_clocks[next_stall] * LINK_PERIOD + 12000.0);
+        monitor.open_loss($realtime + stall_clocks[next_stall] * LINK_PERIOD + 12000.0, -1);
       next_stall++;
     end
 

@@ -52,6 +52,7 @@ module nsb_tb_monitor (
   bit loss_open = 1'b0;
   realtime loss_until = 0.0;
   bit loss_credit = 1'b0;
+  int resume_frame = -1;
 
   // handshake rule
   bit holding = 1'b0;
@@ -174,9 +175,10 @@ module nsb_tb_monitor (
   endfunction
 
   // opened by a link reset or a stall beyond the specification's limits
-  task automatic open_loss(input realtime close_time);
+  task automatic open_loss(input realtime close_time, input int resume);
     loss_open = 1'b1;
     loss_credit = 1'b1;
+    resume_frame = resume;
     if (close_time > loss_until)
       loss_until = close_time;
   endtask
@@ -217,7 +219,8 @@ module nsb_tb_monitor (
     found = 1'b0;
     if (loss_open && loss_credit && user[0]) begin
       for (int g = last_group + 1; g < group_count && g <= last_group + 1 + max_skip; g++) begin
-        if (!found && beam_matches(group_start[g], data, user, last)) begin
+        if (!found && beam_matches(group_start[g], data, user, last)
+            && (resume_frame < 0 || int'(beams[group_start[g]][155:140]) == resume_frame)) begin
           target = group_start[g];
           found = 1'b1;
         end

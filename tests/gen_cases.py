@@ -269,6 +269,9 @@ def link_reset():
     for frame, position, clocks in [(3, 77, 6), (5, 200, 9), (8, 10, 4), (10, 60, 6)]:
         case.setting("link_reset", sofs[frame] + 2 * position, clocks)
     case.reset(sofs[10] + 120, 7)
+
+    # released 5 clocks before the start of frame 4 after the core reset, which must then be sent whole
+    case.setting("link_reset", sofs[15] - 5, 6, 4)
     for frame in [2, 4, 7, 14, 16]:
         case.reads(sofs[frame] + 301, [STATUS, FORGET])
     tail(case, end)
