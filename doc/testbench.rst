@@ -77,7 +77,7 @@ Checks
    * - watchdog
      - a run ends by the length of its stimulus plus 200 us (``+watchdog_ns`` sets another limit)
 
-A run that passes prints ``BENCH PASS`` as its last line. Any failed check prints ``BENCH FAIL`` with its reason and ends the run, after the expected and received beats where they differ.
+The output checks sample the port at the falling edge of ``clk_link``, half a period before the rising edge whose transfer they judge, so that a netlist without delays cannot race them. A run that passes prints ``BENCH PASS`` as its last line. Any failed check prints ``BENCH FAIL`` with its reason and ends the run, after the expected and received beats where they differ.
 
 Allowed loss
 ~~~~~~~~~~~~

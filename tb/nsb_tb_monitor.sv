@@ -301,7 +301,8 @@ module nsb_tb_monitor (
   logic [31:0] ready_history = '1;
   int ready_run = 0;
 
-  always @(posedge clk_link) begin
+  // every check samples half a link period before the edge it judges, so that no netlist race can move it
+  always @(negedge clk_link) begin
     ready_history = {ready_history[30:0], m_axis_tready};
     ready_run = m_axis_tready ? 0 : ready_run + 1;
     if (armed && !loss_open && ($countones(~ready_history) > 6 || ready_run > 6))
@@ -309,7 +310,7 @@ module nsb_tb_monitor (
   end
 
   // output port
-  always @(posedge clk_link) begin
+  always @(negedge clk_link) begin
     if (loss_open && $realtime > loss_until)
       loss_open = 1'b0;
     if (armed && $isunknown(m_axis_tvalid))
