@@ -26,8 +26,7 @@ module nsb_beam #(
   output logic [7:0]   scan_out
 );
 
-  localparam int FIFO_DEPTH = 2;
-  localparam int PHASE_LATENCY = 9;
+  localparam int PHASE_LATENCY = 7;
 
   // bin_pilot and scan_mode are not used by the partition
   assign scan_out = '0;
@@ -96,7 +95,8 @@ module nsb_beam #(
     .in_use         (bank_in_use)
   );
 
-  // weight path, stopped by its clock gate while the weight FIFO is full
+  // weight path, stopped by its clock gate while its last stage holds a weight that is not taken; the last
+  // two stages hold both passes of the next bin
   logic                  weight_enable;
   logic                  weight_clk;
   logic                  restart;
@@ -107,14 +107,11 @@ module nsb_beam #(
   logic [LANES*32-1:0]   generated_delay;
   logic [PHASE_LATENCY-1:0] phase_valid;
   logic [LANES*32-1:0]   weight;
-  logic [1:0]            fifo_count;
-  logic                  fifo_full;
-  logic                  fifo_pop;
-  logic [LANES*32-1:0]   fifo_head;
+  logic                  weight_full;
+  logic                  weight_pop;
 
-  // a pop frees its entry for a push in the same clock, so two entries keep up with a bin every two clocks
-  assign fifo_full = (fifo_count == 2'(FIFO_DEPTH)) & ~fifo_pop;
-  assign weight_enable = restart | (bank_in_use & ~fifo_full & ~generator_waiting);
+  assign weight_full = phase_valid[PHASE_LATENCY-1] & ~weight_pop;
+  assign weight_enable = restart | (bank_in_use & ~weight_full & ~generator_waiting);
 
   nsb_clock_gate u_weight_gate (
     .clk      (clk_core),
@@ -198,12 +195,12 @@ module nsb_beam #(
   logic       align_fault;
   logic       underrun_fault;
 
-  assign bin_ready = (fifo_count == 2'd2);
+  assign bin_ready = phase_valid[PHASE_LATENCY-1] & phase_valid[PHASE_LATENCY-2];
   assign bin_matches = (input_sof == (data_bin == 8'd0));
   assign take = input_valid & bin_ready & (aligned ? bin_matches : (input_sof & bank_in_use));
   assign misaligned = input_valid & aligned & ~bin_matches;
   assign underrun = input_valid & aligned & bin_matches & ~bin_ready;
-  assign fifo_pop = take | second_pass;
+  assign weight_pop = take | second_pass;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -232,17 +229,13 @@ module nsb_beam #(
     end
   end
 
-  nsb_weight_fifo #(.WIDTH(LANES * 32), .DEPTH(FIFO_DEPTH)) u_weight_fifo (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .scan_en    (scan_en),
-    .flush      (restart),
-    .push       (weight_enable & phase_valid[PHASE_LATENCY-1]),
-    .push_data  (weight),
-    .pop        (fifo_pop),
-    .head       (fifo_head),
-    .count      (fifo_count)
-  );
+  // the generator never waits for its words while the data side takes weights, since a fetch ends long
+  // before the next segment; a wait would hold a weight that was taken
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && weight_pop) begin
+      assert (!generator_waiting);
+    end
+  end
 
   // lanes, pass 0 takes elements 0 to 3 and pass 1 elements 4 to 7
   logic [LANES*27-1:0] lane_real;
@@ -254,35 +247,35 @@ module nsb_beam #(
       .second_pass  (second_pass),
       .sample_low   (input_data[20*j +: 20]),
       .sample_high  (input_data[20*(j+LANES) +: 20]),
-      .weight       (fifo_head[32*j +: 32]),
+      .weight       (weight[32*j +: 32]),
       .out_real     (lane_real[27*j +: 27]),
       .out_imag     (lane_imag[27*j +: 27])
     );
   end
 
-  // pass flags beside the lanes' operand and multiply stages
-  logic [2:0] first_delay;
-  logic [2:0] last_delay;
-  logic [2:0] sof_delay;
+  // pass flags beside the lanes' product register
+  logic first_delay;
+  logic last_delay;
+  logic sof_delay;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      first_delay <= '0;
-      last_delay <= '0;
-      sof_delay <= '0;
+      first_delay <= 1'b0;
+      last_delay <= 1'b0;
+      sof_delay <= 1'b0;
     end else begin
-      first_delay <= {first_delay[1:0], take};
-      last_delay <= {last_delay[1:0], second_pass};
-      sof_delay <= {sof_delay[1:0], input_sof & take};
+      first_delay <= take;
+      last_delay <= second_pass;
+      sof_delay <= input_sof & take;
     end
   end
 
   nsb_combine #(.LANES(LANES)) u_combine (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
-    .first       (first_delay[2]),
-    .last        (last_delay[2]),
-    .sof         (sof_delay[2]),
+    .first       (first_delay),
+    .last        (last_delay),
+    .sof         (sof_delay),
     .lane_real   (lane_real),
     .lane_imag   (lane_imag),
     .beam_valid  (beam_valid),

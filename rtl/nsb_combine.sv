@@ -1,5 +1,6 @@
 module nsb_combine #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int DELAY = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -13,14 +14,13 @@ module nsb_combine #(
   output logic [31:0]         beam_data
 );
 
-  // adder tree over the lanes
+  // sum over the lanes and the two passes, started with the rounding constant of half an output LSB
   logic signed [28:0] lane_sum_real;
   logic signed [28:0] lane_sum_imag;
-  logic signed [28:0] tree_real;
-  logic signed [28:0] tree_imag;
-  logic               tree_first;
-  logic               tree_last;
-  logic               tree_sof;
+  logic signed [29:0] sum_real;
+  logic signed [29:0] sum_imag;
+  logic               sum_done;
+  logic               sum_sof;
 
   always_comb begin
     lane_sum_real = '0;
@@ -32,40 +32,23 @@ module nsb_combine #(
   end
 
   always_ff @(posedge clk) begin
-    tree_real <= lane_sum_real;
-    tree_imag <= lane_sum_imag;
-  end
-
-  // pass accumulation, started with the rounding constant of half an output LSB
-  logic signed [29:0] sum_real;
-  logic signed [29:0] sum_imag;
-  logic               sum_done;
-  logic               sum_sof;
-
-  always_ff @(posedge clk) begin
-    if (tree_first) begin
-      sum_real <= 30'(tree_real) + 30'sd128;
-      sum_imag <= 30'(tree_imag) + 30'sd128;
+    if (first) begin
+      sum_real <= 30'(lane_sum_real) + 30'sd128;
+      sum_imag <= 30'(lane_sum_imag) + 30'sd128;
     end else begin
-      sum_real <= sum_real + 30'(tree_real);
-      sum_imag <= sum_imag + 30'(tree_imag);
+      sum_real <= sum_real + 30'(lane_sum_real);
+      sum_imag <= sum_imag + 30'(lane_sum_imag);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tree_first <= 1'b0;
-      tree_last <= 1'b0;
-      tree_sof <= 1'b0;
       sum_done <= 1'b0;
       sum_sof <= 1'b0;
     end else begin
-      tree_first <= first;
-      tree_last <= last;
-      tree_sof <= sof;
-      sum_done <= tree_last;
-      if (tree_first) begin
-        sum_sof <= tree_sof;
+      sum_done <= last;
+      if (first) begin
+        sum_sof <= sof;
       end
     end
   end
@@ -83,20 +66,34 @@ module nsb_combine #(
     return shifted[15:0];
   endfunction
 
+  // output register and the stages that hold the partition's latency
+  logic        stage_valid [DELAY + 1];
+  logic        stage_sof [DELAY + 1];
+  logic [31:0] stage_data [DELAY + 1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beam_valid <= 1'b0;
-      beam_sof <= 1'b0;
-      beam_data <= '0;
+      for (int n = 0; n <= DELAY; n++) begin
+        stage_valid[n] <= 1'b0;
+        stage_sof[n] <= 1'b0;
+        stage_data[n] <= '0;
+      end
     end else begin
-      beam_valid <= sum_done;
+      stage_valid[0] <= sum_done;
+      stage_sof[0] <= sum_done & sum_sof;
       if (sum_done) begin
-        beam_sof <= sum_sof;
-        beam_data <= {round_output(sum_imag), round_output(sum_real)};
-      end else begin
-        beam_sof <= 1'b0;
+        stage_data[0] <= {round_output(sum_imag), round_output(sum_real)};
+      end
+      for (int n = 1; n <= DELAY; n++) begin
+        stage_valid[n] <= stage_valid[n - 1];
+        stage_sof[n] <= stage_sof[n - 1];
+        stage_data[n] <= stage_data[n - 1];
       end
     end
   end
+
+  assign beam_valid = stage_valid[DELAY];
+  assign beam_sof = stage_sof[DELAY];
+  assign beam_data = stage_data[DELAY];
 
 endmodule

@@ -13,13 +13,10 @@ module nsb_phase (
     18'd652, 18'd326, 18'd163, 18'd81, 18'd41, 18'd20
   };
 
-  // phase: bits of frequency times delay below one turn, multiplied in two halves of the frequency
+  // frequency times delay, in two halves of the frequency
   logic [31:0] product_low;
   logic [22:0] product_high;
   logic [16:0] gain1;
-  logic [31:0] product_sum;
-  logic [15:0] phase;
-  logic [16:0] gain2;
 
   always_ff @(posedge clk) begin
     product_low <= 32'(frequency[8:0] * delay);
@@ -27,27 +24,23 @@ module nsb_phase (
     gain1 <= gain;
   end
 
-  assign product_sum = product_low + {product_high, 9'd0};
-
-  always_ff @(posedge clk) begin
-    phase <= product_sum[31:16];
-    gain2 <= gain1;
-  end
-
-  // half-turn fold so the micro-rotations cover the remaining quarter turn either way
+  // phase, the bits of the product below one turn, folded by half a turn when it lies between a quarter
+  // and three quarters of a turn, so that the micro-rotations cover the rest
+  logic [31:0]        product_sum;
+  logic [15:0]        phase;
   logic               fold;
   logic signed [17:0] x0;
   logic signed [17:0] z0;
 
+  assign product_sum = product_low + {product_high, 9'd0};
+  assign phase = product_sum[31:16];
   assign fold = phase[15] ^ phase[14];
-
-  always_ff @(posedge clk) begin
-    x0 <= fold ? -18'(gain2) : 18'(gain2);
-    z0 <= 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
-  end
+  assign x0 = fold ? -18'(gain1) : 18'(gain1);
+  assign z0 = 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
 
   // two micro-rotations a stage, each turning by -atan(2^-i) towards the remaining angle, which gives
-  // g exp(-j 2 pi phase); the remaining angle loses two bits a stage
+  // g exp(-j 2 pi phase); the first stage follows the fold in the same clock, and the remaining angle
+  // loses two bits a stage
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int FIRST = 2 * stage;
     localparam int ANGLE_IN = 18 - 2 * stage;
@@ -89,21 +82,20 @@ module nsb_phase (
       end
     end
 
-    always_ff @(posedge clk) begin
-      x <= xs[2];
-      y <= ys[2];
-    end
-
-    if (stage < STAGES - 1) begin : g_angle
+    if (stage < STAGES - 1) begin : g_register
       always_ff @(posedge clk) begin
+        x <= xs[2];
+        y <= ys[2];
         z <= ANGLE_OUT'(zs[2]);
       end
-    end else begin : g_angle
+    end else begin : g_register
+      assign x = xs[2];
+      assign y = ys[2];
       assign z = '0;
     end
   end
 
-  // weight, LSB 2^-14, Q above I
+  // weight, LSB 2^-14, Q above I, rounded in the last stage's clock
   function automatic logic [15:0] round_weight(input logic signed [17:0] value);
     logic signed [16:0] rounded;
     rounded = 17'((19'(value) + 19'sd2) >>> 2);
@@ -113,6 +105,8 @@ module nsb_phase (
     return rounded[15:0];
   endfunction
 
-  assign weight = {round_weight(g_stage[STAGES - 1].y), round_weight(g_stage[STAGES - 1].x)};
+  always_ff @(posedge clk) begin
+    weight <= {round_weight(g_stage[STAGES - 1].y), round_weight(g_stage[STAGES - 1].x)};
+  end
 
 endmodule

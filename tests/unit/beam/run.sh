@@ -14,7 +14,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   rtl/nsb_sram_256x32.sv rtl/nsb_sram_256x64.sv rtl/nsb_clock_gate.sv \
   rtl/nsb_pilot_store.sv rtl/nsb_fit.sv rtl/nsb_coef_bank.sv rtl/nsb_interp.sv rtl/nsb_phase.sv \
-  rtl/nsb_weight_fifo.sv rtl/nsb_lane.sv rtl/nsb_combine.sv rtl/nsb_beam.sv \
+  rtl/nsb_lane.sv rtl/nsb_combine.sv rtl/nsb_beam.sv \
   tests/unit/beam/tb_beam.sv > $build/build.log 2>&1 || { tail -30 $build/build.log; exit 1; }
 case=tests/unit/beam/case.txt
 args="+cycles=$(awk '$1=="cycles"{print $2}' $case) +beams=$(awk '$1=="beams"{print $2}' $case)"
