@@ -263,8 +263,8 @@ module nsb_fit (
         curvature = 25'(step2 - step1) <<< 1;
       end
       default: begin
-        slope = 3 * step2 - 3 * step1 + step0;
-        curvature = 25'(4) * step2 - 25'(6) * step1 + 25'(2) * step0;
+        slope = step2;
+        curvature = '0;
       end
     endcase
     if (a3_tag.quantity) begin

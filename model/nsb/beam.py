@@ -34,7 +34,7 @@ GAIN_LIMIT = 79580
 WEIGHT_FRACTION = 14
 OUTPUT_SHIFT = 8
 
-LAST_SEGMENT_METHODS = ("virtual", "quadratic")
+LAST_SEGMENT_METHODS = ("linear", "virtual", "quadratic")
 
 # clocks, from the RTL (checked by the partition's unit testbench)
 FIT_CLOCKS = 297
@@ -72,18 +72,22 @@ def unwrap(delays, periods, enabled=True):
     return result
 
 
-def segment_terms(steps, s, last="virtual"):
+def segment_terms(steps, s, last="linear"):
     """(a, c) of segment s from the pilot steps, steps[p] = y[p] - y[p - 1].
 
     The segment is y[s] + a t + (c / 4) t (t - 1) for t = k / 16. Inner segments take the mean of the
     second differences on either side, the first and the fifteenth take the one of their three pilots,
-    and the last runs to a virtual pilot at bin 256 on the cubic through pilots 12 to 15."""
+    and the last carries on the line through pilots 14 and 15. The other methods of the last segment run
+    to a virtual pilot at bin 256 on the cubic through pilots 12 to 15, or carry on the quadratic through
+    pilots 13 to 15."""
     if s == 0:
         return steps[1], 2 * (steps[2] - steps[1])
     if s < PILOTS - 2:
         return steps[s + 1], steps[s + 2] - steps[s]
     if s == PILOTS - 2:
         return steps[15], 2 * (steps[15] - steps[14])
+    if last == "linear":
+        return steps[15], 0
     if last == "virtual":
         return 3 * steps[15] - 3 * steps[14] + steps[13], 2 * (2 * steps[15] - 3 * steps[14] + steps[13])
     if last == "quadratic":
@@ -91,7 +95,7 @@ def segment_terms(steps, s, last="virtual"):
     raise ValueError(f"unknown last-segment method {last}")
 
 
-def curve(values, last="virtual"):
+def curve(values, last="linear"):
     """Floating-point value at every bin of the piecewise quadratic through the 16 pilot values."""
     steps = [0.0] + [values[p] - values[p - 1] for p in range(1, PILOTS)]
     result = []

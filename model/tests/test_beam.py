@@ -136,18 +136,19 @@ def test_interpolation_error():
 
 
 def test_last_segment_methods():
-    """The virtual pilot keeps the last segment's error near that of the inner segments."""
+    """The line through pilots 14 and 15 enlarges independent errors of the pilot values least past pilot 15."""
     x = np.arange(beam.BINS) / 16.0
     truth = np.exp(0.15 * x) + 0.4 * np.sin(0.7 * x)
     pilots = list(truth[::16])
-    errors = {}
+    gains = {}
     for method in beam.LAST_SEGMENT_METHODS:
         error = np.abs(np.array(beam.curve(pilots, method)) - truth)
-        errors[method] = (error[16:240].max(), error[241:].max())
-    for method, (inner, last) in errors.items():
-        print(f"{method}: inner error {inner:.2e}, bins 241-255 {last:.2e} ({last / inner:.1f} x inner)")
-    assert errors["virtual"][1] < errors["quadratic"][1] / 4
-    assert errors["virtual"][1] < 4 * errors["virtual"][0]
+        unit = [beam.curve([float(p == q) for q in range(beam.PILOTS)], method)[beam.BINS - 1] for p in range(beam.PILOTS)]
+        gains[method] = math.sqrt(sum(u * u for u in unit))
+        print(f"{method}: smooth course, bins 241-255 {error[241:].max() / error[16:240].max():.1f} x inner error; "
+              f"independent pilot errors x {gains[method]:.2f} at bin 255")
+    assert gains["linear"] < gains["quadratic"] < gains["virtual"]
+    assert gains["linear"] < 2.2
 
 
 def test_null_fixed_point():
