@@ -31,6 +31,20 @@ module nsb_cordic #(
     18'd163, 18'd81, 18'd41, 18'd20, 18'd10, 18'd5, 18'd3, 18'd1
   };
 
+  function automatic logic signed [WIDTH-1:0] add(input logic signed [WIDTH-1:0] a, input logic signed [WIDTH-1:0] b,
+                                                   input logic subtract);
+    logic [WIDTH:0] sum;
+    sum = {a, 1'b1} + {b ^ {WIDTH{subtract}}, subtract};
+    return sum[WIDTH:1];
+  endfunction
+
+  function automatic logic signed [ANGLE-1:0] add_angle(input logic signed [ANGLE-1:0] a, input logic [ANGLE-1:0] b,
+                                                         input logic subtract);
+    logic [ANGLE:0] sum;
+    sum = {a, 1'b1} + {b ^ {ANGLE{subtract}}, subtract};
+    return sum[ANGLE:1];
+  endfunction
+
   logic signed [WIDTH-1:0] x [PIPE];
   logic signed [WIDTH-1:0] y [PIPE];
   logic signed [ANGLE-1:0] z [PIPE];
@@ -43,11 +57,6 @@ module nsb_cordic #(
   logic [1:0] turn_of_set;
   logic [1:0] bypass_of_set;
   logic [1:0] direction_of_set [STAGES][2];
-
-  logic signed [WIDTH+15:0] product_x_high;
-  logic signed [WIDTH+15:0] product_x_low;
-  logic signed [WIDTH+15:0] product_y_high;
-  logic signed [WIDTH+15:0] product_y_low;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,6 +129,7 @@ module nsb_cordic #(
     logic signed [ANGLE-1:0] z_next;
     logic [1:0] clockwise;
 
+    // each micro-rotation is one adder per coordinate, the subtraction taken as an inverted operand and a carry in
     always_comb begin
       logic signed [WIDTH-1:0] shifted_x;
       logic signed [WIDTH-1:0] shifted_y;
@@ -140,15 +150,9 @@ module nsb_cordic #(
         shifted_y = '0;
         angle = '0;
       end
-      if (clockwise[0]) begin
-        x_middle = x[s+1] + shifted_y;
-        y_middle = y[s+1] - shifted_x;
-        z_middle = z[s+1] + angle;
-      end else begin
-        x_middle = x[s+1] - shifted_y;
-        y_middle = y[s+1] + shifted_x;
-        z_middle = z[s+1] - angle;
-      end
+      x_middle = add(x[s+1], shifted_y, !clockwise[0]);
+      y_middle = add(y[s+1], shifted_x, clockwise[0]);
+      z_middle = add_angle(z[s+1], angle, !clockwise[0]);
 
       if (mode[s+1] == VECTOR) begin
         clockwise[1] = !y_middle[WIDTH-1];
@@ -165,15 +169,9 @@ module nsb_cordic #(
         shifted_y = '0;
         angle = '0;
       end
-      if (clockwise[1]) begin
-        x_next = x_middle + shifted_y;
-        y_next = y_middle - shifted_x;
-        z_next = z_middle + angle;
-      end else begin
-        x_next = x_middle - shifted_y;
-        y_next = y_middle + shifted_x;
-        z_next = z_middle - angle;
-      end
+      x_next = add(x_middle, shifted_y, !clockwise[1]);
+      y_next = add(y_middle, shifted_x, clockwise[1]);
+      z_next = add_angle(z_middle, angle, !clockwise[1]);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -200,7 +198,8 @@ module nsb_cordic #(
     end
   end
 
-  // gain compensation, the constant product split over two stages
+  // gain compensation over two stages: the product by the upper byte of the constant and the rounded product by
+  // the lower byte, then their sum; a bypassed value passes as x * 2^8
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid[STAGES+2] <= 1'b0;
@@ -211,27 +210,40 @@ module nsb_cordic #(
     end
   end
 
+  logic signed [WIDTH+8:0]  upper_x;
+  logic signed [WIDTH+8:0]  upper_y;
+  logic signed [WIDTH-1:0]  lower_x;
+  logic signed [WIDTH-1:0]  lower_y;
+  logic signed [WIDTH+16:0] low_product_x;
+  logic signed [WIDTH+16:0] low_product_y;
+  logic signed [WIDTH+8:0]  sum_x;
+  logic signed [WIDTH+8:0]  sum_y;
+
+  assign low_product_x = x[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]}) + (1 <<< 15);
+  assign low_product_y = y[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]}) + (1 <<< 15);
+
   always_ff @(posedge clk) begin
-    product_x_high <= x[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
-    product_x_low <= x[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]});
-    product_y_high <= y[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
-    product_y_low <= y[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]});
-    x[STAGES+2] <= x[STAGES+1];
-    y[STAGES+2] <= y[STAGES+1];
+    if (bypass[STAGES+1]) begin
+      upper_x <= (WIDTH+9)'(x[STAGES+1]) <<< 8;
+      upper_y <= (WIDTH+9)'(y[STAGES+1]) <<< 8;
+      lower_x <= '0;
+      lower_y <= '0;
+    end else begin
+      upper_x <= x[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
+      upper_y <= y[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
+      lower_x <= WIDTH'(low_product_x >>> 8);
+      lower_y <= WIDTH'(low_product_y >>> 8);
+    end
     z[STAGES+2] <= z[STAGES+1];
     tag[STAGES+2] <= tag[STAGES+1];
-    bypass[STAGES+2] <= bypass[STAGES+1];
   end
 
-  logic signed [WIDTH+23:0] compensated_x;
-  logic signed [WIDTH+23:0] compensated_y;
-
-  assign compensated_x = (product_x_high <<< 8) + product_x_low + (1 <<< 15);
-  assign compensated_y = (product_y_high <<< 8) + product_y_low + (1 <<< 15);
+  assign sum_x = upper_x + (WIDTH+9)'(lower_x);
+  assign sum_y = upper_y + (WIDTH+9)'(lower_y);
 
   always_ff @(posedge clk) begin
-    x[STAGES+3] <= bypass[STAGES+2] ? x[STAGES+2] : WIDTH'(compensated_x >>> 16);
-    y[STAGES+3] <= bypass[STAGES+2] ? y[STAGES+2] : WIDTH'(compensated_y >>> 16);
+    x[STAGES+3] <= WIDTH'(sum_x >>> 8);
+    y[STAGES+3] <= WIDTH'(sum_y >>> 8);
     z[STAGES+3] <= z[STAGES+2];
     tag[STAGES+3] <= tag[STAGES+2];
   end

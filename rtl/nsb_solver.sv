@@ -74,51 +74,104 @@ module nsb_solver (
   localparam logic [1:0] DIVIDE_PERIOD = 2'd1;
   localparam logic [1:0] DIVIDE_NORM = 2'd2;
 
-  function automatic logic signed [63:0] round_shift(input logic signed [63:0] value, input int n);
-    if (n <= 0) begin
-      return value;
-    end
-    return (value + (64'sd1 <<< (n - 1))) >>> n;
-  endfunction
-
-  function automatic logic signed [63:0] saturate(input logic signed [63:0] value, input int bits);
-    logic signed [63:0] high;
-    logic signed [63:0] low;
-    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
-    low = -(64'sd1 <<< (bits - 1));
-    if (value > high) begin
-      return high;
-    end
-    if (value < low) begin
-      return low;
-    end
-    return value;
-  endfunction
-
-  function automatic logic [5:0] length_of(input logic [63:0] value);
-    logic [5:0] length;
+  function automatic logic [4:0] length_of(input logic [22:0] value);
+    logic [4:0] length;
     length = '0;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 23; i++) begin
       if (value[i]) begin
-        length = 6'(i + 1);
+        length = 5'(i + 1);
       end
     end
     return length;
   endfunction
 
+  function automatic logic [13:0] round_mantissa(input logic signed [22:0] value, input logic [3:0] exponent);
+    logic signed [23:0] rounded;
+    rounded = 24'(value);
+    if (exponent != '0) begin
+      rounded = (rounded + (24'sd1 <<< (exponent - 4'd1))) >>> exponent;
+    end
+    if (rounded > 24'sd8191) begin
+      return 14'h1FFF;
+    end
+    if (rounded < -24'sd8192) begin
+      return 14'h2000;
+    end
+    return 14'(rounded);
+  endfunction
+
   // factor word: exponent in [31:28], Q mantissa in [27:14], I mantissa in [13:0]
   function automatic logic [31:0] pack(input logic signed [22:0] re, input logic signed [22:0] im);
-    logic [5:0] length;
-    logic [5:0] length_im;
+    logic [4:0] length;
+    logic [4:0] length_im;
     logic [3:0] exponent;
-    length = length_of(64'(re ^ (re >>> 22)));
-    length_im = length_of(64'(im ^ (im >>> 22)));
+    length = length_of(re ^ (re >>> 22));
+    length_im = length_of(im ^ (im >>> 22));
     if (length_im > length) begin
       length = length_im;
     end
-    exponent = length > 6'd13 ? 4'(length - 6'd13) : 4'd0;
-    return {exponent, 14'(saturate(round_shift(64'(im), int'(exponent)), 14)),
-            14'(saturate(round_shift(64'(re), int'(exponent)), 14))};
+    exponent = length > 5'd13 ? 4'(length - 5'd13) : 4'd0;
+    return {exponent, round_mantissa(im, exponent), round_mantissa(re, exponent)};
+  endfunction
+
+  function automatic logic signed [22:0] round_factor(input logic signed [W-1:0] value);
+    logic signed [W:0] rounded;
+    rounded = ((W+1)'(value) + (W+1)'(8)) >>> 4;
+    if (rounded > (W+1)'(4194303)) begin
+      return 23'h3FFFFF;
+    end
+    if (rounded < -(W+1)'(4194304)) begin
+      return 23'h400000;
+    end
+    return 23'(rounded);
+  endfunction
+
+  function automatic logic signed [24:0] residual(input logic signed [51:0] value, input logic [4:0] n);
+    logic signed [52:0] rounded;
+    rounded = 53'(value);
+    if (n != '0) begin
+      rounded = (rounded + (53'sd1 <<< (n - 5'd1))) >>> n;
+    end
+    if (rounded > 53'sd16777215) begin
+      return 25'h0FFFFFF;
+    end
+    if (rounded < -53'sd16777216) begin
+      return 25'h1000000;
+    end
+    return 25'(rounded);
+  endfunction
+
+  function automatic logic signed [23:0] round_row(input logic signed [44:0] value);
+    logic signed [29:0] rounded;
+    rounded = 30'((46'(value) + 46'sd32768) >>> 16);
+    if (rounded > 30'sd8388607) begin
+      return 24'h7FFFFF;
+    end
+    if (rounded < -30'sd8388608) begin
+      return 24'h800000;
+    end
+    return 24'(rounded);
+  endfunction
+
+  // round(value 2^16 / 2^length), limited to 16 bits unsigned
+  function automatic logic [15:0] gain_of(input logic signed [44:0] value, input logic [5:0] length);
+    logic signed [45:0] rounded;
+    logic [5:0] n;
+    if (value < 0) begin
+      return 16'h0000;
+    end
+    if (length <= 6'd16) begin
+      if ((value >>> length) != '0) begin
+        return 16'hFFFF;
+      end
+      return 16'(value <<< (6'd16 - length));
+    end
+    n = length - 6'd16;
+    rounded = (46'(value) + (46'sd1 <<< (n - 6'd1))) >>> n;
+    if (rounded > 46'sd65535) begin
+      return 16'hFFFF;
+    end
+    return 16'(rounded);
   endfunction
 
   function automatic logic [3:0] row_base(input logic [2:0] k);
@@ -152,9 +205,10 @@ module nsb_solver (
 
   logic gclk;
 
+  // the gate is open during reset so that the registers behind it take their reset in simulation
   nsb_clock_gate u_gate (
     .clk     (clk_core),
-    .enable  (busy),
+    .enable  (busy || !rst_n),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -515,11 +569,13 @@ module nsb_solver (
   logic signed [31:0] forget_re;
   logic signed [31:0] forget_im;
   logic [3:0]         forget_exponent;
+  logic [3:0]         forget_shift;
   logic               forget_valid;
   logic               read_pending [SRAM_LATENCY];
   logic [1:0]         read_source [SRAM_LATENCY];
 
   assign forget_factor = loading_pass ? 17'h10000 : {1'b0, forget};
+  assign forget_shift = 4'd12 - forget_exponent;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -552,8 +608,8 @@ module nsb_solver (
       forget_exponent <= factor_word[31:28];
     end
     if (forget_valid) begin
-      scaled_re <= W'(round_shift(64'(forget_re), 12 - int'(forget_exponent)));
-      scaled_im <= W'(round_shift(64'(forget_im), 12 - int'(forget_exponent)));
+      scaled_re <= W'(forget_exponent >= 4'd12 ? forget_re : (forget_re + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
+      scaled_im <= W'(forget_exponent >= 4'd12 ? forget_im : (forget_im + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
     end
   end
 
@@ -580,12 +636,12 @@ module nsb_solver (
 
   always_ff @(posedge gclk) begin
     if (result_valid && result_kind == TAG_DIAGONAL) begin
-      back_re <= 23'(saturate(round_shift(64'(result_x), 4), 23));
+      back_re <= round_factor(result_x);
       back_im <= '0;
     end
     if (result_valid && result_kind == TAG_IMAGINARY) begin
-      back_re <= 23'(saturate(round_shift(64'(held_real), 4), 23));
-      back_im <= 23'(saturate(round_shift(64'(result_x), 4), 23));
+      back_re <= round_factor(held_real);
+      back_im <= round_factor(result_x);
     end
     if (result_valid && (result_kind == TAG_DIAGONAL || result_kind == TAG_IMAGINARY)) begin
       back_k <= result_k;
@@ -845,8 +901,8 @@ module nsb_solver (
 
   assign read_re = regfile_re[regfile_read];
   assign read_im = regfile_im[regfile_read];
-  assign converted_re = W'(round_shift(64'(read_re), 2));
-  assign converted_im = -W'(round_shift(64'(read_im), 2));
+  assign converted_re = W'((25'(read_re) + 25'sd2) >>> 2);
+  assign converted_im = -W'((25'(read_im) + 25'sd2) >>> 2);
 
   always_comb begin
     cordic_valid = 1'b0;
@@ -928,8 +984,8 @@ module nsb_solver (
   end
 
   always_comb begin
-    logic signed [63:0] residual_re;
-    logic signed [63:0] residual_im;
+    logic signed [24:0] residual_re;
+    logic signed [24:0] residual_im;
     issue_valid = 1'b0;
     issue_op = OP_INIT;
     issue_beam = walk_beam;
@@ -939,8 +995,8 @@ module nsb_solver (
     issue_a_im = '0;
     issue_b_re = '0;
     issue_b_im = '0;
-    residual_re = round_shift(64'(accumulator_re[walk_beam]), int'(reciprocal_shift[walk_k]));
-    residual_im = round_shift(64'(accumulator_im[walk_beam]), int'(reciprocal_shift[walk_k]));
+    residual_re = residual(accumulator_re[walk_beam], reciprocal_shift[walk_k]);
+    residual_im = residual(accumulator_im[walk_beam], reciprocal_shift[walk_k]);
     if (walk_active) begin
       issue_valid = 1'b1;
       if (walk_group == 4'd0) begin
@@ -965,8 +1021,8 @@ module nsb_solver (
       end else if (walk_group == {1'b0, walk_macs} + 4'd1) begin
         issue_op = OP_SCALE;
         issue_a_re = 18'({1'b0, reciprocal_mantissa[walk_k]});
-        issue_b_re = 25'(saturate(residual_re, 25));
-        issue_b_im = 25'(saturate(residual_im, 25));
+        issue_b_re = residual_re;
+        issue_b_im = residual_im;
       end else begin
         issue_op = OP_NORM;
         issue_a_re = 18'(read_re >>> 6);
@@ -1098,19 +1154,17 @@ module nsb_solver (
           accumulator_im[stage3_beam] <= accumulator_im[stage3_beam] - shifted_im;
         end
         OP_SCALE: begin
-          regfile_re[{stage3_beam, stage3_k}] <= 24'(saturate(round_shift(64'(product_re), 16), 24));
-          regfile_im[{stage3_beam, stage3_k}] <= 24'(saturate(round_shift(64'(product_im), 16), 24));
+          regfile_re[{stage3_beam, stage3_k}] <= round_row(product_re);
+          regfile_im[{stage3_beam, stage3_k}] <= round_row(product_im);
         end
         OP_NORM: begin
           norm[stage3_beam] <= norm[stage3_beam] + 46'(product_re);
         end
         OP_GAIN: begin
-          logic signed [63:0] gain;
-          gain = round_shift(64'(product_re) <<< 16, int'(norm_shift[stage3_beam]));
-          gain_word[stage3_beam] <= gain > 64'sd65535 ? 16'hFFFF : gain < 0 ? 16'h0000 : 16'(gain);
+          gain_word[stage3_beam] <= gain_of(product_re, norm_shift[stage3_beam]);
         end
         OP_DELAY: begin
-          delay_step <= 32'(round_shift((64'(product_re) <<< 16) + 64'(product_im), 18));
+          delay_step <= 32'(((53'(product_re) <<< 16) + 53'(product_im) + 53'sd131072) >>> 18);
           delay_beam <= stage3_beam;
         end
         default: begin
@@ -1175,8 +1229,8 @@ module nsb_solver (
   assign period_value = quotient[33:32] != 2'd0 ? 32'hFFFFFFFF : quotient[31:0];
 
   // normalized diagonal and norm for their reciprocals
-  logic [22:0] diagonal_value;
-  logic [4:0]  diagonal_length;
+  logic [13:0] diagonal_mantissa;
+  logic [3:0]  mantissa_length;
   logic [16:0] diagonal_normal;
   logic [5:0]  norm_length;
   logic [16:0] norm_normal;
@@ -1185,7 +1239,7 @@ module nsb_solver (
   logic [4:0]  sequence_time;
   logic [4:0]  sequence_index;
 
-  assign diagonal_value = 23'({9'd0, pack_word[13:0]} << pack_word[31:28]);
+  assign diagonal_mantissa = pack_word[13:0];
   assign norm_index = {2'd0, sequence_index[1:0]};
 
   // sixteen periods, then the four norms, one division every 18 clocks
@@ -1211,19 +1265,26 @@ module nsb_solver (
   end
 
   always_comb begin
-    diagonal_length = 5'(length_of(64'(diagonal_value)));
-    norm_length = length_of(64'(norm[norm_index[1:0]]));
+    mantissa_length = '0;
+    for (int i = 0; i < 14; i++) begin
+      if (diagonal_mantissa[i]) begin
+        mantissa_length = 4'(i + 1);
+      end
+    end
+    norm_length = '0;
+    for (int i = 0; i < 46; i++) begin
+      if (norm[norm_index[1:0]][i]) begin
+        norm_length = 6'(i + 1);
+      end
+    end
   end
 
   always_comb begin
-    logic [4:0] msb;
-    msb = diagonal_length == 5'd0 ? 5'd0 : diagonal_length - 5'd1;
-    if (diagonal_value == '0) begin
+    // the exponent of a factor word does not change its normalized mantissa
+    if (diagonal_mantissa == '0) begin
       diagonal_normal = 17'h10000;
-    end else if (msb >= 5'd16) begin
-      diagonal_normal = 17'(diagonal_value >> (msb - 5'd16));
     end else begin
-      diagonal_normal = 17'(diagonal_value << (5'd16 - msb));
+      diagonal_normal = 17'({3'd0, diagonal_mantissa} << (5'd17 - {1'b0, mantissa_length}));
     end
     if (norm_length >= 6'd17) begin
       norm_normal = 17'(norm[norm_index[1:0]] >> (norm_length - 6'd17));
@@ -1273,7 +1334,7 @@ module nsb_solver (
       divide_use <= divide_use_next;
       divide_index <= divide_index_next;
       if (divide_use_next == DIVIDE_RECIPROCAL) begin
-        reciprocal_shift[divide_index_next[2:0]] <= diagonal_length == 5'd0 ? 5'd0 : diagonal_length - 5'd1;
+        reciprocal_shift[divide_index_next[2:0]] <= diagonal_mantissa == '0 ? 5'd0 : {1'b0, mantissa_length} - 5'd1 + {1'b0, pack_word[31:28]};
       end
       if (divide_use_next == DIVIDE_NORM) begin
         norm_shift[divide_index_next[1:0]] <= norm_length == 6'd0 ? 6'd1 : norm_length;
