@@ -24,6 +24,11 @@ ALIGN_TO_STATUS = 4
 READ_TO_RESPONSE = 3
 INIT_CLOCKS = 1000
 
+# from the first edge that takes a beat after a core reset to the first edge whose start of frame the
+# partitions can align on: the initialization's pilot writes, the fit, the first fetch and the weight
+# pipeline; every bin before it is ignored without a fault
+FIRST_ALIGN = 660
+
 CONTROL = 0x0000
 STATUS = 0x0001
 FORGET = 0x0002
@@ -126,6 +131,7 @@ class Core:
         self.last_bin_edge = None
         self.frame = None
         self.aligned = False
+        self.align_from = edge + FIRST_ALIGN
         self.generator = 0
         self.snapshots = [[[(0, 0)] * 8 for _ in range(PILOTS)] for _ in range(2)]
 
@@ -262,7 +268,7 @@ class Stream:
         """Bins that meet the weight generator's count leave the partitions 8 clocks after the hub."""
         core = self.core
         if not core.aligned:
-            if not sof:
+            if not sof or n < core.align_from:
                 return
             core.aligned = True
             core.generator = 0
