@@ -34,11 +34,11 @@ A factor unit is ``2^-9`` of an input LSB. ``LOAD_INIT`` and ``LOAD_STEP`` are g
    * - factor word in ``u_factor0..2``
      - ``[31:28]`` exponent ``E`` (0 to 9), ``[27:14]`` Q mantissa and ``[13:0]`` I mantissa, signed 14 bits, value ``mantissa * 2^E`` factor units
    * - CORDIC ``x``, ``y``
-     - signed 28 bits, LSB ``2^-2`` factor unit in the update
+     - signed 30 bits, LSB ``2^-4`` factor unit in the update
    * - CORDIC angle
      - signed 18 bits, LSB ``2^-18`` turn
    * - update row
-     - ``conj(x) * 2^11`` (data row), ``LOAD_STEP * 2^2`` on element ``i`` (loading row)
+     - ``conj(x) * 2^13`` (data row), ``LOAD_STEP * 2^4`` on element ``i`` (loading row)
    * - steering vector ``a``
      - ``2^20 exp(-j 2 pi theta)``, ``theta`` the bits ``[31:14]`` of ``f_p * tau_look mod 2^32``
    * - ``y``
@@ -52,7 +52,7 @@ A factor unit is ``2^-9`` of an input LSB. ``LOAD_INIT`` and ``LOAD_STEP`` are g
    * - norm ``S``
      - unsigned 46 bits, ``S = sum over k of (Y_k >> 6) Y_k`` for I and Q
 
-A factor entry is packed with ``E = max(0, B - 13)``, where ``B`` is the bit length of the larger one's complement magnitude of I and Q, and each mantissa is rounded and saturated to 14 bits. The update reads an entry as ``round(mantissa * FORGET / 2^(14 - E))`` in the data pass and as ``mantissa * 2^(2 + E)`` in the loading pass. It writes back the CORDIC output rounded by two bits, saturated to 23 bits and packed. Two fraction bits keep the loading cycle within 1% (four gave 0.2%), and a 28-bit CORDIC holds the largest diagonal of ``2^22`` factor units with its gain of 1.65 and the square root of two of a vectoring. The floating exponent keeps every entry to 13 bits of its own size, which the forgetting step of about 0.5% needs on the small noise-level entries.
+A factor entry is packed with ``E = max(0, B - 13)``, where ``B`` is the bit length of the larger one's complement magnitude of I and Q, and each mantissa is rounded and saturated to 14 bits. The update reads an entry as ``round(mantissa * FORGET / 2^(12 - E))`` in the data pass and as ``mantissa * 2^(4 + E)`` in the loading pass. It writes back the CORDIC output rounded by four bits, saturated to 23 bits and packed. The floating exponent keeps every entry to 13 bits of its own size, which the forgetting step of about 0.5% needs on the small noise-level entries.
 
 The CORDIC runs sixteen micro-rotations after a pre-rotation by half a turn, when ``x < 0`` (vectoring) or when the angle lies outside a quarter turn (rotation). Its gain is compensated by ``39797 / 2^16`` with rounding. Shifts inside the CORDIC round towards minus infinity. Every other shift in the solver rounds half up, ``round(v / 2^n) = (v + 2^(n-1)) >> n``.
 
@@ -87,15 +87,15 @@ Accuracy
    * - check
      - result
    * - null depth, model against floating point
-     - every null at least as deep as ``min(exact, 40 dB)``, margin 5.6 dB or more
+     - every null at least as deep as ``min(exact, 40 dB)``, margin 5.7 dB or more
    * - weight error, ``|w - w_float| / |w_float|``
-     - -35.3 dB in the worst beam, median -41 dB
+     - -39.4 dB in the worst beam, most beams below -44 dB
    * - look gain ``|w^H a|``
-     - within 0.00023 of 1
+     - within 0.0002 of 1
    * - factor product ``U^H U`` against the loading recursion
-     - 0.73% of the diagonal at most
+     - 0.20% of the diagonal at most
    * - loading on the wrong element
-     - 3.1%, detected
+     - 3.4%, detected
 
 The remaining weight error comes from the rounding of the stored factor at every update, which adds up over the window of about 100 updates in the noise subspace. It moves the weights along the noise directions and not the nulls.
 
@@ -216,11 +216,11 @@ Implementation
    * - ``nsb_solver``
      - sequencer, row and register files, complex multiplier, factor memories, phase product, partition writes
    * - ``nsb_cordic``
-     - 28-bit CORDIC, input register, pre-rotation stage, eight stages of two micro-rotations, one stage of gain compensation and an output register
+     - 30-bit CORDIC, input register, pre-rotation stage, eight stages of two micro-rotations, two stages of gain compensation
    * - ``nsb_divider``
      - restoring divider, two quotient bits a clock
 
-A micro-rotation is one 28-bit adder per coordinate, which subtracts by inverting its operand and setting its carry in, with the direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The gain compensation multiplies by its constant in one stage. The output register that follows it only keeps the latency of 12 clocks, on which the schedule rests. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The factor read data goes from the wrapper's register into one multiply stage by ``FORGET``. The datapath registers are clocked through one ``nsb_clock_gate`` that is open only while an initialization or a solve runs. Every CORDIC and divider operation has finished before the gate closes.
+A micro-rotation is one 30-bit addition with its direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The factor read data goes from the wrapper's register into one multiply stage by ``FORGET``. The datapath registers are clocked through one ``nsb_clock_gate`` that is open only while an initialization or a solve runs. Every CORDIC and divider operation has finished before the gate closes.
 
 Verification
 ------------

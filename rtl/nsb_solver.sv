@@ -50,8 +50,7 @@ module nsb_solver (
   localparam int INIT_LAST = 8 * INIT_BLOCK;
   localparam int REINIT_WAIT = 448;
 
-  localparam int W = 28;
-  localparam int FRACTION = 2;
+  localparam int W = 30;
 
   // cordic tags
   localparam logic [2:0] TAG_MAGNITUDE = 3'd0;
@@ -117,7 +116,7 @@ module nsb_solver (
 
   function automatic logic signed [22:0] round_factor(input logic signed [W-1:0] value);
     logic signed [W:0] rounded;
-    rounded = ((W+1)'(value) + (W+1)'(1 << (FRACTION - 1))) >>> FRACTION;
+    rounded = ((W+1)'(value) + (W+1)'(8)) >>> 4;
     if (rounded > (W+1)'(4194303)) begin
       return 23'h3FFFFF;
     end
@@ -397,12 +396,12 @@ module nsb_solver (
   always_ff @(posedge gclk) begin
     if (solving && step == 11'(QR_START - 1)) begin
       for (int e = 0; e < 8; e++) begin
-        row_re[e] <= W'($signed(snapshot[20*e+:10])) <<< (9 + FRACTION);
-        row_im[e] <= -(W'($signed(snapshot[20*e+10+:10])) <<< (9 + FRACTION));
+        row_re[e] <= W'($signed(snapshot[20*e+:10])) <<< 13;
+        row_im[e] <= -(W'($signed(snapshot[20*e+10+:10])) <<< 13);
       end
     end else if (qr_active && column == 4'd7 && column_time == 5'(COLUMN - 1)) begin
       for (int e = 0; e < 8; e++) begin
-        row_re[e] <= e == int'(loading_element) ? W'(load_step) <<< FRACTION : '0;
+        row_re[e] <= e == int'(loading_element) ? W'({load_step, 4'd0}) : '0;
         row_im[e] <= '0;
       end
     end else if (result_valid) begin
@@ -576,7 +575,7 @@ module nsb_solver (
   logic [1:0]         read_source [SRAM_LATENCY];
 
   assign forget_factor = loading_pass ? 17'h10000 : {1'b0, forget};
-  assign forget_shift = 4'(16 - FRACTION) - forget_exponent;
+  assign forget_shift = 4'd12 - forget_exponent;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -609,8 +608,8 @@ module nsb_solver (
       forget_exponent <= factor_word[31:28];
     end
     if (forget_valid) begin
-      scaled_re <= W'(forget_exponent >= 4'(16 - FRACTION) ? forget_re : (forget_re + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
-      scaled_im <= W'(forget_exponent >= 4'(16 - FRACTION) ? forget_im : (forget_im + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
+      scaled_re <= W'(forget_exponent >= 4'd12 ? forget_re : (forget_re + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
+      scaled_im <= W'(forget_exponent >= 4'd12 ? forget_im : (forget_im + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
     end
   end
 

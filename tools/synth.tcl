@@ -38,7 +38,8 @@ read_rtl -top $top {*}$files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# the higher effort keeps the solver's divider paths within the clock, which medium effort missed by 1 ns
+synthesize -effort high
 file mkdir $output_dir
 write_netlist $output_dir/synth.v
 report_results > $output_dir/synth.results.txt
