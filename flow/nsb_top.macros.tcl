@@ -46,8 +46,9 @@ foreach name $beams {x y orientation} [list $edge_gap $north R0 $east $north MY 
 # Two along each edge of the band's west part, pins facing its middle, where the input bus passes.
 set band_bottom [expr {$edge_gap + $beam_height}]
 set band_top $north
-set north_row [list [macro_named *u_snap*] [macro_named *u_factor0*]]
-set south_row [list [macro_named *u_factor1*] [macro_named *u_factor2*]]
+set factors [macros_named *u_factor* 3]
+set north_row [list [macro_named *u_snap*] [lindex $factors 0]]
+set south_row [lrange $factors 1 2]
 lassign [macro_size [lindex $north_row 0]] sram_width sram_height
 set x $band_sram_west
 foreach upper $north_row lower $south_row {

@@ -35,15 +35,17 @@ proc save_stage {name} {
     write_db $build/$name.odb
 }
 
-# the macro whose instance path holds the pattern, such as *u_coef0*
-proc macro_named {pattern} {
+# the macros whose instance paths hold the pattern, such as *u_factor*, in the order of their names
+proc macros_named {pattern count} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found [$inst getName] }
     }
-    if {[llength $found] != 1} { error "expected one macro matching $pattern, found [llength $found]" }
-    return [lindex $found 0]
+    if {[llength $found] != $count} { error "expected $count macros matching $pattern, found [llength $found]" }
+    lmap name [lsort -dictionary $found] { [ord::get_db_block] findInst $name }
 }
+
+proc macro_named {pattern} { lindex [macros_named $pattern 1] 0 }
 
 # worst and total negative setup slack of each clock, in ns
 proc report_clock_slacks {file} {

@@ -20,11 +20,11 @@ set threads 8
 # and takes the height that its cell count needs at the target utilization. Its size and every offset at the
 # top are whole multiples of 0.48 um across and 0.42 um up, so that its pins stay on the top's tracks in
 # every orientation.
-set beam_die {0 0 1470.24 1281.42}
-set beam_core {5.28 7.56 1464.96 1273.86}
+set beam_die {0 0 1470.24 1050.84}
+set beam_core {5.28 7.56 1464.96 1043.28}
 # The top's die follows from the partition: two of them and the channel across, two and the band high.
 set channel 40.32
-set band_height 499.8
+set band_height 907.2
 set edge_gap 10.08
 set top_core_margin 5.04
 set beam_utilization 0.66

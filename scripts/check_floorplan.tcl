@@ -52,9 +52,10 @@ foreach inst [$block getInsts] {
 
 # macro orientation and place
 if {$level eq "nsb_beam"} {
-    set expected {*u_coef0* R0 north *u_pilot* R0 north *u_coef1* MX south}
+    set expected [list [macro_named *u_coef0*] R0 north [macro_named *u_pilot*] R0 north [macro_named *u_coef1*] MX south]
 } else {
-    set expected {*u_snap* R0 north *u_factor0* R0 north *u_factor1* MX south *u_factor2* MX south}
+    lassign [macros_named *u_factor* 3] factor0 factor1 factor2
+    set expected [list [macro_named *u_snap*] R0 north $factor0 R0 north $factor1 MX south $factor2 MX south]
     set beams [lsort -dictionary [lmap inst $macros {
         if {[[$inst getMaster] getName] ne $partition} continue
         $inst getName
@@ -65,8 +66,7 @@ if {$level eq "nsb_beam"} {
     }
 }
 set die_middle [expr {($die_bottom + $die_top) / 2}]
-foreach {pattern orientation side} $expected {
-    set inst [macro_named $pattern]
+foreach {inst orientation side} $expected {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set placed [expr {($y0 + $y1) / 2 > $die_middle ? "north" : "south"}]
     check orientation/[$inst getName] [expr {[$inst getOrient] eq $orientation && $placed eq $side}] \
