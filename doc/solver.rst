@@ -220,7 +220,7 @@ Implementation
    * - ``nsb_divider``
      - restoring divider, two quotient bits a clock
 
-A micro-rotation is one 30-bit adder per coordinate, which subtracts by inverting its operand and setting its carry in, with the direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The gain compensation multiplies by its constant in one stage. The output register that follows it only keeps the latency of 12 clocks, on which the schedule rests. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The factor read data goes from the wrapper's register into one multiply stage by ``FORGET``. The datapath registers are clocked through one ``nsb_clock_gate`` that is open only while an initialization or a solve runs. Every CORDIC and divider operation has finished before the gate closes.
+A micro-rotation is one 30-bit adder per coordinate, which subtracts by inverting its operand and setting its carry in, with the direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The gain compensation multiplies by its constant in one stage. The output register that follows it only keeps the latency of 12 clocks, on which the schedule rests. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The factor read data goes from the wrapper's register into one multiply stage by ``FORGET``. The datapath registers are clocked through one ``nsb_clock_gate`` that is open while an initialization or a solve runs and during reset, so that the registers behind it take their reset in simulation. Every CORDIC and divider operation has finished before the gate closes.
 
 Verification
 ------------
