@@ -1,7 +1,7 @@
 Beam partition
 ==============
 
-``nsb_beam`` forms one beam from the eight element samples of every bin. It keeps the solver's gain and delay of each element at the sixteen pilots, fits piecewise quadratics through them after every solve, evaluates them at every bin by forward differences, turns gain and phase into a complex weight and sums the eight weighted samples in four lanes. The weight path runs ahead of the data and meets it in a weight FIFO, so the data path is only the multiply and the sum. The partition is placed four times in ``nsb_top``. Its ports are given in :doc:`interface` and are not repeated here.
+``nsb_beam`` forms one beam from the eight element samples of every bin. It keeps the solver's gain and delay of each element at the sixteen pilots, fits piecewise quadratics through them after every solve, evaluates them at every bin by forward differences, turns gain and phase into a complex weight and sums the eight weighted samples in four lanes. The weight path runs ahead of the data and holds the weights of the next bin in its last two stages, so the data path is only the multiply and the sum. The partition is placed four times in ``nsb_top``. Its ports are given in :doc:`interface` and are not repeated here.
 
 ``LANES`` is a parameter of ``nsb_beam``, but only 4 is supported. Each lane takes two elements a bin (pass 0 takes elements 0 to 3, pass 1 elements 4 to 7), and the weight path makes four weights a clock.
 
@@ -16,30 +16,27 @@ Units
      - function
    * - ``nsb_pilot_store``
      - ``clk_core``
-     - ``u_pilot`` (256x32) with the pilot gains and delays, sixteen period registers
+     - ``u_pilot`` (256x32) with the pilot gains and delays, sixteen period registers of 21 bits
    * - ``nsb_fit``
      - gated (``u_fit_gate``)
      - after each ``pilot_done``, unwraps the delays, fits every segment and writes the inactive bank
    * - ``nsb_coef_bank``
      - ``clk_core``
-     - ``u_coef0`` and ``u_coef1`` (256x64), bank state, read and write ports
+     - ``u_coef0`` and ``u_coef1`` (256x64), bank state, read and write ports with one data register for both
    * - ``nsb_interp``
      - ``clk_core`` and gated
      - fetch of each segment's sixteen words into the next-segment registers (``clk_core``, words shifted in on ``u_next_gate``), four forward-difference engines (weight path clock)
    * - ``nsb_phase`` (x4)
      - weight path clock
-     - phase from frequency and delay, rotation of the gain into a weight
-   * - ``nsb_weight_fifo``
-     - ``clk_core``
-     - four entries of one pass each (four weights, 128 bits)
+     - phase from frequency and delay, rotation of the gain into a weight, weight register
    * - ``nsb_lane`` (x4)
      - ``clk_core``
-     - operand select, complex multiply of sample and weight
+     - sample select and complex product of sample and weight in one clock
    * - ``nsb_combine``
      - ``clk_core``
-     - adder tree, pass accumulation, rounding, output register
+     - sum over the lanes and passes, rounding, output stages
 
-The weight path (the engines of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The gate is open while a complete bank is in use, the weight FIFO is not full and the engines do not wait for the next segment's words, and also for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
+The weight path (the engines of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock, and the engines do not wait for the next segment's words, and also for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
 
 Number formats
 --------------
@@ -53,6 +50,8 @@ Number formats
      - unsigned 17 bits, LSB ``2^-16``, the pilot gain times ``K = 39797 / 2^16``, ``g_s = (g * 39797 + 2^14) >> 15``
    * - delay in the fit
      - 32 bits modulo ``2^32``, LSB ``2^-32`` as the delay format
+   * - pilot period
+     - bits 20 to 0 of the written period, which is at most ``2^20`` for a carrier of 4,096 bins or more
    * - delay step between two pilots
      - signed, held to 20 bits (``-2^19`` to ``2^19 - 1``)
    * - phase
@@ -132,18 +131,18 @@ With the steps ``D_p = y_p - y_{p-1}`` of the scaled gains or unwrapped delays, 
      - ``2 (D_15 - D_14)``
      - pilots 13, 14, 15
    * - 15
-     - ``3 D_15 - 3 D_14 + D_13``
-     - ``2 (2 D_15 - 3 D_14 + D_13)``
-     - pilots 14, 15 and the virtual pilot ``y_16 = 4 y_15 - 6 y_14 + 4 y_13 - y_12``
+     - ``D_15``
+     - 0
+     - the line through pilots 14 and 15, carried on
 
 The words are ``d2 = 2 c`` and ``d1 = 64 a - 15 c`` in units of ``2^-10``, which are exact. The delay takes ``d1 = (64 a - 15 c + 16) >> 5`` and ``d2 = (c + 8) >> 4``.
 
-For a cubic course of error term ``f''' h^3`` (``h`` the pilot spacing), the inner segments' mean curvature leaves at most ``0.008 f''' h^3``, and segments 0 and 14 leave ``0.064 f''' h^3``. Segment 15 lies beyond the last pilot. A quadratic through pilots 13 to 15 extrapolated to bin 255 leaves ``0.89 f''' h^3`` there, 14 times the error of a three-pilot segment. The virtual pilot is exact for a cubic, so segment 15 keeps ``0.064 f''' h^3`` and adds at most the quartic term ``f'''' h^4`` of the extrapolation. The model's test of the two methods on a smooth course gives 2.9 and 12 times the inner error at bins 241 to 255.
+For a cubic course of error term ``f''' h^3`` (``h`` the pilot spacing), the inner segments' mean curvature leaves at most ``0.008 f''' h^3``, and segments 0 and 14 leave ``0.064 f''' h^3``. Segment 15 lies beyond the last pilot, where an extrapolation enlarges the small independent errors of the solver's pilot values. At bin 255 the line multiplies them by 2.2 in rms, the quadratic through pilots 13 to 15 by 4.1 and a quadratic to a virtual pilot on the cubic through pilots 12 to 15 by 7.6. The two quadratics follow a smooth course more closely (2.9 and 12 times the inner error at bins 241 to 255 in the model's test, against 36 for the line), but with the solver's pilot values only the line meets the null criterion on the last segment in every scenario.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-Each element takes 36 slots of one clock: 32 reads (gain and delay of pilots 0 to 15) and 4 slots for segments 14 and 15, whose words need the four highest pilots. A read reaches the fitter four clocks after its slot, passes the gain scaling and the unwrap (two clocks), the segment terms, the differences and the packing (three clocks) and the bank's input register. The fit therefore takes ``1 + 8 x 36 + 10 = 299`` clocks from the clock of ``pilot_done`` to the fall of its busy flag, which leaves 213 of the 512 allowed. An assertion in ``nsb_fit`` and the unit testbench check it.
+Each element takes 36 slots of one clock: 32 reads (gain and delay of pilots 0 to 15) and 4 slots for segments 14 and 15, whose words follow pilot 15. A read is in the store's read register three clocks after its slot, and the fitter takes it from there through the gain scaling and the difference to the lower neighbour (one clock), the unwrap (one clock), the segment terms and the differences (two clocks), and the saturation and packing into the bank's input register (one clock). The last word is written nine clocks after its slot. The fit therefore takes ``1 + 8 x 36 + 8 = 297`` clocks from the clock of ``pilot_done`` to the fall of its busy flag, which leaves 215 of the 512 allowed. An assertion in ``nsb_fit`` and the unit testbench check it.
 
 A ``pilot_done`` during a fit restarts the fit and sets the fit overrun bit. The bank it writes is never swapped in incomplete.
 
@@ -158,13 +157,13 @@ The fitter writes the bank that is not in use. A fit that ends marks that bank r
    * - figure
      - clocks
    * - ``pilot_done`` to the first wrap that can swap the bank in
-     - 300
-   * - wrap to the input clock of the frame's bin 0, bins every two clocks
-     - 43
+     - 298
+   * - wrap to the ``bin_valid`` of the frame's bin 0, bins every two clocks
+     - 42
    * - restart to its wrap
      - 0 (the clock after the fault is seen)
 
-With solves starting at even frames, taking at most 1,024 clocks and a fit of 299, a bank is ready well before the wrap of frame ``F + 3`` and after that of ``F + 2``.
+With solves starting at even frames, taking at most 1,024 clocks and a fit of 297, a bank is ready well before the wrap of frame ``F + 3`` and after that of ``F + 2``.
 
 Weight path
 -----------
@@ -173,7 +172,9 @@ The fetch reads the sixteen words of the next segment (gain and delay of element
 
 Each engine holds the forward differences of elements ``j`` and ``j + 4`` and takes them in turn, one per clock. At the first bin of a segment it loads ``value``, ``d1`` and ``d2`` from the words. The gain accumulator has 10 fraction bits (32, 27 and 22 bits for value and differences), the delay accumulator 5 (37, 19 and 14 bits, the value modulo ``2^37``). The gain is rounded to 17 bits and limited to 0 and 79,580, the delay is the accumulator's integer part. The frequency is ``carrier + k`` with the carrier latched at the wrap.
 
-``nsb_phase`` multiplies frequency and delay in two halves of the frequency (one clock), adds them and keeps bits 31 to 16 (one clock), then folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the twelve micro-rotations cover the rest. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20) towards the remaining angle, two a clock, with x and y in 18 bits of LSB ``2^-16`` and an angle that loses two bits a stage. The weight is rounded to LSB ``2^-14``. Its error is within 2 LSB plus ``6e-4`` of its magnitude. The weight path holds 10 entries from the engines to the FIFO.
+``nsb_phase`` multiplies frequency and delay in two halves of the frequency (one clock). In the next clock it adds the halves and keeps bits 31 to 16, folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the twelve micro-rotations cover the rest, and makes the first two micro-rotations. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20) towards the remaining angle, two a clock, with x and y in 18 bits of LSB ``2^-16`` and an angle that loses two bits a stage. The last stage also rounds the weight to LSB ``2^-14`` into the weight register. Its error is within 2 LSB plus ``6e-4`` of its magnitude.
+
+The weight path has seven stages after the engines' output registers, with a valid bit beside each. Its clock stops while the last stage holds a weight that is not taken, and since the engines put out a pass in every clock that the path runs, the last two stages then hold both passes of the next bin. A pass taken by the data side lets every stage move on in the same clock. The weight path has no stage for a wait on the next segment's words, and an assertion in ``nsb_beam`` checks that no pass is taken while the engines wait, which the fetch's lead of more than ten clocks prevents.
 
 Data path and latency
 ---------------------
@@ -188,27 +189,24 @@ Data path and latency
      - input register, alignment check
      - ``nsb_beam``
    * - 2
-     - lane operand select (pass 0), pre-adds of the three-product complex multiply, FIFO pop
+     - sample select (pass 0), complex product into the lane register, weight taken
      - ``nsb_lane``
    * - 3, 4
-     - complex multiply, each weight operand in a high part and a low byte, then the sums
-     - ``nsb_lane``
+     - sum over the four lanes and accumulation (pass 0 with the rounding constant 128, then pass 1)
+     - ``nsb_combine``
    * - 5
-     - adder tree over the four lanes
+     - rounding and saturation into the first output stage
      - ``nsb_combine``
-   * - 6, 7
-     - pass accumulation (pass 0 with the rounding constant 128, then pass 1)
-     - ``nsb_combine``
-   * - 8
-     - rounding, saturation and output register
+   * - 6, 7, 8
+     - output stages, the last driving the ports
      - ``nsb_combine``
 
-Pass 1 follows pass 0 by one clock through the lanes and the tree. ``beam_valid`` follows ``bin_valid`` by exactly 8 clocks.
+The three output stages hold the latency of 8 clocks, which needs fewer registers there than anywhere ahead of the rounding. Pass 1 follows pass 0 by one clock through the lanes. ``beam_valid`` follows ``bin_valid`` by exactly 8 clocks.
 
 Alignment
 ---------
 
-The data side counts the bins it has taken since the last start (``data_bin``). A bin is taken when the weight FIFO holds both passes of the next bin (two entries).
+The data side counts the bins it has taken since the last start (``data_bin``). A bin is taken when the last two stages of the weight path hold both passes of the next bin.
 
 .. list-table::
    :header-rows: 1
@@ -217,22 +215,22 @@ The data side counts the bins it has taken since the last start (``data_bin``). 
      - bin
      - action
    * - not aligned
-     - with ``bin_sof``, a bank in use and both passes of bin 0 in the FIFO
+     - with ``bin_sof``, a bank in use and both passes of bin 0 ready
      - taken, aligned
    * - not aligned
      - any other
      - ignored
    * - aligned
-     - ``bin_sof`` equal to ``data_bin == 0``, both passes in the FIFO
+     - ``bin_sof`` equal to ``data_bin == 0``, both passes ready
      - taken
    * - aligned
      - ``bin_sof`` not equal to ``data_bin == 0``
      - alignment fault, restart, not aligned
    * - aligned
-     - matching, but the FIFO short of an entry
+     - matching, but a pass not ready
      - weight underrun, restart, not aligned
 
-A restart flushes the FIFO, returns the generator to bin 0, starts the fetch of segment 0 as a wrap and clears ``data_bin``. The weight path refills the FIFO within about 40 clocks, and the next bin with ``bin_sof`` after that is taken. After a reset the generator waits for the first ready bank, which it swaps in at its first wrap, and the partition ignores every bin until then.
+A restart clears the weight path's valid bits, returns the generator to bin 0, starts the fetch of segment 0 as a wrap and clears ``data_bin``. The weight path has both passes of bin 0 ready within about 30 clocks, and the next bin with ``bin_sof`` after that is taken. After a reset the generator waits for the first ready bank, which it swaps in at its first wrap, and the partition ignores every bin without a fault until then. With the initialization's writes of the top, the first start of frame that a partition can take is taken by the input port 660 clocks after the core's first beat.
 
 Status
 ------
@@ -251,9 +249,38 @@ Status
    * - 3
      - a complete bank is in use
 
+Size
+----
+
+Synthesis of the partition gives 48,553 cells, of which 5,702 are registers, and 0.694 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+   * - ``nsb_interp`` (next-segment words 1,024, engine state 1,208, outputs 214)
+     - 2,515
+   * - ``nsb_phase`` (x4)
+     - 335 each
+   * - ``nsb_fit``
+     - 619
+   * - ``nsb_pilot_store`` (periods 336)
+     - 378
+   * - ``nsb_lane`` (x4)
+     - 54 each
+   * - ``nsb_combine``
+     - 198
+   * - ``nsb_beam``
+     - 185
+   * - SRAM wrappers' read registers
+     - 160
+   * - ``nsb_coef_bank``
+     - 91
+
 Reference model and testbench
 -----------------------------
 
-``model/nsb/beam.py`` gives the fit (``Beam.fit``), the weights of every bin (``Beam.weights``) and the beam samples of a frame (``Beam.frame``) in the same integer arithmetic, and ``curve`` gives the floating-point quadratics with either method for the last segment. ``model/tests/test_beam.py`` checks the rotator, the forward differences against floating point, the two last-segment methods, the null depth of the scenarios on the fixed-point weights, and that the main-lobe case fails the null criterion by 30.8 dB with the unwrap turned off.
+``model/nsb/beam.py`` gives the fit (``Beam.fit``), the weights of every bin (``Beam.weights``) and the beam samples of a frame (``Beam.frame``) in the same integer arithmetic, and ``curve`` gives the floating-point quadratics with each method for the last segment. ``model/tests/test_beam.py`` checks the rotator, the forward differences against floating point, the last-segment methods, the null depth of the scenarios on the fixed-point weights, and that the main-lobe case fails the null criterion by 30.8 dB with the unwrap turned off.
 
 The unit testbench in ``tests/unit/beam`` drives ``nsb_beam`` with the initialization writes, fourteen frames of random bins, a solve, a carrier change, a fit overrun and a short frame, and compares every beam output and its latency with the model. ``tests/unit/beam/run.sh`` builds and runs it in Verilator.
