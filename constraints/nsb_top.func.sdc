@@ -57,8 +57,8 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_scan_in [get_ports scan_in[$chain]]
     lappend core_scan_out [get_ports scan_out[$chain]]
 }
-set link_scan_in [get_ports {scan_in[36]}]
-set link_scan_out [get_ports {scan_out[36]}]
+set link_scan_in [get_ports {scan_in[40]}]
+set link_scan_out [get_ports {scan_out[40]}]
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_out

@@ -51,8 +51,8 @@ set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # link inputs and outputs
-set link_inputs [get_ports {m_axis_tready rst_link_n scan_in[36]}]
-set link_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast scan_out[36]}]
+set link_inputs [get_ports {m_axis_tready rst_link_n scan_in[40]}]
+set link_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast scan_out[40]}]
 set_input_delay {*}$link_outside -max [expr {0.4 * $link_period}] $link_inputs
 set_input_delay {*}$link_outside -min 0.0 $link_inputs
 set_output_delay {*}$link_outside -max [expr {0.4 * $link_period}] $link_outputs

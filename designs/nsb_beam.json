@@ -9,7 +9,6 @@
     "rtl/nsb_coef_bank.sv",
     "rtl/nsb_interp.sv",
     "rtl/nsb_phase.sv",
-    "rtl/nsb_weight_fifo.sv",
     "rtl/nsb_lane.sv",
     "rtl/nsb_combine.sv",
     "rtl/nsb_beam.sv"

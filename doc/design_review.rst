@@ -201,8 +201,8 @@ The changes above were reviewed in the same way, by a reviewer given only the re
    * - C14
      - The top's four core chains hold at most 6,000 flops, and the register file and FIFO alone take about 4,700.
      - low
-     - Open until the first synthesis count, which is recorded in :doc:`plan`.
-     - scan chain check
+     - The first synthesis counted about 11,000 core flops at the top, so the top has eight core chains and 41 scan ports in all.
+     - scan chain check of the floorplan check
    * - C15
      - The FIFO's storage-to-link paths had no bound.
      - low

@@ -106,9 +106,9 @@ Top-level ports
      - static test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 37
+     - 41
      -
-     - chains 0 to 31 are the partitions' (``u_beam0`` holds 7:0), 32 to 35 the top's core chains, 36 its link chain
+     - chains 0 to 31 are the partitions' (``u_beam0`` holds 7:0), 32 to 39 the top's core chains, 40 its link chain
 
 ``scan_out`` is driven low until the chains are stitched. ``scan_en`` and ``scan_mode`` must be low in functional operation.
 

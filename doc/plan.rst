@@ -193,4 +193,4 @@ Partitions use Metal1 rails with Metal5 and TopMetal1 straps, and Metal5 stripes
 Scan
 ----
 
-Scan is full, with mux-D flops, and every chain stays in one clock domain and under 1,500 flops. A partition has eight chains, and the top has four on ``clk_core`` and one on ``clk_link``, which gives the 37 scan ports. No chain ends on the first stage of a synchronizer. Scan ports are declared in the RTL, with outputs tied low until the chains are stitched.
+Scan is full, with mux-D flops, and every chain stays in one clock domain and under 1,500 flops. A partition has eight chains, and the top has eight on ``clk_core`` and one on ``clk_link``, which gives 41 scan ports. The first synthesis counted about 11,000 core flops at the top, more than four chains can take, so the top's core chains were doubled from the plan's four. No chain ends on the first stage of a synchronizer. Scan ports are declared in the RTL, with outputs tied low until the chains are stitched.

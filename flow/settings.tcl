@@ -61,7 +61,7 @@ set top_strap_pitch 75.6
 # scan
 # Chains per clock, each under 1,500 flops, never mixing clocks.
 set beam_chains {clk_core 8}
-set top_chains {clk_core 4 clk_link 1}
+set top_chains {clk_core 8 clk_link 1}
 set chain_limit 1500
 
 # placement

@@ -16,8 +16,8 @@ module nsb_top (
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [36:0]  scan_in,
-  output logic [36:0]  scan_out
+  input  logic [40:0]  scan_in,
+  output logic [40:0]  scan_out
 );
 
   localparam int BIN_TO_FIFO_CLOCKS = 11;
@@ -316,7 +316,7 @@ module nsb_top (
   );
 
   // the top's own chains are stitched after synthesis
-  assign scan_out[36:32] = 5'd0;
+  assign scan_out[40:32] = 9'd0;
 
   // bin to FIFO latency: bin_taken is high in the clock after the input register takes the beat,
   // and beam_write in the clock before the FIFO write edge, hence one clock less between them

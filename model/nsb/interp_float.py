@@ -30,7 +30,7 @@ def quadratic(nodes, values):
     return np.polyfit(np.asarray(nodes, dtype=float), values, 2)[::-1]
 
 
-def fit(values, last="virtual"):
+def fit(values, last="linear"):
     """Piecewise quadratic over the pilots, one per segment of 16 bins, in the bin offset from the segment start.
 
     An inner segment takes the mean of the quadratics through the pilots on either side, the first and the
@@ -71,7 +71,7 @@ def evaluate(coefficients):
     return np.concatenate([c[0] + c[1] * offset + c[2] * offset ** 2 for c in coefficients])
 
 
-def interpolate(pilot_weights, pilot_frequency, frequency, look_delay, last="virtual", unwrapped=True):
+def interpolate(pilot_weights, pilot_frequency, frequency, look_delay, last="linear", unwrapped=True):
     """Per-bin weights of one beam from its exact weights at the pilots, through gain and delay."""
     gain, delay = gain_delay(pilot_weights, pilot_frequency, look_delay)
     if unwrapped:
@@ -79,14 +79,14 @@ def interpolate(pilot_weights, pilot_frequency, frequency, look_delay, last="vir
     return weights_from(gain, delay, frequency, last)
 
 
-def weights_from(gain, delay, frequency, last="virtual"):
+def weights_from(gain, delay, frequency, last="linear"):
     """Per-bin weights from the pilot gains and unwrapped delays."""
     gains = np.stack([evaluate(fit(gain[:, e], last)) for e in range(gain.shape[1])], axis=1)
     delays = np.stack([evaluate(fit(delay[:, e], last)) for e in range(delay.shape[1])], axis=1)
     return gains * np.exp(-2j * np.pi * frequency[:, None] * delays)
 
 
-def interpolated_weights(scenario, last="virtual", unwrapped=True, loading=None):
+def interpolated_weights(scenario, last="linear", unwrapped=True, loading=None):
     pilots = exact.exact_weights(scenario, scenario.pilot_frequencies, loading)
     looks = scenario.look_delays()
     return [interpolate(w, scenario.pilot_frequencies, scenario.frequencies, looks[b], last, unwrapped)

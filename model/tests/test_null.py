@@ -10,7 +10,7 @@ from model.nsb import exact, interp_float
 from model.nsb.exact import DEPTH_MARGIN_DB
 from model.nsb.scenario import BEAMS, MAIN_LOBE, PILOT_BINS, SCENARIOS, principal_snapshots, quantize
 
-LAST_SEGMENT = "virtual"
+LAST_SEGMENT = "linear"
 BIT_ACCURATE = ("model.nsb.solver", "model.nsb.beam")
 
 # make model sets this, so that a missing solver or partition model fails there instead of skipping
