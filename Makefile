@@ -5,8 +5,10 @@ PARTITION := nsb_beam
 TOP := nsb_top
 
 include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
 
-.PHONY: all grade synth place global-route abstract pictures check-floorplan clean
+.PHONY: all grade synth place global-route abstract pictures check-floorplan ci clean
 all: place
 
 # A target's key holds the hash of its inputs and is rewritten only when that changes, so stages rerun on
@@ -80,3 +82,7 @@ check-floorplan: $(PARTITION)-check $(TOP)-check
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade
+
+# every check of a landing, which CI runs; scripts/ci.sh lists them
+ci:
+	scripts/ci.sh

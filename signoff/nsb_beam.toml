@@ -39,3 +39,32 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# Every partition port is registered on both sides, so a boundary path gives 60% of the period to the top's
+# side, from the hub or to the packing register, and the rest to the partition's own register.
+[[timing.port]]
+name = ["bin_*", "pilot_*", "carrier_bin*", "rst_core_n"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["beam_*"]
+modes = ["func"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
