@@ -319,6 +319,8 @@ Commit and reinitialization
 
 Every RW register but ``CONTROL`` and ``STATUS`` has a shadow copy, which the host writes, and an active copy, which the design uses. ``COMMIT`` copies every shadow register into its active copy at the start of the next even frame from frame 2 on, and shadow writes made before that start are included. The solve that starts there uses the new values. A change of ``CARRIER_BIN`` rewrites the partitions' pilot periods in that solve, and the partitions take the new carrier at the start of the frame after it. Because the stored pilot delays were unwrapped with the old periods, the beams are only specified again from the frame at which that solve's weights arrive, and the host commits a new carrier with ``REINIT``.
 
+The active ``LOOK_DELAY`` copies are held in the solver's memory and are copied from the shadows after the commit, one register a clock. The copy is made only when the commit includes a ``LOOK_DELAY`` write. It then takes every write to ``LOOK_DELAY`` register ``8b + e`` whose beat comes no later than ``8b + e + 3`` clocks after the start-of-frame beat of the commit's frame, so such a write in the first clocks of the frame is used by the solve of that frame as well. Any later write is taken at the next commit.
+
 ``REINIT`` acts as a commit and then repeats the initialization in that even frame's solve slot, in place of a solve. ``SOLVE_COUNT`` and ``SOLVED`` return to 0 at the commit edge. The factors return to ``sqrt(delta) I``, the pilot stores get the conventional weights for the new look directions, the solve count returns to 0 and ``SOLVED`` falls. The snapshots are kept. The beams change over to the new conventional weights at frame ``F + 3`` without a gap, and the next solve starts at frame ``F + 2``.
 
 Reads

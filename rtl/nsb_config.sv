@@ -23,6 +23,7 @@ module nsb_config #(
   input  logic        slot_start,
   output logic        reinit_pending,
   output logic        carrier_changed,
+  output logic        look_changed,
   output logic [15:0] forget,
   output logic [15:0] load_init,
   output logic [15:0] load_step,
@@ -64,7 +65,7 @@ module nsb_config #(
   logic [15:0] load_step_shadow;
   logic [16:0] carrier_bin_shadow;
   logic [31:0] look_delay_shadow [32];
-  logic [31:0] look_delay_active [32];
+  logic        look_written;
   logic        commit_request;
   logic        reinit_request;
   logic [5:1]  sticky;
@@ -127,7 +128,6 @@ module nsb_config #(
     logic        write_look;
     logic        clk_look;
     logic [31:0] shadow;
-    logic [31:0] active;
 
     assign write_look = write_look_page && (config_address[4:0] == 5'(i));
 
@@ -141,16 +141,7 @@ module nsb_config #(
       end
     end
 
-    always_ff @(posedge clk_active or negedge rst_n) begin
-      if (!rst_n) begin
-        active <= 32'd0;
-      end else begin
-        active <= shadow;
-      end
-    end
-
     assign look_delay_shadow[i] = shadow;
-    assign look_delay_active[i] = active;
   end
 
   // active copies, loaded at a slot start with a request pending
@@ -178,8 +169,22 @@ module nsb_config #(
     end
   end
 
+  // the active LOOK_DELAY copies are in the solver's memory, which copies the shadows after a commit that
+  // includes a LOOK_DELAY write; a write at the commit edge also marks the next commit
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      look_written <= 1'b0;
+      look_changed <= 1'b0;
+    end else begin
+      look_written <= write_look_page || (look_written && !commit);
+      if (slot_start) begin
+        look_changed <= commit && look_written;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    look_delay <= look_delay_active[look_index];
+    look_delay <= look_delay_shadow[look_index];
   end
 
   // requests: a write in the slot start clock stays pending for the next slot

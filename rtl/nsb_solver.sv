@@ -16,6 +16,7 @@ module nsb_solver (
   input  logic         reinit_pending,
   output logic         slot_start,
   input  logic         carrier_changed,
+  input  logic         look_changed,
 
   output logic         snap_rd_req,
   output logic         snap_rd_slot,
@@ -42,13 +43,15 @@ module nsb_solver (
   localparam int QR_START = 24;
   localparam int COLUMN = 29;
   localparam int FORWARD_START = 490;
-  localparam int LEAD = 16;
+  localparam int LEAD = 17;
   localparam int CONVERT_START = FORWARD_START + 384;
   localparam int PERIOD_START = 505;
   localparam int LAST_STEP = SOLVE_CLOCKS - 1;
   localparam int INIT_BLOCK = 42;
   localparam int INIT_LAST = 8 * INIT_BLOCK;
-  localparam int REINIT_WAIT = 448;
+  localparam int REINIT_WAIT = 619;
+  localparam int COPY_LAST = 33;
+  localparam int CLEAR_START = 40;
 
   localparam int W = 30;
 
@@ -189,6 +192,11 @@ module nsb_solver (
     return 2'(k % 3);
   endfunction
 
+  // active look delays sit in the spare words 12 to 15 of pilots 0 to 7, in u_factor1 and u_factor2 alike
+  function automatic logic [7:0] look_address(input logic [4:0] index);
+    return {1'b0, index[4:2], 2'b11, index[1:0]};
+  endfunction
+
   // sequencing
   logic        initializing;
   logic        solving;
@@ -261,6 +269,8 @@ module nsb_solver (
         if (reinit_pending) begin
           initializing <= 1'b1;
           reinit_wait <= 1'b1;
+          count <= '0;
+          solved <= 1'b0;
         end else begin
           solving <= 1'b1;
         end
@@ -515,10 +525,46 @@ module nsb_solver (
   logic [3:0]  init_offset;
   logic [31:0] init_diagonal;
   logic        init_factor;
+  logic [7:0]  clear_address;
+  logic        keep_looks;
+  logic        copy_write;
+  logic [4:0]  copy_index;
+  logic        look_read;
+  logic [4:0]  look_read_index;
+  logic        look_memory;
+  logic [1:0]  memory_busy;
 
-  assign init_factor = initializing && !reinit_wait && step < 11'd256;
-  assign init_offset = step[3:0];
+  // after reset every word is cleared, the look delays included; a reinitialization clears the factors while
+  // it waits for the previous fit and keeps the look delays
+  assign init_factor = (post_reset && initializing && step < 11'd256)
+                       || (reinit_wait && step >= 11'(CLEAR_START) && step < 11'(CLEAR_START + 256));
+  assign clear_address = post_reset ? step[7:0] : 8'(step - 11'(CLEAR_START));
+  assign keep_looks = !post_reset && !clear_address[7] && clear_address[3:2] == 2'b11;
+  assign init_offset = clear_address[3:0];
   assign init_diagonal = pack(23'(load_init), 23'd0);
+
+  // copy of the look delays after a commit that changed them, two clocks behind look_index
+  assign copy_write = (solving || reinit_wait) && look_changed && step >= 11'd2 && step <= 11'(COPY_LAST);
+  assign copy_index = 5'(step - 11'd2);
+
+  // a look read takes u_factor2 unless another access has it this clock
+  always_comb begin
+    memory_busy = '0;
+    for (int m = 1; m < 3; m++) begin
+      if (init_factor || copy_write || (write_request && write_memory == 2'(m))
+          || (read_request && read_memory == 2'(m))) begin
+        memory_busy[m-1] = 1'b1;
+      end
+    end
+    look_memory = !memory_busy[1];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && look_read) begin
+      assert (memory_busy != 2'b11)
+        else $error("look delay read finds both of its memories busy");
+    end
+  end
 
   for (genvar m = 0; m < 3; m++) begin : g_port
     logic diagonal;
@@ -535,18 +581,26 @@ module nsb_solver (
       memory_cs[m] <= 1'b0;
       memory_we[m] <= 1'b0;
       if (init_factor) begin
-        memory_cs[m] <= 1'b1;
+        memory_cs[m] <= !(m != 0 && keep_looks);
         memory_we[m] <= 1'b1;
-        memory_address[m] <= step[7:0];
+        memory_address[m] <= clear_address;
         memory_wdata[m] <= diagonal ? init_diagonal : 32'd0;
       end else if (write_request && write_memory == 2'(m)) begin
         memory_cs[m] <= 1'b1;
         memory_we[m] <= 1'b1;
         memory_address[m] <= {pilot, write_offset};
         memory_wdata[m] <= write_word;
+      end else if (m != 0 && copy_write) begin
+        memory_cs[m] <= 1'b1;
+        memory_we[m] <= 1'b1;
+        memory_address[m] <= look_address(copy_index);
+        memory_wdata[m] <= look_delay;
       end else if (read_request && read_memory == 2'(m)) begin
         memory_cs[m] <= 1'b1;
         memory_address[m] <= {pilot, read_offset};
+      end else if (m != 0 && look_read && look_memory == 1'(m - 1)) begin
+        memory_cs[m] <= 1'b1;
+        memory_address[m] <= look_address(look_read_index);
       end
     end
   end
@@ -600,6 +654,18 @@ module nsb_solver (
   end
 
   assign factor_word = memory_rdata[read_source[SRAM_LATENCY-1]];
+
+  logic        look_source [SRAM_LATENCY];
+  logic [31:0] look_word;
+
+  always_ff @(posedge clk_core) begin
+    look_source[0] <= look_memory;
+    for (int i = 1; i < SRAM_LATENCY; i++) begin
+      look_source[i] <= look_source[i-1];
+    end
+  end
+
+  assign look_word = look_source[SRAM_LATENCY-1] ? memory_rdata[2] : memory_rdata[1];
 
   always_ff @(posedge gclk) begin
     if (read_pending[SRAM_LATENCY-1]) begin
@@ -794,7 +860,7 @@ module nsb_solver (
 
   // phase of the look delay at the pilot frequency
   logic        phase_request;
-  logic [3:0]  phase_pending;
+  logic [4:0]  phase_pending;
   logic [31:0] phase_low;
   logic [31:0] phase_high;
   logic [17:0] theta;
@@ -806,7 +872,7 @@ module nsb_solver (
       phase_pending <= '0;
       look_index <= '0;
     end else begin
-      phase_pending <= {phase_pending[2:0], phase_request};
+      phase_pending <= {phase_pending[3:0], phase_request};
       if (look_load) begin
         look_index <= look_next;
       end
@@ -814,8 +880,8 @@ module nsb_solver (
   end
 
   always_ff @(posedge gclk) begin
-    phase_low <= look_delay * {23'd0, frequency[8:0]};
-    phase_high <= look_delay * {23'd0, frequency[17:9]};
+    phase_low <= look_word * {23'd0, frequency[8:0]};
+    phase_high <= look_word * {23'd0, frequency[17:9]};
     theta <= 18'((phase_low + (phase_high << 9)) >> 14);
   end
 
@@ -842,8 +908,8 @@ module nsb_solver (
   end
 
   assign convert_issue = convert_time[5:1];
-  assign convert_theta = 5'((convert_time - 7'd8) >> 1);
-  assign convert_delay = 5'((convert_time - 7'd15) >> 1);
+  assign convert_theta = 5'((convert_time - 7'd7) >> 1);
+  assign convert_delay = 5'((convert_time - 7'd14) >> 1);
 
   // init sequence
   logic [2:0] init_block;
@@ -867,26 +933,29 @@ module nsb_solver (
     end
   end
 
+  assign look_load = copy_write || ((solving || reinit_wait) && look_changed && step < 11'd2);
+  assign look_next = 5'(step);
+
   always_comb begin
-    look_load = 1'b0;
-    look_next = '0;
+    look_read = 1'b0;
+    look_read_index = '0;
     phase_request = 1'b0;
-    if (init_writing && init_time < 6'd4) begin
-      look_load = 1'b1;
-      look_next = {init_time[1:0], init_block};
+    if (init_writing && !post_reset && init_time < 6'd4) begin
+      look_read = 1'b1;
+      look_read_index = {init_time[1:0], init_block};
     end
     if (lead_active && !lead_backward && lead_group == 4'd0) begin
-      look_load = 1'b1;
-      look_next = {lead_beam, lead_k};
+      look_read = 1'b1;
+      look_read_index = {lead_beam, lead_k};
       phase_request = 1'b1;
     end
-    if (convert_active && convert_time >= 7'd8 && !convert_time[0] && convert_time < 7'd72) begin
-      look_load = 1'b1;
-      look_next = {convert_theta[1:0], convert_theta[4:2]};
+    if (convert_active && convert_time >= 7'd7 && convert_time[0] && convert_time < 7'd71) begin
+      look_read = 1'b1;
+      look_read_index = {convert_theta[1:0], convert_theta[4:2]};
     end
-    if (convert_active && convert_time >= 7'd15 && convert_time[0] && convert_time < 7'd79) begin
-      look_load = 1'b1;
-      look_next = {convert_delay[1:0], convert_delay[4:2]};
+    if (convert_active && convert_time >= 7'd14 && !convert_time[0] && convert_time < 7'd78) begin
+      look_read = 1'b1;
+      look_read_index = {convert_delay[1:0], convert_delay[4:2]};
     end
   end
 
@@ -916,7 +985,7 @@ module nsb_solver (
       cordic_valid = 1'b1;
       cordic_mode = qr_mode;
       cordic_set = qr_set;
-    end else if (phase_pending[3]) begin
+    end else if (phase_pending[4]) begin
       cordic_valid = 1'b1;
       cordic_mode = 2'd2;
       cordic_x = W'(1 << 20);
@@ -1177,10 +1246,10 @@ module nsb_solver (
       end
     end
     if (delay_step_valid) begin
-      delay_word[delay_beam] <= look_delay + delay_step;
+      delay_word[delay_beam] <= look_word + delay_step;
     end
-    if (init_writing && init_time >= 6'd2 && init_time < 6'd6) begin
-      delay_word[init_time[1:0] - 2'd2] <= look_delay;
+    if (init_writing && init_time >= 6'd3 && init_time < 6'd7) begin
+      delay_word[init_time[1:0] - 2'd3] <= post_reset ? 32'd0 : look_word;
     end
   end
 

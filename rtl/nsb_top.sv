@@ -52,6 +52,7 @@ module nsb_top (
   logic         slot_start;
   logic         reinit_pending;
   logic         carrier_changed;
+  logic         look_changed;
   logic [15:0]  forget;
   logic [15:0]  load_init;
   logic [15:0]  load_step;
@@ -141,6 +142,7 @@ module nsb_top (
     .slot_start       (slot_start),
     .reinit_pending   (reinit_pending),
     .carrier_changed  (carrier_changed),
+    .look_changed     (look_changed),
     .forget           (forget),
     .load_init        (load_init),
     .load_step        (load_step),
@@ -185,6 +187,7 @@ module nsb_top (
     .reinit_pending  (reinit_pending),
     .slot_start      (slot_start),
     .carrier_changed (carrier_changed),
+    .look_changed    (look_changed),
     .snap_rd_req     (snap_rd_req),
     .snap_rd_slot    (snap_rd_slot),
     .snap_rd_pilot   (snap_rd_pilot),

@@ -24,6 +24,11 @@ ALIGN_TO_STATUS = 4
 READ_TO_RESPONSE = 3
 INIT_CLOCKS = 1000
 
+# after a commit that follows a LOOK_DELAY write, the solver copies shadow 8b+e into its memory at the commit
+# edge plus LOOK_COPY + 8b + e, before any write taken at that edge; the slot's work starts after the copy
+LOOK_COPY = 2
+LOOK_COPY_END = LOOK_COPY + 32
+
 # from the first edge that takes a beat after a core reset to the first edge whose start of frame the
 # partitions can align on: the initialization's pilot writes, the fit, the first fetch and the weight
 # pipeline; every bin before it is ignored without a fault
@@ -124,6 +129,7 @@ class Core:
         self.solve_count = 0
         self.solve_clocks = 0
         self.carrier_changed = False
+        self.look_written = False
 
         self.started = False
         self.frame_number = -1
@@ -292,23 +298,40 @@ class Stream:
         if core.requests:
             core.carrier_changed = core.shadow[CARRIER_BIN] != core.active[CARRIER_BIN]
             core.active = dict(core.shadow)
-            core.active_look = list(core.shadow_look)
+            if core.look_written:
+                for index in range(32):
+                    core.schedule(n + LOOK_COPY + index, (0, self.look_copy(index)))
+            core.look_written = False
         core.requests = 0
         first_frame = number + 3
         if reinit:
             core.solves_started = 0
             core.solve_count = 0
             core.status &= ~(1 << SOLVED)
-            core.apply_writes(core.solver.reinitialize(core.config()), first_frame)
             core.busy_until = n + INIT_CLOCKS
+
+            def reinitialize(edge):
+                core.apply_writes(core.solver.reinitialize(core.config()), first_frame)
+            core.schedule(n + LOOK_COPY_END, (2, reinitialize))
             return
         s = core.solves_started
         core.solves_started += 1
         snapshot = core.snapshots[(number - 1) % 2][s % PILOTS]
-        core.apply_writes(core.solver.solve(s, snapshot, core.config(), core.carrier_changed), first_frame)
+        carrier_changed = core.carrier_changed
+
+        def solve(edge):
+            core.apply_writes(core.solver.solve(s, snapshot, core.config(), carrier_changed), first_frame)
+        core.schedule(n + LOOK_COPY_END, (2, solve))
         clocks = self.solver_class.SOLVE_CLOCKS
         core.busy_until = n + clocks
         core.schedule(n + clocks, (2, self.solve_done))
+
+    def look_copy(self, index):
+        core = self.core
+
+        def action(edge):
+            core.active_look[index] = core.shadow_look[index]
+        return action
 
     def solve_done(self, n):
         core = self.core
@@ -337,6 +360,7 @@ class Stream:
                 core.shadow[address] = value & ((1 << REGISTERS[address][2]) - 1)
             elif LOOK_DELAY <= address < LOOK_DELAY + 32:
                 core.shadow_look[address - LOOK_DELAY] = value
+                core.look_written = True
         core.schedule(n + 1, (1, action))
 
     def read_value(self, address):

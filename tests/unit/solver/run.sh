@@ -2,7 +2,7 @@
 # builds the solver's unit testbench in build/solver and runs it; the last line is the verdict
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/solver
+build=${SOLVER_BUILD:-build/solver}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p $build
 python3 -m model.tests.test_solver > $build/model.log || { tail -20 $build/model.log; exit 1; }

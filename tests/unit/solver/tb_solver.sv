@@ -10,7 +10,7 @@ module tb_solver;
 
   always #3 clk_core = !clk_core;
 
-  logic [31:0]  config_words [36];
+  logic [31:0]  config_words [68];
   logic [163:0] slot_words [SLOTS];
   logic [147:0] expected [MAX_WRITES];
 
@@ -22,6 +22,7 @@ module tb_solver;
   logic         reinit_pending;
   logic         slot_start;
   logic         carrier_changed = 1'b0;
+  logic         look_changed = 1'b0;
   logic         snap_rd_req;
   logic         snap_rd_slot;
   logic [3:0]   snap_rd_pilot;
@@ -54,6 +55,7 @@ module tb_solver;
     .reinit_pending  (reinit_pending),
     .slot_start      (slot_start),
     .carrier_changed (carrier_changed),
+    .look_changed    (look_changed),
     .snap_rd_req     (snap_rd_req),
     .snap_rd_slot    (snap_rd_slot),
     .snap_rd_pilot   (snap_rd_pilot),
@@ -95,11 +97,12 @@ module tb_solver;
   assign frame_parity = frame[0];
   assign frame_ready = frame >= 2;
 
-  // configuration stub
+  // configuration stub: the second set of look delays is written before the reinitialization
   always_ff @(posedge clk_core) begin
-    look_delay <= config_words[4 + look_index];
+    look_delay <= config_words[(slot > REINIT_SLOT ? 36 : 4) + int'(look_index)];
     if (slot_start) begin
-      carrier_changed <= slot_words[slot][163:160] == 4'd1;
+      carrier_changed <= slot_words[slot][160];
+      look_changed <= slot_words[slot][162];
       slot <= slot + 1;
       slot_cycle <= cycle;
     end
@@ -141,7 +144,7 @@ module tb_solver;
     end
     if (rst_n && pilot_done) begin
       dones <= dones + 1;
-      if (slot > 0 && slot != REINIT_SLOT + 1 && last_write_cycle - slot_cycle != SOLVE_CLOCKS) begin
+      if (slot > 0 && last_write_cycle - slot_cycle != SOLVE_CLOCKS) begin
         errors <= errors + 1;
         $display("slot %0d: last write %0d clocks after slot start, expected %0d", slot, last_write_cycle - slot_cycle,
                  SOLVE_CLOCKS);
