@@ -111,6 +111,8 @@ Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve
      - work
    * - 0 to 23
      - snapshot read of five words from the slot that capture completed last, with time for the capture writes that have priority on the port (an assertion checks that all five arrived)
+   * - 0 to 33
+     - copy of the 32 ``LOOK_DELAY`` shadows into the factor memories, when ``look_changed`` is set
    * - 24 to 487
      - factor update, 16 columns of 29 clocks (8 for the data row, 8 for the loading row)
    * - 283 to 503
@@ -146,7 +148,7 @@ The column length follows from the CORDIC latency of 12 clocks. The column's fir
    * - 26 onwards
      - factor writes, two clocks after each result
 
-A substitution group gives one operation to each beam in turn. A forward row ``k`` has ``k + 3`` groups (start, ``k`` terms, division, norm) and a backward row ``9 - k`` groups (start, ``7 - k`` terms, division). The accumulator is updated three clocks after issue, so the next group of the same beam finds it ready, and a new ``y_k`` is in the register file four clocks after its division. Steering vectors are requested 16 clocks ahead by a second copy of the group counters: one clock for the look-delay register, two for the phase product and twelve for the CORDIC.
+A substitution group gives one operation to each beam in turn. A forward row ``k`` has ``k + 3`` groups (start, ``k`` terms, division, norm) and a backward row ``9 - k`` groups (start, ``7 - k`` terms, division). The accumulator is updated three clocks after issue, so the next group of the same beam finds it ready, and a new ``y_k`` is in the register file four clocks after its division. Steering vectors are requested 17 clocks ahead by a second copy of the group counters: three clocks for the look-delay read, two for the phase product and twelve for the CORDIC.
 
 The partition writes of a solve fall between clocks 524 and 955. The previous solve's fit ends at most ``956 + 512 - 1024 = 444`` clocks into this slot, so no write meets a running fit. The total of 956 clocks leaves 68 of the 1,024-clock slot.
 
@@ -160,12 +162,14 @@ After every core reset the solver writes every factor as ``sqrt(delta) I`` and e
 #. the same words for pilots 8 to 15,
 #. the period of pilot ``2e + 1``.
 
-The periods come from the divider, started at clocks 0 and 22 of the block. ``pilot_done`` follows 337 clocks after the core leaves reset. ``REINIT`` waits 448 clocks after its ``slot_start``, so that the previous solve's fit has ended, and then runs the same sequence with the new active values (``pilot_done`` 787 clocks after ``slot_start``). It resets the solve count and ``solved``.
+The periods come from the divider, started at clocks 0 and 22 of the block. ``pilot_done`` follows 337 clocks after the core leaves reset. After reset the active look delays are 0, so the delay words are written as 0 without a memory read, and the clear writes 0 into the look-delay words as well.
+
+``REINIT`` clears the solve count and ``solved`` at its ``slot_start``, which is the commit edge. The slot first copies the look delays if ``look_changed`` is set, then clears the factors at clocks 40 to 295 while the previous solve's fit can still run, leaving the look-delay words as they are. At clock 619 it starts the same write sequence with the new active values, reading each look delay from memory, so that its last partition write falls on clock 955 and its ``pilot_done`` on the same clock as a solve's.
 
 Factor memories
 ---------------
 
-Row ``k`` of the factor is held in ``u_factor(k mod 3)``, so that a column reads one memory while the previous column writes another. Entry ``U_kj`` (``j >= k``) of pilot ``p`` is at address ``16p + base(k) + j - k``.
+Row ``k`` of the factor is held in ``u_factor(k mod 3)``, so that a column reads one memory while the previous column writes another. Entry ``U_kj`` (``j >= k``) of pilot ``p`` is at address ``16p + base(k) + j - k``. The active ``LOOK_DELAY`` of index ``i = 8b + e`` is held twice, at address ``16 (i div 4) + 12 + (i mod 4)`` of both ``u_factor1`` and ``u_factor2``, which are spare words there. A look-delay read takes ``u_factor2``, or ``u_factor1`` when a factor access has ``u_factor2`` in that clock, and an assertion checks that one of the two is free.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +209,11 @@ Registers and reset values
 
 ``SOLVE_COUNT`` counts completed solves since the last reset or reinitialization, ``SOLVED`` rises at the end of the sixteenth and ``SOLVE_CLOCKS`` reads 956 after the first.
 
+Look-delay copy
+---------------
+
+The active look delays are not held in registers. After a commit that includes a ``LOOK_DELAY`` write, ``nsb_config`` sets ``look_changed`` for the slot, and the solver steps ``look_index`` through 0 to 31 at clocks 0 to 31 and writes each registered shadow value two clocks later into both of its words, at clocks 2 to 33. Column 0 of the update uses only ``u_factor0``, so the copy never meets a factor access. The shadow of index ``i`` is therefore sampled ``i + 2`` clocks after the commit edge, which fixes the window of late writes stated in the interface specification.
+
 Implementation
 --------------
 
@@ -225,4 +234,4 @@ A micro-rotation is one 30-bit adder per coordinate, which subtracts by invertin
 Verification
 ------------
 
-``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. It also checks the number of ``pilot_done`` pulses, the 956 clocks of every solve, ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``.
+``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 956 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``.
