@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/nsb_top.func.sdc",
-      "constraints/nsb_top.shift.sdc"
+      "constraints/nsb_top.func.sdc"
     ]
   },
   "goal": {

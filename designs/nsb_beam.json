@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/nsb_beam.func.sdc",
-      "constraints/nsb_beam.shift.sdc"
+      "constraints/nsb_beam.func.sdc"
     ]
   },
   "goal": {
