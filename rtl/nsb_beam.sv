@@ -102,7 +102,7 @@ module nsb_beam #(
   logic                  restart;
   logic                  generator_waiting;
   logic                  generated_valid;
-  logic [17:0]           generated_frequency;
+  logic [16:0]           generated_frequency;
   logic [LANES*17-1:0]   generated_gain;
   logic [LANES*32-1:0]   generated_delay;
   logic [PHASE_LATENCY-1:0] phase_valid;

@@ -298,7 +298,7 @@ module nsb_fit (
     w1_value <= value;
   end
 
-  // w2: first and second differences, 10 fraction bits for the gain and 5 for the delay
+  // w2: first and second differences with 5 fraction bits
   logic signed [31:0] first_exact;
   logic signed [31:0] w2_first;
   logic signed [25:0] w2_second;
@@ -318,13 +318,8 @@ module nsb_fit (
 
   always_ff @(posedge fit_clk) begin
     w2_value <= w1_value;
-    if (w1_tag.quantity) begin
-      w2_first <= (first_exact + 32'sd16) >>> 5;
-      w2_second <= (26'(w1_curvature) + 26'sd8) >>> 4;
-    end else begin
-      w2_first <= first_exact;
-      w2_second <= 26'(w1_curvature) <<< 1;
-    end
+    w2_first <= (first_exact + 32'sd16) >>> 5;
+    w2_second <= (26'(w1_curvature) + 26'sd8) >>> 4;
   end
 
   // saturate and pack
@@ -347,8 +342,8 @@ module nsb_fit (
   logic [31:0] delay_first;
   logic [31:0] delay_second;
 
-  assign gain_first = clip(w2_first, 25);
-  assign gain_second = clip(32'(w2_second), 22);
+  assign gain_first = clip(w2_first, 20);
+  assign gain_second = clip(32'(w2_second), 17);
   assign delay_first = clip(w2_first, 18);
   assign delay_second = clip(32'(w2_second), 14);
 
@@ -356,6 +351,6 @@ module nsb_fit (
   assign write = w2_tag.valid;
   assign write_address = {w2_tag.segment, w2_tag.element, w2_tag.quantity};
   assign write_data = w2_tag.quantity ? {delay_second[13:0], delay_first[17:0], w2_value}
-                                      : {gain_second[21:0], gain_first[24:0], w2_value[16:0]};
+                                      : {10'd0, gain_second[16:0], gain_first[19:0], w2_value[16:0]};
 
 endmodule

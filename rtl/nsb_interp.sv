@@ -18,22 +18,24 @@ module nsb_interp #(
 
   output logic                waiting,
   output logic                out_valid,
-  output logic [17:0]         out_frequency,
+  output logic [16:0]         out_frequency,
   output logic [LANES*17-1:0] out_gain,
   output logic [LANES*32-1:0] out_delay
 );
 
-  localparam int WORDS = 4 * LANES;
+  localparam int ELEMENTS = 2 * LANES;
+  localparam int WORDS = 2 * ELEMENTS;
 
   // largest scaled gain whose rotation stays within the rotator's 18 bits
   localparam int GAIN_LIMIT = 79580;
 
-  // generator position, on the weight path's gated clock
+  // generator position of the state in the engines' current registers, on the weight path's gated clock;
+  // the state of the element's next bin is loaded from the words when that bin starts a segment
   logic [7:0]  bin;
   logic        pass;
-  logic        segment_start;
+  logic        load;
 
-  assign segment_start = (bin[3:0] == 4'd0);
+  assign load = (bin[3:0] == 4'd15);
 
   // fetch of the next segment's words into the next-segment registers
   logic        fetching;
@@ -41,18 +43,19 @@ module nsb_interp #(
   logic [3:0]  fetch_segment;
   logic        next_ready;
   logic [16:0] next_carrier;
-  logic [63:0] next_words [WORDS];
+  logic [53:0] gain_words [ELEMENTS];
+  logic [63:0] delay_words [ELEMENTS];
   logic        consumed;
   logic        first_start;
   logic        start;
   logic [3:0]  start_segment;
 
-  assign consumed = enable & ~restart & segment_start & pass;
+  assign consumed = enable & ~restart & load & pass;
   assign first_start = ~bank_in_use & bank_ready & ~fetching;
   assign start = restart | consumed | first_start;
-  assign start_segment = consumed ? bin[7:4] + 4'd1 : 4'd0;
+  assign start_segment = consumed ? bin[7:4] + 4'd2 : 4'd0;
   assign wrap = start & (start_segment == 4'd0);
-  assign waiting = segment_start & ~next_ready;
+  assign waiting = load & ~next_ready;
 
   assign bank_read = fetching;
   assign bank_address = {fetch_segment, fetch_word};
@@ -108,42 +111,57 @@ module nsb_interp #(
     end
   end
 
-  // the sixteen words arrive in order and shift down, so a fetch ends with word w in next_words[w]
-  logic next_clk;
+  // the words arrive in order, gain and delay in turn, and each kind shifts down its own registers, so a
+  // fetch ends with the words of element e in gain_words[e] and delay_words[e]; a gain word has 54 bits
+  logic gain_clk;
+  logic delay_clk;
 
-  nsb_clock_gate u_next_gate (
+  nsb_clock_gate u_gain_gate (
     .clk      (clk_core),
-    .enable   (fetch_tags[2].valid),
+    .enable   (fetch_tags[2].valid & ~fetch_tags[2].word[0]),
     .scan_en  (scan_en),
-    .gclk     (next_clk)
+    .gclk     (gain_clk)
   );
 
-  always_ff @(posedge next_clk) begin
-    for (int w = 0; w < WORDS - 1; w++) begin
-      next_words[w] <= next_words[w + 1];
+  nsb_clock_gate u_delay_gate (
+    .clk      (clk_core),
+    .enable   (fetch_tags[2].valid & fetch_tags[2].word[0]),
+    .scan_en  (scan_en),
+    .gclk     (delay_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    for (int e = 0; e < ELEMENTS - 1; e++) begin
+      gain_words[e] <= gain_words[e + 1];
     end
-    next_words[WORDS - 1] <= bank_data;
+    gain_words[ELEMENTS - 1] <= bank_data[53:0];
+  end
+
+  always_ff @(posedge delay_clk) begin
+    for (int e = 0; e < ELEMENTS - 1; e++) begin
+      delay_words[e] <= delay_words[e + 1];
+    end
+    delay_words[ELEMENTS - 1] <= bank_data;
   end
 
   // forward differences, each engine holds elements j and j + 4 and takes them in turn
   typedef struct packed {
-    logic signed [31:0] gain;
-    logic signed [26:0] gain_first;
-    logic signed [21:0] gain_second;
+    logic signed [26:0] gain;
+    logic signed [21:0] gain_first;
+    logic signed [16:0] gain_second;
     logic [36:0]        delay;
     logic signed [18:0] delay_first;
     logic signed [13:0] delay_second;
   } state_t;
 
-  logic [16:0] carrier_frame;
-
+  // a restart goes back to bin 255, whose two passes only load the states of bin 0
   always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin <= '0;
+      bin <= 8'd255;
       pass <= 1'b0;
       out_valid <= 1'b0;
     end else if (restart) begin
-      bin <= '0;
+      bin <= 8'd255;
       pass <= 1'b0;
       out_valid <= 1'b0;
     end else begin
@@ -151,62 +169,64 @@ module nsb_interp #(
       if (pass) begin
         bin <= bin + 8'd1;
       end
-      out_valid <= 1'b1;
+      if (pass && bin == 8'd255) begin
+        out_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge weight_clk) begin
-    if (bin == 8'd0) begin
-      carrier_frame <= next_carrier;
-      out_frequency <= {1'b0, next_carrier};
-    end else begin
-      out_frequency <= {1'b0, carrier_frame} + 18'(bin);
+    if (pass) begin
+      if (bin == 8'd255) begin
+        out_frequency <= next_carrier;
+      end else begin
+        out_frequency <= out_frequency + 17'd1;
+      end
     end
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_engine
     state_t current;
     state_t other;
-    state_t source;
+    state_t loaded;
     state_t advanced;
-    logic [63:0] gain_word;
+    logic [53:0] gain_word;
     logic [63:0] delay_word;
-    logic signed [32:0] gain_rounded;
+    logic signed [27:0] gain_rounded;
 
-    assign gain_word = pass ? next_words[2 * (j + LANES)] : next_words[2 * j];
-    assign delay_word = pass ? next_words[2 * (j + LANES) + 1] : next_words[2 * j + 1];
+    assign gain_word = pass ? gain_words[j + LANES] : gain_words[j];
+    assign delay_word = pass ? delay_words[j + LANES] : delay_words[j];
 
-    always_comb begin
-      if (segment_start) begin
-        source.gain = {5'd0, gain_word[16:0], 10'd0};
-        source.gain_first = 27'(signed'(gain_word[41:17]));
-        source.gain_second = gain_word[63:42];
-        source.delay = {delay_word[31:0], 5'd0};
-        source.delay_first = 19'(signed'(delay_word[49:32]));
-        source.delay_second = delay_word[63:50];
-      end else begin
-        source = current;
-      end
-      advanced.gain = source.gain + 32'(source.gain_first);
-      advanced.gain_first = source.gain_first + 27'(source.gain_second);
-      advanced.gain_second = source.gain_second;
-      advanced.delay = source.delay + 37'(source.delay_first);
-      advanced.delay_first = source.delay_first + 19'(source.delay_second);
-      advanced.delay_second = source.delay_second;
-    end
+    assign loaded.gain = {5'd0, gain_word[16:0], 5'd0};
+    assign loaded.gain_first = 22'(signed'(gain_word[36:17]));
+    assign loaded.gain_second = gain_word[53:37];
+    assign loaded.delay = {delay_word[31:0], 5'd0};
+    assign loaded.delay_first = 19'(signed'(delay_word[49:32]));
+    assign loaded.delay_second = delay_word[63:50];
 
-    assign gain_rounded = (33'(source.gain) + 33'sd512) >>> 10;
+    assign advanced.gain = current.gain + 27'(current.gain_first);
+    assign advanced.gain_first = current.gain_first + 22'(current.gain_second);
+    assign advanced.gain_second = current.gain_second;
+    assign advanced.delay = current.delay + 37'(current.delay_first);
+    assign advanced.delay_first = current.delay_first + 19'(current.delay_second);
+    assign advanced.delay_second = current.delay_second;
 
     always_ff @(posedge weight_clk) begin
       current <= other;
-      other <= advanced;
-      out_delay[32*j +: 32] <= source.delay[36:5];
+      other <= load ? loaded : advanced;
+    end
+
+    // the phase unit registers both outputs
+    assign gain_rounded = (28'(current.gain) + 28'sd16) >>> 5;
+    assign out_delay[32*j +: 32] = current.delay[36:5];
+
+    always_comb begin
       if (gain_rounded < 0) begin
-        out_gain[17*j +: 17] <= '0;
-      end else if (gain_rounded > 33'(GAIN_LIMIT)) begin
-        out_gain[17*j +: 17] <= 17'(GAIN_LIMIT);
+        out_gain[17*j +: 17] = '0;
+      end else if (gain_rounded > 28'(GAIN_LIMIT)) begin
+        out_gain[17*j +: 17] = 17'(GAIN_LIMIT);
       end else begin
-        out_gain[17*j +: 17] <= gain_rounded[16:0];
+        out_gain[17*j +: 17] = gain_rounded[16:0];
       end
     end
   end

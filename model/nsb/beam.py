@@ -9,12 +9,12 @@ PERIOD_BASE = 256
 MASK32 = (1 << 32) - 1
 MASK37 = (1 << 37) - 1
 
-# gain path: fitted values are gain * K in units of 2^-16, coefficients with 10 fraction bits
+# gain path: fitted values are gain * K in units of 2^-16, coefficients with 5 fraction bits
 GAIN_SCALE = 39797
 GAIN_BITS = 17
-GAIN_FRACTION = 10
-GAIN_FIRST_BITS = 25
-GAIN_SECOND_BITS = 22
+GAIN_FRACTION = 5
+GAIN_FIRST_BITS = 20
+GAIN_SECOND_BITS = 17
 
 # pilot periods: at most 2^20 for a carrier of 4,096 bins or more, so the partition keeps 21 bits
 PERIOD_BITS = 21
@@ -31,6 +31,12 @@ ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20]
 CORDIC_WIDTH = 18
 GAIN_LIMIT = 79580
 
+# phase product: the partial products below bit 16 are left out, and PRODUCT_BIAS of 4 phase LSB stands
+# in for their mean of 3.75
+FREQUENCY_BITS = 17
+PRODUCT_CUT = 16
+PRODUCT_BIAS = 4 << PRODUCT_CUT
+
 WEIGHT_FRACTION = 14
 OUTPUT_SHIFT = 8
 
@@ -38,7 +44,7 @@ LAST_SEGMENT_METHODS = ("linear", "virtual", "quadratic")
 
 # clocks, from the RTL (checked by the partition's unit testbench)
 FIT_CLOCKS = 297
-WRAP_LEAD = 42
+WRAP_LEAD = 39
 
 
 def signed(value, bits):
@@ -110,8 +116,8 @@ def scaled_gain(gain):
 
 
 def gain_word(value, a, c):
-    first = saturate(64 * a - 15 * c, GAIN_FIRST_BITS)
-    second = saturate(2 * c, GAIN_SECOND_BITS)
+    first = saturate((64 * a - 15 * c + 16) >> 5, GAIN_FIRST_BITS)
+    second = saturate((c + 8) >> 4, GAIN_SECOND_BITS)
     return (value | (first & ((1 << GAIN_FIRST_BITS) - 1)) << GAIN_BITS
             | (second & ((1 << GAIN_SECOND_BITS) - 1)) << (GAIN_BITS + GAIN_FIRST_BITS))
 
@@ -121,6 +127,15 @@ def delay_word(value, a, c):
     second = saturate((c + 8) >> 4, DELAY_SECOND_BITS)
     return (value | (first & ((1 << DELAY_FIRST_BITS) - 1)) << 32
             | (second & ((1 << DELAY_SECOND_BITS) - 1)) << (32 + DELAY_FIRST_BITS))
+
+
+def phase_of(frequency, delay):
+    """Bits 31 to 16 of frequency times delay, from the partial products at or above column PRODUCT_CUT."""
+    total = PRODUCT_BIAS
+    for i in range(FREQUENCY_BITS):
+        if frequency >> i & 1:
+            total += ((delay << i) & MASK32) >> PRODUCT_CUT << PRODUCT_CUT
+    return (total & MASK32) >> 16
 
 
 def rotate(gain, phase):
@@ -191,8 +206,8 @@ class Beam:
                     rounded = (gain + (1 << (GAIN_FRACTION - 1))) >> GAIN_FRACTION
                     rounded = max(0, min(GAIN_LIMIT, rounded))
                     result[s * SEGMENT + k][e] = (rounded, (delay >> DELAY_FRACTION) & MASK32)
-                    gain = signed(gain + gain_first, 32)
-                    gain_first = signed(gain_first + gain_second, 27)
+                    gain = signed(gain + gain_first, 27)
+                    gain_first = signed(gain_first + gain_second, 22)
                     delay = (delay + delay_first) & MASK37
                     delay_first = signed(delay_first + delay_second, 19)
         return result
@@ -202,8 +217,8 @@ class Beam:
         values = self.evaluate(bank)
         result = []
         for k in range(BINS):
-            frequency = (carrier_bin & 0x1FFFF) + k
-            result.append([(gain, ((frequency * delay) & MASK32) >> 16) for gain, delay in values[k]])
+            frequency = ((carrier_bin & 0x1FFFF) + k) & 0x1FFFF
+            result.append([(gain, phase_of(frequency, delay)) for gain, delay in values[k]])
         return result
 
     def weights(self, bank, carrier_bin):
