@@ -283,6 +283,8 @@ Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046,
 
 The ``config`` run fails at read response 75, a read of ``SOLVE_COUNT`` taken 331 clocks after the start of frame 22, in which ``REINIT`` takes effect. The model gives 0 and the design 9. The interface specification says that the request takes effect at the start of the frame and that the count returns to 0, but not at which clock. The ``errors`` run fails at beam beat 1992 (40.6 us): after the long frame 10 the design sends no frame 11 and resumes with frame 12, while the model sends frame 11, the next frame that starts with ``bin_sof`` at bin 0. Both runs stay in ``tb/pending`` until the specification or the design settles the case.
 
+Sign-off's mutant and coverage checks need every run to pass, so they were tried on a copy of the project whose bench left out ``config`` and ``errors``. The remaining nine runs caught 27 of 30 mutants over all modules and 17 of 20 in control logic, and reached 98.7% of the RTL's lines and 96.9% of its branches. Two of the control survivors lie in the carrier change and the reinitialization, which only the two left-out runs reach.
+
 The ``init_random`` run starts from random content in Verilator through ``+verilator+rand+reset+2``, which the run passes as a plusarg. In the four-state simulator the same start was tried with the design run in two states from random values. It passed, but the design's own assertion ``partitions_agree`` failed at the first clock edge (3.3 ns) from one of two seeds, before the core reset had acted.
 
 Checks seen to fail
