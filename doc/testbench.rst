@@ -20,7 +20,7 @@ Structure
    * - ``tests/gen_cases.py``
      - the input stream and settings of every run but ``null``
 
-The design stands once, as ``dut``, with ``scan_en``, ``scan_mode`` and ``scan_in`` held at 0. The testbench reaches into no instance of it, uses no DPI and writes no file.
+The design stands once, as ``dut``, with ``scan_en``, ``scan_mode`` and ``scan_in`` held at 0 and ``scan_out`` left open, so that the chain count can change without the testbench. The testbench reaches into no instance of it, uses no DPI and writes no file.
 
 Clocks and stimulus
 ~~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,6 @@ module nsb_tb;
   logic [127:0] m_axis_tdata;
   logic [1:0] m_axis_tuser;
   logic m_axis_tlast;
-  logic [36:0] scan_out;
 
   nsb_top dut (
     .clk_core      (clk_core),
@@ -37,8 +36,8 @@ module nsb_tb;
     .m_axis_tlast  (m_axis_tlast),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (37'd0),
-    .scan_out      (scan_out)
+    .scan_in       ('0),
+    .scan_out      ()
   );
 
   nsb_tb_monitor monitor (
