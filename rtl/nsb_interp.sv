@@ -29,13 +29,14 @@ module nsb_interp #(
   // largest scaled gain whose rotation stays within the rotator's 18 bits
   localparam int GAIN_LIMIT = 79580;
 
-  // generator position of the state in the engines' current registers, on the weight path's gated clock;
-  // the state of the element's next bin is loaded from the words when that bin starts a segment
-  logic [7:0]  bin;
+  // generator position of the state in the engines' current registers, as the bins that remain in the
+  // frame (255 - bin), on the weight path's gated clock; the state of the element's next bin is loaded from
+  // the words when that bin starts a segment
+  logic [7:0]  remaining;
   logic        pass;
   logic        load;
 
-  assign load = (bin[3:0] == 4'd15);
+  assign load = (remaining[3:0] == 4'd0);
 
   // fetch of the next segment's words into the next-segment registers
   logic        fetching;
@@ -53,7 +54,7 @@ module nsb_interp #(
   assign consumed = enable & ~restart & load & pass;
   assign first_start = ~bank_in_use & bank_ready & ~fetching;
   assign start = restart | consumed | first_start;
-  assign start_segment = consumed ? bin[7:4] + 4'd2 : 4'd0;
+  assign start_segment = consumed ? ~remaining[7:4] + 4'd2 : 4'd0;
   assign wrap = start & (start_segment == 4'd0);
   assign waiting = load & ~next_ready;
 
@@ -154,22 +155,23 @@ module nsb_interp #(
     logic signed [13:0] delay_second;
   } state_t;
 
-  // a restart goes back to bin 255, whose two passes only load the states of bin 0
+  // a restart goes back to bin 255, whose two passes only load the states of bin 0; bin 255 is the zero
+  // count, so that the position is right even where the gated clock gives the reset no edge
   always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bin <= 8'd255;
+      remaining <= '0;
       pass <= 1'b0;
       out_valid <= 1'b0;
     end else if (restart) begin
-      bin <= 8'd255;
+      remaining <= '0;
       pass <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       pass <= ~pass;
       if (pass) begin
-        bin <= bin + 8'd1;
+        remaining <= remaining - 8'd1;
       end
-      if (pass && bin == 8'd255) begin
+      if (pass && remaining == 8'd0) begin
         out_valid <= 1'b1;
       end
     end
@@ -177,7 +179,7 @@ module nsb_interp #(
 
   always_ff @(posedge weight_clk) begin
     if (pass) begin
-      if (bin == 8'd255) begin
+      if (remaining == 8'd0) begin
         out_frequency <= next_carrier;
       end else begin
         out_frequency <= out_frequency + 17'd1;
