@@ -34,6 +34,10 @@ LOOK_COPY_END = LOOK_COPY + 32
 # pipeline; every bin before it is ignored without a fault
 FIRST_ALIGN = 660
 
+# after an alignment fault the partitions refill their weights, and a start of frame taken fewer than
+# REFILL clocks after the bin that faulted is ignored
+REFILL = 30
+
 CONTROL = 0x0000
 STATUS = 0x0001
 FORGET = 0x0002
@@ -281,6 +285,7 @@ class Stream:
         elif (sof and core.generator != 0) or (not sof and core.generator == 0):
             core.aligned = False
             core.generator = 0
+            core.align_from = n + REFILL
             for b in range(4):
                 self.set_status(n + ALIGN_TO_STATUS, ALIGN_FAULT + b)
             return

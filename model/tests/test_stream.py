@@ -262,7 +262,8 @@ def test_long_frame_passes_bins_on_and_flags_the_frame():
     stim.read(n + FRAME + 10, stream.STATUS)
     result = run(stim)
     numbers = sorted({word.frame.number for word in result.beam_words})
-    assert numbers == [2, 3, 4, 5]
+    # frame 4 starts 4 clocks after the bin that faults, while the partitions refill their weights
+    assert numbers == [2, 3, 5]
     bits = (1 << stream.FRAME_FAULT) | (1 << stream.PILOT_FAULT) | (0xF << stream.ALIGN_FAULT)
     assert result.reads == [(1, bits)]
 
