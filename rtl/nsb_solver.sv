@@ -38,18 +38,18 @@ module nsb_solver (
 );
 
   // schedule of a solve, in clocks after the slot_start clock minus one
-  localparam int SOLVE_CLOCKS = 956;
+  localparam int SOLVE_CLOCKS = 988;
   localparam int SRAM_LATENCY = 3;
   localparam int QR_START = 24;
   localparam int COLUMN = 29;
   localparam int FORWARD_START = 490;
-  localparam int LEAD = 17;
-  localparam int CONVERT_START = FORWARD_START + 384;
+  localparam int CONVERT_START = FORWARD_START + 416;
   localparam int PERIOD_START = 505;
   localparam int LAST_STEP = SOLVE_CLOCKS - 1;
   localparam int INIT_BLOCK = 42;
   localparam int INIT_LAST = 8 * INIT_BLOCK;
-  localparam int REINIT_WAIT = 619;
+  localparam int REINIT_WAIT = LAST_STEP - INIT_LAST;
+  localparam int STEER_FIRST = 2;
   localparam int COPY_LAST = 33;
   localparam int CLEAR_START = 40;
 
@@ -195,6 +195,11 @@ module nsb_solver (
   // active look delays sit in the spare words 12 to 15 of pilots 0 to 7, in u_factor1 and u_factor2 alike
   function automatic logic [7:0] look_address(input logic [4:0] index);
     return {1'b0, index[4:2], 2'b11, index[1:0]};
+  endfunction
+
+  // y and z of beam b, element e sit in the same words of pilots 8 to 15, I in u_factor1 and Q in u_factor2
+  function automatic logic [7:0] vector_address(input logic [1:0] beam, input logic [2:0] element);
+    return {1'b1, beam, element[2], 2'b11, element[1:0]};
   endfunction
 
   // sequencing
@@ -375,9 +380,14 @@ module nsb_solver (
     end
   end
 
-  // row of the update
+  // row of the update, and the last vector element of each beam in the substitution
   logic signed [W-1:0] row_re [8];
   logic signed [W-1:0] row_im [8];
+  logic                stage3_valid;
+  logic [2:0]          stage3_op;
+  logic [1:0]          stage3_beam;
+  logic signed [44:0]  product_re;
+  logic signed [44:0]  product_im;
 
   logic                cordic_valid;
   logic [1:0]          cordic_mode;
@@ -414,6 +424,9 @@ module nsb_solver (
         row_re[e] <= e == int'(loading_element) ? W'({load_step, 4'd0}) : '0;
         row_im[e] <= '0;
       end
+    end else if (stage3_valid && stage3_op == OP_SCALE) begin
+      row_re[stage3_beam] <= W'(round_row(product_re));
+      row_im[stage3_beam] <= W'(round_row(product_im));
     end else if (result_valid) begin
       if (result_kind == TAG_ROW) begin
         row_re[result_j] <= result_x;
@@ -533,6 +546,12 @@ module nsb_solver (
   logic [4:0]  look_read_index;
   logic        look_memory;
   logic [1:0]  memory_busy;
+  logic        vector_write;
+  logic [7:0]  vector_write_address;
+  logic [23:0] vector_write_re;
+  logic [23:0] vector_write_im;
+  logic        vector_read [2];
+  logic [7:0]  vector_read_address [2];
 
   // after reset every word is cleared, the look delays included; a reinitialization clears the factors while
   // it waits for the previous fit and keeps the look delays
@@ -552,7 +571,7 @@ module nsb_solver (
     memory_busy = '0;
     for (int m = 1; m < 3; m++) begin
       if (init_factor || copy_write || (write_request && write_memory == 2'(m))
-          || (read_request && read_memory == 2'(m))) begin
+          || (read_request && read_memory == 2'(m)) || vector_write || vector_read[m-1]) begin
         memory_busy[m-1] = 1'b1;
       end
     end
@@ -563,6 +582,20 @@ module nsb_solver (
     if (rst_n && look_read) begin
       assert (memory_busy != 2'b11)
         else $error("look delay read finds both of its memories busy");
+    end
+  end
+
+  // the schedule gives every port at most one access a clock
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      for (int m = 0; m < 3; m++) begin
+        assert (int'(write_request && write_memory == 2'(m)) + int'(read_request && read_memory == 2'(m))
+                + int'(m != 0 && (copy_write || vector_write)) + int'(m != 0 && vector_read[m == 2])
+                + int'(init_factor) <= 1)
+          else $error("factor memory %0d has two accesses in one clock", m);
+      end
+      assert (!(copy_write && vector_write))
+        else $error("look delay copy meets a vector write");
     end
   end
 
@@ -598,6 +631,14 @@ module nsb_solver (
       end else if (read_request && read_memory == 2'(m)) begin
         memory_cs[m] <= 1'b1;
         memory_address[m] <= {pilot, read_offset};
+      end else if (m != 0 && vector_write) begin
+        memory_cs[m] <= 1'b1;
+        memory_we[m] <= 1'b1;
+        memory_address[m] <= vector_write_address;
+        memory_wdata[m] <= 32'($signed(m == 1 ? vector_write_re : vector_write_im));
+      end else if (m != 0 && vector_read[m == 2]) begin
+        memory_cs[m] <= 1'b1;
+        memory_address[m] <= vector_read_address[m == 2];
       end else if (m != 0 && look_read && look_memory == 1'(m - 1)) begin
         memory_cs[m] <= 1'b1;
         memory_address[m] <= look_address(look_read_index);
@@ -720,90 +761,138 @@ module nsb_solver (
     end
   end
 
-  // substitution walkers: the lead one runs LEAD clocks ahead and fetches the steering vectors
+  // substitution walks: a group gives one clock to each beam, and a fifth clock when the next group's factor word
+  // shares u_factor1 or u_factor2 with the vectors, so that it can be read there; the lead walk runs
+  // SRAM_LATENCY clocks ahead and reads and writes the vectors
+  function automatic logic [2:0] terms_of(input logic backward, input logic [2:0] k);
+    return backward ? 3'd7 - k : k;
+  endfunction
+
+  function automatic logic is_term(input logic backward, input logic [2:0] k, input logic [3:0] group);
+    return group != 4'd0 && group <= {1'b0, terms_of(backward, k)};
+  endfunction
+
+  // forward terms run j = 0 .. k - 1, backward terms j = 7 down to k + 1, so the newest vector element comes last
+  function automatic logic [2:0] term_element(input logic backward, input logic [3:0] group);
+    return backward ? 3'(4'd8 - group) : 3'(group - 4'd1);
+  endfunction
+
+  function automatic logic long_group(input logic backward, input logic [2:0] k, input logic [3:0] group);
+    if (backward) begin
+      return 5'(group) + 5'(k) <= 5'd6 && k != 3'd0 && k != 3'd3 && k != 3'd6;
+    end
+    return group < 4'(k) && group != 4'd0 && group != 4'd3 && group != 4'd6;
+  endfunction
+
+  // the element produced last is taken from row_re/row_im of its beam and not from memory
+  function automatic logic from_row(input logic backward, input logic [2:0] k, input logic [3:0] group);
+    if (backward) begin
+      return (group == 4'd0 && k == 3'd7) || (is_term(1'b1, k, group) && term_element(1'b1, group) == k + 3'd1);
+    end
+    return (is_term(1'b0, k, group) && term_element(1'b0, group) == k - 3'd1) || group == 4'(k) + 4'd2;
+  endfunction
+
+  // walk state {active, backward, k, group, clock in group}
+  function automatic logic [11:0] walk_next(input logic [11:0] state);
+    logic       active;
+    logic       backward;
+    logic [2:0] k;
+    logic [3:0] group;
+    logic [2:0] slot;
+    logic [3:0] groups;
+    {active, backward, k, group, slot} = state;
+    groups = backward ? 4'd9 - 4'(k) : 4'(k) + 4'd3;
+    if (slot != (long_group(backward, k, group) ? 3'd4 : 3'd3)) begin
+      slot = slot + 3'd1;
+    end else begin
+      slot = '0;
+      group = group + 4'd1;
+      if (group == groups) begin
+        group = '0;
+        if (!backward) begin
+          if (k == 3'd7) begin
+            backward = 1'b1;
+          end else begin
+            k = k + 3'd1;
+          end
+        end else begin
+          if (k == 3'd0) begin
+            active = 1'b0;
+          end
+          k = k - 3'd1;
+        end
+      end
+    end
+    return {active, backward, k, group, slot};
+  endfunction
+
   logic       walk_active;
   logic       walk_backward;
   logic [2:0] walk_k;
   logic [3:0] walk_group;
+  logic [2:0] walk_slot;
   logic [1:0] walk_beam;
-  logic [3:0] walk_groups;
   logic [2:0] walk_macs;
+  logic       walk_long;
+  logic       walk_row;
   logic       lead_active;
   logic       lead_backward;
   logic [2:0] lead_k;
   logic [3:0] lead_group;
-  logic [1:0] lead_beam;
-  logic [3:0] lead_groups;
+  logic [2:0] lead_slot;
+  logic       lead_issue;
+  logic       lead_term;
+  logic [2:0] lead_element;
 
-  assign walk_macs = walk_backward ? 3'd7 - walk_k : walk_k;
-  assign walk_groups = walk_backward ? 4'd9 - {1'b0, walk_k} : {1'b0, walk_k} + 4'd3;
-  assign lead_groups = lead_backward ? 4'd9 - {1'b0, lead_k} : {1'b0, lead_k} + 4'd3;
+  assign walk_beam = walk_slot[1:0];
+  assign walk_macs = terms_of(walk_backward, walk_k);
+  assign walk_long = long_group(walk_backward, walk_k, walk_group);
+  assign walk_row = from_row(walk_backward, walk_k, walk_group);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      walk_active <= 1'b0;
-      walk_backward <= 1'b0;
-      walk_k <= '0;
-      walk_group <= '0;
-      walk_beam <= '0;
+      {walk_active, walk_backward, walk_k, walk_group, walk_slot} <= '0;
     end else if (solving && step == 11'(FORWARD_START - 1)) begin
-      walk_active <= 1'b1;
-      walk_backward <= 1'b0;
-      walk_k <= '0;
-      walk_group <= '0;
-      walk_beam <= '0;
+      {walk_active, walk_backward, walk_k, walk_group, walk_slot} <= {1'b1, 11'd0};
     end else if (walk_active) begin
-      walk_beam <= walk_beam + 2'd1;
-      if (walk_beam == 2'd3) begin
-        walk_group <= walk_group + 4'd1;
-        if (walk_group == walk_groups - 4'd1) begin
-          walk_group <= '0;
-          if (!walk_backward) begin
-            if (walk_k == 3'd7) begin
-              walk_backward <= 1'b1;
-            end else begin
-              walk_k <= walk_k + 3'd1;
-            end
-          end else begin
-            walk_k <= walk_k - 3'd1;
-            if (walk_k == 3'd0) begin
-              walk_active <= 1'b0;
-            end
-          end
-        end
-      end
+      {walk_active, walk_backward, walk_k, walk_group, walk_slot} <=
+        walk_next({walk_active, walk_backward, walk_k, walk_group, walk_slot});
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      lead_active <= 1'b0;
-      lead_backward <= 1'b0;
-      lead_k <= '0;
-      lead_group <= '0;
-      lead_beam <= '0;
-    end else if (solving && step == 11'(FORWARD_START - LEAD - 1)) begin
-      lead_active <= 1'b1;
-      lead_backward <= 1'b0;
-      lead_k <= '0;
-      lead_group <= '0;
-      lead_beam <= '0;
+      {lead_active, lead_backward, lead_k, lead_group, lead_slot} <= '0;
+    end else if (solving && step == 11'(FORWARD_START - SRAM_LATENCY - 1)) begin
+      {lead_active, lead_backward, lead_k, lead_group, lead_slot} <= {1'b1, 11'd0};
     end else if (lead_active) begin
-      lead_beam <= lead_beam + 2'd1;
-      if (lead_beam == 2'd3) begin
-        lead_group <= lead_group + 4'd1;
-        if (lead_group == lead_groups - 4'd1) begin
-          lead_group <= '0;
-          lead_k <= lead_k + 3'd1;
-          if (lead_k == 3'd7) begin
-            lead_active <= 1'b0;
-          end
-        end
-      end
+      {lead_active, lead_backward, lead_k, lead_group, lead_slot} <=
+        walk_next({lead_active, lead_backward, lead_k, lead_group, lead_slot});
     end
   end
 
-  // factor reads of the substitution, one group ahead
+  // vector writes of the element produced last and of the steering vectors
+  assign lead_issue = lead_active && lead_slot != 3'd4;
+  assign lead_term = is_term(lead_backward, lead_k, lead_group);
+  assign lead_element = lead_group == 4'd0 ? lead_k : term_element(lead_backward, lead_group);
+
+  always_comb begin
+    vector_write = 1'b0;
+    vector_write_address = vector_address(lead_slot[1:0], lead_element);
+    vector_write_re = row_re[lead_slot[1:0]][23:0];
+    vector_write_im = row_im[lead_slot[1:0]][23:0];
+    if (lead_issue && lead_term && from_row(lead_backward, lead_k, lead_group)) begin
+      vector_write = 1'b1;
+    end
+    if (result_valid && result_kind == TAG_STEER) begin
+      vector_write = 1'b1;
+      vector_write_address = vector_address(result_tag[4:3], result_tag[2:0]);
+      vector_write_re = result_x[23:0];
+      vector_write_im = result_y[23:0];
+    end
+  end
+
+  // factor reads of the substitution, one group ahead, three clocks before the group's last clock
   logic       walk_read;
   logic [2:0] walk_read_j;
   logic [3:0] next_group;
@@ -811,8 +900,8 @@ module nsb_solver (
   assign next_group = walk_group + 4'd1;
 
   always_comb begin
-    walk_read = walk_active && walk_beam == 2'd0 && next_group >= 4'd1 && next_group <= {1'b0, walk_macs};
-    walk_read_j = walk_backward ? walk_k + 3'(next_group) : 3'(next_group - 4'd1);
+    walk_read = walk_active && walk_slot == (walk_long ? 3'd1 : 3'd0) && is_term(walk_backward, walk_k, next_group);
+    walk_read_j = term_element(walk_backward, next_group);
   end
 
   always_comb begin
@@ -847,7 +936,7 @@ module nsb_solver (
   logic [3:0]         operand_u_exponent;
 
   always_ff @(posedge gclk) begin
-    if (walk_active && walk_beam == 2'd3) begin
+    if (walk_active && walk_slot == (walk_long ? 3'd4 : 3'd3)) begin
       operand_u_re <= $signed(factor_word[13:0]);
       operand_u_im <= $signed(factor_word[27:14]);
       operand_u_exponent <= factor_word[31:28];
@@ -911,6 +1000,30 @@ module nsb_solver (
   assign convert_theta = 5'((convert_time - 7'd7) >> 1);
   assign convert_delay = 5'((convert_time - 7'd14) >> 1);
 
+  // vector reads of the walk and of the conversion
+  logic [4:0] convert_re_index;
+  logic [4:0] convert_im_index;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      vector_read[m] = 1'b0;
+      vector_read_address[m] = vector_address(lead_slot[1:0], lead_element);
+      if (lead_issue && (lead_group == 4'd0 || lead_term) && !from_row(lead_backward, lead_k, lead_group)) begin
+        vector_read[m] = 1'b1;
+      end
+    end
+    convert_re_index = 5'((convert_time + 7'd3) >> 1);
+    convert_im_index = 5'((convert_time + 7'd4) >> 1);
+    if (convert_active && convert_time[0] && convert_time >= 7'd5 && convert_time <= 7'd61) begin
+      vector_read[0] = 1'b1;
+      vector_read_address[0] = vector_address(convert_re_index[1:0], convert_re_index[4:2]);
+    end
+    if (convert_active && !convert_time[0] && convert_time >= 7'd4 && convert_time <= 7'd60) begin
+      vector_read[1] = 1'b1;
+      vector_read_address[1] = vector_address(convert_im_index[1:0], convert_im_index[4:2]);
+    end
+  end
+
   // init sequence
   logic [2:0] init_block;
   logic [5:0] init_time;
@@ -934,6 +1047,39 @@ module nsb_solver (
   end
 
   assign look_load = copy_write || ((solving || reinit_wait) && look_changed && step < 11'd2);
+
+  // steering vectors, four in each of the columns STEER_FIRST to STEER_FIRST + 7 of the update, issued to the
+  // cordic at column clocks 2, 4, 6 and 8 and read from the look delays five clocks before
+  logic       steer_issue;
+  logic [4:0] steer_index;
+  logic       steer_read;
+  logic [4:0] steer_read_index;
+  logic [3:0] steer_column;
+
+  always_comb begin
+    steer_issue = qr_active && column >= 4'(STEER_FIRST) && column < 4'(STEER_FIRST + 8)
+                  && column_time >= 5'd2 && column_time <= 5'd8 && !column_time[0];
+    steer_column = column - 4'(STEER_FIRST);
+    steer_index = {steer_column[2:0], 2'(column_time[3:1] - 3'd1)};
+    steer_read = 1'b0;
+    steer_read_index = {steer_column[2:0], 1'b1, column_time[1]};
+    if (qr_active && column >= 4'(STEER_FIRST) && column < 4'(STEER_FIRST + 8)
+        && (column_time == 5'd1 || column_time == 5'd3)) begin
+      steer_read = 1'b1;
+    end
+    if (qr_active && column >= 4'(STEER_FIRST - 1) && column < 4'(STEER_FIRST + 7)
+        && (column_time == 5'(COLUMN - 3) || column_time == 5'(COLUMN - 1))) begin
+      steer_read = 1'b1;
+      steer_read_index = {3'(steer_column + 4'd1), 1'b0, column_time == 5'(COLUMN - 1)};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && phase_pending[4]) begin
+      assert (steer_issue && !qr_issue)
+        else $error("steering vector misses its cordic slot");
+    end
+  end
   assign look_next = 5'(step);
 
   always_comb begin
@@ -944,9 +1090,9 @@ module nsb_solver (
       look_read = 1'b1;
       look_read_index = {init_time[1:0], init_block};
     end
-    if (lead_active && !lead_backward && lead_group == 4'd0) begin
+    if (steer_read) begin
       look_read = 1'b1;
-      look_read_index = {lead_beam, lead_k};
+      look_read_index = steer_read_index;
       phase_request = 1'b1;
     end
     if (convert_active && convert_time >= 7'd7 && convert_time[0] && convert_time < 7'd71) begin
@@ -959,19 +1105,37 @@ module nsb_solver (
     end
   end
 
-  // cordic
+  // vector operands: the element produced last from the row registers, the others from memory, where the
+  // conversion reads Q one clock before I and holds it
   logic signed [W-1:0] converted_re;
   logic signed [W-1:0] converted_im;
-  logic signed [23:0]  regfile_re [32];
-  logic signed [23:0]  regfile_im [32];
-  logic [4:0]          regfile_read;
   logic signed [23:0]  read_re;
   logic signed [23:0]  read_im;
+  logic signed [23:0]  held_im;
+  logic signed [23:0]  convert_re;
+  logic signed [23:0]  convert_im;
 
-  assign read_re = regfile_re[regfile_read];
-  assign read_im = regfile_im[regfile_read];
-  assign converted_re = W'((25'(read_re) + 25'sd2) >>> 2);
-  assign converted_im = -W'((25'(read_im) + 25'sd2) >>> 2);
+  always_ff @(posedge gclk) begin
+    held_im <= $signed(memory_rdata[2][23:0]);
+  end
+
+  always_comb begin
+    read_re = $signed(memory_rdata[1][23:0]);
+    read_im = $signed(memory_rdata[2][23:0]);
+    if (walk_row) begin
+      read_re = row_re[walk_beam][23:0];
+      read_im = row_im[walk_beam][23:0];
+    end
+    convert_re = $signed(memory_rdata[1][23:0]);
+    convert_im = held_im;
+    if (convert_time < 7'd8) begin
+      convert_re = row_re[convert_issue[1:0]][23:0];
+      convert_im = row_im[convert_issue[1:0]][23:0];
+    end
+  end
+
+  assign converted_re = W'((25'(convert_re) + 25'sd2) >>> 2);
+  assign converted_im = -W'((25'(convert_im) + 25'sd2) >>> 2);
 
   always_comb begin
     cordic_valid = 1'b0;
@@ -991,7 +1155,7 @@ module nsb_solver (
       cordic_x = W'(1 << 20);
       cordic_y = '0;
       cordic_z = -$signed(theta);
-      cordic_tag = {TAG_STEER, 7'd0};
+      cordic_tag = {TAG_STEER, 2'd0, steer_index};
     end else if (convert_active && !convert_time[0] && convert_time < 7'd64) begin
       cordic_valid = 1'b1;
       cordic_x = converted_re;
@@ -1042,17 +1206,6 @@ module nsb_solver (
   logic               delay_issue;
 
   always_comb begin
-    regfile_read = {walk_beam, walk_k};
-    if (walk_active) begin
-      if (walk_group != 4'd0 && walk_group <= {1'b0, walk_macs}) begin
-        regfile_read = {walk_beam, walk_backward ? walk_k + 3'(walk_group) : 3'(walk_group - 4'd1)};
-      end
-    end else if (convert_active) begin
-      regfile_read = {convert_issue[1:0], convert_issue[4:2]};
-    end
-  end
-
-  always_comb begin
     logic signed [24:0] residual_re;
     logic signed [24:0] residual_im;
     issue_valid = 1'b0;
@@ -1066,20 +1219,14 @@ module nsb_solver (
     issue_b_im = '0;
     residual_re = residual(accumulator_re[walk_beam], reciprocal_shift[walk_k]);
     residual_im = residual(accumulator_im[walk_beam], reciprocal_shift[walk_k]);
-    if (walk_active) begin
+    if (walk_active && walk_slot != 3'd4) begin
       issue_valid = 1'b1;
       if (walk_group == 4'd0) begin
         issue_op = OP_INIT;
         issue_a_re = 18'sd1;
-        if (walk_backward) begin
-          issue_shift = {1'b0, load_exponent};
-          issue_b_re = 25'(read_re);
-          issue_b_im = 25'(read_im);
-        end else begin
-          issue_shift = {1'b0, load_exponent} + 5'd1;
-          issue_b_re = 25'(result_x);
-          issue_b_im = 25'(result_y);
-        end
+        issue_shift = {1'b0, load_exponent} + 5'(!walk_backward);
+        issue_b_re = 25'(read_re);
+        issue_b_im = 25'(read_im);
       end else if (walk_group <= {1'b0, walk_macs}) begin
         issue_op = OP_MAC;
         issue_shift = {1'b0, operand_u_exponent};
@@ -1133,13 +1280,10 @@ module nsb_solver (
   // complex multiplier, conj(a) b, over two stages
   logic        stage1_valid;
   logic        stage2_valid;
-  logic        stage3_valid;
   logic [2:0]  stage1_op;
   logic [2:0]  stage2_op;
-  logic [2:0]  stage3_op;
   logic [1:0]  stage1_beam;
   logic [1:0]  stage2_beam;
-  logic [1:0]  stage3_beam;
   logic [2:0]  stage1_k;
   logic [2:0]  stage2_k;
   logic [2:0]  stage3_k;
@@ -1152,8 +1296,6 @@ module nsb_solver (
   logic signed [24:0] operand_b_im;
   logic signed [31:0] partial_low [4];
   logic signed [30:0] partial_high [4];
-  logic signed [44:0] product_re;
-  logic signed [44:0] product_im;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -1221,10 +1363,6 @@ module nsb_solver (
         OP_MAC: begin
           accumulator_re[stage3_beam] <= accumulator_re[stage3_beam] - shifted_re;
           accumulator_im[stage3_beam] <= accumulator_im[stage3_beam] - shifted_im;
-        end
-        OP_SCALE: begin
-          regfile_re[{stage3_beam, stage3_k}] <= round_row(product_re);
-          regfile_im[{stage3_beam, stage3_k}] <= round_row(product_im);
         end
         OP_NORM: begin
           norm[stage3_beam] <= norm[stage3_beam] + 46'(product_re);

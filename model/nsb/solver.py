@@ -86,7 +86,7 @@ def load_exponent(load_init):
 
 
 class Solver:
-    SOLVE_CLOCKS = 956
+    SOLVE_CLOCKS = 988
 
     def __init__(self):
         self.cordic = Cordic()

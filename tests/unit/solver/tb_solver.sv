@@ -2,7 +2,7 @@ module tb_solver;
 
   localparam int SLOTS = 21;
   localparam int REINIT_SLOT = 18;
-  localparam int SOLVE_CLOCKS = 956;
+  localparam int SOLVE_CLOCKS = 988;
   localparam int MAX_WRITES = 4096;
 
   logic clk_core = 1'b0;
