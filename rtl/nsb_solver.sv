@@ -40,6 +40,7 @@ module nsb_solver (
   // schedule of a solve, in clocks after the slot_start clock minus one
   localparam int SOLVE_CLOCKS = 988;
   localparam int SRAM_LATENCY = 3;
+  localparam int SCALE_LATENCY = 4;
   localparam int QR_START = 24;
   localparam int COLUMN = 29;
   localparam int FORWARD_START = 490;
@@ -71,6 +72,7 @@ module nsb_solver (
   localparam logic [2:0] OP_NORM = 3'd3;
   localparam logic [2:0] OP_GAIN = 3'd4;
   localparam logic [2:0] OP_DELAY = 3'd5;
+  localparam logic [2:0] OP_FORGET = 3'd6;
 
   // divider uses
   localparam logic [1:0] DIVIDE_RECIPROCAL = 2'd0;
@@ -175,6 +177,16 @@ module nsb_solver (
       return 16'hFFFF;
     end
     return 16'(rounded);
+  endfunction
+
+  // forgetting product of an entry with exponent E, returned to the update's 4 fraction bits
+  function automatic logic signed [31:0] scale(input logic signed [44:0] value, input logic [3:0] exponent);
+    logic [3:0] n;
+    if (exponent >= 4'd12) begin
+      return 32'(value);
+    end
+    n = 4'd12 - exponent;
+    return 32'((value + (45'sd1 <<< (n - 4'd1))) >>> n);
   endfunction
 
   function automatic logic [3:0] row_base(input logic [2:0] k);
@@ -314,6 +326,7 @@ module nsb_solver (
   logic [2:0]   words_requested;
   logic [2:0]   words_received;
   logic [159:0] snapshot;
+  logic [159:0] snapshot_next;
 
   assign snap_rd_req = solving && step < 11'(QR_START) && words_requested != 3'd5;
   assign snap_rd_word = words_requested;
@@ -333,12 +346,6 @@ module nsb_solver (
       if (solving && snap_rd_valid) begin
         words_received <= words_received + 3'd1;
       end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (solving && snap_rd_valid) begin
-      snapshot <= {snap_rd_data, snapshot[159:32]};
     end
   end
 
@@ -413,11 +420,26 @@ module nsb_solver (
   logic signed [W-1:0] scaled_im;
   logic signed [W-1:0] held_real;
 
+  // the snapshot words shift through the low ten bits of the row registers, I of element e in row_re[e] and
+  // Q in row_im[e]
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      snapshot[20*e+:10] = row_re[e][9:0];
+      snapshot[20*e+10+:10] = row_im[e][9:0];
+    end
+    snapshot_next = {snap_rd_data, snapshot[159:32]};
+  end
+
   always_ff @(posedge gclk) begin
     if (solving && step == 11'(QR_START - 1)) begin
       for (int e = 0; e < 8; e++) begin
         row_re[e] <= W'($signed(snapshot[20*e+:10])) <<< 13;
         row_im[e] <= -(W'($signed(snapshot[20*e+10+:10])) <<< 13);
+      end
+    end else if (solving && snap_rd_valid) begin
+      for (int e = 0; e < 8; e++) begin
+        row_re[e][9:0] <= snapshot_next[20*e+:10];
+        row_im[e][9:0] <= snapshot_next[20*e+10+:10];
       end
     end else if (qr_active && column == 4'd7 && column_time == 5'(COLUMN - 1)) begin
       for (int e = 0; e < 8; e++) begin
@@ -646,44 +668,38 @@ module nsb_solver (
     end
   end
 
-  // factor reads of the update, scaled by the forgetting factor
+  // factor reads of the update, scaled by the forgetting factor in the complex multiplier
+  localparam int QR_READ = 12 - SRAM_LATENCY - SCALE_LATENCY;
+
   logic       qr_read;
   logic [3:0] qr_read_step;
 
   always_comb begin
     qr_read = 1'b0;
     qr_read_step = '0;
-    if (qr_active && column_time >= 5'(12 - SRAM_LATENCY - 2) && column_time[0] == 1'(12 - SRAM_LATENCY - 2)) begin
-      qr_read_step = 4'((column_time - 5'(12 - SRAM_LATENCY - 2)) >> 1);
+    if (qr_active && column_time >= 5'(QR_READ) && column_time[0] == 1'(QR_READ)) begin
+      qr_read_step = 4'((column_time - 5'(QR_READ)) >> 1);
       qr_read = qr_read_step <= {1'b0, followers};
     end
   end
 
   logic [31:0]        factor_word;
   logic [16:0]        forget_factor;
-  logic signed [31:0] forget_re;
-  logic signed [31:0] forget_im;
-  logic [3:0]         forget_exponent;
-  logic [3:0]         forget_shift;
-  logic               forget_valid;
   logic               read_pending [SRAM_LATENCY];
   logic [1:0]         read_source [SRAM_LATENCY];
 
   assign forget_factor = loading_pass ? 17'h10000 : {1'b0, forget};
-  assign forget_shift = 4'd12 - forget_exponent;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < SRAM_LATENCY; i++) begin
         read_pending[i] <= 1'b0;
       end
-      forget_valid <= 1'b0;
     end else begin
       read_pending[0] <= qr_read;
       for (int i = 1; i < SRAM_LATENCY; i++) begin
         read_pending[i] <= read_pending[i-1];
       end
-      forget_valid <= read_pending[SRAM_LATENCY-1];
     end
   end
 
@@ -707,18 +723,6 @@ module nsb_solver (
   end
 
   assign look_word = look_source[SRAM_LATENCY-1] ? memory_rdata[2] : memory_rdata[1];
-
-  always_ff @(posedge gclk) begin
-    if (read_pending[SRAM_LATENCY-1]) begin
-      forget_re <= $signed(factor_word[13:0]) * $signed({1'b0, forget_factor});
-      forget_im <= $signed(factor_word[27:14]) * $signed({1'b0, forget_factor});
-      forget_exponent <= factor_word[31:28];
-    end
-    if (forget_valid) begin
-      scaled_re <= W'(forget_exponent >= 4'd12 ? forget_re : (forget_re + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
-      scaled_im <= W'(forget_exponent >= 4'd12 ? forget_im : (forget_im + (32'sd1 <<< (forget_shift - 4'd1))) >>> forget_shift);
-    end
-  end
 
   // write-back of rotated factor entries
   logic               back_valid;
@@ -1259,6 +1263,13 @@ module nsb_solver (
       issue_a_re = difference;
       issue_b_re = 25'({1'b0, pilot_period[31:16]});
       issue_b_im = 25'({1'b0, pilot_period[15:0]});
+    end else if (read_pending[SRAM_LATENCY-1]) begin
+      issue_valid = 1'b1;
+      issue_op = OP_FORGET;
+      issue_shift = {1'b0, factor_word[31:28]};
+      issue_a_re = 18'({1'b0, forget_factor});
+      issue_b_re = 25'($signed(factor_word[13:0]));
+      issue_b_im = 25'($signed(factor_word[27:14]));
     end
   end
 
@@ -1373,6 +1384,10 @@ module nsb_solver (
         OP_DELAY: begin
           delay_step <= 32'(((53'(product_re) <<< 16) + 53'(product_im) + 53'sd131072) >>> 18);
           delay_beam <= stage3_beam;
+        end
+        OP_FORGET: begin
+          scaled_re <= W'(scale(product_re, stage3_shift[3:0]));
+          scaled_im <= W'(scale(product_im, stage3_shift[3:0]));
         end
         default: begin
         end
