@@ -26,7 +26,7 @@ module nsb_beam #(
   output logic [7:0]   scan_out
 );
 
-  localparam int PHASE_LATENCY = 7;
+  localparam int PHASE_LATENCY = 6;
 
   // bin_pilot and scan_mode are not used by the partition
   assign scan_out = '0;

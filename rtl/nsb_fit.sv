@@ -298,31 +298,7 @@ module nsb_fit (
     w1_value <= value;
   end
 
-  // w2: first and second differences with 5 fraction bits
-  logic signed [31:0] first_exact;
-  logic signed [31:0] w2_first;
-  logic signed [25:0] w2_second;
-  logic [31:0] w2_value;
-
-  assign first_exact = (32'(w1_slope) <<< 6) - 32'(15) * 32'(w1_curvature);
-
-  always_ff @(posedge fit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      w2_tag <= '0;
-    end else if (pilot_done) begin
-      w2_tag <= '0;
-    end else begin
-      w2_tag <= w1_tag;
-    end
-  end
-
-  always_ff @(posedge fit_clk) begin
-    w2_value <= w1_value;
-    w2_first <= (first_exact + 32'sd16) >>> 5;
-    w2_second <= (26'(w1_curvature) + 26'sd8) >>> 4;
-  end
-
-  // saturate and pack
+  // w2: first and second differences with 5 fraction bits, saturated to the fields of the word's quantity
   function automatic logic [31:0] clip(input logic signed [31:0] x, input int bits);
     logic signed [31:0] high;
     logic signed [31:0] low;
@@ -337,20 +313,42 @@ module nsb_fit (
     return x;
   endfunction
 
-  logic [31:0] gain_first;
-  logic [31:0] gain_second;
-  logic [31:0] delay_first;
-  logic [31:0] delay_second;
+  logic signed [31:0] first_exact;
+  logic signed [31:0] first_rounded;
+  logic signed [31:0] second_rounded;
+  logic [19:0] w2_first;
+  logic [16:0] w2_second;
+  logic [31:0] w2_value;
 
-  assign gain_first = clip(w2_first, 20);
-  assign gain_second = clip(32'(w2_second), 17);
-  assign delay_first = clip(w2_first, 18);
-  assign delay_second = clip(32'(w2_second), 14);
+  assign first_exact = (32'(w1_slope) <<< 6) - 32'(15) * 32'(w1_curvature);
+  assign first_rounded = (first_exact + 32'sd16) >>> 5;
+  assign second_rounded = 32'((26'(w1_curvature) + 26'sd8) >>> 4);
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w2_tag <= '0;
+    end else if (pilot_done) begin
+      w2_tag <= '0;
+    end else begin
+      w2_tag <= w1_tag;
+    end
+  end
+
+  always_ff @(posedge fit_clk) begin
+    w2_value <= w1_value;
+    if (w1_tag.quantity) begin
+      w2_first <= 20'(clip(first_rounded, 18));
+      w2_second <= 17'(clip(second_rounded, 14));
+    end else begin
+      w2_first <= 20'(clip(first_rounded, 20));
+      w2_second <= 17'(clip(second_rounded, 17));
+    end
+  end
 
   // the bank's input register takes the packed word
   assign write = w2_tag.valid;
   assign write_address = {w2_tag.segment, w2_tag.element, w2_tag.quantity};
-  assign write_data = w2_tag.quantity ? {delay_second[13:0], delay_first[17:0], w2_value}
-                                      : {10'd0, gain_second[16:0], gain_first[19:0], w2_value[16:0]};
+  assign write_data = w2_tag.quantity ? {w2_second[13:0], w2_first[17:0], w2_value}
+                                      : {10'd0, w2_second, w2_first, w2_value[16:0]};
 
 endmodule

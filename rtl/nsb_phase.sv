@@ -7,47 +7,61 @@ module nsb_phase (
 );
 
   localparam int STEPS = 12;
-  localparam int STAGES = 6;
-  localparam int PER_STAGE = STEPS / STAGES;
-  localparam logic [15:0] PRODUCT_BIAS = 16'd4;
+  localparam int STAGES = 5;
+  localparam int COUNT [STAGES] = '{3, 2, 2, 2, 3};
+  localparam int FIRSTS [STAGES] = '{0, 3, 5, 7, 9};
+  localparam logic [15:0] PRODUCT_BIAS = 16'd3;
   localparam logic [17:0] ATAN [STEPS] = '{
     18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303,
     18'd652, 18'd326, 18'd163, 18'd81, 18'd41, 18'd20
   };
 
-  // bits 31 to 16 of frequency times delay, from the partial products at or above bit 16 alone, in two
-  // halves of the frequency; the bias stands in for the mean of the partial products left out
-  logic [15:0] low_sum;
-  logic [15:0] high_sum;
-  logic [15:0] product_low;
-  logic [15:0] product_high;
+  // bits 31 to 16 of frequency times delay, from radix-4 digits of the frequency, each selecting 0 to 2
+  // times the delay; a row keeps only its bits 31 to 16, negative rows are inverted there, and the bias
+  // stands in for the mean of what is left out
+  logic [15:0] product_sum;
+  logic [15:0] phase;
   logic [16:0] gain1;
+  logic [18:0] frequency_extended;
+
+  assign frequency_extended = {2'b00, frequency};
 
   always_comb begin
-    low_sum = '0;
-    high_sum = '0;
-    for (int i = 0; i < 9; i++) begin
-      low_sum = low_sum + (frequency[i] ? delay[31 - i -: 16] : 16'd0);
-    end
-    for (int i = 9; i < 17; i++) begin
-      high_sum = high_sum + (frequency[i] ? delay[31 - i -: 16] : 16'd0);
+    logic [1:0]  magnitude;
+    logic        negative;
+    logic [2:0]  bits;
+    logic [31:0] multiple;
+    logic [63:0] shifted;
+    product_sum = PRODUCT_BIAS;
+    for (int j = 0; j < 9; j++) begin
+      bits = {frequency_extended[2 * j + 1], frequency_extended[2 * j], (j == 0) ? 1'b0 : frequency_extended[2 * j - 1]};
+      case (bits)
+        3'b000, 3'b111: magnitude = 2'd0;
+        3'b011, 3'b100: magnitude = 2'd2;
+        default: magnitude = 2'd1;
+      endcase
+      negative = bits[2] & (magnitude != 2'd0);
+      case (magnitude)
+        2'd1: multiple = delay;
+        2'd2: multiple = delay << 1;
+        default: multiple = '0;
+      endcase
+      shifted = 64'(multiple) << (2 * j);
+      product_sum = product_sum + (negative ? ~shifted[31:16] : shifted[31:16]);
     end
   end
 
   always_ff @(posedge clk) begin
-    product_low <= low_sum;
-    product_high <= high_sum;
+    phase <= product_sum;
     gain1 <= gain;
   end
 
   // phase, folded by half a turn when it lies between a quarter and three quarters of a turn, so that the
   // micro-rotations cover the rest
-  logic [15:0]        phase;
   logic               fold;
   logic signed [17:0] x0;
   logic signed [17:0] z0;
 
-  assign phase = product_low + product_high + PRODUCT_BIAS;
   assign fold = phase[15] ^ phase[14];
   assign x0 = fold ? -18'(gain1) : 18'(gain1);
   assign z0 = 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
@@ -56,8 +70,9 @@ module nsb_phase (
   // g exp(-j 2 pi phase); the first stage follows the fold in the same clock, and the remaining angle
   // loses three bits a stage
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    localparam int FIRST = PER_STAGE * stage;
-    localparam int ANGLE_IN = 18 - PER_STAGE * stage;
+    localparam int PER_STAGE = COUNT[stage];
+    localparam int FIRST = FIRSTS[stage];
+    localparam int ANGLE_IN = 18 - FIRST;
     localparam int ANGLE_OUT = ANGLE_IN - PER_STAGE;
     logic signed [17:0]          x_in;
     logic signed [17:0]          y_in;

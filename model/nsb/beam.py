@@ -31,11 +31,12 @@ ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20]
 CORDIC_WIDTH = 18
 GAIN_LIMIT = 79580
 
-# phase product: the partial products below bit 16 are left out, and PRODUCT_BIAS of 4 phase LSB stands
-# in for their mean of 3.75
+# phase product: radix-4 digits of the 17-bit frequency select 0, 1 or 2 times the delay, each row keeps its
+# bits 31 to 16 (inverted for a negative digit), and PRODUCT_BIAS of 3 phase LSB stands in for the mean
+# of what is left out
 FREQUENCY_BITS = 17
-PRODUCT_CUT = 16
-PRODUCT_BIAS = 4 << PRODUCT_CUT
+FREQUENCY_DIGITS = 9
+PRODUCT_BIAS = 3
 
 WEIGHT_FRACTION = 14
 OUTPUT_SHIFT = 8
@@ -44,7 +45,11 @@ LAST_SEGMENT_METHODS = ("linear", "virtual", "quadratic")
 
 # clocks, from the RTL (checked by the partition's unit testbench)
 FIT_CLOCKS = 297
-WRAP_LEAD = 39
+WRAP_LEAD = 38
+
+# after an alignment fault, a start of frame that arrives fewer than REFILL clocks after the bin that
+# faulted is ignored while the weights refill
+REFILL = 29
 
 
 def signed(value, bits):
@@ -130,12 +135,14 @@ def delay_word(value, a, c):
 
 
 def phase_of(frequency, delay):
-    """Bits 31 to 16 of frequency times delay, from the partial products at or above column PRODUCT_CUT."""
+    """Bits 31 to 16 of frequency times delay, from the rows of the frequency's radix-4 digits."""
     total = PRODUCT_BIAS
-    for i in range(FREQUENCY_BITS):
-        if frequency >> i & 1:
-            total += ((delay << i) & MASK32) >> PRODUCT_CUT << PRODUCT_CUT
-    return (total & MASK32) >> 16
+    for j in range(FREQUENCY_DIGITS):
+        low = (frequency >> (2 * j - 1)) & 1 if j else 0
+        digit = -2 * ((frequency >> (2 * j + 1)) & 1) + ((frequency >> (2 * j)) & 1) + low
+        row = ((((abs(digit) * delay) & MASK32) << (2 * j)) >> 16) & 0xFFFF
+        total += row ^ 0xFFFF if digit < 0 else row
+    return total & 0xFFFF
 
 
 def rotate(gain, phase):
@@ -217,7 +224,7 @@ class Beam:
         values = self.evaluate(bank)
         result = []
         for k in range(BINS):
-            frequency = ((carrier_bin & 0x1FFFF) + k) & 0x1FFFF
+            frequency = (carrier_bin + k) & ((1 << FREQUENCY_BITS) - 1)
             result.append([(gain, phase_of(frequency, delay)) for gain, delay in values[k]])
         return result
 

@@ -72,6 +72,21 @@ def test_rotation_range():
     assert largest < 1 << (beam.CORDIC_WIDTH - 1)
 
 
+def test_phase_product():
+    """The digit rows' bits 31 to 16 with the bias stay within 4 phase LSB of the exact product, centred."""
+    rng = random.Random(4)
+    errors = []
+    for _ in range(20000):
+        frequency = rng.randrange(4096, 1 << beam.FREQUENCY_BITS)
+        delay = rng.randrange(1 << 32)
+        exact = ((frequency * delay) & beam.MASK32) / 2 ** 16
+        errors.append((beam.phase_of(frequency, delay) - exact + 2 ** 15) % 2 ** 16 - 2 ** 15)
+    mean = sum(errors) / len(errors)
+    print(f"phase product: error {min(errors):.2f} to {max(errors):.2f} LSB, mean {mean:.2f}")
+    assert max(abs(e) for e in errors) <= 4
+    assert abs(mean) < 0.2
+
+
 def test_look_direction_gain():
     """Conventional weights pass a plane wave from the look direction at 64 times its amplitude."""
     rng = random.Random(2)

@@ -92,15 +92,21 @@ def main():
     # frames: 256 bins two clocks apart, frame 7 cut short at bin 200
     starts = []
     frame_bins = []
+    # frames 7 and 11 are cut short, so the starts of frames 8 and 12 fault; frame 8 has a second start of
+    # frame at bin 14, one clock inside the refill, and frame 12 is only its faulting bin, with frame 13 at
+    # the first clock after the refill
+    lengths = [256] * FRAMES
+    lengths[7] = 200
+    lengths[11] = 200
+    lengths[12] = 1
     cycle = FIRST_SOF
     for f in range(FRAMES):
-        length = 200 if f == 7 else 256
         starts.append(cycle)
         samples = [[(rng.randrange(-512, 512), rng.randrange(-512, 512)) for _ in range(8)] for _ in range(256)]
         frame_bins.append(samples)
-        for k in range(length):
-            stim.bin(cycle + 2 * k, int(k == 0), samples[k])
-        cycle += 2 * length
+        for k in range(lengths[f]):
+            stim.bin(cycle + 2 * k, int(k == 0 or (f == 8 and 2 * k == beam.REFILL - 1)), samples[k])
+        cycle += beam.REFILL if f == 12 else 2 * lengths[f]
 
     # a solve of pilot 5 in frame 2, a carrier change in frame 4, an overrun in frame 5
     cycle = starts[2] + 20
@@ -138,17 +144,15 @@ def main():
                 bank = candidate
         return bank, stim.rows[cycle]["carrier"]
 
-    # expected outputs: the short frame 7 faults at the early start of frame 8, which is then not output
-    fault_cycle = starts[8]
+    # expected outputs: frames 8 and 12 are not output, and frames 9 and 13 follow the restarts
     expected = []
     for f in range(FRAMES):
-        if f == 8:
+        if f in (8, 12):
             continue
-        wrap = fault_cycle + 2 + RESTART_TO_WRAP if f == 9 else starts[f] - WRAP_LEAD
+        wrap = starts[f - 1] + 2 + RESTART_TO_WRAP if f in (9, 13) else starts[f] - WRAP_LEAD
         bank, carrier = decision(wrap)
         outputs = model.frame(bank, carrier, frame_bins[f])
-        length = 200 if f == 7 else 256
-        for k in range(length):
+        for k in range(lengths[f]):
             i, q = outputs[k]
             expected.append((starts[f] + 2 * k, int(k == 0), ((q & 0xFFFF) << 16) | (i & 0xFFFF)))
 
