@@ -460,9 +460,9 @@ A solve writes the 16 words of its pilot, preceded by the 16 periods when its co
 Fit and banks
 ~~~~~~~~~~~~~
 
-After each ``pilot_done`` the partition unwraps the delays of pilots 1 to 15 of every element, each onto the branch within half a period of its lower neighbour, fits the quadratics and rewrites its inactive bank. The fit ends between 256 and 400 clocks after ``pilot_done``, which leaves more than 100 clocks to the specification's bound of 512, and the weight generator runs at most 64 clocks ahead of the data. The unwrap moves a delay by one period at most, so a step of more than one and a half periods between neighbouring pilots stays partly wrapped. A bank becomes active at the first wrap of the weight generator from bin 255 to bin 0 after its fit has ended. With a bin every two clocks, that wrap comes 39 clocks before the ``bin_valid`` of the frame's bin 0. A ``pilot_done`` that arrives while a fit runs restarts the fit and sets the fit overrun bit, and no incomplete bank is ever used.
+After each ``pilot_done`` the partition unwraps the delays of pilots 1 to 15 of every element, each onto the branch within half a period of its lower neighbour, fits the quadratics and rewrites its inactive bank. The fit ends between 256 and 400 clocks after ``pilot_done``, which leaves more than 100 clocks to the specification's bound of 512, and the weight generator runs at most 64 clocks ahead of the data. The unwrap moves a delay by one period at most, so a step of more than one and a half periods between neighbouring pilots stays partly wrapped. A bank becomes active at the first wrap of the weight generator from bin 255 to bin 0 after its fit has ended. With a bin every two clocks, that wrap comes 38 clocks before the ``bin_valid`` of the frame's bin 0. A ``pilot_done`` that arrives while a fit runs restarts the fit and sets the fit overrun bit, and no incomplete bank is ever used.
 
 Alignment
 ~~~~~~~~~
 
-The weight generator runs ahead of the data and holds the weights of the next bins. A bin with ``bin_sof`` must meet the generator's bin 0, and a bin without it must meet any other bin. Otherwise the partition sets its alignment fault, restarts the generator at bin 0 and outputs nothing until the next bin that has ``bin_sof``. The restart refills the weights, and a bin with ``bin_sof`` that arrives fewer than 30 clocks after the bin that faulted is ignored, so the output then resumes at the start of frame after it. The same holds after a weight underrun. After a reset the partition outputs nothing until a bank is active and a start of frame has met bin 0. Until a bank is in use every bin is ignored without a fault. The carrier frequency is taken from ``carrier_bin`` at each wrap.
+The weight generator runs ahead of the data and holds the weights of the next bins. A bin with ``bin_sof`` must meet the generator's bin 0, and a bin without it must meet any other bin. Otherwise the partition sets its alignment fault, restarts the generator at bin 0 and outputs nothing until the next bin that has ``bin_sof``. The restart refills the weights, and a bin with ``bin_sof`` that arrives fewer than 29 clocks after the bin that faulted is ignored, so the output then resumes at the start of frame after it. The same holds after a weight underrun. After a reset the partition outputs nothing until a bank is active and a start of frame has met bin 0. Until a bank is in use every bin is ignored without a fault. The carrier frequency is taken from ``carrier_bin`` at each wrap.

@@ -6,6 +6,8 @@ register file shows "after edge n" is seen by a read beat taken at edge n.
 
 from dataclasses import dataclass, field
 
+from model.nsb.beam import REFILL
+
 BINS = 256
 PILOT_SPACING = 16
 PILOTS = 16
@@ -33,10 +35,6 @@ LOOK_COPY_END = LOOK_COPY + 32
 # partitions can align on: the initialization's pilot writes, the fit, the first fetch and the weight
 # pipeline; every bin before it is ignored without a fault
 FIRST_ALIGN = 660
-
-# after an alignment fault the partitions refill their weights, and a start of frame taken fewer than
-# REFILL clocks after the bin that faulted is ignored
-REFILL = 30
 
 CONTROL = 0x0000
 STATUS = 0x0001
