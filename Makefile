@@ -8,7 +8,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 
-.PHONY: all grade synth place global-route abstract pictures check-floorplan ci clean
+.PHONY: all grade synth place global-route route views abstract pictures check-floorplan ci clean
 all: place
 
 # A target's key holds the hash of its inputs and is rewritten only when that changes, so stages rerun on
@@ -24,7 +24,11 @@ $(GRADE): $(call key,$(BUILD)/grade/grade.key,scripts/grade/grade.py)
 
 FLOW := flow/open.tcl flow/settings.tcl
 
-# $(call level_rules,LEVEL,BLACK_BOXES,EXTRA_FLOOR_INPUTS)
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# $(call level_rules,LEVEL,BLACK_BOXES,EXTRA_FLOOR_INPUTS,EXTRA_GDS_INPUTS,EXTRA_LEF_ARGS,EXTRA_GDS_ARGS)
 define level_rules
 $(BUILD)/$(1)/synth.v: $(call key,$(BUILD)/$(1)/synth.key,$(RTL) tools/synth.tcl constraints/$(1).func.sdc) $(GRADE)
 	$$(call synthesize,$(1),$(RTL_LIST),constraints/$(1).func.sdc,$(BUILD)/$(1),$(2))
@@ -47,11 +51,34 @@ $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/4_pdn.odb $(call key,$(BUILD)/$(1)/scan.
 $(BUILD)/$(1)/6_global_place.odb: $(BUILD)/$(1)/5_scan.odb $(call key,$(BUILD)/$(1)/global_place.key,flow/global_place.tcl $(FLOW))
 	$$(call layout,$(1),flow/global_place.tcl,$(BUILD)/$(1)/6_global_place.log)
 
-$(BUILD)/$(1)/7_placed.odb: $(BUILD)/$(1)/6_global_place.odb $(call key,$(BUILD)/$(1)/detail_place.key,flow/detail_place.tcl $(FLOW))
+$(BUILD)/$(1)/6_scan_chains.odb: $(BUILD)/$(1)/6_global_place.odb $(call key,$(BUILD)/$(1)/scan_chains.key,flow/scan_chains.tcl $(FLOW))
+	$$(call layout,$(1),flow/scan_chains.tcl,$(BUILD)/$(1)/6_scan_chains.log)
+
+$(BUILD)/$(1)/7_placed.odb: $(BUILD)/$(1)/6_scan_chains.odb $(call key,$(BUILD)/$(1)/detail_place.key,flow/detail_place.tcl $(FLOW))
 	$$(call layout,$(1),flow/detail_place.tcl,$(BUILD)/$(1)/7_placed.log)
 
 $(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_placed.odb $(call key,$(BUILD)/$(1)/global_route.key,flow/global_route.tcl $(FLOW))
 	$$(call layout,$(1),flow/global_route.tcl,$(BUILD)/$(1)/8_global_route.log)
+
+# the tree starts from the placement, once global routing has shown the level routable
+$(BUILD)/$(1)/9_clock_tree.odb: $(BUILD)/$(1)/8_global_route.odb $(call key,$(BUILD)/$(1)/clock_tree.key,flow/clock_tree.tcl $(FLOW))
+	$$(call layout,$(1),flow/clock_tree.tcl,$(BUILD)/$(1)/9_clock_tree.log)
+
+$(BUILD)/$(1)/10_routed.odb: $(BUILD)/$(1)/9_clock_tree.odb $(call key,$(BUILD)/$(1)/route.key,flow/route.tcl $(FLOW))
+	$$(call layout,$(1),flow/route.tcl,$(BUILD)/$(1)/10_routed.log)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/10_routed.odb $(call key,$(BUILD)/$(1)/final.key,flow/final.tcl $(FLOW))
+	$$(call layout,$(1),flow/final.tcl,$(BUILD)/$(1)/final.log)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(4)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/final.def --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		$(foreach sram,$(SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(sram).lef) $(5) \
+		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),--gds $(KIT)/sg13g2_sram/gds/$(sram).gds) $(6) \
+		--output $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { cat $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
+	STAGE=final $$(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.final.log)
 
 $(BUILD)/$(1)/7_placed.png: $(BUILD)/$(1)/7_placed.odb flow/picture.tcl
 	$$(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log)
@@ -63,21 +90,24 @@ $(1)-check: $(BUILD)/$(1)/7_placed.odb scripts/check_floorplan.tcl $(FLOW)
 endef
 
 ABSTRACT := $(BUILD)/$(PARTITION)/abstract/$(PARTITION).lef
-$(eval $(call level_rules,$(PARTITION),,))
-$(eval $(call level_rules,$(TOP),$(PARTITION),$(ABSTRACT)))
+$(eval $(call level_rules,$(PARTITION),,,,,))
+$(eval $(call level_rules,$(TOP),$(PARTITION),$(ABSTRACT),$(BUILD)/$(PARTITION)/final.gds,--lef $(ABSTRACT),--gds $(BUILD)/$(PARTITION)/final.gds))
 
-# partition views for the top
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-$(ABSTRACT): $(BUILD)/$(PARTITION)/7_placed.odb $(call key,$(BUILD)/$(PARTITION)/abstract.key,flow/abstract.tcl $(FLOW))
+# partition views for the top, from the routed partition
+$(ABSTRACT): $(BUILD)/$(PARTITION)/final.odb $(call key,$(BUILD)/$(PARTITION)/abstract.key,flow/abstract.tcl $(FLOW))
 	for corner in $(CORNERS); do \
 		CORNER=$$corner $(call layout,$(PARTITION),flow/abstract.tcl,$(BUILD)/$(PARTITION)/abstract.$$corner.log) || exit 1; \
 	done
 
 synth: $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(TOP)/synth.v
 abstract: $(ABSTRACT)
+views: $(ABSTRACT)
+route: $(BUILD)/$(PARTITION)/final.gds $(BUILD)/$(TOP)/final.gds
 place: $(BUILD)/$(PARTITION)/7_placed.odb $(BUILD)/$(TOP)/7_placed.odb
 global-route: $(BUILD)/$(PARTITION)/8_global_route.odb $(BUILD)/$(TOP)/8_global_route.odb
 pictures: $(BUILD)/$(PARTITION)/7_placed.png $(BUILD)/$(TOP)/7_placed.png
+route-pictures: $(BUILD)/$(PARTITION)/final.png $(BUILD)/$(TOP)/final.png
 check-floorplan: $(PARTITION)-check $(TOP)-check
 
 clean:

@@ -1,12 +1,25 @@
 source flow/open.tcl
-open_stage 7_placed
 
-# views of the placed partition for the top
+# Views of the routed partition for the top, one corner a session. The SDC is read without its driving
+# cells, which name the slow library and would add that drive to every arc of every corner's view.
+read_views
+read_db $build/final.odb
 file mkdir $build/abstract
+set original [open $sdc]
+set view_sdc $build/abstract/view.$corners.sdc
+set copy [open $view_sdc w]
+foreach line [split [read $original] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }
+}
+close $original
+close $copy
+set ::clock_tree_built 1
+read_sdc $view_sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
 if {$corners eq "slow_1p08V_125C"} {
     write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
 }
-estimate_parasitics -placement
-foreach corner $corners {
-    write_timing_model -corner $corner -library_name ${level}_$corner $build/abstract/$level.$corner.lib
-}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -corner $corners -library_name ${level}_$corners $build/abstract/$level.$corners.lib

@@ -1,5 +1,5 @@
 source flow/open.tcl
-open_stage 6_global_place
+open_stage 6_scan_chains
 
 # port buffers and electrical repair
 estimate_parasitics -placement

@@ -67,3 +67,102 @@ proc report_clock_slacks {file} {
     }
     close $out
 }
+
+# area of the standard cells, fill aside, in um2
+proc cell_area {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    return $area
+}
+
+# Insertion delay and skew of each clock from its port to every register, at the slow corner. A register's
+# arrival is taken midway between its early and late arrival. At the top, the registers inside each partition
+# add the spread that the partition's own report gives to the arrival at its clock pin.
+proc report_clock_tree {file {partition_report 9_clock_tree.clock.txt}} {
+    global level partition
+    set block [ord::get_db_block]
+    set inside {}
+    if {$level eq "nsb_top"} {
+        foreach line [split [read_file build/$partition/reports/$partition_report] \n] {
+            if {[llength $line] == 9} { dict set inside [lindex $line 0] [lrange $line 1 end] }
+        }
+    }
+    set out [open $file w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set count 0
+        set earliest 1e9
+        set latest -1e9
+        set insertion 0.0
+        foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            if {[[$inst getMaster] isBlock]} {
+                if {![dict exists $inside $name]} continue
+                set registers [dict get $inside $name]
+                incr count [dict get $registers registers]
+                set earliest [expr {min($earliest, ($early + $late) / 2 + [dict get $registers earliest])}]
+                set latest [expr {max($latest, ($early + $late) / 2 + [dict get $registers latest])}]
+                set insertion [expr {max($insertion, $late + [dict get $registers insertion])}]
+                continue
+            }
+            incr count
+            set earliest [expr {min($earliest, ($early + $late) / 2)}]
+            set latest [expr {max($latest, ($early + $late) / 2)}]
+            set insertion [expr {max($insertion, $late)}]
+        }
+        puts $out [format "%s registers %d earliest %.3f latest %.3f insertion %.3f" $name $count $earliest $latest $insertion]
+        puts [format "clock: %s registers %d skew %.3f insertion %.3f" $name $count [expr {$latest - $earliest}] $insertion]
+    }
+    close $out
+}
+
+proc read_file {name} {
+    set channel [open $name]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# The constraints that repair works to once the tree is built: port budgets against the tree, shift paths
+# repaired for hold too (scan_en left free, while sign-off holds it in each mode), and the SRAMs' extra hold
+# margin as a hold uncertainty on their clock pins, so that other paths are not padded for it.
+proc read_built_constraints {} {
+    global sdc srams hold_uncertainty sram_hold_margin
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set sram_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $srams} { lappend sram_clocks [get_pins [string map {\\ ""} [$inst getName]]/A_CLK] }
+    }
+    if {[llength $sram_clocks]} { set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clocks }
+}
+
+# worst and total negative hold slack at each corner, in ns
+proc report_hold_slacks {file} {
+    global corners
+    set out [open $file w]
+    foreach corner $corners {
+        set worst 0.0
+        set total 0.0
+        foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set slack [get_property $end slack]
+            set worst [expr {min($worst, $slack)}]
+            set total [expr {$total + $slack}]
+        }
+        foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+            set worst [get_property $end slack]
+        }
+        puts $out [format "%s hold_wns %.3f hold_tns %.3f" $corner $worst $total]
+        puts [format "hold: %s wns %.3f tns %.3f" $corner $worst $total]
+    }
+    close $out
+}

@@ -13,7 +13,7 @@ set partition nsb_beam
 set corners {slow_1p08V_125C}
 if {[info exists ::env(CORNER)]} { set corners [list $::env(CORNER)] }
 set sdc constraints/$level.func.sdc
-set threads 8
+set threads 4
 
 # floorplan
 # Die and core in um. The partition keeps the plan's width, so that two of them and the channel span the top,
@@ -68,5 +68,24 @@ set chain_limit 1500
 set beam_density 0.72
 set top_density 0.60
 
+# clock tree
+# The kit's fanout limit of 8 binds the clock nets, and the leaves take no more. A buffer distance of 160 to 200
+# um and a skew bound of 0.3 ns doubled the partition's insertion delay to 2.9 ns and cost its port paths
+# 0.5 ns through the derates, so the buffers are spaced by load and slew and the bound is 0.5 ns.
+set cts_cluster_size 8
+set cts_buffer_distance 1000
+set cts_max_skew 0.5
+
 # repair
 set setup_margin 0.0
+set hold_margin 0.03
+# The SRAMs' address and data inputs need about 0.1 ns more hold margin, added to the clock's hold uncertainty.
+set hold_uncertainty 0.05
+set sram_hold_margin 0.1
+
+# routing
+set route_adjustment 0.3
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+# fill cells only, since the decap cells break M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

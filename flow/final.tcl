@@ -1,0 +1,49 @@
+source flow/open.tcl
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+# the functional constraints as sign-off reads them, with the built tree
+set ::clock_tree_built 1
+open_stage 10_routed
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# hand-off, written ahead of extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# router and wiring figures
+set violations 0
+if {[file exists $build/reports/10_routed.drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type:} [read_file $build/reports/10_routed.drc.rpt]]
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set wiring [check_wiring]
+set antennas [check_antennas -report_file $build/reports/final.antenna.rpt]
+set out [open $build/reports/final.route.txt w]
+puts $out "router_drc $violations"
+puts $out "unrouted_nets $unrouted"
+puts $out "wiring_faults $wiring"
+puts $out "antenna_violations $antennas"
+close $out
+
+# timing on extracted wires at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners { read_spef -corner $corner $build/final.spef }
+set report $build/reports/final.timing.txt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 1 -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_clock_slacks $build/reports/final.slack.txt
+report_hold_slacks $build/reports/final.hold.txt
+report_clock_tree $build/reports/final.clock.txt final.clock.txt
