@@ -73,6 +73,7 @@ module nsb_solver (
   localparam logic [2:0] OP_GAIN = 3'd4;
   localparam logic [2:0] OP_DELAY = 3'd5;
   localparam logic [2:0] OP_FORGET = 3'd6;
+  localparam logic [2:0] OP_PHASE = 3'd7;
 
   // divider uses
   localparam logic [1:0] DIVIDE_RECIPROCAL = 2'd0;
@@ -207,6 +208,16 @@ module nsb_solver (
   // active look delays sit in the spare words 12 to 15 of pilots 0 to 7, in u_factor1 and u_factor2 alike
   function automatic logic [7:0] look_address(input logic [4:0] index);
     return {1'b0, index[4:2], 2'b11, index[1:0]};
+  endfunction
+
+  // the reciprocal of diagonal k sits in spare word 15 of pilot k in u_factor0, shift in [21:17]
+  function automatic logic [7:0] reciprocal_address(input logic [2:0] k);
+    return {1'b0, k, 4'hF};
+  endfunction
+
+  // the look phase theta of index i sits in spare word 9 or 10 of pilot i div 2 in u_factor2
+  function automatic logic [7:0] theta_address(input logic [4:0] index);
+    return {index[4:1], 2'b10, index[0], !index[0]};
   endfunction
 
   // y and z of beam b, element e sit in the same words of pilots 8 to 15, I in u_factor1 and Q in u_factor2
@@ -574,6 +585,14 @@ module nsb_solver (
   logic [23:0] vector_write_im;
   logic        vector_read [2];
   logic [7:0]  vector_read_address [2];
+  logic        theta_write;
+  logic        theta_read;
+  logic        reciprocal_write;
+  logic        reciprocal_read;
+  logic [7:0]  reciprocal_write_address;
+  logic [7:0]  reciprocal_read_address;
+  logic [21:0] reciprocal_write_word;
+  logic [7:0]  theta_address_next;
 
   // after reset every word is cleared, the look delays included; a reinitialization clears the factors while
   // it waits for the previous fit and keeps the look delays
@@ -593,7 +612,8 @@ module nsb_solver (
     memory_busy = '0;
     for (int m = 1; m < 3; m++) begin
       if (init_factor || copy_write || (write_request && write_memory == 2'(m))
-          || (read_request && read_memory == 2'(m)) || vector_write || vector_read[m-1]) begin
+          || (read_request && read_memory == 2'(m)) || vector_write || vector_read[m-1]
+          || (m == 2 && (theta_write || theta_read))) begin
         memory_busy[m-1] = 1'b1;
       end
     end
@@ -613,7 +633,8 @@ module nsb_solver (
       for (int m = 0; m < 3; m++) begin
         assert (int'(write_request && write_memory == 2'(m)) + int'(read_request && read_memory == 2'(m))
                 + int'(m != 0 && (copy_write || vector_write)) + int'(m != 0 && vector_read[m == 2])
-                + int'(init_factor) <= 1)
+                + int'(m == 2 && theta_write) + int'(m == 2 && theta_read) + int'(init_factor)
+                + int'(m == 0 && reciprocal_write) + int'(m == 0 && reciprocal_read) <= 1)
           else $error("factor memory %0d has two accesses in one clock", m);
       end
       assert (!(copy_write && vector_write))
@@ -661,6 +682,19 @@ module nsb_solver (
       end else if (m != 0 && vector_read[m == 2]) begin
         memory_cs[m] <= 1'b1;
         memory_address[m] <= vector_read_address[m == 2];
+      end else if (m == 0 && reciprocal_write) begin
+        memory_cs[m] <= 1'b1;
+        memory_we[m] <= 1'b1;
+        memory_address[m] <= reciprocal_write_address;
+        memory_wdata[m] <= 32'(reciprocal_write_word);
+      end else if (m == 0 && reciprocal_read) begin
+        memory_cs[m] <= 1'b1;
+        memory_address[m] <= reciprocal_read_address;
+      end else if (m == 2 && (theta_write || theta_read)) begin
+        memory_cs[m] <= 1'b1;
+        memory_we[m] <= theta_write;
+        memory_address[m] <= theta_address_next;
+        memory_wdata[m] <= 32'(theta);
       end else if (m != 0 && look_read && look_memory == 1'(m - 1)) begin
         memory_cs[m] <= 1'b1;
         memory_address[m] <= look_address(look_read_index);
@@ -947,15 +981,27 @@ module nsb_solver (
     end
   end
 
-  // reciprocals of the diagonal
-  logic [16:0] reciprocal_mantissa [8];
-  logic [4:0]  reciprocal_shift [8];
+  // reciprocals of the diagonal, read from memory into reciprocal_word in the clock before the division group
+  logic [21:0] reciprocal_word;
+  logic [16:0] reciprocal_mantissa;
+  logic [4:0]  reciprocal_shift;
+  logic [4:0]  reciprocal_shift_next;
+
+  assign reciprocal_mantissa = reciprocal_word[16:0];
+  assign reciprocal_shift = reciprocal_word[21:17];
+  assign reciprocal_read = lead_active && lead_slot == (long_group(lead_backward, lead_k, lead_group) ? 3'd4 : 3'd3)
+                           && lead_group == 4'(terms_of(lead_backward, lead_k));
+  assign reciprocal_read_address = reciprocal_address(lead_k);
+
+  always_ff @(posedge gclk) begin
+    if (walk_active && walk_slot == (walk_long ? 3'd4 : 3'd3) && walk_group == 4'(walk_macs)) begin
+      reciprocal_word <= memory_rdata[0][21:0];
+    end
+  end
 
   // phase of the look delay at the pilot frequency
   logic        phase_request;
-  logic [4:0]  phase_pending;
-  logic [31:0] phase_low;
-  logic [31:0] phase_high;
+  logic [6:0]  phase_pending;
   logic [17:0] theta;
   logic [4:0]  look_next;
   logic        look_load;
@@ -965,17 +1011,11 @@ module nsb_solver (
       phase_pending <= '0;
       look_index <= '0;
     end else begin
-      phase_pending <= {phase_pending[3:0], phase_request};
+      phase_pending <= {phase_pending[5:0], phase_request};
       if (look_load) begin
         look_index <= look_next;
       end
     end
-  end
-
-  always_ff @(posedge gclk) begin
-    phase_low <= look_word * {23'd0, frequency[8:0]};
-    phase_high <= look_word * {23'd0, frequency[17:9]};
-    theta <= 18'((phase_low + (phase_high << 9)) >> 14);
   end
 
   // conversion counters
@@ -1001,7 +1041,7 @@ module nsb_solver (
   end
 
   assign convert_issue = convert_time[5:1];
-  assign convert_theta = 5'((convert_time - 7'd7) >> 1);
+  assign convert_theta = 5'((convert_time - 7'd9) >> 1);
   assign convert_delay = 5'((convert_time - 7'd14) >> 1);
 
   // vector reads of the walk and of the conversion
@@ -1052,38 +1092,82 @@ module nsb_solver (
 
   assign look_load = copy_write || ((solving || reinit_wait) && look_changed && step < 11'd2);
 
-  // steering vectors, four in each of the columns STEER_FIRST to STEER_FIRST + 7 of the update, issued to the
-  // cordic at column clocks 2, 4, 6 and 8 and read from the look delays five clocks before
+  // steering vectors are issued to the cordic at column clocks 2, 4, 6, 8 and 10 of the columns whose row is in
+  // u_factor1 (and at clock 1 of columns 7 and 15), where u_factor2 is free for the look reads and theta writes; the look
+  // delay is read seven clocks before and its phase is taken in the complex multiplier
+  function automatic logic [5:0] steer_slot(input logic [3:0] update_column, input logic [4:0] time_in_column);
+    logic [4:0] base;
+    logic [2:0] slot;
+    logic       valid;
+    valid = 1'b1;
+    case (update_column)
+      4'd1: base = 5'd0;
+      4'd4: base = 5'd5;
+      4'd7: base = 5'd10;
+      4'd9: base = 5'd16;
+      4'd12: base = 5'd21;
+      4'd15: base = 5'd26;
+      default: begin
+        base = '0;
+        valid = 1'b0;
+      end
+    endcase
+    case (time_in_column)
+      5'd2: slot = 3'd0;
+      5'd4: slot = 3'd1;
+      5'd6: slot = 3'd2;
+      5'd8: slot = 3'd3;
+      5'd10: slot = 3'd4;
+      5'd1: begin
+        slot = 3'd5;
+        valid = valid && update_column[1:0] == 2'b11;
+      end
+      default: begin
+        slot = '0;
+        valid = 1'b0;
+      end
+    endcase
+    return {valid, base + 5'(slot)};
+  endfunction
+
   logic       steer_issue;
   logic [4:0] steer_index;
   logic       steer_read;
   logic [4:0] steer_read_index;
-  logic [3:0] steer_column;
+  logic [3:0] ahead_column;
+  logic [4:0] ahead_time;
 
   always_comb begin
-    steer_issue = qr_active && column >= 4'(STEER_FIRST) && column < 4'(STEER_FIRST + 8)
-                  && column_time >= 5'd2 && column_time <= 5'd8 && !column_time[0];
-    steer_column = column - 4'(STEER_FIRST);
-    steer_index = {steer_column[2:0], 2'(column_time[3:1] - 3'd1)};
-    steer_read = 1'b0;
-    steer_read_index = {steer_column[2:0], 1'b1, column_time[1]};
-    if (qr_active && column >= 4'(STEER_FIRST) && column < 4'(STEER_FIRST + 8)
-        && (column_time == 5'd1 || column_time == 5'd3)) begin
-      steer_read = 1'b1;
+    {steer_issue, steer_index} = steer_slot(column, column_time);
+    steer_issue = steer_issue && qr_active;
+    ahead_column = column;
+    ahead_time = column_time + 5'd7;
+    if (column_time >= 5'(COLUMN - 7)) begin
+      ahead_column = column + 4'd1;
+      ahead_time = column_time - 5'(COLUMN - 7);
     end
-    if (qr_active && column >= 4'(STEER_FIRST - 1) && column < 4'(STEER_FIRST + 7)
-        && (column_time == 5'(COLUMN - 3) || column_time == 5'(COLUMN - 1))) begin
-      steer_read = 1'b1;
-      steer_read_index = {3'(steer_column + 4'd1), 1'b0, column_time == 5'(COLUMN - 1)};
-    end
+    {steer_read, steer_read_index} = steer_slot(ahead_column, ahead_time);
+    steer_read = steer_read && qr_active && !(column == 4'd15 && column_time >= 5'(COLUMN - 7));
+  end
+
+  // thetas are written as the cordic takes them and read back for the conversion, three clocks before its result
+  always_comb begin
+    theta_write = phase_pending[6];
+    theta_read = convert_active && convert_time[0] && convert_time >= 7'd9 && convert_time <= 7'd71;
+    theta_address_next = theta_address(theta_write ? steer_index : {convert_theta[1:0], convert_theta[4:2]});
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_n && phase_pending[4]) begin
+    if (rst_n && phase_pending[6]) begin
       assert (steer_issue && !qr_issue)
         else $error("steering vector misses its cordic slot");
     end
+    if (rst_n && phase_pending[2]) begin
+      assert (!read_pending[SRAM_LATENCY-1])
+        else $error("look phase meets a forgetting product");
+    end
   end
+
   assign look_next = 5'(step);
 
   always_comb begin
@@ -1098,10 +1182,6 @@ module nsb_solver (
       look_read = 1'b1;
       look_read_index = steer_read_index;
       phase_request = 1'b1;
-    end
-    if (convert_active && convert_time >= 7'd7 && convert_time[0] && convert_time < 7'd71) begin
-      look_read = 1'b1;
-      look_read_index = {convert_theta[1:0], convert_theta[4:2]};
     end
     if (convert_active && convert_time >= 7'd14 && !convert_time[0] && convert_time < 7'd78) begin
       look_read = 1'b1;
@@ -1153,7 +1233,7 @@ module nsb_solver (
       cordic_valid = 1'b1;
       cordic_mode = qr_mode;
       cordic_set = qr_set;
-    end else if (phase_pending[4]) begin
+    end else if (phase_pending[6]) begin
       cordic_valid = 1'b1;
       cordic_mode = 2'd2;
       cordic_x = W'(1 << 20);
@@ -1221,8 +1301,8 @@ module nsb_solver (
     issue_a_im = '0;
     issue_b_re = '0;
     issue_b_im = '0;
-    residual_re = residual(accumulator_re[walk_beam], reciprocal_shift[walk_k]);
-    residual_im = residual(accumulator_im[walk_beam], reciprocal_shift[walk_k]);
+    residual_re = residual(accumulator_re[walk_beam], reciprocal_shift);
+    residual_im = residual(accumulator_im[walk_beam], reciprocal_shift);
     if (walk_active && walk_slot != 3'd4) begin
       issue_valid = 1'b1;
       if (walk_group == 4'd0) begin
@@ -1240,7 +1320,7 @@ module nsb_solver (
         issue_b_im = 25'(read_im);
       end else if (walk_group == {1'b0, walk_macs} + 4'd1) begin
         issue_op = OP_SCALE;
-        issue_a_re = 18'({1'b0, reciprocal_mantissa[walk_k]});
+        issue_a_re = 18'({1'b0, reciprocal_mantissa});
         issue_b_re = residual_re;
         issue_b_im = residual_im;
       end else begin
@@ -1263,6 +1343,12 @@ module nsb_solver (
       issue_a_re = difference;
       issue_b_re = 25'({1'b0, pilot_period[31:16]});
       issue_b_im = 25'({1'b0, pilot_period[15:0]});
+    end else if (phase_pending[2]) begin
+      issue_valid = 1'b1;
+      issue_op = OP_PHASE;
+      issue_a_re = 18'(frequency);
+      issue_b_re = 25'({1'b0, look_word[31:16]});
+      issue_b_im = 25'({1'b0, look_word[15:0]});
     end else if (read_pending[SRAM_LATENCY-1]) begin
       issue_valid = 1'b1;
       issue_op = OP_FORGET;
@@ -1283,7 +1369,7 @@ module nsb_solver (
 
   always_ff @(posedge gclk) begin
     if (result_valid && result_kind == TAG_CONVERT) begin
-      difference <= result_z - $signed(theta);
+      difference <= result_z - $signed(memory_rdata[2][17:0]);
       convert_beam <= result_k[1:0];
     end
   end
@@ -1389,6 +1475,9 @@ module nsb_solver (
           scaled_re <= W'(scale(product_re, stage3_shift[3:0]));
           scaled_im <= W'(scale(product_im, stage3_shift[3:0]));
         end
+        OP_PHASE: begin
+          theta <= 18'(((product_re <<< 16) + product_im) >>> 14);
+        end
         default: begin
         end
       endcase
@@ -1448,6 +1537,18 @@ module nsb_solver (
   end
 
   assign divide_done = divide_busy_last && !divide_busy;
+
+  // a reciprocal is written one clock after its division ends, an even column clock where u_factor0 is free
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_write <= 1'b0;
+    end else begin
+      reciprocal_write <= solving && divide_done && divide_use == DIVIDE_RECIPROCAL;
+    end
+  end
+
+  assign reciprocal_write_address = reciprocal_address(divide_index[2:0]);
+  assign reciprocal_write_word = {reciprocal_shift_next, quotient[16:0]};
   assign period_value = quotient[33:32] != 2'd0 ? 32'hFFFFFFFF : quotient[31:0];
 
   // normalized diagonal and norm for their reciprocals
@@ -1556,7 +1657,7 @@ module nsb_solver (
       divide_use <= divide_use_next;
       divide_index <= divide_index_next;
       if (divide_use_next == DIVIDE_RECIPROCAL) begin
-        reciprocal_shift[divide_index_next[2:0]] <= diagonal_mantissa == '0 ? 5'd0 : {1'b0, mantissa_length} - 5'd1 + {1'b0, pack_word[31:28]};
+        reciprocal_shift_next <= diagonal_mantissa == '0 ? 5'd0 : {1'b0, mantissa_length} - 5'd1 + {1'b0, pack_word[31:28]};
       end
       if (divide_use_next == DIVIDE_NORM) begin
         norm_shift[divide_index_next[1:0]] <= norm_length == 6'd0 ? 6'd1 : norm_length;
@@ -1564,9 +1665,8 @@ module nsb_solver (
     end
     if (divide_done && solving) begin
       case (divide_use)
-        DIVIDE_RECIPROCAL: reciprocal_mantissa[divide_index[2:0]] <= quotient[16:0];
         DIVIDE_NORM: norm_inverse[divide_index[1:0]] <= quotient[16:0];
-        default: begin
+        DIVIDE_PERIOD: begin
           if (divide_index == pilot) begin
             pilot_period <= period_value;
           end
