@@ -25,7 +25,7 @@ Units
      - ``u_coef0`` and ``u_coef1`` (256x64), bank state, read and write ports with one data register for both
    * - ``nsb_interp``
      - ``clk_core`` and gated
-     - fetch of each segment's sixteen words into the next-segment registers (``clk_core``, words shifted in on ``u_next_gate``), four forward-difference engines (weight path clock)
+     - fetch of each segment's sixteen words into the next-segment registers (``clk_core``, gain and delay words shifted in on ``u_gain_gate`` and ``u_delay_gate``), four forward-difference engines and the frequency count (weight path clock)
    * - ``nsb_phase`` (x4)
      - weight path clock
      - phase from frequency and delay, rotation of the gain into a weight, weight register
@@ -36,7 +36,7 @@ Units
      - ``clk_core``
      - sum over the lanes and passes, rounding, output stages
 
-The weight path (the engines of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock, and the engines do not wait for the next segment's words, and also for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
+The weight path (the engines of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock and the engines do not wait for the next segment's words. It is also open for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
 
 Number formats
 --------------
@@ -54,8 +54,10 @@ Number formats
      - bits 20 to 0 of the written period, which is at most ``2^20`` for a carrier of 4,096 bins or more
    * - delay step between two pilots
      - signed, held to 20 bits (``-2^19`` to ``2^19 - 1``)
+   * - frequency
+     - unsigned 17 bits, ``(carrier + k) mod 2^17`` for bin ``k``
    * - phase
-     - unsigned 16 bits of a turn, ``((carrier + k) * tau) mod 2^32 >> 16`` for bin ``k`` and interpolated delay ``tau``
+     - unsigned 16 bits of a turn, bits 31 to 16 of the frequency times the interpolated delay, formed as given under Weight path
    * - weight
      - I in ``[15:0]``, Q in ``[31:16]``, signed 16 bits each, LSB ``2^-14``, ``w = g exp(-j 2 pi phase)``
    * - lane product
@@ -79,14 +81,14 @@ A bank holds 256 words of 64 bits, one per segment ``s``, element ``e`` and quan
      - second difference ``d2``
    * - gain
      - ``[16:0]``, scaled gain at pilot ``s``
-     - ``[41:17]``, signed 25 bits, 10 fraction bits
-     - ``[63:42]``, signed 22 bits, 10 fraction bits
+     - ``[36:17]``, signed 20 bits, 5 fraction bits
+     - ``[53:37]``, signed 17 bits, 5 fraction bits
    * - delay
      - ``[31:0]``, unwrapped delay at pilot ``s``
      - ``[49:32]``, signed 18 bits, 5 fraction bits
      - ``[63:50]``, signed 14 bits, 5 fraction bits
 
-The gain differences are exact, so the gain of every bin is the fitted quadratic to within the final rounding. The delay differences are rounded to 5 fraction bits, and the error they add over a segment is at most ``15 * 2^-6 + 105 * 2^-6``, under 2 delay LSB, or about 2 phase LSB at bin 68,000. ``d1`` and ``d2`` are saturated to their fields. No inner segment saturates while the delay steps between pilots stay within half a period of a carrier of 65,536 bins or more.
+Bits 63 to 54 of a gain word are 0. The differences of both quantities are rounded to 5 fraction bits, and the error they add over a segment is at most ``15 * 2^-6 + 105 * 2^-6``, under 2 LSB. For the delay that is about 2 phase LSB at bin 68,000, and for the gain under a weight LSB, since a scaled-gain LSB is 0.4 of one. ``d1`` and ``d2`` are saturated to their fields. No inner segment saturates while the delay steps between pilots stay within half a period of a carrier of 65,536 bins or more.
 
 Fit
 ---
@@ -135,7 +137,7 @@ With the steps ``D_p = y_p - y_{p-1}`` of the scaled gains or unwrapped delays, 
      - 0
      - the line through pilots 14 and 15, carried on
 
-The words are ``d2 = 2 c`` and ``d1 = 64 a - 15 c`` in units of ``2^-10``, which are exact. The delay takes ``d1 = (64 a - 15 c + 16) >> 5`` and ``d2 = (c + 8) >> 4``.
+In units of ``2^-10`` the exact differences at ``k = 0`` are ``64 a - 15 c`` and ``2 c``. The words take ``d1 = (64 a - 15 c + 16) >> 5`` and ``d2 = (c + 8) >> 4``, in units of ``2^-5``.
 
 For a cubic course of error term ``f''' h^3`` (``h`` the pilot spacing), the inner segments' mean curvature leaves at most ``0.008 f''' h^3``, and segments 0 and 14 leave ``0.064 f''' h^3``. Segment 15 lies beyond the last pilot, where an extrapolation enlarges the small independent errors of the solver's pilot values. At bin 255 the line multiplies them by 2.2 in rms, the quadratic through pilots 13 to 15 by 4.1 and a quadratic to a virtual pilot on the cubic through pilots 12 to 15 by 7.6. The two quadratics follow a smooth course more closely (2.9 and 12 times the inner error at bins 241 to 255 in the model's test, against 36 for the line), but with the solver's pilot values only the line meets the null criterion on the last segment in every scenario.
 
@@ -159,7 +161,7 @@ The fitter writes the bank that is not in use. A fit that ends marks that bank r
    * - ``pilot_done`` to the first wrap that can swap the bank in
      - 298
    * - wrap to the ``bin_valid`` of the frame's bin 0, bins every two clocks
-     - 42
+     - 38
    * - restart to its wrap
      - 0 (the clock after the fault is seen)
 
@@ -168,13 +170,13 @@ With solves starting at even frames, taking at most 1,024 clocks and a fit of 29
 Weight path
 -----------
 
-The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one, and shifts them into the next-segment registers. It starts when both passes of a segment's first bin have taken their words, and ends within 20 clocks, while the engines need the words 31 clocks later at the earliest.
+The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 54 bits and eight of 64. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
 
-Each engine holds the forward differences of elements ``j`` and ``j + 4`` and takes them in turn, one per clock. At the first bin of a segment it loads ``value``, ``d1`` and ``d2`` from the words. The gain accumulator has 10 fraction bits (32, 27 and 22 bits for value and differences), the delay accumulator 5 (37, 19 and 14 bits, the value modulo ``2^37``). The gain is rounded to 17 bits and limited to 0 and 79,580, the delay is the accumulator's integer part. The frequency is ``carrier + k`` with the carrier latched at the wrap.
+Each engine holds the forward differences of elements ``j`` and ``j + 4`` in two registers and takes them in turn, one per clock. The current register holds the state of the bin that is put out, so the phase unit takes gain and delay straight from it, and the next state is written into the other register. When the element's next bin starts a segment, that state is loaded from the words instead of advanced. The gain accumulator has 5 fraction bits (27, 22 and 17 bits for value and differences), the delay accumulator 5 (37, 19 and 14 bits, the value modulo ``2^37``). The gain is rounded to 17 bits and limited to 0 and 79,580, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
 
-``nsb_phase`` multiplies frequency and delay in two halves of the frequency (one clock). In the next clock it adds the halves and keeps bits 31 to 16, folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the twelve micro-rotations cover the rest, and makes the first two micro-rotations. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20) towards the remaining angle, two a clock, with x and y in 18 bits of LSB ``2^-16`` and an angle that loses two bits a stage. The last stage also rounds the weight to LSB ``2^-14`` into the weight register. Its error is within 2 LSB plus ``6e-4`` of its magnitude.
+``nsb_phase`` forms the phase in one clock from the nine radix-4 digits ``d_j`` of the frequency (``-2 f[2j+1] + f[2j] + f[2j-1]``). Digit ``j`` selects 0, 1 or 2 times the delay, and its row keeps bits 31 to 16 of that multiple shifted left by ``2j``, inverted for a negative digit. The nine rows and a bias of 3 are summed modulo ``2^16``. The bits below 16 are left out, so the phase lies between 4 LSB below and 3 LSB above the exact product, with a mean error under 0.2 LSB. The next clock folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the twelve micro-rotations cover the rest, and makes the first three micro-rotations. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20) towards the remaining angle, with x and y in 18 bits of LSB ``2^-16`` and an angle that loses a bit with each micro-rotation. The five stages make 3, 2, 2, 2 and 3 micro-rotations, and the last one also rounds the weight to LSB ``2^-14`` into the weight register. The rotation's error is within 2 LSB plus ``6e-4`` of its magnitude.
 
-The weight path has seven stages after the engines' output registers, with a valid bit beside each. Its clock stops while the last stage holds a weight that is not taken, and since the engines put out a pass in every clock that the path runs, the last two stages then hold both passes of the next bin. A pass taken by the data side lets every stage move on in the same clock. The weight path has no stage for a wait on the next segment's words, and an assertion in ``nsb_beam`` checks that no pass is taken while the engines wait, which the fetch's lead of more than ten clocks prevents.
+The weight path has six stages after the engines' registers, with a valid bit beside each. Its clock stops while the last stage holds a weight that is not taken, and since the engines put out a pass in every clock that the path runs, the last two stages then hold both passes of the next bin. A pass taken by the data side lets every stage move on in the same clock. The weight path has no stage for a wait on the next segment's words, and an assertion in ``nsb_beam`` checks that no pass is taken while the engines wait, which the fetch's lead of more than ten clocks prevents.
 
 Data path and latency
 ---------------------
@@ -230,7 +232,7 @@ The data side counts the bins it has taken since the last start (``data_bin``). 
      - matching, but a pass not ready
      - weight underrun, restart, not aligned
 
-A restart clears the weight path's valid bits, returns the generator to bin 0, starts the fetch of segment 0 as a wrap and clears ``data_bin``. The weight path has both passes of bin 0 ready within about 30 clocks, and the next bin with ``bin_sof`` after that is taken. After a reset the generator waits for the first ready bank, which it swaps in at its first wrap, and the partition ignores every bin without a fault until then. With the initialization's writes of the top, the first start of frame that a partition can take is taken by the input port 660 clocks after the core's first beat.
+A restart clears the weight path's valid bits, returns the generator to bin 0, starts the fetch of segment 0 as a wrap and clears ``data_bin``. The weight path then has both passes of bin 0 ready 29 clocks after the bin that faulted, so a bin with ``bin_sof`` that arrives at least 29 clocks after it is taken and an earlier one is ignored. After a reset the generator waits for the first ready bank, which it swaps in at its first wrap, and the partition ignores every bin without a fault until then. With the initialization's writes of the top, the first start of frame that a partition can take is taken by the input port 660 clocks after the core's first beat.
 
 Status
 ------
@@ -252,19 +254,19 @@ Status
 Size
 ----
 
-Synthesis of the partition gives 48,553 cells, of which 5,702 are registers, and 0.694 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
+Synthesis of the partition gives 42,882 cells, of which 4,954 are registers, and 0.622 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - registers
-   * - ``nsb_interp`` (next-segment words 1,024, engine state 1,208, outputs 214)
-     - 2,515
+   * - ``nsb_interp`` (next-segment words 944, engine state 1,088)
+     - 2,101
    * - ``nsb_phase`` (x4)
-     - 335 each
+     - 257 each
    * - ``nsb_fit``
-     - 619
+     - 598
    * - ``nsb_pilot_store`` (periods 336)
      - 378
    * - ``nsb_lane`` (x4)
@@ -272,15 +274,17 @@ Synthesis of the partition gives 48,553 cells, of which 5,702 are registers, and
    * - ``nsb_combine``
      - 198
    * - ``nsb_beam``
-     - 185
+     - 184
    * - SRAM wrappers' read registers
      - 160
    * - ``nsb_coef_bank``
      - 91
 
+The next-segment words cannot be replaced by loading each element's words when it needs them, staggered over the bins before a segment boundary. Every element starts segment 0 at bin 0, and the line of segment 15 keeps every engine's state in use up to bin 255, so the sixteen words of segment 0 must be held in registers at the wrap, whatever happens at the other boundaries.
+
 Reference model and testbench
 -----------------------------
 
-``model/nsb/beam.py`` gives the fit (``Beam.fit``), the weights of every bin (``Beam.weights``) and the beam samples of a frame (``Beam.frame``) in the same integer arithmetic, and ``curve`` gives the floating-point quadratics with each method for the last segment. ``model/tests/test_beam.py`` checks the rotator, the forward differences against floating point, the last-segment methods, the null depth of the scenarios on the fixed-point weights, and that the main-lobe case fails the null criterion by 30.8 dB with the unwrap turned off.
+``model/nsb/beam.py`` gives the fit (``Beam.fit``), the weights of every bin (``Beam.weights``) and the beam samples of a frame (``Beam.frame``) in the same integer arithmetic, and ``curve`` gives the floating-point quadratics with each method for the last segment. ``phase_of`` gives the phase product. ``model/tests/test_beam.py`` checks the rotator, the phase product against the exact one, the forward differences against floating point, the last-segment methods, the null depth of the scenarios on the fixed-point weights, and that the main-lobe case fails the null criterion by 30.8 dB with the unwrap turned off.
 
-The unit testbench in ``tests/unit/beam`` drives ``nsb_beam`` with the initialization writes, fourteen frames of random bins, a solve, a carrier change, a fit overrun and a short frame, and compares every beam output and its latency with the model. ``tests/unit/beam/run.sh`` builds and runs it in Verilator.
+The unit testbench in ``tests/unit/beam`` drives ``nsb_beam`` with the initialization writes, fourteen frames of random bins, a solve, a carrier change, a fit overrun and two short frames, and compares every beam output and its latency with the model. After the first short frame a start of frame arrives 28 clocks after the fault and must be ignored, and after the second the next frame starts 29 clocks after the fault and must be taken. ``tests/unit/beam/run.sh`` builds and runs it in Verilator.
