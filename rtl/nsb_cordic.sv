@@ -1,5 +1,5 @@
 module nsb_cordic #(
-  parameter int WIDTH = 30,
+  parameter int WIDTH = 28,
   parameter int ANGLE = 18,
   parameter int TAG = 8
 ) (

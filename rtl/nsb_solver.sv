@@ -54,7 +54,8 @@ module nsb_solver (
   localparam int COPY_LAST = 33;
   localparam int CLEAR_START = 40;
 
-  localparam int W = 30;
+  localparam int W = 28;
+  localparam int FRACTION = 2;
 
   // cordic tags
   localparam logic [2:0] TAG_MAGNITUDE = 3'd0;
@@ -122,7 +123,7 @@ module nsb_solver (
 
   function automatic logic signed [22:0] round_factor(input logic signed [W-1:0] value);
     logic signed [W:0] rounded;
-    rounded = ((W+1)'(value) + (W+1)'(8)) >>> 4;
+    rounded = ((W+1)'(value) + (W+1)'(1 << (FRACTION - 1))) >>> FRACTION;
     if (rounded > (W+1)'(4194303)) begin
       return 23'h3FFFFF;
     end
@@ -180,13 +181,13 @@ module nsb_solver (
     return 16'(rounded);
   endfunction
 
-  // forgetting product of an entry with exponent E, returned to the update's 4 fraction bits
+  // forgetting product of an entry with exponent E, returned to the update's fraction bits
   function automatic logic signed [31:0] scale(input logic signed [44:0] value, input logic [3:0] exponent);
     logic [3:0] n;
-    if (exponent >= 4'd12) begin
+    if (exponent >= 4'(16 - FRACTION)) begin
       return 32'(value);
     end
-    n = 4'd12 - exponent;
+    n = 4'(16 - FRACTION) - exponent;
     return 32'((value + (45'sd1 <<< (n - 4'd1))) >>> n);
   endfunction
 
@@ -444,8 +445,8 @@ module nsb_solver (
   always_ff @(posedge gclk) begin
     if (solving && step == 11'(QR_START - 1)) begin
       for (int e = 0; e < 8; e++) begin
-        row_re[e] <= W'($signed(snapshot[20*e+:10])) <<< 13;
-        row_im[e] <= -(W'($signed(snapshot[20*e+10+:10])) <<< 13);
+        row_re[e] <= W'($signed(snapshot[20*e+:10])) <<< (9 + FRACTION);
+        row_im[e] <= -(W'($signed(snapshot[20*e+10+:10])) <<< (9 + FRACTION));
       end
     end else if (solving && snap_rd_valid) begin
       for (int e = 0; e < 8; e++) begin
@@ -454,7 +455,7 @@ module nsb_solver (
       end
     end else if (qr_active && column == 4'd7 && column_time == 5'(COLUMN - 1)) begin
       for (int e = 0; e < 8; e++) begin
-        row_re[e] <= e == int'(loading_element) ? W'({load_step, 4'd0}) : '0;
+        row_re[e] <= e == int'(loading_element) ? W'(load_step) <<< FRACTION : '0;
         row_im[e] <= '0;
       end
     end else if (stage3_valid && stage3_op == OP_SCALE) begin

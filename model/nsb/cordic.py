@@ -1,6 +1,6 @@
 """Bit-accurate model of nsb_cordic, the shared pipelined CORDIC."""
 
-WIDTH = 30
+WIDTH = 28
 ANGLE_WIDTH = 18
 ITERATIONS = 16
 LATENCY = 12
