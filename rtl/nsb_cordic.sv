@@ -1,7 +1,6 @@
 module nsb_cordic #(
   parameter int WIDTH = 28,
-  parameter int ANGLE = 18,
-  parameter int TAG = 8
+  parameter int ANGLE = 18
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -11,12 +10,10 @@ module nsb_cordic #(
   input  logic signed [WIDTH-1:0] in_x,
   input  logic signed [WIDTH-1:0] in_y,
   input  logic signed [ANGLE-1:0] in_z,
-  input  logic [TAG-1:0]          in_tag,
   output logic                    out_valid,
   output logic signed [WIDTH-1:0] out_x,
   output logic signed [WIDTH-1:0] out_y,
-  output logic signed [ANGLE-1:0] out_z,
-  output logic [TAG-1:0]          out_tag
+  output logic signed [ANGLE-1:0] out_z
 );
 
   localparam logic [1:0] VECTOR = 2'd0;
@@ -52,7 +49,6 @@ module nsb_cordic #(
   logic                    set [PIPE];
   logic                    bypass [PIPE];
   logic                    valid [PIPE];
-  logic [TAG-1:0]          tag [PIPE];
 
   logic [1:0] turn_of_set;
   logic [1:0] bypass_of_set;
@@ -73,7 +69,6 @@ module nsb_cordic #(
     z[0] <= in_z;
     mode[0] <= in_mode;
     set[0] <= in_set;
-    tag[0] <= in_tag;
     bypass[0] <= 1'b0;
   end
 
@@ -114,7 +109,6 @@ module nsb_cordic #(
     z[1] <= turn ? z[0] + {1'b1, {(ANGLE-1){1'b0}}} : z[0];
     mode[1] <= mode[0];
     set[1] <= set[0];
-    tag[1] <= tag[0];
     bypass[1] <= skip;
   end
 
@@ -193,7 +187,6 @@ module nsb_cordic #(
       z[s+2] <= z_next;
       mode[s+2] <= mode[s+1];
       set[s+2] <= set[s+1];
-      tag[s+2] <= tag[s+1];
       bypass[s+2] <= bypass[s+1];
     end
   end
@@ -235,7 +228,6 @@ module nsb_cordic #(
       lower_y <= WIDTH'(low_product_y >>> 8);
     end
     z[STAGES+2] <= z[STAGES+1];
-    tag[STAGES+2] <= tag[STAGES+1];
   end
 
   assign sum_x = upper_x + (WIDTH+9)'(lower_x);
@@ -245,13 +237,11 @@ module nsb_cordic #(
     x[STAGES+3] <= WIDTH'(sum_x >>> 8);
     y[STAGES+3] <= WIDTH'(sum_y >>> 8);
     z[STAGES+3] <= z[STAGES+2];
-    tag[STAGES+3] <= tag[STAGES+2];
   end
 
   assign out_valid = valid[STAGES+3];
   assign out_x = x[STAGES+3];
   assign out_y = y[STAGES+3];
   assign out_z = z[STAGES+3];
-  assign out_tag = tag[STAGES+3];
 
 endmodule

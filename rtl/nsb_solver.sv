@@ -41,6 +41,7 @@ module nsb_solver (
   localparam int SOLVE_CLOCKS = 988;
   localparam int SRAM_LATENCY = 3;
   localparam int SCALE_LATENCY = 4;
+  localparam int CORDIC_LATENCY = 12;
   localparam int QR_START = 24;
   localparam int COLUMN = 29;
   localparam int FORWARD_START = 490;
@@ -65,6 +66,7 @@ module nsb_solver (
   localparam logic [2:0] TAG_IMAGINARY = 3'd4;
   localparam logic [2:0] TAG_STEER = 3'd5;
   localparam logic [2:0] TAG_CONVERT = 3'd6;
+  localparam logic [2:0] TAG_NONE = 3'd7;
 
   // multiplier operations
   localparam logic [2:0] OP_INIT = 3'd0;
@@ -414,19 +416,14 @@ module nsb_solver (
   logic signed [W-1:0] cordic_x;
   logic signed [W-1:0] cordic_y;
   logic signed [17:0]  cordic_z;
-  logic [9:0]          cordic_tag;
   logic                result_valid;
   logic signed [W-1:0] result_x;
   logic signed [W-1:0] result_y;
   logic signed [17:0]  result_z;
-  logic [9:0]          result_tag;
   logic [2:0]          result_kind;
   logic [2:0]          result_j;
   logic [2:0]          result_k;
-
-  assign result_kind = result_tag[9:7];
-  assign result_j = result_tag[5:3];
-  assign result_k = result_tag[2:0];
+  logic [4:0]          result_index;
 
   logic signed [W-1:0] scaled_re;
   logic signed [W-1:0] scaled_im;
@@ -481,6 +478,32 @@ module nsb_solver (
     end
   end
 
+  // cordic operation of the update at a column clock, {kind, element}, TAG_NONE where there is none
+  function automatic logic [5:0] qr_slot(input logic [4:0] time_in_column, input logic [2:0] k);
+    logic [3:0] follow_step;
+    logic [3:0] followers;
+    followers = 4'd7 - 4'(k);
+    if (time_in_column == 5'd0) begin
+      return {TAG_MAGNITUDE, k};
+    end
+    if (time_in_column == 5'd12) begin
+      return {TAG_DIAGONAL, k};
+    end
+    if (time_in_column <= 5'd13 && time_in_column[0]) begin
+      follow_step = 4'((time_in_column + 5'd1) >> 1);
+      if (follow_step <= followers) begin
+        return {TAG_ROW, k + 3'(follow_step)};
+      end
+    end
+    if (time_in_column >= 5'd14) begin
+      follow_step = 4'((time_in_column - 5'd12) >> 1);
+      if (follow_step <= followers) begin
+        return {time_in_column[0] ? TAG_IMAGINARY : TAG_REAL, k + 3'(follow_step)};
+      end
+    end
+    return {TAG_NONE, k};
+  endfunction
+
   // qr issue
   logic       qr_issue;
   logic [1:0] qr_mode;
@@ -490,57 +513,32 @@ module nsb_solver (
   logic signed [W-1:0] qr_x;
   logic signed [W-1:0] qr_y;
   logic [2:0] followers;
-  logic [3:0] follow_step;
 
   assign followers = 3'd7 - k_column;
 
   always_comb begin
-    qr_issue = 1'b0;
-    qr_mode = 2'd0;
-    qr_set = 1'b0;
-    qr_kind = TAG_MAGNITUDE;
-    qr_j = k_column;
-    qr_x = row_re[k_column];
-    qr_y = row_im[k_column];
-    follow_step = '0;
-    if (qr_active) begin
-      if (column_time == 5'd0) begin
-        qr_issue = 1'b1;
-      end else if (column_time <= 5'd13 && column_time[0]) begin
-        follow_step = 4'((column_time + 5'd1) >> 1);
-        if (follow_step <= {1'b0, followers}) begin
-          qr_issue = 1'b1;
-          qr_mode = 2'd1;
-          qr_kind = TAG_ROW;
-          qr_j = k_column + 3'(follow_step);
-          qr_x = row_re[qr_j];
-          qr_y = row_im[qr_j];
-        end
-      end else if (column_time == 5'd12) begin
-        qr_issue = 1'b1;
-        qr_set = 1'b1;
-        qr_kind = TAG_DIAGONAL;
+    {qr_kind, qr_j} = qr_slot(column_time, k_column);
+    qr_issue = qr_active && qr_kind != TAG_NONE;
+    qr_mode = qr_kind == TAG_ROW || qr_kind == TAG_REAL || qr_kind == TAG_IMAGINARY ? 2'd1 : 2'd0;
+    qr_set = qr_kind == TAG_DIAGONAL || qr_kind == TAG_REAL || qr_kind == TAG_IMAGINARY;
+    qr_x = row_re[qr_j];
+    qr_y = row_im[qr_j];
+    case (qr_kind)
+      TAG_DIAGONAL: begin
         qr_x = scaled_re;
         qr_y = result_x;
-      end else if (column_time >= 5'd14) begin
-        follow_step = 4'((column_time - 5'd12) >> 1);
-        if (follow_step <= {1'b0, followers}) begin
-          qr_issue = 1'b1;
-          qr_mode = 2'd1;
-          qr_set = 1'b1;
-          qr_j = k_column + 3'(follow_step);
-          if (!column_time[0]) begin
-            qr_kind = TAG_REAL;
-            qr_x = scaled_re;
-            qr_y = row_re[qr_j];
-          end else begin
-            qr_kind = TAG_IMAGINARY;
-            qr_x = scaled_im;
-            qr_y = row_im[qr_j];
-          end
-        end
       end
-    end
+      TAG_REAL: begin
+        qr_x = scaled_re;
+        qr_y = row_re[qr_j];
+      end
+      TAG_IMAGINARY: begin
+        qr_x = scaled_im;
+        qr_y = row_im[qr_j];
+      end
+      default: begin
+      end
+    endcase
   end
 
   // factor memories
@@ -925,7 +923,7 @@ module nsb_solver (
     end
     if (result_valid && result_kind == TAG_STEER) begin
       vector_write = 1'b1;
-      vector_write_address = vector_address(result_tag[4:3], result_tag[2:0]);
+      vector_write_address = vector_address(result_index[4:3], result_index[2:0]);
       vector_write_re = result_x[23:0];
       vector_write_im = result_y[23:0];
     end
@@ -1229,7 +1227,6 @@ module nsb_solver (
     cordic_x = qr_x;
     cordic_y = qr_y;
     cordic_z = '0;
-    cordic_tag = {qr_kind, 1'b0, qr_j, k_column};
     if (qr_issue) begin
       cordic_valid = 1'b1;
       cordic_mode = qr_mode;
@@ -1240,19 +1237,16 @@ module nsb_solver (
       cordic_x = W'(1 << 20);
       cordic_y = '0;
       cordic_z = -$signed(theta);
-      cordic_tag = {TAG_STEER, 2'd0, steer_index};
     end else if (convert_active && !convert_time[0] && convert_time < 7'd64) begin
       cordic_valid = 1'b1;
       cordic_x = converted_re;
       cordic_y = converted_im;
-      cordic_tag = {TAG_CONVERT, 2'd0, convert_issue};
     end
   end
 
   nsb_cordic #(
     .WIDTH (W),
-    .ANGLE (18),
-    .TAG   (10)
+    .ANGLE (18)
   ) u_cordic (
     .clk       (gclk),
     .rst_n     (rst_n),
@@ -1262,13 +1256,61 @@ module nsb_solver (
     .in_x      (cordic_x),
     .in_y      (cordic_y),
     .in_z      (cordic_z),
-    .in_tag    (cordic_tag),
     .out_valid (result_valid),
     .out_x     (result_x),
     .out_y     (result_y),
-    .out_z     (result_z),
-    .out_tag   (result_tag)
+    .out_z     (result_z)
   );
+
+  // the kind of each cordic result follows from the schedule: a copy of the column counters runs CORDIC_LATENCY
+  // clocks behind, and the conversion's results come CORDIC_LATENCY clocks after their issue
+  logic       result_active;
+  logic [3:0] result_column;
+  logic [4:0] result_time;
+  logic       result_steer;
+  logic [4:0] result_steer_index;
+  logic [4:0] result_convert;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      result_active <= 1'b0;
+      result_column <= '0;
+      result_time <= '0;
+    end else if (solving && step == 11'(QR_START + CORDIC_LATENCY - 1)) begin
+      result_active <= 1'b1;
+      result_column <= '0;
+      result_time <= '0;
+    end else if (result_active) begin
+      result_time <= result_time + 5'd1;
+      if (result_time == 5'(COLUMN - 1)) begin
+        result_time <= '0;
+        result_column <= result_column + 4'd1;
+        if (result_column == 4'd15) begin
+          result_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    {result_kind, result_j} = qr_slot(result_time, result_column[2:0]);
+    result_k = result_column[2:0];
+    {result_steer, result_steer_index} = steer_slot(result_column, result_time);
+    result_convert = 5'((convert_time - 7'(CORDIC_LATENCY)) >> 1);
+    result_index = result_convert;
+    if (!result_active) begin
+      result_kind = TAG_NONE;
+    end
+    if (result_active && result_steer) begin
+      result_kind = TAG_STEER;
+      result_index = result_steer_index;
+    end
+    if (convert_active && convert_time >= 7'(CORDIC_LATENCY) && !convert_time[0]
+        && convert_time < 7'(CORDIC_LATENCY + 64)) begin
+      result_kind = TAG_CONVERT;
+      result_k = result_convert[2:0];
+    end
+  end
 
   // multiplier operands
   logic        issue_valid;
