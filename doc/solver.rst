@@ -1,7 +1,7 @@
 Weight solver
 =============
 
-``nsb_solver`` keeps one upper-triangular factor ``U`` of the pilot covariance for each of the sixteen pilots and turns it into the pilot gains and delays of the four beams. A solve of pilot ``p`` rotates the snapshot row into the factor by complex Givens rotations, adds the loading row, solves ``U^H y = a`` and ``U z = y`` for every beam and sets ``w = z / |y|^2``, which meets ``w^H a = 1`` exactly on the factor. Each weight is then converted to a gain and a delay. All rotations, angle conversions and steering vectors use one shared pipelined CORDIC (``nsb_cordic``), and all products of the substitution and conversion use one complex multiplier. The bit-accurate reference is ``model/nsb/solver.py`` with ``model/nsb/cordic.py``. It uses integers only and gives exactly the RTL's pilot writes for any input.
+``nsb_solver`` keeps one upper-triangular factor ``U`` of the pilot covariance for each of the sixteen pilots and turns it into the pilot gains and delays of the four beams. A solve of pilot ``p`` rotates the snapshot row into the factor by complex Givens rotations, adds the loading row, solves ``U^H y = a`` and ``U z = y`` for every beam and sets ``w = z / |y|^2``, which meets ``w^H a = 1`` exactly on the factor. Each weight is then converted to a gain and a delay. All rotations, angle conversions and steering vectors use one shared pipelined CORDIC (``nsb_cordic``), and every product of the solver, the forgetting factor and the look phases of the update included, uses one complex multiplier. The bit-accurate reference is ``model/nsb/solver.py`` with ``model/nsb/cordic.py``. It uses integers only and gives exactly the RTL's pilot writes for any input.
 
 Factor update
 -------------
@@ -17,7 +17,7 @@ A follower repeats the micro-rotation directions and the pre-rotation of the las
 Substitution and conversion
 ---------------------------
 
-Forward substitution gives ``y_k = (a_k - sum over j < k of conj(U_jk) y_j) / U_kk`` and ``|y|^2``, and backward substitution gives ``z_k = (y_k - sum over j > k of U_kj z_j) / U_kk``, with ``z`` overwriting ``y``. The steering vector is ``a_e = exp(-j 2 pi theta_e)``, where ``theta_e`` holds the bits of ``f_p * tau_look,b,e`` below one turn and ``f_p = CARRIER_BIN + 16p``. It is made by a CORDIC rotation just before its row needs it.
+Forward substitution gives ``y_k = (a_k - sum over j < k of conj(U_jk) y_j) / U_kk`` and ``|y|^2``, and backward substitution gives ``z_k = (y_k - sum over j > k of U_kj z_j) / U_kk``, with ``z`` overwriting ``y``. The steering vector is ``a_e = exp(-j 2 pi theta_e)``, where ``theta_e`` holds the bits of ``f_p * tau_look,b,e`` below one turn and ``f_p = CARRIER_BIN + 16p``. All 32 steering vectors of a solve are made by CORDIC rotations during the factor update and kept in memory until the forward substitution reads them, and each ``theta_e`` is kept as well for the conversion.
 
 Each ``z_e`` is converted by CORDIC vectoring of ``conj(z_e)`` to a magnitude and an angle ``phi_e`` in turns. The gain is ``|z_e| / |y|^2``. The delay is put on the branch nearest the look delay: ``tau = tau_look + P_p * wrap(phi_e - theta_e)``, where ``wrap`` gives the range ``[-1/2, 1/2)`` turn and ``P_p = round(2^32 / f_p)``. Every pilot, pilot 0 included, is therefore written on the look-delay branch, and the partition's unwrapping only has to follow it from pilot to pilot.
 
@@ -34,11 +34,11 @@ A factor unit is ``2^-9`` of an input LSB. ``LOAD_INIT`` and ``LOAD_STEP`` are g
    * - factor word in ``u_factor0..2``
      - ``[31:28]`` exponent ``E`` (0 to 9), ``[27:14]`` Q mantissa and ``[13:0]`` I mantissa, signed 14 bits, value ``mantissa * 2^E`` factor units
    * - CORDIC ``x``, ``y``
-     - signed 30 bits, LSB ``2^-4`` factor unit in the update
+     - signed 28 bits, LSB ``2^-2`` factor unit in the update
    * - CORDIC angle
      - signed 18 bits, LSB ``2^-18`` turn
    * - update row
-     - ``conj(x) * 2^13`` (data row), ``LOAD_STEP * 2^4`` on element ``i`` (loading row)
+     - ``conj(x) * 2^11`` (data row), ``LOAD_STEP * 2^2`` on element ``i`` (loading row)
    * - steering vector ``a``
      - ``2^20 exp(-j 2 pi theta)``, ``theta`` the bits ``[31:14]`` of ``f_p * tau_look mod 2^32``
    * - ``y``
@@ -48,17 +48,21 @@ A factor unit is ``2^-9`` of an input LSB. ``LOAD_INIT`` and ``LOAD_STEP`` are g
    * - accumulator
      - signed 52 bits, in the LSB of the row's result
    * - reciprocal of ``U_kk``
-     - ``M_k`` in ``(2^15, 2^16]`` and ``n_k = floor(log2 U_kk)``, ``1 / U_kk = M_k 2^-(16 + n_k)``
+     - ``M_k`` in ``(2^15, 2^16]`` and ``n_k = floor(log2 U_kk)``, ``1 / U_kk = M_k 2^-(16 + n_k)``, held in memory as ``[21:17]`` ``n_k`` and ``[16:0]`` ``M_k``
+   * - ``theta`` in memory
+     - ``[17:0]``, the bits ``[31:14]`` of ``f_p * tau_look mod 2^32``
+   * - ``y``, ``z``, ``a`` in memory
+     - ``[23:0]``, I in ``u_factor1`` and Q in ``u_factor2``
    * - norm ``S``
      - unsigned 46 bits, ``S = sum over k of (Y_k >> 6) Y_k`` for I and Q
 
-A factor entry is packed with ``E = max(0, B - 13)``, where ``B`` is the bit length of the larger one's complement magnitude of I and Q, and each mantissa is rounded and saturated to 14 bits. The update reads an entry as ``round(mantissa * FORGET / 2^(12 - E))`` in the data pass and as ``mantissa * 2^(4 + E)`` in the loading pass. It writes back the CORDIC output rounded by four bits, saturated to 23 bits and packed. The floating exponent keeps every entry to 13 bits of its own size, which the forgetting step of about 0.5% needs on the small noise-level entries.
+A factor entry is packed with ``E = max(0, B - 13)``, where ``B`` is the bit length of the larger one's complement magnitude of I and Q, and each mantissa is rounded and saturated to 14 bits. The update reads an entry as ``round(mantissa * FORGET / 2^(14 - E))`` in the data pass and as ``mantissa * 2^(2 + E)`` in the loading pass, both taken in the complex multiplier. It writes back the CORDIC output rounded by two bits, saturated to 23 bits and packed. The floating exponent keeps every entry to 13 bits of its own size, which the forgetting step of about 0.5% needs on the small noise-level entries.
 
-The CORDIC runs sixteen micro-rotations after a pre-rotation by half a turn, when ``x < 0`` (vectoring) or when the angle lies outside a quarter turn (rotation). Its gain is compensated by ``39797 / 2^16`` with rounding. Shifts inside the CORDIC round towards minus infinity. Every other shift in the solver rounds half up, ``round(v / 2^n) = (v + 2^(n-1)) >> n``.
+The CORDIC runs sixteen micro-rotations after a pre-rotation by half a turn, when ``x < 0`` (vectoring) or when the angle lies outside a quarter turn (rotation). Its gain is compensated by ``39797 / 2^16`` with rounding, taken as a product by 17 and then a rounded product by 2,341. Shifts inside the CORDIC round towards minus infinity. Every other shift in the solver rounds half up, ``round(v / 2^n) = (v + 2^(n-1)) >> n``.
 
 The fixed formats of ``y`` and ``z`` rest on the loading. The factor always holds at least ``delta lambda^7`` on every element, so ``|y| <= sqrt(8) / (LOAD_INIT lambda^3.5)`` and ``|z| <= |y| / (LOAD_INIT lambda^3.5)``. With ``lambda^7 >= 0.5`` both fit their 24 bits. A smaller ``lambda`` saturates large weights.
 
-Each row step uses the complex multiplier for three kinds of product:
+Each row step uses the complex multiplier for one of four kinds of product:
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +78,7 @@ Each row step uses the complex multiplier for three kinds of product:
    * - norm (forward only)
      - ``S = S + Re(conj(Y_k >> 6) Y_k)``
 
-The weight is ``w = Z 2^15 / S``, because the exponents of ``y`` and ``z`` cancel. ``S`` is normalized to a 17-bit mantissa in ``[2^16, 2^17)`` and its reciprocal is ``R = floor((2^33 - 1) / mantissa)``. With ``T`` the bit length of ``S``, the gain is ``g = sat16(round(|Z / 4| R 2^16 / 2^T))`` with LSB ``2^-15``, where ``|Z / 4|`` is the magnitude output of the conversion CORDIC. The delay is ``tau = tau_look + round(P_p * d / 2^18)`` modulo ``2^32``, with ``d = phi - theta`` in 18 bits. Divisions use one sequential divider (34-bit dividend, 18-bit divisor, two quotient bits a clock, 17 clocks).
+The weight is ``w = Z 2^15 / S``, because the exponents of ``y`` and ``z`` cancel. ``S`` is normalized to a 17-bit mantissa in ``[2^16, 2^17)`` and its reciprocal is ``R = floor((2^33 - 1) / mantissa)``. With ``T`` the bit length of ``S``, the gain is ``g = sat16(round(|Z / 4| R 2^16 / 2^T))`` with LSB ``2^-15``, where ``|Z / 4|`` is the magnitude output of the conversion CORDIC. The delay is ``tau = tau_look + round(P_p * d / 2^18)`` modulo ``2^32``, with ``d = phi - theta`` in 18 bits. The look phase is taken as ``theta = ((f_p L_H 2^16 + f_p L_L) mod 2^32) >> 14`` from the upper and lower halves ``L_H`` and ``L_L`` of the look delay, one complex product with the frequency. Divisions use one sequential divider (34-bit dividend, 18-bit divisor, two quotient bits a clock, 17 clocks).
 
 Accuracy
 --------
@@ -87,22 +91,24 @@ Accuracy
    * - check
      - result
    * - null depth, model against floating point
-     - every null at least as deep as ``min(exact, 40 dB)``, margin 5.7 dB or more
+     - every null at least as deep as ``min(exact, 40 dB)``, margin 5.6 dB or more
    * - weight error, ``|w - w_float| / |w_float|``
-     - -39.4 dB in the worst beam, most beams below -44 dB
+     - -35.3 dB in the worst beam, 14 of 20 beams below -40 dB
    * - look gain ``|w^H a|``
-     - within 0.0002 of 1
+     - within 0.00025 of 1
    * - factor product ``U^H U`` against the loading recursion
-     - 0.20% of the diagonal at most
+     - 0.73% of the diagonal at most
    * - loading on the wrong element
-     - 3.4%, detected
+     - 3.1%, detected
+
+The null test of the model (``python3 -m model.tests.run test_null``) runs the bit-accurate chain of solver and partition on three scenarios. Its worst bit-accurate shortfall against the floating-point prediction is -3.8 dB, within the limit of 3 dB.
 
 The remaining weight error comes from the rounding of the stored factor at every update, which adds up over the window of about 100 updates in the noise subspace. It moves the weights along the noise directions and not the nulls.
 
 Schedule
 --------
 
-Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve takes the same ``SOLVE_CLOCKS`` of 956 clocks from the ``slot_start`` clock to its last partition write. ``pilot_done`` follows one clock later.
+Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve takes the same ``SOLVE_CLOCKS`` of 988 clocks from the ``slot_start`` clock to its last partition write. ``pilot_done`` follows one clock later.
 
 .. list-table::
    :header-rows: 1
@@ -115,18 +121,22 @@ Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve
      - copy of the 32 ``LOOK_DELAY`` shadows into the factor memories, when ``look_changed`` is set
    * - 24 to 487
      - factor update, 16 columns of 29 clocks (8 for the data row, 8 for the loading row)
-   * - 283 to 503
-     - reciprocals of the eight diagonals, each started at clock 27 of its loading column
-   * - 490 to 697
-     - forward substitution, 52 groups of four clocks, the four beams interleaved
+   * - 48 to 481
+     - the 32 steering vectors and look phases, in columns 1, 4, 7, 9, 12 and 15
+   * - 283 to 504
+     - reciprocals of the eight diagonals, each started at clock 27 of its loading column and written into memory one clock after it ends
+   * - 490 to 713
+     - forward substitution, 52 groups of four clocks and 16 fifth clocks, the four beams interleaved
    * - 505 to 792
      - the sixteen pilot periods, one every 18 clocks, written to the partitions as they finish when ``CARRIER_BIN`` changed at this slot
-   * - 698 to 873
-     - backward substitution, 44 groups of four clocks
+   * - 714 to 905
+     - backward substitution, 44 groups of four clocks and 16 fifth clocks
    * - 793 to 864
      - reciprocals of the four norms
-   * - 874 to 955
-     - conversion, one weight every two clocks, gain and delay words written from clock 897
+   * - 906 to 987
+     - conversion, one weight every two clocks, gain and delay words written from clock 929
+
+The budget is the sum of its serial parts. The update ends at ``24 + 16 * 29 = 488``. The substitution starts at clock 490, so that the first vector read of its lead copy, at clock 487, follows the update's last factor write. The forward pass takes ``4 * 52 + 16 = 224`` clocks and the backward pass ``4 * 44 + 16 = 192``. The conversion issues 32 CORDIC operations two clocks apart, the last at its clock 62. That result comes back at clock 74, and the delay product, the delay sum and the write register bring the last delay word to clock 81. ``490 + 224 + 192 + 82 = 988``, which leaves 12 clocks to the specification's limit of 1,000.
 
 The column length follows from the CORDIC latency of 12 clocks. The column's first vectoring is issued at clock 0 and its followers at odd clocks 1 to 13. The diagonal vectoring takes the magnitude at clock 12, straight from the CORDIC output, and the pairs follow at clocks 14 to 27. The next column can start only when the imaginary part of its first row element is back, at clock 29.
 
@@ -139,8 +149,8 @@ The column length follows from the CORDIC latency of 12 clocks. The column's fir
      - vectoring of ``x_k``, set A
    * - ``2m - 1``
      - follower of set A on ``x_(k+m)``, ``m = 1 .. 7 - k``
-   * - ``7 + 2m``
-     - factor read of ``U_(k,k+m)`` (``m = 0`` is the diagonal), scaled five clocks later
+   * - ``5 + 2m``
+     - factor read of ``U_(k,k+m)`` (``m = 0`` is the diagonal), taken by the forgetting product three clocks later and ready four clocks after that
    * - 12
      - vectoring of ``(U_kk, |x_k|)``, set B
    * - ``12 + 2m``, ``13 + 2m``
@@ -148,9 +158,15 @@ The column length follows from the CORDIC latency of 12 clocks. The column's fir
    * - 26 onwards
      - factor writes, two clocks after each result
 
-A substitution group gives one operation to each beam in turn. A forward row ``k`` has ``k + 3`` groups (start, ``k`` terms, division, norm) and a backward row ``9 - k`` groups (start, ``7 - k`` terms, division). The accumulator is updated three clocks after issue, so the next group of the same beam finds it ready, and a new ``y_k`` is in the register file four clocks after its division. Steering vectors are requested 17 clocks ahead by a second copy of the group counters: three clocks for the look-delay read, two for the phase product and twelve for the CORDIC.
+A steering vector is issued to the CORDIC at clock 2, 4, 6, 8 or 10 of a column whose row is held in ``u_factor1`` (columns 1, 4, 9 and 12), and also at clock 1 of columns 7 and 15, which have no followers. Its look delay is read seven clocks before, from ``u_factor2``, which these columns leave free, and its phase is taken in the complex multiplier three clocks after the read. The phase is written into ``u_factor2`` as the CORDIC takes it, and the vector into ``u_factor1`` and ``u_factor2`` as it comes out, 12 clocks later.
 
-The partition writes of a solve fall between clocks 524 and 955. The previous solve's fit ends at most ``956 + 512 - 1024 = 444`` clocks into this slot, so no write meets a running fit. The total of 956 clocks leaves 68 of the 1,024-clock slot.
+A substitution group gives one operation to each beam in turn. A forward row ``k`` has ``k + 3`` groups (start, ``k`` terms, division, norm) and a backward row ``9 - k`` groups (start, ``7 - k`` terms, division). Forward terms take ``j = 0`` to ``k - 1``, and backward terms ``j = 7`` down to ``k + 1``, so that in both the element made by the previous row comes last. The accumulator is updated three clocks after issue, so the next group of the same beam finds it ready, and a new ``y_k`` or ``z_k`` is in the beam's row register four clocks after its division.
+
+The vector elements are read from memory three clocks before their issue by a second copy of the walk counters that runs three clocks ahead. The element made by the previous row, and ``y_k`` for the norm, are taken from the row register of their beam instead, so the memory ports are free in that group and the lead copy writes the previous element there. A term group's factor word is read three clocks before the last clock of the group ahead of it. When it lies in ``u_factor1`` or ``u_factor2``, whose ports the vector reads take in every clock of a group, that group gets a fifth clock without an issue, in which the factor word is read. The forward pass has 16 such words (``j`` of 1, 2, 4 or 5) and the backward pass 16 (rows 1, 2, 4 and 5). A division group's reciprocal is read from ``u_factor0`` into a register in the clock before the group.
+
+The conversion issues one weight every two clocks. I of ``z`` is read from ``u_factor1`` three clocks before the issue and Q from ``u_factor2`` four clocks before it, held for a clock, so that the look phase reads from ``u_factor2`` can take the odd clocks and the look delay reads from ``u_factor1`` the even ones. Element 0 comes from the row registers.
+
+The partition writes of a solve fall between clocks 524 and 987. The previous solve's fit ends at most ``988 + 512 - 1024 = 476`` clocks into this slot, so no write meets a running fit. The total of 988 clocks leaves 36 of the 1,024-clock slot.
 
 Initialization
 --------------
@@ -164,32 +180,34 @@ After every core reset the solver writes every factor as ``sqrt(delta) I`` and e
 
 The periods come from the divider, started at clocks 0 and 22 of the block. ``pilot_done`` follows 337 clocks after the core leaves reset. After reset the active look delays are 0, so the delay words are written as 0 without a memory read, and the clear writes 0 into the look-delay words as well.
 
-``REINIT`` clears the solve count and ``solved`` at its ``slot_start``, which is the commit edge. The slot first copies the look delays if ``look_changed`` is set, then clears the factors at clocks 40 to 295 while the previous solve's fit can still run, leaving the look-delay words as they are. At clock 619 it starts the same write sequence with the new active values, reading each look delay from memory, so that its last partition write falls on clock 955 and its ``pilot_done`` on the same clock as a solve's.
+``REINIT`` clears the solve count and ``solved`` at its ``slot_start``, which is the commit edge. The slot first copies the look delays if ``look_changed`` is set, then clears the factors at clocks 40 to 295 while the previous solve's fit can still run, leaving the look-delay words as they are. At clock 651 it starts the same write sequence with the new active values, reading each look delay from memory, so that its last partition write falls on clock 987 and its ``pilot_done`` on the same clock as a solve's.
 
 Factor memories
 ---------------
 
-Row ``k`` of the factor is held in ``u_factor(k mod 3)``, so that a column reads one memory while the previous column writes another. Entry ``U_kj`` (``j >= k``) of pilot ``p`` is at address ``16p + base(k) + j - k``. The active ``LOOK_DELAY`` of index ``i = 8b + e`` is held twice, at address ``16 (i div 4) + 12 + (i mod 4)`` of both ``u_factor1`` and ``u_factor2``, which are spare words there. A look-delay read takes ``u_factor2``, or ``u_factor1`` when a factor access has ``u_factor2`` in that clock, and an assertion checks that one of the two is free.
+Row ``k`` of the factor is held in ``u_factor(k mod 3)``, so that a column reads one memory while the previous column writes another. Entry ``U_kj`` (``j >= k``) of pilot ``p`` is at address ``16p + base(k) + j - k``. The spare words hold the active look delays, the vectors of the substitution, the look phases and the reciprocals of the diagonal. The vectors, phases and reciprocals belong to the running solve only, so they can take the spare words of every pilot.
 
 .. list-table::
    :header-rows: 1
 
    * - memory
      - rows (base)
-     - words per pilot
      - spare offsets
+     - content of the spare words
    * - ``u_factor0``
      - 0 (0), 3 (8), 6 (13)
      - 15
-     - 15
+     - reciprocal of ``U_kk`` at pilot ``k``
    * - ``u_factor1``
      - 1 (0), 4 (7), 7 (11)
-     - 12
      - 12 to 15
+     - ``LOOK_DELAY`` ``i`` at ``16 (i div 4) + 12 + (i mod 4)`` (pilots 0 to 7), I of element ``e`` of beam ``b`` at ``128 + 32b + 16 (e div 4) + 12 + (e mod 4)`` (pilots 8 to 15)
    * - ``u_factor2``
      - 2 (0), 5 (6)
-     - 9
      - 9 to 15
+     - theta of index ``i`` at ``16 (i div 2) + 9 + (i mod 2)``, offset 11 unused, the look delays and Q of the vectors at offsets 12 to 15 as in ``u_factor1``
+
+The vector words hold the steering vector ``a`` from the update, are overwritten by ``y`` in the forward pass and by ``z`` in the backward pass, and are read by the conversion. Every port takes at most one access a clock, and an assertion checks this for each memory. A look-delay read takes ``u_factor2``, or ``u_factor1`` when another access has ``u_factor2`` in that clock, and an assertion checks that one of the two is free.
 
 Registers and reset values
 --------------------------
@@ -207,12 +225,12 @@ Registers and reset values
      - ``0x058E`` (1,422 factor units)
      - ``round(5120 sqrt(1 - lambda^8))`` with ``lambda = (0xFEB8 / 2^16)^2``
 
-``SOLVE_COUNT`` counts completed solves since the last reset or reinitialization, ``SOLVED`` rises at the end of the sixteenth and ``SOLVE_CLOCKS`` reads 956 after the first.
+``SOLVE_COUNT`` counts completed solves since the last reset or reinitialization, ``SOLVED`` rises at the end of the sixteenth and ``SOLVE_CLOCKS`` reads 988 after the first.
 
 Look-delay copy
 ---------------
 
-The active look delays are not held in registers. After a commit that includes a ``LOOK_DELAY`` write, ``nsb_config`` sets ``look_changed`` for the slot, and the solver steps ``look_index`` through 0 to 31 at clocks 0 to 31 and writes each registered shadow value two clocks later into both of its words, at clocks 2 to 33. Column 0 of the update uses only ``u_factor0``, so the copy never meets a factor access. The shadow of index ``i`` is therefore sampled ``i + 2`` clocks after the commit edge, which fixes the window of late writes stated in the interface specification.
+The active look delays are not held in registers. After a commit that includes a ``LOOK_DELAY`` write, ``nsb_config`` sets ``look_changed`` for the slot, and the solver steps ``look_index`` through 0 to 31 at clocks 0 to 31 and writes each registered shadow value two clocks later into both of its words, at clocks 2 to 33. Column 0 of the update uses only ``u_factor0``, and the first look read of a steering vector comes at clock 48, so the copy never meets another access. The shadow of index ``i`` is therefore sampled ``i + 2`` clocks after the commit edge, which fixes the window of late writes stated in the interface specification.
 
 Implementation
 --------------
@@ -223,15 +241,17 @@ Implementation
    * - module
      - content
    * - ``nsb_solver``
-     - sequencer, row and register files, complex multiplier, factor memories, phase product, partition writes
+     - sequencer, row registers, complex multiplier, factor memories, partition writes
    * - ``nsb_cordic``
-     - 30-bit CORDIC, input register, pre-rotation stage, eight stages of two micro-rotations, one stage of gain compensation and an output register
+     - 28-bit CORDIC, input register, pre-rotation stage, eight stages of two micro-rotations and two stages of gain compensation
    * - ``nsb_divider``
      - restoring divider, two quotient bits a clock
 
-A micro-rotation is one 30-bit adder per coordinate, which subtracts by inverting its operand and setting its carry in, with the direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The gain compensation multiplies by its constant in one stage. The output register that follows it only keeps the latency of 12 clocks, on which the schedule rests. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The factor read data goes from the wrapper's register into one multiply stage by ``FORGET``. The datapath registers are clocked through one ``nsb_clock_gate`` that is open while an initialization or a solve runs and during reset, so that the registers behind it take their reset in simulation. Every CORDIC and divider operation has finished before the gate closes.
+A micro-rotation is one 28-bit adder per coordinate, which subtracts by inverting its operand and setting its carry in, with the direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The gain compensation multiplies by 17 in one stage and by 2,341 with rounding in the next, which keeps the latency of 12 clocks on which the schedule rests. The CORDIC carries no tag: the solver decodes the kind and element of each result from a copy of the column counters that runs 12 clocks behind, and from the conversion count.
+
+The 18 by 25 products of the complex multiplier are split into two partial products a stage. The multiplier is idle during the update, so it takes the forgetting products and the look phases there. The row registers hold the update's row, shift in the snapshot through their low ten bits while it is read, and hold the newest vector element of each beam in the substitution. The datapath registers are clocked through one ``nsb_clock_gate`` that is open while an initialization or a solve runs and during reset, so that the registers behind it take their reset in simulation. Every CORDIC and divider operation has finished before the gate closes.
 
 Verification
 ------------
 
-``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 956 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``.
+``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``.

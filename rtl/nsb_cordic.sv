@@ -20,7 +20,6 @@ module nsb_cordic #(
   localparam logic [1:0] FOLLOW = 2'd1;
   localparam int STAGES = 8;
   localparam int PIPE = STAGES + 4;
-  localparam logic [15:0] COMPENSATION = 16'd39797;
 
   // atan(2^-i) in units of 2^-18 turn
   localparam logic [ANGLE-1:0] ATAN [16] = '{
@@ -191,8 +190,11 @@ module nsb_cordic #(
     end
   end
 
-  // gain compensation over two stages: the product by the upper byte of the constant and the rounded product by
-  // the lower byte, then their sum; a bypassed value passes as x * 2^8
+  // gain compensation over two stages, as the constant 39797 = 17 * 2341: the product by 17, then the rounded
+  // product by 2341; a bypassed value passes unchanged
+  localparam logic [4:0]  FIRST_FACTOR = 5'd17;
+  localparam logic [11:0] SECOND_FACTOR = 12'd2341;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid[STAGES+2] <= 1'b0;
@@ -203,39 +205,29 @@ module nsb_cordic #(
     end
   end
 
-  logic signed [WIDTH+8:0]  upper_x;
-  logic signed [WIDTH+8:0]  upper_y;
-  logic signed [WIDTH-1:0]  lower_x;
-  logic signed [WIDTH-1:0]  lower_y;
-  logic signed [WIDTH+16:0] low_product_x;
-  logic signed [WIDTH+16:0] low_product_y;
-  logic signed [WIDTH+8:0]  sum_x;
-  logic signed [WIDTH+8:0]  sum_y;
-
-  assign low_product_x = x[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]}) + (1 <<< 15);
-  assign low_product_y = y[STAGES+1] * $signed({1'b0, COMPENSATION[7:0]}) + (1 <<< 15);
+  logic signed [WIDTH+4:0]  partial_x;
+  logic signed [WIDTH+4:0]  partial_y;
+  logic signed [WIDTH+16:0] product_x;
+  logic signed [WIDTH+16:0] product_y;
 
   always_ff @(posedge clk) begin
     if (bypass[STAGES+1]) begin
-      upper_x <= (WIDTH+9)'(x[STAGES+1]) <<< 8;
-      upper_y <= (WIDTH+9)'(y[STAGES+1]) <<< 8;
-      lower_x <= '0;
-      lower_y <= '0;
+      partial_x <= (WIDTH+5)'(x[STAGES+1]);
+      partial_y <= (WIDTH+5)'(y[STAGES+1]);
     end else begin
-      upper_x <= x[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
-      upper_y <= y[STAGES+1] * $signed({1'b0, COMPENSATION[15:8]});
-      lower_x <= WIDTH'(low_product_x >>> 8);
-      lower_y <= WIDTH'(low_product_y >>> 8);
+      partial_x <= x[STAGES+1] * $signed({1'b0, FIRST_FACTOR});
+      partial_y <= y[STAGES+1] * $signed({1'b0, FIRST_FACTOR});
     end
     z[STAGES+2] <= z[STAGES+1];
+    bypass[STAGES+2] <= bypass[STAGES+1];
   end
 
-  assign sum_x = upper_x + (WIDTH+9)'(lower_x);
-  assign sum_y = upper_y + (WIDTH+9)'(lower_y);
+  assign product_x = partial_x * $signed({1'b0, SECOND_FACTOR}) + (1 <<< 15);
+  assign product_y = partial_y * $signed({1'b0, SECOND_FACTOR}) + (1 <<< 15);
 
   always_ff @(posedge clk) begin
-    x[STAGES+3] <= WIDTH'(sum_x >>> 8);
-    y[STAGES+3] <= WIDTH'(sum_y >>> 8);
+    x[STAGES+3] <= bypass[STAGES+2] ? WIDTH'(partial_x) : WIDTH'(product_x >>> 16);
+    y[STAGES+3] <= bypass[STAGES+2] ? WIDTH'(partial_y) : WIDTH'(product_y >>> 16);
     z[STAGES+3] <= z[STAGES+2];
   end
 
