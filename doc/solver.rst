@@ -46,7 +46,7 @@ A factor unit is ``2^-9`` of an input LSB. ``LOAD_INIT`` and ``LOAD_STEP`` are g
    * - ``z``
      - signed 24 bits each of I and Q, LSB ``2^-(21 + 2L)``
    * - accumulator
-     - signed 52 bits, in the LSB of the row's result
+     - signed 50 bits, in the LSB of the row's result
    * - reciprocal of ``U_kk``
      - ``M_k`` in ``(2^15, 2^16]`` and ``n_k = floor(log2 U_kk)``, ``1 / U_kk = M_k 2^-(16 + n_k)``, held in memory as ``[21:17]`` ``n_k`` and ``[16:0]`` ``M_k``
    * - ``theta`` in memory
@@ -55,10 +55,14 @@ A factor unit is ``2^-9`` of an input LSB. ``LOAD_INIT`` and ``LOAD_STEP`` are g
      - ``[23:0]``, I in ``u_factor1`` and Q in ``u_factor2``
    * - norm ``S``
      - unsigned 46 bits, ``S = sum over k of (Y_k >> 6) Y_k`` for I and Q
+   * - reciprocal of ``S`` in memory
+     - ``[22:17]`` the bit length ``T`` of ``S``, ``[16:0]`` ``R``
 
 A factor entry is packed with ``E = max(0, B - 13)``, where ``B`` is the bit length of the larger one's complement magnitude of I and Q, and each mantissa is rounded and saturated to 14 bits. The update reads an entry as ``round(mantissa * FORGET / 2^(14 - E))`` in the data pass and as ``mantissa * 2^(2 + E)`` in the loading pass, both taken in the complex multiplier. It writes back the CORDIC output rounded by two bits, saturated to 23 bits and packed. The floating exponent keeps every entry to 13 bits of its own size, which the forgetting step of about 0.5% needs on the small noise-level entries.
 
 The CORDIC runs sixteen micro-rotations after a pre-rotation by half a turn, when ``x < 0`` (vectoring) or when the angle lies outside a quarter turn (rotation). Its gain is compensated by ``39797 / 2^16`` with rounding, taken as a product by 17 and then a rounded product by 2,341. Shifts inside the CORDIC round towards minus infinity. Every other shift in the solver rounds half up, ``round(v / 2^n) = (v + 2^(n-1)) >> n``.
+
+A term of a row is at most ``2 * 2^13 * 2^23 * 2^9 = 2^46``, because a mantissa has 14 bits, ``y`` and ``z`` have 24 and the exponent is at most 9. A row has at most seven terms and a start of at most ``2^38``, so the accumulator's 50 bits never overflow.
 
 The fixed formats of ``y`` and ``z`` rest on the loading. The factor always holds at least ``delta lambda^7`` on every element, so ``|y| <= sqrt(8) / (LOAD_INIT lambda^3.5)`` and ``|z| <= |y| / (LOAD_INIT lambda^3.5)``. With ``lambda^7 >= 0.5`` both fit their 24 bits. A smaller ``lambda`` saturates large weights.
 
@@ -132,7 +136,7 @@ Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve
    * - 714 to 905
      - backward substitution, 44 groups of four clocks and 16 fifth clocks
    * - 793 to 864
-     - reciprocals of the four norms
+     - reciprocals of the four norms, written into memory as they end
    * - 906 to 987
      - conversion, one weight every two clocks, gain and delay words written from clock 929
 
@@ -164,7 +168,7 @@ A substitution group gives one operation to each beam in turn. A forward row ``k
 
 The vector elements are read from memory three clocks before their issue by a second copy of the walk counters that runs three clocks ahead. The element made by the previous row, and ``y_k`` for the norm, are taken from the row register of their beam instead, so the memory ports are free in that group and the lead copy writes the previous element there. A term group's factor word is read three clocks before the last clock of the group ahead of it. When it lies in ``u_factor1`` or ``u_factor2``, whose ports the vector reads take in every clock of a group, that group gets a fifth clock without an issue, in which the factor word is read. The forward pass has 16 such words (``j`` of 1, 2, 4 or 5) and the backward pass 16 (rows 1, 2, 4 and 5). A division group's reciprocal is read from ``u_factor0`` into a register in the clock before the group.
 
-The conversion issues one weight every two clocks. I of ``z`` is read from ``u_factor1`` three clocks before the issue and Q from ``u_factor2`` four clocks before it, held for a clock, so that the look phase reads from ``u_factor2`` can take the odd clocks and the look delay reads from ``u_factor1`` the even ones. Element 0 comes from the row registers.
+The conversion issues one weight every two clocks. I of ``z`` is read from ``u_factor1`` three clocks before the issue and Q from ``u_factor2`` four clocks before it, held for a clock, so that the look phase reads from ``u_factor2`` can take the odd clocks and the look delay reads from ``u_factor1`` the even ones. Element 0 comes from the row registers. The reciprocal of the beam's norm is read from ``u_factor0`` three clocks before the CORDIC result that it scales, and its bit length follows the gain product down the multiplier.
 
 The partition writes of a solve fall between clocks 524 and 987. The previous solve's fit ends at most ``988 + 512 - 1024 = 476`` clocks into this slot, so no write meets a running fit. The total of 988 clocks leaves 36 of the 1,024-clock slot.
 
@@ -197,7 +201,7 @@ Row ``k`` of the factor is held in ``u_factor(k mod 3)``, so that a column reads
    * - ``u_factor0``
      - 0 (0), 3 (8), 6 (13)
      - 15
-     - reciprocal of ``U_kk`` at pilot ``k``
+     - reciprocal of ``U_kk`` at pilot ``k``, reciprocal of the norm of beam ``b`` at pilot ``8 + b``
    * - ``u_factor1``
      - 1 (0), 4 (7), 7 (11)
      - 12 to 15

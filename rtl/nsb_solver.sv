@@ -56,6 +56,10 @@ module nsb_solver (
   localparam int CLEAR_START = 40;
 
   localparam int W = 28;
+
+  // a term is at most 2 * 2^13 * 2^23 * 2^9 = 2^46 and a row has at most seven, so with the start of at most
+  // 2^38 a row's sum stays below 2^49
+  localparam int ACCUMULATOR = 50;
   localparam int FRACTION = 2;
 
   // cordic tags
@@ -135,16 +139,16 @@ module nsb_solver (
     return 23'(rounded);
   endfunction
 
-  function automatic logic signed [24:0] residual(input logic signed [51:0] value, input logic [4:0] n);
-    logic signed [52:0] rounded;
-    rounded = 53'(value);
+  function automatic logic signed [24:0] residual(input logic signed [ACCUMULATOR-1:0] value, input logic [4:0] n);
+    logic signed [ACCUMULATOR:0] rounded;
+    rounded = (ACCUMULATOR+1)'(value);
     if (n != '0) begin
-      rounded = (rounded + (53'sd1 <<< (n - 5'd1))) >>> n;
+      rounded = (rounded + ((ACCUMULATOR+1)'(1) <<< (n - 5'd1))) >>> n;
     end
-    if (rounded > 53'sd16777215) begin
+    if (rounded > (ACCUMULATOR+1)'(16777215)) begin
       return 25'h0FFFFFF;
     end
-    if (rounded < -53'sd16777216) begin
+    if (rounded < -(ACCUMULATOR+1)'(16777216)) begin
       return 25'h1000000;
     end
     return 25'(rounded);
@@ -213,9 +217,10 @@ module nsb_solver (
     return {1'b0, index[4:2], 2'b11, index[1:0]};
   endfunction
 
-  // the reciprocal of diagonal k sits in spare word 15 of pilot k in u_factor0, shift in [21:17]
-  function automatic logic [7:0] reciprocal_address(input logic [2:0] k);
-    return {1'b0, k, 4'hF};
+  // the reciprocal of diagonal k sits in spare word 15 of pilot k in u_factor0, shift in [21:17], and the
+  // reciprocal of the norm of beam b with its bit length in [22:17] in that of pilot 8 + b
+  function automatic logic [7:0] reciprocal_address(input logic [3:0] index);
+    return {index, 4'hF};
   endfunction
 
   // the look phase theta of index i sits in spare word 9 or 10 of pilot i div 2 in u_factor2
@@ -427,7 +432,6 @@ module nsb_solver (
 
   logic signed [W-1:0] scaled_re;
   logic signed [W-1:0] scaled_im;
-  logic signed [W-1:0] held_real;
 
   // the snapshot words shift through the low ten bits of the row registers, I of element e in row_re[e] and
   // Q in row_im[e]
@@ -469,12 +473,6 @@ module nsb_solver (
       if (result_kind == TAG_IMAGINARY) begin
         row_im[result_j] <= result_y;
       end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (result_valid && result_kind == TAG_REAL) begin
-      held_real <= result_x;
     end
   end
 
@@ -586,11 +584,12 @@ module nsb_solver (
   logic [7:0]  vector_read_address [2];
   logic        theta_write;
   logic        theta_read;
+  logic [17:0] theta;
   logic        reciprocal_write;
   logic        reciprocal_read;
   logic [7:0]  reciprocal_write_address;
   logic [7:0]  reciprocal_read_address;
-  logic [21:0] reciprocal_write_word;
+  logic [22:0] reciprocal_write_word;
   logic [7:0]  theta_address_next;
 
   // after reset every word is cleared, the look delays included; a reinitialization clears the factors while
@@ -783,8 +782,12 @@ module nsb_solver (
       back_re <= round_factor(result_x);
       back_im <= '0;
     end
+    // the real result comes one clock before the imaginary one, and the pack of the previous entry takes
+    // back_re at the edge where the real result replaces it
+    if (result_valid && result_kind == TAG_REAL) begin
+      back_re <= round_factor(result_x);
+    end
     if (result_valid && result_kind == TAG_IMAGINARY) begin
-      back_re <= round_factor(held_real);
       back_im <= round_factor(result_x);
     end
     if (result_valid && (result_kind == TAG_DIAGONAL || result_kind == TAG_IMAGINARY)) begin
@@ -984,13 +987,10 @@ module nsb_solver (
   logic [21:0] reciprocal_word;
   logic [16:0] reciprocal_mantissa;
   logic [4:0]  reciprocal_shift;
-  logic [4:0]  reciprocal_shift_next;
+  logic [5:0]  divide_shift;
 
   assign reciprocal_mantissa = reciprocal_word[16:0];
   assign reciprocal_shift = reciprocal_word[21:17];
-  assign reciprocal_read = lead_active && lead_slot == (long_group(lead_backward, lead_k, lead_group) ? 3'd4 : 3'd3)
-                           && lead_group == 4'(terms_of(lead_backward, lead_k));
-  assign reciprocal_read_address = reciprocal_address(lead_k);
 
   always_ff @(posedge gclk) begin
     if (walk_active && walk_slot == (walk_long ? 3'd4 : 3'd3) && walk_group == 4'(walk_macs)) begin
@@ -1001,7 +1001,6 @@ module nsb_solver (
   // phase of the look delay at the pilot frequency
   logic        phase_request;
   logic [6:0]  phase_pending;
-  logic [17:0] theta;
   logic [4:0]  look_next;
   logic        look_load;
 
@@ -1147,6 +1146,18 @@ module nsb_solver (
     end
     {steer_read, steer_read_index} = steer_slot(ahead_column, ahead_time);
     steer_read = steer_read && qr_active && !(column == 4'd15 && column_time >= 5'(COLUMN - 7));
+  end
+
+  // the conversion reads the norm's reciprocal of its beam three clocks before the result that needs it
+  always_comb begin
+    reciprocal_read = lead_active && lead_slot == (long_group(lead_backward, lead_k, lead_group) ? 3'd4 : 3'd3)
+                      && lead_group == 4'(terms_of(lead_backward, lead_k));
+    reciprocal_read_address = reciprocal_address({1'b0, lead_k});
+    if (convert_active && convert_time[0] && convert_time >= 7'(CORDIC_LATENCY - SRAM_LATENCY)
+        && convert_time < 7'(CORDIC_LATENCY - SRAM_LATENCY + 64)) begin
+      reciprocal_read = 1'b1;
+      reciprocal_read_address = reciprocal_address({2'b10, convert_theta[1:0]});
+    end
   end
 
   // thetas are written as the cordic takes them and read back for the conversion, three clocks before its result
@@ -1317,16 +1328,14 @@ module nsb_solver (
   logic [2:0]  issue_op;
   logic [1:0]  issue_beam;
   logic [2:0]  issue_k;
-  logic [4:0]  issue_shift;
+  logic [5:0]  issue_shift;
   logic signed [17:0] issue_a_re;
   logic signed [17:0] issue_a_im;
   logic signed [24:0] issue_b_re;
   logic signed [24:0] issue_b_im;
 
-  logic signed [51:0] accumulator_re [4];
-  logic signed [51:0] accumulator_im [4];
-  logic [16:0]        norm_inverse [4];
-  logic [5:0]         norm_shift [4];
+  logic signed [ACCUMULATOR-1:0] accumulator_re [4];
+  logic signed [ACCUMULATOR-1:0] accumulator_im [4];
   logic [31:0]        pilot_period;
   logic signed [17:0] difference;
   logic [1:0]         convert_beam;
@@ -1351,12 +1360,12 @@ module nsb_solver (
       if (walk_group == 4'd0) begin
         issue_op = OP_INIT;
         issue_a_re = 18'sd1;
-        issue_shift = {1'b0, load_exponent} + 5'(!walk_backward);
+        issue_shift = {2'b0, load_exponent} + 6'(!walk_backward);
         issue_b_re = 25'(read_re);
         issue_b_im = 25'(read_im);
       end else if (walk_group <= {1'b0, walk_macs}) begin
         issue_op = OP_MAC;
-        issue_shift = {1'b0, operand_u_exponent};
+        issue_shift = {2'b0, operand_u_exponent};
         issue_a_re = 18'(operand_u_re);
         issue_a_im = walk_backward ? -18'(operand_u_im) : 18'(operand_u_im);
         issue_b_re = 25'(read_re);
@@ -1377,7 +1386,8 @@ module nsb_solver (
       issue_valid = 1'b1;
       issue_op = OP_GAIN;
       issue_beam = result_k[1:0];
-      issue_a_re = 18'({1'b0, norm_inverse[result_k[1:0]]});
+      issue_a_re = 18'({1'b0, memory_rdata[0][16:0]});
+      issue_shift = memory_rdata[0][22:17];
       issue_b_re = 25'(result_x);
     end else if (delay_issue) begin
       issue_valid = 1'b1;
@@ -1395,7 +1405,7 @@ module nsb_solver (
     end else if (read_pending[SRAM_LATENCY-1]) begin
       issue_valid = 1'b1;
       issue_op = OP_FORGET;
-      issue_shift = {1'b0, factor_word[31:28]};
+      issue_shift = {2'b0, factor_word[31:28]};
       issue_a_re = 18'({1'b0, forget_factor});
       issue_b_re = 25'($signed(factor_word[13:0]));
       issue_b_im = 25'($signed(factor_word[27:14]));
@@ -1427,9 +1437,9 @@ module nsb_solver (
   logic [2:0]  stage1_k;
   logic [2:0]  stage2_k;
   logic [2:0]  stage3_k;
-  logic [4:0]  stage1_shift;
-  logic [4:0]  stage2_shift;
-  logic [4:0]  stage3_shift;
+  logic [5:0]  stage1_shift;
+  logic [5:0]  stage2_shift;
+  logic [5:0]  stage3_shift;
   logic signed [17:0] operand_a_re;
   logic signed [17:0] operand_a_im;
   logic signed [24:0] operand_b_re;
@@ -1481,8 +1491,8 @@ module nsb_solver (
   end
 
   // accumulate stage
-  logic signed [51:0] shifted_re;
-  logic signed [51:0] shifted_im;
+  logic signed [ACCUMULATOR-1:0] shifted_re;
+  logic signed [ACCUMULATOR-1:0] shifted_im;
   logic [45:0]        norm [4];
   logic [15:0]        gain_word [4];
   logic [31:0]        delay_word [4];
@@ -1490,8 +1500,8 @@ module nsb_solver (
   logic [1:0]         delay_beam;
   logic               delay_step_valid;
 
-  assign shifted_re = 52'(product_re) <<< stage3_shift;
-  assign shifted_im = 52'(product_im) <<< stage3_shift;
+  assign shifted_re = ACCUMULATOR'(product_re) <<< stage3_shift[4:0];
+  assign shifted_im = ACCUMULATOR'(product_im) <<< stage3_shift[4:0];
 
   always_ff @(posedge gclk) begin
     if (stage3_valid) begin
@@ -1508,7 +1518,7 @@ module nsb_solver (
           norm[stage3_beam] <= norm[stage3_beam] + 46'(product_re);
         end
         OP_GAIN: begin
-          gain_word[stage3_beam] <= gain_of(product_re, norm_shift[stage3_beam]);
+          gain_word[stage3_beam] <= gain_of(product_re, stage3_shift);
         end
         OP_DELAY: begin
           delay_step <= 32'(((53'(product_re) <<< 16) + 53'(product_im) + 53'sd131072) >>> 18);
@@ -1581,17 +1591,23 @@ module nsb_solver (
 
   assign divide_done = divide_busy_last && !divide_busy;
 
-  // a reciprocal is written one clock after its division ends, an even column clock where u_factor0 is free
+  // a diagonal's reciprocal is written one clock after its division ends, an even column clock where u_factor0 is
+  // free; a norm's follows the next division at once, so it is written as it ends
+  logic diagonal_done;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      reciprocal_write <= 1'b0;
+      diagonal_done <= 1'b0;
     end else begin
-      reciprocal_write <= solving && divide_done && divide_use == DIVIDE_RECIPROCAL;
+      diagonal_done <= solving && divide_done && divide_use == DIVIDE_RECIPROCAL;
     end
   end
 
-  assign reciprocal_write_address = reciprocal_address(divide_index[2:0]);
-  assign reciprocal_write_word = {reciprocal_shift_next, quotient[16:0]};
+  assign reciprocal_write = diagonal_done || (solving && divide_done && divide_use == DIVIDE_NORM);
+
+  assign reciprocal_write_address = reciprocal_address(divide_use == DIVIDE_NORM ? {2'b10, divide_index[1:0]}
+                                                                                : {1'b0, divide_index[2:0]});
+  assign reciprocal_write_word = {divide_shift, quotient[16:0]};
   assign period_value = quotient[33:32] != 2'd0 ? 32'hFFFFFFFF : quotient[31:0];
 
   // normalized diagonal and norm for their reciprocals
@@ -1700,15 +1716,14 @@ module nsb_solver (
       divide_use <= divide_use_next;
       divide_index <= divide_index_next;
       if (divide_use_next == DIVIDE_RECIPROCAL) begin
-        reciprocal_shift_next <= diagonal_mantissa == '0 ? 5'd0 : {1'b0, mantissa_length} - 5'd1 + {1'b0, pack_word[31:28]};
+        divide_shift <= diagonal_mantissa == '0 ? 6'd0 : {2'b0, mantissa_length} - 6'd1 + {2'b0, pack_word[31:28]};
       end
       if (divide_use_next == DIVIDE_NORM) begin
-        norm_shift[divide_index_next[1:0]] <= norm_length == 6'd0 ? 6'd1 : norm_length;
+        divide_shift <= norm_length == 6'd0 ? 6'd1 : norm_length;
       end
     end
     if (divide_done && solving) begin
       case (divide_use)
-        DIVIDE_NORM: norm_inverse[divide_index[1:0]] <= quotient[16:0];
         DIVIDE_PERIOD: begin
           if (divide_index == pilot) begin
             pilot_period <= period_value;
