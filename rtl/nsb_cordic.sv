@@ -19,12 +19,13 @@ module nsb_cordic #(
   localparam logic [1:0] VECTOR = 2'd0;
   localparam logic [1:0] FOLLOW = 2'd1;
   localparam int STAGES = 8;
+  localparam int ROTATION_STAGES = 7;
   localparam int PIPE = STAGES + 4;
 
   // atan(2^-i) in units of 2^-18 turn
-  localparam logic [ANGLE-1:0] ATAN [16] = '{
+  localparam logic [ANGLE-1:0] ATAN [2 * ROTATION_STAGES] = '{
     18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303, 18'd652, 18'd326,
-    18'd163, 18'd81, 18'd41, 18'd20, 18'd10, 18'd5, 18'd3, 18'd1
+    18'd163, 18'd81, 18'd41, 18'd20, 18'd10, 18'd5
   };
 
   function automatic logic signed [WIDTH-1:0] add(input logic signed [WIDTH-1:0] a, input logic signed [WIDTH-1:0] b,
@@ -51,7 +52,7 @@ module nsb_cordic #(
 
   logic [1:0] turn_of_set;
   logic [1:0] bypass_of_set;
-  logic [1:0] direction_of_set [STAGES][2];
+  logic [1:0] direction_of_set [ROTATION_STAGES][2];
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,7 +113,7 @@ module nsb_cordic #(
   end
 
   // micro-rotations, two a stage
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+  for (genvar s = 0; s < ROTATION_STAGES; s++) begin : g_stage
     localparam int FIRST = 2 * s;
     logic signed [WIDTH-1:0] x_middle;
     logic signed [WIDTH-1:0] y_middle;
@@ -188,6 +189,22 @@ module nsb_cordic #(
       set[s+2] <= set[s+1];
       bypass[s+2] <= bypass[s+1];
     end
+  end
+
+  // the last stage only keeps the latency of 12 clocks, on which the solver's schedule rests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid[STAGES+1] <= 1'b0;
+    end else begin
+      valid[STAGES+1] <= valid[STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x[STAGES+1] <= x[STAGES];
+    y[STAGES+1] <= y[STAGES];
+    z[STAGES+1] <= z[STAGES];
+    bypass[STAGES+1] <= bypass[STAGES];
   end
 
   // gain compensation over two stages, as the constant 39797 = 17 * 2341: the product by 17, then the rounded
