@@ -6,18 +6,66 @@ link_design $level
 read_sdc $sdc
 source $platform/setRC.tcl
 
-# die and rows
-if {$level eq "nsb_top"} {
-    set master [[ord::get_db] findMaster $partition]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set width [expr {2 * [$master getWidth] / double($dbu) + $channel + 2 * $edge_gap}]
-    set height [expr {2 * [$master getHeight] / double($dbu) + $band_height + 2 * $edge_gap}]
-    set top_die [list 0 0 $width $height]
-    set top_core [list $top_core_margin $top_core_margin [expr {$width - $top_core_margin}] [expr {$height - $top_core_margin}]]
-    initialize_floorplan -die_area $top_die -core_area $top_core -site CoreSite
-} else {
-    initialize_floorplan -die_area $beam_die -core_area $beam_core -site CoreSite
+# cell area to come
+# The synthesized area grows by the scan twins of the flops and by placement's buffers and sizing, which the
+# last runs measured, and the rows are sized for the placed area at the level's utilization.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set synthesized 0.0
+set scanned 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set synthesized [expr {$synthesized + $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu) / $dbu}]
+    }
+    set scanned [expr {$scanned + $area}]
 }
+set placed [expr {$scanned * $placement_growth}]
+
+# rows that each macro and its halo take, whole rows
+proc macro_rows_area {masters} {
+    global macro_halo row_height dbu
+    set area 0.0
+    foreach master $masters {
+        set width [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
+        set height [expr {(ceil(([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height) + 1) * $row_height}]
+        set area [expr {$area + $width * $height}]
+    }
+    return $area
+}
+
+proc up_to {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# die and rows
+# The partition keeps the plan's width and takes the height that its rows need. The top's band takes the
+# height that the top's own cells need, between the partitions' halos, and the die follows from both.
+set srams_placed [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getMaster }]
+if {$level eq "nsb_top"} {
+    set master [$db findMaster $partition]
+    set srams_placed [lmap sram $srams_placed { if {[$sram getName] eq $partition} continue; set sram }]
+    set width [expr {2 * [$master getWidth] / double($dbu) + $channel + 2 * $edge_gap}]
+    set core_width [expr {$width - 2 * $top_core_margin}]
+    set rows [expr {$placed / $band_utilization + [macro_rows_area $srams_placed]}]
+    set band_height [up_to [expr {$rows / $core_width + 2 * $macro_halo}] $row_height]
+    set height [expr {2 * [$master getHeight] / double($dbu) + $band_height + 2 * $edge_gap}]
+    set die [list 0 0 $width $height]
+    set core [list $top_core_margin $top_core_margin [expr {$width - $top_core_margin}] [expr {$height - $top_core_margin}]]
+} else {
+    set core_width [expr {$beam_width - 2 * $beam_core_margin_x}]
+    set rows [expr {$placed / $beam_utilization + [macro_rows_area $srams_placed]}]
+    set core_height [up_to [expr {$rows / $core_width}] $row_height]
+    set height [expr {$core_height + 2 * $beam_core_margin_y}]
+    set die [list 0 0 $beam_width $height]
+    set core [list $beam_core_margin_x $beam_core_margin_y [expr {$beam_width - $beam_core_margin_x}] [expr {$height - $beam_core_margin_y}]]
+}
+puts [format "floorplan: %.0f um2 synthesized, %.0f with scan, %.0f placed, die %.2f x %.2f um, %.2f mm2" \
+    $synthesized $scanned $placed [lindex $die 2] [lindex $die 3] [expr {[lindex $die 2] * [lindex $die 3] / 1e6}]]
+initialize_floorplan -die_area $die -core_area $core -site CoreSite
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -47,6 +47,16 @@ proc macros_named {pattern count} {
 
 proc macro_named {pattern} { lindex [macros_named $pattern 1] 0 }
 
+# The partition's pins take its south edge east of u_coef1 and that macro's halo, in um.
+proc partition_pin_span {} {
+    global macro_halo pin_edge_clearance
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set west [expr {[[[macro_named *u_coef1*] getBBox] xMax] / double($dbu) + $macro_halo + $pin_edge_clearance}]
+    set east [expr {[[$block getDieArea] xMax] / double($dbu) - $pin_edge_clearance}]
+    list $west $east
+}
+
 # worst and total negative setup slack of each clock, in ns
 proc report_clock_slacks {file} {
     set out [open $file w]
@@ -104,7 +114,7 @@ proc report_clock_tree {file {partition_report 9_clock_tree.clock.txt}} {
             set late [get_property $pin arrival_max_rise]
             set inst [$block findInst [get_full_name [get_property $pin instance]]]
             if {[[$inst getMaster] isBlock]} {
-                if {![dict exists $inside $name]} continue
+                if {[[$inst getMaster] getName] ne $partition || ![dict exists $inside $name]} continue
                 set registers [dict get $inside $name]
                 incr count [dict get $registers registers]
                 set earliest [expr {min($earliest, ($early + $late) / 2 + [dict get $registers earliest])}]

@@ -6,13 +6,12 @@ open_stage 4_pdn
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![dict exists $twins [$master getName]]} continue
-    set twin [$db findMaster [dict get $twins [$master getName]]]
+    if {![dict exists $scan_twins [$master getName]]} continue
+    set twin [$db findMaster [dict get $scan_twins [$master getName]]]
     set name [$inst getName]
     set connections {}
     foreach iterm [$inst getITerms] {

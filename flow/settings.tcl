@@ -16,18 +16,22 @@ set sdc constraints/$level.func.sdc
 set threads 4
 
 # floorplan
-# Die and core in um. The partition keeps the plan's width, so that two of them and the channel span the top,
-# and takes the height that its cell count needs at the target utilization. Its size and every offset at the
-# top are whole multiples of 0.48 um across and 0.42 um up, so that its pins stay on the top's tracks in
-# every orientation.
-set beam_die {0 0 1470.24 1050.84}
-set beam_core {5.28 7.56 1464.96 1043.28}
-# The top's die follows from the partition: two of them and the channel across, two and the band high.
+# Sizes in um. The partition keeps the plan's width, so that two of them and the channel span the top, and
+# its height follows from its cell count. Its size and every offset at the top are whole multiples of 0.48 um
+# across and 0.42 um up, so that its pins stay on the top's tracks in every orientation.
+set beam_width 1470.24
+set beam_core_margin_x 5.28
+set beam_core_margin_y 7.56
+set row_height 3.78
+set beam_utilization 0.66
+# The top's die follows from the partition: two of them and the channel across, two and the band high. The
+# band's height follows from the top's own cell count.
 set channel 40.32
-set band_height 907.2
+set band_utilization 0.67
 set edge_gap 10.08
 set top_core_margin 5.04
-set beam_utilization 0.66
+# Placed area over the scan netlist's, from the last runs (1.057 in the partition, 1.074 at the top).
+set placement_growth 1.07
 
 # macro placement
 set macro_halo 10
@@ -36,13 +40,12 @@ set band_sram_west 80
 set band_sram_spacing 40
 
 # pins
-# Partition pins take the east part of its south edge, clear of the south bank here and of the band SRAMs at
-# the top.
-set beam_pin_span {980 1460}
+# Partition pins take the south edge east of u_coef1, which faces the band at the top. Both vertical layers
+# carry them, four tracks apart, to spread the pins of all four partitions that meet at the die centre.
+set pin_edge_clearance 10
 set pin_layers_horizontal Metal3
-set pin_layers_vertical Metal4
-# Three tracks between partition pins spread the 1,124 pins that meet at the die centre.
-set pin_spacing_tracks 3
+set pin_layers_vertical {Metal2 Metal4}
+set pin_spacing_tracks 4
 
 # routing layers
 set beam_signal_layers Metal2-Metal5
@@ -59,6 +62,7 @@ set top_strap_width 4.0
 set top_strap_pitch 75.6
 
 # scan
+set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 # Chains per clock, each under 1,500 flops, never mixing clocks.
 set beam_chains {clk_core 8}
 set top_chains {clk_core 8 clk_link 1}
@@ -66,7 +70,7 @@ set chain_limit 1500
 
 # placement
 set beam_density 0.72
-set top_density 0.60
+set top_density 0.74
 
 # clock tree
 # The kit's fanout limit of 8 binds the clock nets, and the leaves take no more. A buffer distance of 160 to 200

@@ -100,13 +100,13 @@ if {$level eq "nsb_beam"} {
     check utilization [expr {abs($utilization - $beam_utilization) <= 0.04}] \
         [format "%.1f%% of %.0f um2 of rows, plan %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $beam_utilization}]]
 } else {
-    check utilization [expr {$utilization <= $top_density}] \
-        [format "%.1f%% of %.0f um2 of rows, at most %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $top_density}]]
+    check utilization [expr {abs($utilization - $band_utilization) <= 0.04}] \
+        [format "%.1f%% of %.0f um2 of rows, plan %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $band_utilization}]]
 }
 
 # pin sides
 if {$level eq "nsb_beam"} {
-    lassign $beam_pin_span pin_west pin_east
+    lassign [partition_pin_span] pin_west pin_east
     set sides [list [get_ports *] bottom $pin_west $pin_east]
 } else {
     set beam_height [um [[[ord::get_db] findMaster $partition] getHeight]]
@@ -147,6 +147,30 @@ dict for {clock count} $chains {
     set per_chain [expr {int(ceil($flops / double($count)))}]
     check scan/$clock [expr {$per_chain < $chain_limit}] "$flops flops on $count chains, $per_chain a chain, under $chain_limit"
 }
+
+# stitched chains, as the chain list gives them
+set stitched {}
+set longest 0
+set ends {}
+set chain_file $build/scan_chains.txt
+if {[file exists $chain_file]} {
+    set channel [open $chain_file]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "chain"} {
+            lassign $line - index clock input output length
+            dict incr stitched $clock
+            set longest [expr {max($longest, $length)}]
+        } elseif {[lindex $line 0] eq "flop"} {
+            dict set ends $index [lindex $line 1]
+        }
+    }
+    close $channel
+}
+set expected $chains
+if {$level eq "nsb_top"} { dict incr expected clk_core [expr {4 * [dict get $beam_chains clk_core]}] }
+check scan/chains [expr {$stitched eq $expected && $longest < $chain_limit}] "chains by clock $stitched, plan $expected, longest $longest"
+set first_stage_ends [lmap end [dict values $ends] { if {![string match {*.meta[\[$]*} $end]} continue; set end }]
+check scan/ends [expr {[llength $first_stage_ends] == 0}] "[llength $first_stage_ends] chains end on a synchronizer's first stage"
 
 # routing layers
 set tech [ord::get_db_tech]
