@@ -38,8 +38,9 @@ read_rtl -top $top {*}$files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-# the higher effort keeps the solver's divider paths within the clock, which medium effort missed by 1 ns
-synthesize -effort high
+# The higher effort keeps the solver's divider paths within the clock, which medium effort missed by 1 ns. The
+# inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $output_dir/stages
 file mkdir $output_dir
 write_netlist $output_dir/synth.v
 report_results > $output_dir/synth.results.txt

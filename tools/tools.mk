@@ -14,3 +14,5 @@ picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(2) > $(3) 2>&1
 
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -1)
 PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -1)
+
+include tools/equiv.mk
