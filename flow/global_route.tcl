@@ -8,3 +8,4 @@ file mkdir $build/reports
 global_route -allow_congestion -congestion_report_file $build/reports/8_global_route.congestion.rpt -verbose
 
 save_stage 8_global_route
+write_verilog $build/8_global_route.v
