@@ -41,7 +41,7 @@ Clocks and stimulus
    * - ``m_axis_tready``
      - changed 1 ns after a ``clk_link`` edge, by the framer below
 
-The input stream never stops for a reset, as a channelizer's would not. Every generated run has plane waves from two interferers and a weaker source at broadside, each with a new random complex envelope in every bin, so the pilot bins change from frame to frame. The stream ends with a whole frame and 100 idle cycles.
+The input stream never stops for a reset, as a channelizer's would not. Every generated run has plane waves from two interferers (110 and 80 LSB) and a source at broadside, each with a new random complex envelope in every bin, so the pilot bins change from frame to frame. The broadside source has 30 LSB, and 300 LSB in ``overflow`` and ``stall_limit``, where one LSB of weight phase moves the beams by several output LSBs. The stream ends with a whole frame and 100 idle cycles.
 
 Framer
 ~~~~~~
@@ -112,7 +112,7 @@ Runs
      - every beam and response, ``SOLVED`` during frame 33; prints ``solve_clocks``
      -
    * - ``core_reset``
-     - four core resets in mid-traffic, released 9, 100, 257 and 506 clocks before a start of frame, with a held beat at each; register writes in every free cycle from 2 clocks before to 8 after each release, read back later
+     - six core resets in mid-traffic, released 9, 100, 170, 257, 391 and 506 clocks before a start of frame, with a held beat at each; register writes in every free cycle from 2 clocks before to 8 after each release, read back later
      - the drained words are whole beats and the cut frame ends where the model says; output resumes at bin 0 of frame 2; each beat around the release is taken or ignored as the model says; weights of solves from each reset phase
      - DR3, DR9, R1, R4
    * - ``link_reset``
@@ -227,65 +227,77 @@ Running
 Results
 -------
 
-Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046, ``--assert``) on the RTL as first listed in ``rtl/files.f``, with the expected files from the model, and again in the four-state simulator with the same file list. Both simulators gave the same verdicts. The whole set takes about 3 s in Verilator.
+Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046, ``--assert``) on the design of commit 5053ae0 with the expected files of its model, again in the four-state simulator with the same file list, and once more by sign-off's bench check. All three passed every run.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - verdict
+     - beam beats
+     - responses
      - figure
      - time (s)
    * - ``workload``
-     - pass
+     - 3,584
+     - 14
      - ``clocks_per_bin`` 2.000
-     - 0.3
+     - 0.2
    * - ``null``
-     - pass
-     - ``null_shortfall_db`` -7.66 (-7.66 over the 30 bins beyond the last pilot)
-     - 0.6
+     - 9,472
+     - 0
+     - ``null_shortfall_db`` -12.96 (-18.79 over the 30 bins beyond the last pilot)
+     - 0.4
    * - ``solver``
-     - pass
-     - ``solve_clocks`` 956
+     - 9,216
+     - 54
+     - ``solve_clocks`` 988
      - 0.4
    * - ``core_reset``
-     - pass
+     - 8,197
+     - 33
      -
-     - 0.3
+     - 0.4
    * - ``link_reset``
-     - pass
+     - 2,599, after 5 resynchronizations that skip 1 whole frame
+     - 10
      -
      - 0.2
    * - ``init_random``
-     - pass
+     - 1,376
+     - 12
      -
-     - 0.2
+     - 0.1
    * - ``config``
-     - fail
+     - 7,168
+     - 69
      -
-     - 0.3
+     - 0.5
    * - ``reads``
-     - pass
+     - 2,304
+     - 58
      -
      - 0.2
    * - ``errors``
-     - fail
+     - 3,528
+     - 11
      -
-     - 0.2
+     - 0.3
    * - ``overflow``
-     - pass
+     - 1,646, after 1 resynchronization that skips 1 whole frame
+     - 3
      -
      - 0.2
    * - ``stall_limit``
-     - pass
+     - 1,792
+     - 14
      -
-     - 0.2
+     - 0.1
 
-The ``config`` run fails at read response 75, a read of ``SOLVE_COUNT`` taken 331 clocks after the start of frame 22, in which ``REINIT`` takes effect. The model gives 0 and the design 9. The interface specification says that the request takes effect at the start of the frame and that the count returns to 0, but not at which clock. The ``errors`` run fails at beam beat 1992 (40.6 us): after the long frame 10 the design sends no frame 11 and resumes with frame 12, while the model sends frame 11, the next frame that starts with ``bin_sof`` at bin 0. Both runs stay in ``tb/pending`` until the specification or the design settles the case.
+The whole set takes about 3 s in Verilator and 13 s in the four-state simulator. Two runs failed on earlier commits and led to sentences in the interface specification. In ``config``, ``SOLVE_COUNT`` read during the frame in which ``REINIT`` takes effect gave the count of the old solves, and the specification now clears it at the commit edge. In ``errors``, the design sent no frame after the long frame 10 where the model sent one, and the specification now states that a partition ignores a start of frame that arrives fewer than 30 clocks after an alignment fault.
 
-Sign-off's mutant and coverage checks need every run to pass, so they were tried on a copy of the project whose bench left out ``config`` and ``errors``. The remaining nine runs caught 27 of 30 mutants over all modules and 17 of 20 in control logic, and reached 98.7% of the RTL's lines and 96.9% of its branches. Two of the control survivors lie in the carrier change and the reinitialization, which only the two left-out runs reach.
+Sign-off's coverage check, run on the same commit, found 99.5% of the RTL's lines and 98.0% of its branches reached. Its mutant check caught 18 of 20 mutants in control logic (at least 14 needed) but only 25 of 30 over all modules, one short of the bar. The survivors are a bit of the interpolator's gain limit, a read enable of a coefficient memory held high, the solver's divider flag without its reset, a bit of the solver's word packing and a low delay bit in one phase product. The strong broadside source of ``overflow`` and ``stall_limit`` and the two added reset phases of ``core_reset`` did not catch any of them.
 
-The ``init_random`` run starts from random content in Verilator through ``+verilator+rand+reset+2``, which the run passes as a plusarg. In the four-state simulator the same start was tried with the design run in two states from random values. It passed, but the design's own assertion ``partitions_agree`` failed at the first clock edge (3.3 ns) from one of two seeds, before the core reset had acted.
+The ``init_random`` run starts from random content in Verilator through ``+verilator+rand+reset+2``, which the run must be given as a plusarg. In the four-state simulator the same start was tried with the design run in two states from random values (seeds 1 to 3). Every try passed the testbench's checks, but the design's own assertions failed at the first clock edges, before the core reset had acted: ``partitions_agree`` in ``nsb_top`` (seeds 1 and 3) and two of the solver's checks (seed 1).
 
 Checks seen to fail
 -------------------

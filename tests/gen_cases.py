@@ -177,8 +177,8 @@ BEAMS_A = [(0.0, 0.0), (0.35, 0.1), (-0.3, 0.25), (0.1, -0.45)]
 BEAMS_B = [(0.2, 0.2), (-0.4, 0.0), (0.0, 0.5), (0.45, -0.3)]
 
 
-def scene(seed, carrier=CARRIER):
-    return Scene(seed, [(110.0, 0.62, -0.31), (80.0, -0.55, 0.48), (30.0, 0.0, 0.0)], carrier=carrier)
+def scene(seed, carrier=CARRIER, look=30.0):
+    return Scene(seed, [(110.0, 0.62, -0.31), (80.0, -0.55, 0.48), (look, 0.0, 0.0)], carrier=carrier)
 
 
 def tail(case, end):
@@ -224,7 +224,7 @@ def solver():
 
 def core_reset():
     # release this many cycles before a start of frame, both parities
-    offsets = [9, 100, 257, 506]
+    offsets = [9, 100, 170, 257, 391, 506]
     frames = 8 + 7 * len(offsets)
     case = Case("core_reset", 3, frames * FRAME + 200)
     case.setting("tready", "random")
@@ -437,7 +437,7 @@ def overflow():
     case.setting("max_skip", 1)
     case.reset(0, 8)
     first = 40
-    sc = scene(19)
+    sc = scene(19, look=300.0)
     case.frame(first - FRAME, sc)
     end = case.frames(first, 10, sc)
     sofs = case.frame_starts[1:]
@@ -458,7 +458,7 @@ def stall_limit():
     case.setting("tready", "limit")
     case.reset(0, 8)
     first = 40
-    sc = scene(20)
+    sc = scene(20, look=300.0)
     case.frame(first - FRAME, sc)
     end = case.frames(first, 9, sc)
     sofs = case.frame_starts[1:]
