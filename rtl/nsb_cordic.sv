@@ -19,13 +19,13 @@ module nsb_cordic #(
   localparam logic [1:0] VECTOR = 2'd0;
   localparam logic [1:0] FOLLOW = 2'd1;
   localparam int STAGES = 8;
-  localparam int ROTATION_STAGES = 7;
+  localparam int ROTATION_STAGES = 6;
   localparam int PIPE = STAGES + 4;
 
   // atan(2^-i) in units of 2^-18 turn
   localparam logic [ANGLE-1:0] ATAN [2 * ROTATION_STAGES] = '{
     18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303, 18'd652, 18'd326,
-    18'd163, 18'd81, 18'd41, 18'd20, 18'd10, 18'd5
+    18'd163, 18'd81, 18'd41, 18'd20
   };
 
   function automatic logic signed [WIDTH-1:0] add(input logic signed [WIDTH-1:0] a, input logic signed [WIDTH-1:0] b,
@@ -191,20 +191,22 @@ module nsb_cordic #(
     end
   end
 
-  // the last stage only keeps the latency of 12 clocks, on which the solver's schedule rests
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid[STAGES+1] <= 1'b0;
-    end else begin
-      valid[STAGES+1] <= valid[STAGES];
+  // the last stages only keep the latency of 12 clocks, on which the solver's schedule rests
+  for (genvar s = ROTATION_STAGES; s < STAGES; s++) begin : g_delay
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid[s+2] <= 1'b0;
+      end else begin
+        valid[s+2] <= valid[s+1];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    x[STAGES+1] <= x[STAGES];
-    y[STAGES+1] <= y[STAGES];
-    z[STAGES+1] <= z[STAGES];
-    bypass[STAGES+1] <= bypass[STAGES];
+    always_ff @(posedge clk) begin
+      x[s+2] <= x[s+1];
+      y[s+2] <= y[s+1];
+      z[s+2] <= z[s+1];
+      bypass[s+2] <= bypass[s+1];
+    end
   end
 
   // gain compensation over two stages, as the constant 39797 = 17 * 2341: the product by 17, then the rounded

@@ -2,13 +2,13 @@
 
 WIDTH = 28
 ANGLE_WIDTH = 18
-ITERATIONS = 14
+ITERATIONS = 12
 LATENCY = 12
 
 # atan(2^-i) in units of 2^-18 turn
-ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5]
+ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20]
 
-# round(2^16 / K), K the gain of fourteen micro-rotations
+# round(2^16 / K), K the gain of twelve micro-rotations
 GAIN_COMPENSATION = 39797
 
 VECTOR = 0
@@ -27,7 +27,7 @@ class Cordic:
     """Operations in issue order.
 
     A vectoring operation of set s records its pre-rotation, its bypass and
-    its fourteen micro-rotation directions; a follow operation of set s
+    its twelve micro-rotation directions; a follow operation of set s
     repeats them on its own operands.
     """
 
