@@ -227,7 +227,7 @@ Running
 Results
 -------
 
-Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046, ``--assert``) on the design of commit 5053ae0 with the expected files of its model, again in the four-state simulator with the same file list, and once more by sign-off's bench check. All three passed every run.
+Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046, ``--assert``) on the design and expected files of commit 449ba20, whose expected files agree with its model, again in the four-state simulator with the same file list, and once more by sign-off's bench check. All three passed every run.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +245,7 @@ Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046,
    * - ``null``
      - 9,472
      - 0
-     - ``null_shortfall_db`` -12.96 (-18.79 over the 30 bins beyond the last pilot)
+     - ``null_shortfall_db`` -13.13 (-15.29 over the 30 bins beyond the last pilot)
      - 0.4
    * - ``solver``
      - 9,216
@@ -293,9 +293,9 @@ Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046,
      -
      - 0.1
 
-The whole set takes about 3 s in Verilator and 13 s in the four-state simulator. Two runs failed on earlier commits and led to sentences in the interface specification. In ``config``, ``SOLVE_COUNT`` read during the frame in which ``REINIT`` takes effect gave the count of the old solves, and the specification now clears it at the commit edge. In ``errors``, the design sent no frame after the long frame 10 where the model sent one, and the specification now states that a partition ignores a start of frame that arrives fewer than 30 clocks after an alignment fault.
+The whole set takes about 3 s in Verilator and 8 s in the four-state simulator. Two runs failed on earlier commits and led to sentences in the interface specification. In ``config``, ``SOLVE_COUNT`` read during the frame in which ``REINIT`` takes effect gave the count of the old solves, and the specification now clears it at the commit edge. In ``errors``, the design sent no frame after the long frame 10 where the model sent one, and the specification now states that a partition ignores a start of frame that arrives fewer than 30 clocks after an alignment fault.
 
-Sign-off's coverage check, run on the same commit, found 99.5% of the RTL's lines and 98.0% of its branches reached. Its mutant check caught 18 of 20 mutants in control logic (at least 14 needed) but only 25 of 30 over all modules, one short of the bar. The survivors are a bit of the interpolator's gain limit, a read enable of a coefficient memory held high, the solver's divider flag without its reset, a bit of the solver's word packing and a low delay bit in one phase product. The strong broadside source of ``overflow`` and ``stall_limit`` and the two added reset phases of ``core_reset`` did not catch any of them.
+Sign-off's coverage check, run on commit 5053ae0, found 99.5% of the RTL's lines and 98.0% of its branches reached. Its mutant check caught 18 of 20 mutants in control logic (at least 14 needed) but only 25 of 30 over all modules, one short of the bar. The survivors are a bit of the interpolator's gain limit, a read enable of a coefficient memory held high, the solver's divider flag without its reset, a bit of the solver's word packing and a low delay bit in one phase product. The strong broadside source of ``overflow`` and ``stall_limit`` and the two added reset phases of ``core_reset`` did not catch any of them.
 
 The ``init_random`` run starts from random content in Verilator through ``+verilator+rand+reset+2``, which the run must be given as a plusarg. In the four-state simulator the same start was tried with the design run in two states from random values (seeds 1 to 3). Every try passed the testbench's checks, but the design's own assertions failed at the first clock edges, before the core reset had acted: ``partitions_agree`` in ``nsb_top`` (seeds 1 and 3) and two of the solver's checks (seed 1).
 
