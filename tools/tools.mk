@@ -16,3 +16,8 @@ SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -1)
 PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -1)
 
 include tools/equiv.mk
+
+# $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG): the four-state simulator, which exits 1 on an error or a failed assertion
+SIM := poppy
+simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1
+SIM_RANDOM_START := --two-state=random:1 --two-state-module nsb_top
