@@ -65,7 +65,7 @@
       "+test=solver",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=init_random",
+      "+test=init_random +verilator+rand+reset+2",
       "+test=config",
       "+test=reads",
       "+test=errors",
