@@ -138,9 +138,9 @@ Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve
    * - 793 to 864
      - reciprocals of the four norms, written into memory as they end
    * - 906 to 987
-     - conversion, one weight every two clocks, gain and delay words written from clock 929
+     - conversion, one weight every two clocks, delay and gain words written from clock 930
 
-The budget is the sum of its serial parts. The update ends at ``24 + 16 * 29 = 488``. The substitution starts at clock 490, so that the first vector read of its lead copy, at clock 487, follows the update's last factor write. The forward pass takes ``4 * 52 + 16 = 224`` clocks and the backward pass ``4 * 44 + 16 = 192``. The conversion issues 32 CORDIC operations two clocks apart, the last at its clock 62. That result comes back at clock 74, and the delay product, the delay sum and the write register bring the last delay word to clock 81. ``490 + 224 + 192 + 82 = 988``, which leaves 12 clocks to the specification's limit of 1,000.
+The budget is the sum of its serial parts. The update ends at ``24 + 16 * 29 = 488``. The substitution starts at clock 490, so that the first vector read of its lead copy, at clock 487, follows the update's last factor write. The forward pass takes ``4 * 52 + 16 = 224`` clocks and the backward pass ``4 * 44 + 16 = 192``. The conversion issues 32 CORDIC operations two clocks apart, the last at its clock 62. That result comes back at clock 74. Its delay product is issued at once and its gain product a clock later, so that the last delay word is written at clock 80 and the last gain word at clock 81. ``490 + 224 + 192 + 82 = 988``, which leaves 12 clocks to the specification's limit of 1,000.
 
 The column length follows from the CORDIC latency of 12 clocks. The column's first vectoring is issued at clock 0 and its followers at odd clocks 1 to 13. The diagonal vectoring takes the magnitude at clock 12, straight from the CORDIC output, and the pairs follow at clocks 14 to 27. The next column can start only when the imaginary part of its first row element is back, at clock 29.
 
@@ -168,18 +168,18 @@ A substitution group gives one operation to each beam in turn. A forward row ``k
 
 The vector elements are read from memory three clocks before their issue by a second copy of the walk counters that runs three clocks ahead. The element made by the previous row, and ``y_k`` for the norm, are taken from the row register of their beam instead, so the memory ports are free in that group and the lead copy writes the previous element there. A term group's factor word is read three clocks before the last clock of the group ahead of it. When it lies in ``u_factor1`` or ``u_factor2``, whose ports the vector reads take in every clock of a group, that group gets a fifth clock without an issue, in which the factor word is read. The forward pass has 16 such words (``j`` of 1, 2, 4 or 5) and the backward pass 16 (rows 1, 2, 4 and 5). A division group's reciprocal is read from ``u_factor0`` into a register in the clock before the group.
 
-The conversion issues one weight every two clocks. I of ``z`` is read from ``u_factor1`` three clocks before the issue and Q from ``u_factor2`` four clocks before it, held for a clock, so that the look phase reads from ``u_factor2`` can take the odd clocks and the look delay reads from ``u_factor1`` the even ones. Element 0 comes from the row registers. The reciprocal of the beam's norm is read from ``u_factor0`` three clocks before the CORDIC result that it scales, and its bit length follows the gain product down the multiplier.
+The conversion issues one weight every two clocks. I of ``z`` is read from ``u_factor1`` three clocks before the issue and Q from ``u_factor2`` four clocks before it, held for a clock, so that the look phase reads from ``u_factor2`` can take the odd clocks and the look delay reads from ``u_factor1`` the even ones. Element 0 comes from the row registers. Each result gets its delay product first and its gain product one clock later. The reciprocal of the beam's norm is read from ``u_factor0`` three clocks before the gain product, and its bit length follows the product down the multiplier. The delay words of element ``e`` are summed straight into the output register ``pilot_wr_data`` and written at clock ``24 + 8e`` of the conversion, and the gain words, held in their own registers, follow a clock later.
 
 The partition writes of a solve fall between clocks 524 and 987. The previous solve's fit ends at most ``988 + 512 - 1024 = 476`` clocks into this slot, so no write meets a running fit. The total of 988 clocks leaves 36 of the 1,024-clock slot.
 
 Initialization
 --------------
 
-After every core reset the solver writes every factor as ``sqrt(delta) I`` and every partition's pilot store with the conventional weights, then pulses ``pilot_done``. The three factor memories are written in parallel at clocks 0 to 255 (spare words are written with 0). The pilot store is written in eight blocks of 42 clocks, one per element ``e``. A block reads the four look delays of ``e`` at its clocks 0 to 3 and then writes, from clock 7:
+After every core reset the solver writes every factor as ``sqrt(delta) I`` and every partition's pilot store with the conventional weights, then pulses ``pilot_done``. The three factor memories are written in parallel at clocks 0 to 255 (spare words are written with 0). The pilot store is written in eight blocks of 42 clocks, one per element ``e``. A block reads the four look delays of ``e`` at its clocks 0 to 3 into the output register and then writes, from clock 7:
 
-#. for pilots 0 to 7, the gain word (``0x1000`` in every beam) and the delay word (``LOOK_DELAY[b][e]``),
+#. for pilots 0 to 15, the delay word (``LOOK_DELAY[b][e]``),
 #. the period of pilot ``2e``,
-#. the same words for pilots 8 to 15,
+#. for pilots 0 to 15, the gain word (``0x1000`` in every beam),
 #. the period of pilot ``2e + 1``.
 
 The periods come from the divider, started at clocks 0 and 22 of the block. ``pilot_done`` follows 337 clocks after the core leaves reset. After reset the active look delays are 0, so the delay words are written as 0 without a memory read, and the clear writes 0 into the look-delay words as well.

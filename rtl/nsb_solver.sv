@@ -1022,6 +1022,7 @@ module nsb_solver (
   logic [4:0] convert_issue;
   logic [4:0] convert_theta;
   logic [4:0] convert_delay;
+  logic [4:0] convert_norm;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -1041,6 +1042,7 @@ module nsb_solver (
   assign convert_issue = convert_time[5:1];
   assign convert_theta = 5'((convert_time - 7'd9) >> 1);
   assign convert_delay = 5'((convert_time - 7'd14) >> 1);
+  assign convert_norm = 5'((convert_time - 7'd10) >> 1);
 
   // vector reads of the walk and of the conversion
   logic [4:0] convert_re_index;
@@ -1148,15 +1150,15 @@ module nsb_solver (
     steer_read = steer_read && qr_active && !(column == 4'd15 && column_time >= 5'(COLUMN - 7));
   end
 
-  // the conversion reads the norm's reciprocal of its beam three clocks before the result that needs it
+  // the conversion reads the norm's reciprocal of its beam three clocks before the gain product that needs it
   always_comb begin
     reciprocal_read = lead_active && lead_slot == (long_group(lead_backward, lead_k, lead_group) ? 3'd4 : 3'd3)
                       && lead_group == 4'(terms_of(lead_backward, lead_k));
     reciprocal_read_address = reciprocal_address({1'b0, lead_k});
-    if (convert_active && convert_time[0] && convert_time >= 7'(CORDIC_LATENCY - SRAM_LATENCY)
-        && convert_time < 7'(CORDIC_LATENCY - SRAM_LATENCY + 64)) begin
+    if (convert_active && !convert_time[0] && convert_time >= 7'(CORDIC_LATENCY + 1 - SRAM_LATENCY)
+        && convert_time < 7'(CORDIC_LATENCY + 1 - SRAM_LATENCY + 64)) begin
       reciprocal_read = 1'b1;
-      reciprocal_read_address = reciprocal_address({2'b10, convert_theta[1:0]});
+      reciprocal_read_address = reciprocal_address({2'b10, convert_norm[1:0]});
     end
   end
 
@@ -1337,9 +1339,9 @@ module nsb_solver (
   logic signed [ACCUMULATOR-1:0] accumulator_re [4];
   logic signed [ACCUMULATOR-1:0] accumulator_im [4];
   logic [31:0]        pilot_period;
-  logic signed [17:0] difference;
+  logic signed [24:0] magnitude;
   logic [1:0]         convert_beam;
-  logic               delay_issue;
+  logic               gain_issue;
 
   always_comb begin
     logic signed [24:0] residual_re;
@@ -1384,18 +1386,18 @@ module nsb_solver (
       end
     end else if (result_valid && result_kind == TAG_CONVERT) begin
       issue_valid = 1'b1;
-      issue_op = OP_GAIN;
-      issue_beam = result_k[1:0];
-      issue_a_re = 18'({1'b0, memory_rdata[0][16:0]});
-      issue_shift = memory_rdata[0][22:17];
-      issue_b_re = 25'(result_x);
-    end else if (delay_issue) begin
-      issue_valid = 1'b1;
       issue_op = OP_DELAY;
-      issue_beam = convert_beam;
-      issue_a_re = difference;
+      issue_beam = result_k[1:0];
+      issue_a_re = result_z - $signed(memory_rdata[2][17:0]);
       issue_b_re = 25'({1'b0, pilot_period[31:16]});
       issue_b_im = 25'({1'b0, pilot_period[15:0]});
+    end else if (gain_issue) begin
+      issue_valid = 1'b1;
+      issue_op = OP_GAIN;
+      issue_beam = convert_beam;
+      issue_a_re = 18'({1'b0, memory_rdata[0][16:0]});
+      issue_shift = memory_rdata[0][22:17];
+      issue_b_re = magnitude;
     end else if (phase_pending[2]) begin
       issue_valid = 1'b1;
       issue_op = OP_PHASE;
@@ -1412,17 +1414,18 @@ module nsb_solver (
     end
   end
 
+  // the delay product of a conversion result goes first, and its gain product follows a clock later
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      delay_issue <= 1'b0;
+      gain_issue <= 1'b0;
     end else begin
-      delay_issue <= result_valid && result_kind == TAG_CONVERT;
+      gain_issue <= result_valid && result_kind == TAG_CONVERT;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (result_valid && result_kind == TAG_CONVERT) begin
-      difference <= result_z - $signed(memory_rdata[2][17:0]);
+      magnitude <= 25'(result_x);
       convert_beam <= result_k[1:0];
     end
   end
@@ -1495,10 +1498,10 @@ module nsb_solver (
   logic signed [ACCUMULATOR-1:0] shifted_im;
   logic [45:0]        norm [4];
   logic [15:0]        gain_word [4];
-  logic [31:0]        delay_word [4];
   logic signed [31:0] delay_step;
   logic [1:0]         delay_beam;
   logic               delay_step_valid;
+  logic               delay_sum_valid;
 
   assign shifted_re = ACCUMULATOR'(product_re) <<< stage3_shift[4:0];
   assign shifted_im = ACCUMULATOR'(product_im) <<< stage3_shift[4:0];
@@ -1540,19 +1543,16 @@ module nsb_solver (
         norm[b] <= '0;
       end
     end
-    if (delay_step_valid) begin
-      delay_word[delay_beam] <= look_word + delay_step;
-    end
-    if (init_writing && init_time >= 6'd3 && init_time < 6'd7) begin
-      delay_word[init_time[1:0] - 2'd3] <= post_reset ? 32'd0 : look_word;
-    end
   end
 
+  // the delay sum waits a clock more for its look delay
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       delay_step_valid <= 1'b0;
+      delay_sum_valid <= 1'b0;
     end else begin
       delay_step_valid <= stage3_valid && stage3_op == OP_DELAY;
+      delay_sum_valid <= delay_step_valid;
     end
   end
 
@@ -1733,7 +1733,8 @@ module nsb_solver (
     end
   end
 
-  // partition writes
+  // partition writes: pilot_wr_data collects the four delay words of an element before their write, which
+  // the gain word follows a clock later
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pilot_wr_valid <= 1'b0;
@@ -1750,10 +1751,10 @@ module nsb_solver (
       if (solving && divide_done && divide_use == DIVIDE_PERIOD && write_periods) begin
         pilot_wr_valid <= 1'b1;
       end
-      if (convert_active && convert_time >= 7'd22 && (convert_time - 7'd22) % 8 == 0) begin
+      if (convert_active && convert_time >= 7'd23 && convert_time[2:0] == 3'd7) begin
         pilot_wr_valid <= 1'b1;
       end
-      if (convert_active && convert_time >= 7'd24 && (convert_time - 7'd24) % 8 == 0) begin
+      if (convert_active && convert_time >= 7'd24 && convert_time[2:0] == 3'd0) begin
         pilot_wr_valid <= 1'b1;
       end
       if (solve_end) begin
@@ -1762,22 +1763,23 @@ module nsb_solver (
     end
   end
 
-  logic [2:0] init_pilot;
+  logic [3:0] init_pilot;
   logic [2:0] convert_element;
 
-  assign convert_element = 3'((convert_time - 7'd22) >> 3);
+  assign init_pilot = init_time < 6'd23 ? 4'(init_time - 6'd6) : 4'(init_time - 6'd23);
+  assign convert_element = 3'((convert_time - 7'd23) >> 3);
 
   always_ff @(posedge clk_core) begin
     if (init_writing) begin
+      if (init_time >= 6'd3 && init_time <= 6'd6) begin
+        pilot_wr_data[32*(init_time[1:0]-2'd3)+:32] <= post_reset ? 32'd0 : look_word;
+      end
       if (init_time == 6'd22 || init_time == 6'd40) begin
         pilot_wr_addr <= {5'b10000, init_block, init_time == 6'd40};
         pilot_wr_data <= {4{period_value}};
       end else if (init_time >= 6'd6 && init_time <= 6'd38) begin
-        pilot_wr_addr <= {1'b0, init_time < 6'd22 ? 4'(init_time - 6'd6) >> 1 : 4'd8 + (4'(init_time - 6'd23) >> 1),
-                          init_block, init_time < 6'd22 ? init_time[0] : !init_time[0]};
-        if (init_time < 6'd22 ? init_time[0] : !init_time[0]) begin
-          pilot_wr_data <= {delay_word[3], delay_word[2], delay_word[1], delay_word[0]};
-        end else begin
+        pilot_wr_addr <= {1'b0, init_pilot, init_block, init_time < 6'd22};
+        if (init_time >= 6'd23) begin
           pilot_wr_data <= {4{16'd0, 16'h1000}};
         end
       end
@@ -1786,13 +1788,15 @@ module nsb_solver (
       pilot_wr_addr <= {5'b10000, divide_index};
       pilot_wr_data <= {4{period_value}};
     end
-    if (convert_active && convert_time >= 7'd22 && (convert_time - 7'd22) % 8 == 0) begin
+    if (delay_sum_valid) begin
+      pilot_wr_data[32*delay_beam+:32] <= look_word + delay_step;
+    end
+    if (convert_active && convert_time >= 7'd23 && convert_time[2:0] == 3'd7) begin
+      pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b1};
+    end
+    if (convert_active && convert_time >= 7'd24 && convert_time[2:0] == 3'd0) begin
       pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b0};
       pilot_wr_data <= {16'd0, gain_word[3], 16'd0, gain_word[2], 16'd0, gain_word[1], 16'd0, gain_word[0]};
-    end
-    if (convert_active && convert_time >= 7'd24 && (convert_time - 7'd24) % 8 == 0) begin
-      pilot_wr_addr <= {1'b0, pilot, 3'((convert_time - 7'd24) >> 3), 1'b1};
-      pilot_wr_data <= {delay_word[3], delay_word[2], delay_word[1], delay_word[0]};
     end
   end
 

@@ -104,12 +104,12 @@ class Solver:
         look = [d & 0xFFFFFFFF for d in cfg['LOOK_DELAY']]
         writes = []
         for e in range(ELEMENTS):
-            for half in range(2):
-                for p in range(8 * half, 8 * half + 8):
-                    writes.append(((p << 4) | (e << 1), [GAIN_CONVENTIONAL] * BEAMS))
-                    writes.append(((p << 4) | (e << 1) | 1, [look[8 * b + e] for b in range(BEAMS)]))
-                q = 2 * e + half
-                writes.append((256 + q, [period(pilot_frequency(cfg['CARRIER_BIN'], q))] * BEAMS))
+            for p in range(PILOTS):
+                writes.append(((p << 4) | (e << 1) | 1, [look[8 * b + e] for b in range(BEAMS)]))
+            writes.append((256 + 2 * e, [period(pilot_frequency(cfg['CARRIER_BIN'], 2 * e))] * BEAMS))
+            for p in range(PILOTS):
+                writes.append(((p << 4) | (e << 1), [GAIN_CONVENTIONAL] * BEAMS))
+            writes.append((256 + 2 * e + 1, [period(pilot_frequency(cfg['CARRIER_BIN'], 2 * e + 1))] * BEAMS))
         return writes
 
     def reinitialize(self, cfg):
@@ -224,6 +224,6 @@ class Solver:
             for q in range(PILOTS):
                 writes.append((256 + q, [period(pilot_frequency(cfg['CARRIER_BIN'], q))] * BEAMS))
         for e in range(ELEMENTS):
-            writes.append(((p << 4) | (e << 1), gains[e]))
             writes.append(((p << 4) | (e << 1) | 1, delays[e]))
+            writes.append(((p << 4) | (e << 1), gains[e]))
         return writes
