@@ -1764,15 +1764,17 @@ module nsb_solver (
   end
 
   logic [3:0] init_pilot;
+  logic [1:0] init_beam;
   logic [2:0] convert_element;
 
   assign init_pilot = init_time < 6'd23 ? 4'(init_time - 6'd6) : 4'(init_time - 6'd23);
+  assign init_beam = 2'(init_time - 6'd3);
   assign convert_element = 3'((convert_time - 7'd23) >> 3);
 
   always_ff @(posedge clk_core) begin
     if (init_writing) begin
       if (init_time >= 6'd3 && init_time <= 6'd6) begin
-        pilot_wr_data[32*(init_time[1:0]-2'd3)+:32] <= post_reset ? 32'd0 : look_word;
+        pilot_wr_data[32*init_beam+:32] <= post_reset ? 32'd0 : look_word;
       end
       if (init_time == 6'd22 || init_time == 6'd40) begin
         pilot_wr_addr <= {5'b10000, init_block, init_time == 6'd40};
