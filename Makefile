@@ -3,6 +3,7 @@ RTL_LIST ?= rtl/files.f
 RTL := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST))
 PARTITION := nsb_beam
 TOP := nsb_top
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include model/model.mk

@@ -74,6 +74,10 @@ module nsb_capture (
     end
   end
 
+  // word 5 to 7 read as zero, so that no index runs past the bin
+  logic [255:0] held_words;
+  assign held_words = {96'd0, held_bin};
+
   // port arbitration: capture, then the solver, then the clear
   assign snap_rd_grant = snap_rd_req && !writing;
 
@@ -82,7 +86,7 @@ module nsb_capture (
     sram_we <= !snap_rd_grant;
     if (writing) begin
       sram_address <= {held_slot, held_pilot, write_word};
-      sram_wdata <= held_bin[32*write_word+:32];
+      sram_wdata <= held_words[32*write_word+:32];
     end else if (snap_rd_req) begin
       sram_address <= {snap_rd_slot, snap_rd_pilot, snap_rd_word};
     end else begin
