@@ -258,4 +258,4 @@ The 18 by 25 products of the complex multiplier are split into two partial produ
 Verification
 ------------
 
-``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``.
+``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``. The solver's assertions check that no memory port takes two accesses in a clock, that every steering vector finds its CORDIC slot and that the look phase never meets a forgetting product in the multiplier. The testbench runs in Verilator and in the team's four-state simulator alike.
