@@ -21,3 +21,6 @@ include tools/equiv.mk
 SIM := poppy
 simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1
 SIM_RANDOM_START := --two-state=random:1 --two-state-module nsb_top
+
+# the simulator's option for a netlist on the kit's cell models, whose timing checks it leaves out
+SIM_NETLIST := -nospecify
