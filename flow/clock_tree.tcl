@@ -112,7 +112,7 @@ read_built_constraints
 
 # setup and hold repair at both corners
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 set area_before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set area_after_hold [cell_area]

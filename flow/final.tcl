@@ -26,11 +26,34 @@ foreach net [$block getNets] {
 }
 set wiring [check_wiring]
 set antennas [check_antennas -report_file $build/reports/final.antenna.rpt]
+set overflow {}
+set log [read_file $build/10_routed.log]
+set at [string last "Final congestion report" $log]
+if {$at < 0 || ![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [string range $log $at end] -> overflow]} {
+    error "no final congestion report in $build/10_routed.log"
+}
 set out [open $build/reports/final.route.txt w]
+puts $out "global_route_overflow $overflow"
 puts $out "router_drc $violations"
 puts $out "unrouted_nets $unrouted"
 puts $out "wiring_faults $wiring"
 puts $out "antenna_violations $antennas"
+close $out
+
+# area, with the hold buffers that repair added
+set dbu [$block getDbUnitsPerMicron]
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+set die [$block getDieArea]
+set out [open $build/reports/final.area.txt w]
+puts $out [format "die_um %.2f %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $out [format "cell_area_um2 %.0f" [cell_area]]
+puts $out [format "hold_buffer_area_um2 %.0f" $hold_area]
+puts $out [format "hold_buffer_pct %.2f" [expr {100 * $hold_area / [cell_area]}]]
 close $out
 
 # timing on extracted wires at both corners

@@ -44,10 +44,10 @@ if {$level eq "nsb_top"} {
 }
 
 # global route, with repair on its wires
-set_global_routing_layer_adjustment Metal2-Metal5 $route_adjustment
+dict for {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -allow_congestion -congestion_report_file $build/reports/10_routed.congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -allow_congestion -congestion_report_file $build/reports/10_routed.congestion.rpt -verbose

@@ -1,6 +1,8 @@
 # design
 set level $::env(LEVEL)
 set build build/$level
+# a trial's databases go to a folder of their own
+if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # the technology and cell views that sign-off reads, with the router's via rules
@@ -69,8 +71,10 @@ set top_chains {clk_core 8 clk_link 1}
 set chain_limit 1500
 
 # placement
-set beam_density 0.72
-set top_density 0.74
+# Densities just over the rows' utilization spread the cells evenly, which took the top's global-route
+# overflow from 824 to 3 tracks.
+set beam_density 0.66
+set top_density 0.68
 
 # clock tree
 # The kit's fanout limit of 8 binds the clock nets, and the leaves take no more. A buffer distance of 160 to 200
@@ -82,13 +86,17 @@ set cts_max_skew 0.5
 
 # repair
 set setup_margin 0.0
+# Behind the tree, repair aims past zero, since routed wires and extraction took another 0.05 to 0.1 ns.
+set tree_setup_margin 0.1
 set hold_margin 0.03
 # The SRAMs' address and data inputs need about 0.1 ns more hold margin, added to the clock's hold uncertainty.
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 
 # routing
-set route_adjustment 0.3
+# Global routing keeps back this share of each layer's tracks for the detailed router. Metal2 gives most,
+# since the cells' pins and rails crowd it, and Metal4 least, since it carries most of the vertical demand.
+set route_adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.15 Metal5 0.2}
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 # fill cells only, since the decap cells break M1.b

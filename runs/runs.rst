@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slacks are at the slow corner with the grade, before the clock tree unless the stage says otherwise. The records beside this file give the reports and the decisions.
+Each row is a run that decided something. Slacks are at the slow corner with the grade, before the clock tree unless the stage says otherwise. From detailed route on they are on extracted wires with the built tree, hold is the worst of the slow and fast corners, and the overflow is that of the global route ahead of detailed routing. The records beside this file give the reports and the decisions.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,63 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - not run
      -
      - :doc:`2026-12-22-first-placement`
+   * - 5929555
+     - ``nsb_beam``
+     - detailed route, GDS
+     - +0.032
+     - 0
+     - +0.029
+     - 113 (67 before the tree)
+     - 0
+     - 0.760
+     - :doc:`2026-12-22-first-route`
+   * - 5929555
+     - ``nsb_top``
+     - detailed route, GDS
+     - -0.092
+     - -0.716
+     - +0.149
+     - 276 (824 before the tree)
+     - 0
+     - 1.13
+     - :doc:`2026-12-22-first-route`
+   * - even densities and layer shares
+     - ``nsb_beam``
+     - detailed route, GDS
+     - -0.053
+     - -0.066
+     - +0.055
+     - 4 (1 before the tree)
+     - 0
+     - 0.750
+     - :doc:`2026-12-22-first-route`
+   * - even densities and layer shares
+     - ``nsb_top``
+     - detailed route, GDS
+     - -0.155
+     - -1.450
+     - +0.143
+     - 14 (28 before the tree)
+     - 0
+     - 1.09
+     - :doc:`2026-12-22-first-route`
+   * - repair margin behind the tree
+     - ``nsb_beam``
+     - detailed route, GDS
+     - +0.064
+     - 0
+     - +0.053
+     - 3 (1 before the tree)
+     - 0
+     - 0.753
+     - :doc:`2026-12-22-first-route`
+   * - repair margin behind the tree
+     - ``nsb_top``
+     - detailed route, GDS
+     - +0.032
+     - 0
+     - +0.149
+     - 5 (28 before the tree)
+     - 0
+     - 1.08
+     - :doc:`2026-12-22-first-route`

@@ -1,0 +1,183 @@
+First route of both levels
+==========================
+
+Both levels were taken from synthesis to detailed route and GDS with the stages added after global route: scan chains stitched by location, the clock tree with the trunk rule, repair at the slow and fast corners, antenna repair, fill and detailed route. The top was built on the views of the routed partition. Slacks are at the slow corner on extracted wires, hold at both corners, and skew and insertion delay are those of the registers' mean arrivals from the ``clk_core`` port, across the hierarchy at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - die (um)
+     - global-route overflow
+     - router DRC
+     - WNS (ns)
+     - TNS (ns)
+     - hold slow / fast (ns)
+     - skew (ns)
+     - insertion (ns)
+     - hold buffers
+   * - first route, 5929555
+     - ``nsb_beam``
+     - 1,470 x 990
+     - 67, then 113 behind the tree
+     - 0
+     - +0.032
+     - 0
+     - +0.166 / +0.029
+     - 0.265
+     - 1.572
+     - 0.81%
+   * - first route, 5929555
+     - ``nsb_top``
+     - 3,001 x 2,643
+     - 824, then 276 behind the tree
+     - 0
+     - -0.092
+     - -0.716
+     - +0.438 / +0.149
+     - 0.282
+     - 2.389
+     - 0.64%
+   * - even densities and layer shares
+     - ``nsb_beam``
+     - 1,470 x 990
+     - 1, then 4
+     - 0
+     - -0.053
+     - -0.066
+     - +0.190 / +0.055
+     - 0.192
+     - 1.473
+     - 0.60%
+   * - even densities and layer shares
+     - ``nsb_top``
+     - 3,001 x 2,609
+     - 28, then 14
+     - 0
+     - -0.155
+     - -1.450
+     - +0.425 / +0.143
+     - 0.454
+     - 2.429
+     - 0.47%
+   * - repair margin behind the tree
+     - ``nsb_beam``
+     - 1,470 x 990
+     - 1, then 3
+     - 0
+     - +0.064
+     - 0
+     - +0.185 / +0.053
+     - 0.193
+     - 1.473
+     - 0.63%
+   * - repair margin behind the tree
+     - ``nsb_top``
+     - 3,001 x 2,609
+     - 28, then 5
+     - 0
+     - +0.032
+     - 0
+     - +0.430 / +0.149
+     - 0.375
+     - 2.592
+     - 0.98%
+
+Both levels together take about seven minutes from RTL to GDS on four threads, a third of it in synthesis. Detailed routing took 5 s in the partition and 48 s at the top, and converged with no violation each time. The RTL changed between the runs, so the top's cell count moved with it (884,000 and then 829,000 um2 synthesized).
+
+Clock tree
+----------
+
+The partition's tree was first built with a buffer distance of 160 um and a skew bound of 0.3 ns. It had 25 levels and 2.9 ns of insertion delay, and the derates on that latency took 0.5 ns from every port path, since a port budget counts from the mean arrival:
+
+.. code-block:: text
+
+   [INFO CTS-0017]     Max level of the clock tree: 25.
+   [INFO CTS-0901]  Latency 2504.3 - 2575.1 ps, skew 70.8 ps
+   slack: clk_core wns -0.254 tns -79.545
+   Startpoint: pilot_wr_addr[7] (input port clocked by clk_core)
+
+Three trees were compared on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer distance, skew bound
+     - levels
+     - latency (ns)
+     - WNS (ns)
+     - TNS (ns)
+     - hold buffers
+   * - 200 um, 0.3 ns
+     - 17
+     - 2.14 to 2.20
+     - -0.045
+     - -1.47
+     - 0.39%
+   * - 1,000 um, 0.3 ns
+     - 10
+     - 1.55 to 1.65
+     - -0.077
+     - -6.74
+     - 0.18%
+   * - 1,000 um, 0.5 ns
+     - 8
+     - 1.13 to 1.35
+     - +0.070
+     - 0
+     - 0.13%
+
+The last was kept. The spread of the registers' arrivals stays near 0.2 ns in the partition and under 0.5 ns across the hierarchy.
+
+SRAM clocks
+-----------
+
+Each SRAM leaves the tree while it is built. Hung on the leaf of a few of its read registers, the 256x64 launched its data from a weak leaf driver (0.34 ns slew, 6.07 ns clock-to-output) on a branch apart from most of its registers, and missed by 0.42 ns. Hung on the lowest clock net above every leaf of its read registers, it missed by 1.33 ns, because that net came after an odd number of inverters. It now joins the lowest such net that carries the clock upright, so that the read path shares its clock down to there, and the SRAM read path no longer limits the partition.
+
+Hold
+----
+
+A hold margin of 0.1 ns on every path took 736 buffers (1.3% of the cell area) and padded the port paths of the partition with delay cells that cost setup. The margin is now 0.03 ns, and the SRAMs' inputs get 0.1 ns more as a hold uncertainty on their clock pins. Hold buffers are now 0.5 to 0.6% of the cell area.
+
+Global-route overflow
+---------------------
+
+At the top's smaller band the first route had 824 tracks of overflow, mostly at the east end of the band's SRAM rows. A placement density of 0.68 just above the rows' utilization, and routing shares of 0.45 on Metal2, 0.2 on Metal3 and Metal5 and 0.15 on Metal4, brought it to 3 tracks on that placement. In the partition, where Metal4 carries most of the vertical demand, the same took 67 tracks to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - ``nsb_beam``
+     - ``nsb_top``
+   * - density 0.72 (0.74 at the top), 0.3 on Metal2 to Metal5
+     - 67
+     - 824
+   * - density 0.66, 0.3 on Metal2 to Metal5
+     - 25
+     -
+   * - density 0.66, 0.5 on Metal2, 0.2 above
+     - 5
+     -
+   * - density 0.66 (0.68 at the top), 0.45, 0.2, 0.15 and 0.2
+     - 1
+     - 3
+   * - density 0.74 at the top, the same shares
+     -
+     - 10
+
+Floorplan
+---------
+
+The partition and the band are now sized from their cell counts: the partition at 66% of its rows, 1,470 x 990 um, and the band at 67%, 600 to 640 um tall. The die went from 9.09 to 7.93 and then 7.83 mm2 as the solver was cut, still over the specification's 7 mm2, and it is about 1.15:1 instead of 1.5:1.
+
+Repair margin
+-------------
+
+Both levels lost 0.05 to 0.2 ns between the tree and extraction, and missed by up to 0.16 ns on lane and solver paths. Repair behind the tree and on the global routes now aims at 0.1 ns of setup slack, and both levels meet setup and hold on the extracted layout, for 0.3% more hold buffers at the top.
+
+What failed or was not checked
+------------------------------
+
+The top's global-route overflow depends on the placement of each new netlist (3 to 28 tracks before the tree), although the detailed router has closed every case. Slack and skew here are the flow's own, from the functional constraints with scan_en held low, and shift mode was timed only through the hold repair. Sign-off, the stricter antenna deck on the GDS, DRC and LVS were not run on these layouts.
