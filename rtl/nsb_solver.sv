@@ -1773,8 +1773,10 @@ module nsb_solver (
 
   always_ff @(posedge clk_core) begin
     if (init_writing) begin
-      if (init_time >= 6'd3 && init_time <= 6'd6) begin
-        pilot_wr_data[32*init_beam+:32] <= post_reset ? 32'd0 : look_word;
+      for (int beam = 0; beam < 4; beam++) begin
+        if (init_time >= 6'd3 && init_time <= 6'd6 && init_beam == 2'(beam)) begin
+          pilot_wr_data[32*beam+:32] <= post_reset ? 32'd0 : look_word;
+        end
       end
       if (init_time == 6'd22 || init_time == 6'd40) begin
         pilot_wr_addr <= {5'b10000, init_block, init_time == 6'd40};
@@ -1790,8 +1792,11 @@ module nsb_solver (
       pilot_wr_addr <= {5'b10000, divide_index};
       pilot_wr_data <= {4{period_value}};
     end
-    if (delay_sum_valid) begin
-      pilot_wr_data[32*delay_beam+:32] <= look_word + delay_step;
+    // constant slices per beam, since one elaboration kept only the slice of beam 0 from an indexed write
+    for (int beam = 0; beam < 4; beam++) begin
+      if (delay_sum_valid && delay_beam == 2'(beam)) begin
+        pilot_wr_data[32*beam+:32] <= look_word + delay_step;
+      end
     end
     if (convert_active && convert_time >= 7'd23 && convert_time[2:0] == 3'd7) begin
       pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b1};
