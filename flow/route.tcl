@@ -43,10 +43,11 @@ if {$level eq "nsb_top"} {
     detailed_placement
 }
 
-# global route, with repair on its wires
+# global route, with electrical and timing repair on its wires
 dict for {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -allow_congestion -congestion_report_file $build/reports/10_routed.congestion.rpt
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
