@@ -117,3 +117,5 @@ clean:
 # every check of a landing, which CI runs; scripts/ci.sh lists them
 ci:
 	scripts/ci.sh
+
+include scripts/checks/checks.mk
