@@ -299,7 +299,7 @@ def init_random():
 
 
 def config():
-    case = Case("config", 6, 30 * FRAME + 200)
+    case = Case("config", 6, 38 * FRAME + 200)
     case.setting("tready", "random")
     case.reset(0, 8)
     first = 40
@@ -347,6 +347,15 @@ def config():
     sofs = case.frame_starts[1:]
     case.reads(sofs[22] + 51, [CARRIER_BIN, CONTROL, SOLVE_COUNT])
     case.reads(sofs[27] + 51, [STATUS, SOLVE_COUNT, CARRIER_BIN])
+
+    # new carrier by a commit alone: the solve at frame 30 rewrites the periods, frames 31 and 32 go unchecked
+    carrier = CARRIER + 150
+    case.write(sofs[29] + 11, CARRIER_BIN, carrier)
+    case.write(sofs[29] + 13, CONTROL, COMMIT)
+    case.setting("nodata", 31, 32)
+    end = case.frames(end, 8, scene(27, carrier))
+    sofs = case.frame_starts[1:]
+    case.reads(sofs[31] + 51, [CARRIER_BIN, CONTROL])
     tail(case, end)
     return case
 
