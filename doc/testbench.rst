@@ -295,7 +295,27 @@ Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046,
 
 The whole set takes about 3 s in Verilator and 8 s in the four-state simulator. Two runs failed on earlier commits and led to sentences in the interface specification. In ``config``, ``SOLVE_COUNT`` read during the frame in which ``REINIT`` takes effect gave the count of the old solves, and the specification now clears it at the commit edge. In ``errors``, the design sent no frame after the long frame 10 where the model sent one, and the specification now states that a partition ignores a start of frame that arrives fewer than 30 clocks after an alignment fault.
 
-Sign-off's coverage check, run on commit 5053ae0, found 99.5% of the RTL's lines and 98.0% of its branches reached. Its mutant check caught 18 of 20 mutants in control logic (at least 14 needed) but only 25 of 30 over all modules, one short of the bar. The survivors are a bit of the interpolator's gain limit, a read enable of a coefficient memory held high, the solver's divider flag without its reset, a bit of the solver's word packing and a low delay bit in one phase product. The strong broadside source of ``overflow`` and ``stall_limit`` and the two added reset phases of ``core_reset`` did not catch any of them.
+Sign-off's coverage check, run on commit 5053ae0, found 99.5% of the RTL's lines and 98.0% of its branches reached. Its mutant check on that commit caught 18 of 20 mutants in control logic (at least 14 needed) but only 25 of 30 over all modules, one short of the bar. The strong broadside source of ``overflow`` and ``stall_limit`` and the two added reset phases of ``core_reset`` did not catch any of the survivors.
+
+On commit a37505c the mutant check passes at both levels. At the top it leaves three survivors of 30 over all modules and three of 20 in control logic, and the reasons are known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no run catches it
+   * - bit 10 of the interpolator's gain limit
+     - no case drives a scaled gain up to the limit, which needs a weight of magnitude above 1.2
+   * - read enable of a coefficient memory held high during writes
+     - the kit's model gives no output that depends on it, so no port shows it
+   * - the solver's divider flag ``divide_busy_last`` without its reset
+     - every reset in the cases falls outside a division, and the flag is written in the first clock of the next one
+   * - the solver's ``write_periods`` inverted
+     - a period only matters where the unwrap adds a period, and no case has a delay step near half a period, so the run that changes the carrier by a commit alone (added for this mutant) does not catch it either
+   * - a valid bit of the CORDIC pipeline held high, and a compare of the reciprocal schedule held true
+     - each adds an issue slot whose result no later step reads in these cases
+
+Before a37505c the top's mutant check could not start: with no mutant on, the workload run failed on the RTL as the check elaborates it, because an indexed write of one beam's slice of the partition write register kept only beam 0. The solver now writes each beam's slice through a constant select, and its unit bench passes on that elaboration.
 
 The ``init_random`` run starts from random content in Verilator through ``+verilator+rand+reset+2``, which the run must be given as a plusarg. In the four-state simulator the same start was tried with the design run in two states from random values (seeds 1 to 3). Every try passed the testbench's checks, but the design's own assertions failed at the first clock edges, before the core reset had acted: ``partitions_agree`` in ``nsb_top`` (seeds 1 and 3) and two of the solver's checks (seed 1).
 
@@ -353,3 +373,45 @@ Before the RTL existed, the testbench ran against a small behavioural stand-in f
      - ``null.hex measures no bin beyond the last pilot``
 
 The null figure was checked on the stand-in against the same formula worked out separately from its output (44.00 dB for both).
+
+Project checks
+--------------
+
+Three checks of the project's own stand beside sign-off. Each is a make target that writes into ``build/checks/`` and fails on any problem, a missing netlist or a missing verdict line included. They take the netlists that the flow left in the build folder and never start a flow step. A key of each netlist's content rebuilds a check's testbench when the netlist changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - simulator and cells
+     - passes when
+   * - ``make scan-shift``
+     - ``final.v`` of the partition, and of the top with the partition's ``final.v`` for its four instances
+     - four-state simulator, cells from the kit's Liberty
+     - every chain is under 1,500 flops and on one clock, and returns its pattern after exactly its length
+   * - ``make reset-x``
+     - the RTL, and ``synth.v`` of the top with the partition's ``synth.v``
+     - four-state simulator, the kit's cell models without timing checks
+     - no control output is unknown from the first clock after the reset release to the end of the run
+   * - ``make null-netlist``
+     - the ``null`` run on ``synth.v`` of both levels, and on ``final.v`` of both levels once both exist
+     - Verilator, cells from the kit's Liberty
+     - ``BENCH PASS`` and ``null_shortfall_db`` at most 3.0 dB
+
+The kit's cell models never clock in Verilator, because their flops read delayed copies of their pins that only the timing checks drive. Yosys therefore builds the cells from the kit's typical Liberty into ``build/checks/cells.v``. Their flops update as RTL registers do, so a clock tree without delays cannot race the data behind it, which also matters in the four-state simulator. The Liberty gives the clock gate ``sg13g2_slgcp_1`` no function, and ``scripts/checks/sg13g2_slgcp_1.v`` models it. The reset check keeps the kit's models, whose primitives carry unknown values faithfully.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/checks/scan_bench.py`` reads the chain list of a level (``scan_chains.txt``) and resolves each of the top's chains 0 to 31 to the partition chain behind its ports. It traces the clock pin of every listed flop through buffers, inverters and clock gates to a clock port, and fails on a flop clocked from another port than its chain's header names, on a header whose length differs from its list, and on a chain of 1,500 flops or more. It then writes the testbench ``build/checks/LEVEL/scan_tb.sv``, which holds ``scan_mode`` and ``scan_en`` high and both resets high. Both clocks run at the shift period of 40 ns, ``clk_link`` 10 ns behind ``clk_core``. Every ``scan_in`` gets its own pseudo-random sequence, as long as the longest chain plus 100 bits, one bit after each falling edge of its chain's clock, and every ``scan_out`` is read before each rising edge. A chain passes when the whole sequence leaves it after exactly the length in the list. A chain that fails is reported with the delay at which the sequence did leave, if it did. Lockup latches add no clock to a chain.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``scripts/checks/reset_tb.sv`` starts ``nsb_top`` from unknown values everywhere, the SRAM contents included. Both resets are asserted together for the first 101 ns (15 core and 10 link clocks) with the input stream idle, and released together. The input stays idle for the 1,200 core clocks of the initialization. Three frames of the ``workload`` stimulus follow from its first start of frame, then 300 idle clocks, with ``m_axis_tready`` high throughout. ``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` are read at every falling ``clk_link`` edge from the first link clock after the release. ``scripts/checks/reset_partition_check.sv`` is bound to every ``nsb_beam`` instance and reads ``beam_valid``, ``beam_sof`` and ``beam_status`` at its ports at every falling ``clk_core`` edge, from the first clock after the partition's own reset is released to the end of the third frame (2,736 clocks). The testbench reaches into no instance.
+
+Null depth on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make null-netlist`` builds the testbench unchanged, with the netlists in place of the RTL, and runs it with ``+test=null +period_ns=6.666``. The routed netlists are run once both levels have one, and the target says so when they are not.
