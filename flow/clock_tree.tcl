@@ -77,7 +77,15 @@ dict for {name registers} $read_registers {
         if {[llength [$net getITerms]] <= 8} { set chosen $net; break }
     }
     if {$chosen eq ""} { error "$name: every clock net above its read registers already drives 8 pins" }
-    [[$block findInst $name] findITerm A_CLK] connect $chosen
+    set clock_pin [[$block findInst $name] findITerm A_CLK]
+    $clock_pin connect $chosen
+
+    # A buffer beside the clock pin keeps the SRAM's edge sharp, since the chosen net can span much of the level.
+    set box [$clock_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [string map {\\ {}} $name]/A_CLK] -location [list $x $y] \
+        -buffer_name sram_clock -net_name sram_clock
     puts "clock: $name on [$chosen getName], [lsearch $shared $chosen] nets above the lowest shared one"
 }
 

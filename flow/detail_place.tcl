@@ -4,7 +4,8 @@ open_stage 6_scan_chains
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+# scan_en and scan_mode are held by case analysis, yet get their buffer trees too
+repair_design -case_ports
 detailed_placement
 
 # setup repair on placed wires

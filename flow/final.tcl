@@ -14,10 +14,11 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # router and wiring figures
-set violations 0
-if {[file exists $build/reports/10_routed.drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type:} [read_file $build/reports/10_routed.drc.rpt]]
-}
+# The router writes its report empty when no violation is left, so its last count in the log is read too.
+set violations [regexp -all -line {^\s*violation type:} [read_file $build/reports/10_routed.drc.rpt]]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} [read_file $build/10_routed.log]]
+if {![llength $counts]} { error "no violation count in $build/10_routed.log" }
+set violations [expr {max($violations, [lindex $counts end])}]
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue

@@ -27,8 +27,9 @@ set beam_core_margin_y 7.56
 set row_height 3.78
 set beam_utilization 0.66
 # The top's die follows from the partition: two of them and the channel across, two and the band high. The
-# band's height follows from the top's own cell count.
-set channel 40.32
+# band's height follows from the top's own cell count. The channel is the widest multiple of 0.48 um within
+# the specification's 40 um.
+set channel 39.84
 set band_utilization 0.67
 set edge_gap 10.08
 set top_core_margin 5.04
@@ -83,11 +84,17 @@ set top_density 0.68
 set cts_cluster_size 8
 set cts_buffer_distance 1000
 set cts_max_skew 0.5
+set sram_clock_buffer sg13g2_buf_8
 
 # repair
 set setup_margin 0.0
 # Behind the tree, repair aims past zero, since routed wires and extraction took another 0.05 to 0.1 ns.
 set tree_setup_margin 0.1
+# Repair on the global routes keeps this share of the slew and load limits in hand and buffers longer wires,
+# since extracted long wires at the top came out up to 0.19 ns over the slew limit.
+set slew_margin 20
+set cap_margin 10
+set max_wire_length 400
 set hold_margin 0.03
 # The SRAMs' address and data inputs need about 0.1 ns more hold margin, added to the clock's hold uncertainty.
 set hold_uncertainty 0.05
