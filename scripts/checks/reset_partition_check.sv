@@ -11,11 +11,17 @@ module reset_partition_check #(
 
   int clocks = 0;
   int unknown = 0;
+  int unknown_in_reset = 0;
 
   // clocks after the partition's own reset is released
   always @(posedge clk_core)
     if (rst_core_n === 1'b1 || clocks > 0)
       clocks++;
+
+  // unknown outputs before the reset show that the run started from unknown values
+  always @(negedge clk_core)
+    if (clocks == 0 && $isunknown({beam_valid, beam_sof, beam_status}))
+      unknown_in_reset++;
 
   always @(negedge clk_core)
     if (clocks >= START && clocks <= LAST) begin
@@ -25,7 +31,8 @@ module reset_partition_check #(
           $error("%m: clock %0d: beam_valid %b beam_sof %b beam_status %b", clocks, beam_valid, beam_sof, beam_status);
       end
       if (clocks == LAST)
-        $display("%m: %0d clocks checked from clock %0d, %0d with an unknown output", LAST - START + 1, START, unknown);
+        $display("%m: %0d clocks checked from clock %0d, %0d with an unknown output (%0d clocks unknown before the release)",
+                 LAST - START + 1, START, unknown, unknown_in_reset);
     end
 
 endmodule

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Checks the chains that the flow listed against the routed netlist and writes the shift testbench of a level.
 import argparse
 import os
 import sys
@@ -49,6 +48,15 @@ def read_chains(path):
 
 
 def check_chains(chains, netlist, name):
+    for position, chain in enumerate(chains):
+        if chain["index"] != position or chain["scan_in"] != f"scan_in[{position}]" \
+                or chain["scan_out"] != f"scan_out[{position}]":
+            problems.append(f"{name} chain {chain['index']} stands at position {position} of the list")
+    listed = {flop for chain in chains for flop in chain["flops"]}
+    unlisted = [instance for instance, (cell, pins) in netlist.instances.items()
+                if cell.startswith("sg13g2_sdf") and instance not in listed]
+    if unlisted:
+        problems.append(f"{name}: {len(unlisted)} scan flops on no chain, {unlisted[0]} first")
     for chain in chains:
         if chain["partition"]:
             continue
