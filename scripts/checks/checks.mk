@@ -97,7 +97,7 @@ endef
 
 # the routed netlists are run once both levels have one
 ROUTED := $(wildcard $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v)
-NULL_NETLISTS := synth $(if $(filter 2,$(words $(ROUTED))),final)
+NULL_NETLISTS := $(strip synth $(if $(filter 2,$(words $(ROUTED))),final))
 $(eval $(call null_rules,synth,$(BUILD)/$(TOP)/synth.v $(BUILD)/$(PARTITION)/synth.v))
 $(eval $(call null_rules,final,$(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v))
 
@@ -109,8 +109,10 @@ null-netlist: $(foreach netlist,$(NULL_NETLISTS),$(CHECKS)/null_$(netlist)/Vnsb_
 	  status=$$?; \
 	  verdict=$$(grep -v '^- ' $(CHECKS)/null_$$netlist.log | tail -1); \
 	  figure=$$(sed -n 's/^FIGURE null_shortfall_db //p' $(CHECKS)/null_$$netlist.log); \
-	  echo "$$netlist: $$verdict, null_shortfall_db $${figure:-missing} (exit $$status)"; \
-	  test "$$verdict" = "BENCH PASS" -a $$status -eq 0 -a -n "$$figure" || failed=1; \
-	  test -n "$$figure" && awk -v figure=$$figure -v limit=$(NULL_LIMIT_DB) 'BEGIN { exit !(figure <= limit) }' || failed=1; \
+	  result=PASS; \
+	  test "$$verdict" = "BENCH PASS" -a $$status -eq 0 -a -n "$$figure" || result=FAIL; \
+	  test -n "$$figure" && awk -v figure=$$figure -v limit=$(NULL_LIMIT_DB) 'BEGIN { exit !(figure <= limit) }' || result=FAIL; \
+	  echo "$$netlist: $$verdict (exit $$status), null_shortfall_db $${figure:-missing} against $(NULL_LIMIT_DB): NULL $$result"; \
+	  test $$result = PASS || failed=1; \
 	done; \
 	exit $$failed
