@@ -119,3 +119,4 @@ ci:
 	scripts/ci.sh
 
 include scripts/checks/checks.mk
+include scripts/layout_checks/checks.mk

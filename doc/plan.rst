@@ -3,7 +3,7 @@ Specification
 
 horncastle-nsb is the frequency-interpolated null-steering beamformer of a multibeam payload chip. One instance serves one eight-element feed cluster and forms four beams from a channelized input of 256 bins a frame. The weights are solved exactly at the sixteen pilot bins of each frame and interpolated in gain and delay between them. The block closes on IHP SG13G2 at 150 MHz under the project's space grade, at about 128,000 placed cells and sixteen SRAMs.
 
-The ports, formats, registers and reset behaviour are in :doc:`interface`. The solver is described in :doc:`solver`, the partition in :doc:`beam`, the top-level units in :doc:`top`, the reference model in :doc:`model` and the testbench in :doc:`testbench`.
+The ports, formats, registers and reset behaviour are in :doc:`interface`. The solver is described in :doc:`solver`, the partition in :doc:`beam`, the top-level units in :doc:`top`, the reference model in :doc:`model` and the testbench in :doc:`testbench`. The checks of the routed layout that sign-off does not make across the hierarchy are in :doc:`checks`.
 
 Levels
 ------

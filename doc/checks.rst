@@ -1,0 +1,136 @@
+Layout checks
+=============
+
+The routed layout of both levels is held to the targets that sign-off does not measure across the hierarchy. Sign-off times each level alone, with the partition as a macro at the top, so the flat timing of the whole block and the clock tree from the top's clock ports to the partitions' registers are checked here. The checks read what the flow leaves in ``build/nsb_beam`` and ``build/nsb_top`` (``final.odb``, ``final.v``, ``final.spef`` and the final stage's reports) and never start a flow step. ``make layout-checks`` runs them one after another, prints the result of each and ends with a line ``N passed, N failed``. Their own outputs go to ``build/layout_checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script in ``scripts/layout_checks``
+     - target
+   * - ``flat-timing``
+     - ``flat_timing.tcl``
+     - no negative setup or hold slack on any clock, flat, in func and shift mode, at the slow and fast corners
+   * - ``flat-clock-tree``
+     - ``clock_tree.tcl``
+     - insertion delay at most 5.1 ns and skew at most 0.7 ns from each clock port to every register of both levels, at the slow corner
+   * - ``hold-share``
+     - ``hold_share.py``
+     - hold buffers under 2% of the cell area at each level
+   * - ``flat-clock-slew``
+     - ``clock_slew.tcl``
+     - transition at most 0.4 ns on every pin of the clock networks, flat, at the slow corner
+   * - ``clock-rule``
+     - ``clock_rule.tcl``
+     - every clock trunk at both levels on a rule of double width and spacing on Metal4 and Metal5, and its wires there at double width
+   * - ``layout-floorplan``
+     - ``floorplan.tcl``
+     - at least 66% utilization in the partition, and plain channels between partitions at most 40 um wide
+   * - ``ir-drop``
+     - ``ir_drop.py``
+     - static IR drop at most 1.5% in the partition and 1.0% at the top, 2.5% per rail added
+
+Flat timing
+-----------
+
+Both levels' routed netlists are read and linked under ``nsb_top`` with its hierarchy kept, so that each partition's parasitics can be read onto its instance. The top's SPEF is read for the top, and the partition's SPEF once for each of ``u_beam0`` to ``u_beam3`` with ``-path``. The graded Liberty of the slow and fast corners is loaded, the committed SDC of the top is read for the mode after the clock tree is marked as built (so that the port budgets count from the registers' mean clock arrival, as in sign-off), and every clock is propagated. Slack is grouped by the endpoint's clock, so the recovery and removal checks and the bounded crossings count with the clock that captures them. The flow extracts each level once, so both corners read the same parasitics, where sign-off extracts the slow corner with maximum and the fast corner with minimum RC.
+
+Clock tree and clock transition
+-------------------------------
+
+A register's clock arrival is taken midway between its early and late arrival, as the SDC's port budgets take it, and the skew is the spread of these arrivals over every flop of the clock at both levels. The insertion delay is the latest late arrival. SRAMs and clock gates are no registers here. The transition check walks each clock from its port through buffers, inverters and clock gates to the registers and SRAMs, and stops with an error if a register of the clock is not reached. It takes the worse of the rising and falling transition at every pin it passes.
+
+Clock trunks
+------------
+
+A trunk is a clock net that drives a buffer, an inverter, a clock gate or a partition's clock pin, from the clock port down to the nets of the last buffers above the registers. Each trunk must carry a non-default rule whose Metal4 and Metal5 width and spacing are at least twice the layer's, and every Metal4 and Metal5 segment of it must be at least twice the layer's width. The router's patches at vias are no wires and are left out, while the router's narrow tapers at pins count.
+
+Utilization and channels
+------------------------
+
+Utilization is the standard-cell area, fill aside, over the area of the partition's rows, which the SRAMs and their halos have already cut. The specification's 66% sets the partition's size and so the die's cost, so a sparser partition fails and a denser one is left to routing. At the top, two partitions whose outlines face each other with no cell between them leave a plain channel. A gap that holds cells is the solver band and is only reported.
+
+Hold buffers and IR drop
+------------------------
+
+The final stage sums the area of the hold buffers (instances named ``holdN``) and of every standard cell but fill in the routed database, and writes both to ``reports/final.area.txt``. The check reads these figures and fails on a report older than the database. The IR drop is taken from the ``ir_drop_pct`` figure of a whole sign-off run of each level, which must have read the DEF that the build folder holds. The flow itself runs no power-grid analysis, so without such a run the check fails.
+
+Not checked here
+----------------
+
+The routing layers of each level (signals on Metal1 to Metal5 in the partition and up to TopMetal1 at the top, supplies on TopMetal1 and TopMetal2) are held by sign-off's routing check through the top layers in each level's configuration, so no script repeats them. The skew check leaves out the SRAMs' clock pins, whose timing sign-off checks on each SRAM path.
+
+Results
+-------
+
+Run on the routed layouts of both levels at commit 92c030a (``nsb_beam`` final database written at 03:21, ``nsb_top`` at 03:19 on 2026-12-22), while the layout was still being improved. ``make layout-checks`` took 40 s: 23 s for the two flat timing sessions, 6 s for the clock tree and 7 s for the clock transition, and about 1 s for each of the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - flat setup, func, slow
+     - ``clk_core`` WNS -0.949 ns, TNS -9.898 ns (``u_beam3`` to ``scan_out[30]``), ``clk_link`` 0.702 ns
+     - fail
+   * - flat hold, func
+     - ``clk_core`` 0.259 ns slow, 0.049 ns fast, ``clk_link`` 0.374 ns slow, 0.122 ns fast
+     - pass
+   * - flat setup, shift, slow
+     - ``clk_core`` WNS -11.629 ns, TNS -282.746 ns (``rst_link_n`` to a ``clk_core`` recovery check under the 6.666 ns crossing bound), ``clk_link`` 4.398 ns
+     - fail
+   * - flat hold, shift
+     - ``clk_core`` 0.049 ns fast, ``clk_link`` 0.074 ns fast
+     - pass
+   * - clock tree, ``clk_core``
+     - 27,493 registers, insertion 2.526 ns, skew 0.468 ns
+     - pass
+   * - clock tree, ``clk_link``
+     - 154 registers, insertion 0.666 ns, skew 0.020 ns
+     - pass
+   * - hold buffers
+     - 0.94% in the partition, 0.69% at the top
+     - pass
+   * - clock transition
+     - worst 0.239 ns on ``clk_core``, 0.210 ns on ``clk_link``
+     - pass
+   * - clock trunks, partition
+     - 204 trunks, all on the rule, 22 with narrow tapers at pins (longest 2.72 um)
+     - fail
+   * - clock trunks, top
+     - 367 trunks, 2 without the rule (the nets into the partitions' clock pins), 79 with narrow segments (longest 321 um)
+     - fail
+   * - utilization
+     - 67.3% in the partition
+     - pass
+   * - channels
+     - 39.84 um between ``u_beam0`` and ``u_beam1`` and between ``u_beam2`` and ``u_beam3``, no cells
+     - pass
+   * - IR drop
+     - no sign-off run of either level has run its ir check
+     - fail
+
+Failing on a bad input
+----------------------
+
+Each check was seen to fail once. The flat timing, the clock trunks and the IR drop fail on the layouts above. The others fail on a test case in ``tests/cases/layout_checks``, whose Tcl file the check sources after it has read the design (``CASE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - printed
+   * - ``CASE=tests/cases/layout_checks/late_partition_clock.tcl make flat-clock-tree``
+     - ``clock_tree: clk_core registers 27493 insertion 3.523 limit 5.1 skew 1.386 limit 0.7 FAIL``
+   * - ``CASE=tests/cases/layout_checks/weak_clock_root.tcl make flat-clock-slew``
+     - ``clock_slew: clk_core nets 6755 pins 41075 worst 0.523 at u_beam0/clkbuf_1_0__f_clk_core/A limit 0.4 over 2 FAIL``
+   * - ``CASE=tests/cases/layout_checks/trunk_without_rule.tcl make clock-rule``
+     - ``clock_rule: nsb_beam trunks 204 of 1336 clock nets, 1 without the rule, 0 rules not double, 22 nets with narrow segments of 1393 on Metal4 and Metal5 (longest 2.72 um on clknet_2_4_0__00162_) FAIL``
+   * - ``CASE=tests/cases/layout_checks/loose_floorplan.tcl make layout-floorplan``
+     - ``floorplan: utilization 54.5% (618141 um2 of cells in 1134172 um2 of rows) target 66% FAIL`` and ``floorplan: gap u_beam0 to u_beam1 49.44 um wide, 0 cells, plain channel of at most 40 um FAIL``
+   * - ``hold_share.py --build build/layout_checks/cases/hold nsb_beam``, with ``tests/cases/layout_checks/hold_share.area.txt`` as the partition's area report beside its database
+     - ``hold_share: nsb_beam 15900 um2 of 773297 um2, 2.06% against under 2.0% FAIL``
+   * - ``ir_drop.py --reports tests/cases/layout_checks/ir/signoff --build tests/cases/layout_checks/ir/build --level nsb_beam 1.5 --level nsb_top 1.0``
+     - ``ir_drop: nsb_top 1.300% of its share 1.0% FAIL``

@@ -1,0 +1,38 @@
+source flow/settings.tcl
+set_thread_count $threads
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
+set beams {u_beam0 u_beam1 u_beam2 u_beam3}
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+set output build/layout_checks
+file mkdir $output
+
+# views
+read_lef $tech_lef
+read_lef $cell_lef
+foreach sram $srams { read_lef $kit/sg13g2_sram/lef/$sram.lef }
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner build/grade/$corner/sg13g2_stdcell.lib
+    foreach sram $srams { read_liberty -corner $corner build/grade/$corner/$sram.lib }
+}
+
+# both levels' routed netlists, flattened under the top
+read_verilog build/$partition/final.v
+read_verilog build/nsb_top/final.v
+link_design -hier nsb_top
+
+# parasitics of each level
+foreach corner $corners {
+    read_spef -corner $corner build/nsb_top/final.spef
+    foreach beam $beams { read_spef -corner $corner -path $beam build/$partition/final.spef }
+}
+
+# committed constraints of the mode, behind the built tree
+set ::clock_tree_built 1
+read_sdc constraints/nsb_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# a test case's changes, to see the checks fail
+if {[info exists ::env(CASE)]} { source $::env(CASE) }
