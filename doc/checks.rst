@@ -132,5 +132,5 @@ Each check was seen to fail once. The flat timing, the clock trunks and the IR d
      - ``floorplan: utilization 54.5% (618141 um2 of cells in 1134172 um2 of rows) target 66% FAIL`` and ``floorplan: gap u_beam0 to u_beam1 49.44 um wide, 0 cells, plain channel of at most 40 um FAIL``
    * - ``hold_share.py --build build/layout_checks/cases/hold nsb_beam``, with ``tests/cases/layout_checks/hold_share.area.txt`` as the partition's area report beside its database
      - ``hold_share: nsb_beam 15900 um2 of 773297 um2, 2.06% against under 2.0% FAIL``
-   * - ``ir_drop.py --reports tests/cases/layout_checks/ir/signoff --build tests/cases/layout_checks/ir/build --level nsb_beam 1.5 --level nsb_top 1.0``
+   * - ``ir_drop.py --reports tests/cases/layout_checks/ir/signoff --build tests/cases/layout_checks/ir/layout --level nsb_beam 1.5 --level nsb_top 1.0``
      - ``ir_drop: nsb_top 1.300% of its share 1.0% FAIL``

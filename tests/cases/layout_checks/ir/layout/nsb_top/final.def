@@ -1,0 +1,4 @@
+# test case: a layout that the IR-drop case reports name
+VERSION 5.8 ;
+DESIGN nsb_top ;
+END DESIGN
