@@ -37,8 +37,10 @@ set_output_delay {*}$core_outside -max [expr {0.6 * $core_period}] $hub_outputs
 set_output_delay {*}$core_outside -min 0.0 $hub_outputs
 
 # scan ports
+# The top gives its own scan ports 40% of the period and needs about 1.8 ns to cross the die between them and
+# the partitions' pins, so a partition keeps only 30% for the path inside it.
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.7 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max [expr {0.7 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]

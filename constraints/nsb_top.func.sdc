@@ -53,7 +53,7 @@ set_input_delay {*}$link_outside -min 0.0 [get_ports m_axis_tready]
 # scan ports
 set core_scan_in [get_ports {scan_en scan_mode}]
 set core_scan_out {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_in [get_ports scan_in[$chain]]
     lappend core_scan_out [get_ports scan_out[$chain]]
 }

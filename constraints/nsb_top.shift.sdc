@@ -20,6 +20,9 @@ set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 # Shift holds scan_en and scan_mode high, so every flop takes its scan input and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# The resets are held inactive while the chains shift, so no reset path is exercised in this mode. Their paths
+# are timed in func, where they are free.
+set_case_analysis 1 [get_ports {rst_core_n rst_link_n}]
 
 # grade
 set_timing_derate -early -cell_delay 0.95
@@ -41,7 +44,7 @@ set link_outside [at_mean_arrival clk_link]
 # core inputs and outputs
 set core_inputs [get_ports {s_axis_* rst_core_n scan_en scan_mode}]
 set core_outputs {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_inputs [get_ports scan_in[$chain]]
     lappend core_outputs [get_ports scan_out[$chain]]
 }

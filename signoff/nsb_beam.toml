@@ -41,7 +41,8 @@ stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL ties scan_out low"
 
 # Every partition port is registered on both sides, so a boundary path gives 60% of the period to the top's
-# side, from the hub or to the packing register, and the rest to the partition's own register.
+# side, from the hub or to the packing register, and the rest to the partition's own register. Scan ports give
+# 70% to the top, which takes 40% at its own ports and the rest to cross the die.
 [[timing.port]]
 name = ["bin_*", "pilot_*", "carrier_bin*", "rst_core_n"]
 modes = ["func"]
@@ -55,8 +56,8 @@ output_pct = [0.0, 60.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["*"]
