@@ -44,8 +44,8 @@ step signoff-beam-function judged build/ci/beam_function.log \
 step signoff-top-function judged build/ci/top_function.log \
     signoff run signoff/nsb_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_top_function
 
-# layout at full size, as far as the flow goes
-step flow make -j2 global-route pictures
+# layout at full size through detailed routing
+step flow make route pictures route-pictures
 step floorplan-check make check-floorplan
 step flow-gate python3 scripts/flow_gate.py
 step equivalence make equiv
