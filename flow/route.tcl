@@ -47,7 +47,7 @@ if {$level eq "nsb_top"} {
 dict for {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -allow_congestion -congestion_report_file $build/reports/10_routed.congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

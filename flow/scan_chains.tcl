@@ -48,6 +48,17 @@ proc through_buffers {net direction} {
     return $found
 }
 
+proc pin_location {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {point inst} {
+    lassign $point x y
+    lassign [$inst getLocation] cell_x cell_y
+    expr {abs($x - $cell_x) + abs($y - $cell_y)}
+}
+
 proc add_cell {master name x y} {
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     $inst setLocation $x $y
@@ -134,26 +145,38 @@ dict for {clock count} $chains {
     set ordered {}
     foreach branch [dict keys $branches] { lappend ordered [list [lindex [serpentine [dict get $branches $branch]] 0] $branch] }
     set sequence {}
+    set total 0
     foreach pair [serpentine $ordered] {
-        foreach unit [serpentine [dict get $branches [lindex $pair 1]]] { lappend sequence {*}$unit }
+        foreach unit [serpentine [dict get $branches [lindex $pair 1]]] {
+            lappend sequence $unit
+            incr total [llength $unit]
+        }
     }
 
     # cut into chains of equal length, at unit boundaries
-    set total [llength $sequence]
     set length [expr {int(ceil($total / double($count)))}]
     if {$length >= $chain_limit} { error "$clock: $total flops on $count chains exceed $chain_limit a chain" }
     set position 0
     for {set chain 0} {$chain < $count} {incr chain} {
-        set members {}
-        while {$position < $total && [llength $members] < $length} {
-            set inst [lindex $sequence $position]
-            lappend members $inst
+        set units {}
+        set flops 0
+        while {$position < [llength $sequence] && $flops < $length} {
+            set unit [lindex $sequence $position]
+            lappend units $unit
+            incr flops [llength $unit]
             incr position
-            if {[dict exists $first_stages [$inst getName]]} {
-                lappend members [lindex $sequence $position]
-                incr position
-            }
         }
+
+        # The chain runs in the direction that puts its ends nearer its own ports, which keeps the port paths
+        # short within their share of the period.
+        set into [pin_location scan_in\[$port\]]
+        set out [pin_location scan_out\[$port\]]
+        set first [lindex $units 0 0]
+        set last [lindex $units end end]
+        if {[distance $into $last] + [distance $out $first] < [distance $into $first] + [distance $out $last]} {
+            set units [lreverse $units]
+        }
+        set members [concat {*}$units]
 
         # stitch, with a lockup latch where the chain changes clock branch
         # The latch opens on the low phase of the launching branch, which gives the next branch half a

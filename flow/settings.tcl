@@ -88,13 +88,14 @@ set sram_clock_buffer sg13g2_buf_8
 
 # repair
 set setup_margin 0.0
-# Behind the tree, repair aims past zero, since routed wires and extraction took another 0.05 to 0.1 ns.
-set tree_setup_margin 0.1
-# Repair on the global routes keeps this share of the slew and load limits in hand and buffers longer wires,
-# since extracted long wires at the top came out up to 0.19 ns over the slew limit.
+# Behind the tree, repair aims past zero, since routed wires and extraction took another 0.1 to 0.3 ns on
+# the top's long wires.
+set tree_setup_margin 0.2
+# Repair on the global routes keeps this share of the slew and load limits in hand, since extracted long
+# wires at the top came out up to 0.19 ns over the slew limit. Buffering every wire over 400 um as well
+# strung 1x buffers onto late solver paths, which then missed by 0.36 ns.
 set slew_margin 20
 set cap_margin 10
-set max_wire_length 400
 set hold_margin 0.03
 # The SRAMs' address and data inputs need about 0.1 ns more hold margin, added to the clock's hold uncertainty.
 set hold_uncertainty 0.05

@@ -177,7 +177,72 @@ Repair margin
 
 Both levels lost 0.05 to 0.2 ns between the tree and extraction, and missed by up to 0.16 ns on lane and solver paths. Repair behind the tree and on the global routes now aims at 0.1 ns of setup slack, and both levels meet setup and hold on the extracted layout, for 0.3% more hold buffers at the top.
 
+Electrical repair and port paths
+--------------------------------
+
+With the margin, the top met setup but left long wires over the slew limit once extracted (0.87 ns against 0.8 at ``rebuffer3082/X``, a 1x buffer driving 725 um). Repair on the global routes now keeps 20% of the slew limit and 10% of the load limit in hand and buffers wires over 400 um. On a new netlist the SRAMs' clock pins then read 0.48 ns of slew against the clock limit of 0.4, since the net that they share with their read registers' tree spans much of the band, so each SRAM now has its own 8x buffer beside its clock pin. ``scan_en`` and ``scan_mode`` are buffered although case analysis holds them, and every net of both levels keeps a fanout of 8 at most.
+
+The top's worst path then became the partitions' ``scan_out`` at the top's east edge, in functional mode with 40% of the period as output delay:
+
+.. code-block:: text
+
+   u_beam0/clk_core (nsb_beam)              1.036
+   u_beam0/scan_out[6] (nsb_beam)    2.185  3.221
+   scan_out[6] (out)                        5.755
+   -0.230   slack (VIOLATED)
+
+Each chain ended wherever the cut of the serpentine left it, so the partition spent 2.2 ns of its share on the way from the chain's last flop to its pin. Each chain now runs in the direction that puts its ends nearer its own ports, and the scan ports left the top's worst paths. The worst path then ran through 1x buffers that the 400 um wire limit had strung onto a solver path (``max_length154513``, 0.35 ns of slew), and missed by 0.36 ns, so the wire limit was dropped again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - WNS (ns)
+     - TNS (ns)
+     - slew, load and fanout violations
+   * - repair of slew, load and fanout on the global routes
+     - ``nsb_top``
+     - +0.078
+     - 0
+     - 1 slew
+   * - with 20% slew margin, new netlist
+     - ``nsb_top``
+     - -0.131
+     - -0.561
+     - 12 slew, 4 SRAM clock slew
+   * - SRAM clock buffers and 400 um wires
+     - ``nsb_top``
+     - -0.180
+     - -0.448
+     - 0
+   * - repair margin of 0.2 ns
+     - ``nsb_top``
+     - -0.230
+     - -0.239
+     - 0
+   * - repair margin of 0.2 ns
+     - ``nsb_beam``
+     - +0.202
+     - 0
+     - 0
+   * - chains turned toward their ports
+     - ``nsb_top``
+     - -0.357
+     - -1.449
+     - 0
+   * - without the wire limit
+     - ``nsb_top``
+     - +0.070
+     - 0
+     - 3 slew, up to 0.89 ns
+   * - without the wire limit
+     - ``nsb_beam``
+     - -0.027
+     - -0.130
+     - 0
+
 What failed or was not checked
 ------------------------------
 
-The top's global-route overflow depends on the placement of each new netlist (3 to 28 tracks before the tree), although the detailed router has closed every case. Slack and skew here are the flow's own, from the functional constraints with scan_en held low, and shift mode was timed only through the hold repair. Sign-off, the stricter antenna deck on the GDS, DRC and LVS were not run on these layouts.
+In the last run the partition misses setup by 0.027 ns (TNS -0.130 ns) on extracted wires, and the top leaves three input wires of the ingress over the slew limit (0.89, 0.81 and 0.81 ns against 0.8), since no repair runs on the routed layout yet. Between runs on the same settings the figures move by about 0.1 ns with each new placement. The top's global-route overflow depends on the placement of each new netlist (3 to 28 tracks before the tree), although the detailed router has closed every case. Slack and skew here are the flow's own, from the functional constraints with scan_en held low, and shift mode was timed only through the hold repair. Sign-off, the stricter antenna deck on the GDS, DRC and LVS were not run on these layouts.

@@ -136,3 +136,23 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.08
      - :doc:`2026-12-22-first-route`
+   * - chains turned toward their ports, no wire limit
+     - ``nsb_beam``
+     - detailed route, GDS
+     - -0.027
+     - -0.130
+     - +0.046
+     - 4 (3 before the tree)
+     - 0
+     - 0.763
+     - :doc:`2026-12-22-first-route`
+   * - chains turned toward their ports, no wire limit
+     - ``nsb_top``
+     - detailed route, GDS
+     - +0.070
+     - 0
+     - +0.154
+     - 7 (120 before the tree)
+     - 0
+     - 1.09
+     - :doc:`2026-12-22-first-route`
