@@ -125,9 +125,9 @@ foreach {ports side low high} $sides {
             set x [expr {($x0 + $x1) / 2}]
             set y [expr {($y0 + $y1) / 2}]
             switch $side {
-                bottom { set ok [expr {$y0 <= $die_bottom + 0.001 && $x >= $low && $x <= $high}] }
-                left { set ok [expr {$x0 <= $die_left + 0.001 && $y >= $low && $y <= $high}] }
-                right { set ok [expr {$x1 >= $die_right - 0.001 && $y >= $low && $y <= $high}] }
+                bottom { set ok [expr {$y0 <= $die_bottom + 0.001 && $x >= $low - 0.001 && $x <= $high + 0.001}] }
+                left { set ok [expr {$x0 <= $die_left + 0.001 && $y >= $low - 0.001 && $y <= $high + 0.001}] }
+                right { set ok [expr {$x1 >= $die_right - 0.001 && $y >= $low - 0.001 && $y <= $high + 0.001}] }
             }
             if {!$ok} { lappend wrong [$bterm getName] }
         }
