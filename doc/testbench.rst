@@ -415,3 +415,72 @@ Null depth on the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make null-netlist`` builds the testbench unchanged, with the netlists in place of the RTL, and runs it with ``+test=null +period_ns=6.666``. The routed netlists are run once both levels have one, and the target says so when they are not.
+
+Results of the project checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks were run on 22 December 2026 on the netlists that the build folder held while the layout flow was still being finished, so the routed figures must be taken again on the final database. Run times are on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - result
+     - time
+   * - ``make scan-shift``
+     - partition ``final.v``
+     - 8 chains on ``clk_core`` of 614 to 620 flops (4,954 in all, 4 lockup latches), each pattern of 720 bits out after exactly its length
+     - 82 s for both levels
+   * - ``make scan-shift``
+     - top ``final.v`` with the partition's
+     - 41 chains: the 32 partition chains, 8 core chains of 957 to 960 flops (38 lockup latches) and a link chain of 154 flops, 27,647 flops in all, each pattern of 1,060 bits out after exactly its length
+     -
+   * - ``make reset-x``
+     - RTL
+     - no unknown control output in 2,023 link clocks (257 with ``m_axis_tvalid`` high) nor at any partition in 2,736 clocks, with the partitions' outputs unknown for 2 clocks before the reset reached them
+     - 2.3 s for both
+   * - ``make reset-x``
+     - top and partition ``synth.v``
+     - the same
+     -
+   * - ``make null-netlist``
+     - top and partition ``synth.v``
+     - ``BENCH PASS``, ``null_shortfall_db`` -13.13 dB, as on the RTL
+     - 9 min to build, 3.4 s to run
+   * - ``make null-netlist``
+     - top and partition ``final.v``
+     - ``BENCH PASS``, ``null_shortfall_db`` -13.13 dB
+     - 6.5 min to build, 3.8 s to run
+
+A first Verilator build of the synthesized netlists, made with ``--assert`` from the netlists of an earlier synthesis in the same session, failed the null run at beam beat 0, with beams 1 to 3 a few LSBs off and beam 0 right. The four-state simulator passed the netlists of that time with the same cells, and so did the RTL top with the partition's netlist in Verilator. The netlists were rewritten before the cause was found, and every later build, with and without ``--assert``, passed. The check should be repeated with ``--assert`` added once the netlists are final.
+
+Project checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input, made by hand in a build folder of its own, which ``BUILD`` points the checks to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - command
+     - printed
+   * - a copy of the partition's ``final.v`` in which the third flop of chain 0 takes its scan input from the first
+     - ``make scan-shift BUILD=build/checks/bad CHECK_LEVELS=nsb_beam``
+     - ``nsb_beam chain 0: the pattern leaves after 619 clocks, expected 620`` and ``nsb_beam: SCAN FAIL 1 of 8 chains``
+   * - a copy of the top's ``scan_chains.txt`` in which chain 33 is joined to chain 32 and chain 40 is named ``clk_core``
+     - ``make scan-shift BUILD=build/checks/bad2 CHECK_LEVELS=nsb_top``
+     - ``chain 32: 1920 flops, the limit is under 1500``, ``scan_in has 41 bits for 40 chains``, ``nsb_top chain 40 on clk_core: u_egress.m_axis_tdata[91]$_DFFE_PP0P_ is clocked from clk_link`` and 153 more, ``CHAINS FAIL 156 problems``
+   * - a copy of the RTL in which ``nsb_egress`` does not reset ``m_axis_tlast`` and ``nsb_beam`` does not reset its alignment fault
+     - ``make reset-x BUILD=build/checks/bad RTL_LIST=build/checks/bad/files.f``
+     - ``link clock 1 after release: tvalid 0 tuser 00 tlast x``, ``reset_tb.dut.u_beam0.partition_check: clock 1: beam_valid 0 beam_sof 0 beam_status 000x``, ``1492 with an unknown control output`` and ``rtl: RESET-X FAIL (exit 1, 0 of 4 partitions checked clean)``, while the synthesized netlist passed
+   * - a partition check that does not compile (a reserved word as a name)
+     - ``make reset-x``
+     - ``rtl: no verdict (exit 1, 0 of 4 partitions checked clean)``, and the same for ``synth``
+   * - a copy of the partition's ``synth.v`` whose ``beam_data[0]`` is tied low
+     - ``make null-netlist BUILD=build/checks/bad3``
+     - ``final: not run, the routed netlists of both levels are not built`` and ``synth: BENCH FAIL beam beat 40 differs from the model (exit 0), null_shortfall_db missing against 3.0: NULL FAIL``
+   * - a limit of -20 dB
+     - ``make null-netlist NULL_LIMIT_DB=-20 NULL_NETLISTS=synth``
+     - ``synth: BENCH PASS (exit 0), null_shortfall_db -13.13 against -20: NULL FAIL``
