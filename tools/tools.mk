@@ -7,7 +7,7 @@ VIEWER := openroad
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1
 
 # $(call layout,LEVEL,SCRIPT,LOG)
-layout = LEVEL=$(1) $(PNR) -exit $(2) > $(3) 2>&1
+layout = LEVEL=$(1) POST_ROUTE_HOOK=tools/post_route.tcl $(PNR) -exit $(2) > $(3) 2>&1
 
 # $(call picture,LEVEL,SCRIPT,LOG); the viewer reads DEF, since it can't read the router's database
 picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(2) > $(3) 2>&1
