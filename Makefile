@@ -65,7 +65,7 @@ $(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_placed.odb $(call key,$(BUILD)
 $(BUILD)/$(1)/9_clock_tree.odb: $(BUILD)/$(1)/8_global_route.odb $(call key,$(BUILD)/$(1)/clock_tree.key,flow/clock_tree.tcl $(FLOW))
 	$$(call layout,$(1),flow/clock_tree.tcl,$(BUILD)/$(1)/9_clock_tree.log)
 
-$(BUILD)/$(1)/10_routed.odb: $(BUILD)/$(1)/9_clock_tree.odb $(call key,$(BUILD)/$(1)/route.key,flow/route.tcl $(FLOW))
+$(BUILD)/$(1)/10_routed.odb: $(BUILD)/$(1)/9_clock_tree.odb $(call key,$(BUILD)/$(1)/route.key,flow/route.tcl tools/post_route.tcl $(FLOW))
 	$$(call layout,$(1),flow/route.tcl,$(BUILD)/$(1)/10_routed.log)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/10_routed.odb $(call key,$(BUILD)/$(1)/final.key,flow/final.tcl $(FLOW))

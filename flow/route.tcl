@@ -61,4 +61,7 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
 
+# repair on the extracted layout, where the router's tool has its own step for it
+if {[info exists ::env(POST_ROUTE_HOOK)]} { source $::env(POST_ROUTE_HOOK) }
+
 save_stage 10_routed
