@@ -6,6 +6,7 @@ EQUIV_LIBS := $(addprefix $(BUILD)/grade/slow_1p08V_125C/,sg13g2_stdcell.lib \
 	RM_IHPSG13_1P_256x32_c2_bm_bist.lib RM_IHPSG13_1P_256x64_c2_bm_bist.lib)
 EQUIV_BUDGET := 1800
 EQUIV_THREADS := 8
+EQUIV_FAULT := 1000
 
 # The flow may rewire the scan outputs when it stitches the chains, so they are taken off both designs, and
 # scan_en and scan_mode are held low. The checker refuses inputs reached through a symbolic link or lying in
@@ -33,6 +34,22 @@ equiv-$(1): $(BUILD)/$(1)/$(EQUIV_STAGE).v tools/equiv_job.py
 	grep -h 'Verdict' eqcheck.out | cut -c 1-400; \
 	echo "equiv-$(1): exit $$$$status after $$$$(($$$$(date +%s) - start)) s" | tee result.txt; \
 	exit $$$$status
+
+# The same job on a copy of the netlist with one NAND gate made a NOR has to end in exit 1.
+equiv-fault-$(1):
+	test -f $(EQUIV_BUILD)/$(1)/job.yaml || { echo "equiv-$(1) has not run"; exit 1; }
+	rm -rf $(EQUIV_BUILD)/$(1)-fault
+	cp -r $(EQUIV_BUILD)/$(1) $(EQUIV_BUILD)/$(1)-fault
+	cd $$$$(realpath $(EQUIV_BUILD)/$(1)-fault) || exit 1; \
+	rm -f eqcheck.out eqcheck.log report.json result.txt; \
+	awk '/^ *sg13g2_nand2_1 / && ++count == $(EQUIV_FAULT) { sub("sg13g2_nand2_1", "sg13g2_nor2_1"); print "changed:" $$$$0 > "/dev/stderr" } { print }' \
+		in/net.v > in/fault.v && mv in/fault.v in/net.v; \
+	start=$$$$(date +%s); \
+	$(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+	status=$$$$?; \
+	grep -h 'Verdict\|suspect' eqcheck.out | cut -c 1-200; \
+	echo "equiv-fault-$(1): exit $$$$status after $$$$(($$$$(date +%s) - start)) s" | tee result.txt; \
+	test $$$$status = 1
 endef
 
 # the levels, once, and only where the makefile names them; rules here must not take its default goal
@@ -41,7 +58,7 @@ equiv_goal := $(.DEFAULT_GOAL)
 $(eval $(call equiv_rules,$(PARTITION),clk_core,))
 $(eval $(call equiv_rules,$(TOP),clk_core clk_link,$(PARTITION)))
 
-.PHONY: equiv equiv-$(PARTITION) equiv-$(TOP)
+.PHONY: equiv equiv-$(PARTITION) equiv-$(TOP) equiv-fault-$(PARTITION) equiv-fault-$(TOP)
 .NOTPARALLEL: equiv
 equiv: equiv-$(PARTITION) equiv-$(TOP)
 .DEFAULT_GOAL := $(equiv_goal)
