@@ -241,8 +241,25 @@ Each chain ended wherever the cut of the serpentine left it, so the partition sp
      - -0.027
      - -0.130
      - 0
+   * - repair on the extracted layout, new netlist
+     - ``nsb_beam``
+     - +0.031
+     - 0
+     - 0
+   * - repair on the extracted layout, new netlist
+     - ``nsb_top``
+     - -0.062
+     - -0.133
+     - 0
+
+Repair on the extracted layout
+------------------------------
+
+No repair ran after detailed routing, so the last misses were those of the routed wires. The router's own repair on the extracted layout now runs after detailed routing, through a hook of the routing stage. From the same trees it took the partition from -0.027 to +0.027 ns and the top from +0.070 ns with three slew violations to +0.052 ns with none, both with no router violation and hold met at both corners.
+
+In the last full run, on a new top netlist, the partition met setup by 0.031 ns with 1.15% hold buffers, and the top's repair went from -0.235 to -0.062 ns and stopped on solver paths (``u_solver.walk_slot[1]``), where a further round gained too little. The top's global-route overflow ahead of the tree was 180 tracks on that placement and 5 behind the tree, and detailed routing left no violation at either level. Across the hierarchy the registers' mean arrivals spread over 0.48 ns (1.46 to 1.94 ns), with 2.88 ns of insertion delay.
 
 What failed or was not checked
 ------------------------------
 
-In the last run the partition misses setup by 0.027 ns (TNS -0.130 ns) on extracted wires, and the top leaves three input wires of the ingress over the slew limit (0.89, 0.81 and 0.81 ns against 0.8), since no repair runs on the routed layout yet. Between runs on the same settings the figures move by about 0.1 ns with each new placement. The top's global-route overflow depends on the placement of each new netlist (3 to 28 tracks before the tree), although the detailed router has closed every case. Slack and skew here are the flow's own, from the functional constraints with scan_en held low, and shift mode was timed only through the hold repair. Sign-off, the stricter antenna deck on the GDS, DRC and LVS were not run on these layouts.
+In the last run the top misses setup by 0.062 ns (TNS -0.133 ns) on solver paths, which are being restructured. Between runs on the same settings the figures move by about 0.1 ns, and the top's overflow ahead of the tree by up to 180 tracks, with each new netlist or partition view. The detailed router has closed every case with no violation. Slack and skew here are the flow's own, from the functional constraints with scan_en held low, and shift mode was timed only through the hold repair. Sign-off, the stricter antenna deck on the GDS, DRC and LVS were not run on these layouts.

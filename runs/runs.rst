@@ -156,3 +156,23 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.09
      - :doc:`2026-12-22-first-route`
+   * - repair on the extracted layout
+     - ``nsb_beam``
+     - detailed route, GDS
+     - +0.031
+     - 0
+     - +0.102
+     - 2 (1 before the tree)
+     - 0
+     - 0.773
+     - :doc:`2026-12-22-first-route`
+   * - repair on the extracted layout
+     - ``nsb_top``
+     - detailed route, GDS
+     - -0.062
+     - -0.133
+     - +0.133
+     - 5 (180 before the tree)
+     - 0
+     - 1.09
+     - :doc:`2026-12-22-first-route`
