@@ -742,7 +742,8 @@ module nsb_solver (
     end
   end
 
-  assign factor_word = memory_rdata[read_source[SRAM_LATENCY-1]];
+  // source 3 never occurs and reads as memory 2, so that no index runs past the three memories
+  assign factor_word = read_source[SRAM_LATENCY-1][1] ? memory_rdata[2] : memory_rdata[read_source[SRAM_LATENCY-1][0]];
 
   logic        look_source [SRAM_LATENCY];
   logic [31:0] look_word;
