@@ -90,7 +90,9 @@ Clocking
 
 The ``clk_core`` pin is on the west edge in the band. Its trunk runs along the band to the partitions' clock pins near the die centre, and its trunks from the root to the last buffer level above the leaves use a non-default rule of double width and spacing on Metal4 and Metal5, at both levels. The ``clk_link`` pin is on the east edge in the band and feeds only the link side of the FIFO. The limits are 0.7 ns of skew across the hierarchy and 5.1 ns of insertion delay, from the ``clk_core`` port to every register of both levels.
 
-Clock gates are the kit's ``sg13g2_slgcp_1``, held open by ``scan_en``. They gate the configuration and factor registers, the solver between solves, the fitter, and the weight path while its FIFO is full.
+Clock gates are the kit's ``sg13g2_slgcp_1``, held open by ``scan_en``. They gate the configuration registers, the solver between solves, the fitter, and the weight path while it waits for the data.
+
+Each SRAM is clocked from the lowest clock net that all its read-data registers share, through a buffer of its own beside its clock pin, so that the macro and the registers that take its read data see nearly the same clock. The tree's leaves take eight sinks, the kit's fanout limit.
 
 Modes and corners
 -----------------
@@ -126,7 +128,7 @@ The slow-corner clock-to-output of both SRAMs is 5.13 ns with a sharp clock and 
 Floorplan
 ---------
 
-The die is about 3,000 by 2,000 um (6.0 mm2, 1.5:1), under the specification's 7 mm2. A horizontal solver band about 350 um tall runs from the west edge to the east edge through the middle. P0 and P1 sit north of it and P2 and P3 south of it, so that the 160-bit input runs along the band on the whole layer stack and never through a channel between partitions.
+A horizontal solver band runs from the west edge to the east edge through the middle of the die. P0 and P1 sit north of it and P2 and P3 south of it, so that the 160-bit input runs along the band on the whole layer stack and never through a channel between partitions. The plan's die was about 3,000 by 2,000 um (6.0 mm2, 1.5:1) with a band 350 um tall. The first synthesis counts set the sizes below instead, and the die is 3,000 by 2,613 um (7.84 mm2, 1.15:1), over the specification's 7 mm2. This is an open miss.
 
 .. list-table::
    :header-rows: 1
@@ -135,13 +137,13 @@ The die is about 3,000 by 2,000 um (6.0 mm2, 1.5:1), under the specification's 7
      - size (um)
      - placement
    * - partition
-     - 1,470 x 816
+     - 1,470 x 990
      - ``u_beam0`` R0 (north-west), ``u_beam1`` MY (north-east), ``u_beam2`` MX (south-west), ``u_beam3`` R180 (south-east), so that every pin edge faces the band
    * - channel between partitions
-     - 40
-     - plain vertical channels
+     - 39.84
+     - plain vertical channels, on the 0.48 um grid within the specification's 40 um
    * - solver band
-     - 3,000 x 350
+     - 3,000 x 613
      - input register at the west end, hub at the centre, egress and FIFO towards the east end, two 256x32 along each edge of the west part with pins facing the middle
 
 Inside a partition, in its own coordinates, ``u_coef0`` and ``u_pilot`` sit side by side along the north edge with their pins facing south. ``u_coef1`` sits in MX at the west end of the south edge with its pins facing north. The partition's pins take the east part of the south edge. The lanes sit near the pins, and the interpolator and phase units between the two banks, so the 160-bit bus reaches the lanes without crossing an SRAM strip.
@@ -158,27 +160,33 @@ Sizes
      - 416.64 x 118.78 um, 0.049 mm2
    * - 256x64 SRAM
      - 784.48 x 118.78 um, 0.093 mm2
-   * - partition outline
-     - 1.20 mm2
-   * - partition SRAMs
-     - 0.236 mm2
-   * - partition placeable area after SRAMs and halos
-     - about 0.93 mm2
-   * - partition cells at 66%
-     - about 0.62 mm2
+   * - partition cells at synthesis, besides SRAMs
+     - 0.622 mm2 (42,900 cells, 4,950 registers)
+   * - partition cells with scan, the tree and repair
+     - about 0.75 mm2
+   * - partition SRAMs with 10 um halos
+     - 0.284 mm2
+   * - partition outline, its rows at 66%
+     - 1,470 x 990 um, 1.46 mm2
+   * - top cells with scan, the tree and repair
+     - about 1.09 mm2, with the solver at 0.51 mm2 at synthesis
+   * - band, its rows at 67%
+     - 3,000 x 613 um
    * - two partitions and a channel across the die
-     - 2 x 1,470 + 40 = 2,980 um
+     - 2 x 1,470 + 39.84 + 2 x 10 edge gaps = 3,000 um
    * - two partitions and the band up the die
-     - 2 x 816 + 350 = 1,982 um
+     - 2 x 990 + 613 + 2 x 10 edge gaps = 2,613 um
 
-The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,201 um of its 1,470. The band's two SRAM rows take 238 um of its height and leave 112 um between them.
+The partition's height and the band's follow from the cell counts at every synthesis, so the die shrinks as the logic does. Both levels are about twice the plan's cell estimates (27,000 and 20,000), and three rounds of area cuts at each took the partition from 0.91 to 0.62 mm2 and the solver from 0.78 to 0.51 mm2. Reaching 7 mm2 at these utilizations needs about 0.5 mm2 less cell area in all.
+
+The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,201 um of its 1,470. The band's two SRAM rows take 238 um of its height.
 
 Routing resources
 ~~~~~~~~~~~~~~~~~
 
 Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, Metal3 and Metal5 give 833 tracks each. The top's SRAMs block Metal1 to Metal4 in their rows, and each has about 110 signal pins on its edge facing the middle, so the 112 um between the rows (266 Metal3 tracks) also carries about 430 nets of those SRAMs, mostly vertical within their own length. The bus (165 nets) therefore runs along the band on Metal5 above the SRAM rows, where the band's grid takes one strap in every 30 or so tracks, and on Metal3 east of the SRAMs. The pilot write buses (170 nets) and the beam buses (152 nets) run vertically from the hub into the partitions' pin regions on Metal2 and Metal4. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
 
-Utilization is 66% in the partitions, for die cost, and about 55% in the band.
+Utilization is 66% of the rows in the partitions, for die cost, and 67% in the band.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -193,4 +201,4 @@ Partitions use Metal1 rails with Metal5 and TopMetal1 straps, and Metal5 stripes
 Scan
 ----
 
-Scan is full, with mux-D flops, and every chain stays in one clock domain and under 1,500 flops. A partition has eight chains, and the top has eight on ``clk_core`` and one on ``clk_link``, which gives 41 scan ports. The first synthesis counted about 11,000 core flops at the top, more than four chains can take, so the top's core chains were doubled from the plan's four. No chain ends on the first stage of a synchronizer. Scan ports are declared in the RTL, with outputs tied low until the chains are stitched.
+Scan is full, with mux-D flops, and every chain stays in one clock domain and under 1,500 flops. A partition has eight chains, and the top has eight on ``clk_core`` and one on ``clk_link``, which gives 41 scan ports. The first synthesis counted about 11,000 core flops at the top, more than four chains can take, so the top's core chains were doubled from the plan's four. No chain ends on the first stage of a synchronizer: each first stage is stitched right before its own second stage. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes from one clock branch to another. Scan ports are declared in the RTL, with outputs tied low until the chains are stitched after global placement.

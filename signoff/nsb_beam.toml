@@ -1,10 +1,14 @@
 include = "signoff/nsb_beam.limits.toml"
 design = "designs/nsb_beam.json"
 
+# the folder of the layouts judged; -D layout=FOLDER judges a copy
+[vars]
+layout = "build"
+
 [files]
-synth = "build/nsb_beam/synth.v"
-def = "build/nsb_beam/final.def"
-gds = "build/nsb_beam/final.gds"
+synth = "$layout/nsb_beam/synth.v"
+def = "$layout/nsb_beam/final.def"
+gds = "$layout/nsb_beam/final.gds"
 
 [[mode]]
 name = "func"
@@ -69,3 +73,13 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["bin_pilot", "scan_mode"]
+reason = "the partition takes the pilot position from its own bin count, and it has no synchronizer for scan_mode to bypass; both ports stay for the port list that the top drives"

@@ -2,10 +2,14 @@ include = "signoff/nsb_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the folder of the layouts judged; -D layout=FOLDER judges a copy
+[vars]
+layout = "build"
+
 [files]
-synth = "build/nsb_top/synth.v"
-def = "build/nsb_top/final.def"
-gds = "build/nsb_top/final.gds"
+synth = "$layout/nsb_top/synth.v"
+def = "$layout/nsb_top/final.def"
+gds = "$layout/nsb_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -37,12 +41,17 @@ lib = { slow = "build/grade/slow_1p08V_125C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib"
 
 [[macro]]
 name = "nsb_beam"
-lef = "build/nsb_beam/abstract/nsb_beam.lef"
-gds = "build/nsb_beam/final.gds"
-lib = { slow = "build/nsb_beam/abstract/nsb_beam.slow_1p08V_125C.lib", typical = "build/nsb_beam/abstract/nsb_beam.typ_1p20V_25C.lib", fast = "build/nsb_beam/abstract/nsb_beam.fast_1p32V_m40C.lib" }
+lef = "$layout/nsb_beam/abstract/nsb_beam.lef"
+gds = "$layout/nsb_beam/final.gds"
+lib = { slow = "$layout/nsb_beam/abstract/nsb_beam.slow_1p08V_125C.lib", typical = "$layout/nsb_beam/abstract/nsb_beam.typ_1p20V_25C.lib", fast = "$layout/nsb_beam/abstract/nsb_beam.fast_1p32V_m40C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock branch to another"
