@@ -431,7 +431,7 @@ The checks were run on 22 December 2026 on the netlists that the build folder he
    * - ``make scan-shift``
      - partition ``final.v``
      - 8 chains on ``clk_core`` of 614 to 620 flops (4,954 in all, 4 lockup latches), each pattern of 720 bits out after exactly its length
-     - 82 s for both levels
+     - 86 s for both levels
    * - ``make scan-shift``
      - top ``final.v`` with the partition's
      - 41 chains: the 32 partition chains, 8 core chains of 957 to 960 flops (38 lockup latches) and a link chain of 154 flops, 27,647 flops in all, each pattern of 1,060 bits out after exactly its length
@@ -447,11 +447,11 @@ The checks were run on 22 December 2026 on the netlists that the build folder he
    * - ``make null-netlist``
      - top and partition ``synth.v``
      - ``BENCH PASS``, ``null_shortfall_db`` -13.13 dB, as on the RTL
-     - 9 min to build, 3.4 s to run
+     - 9 min to build on two threads, 3.4 s to run
    * - ``make null-netlist``
      - top and partition ``final.v``
      - ``BENCH PASS``, ``null_shortfall_db`` -13.13 dB
-     - 6.5 min to build, 3.8 s to run
+     - 7 min to build, 3.8 s to run
 
 A first Verilator build of the synthesized netlists, made with ``--assert`` from the netlists of an earlier synthesis in the same session, failed the null run at beam beat 0, with beams 1 to 3 a few LSBs off and beam 0 right. The four-state simulator passed the netlists of that time with the same cells, and so did the RTL top with the partition's netlist in Verilator. The netlists were rewritten before the cause was found, and every later build, with and without ``--assert``, passed. The check should be repeated with ``--assert`` added once the netlists are final.
 
