@@ -1,6 +1,7 @@
 module nsb_solver (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         reset_port_n,
   input  logic         scan_en,
 
   input  logic         sof_pulse,
@@ -368,8 +369,14 @@ module nsb_solver (
     end
   end
 
+  // checks
+  // The internal reset comes from a register, so after a random power-up the state is undefined until that
+  // register has taken the port's reset. The checks wait for the port itself to be high.
+  logic checks_on;
+  assign checks_on = rst_n && reset_port_n;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n && solving && step == 11'(QR_START - 1)) begin
+    if (checks_on && solving && step == 11'(QR_START - 1)) begin
       assert (words_received == 3'd5)
         else $error("snapshot not read before the factor update");
     end
@@ -619,7 +626,7 @@ module nsb_solver (
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_n && look_read) begin
+    if (checks_on && look_read) begin
       assert (memory_busy != 2'b11)
         else $error("look delay read finds both of its memories busy");
     end
@@ -627,7 +634,7 @@ module nsb_solver (
 
   // the schedule gives every port at most one access a clock
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (checks_on) begin
       for (int m = 0; m < 3; m++) begin
         assert (int'(write_request && write_memory == 2'(m)) + int'(read_request && read_memory == 2'(m))
                 + int'(m != 0 && (copy_write || vector_write)) + int'(m != 0 && vector_read[m == 2])
@@ -1171,11 +1178,11 @@ module nsb_solver (
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_n && phase_pending[6]) begin
+    if (checks_on && phase_pending[6]) begin
       assert (steer_issue && !qr_issue)
         else $error("steering vector misses its cordic slot");
     end
-    if (rst_n && phase_pending[2]) begin
+    if (checks_on && phase_pending[2]) begin
       assert (!read_pending[SRAM_LATENCY-1])
         else $error("look phase meets a forgetting product");
     end

@@ -174,6 +174,7 @@ module nsb_top (
   nsb_solver u_solver (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .reset_port_n    (rst_core_n),
     .scan_en         (scan_en),
     .sof_pulse       (sof_pulse),
     .frame_parity    (frame_parity),
@@ -328,12 +329,14 @@ module nsb_top (
   );
 
   latency_held : assert property (
-    @(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (core_rst_n !== 1'b1 || rst_core_n !== 1'b1)
     beam_write |-> $past(bin_taken, BIN_TO_FIFO_CLOCKS - 1)
   );
 
+  // the partitions' outputs are undefined after a random power-up until the core reset register has taken the
+  // port's reset, so the check also waits for the port
   partitions_agree : assert property (
-    @(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    @(posedge clk_core) disable iff (core_rst_n !== 1'b1 || rst_core_n !== 1'b1)
     (beam_valid == {4{beam_valid[0]}}) && (!beam_valid[0] || (beam_sof == {4{beam_sof[0]}}))
   );
 

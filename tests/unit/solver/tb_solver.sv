@@ -42,6 +42,7 @@ module tb_solver;
   nsb_solver dut (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
+    .reset_port_n    (rst_n),
     .scan_en         (1'b0),
     .sof_pulse       (sof_pulse),
     .frame_parity    (frame_parity),
