@@ -24,7 +24,7 @@
   "reset": {
     "port": "rst_core_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "nsb_tb",

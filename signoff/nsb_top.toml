@@ -55,3 +55,28 @@ reason = "the scan chains are stitched after placement, so the RTL ties scan_out
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitching puts where a chain passes from one clock branch to another"
+
+# clock-domain crossings, all at the output FIFO and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.read_gray", "u_egress.write_gray"]
+modes = ["func"]
+reason = "the FIFO's Gray pointers, each through a two-stage synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.fifo_memory"]
+modes = ["func"]
+reason = "FIFO words, read on the link side only below the synchronized write pointer, so each is held stable while read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+modes = ["func"]
+reason = "the link reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset, sampled by a two-stage synchronizer whose output stops FIFO writes and drives the core reset register"
