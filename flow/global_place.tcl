@@ -6,6 +6,20 @@ if {$level eq "nsb_top"} {
 } else {
     set density $beam_density
 }
+
+# Synthesis ties every flop without a reset to one tie cell. Placement's own repair buffered that net into a
+# tree of 800 inverters, whose wide and slow nets later repairs no longer took for ties, so the tie nets are
+# held untouched through placement and then get a tie cell beside each load.
+set tie_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tie_nets [get_nets [[$iterm getNet] getName]] }
+    }
+}
+set_dont_touch $tie_nets
 global_placement -timing_driven -density $density
+unset_dont_touch $tie_nets
+repair_tie_fanout
 
 save_stage 6_global_place
