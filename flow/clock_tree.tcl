@@ -90,8 +90,8 @@ dict for {name registers} $read_registers {
 }
 
 # trunk rule
-# Every clock net that drives a buffer, an inverter or a clock gate is a trunk, from the root down to the
-# nets of the last buffers above the registers.
+# Every clock net that drives a buffer, an inverter, a clock gate or a partition's clock pin is a trunk, from
+# the root down to the nets of the last buffers above the registers.
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set pending [lmap clock [all_clocks] { [$block findBTerm [get_full_name [get_property $clock sources]]] getNet }]
 set trunks 0
@@ -102,6 +102,10 @@ while {[llength $pending]} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $partition} {
+            set trunk 1
+            continue
+        }
         lassign [tree_pins $inst] input output
         if {$input eq "" || [[$iterm getMTerm] getName] ne $input} continue
         set trunk 1
