@@ -9,7 +9,7 @@ model:
 .PHONY: cases-check
 cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
-	@failed=0; for folder in tests/cases/*/; do \
+	@failed=0; for folder in $$(dirname $$(ls tests/cases/*/stim.hex)); do \
 	  name=$$(basename $$folder); mkdir -p build/cases/$$name; \
 	  cp $$folder/stim.hex $$folder/case.txt build/cases/$$name/; \
 	  python3 -m model.run build/cases/$$name > build/cases/$$name.log 2>&1 || { echo "model failed on $$name"; failed=1; continue; }; \
@@ -17,4 +17,4 @@ cases-check:
 	    cmp -s $$folder/$$file build/cases/$$name/$$file || { echo "$$name/$$file differs from the model"; failed=1; }; \
 	  done; \
 	done; \
-	test $$failed = 0 && echo "expected files of $$(ls -d tests/cases/*/ | wc -l) cases agree with the model"
+	test $$failed = 0 && echo "expected files of $$(ls tests/cases/*/stim.hex | wc -l) cases agree with the model"

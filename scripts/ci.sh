@@ -38,6 +38,9 @@ mkdir -p build/ci
 step model make model
 step cases make cases-check
 
+# the grade's Liberty, which every sign-off corner reads
+step grade make grade
+
 # function, at both levels
 step signoff-beam-function judged build/ci/beam_function.log \
     signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_beam_function
