@@ -176,3 +176,23 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.09
      - :doc:`2026-12-22-first-route`
+   * - first whole sign-off, layout of a6038d8
+     - ``nsb_beam``
+     - sign-off (23 passed, 6 failed)
+     - -0.037
+     - -0.113
+     - +0.099
+     -
+     - 0
+     - 0.773
+     - :doc:`2026-12-22-first-signoff`
+   * - first whole sign-off, layout of a6038d8
+     - ``nsb_top``
+     - sign-off (5 failed)
+     - -0.144
+     - -1.986
+     -
+     -
+     - 0
+     -
+     - :doc:`2026-12-22-first-signoff`
