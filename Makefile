@@ -68,8 +68,10 @@ $(BUILD)/$(1)/9_clock_tree.odb: $(BUILD)/$(1)/8_global_route.odb $(call key,$(BU
 $(BUILD)/$(1)/10_routed.odb: $(BUILD)/$(1)/9_clock_tree.odb $(call key,$(BUILD)/$(1)/route.key,flow/route.tcl tools/post_route.tcl $(FLOW))
 	$$(call layout,$(1),flow/route.tcl,$(BUILD)/$(1)/10_routed.log)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/10_routed.odb $(call key,$(BUILD)/$(1)/final.key,flow/final.tcl $(FLOW))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/10_routed.odb $(call key,$(BUILD)/$(1)/final.key,flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(FLOW))
 	$$(call layout,$(1),flow/final.tcl,$(BUILD)/$(1)/final.log)
+	$$(call extract,$(1),flow/extract.tcl,$(BUILD)/$(1)/extract.log) || { rm -f $$@; exit 1; }
+	$$(call layout,$(1),flow/final_timing.tcl,$(BUILD)/$(1)/final_timing.log) || { rm -f $$@; exit 1; }
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(4)
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/final.def --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \

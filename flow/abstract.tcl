@@ -21,5 +21,5 @@ set_propagated_clock [all_clocks]
 if {$corners eq "slow_1p08V_125C"} {
     write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
 }
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $build/final.$corners.spef
 write_timing_model -corner $corners -library_name ${level}_$corners $build/abstract/$level.$corners.lib

@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# hand-off, written ahead of extraction, which drops the router's patches
+# hand-off
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
@@ -56,18 +56,3 @@ puts $out [format "cell_area_um2 %.0f" [cell_area]]
 puts $out [format "hold_buffer_area_um2 %.0f" $hold_area]
 puts $out [format "hold_buffer_pct %.2f" [expr {100 * $hold_area / [cell_area]}]]
 close $out
-
-# timing on extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner $corners { read_spef -corner $corner $build/final.spef }
-set report $build/reports/final.timing.txt
-report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -group_path_count 1 -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_wns -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_clock_slacks $build/reports/final.slack.txt
-report_hold_slacks $build/reports/final.hold.txt
-report_clock_tree $build/reports/final.clock.txt final.clock.txt

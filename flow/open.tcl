@@ -21,6 +21,31 @@ proc read_views {} {
     }
 }
 
+# A copy of the extraction rules with every capacitance scaled for the corner. Columns two and three of a
+# table row are capacitances, except in the resistance tables, where the second is a spacing.
+proc corner_rules {corner} {
+    global rules corner_capacitance build
+    set scale [dict get $corner_capacitance $corner]
+    file mkdir $build/rules
+    set copy $build/rules/$corner.rules
+    set out [open $copy w]
+    set table ""
+    foreach line [split [read_file $rules] \n] {
+        if {[regexp {^Metal \d+ (\w+)} $line -> table]} {
+            puts $out $line
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {$table ne "RESOVER" && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+            lassign $fields distance coupling ground resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$ground * $scale}] $resistance]
+        }
+        puts $out $line
+    }
+    close $out
+    return $copy
+}
+
 # each stage starts from the database of the one before
 proc open_stage {previous} {
     global build sdc platform

@@ -62,6 +62,9 @@ check_placement -verbose
 detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
 
 # repair on the extracted layout, where the router's tool has its own step for it
+# It extracts once for both corners, with the slow corner's capacitance, so setup reads as at sign-off and
+# hold at the fast corner a little better.
+set repair_rules [corner_rules slow_1p08V_125C]
 if {[info exists ::env(POST_ROUTE_HOOK)]} { source $::env(POST_ROUTE_HOOK) }
 
 save_stage 10_routed

@@ -101,6 +101,13 @@ set hold_margin 0.03
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
 
+# extraction
+# Sign-off extracts the slow corner with the rules' capacitance times 1.12 and the fast one times 0.88. The
+# final timing and the partition's views take each corner's factor and the last repair the slow one's, since
+# one extraction for all corners read 0.07 ns better setup than sign-off did.
+set rules $platform/rcx_patterns.rules
+set corner_capacitance {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+
 # routing
 # Global routing keeps back this share of each layer's tracks for the detailed router. Metal2 gives most,
 # since the cells' pins and rails crowd it, and Metal4 least, since it carries most of the vertical demand.
