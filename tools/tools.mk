@@ -12,6 +12,10 @@ layout = LEVEL=$(1) POST_ROUTE_HOOK=tools/post_route.tcl $(PNR) -exit $(2) > $(3
 # $(call picture,LEVEL,SCRIPT,LOG); the viewer reads DEF, since it can't read the router's database
 picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(2) > $(3) 2>&1
 
+# $(call extract,LEVEL,SCRIPT,LOG): the open extractor, on the DEF of the routed layout
+EXTRACTOR := openroad
+extract = LEVEL=$(1) $(EXTRACTOR) -exit $(2) > $(3) 2>&1
+
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -1)
 PNR_VERSION = $(shell $(PNR) -version 2>&1 | head -1)
 
