@@ -196,3 +196,43 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      -
      - :doc:`2026-12-22-first-signoff`
+   * - tie cells, trunk rule, corner capacitance
+     - ``nsb_beam``
+     - detailed route, GDS
+     - -0.006
+     - -0.006
+     - +0.091
+     - 10
+     - 0
+     - 0.771
+     - :doc:`2026-12-22-ties-trunks-corner-capacitance`
+   * - tie cells, trunk rule, corner capacitance
+     - ``nsb_top``
+     - detailed route, GDS
+     - +0.013
+     - 0
+     - +0.137
+     - 4
+     - 0
+     - 1.08
+     - :doc:`2026-12-22-ties-trunks-corner-capacitance`
+   * - extraction as sign-off does it
+     - ``nsb_beam``
+     - detailed route, GDS
+     - -0.043
+     - -0.089
+     - +0.063
+     - 10
+     - 0
+     - 0.771
+     - :doc:`2026-12-22-signoff-extraction`
+   * - extraction as sign-off does it
+     - ``nsb_top``
+     - detailed route, GDS
+     - -0.262
+     - -7.152
+     - +0.138
+     - 16
+     - 0
+     - 1.10
+     - :doc:`2026-12-22-signoff-extraction`
