@@ -9,7 +9,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 
-.PHONY: all grade synth place global-route route views abstract pictures check-floorplan ci clean
+.PHONY: all grade synth place global-route route views abstract pictures check-floorplan ci signoff clean
 all: place
 
 # A target's key holds the hash of its inputs and is rewritten only when that changes, so stages rerun on
@@ -119,6 +119,16 @@ clean:
 # every check of a landing, which CI runs; scripts/ci.sh lists them
 ci:
 	scripts/ci.sh
+
+# every level from the sources to GDS, the whole sign-off of each, partition first, and the project's own checks;
+# each part runs to its end, and the target fails if any failed
+SIGNOFF_JOBS ?= 8
+signoff: route views
+	@failed=0; \
+	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) checks layout-checks || failed=1; \
+	exit $$failed
 
 include scripts/checks/checks.mk
 include scripts/layout_checks/checks.mk

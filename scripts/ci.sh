@@ -43,9 +43,9 @@ step grade make grade
 
 # function, at both levels
 step signoff-beam-function judged build/ci/beam_function.log \
-    signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_beam_function
+    signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_beam_function
 step signoff-top-function judged build/ci/top_function.log \
-    signoff run signoff/nsb_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_top_function
+    signoff run signoff/nsb_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_top_function
 
 # layout at full size through detailed routing
 step flow make route pictures route-pictures
