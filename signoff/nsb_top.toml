@@ -80,3 +80,8 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "the core reset, sampled by a two-stage synchronizer whose output stops FIFO writes and drives the core reset register"
+
+# The kit's extra rules ran out of memory after 90 minutes on the whole die, so the top runs the main rules,
+# as a release of over 10,000 cells does; the partition runs both.
+[decks]
+extra_rules = false
