@@ -218,3 +218,38 @@ The changes above were reviewed in the same way, by a reviewer given only the re
      - low
      - The register's range is stated, the margin is taken at 0.4 ns clock slew, and the loading bound is stated with its transient.
      - model tests
+
+Review of the later changes
+---------------------------
+
+The active look delays in the solver's memory, the 41 scan ports and the die that the cell counts set were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The specification did not say that the active look delays, now in SRAM, are written after a core reset, so the conventional beams of frame 2 could have come from unknown words.
+     - high
+     - The initialization writes 0 into every active copy before the conventional weights, as the solver already did. The specification now says so.
+     - bench run ``init_random`` and the four-state reset run
+   * - L2
+     - Look delays written one a clock from the clock after a commit's start of frame reach the copy only for the first elements, so a solve can use a mixed look vector.
+     - high
+     - The host must not write a look delay in the 36 clocks after the start of an even frame while a commit is pending. No bench run writes inside that window yet, which is an open test.
+     - none yet
+   * - L3
+     - Whether a copy is made depended on a reading of "the commit includes a write", and a commit that found the solver busy had no slot start for its copy.
+     - medium
+     - The copy condition and the commit's slot are stated to the edge.
+     - bench run ``config``
+   * - L4
+     - The die is 1.15:1, not about 1.5:1, and the routing figures were those of the plan's 350 um band.
+     - medium
+     - The aspect ratio stands with the area as an open miss. The track figures are those of the 612 um band.
+     - the floorplan check and the pending list

@@ -317,11 +317,13 @@ The host computes ``LOAD_STEP`` and ``FORGET`` from ``delta`` and ``lambda``. Th
 Commit and reinitialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every RW register but ``CONTROL`` and ``STATUS`` has a shadow copy, which the host writes, and an active copy, which the design uses. ``COMMIT`` copies every shadow register into its active copy at the start of the next even frame from frame 2 on, and shadow writes made before that start are included. The solve that starts there uses the new values. A change of ``CARRIER_BIN`` rewrites the partitions' pilot periods in that solve, and the partitions take the new carrier at the start of the frame after it. Because the stored pilot delays were unwrapped with the old periods, the beams are only specified again from the frame at which that solve's weights arrive, and the host commits a new carrier with ``REINIT``.
+Every RW register but ``CONTROL`` and ``STATUS`` has a shadow copy, which the host writes, and an active copy, which the design uses. ``COMMIT`` copies every shadow register into its active copy at the start of the next solve slot, which is the next even frame from frame 2 on that finds the solver idle, and shadow writes made before that start are included. The solve that starts there uses the new values. A change of ``CARRIER_BIN`` rewrites the partitions' pilot periods in that solve, and the partitions take the new carrier at the start of the frame after it. Because the stored pilot delays were unwrapped with the old periods, the beams are only specified again from the frame at which that solve's weights arrive, and the host commits a new carrier with ``REINIT``.
 
-The active ``LOOK_DELAY`` copies are held in the solver's memory and are copied from the shadows after the commit, one register a clock. The copy is made only when the commit includes a ``LOOK_DELAY`` write. It then takes every write to ``LOOK_DELAY`` register ``8b + e`` whose beat comes no later than ``8b + e + 3`` clocks after the start-of-frame beat of the commit's frame, so such a write in the first clocks of the frame is used by the solve of that frame as well. Any later write is taken at the next commit.
+The active ``LOOK_DELAY`` copies are held in the solver's memory and are copied from the shadows after the commit, one register a clock in the first 36 clocks of the slot, alongside the snapshot read and without delaying the solve. The copy is made when any ``LOOK_DELAY`` write has been taken since the previous copy, up to the commit edge. It then takes every write to ``LOOK_DELAY`` register ``8b + e`` whose beat comes no later than ``8b + e + 3`` clocks after the start-of-frame beat of the commit's frame. A write taken after the commit edge also marks the next commit for a copy. The initialization after a core reset writes the reset value 0 into every active copy before it writes the conventional weights.
 
-``REINIT`` acts as a commit and then repeats the initialization in that even frame's solve slot, in place of a solve. ``SOLVE_COUNT`` and ``SOLVED`` return to 0 at the commit edge. The factors return to ``sqrt(delta) I``, the pilot stores get the conventional weights for the new look directions, the solve count returns to 0 and ``SOLVED`` falls. The snapshots are kept. The beams change over to the new conventional weights at frame ``F + 3`` without a gap, and the next solve starts at frame ``F + 2``.
+Because the copy runs one register a clock, a host that writes several look delays while a commit is pending must not write any ``LOOK_DELAY`` register in the 36 clocks after the start of an even frame. Otherwise a solve can see new values for some elements and old ones for the others, which no direction gives.
+
+``REINIT`` acts as a commit and then repeats the initialization in that even frame's solve slot, in place of a solve. ``SOLVE_COUNT`` and ``SOLVED`` return to 0 at the commit edge. The look-delay copy comes first, then the factors return to ``sqrt(delta) I`` (the look-delay words are kept), the pilot stores get the conventional weights for the new look directions, the solve count returns to 0 and ``SOLVED`` falls. The snapshots are kept. The beams change over to the new conventional weights at frame ``F + 3`` without a gap, and the next solve starts at frame ``F + 2``.
 
 Reads
 ~~~~~

@@ -166,12 +166,12 @@ Sizes
      - about 0.75 mm2
    * - partition SRAMs with 10 um halos
      - 0.284 mm2
-   * - partition outline, its rows at 66%
-     - 1,470 x 990 um, 1.46 mm2
+   * - partition outline, its rows at 66% (68.0% measured after routing)
+     - 1,470.24 x 990.36 um, 1.46 mm2, on the 0.48 um track grid
    * - top cells with scan, the tree and repair
      - about 1.09 mm2, with the solver at 0.51 mm2 at synthesis
    * - band, its rows at 67%
-     - 3,000 x 613 um
+     - 3,000.48 x 612.36 um
    * - two partitions and a channel across the die
      - 2 x 1,470 + 39.84 + 2 x 10 edge gaps = 3,000 um
    * - two partitions and the band up the die
@@ -184,7 +184,7 @@ The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,201 um of i
 Routing resources
 ~~~~~~~~~~~~~~~~~
 
-Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, Metal3 and Metal5 give 833 tracks each. The top's SRAMs block Metal1 to Metal4 in their rows, and each has about 110 signal pins on its edge facing the middle, so the 112 um between the rows (266 Metal3 tracks) also carries about 430 nets of those SRAMs, mostly vertical within their own length. The bus (165 nets) therefore runs along the band on Metal5 above the SRAM rows, where the band's grid takes one strap in every 30 or so tracks, and on Metal3 east of the SRAMs. The pilot write buses (170 nets) and the beam buses (152 nets) run vertically from the hub into the partitions' pin regions on Metal2 and Metal4. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
+Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, 612 um tall, Metal3 and Metal5 give about 1,459 tracks each. The top's SRAMs block Metal1 to Metal4 in their rows, and each has about 110 signal pins on its edge facing the middle, so the 374 um between the rows (about 800 Metal3 tracks clear of the halos) carries about 430 nets of those SRAMs, mostly vertical within their own length, and the bus (165 nets) beside them. The bus can also take Metal5 above the SRAM rows, where the band's grid takes one strap in every 30 or so tracks. The plan's 350 um band left only 112 um between the rows, which is why the bus was first planned on Metal5. The pilot write buses (170 nets) and the beam buses (152 nets) run vertically from the hub into the partitions' pin regions on Metal2 and Metal4. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
 
 Utilization is 66% of the rows in the partitions, for die cost, and 67% in the band.
 
