@@ -236,3 +236,13 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.10
      - :doc:`2026-12-22-signoff-extraction`
+   * - second whole sign-off, layout of 3011bdd
+     - ``nsb_beam``
+     - sign-off (27 passed, 1 failed)
+     - -0.040
+     - -0.069
+     - +0.092
+     -
+     - 0
+     - 0.771
+     - :doc:`2026-12-22-second-signoff`
