@@ -30,7 +30,7 @@ The synthesis estimate missed the clock at the top by 0.78 ns, on a path from th
 Diagnosis
 ---------
 
-Both levels are more than twice the plan's estimate. In the partition, flops took 36% of the area: the forward-difference state and the next segment's words in the interpolator, the rotators' pipelines, the weight FIFO and the lane products. At the top, the solver alone gave about 40,000 cells (a 30-bit CORDIC, a register file of per-beam vectors with 32-to-1 read multiplexers, four multipliers and wide helper arithmetic), the output FIFO about 10,000 and the register file about 4,700. The top's 11,000 core flops also exceed four scan chains of 1,500.
+Both levels are more than twice the plan's estimate. In the partition, flops took 36% of the area: the forward-difference state and the next segment's words in the interpolator, the rotators' pipelines, the weight FIFO and the lane products. At the top, the solver alone gave about 40,000 cells (a 30-bit CORDIC, a register file of per-beam vectors with 32-to-1 read multiplexers, four multipliers and 64-bit rounding and saturation arithmetic), the output FIFO about 10,000 and the register file about 4,700. The top's 11,000 core flops also exceed four scan chains of 1,500.
 
 At 66% utilization these sizes give a die of about 9 mm2, against the specification's 7 mm2.
 
