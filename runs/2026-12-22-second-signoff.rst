@@ -47,4 +47,15 @@ The remaining miss is an input path from the pilot write address into the period
 Top
 ---
 
-The top's run is given in the same record once it ends. Its DRC runs the kit's main rules only, since the extra rules ran out of memory after 90 minutes in the first run.
+27 checks passed: drc (the kit's main rules, since the extra rules ran out of memory after 90 minutes in the first run), lvs with the partition's clean run, routing, antenna, ir, power, electrical, clocks, crossings, structure, gatesim from every start, equiv, coverage and mutants. Slack is open on the pending list, and two checks failed.
+
+.. code-block:: text
+
+   OPEN  slack    setup/func/slow_1p08V_125C: -0.261462 ns, on the solver's path from walk_slot into operand_b
+   FAIL  rtl      1087 of 7804 registers' next states differ from the RTL: u_solver.back_im[0] ... and 1082 more
+   FAIL  levels   nsb_beam: build/signoff/nsb_beam/report.json says FAIL
+   SIGNOFF FAIL nsb_top (not signed off): 27 passed; failed: rtl, levels; open: slack
+
+Figures: 55,395 cells at synthesis, 71,845 placed at the top and 221,701 over all levels, hold +0.098 ns, skew 0.42 ns among the top's own registers, power 278 mW with the four partitions, IR drop 0.256% on ideal supplies at the TopMetal2 pins, which with the partition's 0.104% gives 0.36% against the specification's 2.5%. The die is 7.84 mm2.
+
+The ``rtl`` failure covers every register behind the solver's clock gate. The same netlist is proved equal to the RTL by the equivalence tool, and the testbench passes on it from every start, so the difference lies in how the check reads the solver's RTL, as an indexed write did before a37505c. Its cause is not found and it stands on the pending list. ``levels`` follows from the partition's open slack.

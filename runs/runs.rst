@@ -246,3 +246,13 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 0.771
      - :doc:`2026-12-22-second-signoff`
+   * - second whole sign-off, layout of 3011bdd
+     - ``nsb_top``
+     - sign-off (27 passed, 2 failed, 1 open)
+     - -0.261
+     - -7.15
+     - +0.098
+     - 16 before detailed route
+     - 0
+     - 1.10
+     - :doc:`2026-12-22-second-signoff`
