@@ -8,7 +8,7 @@ The picture is the top level of the layout of 3011bdd, drawn by `make route-pict
 
 ## Status
 
-The design is not signed off. Both levels are routed at full size to GDS, and a whole sign-off run of each has been made (runs/2026-12-22-first-signoff.rst). The partition passed DRC, LVS, routing, antenna, IR drop, power, equivalence, coverage and mutants there. Setup slack is still negative at both levels, and the die is over its area limit. Every open item stands in `signoff/pending` with its figure and cause.
+The design is not signed off. Both levels are routed at full size to GDS, and two whole sign-off runs of each have been made (runs/2026-12-22-second-signoff.rst). In the second, on the layouts of 3011bdd, the partition passed 27 checks and missed setup by 0.040 ns, and the top passed 27, among them DRC, LVS and IR drop, missed setup by 0.261 ns on the solver's paths, and failed sign-off's RTL comparison of the registers behind the solver's clock gate. The die is over its area limit. Every open item stands in `signoff/pending` with its figure and cause.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -16,8 +16,8 @@ The design is not signed off. Both levels are routed at full size to GDS, and a 
 | solve time, clocks per pilot | 1,024 | 988 | bench `solver`, commit d7ba8a9 |
 | null shortfall against the exact per-bin solution | 3 dB | -13.1 dB (bench, bins 0 to 255), -3.8 dB worst of three scenarios (model) | bench `null` and `make model`, commit d7ba8a9 |
 | latency, input register to FIFO write | 13 clocks | 11 clocks | assertion `latency_held` in every bench run |
-| setup slack, `clk_core`, partition, routed | 0 | -0.040 ns (open) | sign-off timing of the layout of 3011bdd |
-| setup slack, `clk_core`, top, routed | 0 | -0.261 ns (open, solver paths) | sign-off timing of the layout of 3011bdd |
+| setup slack, `clk_core`, partition, routed | 0 | -0.040 ns (open) | second whole sign-off run, layout of 3011bdd |
+| setup slack, `clk_core`, top, routed | 0 | -0.261 ns (open, solver paths) | second whole sign-off run, layout of 3011bdd |
 | setup slack, `clk_link`, top, routed | 0 | +0.557 ns | flow's final timing, 3011bdd |
 | hold slack, fast corner | 0 | +0.063 ns partition, +0.138 ns top | flow's final timing, 3011bdd |
 | skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.676 ns, 3.154 ns | `make layout-checks`, layout of 3011bdd |
@@ -26,10 +26,10 @@ The design is not signed off. Both levels are routed at full size to GDS, and a 
 | partition utilization | 66% | 68.0% of rows | `make layout-checks`, 3011bdd |
 | channels between partitions | 40 um at most | 39.84 um | `make layout-checks`, 3011bdd |
 | outline | under 7 mm2, about 1.5:1 | 7.84 mm2, 1.15:1 (open) | floorplan, 3011bdd |
-| static IR drop | 1.5% partition, 1.0% top | 0.105% partition, on ideal supplies | first whole sign-off run, layout of a6038d8 |
+| static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.104% partition, 0.256% top, 0.36% added, on ideal supplies | second whole sign-off runs and `make layout-checks`, layout of 3011bdd |
 | scan chains | under 1,500 flops | 620 longest in a partition, 960 at the top | `make scan-shift`, layout of a6038d8 |
-| partition cells at synthesis | 27,000 (plan), 54,000 (limit) | 42,879 | first whole sign-off run |
-| DRC, LVS | no violation | partition clean, top not yet judged | first whole sign-off run |
+| cells at synthesis | 27,000 and 20,000 (plan), 54,000 and 40,000 (limits) | 42,879 partition, 55,395 top with its buffers | second whole sign-off runs (size passes at both levels) |
+| DRC, LVS | no violation | clean at both levels (the top with the kit's main rules) | second whole sign-off runs, layout of 3011bdd |
 
 Equivalence of the last netlist of the flow against the RTL passes at both levels (`make equiv`). The RTL is not frozen: the top's setup miss needs a register in the solver's substitution path.
 
