@@ -143,6 +143,12 @@ Runs
      - framer at exactly its limits (6 low, 26 high) for 9 frames, two reads a frame
      - no beam word lost, every response, ``OUTPUT_OVERFLOW`` still clear
      - R2
+   * - ``look_window``
+     - all 32 look delays written with ``COMMIT`` in frame 1, then in frame 2 one write to each of registers 0, 6, 10, 22 and 28 on its last included beat and to each of 1, 7, 13, 19, 25 and 31 on its first excluded beat, a quarter turn off at the carrier, and ``COMMIT`` again after the commit edge
+     - the copy window to the clock, in the weights of solve 0 in frames 5 to 7, and the late writes taken by the next commit, in those of solve 1 in frame 7
+     - L2
+
+In ``look_window`` the start of frame 2 is at cycle 1064 and its commit edge at 1067. Because the bins hold every even cycle from a start of frame, an even register can be written only on its last included beat (cycle 1064 + 8b + e + 3) and an odd one only on its first excluded beat (1064 + 8b + e + 4), so the run tests each register on one side of the window. Every beam has registers on both sides. A window one clock longer or shorter changes 31 of bins 0 to 31 in every beam of frames 5 to 7, and a late write that does not mark the next commit changes 46 of bins 1 to 47 in every beam of frame 7.
 
 The model knows nothing of ``m_axis_tready`` or the link reset, so the ``overflow`` run marks the ``STATUS`` read after the stall (``overflow_read``) as expecting ``OUTPUT_OVERFLOW`` in addition to the model's value.
 
@@ -292,6 +298,13 @@ Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046,
      - 14
      -
      - 0.1
+   * - ``look_window``
+     - 1,536
+     - 7
+     -
+     - 0.1
+
+The ``look_window`` run was added later and passed with every other run in Verilator, and alone in the four-state simulator, on the RTL of commit 15cda91. It was seen to fail on three bad inputs: with expected files from the model with a copy window one clock longer and one clock shorter (``beam beat 768 differs from the model``, bin 0 of frame 5), with expected files from a model in which writes taken from the commit edge on do not mark the next commit (``beam beat 1281 differs from the model``, bin 1 of frame 7), and with the write of register 22 moved from its last included beat to cycle 1091, two clocks later because cycle 1090 holds a bin (``beam beat 768 differs from the model``, in beam 2 alone).
 
 The whole set takes about 3 s in Verilator and 8 s in the four-state simulator. Two runs failed on earlier commits and led to sentences in the interface specification. In ``config``, ``SOLVE_COUNT`` read during the frame in which ``REINIT`` takes effect gave the count of the old solves, and the specification now clears it at the commit edge. In ``errors``, the design sent no frame after the long frame 10 where the model sent one, and the specification now states that a partition ignores a start of frame that arrives fewer than 30 clocks after an alignment fault.
 

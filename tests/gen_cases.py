@@ -477,6 +477,45 @@ def stall_limit():
     return case
 
 
+def turns(value):
+    """A delay of value turns at the carrier."""
+    return int(round(value / CARRIER * 2**32))
+
+
+def look_window():
+    case = Case("look_window", 21, 9 * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, 8)
+    first = 40
+    sc = scene(21)
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, 8, sc)
+    sofs = case.frame_starts[1:]
+
+    # every look delay pending with a commit before frame 2
+    old = look_writes(BEAMS_A)
+    cycle = case.writes(sofs[1] + 3, old)
+    case.write(cycle, CONTROL, COMMIT)
+
+    # bins hold the even clocks after a start of frame, so an even register can only be written on its last
+    # included beat (start + index + 3) and an odd one only on its first excluded beat (start + index + 4)
+    included = [0, 6, 10, 22, 28]
+    excluded = [1, 7, 13, 19, 25, 31]
+    for index in included + excluded:
+        beat = sofs[2] + index + (3 if index in included else 4)
+        offset = 0.25 if index in included else -0.25
+        value = old[index][1] + turns(offset)
+        if case.write(beat, LOOK_DELAY + index, value) != beat:
+            raise ValueError(f"look_window: beat {beat} is not free")
+
+    # the late writes go with the next commit, whose solve reaches the beams in frame 7
+    case.write(sofs[2] + 101, CONTROL, COMMIT)
+    case.reads(sofs[2] + 121, [CONTROL, LOOK_DELAY + 0, LOOK_DELAY + 1, LOOK_DELAY + 31])
+    case.reads(sofs[4] + 121, [CONTROL, SOLVE_COUNT, STATUS])
+    tail(case, end)
+    return case
+
+
 def main():
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
     makers = {m.__name__: m for m in RUNS}
@@ -485,7 +524,8 @@ def main():
         makers[name]().save(root)
 
 
-RUNS = [workload, solver, core_reset, link_reset, init_random, config, reads, errors, overflow, stall_limit]
+RUNS = [workload, solver, core_reset, link_reset, init_random, config, reads, errors, overflow, stall_limit,
+        look_window]
 
 if __name__ == "__main__":
     main()
