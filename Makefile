@@ -97,15 +97,21 @@ $(eval $(call level_rules,$(PARTITION),,,,,))
 $(eval $(call level_rules,$(TOP),$(PARTITION),$(ABSTRACT),$(BUILD)/$(PARTITION)/final.gds,--lef $(ABSTRACT),--gds $(BUILD)/$(PARTITION)/final.gds))
 
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-# partition views for the top, from the routed partition
-$(ABSTRACT): $(BUILD)/$(PARTITION)/final.odb $(call key,$(BUILD)/$(PARTITION)/abstract.key,flow/abstract.tcl $(FLOW))
+# a level's LEF and Liberty views, one corner a session: $(call view_rules,LEVEL,EXTRA_INPUTS)
+define view_rules
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/final.odb $(2) $(call key,$(BUILD)/$(1)/abstract.key,flow/abstract.tcl $(FLOW))
 	for corner in $(CORNERS); do \
-		CORNER=$$corner $(call layout,$(PARTITION),flow/abstract.tcl,$(BUILD)/$(PARTITION)/abstract.$$corner.log) || exit 1; \
+		CORNER=$$$$corner $$(call layout,$(1),flow/abstract.tcl,$(BUILD)/$(1)/abstract.$$$$corner.log) || exit 1; \
 	done
+endef
+
+TOP_ABSTRACT := $(BUILD)/$(TOP)/abstract/$(TOP).lef
+$(eval $(call view_rules,$(PARTITION),))
+$(eval $(call view_rules,$(TOP),$(ABSTRACT)))
 
 synth: $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(TOP)/synth.v
 abstract: $(ABSTRACT)
-views: $(ABSTRACT)
+views: $(ABSTRACT) $(TOP_ABSTRACT)
 route: $(BUILD)/$(PARTITION)/final.gds $(BUILD)/$(TOP)/final.gds
 place: $(BUILD)/$(PARTITION)/7_placed.odb $(BUILD)/$(TOP)/7_placed.odb
 global-route: $(BUILD)/$(PARTITION)/8_global_route.odb $(BUILD)/$(TOP)/8_global_route.odb
@@ -115,6 +121,32 @@ check-floorplan: $(PARTITION)-check $(TOP)-check
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade
+
+# hand-off folder of each level: layout, views, netlist, parasitics, constraints and pin order
+HANDOFF := $(BUILD)/handoff
+define handoff_rules
+$(HANDOFF)/$(1)/final.gds: $(BUILD)/$(1)/final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(addprefix $(HANDOFF)/$(1)/,final.v $(CORNERS:%=final.%.spef)): $(BUILD)/$(1)/final.odb
+	mkdir -p $$(@D) && cp $(BUILD)/$(1)/$$(@F) $$@
+
+$(addprefix $(HANDOFF)/$(1)/$(1).,lef $(CORNERS:%=%.lib)): $(BUILD)/$(1)/abstract/$(1).lef
+	mkdir -p $$(@D) && cp $(BUILD)/$(1)/abstract/$$(@F) $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final.odb $(call key,$(BUILD)/$(1)/pin_order.key,flow/pin_order.py)
+	mkdir -p $$(@D) && python3 flow/pin_order.py --def $(BUILD)/$(1)/final.def --output $$@
+
+handoff: $(addprefix $(HANDOFF)/$(1)/,final.gds final.v $(CORNERS:%=final.%.spef) $(1).lef $(CORNERS:%=$(1).%.lib) \
+	$(1).func.sdc $(1).shift.sdc $(1).pins.txt)
+endef
+
+.PHONY: handoff
+$(eval $(call handoff_rules,$(PARTITION)))
+$(eval $(call handoff_rules,$(TOP)))
 
 # every check of a landing, which CI runs; scripts/ci.sh lists them
 ci:

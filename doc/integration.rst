@@ -6,29 +6,37 @@ The block is delivered as one hard macro, ``nsb_top``, with the four beam partit
 Hand-off views
 --------------
 
-``make route views`` builds the views below from a clean checkout and the installed tools. None of them is committed, since each is rebuilt from the sources. The top's own abstract and Liberty views and the pin order are not built yet.
+``make handoff`` builds one folder for each level, ``build/handoff/nsb_top/`` and ``build/handoff/nsb_beam/``, from a clean checkout and the installed tools. It runs the flow wherever the routed layout is out of date, writes the level's LEF and Liberty views and copies the files below into the folder. None of them is committed, since each is rebuilt from the sources.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in ``build/handoff/LEVEL/``
    * - layout
-     - ``build/nsb_top/final.gds``, ``build/nsb_beam/final.gds``
-   * - abstract of the partition
-     - ``build/nsb_beam/abstract/nsb_beam.lef``
-   * - timing of the partition, one file a corner under the grade
-     - ``build/nsb_beam/abstract/nsb_beam.CORNER.lib`` for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - ``final.gds``
+   * - abstract
+     - ``LEVEL.lef``
+   * - timing, one file a corner under the grade
+     - ``LEVEL.CORNER.lib`` for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
    * - netlist
-     - ``build/LEVEL/final.v``
+     - ``final.v``
    * - parasitics
-     - ``build/LEVEL/final.CORNER.spef``
-   * - constraints
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-   * - grade
-     - ``scripts/grade/grade.py``, which writes the graded Liberty into ``build/grade/CORNER/``
+     - ``final.CORNER.spef``
+   * - constraints of the functional and shift modes
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+   * - pin order
+     - ``LEVEL.pins.txt``
 
-The Liberty views carry the grade: ``max_capacitance`` at 80% of the kit's value and ``max_transition`` at most 0.8 ns. Timing with them needs the SDC's derates, 1.134 late and 0.95 early on cells and 5% on nets, so that the aging derate is not lost at the chip.
+The grade is not copied. ``make grade`` runs ``scripts/grade/grade.py``, which writes the graded Liberty of the cells and SRAMs into ``build/grade/CORNER/``.
+
+The LEF and Liberty views are written from the routed layout and its extracted parasitics, one corner a session, because a view written with several corners loaded takes the slow delays. The top's session reads the partition's views of the same corner. Both read the functional SDC without its ``set_driving_cell`` lines, which name the slow library. The LEF is written in the slow corner's session and holds the die outline, every port and the supply straps.
+
+The Liberty views carry the grade: ``max_capacitance`` at 80% of the kit's value and ``max_transition`` at most 0.8 ns. Timing with them needs the SDC's derates, 1.134 late and 0.95 early on cells and 5% on nets, so that the aging derate is not lost at the chip. The views of the two levels already hold these derates in their setup and hold values, but not in their clock-to-output delays, which the chip's derates scale as those of any cell.
+
+The pin order lists every signal pin and every supply strap of the level, edge by edge (N, E, S, W) and in order along each edge, with its layer, its position in um from the west end of a north or south edge or from the south end of an east or west edge, and its width along the edge. A strap that runs across the die is listed at both edges that it reaches. ``flow/pin_order.py`` writes it from the routed DEF.
+
+The SDCs source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the port budgets against the layout's mean clock arrival, so a timing run on another machine needs that file or fixed delays in its place.
 
 Placement
 ---------

@@ -1,7 +1,8 @@
 source flow/open.tcl
 
-# Views of the routed partition for the top, one corner a session. The SDC is read without its driving
-# cells, which name the slow library and would add that drive to every arc of every corner's view.
+# Views of a routed level, one corner a session, since a view written with several corners loaded takes the
+# slow delays. At the top the session loads the partition's views of the same corner. The SDC is read without
+# its driving cells, which name the slow library and would add that drive to every arc of every corner's view.
 read_views
 read_db $build/final.odb
 file mkdir $build/abstract
