@@ -16,7 +16,7 @@ Units
      - function
    * - ``nsb_pilot_store``
      - ``clk_core``
-     - ``u_pilot`` (256x32) with the pilot gains and delays, sixteen period registers of 21 bits
+     - ``u_pilot`` (256x32) with the pilot gains and delays, sixteen period registers of 21 bits, each written a clock after its beat from a register of the port
    * - ``nsb_fit``
      - gated (``u_fit_gate``)
      - after each ``pilot_done``, unwraps the delays, fits every segment and writes the inactive bank
@@ -254,7 +254,7 @@ Status
 Size
 ----
 
-Synthesis of the partition gives 42,882 cells, of which 4,954 are registers, and 0.622 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
+Synthesis of the partition gives 42,947 cells, of which 4,980 are registers, and 0.622 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +267,8 @@ Synthesis of the partition gives 42,882 cells, of which 4,954 are registers, and
      - 257 each
    * - ``nsb_fit``
      - 598
-   * - ``nsb_pilot_store`` (periods 336)
-     - 378
+   * - ``nsb_pilot_store`` (periods 336, period write 26)
+     - 404
    * - ``nsb_lane`` (x4)
      - 54 each
    * - ``nsb_combine``

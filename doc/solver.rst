@@ -253,7 +253,7 @@ Implementation
 
 A micro-rotation is one 28-bit adder per coordinate, which subtracts by inverting its operand and setting its carry in, with the direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The gain compensation multiplies by 17 in one stage and by 2,341 with rounding in the next. Together with the two plain stages after the micro-rotations this gives the latency of 12 clocks on which the schedule rests. The CORDIC carries no tag: the solver decodes the kind and element of each result from a copy of the column counters that runs 12 clocks behind, and from the conversion count.
 
-The 18 by 25 products of the complex multiplier are split into two partial products a stage. The multiplier is idle during the update, so it takes the forgetting products and the look phases there. The row registers hold the update's row, shift in the snapshot through their low ten bits while it is read, and hold the newest vector element of each beam in the substitution. The datapath registers are clocked through one ``nsb_clock_gate`` that is open while an initialization or a solve runs and during reset, so that the registers behind it take their reset in simulation. Every CORDIC and divider operation has finished before the gate closes.
+The scale step's residual ``sat25(round(acc / 2^n))`` is formed from the accumulator as ``floor((floor(2 acc / 2^n) + 1) / 2)``, which gives the same value for every ``n`` from 0 to 31, so the shift comes first and the rounding adder is only 26 bits wide on this path, which runs from the walk counter through the accumulator select into the multiplier's operand. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The multiplier is idle during the update, so it takes the forgetting products and the look phases there. The row registers hold the update's row, shift in the snapshot through their low ten bits while it is read, and hold the newest vector element of each beam in the substitution. The datapath registers are clocked through one ``nsb_clock_gate`` that is open while an initialization or a solve runs and during reset, so that the registers behind it take their reset in simulation. Every CORDIC and divider operation has finished before the gate closes.
 
 Verification
 ------------

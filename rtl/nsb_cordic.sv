@@ -52,7 +52,11 @@ module nsb_cordic #(
 
   logic [1:0] turn_of_set;
   logic [1:0] bypass_of_set;
-  logic [1:0] direction_of_set [ROTATION_STAGES][2];
+  // the directions of the last vectoring run of each set: bits 4s+2t+r hold stage s, set t, micro-rotation r; one
+  // packed vector, so that the netlist and every elaboration of the RTL name its bits alike
+  logic [4*ROTATION_STAGES-1:0] direction_of_set;
+  logic [2*ROTATION_STAGES-1:0] clockwise_of_stage;
+  logic [ROTATION_STAGES-1:0]   vector_of_stage;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,7 +136,7 @@ module nsb_cordic #(
       if (mode[s+1] == VECTOR) begin
         clockwise[0] = !y[s+1][WIDTH-1];
       end else if (mode[s+1] == FOLLOW) begin
-        clockwise[0] = direction_of_set[s][set[s+1]][0];
+        clockwise[0] = set[s+1] ? direction_of_set[4*s+2] : direction_of_set[4*s];
       end else begin
         clockwise[0] = z[s+1][ANGLE-1];
       end
@@ -151,7 +155,7 @@ module nsb_cordic #(
       if (mode[s+1] == VECTOR) begin
         clockwise[1] = !y_middle[WIDTH-1];
       end else if (mode[s+1] == FOLLOW) begin
-        clockwise[1] = direction_of_set[s][set[s+1]][1];
+        clockwise[1] = set[s+1] ? direction_of_set[4*s+3] : direction_of_set[4*s+1];
       end else begin
         clockwise[1] = z_middle[ANGLE-1];
       end
@@ -168,16 +172,14 @@ module nsb_cordic #(
       z_next = add_angle(z_middle, angle, !clockwise[1]);
     end
 
+    assign clockwise_of_stage[2*s+1:2*s] = clockwise;
+    assign vector_of_stage[s] = valid[s+1] && mode[s+1] == VECTOR;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid[s+2] <= 1'b0;
-        direction_of_set[s][0] <= '0;
-        direction_of_set[s][1] <= '0;
       end else begin
         valid[s+2] <= valid[s+1];
-        if (valid[s+1] && mode[s+1] == VECTOR) begin
-          direction_of_set[s][set[s+1]] <= clockwise;
-        end
       end
     end
 
@@ -188,6 +190,24 @@ module nsb_cordic #(
       mode[s+2] <= mode[s+1];
       set[s+2] <= set[s+1];
       bypass[s+2] <= bypass[s+1];
+    end
+  end
+
+  // a vectoring run keeps each stage's directions for the rotations that follow it in its set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direction_of_set <= '0;
+    end else begin
+      for (int s = 0; s < ROTATION_STAGES; s++) begin
+        if (vector_of_stage[s] && set[s+1]) begin
+          direction_of_set[4*s+2] <= clockwise_of_stage[2*s];
+          direction_of_set[4*s+3] <= clockwise_of_stage[2*s+1];
+        end
+        if (vector_of_stage[s] && !set[s+1]) begin
+          direction_of_set[4*s] <= clockwise_of_stage[2*s];
+          direction_of_set[4*s+1] <= clockwise_of_stage[2*s+1];
+        end
+      end
     end
   end
 

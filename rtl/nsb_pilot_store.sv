@@ -38,12 +38,21 @@ module nsb_pilot_store (
     .rdata  (read_data)
   );
 
-  // pilot periods, at most 2^20 for a carrier of 4,096 bins or more, so only bits 20:0 are kept
+  // pilot periods, at most 2^20 for a carrier of 4,096 bins or more, so only bits 20:0 are kept. A period write
+  // is registered at the port and lands a clock later, so that the address decode starts from a register of the
+  // partition; the fit reads the periods only after pilot_done, which follows the last period write by more
+  // than a clock.
   logic [20:0] periods [16];
+  logic        period_write;
+  logic [3:0]  period_slot;
+  logic [20:0] period_data;
 
   always_ff @(posedge clk) begin
-    if (write_valid && write_address[8:4] == 5'b10000) begin
-      periods[write_address[3:0]] <= write_data[20:0];
+    period_write <= write_valid && write_address[8:4] == 5'b10000;
+    period_slot <= write_address[3:0];
+    period_data <= write_data[20:0];
+    if (period_write) begin
+      periods[period_slot] <= period_data;
     end
   end
 

@@ -140,19 +140,21 @@ module nsb_solver (
     return 23'(rounded);
   endfunction
 
+  // round(value / 2^n), limited to 25 bits. The value is shifted first, in halves: halves = floor(2 value / 2^n),
+  // and round(value / 2^n) = floor((halves + 1) / 2), which holds for n = 0 too. So only the low 26 bits need the
+  // increment, and the limits are read from halves beside it.
   function automatic logic signed [24:0] residual(input logic signed [ACCUMULATOR-1:0] value, input logic [4:0] n);
-    logic signed [ACCUMULATOR:0] rounded;
-    rounded = (ACCUMULATOR+1)'(value);
-    if (n != '0) begin
-      rounded = (rounded + ((ACCUMULATOR+1)'(1) <<< (n - 5'd1))) >>> n;
-    end
-    if (rounded > (ACCUMULATOR+1)'(16777215)) begin
+    logic signed [ACCUMULATOR:0] halves;
+    logic [25:0] rounded;
+    halves = $signed({value, 1'b0}) >>> n;
+    rounded = halves[25:0] + 26'd1;
+    if (halves > (ACCUMULATOR+1)'(33554430)) begin
       return 25'h0FFFFFF;
     end
-    if (rounded < -(ACCUMULATOR+1)'(16777216)) begin
+    if (halves < -(ACCUMULATOR+1)'(33554433)) begin
       return 25'h1000000;
     end
-    return 25'(rounded);
+    return 25'(rounded[25:1]);
   endfunction
 
   function automatic logic signed [23:0] round_row(input logic signed [44:0] value);
