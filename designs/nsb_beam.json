@@ -59,7 +59,8 @@
       "+test=reads",
       "+test=errors",
       "+test=overflow",
-      "+test=stall_limit"
+      "+test=stall_limit",
+      "+test=look_window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -241,8 +241,8 @@ The active look delays in the solver's memory, the 41 scan ports and the die tha
    * - L2
      - Look delays written one a clock from the clock after a commit's start of frame reach the copy only for the first elements, so a solve can use a mixed look vector.
      - high
-     - The host must not write a look delay in the 36 clocks after the start of an even frame while a commit is pending. No bench run writes inside that window yet, which is an open test.
-     - none yet
+     - The host must not write a look delay in the 36 clocks after the start of an even frame while a commit is pending. The window's edges are stated to the clock.
+     - bench run ``look_window``, with writes on the last included and the first excluded beat of registers of all four beams
    * - L3
      - Whether a copy is made depended on a reading of "the commit includes a write", and a commit that found the solver busy had no slot start for its copy.
      - medium

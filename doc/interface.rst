@@ -319,7 +319,7 @@ Commit and reinitialization
 
 Every RW register but ``CONTROL`` and ``STATUS`` has a shadow copy, which the host writes, and an active copy, which the design uses. ``COMMIT`` copies every shadow register into its active copy at the start of the next solve slot, which is the next even frame from frame 2 on that finds the solver idle, and shadow writes made before that start are included. The solve that starts there uses the new values. A change of ``CARRIER_BIN`` rewrites the partitions' pilot periods in that solve, and the partitions take the new carrier at the start of the frame after it. Because the stored pilot delays were unwrapped with the old periods, the beams are only specified again from the frame at which that solve's weights arrive, and the host commits a new carrier with ``REINIT``.
 
-The active ``LOOK_DELAY`` copies are held in the solver's memory and are copied from the shadows after the commit, one register a clock in the first 36 clocks of the slot, alongside the snapshot read and without delaying the solve. The copy is made when any ``LOOK_DELAY`` write has been taken since the previous copy, up to the commit edge. It then takes every write to ``LOOK_DELAY`` register ``8b + e`` whose beat comes no later than ``8b + e + 3`` clocks after the start-of-frame beat of the commit's frame. A write taken after the commit edge also marks the next commit for a copy. The initialization after a core reset writes the reset value 0 into every active copy before it writes the conventional weights.
+The active ``LOOK_DELAY`` copies are held in the solver's memory and are copied from the shadows after the commit, one register a clock in the first 36 clocks of the slot, alongside the snapshot read and without delaying the solve. The copy is made when a ``LOOK_DELAY`` write whose beat comes no later than one clock after the start-of-frame beat of the commit's frame has been taken since the previous copy. It then takes every write to ``LOOK_DELAY`` register ``8b + e`` whose beat comes no later than ``8b + e + 3`` clocks after the start-of-frame beat of the commit's frame. A later write also marks the next commit for a copy. The initialization after a core reset writes the reset value 0 into every active copy before it writes the conventional weights.
 
 Because the copy runs one register a clock, a host that writes several look delays while a commit is pending must not write any ``LOOK_DELAY`` register in the 36 clocks after the start of an even frame. Otherwise a solve can see new values for some elements and old ones for the others, which no direction gives.
 

@@ -41,7 +41,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 |---|---|
 | `make model` | the reference model's tests, including the null-depth criterion |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
-| `make route views` | both levels from the grade and synthesis to routed GDS, and the partition's views |
+| `make route views` | both levels from the grade and synthesis to routed GDS, and both levels' LEF and Liberty views |
+| `make handoff` | the hand-off folder of each level: GDS, LEF, Liberty, netlist, SPEF, SDC and pin order (doc/integration.rst) |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make checks`, `make layout-checks` | the scan shift, four-state reset and netlist null checks, and the layout checks across the hierarchy |
 | `make equiv` | equivalence of each level's last netlist with the RTL |
