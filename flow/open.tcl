@@ -72,12 +72,17 @@ proc macros_named {pattern count} {
 
 proc macro_named {pattern} { lindex [macros_named $pattern 1] 0 }
 
-# The partition's pins take its south edge east of u_coef1 and that macro's halo, in um.
+# The partition's pins take its south edge east of u_coef1 and that macro's halo, in um, and east of the top's
+# band SRAMs, which face the west partitions' pin edges. Pins under those SRAMs had to climb to Metal5 in the 2 um
+# beside them, where the top's router left shorts.
 proc partition_pin_span {} {
-    global macro_halo pin_edge_clearance
+    global macro_halo pin_edge_clearance band_sram_west band_sram_spacing edge_gap
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set west [expr {[[[macro_named *u_coef1*] getBBox] xMax] / double($dbu) + $macro_halo + $pin_edge_clearance}]
+    set sram_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth] / double($dbu)}]
+    set band_srams_east [expr {$band_sram_west + 2 * $sram_width + $band_sram_spacing - $edge_gap}]
+    set west [expr {max($west, $band_srams_east + $macro_halo + $pin_edge_clearance)}]
     set east [expr {[[$block getDieArea] xMax] / double($dbu) - $pin_edge_clearance}]
     list $west $east
 }
@@ -200,4 +205,25 @@ proc report_hold_slacks {file} {
         puts [format "hold: %s wns %.3f tns %.3f" $corner $worst $total]
     }
     close $out
+}
+
+# Delay cells that an earlier hold repair left on a path that now keeps more hold slack than the floor, at a
+# point whose setup slack is under the limit, are taken out one at a time, each judged on the timing left by
+# the ones before. On the layout of 3011bdd two such cells added 1.3 ns to the top's worst setup path, whose
+# hold slack at the fast corner was 0.78 ns.
+proc remove_surplus_delay_cells {hold_floor setup_limit} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+    }
+    set removed 0
+    foreach name $names {
+        set pin [get_pins $name/X]
+        if {[get_property $pin slack_min] > $hold_floor && [get_property $pin slack_max] < $setup_limit} {
+            remove_buffers [get_cells $name]
+            incr removed
+        }
+    }
+    puts "repair: $removed of [llength $names] delay cells taken out as surplus to hold"
+    return $removed
 }

@@ -50,6 +50,11 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# delay cells that hold no longer needs, then setup again, and hold for what that changed
+if {[remove_surplus_delay_cells $surplus_hold_floor $tree_setup_margin]} {
+    repair_timing -setup -setup_margin $tree_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -allow_congestion -congestion_report_file $build/reports/10_routed.congestion.rpt -verbose
 
@@ -60,6 +65,12 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
+# The router's report holds one entry a violation. A call that leaves violations over the band's SRAMs is
+# followed by up to two more, which go on from its wires.
+proc route_violations {report} { regexp -all -line {^\s*violation type:} [read_file $report] }
+for {set call 1} {$call < 3 && [route_violations $build/reports/10_routed.drc.rpt] > 0} {incr call} {
+    detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
+}
 
 # repair on the extracted layout, where the router's tool has its own step for it
 # It extracts once for both corners, with the slow corner's capacitance, so setup reads as at sign-off and

@@ -97,6 +97,9 @@ set tree_setup_margin 0.2
 set slew_margin 20
 set cap_margin 10
 set hold_margin 0.03
+# A delay cell is surplus where its path keeps this much hold slack at the fast corner: a delay cell gives
+# about 0.24 ns there, so removing one leaves 0.1 ns or more.
+set surplus_hold_floor 0.35
 # The SRAMs' address and data inputs need about 0.1 ns more hold margin, added to the clock's hold uncertainty.
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
