@@ -146,7 +146,7 @@ A horizontal solver band runs from the west edge to the east edge through the mi
      - 3,000 x 613
      - input register at the west end, hub at the centre, egress and FIFO towards the east end, two 256x32 along each edge of the west part with pins facing the middle
 
-Inside a partition, in its own coordinates, ``u_coef0`` and ``u_pilot`` sit side by side along the north edge with their pins facing south. ``u_coef1`` sits in MX at the west end of the south edge with its pins facing north. The partition's pins take the east part of the south edge. The lanes sit near the pins, and the interpolator and phase units between the two banks, so the 160-bit bus reaches the lanes without crossing an SRAM strip.
+Inside a partition, in its own coordinates, ``u_coef0`` and ``u_pilot`` sit side by side along the north edge with their pins facing south. ``u_coef1`` sits in MX at the west end of the south edge with its pins facing north. The partition's pins take the east part of the south edge, from 964 um on in its own coordinates (974 um in the die for the west partitions), clear of the band SRAMs, which end at 954 um. The lanes sit near the pins, and the interpolator and phase units between the two banks, so the 160-bit bus reaches the lanes without crossing an SRAM strip.
 
 Sizes
 ~~~~~
