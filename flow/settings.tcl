@@ -49,6 +49,7 @@ set pin_edge_clearance 10
 set pin_layers_horizontal Metal3
 set pin_layers_vertical {Metal2 Metal4}
 set pin_spacing_tracks 4
+set clock_pin_clearance 10
 
 # routing layers
 set beam_signal_layers Metal2-Metal5

@@ -54,6 +54,16 @@ foreach rule [$block getNonDefaultRules] {
 }
 
 # every trunk on a rule of double width and spacing, and every Metal4 and Metal5 segment of it at double width
+set taper_limit 3.78
+set tapers 0
+proc touches_pin {shape boxes} {
+    foreach box $boxes {
+        if {[$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin] && [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
 set without_rule 0
 set narrow_rule 0
 set narrow_nets 0
@@ -77,7 +87,11 @@ dict for {net -} $trunks {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} { error "trunk [$net getName] is not routed" }
-    # The router's patches at vias are no wires and are left out.
+    # The router's patches at vias are no wires and are left out. A narrow segment that lands on a pin of its
+    # own net and is no longer than a cell row is the router's taper into that pin, and is counted apart.
+    set pin_boxes {}
+    foreach iterm [$net getITerms] { lappend pin_boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend pin_boxes [$bterm getBBox] }
     set narrow 0
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
@@ -88,8 +102,14 @@ dict for {net -} $trunks {
         if {[$layer getName] ni $layers} continue
         incr segments
         if {min([$shape getDX], [$shape getDY]) >= 2 * [$layer getWidth]} continue
-        incr narrow
         set length [expr {max([$shape getDX], [$shape getDY]) / 1000.0}]
+        if {$length <= $taper_limit && [touches_pin $shape $pin_boxes]} {
+            incr tapers
+            continue
+        }
+        incr narrow
+        puts $out [format "narrow segment: %s %s (%.2f %.2f) (%.2f %.2f)" [$net getName] [$layer getName] \
+            [expr {[$shape xMin] / 1000.0}] [expr {[$shape yMin] / 1000.0}] [expr {[$shape xMax] / 1000.0}] [expr {[$shape yMax] / 1000.0}]]
         if {$length > $longest} { set longest $length; set longest_net [$net getName] }
     }
     if {$narrow} {
@@ -100,7 +120,7 @@ dict for {net -} $trunks {
 set verdict [expr {$without_rule + $narrow_rule + $narrow_nets == 0 ? "pass" : "FAIL"}]
 set line "$level trunks [dict size $trunks] of [dict size $visited] clock nets, $without_rule without the rule,\
 $narrow_rule rules not double, $narrow_nets nets with narrow segments of $segments on Metal4 and Metal5\
-(longest $longest um on $longest_net) $verdict"
+(longest $longest um on $longest_net), $tapers tapers into pins $verdict"
 puts $out $line
 close $out
 puts "clock_rule: $line"
