@@ -202,3 +202,8 @@ Scan
 ----
 
 Scan is full, with mux-D flops, and every chain stays in one clock domain and under 1,500 flops. A partition has eight chains, and the top has eight on ``clk_core`` and one on ``clk_link``, which gives 41 scan ports. The first synthesis counted about 11,000 core flops at the top, more than four chains can take, so the top's core chains were doubled from the plan's four. No chain ends on the first stage of a synchronizer: each first stage is stitched right before its own second stage. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes from one clock branch to another. Scan ports are declared in the RTL, with outputs tied low until the chains are stitched after global placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d08c681. Its last changes were taken from the layout runs: the solver's residual is shifted before it is rounded, which shortened the top's worst setup path from the walk counter into the multiplier operand, the partition registers its period writes at the port, which closed its input path into the period registers, and the CORDIC keeps its follower directions in one packed vector. Any later change of the RTL reopens the review of its unit and a whole sign-off run of both levels.
