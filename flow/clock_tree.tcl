@@ -37,6 +37,18 @@ foreach inst [$block getInsts] {
 set_cts_config -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
 clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
 
+# full leaves on 2x buffers
+# The builder drives some full leaves of 8 flops from 1x buffers, whose edge at the top reached 154 ps at
+# the typical corner against sign-off's 150 ps. A 1x leaf of 5 flops or fewer stays, at 106 ps or less.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_1" || ![string match clkbuf* [$inst getName]]} continue
+    if {[llength [[[$inst findITerm X] getNet] getITerms]] - 1 <= 5} continue
+    $inst swapMaster [$db findMaster sg13g2_buf_2]
+    incr upsized
+}
+puts "clock: $upsized full leaves moved from 1x to 2x buffers"
+
 # srams on the tree of their read registers
 # Each SRAM joins the lowest clock net above the leaves of all its read registers, so that the read path
 # shares its clock up to there and the SRAM's edge comes a little ahead of the registers'. A net that
