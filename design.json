@@ -71,7 +71,8 @@
       "+test=errors",
       "+test=overflow",
       "+test=stall_limit",
-      "+test=look_window"
+      "+test=look_window",
+      "+test=second_carrier"
     ]
   },
   "spec": "doc/plan.rst",

@@ -147,6 +147,10 @@ Runs
      - all 32 look delays written with ``COMMIT`` in frame 1, then in frame 2 one write to each of registers 0, 6, 10, 22 and 28 on its last included beat and to each of 1, 7, 13, 19, 25 and 31 on its first excluded beat, a quarter turn off at the carrier, and ``COMMIT`` again after the commit edge
      - the copy window to the clock, in the weights of solve 0 in frames 5 to 7, and the late writes taken by the next commit, in those of solve 1 in frame 7
      - L2
+   * - ``second_carrier``
+     - ``CARRIER_BIN`` of 122,800 written with the look directions of ``solver`` and ``REINIT`` in frame 0, 8 frames, framer random
+     - every beam word at bin frequencies of 122,800 to 123,055, which cross 0x1E000 at bin 80 and so give the upper radix-4 digits of the phase product values that bins near 68,000 never give
+     -
 
 In ``look_window`` the start of frame 2 is at cycle 1064 and its commit edge at 1067. Because the bins hold every even cycle from a start of frame, an even register can be written only on its last included beat (cycle 1064 + 8b + e + 3) and an odd one only on its first excluded beat (1064 + 8b + e + 4), so the run tests each register on one side of the window. Every beam has registers on both sides. A window one clock longer or shorter changes 31 of bins 0 to 31 in every beam of frames 5 to 7, and a late write that does not mark the next commit changes 46 of bins 1 to 47 in every beam of frame 7.
 
@@ -303,8 +307,15 @@ Every run was built and run with ``make -f tb/bench.mk bench`` (Verilator 5.046,
      - 7
      -
      - 0.1
+   * - ``second_carrier``
+     - 1,536
+     - 0
+     -
+     - 0.2
 
 The ``look_window`` run was added later and passed with every other run in Verilator, and alone in the four-state simulator, on the RTL of commit 15cda91. It was seen to fail on three bad inputs: with expected files from the model with a copy window one clock longer and one clock shorter (``beam beat 768 differs from the model``, bin 0 of frame 5), with expected files from a model in which writes taken from the commit edge on do not mark the next commit (``beam beat 1281 differs from the model``, bin 1 of frame 7), and with the write of register 22 moved from its last included beat to cycle 1091, two clocks later because cycle 1090 holds a bin (``beam beat 768 differs from the model``, in beam 2 alone).
+
+The ``second_carrier`` run was added later still and passed with every other run in Verilator, and alone in the four-state simulator, on the RTL of commit d08c681.
 
 The whole set takes about 3 s in Verilator and 8 s in the four-state simulator. Two runs failed on earlier commits and led to sentences in the interface specification. In ``config``, ``SOLVE_COUNT`` read during the frame in which ``REINIT`` takes effect gave the count of the old solves, and the specification now clears it at the commit edge. In ``errors``, the design sent no frame after the long frame 10 where the model sent one, and the specification now states that a partition ignores a start of frame that arrives fewer than 30 clocks after an alignment fault.
 
@@ -316,7 +327,7 @@ On commit a37505c the mutant check passes at both levels. At the top it leaves t
    :header-rows: 1
 
    * - survivor
-     - why no run catches it
+     - why it survived
    * - bit 10 of the interpolator's gain limit
      - no case drives a scaled gain up to the limit, which needs a weight of magnitude above 1.2
    * - read enable of a coefficient memory held high during writes
@@ -327,6 +338,10 @@ On commit a37505c the mutant check passes at both levels. At the top it leaves t
      - a period only matters where the unwrap adds a period, and no case has a delay step near half a period, so the run that changes the carrier by a commit alone (added for this mutant) does not catch it either
    * - a valid bit of the CORDIC pipeline held high, and a compare of the reciprocal schedule held true
      - each adds an issue slot whose result no later step reads in these cases
+   * - in the partition's phase product, the sign of digit 6 with ``magnitude != 2'd0`` inverted (lane 1), and pattern 111 of digit 4 taken as magnitude 1 (lane 3)
+     - every case used carriers of 68,000 to 68,150, whose bins never set frequency bit 13 nor bits 9 to 7 together, so neither digit took a value that the mutant changes. ``second_carrier`` now catches both.
+
+Sign-off's mutant check of the partition passed on the RTL of commit d08c681 but left the two survivors of the last row, both in beam 0. Each changes one of the nine radix-4 digits of the product of frequency and delay in ``nsb_phase``, and only for certain values of that digit. The runs then gave bins from 68,000 to 68,405 alone, where bit 13 of the frequency is always 0 and bits 9 to 7 are never all 1. Both mutants, applied by hand to a copy of the RTL in that digit of that lane of beam 0, passed all twelve runs in Verilator. The carrier of ``second_carrier`` sets bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on. The run fails each mutant in frame 3, its first frame at the new carrier (``beam beat 336 differs from the model`` for the sign, ``beam beat 256`` for pattern 111). The look delays are still 0 there and beam 0 is off by one or two LSB, because an inverted row of zeros still adds -1 to the phase. From frame 5 on, with the new look delays, the first beam 0 sample that differs is off by 35 LSB for the sign and by 2 LSB for pattern 111.
 
 Before a37505c the top's mutant check could not start: with no mutant on, the workload run failed on the RTL as the check elaborates it, because an indexed write of one beam's slice of the partition write register kept only beam 0. The solver now writes each beam's slice through a constant select, and its unit bench passes on that elaboration.
 

@@ -14,7 +14,7 @@ KIT_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 BENCH_RTL ?= -f rtl/files.f
 BENCH_RTL_DEPS ?= rtl/files.f $(wildcard rtl/*.sv)
 BENCH_TB := tb/nsb_tb_monitor.sv tb/nsb_tb.sv
-BENCH_RUNS := workload null solver core_reset link_reset init_random config reads errors overflow stall_limit look_window
+BENCH_RUNS := workload null solver core_reset link_reset init_random config reads errors overflow stall_limit look_window second_carrier
 BENCH_PLUSARGS_init_random := +verilator+rand+reset+2
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vnsb_tb
@@ -46,8 +46,8 @@ bench: $(BENCH_BINARY)
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -1); \
 	  if [ $$status -ne 0 ] || grep -q -i -E 'assertion failed|^%Error|^ERROR' $(BENCH_BUILD)/logs/$$run.log; then verdict="$$verdict (exit $$status, see its log)"; fi; \
-	  printf "%-12s %6.1f s  %s\n" $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
-	  grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | sed 's/^/             /'; \
+	  printf "%-14s %6.1f s  %s\n" $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep -h '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | sed 's/^/               /'; \
 	  test "$$verdict" = "BENCH PASS" || failed=1; \
 	done; \
 	exit $$failed
@@ -68,7 +68,7 @@ bench-sim: $(BENCH_BUILD)/sim.f
 	  status=$$?; \
 	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/sim_logs/$$run.log | tail -1); \
 	  if [ $$status -ne 0 ] || grep -q -i -E 'assertion failed|^%Error|^ERROR' $(BENCH_BUILD)/sim_logs/$$run.log; then verdict="$$verdict (exit $$status, see its log)"; fi; \
-	  printf "%-12s %s\n" $$run "$$verdict"; \
+	  printf "%-14s %s\n" $$run "$$verdict"; \
 	  test "$$verdict" = "BENCH PASS" || failed=1; \
 	done; \
 	exit $$failed

@@ -516,6 +516,24 @@ def look_window():
     return case
 
 
+SECOND_CARRIER = 122800
+
+
+def second_carrier():
+    # the frame crosses 0x1E000 at bin 80, so the phase product's upper digits take values that 68000 never gives
+    case = Case("second_carrier", 22, 9 * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, 8)
+    first = 40
+    sc = scene(22, SECOND_CARRIER)
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, 8, sc)
+    cycle = case.writes(first + 3, [(CARRIER_BIN, SECOND_CARRIER)] + look_writes(BEAMS_B, SECOND_CARRIER))
+    case.write(cycle, CONTROL, REINIT)
+    tail(case, end)
+    return case
+
+
 def main():
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
     makers = {m.__name__: m for m in RUNS}
@@ -525,7 +543,7 @@ def main():
 
 
 RUNS = [workload, solver, core_reset, link_reset, init_random, config, reads, errors, overflow, stall_limit,
-        look_window]
+        look_window, second_carrier]
 
 if __name__ == "__main__":
     main()
