@@ -64,7 +64,7 @@ The routing layers of each level (signals on Metal1 to Metal5 in the partition a
 Results
 -------
 
-Run on the routed layouts of both levels at commit 92c030a (``nsb_beam`` final database written at 03:21, ``nsb_top`` at 03:19 on 2026-12-22), while the layout was still being improved. ``make layout-checks`` took 40 s: 23 s for the two flat timing sessions, 6 s for the clock tree and 7 s for the clock transition, and about 1 s for each of the others.
+Run on the routed layouts of commit 2327972 (both levels rebuilt from a clean build folder on 2026-12-22), with the IR drop taken from the third whole sign-off runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -73,49 +73,46 @@ Run on the routed layouts of both levels at commit 92c030a (``nsb_beam`` final d
      - figure
      - result
    * - flat setup, func, slow
-     - ``clk_core`` WNS -0.949 ns, TNS -9.898 ns (``u_beam3`` to ``scan_out[30]``), ``clk_link`` 0.702 ns
-     - fail
-   * - flat hold, func
-     - ``clk_core`` 0.259 ns slow, 0.049 ns fast, ``clk_link`` 0.374 ns slow, 0.122 ns fast
+     - ``clk_core`` 0.184 ns, ``clk_link`` 0.577 ns
      - pass
-   * - flat setup, shift, slow
-     - ``clk_core`` WNS -11.629 ns, TNS -282.746 ns (``rst_link_n`` to a ``clk_core`` recovery check under the 6.666 ns crossing bound), ``clk_link`` 4.398 ns
-     - fail
-   * - flat hold, shift
-     - ``clk_core`` 0.049 ns fast, ``clk_link`` 0.074 ns fast
+   * - flat hold, func, fast
+     - ``clk_core`` 0.063 ns, ``clk_link`` 0.142 ns
+     - pass
+   * - flat setup and hold, shift
+     - setup 18.027 ns slow, hold 0.063 ns fast on ``clk_core``
      - pass
    * - clock tree, ``clk_core``
-     - 27,493 registers, insertion 2.526 ns, skew 0.468 ns
+     - 27,597 registers, insertion 2.971 ns, skew 0.608 ns
      - pass
    * - clock tree, ``clk_link``
-     - 154 registers, insertion 0.666 ns, skew 0.020 ns
+     - 154 registers, insertion 0.655 ns, skew 0.034 ns
      - pass
    * - hold buffers
-     - 0.94% in the partition, 0.69% at the top
+     - 0.78% in the partition, 0.58% at the top
      - pass
    * - clock transition
-     - worst 0.239 ns on ``clk_core``, 0.210 ns on ``clk_link``
+     - worst 0.313 ns on ``clk_core``, 0.101 ns on ``clk_link``
      - pass
    * - clock trunks, partition
-     - 204 trunks, all on the rule, 22 with narrow tapers at pins (longest 2.72 um)
+     - 168 trunks, all on the rule, 4 nets with narrow segments (longest 2.51 um), 31 tapers into pins
      - fail
    * - clock trunks, top
-     - 367 trunks, 2 without the rule (the nets into the partitions' clock pins), 79 with narrow segments (longest 321 um)
+     - 327 trunks, all on the rule, 6 nets with narrow segments (longest 0.41 um), 102 tapers into pins
      - fail
    * - utilization
-     - 67.3% in the partition
+     - 68.2% in the partition
      - pass
    * - channels
      - 39.84 um between ``u_beam0`` and ``u_beam1`` and between ``u_beam2`` and ``u_beam3``, no cells
      - pass
    * - IR drop
-     - no sign-off run of either level has run its ir check
-     - fail
+     - 0.100% in the partition, 0.193% at the top, 0.292% added
+     - pass
 
 Failing on a bad input
 ----------------------
 
-Each check was seen to fail once. The flat timing, the clock trunks and the IR drop fail on the layouts above. The others fail on a test case in ``tests/cases/layout_checks``, whose Tcl file the check sources after it has read the design (``CASE``).
+Each check was seen to fail once. The flat timing and the IR drop failed on earlier layouts of this round, the clock trunks fail on the layouts above, and an earlier partition layout with a 40.52 um narrowed wire into its clock pin failed the trunk check too. The others fail on a test case in ``tests/cases/layout_checks``, whose Tcl file the check sources after it has read the design (``CASE``).
 
 .. list-table::
    :header-rows: 1

@@ -256,3 +256,33 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.10
      - :doc:`2026-12-22-second-signoff`
+   * - third whole sign-off, layout of fe9d503
+     - ``nsb_beam``
+     - sign-off (28 passed, SIGNOFF PASS)
+     - +0.074
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 0.773
+     - :doc:`2026-12-22-third-signoff`
+   * - third whole sign-off, layout of fe9d503
+     - ``nsb_top``
+     - sign-off (29 passed, 1 failed: clocks)
+     - +0.141
+     - 0
+     - +0.100
+     - 3 before detailed route
+     - 0
+     - 1.10
+     - :doc:`2026-12-22-third-signoff`
+   * - third whole sign-off, layout of 2327972
+     - ``nsb_top``
+     - sign-off (27 passed, 3 failed: drc, lvs, levels)
+     - +0.041
+     - 0
+     - +0.099
+     - 3 before detailed route
+     - 0
+     - 1.11
+     - :doc:`2026-12-22-third-signoff`
