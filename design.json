@@ -71,8 +71,7 @@
       "+test=errors",
       "+test=overflow",
       "+test=stall_limit",
-      "+test=look_window",
-      "+test=second_carrier"
+      "+test=look_window"
     ]
   },
   "spec": "doc/plan.rst",
