@@ -341,7 +341,7 @@ On commit a37505c the mutant check passes at both levels. At the top it leaves t
    * - in the partition's phase product, the sign of digit 6 with ``magnitude != 2'd0`` inverted (lane 1), and pattern 111 of digit 4 taken as magnitude 1 (lane 3)
      - every case used carriers of 68,000 to 68,150, whose bins never set frequency bit 13 nor bits 9 to 7 together, so neither digit took a value that the mutant changes. ``second_carrier`` now catches both.
 
-Sign-off's mutant check of the partition passed on the RTL of commit d08c681 but left the two survivors of the last row, both in beam 0. Each changes one of the nine radix-4 digits of the product of frequency and delay in ``nsb_phase``, and only for certain values of that digit. The runs then gave bins from 68,000 to 68,405 alone, where bit 13 of the frequency is always 0 and bits 9 to 7 are never all 1. Both mutants, applied by hand to a copy of the RTL in that digit of that lane of beam 0, passed all twelve runs in Verilator. The carrier of ``second_carrier`` sets bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on. The run fails each mutant in frame 3, its first frame at the new carrier (``beam beat 336 differs from the model`` for the sign, ``beam beat 256`` for pattern 111). The look delays are still 0 there and beam 0 is off by one or two LSB, because an inverted row of zeros still adds -1 to the phase. From frame 5 on, with the new look delays, the first beam 0 sample that differs is off by 35 LSB for the sign and by 2 LSB for pattern 111. On commit f005ada, which adds the run, the partition's mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic, these two in ``second_carrier``.
+Sign-off's mutant check of the partition passed on the RTL of commit d08c681 but left the two survivors of the last row, both in beam 0. Each changes one of the nine radix-4 digits of the product of frequency and delay in ``nsb_phase``, and only for certain values of that digit. The runs then gave bins from 68,000 to 68,405 alone, where bit 13 of the frequency is always 0 and bits 9 to 7 are never all 1. Both mutants, applied by hand to a copy of the RTL in that digit of that lane of beam 0, passed all twelve runs in Verilator. The carrier of ``second_carrier`` sets bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on. The run fails each mutant in frame 3, its first frame at the new carrier (``beam beat 336 differs from the model`` for the sign, ``beam beat 256`` for pattern 111). The look delays are still 0 there and beam 0 is off by one or two LSB, because an inverted row of zeros still adds -1 to the phase. From frame 5 on, with the new look delays, the first beam 0 sample that differs is off by 35 LSB for the sign and by 2 LSB for pattern 111. On commit f005ada, which adds the run, the partition's mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic, these two in ``second_carrier``. Sign-off's bench list takes at most 12 runs, so from commit b849093 on ``second_carrier`` runs only in the project's own bench (``make -f tb/bench.mk bench``), and sign-off's mutant check leaves these two survivors again until the run is folded into one of the twelve.
 
 Before a37505c the top's mutant check could not start: with no mutant on, the workload run failed on the RTL as the check elaborates it, because an indexed write of one beam's slice of the partition write register kept only beam 0. The solver now writes each beam's slice through a constant select, and its unit bench passes on that elaboration.
 
