@@ -16,9 +16,9 @@ The RTL is frozen at commit d08c681. Both levels are routed at full size to GDS,
 | solve time, clocks per pilot | 1,024 | 988 | whole sign-off runs, bench `solver` |
 | null shortfall against the exact per-bin solution | 3 dB | -13.1 dB (bench, bins 0 to 255), -3.8 dB worst of three scenarios (model) | whole sign-off runs, bench `null`, and `make model` |
 | latency, input register to FIFO write | 13 clocks | 11 clocks | assertion `latency_held` in every bench run |
-| setup slack, `clk_core`, partition, routed | 0 | +0.074 ns | third whole sign-off run, layout of 2327972 |
+| setup slack, `clk_core`, partition, routed | 0 | +0.074 ns | third whole sign-off run, layout of fe9d503 (the same DEF at 2327972) |
 | setup slack, top, routed | 0 | +0.041 ns `clk_core` | third whole sign-off run, layout of 2327972 |
-| hold slack | 0 | +0.073 ns partition, +0.099 ns top | third whole sign-off runs, layout of 2327972 |
+| hold slack | 0 | +0.073 ns partition, +0.099 ns top | third whole sign-off runs, partition on fe9d503 (the same DEF at 2327972), top on 2327972 |
 | clock transition at register pins, typical | 150 ps (sign-off) | 106 ps partition, at most 150 ps (clocks passes) top | third whole sign-off runs, layout of 2327972 |
 | skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.608 ns, 2.971 ns (`clk_core`, 27,597 registers) | `make layout-checks`, layout of 2327972 |
 | clock transition, flat, slow corner | 0.4 ns | 0.313 ns | `make layout-checks`, layout of 2327972 |
