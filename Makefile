@@ -73,12 +73,18 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/10_routed.odb $(call key,$(BUILD)/$(1)/fi
 	$$(call extract,$(1),flow/extract.tcl,$(BUILD)/$(1)/extract.log) || { rm -f $$@; exit 1; }
 	$$(call layout,$(1),flow/final_timing.tcl,$(BUILD)/$(1)/final_timing.log) || { rm -f $$@; exit 1; }
 
+# The GDS is written again only when the content of its DEF, its script or the partition's GDS changed, and
+# the writer leaves no timestamps, so that an unchanged layout keeps the very file that sign-off judged.
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(4)
+	cat $(BUILD)/$(1)/final.def flow/gds.py $(4) | sha1sum > $(BUILD)/$(1)/gds.key.new
+	if [ -f $$@ ] && cmp -s $(BUILD)/$(1)/gds.key.new $(BUILD)/$(1)/gds.key; then \
+		echo "$$@: inputs unchanged, kept"; rm $(BUILD)/$(1)/gds.key.new; touch $$@; exit 0; fi; \
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/final.def --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 		$(foreach sram,$(SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(sram).lef) $(5) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),--gds $(KIT)/sg13g2_sram/gds/$(sram).gds) $(6) \
-		--output $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { cat $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+		--output $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { cat $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }; \
+	mv $(BUILD)/$(1)/gds.key.new $(BUILD)/$(1)/gds.key
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
 	STAGE=final $$(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.final.log)

@@ -45,7 +45,12 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.output)
+    # Without timestamps the same DEF and cell layouts give the same bytes, so that a rebuild of an unchanged
+    # layout keeps the GDS that a sign-off run has judged.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"gds: {args.output}, top cell {top.name}, {layout.cells()} cells")
 
 
