@@ -87,3 +87,8 @@ max = 1024
 [[goal]]
 figure = "bench_null_shortfall_db"
 max = 3.0
+
+# The outline, SRAMs included, stays under 7 mm2 (the specification's outline and utilization).
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
