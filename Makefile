@@ -158,13 +158,16 @@ $(eval $(call handoff_rules,$(TOP)))
 ci:
 	scripts/ci.sh
 
-# every level from the sources to GDS, the whole sign-off of each, partition first, and the project's own checks;
-# each part runs to its end, and the target fails if any failed
+# every level from the sources to GDS, the whole sign-off of each and the project's own checks; each part runs
+# to its end, and the target fails if any failed
+# The partition's run comes first and judges the very GDS, LEF and Liberty that the top's run then reads, so
+# that the top can take the partition as signed off.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
 signoff: route views
 	@failed=0; \
-	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) checks layout-checks || failed=1; \
 	exit $$failed
 
