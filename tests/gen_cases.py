@@ -15,6 +15,7 @@ import sys
 FRAME = 512
 BINS = 256
 CARRIER = 68000
+SECOND_CARRIER = 122800
 
 CONTROL = 0x0000
 STATUS = 0x0001
@@ -299,7 +300,7 @@ def init_random():
 
 
 def config():
-    case = Case("config", 6, 38 * FRAME + 200)
+    case = Case("config", 6, 42 * FRAME + 200)
     case.setting("tready", "random")
     case.reset(0, 8)
     first = 40
@@ -356,6 +357,15 @@ def config():
     end = case.frames(end, 8, scene(27, carrier))
     sofs = case.frame_starts[1:]
     case.reads(sofs[31] + 51, [CARRIER_BIN, CONTROL])
+
+    # far carrier with reinitialization: its bins cross 0x1E000 at bin 80, so the phase product sees frequency
+    # bit 13 and bits 9 to 7 together, which no carrier near 68000 gives; frames 39 and 40 go unchecked
+    cycle = case.writes(sofs[37] + 11, [(CARRIER_BIN, SECOND_CARRIER)] + look_writes(BEAMS_B, SECOND_CARRIER))
+    case.write(cycle, CONTROL, REINIT)
+    case.setting("nodata", 39, 40)
+    end = case.frames(end, 4, scene(28, SECOND_CARRIER))
+    sofs = case.frame_starts[1:]
+    case.reads(sofs[39] + 51, [CARRIER_BIN, CONTROL])
     tail(case, end)
     return case
 
@@ -514,9 +524,6 @@ def look_window():
     case.reads(sofs[4] + 121, [CONTROL, SOLVE_COUNT, STATUS])
     tail(case, end)
     return case
-
-
-SECOND_CARRIER = 122800
 
 
 def second_carrier():
