@@ -18,10 +18,13 @@ set sdc constraints/$level.func.sdc
 set threads 4
 
 # floorplan
-# Sizes in um. The partition keeps the plan's width, so that two of them and the channel span the top, and
-# its height follows from its cell count. Its size and every offset at the top are whole multiples of 0.48 um
-# across and 0.42 um up, so that its pins stay on the top's tracks in every orientation.
-set beam_width 1470.24
+# Sizes in um. The partition's width sets the die's, two of them and the channel across, and was chosen so
+# that the die comes to about 1.5:1 once the partition's and the band's heights follow from their cell counts.
+# Its size and every offset at the top are whole multiples of 0.48 um across and 0.42 um up, so that its pins
+# stay on the top's tracks in every orientation.
+set beam_width 1650.24
+set die_aspect_low 1.4
+set die_aspect_high 1.6
 set beam_core_margin_x 5.28
 set beam_core_margin_y 7.56
 set row_height 3.78
@@ -30,7 +33,7 @@ set beam_utilization 0.66
 # band's height follows from the top's own cell count. The channel is the widest multiple of 0.48 um within
 # the specification's 40 um.
 set channel 39.84
-set band_utilization 0.67
+set band_utilization 0.80
 set edge_gap 10.08
 set top_core_margin 5.04
 # Placed area over the scan netlist's, from the last runs (1.057 in the partition, 1.074 at the top).
@@ -76,7 +79,7 @@ set chain_limit 1500
 # Densities just over the rows' utilization spread the cells evenly, which took the top's global-route
 # overflow from 824 to 3 tracks.
 set beam_density 0.66
-set top_density 0.68
+set top_density 0.80
 
 # clock tree
 # The kit's fanout limit of 8 binds the clock nets, and the leaves take no more. A buffer distance of 160 to 200

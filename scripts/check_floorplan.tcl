@@ -73,6 +73,15 @@ foreach {inst orientation side} $expected {
         "[$inst getOrient] in the $placed half, plan $orientation in the $side half"
 }
 
+# outline
+if {$level eq "nsb_top"} {
+    set die_width [expr {$die_right - $die_left}]
+    set die_height [expr {$die_top - $die_bottom}]
+    set ratio [expr {$die_width / $die_height}]
+    check outline/aspect [expr {$ratio >= $die_aspect_low && $ratio <= $die_aspect_high}] \
+        [format "%.2f x %.2f um, %.2f:1, plan %.1f to %.1f" $die_width $die_height $ratio $die_aspect_low $die_aspect_high]
+}
+
 # keep-outs: no row and no cell within the halo of a macro
 set rows [lmap row [$block getRows] { box_um [$row getBBox] }]
 foreach inst $macros {
