@@ -173,3 +173,4 @@ signoff: route views
 
 include scripts/checks/checks.mk
 include scripts/layout_checks/checks.mk
+include flow/pictures.mk
