@@ -51,10 +51,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL ties scan_out low"
 
-[[retimed]]
-registers = ["u_solver.u_cordic.*"]
-reason = "no retiming: the RTL check's proof finds the next states of the CORDIC's registers with an asynchronous reset (valid, turn, bypass and direction bits), and of what they feed, different from the RTL as it reads it, while the equivalence tool proves the same netlist equal to the RTL and the check's random runs find no difference; the cause of the proof's difference is not found, so these registers rest on the random runs"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -89,3 +85,60 @@ reason = "the core reset, sampled by a two-stage synchronizer whose output stops
 # as a release of over 10,000 cells does; the partition runs both.
 [decks]
 extra_rules = false
+
+[power]
+# written by scripts/risks/supply_sources.py from build/nsb_top/final.def (die 3000.48 x 2609.46 um): flip-chip bumps at 200 um
+sources.VDD = [
+    ["TopMetal2", 100.240, 139.860], ["TopMetal2", 500.240, 139.860], ["TopMetal2", 900.240, 139.860], ["TopMetal2", 1300.240, 139.860],
+    ["TopMetal2", 1700.240, 139.860], ["TopMetal2", 2100.240, 139.860], ["TopMetal2", 2500.240, 139.860], ["TopMetal2", 2900.240, 139.860],
+    ["TopMetal2", 300.240, 291.060], ["TopMetal2", 700.240, 291.060], ["TopMetal2", 1100.240, 291.060], ["TopMetal2", 1500.240, 291.060],
+    ["TopMetal2", 1900.240, 291.060], ["TopMetal2", 2300.240, 291.060], ["TopMetal2", 2700.240, 291.060], ["TopMetal2", 100.240, 517.860],
+    ["TopMetal2", 500.240, 517.860], ["TopMetal2", 900.240, 517.860], ["TopMetal2", 1300.240, 517.860], ["TopMetal2", 1700.240, 517.860],
+    ["TopMetal2", 2100.240, 517.860], ["TopMetal2", 2500.240, 517.860], ["TopMetal2", 2900.240, 517.860], ["TopMetal2", 300.240, 669.060],
+    ["TopMetal2", 700.240, 669.060], ["TopMetal2", 1100.240, 669.060], ["TopMetal2", 1500.240, 669.060], ["TopMetal2", 1900.240, 669.060],
+    ["TopMetal2", 2300.240, 669.060], ["TopMetal2", 2700.240, 669.060], ["TopMetal2", 100.240, 895.860], ["TopMetal2", 500.240, 895.860],
+    ["TopMetal2", 900.240, 895.860], ["TopMetal2", 1300.240, 895.860], ["TopMetal2", 1700.240, 895.860], ["TopMetal2", 2100.240, 895.860],
+    ["TopMetal2", 2500.240, 895.860], ["TopMetal2", 2900.240, 895.860], ["TopMetal2", 300.240, 1122.660], ["TopMetal2", 700.240, 1122.660],
+    ["TopMetal2", 1100.240, 1122.660], ["TopMetal2", 1500.240, 1122.660], ["TopMetal2", 1900.240, 1122.660], ["TopMetal2", 2300.240, 1122.660],
+    ["TopMetal2", 2700.240, 1122.660], ["TopMetal2", 100.240, 1273.860], ["TopMetal2", 500.240, 1273.860], ["TopMetal2", 900.240, 1273.860],
+    ["TopMetal2", 1300.240, 1273.860], ["TopMetal2", 1700.240, 1273.860], ["TopMetal2", 2100.240, 1273.860], ["TopMetal2", 2500.240, 1273.860],
+    ["TopMetal2", 2900.240, 1273.860], ["TopMetal2", 300.240, 1500.660], ["TopMetal2", 700.240, 1500.660], ["TopMetal2", 1100.240, 1500.660],
+    ["TopMetal2", 1500.240, 1500.660], ["TopMetal2", 1900.240, 1500.660], ["TopMetal2", 2300.240, 1500.660], ["TopMetal2", 2700.240, 1500.660],
+    ["TopMetal2", 100.240, 1727.460], ["TopMetal2", 500.240, 1727.460], ["TopMetal2", 900.240, 1727.460], ["TopMetal2", 1300.240, 1727.460],
+    ["TopMetal2", 1700.240, 1727.460], ["TopMetal2", 2100.240, 1727.460], ["TopMetal2", 2500.240, 1727.460], ["TopMetal2", 2900.240, 1727.460],
+    ["TopMetal2", 300.240, 1878.660], ["TopMetal2", 700.240, 1878.660], ["TopMetal2", 1100.240, 1878.660], ["TopMetal2", 1500.240, 1878.660],
+    ["TopMetal2", 1900.240, 1878.660], ["TopMetal2", 2300.240, 1878.660], ["TopMetal2", 2700.240, 1878.660], ["TopMetal2", 100.240, 2105.460],
+    ["TopMetal2", 500.240, 2105.460], ["TopMetal2", 900.240, 2105.460], ["TopMetal2", 1300.240, 2105.460], ["TopMetal2", 1700.240, 2105.460],
+    ["TopMetal2", 2100.240, 2105.460], ["TopMetal2", 2500.240, 2105.460], ["TopMetal2", 2900.240, 2105.460], ["TopMetal2", 300.240, 2332.260],
+    ["TopMetal2", 700.240, 2332.260], ["TopMetal2", 1100.240, 2332.260], ["TopMetal2", 1500.240, 2332.260], ["TopMetal2", 1900.240, 2332.260],
+    ["TopMetal2", 2300.240, 2332.260], ["TopMetal2", 2700.240, 2332.260], ["TopMetal2", 100.240, 2483.460], ["TopMetal2", 500.240, 2483.460],
+    ["TopMetal2", 900.240, 2483.460], ["TopMetal2", 1300.240, 2483.460], ["TopMetal2", 1700.240, 2483.460], ["TopMetal2", 2100.240, 2483.460],
+    ["TopMetal2", 2500.240, 2483.460], ["TopMetal2", 2900.240, 2483.460],
+]
+sources.VSS = [
+    ["TopMetal2", 300.240, 102.060], ["TopMetal2", 700.240, 102.060], ["TopMetal2", 1100.240, 102.060], ["TopMetal2", 1500.240, 102.060],
+    ["TopMetal2", 1900.240, 102.060], ["TopMetal2", 2300.240, 102.060], ["TopMetal2", 2700.240, 102.060], ["TopMetal2", 100.240, 328.860],
+    ["TopMetal2", 500.240, 328.860], ["TopMetal2", 900.240, 328.860], ["TopMetal2", 1300.240, 328.860], ["TopMetal2", 1700.240, 328.860],
+    ["TopMetal2", 2100.240, 328.860], ["TopMetal2", 2500.240, 328.860], ["TopMetal2", 2900.240, 328.860], ["TopMetal2", 300.240, 480.060],
+    ["TopMetal2", 700.240, 480.060], ["TopMetal2", 1100.240, 480.060], ["TopMetal2", 1500.240, 480.060], ["TopMetal2", 1900.240, 480.060],
+    ["TopMetal2", 2300.240, 480.060], ["TopMetal2", 2700.240, 480.060], ["TopMetal2", 100.240, 706.860], ["TopMetal2", 500.240, 706.860],
+    ["TopMetal2", 900.240, 706.860], ["TopMetal2", 1300.240, 706.860], ["TopMetal2", 1700.240, 706.860], ["TopMetal2", 2100.240, 706.860],
+    ["TopMetal2", 2500.240, 706.860], ["TopMetal2", 2900.240, 706.860], ["TopMetal2", 300.240, 933.660], ["TopMetal2", 700.240, 933.660],
+    ["TopMetal2", 1100.240, 933.660], ["TopMetal2", 1500.240, 933.660], ["TopMetal2", 1900.240, 933.660], ["TopMetal2", 2300.240, 933.660],
+    ["TopMetal2", 2700.240, 933.660], ["TopMetal2", 100.240, 1084.860], ["TopMetal2", 500.240, 1084.860], ["TopMetal2", 900.240, 1084.860],
+    ["TopMetal2", 1300.240, 1084.860], ["TopMetal2", 1700.240, 1084.860], ["TopMetal2", 2100.240, 1084.860], ["TopMetal2", 2500.240, 1084.860],
+    ["TopMetal2", 2900.240, 1084.860], ["TopMetal2", 300.240, 1311.660], ["TopMetal2", 700.240, 1311.660], ["TopMetal2", 1100.240, 1311.660],
+    ["TopMetal2", 1500.240, 1311.660], ["TopMetal2", 1900.240, 1311.660], ["TopMetal2", 2300.240, 1311.660], ["TopMetal2", 2700.240, 1311.660],
+    ["TopMetal2", 100.240, 1538.460], ["TopMetal2", 500.240, 1538.460], ["TopMetal2", 900.240, 1538.460], ["TopMetal2", 1300.240, 1538.460],
+    ["TopMetal2", 1700.240, 1538.460], ["TopMetal2", 2100.240, 1538.460], ["TopMetal2", 2500.240, 1538.460], ["TopMetal2", 2900.240, 1538.460],
+    ["TopMetal2", 300.240, 1689.660], ["TopMetal2", 700.240, 1689.660], ["TopMetal2", 1100.240, 1689.660], ["TopMetal2", 1500.240, 1689.660],
+    ["TopMetal2", 1900.240, 1689.660], ["TopMetal2", 2300.240, 1689.660], ["TopMetal2", 2700.240, 1689.660], ["TopMetal2", 100.240, 1916.460],
+    ["TopMetal2", 500.240, 1916.460], ["TopMetal2", 900.240, 1916.460], ["TopMetal2", 1300.240, 1916.460], ["TopMetal2", 1700.240, 1916.460],
+    ["TopMetal2", 2100.240, 1916.460], ["TopMetal2", 2500.240, 1916.460], ["TopMetal2", 2900.240, 1916.460], ["TopMetal2", 300.240, 2067.660],
+    ["TopMetal2", 700.240, 2067.660], ["TopMetal2", 1100.240, 2067.660], ["TopMetal2", 1500.240, 2067.660], ["TopMetal2", 1900.240, 2067.660],
+    ["TopMetal2", 2300.240, 2067.660], ["TopMetal2", 2700.240, 2067.660], ["TopMetal2", 100.240, 2294.460], ["TopMetal2", 500.240, 2294.460],
+    ["TopMetal2", 900.240, 2294.460], ["TopMetal2", 1300.240, 2294.460], ["TopMetal2", 1700.240, 2294.460], ["TopMetal2", 2100.240, 2294.460],
+    ["TopMetal2", 2500.240, 2294.460], ["TopMetal2", 2900.240, 2294.460], ["TopMetal2", 300.240, 2521.260], ["TopMetal2", 700.240, 2521.260],
+    ["TopMetal2", 1100.240, 2521.260], ["TopMetal2", 1500.240, 2521.260], ["TopMetal2", 1900.240, 2521.260], ["TopMetal2", 2300.240, 2521.260],
+    ["TopMetal2", 2700.240, 2521.260],
+]
