@@ -300,7 +300,7 @@ def init_random():
 
 
 def config():
-    case = Case("config", 6, 42 * FRAME + 200)
+    case = Case("config", 6, 38 * FRAME + 200)
     case.setting("tready", "random")
     case.reset(0, 8)
     first = 40
@@ -349,23 +349,21 @@ def config():
     case.reads(sofs[22] + 51, [CARRIER_BIN, CONTROL, SOLVE_COUNT])
     case.reads(sofs[27] + 51, [STATUS, SOLVE_COUNT, CARRIER_BIN])
 
-    # new carrier by a commit alone: the solve at frame 30 rewrites the periods, frames 31 and 32 go unchecked
-    carrier = CARRIER + 150
-    case.write(sofs[29] + 11, CARRIER_BIN, carrier)
-    case.write(sofs[29] + 13, CONTROL, COMMIT)
+    # far carrier by a commit alone: the solve at frame 30 rewrites the periods, frames 31 and 32 go unchecked
+    carrier = SECOND_CARRIER
     case.setting("nodata", 31, 32)
     end = case.frames(end, 8, scene(27, carrier))
     sofs = case.frame_starts[1:]
-    case.reads(sofs[31] + 51, [CARRIER_BIN, CONTROL])
 
-    # far carrier with reinitialization: its bins cross 0x1E000 at bin 80, so the phase product sees frequency
-    # bit 13 and bits 9 to 7 together, which no carrier near 68000 gives; frames 39 and 40 go unchecked
-    cycle = case.writes(sofs[37] + 11, [(CARRIER_BIN, SECOND_CARRIER)] + look_writes(BEAMS_B, SECOND_CARRIER))
-    case.write(cycle, CONTROL, REINIT)
-    case.setting("nodata", 39, 40)
-    end = case.frames(end, 4, scene(28, SECOND_CARRIER))
-    sofs = case.frame_starts[1:]
-    case.reads(sofs[39] + 51, [CARRIER_BIN, CONTROL])
+    # Its bins cross 0x1E000 at bin 80, so the phase product sees frequency bit 13 and bits 9 to 7, which no
+    # carrier near 68000 gives. Every look delay moves by 0.7 turn at the new carrier, more than half a new
+    # period and less than half an old one, so the unwrap moves the pilot solved at frame 30 by a period only
+    # when the new periods have been written.
+    offset = int(round(0.7 * 2**32 / carrier))
+    looks = [(address, (value + offset) & 0xFFFFFFFF) for address, value in look_writes(BEAMS_A)]
+    cycle = case.writes(sofs[29] + 11, [(CARRIER_BIN, carrier)] + looks)
+    case.write(cycle, CONTROL, COMMIT)
+    case.reads(sofs[31] + 51, [CARRIER_BIN, CONTROL])
     tail(case, end)
     return case
 
@@ -375,7 +373,10 @@ def reads():
     case.setting("tready", "random")
     case.reset(0, 8)
     first = 40
-    sc = scene(17)
+
+    # Every beam looks at broadside, since no look delay is committed. A lone source just off it makes the
+    # solved weights large enough to reach the interpolator's gain limit from frame 7 on.
+    sc = Scene(17, [(300.0, 0.01, 0.0)])
     case.frame(first - FRAME, sc)
     end = case.frames(first, 11, sc)
     sofs = case.frame_starts[1:]
