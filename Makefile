@@ -126,33 +126,7 @@ route-pictures: $(BUILD)/$(PARTITION)/final.png $(BUILD)/$(TOP)/final.png
 check-floorplan: $(PARTITION)-check $(TOP)-check
 
 clean:
-	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade
-
-# hand-off folder of each level: layout, views, netlist, parasitics, constraints and pin order
-HANDOFF := $(BUILD)/handoff
-define handoff_rules
-$(HANDOFF)/$(1)/final.gds: $(BUILD)/$(1)/final.gds
-	mkdir -p $$(@D) && cp $$< $$@
-
-$(addprefix $(HANDOFF)/$(1)/,final.v $(CORNERS:%=final.%.spef)): $(BUILD)/$(1)/final.odb
-	mkdir -p $$(@D) && cp $(BUILD)/$(1)/$$(@F) $$@
-
-$(addprefix $(HANDOFF)/$(1)/$(1).,lef $(CORNERS:%=%.lib)): $(BUILD)/$(1)/abstract/$(1).lef
-	mkdir -p $$(@D) && cp $(BUILD)/$(1)/abstract/$$(@F) $$@
-
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	mkdir -p $$(@D) && cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final.odb $(call key,$(BUILD)/$(1)/pin_order.key,flow/pin_order.py)
-	mkdir -p $$(@D) && python3 flow/pin_order.py --def $(BUILD)/$(1)/final.def --output $$@
-
-handoff: $(addprefix $(HANDOFF)/$(1)/,final.gds final.v $(CORNERS:%=final.%.spef) $(1).lef $(CORNERS:%=$(1).%.lib) \
-	$(1).func.sdc $(1).shift.sdc $(1).pins.txt)
-endef
-
-.PHONY: handoff
-$(eval $(call handoff_rules,$(PARTITION)))
-$(eval $(call handoff_rules,$(TOP)))
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade $(BUILD)/handoff
 
 # every check of a landing, which CI runs; scripts/ci.sh lists them
 ci:
@@ -173,4 +147,5 @@ signoff: route views
 
 include scripts/checks/checks.mk
 include scripts/layout_checks/checks.mk
+include scripts/handoff/handoff.mk
 include flow/pictures.mk

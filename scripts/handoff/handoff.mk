@@ -1,0 +1,49 @@
+# hand-off folder of each level: layout, views, netlist, parasitics, constraints, pins and scan chains, with the
+# grade that both levels were built on
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_MODES := func shift
+
+define handoff_rules
+$(HANDOFF)/$(1)/final.gds: $(BUILD)/$(1)/final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(addprefix $(HANDOFF)/$(1)/,final.v $(CORNERS:%=final.%.spef)): $(BUILD)/$(1)/final.odb
+	mkdir -p $$(@D) && cp $(BUILD)/$(1)/$$(@F) $$@
+
+$(addprefix $(HANDOFF)/$(1)/$(1).,lef $(CORNERS:%=%.lib)): $(BUILD)/$(1)/abstract/$(1).lef
+	mkdir -p $$(@D) && cp $(BUILD)/$(1)/abstract/$$(@F) $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final.odb $(call key,$(BUILD)/$(1)/pin_order.key,flow/pin_order.py)
+	mkdir -p $$(@D) && python3 flow/pin_order.py --def $(BUILD)/$(1)/final.def --output $$@
+
+$(HANDOFF)/$(1)/$(1).supply.txt: $(BUILD)/$(1)/final.odb scripts/handoff/supply_pins.py flow/pin_order.py
+	mkdir -p $$(@D) && python3 scripts/handoff/supply_pins.py --def $(BUILD)/$(1)/final.def --output $$@
+
+# the chains are stitched before the final stage and never changed after it
+$(HANDOFF)/$(1)/$(1).scan_chains.txt: $(BUILD)/$(1)/final.odb
+	mkdir -p $$(@D) && cp $(BUILD)/$(1)/scan_chains.txt $$@
+
+handoff: $(addprefix $(HANDOFF)/$(1)/,final.gds final.v $(CORNERS:%=final.%.spef) $(1).lef $(CORNERS:%=$(1).%.lib) \
+	$(HANDOFF_MODES:%=$(1).%.sdc) $(1).pins.txt $(1).supply.txt $(1).scan_chains.txt)
+endef
+
+.PHONY: handoff
+$(eval $(call handoff_rules,$(PARTITION)))
+$(eval $(call handoff_rules,$(TOP)))
+
+# grade
+GRADE_VIEWS := $(foreach corner,$(CORNERS),$(foreach view,sg13g2_stdcell $(SRAMS),$(corner)/$(view).lib))
+
+$(addprefix $(HANDOFF)/grade/,$(GRADE_VIEWS)): $(HANDOFF)/grade/%: $(GRADE)
+	mkdir -p $(@D) && cp $(BUILD)/grade/$* $@
+
+$(HANDOFF)/grade/grade.py: scripts/grade/grade.py $(GRADE)
+	mkdir -p $(@D) && cp $< $@
+
+# checksums of everything gathered, for the integrator to compare against
+handoff: $(HANDOFF)/grade/grade.py $(addprefix $(HANDOFF)/grade/,$(GRADE_VIEWS))
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
