@@ -253,3 +253,23 @@ The active look delays in the solver's memory, the 41 scan ports and the die tha
      - medium
      - The aspect ratio stands with the area as an open miss. The track figures are those of the 612 um band.
      - the floorplan check and the pending list
+
+Changes for the outline
+-----------------------
+
+The die missed the specification's outline, and the changes below take cell area out of the RTL for it. Each keeps the function, the ports, the clocks, the latency and the memories, and the model follows each change of arithmetic bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The die came to 7.83 mm2 against the specification's 7 mm2, and to about 7.58 mm2 with the 1.5:1 outline and the band at 80%. The partition's cells, placed four times at 66%, set most of it, and its four rotators took 222,000 of its 627,000 um2 by unit, nine tenths of it logic on 18-bit values in twelve micro-rotations, for a null that the solver's error limits.
+     - medium
+     - The rotator works on 16-bit values of the weight's LSB ``2^-14`` with ten micro-rotations, and its last stage writes the weight register without rounding. The generator rounds the gain to 15 bits of that LSB and limits it to 19,895. The first micro-rotation, which starts from y = 0, only negates the gain. The partition's synthesized cells fell from 621,779 to 578,996 um2 besides the SRAMs, and its worst slack before repair went from -1.35 to -1.30 ns.
+     - ``make model`` (worst bit-accurate shortfall -4.8 dB, -5.0 dB before), bench run ``null`` (-10.4 dB), every bench run and the partition's unit testbench on expected files from the changed model, the rotator's range and accuracy tests, and the equivalence of the synthesized partition with the RTL (record "Area breakdown by unit")

@@ -157,35 +157,37 @@ Results
      - 34.2
      - 31.9
    * - bit-accurate, at the pilots
-     - -12.1
-     - -17.0
-     - -16.2
+     - -11.0
+     - -10.1
+     - -14.4
    * - bit-accurate, bins 0 to 239
-     - -4.6
-     - -16.1
-     - -16.1
+     - -6.3
+     - -10.0
+     - -13.4
    * - bit-accurate, bins 240 to 255
-     - 11.8
-     - 4.6
-     - -4.1
-   * - partitions' pilot values refitted in floating point, bins 240 to 255, ``virtual``
-     - 10.6
-     - 4.5
-     - -4.0
-   * - the same, ``quadratic``
-     - 7.8
-     - -7.2
+     - -4.8
+     - -12.9
      - -8.2
+   * - partitions' pilot values refitted in floating point, bins 240 to 255, ``virtual``
+     - 17.2
+     - 9.7
+     - -0.4
+   * - the same, ``quadratic``
+     - 8.3
+     - -1.3
+     - -5.3
    * - the same, ``linear``
-     - 0.6
-     - -15.5
-     - -12.4
+     - -4.8
+     - -14.3
+     - -11.1
 
 The floating-point pipeline meets the criterion in every scenario, with at least 21 dB to spare, and it fails by 30.8 dB on ``main_lobe`` when the delays are not unwrapped. Holding one weight per segment fails, so the quadratic fit is needed. With exact pilot weights all three fits of the last segment meet the criterion by the same margin, because the interior bins set the shortfall. On bins 241 to 255 the largest weight error of the carried-on quadratic is 11 to 14 times the largest interior error, that of the virtual pilot 0.9 to 4.6 times, and that of the line up to 1.3e-5, which still leaves a null of about 98 dB.
 
-The bit-accurate chain meets the criterion on the pilots and on bins 0 to 239 of every scenario, and fails on the last segment of ``main_lobe`` and ``wideband``. The pilot weights of the solver differ slightly from pilot to pilot, and extrapolation past pilot 15 enlarges those differences: at bin 255 the virtual pilot multiplies independent errors of the pilot values by 7.6 (in rms), the carried-on quadratic by 4.1 and the line by 2.2, against about 1 between pilots. Refitted in floating point from the pilot values that the partitions hold, only the line meets the criterion in every scenario. ``make model`` therefore fails on ``test_null_bit_accurate`` until the partition's last segment is changed.
+The bit-accurate chain meets the criterion in every scenario, with the line on the last segment, and its worst bins are those of ``main_lobe`` past pilot 15, at -4.8 dB. The pilot weights of the solver differ slightly from pilot to pilot, and extrapolation past pilot 15 enlarges those differences: at bin 255 the virtual pilot multiplies independent errors of the pilot values by 7.6 (in rms), the carried-on quadratic by 4.1 and the line by 2.2, against about 1 between pilots. Refitted in floating point from the pilot values that the partitions hold, only the line meets the criterion in every scenario.
 
-The stream model's beams for the ``null`` run give a shortfall of -7.7 dB over its 512 measured bins (the bench prints the same figure as ``null_shortfall_db`` for the RTL). The loading stays between 0.932 and 1.067 ``delta`` at ``lambda`` = 0.99 and between 0.0078 and 1.496 ``delta`` at ``lambda`` = 0.5, in the float model and in the solver model alike.
+The partition's rotator works on 16-bit values of the weight's LSB with ten micro-rotations. Against the 18-bit rotator of twelve micro-rotations that it replaced, the worst bit-accurate shortfall moved from -5.0 to -4.8 dB (``main_lobe``), and the others from -14.4 to -10.0 dB (``wideband``) and from -10.6 to -8.2 dB (``several``). With the exact pilot weights of ``test_null_fixed_point`` the partition alone leaves -11.8, -12.1 and -15.1 dB, against -17.1, -22.6 and -25.5 before.
+
+The stream model's beams for the ``null`` run give a shortfall of -10.4 dB over its 512 measured bins (the bench prints the same figure as ``null_shortfall_db`` for the RTL). The loading stays between 0.932 and 1.067 ``delta`` at ``lambda`` = 0.99 and between 0.0078 and 1.496 ``delta`` at ``lambda`` = 0.5, in the float model and in the solver model alike.
 
 Checks seen to fail
 -------------------

@@ -103,7 +103,7 @@ module nsb_beam #(
   logic                  generator_waiting;
   logic                  generated_valid;
   logic [16:0]           generated_frequency;
-  logic [LANES*17-1:0]   generated_gain;
+  logic [LANES*15-1:0]   generated_gain;
   logic [LANES*32-1:0]   generated_delay;
   logic [PHASE_LATENCY-1:0] phase_valid;
   logic [LANES*32-1:0]   weight;
@@ -145,7 +145,7 @@ module nsb_beam #(
     nsb_phase u_phase (
       .clk        (weight_clk),
       .frequency  (generated_frequency),
-      .gain       (generated_gain[17*j +: 17]),
+      .gain       (generated_gain[15*j +: 15]),
       .delay      (generated_delay[32*j +: 32]),
       .weight     (weight[32*j +: 32])
     );

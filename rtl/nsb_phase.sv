@@ -1,19 +1,20 @@
 module nsb_phase (
   input  logic        clk,
   input  logic [16:0] frequency,
-  input  logic [16:0] gain,
+  input  logic [14:0] gain,
   input  logic [31:0] delay,
   output logic [31:0] weight
 );
 
-  localparam int STEPS = 12;
+  localparam int STEPS = 10;
   localparam int STAGES = 5;
-  localparam int COUNT [STAGES] = '{3, 2, 2, 2, 3};
-  localparam int FIRSTS [STAGES] = '{0, 3, 5, 7, 9};
+  localparam int WIDTH = 16;
+  localparam int COUNT [STAGES] = '{0, 2, 2, 2, 3};
+  localparam int FIRSTS [STAGES] = '{1, 1, 3, 5, 7};
   localparam logic [15:0] PRODUCT_BIAS = 16'd3;
   localparam logic [17:0] ATAN [STEPS] = '{
     18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303,
-    18'd652, 18'd326, 18'd163, 18'd81, 18'd41, 18'd20
+    18'd652, 18'd326, 18'd163, 18'd81
   };
 
   // bits 31 to 16 of frequency times delay, from radix-4 digits of the frequency, each selecting 0 to 2
@@ -21,7 +22,7 @@ module nsb_phase (
   // stands in for the mean of what is left out
   logic [15:0] product_sum;
   logic [15:0] phase;
-  logic [16:0] gain1;
+  logic [14:0] gain1;
   logic [18:0] frequency_extended;
 
   assign frequency_extended = {2'b00, frequency};
@@ -58,36 +59,43 @@ module nsb_phase (
 
   // phase, folded by half a turn when it lies between a quarter and three quarters of a turn, so that the
   // micro-rotations cover the rest
-  logic               fold;
-  logic signed [17:0] x0;
-  logic signed [17:0] z0;
+  logic                    fold;
+  logic signed [17:0]      z0;
+  logic signed [WIDTH-1:0] x1;
+  logic signed [WIDTH-1:0] y1;
+  logic signed [16:0]      z1;
 
   assign fold = phase[15] ^ phase[14];
-  assign x0 = fold ? -18'(gain1) : 18'(gain1);
   assign z0 = 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
 
-  // three micro-rotations a stage, each turning by -atan(2^-i) towards the remaining angle, which gives
-  // g exp(-j 2 pi phase); the first stage follows the fold in the same clock, and the remaining angle
-  // loses three bits a stage
+  // The first micro-rotation starts from y = 0, so it is written out: x keeps the folded gain and y takes
+  // the gain negated by phase bit 15. Both negations then run side by side instead of one after the other.
+  assign x1 = fold ? -WIDTH'(gain1) : WIDTH'(gain1);
+  assign y1 = phase[15] ? WIDTH'(gain1) : -WIDTH'(gain1);
+  assign z1 = 17'(z0[17] ? z0 + 18'(ATAN[0]) : z0 - 18'(ATAN[0]));
+
+  // micro-rotations, each turning by -atan(2^-i) towards the remaining angle, which gives g exp(-j 2 pi phase);
+  // the first stage holds the first micro-rotation, the last makes three and the others two, and the
+  // remaining angle loses a bit with each
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int PER_STAGE = COUNT[stage];
     localparam int FIRST = FIRSTS[stage];
     localparam int ANGLE_IN = 18 - FIRST;
     localparam int ANGLE_OUT = ANGLE_IN - PER_STAGE;
-    logic signed [17:0]          x_in;
-    logic signed [17:0]          y_in;
+    logic signed [WIDTH-1:0]     x_in;
+    logic signed [WIDTH-1:0]     y_in;
     logic signed [ANGLE_IN-1:0]  z_in;
-    logic signed [17:0]          xs [PER_STAGE + 1];
-    logic signed [17:0]          ys [PER_STAGE + 1];
+    logic signed [WIDTH-1:0]     xs [PER_STAGE + 1];
+    logic signed [WIDTH-1:0]     ys [PER_STAGE + 1];
     logic signed [ANGLE_IN-1:0]  zs [PER_STAGE + 1];
-    logic signed [17:0]          x;
-    logic signed [17:0]          y;
+    logic signed [WIDTH-1:0]     x;
+    logic signed [WIDTH-1:0]     y;
     logic signed [ANGLE_OUT-1:0] z;
 
     if (stage == 0) begin : g_input
-      assign x_in = x0;
-      assign y_in = '0;
-      assign z_in = z0;
+      assign x_in = x1;
+      assign y_in = y1;
+      assign z_in = z1;
     end else begin : g_input
       assign x_in = g_stage[stage - 1].x;
       assign y_in = g_stage[stage - 1].y;
@@ -124,18 +132,9 @@ module nsb_phase (
     end
   end
 
-  // weight, LSB 2^-14, Q above I, rounded in the last stage's clock
-  function automatic logic [15:0] round_weight(input logic signed [17:0] value);
-    logic signed [16:0] rounded;
-    rounded = 17'((19'(value) + 19'sd2) >>> 2);
-    if (rounded > 17'sd32767) begin
-      return 16'h7FFF;
-    end
-    return rounded[15:0];
-  endfunction
-
+  // weight, LSB 2^-14 as the rotator's, Q above I; the gain limit keeps every rotated value within 16 bits
   always_ff @(posedge clk) begin
-    weight <= {round_weight(g_stage[STAGES - 1].y), round_weight(g_stage[STAGES - 1].x)};
+    weight <= {g_stage[STAGES - 1].y, g_stage[STAGES - 1].x};
   end
 
 endmodule

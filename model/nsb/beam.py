@@ -25,11 +25,13 @@ DELAY_FRACTION = 5
 DELAY_FIRST_BITS = 18
 DELAY_SECOND_BITS = 14
 
-# rotation: atan(2^-i) in units of 2^-18 turn, 12 micro-rotations whose gain 1/K the fit takes out;
-# the gain limit keeps every rotated value within 18 bits
-ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20]
-CORDIC_WIDTH = 18
-GAIN_LIMIT = 79580
+# rotation: atan(2^-i) in units of 2^-18 turn, 10 micro-rotations whose gain 1/K the fit takes out, on
+# values of LSB 2^-14 that are the weight; the gain is rounded from the generator's 2^-16 to that LSB, and
+# the gain limit keeps every rotated value within 16 bits
+ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81]
+CORDIC_WIDTH = 16
+ROTATOR_SHIFT = 2
+GAIN_LIMIT = 19895
 
 # phase product: radix-4 digits of the 17-bit frequency select 0, 1 or 2 times the delay, each row keeps its
 # bits 31 to 16 (inverted for a negative digit), and PRODUCT_BIAS of 3 phase LSB stands in for the mean
@@ -146,7 +148,7 @@ def phase_of(frequency, delay):
 
 
 def rotate(gain, phase):
-    """CORDIC rotation of (gain, 0) by -2 pi phase / 2^16: the weight g exp(-j 2 pi phase), LSB 2^-14."""
+    """CORDIC rotation of (gain, 0) by -2 pi phase / 2^16, gain and weight g exp(-j 2 pi phase) of LSB 2^-14."""
     x = gain
     z = phase
     if ((phase >> 15) ^ (phase >> 14)) & 1:
@@ -162,7 +164,7 @@ def rotate(gain, phase):
         x = signed(x, CORDIC_WIDTH)
         y = signed(y, CORDIC_WIDTH)
         z = signed(z, 18)
-    return saturate((x + 2) >> 2, 16), saturate((y + 2) >> 2, 16)
+    return x, y
 
 
 class Beam:
@@ -210,8 +212,8 @@ class Beam:
                 delay_first = signed(word >> 32, DELAY_FIRST_BITS)
                 delay_second = signed(word >> (32 + DELAY_FIRST_BITS), DELAY_SECOND_BITS)
                 for k in range(SEGMENT):
-                    rounded = (gain + (1 << (GAIN_FRACTION - 1))) >> GAIN_FRACTION
-                    rounded = max(0, min(GAIN_LIMIT, rounded))
+                    shift = GAIN_FRACTION + ROTATOR_SHIFT
+                    rounded = max(0, min(GAIN_LIMIT, (gain + (1 << (shift - 1))) >> shift))
                     result[s * SEGMENT + k][e] = (rounded, (delay >> DELAY_FRACTION) & MASK32)
                     gain = signed(gain + gain_first, 27)
                     gain_first = signed(gain_first + gain_second, 22)

@@ -42,21 +42,22 @@ def test_rotation_table():
 
 
 def test_rotation_accuracy():
-    """Within 2 LSB plus the 12 micro-rotations' residual angle and table rounding, 6e-4 rad."""
+    """Within 6 LSB, from the floors of ten micro-rotations at the weight's LSB, plus their residual angle and
+    table rounding, 2.1e-3 rad."""
     rng = random.Random(1)
     worst = 0.0
     for _ in range(4000):
         gain = rng.randrange(1 << 16)
         phase = rng.randrange(1 << 16)
-        i, q = beam.rotate(beam.scaled_gain(gain), phase)
+        i, q = beam.rotate(min(beam.GAIN_LIMIT, (beam.scaled_gain(gain) + 2) >> beam.ROTATOR_SHIFT), phase)
         expected = gain / 2 ** 15 * np.exp(-2j * np.pi * phase / 2 ** 16) * 2 ** 14
-        worst = max(worst, abs(complex(i, q) - expected) / (2 + 6e-4 * abs(expected)))
+        worst = max(worst, abs(complex(i, q) - expected) / (6 + 2.1e-3 * abs(expected)))
     print(f"rotation: worst error {worst:.2f} of the bound")
     assert worst <= 1.0
 
 
 def test_rotation_range():
-    """At the gain limit no rotated value leaves the 18-bit registers, whatever the phase."""
+    """At the gain limit no rotated value leaves the 16-bit registers, whatever the phase."""
     largest = 0
     for phase in range(1 << 16):
         x = -beam.GAIN_LIMIT if ((phase >> 15) ^ (phase >> 14)) & 1 else beam.GAIN_LIMIT
@@ -143,10 +144,10 @@ def test_interpolation_error():
         for k in range(beam.BINS):
             for e in range(beam.ELEMENTS):
                 gain, delay = values[k][e]
-                worst_gain = max(worst_gain, abs(gain - element_curves[e][0][k]))
+                worst_gain = max(worst_gain, abs(gain - element_curves[e][0][k] / 2 ** beam.ROTATOR_SHIFT))
                 worst_delay = max(worst_delay, abs(beam.signed(delay, 32) - element_curves[e][1][k]))
-    print(f"forward differences: worst gain error {worst_gain:.2f} LSB, worst delay error {worst_delay:.2f} LSB")
-    assert worst_gain <= 2.4
+    print(f"forward differences: worst gain error {worst_gain:.2f} rotator LSB, worst delay error {worst_delay:.2f} LSB")
+    assert worst_gain <= 1.1
     assert worst_delay <= 3.0
 
 
