@@ -259,3 +259,5 @@ Verification
 ------------
 
 ``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``. The solver's assertions check that no memory port takes two accesses in a clock, that every steering vector finds its CORDIC slot and that the look phase never meets a forgetting product in the multiplier. The testbench runs in Verilator and in the team's four-state simulator alike.
+
+Sign-off's RTL check pairs the registers of the netlist and the RTL by name, and its reading of the RTL numbers the unpacked ``valid`` pipe of ``nsb_cordic`` from the other end, so that element ``i`` is named ``valid[11 - i]`` where synthesis names it ``valid[i]``. The check therefore reports the CORDIC's asynchronously reset registers, and the solver registers that its result feeds, as different from the RTL. The netlist is proved equal to the RTL by the equivalence check (``make equiv``), and the same RTL with ``valid`` declared as a packed vector passes the RTL check on the same netlist, so the difference lies in the check and not in the design.
