@@ -72,6 +72,308 @@ for {set call 1} {$call < 3 && [route_violations $build/reports/10_routed.drc.rp
     detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
 }
 
+# trunk tapers away from pins
+# The router narrows trunk wire near a pin even where the wire then jogs into the pin on Metal3, which left up to
+# 2.5 um of narrow Metal4 beside tree cells. It also narrows the first 0.05 to 0.1 um of a wide wire that leaves a
+# via beside a power via, to keep the rule's spacing from it, and its own setting against tapers is not kept. Such
+# pieces on Metal4 and Metal5 are written again at the rule's width where that keeps the rule's spacing from fixed
+# metal, and the signal wires in the way are routed again.
+set wire_opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END}
+
+# a wire as paths {layer rule items}, with items {point x y extension}, {via name} and {rect x1 y1 x2 y2}, where
+# an extension of -1 is the path's own; empty if the wire holds anything else
+proc wire_paths {wire} {
+    global wire_opcodes
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    while {[set opcode [lindex $wire_opcodes [$decoder next]]] ne "END"} {
+        switch $opcode {
+            PATH {
+                if {[$decoder getWireType] ne "ROUTED"} { return {} }
+                lappend paths [list [$decoder getLayer] NULL {}]
+                continue
+            }
+            RULE {
+                lset paths end 1 [$decoder getRule]
+                continue
+            }
+            POINT { set item [list point {*}[$decoder getPoint] -1] }
+            POINT_EXT { set item [list point {*}[$decoder getPoint_ext]] }
+            TECH_VIA { set item [list via [$decoder getTechVia]] }
+            RECT { set item [list rect {*}[$decoder getRect]] }
+            default { return {} }
+        }
+        lset paths end 2 [linsert [lindex $paths end 2] end $item]
+    }
+    return $paths
+}
+
+proc write_wire {wire paths} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path $paths {
+        lassign $path layer rule items
+        if {$rule eq "NULL"} { $encoder newPath $layer ROUTED } else { $encoder newPath $layer ROUTED $rule }
+        foreach item $items {
+            switch [lindex $item 0] {
+                point {
+                    lassign $item - x y extension
+                    if {$extension < 0} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension 0 }
+                }
+                via { $encoder addTechVia [lindex $item 1] }
+                rect { $encoder addRect {*}[lrange $item 1 4] }
+            }
+        }
+    }
+    $encoder end
+}
+
+proc box_list {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+
+proc boxes_touch {box boxes} {
+    lassign $box x1 y1 x2 y2
+    foreach other $boxes {
+        lassign $other u1 v1 u2 v2
+        if {$x1 <= $u2 && $x2 >= $u1 && $y1 <= $v2 && $y2 >= $v1} { return 1 }
+    }
+    return 0
+}
+
+proc via_boxes {via x y layer} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        lassign [box_list $box] x1 y1 x2 y2
+        lappend boxes [list [expr {$x1 + $x}] [expr {$y1 + $y}] [expr {$x2 + $x}] [expr {$y2 + $y}]]
+    }
+    return $boxes
+}
+
+proc placed_box {inst box} {
+    lassign [box_list [$inst getBBox]] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [box_list $box] x1 y1 x2 y2
+    switch [$inst getOrient] {
+        R0 { list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] }
+        MX { list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}] }
+        MY { list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}] }
+        R180 { list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] }
+        default { box_list [$inst getBBox] }
+    }
+}
+
+# Straight narrow pieces of trunk wire on the rule's layers that touch no pin of their net, as
+# {net path layer box extensions}, with the box that a piece takes at the rule's width. An end from which a wide
+# wire of the net goes straight on takes the rule's extension, which lies within that wire. The other end of a
+# piece shorter than that extension stops where the wide wire did.
+proc narrow_trunk_pieces {rule layers} {
+    set pieces {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne $rule || [$net getWire] eq "NULL"} continue
+        set paths [wire_paths [$net getWire]]
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins [box_list [$iterm getBBox]] }
+        foreach bterm [$net getBTerms] { lappend pins [box_list [$bterm getBBox]] }
+        set index -1
+        foreach path $paths {
+            incr index
+            lassign $path layer path_rule items
+            if {$path_rule ne "NULL" || [$layer getName] ni $layers || [llength $items] != 2} continue
+            lassign $items start end
+            if {[lindex $start 0] ne "point" || [lindex $end 0] ne "point"} continue
+            lassign $start - ax ay
+            lassign $end - bx by
+            if {($ax != $bx && $ay != $by) || ($ax == $bx && $ay == $by)} continue
+            set half [expr {[$layer getWidth] / 2}]
+            set box [list [expr {min($ax, $bx) - $half}] [expr {min($ay, $by) - $half}] \
+                [expr {max($ax, $bx) + $half}] [expr {max($ay, $by) + $half}]]
+            if {[boxes_touch $box $pins]} continue
+
+            set wide_half [expr {[[$rule getLayerRule $layer] getWidth] / 2}]
+            set goes_on {}
+            foreach {x y from_x from_y} [list $ax $ay $bx $by $bx $by $ax $ay] {
+                set found 0
+                foreach other $paths {
+                    lassign $other other_layer other_rule other_items
+                    if {$other_layer ne $layer || $other_rule eq "NULL" || [llength $other_items] != 2} continue
+                    lassign $other_items first second
+                    if {[lindex $first 0] ne "point" || [lindex $second 0] ne "point"} continue
+                    foreach {near far} [list $first $second $second $first] {
+                        lassign $near - px py
+                        lassign $far - qx qy
+                        if {$px != $x || $py != $y} continue
+                        if {($qx - $x) * ($y - $from_y) != ($qy - $y) * ($x - $from_x)} continue
+                        if {($qx - $x) * ($x - $from_x) + ($qy - $y) * ($y - $from_y) > 0} { set found 1 }
+                    }
+                }
+                lappend goes_on $found
+            }
+            set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+            set extensions {}
+            foreach here $goes_on there [lreverse $goes_on] {
+                lappend extensions [expr {$here ? $wide_half : ($there && $length < $wide_half ? $wide_half - $length : $half)}]
+            }
+            lassign $extensions a_extension b_extension
+            if {$ax == $bx} {
+                set low [expr {$ay < $by ? $ay - $a_extension : $by - $b_extension}]
+                set high [expr {$ay < $by ? $by + $b_extension : $ay + $a_extension}]
+                set box [list [expr {$ax - $wide_half}] $low [expr {$ax + $wide_half}] $high]
+            } else {
+                set low [expr {$ax < $bx ? $ax - $a_extension : $bx - $b_extension}]
+                set high [expr {$ax < $bx ? $bx + $b_extension : $ax + $a_extension}]
+                set box [list $low [expr {$ay - $wide_half}] $high [expr {$ay + $wide_half}]]
+            }
+            lappend pieces [list $net $index $layer $box $extensions]
+        }
+    }
+    return $pieces
+}
+
+# Marks the pieces that metal of another net comes within the rule's spacing of. Routed wire of a signal net can
+# make way, while supply metal, pins, obstructions and other trunks are fixed.
+proc note_near {net layer box fixed} {
+    upvar 1 pieces pieces near near spacings spacings
+    set index -1
+    foreach piece $pieces {
+        incr index
+        lassign $piece piece_net - piece_layer piece_box
+        if {$piece_net eq $net || $piece_layer ne $layer} continue
+        lassign $piece_box x1 y1 x2 y2
+        lassign $box u1 v1 u2 v2
+        set dx [expr {max(0, $u1 - $x2, $x1 - $u2)}]
+        set dy [expr {max(0, $v1 - $y2, $y1 - $v2)}]
+        set spacing [dict get $spacings $layer]
+        if {$dx * $dx + $dy * $dy >= $spacing * $spacing} continue
+        if {$fixed || $net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+            dict set near $index fixed 1
+        } else {
+            dict set near $index nets $net 1
+        }
+    }
+}
+
+proc metal_near {pieces rule} {
+    set block [ord::get_db_block]
+    set near {}
+    if {![llength $pieces]} { return $near }
+    set layers [lsort -unique [lmap piece $pieces { lindex $piece 2 }]]
+    set spacings {}
+    foreach layer $layers { dict set spacings $layer [[$rule getLayerRule $layer] getSpacing] }
+    foreach net [$block getNets] {
+        set supply [expr {[$net getSigType] in {POWER GROUND}}]
+        if {[$net getWire] ne "NULL"} {
+            set shapes [odb::dbWireShapeItr]
+            $shapes begin [$net getWire]
+            set shape [odb::dbShape]
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lassign [$shape getViaXY] x y
+                    foreach layer $layers {
+                        foreach box [via_boxes $via $x $y $layer] { note_near $net $layer $box $supply }
+                    }
+                } elseif {[$shape getTechLayer] in $layers} {
+                    note_near $net [$shape getTechLayer] [box_list $shape] $supply
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                    lassign [$sbox getViaXY] x y
+                    foreach layer $layers {
+                        foreach box [via_boxes $via $x $y $layer] { note_near $net $layer $box 1 }
+                    }
+                } elseif {[$sbox getTechLayer] in $layers} {
+                    note_near $net [$sbox getTechLayer] [box_list $sbox] 1
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box getTechLayer] in $layers} { note_near $net [$box getTechLayer] [box_list $box] 1 }
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        foreach box [$master getObstructions] {
+            if {[$box getTechLayer] in $layers} { note_near NULL [$box getTechLayer] [placed_box $inst $box] 1 }
+        }
+        foreach mterm [$master getMTerms] {
+            set net [[$inst getITerm $mterm] getNet]
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] in $layers} { note_near $net [$box getTechLayer] [placed_box $inst $box] 1 }
+                }
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] in $layers} { note_near NULL [$box getTechLayer] [box_list $box] 1 }
+    }
+    return $near
+}
+
+# widens the pieces clear of fixed metal and takes up the signal wires in their way, whose count it returns
+proc widen_trunk_tapers {rule layers} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pieces [narrow_trunk_pieces $rule $layers]
+    set near [metal_near $pieces $rule]
+    set changes {}
+    set taken {}
+    set index -1
+    foreach piece $pieces {
+        incr index
+        lassign $piece net path layer box extensions
+        set microns [lmap value $box { expr {$value / double($dbu)} }]
+        set place [format "%s %s (%.3f %.3f) (%.3f %.3f)" [$net getName] [$layer getName] {*}$microns]
+        if {[dict exists $near $index fixed]} {
+            puts "route: $place stays narrow, within the rule's spacing of fixed metal"
+            continue
+        }
+        set others {}
+        if {[dict exists $near $index nets]} { set others [dict keys [dict get $near $index nets]] }
+        puts "route: $place widened[join [lmap other $others { string cat ", [$other getName] routed again" }] {}]"
+        foreach other $others { dict set taken $other 1 }
+        dict lappend changes $net [list $path $extensions]
+    }
+    dict for {net edits} $changes {
+        set paths [wire_paths [$net getWire]]
+        foreach edit $edits {
+            lassign $edit path extensions
+            lassign [lindex $paths $path] layer - items
+            set wide_half [expr {[[$rule getLayerRule $layer] getWidth] / 2}]
+            set points [lmap item $items extension $extensions {
+                lreplace $item 3 3 [expr {$extension == $wide_half ? -1 : $extension}]
+            }]
+            lset paths $path [list $layer [$rule getLayerRule $layer] $points]
+        }
+        write_wire [$net getWire] $paths
+    }
+    dict for {net -} $taken { odb::dbWire_destroy [$net getWire] }
+    puts "route: [llength $pieces] narrow trunk pieces on [join $layers { and }] away from pins, [dict size $changes] nets\
+widened, [dict size $taken] signal nets routed again"
+    return [dict size $taken]
+}
+
+# A second pass widens what the router narrowed again while it routed the wires taken up.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} { error "the clock tree's trunk rule is missing" }
+for {set pass 0} {$pass < 2 && [widen_trunk_tapers $trunk_rule {Metal4 Metal5}] > 0} {incr pass} {
+    detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
+}
+# the edited wires checked, into the report that the final stage counts
+drt::check_drc -output_file $build/reports/10_routed.drc.rpt
+
 # repair on the extracted layout, where the router's tool has its own step for it
 # It extracts once for both corners, with the slow corner's capacitance, so setup reads as at sign-off and
 # hold at the fast corner a little better.
