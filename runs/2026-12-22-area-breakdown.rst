@@ -102,3 +102,86 @@ antenna diodes          +1,120   +6,096     +0.7%
 scan lockup latches     +38      +1,103     +0.1%       
 routed layout           71,882   1,120,613  +36.0%      
 ======================  =======  =========  ============
+
+Partition after the rotator change
+----------------------------------
+
+The rotator was narrowed at commit cc87ce2 (case A1 of the design review): 16-bit values of the weight's LSB ``2^-14`` in place of 18-bit values of ``2^-16``, ten micro-rotations in place of twelve, no rounding stage before the weight register, and the gain rounded to 15 bits in the generator. The figures below are from the same kind of synthesis of that commit.
+
+=======================  ======  =========  =======  =====  =========  ===============  =============
+unit                     cells   registers  area     flops  with scan  flops with scan  all instances
+=======================  ======  =========  =======  =====  =========  ===============  =============
+u_pilot_store            1,636   436        32,032   67%    38,361     72%                           
+u_fit                    3,489   598        56,379   52%    65,102     58%                           
+u_coef_bank              423     219        12,570   85%    15,749     88%                           
+u_interp                 5,757   2,101      139,377  74%    169,989    79%                           
+g_phase[*].u_phase (x4)  3,575   247        45,932   26%    49,625     32%              183,729      
+g_lane[*].u_lane (x4)    2,937   54         30,774   9%     31,558     11%              123,096      
+u_combine                1,809   198        25,295   38%    28,169     45%                           
+nsb_beam (own logic)     567     184        14,085   64%    16,806     70%                           
+total                    39,728  4,940      586,562  41%    658,905    48%                           
+=======================  ======  =========  =======  =====  =========  ===============  =============
+
+Each rotator fell from 55,524 to 45,932 um2, the four together by 38,400 um2, and the other units stayed within 1%. The flat synthesis of the project's script gives the level's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, flat synthesis
+     - cells
+     - registers
+     - cells besides SRAMs (um2)
+     - worst slack before repair (ns)
+   * - commit 9b03674
+     - 42,947
+     - 4,980
+     - 621,779
+     - -1.35
+   * - commit cc87ce2
+     - 38,774
+     - 4,940
+     - 578,996
+     - -1.30
+
+The saving is 42,800 um2 of synthesized cells, 6.9%, or about 51,000 um2 placed at the growth above, so about 0.31 mm2 of die with the rows at 66%. That is about half of what the outline needs. The top's RTL did not change, and its synthesis with the changed RTL and the partition as a black box gives the figures of 9b03674 (54,682 cells, 824,059 um2 besides SRAMs, -0.90 ns).
+
+With every stage at two micro-rotations (the first one written out), the partition came to 568,846 um2 but its worst slack to -1.37 ns, on the stage after the fold. Putting three micro-rotations in the last stage and only the first one in the stage after the fold kept the slack at -1.30 ns and cost 10,000 um2, because synthesis sizes the longer stage up.
+
+Verification of the change
+--------------------------
+
+Every check below ran on the RTL of commit cc87ce2, with the expected files regenerated from the committed case generator after its change to the config run (852f192).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make model``
+     - 40 passed, 0 failed. Worst bit-accurate shortfall -4.8 dB (``main_lobe``, -5.0 dB before), ``null`` run -10.4 dB (-13.1 dB before)
+   * - rotator range over every phase at the gain limit of 19,895
+     - largest value 32,764 of 32,768. A sweep of every gain from 0 to 19,895 over every phase gave the same.
+   * - ``make cases-check``
+     - expected files of 13 cases agree with the model
+   * - ``make -f tb/bench.mk bench``
+     - 13 of 13 runs pass, ``null_shortfall_db`` -10.38
+   * - partition unit testbench (``tests/unit/beam/run.sh``)
+     - 2,961 outputs match, ``BEAM UNIT PASS``
+   * - sign-off of the partition, ``--only lock,design,bench,mutants,coverage -j 4``
+     - 5 passed (bench 15 of 15, coverage 3 of 3, mutants 2 of 2)
+   * - sign-off of the top, the same checks
+     - 5 passed (bench 16 of 16, coverage 3 of 3, mutants 2 of 2), with five survivors (three in the solver, one in its CORDIC, one in a partition's SRAM wrapper), none in the changed units. It ran on the working copy of the top's sign-off settings, which held uncommitted edits of another change
+   * - equivalence of the flat synthesized partition with the RTL, as ``tools/equiv.mk`` runs it, 5 threads
+     - exit 0 after 19 s. The same job with the 1,000th ``sg13g2_nand2_1`` made a ``sg13g2_nor2_1`` exits 1 after 40 s, naming that cell.
+
+The layout was not rebuilt, so the placed area, the die and the timing after repair are estimates from the growth above. The plan declares the RTL frozen at d08c681, so this change reopens the partition's review and needs a whole sign-off run of both levels.
+
+Not done
+--------
+
+These candidates were weighed and left for a later round:
+
+- Weights of 15 bits (the rotator at LSB ``2^-13``), which shrink the lanes' multipliers, the rotators and the combiner by about 16,000 um2 at an estimated worst shortfall of -4.1 to -4.4 dB. It changes the lane product and the output rounding.
+- Three fraction bits in place of five in the forward differences of gain and delay, about 10,000 um2 in the next-segment words, the engines and the fit, with an error under 8 LSB per segment. It changes the coefficient words.
+- The combiner's three output stages (102 registers), which only hold the partition's latency of 8 clocks. Removing them changes the latency at the partition's ports and the top's alignment of ``bin_ready``.
+- At the top, the output FIFO (2,096 registers) and the register file (1,253) are the largest blocks, but 0.01 mm2 there takes only 0.013 mm2 off the die.
