@@ -41,7 +41,7 @@ Clocks and stimulus
    * - ``m_axis_tready``
      - changed 1 ns after a ``clk_link`` edge, by the framer below
 
-The input stream never stops for a reset, as a channelizer's would not. Every generated run has plane waves from two interferers (110 and 80 LSB) and a source at broadside, each with a new random complex envelope in every bin, so the pilot bins change from frame to frame. The broadside source has 30 LSB, and 300 LSB in ``overflow`` and ``stall_limit``, where one LSB of weight phase moves the beams by several output LSBs. The stream ends with a whole frame and 100 idle cycles.
+The input stream never stops for a reset, as a channelizer's would not. Every generated run but ``reads`` has plane waves from two interferers (110 and 80 LSB) and a source at broadside, each with a new random complex envelope in every bin, so the pilot bins change from frame to frame. The broadside source has 30 LSB, and 300 LSB in ``overflow`` and ``stall_limit``, where one LSB of weight phase moves the beams by several output LSBs. In ``reads`` a single source of 300 LSB lies at (u, v) = (0.01, 0), just off broadside, where every beam of that run looks, so the solver sees it as an interferer in the main lobe and gives weights that reach the interpolator's gain limit. The stream ends with a whole frame and 100 idle cycles.
 
 Framer
 ~~~~~~
@@ -124,12 +124,12 @@ Runs
      - output starts at bin 0 of frame 2 after each reset, and every register holds its reset value
      - DR2
    * - ``config``
-     - ``REINIT`` with new look directions, solver settings written during a solve and committed, ``CONTROL`` read while requests pend, writes to read-only and unmapped addresses, every register read back, ``READ_DROPPED`` set by back-to-back reads and cleared by a write of one, a new ``CARRIER_BIN`` with ``REINIT`` in frame 21
-     - every beam and response; the beam data of frames 23 and 24, where the new carrier meets pilot delays unwrapped with the old one, is left unchecked (``nodata``)
-     - R1
+     - ``REINIT`` with new look directions, solver settings written during a solve and committed, ``CONTROL`` read while requests pend, writes to read-only and unmapped addresses, every register read back, ``READ_DROPPED`` set by back-to-back reads and cleared by a write of one, a new ``CARRIER_BIN`` with ``REINIT`` in frame 21, then ``CARRIER_BIN`` of 122,800 with every look delay 0.7 turn later at that carrier, committed by ``COMMIT`` alone in frame 29
+     - every beam and response; the beam data of frames 23 and 24, where the new carrier meets pilot delays unwrapped with the old one, and of frames 31 and 32 after the commit alone is left unchecked (``nodata``); the far carrier's bins in frames 33 to 37, and the pilot solved in frame 30 unwrapped with the new periods
+     - R1, C11
    * - ``reads``
-     - pairs of reads two clocks apart, then a read in every free cycle for a whole frame, with the framer random; ``STATUS`` cleared and reads 140 clocks apart after
-     - every beam word, every response, ``READ_DROPPED``
+     - one source just off broadside, pairs of reads two clocks apart, then a read in every free cycle for a whole frame, with the framer random; ``STATUS`` cleared and reads 140 clocks apart after
+     - every beam word, every response, ``READ_DROPPED``; weights at the interpolator's gain limit from frame 7 on
      - DR7
    * - ``errors``
      - misplaced pilot flags in frame 3, an extra bin beat one clock after bin 100 of frame 5, a short frame 7 (200 bins) and a long frame 10 (258 bins), ``STATUS`` read and cleared after each
@@ -153,6 +153,8 @@ Runs
      -
 
 In ``look_window`` the start of frame 2 is at cycle 1064 and its commit edge at 1067. Because the bins hold every even cycle from a start of frame, an even register can be written only on its last included beat (cycle 1064 + 8b + e + 3) and an odd one only on its first excluded beat (1064 + 8b + e + 4), so the run tests each register on one side of the window. Every beam has registers on both sides. A window one clock longer or shorter changes 31 of bins 0 to 31 in every beam of frames 5 to 7, and a late write that does not mark the next commit changes 46 of bins 1 to 47 in every beam of frame 7.
+
+The carrier of 122,800 in ``config`` sets frequency bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on, so the upper radix-4 digits of the phase product take values that carriers near 68,000 never give. The commit in frame 29 changes the carrier without ``REINIT`` and moves every look delay by 0.7 turn at the new carrier, which lies between half a period of the new carrier (0.5 turn) and half a period of the old one (0.9 turn). The pilot solved in frame 30 then lies more than half a new period from its neighbours, whose delays are still near the old look delays, and the unwrap moves it by a period only when that solve has written the new periods. The weights of that solve reach the beams in frames 33 and 34.
 
 The model knows nothing of ``m_axis_tready`` or the link reset, so the ``overflow`` run marks the ``STATUS`` read after the stall (``overflow_read``) as expecting ``OUTPUT_OVERFLOW`` in addition to the model's value.
 
@@ -329,19 +331,69 @@ On commit a37505c the mutant check passes at both levels. At the top it leaves t
    * - survivor
      - why it survived
    * - bit 10 of the interpolator's gain limit
-     - no case drives a scaled gain up to the limit, which needs a weight of magnitude above 1.2
+     - no case drove a scaled gain up to the limit, which needs a weight of magnitude above 1.2. ``reads`` now catches it.
    * - read enable of a coefficient memory held high during writes
      - the kit's model gives no output that depends on it, so no port shows it
    * - the solver's divider flag ``divide_busy_last`` without its reset
      - every reset in the cases falls outside a division, and the flag is written in the first clock of the next one
    * - the solver's ``write_periods`` inverted
-     - a period only matters where the unwrap adds a period, and no case has a delay step near half a period, so the run that changes the carrier by a commit alone (added for this mutant) does not catch it either
+     - a period only matters where the unwrap adds a period, and no case has a delay step near half a period, so the run that changed the carrier by a commit alone to 68,150 (added for this mutant) did not catch it either. ``config`` now catches it with the far carrier and the look delays moved by 0.7 turn.
    * - a valid bit of the CORDIC pipeline held high, and a compare of the reciprocal schedule held true
      - each adds an issue slot whose result no later step reads in these cases
    * - in the partition's phase product, the sign of digit 6 with ``magnitude != 2'd0`` inverted (lane 1), and pattern 111 of digit 4 taken as magnitude 1 (lane 3)
-     - every case used carriers of 68,000 to 68,150, whose bins never set frequency bit 13 nor bits 9 to 7 together, so neither digit took a value that the mutant changes. ``second_carrier`` now catches both.
+     - every case used carriers of 68,000 to 68,150, whose bins never set frequency bit 13 nor bits 9 to 7 together, so neither digit took a value that the mutant changes. ``config`` now catches both.
 
-Sign-off's mutant check of the partition passed on the RTL of commit d08c681 but left the two survivors of the last row, both in beam 0. Each changes one of the nine radix-4 digits of the product of frequency and delay in ``nsb_phase``, and only for certain values of that digit. The runs then gave bins from 68,000 to 68,405 alone, where bit 13 of the frequency is always 0 and bits 9 to 7 are never all 1. Both mutants, applied by hand to a copy of the RTL in that digit of that lane of beam 0, passed all twelve runs in Verilator. The carrier of ``second_carrier`` sets bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on. The run fails each mutant in frame 3, its first frame at the new carrier (``beam beat 336 differs from the model`` for the sign, ``beam beat 256`` for pattern 111). The look delays are still 0 there and beam 0 is off by one or two LSB, because an inverted row of zeros still adds -1 to the phase. From frame 5 on, with the new look delays, the first beam 0 sample that differs is off by 35 LSB for the sign and by 2 LSB for pattern 111. On commit f005ada, which adds the run, the partition's mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic, these two in ``second_carrier``. Sign-off's bench list takes at most 12 runs, so from commit b849093 on ``second_carrier`` runs only in the project's own bench (``make -f tb/bench.mk bench``), and sign-off's mutant check leaves these two survivors again until the run is folded into one of the twelve.
+Sign-off's mutant check of the partition passed on the RTL of commit d08c681 but left the two survivors of the last row, both in beam 0. Each changes one of the nine radix-4 digits of the product of frequency and delay in ``nsb_phase``, and only for certain values of that digit. The runs then gave bins from 68,000 to 68,405 alone, where bit 13 of the frequency is always 0 and bits 9 to 7 are never all 1. Both mutants, applied by hand to a copy of the RTL in that digit of that lane of beam 0, passed all twelve runs in Verilator. The carrier of ``second_carrier`` sets bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on. The run fails each mutant in frame 3, its first frame at the new carrier (``beam beat 336 differs from the model`` for the sign, ``beam beat 256`` for pattern 111). The look delays are still 0 there and beam 0 is off by one or two LSB, because an inverted row of zeros still adds -1 to the phase. From frame 5 on, with the new look delays, the first beam 0 sample that differs is off by 35 LSB for the sign and by 2 LSB for pattern 111. On commit f005ada, which adds the run, the partition's mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic, these two in ``second_carrier``. Sign-off's bench list takes at most 12 runs and leaves ``second_carrier`` out, so from commit 519e8de on ``config`` commits the same carrier in frame 29. Each mutant fails that run in frame 33, the first checked frame at the new carrier (``beam beat 8016 differs from the model`` for the sign, ``beam beat 7936`` for pattern 111).
+
+Sign-off's function checks were run at both levels with ``signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants,coverage -j 4`` and the same command for ``signoff/nsb_top.toml``, each from a clean checkout of the commit named. Commit 852f192 had the far carrier in four frames added to ``config`` after a ``REINIT``. Commit 519e8de moves it into the commit of frame 29 and adds the source of ``reads``, which leaves ``config`` at its former length. On 519e8de every run of ``make -f tb/bench.mk bench`` passes, ``config`` with 9,216 beam beats and 71 responses and ``reads`` with 2,304 and 58, and ``make cases-check`` finds the expected files of all 13 cases equal to the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - level
+     - mutants, all modules
+     - mutants, control logic
+     - lines reached
+     - branches reached
+   * - 852f192
+     - partition
+     - 30 of 30
+     - 20 of 20
+     - 411 of 415 (99.0%)
+     - 167 of 170 (98.2%)
+   * - 852f192
+     - top
+     - 27 of 30
+     - 17 of 20
+     - 1,722 of 1,726 (99.8%)
+     - 691 of 700 (98.7%)
+   * - 519e8de
+     - partition
+     - 30 of 30
+     - 20 of 20
+     - 411 of 415 (99.0%)
+     - 167 of 170 (98.2%)
+   * - 519e8de
+     - top
+     - 28 of 30
+     - 18 of 20
+     - 1,722 of 1,726 (99.8%)
+     - 691 of 700 (98.7%)
+
+In the partition's check, sign-off proved one mutant of each draw equivalent and set aside three by its rule for a memory's idle pins, unused reads and scan mode, two of them a coefficient memory's read enable held high. On 519e8de the top's check catches the gain limit in ``reads`` (``beam beat 1294 differs from the model``, bin 14 of frame 7) and ``write_periods`` in ``config`` (``beam beat 7953``, bin 17 of frame 33). With the look delays left in place, the far carrier alone does not catch ``write_periods``, and with the source of ``reads`` at (0.02, 0) the gain limit survives. Four survivors remain at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what was tried, and why it survives
+   * - read enable of ``u_beam1``'s coefficient memory 0 held high during writes
+     - the kit's model then puts the written word on its output. The partition's check sets the same mutant aside by its rule for reads that no output uses, and the top's check does not.
+   * - ``divide_busy_last`` in the solver without its reset
+     - a core reset at every clock of the solve of frame 4, and every 8 clocks from frame 2 to frame 7, each in a case of its own that was not committed, was not caught. The mutant runs start from all ones, so the flag already starts every run at 1, the value that a reset during a division leaves.
+   * - valid bit 10 of the solver's CORDIC pipeline held high, and the reciprocal read's group compare held true
+     - eight further trial cases of 12 frames after a ``REINIT``, not committed, with zero, saturated and very small inputs, loading and ``FORGET`` at 0 and at full scale, and a lone source 0.005 from a look direction, did not catch either. Each adds an issue slot whose result no later step reads.
 
 Before a37505c the top's mutant check could not start: with no mutant on, the workload run failed on the RTL as the check elaborates it, because an indexed write of one beam's slice of the partition write register kept only beam 0. The solver now writes each beam's slice through a constant select, and its unit bench passes on that elaboration.
 
