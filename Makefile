@@ -148,4 +148,5 @@ signoff: route views
 include scripts/checks/checks.mk
 include scripts/layout_checks/checks.mk
 include scripts/handoff/handoff.mk
+include scripts/risks/risks.mk
 include flow/pictures.mk
