@@ -314,8 +314,9 @@ def config():
     case.write(cycle, CONTROL, REINIT)
     case.reads(sofs[1] + 101, [CONTROL, SOLVE_COUNT])
 
-    # solver settings written while a solve runs, then committed
-    case.writes(sofs[4] + 301, [(FORGET, 0xFD70), (LOAD_INIT, 0x0200), (LOAD_STEP, 0x00C6)])
+    # solver settings written while a solve runs, then committed, with a loading of 1/64 LSB squared that
+    # leaves some factor words small
+    case.writes(sofs[4] + 301, [(FORGET, 0xFD70), (LOAD_INIT, 0x0040), (LOAD_STEP, 0x0010)])
     case.write(sofs[5] + 11, CONTROL, COMMIT)
     case.reads(sofs[5] + 21, [CONTROL])
     case.reads(sofs[6] + 101, [CONTROL, FORGET])
