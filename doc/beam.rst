@@ -59,13 +59,13 @@ Number formats
    * - phase
      - unsigned 16 bits of a turn, bits 31 to 16 of the frequency times the interpolated delay, formed as given under Weight path
    * - weight
-     - I in ``[15:0]``, Q in ``[31:16]``, signed 16 bits each, LSB ``2^-14``, ``w = g exp(-j 2 pi phase)``
+     - I in ``[14:0]``, Q in ``[29:15]``, signed 15 bits each, LSB ``2^-13``, ``w = g exp(-j 2 pi phase)``
    * - lane product
-     - signed 27 bits, LSB ``2^-14`` of an input LSB
+     - signed 26 bits, LSB ``2^-13`` of an input LSB
    * - beam sample
-     - signed 16 bits, ``(sum + 128) >> 8`` saturated, so one input LSB is 64 output LSBs
+     - signed 16 bits, ``(sum + 64) >> 7`` saturated, so one input LSB is 64 output LSBs
 
-The gain is scaled in the fit by ``K``, the gain of the rotator's micro-rotations, so the rotator needs no multiplier. ``K`` is 39797 / 2^16 for ten micro-rotations as for twelve. The rotator takes the scaled gain rounded to the weight's LSB of ``2^-14`` and limited to 19,895, which keeps every rotated value within 16 bits at every phase (32,764 at most). Gains up to 1.9996 pass unchanged.
+The gain is scaled in the fit by ``K``, the gain of the rotator's micro-rotations, so the rotator needs no multiplier. ``K`` is 39797 / 2^16 for ten micro-rotations as for twelve. The rotator takes the scaled gain rounded to the weight's LSB of ``2^-13`` and limited to 9,947, which keeps every rotated value within 15 bits at every phase (16,383 at most). Gains up to 1.9996 pass unchanged.
 
 Coefficient words
 -----------------
@@ -172,9 +172,9 @@ Weight path
 
 The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 54 bits and eight of 64. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
 
-Each engine holds the forward differences of elements ``j`` and ``j + 4`` in two registers and takes them in turn, one per clock. The current register holds the state of the bin that is put out, so the phase unit takes gain and delay straight from it, and the next state is written into the other register. When the element's next bin starts a segment, that state is loaded from the words instead of advanced. The gain accumulator has 5 fraction bits (27, 22 and 17 bits for value and differences), the delay accumulator 5 (37, 19 and 14 bits, the value modulo ``2^37``). The gain is rounded to 15 bits of LSB ``2^-14`` and limited to 0 and 19,895, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
+Each engine holds the forward differences of elements ``j`` and ``j + 4`` in two registers and takes them in turn, one per clock. The current register holds the state of the bin that is put out, so the phase unit takes gain and delay straight from it, and the next state is written into the other register. When the element's next bin starts a segment, that state is loaded from the words instead of advanced. The gain accumulator has 5 fraction bits (27, 22 and 17 bits for value and differences), the delay accumulator 5 (37, 19 and 14 bits, the value modulo ``2^37``). The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
 
-``nsb_phase`` forms the phase in one clock from the nine radix-4 digits ``d_j`` of the frequency (``-2 f[2j+1] + f[2j] + f[2j-1]``). Digit ``j`` selects 0, 1 or 2 times the delay, and its row keeps bits 31 to 16 of that multiple shifted left by ``2j``, inverted for a negative digit. The nine rows and a bias of 3 are summed modulo ``2^16``. The bits below 16 are left out, so the phase lies between 4 LSB below and 3 LSB above the exact product, with a mean error under 0.2 LSB. The next clock folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the ten micro-rotations cover the rest, and makes the first micro-rotation. Since that one starts from y = 0, it only negates the gain, into x by the fold and into y by phase bit 15, both at once. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81) towards the remaining angle, with x and y in 16 bits of the weight's LSB ``2^-14`` and an angle that loses a bit with each micro-rotation. The four stages after the first make 2, 2, 2 and 3 micro-rotations, and the last one writes x and y into the weight register as they are. The rotation's error is within 6 LSB, from the truncating shifts, plus ``2.1e-3`` of its magnitude, from the residual angle of ``atan(2^-9)``.
+``nsb_phase`` forms the phase in one clock from the nine radix-4 digits ``d_j`` of the frequency (``-2 f[2j+1] + f[2j] + f[2j-1]``). Digit ``j`` selects 0, 1 or 2 times the delay, and its row keeps bits 31 to 16 of that multiple shifted left by ``2j``, inverted for a negative digit. The nine rows and a bias of 3 are summed modulo ``2^16``. The bits below 16 are left out, so the phase lies between 4 LSB below and 3 LSB above the exact product, with a mean error under 0.2 LSB. The next clock folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the ten micro-rotations cover the rest, and makes the first micro-rotation. Since that one starts from y = 0, it only negates the gain, into x by the fold and into y by phase bit 15, both at once. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81) towards the remaining angle, with x and y in 15 bits of the weight's LSB ``2^-13`` and an angle that loses a bit with each micro-rotation. The four stages after the first make 2, 2, 2 and 3 micro-rotations, and the last one writes x and y into the weight register as they are. The rotation's error is within 6 LSB, from the truncating shifts, plus ``2.1e-3`` of its magnitude, from the residual angle of ``atan(2^-9)``.
 
 The weight path has six stages after the engines' registers, with a valid bit beside each. Its clock stops while the last stage holds a weight that is not taken, and since the engines put out a pass in every clock that the path runs, the last two stages then hold both passes of the next bin. A pass taken by the data side lets every stage move on in the same clock. The weight path has no stage for a wait on the next segment's words, and an assertion in ``nsb_beam`` checks that no pass is taken while the engines wait, which the fetch's lead of more than ten clocks prevents.
 
@@ -194,7 +194,7 @@ Data path and latency
      - sample select (pass 0), complex product into the lane register, weight taken
      - ``nsb_lane``
    * - 3, 4
-     - sum over the four lanes and accumulation (pass 0 with the rounding constant 128, then pass 1)
+     - sum over the four lanes and accumulation (pass 0 with the rounding constant 64, then pass 1)
      - ``nsb_combine``
    * - 5
      - rounding and saturation into the first output stage
@@ -254,7 +254,7 @@ Status
 Size
 ----
 
-Synthesis of the partition gives 38,774 cells, of which 4,940 are registers, and 0.579 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
+Synthesis of the partition gives 37,200 cells, of which 4,886 are registers, and 0.561 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -264,15 +264,15 @@ Synthesis of the partition gives 38,774 cells, of which 4,940 are registers, and
    * - ``nsb_interp`` (next-segment words 944, engine state 1,088)
      - 2,101
    * - ``nsb_phase`` (x4)
-     - 247 each
+     - 236 each
    * - ``nsb_fit``
      - 598
    * - ``nsb_pilot_store`` (periods 336, period write 26)
      - 404
    * - ``nsb_lane`` (x4)
-     - 54 each
+     - 52 each
    * - ``nsb_combine``
-     - 198
+     - 196
    * - ``nsb_beam``
      - 184
    * - SRAM wrappers' read registers

@@ -273,3 +273,8 @@ The die missed the specification's outline, and the changes below take cell area
      - medium
      - The rotator works on 16-bit values of the weight's LSB ``2^-14`` with ten micro-rotations, and its last stage writes the weight register without rounding. The generator rounds the gain to 15 bits of that LSB and limits it to 19,895. The first micro-rotation, which starts from y = 0, only negates the gain. The partition's synthesized cells fell from 621,779 to 578,996 um2 besides the SRAMs, and its worst slack before repair went from -1.35 to -1.30 ns.
      - ``make model`` (worst bit-accurate shortfall -4.8 dB, -5.0 dB before), bench run ``null`` (-10.4 dB), every bench run and the partition's unit testbench on expected files from the changed model, the rotator's range and accuracy tests, and the equivalence of the synthesized partition with the RTL (record "Area breakdown by unit")
+   * - A2
+     - After A1 the die was estimated at 7.27 mm2, and the partition still needed about 38,000 um2 less of synthesized cells. The weight carried one bit more than the null needs, and that bit widened the rotators, the lanes' multipliers and the combiner's sums.
+     - medium
+     - The weight has 15 bits of LSB ``2^-13`` in I and Q. The rotator works on 15-bit values, and the generator rounds the gain to 14 bits of that LSB and limits it to 9,947. The lane product has 26 bits, and the combiner starts its sum with 64 and shifts by 7, so one input LSB is still 64 output LSBs. The partition's synthesized cells fell from 578,996 to 560,924 um2 besides the SRAMs and from 38,774 to 37,200 cells. Its worst slack before repair went from -1.30 to -1.35 ns on the rotator's angle path, which the change leaves as it was, and its total negative slack from -415.9 to -367.3 ns.
+     - ``make model`` (worst bit-accurate shortfall -4.7 dB, -4.8 dB before), bench run ``null`` (-9.8 dB), every bench run and the partition's unit testbench on expected files from the changed model, the rotator's range and accuracy tests, and the equivalence of the synthesized partition with the RTL (record "Area breakdown by unit")

@@ -157,17 +157,17 @@ Results
      - 34.2
      - 31.9
    * - bit-accurate, at the pilots
-     - -11.0
-     - -10.1
-     - -14.4
+     - -10.3
+     - -9.0
+     - -14.0
    * - bit-accurate, bins 0 to 239
-     - -6.3
-     - -10.0
-     - -13.4
+     - -7.2
+     - -9.0
+     - -11.7
    * - bit-accurate, bins 240 to 255
-     - -4.8
-     - -12.9
-     - -8.2
+     - -4.7
+     - -11.5
+     - -8.1
    * - partitions' pilot values refitted in floating point, bins 240 to 255, ``virtual``
      - 17.2
      - 9.7
@@ -183,11 +183,13 @@ Results
 
 The floating-point pipeline meets the criterion in every scenario, with at least 21 dB to spare, and it fails by 30.8 dB on ``main_lobe`` when the delays are not unwrapped. Holding one weight per segment fails, so the quadratic fit is needed. With exact pilot weights all three fits of the last segment meet the criterion by the same margin, because the interior bins set the shortfall. On bins 241 to 255 the largest weight error of the carried-on quadratic is 11 to 14 times the largest interior error, that of the virtual pilot 0.9 to 4.6 times, and that of the line up to 1.3e-5, which still leaves a null of about 98 dB.
 
-The bit-accurate chain meets the criterion in every scenario, with the line on the last segment, and its worst bins are those of ``main_lobe`` past pilot 15, at -4.8 dB. The pilot weights of the solver differ slightly from pilot to pilot, and extrapolation past pilot 15 enlarges those differences: at bin 255 the virtual pilot multiplies independent errors of the pilot values by 7.6 (in rms), the carried-on quadratic by 4.1 and the line by 2.2, against about 1 between pilots. Refitted in floating point from the pilot values that the partitions hold, only the line meets the criterion in every scenario.
+The bit-accurate chain meets the criterion in every scenario, with the line on the last segment, and its worst bins are those of ``main_lobe`` past pilot 15, at -4.7 dB. The pilot weights of the solver differ slightly from pilot to pilot, and extrapolation past pilot 15 enlarges those differences: at bin 255 the virtual pilot multiplies independent errors of the pilot values by 7.6 (in rms), the carried-on quadratic by 4.1 and the line by 2.2, against about 1 between pilots. Refitted in floating point from the pilot values that the partitions hold, only the line meets the criterion in every scenario.
 
-The partition's rotator works on 16-bit values of the weight's LSB with ten micro-rotations. Against the 18-bit rotator of twelve micro-rotations that it replaced, the worst bit-accurate shortfall moved from -5.0 to -4.8 dB (``main_lobe``), and the others from -14.4 to -10.0 dB (``wideband``) and from -10.6 to -8.2 dB (``several``). With the exact pilot weights of ``test_null_fixed_point`` the partition alone leaves -11.8, -12.1 and -15.1 dB, against -17.1, -22.6 and -25.5 before.
+The partition's rotator was first narrowed to 16-bit values of the weight's LSB with ten micro-rotations. Against the 18-bit rotator of twelve micro-rotations that it replaced, the worst bit-accurate shortfall moved from -5.0 to -4.8 dB (``main_lobe``), and the others from -14.4 to -10.0 dB (``wideband``) and from -10.6 to -8.2 dB (``several``). With the exact pilot weights of ``test_null_fixed_point`` the partition alone leaves -11.8, -12.1 and -15.1 dB, against -17.1, -22.6 and -25.5 before.
 
-The stream model's beams for the ``null`` run give a shortfall of -10.4 dB over its 512 measured bins (the bench prints the same figure as ``null_shortfall_db`` for the RTL). The loading stays between 0.932 and 1.067 ``delta`` at ``lambda`` = 0.99 and between 0.0078 and 1.496 ``delta`` at ``lambda`` = 0.5, in the float model and in the solver model alike.
+The weight then went from 16 to 15 bits, of LSB ``2^-13``, with the rotator on 15-bit values. The worst bit-accurate shortfall moved from -4.8 to -4.7 dB (``main_lobe``), and the others from -10.0 to -9.0 dB (``wideband``) and from -8.2 to -8.1 dB (``several``). The partition alone now leaves -9.1, -10.8 and -12.0 dB with the exact pilot weights. The table above is from this design.
+
+The stream model's beams for the ``null`` run give a shortfall of -9.8 dB over its 512 measured bins (the bench prints the same figure as ``null_shortfall_db`` for the RTL). The loading stays between 0.932 and 1.067 ``delta`` at ``lambda`` = 0.99 and between 0.0078 and 1.496 ``delta`` at ``lambda`` = 0.5, in the float model and in the solver model alike.
 
 Checks seen to fail
 -------------------

@@ -103,10 +103,10 @@ module nsb_beam #(
   logic                  generator_waiting;
   logic                  generated_valid;
   logic [16:0]           generated_frequency;
-  logic [LANES*15-1:0]   generated_gain;
+  logic [LANES*14-1:0]   generated_gain;
   logic [LANES*32-1:0]   generated_delay;
   logic [PHASE_LATENCY-1:0] phase_valid;
-  logic [LANES*32-1:0]   weight;
+  logic [LANES*30-1:0]   weight;
   logic                  weight_full;
   logic                  weight_pop;
 
@@ -145,9 +145,9 @@ module nsb_beam #(
     nsb_phase u_phase (
       .clk        (weight_clk),
       .frequency  (generated_frequency),
-      .gain       (generated_gain[15*j +: 15]),
+      .gain       (generated_gain[14*j +: 14]),
       .delay      (generated_delay[32*j +: 32]),
-      .weight     (weight[32*j +: 32])
+      .weight     (weight[30*j +: 30])
     );
   end
 
@@ -238,8 +238,8 @@ module nsb_beam #(
   end
 
   // lanes, pass 0 takes elements 0 to 3 and pass 1 elements 4 to 7
-  logic [LANES*27-1:0] lane_real;
-  logic [LANES*27-1:0] lane_imag;
+  logic [LANES*26-1:0] lane_real;
+  logic [LANES*26-1:0] lane_imag;
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     nsb_lane u_lane (
@@ -247,9 +247,9 @@ module nsb_beam #(
       .second_pass  (second_pass),
       .sample_low   (input_data[20*j +: 20]),
       .sample_high  (input_data[20*(j+LANES) +: 20]),
-      .weight       (weight[32*j +: 32]),
-      .out_real     (lane_real[27*j +: 27]),
-      .out_imag     (lane_imag[27*j +: 27])
+      .weight       (weight[30*j +: 30]),
+      .out_real     (lane_real[26*j +: 26]),
+      .out_imag     (lane_imag[26*j +: 26])
     );
   end
 

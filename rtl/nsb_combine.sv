@@ -7,18 +7,18 @@ module nsb_combine #(
   input  logic                first,
   input  logic                last,
   input  logic                sof,
-  input  logic [LANES*27-1:0] lane_real,
-  input  logic [LANES*27-1:0] lane_imag,
+  input  logic [LANES*26-1:0] lane_real,
+  input  logic [LANES*26-1:0] lane_imag,
   output logic                beam_valid,
   output logic                beam_sof,
   output logic [31:0]         beam_data
 );
 
   // sum over the lanes and the two passes, started with the rounding constant of half an output LSB
-  logic signed [28:0] lane_sum_real;
-  logic signed [28:0] lane_sum_imag;
-  logic signed [29:0] sum_real;
-  logic signed [29:0] sum_imag;
+  logic signed [27:0] lane_sum_real;
+  logic signed [27:0] lane_sum_imag;
+  logic signed [28:0] sum_real;
+  logic signed [28:0] sum_imag;
   logic               sum_done;
   logic               sum_sof;
 
@@ -26,18 +26,18 @@ module nsb_combine #(
     lane_sum_real = '0;
     lane_sum_imag = '0;
     for (int j = 0; j < LANES; j++) begin
-      lane_sum_real = lane_sum_real + 29'(signed'(lane_real[27*j +: 27]));
-      lane_sum_imag = lane_sum_imag + 29'(signed'(lane_imag[27*j +: 27]));
+      lane_sum_real = lane_sum_real + 28'(signed'(lane_real[26*j +: 26]));
+      lane_sum_imag = lane_sum_imag + 28'(signed'(lane_imag[26*j +: 26]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (first) begin
-      sum_real <= 30'(lane_sum_real) + 30'sd128;
-      sum_imag <= 30'(lane_sum_imag) + 30'sd128;
+      sum_real <= 29'(lane_sum_real) + 29'sd64;
+      sum_imag <= 29'(lane_sum_imag) + 29'sd64;
     end else begin
-      sum_real <= sum_real + 30'(lane_sum_real);
-      sum_imag <= sum_imag + 30'(lane_sum_imag);
+      sum_real <= sum_real + 29'(lane_sum_real);
+      sum_imag <= sum_imag + 29'(lane_sum_imag);
     end
   end
 
@@ -54,9 +54,9 @@ module nsb_combine #(
   end
 
   // rounding: one input LSB is 64 output LSBs
-  function automatic logic [15:0] round_output(input logic signed [29:0] value);
+  function automatic logic [15:0] round_output(input logic signed [28:0] value);
     logic signed [21:0] shifted;
-    shifted = 22'(value >>> 8);
+    shifted = 22'(value >>> 7);
     if (shifted > 22'sd32767) begin
       return 16'h7FFF;
     end

@@ -19,15 +19,15 @@ module nsb_interp #(
   output logic                waiting,
   output logic                out_valid,
   output logic [16:0]         out_frequency,
-  output logic [LANES*15-1:0] out_gain,
+  output logic [LANES*14-1:0] out_gain,
   output logic [LANES*32-1:0] out_delay
 );
 
   localparam int ELEMENTS = 2 * LANES;
   localparam int WORDS = 2 * ELEMENTS;
 
-  // largest scaled gain, in the rotator's LSB of 2^-14, whose rotation stays within the rotator's 16 bits
-  localparam int GAIN_LIMIT = 19895;
+  // largest scaled gain, in the rotator's LSB of 2^-13, whose rotation stays within the rotator's 15 bits
+  localparam int GAIN_LIMIT = 9947;
 
   // generator position of the state in the engines' current registers, as the bins that remain in the
   // frame (255 - bin), on the weight path's gated clock; the state of the element's next bin is loaded from
@@ -219,16 +219,16 @@ module nsb_interp #(
     end
 
     // the phase unit registers both outputs
-    assign gain_rounded = (28'(current.gain) + 28'sd64) >>> 7;
+    assign gain_rounded = (28'(current.gain) + 28'sd128) >>> 8;
     assign out_delay[32*j +: 32] = current.delay[36:5];
 
     always_comb begin
       if (gain_rounded < 0) begin
-        out_gain[15*j +: 15] = '0;
+        out_gain[14*j +: 14] = '0;
       end else if (gain_rounded > 28'(GAIN_LIMIT)) begin
-        out_gain[15*j +: 15] = 15'(GAIN_LIMIT);
+        out_gain[14*j +: 14] = 14'(GAIN_LIMIT);
       end else begin
-        out_gain[15*j +: 15] = gain_rounded[14:0];
+        out_gain[14*j +: 14] = gain_rounded[13:0];
       end
     end
   end

@@ -1,14 +1,14 @@
 module nsb_phase (
   input  logic        clk,
   input  logic [16:0] frequency,
-  input  logic [14:0] gain,
+  input  logic [13:0] gain,
   input  logic [31:0] delay,
-  output logic [31:0] weight
+  output logic [29:0] weight
 );
 
   localparam int STEPS = 10;
   localparam int STAGES = 5;
-  localparam int WIDTH = 16;
+  localparam int WIDTH = 15;
   localparam int COUNT [STAGES] = '{0, 2, 2, 2, 3};
   localparam int FIRSTS [STAGES] = '{1, 1, 3, 5, 7};
   localparam logic [15:0] PRODUCT_BIAS = 16'd3;
@@ -22,7 +22,7 @@ module nsb_phase (
   // stands in for the mean of what is left out
   logic [15:0] product_sum;
   logic [15:0] phase;
-  logic [14:0] gain1;
+  logic [13:0] gain1;
   logic [18:0] frequency_extended;
 
   assign frequency_extended = {2'b00, frequency};
@@ -132,7 +132,7 @@ module nsb_phase (
     end
   end
 
-  // weight, LSB 2^-14 as the rotator's, Q above I; the gain limit keeps every rotated value within 16 bits
+  // weight, LSB 2^-13 as the rotator's, Q above I; the gain limit keeps every rotated value within 15 bits
   always_ff @(posedge clk) begin
     weight <= {g_stage[STAGES - 1].y, g_stage[STAGES - 1].x};
   end

@@ -26,12 +26,12 @@ DELAY_FIRST_BITS = 18
 DELAY_SECOND_BITS = 14
 
 # rotation: atan(2^-i) in units of 2^-18 turn, 10 micro-rotations whose gain 1/K the fit takes out, on
-# values of LSB 2^-14 that are the weight; the gain is rounded from the generator's 2^-16 to that LSB, and
-# the gain limit keeps every rotated value within 16 bits
+# values of LSB 2^-13 that are the weight; the gain is rounded from the generator's 2^-16 to that LSB, and
+# the gain limit keeps every rotated value within 15 bits
 ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81]
-CORDIC_WIDTH = 16
-ROTATOR_SHIFT = 2
-GAIN_LIMIT = 19895
+CORDIC_WIDTH = 15
+ROTATOR_SHIFT = 3
+GAIN_LIMIT = 9947
 
 # phase product: radix-4 digits of the 17-bit frequency select 0, 1 or 2 times the delay, each row keeps its
 # bits 31 to 16 (inverted for a negative digit), and PRODUCT_BIAS of 3 phase LSB stands in for the mean
@@ -40,8 +40,8 @@ FREQUENCY_BITS = 17
 FREQUENCY_DIGITS = 9
 PRODUCT_BIAS = 3
 
-WEIGHT_FRACTION = 14
-OUTPUT_SHIFT = 8
+WEIGHT_FRACTION = 13
+OUTPUT_SHIFT = 7
 
 LAST_SEGMENT_METHODS = ("linear", "virtual", "quadratic")
 
@@ -148,7 +148,7 @@ def phase_of(frequency, delay):
 
 
 def rotate(gain, phase):
-    """CORDIC rotation of (gain, 0) by -2 pi phase / 2^16, gain and weight g exp(-j 2 pi phase) of LSB 2^-14."""
+    """CORDIC rotation of (gain, 0) by -2 pi phase / 2^16, gain and weight g exp(-j 2 pi phase) of LSB 2^-13."""
     x = gain
     z = phase
     if ((phase >> 15) ^ (phase >> 14)) & 1:
@@ -231,7 +231,7 @@ class Beam:
         return result
 
     def weights(self, bank, carrier_bin):
-        """The lane operands w (I + jQ, LSB 2^-14) of every bin and element; the lanes use conj(w)."""
+        """The lane operands w (I + jQ, LSB 2^-13) of every bin and element; the lanes use conj(w)."""
         return [[complex(*rotate(gain, phase)) for gain, phase in row] for row in self.phases(bank, carrier_bin)]
 
     def frame(self, bank, carrier_bin, bins):

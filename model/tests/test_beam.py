@@ -49,15 +49,16 @@ def test_rotation_accuracy():
     for _ in range(4000):
         gain = rng.randrange(1 << 16)
         phase = rng.randrange(1 << 16)
-        i, q = beam.rotate(min(beam.GAIN_LIMIT, (beam.scaled_gain(gain) + 2) >> beam.ROTATOR_SHIFT), phase)
-        expected = gain / 2 ** 15 * np.exp(-2j * np.pi * phase / 2 ** 16) * 2 ** 14
+        rounded = (beam.scaled_gain(gain) + (1 << (beam.ROTATOR_SHIFT - 1))) >> beam.ROTATOR_SHIFT
+        i, q = beam.rotate(min(beam.GAIN_LIMIT, rounded), phase)
+        expected = gain / 2 ** 15 * np.exp(-2j * np.pi * phase / 2 ** 16) * 2 ** beam.WEIGHT_FRACTION
         worst = max(worst, abs(complex(i, q) - expected) / (6 + 2.1e-3 * abs(expected)))
     print(f"rotation: worst error {worst:.2f} of the bound")
     assert worst <= 1.0
 
 
 def test_rotation_range():
-    """At the gain limit no rotated value leaves the 16-bit registers, whatever the phase."""
+    """At the gain limit no rotated value leaves the 15-bit registers, whatever the phase."""
     largest = 0
     for phase in range(1 << 16):
         x = -beam.GAIN_LIMIT if ((phase >> 15) ^ (phase >> 14)) & 1 else beam.GAIN_LIMIT
