@@ -124,7 +124,7 @@ Runs
      - output starts at bin 0 of frame 2 after each reset, and every register holds its reset value
      - DR2
    * - ``config``
-     - ``REINIT`` with new look directions, solver settings written during a solve and committed, ``CONTROL`` read while requests pend, writes to read-only and unmapped addresses, every register read back, ``READ_DROPPED`` set by back-to-back reads and cleared by a write of one, a new ``CARRIER_BIN`` with ``REINIT`` in frame 21, then ``CARRIER_BIN`` of 122,800 with every look delay 0.7 turn later at that carrier, committed by ``COMMIT`` alone in frame 29
+     - ``REINIT`` with new look directions, solver settings (a loading of 1/64 LSB squared) written during a solve and committed, ``CONTROL`` read while requests pend, writes to read-only and unmapped addresses, every register read back, ``READ_DROPPED`` set by back-to-back reads and cleared by a write of one, a new ``CARRIER_BIN`` with ``REINIT`` in frame 21, then ``CARRIER_BIN`` of 122,800 with every look delay 0.7 turn later at that carrier, committed by ``COMMIT`` alone in frame 29
      - every beam and response; the beam data of frames 23 and 24, where the new carrier meets pilot delays unwrapped with the old one, and of frames 31 and 32 after the commit alone is left unchecked (``nodata``); the far carrier's bins in frames 33 to 37, and the pilot solved in frame 30 unwrapped with the new periods
      - R1, C11
    * - ``reads``
@@ -345,7 +345,7 @@ On commit a37505c the mutant check passes at both levels. At the top it leaves t
 
 Sign-off's mutant check of the partition passed on the RTL of commit d08c681 but left the two survivors of the last row, both in beam 0. Each changes one of the nine radix-4 digits of the product of frequency and delay in ``nsb_phase``, and only for certain values of that digit. The runs then gave bins from 68,000 to 68,405 alone, where bit 13 of the frequency is always 0 and bits 9 to 7 are never all 1. Both mutants, applied by hand to a copy of the RTL in that digit of that lane of beam 0, passed all twelve runs in Verilator. The carrier of ``second_carrier`` sets bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on. The run fails each mutant in frame 3, its first frame at the new carrier (``beam beat 336 differs from the model`` for the sign, ``beam beat 256`` for pattern 111). The look delays are still 0 there and beam 0 is off by one or two LSB, because an inverted row of zeros still adds -1 to the phase. From frame 5 on, with the new look delays, the first beam 0 sample that differs is off by 35 LSB for the sign and by 2 LSB for pattern 111. On commit f005ada, which adds the run, the partition's mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic, these two in ``second_carrier``. Sign-off's bench list takes at most 12 runs and leaves ``second_carrier`` out, so from commit 519e8de on ``config`` commits the same carrier in frame 29. Each mutant fails that run in frame 33, the first checked frame at the new carrier (``beam beat 8016 differs from the model`` for the sign, ``beam beat 7936`` for pattern 111).
 
-Sign-off's function checks were run at both levels with ``signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants,coverage -j 4`` and the same command for ``signoff/nsb_top.toml``, each from a clean checkout of the commit named. Commit 852f192 had the far carrier in four frames added to ``config`` after a ``REINIT``. Commit 519e8de moves it into the commit of frame 29 and adds the source of ``reads``, which leaves ``config`` at its former length. On 519e8de every run of ``make -f tb/bench.mk bench`` passes, ``config`` with 9,216 beam beats and 71 responses and ``reads`` with 2,304 and 58, and ``make cases-check`` finds the expected files of all 13 cases equal to the model's.
+Sign-off's function checks were run at both levels with ``signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants,coverage -j 4`` and the same command for ``signoff/nsb_top.toml``, each from a clean checkout of the commit named. Commit 852f192 had the far carrier in four frames added to ``config`` after a ``REINIT``. Commit 519e8de moves it into the commit of frame 29 and adds the source of ``reads``, which leaves ``config`` at its former length. On 519e8de and again on c3d2558 every run of ``make -f tb/bench.mk bench`` passes, ``config`` with 9,216 beam beats and 71 responses and ``reads`` with 2,304 and 58, and ``make cases-check`` finds the expected files of all 13 cases equal to the model's.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +380,34 @@ Sign-off's function checks were run at both levels with ``signoff run signoff/ns
      - 18 of 20
      - 1,722 of 1,726 (99.8%)
      - 691 of 700 (98.7%)
+   * - 33a583c
+     - partition
+     - 30 of 30
+     - 20 of 20
+     - 409 of 413 (99.0%)
+     - 170 of 173 (98.3%)
+   * - 33a583c
+     - top
+     - 27 of 30
+     - 18 of 20
+     - 1,720 of 1,724 (99.8%)
+     - 694 of 703 (98.7%)
+   * - c3d2558
+     - partition
+     - 30 of 30
+     - 20 of 20
+     - 409 of 413 (99.0%)
+     - 170 of 173 (98.3%)
+   * - c3d2558
+     - top
+     - 28 of 30
+     - 18 of 20
+     - 1,720 of 1,724 (99.8%)
+     - 694 of 703 (98.7%)
 
-In the partition's check, sign-off proved one mutant of each draw equivalent and set aside three by its rule for a memory's idle pins, unused reads and scan mode, two of them a coefficient memory's read enable held high. On 519e8de the top's check catches the gain limit in ``reads`` (``beam beat 1294 differs from the model``, bin 14 of frame 7) and ``write_periods`` in ``config`` (``beam beat 7953``, bin 17 of frame 33). With the look delays left in place, the far carrier alone does not catch ``write_periods``, and with the source of ``reads`` at (0.02, 0) the gain limit survives. Four survivors remain at the top.
+In the partition's check, sign-off proved one mutant of each draw equivalent and set aside three by its rule for a memory's idle pins, unused reads and scan mode, two of them a coefficient memory's read enable held high. On 519e8de the top's check catches the gain limit in ``reads`` (``beam beat 1294 differs from the model``, bin 14 of frame 7) and ``write_periods`` in ``config`` (``beam beat 7953``, bin 17 of frame 33). With the look delays left in place, the far carrier alone does not catch ``write_periods``, and with the source of ``reads`` at (0.02, 0) the gain limit survives.
+
+The rotator change of commit cc87ce2 rewrote the interpolator's limit, and the top's draw on 33a583c no longer holds the gain limit. It holds a mutant of the solver's word packing instead (``pack_word[6]`` inverted as the condition of ``mantissa_length``), which survived. Trial cases with a small loading or with ``FORGET`` at 0 caught it, and from c3d2558 on ``config`` writes a loading of 1/64 LSB squared (``LOAD_INIT`` 0x0040, ``LOAD_STEP`` 0x0010) with its solver settings in frame 4. The mutant then fails that run in frame 27 (``beam beat 6400 differs from the model``), once the ``REINIT`` of frame 21 has restarted the factors at that loading. On c3d2558 four survivors remain at the top, the same as on 519e8de.
 
 .. list-table::
    :header-rows: 1
