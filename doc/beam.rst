@@ -81,14 +81,14 @@ A bank holds 256 words of 64 bits, one per segment ``s``, element ``e`` and quan
      - second difference ``d2``
    * - gain
      - ``[16:0]``, scaled gain at pilot ``s``
-     - ``[36:17]``, signed 20 bits, 5 fraction bits
-     - ``[53:37]``, signed 17 bits, 5 fraction bits
+     - ``[34:17]``, signed 18 bits, 3 fraction bits
+     - ``[49:35]``, signed 15 bits, 3 fraction bits
    * - delay
      - ``[31:0]``, unwrapped delay at pilot ``s``
-     - ``[49:32]``, signed 18 bits, 5 fraction bits
-     - ``[63:50]``, signed 14 bits, 5 fraction bits
+     - ``[47:32]``, signed 16 bits, 3 fraction bits
+     - ``[59:48]``, signed 12 bits, 3 fraction bits
 
-Bits 63 to 54 of a gain word are 0. The differences of both quantities are rounded to 5 fraction bits, and the error they add over a segment is at most ``15 * 2^-6 + 105 * 2^-6``, under 2 LSB. For the delay that is about 2 phase LSB at bin 68,000, and for the gain under a weight LSB, since a scaled-gain LSB is 0.4 of one. ``d1`` and ``d2`` are saturated to their fields. No inner segment saturates while the delay steps between pilots stay within half a period of a carrier of 65,536 bins or more.
+Bits 63 to 50 of a gain word and 63 to 60 of a delay word are 0. The differences of both quantities are rounded to 3 fraction bits, and the error they add over a segment is at most ``15 * 2^-4 + 105 * 2^-4``, under 8 LSB. For the delay that is about 8 phase LSB at bin 68,000, and for the gain under 1.6 weight LSB, since a scaled-gain LSB is 0.2 of one. ``d1`` and ``d2`` are saturated to their fields. No inner segment saturates while the delay steps between pilots stay within half a period of a carrier of 65,536 bins or more.
 
 Fit
 ---
@@ -137,7 +137,7 @@ With the steps ``D_p = y_p - y_{p-1}`` of the scaled gains or unwrapped delays, 
      - 0
      - the line through pilots 14 and 15, carried on
 
-In units of ``2^-10`` the exact differences at ``k = 0`` are ``64 a - 15 c`` and ``2 c``. The words take ``d1 = (64 a - 15 c + 16) >> 5`` and ``d2 = (c + 8) >> 4``, in units of ``2^-5``.
+In units of ``2^-10`` the exact differences at ``k = 0`` are ``64 a - 15 c`` and ``2 c``. The words take ``d1 = (64 a - 15 c + 64) >> 7`` and ``d2 = (c + 32) >> 6``, in units of ``2^-3``.
 
 For a cubic course of error term ``f''' h^3`` (``h`` the pilot spacing), the inner segments' mean curvature leaves at most ``0.008 f''' h^3``, and segments 0 and 14 leave ``0.064 f''' h^3``. Segment 15 lies beyond the last pilot, where an extrapolation enlarges the small independent errors of the solver's pilot values. At bin 255 the line multiplies them by 2.2 in rms, the quadratic through pilots 13 to 15 by 4.1 and a quadratic to a virtual pilot on the cubic through pilots 12 to 15 by 7.6. The two quadratics follow a smooth course more closely (2.9 and 12 times the inner error at bins 241 to 255 in the model's test, against 36 for the line), but with the solver's pilot values only the line meets the null criterion on the last segment in every scenario.
 
@@ -170,9 +170,9 @@ With solves starting at even frames, taking at most 1,024 clocks and a fit of 29
 Weight path
 -----------
 
-The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 54 bits and eight of 64. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
+The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 50 bits and eight of 60. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
 
-Each engine holds the forward differences of elements ``j`` and ``j + 4`` in two registers and takes them in turn, one per clock. The current register holds the state of the bin that is put out, so the phase unit takes gain and delay straight from it, and the next state is written into the other register. When the element's next bin starts a segment, that state is loaded from the words instead of advanced. The gain accumulator has 5 fraction bits (27, 22 and 17 bits for value and differences), the delay accumulator 5 (37, 19 and 14 bits, the value modulo ``2^37``). The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
+Each engine holds the forward differences of elements ``j`` and ``j + 4`` in two registers and takes them in turn, one per clock. The current register holds the state of the bin that is put out, so the phase unit takes gain and delay straight from it, and the next state is written into the other register. When the element's next bin starts a segment, that state is loaded from the words instead of advanced. The gain accumulator has 3 fraction bits (25, 20 and 15 bits for value and differences), the delay accumulator 3 (35, 17 and 12 bits, the value modulo ``2^35``). The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
 
 ``nsb_phase`` forms the phase in one clock from the nine radix-4 digits ``d_j`` of the frequency (``-2 f[2j+1] + f[2j] + f[2j-1]``). Digit ``j`` selects 0, 1 or 2 times the delay, and its row keeps bits 31 to 16 of that multiple shifted left by ``2j``, inverted for a negative digit. The nine rows and a bias of 3 are summed modulo ``2^16``. The bits below 16 are left out, so the phase lies between 4 LSB below and 3 LSB above the exact product, with a mean error under 0.2 LSB. The next clock folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the ten micro-rotations cover the rest, and makes the first micro-rotation. Since that one starts from y = 0, it only negates the gain, into x by the fold and into y by phase bit 15, both at once. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81) towards the remaining angle, with x and y in 15 bits of the weight's LSB ``2^-13`` and an angle that loses a bit with each micro-rotation. The four stages after the first make 2, 2, 2 and 3 micro-rotations, and the last one writes x and y into the weight register as they are. The rotation's error is within 6 LSB, from the truncating shifts, plus ``2.1e-3`` of its magnitude, from the residual angle of ``atan(2^-9)``.
 
@@ -254,19 +254,19 @@ Status
 Size
 ----
 
-Synthesis of the partition gives 37,200 cells, of which 4,886 are registers, and 0.561 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
+Synthesis of the partition gives 36,595 cells, of which 4,714 are registers, and 0.548 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. The registers are shared as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - registers
-   * - ``nsb_interp`` (next-segment words 944, engine state 1,088)
-     - 2,101
+   * - ``nsb_interp`` (next-segment words 880, engine state 992)
+     - 1,941
    * - ``nsb_phase`` (x4)
      - 236 each
    * - ``nsb_fit``
-     - 598
+     - 594
    * - ``nsb_pilot_store`` (periods 336, period write 26)
      - 404
    * - ``nsb_lane`` (x4)
@@ -276,7 +276,7 @@ Synthesis of the partition gives 37,200 cells, of which 4,886 are registers, and
    * - ``nsb_beam``
      - 184
    * - SRAM wrappers' read registers
-     - 160
+     - 152
    * - ``nsb_coef_bank``
      - 91
 

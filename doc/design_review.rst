@@ -278,3 +278,8 @@ The die missed the specification's outline, and the changes below take cell area
      - medium
      - The weight has 15 bits of LSB ``2^-13`` in I and Q. The rotator works on 15-bit values, and the generator rounds the gain to 14 bits of that LSB and limits it to 9,947. The lane product has 26 bits, and the combiner starts its sum with 64 and shifts by 7, so one input LSB is still 64 output LSBs. The partition's synthesized cells fell from 578,996 to 560,924 um2 besides the SRAMs and from 38,774 to 37,200 cells. Its worst slack before repair went from -1.30 to -1.35 ns on the rotator's angle path, which the change leaves as it was, and its total negative slack from -415.9 to -367.3 ns.
      - ``make model`` (worst bit-accurate shortfall -4.7 dB, -4.8 dB before), bench run ``null`` (-9.8 dB), every bench run and the partition's unit testbench on expected files from the changed model, the rotator's range and accuracy tests, and the equivalence of the synthesized partition with the RTL (record "Area breakdown by unit")
+   * - A3
+     - After A2 the partition still needed about 20,000 um2 less of synthesized cells. The forward differences of gain and delay carried 5 fraction bits, which held the sixteen next-segment words, the engines' two states and the fit's output wider than the null needs.
+     - medium
+     - The differences of both quantities have 3 fraction bits. The coefficient words carry them in fields two bits narrower (gain 18 and 15 bits, delay 16 and 12), the next-segment words have 50 and 60 bits, and the engines' accumulators have 25, 20 and 15 bits for the gain and 35, 17 and 12 for the delay. The error over a segment grows from under 2 to under 8 LSB. The partition's synthesized cells fell from 560,924 to 547,873 um2 besides the SRAMs, from 37,200 to 36,595 cells and from 4,886 to 4,714 registers, and its worst slack before repair went from -1.35 to -1.25 ns.
+     - ``make model`` (worst bit-accurate shortfall -4.7 dB as before, forward differences within 1.38 rotator LSB of gain and 6.79 LSB of delay), bench run ``null`` (-9.8 dB), every bench run and the partition's unit testbench on expected files from the changed model, and the equivalence of the synthesized partition with the RTL (record "Area breakdown by unit")

@@ -161,13 +161,13 @@ Results
      - -9.0
      - -14.0
    * - bit-accurate, bins 0 to 239
-     - -7.2
-     - -9.0
-     - -11.7
+     - -6.7
+     - -8.4
+     - -10.6
    * - bit-accurate, bins 240 to 255
      - -4.7
-     - -11.5
-     - -8.1
+     - -11.2
+     - -8.0
    * - partitions' pilot values refitted in floating point, bins 240 to 255, ``virtual``
      - 17.2
      - 9.7
@@ -187,7 +187,9 @@ The bit-accurate chain meets the criterion in every scenario, with the line on t
 
 The partition's rotator was first narrowed to 16-bit values of the weight's LSB with ten micro-rotations. Against the 18-bit rotator of twelve micro-rotations that it replaced, the worst bit-accurate shortfall moved from -5.0 to -4.8 dB (``main_lobe``), and the others from -14.4 to -10.0 dB (``wideband``) and from -10.6 to -8.2 dB (``several``). With the exact pilot weights of ``test_null_fixed_point`` the partition alone leaves -11.8, -12.1 and -15.1 dB, against -17.1, -22.6 and -25.5 before.
 
-The weight then went from 16 to 15 bits, of LSB ``2^-13``, with the rotator on 15-bit values. The worst bit-accurate shortfall moved from -4.8 to -4.7 dB (``main_lobe``), and the others from -10.0 to -9.0 dB (``wideband``) and from -8.2 to -8.1 dB (``several``). The partition alone now leaves -9.1, -10.8 and -12.0 dB with the exact pilot weights. The table above is from this design.
+The weight then went from 16 to 15 bits, of LSB ``2^-13``, with the rotator on 15-bit values. The worst bit-accurate shortfall moved from -4.8 to -4.7 dB (``main_lobe``), and the others from -10.0 to -9.0 dB (``wideband``) and from -8.2 to -8.1 dB (``several``). The partition alone now leaves -9.1, -10.8 and -12.0 dB with the exact pilot weights.
+
+The forward differences then went from 5 to 3 fraction bits. The worst bit-accurate shortfall stayed at -4.7 dB (``main_lobe``), and the others moved from -9.0 to -8.4 dB (``wideband``) and from -8.1 to -8.0 dB (``several``). With the exact pilot weights the partition leaves the same -9.1, -10.8 and -12.0 dB. The table above is from this design.
 
 The stream model's beams for the ``null`` run give a shortfall of -9.8 dB over its 512 measured bins (the bench prints the same figure as ``null_shortfall_db`` for the RTL). The loading stays between 0.932 and 1.067 ``delta`` at ``lambda`` = 0.99 and between 0.0078 and 1.496 ``delta`` at ``lambda`` = 0.5, in the float model and in the solver model alike.
 

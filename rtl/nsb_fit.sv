@@ -298,7 +298,7 @@ module nsb_fit (
     w1_value <= value;
   end
 
-  // w2: first and second differences with 5 fraction bits, saturated to the fields of the word's quantity
+  // w2: first and second differences with 3 fraction bits, saturated to the fields of the word's quantity
   function automatic logic [31:0] clip(input logic signed [31:0] x, input int bits);
     logic signed [31:0] high;
     logic signed [31:0] low;
@@ -316,13 +316,13 @@ module nsb_fit (
   logic signed [31:0] first_exact;
   logic signed [31:0] first_rounded;
   logic signed [31:0] second_rounded;
-  logic [19:0] w2_first;
-  logic [16:0] w2_second;
+  logic [17:0] w2_first;
+  logic [14:0] w2_second;
   logic [31:0] w2_value;
 
   assign first_exact = (32'(w1_slope) <<< 6) - 32'(15) * 32'(w1_curvature);
-  assign first_rounded = (first_exact + 32'sd16) >>> 5;
-  assign second_rounded = 32'((26'(w1_curvature) + 26'sd8) >>> 4);
+  assign first_rounded = (first_exact + 32'sd64) >>> 7;
+  assign second_rounded = 32'((26'(w1_curvature) + 26'sd32) >>> 6);
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,18 +337,18 @@ module nsb_fit (
   always_ff @(posedge fit_clk) begin
     w2_value <= w1_value;
     if (w1_tag.quantity) begin
-      w2_first <= 20'(clip(first_rounded, 18));
-      w2_second <= 17'(clip(second_rounded, 14));
+      w2_first <= 18'(clip(first_rounded, 16));
+      w2_second <= 15'(clip(second_rounded, 12));
     end else begin
-      w2_first <= 20'(clip(first_rounded, 20));
-      w2_second <= 17'(clip(second_rounded, 17));
+      w2_first <= 18'(clip(first_rounded, 18));
+      w2_second <= 15'(clip(second_rounded, 15));
     end
   end
 
   // the bank's input register takes the packed word
   assign write = w2_tag.valid;
   assign write_address = {w2_tag.segment, w2_tag.element, w2_tag.quantity};
-  assign write_data = w2_tag.quantity ? {w2_second[13:0], w2_first[17:0], w2_value}
-                                      : {10'd0, w2_second, w2_first, w2_value[16:0]};
+  assign write_data = w2_tag.quantity ? {4'd0, w2_second[11:0], w2_first[15:0], w2_value}
+                                      : {14'd0, w2_second, w2_first, w2_value[16:0]};
 
 endmodule

@@ -44,8 +44,8 @@ module nsb_interp #(
   logic [3:0]  fetch_segment;
   logic        next_ready;
   logic [16:0] next_carrier;
-  logic [53:0] gain_words [ELEMENTS];
-  logic [63:0] delay_words [ELEMENTS];
+  logic [49:0] gain_words [ELEMENTS];
+  logic [59:0] delay_words [ELEMENTS];
   logic        consumed;
   logic        first_start;
   logic        start;
@@ -113,7 +113,8 @@ module nsb_interp #(
   end
 
   // the words arrive in order, gain and delay in turn, and each kind shifts down its own registers, so a
-  // fetch ends with the words of element e in gain_words[e] and delay_words[e]; a gain word has 54 bits
+  // fetch ends with the words of element e in gain_words[e] and delay_words[e]; a gain word has 50 bits and
+  // a delay word 60
   logic gain_clk;
   logic delay_clk;
 
@@ -135,24 +136,24 @@ module nsb_interp #(
     for (int e = 0; e < ELEMENTS - 1; e++) begin
       gain_words[e] <= gain_words[e + 1];
     end
-    gain_words[ELEMENTS - 1] <= bank_data[53:0];
+    gain_words[ELEMENTS - 1] <= bank_data[49:0];
   end
 
   always_ff @(posedge delay_clk) begin
     for (int e = 0; e < ELEMENTS - 1; e++) begin
       delay_words[e] <= delay_words[e + 1];
     end
-    delay_words[ELEMENTS - 1] <= bank_data;
+    delay_words[ELEMENTS - 1] <= bank_data[59:0];
   end
 
   // forward differences, each engine holds elements j and j + 4 and takes them in turn
   typedef struct packed {
-    logic signed [26:0] gain;
-    logic signed [21:0] gain_first;
-    logic signed [16:0] gain_second;
-    logic [36:0]        delay;
-    logic signed [18:0] delay_first;
-    logic signed [13:0] delay_second;
+    logic signed [24:0] gain;
+    logic signed [19:0] gain_first;
+    logic signed [14:0] gain_second;
+    logic [34:0]        delay;
+    logic signed [16:0] delay_first;
+    logic signed [11:0] delay_second;
   } state_t;
 
   // a restart goes back to bin 255, whose two passes only load the states of bin 0; bin 255 is the zero
@@ -192,25 +193,25 @@ module nsb_interp #(
     state_t other;
     state_t loaded;
     state_t advanced;
-    logic [53:0] gain_word;
-    logic [63:0] delay_word;
-    logic signed [27:0] gain_rounded;
+    logic [49:0] gain_word;
+    logic [59:0] delay_word;
+    logic signed [25:0] gain_rounded;
 
     assign gain_word = pass ? gain_words[j + LANES] : gain_words[j];
     assign delay_word = pass ? delay_words[j + LANES] : delay_words[j];
 
-    assign loaded.gain = {5'd0, gain_word[16:0], 5'd0};
-    assign loaded.gain_first = 22'(signed'(gain_word[36:17]));
-    assign loaded.gain_second = gain_word[53:37];
-    assign loaded.delay = {delay_word[31:0], 5'd0};
-    assign loaded.delay_first = 19'(signed'(delay_word[49:32]));
-    assign loaded.delay_second = delay_word[63:50];
+    assign loaded.gain = {5'd0, gain_word[16:0], 3'd0};
+    assign loaded.gain_first = 20'(signed'(gain_word[34:17]));
+    assign loaded.gain_second = gain_word[49:35];
+    assign loaded.delay = {delay_word[31:0], 3'd0};
+    assign loaded.delay_first = 17'(signed'(delay_word[47:32]));
+    assign loaded.delay_second = delay_word[59:48];
 
-    assign advanced.gain = current.gain + 27'(current.gain_first);
-    assign advanced.gain_first = current.gain_first + 22'(current.gain_second);
+    assign advanced.gain = current.gain + 25'(current.gain_first);
+    assign advanced.gain_first = current.gain_first + 20'(current.gain_second);
     assign advanced.gain_second = current.gain_second;
-    assign advanced.delay = current.delay + 37'(current.delay_first);
-    assign advanced.delay_first = current.delay_first + 19'(current.delay_second);
+    assign advanced.delay = current.delay + 35'(current.delay_first);
+    assign advanced.delay_first = current.delay_first + 17'(current.delay_second);
     assign advanced.delay_second = current.delay_second;
 
     always_ff @(posedge weight_clk) begin
@@ -219,13 +220,13 @@ module nsb_interp #(
     end
 
     // the phase unit registers both outputs
-    assign gain_rounded = (28'(current.gain) + 28'sd128) >>> 8;
-    assign out_delay[32*j +: 32] = current.delay[36:5];
+    assign gain_rounded = (26'(current.gain) + 26'sd32) >>> 6;
+    assign out_delay[32*j +: 32] = current.delay[34:3];
 
     always_comb begin
       if (gain_rounded < 0) begin
         out_gain[14*j +: 14] = '0;
-      end else if (gain_rounded > 28'(GAIN_LIMIT)) begin
+      end else if (gain_rounded > 26'(GAIN_LIMIT)) begin
         out_gain[14*j +: 14] = 14'(GAIN_LIMIT);
       end else begin
         out_gain[14*j +: 14] = gain_rounded[13:0];

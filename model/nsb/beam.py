@@ -7,23 +7,23 @@ SEGMENT = 16
 PERIOD_BASE = 256
 
 MASK32 = (1 << 32) - 1
-MASK37 = (1 << 37) - 1
+MASK35 = (1 << 35) - 1
 
-# gain path: fitted values are gain * K in units of 2^-16, coefficients with 5 fraction bits
+# gain path: fitted values are gain * K in units of 2^-16, coefficients with 3 fraction bits
 GAIN_SCALE = 39797
 GAIN_BITS = 17
-GAIN_FRACTION = 5
-GAIN_FIRST_BITS = 20
-GAIN_SECOND_BITS = 17
+GAIN_FRACTION = 3
+GAIN_FIRST_BITS = 18
+GAIN_SECOND_BITS = 15
 
 # pilot periods: at most 2^20 for a carrier of 4,096 bins or more, so the partition keeps 21 bits
 PERIOD_BITS = 21
 
-# delay path: values in the delay format, steps between pilots held to 20 bits, coefficients with 5 fraction bits
+# delay path: values in the delay format, steps between pilots held to 20 bits, coefficients with 3 fraction bits
 STEP_BITS = 20
-DELAY_FRACTION = 5
-DELAY_FIRST_BITS = 18
-DELAY_SECOND_BITS = 14
+DELAY_FRACTION = 3
+DELAY_FIRST_BITS = 16
+DELAY_SECOND_BITS = 12
 
 # rotation: atan(2^-i) in units of 2^-18 turn, 10 micro-rotations whose gain 1/K the fit takes out, on
 # values of LSB 2^-13 that are the weight; the gain is rounded from the generator's 2^-16 to that LSB, and
@@ -123,15 +123,15 @@ def scaled_gain(gain):
 
 
 def gain_word(value, a, c):
-    first = saturate((64 * a - 15 * c + 16) >> 5, GAIN_FIRST_BITS)
-    second = saturate((c + 8) >> 4, GAIN_SECOND_BITS)
+    first = saturate((64 * a - 15 * c + 64) >> 7, GAIN_FIRST_BITS)
+    second = saturate((c + 32) >> 6, GAIN_SECOND_BITS)
     return (value | (first & ((1 << GAIN_FIRST_BITS) - 1)) << GAIN_BITS
             | (second & ((1 << GAIN_SECOND_BITS) - 1)) << (GAIN_BITS + GAIN_FIRST_BITS))
 
 
 def delay_word(value, a, c):
-    first = saturate((64 * a - 15 * c + 16) >> 5, DELAY_FIRST_BITS)
-    second = saturate((c + 8) >> 4, DELAY_SECOND_BITS)
+    first = saturate((64 * a - 15 * c + 64) >> 7, DELAY_FIRST_BITS)
+    second = saturate((c + 32) >> 6, DELAY_SECOND_BITS)
     return (value | (first & ((1 << DELAY_FIRST_BITS) - 1)) << 32
             | (second & ((1 << DELAY_SECOND_BITS) - 1)) << (32 + DELAY_FIRST_BITS))
 
@@ -215,10 +215,10 @@ class Beam:
                     shift = GAIN_FRACTION + ROTATOR_SHIFT
                     rounded = max(0, min(GAIN_LIMIT, (gain + (1 << (shift - 1))) >> shift))
                     result[s * SEGMENT + k][e] = (rounded, (delay >> DELAY_FRACTION) & MASK32)
-                    gain = signed(gain + gain_first, 27)
-                    gain_first = signed(gain_first + gain_second, 22)
-                    delay = (delay + delay_first) & MASK37
-                    delay_first = signed(delay_first + delay_second, 19)
+                    gain = signed(gain + gain_first, 25)
+                    gain_first = signed(gain_first + gain_second, 20)
+                    delay = (delay + delay_first) & MASK35
+                    delay_first = signed(delay_first + delay_second, 17)
         return result
 
     def phases(self, bank, carrier_bin):

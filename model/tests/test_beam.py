@@ -124,7 +124,8 @@ def smooth_pilots(rng):
 
 
 def test_interpolation_error():
-    """The forward differences stay within a few LSB of the floating-point quadratics over every segment."""
+    """With 3 fraction bits the forward differences stay within 7.5 LSB of the floating-point quadratics over
+    every segment, plus the rounding of the gain and the truncation of the delay."""
     rng = random.Random(3)
     carrier = 68000
     worst_gain = worst_delay = 0.0
@@ -148,8 +149,8 @@ def test_interpolation_error():
                 worst_gain = max(worst_gain, abs(gain - element_curves[e][0][k] / 2 ** beam.ROTATOR_SHIFT))
                 worst_delay = max(worst_delay, abs(beam.signed(delay, 32) - element_curves[e][1][k]))
     print(f"forward differences: worst gain error {worst_gain:.2f} rotator LSB, worst delay error {worst_delay:.2f} LSB")
-    assert worst_gain <= 1.1
-    assert worst_delay <= 3.0
+    assert worst_gain <= 1.5
+    assert worst_delay <= 8.5
 
 
 def test_last_segment_methods():
