@@ -176,12 +176,118 @@ Every check below ran on the RTL of commit cc87ce2, with the expected files rege
 
 The layout was not rebuilt, so the placed area, the die and the timing after repair are estimates from the growth above. The plan declares the RTL frozen at d08c681, so this change reopens the partition's review and needs a whole sign-off run of both levels.
 
+Partition after the weight and difference changes
+-------------------------------------------------
+
+Two more changes of the same round followed the rotator: weights of 15 bits at commit c90a803 (case A2 of the design review) and forward differences with three fraction bits at commit 491605b (case A3). The figures below are from the same kinds of synthesis of each commit, the flat one with 4 threads and the one by unit with 5.
+
+Weights of 15 bits: the weight has LSB ``2^-13`` in I and Q, the rotator works on 15-bit values with the gain limited to 9,947, the lane product has 26 bits, and the combiner starts its sum with 64 and shifts by 7. By unit:
+
+=======================  ======  =========  =======  =====  =========  ===============  =============
+unit                     cells   registers  area     flops  with scan  flops with scan  all instances
+=======================  ======  =========  =======  =====  =========  ===============  =============
+u_pilot_store            1,631   436        32,114   67%    38,442     72%                           
+u_fit                    3,501   598        56,164   52%    64,902     59%                           
+u_coef_bank              423     219        12,608   85%    15,787     88%                           
+u_interp                 5,774   2,101      138,922  74%    169,535    79%                           
+g_phase[*].u_phase (x4)  3,294   236        42,604   27%    46,080     33%              170,415      
+g_lane[*].u_lane (x4)    2,696   52         28,147   9%     28,902     11%              112,588      
+u_combine                1,747   196        24,563   39%    27,408     45%                           
+nsb_beam (own logic)     574     184        13,881   65%    16,566     71%                           
+total                    37,608  4,886      561,254  43%    632,568    49%                           
+=======================  ======  =========  =======  =====  =========  ===============  =============
+
+Each rotator fell from 45,932 to 42,604 um2 and each lane from 30,774 to 28,147 um2, 23,800 um2 over the four of each, and the combiner by 700 um2. The kept borders give more than the flat synthesis here, which saved 18,072 um2.
+
+Three fraction bits: the coefficient words carry the differences in fields two bits narrower, the next-segment words have 50 and 60 bits, and the engines' accumulators are two bits narrower in each of their six fields. By unit the interpolator loses 160 registers and 10,700 um2, and the fit 4 registers. The flat synthesis also drops the 8 bits of the coefficient SRAMs' read registers that no field uses any more.
+
+=======================  ======  =========  =======  =====  =========  ===============  =============
+unit                     cells   registers  area     flops  with scan  flops with scan  all instances
+=======================  ======  =========  =======  =====  =========  ===============  =============
+u_pilot_store            1,621   436        32,017   67%    38,353     72%                           
+u_fit                    3,512   594        56,050   52%    64,715     58%                           
+u_coef_bank              427     219        12,643   85%    15,822     88%                           
+u_interp                 5,348   1,941      128,202  74%    156,463    79%                           
+g_phase[*].u_phase (x4)  3,269   236        42,578   27%    46,058     33%              170,312      
+g_lane[*].u_lane (x4)    2,686   52         28,185   9%     28,939     11%              112,738      
+u_combine                1,763   196        24,743   39%    27,588     45%                           
+nsb_beam (own logic)     548     184        14,076   64%    16,768     70%                           
+total                    37,039  4,722      550,780  42%    619,698    48%                           
+=======================  ======  =========  =======  =====  =========  ===============  =============
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, flat synthesis
+     - cells
+     - registers
+     - cells besides SRAMs (um2)
+     - worst slack before repair (ns)
+   * - commit cc87ce2
+     - 38,774
+     - 4,940
+     - 578,996
+     - -1.30
+   * - commit c90a803
+     - 37,200
+     - 4,886
+     - 560,924
+     - -1.35
+   * - commit 491605b
+     - 36,595
+     - 4,714
+     - 547,873
+     - -1.25
+
+The weight change saved 18,072 um2 of synthesized cells (3.1%) and the difference change 13,051 um2 (2.3%), 31,123 um2 together against the 26,000 estimated. At the growth above that is about 39,000 um2 placed, or about 0.23 mm2 of die, which takes the estimate from 7.27 to about 7.04 mm2. The outline still needs about 7,000 um2 less of synthesized cells in the partition.
+
+At c90a803 the worst path before repair ends on ``g_phase[1].u_phase.g_stage[2].z[12]``, the angle of a rotator, which the change left as it was. Its slack went from -1.30 to -1.35 ns while the total negative slack fell from -415.9 to -367.3 ns, so the change was kept. At 491605b the worst path ends on ``u_fit.a2_gain[14]``, at -1.25 ns, with a total of -370.7 ns.
+
+Verification of the weight and difference changes
+-------------------------------------------------
+
+Every check below ran on the working copy of each change before its commit, with the expected files regenerated by ``python3 -m model.run`` for every case from the committed case generator's stimulus (``python3 tests/gen_cases.py`` leaves the stimulus as it was).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - c90a803 (weights)
+     - 491605b (differences)
+   * - ``make model``
+     - 40 passed, 0 failed. Worst bit-accurate shortfall -4.7 dB (``main_lobe``, -4.8 dB before), ``null`` run -9.8 dB
+     - 40 passed, 0 failed. Worst bit-accurate shortfall -4.7 dB (``main_lobe``), ``null`` run -9.8 dB
+   * - rotator range at the gain limit of 9,947 over every phase
+     - largest value 16,383 of 16,384. A limit of 9,948 reaches 16,384
+     - unchanged
+   * - forward differences against floating point (``test_interpolation_error``)
+     - 0.71 rotator LSB of gain, 2.41 LSB of delay
+     - 1.38 rotator LSB of gain, 6.79 LSB of delay, against bounds of 1.5 and 8.5
+   * - ``make cases-check``
+     - expected files of 13 cases agree with the model
+     - the same
+   * - ``make -f tb/bench.mk bench``
+     - 13 of 13 runs pass, ``null_shortfall_db`` -9.76
+     - 13 of 13 runs pass, ``null_shortfall_db`` -9.76
+   * - partition unit testbench (``tests/unit/beam/run.sh``)
+     - 2,961 outputs match, ``BEAM UNIT PASS``
+     - the same
+   * - sign-off of the partition, ``--only lock,design,bench,mutants,coverage -j 5``
+     - 5 passed (bench 15 of 15, coverage 3 of 3, mutants 2 of 2)
+     - the same
+   * - sign-off of the top, the same checks
+     - 5 passed (bench 16 of 16, coverage 3 of 3, mutants 2 of 2), with five survivors (three in the solver, one in its CORDIC, one in a partition's SRAM wrapper), none in the changed units
+     - 5 passed (bench 16 of 16, coverage 3 of 3, mutants 2 of 2), with four survivors, the solver's word-packing one now caught by the config run of c3d2558, none in the changed units
+   * - equivalence of the flat synthesized partition with the RTL, as ``tools/equiv.mk`` runs it, 4 threads
+     - exit 0 after 18 s. The same job with the 1,000th ``sg13g2_nand2_1`` made a ``sg13g2_nor2_1`` exits 1 after 49 s, naming that cell
+     - exit 0 after 17 s, and exit 1 after 42 s with the same fault
+
+``tests/unit/beam/run.sh`` exits 1 after ``BEAM UNIT PASS`` on both changes, as on cc87ce2, because Verilator's closing report lines follow the verdict in its log and the script takes the log's last line. The verdict line was read instead. The top's RTL did not change, so its synthesis was not run again. The layout was not rebuilt, so the placed area, the die and the timing after repair are estimates from the growth above.
+
 Not done
 --------
 
-These candidates were weighed and left for a later round:
+The weights of 15 bits and the three fraction bits were built after the rotator (see above). These candidates were weighed and left for a later round:
 
-- Weights of 15 bits (the rotator at LSB ``2^-13``), which shrink the lanes' multipliers, the rotators and the combiner by about 16,000 um2 at an estimated worst shortfall of -4.1 to -4.4 dB. It changes the lane product and the output rounding.
-- Three fraction bits in place of five in the forward differences of gain and delay, about 10,000 um2 in the next-segment words, the engines and the fit, with an error under 8 LSB per segment. It changes the coefficient words.
 - The combiner's three output stages (102 registers), which only hold the partition's latency of 8 clocks. Removing them changes the latency at the partition's ports and the top's alignment of ``bin_ready``.
 - At the top, the output FIFO (2,096 registers) and the register file (1,253) are the largest blocks, but 0.01 mm2 there takes only 0.013 mm2 off the die.
