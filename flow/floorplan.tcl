@@ -28,12 +28,14 @@ foreach inst [$block getInsts] {
 set placed [expr {$scanned * $placement_growth}]
 
 # rows that each macro and its halo take, whole rows
+# Every SRAM stands on the edge of its rows, the core's edge in a partition and the band's edge at the top, so
+# it keeps a halo on its inner side only.
 proc macro_rows_area {masters} {
     global macro_halo row_height dbu
     set area 0.0
     foreach master $masters {
         set width [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
-        set height [expr {(ceil(([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height) + 1) * $row_height}]
+        set height [expr {(ceil(([$master getHeight] / double($dbu) + $macro_halo) / $row_height) + 1) * $row_height}]
         set area [expr {$area + $width * $height}]
     }
     return $area
@@ -48,11 +50,11 @@ set srams_placed [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]
 if {$level eq "nsb_top"} {
     set master [$db findMaster $partition]
     set srams_placed [lmap sram $srams_placed { if {[$sram getName] eq $partition} continue; set sram }]
-    set width [expr {2 * [$master getWidth] / double($dbu) + $channel + 2 * $edge_gap}]
+    set width [expr {2 * [$master getWidth] / double($dbu) + $channel + 2 * $edge_gap_x}]
     set core_width [expr {$width - 2 * $top_core_margin}]
     set rows [expr {$placed / $band_utilization + [macro_rows_area $srams_placed]}]
     set band_height [up_to [expr {$rows / $core_width + 2 * $macro_halo}] $row_height]
-    set height [expr {2 * [$master getHeight] / double($dbu) + $band_height + 2 * $edge_gap}]
+    set height [expr {2 * [$master getHeight] / double($dbu) + $band_height + 2 * $edge_gap_y}]
     set die [list 0 0 $width $height]
     set core [list $top_core_margin $top_core_margin [expr {$width - $top_core_margin}] [expr {$height - $top_core_margin}]]
 } else {

@@ -33,10 +33,10 @@ set pilot [macro_named *u_pilot*]
 lassign [macro_size $coef0] coef_width coef_height
 lassign [macro_size $pilot] pilot_width pilot_height
 
-set north [expr {$core_top - $macro_halo - $coef_height}]
-place_at $coef0 [expr {$core_left + $macro_halo}] $north R0
-place_at $pilot [expr {$core_left + 3 * $macro_halo + $coef_width}] $north R0
-place_at $coef1 [expr {$core_left + $macro_halo}] [expr {$core_bottom + $macro_halo}] MX
+set north [expr {$core_top - ceil($coef_height / $row_height) * $row_height}]
+place_at $coef0 $core_left $north R0
+place_at $pilot [expr {$core_left + 2 * $macro_halo + $coef_width}] $north R0
+place_at $coef1 $core_left $core_bottom MX
 
 # halos
 foreach inst [list $coef0 $coef1 $pilot] { $inst setPlacementStatus FIRM }

@@ -34,9 +34,9 @@ set beams [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 if {[llength $beams] != 4} { error "expected four partitions, found [llength $beams]" }
 lassign [macro_size [$block findInst [lindex $beams 0]]] beam_width beam_height
-set east [expr {$edge_gap + $beam_width + $channel}]
-set north [expr {$die_height - $edge_gap - $beam_height}]
-foreach name $beams {x y orientation} [list $edge_gap $north R0 $east $north MY $edge_gap $edge_gap MX $east $edge_gap R180] {
+set east [expr {$edge_gap_x + $beam_width + $channel}]
+set north [expr {$die_height - $edge_gap_y - $beam_height}]
+foreach name $beams {x y orientation} [list $edge_gap_x $north R0 $east $north MY $edge_gap_x $edge_gap_y MX $east $edge_gap_y R180] {
     set inst [$block findInst $name]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -44,7 +44,7 @@ foreach name $beams {x y orientation} [list $edge_gap $north R0 $east $north MY 
 
 # band srams
 # Two along each edge of the band's west part, pins facing its middle, where the input bus passes.
-set band_bottom [expr {$edge_gap + $beam_height}]
+set band_bottom [expr {$edge_gap_y + $beam_height}]
 set band_top $north
 set factors [macros_named *u_factor* 3]
 set north_row [list [macro_named *u_snap*] [lindex $factors 0]]

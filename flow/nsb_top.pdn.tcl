@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set beam_width [expr {[[[ord::get_db] findMaster $partition] getWidth] / double($dbu)}]
-set channel_middle [expr {$edge_gap + $beam_width + $channel / 2}]
+set channel_middle [expr {$edge_gap_x + $beam_width + $channel / 2}]
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set strap_offset [expr {fmod($channel_middle - $core_left - $pair_width / 2, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2

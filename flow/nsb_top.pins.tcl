@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set beam_height [expr {[[[ord::get_db] findMaster $partition] getHeight] / double($dbu)}]
-set band_bottom [expr {$edge_gap + $beam_height}]
-set band_top [expr {$die_height - $edge_gap - $beam_height}]
+set band_bottom [expr {$edge_gap_y + $beam_height}]
+set band_top [expr {$die_height - $edge_gap_y - $beam_height}]
 
 # channelizer, core clock and scan inputs at the band's west end; framer, link clock and scan outputs at its east end
 set west [get_ports {clk_core rst_core_n s_axis_* scan_en scan_mode scan_in[*]}]

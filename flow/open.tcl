@@ -76,12 +76,12 @@ proc macro_named {pattern} { lindex [macros_named $pattern 1] 0 }
 # band SRAMs, which face the west partitions' pin edges. Pins under those SRAMs had to climb to Metal5 in the 2 um
 # beside them, where the top's router left shorts.
 proc partition_pin_span {} {
-    global macro_halo pin_edge_clearance band_sram_west band_sram_spacing edge_gap
+    global macro_halo pin_edge_clearance band_sram_west band_sram_spacing edge_gap_x
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set west [expr {[[[macro_named *u_coef1*] getBBox] xMax] / double($dbu) + $macro_halo + $pin_edge_clearance}]
     set sram_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth] / double($dbu)}]
-    set band_srams_east [expr {$band_sram_west + 2 * $sram_width + $band_sram_spacing - $edge_gap}]
+    set band_srams_east [expr {$band_sram_west + 2 * $sram_width + $band_sram_spacing - $edge_gap_x}]
     set west [expr {max($west, $band_srams_east + $macro_halo + $pin_edge_clearance)}]
     set east [expr {[[$block getDieArea] xMax] / double($dbu) - $pin_edge_clearance}]
     list $west $east

@@ -22,19 +22,21 @@ set threads 4
 # that the die comes to about 1.5:1 once the partition's and the band's heights follow from their cell counts.
 # Its size and every offset at the top are whole multiples of 0.48 um across and 0.42 um up, so that its pins
 # stay on the top's tracks in every orientation.
-set beam_width 1650.24
+set beam_width 1586.88
 set die_aspect_low 1.4
 set die_aspect_high 1.6
 set beam_core_margin_x 5.28
-set beam_core_margin_y 7.56
+set beam_core_margin_y 3.78
 set row_height 3.78
 set beam_utilization 0.66
 # The top's die follows from the partition: two of them and the channel across, two and the band high. The
 # band's height follows from the top's own cell count. The channel is the widest multiple of 0.48 um within
-# the specification's 40 um.
+# the specification's 40 um. The partitions stand on the edges of the top's core, which the site and row grid
+# puts 5.28 um and 7.56 um inside the die.
 set channel 39.84
 set band_utilization 0.80
-set edge_gap 10.08
+set edge_gap_x 5.28
+set edge_gap_y 7.56
 set top_core_margin 5.04
 # Placed area over the scan netlist's, from the last runs (1.057 in the partition, 1.074 at the top).
 set placement_growth 1.07

@@ -119,8 +119,8 @@ if {$level eq "nsb_beam"} {
     set sides [list [get_ports *] bottom $pin_west $pin_east]
 } else {
     set beam_height [um [[[ord::get_db] findMaster $partition] getHeight]]
-    set band_bottom [expr {$die_bottom + $edge_gap + $beam_height}]
-    set band_top [expr {$die_top - $edge_gap - $beam_height}]
+    set band_bottom [expr {$die_bottom + $edge_gap_y + $beam_height}]
+    set band_top [expr {$die_top - $edge_gap_y - $beam_height}]
     set sides [list [get_ports {clk_core rst_core_n s_axis_* scan_en scan_mode scan_in[*]}] left $band_bottom $band_top \
                     [get_ports {clk_link rst_link_n m_axis_* scan_out[*]}] right $band_bottom $band_top]
 }
