@@ -179,6 +179,16 @@ proc read_built_constraints {} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
+    # Left free, scan_en would be timed at the functional period or the crossing's bound, and setup repair chased
+    # its paths across the die, which sign-off times only in the shift mode at 40 ns (six clocks). Its hold check
+    # stays at zero.
+    set_multicycle_path -setup 6 -from [get_ports scan_en]
+    set_multicycle_path -hold 5 -from [get_ports scan_en]
+    set link [get_clocks -quiet clk_link]
+    if {[llength $link]} {
+        set_max_delay [expr {6 * [get_property [get_clocks clk_core] period]}] -ignore_clock_latency \
+            -from [get_ports scan_en] -to $link
+    }
     set sram_clocks {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] in $srams} { lappend sram_clocks [get_pins [string map {\\ ""} [$inst getName]]/A_CLK] }
