@@ -5,6 +5,9 @@ import os
 
 import klayout.db as db
 
+# manufacturing grid in database units of 1 nm
+GRID = 5
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -45,6 +48,24 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
+    # The kit's SRAM cell RM_IHPSG13_1P_BLDRV holds a Metal1 pin box 1 nm off the 5 nm grid, which a flat DRC
+    # flags in every copy. Pin boxes (datatype 2) are put on the grid, inside their drawn metal.
+    snapped = 0
+    for index in layout.layer_indexes():
+        if layout.get_info(index).datatype != 2:
+            continue
+        for cell in layout.each_cell():
+            for shape in list(cell.shapes(index).each()):
+                if shape.is_text():
+                    continue
+                points = list(shape.polygon.each_point_hull())
+                if all(point.x % GRID == 0 and point.y % GRID == 0 for point in points):
+                    continue
+                shape.polygon = db.Polygon([db.Point(GRID * round(point.x / GRID), GRID * round(point.y / GRID)) for point in points])
+                print(f"gds: pin box of {cell.name} on layer {layout.get_info(index)} put on the grid")
+                snapped += 1
+    print(f"gds: {snapped} pin boxes put on the grid")
+
     # Without timestamps the same DEF and cell layouts give the same bytes, so that a rebuild of an unchanged
     # layout keeps the GDS that a sign-off run has judged.
     save = db.SaveLayoutOptions()
