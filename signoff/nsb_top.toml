@@ -87,58 +87,48 @@ reason = "the core reset, sampled by a two-stage synchronizer whose output stops
 extra_rules = false
 
 [power]
-# written by scripts/risks/supply_sources.py from build/nsb_top/final.def (die 3000.48 x 2609.46 um): flip-chip bumps at 200 um
+# written by scripts/risks/supply_sources.py from build/nsb_top/final.def (die 3224.16 x 2143.26 um): flip-chip bumps at 200 um
 sources.VDD = [
-    ["TopMetal2", 100.240, 139.860], ["TopMetal2", 500.240, 139.860], ["TopMetal2", 900.240, 139.860], ["TopMetal2", 1300.240, 139.860],
-    ["TopMetal2", 1700.240, 139.860], ["TopMetal2", 2100.240, 139.860], ["TopMetal2", 2500.240, 139.860], ["TopMetal2", 2900.240, 139.860],
-    ["TopMetal2", 300.240, 291.060], ["TopMetal2", 700.240, 291.060], ["TopMetal2", 1100.240, 291.060], ["TopMetal2", 1500.240, 291.060],
-    ["TopMetal2", 1900.240, 291.060], ["TopMetal2", 2300.240, 291.060], ["TopMetal2", 2700.240, 291.060], ["TopMetal2", 100.240, 517.860],
-    ["TopMetal2", 500.240, 517.860], ["TopMetal2", 900.240, 517.860], ["TopMetal2", 1300.240, 517.860], ["TopMetal2", 1700.240, 517.860],
-    ["TopMetal2", 2100.240, 517.860], ["TopMetal2", 2500.240, 517.860], ["TopMetal2", 2900.240, 517.860], ["TopMetal2", 300.240, 669.060],
-    ["TopMetal2", 700.240, 669.060], ["TopMetal2", 1100.240, 669.060], ["TopMetal2", 1500.240, 669.060], ["TopMetal2", 1900.240, 669.060],
-    ["TopMetal2", 2300.240, 669.060], ["TopMetal2", 2700.240, 669.060], ["TopMetal2", 100.240, 895.860], ["TopMetal2", 500.240, 895.860],
-    ["TopMetal2", 900.240, 895.860], ["TopMetal2", 1300.240, 895.860], ["TopMetal2", 1700.240, 895.860], ["TopMetal2", 2100.240, 895.860],
-    ["TopMetal2", 2500.240, 895.860], ["TopMetal2", 2900.240, 895.860], ["TopMetal2", 300.240, 1122.660], ["TopMetal2", 700.240, 1122.660],
-    ["TopMetal2", 1100.240, 1122.660], ["TopMetal2", 1500.240, 1122.660], ["TopMetal2", 1900.240, 1122.660], ["TopMetal2", 2300.240, 1122.660],
-    ["TopMetal2", 2700.240, 1122.660], ["TopMetal2", 100.240, 1273.860], ["TopMetal2", 500.240, 1273.860], ["TopMetal2", 900.240, 1273.860],
-    ["TopMetal2", 1300.240, 1273.860], ["TopMetal2", 1700.240, 1273.860], ["TopMetal2", 2100.240, 1273.860], ["TopMetal2", 2500.240, 1273.860],
-    ["TopMetal2", 2900.240, 1273.860], ["TopMetal2", 300.240, 1500.660], ["TopMetal2", 700.240, 1500.660], ["TopMetal2", 1100.240, 1500.660],
-    ["TopMetal2", 1500.240, 1500.660], ["TopMetal2", 1900.240, 1500.660], ["TopMetal2", 2300.240, 1500.660], ["TopMetal2", 2700.240, 1500.660],
-    ["TopMetal2", 100.240, 1727.460], ["TopMetal2", 500.240, 1727.460], ["TopMetal2", 900.240, 1727.460], ["TopMetal2", 1300.240, 1727.460],
-    ["TopMetal2", 1700.240, 1727.460], ["TopMetal2", 2100.240, 1727.460], ["TopMetal2", 2500.240, 1727.460], ["TopMetal2", 2900.240, 1727.460],
-    ["TopMetal2", 300.240, 1878.660], ["TopMetal2", 700.240, 1878.660], ["TopMetal2", 1100.240, 1878.660], ["TopMetal2", 1500.240, 1878.660],
-    ["TopMetal2", 1900.240, 1878.660], ["TopMetal2", 2300.240, 1878.660], ["TopMetal2", 2700.240, 1878.660], ["TopMetal2", 100.240, 2105.460],
-    ["TopMetal2", 500.240, 2105.460], ["TopMetal2", 900.240, 2105.460], ["TopMetal2", 1300.240, 2105.460], ["TopMetal2", 1700.240, 2105.460],
-    ["TopMetal2", 2100.240, 2105.460], ["TopMetal2", 2500.240, 2105.460], ["TopMetal2", 2900.240, 2105.460], ["TopMetal2", 300.240, 2332.260],
-    ["TopMetal2", 700.240, 2332.260], ["TopMetal2", 1100.240, 2332.260], ["TopMetal2", 1500.240, 2332.260], ["TopMetal2", 1900.240, 2332.260],
-    ["TopMetal2", 2300.240, 2332.260], ["TopMetal2", 2700.240, 2332.260], ["TopMetal2", 100.240, 2483.460], ["TopMetal2", 500.240, 2483.460],
-    ["TopMetal2", 900.240, 2483.460], ["TopMetal2", 1300.240, 2483.460], ["TopMetal2", 1700.240, 2483.460], ["TopMetal2", 2100.240, 2483.460],
-    ["TopMetal2", 2500.240, 2483.460], ["TopMetal2", 2900.240, 2483.460],
+    ["TopMetal2", 112.080, 139.860], ["TopMetal2", 512.080, 139.860], ["TopMetal2", 912.080, 139.860], ["TopMetal2", 1312.080, 139.860],
+    ["TopMetal2", 1712.080, 139.860], ["TopMetal2", 2112.080, 139.860], ["TopMetal2", 2512.080, 139.860], ["TopMetal2", 2912.080, 139.860],
+    ["TopMetal2", 312.080, 366.660], ["TopMetal2", 712.080, 366.660], ["TopMetal2", 1112.080, 366.660], ["TopMetal2", 1512.080, 366.660],
+    ["TopMetal2", 1912.080, 366.660], ["TopMetal2", 2312.080, 366.660], ["TopMetal2", 2712.080, 366.660], ["TopMetal2", 3112.080, 366.660],
+    ["TopMetal2", 112.080, 593.460], ["TopMetal2", 512.080, 593.460], ["TopMetal2", 912.080, 593.460], ["TopMetal2", 1312.080, 593.460],
+    ["TopMetal2", 1712.080, 593.460], ["TopMetal2", 2112.080, 593.460], ["TopMetal2", 2512.080, 593.460], ["TopMetal2", 2912.080, 593.460],
+    ["TopMetal2", 312.080, 744.660], ["TopMetal2", 712.080, 744.660], ["TopMetal2", 1112.080, 744.660], ["TopMetal2", 1512.080, 744.660],
+    ["TopMetal2", 1912.080, 744.660], ["TopMetal2", 2312.080, 744.660], ["TopMetal2", 2712.080, 744.660], ["TopMetal2", 3112.080, 744.660],
+    ["TopMetal2", 112.080, 971.460], ["TopMetal2", 512.080, 971.460], ["TopMetal2", 912.080, 971.460], ["TopMetal2", 1312.080, 971.460],
+    ["TopMetal2", 1712.080, 971.460], ["TopMetal2", 2112.080, 971.460], ["TopMetal2", 2512.080, 971.460], ["TopMetal2", 2912.080, 971.460],
+    ["TopMetal2", 312.080, 1198.260], ["TopMetal2", 712.080, 1198.260], ["TopMetal2", 1112.080, 1198.260], ["TopMetal2", 1512.080, 1198.260],
+    ["TopMetal2", 1912.080, 1198.260], ["TopMetal2", 2312.080, 1198.260], ["TopMetal2", 2712.080, 1198.260], ["TopMetal2", 3112.080, 1198.260],
+    ["TopMetal2", 112.080, 1349.460], ["TopMetal2", 512.080, 1349.460], ["TopMetal2", 912.080, 1349.460], ["TopMetal2", 1312.080, 1349.460],
+    ["TopMetal2", 1712.080, 1349.460], ["TopMetal2", 2112.080, 1349.460], ["TopMetal2", 2512.080, 1349.460], ["TopMetal2", 2912.080, 1349.460],
+    ["TopMetal2", 312.080, 1576.260], ["TopMetal2", 712.080, 1576.260], ["TopMetal2", 1112.080, 1576.260], ["TopMetal2", 1512.080, 1576.260],
+    ["TopMetal2", 1912.080, 1576.260], ["TopMetal2", 2312.080, 1576.260], ["TopMetal2", 2712.080, 1576.260], ["TopMetal2", 3112.080, 1576.260],
+    ["TopMetal2", 112.080, 1803.060], ["TopMetal2", 512.080, 1803.060], ["TopMetal2", 912.080, 1803.060], ["TopMetal2", 1312.080, 1803.060],
+    ["TopMetal2", 1712.080, 1803.060], ["TopMetal2", 2112.080, 1803.060], ["TopMetal2", 2512.080, 1803.060], ["TopMetal2", 2912.080, 1803.060],
+    ["TopMetal2", 312.080, 1954.260], ["TopMetal2", 712.080, 1954.260], ["TopMetal2", 1112.080, 1954.260], ["TopMetal2", 1512.080, 1954.260],
+    ["TopMetal2", 1912.080, 1954.260], ["TopMetal2", 2312.080, 1954.260], ["TopMetal2", 2712.080, 1954.260], ["TopMetal2", 3112.080, 1954.260],
 ]
 sources.VSS = [
-    ["TopMetal2", 300.240, 102.060], ["TopMetal2", 700.240, 102.060], ["TopMetal2", 1100.240, 102.060], ["TopMetal2", 1500.240, 102.060],
-    ["TopMetal2", 1900.240, 102.060], ["TopMetal2", 2300.240, 102.060], ["TopMetal2", 2700.240, 102.060], ["TopMetal2", 100.240, 328.860],
-    ["TopMetal2", 500.240, 328.860], ["TopMetal2", 900.240, 328.860], ["TopMetal2", 1300.240, 328.860], ["TopMetal2", 1700.240, 328.860],
-    ["TopMetal2", 2100.240, 328.860], ["TopMetal2", 2500.240, 328.860], ["TopMetal2", 2900.240, 328.860], ["TopMetal2", 300.240, 480.060],
-    ["TopMetal2", 700.240, 480.060], ["TopMetal2", 1100.240, 480.060], ["TopMetal2", 1500.240, 480.060], ["TopMetal2", 1900.240, 480.060],
-    ["TopMetal2", 2300.240, 480.060], ["TopMetal2", 2700.240, 480.060], ["TopMetal2", 100.240, 706.860], ["TopMetal2", 500.240, 706.860],
-    ["TopMetal2", 900.240, 706.860], ["TopMetal2", 1300.240, 706.860], ["TopMetal2", 1700.240, 706.860], ["TopMetal2", 2100.240, 706.860],
-    ["TopMetal2", 2500.240, 706.860], ["TopMetal2", 2900.240, 706.860], ["TopMetal2", 300.240, 933.660], ["TopMetal2", 700.240, 933.660],
-    ["TopMetal2", 1100.240, 933.660], ["TopMetal2", 1500.240, 933.660], ["TopMetal2", 1900.240, 933.660], ["TopMetal2", 2300.240, 933.660],
-    ["TopMetal2", 2700.240, 933.660], ["TopMetal2", 100.240, 1084.860], ["TopMetal2", 500.240, 1084.860], ["TopMetal2", 900.240, 1084.860],
-    ["TopMetal2", 1300.240, 1084.860], ["TopMetal2", 1700.240, 1084.860], ["TopMetal2", 2100.240, 1084.860], ["TopMetal2", 2500.240, 1084.860],
-    ["TopMetal2", 2900.240, 1084.860], ["TopMetal2", 300.240, 1311.660], ["TopMetal2", 700.240, 1311.660], ["TopMetal2", 1100.240, 1311.660],
-    ["TopMetal2", 1500.240, 1311.660], ["TopMetal2", 1900.240, 1311.660], ["TopMetal2", 2300.240, 1311.660], ["TopMetal2", 2700.240, 1311.660],
-    ["TopMetal2", 100.240, 1538.460], ["TopMetal2", 500.240, 1538.460], ["TopMetal2", 900.240, 1538.460], ["TopMetal2", 1300.240, 1538.460],
-    ["TopMetal2", 1700.240, 1538.460], ["TopMetal2", 2100.240, 1538.460], ["TopMetal2", 2500.240, 1538.460], ["TopMetal2", 2900.240, 1538.460],
-    ["TopMetal2", 300.240, 1689.660], ["TopMetal2", 700.240, 1689.660], ["TopMetal2", 1100.240, 1689.660], ["TopMetal2", 1500.240, 1689.660],
-    ["TopMetal2", 1900.240, 1689.660], ["TopMetal2", 2300.240, 1689.660], ["TopMetal2", 2700.240, 1689.660], ["TopMetal2", 100.240, 1916.460],
-    ["TopMetal2", 500.240, 1916.460], ["TopMetal2", 900.240, 1916.460], ["TopMetal2", 1300.240, 1916.460], ["TopMetal2", 1700.240, 1916.460],
-    ["TopMetal2", 2100.240, 1916.460], ["TopMetal2", 2500.240, 1916.460], ["TopMetal2", 2900.240, 1916.460], ["TopMetal2", 300.240, 2067.660],
-    ["TopMetal2", 700.240, 2067.660], ["TopMetal2", 1100.240, 2067.660], ["TopMetal2", 1500.240, 2067.660], ["TopMetal2", 1900.240, 2067.660],
-    ["TopMetal2", 2300.240, 2067.660], ["TopMetal2", 2700.240, 2067.660], ["TopMetal2", 100.240, 2294.460], ["TopMetal2", 500.240, 2294.460],
-    ["TopMetal2", 900.240, 2294.460], ["TopMetal2", 1300.240, 2294.460], ["TopMetal2", 1700.240, 2294.460], ["TopMetal2", 2100.240, 2294.460],
-    ["TopMetal2", 2500.240, 2294.460], ["TopMetal2", 2900.240, 2294.460], ["TopMetal2", 300.240, 2521.260], ["TopMetal2", 700.240, 2521.260],
-    ["TopMetal2", 1100.240, 2521.260], ["TopMetal2", 1500.240, 2521.260], ["TopMetal2", 1900.240, 2521.260], ["TopMetal2", 2300.240, 2521.260],
-    ["TopMetal2", 2700.240, 2521.260],
+    ["TopMetal2", 312.080, 177.660], ["TopMetal2", 712.080, 177.660], ["TopMetal2", 1112.080, 177.660], ["TopMetal2", 1512.080, 177.660],
+    ["TopMetal2", 1912.080, 177.660], ["TopMetal2", 2312.080, 177.660], ["TopMetal2", 2712.080, 177.660], ["TopMetal2", 3112.080, 177.660],
+    ["TopMetal2", 112.080, 404.460], ["TopMetal2", 512.080, 404.460], ["TopMetal2", 912.080, 404.460], ["TopMetal2", 1312.080, 404.460],
+    ["TopMetal2", 1712.080, 404.460], ["TopMetal2", 2112.080, 404.460], ["TopMetal2", 2512.080, 404.460], ["TopMetal2", 2912.080, 404.460],
+    ["TopMetal2", 312.080, 555.660], ["TopMetal2", 712.080, 555.660], ["TopMetal2", 1112.080, 555.660], ["TopMetal2", 1512.080, 555.660],
+    ["TopMetal2", 1912.080, 555.660], ["TopMetal2", 2312.080, 555.660], ["TopMetal2", 2712.080, 555.660], ["TopMetal2", 3112.080, 555.660],
+    ["TopMetal2", 112.080, 782.460], ["TopMetal2", 512.080, 782.460], ["TopMetal2", 912.080, 782.460], ["TopMetal2", 1312.080, 782.460],
+    ["TopMetal2", 1712.080, 782.460], ["TopMetal2", 2112.080, 782.460], ["TopMetal2", 2512.080, 782.460], ["TopMetal2", 2912.080, 782.460],
+    ["TopMetal2", 312.080, 1009.260], ["TopMetal2", 712.080, 1009.260], ["TopMetal2", 1112.080, 1009.260], ["TopMetal2", 1512.080, 1009.260],
+    ["TopMetal2", 1912.080, 1009.260], ["TopMetal2", 2312.080, 1009.260], ["TopMetal2", 2712.080, 1009.260], ["TopMetal2", 3112.080, 1009.260],
+    ["TopMetal2", 112.080, 1160.460], ["TopMetal2", 512.080, 1160.460], ["TopMetal2", 912.080, 1160.460], ["TopMetal2", 1312.080, 1160.460],
+    ["TopMetal2", 1712.080, 1160.460], ["TopMetal2", 2112.080, 1160.460], ["TopMetal2", 2512.080, 1160.460], ["TopMetal2", 2912.080, 1160.460],
+    ["TopMetal2", 312.080, 1387.260], ["TopMetal2", 712.080, 1387.260], ["TopMetal2", 1112.080, 1387.260], ["TopMetal2", 1512.080, 1387.260],
+    ["TopMetal2", 1912.080, 1387.260], ["TopMetal2", 2312.080, 1387.260], ["TopMetal2", 2712.080, 1387.260], ["TopMetal2", 3112.080, 1387.260],
+    ["TopMetal2", 112.080, 1538.460], ["TopMetal2", 512.080, 1538.460], ["TopMetal2", 912.080, 1538.460], ["TopMetal2", 1312.080, 1538.460],
+    ["TopMetal2", 1712.080, 1538.460], ["TopMetal2", 2112.080, 1538.460], ["TopMetal2", 2512.080, 1538.460], ["TopMetal2", 2912.080, 1538.460],
+    ["TopMetal2", 312.080, 1765.260], ["TopMetal2", 712.080, 1765.260], ["TopMetal2", 1112.080, 1765.260], ["TopMetal2", 1512.080, 1765.260],
+    ["TopMetal2", 1912.080, 1765.260], ["TopMetal2", 2312.080, 1765.260], ["TopMetal2", 2712.080, 1765.260], ["TopMetal2", 3112.080, 1765.260],
+    ["TopMetal2", 112.080, 1992.060], ["TopMetal2", 512.080, 1992.060], ["TopMetal2", 912.080, 1992.060], ["TopMetal2", 1312.080, 1992.060],
+    ["TopMetal2", 1712.080, 1992.060], ["TopMetal2", 2112.080, 1992.060], ["TopMetal2", 2512.080, 1992.060], ["TopMetal2", 2912.080, 1992.060],
 ]
