@@ -164,11 +164,14 @@ proc placed_box {inst box} {
     }
 }
 
-# Straight narrow pieces of trunk wire on the rule's layers that touch no pin of their net, as
+# Straight narrow pieces of trunk wire on the rule's layers, other than tapers of one row or less into a pin of
+# their net, as
 # {net path layer box extensions}, with the box that a piece takes at the rule's width. An end from which a wide
 # wire of the net goes straight on takes the rule's extension, which lies within that wire. The other end of a
 # piece shorter than that extension stops where the wide wire did.
 proc narrow_trunk_pieces {rule layers} {
+    global row_height
+    set taper_length [expr {round($row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set pieces {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getNonDefaultRule] ne $rule || [$net getWire] eq "NULL"} continue
@@ -189,7 +192,8 @@ proc narrow_trunk_pieces {rule layers} {
             set half [expr {[$layer getWidth] / 2}]
             set box [list [expr {min($ax, $bx) - $half}] [expr {min($ay, $by) - $half}] \
                 [expr {max($ax, $bx) + $half}] [expr {max($ay, $by) + $half}]]
-            if {[boxes_touch $box $pins]} continue
+            set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+            if {$length <= $taper_length && [boxes_touch $box $pins]} continue
 
             set wide_half [expr {[[$rule getLayerRule $layer] getWidth] / 2}]
             set goes_on {}
@@ -210,7 +214,6 @@ proc narrow_trunk_pieces {rule layers} {
                 }
                 lappend goes_on $found
             }
-            set length [expr {abs($bx - $ax) + abs($by - $ay)}]
             set extensions {}
             foreach here $goes_on there [lreverse $goes_on] {
                 lappend extensions [expr {$here ? $wide_half : ($there && $length < $wide_half ? $wide_half - $length : $half)}]
