@@ -283,3 +283,53 @@ The die missed the specification's outline, and the changes below take cell area
      - medium
      - The differences of both quantities have 3 fraction bits. The coefficient words carry them in fields two bits narrower (gain 18 and 15 bits, delay 16 and 12), the next-segment words have 50 and 60 bits, and the engines' accumulators have 25, 20 and 15 bits for the gain and 35, 17 and 12 for the delay. The error over a segment grows from under 2 to under 8 LSB. The partition's synthesized cells fell from 560,924 to 547,873 um2 besides the SRAMs, from 37,200 to 36,595 cells and from 4,886 to 4,714 registers, and its worst slack before repair went from -1.35 to -1.25 ns.
      - ``make model`` (worst bit-accurate shortfall -4.7 dB as before, forward differences within 1.38 rotator LSB of gain and 6.79 LSB of delay), bench run ``null`` (-9.8 dB), every bench run and the partition's unit testbench on expected files from the changed model, and the equivalence of the synthesized partition with the RTL (record "Area breakdown by unit")
+
+Closure of the layout
+---------------------
+
+The changes below closed the layout on the 1.5:1 outline. They were checked on the layouts they produced, as the last column gives, rather than by a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The die was 3,000.48 x 2,609.46 um, 7.83 mm2 at 1.15:1, against under 7 mm2 at about 1.5:1. The partition had kept the first plan's width and grown in height, the band was planned at 67%, and every SRAM counted a halo on all four sides although it stood on the edge of its rows.
+     - high
+     - The partition is 1,586.88 um wide, so that the die comes to 1.5:1 once both heights follow from the cell counts. The band is planned at 80% of its rows. SRAMs stand on the core's edge in the partition and on the band's edge at the top, and the rows' sizing counts their halo on the inner side only. The partition's core margin above and below is one row, and the partitions stand on the edges of the top's core. With A1 to A3 the die is 3,224.16 x 2,143.26 um, 6.91 mm2 at 1.50:1.
+     - the floorplan check ``outline/aspect`` (1.4 to 1.6, and seen to fail at 1.15:1 on the old layout), the top's ``goals`` check and the runs of the closure record
+   * - C2
+     - A rebuild wrote the partition's GDS again after the partition's sign-off run had judged it, with new timestamps, so the top's run found no partition run for that GDS and failed its levels, LVS and DRC.
+     - high
+     - The GDS is written without timestamps, and only when the content of its DEF, its script or the partition's GDS changed. ``make signoff`` runs the partition's whole sign-off before the top's, on the files that the top reads, and records both.
+     - the partition's GDS written twice from one DEF gave the same bytes, and the top's ``levels`` check in the fourth whole runs
+   * - C3
+     - The top's DRC, reading into the partition copies, found 10,240 Metal1 pin boxes off the 5 nm grid, 2,560 in each copy. Each is a box of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV`` that lies 1 nm off the grid in the kit's own layout. A chip's flat DRC would find them in the band's SRAMs too.
+     - medium
+     - The GDS writer puts pin boxes on the grid, inside their drawn metal, and reports each one it moves.
+     - the top's DRC on a copy of the layout of 9b03674 without a partition run, which reads into the copies: 10,240 markers with the kit's box and none with it on the grid
+   * - C4
+     - The top's configuration left the CORDIC's registers to the RTL check's random runs under an exception that claimed no retiming and gave no cause.
+     - medium
+     - The exception is gone. The check reads the CORDIC's unpacked ``valid`` pipe with its elements in reverse and pairs them by name with the netlist, so it fails on registers that equivalence proves equal. The check's fault stands on the pending list, and the equivalence proof stands in for it.
+     - ``make equiv`` at both levels, and the RTL check's pass on the same netlist with ``valid`` declared packed (layout of 9b03674)
+   * - C5
+     - Ten clock trunk segments of 0.25 to 2.51 um on Metal4 and Metal5 were narrow, where the router left the trunk rule beside a via next to a supply via pad or at a pin that it entered through a Metal3 jog.
+     - medium
+     - After detailed routing, every narrow straight trunk piece on Metal4 or Metal5 that touches no pin is rewritten at the rule's width, with the rule's spacing kept and the signal wires in the way routed again, and the router's check runs on the result. Tapers into pins are still listed apart.
+     - ``make layout-checks`` (clock-rule) on the layout of each whole run
+   * - C6
+     - The run that caught two phase-product mutants was outside the twelve runs that sign-off takes, so sign-off's mutant check left them as survivors.
+     - medium
+     - The ``config`` run changes the carrier to 122,800 and moves every look delay by 0.7 turn, and writes a small loading in frame 4. The ``reads`` run has one source just off broadside. The project's bench keeps all thirteen runs.
+     - sign-off's mutant check at both levels (:doc:`testbench`)
+   * - C7
+     - The flow's repair left ``scan_en`` free and timed it at the functional period and the crossings' bound, so setup repair after routing chased its paths across the die (-0.78 ns in a trial) and stopped short on the real paths.
+     - low
+     - The flow times ``scan_en`` over six core clocks, as sign-off's shift mode does at 40 ns. Its hold check stays at zero.
+     - sign-off's ``slack`` check in the shift mode, where ``scan_en`` is timed at 40 ns, and in the functional mode, where it is held low
