@@ -333,3 +333,8 @@ The changes below closed the layout on the 1.5:1 outline. They were checked on t
      - low
      - The flow times ``scan_en`` over six core clocks, as sign-off's shift mode does at 40 ns. Its hold check stays at zero.
      - sign-off's ``slack`` check in the shift mode, where ``scan_en`` is timed at 40 ns, and in the functional mode, where it is held low
+   * - C8
+     - The top's gate-level runs took the partition from its RTL. From random start 3 of the final netlist, the three registers of the core reset synchronizer all powered up at 0, so the partitions' reset was low from the first instant and gave no edge. Flops behind a clock gate that started closed (``phase_valid`` in ``u_beam3``, ``u_fit.overrun`` in ``u_beam0`` and ``u_beam1``) kept their random values in the simulator, and beam 3 stayed at zero. In silicon the flops' level-sensitive reset clears them.
+     - medium
+     - The top's sign-off configuration gives the partition its routed netlist as its simulation model, so the top's gate-level runs simulate the partition as the chip holds it, with the same power-up handling as the top's own flops.
+     - sign-off's ``gatesim`` check of the top, 24 of 24 runs with the model against 12 failures from start 3 with the RTL
