@@ -39,12 +39,8 @@ lib = { slow = "build/grade/slow_1p08V_125C/RM_IHPSG13_1P_256x32_c2_bm_bist.lib"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow = "build/grade/slow_1p08V_125C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib", typical = "build/grade/typ_1p20V_25C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib", fast = "build/grade/fast_1p32V_m40C/RM_IHPSG13_1P_256x64_c2_bm_bist.lib" }
 
-# The top's gate-level runs simulate the partition's routed netlist, as the chip holds it. Its RTL, started from a
-# random state whose reset is low from the first instant, gives that reset no edge, so flops behind a clock gate
-# that starts closed kept their random values in the simulator, while the cells' level-sensitive reset clears them.
 [[macro]]
 name = "nsb_beam"
-model = "$layout/nsb_beam/final.v"
 lef = "$layout/nsb_beam/abstract/nsb_beam.lef"
 gds = "$layout/nsb_beam/final.gds"
 lib = { slow = "$layout/nsb_beam/abstract/nsb_beam.slow_1p08V_125C.lib", typical = "$layout/nsb_beam/abstract/nsb_beam.typ_1p20V_25C.lib", fast = "$layout/nsb_beam/abstract/nsb_beam.fast_1p32V_m40C.lib" }
