@@ -286,3 +286,93 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.11
      - :doc:`2026-12-22-third-signoff`
+   * - area breakdown by unit, synthesis of 9b03674
+     - ``nsb_beam``
+     - synthesis
+     - -1.35
+     - 
+     - 
+     - 
+     - 
+     - 0.627
+     - :doc:`2026-12-22-area-breakdown`
+   * - closure trial 1, 1,650.24 um partition, band at 80%
+     - ``nsb_top``
+     - detailed route
+     - +0.001
+     - 0
+     - +0.140
+     - 63
+     - 0
+     - 
+     - :doc:`2026-12-22-closure`
+   * - closure trial 2, rotator narrowed (A1)
+     - ``nsb_top``
+     - detailed route
+     - -0.021
+     - -0.061
+     - +0.142
+     - 63
+     - 0
+     - 
+     - :doc:`2026-12-22-closure`
+   * - closure trial 3, SRAM halos inside, partitions on the core's edge
+     - ``nsb_top``
+     - detailed route
+     - +0.047
+     - 0
+     - +0.138
+     - 69
+     - 0
+     - 
+     - :doc:`2026-12-22-closure`
+   * - closure trial 4, weights of 15 bits (A2), scan_en timed as in shift
+     - ``nsb_top``
+     - detailed route
+     - +0.131
+     - 0
+     - +0.129
+     - 
+     - 0
+     - 
+     - :doc:`2026-12-22-closure`
+   * - closure trial 5, forward differences (A3), 1,586.88 um partition
+     - ``nsb_beam``
+     - detailed route
+     - +0.222
+     - 0
+     - +0.066
+     - 1
+     - 0
+     - 0.684
+     - :doc:`2026-12-22-closure`
+   * - closure trial 5, forward differences (A3), 1,586.88 um partition
+     - ``nsb_top``
+     - detailed route
+     - +0.116
+     - 0
+     - +0.132
+     - 25
+     - 0
+     - 1.077
+     - :doc:`2026-12-22-closure`
+   * - fourth whole sign-off, layout of 2b5d53e
+     - ``nsb_beam``
+     - sign-off (28 passed, SIGNOFF PASS)
+     - +0.271
+     - 0
+     - +0.066
+     - 1 before detailed route
+     - 0
+     - 0.684
+     - :doc:`2026-12-22-closure`
+   * - fourth whole sign-off, layout of 2b5d53e
+     - ``nsb_top``
+     - sign-off (28 passed, OPEN: gatesim, rtl)
+     - +0.156
+     - 0
+     - +0.055
+     - 25 before detailed route
+     - 0
+     - 1.077
+     - :doc:`2026-12-22-closure`
