@@ -56,6 +56,11 @@ Hold buffers and IR drop
 
 The final stage sums the area of the hold buffers (instances named ``holdN``) and of every standard cell but fill in the routed database, and writes both to ``reports/final.area.txt``. The check reads these figures and fails on a report older than the database. The IR drop is taken from the ``ir_drop_pct`` figure of a whole sign-off run of each level, which must have read the DEF that the build folder holds. The flow itself runs no power-grid analysis, so without such a run the check fails.
 
+Floorplan check
+---------------
+
+``make check-floorplan``, which CI runs, holds the placed design of each level to its plan: macro orientations and halves, keep-outs, utilization within 4 points of the plan, pin sides, scan flops and chains, and routing and supply layers. At the top it also holds the die between 1.4:1 and 1.6:1. On the layout of 9b03674 it failed the outline at 1.15:1 (3,000.48 x 2,609.46 um) and the band at 66.6% against the 80% now planned. On the layout of the fourth whole runs it passes at 1.50:1, with the band at 79.1% and the partition at 64.8% of their rows after placement.
+
 Not checked here
 ----------------
 
@@ -64,7 +69,7 @@ The routing layers of each level (signals on Metal1 to Metal5 in the partition a
 Results
 -------
 
-Run on the routed layouts of commit 2327972 (both levels rebuilt from a clean build folder on 2026-12-22), with the IR drop taken from the third whole sign-off runs of both levels.
+Run on the routed layouts of the fourth whole sign-off runs (:doc:`../runs/2026-12-22-closure`), with the IR drop taken from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -73,46 +78,48 @@ Run on the routed layouts of commit 2327972 (both levels rebuilt from a clean bu
      - figure
      - result
    * - flat setup, func, slow
-     - ``clk_core`` 0.184 ns, ``clk_link`` 0.577 ns
+     - ``clk_core`` 0.153 ns, ``clk_link`` 1.105 ns
      - pass
    * - flat hold, func, fast
-     - ``clk_core`` 0.063 ns, ``clk_link`` 0.142 ns
+     - ``clk_core`` 0.017 ns, ``clk_link`` 0.142 ns
      - pass
    * - flat setup and hold, shift
-     - setup 18.027 ns slow, hold 0.063 ns fast on ``clk_core``
+     - setup 18.315 ns slow, hold 0.017 ns fast on ``clk_core``
      - pass
    * - clock tree, ``clk_core``
-     - 27,597 registers, insertion 2.971 ns, skew 0.608 ns
+     - 26,533 registers, insertion 2.847 ns, skew 0.622 ns
      - pass
    * - clock tree, ``clk_link``
-     - 154 registers, insertion 0.655 ns, skew 0.034 ns
+     - 154 registers, insertion 0.643 ns, skew 0.013 ns
      - pass
    * - hold buffers
-     - 0.78% in the partition, 0.58% at the top
+     - 1.00% in the partition, 0.83% at the top
      - pass
    * - clock transition
-     - worst 0.313 ns on ``clk_core``, 0.101 ns on ``clk_link``
+     - worst 0.229 ns on ``clk_core``, 0.116 ns on ``clk_link``
      - pass
    * - clock trunks, partition
-     - 168 trunks, all on the rule, 4 nets with narrow segments (longest 2.51 um), 31 tapers into pins
-     - fail
+     - 157 trunks, all on the rule, no narrow segment of 1,223 on Metal4 and Metal5, 21 tapers into pins
+     - pass
    * - clock trunks, top
-     - 327 trunks, all on the rule, 6 nets with narrow segments (longest 0.41 um), 102 tapers into pins
-     - fail
+     - 296 trunks, all on the rule, no narrow segment of 2,337 on Metal4 and Metal5, 63 tapers into pins
+     - pass
    * - utilization
-     - 68.2% in the partition
+     - 67.6% in the partition
      - pass
    * - channels
      - 39.84 um between ``u_beam0`` and ``u_beam1`` and between ``u_beam2`` and ``u_beam3``, no cells
      - pass
    * - IR drop
-     - 0.100% in the partition, 0.193% at the top, 0.292% added
+     - 0.102% in the partition, 0.333% at the top fed from the bumps, 0.435% added
      - pass
+
+The trunk check covers Metal4 and Metal5 only. On the layout of 9b03674 the top's trunks also ran about 4.7 to 6.6 mm on Metal2 and Metal3 and 1.8 mm on TopMetal1 at the default width, which the rule as written does not cover, and this was not measured again.
 
 Failing on a bad input
 ----------------------
 
-Each check was seen to fail once. The flat timing and the IR drop failed on earlier layouts of this round, the clock trunks fail on the layouts above, and an earlier partition layout with a 40.52 um narrowed wire into its clock pin failed the trunk check too. The others fail on a test case in ``tests/cases/layout_checks``, whose Tcl file the check sources after it has read the design (``CASE``).
+Each check was seen to fail once. The flat timing and the IR drop failed on earlier layouts, the clock trunks failed on the layout of 2327972 (10 narrow segments) and on a trial of the 1.5:1 outline (two narrow pieces at the clock ports), and an earlier partition layout with a 40.52 um narrowed wire into its clock pin failed the trunk check too. The others fail on a test case in ``tests/cases/layout_checks``, whose Tcl file the check sources after it has read the design (``CASE``).
 
 .. list-table::
    :header-rows: 1

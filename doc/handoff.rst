@@ -47,116 +47,109 @@ The SDCs source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the por
 Figures
 -------
 
-The figures below were taken on the layout of commit 9b03674, which was being reshaped when they were taken. Every figure in a column marked release is filled by the integrator from the runs of the release layout that the last section lists.
+The figures below are those of the layout that the fourth whole sign-off runs judged, built from commit b24d0e3 (:doc:`../runs/2026-12-22-closure`). Release 1.0 has not been made, so no release column is filled yet. The last section gives the runs that the release repeats.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The top is fed from the flip-chip bumps that :doc:`integration` assumes, which its sign-off configuration lists as ``[power] sources``. Without them sign-off feeds each supply over the whole length of every TopMetal2 strap, which is the block's boundary and not the chip's supply, and that figure is given for comparison.
+The top is fed from the flip-chip bumps that :doc:`integration` assumes, which its sign-off configuration lists as ``[power] sources`` (16 x 10 bumps at 200 um, 80 on each rail, written by ``scripts/risks/supply_sources.py`` from the routed die). Without them sign-off feeds each supply over the whole length of every TopMetal2 strap, which is the block's boundary and not the chip's supply, and that figure is given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 9b03674
-     - release
+     - b24d0e3
      - limit
    * - top, fed over every TopMetal2 strap
-     - 0.193% (2.31 mV, ``VSS``)
-     - to be filled from the release run
+     - 0.224% (2.69 mV)
      -
    * - top, fed from the bumps
-     - 0.274% (3.28 mV, ``VDD``, 2.97 mV on ``VSS``)
-     - to be filled from the release run
+     - 0.333% (4.00 mV)
      - 1.0%
    * - partition, its own run
-     - 0.100% (layout of fe9d503)
-     - to be filled from the release run
+     - 0.102% (1.22 mV)
      - 1.5%
    * - both levels added, the top fed from the bumps
-     - 0.374%
-     - to be filled from the release run
+     - 0.435%
      - 2.5%
 
-The top's figures come from ``signoff run signoff/nsb_top.toml --only ir -j 3``, without and with the ``[power] sources``, and the partition's from its third whole sign-off run, which judged the layout of fe9d503. The worst point from the bumps is an input buffer at the west edge of the band (x = 7.4 um), 93 um from the nearest bump column.
-
-Sign-off counts each partition with the power of its own run under ``build/signoff/nsb_beam``, and with 0 mW when that run is missing or judged another GDS. Both runs above found none, so each was repeated with the partition's 50.471 mW (third whole sign-off run) given per instance. The worst drop did not move in either case, because it lies in the band and not over a partition. In the release run, ``build/signoff/nsb_top/power/instances.tsv`` must show ``u_beam0`` to ``u_beam3`` with their power.
+The top's figure from the bumps and the partition's come from the fourth whole sign-off runs, and the figure over every strap from ``signoff run`` with ``--only ir -j 2`` on a copy of the top's configuration without the sources. Sign-off counts each partition with the power of the partition's own run (48.2 mW).
 
 Known risks
 ~~~~~~~~~~~
 
-``make risks`` measures the three known risks on what the build folder holds and writes each one's figures into ``build/risks/``. It starts no flow step. ``make risk-bus``, ``make risk-timing`` and ``make risk-latency`` run one each. Timing is flat across the hierarchy at the slow corner with the graded Liberty and the committed functional SDC, loaded as the layout checks load it.
+``make risks`` measures the three known risks on what the build folder holds and writes each one's figures into ``build/risks/``. It starts no flow step. ``make risk-bus``, ``make risk-timing`` and ``make risk-latency`` run one each. Timing is flat across the hierarchy at the slow corner with the graded Liberty and the committed functional SDC, loaded as the layout checks load it. The figures of 9b03674, on the 1.15:1 outline, are kept for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - risk
      - figure
+     - b24d0e3
      - 9b03674
-     - release
      - limit
    * - input bus
-     - wire of all 160 bits, port to partition pins, by layer
-     - 661 mm: Metal5 49%, Metal4 24%, Metal3 16%, Metal2 8%, TopMetal1 3%
-     - to be filled from the release run
+     - wire of all 160 bits, port to partition pins
+     - 664.6 mm: Metal5 45%, Metal4 23%, Metal3 23%, Metal2 7%, TopMetal1 1%
+     - 661 mm
      -
    * -
      - longest bit, port to input register, to hub register, to the four partitions
-     - 6.64 mm (bit 31: 0.18, 3.10 and 3.35 mm)
-     - to be filled from the release run
+     - 6.65 mm (bit 42: 0.26, 3.03 and 3.36 mm)
+     - 6.64 mm (bit 31)
      -
    * -
      - hub registers west of the band SRAMs' east end
-     - 131 of 160 (median at x = 64 um)
-     - to be filled from the release run
+     - 131 of 160 (median at x = 77 um)
+     - 131 of 160
      -
    * -
-     - Metal5 and Metal3 tracks taken by the bus past the band SRAMs, of 1,448 each
-     - 714 and 564
-     - to be filled from the release run
+     - Metal5 and Metal3 tracks taken by the bus past the band SRAMs, of 1,160 each
+     - 675 and 603
+     - 714 and 564 of 1,448
      -
    * -
-     - supply on Metal5 past the band SRAMs: stripes over the SRAMs, via stacks of the 22 TopMetal1 straps
-     - 20 stripes on 58 tracks, 2,908 via pads and 1,076 patches on 500 tracks, which 217 of the bus tracks pass
-     - to be filled from the release run
+     - supply on Metal5 past the band SRAMs
+     - 20 stripes on 58 tracks, 2,330 via pads and 777 patches on 404 tracks, which 216 of the bus tracks pass
+     - 2,908 via pads on 500 tracks, 217 bus tracks
      -
    * -
      - bus wire on the track next to a clock trunk wire past the band SRAMs
-     - 69.6 um over 23 bits, at most 27.1 um (bit 65)
-     - to be filled from the release run
+     - 82.7 um over 42 bits, at most 11.4 um (bit 144)
+     - 69.6 um over 23 bits
      -
    * -
      - global-route overflow on gcells that a bus wire crosses, global route and detailed route stages
-     - 13 tracks on 33 gcells, at most 2, and 5 tracks on 8 gcells, at most 1
-     - to be filled from the release run
+     - 1 track on 5 gcells, and 4 tracks on 8 gcells, at most 1
+     - 13 tracks and 5 tracks
      -
    * -
      - worst setup slack, ``s_axis_tdata`` to the lanes
-     - +0.187 ns from the partition's input register to a lane register, after +1.334, +3.132 and +0.659 ns in the stages to the input register, the hub register and the partition's input register
-     - to be filled from the release run
+     - +0.429 ns from the partition's input register to a lane register, after +0.809, +2.184 and +0.554 ns in the stages to the input register, the hub register and the partition's input register
+     - +0.187 ns
      - 0
    * - lanes under aging
      - worst setup slack, multipliers and adder tree
-     - +0.073 ns (``second_pass`` to a lane product register), +0.144 ns (lane product to accumulator)
-     - to be filled from the release run
+     - +0.293 ns (``second_pass`` to a lane product register), +0.395 ns (lane product to accumulator)
+     - +0.073 ns, +0.144 ns
      - 0
    * -
      - share of the period that the 8% aging derate takes on the worst lane path
+     - 0.480 ns, 7.2%
      - 0.503 ns, 7.6%
-     - to be filled from the release run
      -
    * -
-     - largest transition on the worst path of each of the 2,232 lane and adder endpoints
+     - largest transition on the worst path of each of the 2,152 lane and adder endpoints
+     - 0.605 ns
      - 0.507 ns
-     - to be filled from the release run
      - 0.8 ns
    * - latency
      - input register to FIFO write, every start of frame of the ``workload`` run
      - 11 clocks
-     - to be filled from the release run
+     - 11 clocks
      - 13 clocks
 
-The hub registers were planned at the die centre, beside the partitions' pins. The placement left most of them at the west end next to the input registers, so the four partitions' copies of the bus, and not one bus, run past the band SRAMs. The figures of the bus and its slack are for that placement. The worst lane path, at +0.073 ns, is within 1 ps of the partition's worst setup slack in its third whole sign-off run. The latency stages are measured by a probe in the testbench that follows each start of frame through the pipeline of ``u_beam0``.
+The hub registers were planned at the die centre, beside the partitions' pins. The placement leaves most of them at the west end next to the input registers, so the four partitions' copies of the bus, and not one bus, run past the band SRAMs. The figures of the bus and its slack are for that placement. The latency stages are measured by a probe in the testbench that follows each start of frame through the pipeline of ``u_beam0``.
 
 .. list-table::
    :header-rows: 1
@@ -191,21 +184,18 @@ Scan chain flush
    :header-rows: 1
 
    * - level
-     - 9b03674
-     - release
+     - b24d0e3
    * - partition
-     - ``SCAN PASS``, 8 chains of 619 to 623 flops (4,980), 4 lockup latches
-     - to be filled from the release run
+     - ``SCAN PASS``, 8 chains of 584 to 590 flops (4,714), 4 lockup latches
    * - top with the partitions
-     - ``SCAN PASS``, 41 chains (27,751 flops, the longest 960), 38 lockup latches in the top's own chains
-     - to be filled from the release run
+     - ``SCAN PASS``, 41 chains (26,687 flops, the longest 960), 38 lockup latches in the top's own chains
 
 The project gives no fault-coverage figure. No ATPG run has been made on either level, and the chain flush shows only that the chains shift.
 
 Open misses
 ~~~~~~~~~~~
 
-Every miss stands in ``signoff/pending`` with its figure and cause. At the hand-off of 9b03674 these were open.
+Every miss stands in ``signoff/pending`` with its figure and cause. At b24d0e3 these are open.
 
 .. list-table::
    :header-rows: 1
@@ -213,28 +203,19 @@ Every miss stands in ``signoff/pending`` with its figure and cause. At the hand-
    * - miss
      - figure
      - cause
-   * - outline and ``nsb_top:goals:die_area_um2``
-     - 7.83 mm2 (3,000.48 x 2,609.46 um, 1.15:1) at 2327972, against under 7 mm2 at about 1.5:1
-     - the partition (0.62 mm2 of cells at synthesis) and the solver (0.51 mm2) stay near twice their planned sizes after three rounds of area cuts each
-   * - ``layout-clock-rule``
-     - 10 narrow clock trunk segments of 0.41 to 2.51 um away from any pin at 2327972 (4 nets in the partition, 6 at the top)
-     - the router leaves the trunk rule for a via or a jog
-   * - ``nsb_top:levels``, ``nsb_top:lvs``
-     - no partition run on the partition's GDS, so the top's LVS could not take the partition as clean (2327972)
-     - the rebuild wrote the partition's GDS again after the partition's own run had judged it
-   * - ``nsb_top:drc``
-     - 10,240 Metal1 pin shapes off the 5 nm grid from (2972.55, 2496.90) in ``u_beam1`` (2327972)
-     - the top's DRC read into the unjudged partition; not studied
    * - ``nsb_top:rtl:registers``
-     - 677 of 7,828 registers at 9b03674
-     - the RTL check reads the CORDIC's unpacked valid pipe in reverse, and the equivalence proof of ``make equiv`` stands in
+     - the CORDIC's 40 asynchronously reset registers and the solver registers that its result feeds
+     - sign-off's RTL check reads the CORDIC's unpacked ``valid`` pipe in reverse and pairs it by name with the netlist; the equivalence proof of ``make equiv`` stands in
+   * - ``nsb_top:gatesim``
+     - every bench run from random start 3 of the top's final netlist (beam 3 reads 0 in the first beat of frame 2)
+     - sign-off simulates the partition from its RTL and gives it no power-on event, so a reset held low from power-up never clears flops behind clock gates that start closed; the same runs pass with the partition's routed netlist as its model, and ``make checks`` runs the bench on both levels' final netlists
 
-The flow change of 4873167 widens the narrow trunk segments after detailed routing, so the release run must show ``layout-clock-rule`` closed.
+The top's mutant check passes sign-off's bars with 28 of 30 mutants caught and 18 of 20 in control logic. The four survivors of the draws so far are described in :doc:`testbench`.
 
 Release run
 -----------
 
-The integrator takes every figure again on the release layout, in this order, and fills the release columns above.
+Release 1.0 takes every figure again on the layout of the release commit, built from a clean checkout with an empty build folder, in this order, and adds a release column to each table above. Each level is also run with ``--release``.
 
 #. Build both levels and their views (``make route views``).
 #. Write the bumps of the release die into the top's configuration with ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml``, and commit the change if the die has moved.

@@ -206,4 +206,4 @@ Scan is full, with mux-D flops, and every chain stays in one clock domain and un
 RTL freeze
 ----------
 
-The RTL is frozen at commit d08c681. Its last changes were taken from the layout runs: the solver's residual is shifted before it is rounded, which shortened the top's worst setup path from the walk counter into the multiplier operand, the partition registers its period writes at the port, which closed its input path into the period registers, and the CORDIC keeps its follower directions in one packed vector. Any later change of the RTL reopens the review of its unit and a whole sign-off run of both levels.
+The RTL is frozen at commit 491605b. The freeze at d08c681 was reopened once, for the outline: the partition's rotators, weights and forward differences were narrowed in cc87ce2, c90a803 and 491605b (:doc:`design_review`, A1 to A3), each with the model changed bit for bit, and both levels were laid out and signed off again. Any later change of the RTL reopens the review of its unit and a whole sign-off run of both levels.
