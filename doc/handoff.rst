@@ -47,7 +47,7 @@ The SDCs source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the por
 Figures
 -------
 
-The figures below are those of the layout that the fourth whole sign-off runs judged, built from commit b24d0e3 (:doc:`../runs/2026-12-22-closure`). Release 1.0 has not been made, so no release column is filled yet. The last section gives the runs that the release repeats.
+The figures below are those of the layout that the fourth whole sign-off runs judged, built from commit b24d0e3 (:doc:`../runs/2026-12-22-closure`). Release 1.0 has not been made, so no release column is filled yet. Runs with ``--release`` on that commit gave ``SIGNOFF PASS`` for the partition and ``SIGNOFF FAIL`` for the top, on its two open items. The last section gives the runs that the release repeats.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -146,4 +146,4 @@ The top's gate-level check had passed on the layout of 2327972. On this layout e
 Not run
 -------
 
-No ``--release`` run was made, and release 1.0 was not built from a clean checkout. The top's mutant check still has four survivors (:doc:`../doc/testbench`). Two are steps whose results nothing reads, and one keeps a memory's read enable high during writes, which sign-off sets aside in the partition but not at the top. For the fourth, a busy flag without its reset, every run starts from a state in which the flag is set. None was shown to be equivalent.
+Each level was also run with ``--release`` on the same commit and layout, with an ``--out`` folder of its own and without ``--record``. The partition gave ``SIGNOFF PASS nsb_beam: 29 passed``. The top gave ``SIGNOFF FAIL nsb_top (not signed off): 29 passed; failed: gatesim, rtl``, because the release bars fail an open item. Release 1.0 was not built from a clean checkout. The top's mutant check still has four survivors (:doc:`../doc/testbench`). Two are steps whose results nothing reads, and one keeps a memory's read enable high during writes, which sign-off sets aside in the partition but not at the top. For the fourth, a busy flag without its reset, every run starts from a state in which the flag is set. None was shown to be equivalent.
