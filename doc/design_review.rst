@@ -133,6 +133,11 @@ The changes above were reviewed in the same way, by a reviewer given only the re
      - severity
      - fix
      - covered by
+   * - C0
+     - The specification's limits gained a goal on the die of at most 7,000,000 um2, SRAMs included, which the layout of 2327972 missed at 7,829,471 um2.
+     - high
+     - The limits were copied unchanged, and the die was brought under the goal by C1 and A1 to A3.
+     - the top's ``goals`` check, 4 of 4, in the fourth whole sign-off runs (6,910,213 um2)
    * - C1
      - With only upper bounds on the solve and the fit, a fast solve put weights into the beams at ``F + 2`` and a slow one at ``F + 4``, and a solve's writes could meet the previous fit.
      - high
@@ -173,3 +178,13 @@ The changes above were reviewed in the same way, by a reviewer given only the re
      - low
      - No change to the design. The item stands on the pending list as a fault of the check. The same runs pass when the partition is simulated from its routed netlist (a trial with the netlist as the partition's simulation model), and the project's netlist null check runs the bench on both levels' final netlists.
      - sign-off's ``gatesim`` check of the top with the partition's netlist as its model (24 of 24, trial), and ``make checks`` (``null-netlist``)
+   * - C9
+     - Every other class had to stay met on the new outline: setup and hold at every corner and mode, transition and capacitance, clock transition, IR drop, antennas, DRC, LVS, levels, crossings, scan chains under 1,500 flops, and the flat checks across the hierarchy.
+     - medium
+     - No change beyond C1 to C8. No violation was left on the routed layouts, so no ECO stage was needed. The top's whole runs use the kit's main rules. The extra rules were run once more on the same layout with the signed-off partitions taken as black boxes, and passed (3 of 3 items, 39 minutes with 8 cores).
+     - the fourth whole sign-off runs, the top's DRC with the extra rules, ``make layout-checks``, ``make checks`` and ``make risks`` (record "Closure on the 1.5:1 outline")
+   * - C10
+     - Reviews see only what lands, and the partition's picture, the band's congestion and the runs' excerpts were missing.
+     - low
+     - The README shows the routed top and links the partition's picture and the band's congestion at global route. The closure record gives the verdict lines, the worst three setup and hold paths of each level and each open item, and the README's table comes from the commit of the whole runs.
+     - runs/2026-12-22-closure.rst and the README

@@ -143,6 +143,16 @@ The top's gate-level check had passed on the layout of 2327972. On this layout e
 
 ``make layout-checks`` passes all seven checks on this layout, ``make checks`` passes the chain flush, the four-state reset check and the null check of both netlists, ``make equiv`` proves both final netlists equal to the RTL, and ``make risks`` passes its three measurements (:doc:`../doc/handoff`). A clean clone of 2b5d53e ran CI to ``11 passed, 0 failed``.
 
+The top's configuration runs the kit's main rules alone, since the extra rules had run out of memory after 90 minutes on the whole die when they read into the partitions. With the partitions signed off and taken as black boxes, the extra rules were run once more on this layout, from a copy of the configuration with ``extra_rules = true`` and ``--only drc -j 8``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2331 s
+           note: black boxes, not checked inside: nsb_beam (passed in build/signoff/nsb_beam/report.json)
+           note: density was not checked
+
+The committed configuration still runs the main rules alone, so that the top's whole run stays within CI's and a session's time.
+
 Not run
 -------
 
