@@ -126,7 +126,7 @@ route-pictures: $(BUILD)/$(PARTITION)/final.png $(BUILD)/$(TOP)/final.png
 check-floorplan: $(PARTITION)-check $(TOP)-check
 
 clean:
-	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade $(BUILD)/handoff
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade $(BUILD)/handoff $(BUILD)/handoff_check
 
 # every check of a landing, which CI runs; scripts/ci.sh lists them
 ci:

@@ -42,7 +42,7 @@ The pin order lists every signal pin and every supply strap, edge by edge (N, E,
 
 The scan chain file has a line ``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH`` for each chain, followed by its cells from ``scan_in`` to ``scan_out``, each flop as ``flop NAME`` and each lockup latch as ``lockup NAME`` where it stands. A top chain that runs through a partition ends its line with ``partition INSTANCE CHAIN`` and a length of 0, and its cells are those of that chain in the partition's file.
 
-The SDCs source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the port budgets against the layout's mean clock arrival, so a timing run on another machine needs that file or fixed delays in its place.
+The project's SDCs source the sign-off helper that sets the port budgets against the layout's mean clock arrival, which an integrator's machine does not have. The hand-off SDCs are therefore written from them on the routed layout by ``flow/handoff_sdc.tcl``, with every value resolved: each port budget stands as a number against the clock pin of the register whose arrival lies nearest the mean at all three corners, as sign-off chooses it, so the files name leaf pins of the delivered netlist and hold for that netlist only. ``make handoff-check`` times each level in each mode at the three corners once with the project's SDC and once with the hand-off copy, and requires the slack of every endpoint of every path group to be equal; it was seen to fail when one output budget of the partition's functional copy was changed from 3.9996 to 4.2 ns.
 
 Figures
 -------

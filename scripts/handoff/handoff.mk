@@ -13,8 +13,11 @@ $(addprefix $(HANDOFF)/$(1)/,final.v $(CORNERS:%=final.%.spef)): $(BUILD)/$(1)/f
 $(addprefix $(HANDOFF)/$(1)/$(1).,lef $(CORNERS:%=%.lib)): $(BUILD)/$(1)/abstract/$(1).lef
 	mkdir -p $$(@D) && cp $(BUILD)/$(1)/abstract/$$(@F) $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
-	mkdir -p $$(@D) && cp $$< $$@
+# each mode's SDC with every value resolved on the routed layout, so that it needs no file outside the folder
+$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/abstract/$(1).lef \
+		$(call key,$(BUILD)/$(1)/handoff_sdc.key,flow/handoff_sdc.tcl $(HANDOFF_MODES:%=constraints/$(1).%.sdc))
+	mkdir -p $$(@D) && MODE=$$* OUTPUT=$$@ $$(call layout,$(1),flow/handoff_sdc.tcl,$(BUILD)/$(1)/handoff_sdc.$$*.log) \
+		|| { tail -20 $(BUILD)/$(1)/handoff_sdc.$$*.log; rm -f $$@; exit 1; }
 
 $(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final.odb $(call key,$(BUILD)/$(1)/pin_order.key,flow/pin_order.py)
 	mkdir -p $$(@D) && python3 flow/pin_order.py --def $(BUILD)/$(1)/final.def --output $$@
@@ -47,3 +50,24 @@ $(HANDOFF)/grade/grade.py: scripts/grade/grade.py $(GRADE)
 handoff: $(HANDOFF)/grade/grade.py $(addprefix $(HANDOFF)/grade/,$(GRADE_VIEWS))
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
+# The hand-off SDC of each mode has to give the same slack at every endpoint of every corner as the project's SDC
+# that it was written from, on the routed layout.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+define handoff_check_rules
+handoff-check-$(1)-$(2): $(HANDOFF)/$(1)/$(1).$(2).sdc
+	mkdir -p $(HANDOFF_CHECK)
+	SDC_FILE=constraints/$(1).$(2).sdc OUTPUT=$(HANDOFF_CHECK)/$(1).$(2).project.txt \
+		$$(call layout,$(1),scripts/handoff/sdc_slack.tcl,$(HANDOFF_CHECK)/$(1).$(2).project.log)
+	SDC_FILE=$(HANDOFF)/$(1)/$(1).$(2).sdc OUTPUT=$(HANDOFF_CHECK)/$(1).$(2).handoff.txt \
+		$$(call layout,$(1),scripts/handoff/sdc_slack.tcl,$(HANDOFF_CHECK)/$(1).$(2).handoff.log)
+	test -s $(HANDOFF_CHECK)/$(1).$(2).project.txt || { echo "handoff-check $(1) $(2): no slack written"; exit 1; }
+	cmp -s $(HANDOFF_CHECK)/$(1).$(2).project.txt $(HANDOFF_CHECK)/$(1).$(2).handoff.txt \
+		&& echo "handoff-check $(1) $(2): PASS, $$$$(wc -l < $(HANDOFF_CHECK)/$(1).$(2).project.txt) slack lines equal" \
+		|| { echo "handoff-check $(1) $(2): FAIL, the hand-off SDC's slack differs"; \
+		     diff $(HANDOFF_CHECK)/$(1).$(2).project.txt $(HANDOFF_CHECK)/$(1).$(2).handoff.txt | head -5; exit 1; }
+handoff-check: handoff-check-$(1)-$(2)
+endef
+
+.PHONY: handoff-check
+$(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(level),$(mode)))))
