@@ -43,6 +43,11 @@ if {$level eq "nsb_top"} {
     detailed_placement
 }
 
+# The trunks keep to Metal4 and Metal5, where the clock rule gives them double width and spacing. The router
+# takes a clock net as a trunk when it reaches no clock pin of a register or macro, so the leaf nets and the nets
+# into the SRAMs' and partitions' clock pins keep the signal layers.
+set_routing_layers -signal [expr {$level eq "nsb_top" ? $top_signal_layers : $beam_signal_layers}] -clock Metal4-Metal5
+
 # global route, with electrical and timing repair on its wires
 dict for {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -allow_congestion -congestion_report_file $build/reports/10_routed.congestion.rpt

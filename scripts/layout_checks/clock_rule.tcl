@@ -70,6 +70,10 @@ set narrow_nets 0
 set segments 0
 set longest 0.0
 set longest_net ""
+# trunk wire by layer, for the figure of what runs off Metal4 and Metal5, which the rule does not cover
+set by_layer {}
+set off_longest 0.0
+set off_longest_net ""
 dict for {net -} $trunks {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL"} {
@@ -99,7 +103,13 @@ dict for {net -} $trunks {
     while {[$shapes next $shape]} {
         if {[$shape isVia] || [$shapes isPatch]} continue
         set layer [$shape getTechLayer]
-        if {[$layer getName] ni $layers} continue
+        set length [expr {max([$shape getDX], [$shape getDY]) / 1000.0}]
+        if {![dict exists $by_layer [$layer getName]]} { dict set by_layer [$layer getName] 0.0 }
+        dict set by_layer [$layer getName] [expr {[dict get $by_layer [$layer getName]] + $length}]
+        if {[$layer getName] ni $layers} {
+            if {$length > $off_longest} { set off_longest $length; set off_longest_net [$net getName] }
+            continue
+        }
         incr segments
         if {min([$shape getDX], [$shape getDY]) >= 2 * [$layer getWidth]} continue
         set length [expr {max([$shape getDX], [$shape getDY]) / 1000.0}]
@@ -121,7 +131,20 @@ set verdict [expr {$without_rule + $narrow_rule + $narrow_nets == 0 ? "pass" : "
 set line "$level trunks [dict size $trunks] of [dict size $visited] clock nets, $without_rule without the rule,\
 $narrow_rule rules not double, $narrow_nets nets with narrow segments of $segments on Metal4 and Metal5\
 (longest $longest um on $longest_net), $tapers tapers into pins $verdict"
+set total 0.0
+dict for {name length} $by_layer { set total [expr {$total + $length}] }
+set off 0.0
+set shares {}
+foreach name [lsort [dict keys $by_layer]] {
+    set length [dict get $by_layer $name]
+    if {$name ni $layers} { set off [expr {$off + $length}] }
+    lappend shares [format "%s %.0f um" $name $length]
+}
+set wire_line [format "%s trunk wire %.0f um: %s; off Metal4 and Metal5 %.0f um (%.1f%%), longest piece %.1f um on %s" \
+    $level $total [join $shares ", "] $off [expr {$total > 0 ? 100.0 * $off / $total : 0.0}] $off_longest $off_longest_net]
+puts $out $wire_line
 puts $out $line
 close $out
+puts "clock_rule: $wire_line"
 puts "clock_rule: $line"
 if {$verdict ne "pass"} { exit 1 }
