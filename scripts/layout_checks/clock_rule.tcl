@@ -54,7 +54,8 @@ foreach rule [$block getNonDefaultRules] {
 }
 
 # every trunk on a rule of double width and spacing, and every Metal4 and Metal5 segment of it at double width
-set taper_limit 3.78
+# a taper into a pin is at most one cell row long, as flow/route.tcl takes it when it widens the trunks
+set taper_limit $row_height
 set tapers 0
 proc touches_pin {shape boxes} {
     foreach box $boxes {
