@@ -69,7 +69,7 @@ The routing layers of each level (signals on Metal1 to Metal5 in the partition a
 Results
 -------
 
-Run on the routed layouts of the fourth whole sign-off runs (:doc:`../runs/2026-12-22-closure`), with the IR drop taken from those runs.
+Run by ``make signoff`` on the layout of release 1.0 (:doc:`../runs/2026-12-23-release-1.0`), with the IR drop taken from that command's whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -78,43 +78,43 @@ Run on the routed layouts of the fourth whole sign-off runs (:doc:`../runs/2026-
      - figure
      - result
    * - flat setup, func, slow
-     - ``clk_core`` 0.153 ns, ``clk_link`` 1.105 ns
+     - ``clk_core`` 0.448 ns, ``clk_link`` 1.313 ns
      - pass
    * - flat hold, func, fast
-     - ``clk_core`` 0.017 ns, ``clk_link`` 0.142 ns
+     - ``clk_core`` 0.004 ns, ``clk_link`` 0.127 ns
      - pass
    * - flat setup and hold, shift
-     - setup 18.315 ns slow, hold 0.017 ns fast on ``clk_core``
+     - setup 18.146 ns slow, hold 0.004 ns fast on ``clk_core``
      - pass
    * - clock tree, ``clk_core``
-     - 26,533 registers, insertion 2.847 ns, skew 0.622 ns
+     - 26,533 registers, insertion 2.788 ns, skew 0.677 ns
      - pass
    * - clock tree, ``clk_link``
-     - 154 registers, insertion 0.643 ns, skew 0.013 ns
+     - 154 registers, insertion 0.611 ns, skew 0.014 ns
      - pass
    * - hold buffers
-     - 1.00% in the partition, 0.83% at the top
+     - 0.82% in the partition, 0.45% at the top
      - pass
    * - clock transition
-     - worst 0.229 ns on ``clk_core``, 0.116 ns on ``clk_link``
+     - worst 0.265 ns on ``clk_core``, 0.118 ns on ``clk_link``
      - pass
    * - clock trunks, partition
-     - 157 trunks, all on the rule, no narrow segment of 1,223 on Metal4 and Metal5, 21 tapers into pins
+     - 157 trunks, all on the rule, no narrow segment of 2,173 on Metal4 and Metal5, 82 tapers into pins; trunk wire 45,001 um, of which 949 um (2.1%) on Metal2 and Metal3, the longest piece 18.9 um
      - pass
    * - clock trunks, top
-     - 296 trunks, all on the rule, no narrow segment of 2,337 on Metal4 and Metal5, 63 tapers into pins
+     - 272 trunks, all on the rule, no narrow segment of 3,327 on Metal4 and Metal5, 160 tapers into pins; trunk wire 73,606 um, of which 2,933 um (4.0%) on Metal2, Metal3 and TopMetal1, the longest piece 78.5 um
      - pass
    * - utilization
-     - 67.6% in the partition
+     - 67.4% in the partition
      - pass
    * - channels
      - 39.84 um between ``u_beam0`` and ``u_beam1`` and between ``u_beam2`` and ``u_beam3``, no cells
      - pass
    * - IR drop
-     - 0.102% in the partition, 0.333% at the top fed from the bumps, 0.435% added
+     - 0.123% in the partition, 0.357% at the top fed from the bumps, 0.480% added
      - pass
 
-The trunk check covers Metal4 and Metal5 only. On the layout of 9b03674 the top's trunks also ran about 4.7 to 6.6 mm on Metal2 and Metal3 and 1.8 mm on TopMetal1 at the default width, which the rule as written does not cover, and this was not measured again.
+The trunk check judges the rule and the width on Metal4 and Metal5, and gives the trunk wire on every layer as a figure without a bar. Until the release, the router could take trunks onto any signal layer. On the layout of 2b5d53e, 19.3% of the partition's trunk wire and 20.2% of the top's ran off Metal4 and Metal5 at the default width. The router's clock layers are now Metal4 and Metal5, and what remains off them are the pieces into the tree cells' pins. The flat hold at the fast corner fell from +0.017 to +0.004 ns with that change, and the flat skew rose from 0.622 to 0.677 ns.
 
 Failing on a bad input
 ----------------------

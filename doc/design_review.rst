@@ -188,3 +188,13 @@ The changes above were reviewed in the same way, by a reviewer given only the re
      - low
      - The README shows the routed top and links the partition's picture and the band's congestion at global route. The closure record gives the verdict lines, the worst three setup and hold paths of each level and each open item, and the README's table comes from the commit of the whole runs.
      - runs/2026-12-22-closure.rst and the README
+   * - C11
+     - The specification puts every clock trunk on the rule of double width and spacing on Metal4 and Metal5. On the layout of 2b5d53e every trunk carried the rule, but 19.3% of the partition's trunk wire and 20.2% of the top's ran on Metal2, Metal3 or TopMetal1, where the rule has no entry and the wire is at the layer's default width.
+     - medium
+     - The router's clock layers are Metal4 and Metal5 (``flow/route.tcl``), for every clock net that reaches no clock pin of a register or macro. The trunk check now gives the trunk wire by layer. Off Metal4 and Metal5 there remain 2.1% in the partition and 4.0% at the top, in pieces into pins of at most 18.9 and 78.5 um. Setup rose at both levels, while the flat hold at the fast corner fell from +0.017 to +0.004 ns and the flat skew rose from 0.622 to 0.677 ns.
+     - ``make layout-checks`` (``clock-rule``) and the whole sign-off runs of release 1.0
+   * - C12
+     - The hand-off SDCs sourced the sign-off helper, which sets the port budgets against the mean clock arrival and which an integrator's machine does not have.
+     - medium
+     - ``make handoff`` writes each mode's SDC with every value resolved on the routed layout (``flow/handoff_sdc.tcl``).
+     - ``make handoff-check``, which compares the slack of every endpoint under both SDCs, at each level, mode and corner

@@ -47,101 +47,106 @@ The project's SDCs source the sign-off helper that sets the port budgets against
 Figures
 -------
 
-The figures below are those of the layout that the fourth whole sign-off runs judged, built from commit b24d0e3 (:doc:`../runs/2026-12-22-closure`). Release 1.0 has not been made, so no release column is filled yet. Runs with ``--release`` on that commit gave ``SIGNOFF PASS`` for the partition and ``SIGNOFF FAIL`` for the top, on its two open items. The last section gives the runs that the release repeats.
+The figures below are those of release 1.0, commit 6f05408, built from a clean clone with an empty build folder (:doc:`../runs/2026-12-23-release-1.0`). The layout of the fourth whole sign-off runs (2b5d53e, :doc:`../runs/2026-12-22-closure`) is given beside them. The two layouts differ only in the clock trunks' routing layers.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The top is fed from the flip-chip bumps that :doc:`integration` assumes, which its sign-off configuration lists as ``[power] sources`` (16 x 10 bumps at 200 um, 80 on each rail, written by ``scripts/risks/supply_sources.py`` from the routed die). Without them sign-off feeds each supply over the whole length of every TopMetal2 strap, which is the block's boundary and not the chip's supply, and that figure is given for comparison.
+The top is fed from the flip-chip bumps that :doc:`integration` assumes, which its sign-off configuration lists as ``[power] sources`` (16 x 10 bumps at 200 um, 80 on each rail, written by ``scripts/risks/supply_sources.py`` from the routed die). Without them sign-off feeds each supply over the whole length of every TopMetal2 strap, which is the block's boundary and not the chip's supply, and that figure is given for comparison. The die did not move for the release, so the bumps were not written again.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - b24d0e3
+     - release 1.0
+     - 2b5d53e
      - limit
    * - top, fed over every TopMetal2 strap
+     - 0.218% (2.62 mV)
      - 0.224% (2.69 mV)
      -
    * - top, fed from the bumps
+     - 0.357% (4.29 mV)
      - 0.333% (4.00 mV)
      - 1.0%
    * - partition, its own run
+     - 0.123% (1.47 mV)
      - 0.102% (1.22 mV)
      - 1.5%
    * - both levels added, the top fed from the bumps
+     - 0.480%
      - 0.435%
      - 2.5%
 
-The top's figure from the bumps and the partition's come from the fourth whole sign-off runs, and the figure over every strap from ``signoff run`` with ``--only ir -j 2`` on a copy of the top's configuration without the sources. Sign-off counts each partition with the power of the partition's own run (48.2 mW).
+The top's figure from the bumps and the partition's come from the whole sign-off runs, and the figure over every strap from ``signoff run`` with ``--only ir -j 2`` on a copy of the top's configuration without the sources. Sign-off counts each partition with the power of the partition's own run (48.0 mW in the release). The resistance of the bumps, the redistribution layer and the package is not included.
 
 Known risks
 ~~~~~~~~~~~
 
-``make risks`` measures the three known risks on what the build folder holds and writes each one's figures into ``build/risks/``. It starts no flow step. ``make risk-bus``, ``make risk-timing`` and ``make risk-latency`` run one each. Timing is flat across the hierarchy at the slow corner with the graded Liberty and the committed functional SDC, loaded as the layout checks load it. The figures of 9b03674, on the 1.15:1 outline, are kept for comparison.
+``make risks`` measures the three known risks on what the build folder holds and writes each one's figures into ``build/risks/``. It starts no flow step. ``make risk-bus``, ``make risk-timing`` and ``make risk-latency`` run one each. Timing is flat across the hierarchy at the slow corner with the graded Liberty and the committed functional SDC, loaded as the layout checks load it.
 
 .. list-table::
    :header-rows: 1
 
    * - risk
      - figure
-     - b24d0e3
-     - 9b03674
+     - release 1.0
+     - 2b5d53e
      - limit
    * - input bus
      - wire of all 160 bits, port to partition pins
+     - 656.4 mm: Metal5 44%, Metal4 23%, Metal3 25%, Metal2 7%, TopMetal1 2%
      - 664.6 mm: Metal5 45%, Metal4 23%, Metal3 23%, Metal2 7%, TopMetal1 1%
-     - 661 mm
      -
    * -
      - longest bit, port to input register, to hub register, to the four partitions
+     - 6.57 mm (bit 45: 0.12, 2.99 and 3.46 mm)
      - 6.65 mm (bit 42: 0.26, 3.03 and 3.36 mm)
-     - 6.64 mm (bit 31)
      -
    * -
      - hub registers west of the band SRAMs' east end
+     - 131 of 160 (median at x = 72 um)
      - 131 of 160 (median at x = 77 um)
-     - 131 of 160
      -
    * -
      - Metal5 and Metal3 tracks taken by the bus past the band SRAMs, of 1,160 each
+     - 660 and 586
      - 675 and 603
-     - 714 and 564 of 1,448
      -
    * -
      - supply on Metal5 past the band SRAMs
-     - 20 stripes on 58 tracks, 2,330 via pads and 777 patches on 404 tracks, which 216 of the bus tracks pass
-     - 2,908 via pads on 500 tracks, 217 bus tracks
+     - 20 stripes on 58 tracks, 2,330 via pads and 777 patches on 404 tracks, which 206 of the bus tracks pass
+     - the same supply, which 216 of the bus tracks pass
      -
    * -
      - bus wire on the track next to a clock trunk wire past the band SRAMs
+     - 37.3 um over 40 bits, at most 4.2 um (bit 21)
      - 82.7 um over 42 bits, at most 11.4 um (bit 144)
-     - 69.6 um over 23 bits
      -
    * -
-     - global-route overflow on gcells that a bus wire crosses, global route and detailed route stages
+     - global-route overflow on gcells that a bus wire crosses, global route and route stages
+     - 2 tracks on 2 gcells (one bus net, at most 1 a gcell), and none
      - 1 track on 5 gcells, and 4 tracks on 8 gcells, at most 1
-     - 13 tracks and 5 tracks
      -
    * -
      - worst setup slack, ``s_axis_tdata`` to the lanes
-     - +0.429 ns from the partition's input register to a lane register, after +0.809, +2.184 and +0.554 ns in the stages to the input register, the hub register and the partition's input register
-     - +0.187 ns
+     - +0.444 ns from the partition's input register to a lane register, after +1.254, +2.100 and +0.871 ns in the stages to the input register, the hub register and the partition's input register
+     - +0.429 ns, after +0.809, +2.184 and +0.554 ns
      - 0
    * - lanes under aging
      - worst setup slack, multipliers and adder tree
-     - +0.293 ns (``second_pass`` to a lane product register), +0.395 ns (lane product to accumulator)
-     - +0.073 ns, +0.144 ns
+     - +0.342 ns (``second_pass`` to a lane product register), +0.415 ns (lane product to accumulator)
+     - +0.293 ns, +0.395 ns
      - 0
    * -
      - share of the period that the 8% aging derate takes on the worst lane path
+     - 0.477 ns, 7.2% (0.469 ns, 7.0%, on the adder tree)
      - 0.480 ns, 7.2%
-     - 0.503 ns, 7.6%
      -
    * -
      - largest transition on the worst path of each of the 2,152 lane and adder endpoints
      - 0.605 ns
-     - 0.507 ns
+     - 0.605 ns
      - 0.8 ns
    * - latency
      - input register to FIFO write, every start of frame of the ``workload`` run
@@ -149,7 +154,7 @@ Known risks
      - 11 clocks
      - 13 clocks
 
-The hub registers were planned at the die centre, beside the partitions' pins. The placement leaves most of them at the west end next to the input registers, so the four partitions' copies of the bus, and not one bus, run past the band SRAMs. The figures of the bus and its slack are for that placement. The latency stages are measured by a probe in the testbench that follows each start of frame through the pipeline of ``u_beam0``.
+The hub registers were planned at the die centre, beside the partitions' pins. The placement leaves most of them at the west end next to the input registers, so the four partitions' copies of the bus, and not one bus, run past the band SRAMs. The figures of the bus and its slack are for that placement. The clock trunks along the band now keep to Metal4 and Metal5 (6,779 um on Metal5 and 3,531 um on Metal4 past the band SRAMs, and 421 um on Metal2 and Metal3). The latency stages are measured by a probe in the testbench that follows each start of frame through the pipeline of ``u_beam0``.
 
 .. list-table::
    :header-rows: 1
@@ -178,24 +183,24 @@ The hub registers were planned at the die centre, beside the partitions' pins. T
 Scan chain flush
 ~~~~~~~~~~~~~~~~
 
-``make scan-shift`` shifts a pattern through every chain of each level's routed netlist and checks that it leaves ``scan_out`` after exactly the chain's length.
+``make scan-shift``, part of ``make checks``, shifts a pattern through every chain of each level's routed netlist and checks that it leaves ``scan_out`` after exactly the chain's length.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - b24d0e3
+     - release 1.0
    * - partition
      - ``SCAN PASS``, 8 chains of 584 to 590 flops (4,714), 4 lockup latches
    * - top with the partitions
      - ``SCAN PASS``, 41 chains (26,687 flops, the longest 960), 38 lockup latches in the top's own chains
 
-The project gives no fault-coverage figure. No ATPG run has been made on either level, and the chain flush shows only that the chains shift.
+The chains are the same as on 2b5d53e, since they are stitched at placement, which the release did not change. The project gives no fault-coverage figure. No ATPG run has been made on either level, and the chain flush shows only that the chains shift.
 
 Open misses
 ~~~~~~~~~~~
 
-Every miss stands in ``signoff/pending`` with its figure and cause. At b24d0e3 these are open.
+Every miss stands in ``signoff/pending`` with its figure and cause. In release 1.0 these are open.
 
 .. list-table::
    :header-rows: 1
@@ -204,22 +209,35 @@ Every miss stands in ``signoff/pending`` with its figure and cause. At b24d0e3 t
      - figure
      - cause
    * - ``nsb_top:rtl:registers``
-     - the CORDIC's 40 asynchronously reset registers and the solver registers that its result feeds
-     - sign-off's RTL check reads the CORDIC's unpacked ``valid`` pipe in reverse and pairs it by name with the netlist; the equivalence proof of ``make equiv`` stands in
+     - 678 of 7,828 registers: the CORDIC's 40 asynchronously reset registers and the solver registers that its result feeds
+     - sign-off's RTL check reads the CORDIC's unpacked ``valid`` pipe in reverse and pairs it by name with the netlist; the equivalence proof of ``make equiv`` stands in. This item fails the top's ``--release`` run.
    * - ``nsb_top:gatesim``
-     - every bench run from random start 3 of the top's final netlist (beam 3 reads 0 in the first beat of frame 2)
-     - sign-off simulates the partition from its RTL and gives it no power-on event, so a reset held low from power-up never clears flops behind clock gates that start closed; the same runs pass with the partition's routed netlist as its model, and ``make checks`` runs the bench on both levels' final netlists
+     - no run fails on the release netlist; every run from random start 3 failed on the layout of 2b5d53e (beam 3 read 0 in the first beat of frame 2)
+     - sign-off simulates the partition from its RTL and gives it no power-on event, so a reset held low from power-up never clears flops behind clock gates that start closed; the row stays while that fault stands, and ``make checks`` runs the bench on both levels' final netlists
 
-The top's mutant check passes sign-off's bars with 28 of 30 mutants caught and 18 of 20 in control logic. The four survivors of the draws so far are described in :doc:`testbench`.
+The top's mutant check passes sign-off's bars with 28 of 30 mutants caught and 18 of 20 in control logic. The four survivors are described in :doc:`testbench`.
+
+Weaknesses
+~~~~~~~~~~
+
+These were found by reasoning or by probes. No check fails on them.
+
+- The hand-off SDCs hold their port budgets as numbers against one register's clock pin of the delivered netlist. They hold for that netlist and layout only.
+- The writer of the top's Liberty views leaves out the SDC's path exceptions with ``-to`` or ``-through`` and warns that the model may then be too tight. Which of the top's paths through its ports this changes was not examined.
+- 2.1% of the partition's trunk wire and 4.0% of the top's still run off Metal4 and Metal5, in pieces into pins of at most 18.9 and 78.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
+- The flat hold at the fast corner is +0.004 ns, on ``s_axis_tdata[27]``, and the flat skew is 0.677 ns against 0.7 ns.
+- The partition's assertion that the weight generator never waits while a weight is taken (``nsb_beam.sv``) can fire before any reset from some random starts of the synthesized netlist (starts 12, 17 and 23 of a 24-start sweep on an earlier layout). Sign-off's starts did not hit it.
+- ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 
 Release run
 -----------
 
-Release 1.0 takes every figure again on the layout of the release commit, built from a clean checkout with an empty build folder, in this order, and adds a release column to each table above. Each level is also run with ``--release``.
+Release 1.0 took every figure above on the layout of the release commit, built from a clean clone with an empty build folder, in this order.
 
-#. Build both levels and their views (``make route views``).
-#. Write the bumps of the release die into the top's configuration with ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml``, and commit the change if the die has moved.
-#. Run the whole sign-off of the partition and then of the top (``make signoff``). The top's ``ir_drop_pct`` in ``build/signoff/nsb_top/report.json`` is the drop from the bumps, and the partition's is in ``build/signoff/nsb_beam/report.json``. The figure over every strap comes from a copy of the top's configuration without the sources, run with ``--only ir`` and an ``--out`` folder of its own.
-#. ``make risks`` gives the risks' figures in ``build/risks/bus_route.txt``, ``congestion.txt``, ``timing.txt`` and ``latency.txt``.
-#. ``make scan-shift`` gives the chain flush of both levels.
-#. ``make handoff`` gathers the folder, and ``signoff/pending`` gives the misses that are still open.
+#. ``make signoff``, which builds both levels and their views (``make route views``), runs the whole sign-off of the partition and then of the top with ``--record``, and then ``make checks`` and ``make layout-checks``. The top's ``ir_drop_pct`` in ``build/signoff/nsb_top/report.json`` is the drop from the bumps, and the partition's is in ``build/signoff/nsb_beam/report.json``.
+#. Each level with ``--release`` and an ``--out`` folder of its own.
+#. The figure over every strap, from a copy of the top's configuration without the sources, run with ``--only ir`` and an ``--out`` folder of its own.
+#. ``make risks`` for the risks' figures in ``build/risks/bus_route.txt``, ``congestion.txt``, ``timing.txt`` and ``latency.txt``.
+#. ``make handoff`` and ``make handoff-check``, and ``make equiv``.
+
+If the die moves in a later release, ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml`` writes the bumps of the new die into the top's configuration, which must be committed before the whole runs.

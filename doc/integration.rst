@@ -119,7 +119,7 @@ Power
 
 The supplies ``VDD`` and ``VSS`` are on the block's TopMetal2 straps, 4 um wide and alternating every 37.8 um across the whole die, which the supply pin file lists. The specification's static IR-drop limit of 2.5% per rail is shared as 1.0% for the top level and 1.5% for the partitions, since their drops add.
 
-The block assumes a flip-chip supply: an area array of bumps at 200 um pitch over the block, ``VDD`` and ``VSS`` in a checkerboard, each bump joined by the redistribution layer to the nearest TopMetal2 strap of its net. The payload chip carries one block for each feed cluster, and each block draws about 269 mW at the typical corner (48.2 mW in each partition and the rest in the top's own cells, fourth whole sign-off runs), so the chip draws several amperes at 1.2 V. Pads along the die edge could feed a block near the die centre only through a wide chip grid whose drop comes before the block's own. Bumps over the block put the supply on its straps directly. A pitch of 200 um is a usual C4 pitch for a 130 nm process, and it gives this die 16 by 10 bumps, 80 on each rail, about 2.8 mA per ``VDD`` bump.
+The block assumes a flip-chip supply: an area array of bumps at 200 um pitch over the block, ``VDD`` and ``VSS`` in a checkerboard, each bump joined by the redistribution layer to the nearest TopMetal2 strap of its net. The payload chip carries one block for each feed cluster, and each block draws about 268 mW at the typical corner (48.0 mW in each partition and the rest in the top's own cells, whole sign-off runs of release 1.0), so the chip draws several amperes at 1.2 V. Pads along the die edge could feed a block near the die centre only through a wide chip grid whose drop comes before the block's own. Bumps over the block put the supply on its straps directly. A pitch of 200 um is a usual C4 pitch for a 130 nm process, and it gives this die 16 by 10 bumps, 80 on each rail, about 2.8 mA per ``VDD`` bump.
 
 ``scripts/risks/supply_sources.py`` places the bumps from the die and straps of the routed DEF and writes them as ``[power] sources`` into the top's sign-off configuration, so that sign-off feeds the top from the bumps rather than along every strap. The resistance of the bumps, the redistribution layer and the package comes on top of the figures in :doc:`handoff`. A chip with another supply must give its own feed points in the same way and take the drop again.
 
@@ -208,7 +208,7 @@ The shift SDC times shift at 25 MHz on both clocks, with ``scan_en``, ``scan_mod
      - 154
      -
 
-A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one clock branch to another. No chain ends on the first stage of a synchronizer. The scan chain files of the hand-off give the order of every chain, and the lengths above are those of the layout of the fourth whole sign-off runs.
+A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one clock branch to another. No chain ends on the first stage of a synchronizer. The scan chain files of the hand-off give the order of every chain, and the lengths above are those of release 1.0, whose chains are those of the fourth whole sign-off runs.
 
 The SRAMs have no structural test. Scan reaches the registers around each macro, the read-data register and the registers that drive its address, data and enables, but not the array, and the macros' BIST ports are tied off in the wrappers. The arrays are exercised only by functional operation, whose coverage of their cells is not measured. A memory test needs a controller on the BIST ports, which is a change of the wrappers' RTL.
 

@@ -407,7 +407,7 @@ Sign-off's function checks were run at both levels with ``signoff run signoff/ns
 
 In the partition's check, sign-off proved one mutant of each draw equivalent and set aside three by its rule for a memory's idle pins, unused reads and scan mode, two of them a coefficient memory's read enable held high. On 519e8de the top's check catches the gain limit in ``reads`` (``beam beat 1294 differs from the model``, bin 14 of frame 7) and ``write_periods`` in ``config`` (``beam beat 7953``, bin 17 of frame 33). With the look delays left in place, the far carrier alone does not catch ``write_periods``, and with the source of ``reads`` at (0.02, 0) the gain limit survives.
 
-The rotator change of commit cc87ce2 rewrote the interpolator's limit, and the top's draw on 33a583c no longer holds the gain limit. It holds a mutant of the solver's word packing instead (``pack_word[6]`` inverted as the condition of ``mantissa_length``), which survived. Trial cases with a small loading or with ``FORGET`` at 0 caught it, and from c3d2558 on ``config`` writes a loading of 1/64 LSB squared (``LOAD_INIT`` 0x0040, ``LOAD_STEP`` 0x0010) with its solver settings in frame 4. The mutant then fails that run in frame 27 (``beam beat 6400 differs from the model``), once the ``REINIT`` of frame 21 has restarted the factors at that loading. On c3d2558 four survivors remain at the top, the same as on 519e8de, and commit d093894, after the weight change of c90a803, gives the same figures as c3d2558 at both levels. The fourth whole sign-off runs on 2b5d53e, after the difference change of 491605b, caught 30 of 30 in the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20), with coverage at 99.0% of lines and 98.3% of branches in the partition and 99.8% and 98.7% at the top.
+The rotator change of commit cc87ce2 rewrote the interpolator's limit, and the top's draw on 33a583c no longer holds the gain limit. It holds a mutant of the solver's word packing instead (``pack_word[6]`` inverted as the condition of ``mantissa_length``), which survived. Trial cases with a small loading or with ``FORGET`` at 0 caught it, and from c3d2558 on ``config`` writes a loading of 1/64 LSB squared (``LOAD_INIT`` 0x0040, ``LOAD_STEP`` 0x0010) with its solver settings in frame 4. The mutant then fails that run in frame 27 (``beam beat 6400 differs from the model``), once the ``REINIT`` of frame 21 has restarted the factors at that loading. On c3d2558 four survivors remain at the top, the same as on 519e8de, and commit d093894, after the weight change of c90a803, gives the same figures as c3d2558 at both levels. The fourth whole sign-off runs on 2b5d53e, after the difference change of 491605b, caught 30 of 30 in the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20), with coverage at 99.0% of lines and 98.3% of branches in the partition and 99.8% and 98.7% at the top. The whole runs of release 1.0 (6f05408) gave the same figures, with the same four survivors at the top.
 
 .. list-table::
    :header-rows: 1

@@ -376,3 +376,23 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.077
      - :doc:`2026-12-22-closure`
+   * - release 1.0, layout of 6f05408 (clock trunks on Metal4 and Metal5), clean clone
+     - ``nsb_beam``
+     - sign-off (27 passed, SIGNOFF PASS; with ``--release`` 28 passed, PASS)
+     - +0.307
+     - 0
+     - +0.061
+     - 3 before detailed route
+     - 0
+     - 0.683
+     - :doc:`2026-12-23-release-1.0`
+   * - release 1.0, layout of 6f05408 (clock trunks on Metal4 and Metal5), clean clone
+     - ``nsb_top``
+     - sign-off (28 passed, OPEN: rtl; with ``--release`` 29 passed, FAIL: rtl)
+     - +0.323
+     - 0
+     - +0.062
+     - 13 before detailed route
+     - 0
+     - 1.069
+     - :doc:`2026-12-23-release-1.0`

@@ -2,31 +2,31 @@ name,figure,value
 nsb_beam,bench_clocks_per_bin,2
 nsb_beam,bench_null_shortfall_db,-9.76
 nsb_beam,bench_solve_clocks,988
-nsb_beam,cell_area_um2,684281
+nsb_beam,cell_area_um2,682519
 nsb_beam,core_area_um2,1.28108e+06
 nsb_beam,die_area_um2,1.30165e+06
 nsb_beam,excepted_endpoints,0
 nsb_beam,exceptions,4
-nsb_beam,hold_slack_ns,0.066203
+nsb_beam,hold_slack_ns,0.060745
 nsb_beam,period_ns,6.666
-nsb_beam,power_mw,48.1581
-nsb_beam,setup_slack_ns,0.270903
+nsb_beam,power_mw,48.0313
+nsb_beam,setup_slack_ns,0.306628
 nsb_beam,synth_cells,36592
 nsb_beam,timed_endpoints,19898
-nsb_beam,wire_length_um,2.07051e+06
+nsb_beam,wire_length_um,2.07196e+06
 nsb_top,bench_clocks_per_bin,2
 nsb_top,bench_null_shortfall_db,-9.76
 nsb_top,bench_solve_clocks,988
-nsb_top,cell_area_um2,1.07714e+06
+nsb_top,cell_area_um2,1.06924e+06
 nsb_top,core_area_um2,1.56702e+06
 nsb_top,die_area_um2,6.91021e+06
 nsb_top,excepted_endpoints,582
 nsb_top,exceptions,15
-nsb_top,hold_slack_ns,0.055421
+nsb_top,hold_slack_ns,0.062058
 nsb_top,max_delays_ns,6.666
 nsb_top,period_ns,6.666
-nsb_top,power_mw,269.339
-nsb_top,setup_slack_ns,0.156237
+nsb_top,power_mw,267.854
+nsb_top,setup_slack_ns,0.323186
 nsb_top,synth_cells,54674
 nsb_top,timed_endpoints,35656
-nsb_top,wire_length_um,4.85138e+06
+nsb_top,wire_length_um,4.78899e+06

@@ -4,11 +4,17 @@ horncastle-nsb is the frequency-interpolated null-steering beamformer of a multi
 
 ![Routed top level](doc/images/nsb_top.png)
 
-The picture is the top level of the layout of 2b5d53e, drawn by `make route-pictures`. The partition's layout is in [doc/images/nsb_beam.png](doc/images/nsb_beam.png), and the band's congestion at global route in [doc/images/nsb_top_band_congestion.png](doc/images/nsb_top_band_congestion.png).
+The picture is the top level of release 1.0, drawn by `make route-pictures`. The partition's layout is in [doc/images/nsb_beam.png](doc/images/nsb_beam.png), and the band's congestion at global route in [doc/images/nsb_top_band_congestion.png](doc/images/nsb_top_band_congestion.png).
 
 ## Status
 
-The RTL is frozen at commit 491605b, after three area changes in the partition for the outline. Both levels are routed at full size on a die of 3,224.16 x 2,143.26 um, 6.91 mm2 at 1.50:1, and the whole sign-off runs of both levels on commit 2b5d53e stand in runs/2026-12-22-closure.rst. The partition signs off (SIGNOFF PASS, 28 checks). The top meets every limit and passes 28 checks, and ends SIGNOFF OPEN on two items of the pending list, so it is not signed off. Two items stand open in `signoff/pending`, both faults of the sign-off command with the project's own check standing in. Its RTL check reads the CORDIC's unpacked `valid` pipe in reverse and so fails registers that equivalence proves equal, and `make equiv` stands in. Its gate-level runs of the top take the partition from RTL without the power-on event that they give the netlist's own flops, so from one random start a reset held low from power-up never clears some of the partition's flops in the simulator; the same runs pass with the partition's routed netlist as its model, and `make checks` runs the bench on both levels' final netlists. Release 1.0 has not been made.
+**Release 1.0 is commit 6f05408** (tag `release-1.0`, release note [doc/release.rst](doc/release.rst), run record [runs/2026-12-23-release-1.0.rst](runs/2026-12-23-release-1.0.rst)). Every figure in the table below comes from that commit, built from a clean clone with an empty build folder by `make signoff`, unless the row names another run. The RTL is frozen at commit 491605b.
+
+- **Signed off:** the partition `nsb_beam`, with `SIGNOFF PASS` in its whole run (27 checks) and in its `--release` run (28 checks).
+- **Not signed off:** the top `nsb_top`. It meets every limit of the specification and passes 28 checks, but its whole run ends `SIGNOFF OPEN` and its `--release` run `SIGNOFF FAIL`, on one item: `rtl`.
+- **Open items** (`signoff/pending`): both are faults of the sign-off command, with the project's own check standing in.
+  - `nsb_top:rtl:registers`: sign-off's RTL check reads the CORDIC's unpacked `valid` pipe in reverse, so it fails registers that equivalence proves equal. `make equiv` stands in.
+  - `nsb_top:gatesim`: no run fails on the release netlist, but sign-off still takes the partition from RTL without the power-on event that it gives the netlist's own flops. On the layout of 2b5d53e, every run from one random start failed for that reason. `make checks` runs the bench on both levels' final netlists.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -16,24 +22,24 @@ The RTL is frozen at commit 491605b, after three area changes in the partition f
 | solve time, clocks per pilot | 1,024 | 988 | whole sign-off runs, bench `solver` |
 | null shortfall against the exact per-bin solution | 3 dB | -9.76 dB (bench, bins 0 to 255), -4.7 dB worst of three scenarios (model) | whole sign-off runs, bench `null`, and `make model` |
 | latency, input register to FIFO write | 13 clocks | 11 clocks | `make risks` (probe in the `workload` run) and assertion `latency_held` in every bench run |
-| setup slack, `clk_core` | 0 | +0.271 ns partition, +0.156 ns top | whole sign-off runs on 2b5d53e |
-| hold slack | 0 | +0.066 ns partition, +0.055 ns top | whole sign-off runs on 2b5d53e |
-| clock transition at register pins, typical | 150 ps (sign-off) | 97 ps partition, 108 ps top | whole sign-off runs on 2b5d53e |
-| skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.622 ns, 2.847 ns (`clk_core`, 26,533 registers) | `make layout-checks` on 2b5d53e |
-| clock transition, flat, slow corner | 0.4 ns | 0.229 ns | `make layout-checks` on 2b5d53e |
-| flat setup and hold across the hierarchy | 0 | +0.153 ns setup (slow), +0.017 ns hold (fast), `clk_core` | `make layout-checks` on 2b5d53e |
-| clock trunks on double width and spacing, Metal4 and Metal5 | no narrow segment | none (21 and 63 tapers into pins, counted apart) | `make layout-checks` on 2b5d53e |
-| hold buffers | under 2% of cell area | 1.00% partition, 0.83% top | `make layout-checks` on 2b5d53e |
-| partition utilization | 66% | 67.6% of rows | `make layout-checks` on 2b5d53e |
-| channels between partitions | 40 um at most | 39.84 um | `make layout-checks` on 2b5d53e |
-| outline | under 7 mm2, about 1.5:1 | 6.91 mm2, 3,224.16 x 2,143.26 um, 1.50:1 | top's `goals` check and `make check-floorplan` on 2b5d53e |
-| static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.102% partition, 0.333% top fed from flip-chip bumps at 200 um, 0.435% added | whole sign-off runs on 2b5d53e and `make layout-checks` |
-| scan chains | under 1,500 flops | 8 chains a partition (590 the longest), 41 at the top (960 the longest), flushed by `make scan-shift` | `make checks` on 2b5d53e |
+| setup slack, `clk_core` | 0 | +0.307 ns partition, +0.323 ns top | whole sign-off runs |
+| hold slack | 0 | +0.061 ns partition, +0.062 ns top | whole sign-off runs |
+| clock transition at register pins, typical | 150 ps (sign-off) | 97 ps partition, 112 ps top | whole sign-off runs |
+| skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.677 ns, 2.788 ns (`clk_core`, 26,533 registers) | `make layout-checks` |
+| clock transition, flat, slow corner | 0.4 ns | 0.265 ns | `make layout-checks` |
+| flat setup and hold across the hierarchy | 0 | +0.448 ns setup (slow), +0.004 ns hold (fast), `clk_core` | `make layout-checks` |
+| clock trunks on double width and spacing, Metal4 and Metal5 | every trunk | every trunk on the rule and no narrow segment on Metal4 and Metal5; 2.1% of the partition's trunk wire and 4.0% of the top's off those layers, in pieces into pins | `make layout-checks` |
+| hold buffers | under 2% of cell area | 0.82% partition, 0.45% top | `make layout-checks` |
+| partition utilization | 66% | 67.4% of rows | `make layout-checks` |
+| channels between partitions | 40 um at most | 39.84 um | `make layout-checks` |
+| outline | under 7 mm2, about 1.5:1 | 6.91 mm2, 3,224.16 x 2,143.26 um, 1.50:1 | top's `goals` check and `make check-floorplan` |
+| static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.123% partition, 0.357% top fed from flip-chip bumps at 200 um, 0.480% added | whole sign-off runs and `make layout-checks` |
+| scan chains | under 1,500 flops | 8 chains a partition (590 the longest), 41 at the top (960 the longest), flushed by `make scan-shift` | `make checks` |
 | cells at synthesis | 54,000 and 40,000 (limits) | 36,592 partition, 54,674 top with its buffers | whole sign-off runs (size passes at both levels) |
-| DRC, LVS | no violation | clean at both levels (the partition with the kit's main and extra rules, the top with the main rules and the partition as a signed-off black box); LVS clean at both | whole sign-off runs on 2b5d53e |
-| mutants caught | sign-off's bars | 30 of 30 in the partition, 28 of 30 at the top (18 of 20 in control logic) | whole sign-off runs on 2b5d53e |
+| DRC, LVS | no violation | clean at both levels (the partition with the kit's main and extra rules, the top with the main rules and the partition as a signed-off black box); LVS clean at both | whole sign-off runs |
+| mutants caught | sign-off's bars | 30 of 30 in the partition, 28 of 30 at the top (18 of 20 in control logic) | whole sign-off runs |
 
-Equivalence of the last netlist of the flow against the RTL passes at both levels (`make equiv`), and stands in for sign-off's RTL check of the solver's CORDIC registers at the top. The four mutants that survive at the top are described in doc/testbench.rst: two add a step whose result nothing reads, one keeps a memory's read enable high during writes, which sign-off sets aside in the partition but not at the top, and one leaves a busy flag without its reset although every run starts from a state in which it is set.
+Equivalence of the last netlist of the flow against the RTL passes at both levels (`make equiv`), and stands in for sign-off's RTL check of the solver's CORDIC registers at the top. The four mutants that survive at the top are described in doc/testbench.rst. Two add a step whose result nothing reads. One keeps a memory's read enable high during writes, which sign-off sets aside in the partition but not at the top. The last leaves a busy flag without its reset, although every run starts from a state in which it is set. The weaknesses found by reasoning, and the open misses with their figures, are listed in doc/handoff.rst.
 
 ## Use
 
@@ -44,7 +50,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make model` | the reference model's tests, including the null-depth criterion |
 | `make -f tb/bench.mk bench` | every testbench run in Verilator |
 | `make route views` | both levels from the grade and synthesis to routed GDS, and both levels' LEF and Liberty views |
-| `make handoff` | the hand-off folder: each level's GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, supply pins and scan chains, and the grade (doc/handoff.rst) |
+| `make handoff` | the hand-off folder: each level's GDS, LEF, Liberty, netlist, SPEF, SDC with its values resolved, pin order, supply pins and scan chains, and the grade (doc/handoff.rst) |
+| `make handoff-check` | the hand-off SDCs timed against the project's, endpoint by endpoint |
 | `make risks` | the known risks measured on the routed layout: the input bus's route, the lanes' slack under aging and the latency (doc/handoff.rst) |
 | `make congestion-pictures` | pictures of each level's congestion at global route |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
