@@ -149,6 +149,15 @@ Figures
 
 The figure over every strap comes from a copy of the top's configuration without ``[power] sources``, run with ``--only ir -j 2`` and an ``--out`` folder of its own. The partition run's count of passed checks is one lower than on 2b5d53e, because the ``lock`` check had nothing to compare in the clone.
 
+Known risks
+-----------
+
+``make risks`` on the release layout, 3 passed and 0 failed. The hand-off notes (:doc:`../doc/handoff`) give each figure beside that of 2b5d53e.
+
+- **Input bus.** The 160 bits take 656.4 mm of wire from the west ports to the partitions' pins: 44% on Metal5, 23% on Metal4, 25% on Metal3, 7% on Metal2 and 2% on TopMetal1. The longest bit, bit 45, is 6.57 mm. Past the band SRAMs the bus takes 660 of 1,160 Metal5 tracks and 586 of 1,160 Metal3 tracks. There the grid has 20 Metal5 stripes on 58 tracks and via pads on 404 tracks, which 206 bus tracks pass. The clock trunks there are 6,779 um on Metal5 and 3,531 um on Metal4. Global route left 2 tracks of overflow on 2 gcells that bus wires cross at its first stage and none at the route stage. The worst setup slack from ``s_axis_tdata`` to the lanes at the slow corner is +0.444 ns.
+- **Lanes under aging.** The worst lane path has +0.342 ns, of which the 8% aging derate takes 0.477 ns (7.2% of the period). The worst adder-tree path has +0.415 ns, of which the derate takes 0.469 ns (7.0%). The largest transition over the 2,152 lane and adder endpoints' worst paths is 0.605 ns, against 0.8 ns.
+- **Latency.** From the input register to the FIFO write is 11 clocks in every start of frame of the ``workload`` run, against 13.
+
 Project checks
 --------------
 
