@@ -42,7 +42,7 @@ The pin order lists every signal pin and every supply strap, edge by edge (N, E,
 
 The scan chain file has a line ``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH`` for each chain, followed by its cells from ``scan_in`` to ``scan_out``, each flop as ``flop NAME`` and each lockup latch as ``lockup NAME`` where it stands. A top chain that runs through a partition ends its line with ``partition INSTANCE CHAIN`` and a length of 0, and its cells are those of that chain in the partition's file.
 
-The project's SDCs source the sign-off helper that sets the port budgets against the layout's mean clock arrival, which an integrator's machine does not have. The hand-off SDCs are therefore written from them on the routed layout by ``flow/handoff_sdc.tcl``, with every value resolved: each port budget stands as a number against the clock pin of the register whose arrival lies nearest the mean at all three corners, as sign-off chooses it, so the files name leaf pins of the delivered netlist and hold for that netlist only. ``make handoff-check`` times each level in each mode at the three corners once with the project's SDC and once with the hand-off copy, and requires the slack of every endpoint of every path group to be equal; it was seen to fail when one output budget of the partition's functional copy was changed from 3.9996 to 4.2 ns.
+The project's SDCs source the sign-off helper that sets the port budgets against the layout's mean clock arrival, which an integrator's machine does not have. The hand-off SDCs are therefore written from them on the routed layout by ``flow/handoff_sdc.tcl``, with every value resolved: each port budget stands as a number against the clock pin of the register whose arrival lies nearest the mean at all three corners, as sign-off chooses it, so the files name leaf pins of the delivered netlist and hold for that netlist only. ``make handoff-check`` times each level in each mode at the three corners once with the project's SDC and once with the hand-off copy, and requires the slack of every endpoint of every path group to be equal; it was seen to fail when one output budget of the partition's functional copy was changed from 3.9996 to 4.2 ns. On release 1.0, OpenSTA alone read the top's files from the hand-off folder with no warning: the graded Liberty of the cells, SRAMs and partition, the netlist, the slow corner's SPEF and the functional SDC. It gave worst setup +0.32 ns and hold +0.31 ns at the slow corner.
 
 Figures
 -------

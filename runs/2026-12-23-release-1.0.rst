@@ -35,7 +35,7 @@ How the release was built
 .. code-block:: text
 
    git clone <repository> src && cd src && git checkout 6f05408 && mkdir build
-   make signoff SIGNOFF_JOBS=8                  # 61 min: flow 7 min, partition 26, top 17, project checks 11
+   make signoff SIGNOFF_JOBS=8                  # 61 min: flow 7, partition 23, top 17, project checks 14
    signoff run signoff/nsb_beam.toml --release -j 6 --out <own folder>
    signoff run signoff/nsb_top.toml --release -j 8 --out <own folder>
    make risks; make handoff; make handoff-check; make equiv
@@ -180,12 +180,14 @@ Project checks
      - 3 passed, 0 failed (:doc:`../doc/handoff`)
    * - ``make handoff``, ``make handoff-check``
      - 38 files gathered; the hand-off SDC of each level and mode gives the same slack as the project's at every endpoint (59,706 lines in the partition, 112,290 and 102,369 at the top)
+   * - the top's hand-off files in OpenSTA alone
+     - the graded Liberty, the partition's Liberty, the top's netlist, slow-corner SPEF and functional SDC from ``build/handoff`` read with no warning, and gave worst setup +0.32 ns and hold +0.31 ns at the slow corner
    * - top DRC with the kit's extra rules, the partitions as signed-off black boxes
-     - DRC_EXTRA_RESULT
+     - ``PASS  drc  3 of 3 items passed, 2794 s``, from a copy of the top's configuration with ``extra_rules = true``, run with ``--only drc -j 8``; the partition taken as a black box, passed in the partition's ``--release`` run on the same GDS; density not checked
 
 The flat hold of +0.004 ns at the fast corner is on ``s_axis_tdata[27]`` into ``u_ingress.in_data[27]``. The flat timing takes the port budgets against the mean clock arrival of both levels' registers, which lies later than the top's own, so the same path reads +0.062 ns in the top's sign-off. The flat skew of 0.677 ns is 23 ps inside the limit of 0.7 ns, against 78 ps on 2b5d53e. Both are the margins that the trunk change cost.
 
 CI
 --
 
-A clean clone of 6f05408 ran ``.ci/run`` with an empty HOME and ``CI_JOBS=4``, beside the release build: ``11 passed, 0 failed`` in 1,342 s.
+A clean clone of 6f05408 ran ``.ci/run`` with an empty HOME and ``CI_JOBS=4``, beside the release build: ``11 passed, 0 failed`` in 1,342 s. A clean clone of 12e0e56, which adds the records, ran it the same way, beside the top's DRC with the extra rules: ``11 passed, 0 failed`` in 1,376 s.
