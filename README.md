@@ -36,7 +36,7 @@ The picture is the top level of release 1.0, drawn by `make route-pictures`. The
 | static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.123% partition, 0.357% top fed from flip-chip bumps at 200 um, 0.480% added | whole sign-off runs and `make layout-checks` |
 | scan chains | under 1,500 flops | 8 chains a partition (590 the longest), 41 at the top (960 the longest), flushed by `make scan-shift` | `make checks` |
 | cells at synthesis | 54,000 and 40,000 (limits) | 36,592 partition, 54,674 top with its buffers | whole sign-off runs (size passes at both levels) |
-| DRC, LVS | no violation | clean at both levels (the partition with the kit's main and extra rules, the top with the main rules and the partition as a signed-off black box); LVS clean at both | whole sign-off runs |
+| DRC, LVS | no violation | clean at both levels (the partition with the kit's main and extra rules; the top with the main rules in its whole run and with the extra rules in a run of its own, the partition as a signed-off black box); LVS clean at both | whole sign-off runs, and the top's DRC with the extra rules (release record) |
 | mutants caught | sign-off's bars | 30 of 30 in the partition, 28 of 30 at the top (18 of 20 in control logic) | whole sign-off runs |
 
 Equivalence of the last netlist of the flow against the RTL passes at both levels (`make equiv`), and stands in for sign-off's RTL check of the solver's CORDIC registers at the top. The four mutants that survive at the top are described in doc/testbench.rst. Two add a step whose result nothing reads. One keeps a memory's read enable high during writes, which sign-off sets aside in the partition but not at the top. The last leaves a busy flag without its reset, although every run starts from a state in which it is set. The weaknesses found by reasoning, and the open misses with their figures, are listed in doc/handoff.rst.
