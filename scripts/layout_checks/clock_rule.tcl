@@ -104,16 +104,15 @@ dict for {net -} $trunks {
     while {[$shapes next $shape]} {
         if {[$shape isVia] || [$shapes isPatch]} continue
         set layer [$shape getTechLayer]
+        set name [$layer getName]
         set length [expr {max([$shape getDX], [$shape getDY]) / 1000.0}]
-        if {![dict exists $by_layer [$layer getName]]} { dict set by_layer [$layer getName] 0.0 }
-        dict set by_layer [$layer getName] [expr {[dict get $by_layer [$layer getName]] + $length}]
-        if {[$layer getName] ni $layers} {
+        dict set by_layer $name [expr {([dict exists $by_layer $name] ? [dict get $by_layer $name] : 0.0) + $length}]
+        if {$name ni $layers} {
             if {$length > $off_longest} { set off_longest $length; set off_longest_net [$net getName] }
             continue
         }
         incr segments
         if {min([$shape getDX], [$shape getDY]) >= 2 * [$layer getWidth]} continue
-        set length [expr {max([$shape getDX], [$shape getDY]) / 1000.0}]
         if {$length <= $taper_limit && [touches_pin $shape $pin_boxes]} {
             incr tapers
             continue
@@ -133,11 +132,11 @@ set line "$level trunks [dict size $trunks] of [dict size $visited] clock nets, 
 $narrow_rule rules not double, $narrow_nets nets with narrow segments of $segments on Metal4 and Metal5\
 (longest $longest um on $longest_net), $tapers tapers into pins $verdict"
 set total 0.0
-dict for {name length} $by_layer { set total [expr {$total + $length}] }
 set off 0.0
 set shares {}
 foreach name [lsort [dict keys $by_layer]] {
     set length [dict get $by_layer $name]
+    set total [expr {$total + $length}]
     if {$name ni $layers} { set off [expr {$off + $length}] }
     lappend shares [format "%s %.0f um" $name $length]
 }
