@@ -376,6 +376,26 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.077
      - :doc:`2026-12-22-closure`
+   * - trial of the trunk layers (route.tcl of e76cc37) on a copy of the build folder, adopted
+     - ``nsb_beam``
+     - detailed route
+     - +0.285
+     - 0
+     - +0.061
+     - 3
+     - 0
+     - 0.683
+     - :doc:`2026-12-23-release-1.0`
+   * - trial of the trunk layers (route.tcl of e76cc37) on a copy of the build folder, adopted
+     - ``nsb_top``
+     - detailed route
+     - +0.323
+     - 0
+     - +0.123
+     - 13
+     - 0
+     - 1.069
+     - :doc:`2026-12-23-release-1.0`
    * - release 1.0, layout of 6f05408 (clock trunks on Metal4 and Metal5), clean clone
      - ``nsb_beam``
      - sign-off (27 passed, SIGNOFF PASS; with ``--release`` 28 passed, PASS)
