@@ -48,7 +48,9 @@ module nsb_cordic #(
   logic [1:0]              mode [PIPE];
   logic                    set [PIPE];
   logic                    bypass [PIPE];
-  logic                    valid [PIPE];
+  // one packed vector, as every pipeline valid vector is: sign-off's RTL check reads the elements of an unpacked
+  // register array in reverse (doc/solver.rst, coding rules)
+  logic [PIPE-1:0]         valid;
 
   logic [1:0] turn_of_set;
   logic [1:0] bypass_of_set;
