@@ -30,9 +30,15 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # $(call level_rules,LEVEL,BLACK_BOXES,EXTRA_FLOOR_INPUTS,EXTRA_GDS_INPUTS,EXTRA_LEF_ARGS,EXTRA_GDS_ARGS)
+# A netlist equal in content to the one before is put back with its old date, and its key takes that date, so that
+# a change of the sources that leaves the netlist as it was keeps every later stage.
 define level_rules
 $(BUILD)/$(1)/synth.v: $(call key,$(BUILD)/$(1)/synth.key,$(RTL) tools/synth.tcl constraints/$(1).func.sdc) $(GRADE)
-	$$(call synthesize,$(1),$(RTL_LIST),constraints/$(1).func.sdc,$(BUILD)/$(1),$(2))
+	if [ -f $$@ ]; then mv $$@ $$@.before; fi
+	$$(call synthesize,$(1),$(RTL_LIST),constraints/$(1).func.sdc,$(BUILD)/$(1),$(2)) || { rm -f $$@.before; exit 1; }
+	if [ -f $$@.before ] && cmp -s $$@ $$@.before; then \
+		mv $$@.before $$@; touch -r $$@ $(BUILD)/$(1)/synth.key; echo "$$@: netlist unchanged in content, later stages kept"; \
+	else rm -f $$@.before; fi
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v $(3) $(call key,$(BUILD)/$(1)/floorplan.key,flow/floorplan.tcl $(FLOW))
 	$$(call layout,$(1),flow/floorplan.tcl,$(BUILD)/$(1)/1_floorplan.log)
