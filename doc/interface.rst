@@ -306,6 +306,11 @@ Registers are 32 bits wide and addressed by word. A write goes to the register's
      - R
      - 0
      - ``[10:0]`` clocks of the last completed solve
+   * - 0x0008
+     - ``HOLD``
+     - RW
+     - 0
+     - release 1.2 on (the ECO's top ``nsb_top_eco1``): bit 0 ``WEIGHTS``, the weight hold, below. In release 1.1 the address is unmapped.
    * - 0x0100 + 8b + e
      - ``LOOK_DELAY``
      - RW
@@ -324,6 +329,45 @@ The active ``LOOK_DELAY`` copies are held in the solver's memory and are copied 
 Because the copy runs one register a clock, a host that writes several look delays while a commit is pending must not write any ``LOOK_DELAY`` register in the 36 clocks after the start of an even frame. Otherwise a solve can see new values for some elements and old ones for the others, which no direction gives.
 
 ``REINIT`` acts as a commit and then repeats the initialization in that even frame's solve slot, in place of a solve. ``SOLVE_COUNT`` and ``SOLVED`` return to 0 at the commit edge. The look-delay copy comes first, then the factors return to ``sqrt(delta) I`` (the look-delay words are kept), the pilot stores get the conventional weights for the new look directions, the solve count returns to 0 and ``SOLVED`` falls. The snapshots are kept. The beams change over to the new conventional weights at frame ``F + 3`` without a gap, and the next solve starts at frame ``F + 2``.
+
+Weight hold (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the top has the register ``HOLD`` at 0x0008, with ``WEIGHTS`` in bit 0 and bits 31 to 1 reading 0. It lets the host keep every beam's weights through a calibration, or through an interferer's short absence, and take up tracking again afterwards from the factors that it had before. Like the other RW registers it has a shadow copy, which a write sets and a read returns, and an active copy, which the shadow's value enters at the start of a solve slot that takes a ``COMMIT`` or a ``REINIT``, with shadow writes made before that start included.
+
+While the active ``WEIGHTS`` is 1:
+
+- the update of a solve writes no factor entry back, so that every pilot's factor stays as it was when the hold took effect;
+- the solve writes none of its pilot's gain or delay words to the partitions, so that every pilot store, and with it every beam's weights, stays as it was;
+- solve slots still start at every even frame that finds the solver idle, so that a later ``COMMIT`` can clear the hold, and every solve still runs, on the held factor and the snapshot of its frame. ``SOLVE_COUNT`` counts it, ``SOLVE_CLOCKS`` gives its clocks, ``SOLVED`` rises at the end of solve 15, and the slot ends with ``pilot_done`` as every slot does;
+- the pilot period writes that a committed change of ``CARRIER_BIN`` brings are made, since they come only in the solve after the change. The stored delays were unwrapped with the old periods and no solve rewrites them under the hold, so the beams are not specified after such a commit until a ``REINIT``. A host that changes the carrier under a hold commits it with ``REINIT``;
+- ``REINIT`` acts as it does without the hold: its slot clears the factors to ``sqrt(delta) I``, writes the conventional weights and the periods of the active carrier into every pilot store and restarts the solve count. The solves after it are held again while the active ``WEIGHTS`` stays 1, so the beams keep the conventional weights.
+
+What is seen at the ports, for a commit that starts solve slot ``F`` (an even frame):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - seen at the ports
+   * - a write of ``HOLD`` at any clock of a slot, in the update, the solve or the pilot writes, or between slots
+     - only the shadow changes: a read returns the new value, and the slot under way goes on with the active copy that it started with. The clock of the write within the slot does not matter.
+   * - hold set (a commit takes ``WEIGHTS`` = 1 at the start of slot ``F``)
+     - the solves of slots ``F - 4`` and ``F - 2`` made their writes before slot ``F`` started, and their weights reach the beams at frames ``F - 1`` and ``F + 1``. From frame ``F + 1`` on every beam keeps those weights, bin for bin, for as long as the hold is active.
+   * - hold cleared (a commit takes ``WEIGHTS`` = 0 at the start of slot ``G``)
+     - the update of slot ``G`` writes its pilot's factor, updated from the held factor with the snapshot of frame ``G - 1``, and its solve writes that pilot's words, which reach the beams at frame ``G + 3``. The other pilots follow one a solve, as in normal tracking. The weights are those of a factor that no update changed while the hold was active.
+   * - hold set and cleared by two commits
+     - every slot from the first commit's up to the slot before the second commit's is held, however short the hold
+   * - ``REINIT`` with the hold set, or set with it
+     - the beams change over to the conventional weights at frame ``F + 3``, as without the hold, and keep them while the hold stays active
+   * - commit of a new ``CARRIER_BIN`` with ``REINIT`` under the hold
+     - as ``REINIT``: the initialization writes the new periods, and the conventional weights reach the beams at ``F + 3``
+   * - commit of a new ``CARRIER_BIN`` without ``REINIT`` under the hold
+     - the solve of slot ``F`` writes the 16 new periods and no gain or delay; the partitions take the new carrier at the frame after, and the beams are not specified from then on until a ``REINIT``'s weights arrive
+   * - core reset
+     - clears both copies of ``HOLD``. The initialization after the reset runs as always, and a read of ``HOLD`` in the first clock after the core leaves reset returns 0.
+   * - read of ``HOLD``
+     - returns the shadow copy in ``[0]`` and 0 in ``[31:1]``, as any RW register's read does
 
 Reads
 ~~~~~
@@ -457,7 +501,7 @@ Pilot writes
    * - 256 + ``p``
      - period of pilot ``p``
 
-A solve writes the 16 words of its pilot, preceded by the 16 periods when its commit changed ``CARRIER_BIN``. An initialization writes all 256 words and the 16 periods. Every group of writes comes at the end of its slot and is followed by ``pilot_done``, so writes never arrive while a fit runs.
+A solve writes the 16 words of its pilot, preceded by the 16 periods when its commit changed ``CARRIER_BIN``; a solve under the weight hold of release 1.2 writes only those periods, if any, and still ends with ``pilot_done``. An initialization writes all 256 words and the 16 periods. Every group of writes comes at the end of its slot and is followed by ``pilot_done``, so writes never arrive while a fit runs.
 
 Fit and banks
 ~~~~~~~~~~~~~
