@@ -171,23 +171,27 @@ proc read_file {name} {
 }
 
 # The constraints that repair works to once the tree is built: port budgets against the tree, shift paths
-# repaired for hold too (scan_en left free, while sign-off holds it in each mode), and the SRAMs' extra hold
-# margin as a hold uncertainty on their clock pins, so that other paths are not padded for it.
+# repaired for hold too (scan_en and scan_mode left free, while sign-off holds them in each mode), and the SRAMs'
+# extra hold margin as a hold uncertainty on their clock pins, so that other paths are not padded for it.
 proc read_built_constraints {} {
     global sdc srams hold_uncertainty sram_hold_margin
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_en]
+    # Sign-off judges the slew of the nets behind the test inputs with no case analysis, so repair has to see
+    # them too: held at 0, the inverted scan_mode net across the top's reset bypass muxes came to 0.89 ns against
+    # the limit of 0.8.
+    set test_inputs [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_inputs
     # Left free, scan_en would be timed at the functional period or the crossing's bound, and setup repair chased
     # its paths across the die, which sign-off times only in the shift mode at 40 ns (six clocks). Its hold check
-    # stays at zero.
-    set_multicycle_path -setup 6 -from [get_ports scan_en]
-    set_multicycle_path -hold 5 -from [get_ports scan_en]
+    # stays at zero. scan_mode, which sign-off holds constant in both modes, is given the same bound.
+    set_multicycle_path -setup 6 -from $test_inputs
+    set_multicycle_path -hold 5 -from $test_inputs
     set link [get_clocks -quiet clk_link]
     if {[llength $link]} {
         set_max_delay [expr {6 * [get_property [get_clocks clk_core] period]}] -ignore_clock_latency \
-            -from [get_ports scan_en] -to $link
+            -from $test_inputs -to $link
     }
     set sram_clocks {}
     foreach inst [[ord::get_db_block] getInsts] {
