@@ -260,4 +260,33 @@ Verification
 
 ``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``. The solver's assertions check that no memory port takes two accesses in a clock, that every steering vector finds its CORDIC slot and that the look phase never meets a forgetting product in the multiplier. The testbench runs in Verilator and in the team's four-state simulator alike.
 
-Sign-off's RTL check pairs the registers of the netlist and the RTL by name, and its reading of the RTL numbers the unpacked ``valid`` pipe of ``nsb_cordic`` from the other end, so that element ``i`` is named ``valid[11 - i]`` where synthesis names it ``valid[i]``. The check therefore reports the CORDIC's asynchronously reset registers, and the solver registers that its result feeds, as different from the RTL. The netlist is proved equal to the RTL by the equivalence check (``make equiv``), and the same RTL with ``valid`` declared as a packed vector passes the RTL check on the same netlist, so the difference lies in the check and not in the design.
+Coding rules
+------------
+
+A pipeline's valid vector is declared as one packed vector. Sign-off's RTL check pairs the registers of the netlist and the RTL by name, and in release 1.0 it read the elements of the CORDIC's unpacked ``valid`` pipe in reverse, pairing netlist ``valid[i]`` with RTL element ``11 - i``. It then reported the CORDIC's asynchronously reset registers, and every solver register that their result feeds, as different, although the equivalence proof of ``make equiv`` showed the netlist equal to the RTL. Release 1.1 declares ``valid`` as ``logic [PIPE-1:0]``, as the CORDIC's follower directions already were, and the top's RTL check passes. The declaration is the same hardware, but synthesis maps the solver anew from it (54,682 cells to 54,413, with the same 7,831 registers), so the top was laid out again.
+
+Every other unpacked array of registers in the RTL of both levels was looked through. None is read in reverse by the check, which passes on both levels in whole runs, and each stays as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - arrays
+     - why it stays
+   * - ``nsb_cordic``
+     - ``x``, ``y``, ``z``, ``mode``, ``set``, ``bypass``
+     - words and flags without reset, paired correctly by the check. ``valid`` was the only array written element by element from several processes with an asynchronous reset.
+   * - ``nsb_solver``
+     - ``row_re``, ``row_im``, ``memory_address``, ``memory_wdata``, ``memory_cs``, ``memory_we``, ``vector_read``, ``vector_read_address``, ``read_source``, ``accumulator_re``, ``accumulator_im``, ``partial_low``, ``partial_high``, ``norm``, ``gain_word``
+     - paired correctly by the check in the top's run
+   * - ``nsb_egress``
+     - ``fifo_memory``
+     - FIFO words, paired correctly by the check
+   * - ``nsb_combine``
+     - ``stage_valid``, ``stage_sof``, ``stage_data``
+     - written in one process and paired correctly in the partition's runs. Packing ``stage_valid`` and ``stage_sof`` was tried, and synthesis then mapped the whole partition anew (36,595 cells to 36,594), which would have changed a signed-off partition for no gain in function. They are the one exception to the rule above.
+   * - ``nsb_fit``, ``nsb_interp``, ``nsb_pilot_store``
+     - ``gain_values``, ``gain_steps``, ``delay_values``, ``delay_steps``, ``gain_words``, ``delay_words``, ``periods``
+     - words, paired correctly in the partition's runs
+
+``look_delay_shadow`` in ``nsb_config`` and ``xs``, ``ys`` and ``zs`` in ``nsb_phase`` are nets, not registers.
