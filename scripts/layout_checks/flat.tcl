@@ -5,7 +5,11 @@ if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
 set beams {u_beam0 u_beam1 u_beam2 u_beam3}
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+# the top's layout, which the ECO's checks take from its own folder
+set top_build build/nsb_top
+if {[info exists ::env(TOP_BUILD)]} { set top_build $::env(TOP_BUILD) }
 set output build/layout_checks
+if {[info exists ::env(LAYOUT_OUTPUT)]} { set output $::env(LAYOUT_OUTPUT) }
 file mkdir $output
 
 # views
@@ -20,12 +24,12 @@ foreach corner $corners {
 
 # both levels' routed netlists, flattened under the top
 read_verilog build/$partition/final.v
-read_verilog build/nsb_top/final.v
+read_verilog $top_build/final.v
 link_design -hier nsb_top
 
 # parasitics of each level
 foreach corner $corners {
-    read_spef -corner $corner build/nsb_top/final.spef
+    read_spef -corner $corner $top_build/final.spef
     foreach beam $beams { read_spef -corner $corner -path $beam build/$partition/final.spef }
 }
 
