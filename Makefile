@@ -13,9 +13,10 @@ include tb/bench.mk
 all: place
 
 # A target's key holds the hash of its inputs and is rewritten only when that changes, so stages rerun on
-# content, not on dates: $(call key,NAME,FILES)
-key = $(shell mkdir -p $(dir $(1)) && cat $(2) | sha1sum > $(1).new && \
-	(cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)); echo $(1))
+# content, not on dates: $(call key,NAME,FILES). Each reading of the makefile hashes into a file of its own, so
+# that makes started side by side cannot rewrite a key with a hash cut short.
+key = $(shell mkdir -p $(dir $(1)) && cat $(2) | sha1sum > $(1).new.$$$$ && \
+	(cmp -s $(1).new.$$$$ $(1) && rm $(1).new.$$$$ || mv $(1).new.$$$$ $(1)); echo $(1))
 
 # grade
 GRADE := $(BUILD)/grade/slow_1p08V_125C/sg13g2_stdcell.lib
@@ -132,27 +133,31 @@ route-pictures: $(BUILD)/$(PARTITION)/final.png $(BUILD)/$(TOP)/final.png
 check-floorplan: $(PARTITION)-check $(TOP)-check
 
 clean:
-	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade $(BUILD)/handoff $(BUILD)/handoff_check
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade $(BUILD)/handoff $(BUILD)/handoff_check \
+		$(BUILD)/eco $(BUILD)/nsb_top_eco1 $(BUILD)/checks_eco
 
 # every check of a landing, which CI runs; scripts/ci.sh lists them
 ci:
 	scripts/ci.sh
 
-# every level from the sources to GDS, the whole sign-off of each and the project's own checks; each part runs
-# to its end, and the target fails if any failed
+# every level from the sources to GDS, the ECO on the released top, the whole sign-off of each and the project's
+# own checks; each part runs to its end, and the target fails if any failed
 # The partition's run comes first and judges the very GDS, LEF and Liberty that the top's run then reads, so
-# that the top can take the partition as signed off.
+# that the top can take the partition as signed off. The ECO reads the top's sign-off parasitics.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff: route views
 	@failed=0; \
 	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) checks layout-checks || failed=1; \
+	$(MAKE) eco || failed=1; \
+	signoff run signoff/nsb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) checks layout-checks eco-checks || failed=1; \
 	exit $$failed
 
 include scripts/checks/checks.mk
 include scripts/layout_checks/checks.mk
+include eco/eco.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk
 include flow/pictures.mk

@@ -16,6 +16,8 @@ BENCH_RTL_DEPS ?= rtl/files.f $(wildcard rtl/*.sv)
 BENCH_TB := tb/nsb_tb_monitor.sv tb/nsb_tb.sv
 BENCH_RUNS := workload null solver core_reset link_reset init_random config reads errors overflow stall_limit look_window second_carrier
 BENCH_PLUSARGS_init_random := +verilator+rand+reset+2
+# plusargs of every run, such as the folder of another set of cases
+BENCH_PLUSARGS ?=
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vnsb_tb
 
@@ -41,7 +43,7 @@ bench: $(BENCH_BINARY)
 	for run in $(BENCH_RUNS); do \
 	  case $$run in init_random) extra="$(BENCH_PLUSARGS_init_random)";; *) extra="";; esac; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) +test=$$run $$extra +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
+	  $(BENCH_BINARY) $(BENCH_PLUSARGS) +test=$$run $$extra +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/logs/$$run.log | tail -1); \
@@ -64,7 +66,7 @@ bench-sim: $(BENCH_BUILD)/sim.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  case $$run in init_random) extra="$(SIM_RANDOM_START)";; *) extra="";; esac; \
-	  $(call simulate,$(BENCH_BUILD)/sim.f,nsb_tb,+test=$$run $$extra +period_ns=$(PERIOD_NS),$(BENCH_BUILD)/sim_logs/$$run.log); \
+	  $(call simulate,$(BENCH_BUILD)/sim.f,nsb_tb,$(BENCH_PLUSARGS) +test=$$run $$extra +period_ns=$(PERIOD_NS),$(BENCH_BUILD)/sim_logs/$$run.log); \
 	  status=$$?; \
 	  verdict=$$(grep -v '^- ' $(BENCH_BUILD)/sim_logs/$$run.log | tail -1); \
 	  if [ $$status -ne 0 ] || grep -q -i -E 'assertion failed|^%Error|^ERROR' $(BENCH_BUILD)/sim_logs/$$run.log; then verdict="$$verdict (exit $$status, see its log)"; fi; \
