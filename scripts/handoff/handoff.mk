@@ -1,41 +1,47 @@
 # hand-off folder of each level: layout, views, netlist, parasitics, constraints, pins and scan chains, with the
-# grade that both levels were built on
+# grade that both levels were built on. The top of release 1.2 is the ECO's, with its change list.
+# $(call handoff_rules,LEVEL,FOLDER)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift
 
 define handoff_rules
-$(HANDOFF)/$(1)/final.gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/final.gds: $(2)/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(addprefix $(HANDOFF)/$(1)/,final.v $(CORNERS:%=final.%.spef)): $(BUILD)/$(1)/final.odb
-	mkdir -p $$(@D) && cp $(BUILD)/$(1)/$$(@F) $$@
+$(addprefix $(HANDOFF)/$(1)/,final.v $(CORNERS:%=final.%.spef)): $(2)/final.odb
+	mkdir -p $$(@D) && cp $(2)/$$(@F) $$@
 
-$(addprefix $(HANDOFF)/$(1)/$(1).,lef $(CORNERS:%=%.lib)): $(BUILD)/$(1)/abstract/$(1).lef
-	mkdir -p $$(@D) && cp $(BUILD)/$(1)/abstract/$$(@F) $$@
+$(addprefix $(HANDOFF)/$(1)/$(1).,lef $(CORNERS:%=%.lib)): $(2)/abstract/$(1).lef
+	mkdir -p $$(@D) && cp $(2)/abstract/$$(@F) $$@
 
 # each mode's SDC with every value resolved on the routed layout, so that it needs no file outside the folder
-$(HANDOFF)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/abstract/$(1).lef \
-		$(call key,$(BUILD)/$(1)/handoff_sdc.key,flow/handoff_sdc.tcl $(HANDOFF_MODES:%=constraints/$(1).%.sdc))
-	mkdir -p $$(@D) && MODE=$$* OUTPUT=$$@ $$(call layout,$(1),flow/handoff_sdc.tcl,$(BUILD)/$(1)/handoff_sdc.$$*.log) \
-		|| { tail -20 $(BUILD)/$(1)/handoff_sdc.$$*.log; rm -f $$@; exit 1; }
+$(HANDOFF)/$(1)/$(1).%.sdc: $(2)/abstract/$(1).lef \
+		$(call key,$(2)/handoff_sdc.key,flow/handoff_sdc.tcl $(HANDOFF_MODES:%=constraints/$(1).%.sdc))
+	mkdir -p $$(@D) && MODE=$$* OUTPUT=$$@ BUILD_DIR=$(2) $$(call layout,$(1),flow/handoff_sdc.tcl,$(2)/handoff_sdc.$$*.log) \
+		|| { tail -20 $(2)/handoff_sdc.$$*.log; rm -f $$@; exit 1; }
 
-$(HANDOFF)/$(1)/$(1).pins.txt: $(BUILD)/$(1)/final.odb $(call key,$(BUILD)/$(1)/pin_order.key,flow/pin_order.py)
-	mkdir -p $$(@D) && python3 flow/pin_order.py --def $(BUILD)/$(1)/final.def --output $$@
+$(HANDOFF)/$(1)/$(1).pins.txt: $(2)/final.odb $(call key,$(2)/pin_order.key,flow/pin_order.py)
+	mkdir -p $$(@D) && python3 flow/pin_order.py --def $(2)/final.def --output $$@
 
-$(HANDOFF)/$(1)/$(1).supply.txt: $(BUILD)/$(1)/final.odb scripts/handoff/supply_pins.py flow/pin_order.py
-	mkdir -p $$(@D) && python3 scripts/handoff/supply_pins.py --def $(BUILD)/$(1)/final.def --output $$@
+$(HANDOFF)/$(1)/$(1).supply.txt: $(2)/final.odb scripts/handoff/supply_pins.py flow/pin_order.py
+	mkdir -p $$(@D) && python3 scripts/handoff/supply_pins.py --def $(2)/final.def --output $$@
 
-# the chains are stitched before the final stage and never changed after it
-$(HANDOFF)/$(1)/$(1).scan_chains.txt: $(BUILD)/$(1)/final.odb
-	mkdir -p $$(@D) && cp $(BUILD)/$(1)/scan_chains.txt $$@
+# the chains as the last stage left them: the stitching, or the ECO that spliced its new flops in
+$(HANDOFF)/$(1)/$(1).scan_chains.txt: $(2)/final.odb
+	mkdir -p $$(@D) && cp $(2)/scan_chains.txt $$@
 
 handoff: $(addprefix $(HANDOFF)/$(1)/,final.gds final.v $(CORNERS:%=final.%.spef) $(1).lef $(CORNERS:%=$(1).%.lib) \
 	$(HANDOFF_MODES:%=$(1).%.sdc) $(1).pins.txt $(1).supply.txt $(1).scan_chains.txt)
 endef
 
 .PHONY: handoff
-$(eval $(call handoff_rules,$(PARTITION)))
-$(eval $(call handoff_rules,$(TOP)))
+$(eval $(call handoff_rules,$(PARTITION),$(BUILD)/$(PARTITION)))
+$(eval $(call handoff_rules,$(TOP),$(ECO_BUILD)))
+
+$(HANDOFF)/$(TOP)/$(TOP).eco_changes.txt: $(ECO_BUILD)/final.odb
+	mkdir -p $(@D) && cp $(ECO_BUILD)/reports/eco.changes.txt $@
+
+handoff: $(HANDOFF)/$(TOP)/$(TOP).eco_changes.txt
 
 # grade
 GRADE_VIEWS := $(foreach corner,$(CORNERS),$(foreach view,sg13g2_stdcell $(SRAMS),$(corner)/$(view).lib))
@@ -57,9 +63,9 @@ HANDOFF_CHECK := $(BUILD)/handoff_check
 define handoff_check_rules
 handoff-check-$(1)-$(2): $(HANDOFF)/$(1)/$(1).$(2).sdc
 	mkdir -p $(HANDOFF_CHECK)
-	SDC_FILE=constraints/$(1).$(2).sdc OUTPUT=$(HANDOFF_CHECK)/$(1).$(2).project.txt \
+	SDC_FILE=constraints/$(1).$(2).sdc OUTPUT=$(HANDOFF_CHECK)/$(1).$(2).project.txt BUILD_DIR=$(3) \
 		$$(call layout,$(1),scripts/handoff/sdc_slack.tcl,$(HANDOFF_CHECK)/$(1).$(2).project.log)
-	SDC_FILE=$(HANDOFF)/$(1)/$(1).$(2).sdc OUTPUT=$(HANDOFF_CHECK)/$(1).$(2).handoff.txt \
+	SDC_FILE=$(HANDOFF)/$(1)/$(1).$(2).sdc OUTPUT=$(HANDOFF_CHECK)/$(1).$(2).handoff.txt BUILD_DIR=$(3) \
 		$$(call layout,$(1),scripts/handoff/sdc_slack.tcl,$(HANDOFF_CHECK)/$(1).$(2).handoff.log)
 	test -s $(HANDOFF_CHECK)/$(1).$(2).project.txt || { echo "handoff-check $(1) $(2): no slack written"; exit 1; }
 	cmp -s $(HANDOFF_CHECK)/$(1).$(2).project.txt $(HANDOFF_CHECK)/$(1).$(2).handoff.txt \
@@ -70,4 +76,5 @@ handoff-check: handoff-check-$(1)-$(2)
 endef
 
 .PHONY: handoff-check
-$(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(level),$(mode)))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(PARTITION),$(mode),$(BUILD)/$(PARTITION))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(TOP),$(mode),$(ECO_BUILD))))
