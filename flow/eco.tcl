@@ -373,7 +373,7 @@ proc add_lockup {net clock_net point} {
     }
     [$lockup findITerm D] connect $net
     [$lockup findITerm GATE_N] connect $clock_net
-    [$lockup findITerm RESET_B] connect [odb::dbNet_create $block eco_scan_lockup_tie_$lockups]
+    [$lockup findITerm RESET_B] connect [odb::dbNet_create $block eco_scan_lockup_reset_$lockups]
     [$tie findITerm L_HI] connect [[$lockup findITerm RESET_B] getNet]
     incr lockups
     return $lockup
