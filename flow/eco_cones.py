@@ -233,6 +233,7 @@ class Simulator:
         self.held = held
         self.seed = seed
         self.cleared = set(cleared)
+        self.mask = MASK
         self.values = {}
         self.compiled = {}
 
@@ -286,7 +287,7 @@ class Simulator:
         key = (cell, function)
         if key not in self.compiled:
             self.compiled[key] = compile_function(function)
-        return eval(self.compiled[key], {"MASK": MASK}, {"v": inputs})
+        return eval(self.compiled[key], {"MASK": self.mask}, {"v": inputs})
 
     def pin_word(self, name, pin):
         return self.net(self.netlist.instances[name][1][pin])
@@ -337,6 +338,81 @@ def tcl(item):
     if re.search(r"[\s{}\[\]$\\\"]", text):
         return "{" + text + "}"
     return text
+
+
+class Support:
+    """The registers, macro outputs and inputs that a net's value comes from, through logic."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.found = {}
+
+    def source(self, driver):
+        if driver[0] == "port":
+            return ("port", driver[1])
+        if self.netlist.kind(driver[1]) in ("flop", "latch", "gate"):
+            return ("register", driver[1])
+        return ("pin", driver[1], driver[2])
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.found:
+                stack.pop()
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None:
+                self.found[current] = frozenset()
+                stack.pop()
+                continue
+            if self.netlist.is_source(driver):
+                self.found[current] = frozenset([self.source(driver)])
+                stack.pop()
+                continue
+            cell, pins = self.netlist.instances[driver[1]]
+            inputs = [pins[p] for p in self.netlist.library.cells[cell]["inputs"] if p in pins]
+            waiting = [n for n in inputs if n not in self.found]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.found[current] = frozenset().union(*(self.found[n] for n in inputs))
+            stack.pop()
+        return self.found[net]
+
+
+EXACT_INPUTS = 24
+patterns = {}
+
+
+def pattern(count, index):
+    """The values of input index over every assignment of count inputs, one bit an assignment."""
+    if (count, index) not in patterns:
+        word = ((1 << (1 << index)) - 1) << (1 << index)
+        width = 2 << index
+        while width < 1 << count:
+            word |= word << width
+            width *= 2
+        patterns[(count, index)] = word
+    return patterns[(count, index)]
+
+
+class Exact(Simulator):
+    """Every assignment of a few sources at once, for a net whose random values match another's."""
+
+    def __init__(self, netlist, words, width):
+        super().__init__(netlist, {}, 0)
+        self.words = words
+        self.mask = (1 << width) - 1
+
+    def source(self, driver):
+        key = Support.source(self, driver)
+        word = self.words.get(key, 0)
+        if driver[0] == "cell" and self.netlist.kind(driver[1]) in ("flop", "latch"):
+            cell = self.netlist.instances[driver[1]][0]
+            if self.netlist.library.cells[cell]["outputs"][driver[2]] == self.netlist.library.cells[cell]["state"][1]:
+                return word ^ self.mask
+        return word
 
 
 def forward_points(netlist, name, pin, limit=4000):
@@ -445,6 +521,25 @@ def main():
         if 8 <= ones <= WIDTH - 8:
             existing.setdefault(word, []).append(net)
 
+    # A net of the routed netlist stands for one of the new netlist only where both also come from the same
+    # registers, macro outputs and inputs: a decode that is true in none of the random values leaves an enable
+    # such as 'write or reset' with the values of the reset alone.
+    routed_support = Support(routed)
+    new_support = Support(new)
+
+    # Where they come from few inputs, every assignment of those is tried, since a decode can also hide a
+    # difference between two nets of the same sources.
+    def same_source(net, routed_nets, without=()):
+        cleared = {("register", name) for name in without}
+        wanted = new_support.of(net) - cleared
+        found = [other for other in routed_nets if routed_support.of(other) == wanted]
+        if not found or len(wanted) > EXACT_INPUTS:
+            return found
+        inputs = sorted(wanted)
+        words = {key: pattern(len(inputs), index) for index, key in enumerate(inputs)}
+        value = Exact(new, words, 1 << len(inputs)).net(net)
+        return [other for other in found if Exact(routed, words, 1 << len(inputs)).net(other) == value]
+
     def root(nets):
         for net in nets:
             driver = routed.drivers[net]
@@ -470,16 +565,18 @@ def main():
             continue
         word = new_cleared.net(net)
         if word in existing:
-            matched[net] = existing[word]
+            twins = same_source(net, existing[word], added)
+            if twins:
+                matched[net] = twins
 
     # cones of the new netlist to copy, down to registers, macros, ports and nets that the routed netlist has
     cone = []
     boundary = {}
     reused = 0
 
-    def copy_cone(start):
+    def copy_cone(start, own_root=True):
         nonlocal reused
-        stack = [(start, True)]
+        stack = [(start, own_root)]
         while stack:
             net, is_root = stack.pop()
             if net in boundary and not is_root:
@@ -500,8 +597,8 @@ def main():
                     sys.exit(f"eco_cones: cone reaches clock gate {name}")
                 continue
             if not is_root and net not in dependent:
-                match = existing.get(new_free.net(net))
-                if match is not None:
+                match = same_source(net, existing.get(new_free.net(net), []))
+                if match:
                     boundary[net] = ["net", root(match)]
                     reused += 1
                     continue
@@ -518,7 +615,7 @@ def main():
         cell, pins = new.instances[name]
         for pin, net in pins.items():
             if pin in library.cells[cell]["inputs"] and pin not in library.cells[cell]["clock"]:
-                copy_cone(net)
+                copy_cone(net, own_root=False)
     for net in matched:
         copy_cone(net)
 
