@@ -51,8 +51,36 @@ lib = { slow = "$layout/nsb_beam/abstract/nsb_beam.slow_1p08V_125C.lib", typical
 [frozen]
 start = "$layout/nsb_top/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the cone copy left these gates of the start dead, and they were removed"
+except = [
+    "_051980_", "_051981_", "_051982_", "_054721_", "_055578_", "_055579_", "_055580_", "_059493_", "_059494_",
+    "_059495_", "_059496_", "_059497_", "_059498_", "_059500_", "_060705_", "_060706_", "_060707_", "_060708_",
+    "_060709_", "_060710_", "_060711_", "_060712_", "_060713_", "_061116_", "_064017_", "_064018_", "_064019_",
+    "_067200_", "_068200_", "_070788_", "_073620_", "rebuffer9691",
+]
+reason = "the ECO left these gates of the start dead and removed them: they fed only pins that the patch moved to its own nets, the response register's bit 0 and the valid of the pilot writes"
+
+# bounds derived in doc/eco.rst from the patch: the cells that the patch and the scan splice add and their repair
+# buffers, the dead gates above, no start cell resized or moved, and the nets that the new cells join with those
+# that the router moved around them
+[[goal]]
+figure = "cells_added"
+max = 176
+
+[[goal]]
+figure = "cells_removed"
+max = 32
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
