@@ -78,11 +78,12 @@ proc is_sequential {inst} {
 
 # the nets that carry one signal: the net and those behind its buffers
 proc copies {net} {
+    set members [added_set]
     set found [list $net]
     for {set i 0} {$i < [llength $found]} {incr i} {
         foreach iterm [[lindex $found $i] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer $inst]} { lappend found [pin_net $inst X] }
+            if {[$iterm isInputSignal] && [is_buffer $inst] && ![dict exists $members $inst]} { lappend found [pin_net $inst X] }
         }
     }
     return $found
@@ -290,7 +291,30 @@ for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
 }
 if {[llength $unplaced]} { error "eco: [llength $unplaced] new cells join no placed pin" }
 
-# the clock pins of new cells on the nearest leaf of their clock
+# The clock pins of new cells go on the nearest leaf of their clock that has room under the fanout limit, and
+# each new register or clock gate stands beside that leaf's sinks, so that its clock wire is as short as theirs.
+# A register behind a new clock gate stands beside the gate.
+proc clock_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+
+proc nearest_sink {net point} {
+    set nearest {}
+    set nearest_distance 1e18
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [location $iterm] px py
+        set distance [expr {abs($px - [lindex $point 0]) + abs($py - [lindex $point 1])}]
+        if {$distance < $nearest_distance} {
+            set nearest [$iterm getInst]
+            set nearest_distance $distance
+        }
+    }
+    list $nearest $nearest_distance
+}
+
 set clock_iterms {}
 foreach item $clock_pins {
     lassign $item inst pin source
@@ -298,38 +322,31 @@ foreach item $clock_pins {
     set best {}
     set best_distance 1e18
     foreach leaf [clock_leaves $source] {
-        foreach iterm [$leaf getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [location $iterm] px py
-            set distance [expr {abs($px - [lindex $point 0]) + abs($py - [lindex $point 1])}]
-            if {$distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
+        if {[clock_sinks $leaf] >= $cts_cluster_size} continue
+        lassign [nearest_sink $leaf $point] nearest distance
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
         }
     }
-    if {$best eq ""} { error "eco: clock $source has no leaf" }
-    # a new register stands beside the registers of its leaf, which keeps its clock wire as short as theirs
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
-        set nearest {}
-        set nearest_distance 1e18
-        foreach iterm [$best getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [location $iterm] px py
-            set distance [expr {abs($px - [lindex $point 0]) + abs($py - [lindex $point 1])}]
-            if {$distance < $nearest_distance} {
-                set nearest [$iterm getInst]
-                set nearest_distance $distance
-            }
-        }
-        set box [$nearest getBBox]
-        $inst setLocation [$box xMin] [$box yMin]
-    }
+    if {$best eq ""} { error "eco: clock $source has no leaf with room" }
+    set box [[lindex [nearest_sink $best $point] 0] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
     [$inst findITerm $pin] connect $best
     dict set touched [$best getName] 1
     dict set clock_iterms [$inst findITerm $pin] 1
-    puts [format "eco: %s/%s on clock leaf %s, %.1f um from its nearest pin" [$inst getName] $pin [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    puts [format "eco: %s/%s on clock leaf %s, whose nearest sink was %.1f um from the cell's first place" \
+        [$inst getName] $pin [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+foreach inst $added {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $clock_iterms $clock]} continue
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
+            $inst setLocation {*}[[$iterm getInst] getLocation]
+            dict set clock_iterms $clock 1
+        }
+    }
 }
 
 # inputs of new cells from the nearest copy of their signal
@@ -364,8 +381,8 @@ proc clock_port {net} {
 
 proc add_lockup {net clock_net point} {
     global block db lockups added
-    set lockup [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] eco_scan_lockup_$lockups]
-    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] eco_scan_lockup_tie_$lockups]
+    set lockup [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_eco_$lockups]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_eco_tie_$lockups]
     foreach inst [list $lockup $tie] {
         $inst setLocation {*}$point
         $inst setPlacementStatus PLACED
@@ -373,7 +390,7 @@ proc add_lockup {net clock_net point} {
     }
     [$lockup findITerm D] connect $net
     [$lockup findITerm GATE_N] connect $clock_net
-    [$lockup findITerm RESET_B] connect [odb::dbNet_create $block eco_scan_lockup_reset_$lockups]
+    [$lockup findITerm RESET_B] connect [odb::dbNet_create $block scan_lockup_eco_reset_$lockups]
     [$tie findITerm L_HI] connect [[$lockup findITerm RESET_B] getNet]
     incr lockups
     return $lockup
@@ -389,6 +406,14 @@ foreach line $chain_lines {
     if {[string match "chain *" $line]} { set clock [lindex $line 2] }
     if {[string match "flop *" $line]} { dict set chain_clock [lindex $line 1] $clock }
 }
+proc next_in_chain {lines} {
+    set found {}
+    foreach line [lrange $lines 0 end-1] next [lrange $lines 1 end] {
+        if {[string match "flop *" $line]} { dict set found [lindex $line 1] $next }
+    }
+    return $found
+}
+set chain_next [next_in_chain $chain_lines]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set lockups 0
 foreach name $eco_registers {
@@ -416,9 +441,18 @@ foreach name $eco_registers {
     foreach inst [$block getInsts] {
         set other [string map {\\ {}} [$inst getName]]
         if {$inst eq $flop || ![dict exists $chain_clock $other] || [dict get $chain_clock $other] ne $domain} continue
+        # a lockup latch, where the branch changes, needs room on the previous flop's leaf
+        set other_clock [[$inst findITerm CLK] getNet]
+        if {$other_clock ne $clock_net && [clock_sinks $other_clock] >= $cts_cluster_size} continue
         lassign [cell_centre $inst] px py
         set cost [expr {abs($px - [lindex $point 0]) + abs($py - [lindex $point 1])}]
-        if {[[$inst findITerm CLK] getNet] ne $clock_net} { set cost [expr {$cost + 100 * $dbu}] }
+        if {$other_clock ne $clock_net} { set cost [expr {$cost + 100 * $dbu}] }
+        # and one after the new flop, where the next flop is on another branch, needs room on the new flop's leaf
+        if {$cost < $best_cost && [dict exists $chain_next $other]} {
+            set next [dict get $chain_next $other]
+            if {[string match "flop *" $next] && [[[find_inst [lindex $next 1]] findITerm CLK] getNet] ne $clock_net
+                    && [clock_sinks $clock_net] >= $cts_cluster_size} continue
+        }
         if {$cost < $best_cost} {
             set best $inst
             set best_cost $cost
@@ -490,6 +524,7 @@ foreach name $eco_registers {
         dict set touched [$net getName] 1
     }
     set chain_lines [linsert $chain_lines [expr {$at + 1}] {*}$listing]
+    set chain_next [next_in_chain $chain_lines]
     dict set chain_clock $name $domain
     puts [format "eco: %s spliced after %s on %s, %.1f um away, %d lockup latches" $name $previous $domain \
         [expr {$best_cost / double($dbu)}] [expr {[llength $listing] - 1}]]
