@@ -198,3 +198,43 @@ The changes above were reviewed in the same way, by a reviewer given only the re
      - medium
      - ``make handoff`` writes each mode's SDC with every value resolved on the routed layout (``flow/handoff_sdc.tcl``).
      - ``make handoff-check``, which compares the slack of every endpoint under both SDCs, at each level, mode and corner
+
+Review of the plan after release 1.0
+------------------------------------
+
+The section of the plan on release 1.1 and the weight hold of release 1.2 was reviewed by a reviewer given the requirements, the whole plan and the interface specification as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A hold that stopped only the pilot writes let the factors go on learning. At a forgetting factor of 0.990 a 100 ms hold takes an absent interferer's term down by about 40 dB, and a calibration tone stays in the factor for tens of milliseconds, so the pilots refreshed after the clear would lose the interferer's null or null the tone.
+     - high
+     - The update writes no factor entry back while the active hold is set, so the factors are held with the weights. Solve slots still start, so that a commit can clear the hold.
+     - bench run ``solver``: the interferer switched off and a calibration tone 30 dB over noise during the hold, the interferer back before the clear, every beam word compared with a model whose factors the held solves do not change; the model's hold tests; the unit testbench's held slots, which count the factor writes; mutant ``factor_written_back`` of ``make eco-mutants``
+   * - E2
+     - The pilot period writes after a carrier change share the valid of the gain and delay writes and come only in the solve after the change, so a hold that stopped them left the partitions unwrapping with the old period.
+     - medium
+     - Only the gain and delay writes are held. The interface specification states that a carrier change under a hold needs ``REINIT``, which writes the periods and the conventional weights whatever ``HOLD`` holds.
+     - bench run ``stall_limit``: a commit of a new carrier with ``REINIT`` under the hold, then a look change of 0.7 turn that unwraps wrongly with stale periods; mutant ``init_periods_held`` of ``make eco-mutants``, which that run catches. The mutant ``periods_held``, which holds only a solve's period writes after a carrier change by commit alone, survives: the specification leaves the beams unspecified after such a commit until a ``REINIT``, whose initialization writes the periods again.
+   * - E3
+     - The new flops of the hold come out of synthesis as plain flops, and the routed top's chains were stitched before, so the ECO's layout would hold flops on no chain.
+     - medium
+     - The ECO makes each new flop a scan flop on a clock leaf of its own clock and splices it into the nearest chain of that clock, with a lockup latch where the chain changes branch, and writes the chain list again.
+     - ``make eco-checks`` on the ECO's layout: the floorplan and scan check, the chain flush, the flat clock tree's skew and insertion
+   * - E4
+     - A ``[frozen]`` table that keeps placement fails on every start cell that the ECO removes.
+     - medium
+     - The gates that the ECO left dead are listed under ``except`` with that reason, named as the first failing run printed them.
+     - the ``frozen`` check of ``nsb_top_eco1`` in its whole runs, and the change list of the ECO
+   * - E5
+     - Release 1.1 was planned on the packed declaration giving the same netlist, which had not been checked.
+     - low
+     - The netlists and layouts of release 1.1 are compared with release 1.0's in its record.
+     - runs/2026-12-23-release-1.1.rst: the partition's netlist, DEF and GDS are equal to release 1.0's in content; the top's netlist is not, and the top was laid out again
