@@ -101,6 +101,47 @@ dict for {name registers} $read_registers {
     puts "clock: $name on [$chosen getName], [lsearch $shared $chosen] nets above the lowest shared one"
 }
 
+# partitions' clock pins against the top's registers
+# The builder takes a partition's clock pin as one sink, though its registers lie another 0.8 to 1.1 ns behind it.
+# On the top of release 1.1 they came 0.5 ns ahead of the top's own registers, which took the flat skew to 0.93
+# ns and the input ports' flat hold to -0.1 ns. Buffers ahead of each clock pin bring the middle of a partition's
+# registers to the middle of the top's, a stage at a time, by the spread that the partition's own report gives.
+if {$level eq "nsb_top"} {
+    read_built_constraints
+    estimate_parasitics -placement
+    set inside [split [string trim [read_file build/$partition/reports/final.clock.txt]] \n]
+    set inside [lsearch -inline $inside "clk_core *"]
+    set inside_middle [expr {([dict get [lrange $inside 1 end] earliest] + [dict get [lrange $inside 1 end] latest]) / 2}]
+    set earliest 1e9
+    set latest -1e9
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[[$inst getMaster] isBlock]} continue
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    set top_middle [expr {($earliest + $latest) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach beam [lsort [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $partition} continue; $inst getName }]] {
+        set pin [get_pins $beam/clk_core]
+        set box [[[$block findInst $beam] findITerm clk_core] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set stages 0
+        while {$stages < 12} {
+            set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 + $inside_middle}]
+            if {$middle >= $top_middle - $partition_clock_stage / 2} break
+            insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin -location $location \
+                -buffer_name partition_clock -net_name partition_clock
+            estimate_parasitics -placement
+            incr stages
+        }
+        puts [format "clock: %s clock pin %d stages later, its registers' middle at %.3f ns against the top's %.3f ns" \
+            $beam $stages $middle $top_middle]
+    }
+    detailed_placement
+}
+
 # trunk rule
 # Every clock net that drives a buffer, an inverter, a clock gate or a partition's clock pin is a trunk, from
 # the root down to the nets of the last buffers above the registers.

@@ -91,6 +91,9 @@ set cts_cluster_size 8
 set cts_buffer_distance 1000
 set cts_max_skew 0.5
 set sram_clock_buffer sg13g2_buf_8
+# buffers ahead of each partition's clock pin at the top, each about this delay at the slow corner, in ns
+set partition_clock_buffer sg13g2_buf_4
+set partition_clock_stage 0.1
 
 # repair
 set setup_margin 0.0
