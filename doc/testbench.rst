@@ -590,3 +590,10 @@ Each check was run once on a bad input, made by hand in a build folder of its ow
    * - a limit of -20 dB
      - ``make null-netlist NULL_LIMIT_DB=-20 NULL_NETLISTS=synth``
      - ``synth: BENCH PASS (exit 0), null_shortfall_db -13.13 against -20: NULL FAIL``
+
+Weight hold runs (release 1.2)
+------------------------------
+
+Release 1.2's weight hold (:doc:`eco`) reaches the testbench as a patch, ``eco/tb.patch``, that ``make eco-sources`` applies to a copy with the model's patch, so that the testbench above stays as it was. The patch puts the hold into the stimulus of the same twelve runs, lengthens ``solver`` to 48 frames and ``stall_limit`` to 15, and makes each power-on core reset 14 clocks long, so that the read of ``HOLD`` in the first clock after it is answered once the link reset has ended. The testbench itself gains only the plusarg ``+cases=FOLDER``, which names the folder of the cases, and the ECO level's sign-off passes the copy's folder. Which run takes which part of the hold is listed in :doc:`eco`.
+
+``make eco-bench`` runs all thirteen runs of the copy on the patched RTL, ``make eco-unit`` the solver's unit testbench with its second vector set of held solves, and ``make eco-mutants`` eleven mutants of the hold logic (``eco/mutants.txt``) against the twelve runs. On the ECO's sources of commit fa3221b the runs passed in 3.9 s in Verilator, and ten mutants failed at least one run. The mutant that holds only a solve's period writes after a carrier change by commit alone (``periods_held``) passes every run. The specification leaves the beams unspecified after such a commit until a ``REINIT``, whose initialization writes the periods again, so no run that keeps to it can see that mutant. The mutant that holds the initialization's period writes as well, the case of design review E2, fails ``stall_limit``.
