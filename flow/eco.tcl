@@ -332,6 +332,15 @@ foreach item $clock_pins {
     }
     if {$best eq ""} { error "eco: clock $source has no leaf with room" }
     set box [[lindex [nearest_sink $best $point] 0] getBBox]
+    # A new clock gate takes the net above its leaf, where that has room, so that the gate's own delay stands in
+    # for the leaf buffer's and its register is not later than the leaf's.
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        set driver [$best getFirstOutput]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+            set above [[[$driver getInst] findITerm A] getNet]
+            if {[clock_sinks $above] < $cts_cluster_size} { set best $above }
+        }
+    }
     $inst setLocation [$box xMin] [$box yMin]
     [$inst findITerm $pin] connect $best
     dict set touched [$best getName] 1

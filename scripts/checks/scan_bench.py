@@ -182,7 +182,7 @@ module scan_tb;
   int finished = 0;
 {''.join(clock_lines)}
 
-  {level} dut (
+  {top.module} dut (
 {(',' + chr(10)).join(connections)}
   );
 
