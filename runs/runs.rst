@@ -416,3 +416,33 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.069
      - :doc:`2026-12-23-release-1.0`
+   * - release 1.1 candidate, packed CORDIC pipe (c4f83a5), clean clone
+     - ``nsb_top``
+     - sign-off (30 passed, PASS); ``make layout-checks`` 5 of 7: flat skew 0.931 ns, flat hold -0.095 ns
+     - +0.163
+     - 0
+     - +0.062
+     -
+     - 0
+     - 1.057
+     - :doc:`2026-12-23-release-1.1`
+   * - release 1.1, layout of 31ad128 (partitions' clock pins delayed), clean clone
+     - ``nsb_beam``
+     - sign-off (28 passed, PASS; with ``--release`` 29 passed, PASS)
+     - +0.307
+     - 0
+     - +0.061
+     -
+     - 0
+     - 0.683
+     - :doc:`2026-12-23-release-1.1`
+   * - release 1.1, layout of 31ad128, clean clone
+     - ``nsb_top``
+     - sign-off (29 passed, OPEN: gatesim; with ``--release`` 30 passed, FAIL: gatesim)
+     - +0.263
+     - 0
+     - +0.068
+     -
+     - 0
+     - 1.062
+     - :doc:`2026-12-23-release-1.1`

@@ -17,16 +17,16 @@ nsb_beam,wire_length_um,2.07196e+06
 nsb_top,bench_clocks_per_bin,2
 nsb_top,bench_null_shortfall_db,-9.76
 nsb_top,bench_solve_clocks,988
-nsb_top,cell_area_um2,1.05743e+06
+nsb_top,cell_area_um2,1.06216e+06
 nsb_top,core_area_um2,1.55487e+06
 nsb_top,die_area_um2,6.89803e+06
 nsb_top,excepted_endpoints,582
 nsb_top,exceptions,15
-nsb_top,hold_slack_ns,0.061712
+nsb_top,hold_slack_ns,0.068117
 nsb_top,max_delays_ns,6.666
 nsb_top,period_ns,6.666
-nsb_top,power_mw,267.896
-nsb_top,setup_slack_ns,0.163128
+nsb_top,power_mw,267.625
+nsb_top,setup_slack_ns,0.263125
 nsb_top,synth_cells,54405
 nsb_top,timed_endpoints,35656
-nsb_top,wire_length_um,4.90059e+06
+nsb_top,wire_length_um,4.80957e+06
