@@ -72,9 +72,9 @@ Stage
 
 - adds the patch's cells and moves the named pins to their new nets,
 - removes the gates of the start left dead, with the diodes on their nets,
-- places each new cell at the centre of the pins it joins, a new register beside the registers of the clock leaf nearest it,
-- connects each new register and clock gate to the nearest leaf of its clock,
-- makes each new flop a scan flop and splices it into the chain after the nearest flop of its clock, with a lockup latch where the chain changes clock branch, and writes the chain list again,
+- places each new cell at the centre of the pins it joins,
+- connects each new register to the nearest leaf of its clock that drives fewer than eight pins and places it beside that leaf's sinks, a new clock gate to the net above such a leaf, and a register behind a new clock gate beside the gate,
+- makes each new flop a scan flop and splices it into the chain after the nearest flop of its clock, on its own leaf where one is near, with a lockup latch where the chain changes clock branch and only where the latch's leaf has room, and writes the chain list again,
 - legalizes the new cells with every start cell locked, and repairs the new cells and the nets they joined, with every other cell and net of the start marked as not to be touched,
 - routes the new and changed nets, repairs antennas, puts back the start's fill where no new cell stands and fills the gaps, and routes in detail.
 
@@ -84,3 +84,7 @@ Sign-off
 --------
 
 The level ``nsb_top_eco1`` (``signoff/nsb_top_eco1.toml``) has the top's limits, the patched RTL and testbench (``eco/design.json``), the new netlist as its synthesis netlist, and a ``[frozen]`` table on release 1.1's routed top that keeps its pins, pin order, outline and placement. The gates that the ECO removed as dead are listed under ``except``.
+
+The ``except`` names and the goals were taken from the ECO's trials, whose figures are in :doc:`../runs/2026-12-23-release-1.2-trials`. The patch adds the 81 gates of its cones, the two flops and the clock gate (84 cells); the scan splice adds up to two lockup latches and their tie cells for each new flop; repair of the new nets added about 40 buffers and delay cells. ``cells_added`` is bounded at 176, twice the 88 cells that the patch and the splice add, and ``cells_removed`` at the 32 gates listed, since any other removed cell fails the placement item. No start cell may be resized or moved. ``nets_rerouted`` is bounded at 800 against the 599 of the trial's whole run: the new cells' nets, the start nets that they join, and the nets that the router moved around them.
+
+Release 1.2 is not released. The ECO of commit 7fcdffc passed every project check on its layout, but the whole sign-off of ``nsb_top_eco1`` ran only on an earlier stage, where two clock faults that 7fcdffc mends failed ``electrical`` and ``clocks``.

@@ -47,7 +47,7 @@ The project's SDCs source the sign-off helper that sets the port budgets against
 Figures
 -------
 
-The figures below are those of release 1.0, commit 6f05408, built from a clean clone with an empty build folder (:doc:`../runs/2026-12-23-release-1.0`). The layout of the fourth whole sign-off runs (2b5d53e, :doc:`../runs/2026-12-22-closure`) is given beside them. The two layouts differ only in the clock trunks' routing layers.
+The figures below are those of release 1.0, commit 6f05408, built from a clean clone with an empty build folder (:doc:`../runs/2026-12-23-release-1.0`). Release 1.1's top was laid out again, and its figures, against release 1.0's, are in :doc:`../runs/2026-12-23-release-1.1`; the partition is unchanged. The weight hold ECO of release 1.2 would hand off the ECO's top as the top view, with its change list (``nsb_top/nsb_top.eco_changes.txt``), which ``make handoff`` now gathers, but it is not released. The layout of the fourth whole sign-off runs (2b5d53e, :doc:`../runs/2026-12-22-closure`) is given beside them. The two layouts differ only in the clock trunks' routing layers.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -200,7 +200,7 @@ The chains are the same as on 2b5d53e, since they are stitched at placement, whi
 Open misses
 ~~~~~~~~~~~
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In release 1.0 these are open.
+Every miss stands in ``signoff/pending`` with its figure and cause. In release 1.1 (31ad128) this one is open. Release 1.0's other miss, the top's RTL check on the CORDIC's unpacked ``valid`` pipe, is closed: the pipe is declared packed and the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -208,12 +208,9 @@ Every miss stands in ``signoff/pending`` with its figure and cause. In release 1
    * - miss
      - figure
      - cause
-   * - ``nsb_top:rtl:registers``
-     - 678 of 7,828 registers: the CORDIC's 40 asynchronously reset registers and the solver registers that its result feeds
-     - sign-off's RTL check reads the CORDIC's unpacked ``valid`` pipe in reverse and pairs it by name with the netlist; the equivalence proof of ``make equiv`` stands in. This item fails the top's ``--release`` run.
    * - ``nsb_top:gatesim``
-     - no run fails on the release netlist; every run from random start 3 failed on the layout of 2b5d53e (beam 3 read 0 in the first beat of frame 2)
-     - sign-off simulates the partition from its RTL and gives it no power-on event, so a reset held low from power-up never clears flops behind clock gates that start closed; the row stays while that fault stands, and ``make checks`` runs the bench on both levels' final netlists
+     - every run from random start 3 of the final netlist fails, with beam 3 reading 0 in the first beat of frame 2; the synthesis netlist passes from every start
+     - sign-off simulates the partition from its RTL and gives it no power-on event, so a reset held low from power-up never clears flops behind clock gates that start closed; the row stays while that fault stands, and ``make checks`` runs the bench on both levels' final netlists. It fails the top's ``--release`` run.
 
 The top's mutant check passes sign-off's bars with 28 of 30 mutants caught and 18 of 20 in control logic. The four survivors are described in :doc:`testbench`.
 
@@ -225,7 +222,7 @@ These were found by reasoning or by probes. No check fails on them.
 - The hand-off SDCs hold their port budgets as numbers against one register's clock pin of the delivered netlist. They hold for that netlist and layout only.
 - The writer of the top's Liberty views leaves out the SDC's path exceptions with ``-to`` or ``-through`` and warns that the model may then be too tight. Which of the top's paths through its ports this changes was not examined.
 - 2.1% of the partition's trunk wire and 4.0% of the top's still run off Metal4 and Metal5, in pieces into pins of at most 18.9 and 78.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
-- The flat hold at the fast corner is +0.004 ns, on ``s_axis_tdata[27]``, and the flat skew is 0.677 ns against 0.7 ns.
+- On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, with the partitions' clock pins delayed by three buffers each, which the flow sets by a placement estimate of the arrivals.
 - The partition's assertion that the weight generator never waits while a weight is taken (``nsb_beam.sv``) can fire before any reset from some random starts of the synthesized netlist (starts 12, 17 and 23 of a 24-start sweep on an earlier layout). Sign-off's starts did not hit it.
 - ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 

@@ -1,10 +1,71 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of horncastle-nsb is commit **6f05408** (tag ``release-1.0``). Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``. The run record is :doc:`../runs/2026-12-23-release-1.0`.
+Each release of horncastle-nsb is named by its commit. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``.
+
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 adds the weight hold (:doc:`interface`, "Weight hold (release 1.2)") to release 1.1's routed top as a functional ECO (:doc:`eco`). It is not released: no clean-clone run of all three levels from one commit has finished.
+
+- On the working build of commit 7fcdffc, whose top is release 1.1's, the ECO added 84 cells (the patch's 81 gates, the two flops and the clock gate), moved 5 pins of the start to new nets and removed 32 gates of the start left dead. The ECO's top met setup by +0.202 ns and hold by +0.131 ns at the fast corner in the flow's final timing (release 1.1's top: +0.247 and +0.131 ns), and ``make eco-checks`` passed every check: the floorplan and scan check, flat setup +0.380 ns and hold +0.062 ns, flat skew 0.479 ns and insertion 3.200 ns, clock transition 0.282 ns, the chain flush (41 chains, the longest 961) and the null run on the final netlist (-9.76 dB).
+- The ECO level's sign-off was run whole only on an earlier ECO layout of the same build (commit b0cb133's stage): equivalence, RTL, frozen and goals passed there, and the electrical check failed on two clock leaves at a fanout of 9 and a new gated clock of 248 fF, which 7fcdffc's stage mends. That run and the clean-clone run of b0cb133 are recorded in :doc:`../runs/2026-12-23-release-1.2-trials`.
+- The patched testbench passes all twelve signed-off runs, and ten of eleven mutants of the hold logic are caught; the one that survives is unobservable under the specification (:doc:`testbench`).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit **31ad128**. The run record is :doc:`../runs/2026-12-23-release-1.1`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record``
+     - run with ``--release``
+   * - ``nsb_beam``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``nsb_top``
+     - ``SIGNOFF OPEN``, 29 passed, open: ``gatesim``
+     - ``SIGNOFF FAIL``, 30 passed, failed: ``gatesim``
+
+The CORDIC's ``valid`` pipe is declared packed, so sign-off's RTL check passes at the top and its pending row is gone. The declaration changed the top's synthesis netlist (54,413 cells against 54,682, the same 7,831 registers), so the top was laid out again; the partition's netlist, DEF and GDS are equal to release 1.0's. The new top needed two flow changes: repair of the nets behind ``scan_mode`` with its case analysis lifted (a slew of 0.89 ns against 0.8), and buffers ahead of each partition's clock pin (a flat skew of 0.931 ns against 0.7 on the first candidate).
+
+The partition is signed off. The top is not: it meets every limit of the specification, and its one open item, ``nsb_top:gatesim``, is a fault of the sign-off command, whose gate-level runs give the partition's RTL no power-on event. From random start 3 the core reset synchronizer powers up at 0 and the partitions' flops behind closed clock gates keep their random values, so beam 3 reads zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1
+   * - setup slack, partition and top
+     - 0
+     - +0.307 and +0.263 ns
+   * - hold slack, partition and top
+     - 0
+     - +0.061 and +0.068 ns
+   * - flat skew and insertion, ``clk_core``
+     - 0.7 and 5.1 ns
+     - 0.475 and 3.187 ns
+   * - flat setup and hold
+     - 0
+     - +0.380 ns (slow) and +0.062 ns (fast)
+   * - IR drop, top from the bumps, partition, added
+     - 1.0%, 1.5%, 2.5%
+     - 0.305%, 0.123%, 0.428%
+   * - power, top with its four partitions
+     -
+     - 267.6 mW
+
+Release 1.0
+-----------
+
+Release 1.0 of horncastle-nsb is commit **6f05408**. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``. The run record is :doc:`../runs/2026-12-23-release-1.0`.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +83,7 @@ What is signed off
 The partition is signed off. The top is not: it meets every limit of the specification, and its one open item is a fault of the sign-off command's RTL check (below).
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +123,7 @@ Main figures
      - clean at both levels
 
 What is open
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
