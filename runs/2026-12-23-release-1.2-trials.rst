@@ -78,4 +78,14 @@ Before 7fcdffc the same checks failed on b0cb133's stage: the new clock gate on 
      -
      - 5
 
-Not run on 7fcdffc's ECO: the whole sign-off of ``nsb_top_eco1``, its ``--release`` run, ``make handoff`` with the ECO's top and a clean-clone build. A clean-clone ``make signoff`` of b0cb133, whose ECO stage still had the two faults above, was started; its partition run ended ``SIGNOFF PASS`` (28 passed), and the rest had not finished when this record was written.
+Not run on 7fcdffc's ECO: the whole sign-off of ``nsb_top_eco1``, its ``--release`` run, ``make handoff`` with the ECO's top and a clean-clone build. A clean-clone ``make signoff`` of b0cb133, whose ECO stage still had the two faults above, ran to its end (EXIT 2):
+
+.. code-block:: text
+
+   SIGNOFF PASS nsb_beam: 28 passed
+   SIGNOFF OPEN nsb_top (not signed off): 29 passed; open: gatesim
+   SIGNOFF OPEN nsb_top_eco1 (not signed off): 30 passed; open: gatesim
+   make layout-checks: 7 passed, 0 failed
+   eco-checks: clock_tree: clk_core registers 26535 insertion 3.466 limit 5.1 skew 0.726 limit 0.7 FAIL
+
+There the ECO level's electrical and clock checks passed, and its one open item is the same fault of the gate-level check as the top's (start 3, every run). The eco-checks failure is the one that 7fcdffc mends, and the chain flush's bench did not build there for the same reason as above. No ``--release`` run was made.

@@ -13,7 +13,7 @@ The picture is the top level of release 1.1, drawn by `make route-pictures`. The
 - **Signed off:** the partition `nsb_beam`, with `SIGNOFF PASS` in its whole run (28 checks) and in its `--release` run (29 checks).
 - **Not signed off:** the top `nsb_top`. It meets every limit of the specification and its RTL check now passes, but its whole run ends `SIGNOFF OPEN` (29 passed) and its `--release` run `SIGNOFF FAIL` (30 passed), on one item: `gatesim`.
 - **Open item** (`signoff/pending`): `nsb_top:gatesim`, a fault of the sign-off command. Its gate-level runs take the partition from RTL without the power-on event that they give the netlist's own flops, and from random start 3 every run fails with beam 3 at zero. `make checks` runs the bench on both levels' final netlists and passes.
-- **Release 1.2, the weight hold as a functional ECO** (`nsb_top_eco1`, [doc/eco.rst](doc/eco.rst)): not released. Its patches, ECO stage, sign-off level and checks are in the repository, and on the working build of commit 7fcdffc every project check on the ECO's layout passed, but no clean-clone sign-off of all three levels from one commit was finished (doc/release.rst).
+- **Release 1.2, the weight hold as a functional ECO** (`nsb_top_eco1`, [doc/eco.rst](doc/eco.rst)): not released. Its patches, ECO stage, sign-off level and checks are in the repository, and on the working build of commit 7fcdffc every project check on the ECO's layout passed, but no clean-clone sign-off of all three levels from one commit was finished with it. The clean-clone run of the earlier stage b0cb133 ended `SIGNOFF OPEN` for `nsb_top_eco1` on the same `gatesim` fault, with the flat skew at 0.726 ns against 0.7 (runs/2026-12-23-release-1.2-trials.rst).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
