@@ -446,3 +446,33 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.062
      - :doc:`2026-12-23-release-1.1`
+   * - ECO trial, stage before fa3221b on release 1.1's first top, working build
+     - ``nsb_top_eco1``
+     - sign-off (29 passed, FAIL: clocks, electrical, record)
+     -
+     - 0
+     -
+     -
+     - 0
+     -
+     - :doc:`2026-12-23-release-1.2-trials`
+   * - ECO trial, stage of 7fcdffc on release 1.1's top, working build
+     - ``nsb_top_eco1``
+     - ``make eco-checks`` passed; whole sign-off not run
+     - +0.202
+     - 0
+     - +0.131
+     -
+     -
+     -
+     - :doc:`2026-12-23-release-1.2-trials`
+   * - ECO trial, b0cb133, clean clone
+     - ``nsb_top_eco1``
+     - sign-off (30 passed, OPEN: gatesim); ``eco-checks`` flat skew 0.726 ns FAIL
+     -
+     - 0
+     -
+     -
+     - 0
+     -
+     - :doc:`2026-12-23-release-1.2-trials`
