@@ -158,6 +158,7 @@ signoff: route views
 include scripts/checks/checks.mk
 include scripts/layout_checks/checks.mk
 include eco/eco.mk
+include eco/report.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk
 include flow/pictures.mk
