@@ -38,8 +38,11 @@ endef
 $(eval $(call handoff_rules,$(PARTITION),$(BUILD)/$(PARTITION)))
 $(eval $(call handoff_rules,$(TOP),$(ECO_BUILD)))
 
-$(HANDOFF)/$(TOP)/$(TOP).eco_changes.txt: $(ECO_BUILD)/final.odb
-	mkdir -p $(@D) && cp $(ECO_BUILD)/reports/eco.changes.txt $@
+# the change list from the start's and the ECO's DEF: cells added, removed, resized and moved, the nets whose
+# wiring changed and the layers that changed
+$(HANDOFF)/$(TOP)/$(TOP).eco_changes.txt: $(ECO_BUILD)/final.odb $(BUILD)/$(TOP)/final.odb scripts/handoff/eco_changes.py
+	mkdir -p $(@D) && python3 scripts/handoff/eco_changes.py --start $(BUILD)/$(TOP)/final.def --eco $(ECO_BUILD)/final.def \
+		--level $(TOP) --output $@
 
 handoff: $(HANDOFF)/$(TOP)/$(TOP).eco_changes.txt
 
