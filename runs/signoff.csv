@@ -30,3 +30,19 @@ nsb_top,setup_slack_ns,0.263125
 nsb_top,synth_cells,54405
 nsb_top,timed_endpoints,35656
 nsb_top,wire_length_um,4.80957e+06
+nsb_top_eco1,bench_clocks_per_bin,2
+nsb_top_eco1,bench_null_shortfall_db,-9.76
+nsb_top_eco1,bench_solve_clocks,988
+nsb_top_eco1,cell_area_um2,1.06327e+06
+nsb_top_eco1,core_area_um2,1.55487e+06
+nsb_top_eco1,die_area_um2,6.89803e+06
+nsb_top_eco1,excepted_endpoints,582
+nsb_top_eco1,exceptions,15
+nsb_top_eco1,hold_slack_ns,0.068235
+nsb_top_eco1,max_delays_ns,6.666
+nsb_top_eco1,period_ns,6.666
+nsb_top_eco1,power_mw,266.804
+nsb_top_eco1,setup_slack_ns,0.203975
+nsb_top_eco1,synth_cells,54938
+nsb_top_eco1,timed_endpoints,35672
+nsb_top_eco1,wire_length_um,4.83402e+06
