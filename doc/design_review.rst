@@ -227,12 +227,12 @@ The section of the plan on release 1.1 and the weight hold of release 1.2 was re
      - The new flops of the hold come out of synthesis as plain flops, and the routed top's chains were stitched before, so the ECO's layout would hold flops on no chain.
      - medium
      - The ECO makes each new flop a scan flop on a clock leaf of its own clock and splices it into the nearest chain of that clock, with a lockup latch where the chain changes branch, and writes the chain list again.
-     - ``make eco-checks`` on the ECO's layout: the floorplan and scan check, the chain flush, the flat clock tree's skew and insertion
+     - ``make eco-checks`` on the ECO's layout: the floorplan and scan check, the chain flush, the flat clock tree's skew and insertion; all passed in the clean-clone build of release 1.2 (runs/2026-12-23-release-1.2.rst), 41 chains flushed with the two new flops in them
    * - E4
      - A ``[frozen]`` table that keeps placement fails on every start cell that the ECO removes.
      - medium
      - The gates that the ECO left dead are listed under ``except`` with that reason, named as the first failing run printed them.
-     - the ``frozen`` check of ``nsb_top_eco1`` in its whole runs, and the change list of the ECO
+     - the ``frozen`` check of ``nsb_top_eco1``, which passed in release 1.2's whole and ``--release`` runs with 32 cells under ``except`` and no except name unmatched, and the ECO's change list
    * - E5
      - Release 1.1 was planned on the packed declaration giving the same netlist, which had not been checked.
      - low

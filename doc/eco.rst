@@ -78,7 +78,7 @@ Stage
 - legalizes the new cells with every start cell locked, and repairs the new cells and the nets they joined, with every other cell and net of the start marked as not to be touched,
 - routes the new and changed nets, repairs antennas, puts back the start's fill where no new cell stands and fills the gaps, and routes in detail.
 
-It writes a change list (``reports/eco.changes.txt``) of the cells added, removed and resized and the nets whose wires changed. The ECO changes the base layers as well as the metal, because the release layout holds no spare cells: the two flops, the clock gate and the gates of the patch are new cells.
+It writes a change list (``reports/eco.changes.txt``) of the cells added, removed and resized and the nets whose wire length changed. The hand-off's change list (``nsb_top/nsb_top.eco_changes.txt``) is written apart from it by ``scripts/handoff/eco_changes.py``, from the start's and the ECO's DEF. It lists the cells added, removed, resized and moved, every net whose wire or via segments changed, and the layers that changed. On release 1.2 it finds 622 rerouted nets, as sign-off's frozen check does, where the stage's own list, which compares lengths, finds 360. The ECO changes the base layers as well as the metal, because the release layout holds no spare cells: the two flops, the clock gate and the gates of the patch are new cells.
 
 Sign-off
 --------
@@ -87,4 +87,4 @@ The level ``nsb_top_eco1`` (``signoff/nsb_top_eco1.toml``) has the top's limits,
 
 The ``except`` names and the goals were taken from the ECO's trials, whose figures are in :doc:`../runs/2026-12-23-release-1.2-trials`. The patch adds the 81 gates of its cones, the two flops and the clock gate (84 cells); the scan splice adds up to two lockup latches and their tie cells for each new flop; repair of the new nets added about 40 buffers and delay cells. ``cells_added`` is bounded at 176, twice the 88 cells that the patch and the splice add, and ``cells_removed`` at the 32 gates listed, since any other removed cell fails the placement item. No start cell may be resized or moved. ``nets_rerouted`` is bounded at 800 against the 599 of the trial's whole run: the new cells' nets, the start nets that they join, and the nets that the router moved around them.
 
-Release 1.2 is not released. The ECO of commit 7fcdffc passed every project check on its layout, but the whole sign-off of ``nsb_top_eco1`` ran only on an earlier stage, where two clock faults that 7fcdffc mends failed ``electrical`` and ``clocks``.
+Release 1.2 is commit d499de9, built from a clean clone. ``nsb_top_eco1`` gave ``SIGNOFF PASS`` in its whole run (31 passed) and with ``--release`` (32 passed). The frozen check counted 134 cells added, 32 removed, none resized or moved, and 622 nets rerouted, within the goals above. ``make eco-checks`` passed every check on the ECO's layout. The record is :doc:`../runs/2026-12-23-release-1.2`.

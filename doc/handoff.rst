@@ -33,6 +33,10 @@ Views
      - ``LEVEL/LEVEL.scan_chains.txt``
    * - grade script and the graded Liberty of the cells and SRAMs that it wrote
      - ``grade/grade.py``, ``grade/CORNER/*.lib``
+   * - the ECO's change list against release 1.1's top: cells added, removed, resized and moved, nets rerouted and the layers that changed
+     - ``nsb_top/nsb_top.eco_changes.txt``
+
+From release 1.2 the top's files are those of the ECO's top, ``nsb_top_eco1``, under the top's name ``nsb_top``: the netlist's module and the views keep that name. The ECO is a functional change that changed the base layers as well as every metal from Metal2 to TopMetal1, not a metal-only change. Release 1.1's layout holds no spare cells, so the two flops, the clock gate and the gates of the weight hold are new cells, and 32 gates of the start that they left dead were removed (:doc:`eco`). The partition's files are release 1.1's, byte for byte.
 
 The LEF and Liberty views are written from the routed layout and its extracted parasitics, one corner a session, because a view written with several corners loaded takes the slow delays. The top's session reads the partition's views of the same corner. Both read the functional SDC without its ``set_driving_cell`` lines, which name the slow library. The LEF is written in the slow corner's session and holds the die outline, every port and the supply straps.
 
@@ -47,7 +51,7 @@ The project's SDCs source the sign-off helper that sets the port budgets against
 Figures
 -------
 
-The figures below are those of release 1.0, commit 6f05408, built from a clean clone with an empty build folder (:doc:`../runs/2026-12-23-release-1.0`). Release 1.1's top was laid out again, and its figures, against release 1.0's, are in :doc:`../runs/2026-12-23-release-1.1`; the partition is unchanged. The weight hold ECO of release 1.2 would hand off the ECO's top as the top view, with its change list (``nsb_top/nsb_top.eco_changes.txt``), which ``make handoff`` now gathers, but it is not released. The layout of the fourth whole sign-off runs (2b5d53e, :doc:`../runs/2026-12-22-closure`) is given beside them. The two layouts differ only in the clock trunks' routing layers.
+The tables below give the figures of release 1.0, commit 6f05408, built from a clean clone with an empty build folder (:doc:`../runs/2026-12-23-release-1.0`), beside those of the fourth whole sign-off runs (2b5d53e, :doc:`../runs/2026-12-22-closure`). Those two layouts differ only in the clock trunks' routing layers. The tables were not measured again. Release 1.1 laid the top out again, and its figures against release 1.0's are in :doc:`../runs/2026-12-23-release-1.1`. Release 1.2's top, the ECO of release 1.1's top, has its figures before and after the ECO in :doc:`../runs/2026-12-23-release-1.2`, with its IR drop from the bumps (0.304%), flat timing, skew and chain flush. The partition has not changed since release 1.0.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -200,7 +204,7 @@ The chains are the same as on 2b5d53e, since they are stitched at placement, whi
 Open misses
 ~~~~~~~~~~~
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In release 1.1 (31ad128) this one is open. Release 1.0's other miss, the top's RTL check on the CORDIC's unpacked ``valid`` pipe, is closed: the pipe is declared packed and the check passes.
+Every miss stands in ``signoff/pending`` with its figure and cause. In release 1.2 (d499de9) the partition and the ECO's top are signed off. The miss below is open on ``nsb_top``, release 1.1's top, which is the ECO's start and is not handed off in release 1.2. Its row for ``nsb_top_eco1`` is kept, because the fault of the check stands, but it is not used: the ECO's netlist passes all 24 runs. Release 1.0's other miss, the top's RTL check on the CORDIC's unpacked ``valid`` pipe, is closed: the pipe is declared packed and the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +226,9 @@ These were found by reasoning or by probes. No check fails on them.
 - The hand-off SDCs hold their port budgets as numbers against one register's clock pin of the delivered netlist. They hold for that netlist and layout only.
 - The writer of the top's Liberty views leaves out the SDC's path exceptions with ``-to`` or ``-through`` and warns that the model may then be too tight. Which of the top's paths through its ports this changes was not examined.
 - 2.1% of the partition's trunk wire and 4.0% of the top's still run off Metal4 and Metal5, in pieces into pins of at most 18.9 and 78.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
-- On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, with the partitions' clock pins delayed by three buffers each, which the flow sets by a placement estimate of the arrivals.
+- On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, and on release 1.2's top +0.062 ns and 0.479 ns. The partitions' clock pins are delayed by three buffers each, and the flow sets that number by a placement estimate of the arrivals.
+- The ECO places a new clock gate beside its leaf's sinks, though it takes the net above that leaf. The new gate's register met the flat skew on release 1.2 (0.479 ns), but the placement does not follow from its net.
+- The ECO's patch is found by comparing netlists on random values, with an exhaustive check up to 24 inputs. That is not a proof. Sign-off's equivalence check is the proof, and it passed on release 1.2.
 - The partition's assertion that the weight generator never waits while a weight is taken (``nsb_beam.sv``) can fire before any reset from some random starts of the synthesized netlist (starts 12, 17 and 23 of a 24-start sweep on an earlier layout). Sign-off's starts did not hit it.
 - ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 
@@ -236,5 +242,7 @@ Release 1.0 took every figure above on the layout of the release commit, built f
 #. The figure over every strap, from a copy of the top's configuration without the sources, run with ``--only ir`` and an ``--out`` folder of its own.
 #. ``make risks`` for the risks' figures in ``build/risks/bus_route.txt``, ``congestion.txt``, ``timing.txt`` and ``latency.txt``.
 #. ``make handoff`` and ``make handoff-check``, and ``make equiv``.
+
+Release 1.2 followed the same order. ``make signoff`` also applies the ECO, runs the whole sign-off of ``nsb_top_eco1`` and runs ``make eco-checks``. The ``--release`` runs covered all three levels. ``make eco-paths`` and ``make eco-picture`` gave the record's paths through the new cells and its picture. The figure over every strap was not taken again.
 
 If the die moves in a later release, ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml`` writes the bumps of the new die into the top's configuration, which must be committed before the whole runs.

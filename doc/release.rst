@@ -3,14 +3,55 @@ Releases
 
 Each release of horncastle-nsb is named by its commit. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``.
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds the weight hold (:doc:`interface`, "Weight hold (release 1.2)") to release 1.1's routed top as a functional ECO (:doc:`eco`). It is not released: no clean-clone run of all three levels from one commit has finished.
+Release 1.2 is commit **d499de9**. It adds the weight hold (:doc:`interface`, "Weight hold (release 1.2)") to release 1.1's routed top as a functional ECO (:doc:`eco`), and hands off the ECO's top as the top view. The partition is release 1.1's, byte for byte. The run record is :doc:`../runs/2026-12-23-release-1.2`.
 
-- On the working build of commit 7fcdffc, whose top is release 1.1's, the ECO added 84 cells (the patch's 81 gates, the two flops and the clock gate), moved 5 pins of the start to new nets and removed 32 gates of the start left dead. The ECO's top met setup by +0.202 ns and hold by +0.131 ns at the fast corner in the flow's final timing (release 1.1's top: +0.247 and +0.131 ns), and ``make eco-checks`` passed every check: the floorplan and scan check, flat setup +0.380 ns and hold +0.062 ns, flat skew 0.479 ns and insertion 3.200 ns, clock transition 0.282 ns, the chain flush (41 chains, the longest 961) and the null run on the final netlist (-9.76 dB).
-- The ECO level's sign-off was run whole only on an earlier ECO layout of the same build (commit b0cb133's stage): equivalence, RTL, frozen and goals passed there, and the electrical check failed on two clock leaves at a fanout of 9 and a new gated clock of 248 fF, which 7fcdffc's stage mends. That run and the clean-clone run of b0cb133 are recorded in :doc:`../runs/2026-12-23-release-1.2-trials`.
-- The patched testbench passes all twelve signed-off runs, and ten of eleven mutants of the hold logic are caught; the one that survives is unobservable under the specification (:doc:`testbench`).
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record``
+     - run with ``--release``
+   * - ``nsb_beam``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``nsb_top``, release 1.1's top and the ECO's start
+     - ``SIGNOFF OPEN``, 29 passed, open: ``gatesim``
+     - ``SIGNOFF FAIL``, 30 passed, failed: ``gatesim``
+   * - ``nsb_top_eco1``, the ECO's top and the top of release 1.2
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 32 passed
+
+The partition and the ECO's top are signed off. ``nsb_top`` still ends open on the gate-level check's fault that release 1.1 records. It is the start of the ECO and is not handed off in release 1.2. The ECO's top passes all 24 gate-level runs, because a random start's values follow the netlist's names. The fault of the check stands, and its pending rows are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.2 (``nsb_top_eco1``)
+   * - setup and hold slack of the top
+     - 0
+     - +0.204 and +0.068 ns (release 1.1's top: +0.263 and +0.068 ns)
+   * - flat skew and insertion, ``clk_core``
+     - 0.7 and 5.1 ns
+     - 0.479 and 3.200 ns
+   * - flat setup and hold
+     - 0
+     - +0.380 ns (slow) and +0.062 ns (fast)
+   * - cells added, removed, resized and moved, as sign-off counts them; nets rerouted
+     - goals 176, 32, 0, 0; 800
+     - 134, 32, 0, 0; 622
+   * - IR drop from the bumps, power with the partitions
+     - 1.0%
+     - 0.304%, 266.8 mW
+   * - DRC, LVS
+     - clean
+     - clean (the kit's main rules; the partitions as black boxes signed off in their own run)
+
+The ECO added 136 cells other than filler and removed 32 gates of the start that it had left dead. No cell of the start moved or changed size. It changed the base layers and the metal from Metal2 to TopMetal1, so it is not a metal-only change. The worst setup path through the new logic, the register read of ``HOLD``, has +0.355 ns in the flow's timing. The patched testbench passes all twelve runs, and 10 of 11 mutants of the hold logic are caught. The survivor cannot be seen under the specification (:doc:`testbench`).
 
 Release 1.1
 -----------
@@ -152,4 +193,4 @@ The weaknesses that were found by reasoning or by probes, and are not failures o
 Hand-off
 --------
 
-``make handoff`` gathers each level's GDS, LEF, Liberty at three corners, netlist with scan, parasitics at three corners, the SDC of each mode with its values resolved, pin order, supply pins and scan chains, and the grade script with its Liberty, into ``build/handoff`` with a checksum file. :doc:`handoff` lists the files and gives the release figures. :doc:`integration` gives what the chip must provide.
+``make handoff`` gathers each level's GDS, LEF, Liberty at three corners, netlist with scan, parasitics at three corners, the SDC of each mode with its values resolved, pin order, supply pins and scan chains, and the grade script with its Liberty, into ``build/handoff`` with a checksum file. From release 1.2 the top's files are the ECO's top's, with the ECO's change list. :doc:`handoff` lists the files and gives the release figures. :doc:`integration` gives what the chip must provide.

@@ -476,3 +476,33 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      -
      - :doc:`2026-12-23-release-1.2-trials`
+   * - release 1.2, build of a049ccc, released as d499de9, clean clone
+     - ``nsb_beam``
+     - sign-off (28 passed, PASS; with ``--release`` 29 passed, PASS)
+     - +0.307
+     - 0
+     - +0.061
+     -
+     - 0
+     - 0.683
+     - :doc:`2026-12-23-release-1.2`
+   * - release 1.2, the ECO's start (release 1.1's top), clean clone
+     - ``nsb_top``
+     - sign-off (29 passed, OPEN: gatesim; with ``--release`` 30 passed, FAIL: gatesim)
+     - +0.263
+     - 0
+     - +0.068
+     -
+     - 0
+     - 1.062
+     - :doc:`2026-12-23-release-1.2`
+   * - release 1.2, the ECO's top, clean clone
+     - ``nsb_top_eco1``
+     - sign-off (31 passed, PASS; with ``--release`` 32 passed, PASS)
+     - +0.204
+     - 0
+     - +0.068
+     -
+     - 0
+     - 1.063
+     - :doc:`2026-12-23-release-1.2`
