@@ -8,7 +8,7 @@ How it was built
 
 1. A clean clone of a049ccc, with ``build`` a link to an empty folder, ran ``make signoff`` (the sign-off command 1.6d, ``SIGNOFF_FLAGS=--record``, 8 jobs a level) beside the locked limits, so that sign-off's ``lock`` check was judged. It built both levels from the grade to routed GDS and views, ran the whole sign-off of ``nsb_beam`` and ``nsb_top``, applied the ECO to the routed top with the top's sign-off parasitics, ran the whole sign-off of ``nsb_top_eco1``, and then ``make checks layout-checks eco-checks``. It took 100 minutes and ended with exit 0.
 2. The clone was moved forward to 75bf133 and then to d499de9. Both times ``make -n route views eco`` printed "Nothing to be done" for all three targets, so the build is that of the release commit. The commits between a049ccc and d499de9 add the ECO's picture and path report, the hand-off change list from the two DEFs, the wording of two pending rows and the recorded figures of ``nsb_top_eco1``.
-3. At d499de9, each level ran with ``--release`` and an ``--out`` folder of its own, and ``make eco-paths``, ``make eco-picture``, ``make handoff``, ``make handoff-check``, ``make risks`` and ``make equiv`` ran on the same build. The ``--release`` runs at 75bf133 gave the same verdicts as those at d499de9 (below).
+3. At 75bf133, each level ran with ``--release`` and an ``--out`` folder of its own, and ``make eco-paths``, ``make eco-picture``, ``make handoff``, ``make handoff-check``, ``make risks`` and ``make equiv`` ran on the same build. At d499de9, the three ``--release`` runs were made again, each with a new ``--out`` folder. ``make handoff``, which then wrote the change list from the two DEFs, ``make eco-picture`` and ``make eco-mutants`` ran there too. Both sets of ``--release`` runs gave the same verdicts (below).
 
 The partition's DEF, GDS, netlist, LEF and Liberty views are byte-equal to release 1.1's (clean clone of 31ad128), and its SPEF files differ only in the date line. The top's DEF, GDS and netlist are byte-equal to release 1.1's, so the ECO started from release 1.1's routed top. The ECO's DEF, GDS and netlist are byte-equal to those of the working build of 7fcdffc, which :doc:`2026-12-23-release-1.2-trials` describes.
 
@@ -35,9 +35,9 @@ The ``--release`` runs at 75bf133 gave ``SIGNOFF PASS nsb_beam: 29 passed``, ``S
 
 ``nsb_top``'s open item is the gate-level check's fault that release 1.1 records: from random start 3 its final netlist fails all 12 runs (beam 3 reads 0 in the first beat of frame 2). The sign-off command of this session, 1.6d, asked for its tool rows to be tried again. On release 1.1's netlist it gives the same 12 failures. A probe on that netlist, built from sign-off's own flattened netlist with two display statements, showed the core reset synchronizer at 0 from power-on and the partitions' reset rising at 123 ns with no falling edge before it. From start 1 the same reset falls at 17 ns. The row stays in ``signoff/pending``.
 
-``nsb_top_eco1`` passes all 24 gate-level runs, from starts 1 to 3 and all ones. A random start's values follow the netlist's names, and the ECO's netlist has other names, so start 3 no longer powers the synchronizer up at 0 there. The fault of the check stands, and its pending row for the ECO level is kept, unused.
+``nsb_top_eco1`` passes all 24 gate-level runs, from starts 1 to 3 and all ones. A random start's values follow the netlist's names, and the ECO's netlist has other names. That is the likely reason why start 3 passes there, but no probe was run on the ECO's netlist. The fault of the check stands, and its pending row for the ECO level is kept, unused.
 
-The whole run of ``nsb_top_eco1`` (excerpt):
+The whole run of ``nsb_top_eco1``, in excerpt: the verdict lines, with the text of the items shown beside some of them.
 
 .. code-block:: text
 
