@@ -209,3 +209,8 @@ Not run
 - No ATPG. The chain flush shows only that the chains shift, with the two new flops in them.
 - The IR drop with every strap as a source, and the top's DRC with the kit's extra rules on release 1.1's top itself.
 - No second clean-clone build was made at d499de9. ``make -n`` was taken to show that the build is that commit's.
+
+Continuous integration
+----------------------
+
+A clean clone of f81ce0c, which adds this record to d499de9, ran ``.ci/run`` with an empty HOME and ``CI_JOBS=4``, after the release runs had ended: ``16 passed, 0 failed`` in 2,072 s. The steps include the patched model (49 tests), the patched bench and unit bench, and the ECO level's function checks.
