@@ -160,6 +160,107 @@ def band_box(die_box, placed, partition):
     return bottom, top
 
 
+# fill and frame colours of the floorplan's backdrops, each with a cover in its fill that hides a text's origin dot
+BACKDROPS = {"partition": (0xe4e4ec, 0x9090a0), "macro": (0xc8c8c8, 0x707070), "strip": (0xffffff, 0xffffff)}
+
+
+class Drawing:
+    """A picture of a view box over a level's floorplan, with a legend strip of text lines below it."""
+
+    def __init__(self, cell, view_box, width, strip_lines):
+        self.view_box = view_box
+        self.width = width
+        self.um_per_pixel = view_box.width() / width
+        self.text_height = 12 * self.um_per_pixel
+        self.line_pitch = 1.5 * self.text_height
+        self.canvas = db.DBox(view_box.left, view_box.bottom - strip_lines * self.line_pitch, view_box.right,
+                              view_box.top)
+        self.layout = db.Layout()
+        self.layout.dbu = DBU
+        self.top_cell = self.layout.create_cell(cell)
+        self.layers = {}
+
+    def shapes(self, name):
+        if name not in self.layers:
+            self.layers[name] = self.layout.layer(len(self.layers) + 1, 0, name)
+        return self.top_cell.shapes(self.layers[name])
+
+    # The view marks each text's origin with a dot in the text's colour. The text starts a few pixels right of
+    # its origin, so a small box in the colour underneath, drawn over the text, hides the dot alone.
+    def write(self, string, x, y, height, backdrop):
+        text = db.DText(string, db.DTrans(x, y))
+        text.size = height
+        text.valign = db.VAlign.VAlignCenter
+        self.shapes("text").insert(text)
+        pixel = self.um_per_pixel
+        self.shapes(f"{backdrop} cover").insert(db.DBox(x - 2 * pixel, y - 2 * pixel, x + pixel, y + 2 * pixel))
+
+    def floorplan(self, die_box, rows, placed, partition):
+        """The rows, the die's frame and the macros, each macro with its name."""
+        row_region = db.Region()
+        for row in rows:
+            row_region.insert(row.to_itype(DBU))
+        self.shapes("rows").insert(row_region.merged())
+        inner = die_box.enlarged(-1.5 * self.um_per_pixel)
+        self.shapes("die").insert(db.Region(die_box.to_itype(DBU)) - db.Region(inner.to_itype(DBU)))
+        for name, master, box in placed:
+            kind = "partition" if master == partition else "macro"
+            self.shapes(kind).insert(box)
+            if kind == "partition":
+                label, height = name, 2 * self.text_height
+            else:
+                label, height = ".".join(re.sub(r"\.u_macro$", "", name).split(".")[-2:]), self.text_height
+            height = min(height, 0.9 * box.width() / (CHARACTER * len(label)), 0.6 * box.height())
+            self.write(label, box.center().x - CHARACTER * height * len(label) / 2, box.center().y, height, kind)
+
+    def legend(self, lines):
+        """The strip below the view with the lines of text; gives the place of the next line."""
+        self.shapes("strip").insert(db.DBox(self.canvas.left, self.canvas.bottom, self.canvas.right,
+                                            self.view_box.bottom))
+        x = self.canvas.left + 4 * self.um_per_pixel
+        y = self.view_box.bottom - self.line_pitch
+        for line in lines:
+            self.write(line, x, y, self.text_height, "strip")
+            y -= self.line_pitch
+        return x, y
+
+    def save(self, marks, output):
+        """Draws the floorplan's layers and then the marks, each (name, fill, frame) in order; gives the depth."""
+        styles = [("rows", 0xf4efe2, 0xf4efe2)]
+        styles += [(name, fill, frame_colour) for name, (fill, frame_colour) in BACKDROPS.items()]
+        styles += [("die", 0x000000, 0x000000), ("text", 0x303030, 0x303030)]
+        styles += [(f"{name} cover", fill, fill) for name, (fill, _) in BACKDROPS.items()]
+        styles += marks
+        view = lay.LayoutView()
+        view.set_config("background-color", "#ffffff")
+        view.set_config("grid-visible", "false")
+        view.set_config("cell-box-visible", "false")
+        # font 2 is the scalable sans font, which takes each text's own size
+        view.set_config("text-font", "2")
+        view.set_config("apply-text-trans", "true")
+        index = view.show_layout(self.layout, False)
+        view.clear_layers()
+        for name, fill, frame_colour in styles:
+            if name not in self.layers:
+                continue
+            properties = lay.LayerPropertiesNode()
+            properties.source = f"{self.layout.get_info(self.layers[name]).layer}/0@{index + 1}"
+            properties.fill_color = fill
+            properties.frame_color = frame_colour
+            properties.dither_pattern = 0
+            properties.width = 0 if name.endswith("cover") else 1
+            view.insert_layer(view.end_layers(), properties)
+        view.max_hier()
+        height = round(self.canvas.height() / self.um_per_pixel)
+        view.save_image_with_options(output, self.width, height, 1, 1, 0, self.canvas, False)
+        # A PNG8 keeps the committed picture small. Without a working convert the view's RGB picture is kept.
+        convert = shutil.which("convert")
+        if not convert:
+            return f"{self.width}x{height} px RGB"
+        palette = subprocess.run([convert, output, "+dither", "-colors", "64", f"PNG8:{output}"])
+        return f"{self.width}x{height} px " + ("PNG8" if palette.returncode == 0 else "RGB, convert failed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -190,47 +291,9 @@ def main():
         view_box = db.DBox(die_box.left, bottom - margin, die_box.right, top + margin)
         inside = sum(1 for entry in boxes if entry["box"].overlaps(view_box))
         lines.append(f"cropped to the band from y {bottom:.2f} to {top:.2f} um, {inside} of {len(boxes)} boxes in it")
-    um_per_pixel = view_box.width() / args.width
-    text_height = 12 * um_per_pixel
-    line_pitch = 1.5 * text_height
-    canvas = db.DBox(view_box.left, view_box.bottom - (len(lines) + 3.6) * line_pitch, view_box.right, view_box.top)
-
-    layout = db.Layout()
-    layout.dbu = DBU
-    top_cell = layout.create_cell("congestion")
-    layers = {}
-
-    def shapes(name):
-        if name not in layers:
-            layers[name] = layout.layer(len(layers) + 1, 0, name)
-        return top_cell.shapes(layers[name])
-
-    # The view marks each text's origin with a dot in the text's colour. The text starts a few pixels right of
-    # its origin, so a small box in the colour underneath, drawn over the text, hides the dot alone.
-    def write(string, x, y, height, backdrop):
-        text = db.DText(string, db.DTrans(x, y))
-        text.size = height
-        text.valign = db.VAlign.VAlignCenter
-        shapes("text").insert(text)
-        shapes(f"{backdrop} cover").insert(db.DBox(x - 2 * um_per_pixel, y - 2 * um_per_pixel,
-                                                  x + um_per_pixel, y + 2 * um_per_pixel))
-
-    # floorplan
-    row_region = db.Region()
-    for row in rows:
-        row_region.insert(row.to_itype(DBU))
-    shapes("rows").insert(row_region.merged())
-    frame = db.Region(die_box.to_itype(DBU)) - db.Region(die_box.enlarged(-1.5 * um_per_pixel).to_itype(DBU))
-    shapes("die").insert(frame)
-    for name, master, box in placed:
-        kind = "partition" if master == args.partition else "macro"
-        shapes(kind).insert(box)
-        if kind == "partition":
-            label, height = name, 2 * text_height
-        else:
-            label, height = ".".join(re.sub(r"\.u_macro$", "", name).split(".")[-2:]), text_height
-        height = min(height, 0.9 * box.width() / (CHARACTER * len(label)), 0.6 * box.height())
-        write(label, box.center().x - CHARACTER * height * len(label) / 2, box.center().y, height, kind)
+    drawing = Drawing("congestion", view_box, args.width, len(lines) + 3.6)
+    drawing.floorplan(die_box, rows, placed, args.partition)
+    um_per_pixel, text_height = drawing.um_per_pixel, drawing.text_height
 
     # marks, enlarged so that a single gcell stays visible
     short = 3 * um_per_pixel
@@ -243,7 +306,7 @@ def main():
         width, height = max(width, box.width()), max(height, box.height())
         level = min(max(entry["overflow"], 0), len(BINS) - 1) + 1
         centre = box.center()
-        shapes(f"{entry['direction']}{level}").insert(
+        drawing.shapes(f"{entry['direction']}{level}").insert(
             db.DBox(centre.x - width / 2, centre.y - height / 2, centre.x + width / 2, centre.y + height / 2))
 
     # legend
@@ -258,65 +321,21 @@ def main():
                      f"overflow sum {total}")
     else:
         lines.append("no congestion reported")
-    shapes("strip").insert(db.DBox(canvas.left, canvas.bottom, canvas.right, view_box.bottom))
-    x = canvas.left + 4 * um_per_pixel
-    y = view_box.bottom - line_pitch
-    for line in lines:
-        write(line, x, y, text_height, "strip")
-        y -= line_pitch
+    x, y = drawing.legend(lines)
     for direction in ("Horizontal", "Vertical"):
-        write(direction.lower(), x, y, text_height, "strip")
+        drawing.write(direction.lower(), x, y, text_height, "strip")
         x += CHARACTER * text_height * len(direction) + text_height
         for level, low in enumerate(BINS, 1):
-            shapes(f"{direction}{level}").insert(db.DBox(x, y - 0.4 * text_height, x + 1.5 * text_height,
-                                                         y + 0.4 * text_height))
-            write(low, x + 1.7 * text_height, y, text_height, "strip")
+            drawing.shapes(f"{direction}{level}").insert(db.DBox(x, y - 0.4 * text_height, x + 1.5 * text_height,
+                                                                 y + 0.4 * text_height))
+            drawing.write(low, x + 1.7 * text_height, y, text_height, "strip")
             x += (3 + len(low)) * text_height
         x += text_height
 
-    # styles, drawn in this order
-    backdrops = {"partition": (0xe4e4ec, 0x9090a0), "macro": (0xc8c8c8, 0x707070), "strip": (0xffffff, 0xffffff)}
-    styles = [("rows", 0xf4efe2, 0xf4efe2)]
-    styles += [(name, fill, frame_colour) for name, (fill, frame_colour) in backdrops.items()]
-    styles += [("die", 0x000000, 0x000000), ("text", 0x303030, 0x303030)]
-    styles += [(f"{name} cover", fill, fill) for name, (fill, _) in backdrops.items()]
-    for direction in ("Horizontal", "Vertical"):
-        for level in range(1, len(BINS) + 1):
-            colour = COLOURS[direction][level - 1]
-            styles.append((f"{direction}{level}", colour, colour))
-
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("cell-box-visible", "false")
-    # font 2 is the scalable sans font, which takes each text's own size
-    view.set_config("text-font", "2")
-    view.set_config("apply-text-trans", "true")
-    index = view.show_layout(layout, False)
-    view.clear_layers()
-    for name, fill, frame_colour in styles:
-        if name not in layers:
-            continue
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
-        properties.fill_color = fill
-        properties.frame_color = frame_colour
-        properties.dither_pattern = 0
-        properties.width = 0 if name.endswith("cover") else 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-
-    height = round(canvas.height() / um_per_pixel)
-    view.save_image_with_options(args.output, args.width, height, 1, 1, 0, canvas, False)
-
-    # A PNG8 keeps the committed picture small. Without a working convert the view's RGB picture is kept.
-    depth = "RGB"
-    convert = shutil.which("convert")
-    if convert:
-        palette = subprocess.run([convert, args.output, "+dither", "-colors", "64", f"PNG8:{args.output}"])
-        depth = "PNG8" if palette.returncode == 0 else "RGB, convert failed"
-    print(f"congestion picture: {args.output}, {args.width}x{height} px {depth}, {len(boxes)} boxes")
-
+    marks = [(f"{direction}{level}", COLOURS[direction][level - 1], COLOURS[direction][level - 1])
+             for direction in ("Horizontal", "Vertical") for level in range(1, len(BINS) + 1)]
+    depth = drawing.save(marks, args.output)
+    print(f"congestion picture: {args.output}, {depth}, {len(boxes)} boxes")
 
 if __name__ == "__main__":
     sys.exit(main())

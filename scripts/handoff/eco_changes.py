@@ -79,7 +79,7 @@ def read(path):
                     if segment.count("(") >= 2:
                         layers.add(words[0])
                     last = words[-1]
-                    if last != ")" and not last.endswith(")") and segment.count("(") >= 1:
+                    if not last.endswith(")") and "(" in segment:
                         layers.add(cut_layer(last, defined))
                     if not layers:
                         fail(f"{path}: cannot read the segment '{segment.strip()[:80]}' of net {head.group(1)}")
