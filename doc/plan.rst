@@ -207,3 +207,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 491605b. The freeze at d08c681 was reopened once, for the outline: the partition's rotators, weights and forward differences were narrowed in cc87ce2, c90a803 and 491605b (:doc:`design_review`, A1 to A3), each with the model changed bit for bit, and both levels were laid out and signed off again. Any later change of the RTL reopens the review of its unit and a whole sign-off run of both levels.
+
+Release 1.3 lifts the freeze for one change alone: the weight hold (register ``HOLD``, :doc:`interface`), which release 1.2 added to the routed top as a functional ECO from patches of the RTL, model and testbench. Those patches are now applied to the sources, because the next base layout has to hold the change that the hand-off top already has; a layout that left it out would take the function back. The RTL after the change is byte-equal to release 1.2's patched RTL, and its netlist is proved equal to it (release 1.3's record in ``runs/``). No other RTL change is taken with it, and the freeze stands again at the commit that applied the patches.

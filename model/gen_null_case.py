@@ -34,12 +34,17 @@ FORGET = 0x0002
 LOAD_INIT = 0x0003
 LOAD_STEP = 0x0004
 CARRIER = 0x0005
+HOLD = 0x0008
 LOOK_DELAY = 0x0100
 REINIT = 2
 
 TYPE_DATA = 0
 TYPE_PILOT = 1
 TYPE_WRITE = 2
+TYPE_READ = 3
+
+# the core takes beats from this many clocks after rst_core_n rises
+TAKEN = 3
 
 
 def registers(scenario, lam=LAMBDA, delta=DELTA):
@@ -70,6 +75,7 @@ def stimulus(scenario, rng):
     beats = [beat() for _ in range(cycles)]
     for n in range(RESET_CYCLES):
         beats[n] = beat(rst_core_n=0)
+    beats[RESET_CYCLES + TAKEN] = beat(valid=1, user=TYPE_READ << 1, data=HOLD)
 
     writes = registers(scenario) + [(CONTROL, REINIT)]
     for n, (address, value) in enumerate(writes):

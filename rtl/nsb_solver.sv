@@ -18,6 +18,7 @@ module nsb_solver (
   output logic         slot_start,
   input  logic         carrier_changed,
   input  logic         look_changed,
+  input  logic         hold,
 
   output logic         snap_rd_req,
   output logic         snap_rd_slot,
@@ -975,7 +976,7 @@ module nsb_solver (
   end
 
   always_comb begin
-    write_request = pack_valid;
+    write_request = pack_valid && !hold;
     write_memory = row_memory(pack_k);
     write_offset = row_base(pack_k) + 4'(pack_j - pack_k);
     write_word = pack_word;
@@ -1761,10 +1762,10 @@ module nsb_solver (
       if (solving && divide_done && divide_use == DIVIDE_PERIOD && write_periods) begin
         pilot_wr_valid <= 1'b1;
       end
-      if (convert_active && convert_time >= 7'd23 && convert_time[2:0] == 3'd7) begin
+      if (convert_active && !hold && convert_time >= 7'd23 && convert_time[2:0] == 3'd7) begin
         pilot_wr_valid <= 1'b1;
       end
-      if (convert_active && convert_time >= 7'd24 && convert_time[2:0] == 3'd0) begin
+      if (convert_active && !hold && convert_time >= 7'd24 && convert_time[2:0] == 3'd0) begin
         pilot_wr_valid <= 1'b1;
       end
       if (solve_end) begin

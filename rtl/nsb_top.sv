@@ -53,6 +53,7 @@ module nsb_top (
   logic         reinit_pending;
   logic         carrier_changed;
   logic         look_changed;
+  logic         hold;
   logic [15:0]  forget;
   logic [15:0]  load_init;
   logic [15:0]  load_step;
@@ -147,6 +148,7 @@ module nsb_top (
     .load_init        (load_init),
     .load_step        (load_step),
     .carrier_bin      (carrier_bin),
+    .hold             (hold),
     .look_index       (look_index),
     .look_delay       (look_delay),
     .response_busy    (response_busy),
@@ -189,6 +191,7 @@ module nsb_top (
     .slot_start      (slot_start),
     .carrier_changed (carrier_changed),
     .look_changed    (look_changed),
+    .hold            (hold),
     .snap_rd_req     (snap_rd_req),
     .snap_rd_slot    (snap_rd_slot),
     .snap_rd_pilot   (snap_rd_pilot),

@@ -53,6 +53,7 @@ module nsb_tb;
   logic [167:0] stim [MAX_CYCLES];
 
   string test = "";
+  string cases = "tests/cases";
   string folder = "";
   realtime core_period = 6.666;
   int cycles = 0;
@@ -258,7 +259,9 @@ module nsb_tb;
       fail("no +test=NAME");
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 6.666;
-    folder = {"tests/cases/", test};
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    folder = {cases, "/", test};
     read_case({folder, "/case.txt"});
     if (test == "null")
       with_nulls = 1'b1;

@@ -211,6 +211,9 @@ class Solver:
         frequency = pilot_frequency(cfg['CARRIER_BIN'], p)
         look = [wrap(d, 32) for d in cfg['LOOK_DELAY']]
         factor = self.factors[p]
+        held = cfg.get('HOLD', 0) & 1
+        if held:
+            factor = [list(entries) for entries in factor]
 
         row = [(wrap(i, 10) << (SAMPLE_SHIFT + FRACTION), -(wrap(q, 10) << (SAMPLE_SHIFT + FRACTION))) for i, q in snapshot]
         self.update(factor, row, cfg['FORGET'] & 0xFFFF)
@@ -223,6 +226,8 @@ class Solver:
         if carrier_changed:
             for q in range(PILOTS):
                 writes.append((256 + q, [period(pilot_frequency(cfg['CARRIER_BIN'], q))] * BEAMS))
+        if held:
+            return writes
         for e in range(ELEMENTS):
             writes.append(((p << 4) | (e << 1) | 1, delays[e]))
             writes.append(((p << 4) | (e << 1), gains[e]))

@@ -1,5 +1,5 @@
 #!/bin/sh
-# builds the solver's unit testbench in build/solver and runs it; the last line is the verdict
+# builds the solver's unit testbench in build/solver and runs it on both vector sets; the last line is the verdict
 set -e
 cd "$(dirname "$0")/../../.."
 build=${SOLVER_BUILD:-build/solver}
@@ -16,3 +16,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
 $build/obj/Vtb_solver "$@" > $build/sim.log 2>&1 || true
 grep -v '^- ' $build/sim.log | tail -20
 grep -v '^- ' $build/sim.log | tail -1 | grep -q '^SOLVER UNIT PASS$'
+$build/obj/Vtb_solver +vectors=tests/unit/solver/vectors_hold "$@" > $build/sim_hold.log 2>&1 || true
+grep -v '^- ' $build/sim_hold.log | tail -20
+grep -v '^- ' $build/sim_hold.log | tail -1 | grep -q '^SOLVER UNIT PASS$'

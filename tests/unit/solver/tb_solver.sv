@@ -1,9 +1,9 @@
 module tb_solver;
 
-  localparam int SLOTS = 21;
-  localparam int REINIT_SLOT = 18;
+  localparam int MAX_SLOTS = 64;
   localparam int SOLVE_CLOCKS = 988;
   localparam int MAX_WRITES = 4096;
+  localparam int FACTOR_WRITES = 72;
 
   logic clk_core = 1'b0;
   logic rst_n = 1'b0;
@@ -11,7 +11,7 @@ module tb_solver;
   always #3 clk_core = !clk_core;
 
   logic [31:0]  config_words [68];
-  logic [163:0] slot_words [SLOTS];
+  logic [163:0] slot_words [MAX_SLOTS];
   logic [147:0] expected [MAX_WRITES];
 
   logic         sof_pulse;
@@ -23,6 +23,7 @@ module tb_solver;
   logic         slot_start;
   logic         carrier_changed = 1'b0;
   logic         look_changed = 1'b0;
+  logic         hold = 1'b0;
   logic         snap_rd_req;
   logic         snap_rd_slot;
   logic [3:0]   snap_rd_pilot;
@@ -57,6 +58,7 @@ module tb_solver;
     .slot_start      (slot_start),
     .carrier_changed (carrier_changed),
     .look_changed    (look_changed),
+    .hold            (hold),
     .snap_rd_req     (snap_rd_req),
     .snap_rd_slot    (snap_rd_slot),
     .snap_rd_pilot   (snap_rd_pilot),
@@ -85,11 +87,18 @@ module tb_solver;
   int slot_cycle;
   int last_write_cycle;
   int solved_slot = -1;
+  int slots;
+  int reinit_slot;
+  int solves = 0;
+  int factor_writes = 0;
+  int scratch_writes = 0;
+  int scratch_reference = -1;
+  string vectors = "tests/unit/solver/vectors";
 
   // frames of 512 clocks from cycle 40 after reset
   always_ff @(posedge clk_core) begin
     cycle <= cycle + 1;
-    sof_pulse <= rst_n && cycle >= 40 && (cycle - 40) % 512 == 0 && frame < 2 * SLOTS + 2;
+    sof_pulse <= rst_n && cycle >= 40 && (cycle - 40) % 512 == 0 && frame < 2 * slots + 2;
     if (sof_pulse) begin
       frame <= frame + 1;
     end
@@ -100,16 +109,17 @@ module tb_solver;
 
   // configuration stub: the second set of look delays is written before the reinitialization
   always_ff @(posedge clk_core) begin
-    look_delay <= config_words[(slot > REINIT_SLOT ? 36 : 4) + int'(look_index)];
+    look_delay <= config_words[(slot > reinit_slot ? 36 : 4) + int'(look_index)];
     if (slot_start) begin
       carrier_changed <= slot_words[slot][160];
       look_changed <= slot_words[slot][162];
+      hold <= slot_words[slot][163];
       slot <= slot + 1;
       slot_cycle <= cycle;
     end
   end
 
-  assign reinit_pending = slot == REINIT_SLOT;
+  assign reinit_pending = slot == reinit_slot;
 
   // capture stub: the port is taken five clocks in every 32 by capture writes
   logic [2:0] grant_delay = '0;
@@ -145,21 +155,82 @@ module tb_solver;
     end
     if (rst_n && pilot_done) begin
       dones <= dones + 1;
-      if (slot > 0 && last_write_cycle - slot_cycle != SOLVE_CLOCKS) begin
+      if (slot > 0 && !(hold && slot - 1 != reinit_slot) && last_write_cycle - slot_cycle != SOLVE_CLOCKS) begin
         errors <= errors + 1;
         $display("slot %0d: last write %0d clocks after slot start, expected %0d", slot, last_write_cycle - slot_cycle,
                  SOLVE_CLOCKS);
       end
     end
+
+    // a held solve writes no factor entry and every other word as usual, and is counted
+    if (rst_n && pilot_done && slot > 0 && slot - 1 != reinit_slot) begin
+      solves <= solves + 1;
+      if (factor_writes != (hold ? 0 : FACTOR_WRITES)) begin
+        errors <= errors + 1;
+        $display("slot %0d: %0d factor writes with hold %0d", slot - 1, factor_writes, hold);
+      end
+      if (scratch_reference >= 0 && scratch_writes != scratch_reference) begin
+        errors <= errors + 1;
+        $display("slot %0d: %0d scratch writes, expected %0d", slot - 1, scratch_writes, scratch_reference);
+      end
+      if (scratch_reference < 0) begin
+        scratch_reference <= scratch_writes;
+      end
+      if (solve_count != 16'(solves + 1)) begin
+        errors <= errors + 1;
+        $display("slot %0d: solve count %0d, expected %0d", slot - 1, solve_count, solves + 1);
+      end
+    end
+    if (rst_n && pilot_done && slot - 1 == reinit_slot) begin
+      solves <= 0;
+    end
+  end
+
+  // factor and scratch writes of each solve slot, without the look delay copy
+  always_ff @(posedge clk_core) begin
+    int factor;
+    int scratch;
+    logic [3:0] offset;
+    factor = 0;
+    scratch = 0;
+    for (int m = 0; m < 3; m++) begin
+      offset = dut.memory_address[m][3:0];
+      if (dut.solving && dut.memory_cs[m] && dut.memory_we[m]) begin
+        if (offset < (m == 0 ? 4'd15 : m == 1 ? 4'd12 : 4'd9)) begin
+          factor++;
+        end else if (!(m != 0 && !dut.memory_address[m][7] && offset >= 4'd12)) begin
+          scratch++;
+        end
+      end
+    end
+    if (slot_start) begin
+      factor_writes <= 0;
+      scratch_writes <= 0;
+    end else begin
+      factor_writes <= factor_writes + factor;
+      scratch_writes <= scratch_writes + scratch;
+    end
   end
 
   initial begin
-    $readmemh("tests/unit/solver/vectors/config.hex", config_words);
-    $readmemh("tests/unit/solver/vectors/slots.hex", slot_words);
+    void'($value$plusargs("vectors=%s", vectors));
+    for (int i = 0; i < MAX_SLOTS; i++) begin
+      slot_words[i] = '1;
+    end
+    $readmemh({vectors, "/config.hex"}, config_words);
+    $readmemh({vectors, "/slots.hex"}, slot_words);
+    slots = 0;
+    reinit_slot = -1;
+    while (slots < MAX_SLOTS && slot_words[slots] != '1) begin
+      if (slot_words[slots][161]) begin
+        reinit_slot = slots;
+      end
+      slots++;
+    end
     for (int i = 0; i < MAX_WRITES; i++) begin
       expected[i] = '1;
     end
-    $readmemh("tests/unit/solver/vectors/writes.hex", expected);
+    $readmemh({vectors, "/writes.hex"}, expected);
     total = 0;
     while (total < MAX_WRITES && expected[total] != '1) begin
       total++;
@@ -168,10 +239,10 @@ module tb_solver;
     rst_n = 1'b1;
     wait (init_done);
     $display("initialization done at cycle %0d, %0d writes", cycle, writes);
-    repeat ((SLOTS + 2) * 1024 + 600) @(posedge clk_core);
+    repeat ((slots + 2) * 1024 + 600) @(posedge clk_core);
     failures = errors;
-    if (dones != SLOTS + 1) begin
-      $display("pilot_done pulses %0d, expected %0d", dones, SLOTS + 1);
+    if (dones != slots + 1) begin
+      $display("pilot_done pulses %0d, expected %0d", dones, slots + 1);
       failures++;
     end
     if (writes != total) begin
@@ -179,13 +250,14 @@ module tb_solver;
       failures++;
     end
     // solved rises with the sixteenth solve and falls at the reinitialization
-    if (solve_clocks != 11'(SOLVE_CLOCKS) || solved || solve_count != 16'd2 || solved_slot != 16) begin
+    if (solve_clocks != 11'(SOLVE_CLOCKS) || solved || solve_count != 16'(slots - 1 - reinit_slot)
+        || solved_slot != 16) begin
       $display("status: solve_clocks %0d solved %0d solve_count %0d, solved from slot %0d", solve_clocks, solved,
                solve_count, solved_slot);
       failures++;
     end
     if (failures == 0) begin
-      $display("%0d writes matched", writes);
+      $display("%0d slots, %0d writes matched", slots, writes);
       $display("SOLVER UNIT PASS");
     end else begin
       $display("SOLVER UNIT FAIL (%0d errors)", failures);
