@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/unit.patch
 ECO_COPIED := $(shell find rtl model tb tests -type f ! -name '*.pyc' | sort)
 ECO_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
 
-.PHONY: eco eco-sources eco-model eco-bench eco-unit eco-checks eco-mutants
+.PHONY: eco eco-sources eco-model eco-bench eco-unit eco-checks
 
 # Patched copy of the RTL, model and testbench, with every run's expected files from the patched model. A copy
 # equal to the one before is kept with its date, so that nothing after it is made again.
@@ -110,6 +110,3 @@ eco-model: $(ECO_SOURCE)/applied
 eco-unit: $(ECO_SOURCE)/applied
 	cd $(ECO_SOURCE) && sh tests/unit/solver/run.sh
 
-# mutants of the hold logic, each of which some run of the patched testbench must fail
-eco-mutants: $(ECO_SOURCE)/applied eco/mutants.txt eco/mutants.py
-	python3 eco/mutants.py --source $(ECO_SOURCE) --output $(BUILD)/eco/mutants --list eco/mutants.txt

@@ -21,7 +21,7 @@ BENCH_PLUSARGS ?=
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vnsb_tb
 
-.PHONY: bench bench-build bench-sim bench-cases
+.PHONY: bench bench-build bench-sim bench-cases hold-mutants
 
 ifndef simulate
 -include tools/tools.mk
@@ -74,6 +74,14 @@ bench-sim: $(BENCH_BUILD)/sim.f
 	  test "$$verdict" = "BENCH PASS" || failed=1; \
 	done; \
 	exit $$failed
+
+# Mutants of the weight hold, each of which some run must fail unless the list names it a survivor. Each
+# mutant's testbench builds on one thread, so that the workers set the load.
+HOLD_MUTANTS_BUILD ?= build/mutants/hold
+HOLD_MUTANTS_WORKERS ?= 4
+hold-mutants:
+	python3 tests/mutants/hold.py --list tests/mutants/hold.txt --output $(HOLD_MUTANTS_BUILD) \
+	  --runs "$(BENCH_RUNS)" --workers $(HOLD_MUTANTS_WORKERS)
 
 # stimulus of every run but null, then the expected files of every run from the model
 bench-cases:
