@@ -133,32 +133,27 @@ route-pictures: $(BUILD)/$(PARTITION)/final.png $(BUILD)/$(TOP)/final.png
 check-floorplan: $(PARTITION)-check $(TOP)-check
 
 clean:
-	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade $(BUILD)/handoff $(BUILD)/handoff_check \
-		$(BUILD)/eco $(BUILD)/nsb_top_eco1 $(BUILD)/checks_eco
+	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP) $(BUILD)/grade $(BUILD)/handoff $(BUILD)/handoff_check
 
 # every check of a landing, which CI runs; scripts/ci.sh lists them
 ci:
 	scripts/ci.sh
 
-# every level from the sources to GDS, the ECO on the released top, the whole sign-off of each and the project's
-# own checks; each part runs to its end, and the target fails if any failed
+# every level from the sources to GDS, the whole sign-off of each, the project's own checks and the hold's
+# mutants; each part runs to its end, and the target fails if any failed
 # The partition's run comes first and judges the very GDS, LEF and Liberty that the top's run then reads, so
-# that the top can take the partition as signed off. The ECO reads the top's sign-off parasitics.
+# that the top can take the partition as signed off.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff: route views
 	@failed=0; \
 	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) eco || failed=1; \
-	signoff run signoff/nsb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) checks layout-checks eco-checks || failed=1; \
+	$(MAKE) checks layout-checks hold-mutants || failed=1; \
 	exit $$failed
 
 include scripts/checks/checks.mk
 include scripts/layout_checks/checks.mk
-include eco/eco.mk
-include eco/report.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk
 include flow/pictures.mk

@@ -47,16 +47,9 @@ step signoff-beam-function judged build/ci/beam_function.log \
 step signoff-top-function judged build/ci/top_function.log \
     signoff run signoff/nsb_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_top_function
 
-# mutants of the weight hold against the testbench
+# the solver's unit testbench, both vector sets, and the weight hold's mutants against the testbench
+step unit sh tests/unit/solver/run.sh
 step hold-mutants make hold-mutants
-
-# the weight hold of release 1.2 on the patched copy: model, testbench, solver unit and the ECO level's function
-step eco-sources make eco-sources
-step eco-model make eco-model
-step eco-bench make eco-bench
-step eco-unit make eco-unit
-step signoff-eco-function judged build/ci/eco_function.log \
-    signoff run signoff/nsb_top_eco1.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_eco_function
 
 # layout at full size through detailed routing
 step flow make route pictures route-pictures
