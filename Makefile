@@ -24,7 +24,7 @@ grade: $(GRADE)
 $(GRADE): $(call key,$(BUILD)/grade/grade.key,scripts/grade/grade.py)
 	python3 scripts/grade/grade.py --output $(BUILD)/grade
 
-FLOW := flow/open.tcl flow/settings.tcl
+FLOW := flow/open.tcl flow/settings.tcl flow/spare_check.tcl
 
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -59,7 +59,10 @@ $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/4_pdn.odb $(call key,$(BUILD)/$(1)/scan.
 $(BUILD)/$(1)/6_global_place.odb: $(BUILD)/$(1)/5_scan.odb $(call key,$(BUILD)/$(1)/global_place.key,flow/global_place.tcl $(FLOW))
 	$$(call layout,$(1),flow/global_place.tcl,$(BUILD)/$(1)/6_global_place.log)
 
-$(BUILD)/$(1)/6_scan_chains.odb: $(BUILD)/$(1)/6_global_place.odb $(call key,$(BUILD)/$(1)/scan_chains.key,flow/scan_chains.tcl $(FLOW))
+$(BUILD)/$(1)/6_spares.odb: $(BUILD)/$(1)/6_global_place.odb $(call key,$(BUILD)/$(1)/spares.key,flow/spares.tcl $(FLOW))
+	$$(call layout,$(1),flow/spares.tcl,$(BUILD)/$(1)/6_spares.log)
+
+$(BUILD)/$(1)/6_scan_chains.odb: $(BUILD)/$(1)/6_spares.odb $(call key,$(BUILD)/$(1)/scan_chains.key,flow/scan_chains.tcl $(FLOW))
 	$$(call layout,$(1),flow/scan_chains.tcl,$(BUILD)/$(1)/6_scan_chains.log)
 
 $(BUILD)/$(1)/7_placed.odb: $(BUILD)/$(1)/6_scan_chains.odb $(call key,$(BUILD)/$(1)/detail_place.key,flow/detail_place.tcl $(FLOW))
@@ -149,10 +152,11 @@ signoff: route views
 	@failed=0; \
 	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) checks layout-checks hold-mutants || failed=1; \
+	$(MAKE) checks layout-checks hold-mutants spare-check spare-check-faults || failed=1; \
 	exit $$failed
 
 include scripts/checks/checks.mk
+include scripts/spares/spares.mk
 include scripts/layout_checks/checks.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk

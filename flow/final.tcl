@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 file mkdir $build/reports
+check_spares $build/spares.txt $build/reports/spares.final.txt
 
 # hand-off
 write_db $build/final.odb

@@ -55,8 +55,15 @@ proc open_stage {previous} {
     source $platform/setRC.tcl
 }
 
+source flow/spare_check.tcl
+
+# from the spares' stage on, every stage holds them as they were made
 proc save_stage {name} {
-    global build
+    global build spare_stages
+    if {$name in $spare_stages} {
+        file mkdir $build/reports
+        check_spares $build/spares.txt $build/reports/spares.$name.txt
+    }
     write_db $build/$name.odb
 }
 
@@ -228,7 +235,7 @@ proc report_hold_slacks {file} {
 proc remove_surplus_delay_cells {hold_floor setup_limit} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} { lappend names [$inst getName] }
     }
     set removed 0
     foreach name $names {

@@ -1,5 +1,5 @@
 source flow/open.tcl
-open_stage 6_global_place
+open_stage 6_spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]

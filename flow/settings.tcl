@@ -77,6 +77,32 @@ set beam_chains {clk_core 8}
 set top_chains {clk_core 8 clk_link 1}
 set chain_limit 1500
 
+# spares
+# Each group holds what a metal-only fix may need, with release 1.2's ECO as the measure: logic, buffers and delay
+# cells for repair, antenna diodes, scan flops on the tree and the chains, a clock gate and a lockup latch. The
+# groups take about 2% of the placed cell area, three quarters on a grid over the rows and a quarter beside the
+# units most likely to change.
+set spare_group {
+    sg13g2_inv_1 4 sg13g2_buf_2 4 sg13g2_buf_4 2 sg13g2_dlygate4sd3_1 2
+    sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_a22oi_1 2
+    sg13g2_mux2_1 2 sg13g2_xor2_1 2 sg13g2_antennanp 2
+    sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_dllrq_1 1
+}
+# inputs not listed here are tied low
+set spare_pins {
+    {sg13g2_sdfrbpq_1 CLK} clock {sg13g2_sdfrbpq_1 SCE} scan_enable {sg13g2_sdfrbpq_1 SCD} chain
+    {sg13g2_sdfrbpq_1 RESET_B} high
+}
+set spare_tie_fanout 8
+set spare_share 0.02
+set spare_near_share 0.25
+set spare_group_rows 4
+set spare_units {
+    nsb_beam {*u_interp.* *u_pilot_store.* *u_coef_bank.*}
+    nsb_top {*u_config.* *u_solver.*_time* *u_egress.*}
+}
+set spare_stages {6_spares 6_scan_chains 7_placed 8_global_route 9_clock_tree 10_routed final}
+
 # placement
 # Densities just over the rows' utilization spread the cells evenly, which took the top's global-route
 # overflow from 824 to 3 tracks.

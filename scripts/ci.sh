@@ -54,6 +54,8 @@ step hold-mutants make hold-mutants
 # layout at full size through detailed routing
 step flow make route pictures route-pictures
 step floorplan-check make check-floorplan
+step spare-check make spare-check
+step spare-check-faults make spare-check-faults
 step flow-gate python3 scripts/flow_gate.py
 step equivalence make equiv
 

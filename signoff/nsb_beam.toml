@@ -80,6 +80,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitching puts where a chain passes from one clock branch to another"
 
 [[allow]]
+what = "latch"
+names = ["spare_*_dllrq_1_*"]
+reason = "spare lockup latches for metal-only fixes, with every input tied low and the output open"
+
+[[allow]]
 what = "unread_input"
 names = ["bin_pilot", "scan_mode"]
 reason = "the partition takes the pilot position from its own bin count, and it has no synchronizer for scan_mode to bypass; both ports stay for the port list that the top drives"

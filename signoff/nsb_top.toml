@@ -56,6 +56,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitching puts where a chain passes from one clock branch to another"
 
+[[allow]]
+what = "latch"
+names = ["spare_*_dllrq_1_*"]
+reason = "spare lockup latches for metal-only fixes, with every input tied low and the output open"
+
 # clock-domain crossings, all at the output FIFO and the resets
 [[crossing]]
 scheme = "synchroniser"
