@@ -217,17 +217,17 @@ The section of the plan on release 1.1 and the weight hold of release 1.2 was re
      - A hold that stopped only the pilot writes let the factors go on learning. At a forgetting factor of 0.990 a 100 ms hold takes an absent interferer's term down by about 40 dB, and a calibration tone stays in the factor for tens of milliseconds, so the pilots refreshed after the clear would lose the interferer's null or null the tone.
      - high
      - The update writes no factor entry back while the active hold is set, so the factors are held with the weights. Solve slots still start, so that a commit can clear the hold.
-     - bench run ``solver``: the interferer switched off and a calibration tone 30 dB over noise during the hold, the interferer back before the clear, every beam word compared with a model whose factors the held solves do not change; the model's hold tests; the unit testbench's held slots, which count the factor writes; mutant ``factor_written_back`` of ``make eco-mutants``
+     - bench run ``solver``: the interferer switched off and a calibration tone 30 dB over noise during the hold, the interferer back before the clear, every beam word compared with a model whose factors the held solves do not change; the model's hold tests; the unit testbench's held slots, which count the factor writes; mutant ``factor_written_back`` of ``make hold-mutants`` (CI step ``hold-mutants``)
    * - E2
      - The pilot period writes after a carrier change share the valid of the gain and delay writes and come only in the solve after the change, so a hold that stopped them left the partitions unwrapping with the old period.
      - medium
      - Only the gain and delay writes are held. The interface specification states that a carrier change under a hold needs ``REINIT``, which writes the periods and the conventional weights whatever ``HOLD`` holds.
-     - bench run ``stall_limit``: a commit of a new carrier with ``REINIT`` under the hold, then a look change of 0.7 turn that unwraps wrongly with stale periods; mutant ``init_periods_held`` of ``make eco-mutants``, which that run catches. The mutant ``periods_held``, which holds only a solve's period writes after a carrier change by commit alone, survives: the specification leaves the beams unspecified after such a commit until a ``REINIT``, whose initialization writes the periods again.
+     - bench run ``stall_limit``: a commit of a new carrier with ``REINIT`` under the hold, then a look change of 0.7 turn that unwraps wrongly with stale periods; mutant ``init_periods_held`` of ``make hold-mutants`` (CI step ``hold-mutants``), which that run catches. The mutant ``periods_held``, which holds only a solve's period writes after a carrier change by commit alone, survives and is listed as a survivor, because the specification leaves the beams unspecified after such a commit until a ``REINIT``, whose initialization writes the periods again.
    * - E3
      - The new flops of the hold come out of synthesis as plain flops, and the routed top's chains were stitched before, so the ECO's layout would hold flops on no chain.
      - medium
      - The ECO makes each new flop a scan flop on a clock leaf of its own clock and splices it into the nearest chain of that clock, with a lockup latch where the chain changes branch, and writes the chain list again.
-     - ``make eco-checks`` on the ECO's layout: the floorplan and scan check, the chain flush, the flat clock tree's skew and insertion; all passed in the clean-clone build of release 1.2 (runs/2026-12-23-release-1.2.rst), 41 chains flushed with the two new flops in them
+     - release 1.2's ``make eco-checks`` (d499de9) on the ECO's layout: the floorplan and scan check, the chain flush, the flat clock tree's skew and insertion; all passed in the clean-clone build of release 1.2 (runs/2026-12-23-release-1.2.rst), 41 chains flushed with the two new flops in them
    * - E4
      - A ``[frozen]`` table that keeps placement fails on every start cell that the ECO removes.
      - medium
@@ -238,3 +238,19 @@ The section of the plan on release 1.1 and the weight hold of release 1.2 was re
      - low
      - The netlists and layouts of release 1.1 are compared with release 1.0's in its record.
      - runs/2026-12-23-release-1.1.rst: the partition's netlist, DEF and GDS are equal to release 1.0's in content; the top's netlist is not, and the top was laid out again
+
+Changes for release 1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - id
+     - change
+     - reason
+     - covered by
+   * - S5
+     - The hold logic's mutants run on the main line with the bench.
+     - The weight hold is applied to the sources, and the ECO level with its patched copy of the sources has left the main line. The mutants that cover E1 and E2 now run against the main line's RTL and testbench, with ``periods_held`` listed as a survivor.
+     - ``make hold-mutants``, which fails on an unlisted survivor and on a listed survivor that is caught, and CI step ``hold-mutants``

@@ -591,9 +591,66 @@ Each check was run once on a bad input, made by hand in a build folder of its ow
      - ``make null-netlist NULL_LIMIT_DB=-20 NULL_NETLISTS=synth``
      - ``synth: BENCH PASS (exit 0), null_shortfall_db -13.13 against -20: NULL FAIL``
 
-Weight hold runs (release 1.2)
-------------------------------
+Weight hold
+-----------
 
-Release 1.2's weight hold (:doc:`eco`) reaches the testbench as a patch, ``eco/tb.patch``, that ``make eco-sources`` applies to a copy with the model's patch, so that the testbench above stays as it was. The patch puts the hold into the stimulus of the same twelve runs, lengthens ``solver`` to 48 frames and ``stall_limit`` to 15, and makes each power-on core reset 14 clocks long, so that the read of ``HOLD`` in the first clock after it is answered once the link reset has ended. The testbench itself gains only the plusarg ``+cases=FOLDER``, which names the folder of the cases, and the ECO level's sign-off passes the copy's folder. Which run takes which part of the hold is listed in :doc:`eco`.
+The weight hold (:doc:`interface`, "Weight hold (release 1.2)") is part of the runs' stimulus, and every run's expected files come from the model with the hold (2938b1e). ``solver`` runs 48 frames and ``stall_limit`` 15. Each power-on core reset is 14 clocks long, so that the read of ``HOLD`` in the first clock after it is answered once the link reset has ended. The plusarg ``+cases=FOLDER`` names the folder of the cases, ``tests/cases`` by default. Frames count from each reset.
 
-``make eco-bench`` runs all thirteen runs of the copy on the patched RTL, ``make eco-unit`` the solver's unit testbench with its second vector set of held solves, and ``make eco-mutants`` eleven mutants of the hold logic (``eco/mutants.txt``) against the twelve runs. On the ECO's sources of commit fa3221b the runs passed in 3.9 s in Verilator, and ten mutants failed at least one run. The mutant that holds only a solve's period writes after a carrier change by commit alone (``periods_held``) passes every run. The specification leaves the beams unspecified after such a commit until a ``REINIT``, whose initialization writes the periods again, so no run that keeps to it can see that mutant. The mutant that holds the initialization's period writes as well, the case of design review E2, fails ``stall_limit``.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold
+   * - ``solver``
+     - set at slot 10 by a commit after a write during slot 6's pilot writes, cleared at slot 16; the shadow is written again during a solve and early in a slot without a commit. The interferer is off and a calibration tone 30 dB over noise is on during frames 11 to 14
+   * - ``stall_limit``
+     - set with a carrier change by commit alone (frames 5 to 8 not compared), then a new carrier with ``REINIT`` under the hold, then cleared with a look change of 0.7 turn that unwraps wrongly with stale periods
+   * - ``workload``
+     - set with ``REINIT``, so the conventional weights are kept, then cleared
+   * - ``core_reset``, ``link_reset``
+     - cleared by core resets, with a ``HOLD`` write during reset ignored
+   * - ``overflow``, ``config``, ``reads``, ``init_random``
+     - a one-slot hold, read-back of a 32-bit write, a shadow without commit, the reset value from a random start
+   * - every run
+     - a read of ``HOLD`` in the first clock that the core takes after each reset
+
+The solver's unit testbench runs a second vector set (``tests/unit/solver/vectors_hold``) after the first, with held solves, a carrier change and a reinitialization under the hold. CI runs it as the step ``unit``.
+
+Mutants of the hold logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-mutants`` builds the testbench on each of the eleven mutants in ``tests/mutants/hold.txt`` and on the unchanged RTL, and runs every run on each. A line of the list names the mutant, its file, the text that it replaces and the new text. A mutant that no run keeping to the specification can see carries a fifth field, ``survives:`` with the reason. The target passes only when the unchanged RTL passes every run, every other mutant fails at least one run and every listed survivor passes them all. A listed survivor that is caught fails the target, because the list is then out of date. A line that does not parse, a text that is not found exactly once in its file, a testbench that does not build, a run that the bench does not report and a build or bench that takes longer than 1,800 s fail it as well. The target runs four mutants at a time (``HOLD_MUTANTS_WORKERS``), each testbench built on one thread. CI and ``make signoff`` run it.
+
+On 580b291 the target caught 10 of 11 mutants in 90 s and passed. An earlier run on the same sources took 108 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - failing runs
+   * - ``active_stuck_low``, ``active_stuck_high``
+     - the active hold stuck at 0 or 1
+     - 6 and 7 runs, ``solver`` and ``stall_limit`` among them
+   * - ``active_reset_high``, ``shadow_reset_high``
+     - the active hold or the shadow reset to 1
+     - 6 runs, and all 13
+   * - ``read_active_copy``, ``read_zero``
+     - ``HOLD`` reads the active copy, or 0
+     - 8 and 9 runs, ``reads`` among them
+   * - ``factor_written_back``
+     - the factor write-back not held
+     - ``solver``
+   * - ``delay_written``, ``gain_written``
+     - the delay or the gain write not held
+     - 6 runs each, ``solver`` among them
+   * - ``init_periods_held``
+     - the initialization's period writes held too (design review E2)
+     - ``stall_limit``
+   * - ``periods_held``
+     - a solve's period writes held
+     - none, listed as a survivor
+
+The survivor ``periods_held`` holds only a solve's period writes after a carrier change by commit alone. The specification leaves the beams unspecified after such a commit until a ``REINIT``, whose initialization writes the periods again, so no run that keeps to it can see that mutant.
+
+The check was seen to fail on a copy of the list without the survivor's fifth field, run with the script of 2cbad95 and an output folder of its own. It printed ``mutant periods_held: SURVIVES, every run passes, and is not listed as a survivor``, ``hold mutants: 10 of 11 caught`` and ``HOLD MUTANTS FAIL``, and exited 1. A list of ``factor_written_back`` alone, marked as a survivor, failed with ``listed as a survivor, so the list is stale``, and a line of two fields failed before any build.

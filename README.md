@@ -58,9 +58,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make checks`, `make layout-checks` | the scan chain flush, four-state reset and netlist null checks, and the layout checks across the hierarchy |
 | `make equiv` | equivalence of each level's last netlist with the RTL |
 | `make ci` | every check of a landing |
-| `make eco`, `make eco-bench`, `make eco-checks` | the weight hold ECO of release 1.2 on the released top, its patched testbench, and the project's checks on its layout (doc/eco.rst) |
-| `make eco-mutants`, `make eco-paths`, `make eco-picture` | the mutants of the hold logic against the patched testbench (exits 1: one mutant, `periods_held`, survives and is listed), the worst paths through the ECO's new cells, and the picture of the ECO's top with its new cells marked |
-| `make signoff` | every level rebuilt, the ECO applied, the whole sign-off of each of the three levels and the project's own checks |
+| `make hold-mutants` | the eleven mutants of the weight hold against the testbench; it passes with 10 caught and `periods_held`, which no run can see under the specification, listed as a survivor |
+| `make signoff` | every level rebuilt, the whole sign-off of both levels, the project's own checks and the weight hold's mutants |
 
 The machine must have the sign-off command `signoff`, which judges every level and is a required tool, the team's synthesis, layout, simulation and equivalence tools (see [tools/README.rst](tools/README.rst)), OpenROAD, Yosys, Verilator and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
@@ -69,7 +68,7 @@ The machine must have the sign-off command `signoff`, which judges every level a
 | folder | contents |
 |---|---|
 | `doc/` | the specification (`plan.rst`, `interface.rst`), the units (`solver.rst`, `beam.rst`, `top.rst`), the model, the testbench, the ECO (`eco.rst`), the releases and the design review |
-| `eco/` | the weight hold of release 1.2 as patches of the RTL, model and testbench, its make include and its mutants |
+| `tests/mutants/` | the mutants of the weight hold and the script that runs them |
 | `rtl/` | the SystemVerilog of both levels, listed in `rtl/files.f` |
 | `model/` | the bit-accurate reference model and its tests |
 | `tb/`, `tests/` | the top-level testbench, its cases and the units' own benches |
