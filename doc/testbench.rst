@@ -619,7 +619,7 @@ The solver's unit testbench runs a second vector set (``tests/unit/solver/vector
 Mutants of the hold logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make hold-mutants`` builds the testbench on each of the eleven mutants in ``tests/mutants/hold.txt`` and on the unchanged RTL, and runs every run on each. A line of the list names the mutant, its file, the text that it replaces and the new text. A mutant that no run keeping to the specification can see carries a fifth field, ``survives:`` with the reason. The target passes only when the unchanged RTL passes every run, every other mutant fails at least one run and every listed survivor passes them all. A listed survivor that is caught fails the target, because the list is then out of date. A line that does not parse, a text that is not found exactly once in its file, a testbench that does not build, a run that the bench does not report and a build or bench that takes longer than 1,800 s fail it as well. The target runs four mutants at a time (``HOLD_MUTANTS_WORKERS``), each testbench built on one thread. CI and ``make signoff`` run it.
+``make hold-mutants`` builds the testbench on each of the eleven mutants in ``tests/mutants/hold.txt`` and on the unchanged RTL, and runs every run on each. A line of the list names the mutant, its file, the text that it replaces and the new text. A mutant that no run keeping to the specification can see carries a fifth field, ``survives:`` with the reason. The target passes only when the unchanged RTL passes every run, every mutant not listed as a survivor fails at least one run, and every listed survivor passes them all. A listed survivor that is caught fails the target, because the list is then out of date. A line that does not parse, a text that is not found exactly once in its file, a testbench that does not build, a run that the bench does not report and a build or bench that takes longer than 1,800 s fail it as well. The target runs four mutants at a time (``HOLD_MUTANTS_WORKERS``), each testbench built on one thread. CI and ``make signoff`` run it.
 
 On 580b291 the target caught 10 of 11 mutants in 90 s and passed. An earlier run on the same sources took 108 s.
 
