@@ -1,5 +1,5 @@
 # hand-off folder of each level: layout, views, netlist, parasitics, constraints, pins and scan chains, with the
-# grade that both levels were built on. The top of release 1.2 is the ECO's, with its change list.
+# grade that both levels were built on.
 # $(call handoff_rules,LEVEL,FOLDER)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift
@@ -26,7 +26,7 @@ $(HANDOFF)/$(1)/$(1).pins.txt: $(2)/final.odb $(call key,$(2)/pin_order.key,flow
 $(HANDOFF)/$(1)/$(1).supply.txt: $(2)/final.odb scripts/handoff/supply_pins.py flow/pin_order.py
 	mkdir -p $$(@D) && python3 scripts/handoff/supply_pins.py --def $(2)/final.def --output $$@
 
-# the chains as the last stage left them: the stitching, or the ECO that spliced its new flops in
+# the chains as the stitching left them
 $(HANDOFF)/$(1)/$(1).scan_chains.txt: $(2)/final.odb
 	mkdir -p $$(@D) && cp $(2)/scan_chains.txt $$@
 
@@ -36,15 +36,7 @@ endef
 
 .PHONY: handoff
 $(eval $(call handoff_rules,$(PARTITION),$(BUILD)/$(PARTITION)))
-$(eval $(call handoff_rules,$(TOP),$(ECO_BUILD)))
-
-# the change list from the start's and the ECO's DEF: cells added, removed, resized and moved, the nets whose
-# wiring changed and the layers that changed
-$(HANDOFF)/$(TOP)/$(TOP).eco_changes.txt: $(ECO_BUILD)/final.odb $(BUILD)/$(TOP)/final.odb scripts/handoff/eco_changes.py
-	mkdir -p $(@D) && python3 scripts/handoff/eco_changes.py --start $(BUILD)/$(TOP)/final.def --eco $(ECO_BUILD)/final.def \
-		--level $(TOP) --output $@
-
-handoff: $(HANDOFF)/$(TOP)/$(TOP).eco_changes.txt
+$(eval $(call handoff_rules,$(TOP),$(BUILD)/$(TOP)))
 
 # grade
 GRADE_VIEWS := $(foreach corner,$(CORNERS),$(foreach view,sg13g2_stdcell $(SRAMS),$(corner)/$(view).lib))
@@ -80,4 +72,4 @@ endef
 
 .PHONY: handoff-check
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(PARTITION),$(mode),$(BUILD)/$(PARTITION))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(TOP),$(mode),$(ECO_BUILD))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(TOP),$(mode),$(BUILD)/$(TOP))))
