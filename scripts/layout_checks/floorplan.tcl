@@ -32,14 +32,18 @@ if {$level eq $partition} {
         set rows [expr {$rows + [um [$box dx]] * [um [$box dy]]}]
     }
     set cells 0.0
+    set spares 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-        set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set cells [expr {$cells + $area}]
+        if {[string match spare_* [$inst getName]]} { set spares [expr {$spares + $area}] }
     }
-    set utilization [expr {100 * $cells / $rows}]
-    report [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2 of rows) target 66%%" $utilization $cells $rows] \
-        [expr {$utilization >= 66.0}]
+    # Spares are no logic, so the target is judged without them.
+    set utilization [expr {100 * ($cells - $spares) / $rows}]
+    report [format "utilization %.1f%% without spares, %.1f%% with %.0f um2 of spares (%.0f um2 of cells in %.0f um2 of rows) target 66%%" \
+        $utilization [expr {100 * $cells / $rows}] $spares $cells $rows] [expr {$utilization >= 66.0}]
 }
 
 # Channels between partitions at the top. Two partitions side by side, with no cell between them, leave a plain
