@@ -239,18 +239,42 @@ The section of the plan on release 1.1 and the weight hold of release 1.2 was re
      - The netlists and layouts of release 1.1 are compared with release 1.0's in its record.
      - runs/2026-12-23-release-1.1.rst: the partition's netlist, DEF and GDS are equal to release 1.0's in content; the top's netlist is not, and the top was laid out again
 
-Changes for release 1.3
------------------------
+Review of the plan after release 1.2
+------------------------------------
+
+The section of the plan on release 1.3 (the weight hold taken into the sources and spare cells at both levels) and release 1.4 (a metal-only ECO from those spares) was reviewed by a reviewer given the requirements, the whole plan, the project as released and the sign-off command's notes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 35 30
+   :widths: 5 30 8 30 27
 
    * - id
-     - change
-     - reason
+     - failing case
+     - severity
+     - fix
      - covered by
+   * - S1
+     - Spare flops with the scan enable tied low and on no chain are taken by the stitching if they exist by then, so that every chain through one shifts zeros, and fail the scan check on about 100 scan flops on no chain in each partition if they come later.
+     - high
+     - The spare flops are made before the stitching, with the scan enable on ``scan_en``, and join the chains like any flop. Only D and the reset are tied.
+     - ``make scan-shift`` (the chain flush of every chain at both levels) and ``make check-floorplan`` (the floorplan and scan check), with the chain lengths in release 1.3's record; ``make spare-check``, which fails a spare flop whose scan input or output is on no chain
+   * - S2
+     - Spares left PLACED are moved by the later legalizations of detail placement, the clock tree, repair and the antenna rounds, and one move breaks the spare check and the grid.
+     - medium
+     - The spares are FIRM after their first legalization, as the macros are.
+     - the spare check run by every stage from the spares to the final database, and ``make spare-check``, which reads each of those databases again; ``make spare-check-faults``, which plants a moved, a resized, a removed and a differently connected spare in a copy and sees each found
+   * - S3
+     - A group sized from the 84 cells of release 1.2's patch omits the other 50 of its 134: lockup latches, about 40 buffers and delay cells of repair, diodes and ties. A metal-only change can add none of them, and hold repair would have no spare delay cell.
+     - high
+     - Each group holds buffers of drive 4, delay cells, antenna diodes, a lockup latch and a clock gate besides the logic. Release 1.4's synthesis is limited to the groups' cell types, and antenna repair uses spare diodes or a change of layer.
+     - the count in release 1.3's record, by cell type, of release 1.2's added cells against the spares within 200 um of where they were placed (``scripts/spares/reach.py``)
+   * - S4
+     - The plan asked for 1% of the cell area but also one group per 150 um with every register within 100 um of one, which gives 46 to 51 groups in a partition, about 3.5% of its cells and 69.7% row utilization.
+     - medium
+     - One rule: about 2% of each level's cell area, three quarters of the groups on a grid at the pitch that this area gives and a quarter beside the units most likely to change, with the spares' area counted in the placement density.
+     - the row utilization with and without spares, the spare area of each level and the pictures of the groups, in release 1.3's record
    * - S5
-     - The hold logic's mutants run on the main line with the bench.
-     - The weight hold is applied to the sources, and the ECO level with its patched copy of the sources has left the main line. The mutants that cover E1 and E2 now run against the main line's RTL and testbench, with ``periods_held`` listed as a survivor.
-     - ``make hold-mutants``, which fails on an unlisted survivor and on a listed survivor that is caught, and CI step ``hold-mutants``
+     - The hold logic's mutants, which cover E1 and E2, ran only from the ECO's make targets, which leave the main line.
+     - low
+     - The hold logic's mutants run on the main line against its own RTL and testbench, with ``periods_held`` listed as a survivor.
+     - ``make hold-mutants``, which fails on an unlisted survivor and on a listed survivor that is caught, in CI step ``hold-mutants`` and in ``make signoff``
