@@ -23,7 +23,7 @@ COLOURS = {
 
 
 def fail(message):
-    raise SystemExit(f"congestion_picture: {message}")
+    raise SystemExit(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {message}")
 
 
 def read_lefs(paths):
