@@ -1,5 +1,5 @@
-# hand-off folder of each level: layout, views, netlist, parasitics, constraints, pins and scan chains, with the
-# grade that both levels were built on.
+# hand-off folder of each level: layout, views, netlist, parasitics, constraints, pins, scan chains and spare
+# cells, with the grade that both levels were built on.
 # $(call handoff_rules,LEVEL,FOLDER)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift
@@ -30,8 +30,15 @@ $(HANDOFF)/$(1)/$(1).supply.txt: $(2)/final.odb scripts/handoff/supply_pins.py f
 $(HANDOFF)/$(1)/$(1).scan_chains.txt: $(2)/final.odb
 	mkdir -p $$(@D) && cp $(2)/scan_chains.txt $$@
 
+# the spare list, which the final stage held the routed layout to, and the picture of its groups
+$(HANDOFF)/$(1)/$(1).spares.txt: $(2)/final.odb
+	mkdir -p $$(@D) && cp $(2)/spares.txt $$@
+
+$(HANDOFF)/$(1)/$(1).spares.png: $(2)/spares.png
+	mkdir -p $$(@D) && cp $$< $$@
+
 handoff: $(addprefix $(HANDOFF)/$(1)/,final.gds final.v $(CORNERS:%=final.%.spef) $(1).lef $(CORNERS:%=$(1).%.lib) \
-	$(HANDOFF_MODES:%=$(1).%.sdc) $(1).pins.txt $(1).supply.txt $(1).scan_chains.txt)
+	$(HANDOFF_MODES:%=$(1).%.sdc) $(1).pins.txt $(1).supply.txt $(1).scan_chains.txt $(1).spares.txt $(1).spares.png)
 endef
 
 .PHONY: handoff
