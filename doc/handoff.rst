@@ -31,6 +31,10 @@ Views
      - ``LEVEL/LEVEL.supply.txt``
    * - scan chains
      - ``LEVEL/LEVEL.scan_chains.txt``
+   * - spare cells, each with its cell, group, place and orientation
+     - ``LEVEL/LEVEL.spares.txt``
+   * - picture of the spare groups
+     - ``LEVEL/LEVEL.spares.png``
    * - grade script and the graded Liberty of the cells and SRAMs that it wrote
      - ``grade/grade.py``, ``grade/CORNER/*.lib``
    * - the ECO's change list against release 1.1's top: cells added, removed, resized and moved, nets rerouted and the layers that changed
@@ -47,6 +51,89 @@ The pin order lists every signal pin and every supply strap, edge by edge (N, E,
 The scan chain file has a line ``chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH`` for each chain, followed by its cells from ``scan_in`` to ``scan_out``, each flop as ``flop NAME`` and each lockup latch as ``lockup NAME`` where it stands. A top chain that runs through a partition ends its line with ``partition INSTANCE CHAIN`` and a length of 0, and its cells are those of that chain in the partition's file.
 
 The project's SDCs source the sign-off helper that sets the port budgets against the layout's mean clock arrival, which an integrator's machine does not have. The hand-off SDCs are therefore written from them on the routed layout by ``flow/handoff_sdc.tcl``, with every value resolved: each port budget stands as a number against the clock pin of the register whose arrival lies nearest the mean at all three corners, as sign-off chooses it, so the files name leaf pins of the delivered netlist and hold for that netlist only. ``make handoff-check`` times each level in each mode at the three corners once with the project's SDC and once with the hand-off copy, and requires the slack of every endpoint of every path group to be equal; it was seen to fail when one output budget of the partition's functional copy was changed from 3.9996 to 4.2 ns. On release 1.0, OpenSTA alone read the top's files from the hand-off folder with no warning: the graded Liberty of the cells, SRAMs and partition, the netlist, the slow corner's SPEF and the functional SDC. It gave worst setup +0.32 ns and hold +0.31 ns at the slow corner.
+
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a later fix can be made in the metal and via layers alone. The spares stand in groups of 46 cells, each group placed as a block over four rows among the design's own cells. About three quarters of a level's groups lie on a grid over its rows, and the rest beside the units most likely to change, each at the centre of a slice of that unit's registers. Every group holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - pins
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - inputs tied low, output open
+   * - ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 2 each
+     - inputs tied low, output open
+   * - ``sg13g2_antennanp``, antenna diode
+     - 2
+     - open
+   * - ``sg13g2_sdfrbpq_1``, scan flop
+     - 2
+     - ``CLK`` on the ``clk_core`` tree, ``SCE`` on ``scan_en``, ``SCD`` and ``Q`` in a scan chain, ``D`` tied low, ``RESET_B`` tied high
+   * - ``sg13g2_slgcp_1``, clock gate
+     - 1
+     - ``GATE``, ``SCE`` and ``CLK`` tied low, ``GCLK`` open
+   * - ``sg13g2_dllrq_1``, lockup latch
+     - 1
+     - ``D``, ``GATE_N`` and ``RESET_B`` tied low, ``Q`` open
+   * - ``sg13g2_tielo``
+     - 9
+     - drives the group's low inputs, at most 8 each
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the flops' ``RESET_B``
+
+A group's ties drive its own cells only. The spares are made after global placement and before the scan stitching, which takes the spare flops into the chains as it does every other flop. The combinational spares, the clock gate, the latch, the ties and the tie nets are dont_touch, so repair, the clock tree and the router never size, buffer or remove them. The flops are not dont_touch, because the tree builder stops at a flop that is, and they are clocked and stitched as the design's flops are. Every spare is FIRM from its first legalization on, so no later stage moves it. Each stage from the spares' stage to the final one holds the level's spares to its spare list (place, cell, status, dont_touch and connections), writes ``reports/spares.STAGE.txt`` and stops on a fault. ``make spare-check`` reads every one of those databases again.
+
+The spare list (``LEVEL/LEVEL.spares.txt``) has a line ``NAME CELL GROUP X Y ORIENTATION`` for each spare, after comment lines that begin with ``#``. X and Y are the lower-left corner of the placed cell in um, as in the DEF. A group is named ``grid_NN`` on the grid and after its unit beside one (``u_config_NN``), with a number that is unique in the level, and each spare's name begins with ``spare_`` and its group's name.
+
+The figures below are read from each level's spare list and ``reports/spares.final.txt`` on a trial layout of commit 78ac758, whose final stage found every listed spare as listed. They were not taken from a release build and will be taken again from it. The cell area is that of ``reports/final.area.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - on the grid
+     - beside units
+     - cells
+     - area
+   * - ``nsb_beam``
+     - 24
+     - 18
+     - 6: ``u_interp`` 2, ``u_pilot_store`` 2, ``u_coef_bank`` 2
+     - 1,104
+     - 13,717 um2, 1.98% of the cell area
+   * - ``nsb_top``
+     - 39
+     - 29
+     - 10: ``u_config`` 4, the ``*_time`` registers of ``u_solver`` 3, ``u_egress`` 3
+     - 1,794
+     - 22,290 um2, 2.04% of the cell area
+
+The partition's share of 2% asks for 25 groups, 19 of them on the grid, and its grid found room for 18 on the rows. The chip holds the partition's spares four times, 6,210 spares in all with the top's.
+
+.. figure:: images/nsb_beam_spares.png
+
+   The partition's spare groups on the trial layout (``doc/images/nsb_beam_spares.png``), drawn by ``make spare-pictures`` with ``flow/spare_picture.py`` from the level's ``final.def`` and spare list. Groups on the grid are blue and groups beside units red, each numbered as in the spare list.
+
+.. figure:: images/nsb_top_spares.png
+
+   The top's spare groups on the trial layout (``doc/images/nsb_top_spares.png``), drawn in the same way. The bounding boxes of groups 34 and 35, beside ``u_solver``, overlap that of grid group 17.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix leaves every cell of the layout where it is and changes the metal and via layers only. Its logic is synthesized with the groups' cell types alone, and each cell of the result is taken from an unused spare of that type in a group near the logic that it connects to. The spare's inputs are taken off their tie and joined to the fix's nets, and the new wiring is routed on the metal and via layers. Because no cell can be added or resized, timing and antenna faults of the new wiring are repaired with the spare buffers, delay cells and antenna diodes, or by moving a wire to another layer.
+
+A spare flop is already on the clock tree, on ``scan_en`` and in a chain, so a fix that uses it needs no new clock wire and no scan splice. Only its ``D`` and ``RESET_B`` are taken off the ties. A used spare flop changes what its chain holds but not the chain's order or length, so the scan chain file stays as it is. The spare clock gate's ``CLK`` is tied low like its other inputs, and a fix that uses the gate wires its clock as well.
+
+A spare that a fix uses keeps its place and its cell. The level's spare list is the reserve. A fix takes its spares from it, and the spares that it used leave the list, because every stage's check holds each listed spare to its ties. A fix in the partition uses the partition's spares and changes all four instances at the top, since they share one layout. A fix in the top's own logic uses the top's spares.
 
 Figures
 -------
