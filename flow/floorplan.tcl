@@ -53,7 +53,10 @@ if {$level eq "nsb_top"} {
     set width [expr {2 * [$master getWidth] / double($dbu) + $channel + 2 * $edge_gap_x}]
     set core_width [expr {$width - 2 * $top_core_margin}]
     set rows [expr {$placed / $band_utilization + [macro_rows_area $srams_placed]}]
-    set band_height [up_to [expr {$rows / $core_width + 2 * $macro_halo}] $row_height]
+    set needed [up_to [expr {$rows / $core_width + 2 * $macro_halo}] $row_height]
+    set band_height [expr {$band_rows * $row_height}]
+    puts [format "floorplan: band held at %d rows, %.2f um, where the cells at the band's utilization need %.2f um" \
+        $band_rows $band_height $needed]
     set height [expr {2 * [$master getHeight] / double($dbu) + $band_height + 2 * $edge_gap_y}]
     set die [list 0 0 $width $height]
     set core [list $top_core_margin $top_core_margin [expr {$width - $top_core_margin}] [expr {$height - $top_core_margin}]]

@@ -35,6 +35,9 @@ set beam_utilization 0.66
 # puts 5.28 um and 7.56 um inside the die.
 set channel 39.84
 set band_utilization 0.80
+# The outline is held at release 1.2's from release 1.3 on, so the band keeps its 128 rows, 483.84 um, although
+# the weight hold's cells alone would ask for one row more at the band's utilization.
+set band_rows 128
 set edge_gap_x 5.28
 set edge_gap_y 7.56
 set top_core_margin 5.04
