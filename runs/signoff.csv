@@ -17,16 +17,16 @@ nsb_beam,wire_length_um,2.14581e+06
 nsb_top,bench_clocks_per_bin,2
 nsb_top,bench_null_shortfall_db,-9.76
 nsb_top,bench_solve_clocks,988
-nsb_top,cell_area_um2,1.09181e+06
-nsb_top,core_area_um2,1.56702e+06
-nsb_top,die_area_um2,6.91021e+06
+nsb_top,cell_area_um2,1.10013e+06
+nsb_top,core_area_um2,1.55487e+06
+nsb_top,die_area_um2,6.89803e+06
 nsb_top,excepted_endpoints,582
 nsb_top,exceptions,15
-nsb_top,hold_slack_ns,0.016111
+nsb_top,hold_slack_ns,0.064023
 nsb_top,max_delays_ns,6.666
 nsb_top,period_ns,6.666
-nsb_top,power_mw,267.271
-nsb_top,setup_slack_ns,0.137928
+nsb_top,power_mw,267.731
+nsb_top,setup_slack_ns,0.135243
 nsb_top,synth_cells,54938
 nsb_top,timed_endpoints,35826
-nsb_top,wire_length_um,5.00545e+06
+nsb_top,wire_length_um,5.13515e+06
