@@ -37,10 +37,8 @@ Views
      - ``LEVEL/LEVEL.spares.png``
    * - grade script and the graded Liberty of the cells and SRAMs that it wrote
      - ``grade/grade.py``, ``grade/CORNER/*.lib``
-   * - the ECO's change list against release 1.1's top: cells added, removed, resized and moved, nets rerouted and the layers that changed
-     - ``nsb_top/nsb_top.eco_changes.txt``
 
-From release 1.2 the top's files are those of the ECO's top, ``nsb_top_eco1``, under the top's name ``nsb_top``: the netlist's module and the views keep that name. The ECO is a functional change that changed the base layers as well as every metal from Metal2 to TopMetal1, not a metal-only change. Release 1.1's layout holds no spare cells, so the two flops, the clock gate and the gates of the weight hold are new cells, and 32 gates of the start that they left dead were removed (:doc:`eco`). The partition's files are release 1.1's, byte for byte.
+From release 1.3 both levels are laid out again from the sources, which hold the weight hold of release 1.2, and the top's files are those of ``nsb_top`` once more. Release 1.2's top, an ECO on release 1.1's routed top, stays buildable from its own commit, d499de9 (:doc:`eco`).
 
 The LEF and Liberty views are written from the routed layout and its extracted parasitics, one corner a session, because a view written with several corners loaded takes the slow delays. The top's session reads the partition's views of the same corner. Both read the functional SDC without its ``set_driving_cell`` lines, which name the slow library. The LEF is written in the slow corner's session and holds the die outline, every port and the supply straps.
 
@@ -92,7 +90,7 @@ A group's ties drive its own cells only. The spares are made after global placem
 
 The spare list (``LEVEL/LEVEL.spares.txt``) has a line ``NAME CELL GROUP X Y ORIENTATION`` for each spare, after comment lines that begin with ``#``. X and Y are the lower-left corner of the placed cell in um, as in the DEF. A group is named ``grid_NN`` on the grid and after its unit beside one (``u_config_NN``), with a number that is unique in the level, and each spare's name begins with ``spare_`` and its group's name.
 
-The figures below are read from each level's spare list and ``reports/spares.final.txt`` on a trial layout of commit 78ac758, whose final stage found every listed spare as listed. They were not taken from a release build and will be taken again from it. The cell area is that of ``reports/final.area.txt``.
+The figures below are read from each level's spare list and ``reports/spares.final.txt`` of release 1.3's build (:doc:`../runs/2026-12-23-release-1.3`), whose every stage found each listed spare as listed. The cell area is that of ``reports/final.area.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -114,17 +112,17 @@ The figures below are read from each level's spare list and ``reports/spares.fin
      - 29
      - 10: ``u_config`` 4, the ``*_time`` registers of ``u_solver`` 3, ``u_egress`` 3
      - 1,794
-     - 22,290 um2, 2.04% of the cell area
+     - 22,290 um2, 2.03% of the cell area
 
 The partition's share of 2% asks for 25 groups, 19 of them on the grid, and its grid found room for 18 on the rows. The chip holds the partition's spares four times, 6,210 spares in all with the top's.
 
 .. figure:: images/nsb_beam_spares.png
 
-   The partition's spare groups on the trial layout (``doc/images/nsb_beam_spares.png``), drawn by ``make spare-pictures`` with ``flow/spare_picture.py`` from the level's ``final.def`` and spare list. Groups on the grid are blue and groups beside units red, each numbered as in the spare list.
+   The partition's spare groups on release 1.3's layout (``doc/images/nsb_beam_spares.png``), drawn by ``make spare-pictures`` with ``flow/spare_picture.py`` from the level's ``final.def`` and spare list. Groups on the grid are blue and groups beside units red, each numbered as in the spare list.
 
 .. figure:: images/nsb_top_spares.png
 
-   The top's spare groups on the trial layout (``doc/images/nsb_top_spares.png``), drawn in the same way. The bounding boxes of groups 34 and 35, beside ``u_solver``, overlap that of grid group 17.
+   The top's spare groups on release 1.3's layout (``doc/images/nsb_top_spares.png``), drawn in the same way. The bounding boxes of groups 34 and 35, beside ``u_solver``, overlap that of grid group 17.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -291,17 +289,7 @@ The chains are the same as on 2b5d53e, since they are stitched at placement, whi
 Open misses
 ~~~~~~~~~~~
 
-Every miss stands in ``signoff/pending`` with its figure and cause. In release 1.2 (d499de9) the partition and the ECO's top are signed off. The miss below is open on ``nsb_top``, release 1.1's top, which is the ECO's start and is not handed off in release 1.2. Its row for ``nsb_top_eco1`` is kept, because the fault of the check stands, but it is not used: the ECO's netlist passes all 24 runs. Release 1.0's other miss, the top's RTL check on the CORDIC's unpacked ``valid`` pipe, is closed: the pipe is declared packed and the check passes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - miss
-     - figure
-     - cause
-   * - ``nsb_top:gatesim``
-     - every run from random start 3 of the final netlist fails, with beam 3 reading 0 in the first beat of frame 2; the synthesis netlist passes from every start
-     - sign-off simulates the partition from its RTL and gives it no power-on event, so a reset held low from power-up never clears flops behind clock gates that start closed; the row stays while that fault stands, and ``make checks`` runs the bench on both levels' final netlists. It fails the top's ``--release`` run.
+Every miss stands in ``signoff/pending`` with its figure and cause. Release 1.3 has none, and the file is empty. Its one row up to release 1.2, ``nsb_top:gatesim``, was removed, because sign-off's gate-level check passes all 24 runs of release 1.3's top from every start, and sign-off's rules remove a row under which nothing fails. The fault of the check that the row described still stands and is listed under the weaknesses below.
 
 The top's mutant check passes sign-off's bars with 28 of 30 mutants caught and 18 of 20 in control logic. The four survivors are described in :doc:`testbench`.
 
@@ -312,10 +300,10 @@ These were found by reasoning or by probes. No check fails on them.
 
 - The hand-off SDCs hold their port budgets as numbers against one register's clock pin of the delivered netlist. They hold for that netlist and layout only.
 - The writer of the top's Liberty views leaves out the SDC's path exceptions with ``-to`` or ``-through`` and warns that the model may then be too tight. Which of the top's paths through its ports this changes was not examined.
-- 2.1% of the partition's trunk wire and 4.0% of the top's still run off Metal4 and Metal5, in pieces into pins of at most 18.9 and 78.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
-- On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, and on release 1.2's top +0.062 ns and 0.479 ns. The partitions' clock pins are delayed by three buffers each, and the flow sets that number by a placement estimate of the arrivals.
-- The ECO places a new clock gate beside its leaf's sinks, though it takes the net above that leaf. The new gate's register met the flat skew on release 1.2 (0.479 ns), but the placement does not follow from its net.
-- The ECO's patch is found by comparing netlists on random values, with an exhaustive check up to 24 inputs. That is not a proof. Sign-off's equivalence check is the proof, and it passed on release 1.2.
+- 3.4% of the partition's trunk wire and 4.9% of the top's still run off Metal4 and Metal5 in release 1.3, in pieces into pins of at most 24.9 and 115.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
+- On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, on release 1.2's top +0.062 ns and 0.479 ns, and on release 1.3 +0.061 ns and 0.413 ns. The partitions' clock pins are delayed by three buffers each, and the flow sets that number by a placement estimate of the arrivals.
+- Sign-off's gate-level check simulates the partition from its RTL and gives only the netlist's own flops a power-on event. From a random start in which the core reset synchronizer powers up at 0, the partitions' reset is low from the first instant with no edge, and asynchronously reset flops behind clock gates that start closed keep their random values in the two-state simulator, where silicon's level-sensitive reset clears them. On release 1.1's top every run from random start 3 failed so (beam 3 read 0 in the first beat of frame 2). Release 1.3's top passes from every start. It was not probed, and nothing in release 1.3 changed how the check starts the partition, so the same failure can come back from other starts or on another netlist. ``make checks`` runs the testbench's ``null`` run on both levels' final netlists from a defined reset.
+- The functional ECO procedure (:doc:`eco`) adds new cells and does not use the spares. A metal-only fix on release 1.3 must be made from the spare list by hand or by a new stage.
 - The partition's assertion that the weight generator never waits while a weight is taken (``nsb_beam.sv``) can fire before any reset from some random starts of the synthesized netlist (starts 12, 17 and 23 of a 24-start sweep on an earlier layout). Sign-off's starts did not hit it.
 - ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 
@@ -330,6 +318,6 @@ Release 1.0 took every figure above on the layout of the release commit, built f
 #. ``make risks`` for the risks' figures in ``build/risks/bus_route.txt``, ``congestion.txt``, ``timing.txt`` and ``latency.txt``.
 #. ``make handoff`` and ``make handoff-check``, and ``make equiv``.
 
-Release 1.2 followed the same order. ``make signoff`` also applies the ECO, runs the whole sign-off of ``nsb_top_eco1`` and runs ``make eco-checks``. The ``--release`` runs covered all three levels. ``make eco-paths`` and ``make eco-picture`` gave the record's paths through the new cells and its picture. The figure over every strap was not taken again.
+Release 1.2 followed the same order, with the ECO applied and its level signed off in ``make signoff`` at d499de9. Release 1.3 took steps 1, 2 and 5. Its ``make signoff`` also runs ``make hold-mutants``, ``make spare-check`` and ``make spare-check-faults``, and ``make spare-pictures`` and ``make route-pictures`` drew the pictures. Steps 3 and 4 were not taken again.
 
 If the die moves in a later release, ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml`` writes the bumps of the new die into the top's configuration, which must be committed before the whole runs.

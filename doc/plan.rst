@@ -203,6 +203,11 @@ Scan
 
 Scan is full, with mux-D flops, and every chain stays in one clock domain and under 1,500 flops. A partition has eight chains, and the top has eight on ``clk_core`` and one on ``clk_link``, which gives 41 scan ports. The first synthesis counted about 11,000 core flops at the top, more than four chains can take, so the top's core chains were doubled from the plan's four. No chain ends on the first stage of a synchronizer: each first stage is stitched right before its own second stage. A lockup latch (``sg13g2_dllrq_1``) is placed wherever a chain passes from one clock branch to another. Scan ports are declared in the RTL, with outputs tied low until the chains are stitched after global placement.
 
+Spare cells
+-----------
+
+From release 1.3 both levels hold spare cells, so that a fault found after the base layers are made can be fixed in metal alone. The spares stand in groups of 46 cells, sized from the 134 cells that release 1.2's functional ECO added: logic gates, buffers of drive 2 and 4, delay cells, antenna diodes, two scan flops of the design's own type, a clock gate and a lockup latch, with the group's own tie cells (:doc:`handoff`, "Spare cells"). The groups take about 2% of each level's cell area. Three quarters of them stand on a grid over the rows, at the pitch that this area gives, and a quarter beside the units where a change is most likely: the partition's segment control and its pilot and coefficient stores, and the top's register file, the solver's sequencing and the egress. Global placement counts their area in its density, and they are made after it and before the scan stitching, so that the spare flops join the clock tree and the chains like any flop. They are FIRM from their first legalization, and every spare but the flops is dont_touch. The synthesized cell count does not include them.
+
 RTL freeze
 ----------
 

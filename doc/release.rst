@@ -3,6 +3,64 @@ Releases
 
 Each release of horncastle-nsb is named by its commit. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit **8da843d**. It is the next base layout of both levels. The weight hold of release 1.2 is in the RTL, model and testbench, and both levels were laid out again from the sources with spare cells for metal-only fixes, on release 1.2's outline, floorplan, pins, grids, constraints and limits. ``nsb_top`` is the hand-off top once more. The run record is :doc:`../runs/2026-12-23-release-1.3`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record``
+     - run with ``--release``
+   * - ``nsb_beam``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``nsb_top``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+
+Both levels are signed off, and ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.3
+     - release 1.2
+   * - setup and hold slack, partition
+     - 0
+     - +0.202 and +0.061 ns
+     - +0.307 and +0.061 ns
+   * - setup and hold slack, top
+     - 0
+     - +0.135 and +0.064 ns
+     - +0.204 and +0.068 ns (``nsb_top_eco1``)
+   * - flat skew and insertion, ``clk_core``
+     - 0.7 and 5.1 ns
+     - 0.413 and 2.837 ns
+     - 0.479 and 3.200 ns
+   * - spare cells, partition and top
+     - about 2% of the cell area
+     - 1,104 in 24 groups (13,717 um2) and 1,794 in 39 groups (22,290 um2)
+     - none
+   * - partition row utilization without and with spares
+     - 66% at least
+     - 67.2% and 68.5%
+     - 67.4%
+   * - IR drop from the bumps, power with the partitions
+     - 1.0%
+     - 0.284%, 267.7 mW
+     - 0.304%, 266.8 mW
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+
+Each group of spares holds logic, buffers, delay cells, antenna diodes, two scan flops on the clock tree and the chains, a clock gate and a lockup latch, with its own ties. The spares are FIRM and, apart from the flops, dont_touch, and every stage and ``make spare-check`` hold each of them to the level's spare list. The spare lists and pictures are hand-off views (:doc:`handoff`, "Spare cells"). Release 1.2's ECO, mapped onto release 1.3's spares, would have found 186 of the 202 group cells that it needs within 200 um of where its cells were placed.
+
 Release 1.2
 -----------
 

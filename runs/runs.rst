@@ -506,3 +506,43 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.063
      - :doc:`2026-12-23-release-1.2`
+   * - release 1.3 trial, 2104cb4, clean clone (die one row taller than release 1.2's, top's pins moved)
+     - ``nsb_beam``
+     - sign-off (28 passed, PASS)
+     - +0.202
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.694
+     - :doc:`2026-12-23-release-1.3`
+   * - release 1.3 trial, 2104cb4, clean clone (die one row taller than release 1.2's, top's pins moved)
+     - ``nsb_top``
+     - sign-off (30 passed, PASS); not released, outline and pins not release 1.2's
+     - +0.138
+     - 0
+     - +0.016
+     - 19
+     - 0
+     - 1.092
+     - :doc:`2026-12-23-release-1.3`
+   * - release 1.3, build of be1bb6a, released as 8da843d, clean clone
+     - ``nsb_beam``
+     - sign-off (28 passed, PASS; with ``--release`` 29 passed, PASS)
+     - +0.202
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.694
+     - :doc:`2026-12-23-release-1.3`
+   * - release 1.3, build of be1bb6a, released as 8da843d, clean clone
+     - ``nsb_top``
+     - sign-off (30 passed, PASS; with ``--release`` 31 passed, PASS)
+     - +0.135
+     - 0
+     - +0.064
+     - 20
+     - 0
+     - 1.100
+     - :doc:`2026-12-23-release-1.3`
