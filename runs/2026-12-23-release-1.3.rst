@@ -139,6 +139,11 @@ The layout checks on release 1.3 (``make layout-checks``, 7 passed, 0 failed), i
 
 ``make checks`` passed: the chain flush of both levels (8 chains of 4,762 flops in the partition, the longest 596, and 41 chains of 26,959 flops with the partitions, the longest 970), the four-state reset check and the testbench's ``null`` run on both final netlists.
 
+Early checks on the first layout with spares
+--------------------------------------------
+
+Before closure, the first layout with spares (the working build that became aa5d904) was put through the checks that a spare could break. Sign-off's ``equiv``, ``rtl`` and ``crossings`` passed at both levels, and ``structure`` failed at the partition on its 24 spare lockup latches, which were not listed under ``[[allow]]``. They are latches by design, with every input tied low, so both levels' configurations list ``spare_*_dllrq_1_*`` beside the scan lockups, and ``structure`` then passed at both levels. The project's equivalence (``make equiv``, exit 0 at both levels), the chain flush (``make scan-shift``, 8 and 41 chains) and the floorplan and scan check (0 failed at both levels) passed with the spare flops on the chains. The equivalence job needed no change for the spares (tools/README.rst). Sign-off's ``slack``, ``electrical`` and ``clocks`` passed on the same layout, and ``gatesim`` passed all 24 runs at the top.
+
 The outline, pins and floorplan
 -------------------------------
 
