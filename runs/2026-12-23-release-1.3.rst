@@ -211,6 +211,11 @@ Release 1.2's change on these spares
 
 Of 202 group cells needed, 186 were met from 22 groups, and 16 were not: 12 inverters, 2 ``a22oi``, a buffer of drive 2 and one of drive 4. The change's two tie cells would come from ties that the used spares free. Release 1.2's change is dense in the register file's read mux, where 20 ``a22oi`` replaced 19, so a change of that size there would need the groups within about 300 um, or a second pass after routing, to be made in metal alone. The cells of the added types with no spare of their own (``and2``, ``or2`` to ``or4``, ``nor3``, ``nor4``, ``nand3``, ``nand4``, ``a21o``, ``a221oi``, ``nand2b``, ``nor2b``, ``buf_8``) were taken as their stand-ins, and the stand-ins' extra delay was not timed.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 9e0aefb, with an empty home folder and 4 jobs, passed 15 steps and failed none in 1,343 s. The steps of release 1.2's ECO level left CI, and the hold's mutants, the solver's unit testbench and the two spare checks joined it.
+
 What was not run
 ----------------
 
