@@ -310,7 +310,7 @@ Registers are 32 bits wide and addressed by word. A write goes to the register's
      - ``HOLD``
      - RW
      - 0
-     - release 1.2 on (the ECO's top ``nsb_top_eco1``): bit 0 ``WEIGHTS``, the weight hold, below. In release 1.1 the address is unmapped.
+     - release 1.2 on (in release 1.2 the ECO's top ``nsb_top_eco1``, from release 1.3 ``nsb_top``): bit 0 ``WEIGHTS``, the weight hold, below. In release 1.1 the address is unmapped.
    * - 0x0100 + 8b + e
      - ``LOOK_DELAY``
      - RW
