@@ -56,11 +56,7 @@ puts $out [format "die_um %.2f %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$
 puts $out [format "cell_area_um2 %.0f" [cell_area]]
 puts $out [format "hold_buffer_area_um2 %.0f" $hold_area]
 puts $out [format "hold_buffer_pct %.2f" [expr {100 * $hold_area / [cell_area]}]]
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
-}
+set row_area [row_area]
 puts $out [format "spare_area_um2 %.0f" $spare_area]
 puts $out [format "row_area_um2 %.0f" $row_area]
 puts $out [format "row_utilization_pct %.2f" [expr {100 * [cell_area] / $row_area}]]

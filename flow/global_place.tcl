@@ -8,13 +8,7 @@ if {$level eq "nsb_top"} {
 }
 
 # The spares come after this placement, so the density takes their share of the rows now.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set row_area 0.0
-foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
-}
-set density [expr {$density + $spare_share * [cell_area] * $placement_growth / $row_area}]
+set density [expr {$density + $spare_share * [cell_area] * $placement_growth / [row_area]}]
 puts [format "placement: density %.3f with the spares' share" $density]
 
 # Synthesis ties every flop without a reset to one tie cell. Placement's own repair buffered that net into a

@@ -127,6 +127,28 @@ proc cell_area {} {
     return $area
 }
 
+# area of the rows, in um2
+proc row_area {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set area [expr {$area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
+    }
+    return $area
+}
+
+# the net on an instance's pin, made for an open pin
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
 # Insertion delay and skew of each clock from its port to every register, at the slow corner. A register's
 # arrival is taken midway between its early and late arrival. At the top, the registers inside each partition
 # add the spread that the partition's own report gives to the arrival at its clock pin.

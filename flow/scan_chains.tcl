@@ -8,16 +8,6 @@ set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set buffer_master [$db findMaster sg13g2_buf_2]
 
-proc net_of {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-
 proc reconnect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }

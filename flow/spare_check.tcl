@@ -14,6 +14,14 @@ proc write_spare_list {file spares} {
     close $out
 }
 
+# how a spare's input is connected: clock, scan_enable, chain, high, low or open
+proc spare_pin_kind {cell pin} {
+    global spare_pins
+    if {[dict exists $spare_pins [list $cell $pin]]} { return [dict get $spare_pins [list $cell $pin]] }
+    if {[string match sg13g2_antenna* $cell]} { return open }
+    return low
+}
+
 proc read_spare_list {file} {
     set spares {}
     foreach line [split [read_file $file] \n] {
@@ -52,7 +60,7 @@ proc spare_driver {net through} {
 # Each listed spare must stand where the list puts it, as the same cell and FIRM, with its pins as its group
 # connects them. Faults go to the report and stop the caller.
 proc check_spares {file {report ""}} {
-    global spare_pins spare_tie_fanout
+    global spare_tie_fanout
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set clock_port [get_full_name [lindex [get_property [get_clocks clk_core] sources] 0]]
@@ -101,9 +109,7 @@ proc check_spares {file {report ""}} {
                     }
                     continue
                 }
-                set kind low
-                if {[dict exists $spare_pins [list $cell $pin]]} { set kind [dict get $spare_pins [list $cell $pin]] }
-                if {[string match sg13g2_antenna* $cell]} { set kind open }
+                set kind [spare_pin_kind $cell $pin]
                 switch $kind {
                     open {
                         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend found "$pin connected" }

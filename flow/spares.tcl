@@ -18,12 +18,7 @@ foreach {cell count} $spare_group {
     set group_width [expr {$group_width + $count * [um [$master getWidth]]}]
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-        set pin [list [$master getName] [$mterm getName]]
-        if {[dict exists $spare_pins $pin]} {
-            switch [dict get $spare_pins $pin] high { incr high_pins $count } low { incr low_pins $count }
-        } elseif {![string match sg13g2_antenna* [$master getName]]} {
-            incr low_pins $count
-        }
+        switch [spare_pin_kind [$master getName] [$mterm getName]] high { incr high_pins $count } low { incr low_pins $count }
     }
 }
 set tie_low [$db findMaster sg13g2_tielo]
@@ -47,12 +42,11 @@ puts [format "spares: %d groups of %.1f um2 (%d tie-low, %d tie-high), %d on the
 
 # rows
 set rows {}
-set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
-    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
+set row_area [row_area]
 set core [$block getCoreArea]
 
 proc row_at {x y} {
@@ -162,16 +156,6 @@ foreach {pattern count} $shares {
 }
 
 # nets
-proc net_of {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clock_port [get_full_name [lindex [get_property [get_clocks clk_core] sources] 0]]
 set clock_net [[$block findBTerm $clock_port] getNet]
@@ -227,10 +211,7 @@ foreach anchor $anchors {
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-            set pin [list [$master getName] [$mterm getName]]
-            set kind [expr {[dict exists $spare_pins $pin] ? [dict get $spare_pins $pin] : "low"}]
-            if {[string match sg13g2_antenna* [$master getName]] && $kind eq "low"} continue
-            switch $kind {
+            switch [spare_pin_kind [$master getName] [$mterm getName]] {
                 clock { $iterm connect $clock_net }
                 scan_enable { $iterm connect $scan_enable }
                 chain { $iterm connect [net_of $inst Q] }
