@@ -7,7 +7,7 @@ How it was built
 ----------------
 
 1. A clean clone of be1bb6a, with ``build`` a link to an empty folder and the locked limits beside it (``signoff lock``: ``LOCK PASS``), ran ``make signoff`` with sign-off 1.6d, ``SIGNOFF_FLAGS=--record`` and 8 jobs a level. It built both levels from the grade to routed GDS and views, ran the whole sign-off of ``nsb_beam`` and then of ``nsb_top``, and then ``make checks layout-checks hold-mutants spare-check spare-check-faults``. It ended with exit 0.
-2. The clone was moved forward to 8da843d, which adds the recorded figures, and ``make -n route views`` had nothing to do there. Each level ran with ``--release`` and an ``--out`` folder of its own, and ``make spare-pictures route-pictures``, ``make handoff``, ``make handoff-check`` and ``make equiv`` ran on the same build. ``make handoff`` gathered 42 files, each level's spare list and spare picture among them, and ``make handoff-check`` found every slack line equal for both levels in both modes. The later commits hold only documents and this record.
+2. The clone was moved forward to 8da843d, which adds the recorded figures, and ``make -n route views`` had nothing to do there. Each level ran with ``--release`` and an ``--out`` folder of its own, and ``make spare-pictures route-pictures``, ``make handoff``, ``make handoff-check`` and ``make equiv`` ran on the same build. ``make handoff`` gathered 42 files, each level's spare list and spare picture among them, and ``make handoff-check`` found every slack line equal for both levels in both modes. The later commits hold documents and this record, and one change of the flow scripts (8bc1634) that shares three repeated pieces without changing what they do: rebuilt from the floorplan on the release's synthesis netlists, both levels' netlists, spare lists, chain lists, GDS, LEF and DEF (its date aside) came out byte-equal to 8da843d's, and ``make spare-check``, ``make spare-check-faults``, ``make check-floorplan`` and the flow gate passed on them.
 
 The RTL, model, testbench and test cases are release 1.2's patched copy: ``rtl/``, ``model/``, ``tb/`` and ``tests/`` of 2938b1e are equal, file by file, to what release 1.2's ``make eco-sources`` builds at d499de9. ``make equiv`` proved both final netlists of the release build equal to that RTL (exit 0, 27 s for the partition and 56 s for the top), and sign-off's ``equiv`` and ``rtl`` checks pass at both levels in the whole runs below.
 
