@@ -214,7 +214,7 @@ Of 202 group cells needed, 186 were met from 22 groups, and 16 were not: 12 inve
 CI
 --
 
-``.ci/run`` on a clean clone of 9e0aefb, with an empty home folder and 4 jobs, passed 15 steps and failed none in 1,343 s. The steps of release 1.2's ECO level left CI, and the hold's mutants, the solver's unit testbench and the two spare checks joined it.
+``.ci/run`` on a clean clone of 9e0aefb, with an empty home folder and 4 jobs, passed 15 steps and failed none in 1,343 s, and on a clean clone of 8d279fb, after the flow change of 8bc1634, again 15 of 15 in 1,443 s. The steps of release 1.2's ECO level left CI, and the hold's mutants, the solver's unit testbench and the two spare checks joined it.
 
 What was not run
 ----------------
