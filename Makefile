@@ -161,3 +161,4 @@ include scripts/layout_checks/checks.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk
 include flow/pictures.mk
+include eco/eco.mk

@@ -368,6 +368,26 @@ What is seen at the ports, for a commit that starts solve slot ``F`` (an even fr
      - clears both copies of ``HOLD``. The initialization after the reset runs as always, and a read of ``HOLD`` in the first clock after the core leaves reset returns 0.
    * - read of ``HOLD``
      - returns the shadow copy in ``[0]`` and 0 in ``[31:1]``, as any RW register's read does
+   * - ``STATUS`` bit 6, ``CARRIER_FAULT`` (release 1.4)
+     - set at the commit edge of slot ``F`` in the row "commit of a new ``CARRIER_BIN`` without ``REINIT`` under the hold", where the commit takes ``WEIGHTS`` = 1; left as it was in every other row (see "Carrier fault flag (release 1.4)")
+
+Carrier fault flag (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 bit 6 of ``STATUS`` is ``CARRIER_FAULT``. It tells the host that a commit left the beams unspecified under the weight hold: the one case, in the table above, whose beams stay unspecified until a ``REINIT``'s weights arrive. Nothing else changes: the commit, the pilot period writes, the hold and ``REINIT`` act as before, and so does every beam word.
+
+The solve slot of an even frame ``F`` starts at the commit edge, the third ``clk_core`` edge after the edge at which the start-of-frame beat of frame ``F`` is taken (beat at edge ``t``, commit edge ``t + 3``). ``CARRIER_FAULT`` is set at the commit edge of a slot that starts with ``COMMIT`` pending and ``REINIT`` not pending, in which the ``CARRIER_BIN`` that the commit takes (its shadow copy) differs from the active one, and the ``WEIGHTS`` that the commit takes (the shadow copy of ``HOLD``) is 1. The comparison is the one that decides whether that slot's solve writes the 16 new pilot periods, made at the same edge, and the shadow values are those that the slot takes, so writes whose beats come no later than one clock after the start-of-frame beat count and later ones do not.
+
+It stays clear after:
+
+- a commit of a new ``CARRIER_BIN`` without the hold (the shadow ``WEIGHTS`` that the commit takes is 0), even while the active ``WEIGHTS`` is 1, since such a commit clears the hold. The beams are specified again from the frame at which that solve's weights arrive;
+- a commit with ``REINIT`` pending, whether or not the carrier or the hold changes;
+- a commit that takes an unchanged ``CARRIER_BIN``;
+- a slot without a commit.
+
+It is sticky like bits 1 to 5. It is cleared by a core reset and by a write of 1 to bit 6 of ``STATUS``, which takes effect in the clock after its beat. A clearing write that takes effect at the commit edge that sets the bit (its beat is taken at ``t + 2``) leaves it set. A read whose beat is taken at the commit edge or later returns it set, until a clearing write takes effect. A read of ``STATUS`` in the first clock after the core leaves reset returns it 0.
+
+The flag does not say that the beams are wrong, only that the interface no longer specifies them. The host answers it with a ``COMMIT`` and ``REINIT``, then clears the bit.
 
 Reads
 ~~~~~
@@ -401,6 +421,9 @@ Status bits
    * - 5
      - ``OUTPUT_OVERFLOW``
      - sticky: beam words dropped at a full FIFO
+   * - 6
+     - ``CARRIER_FAULT``
+     - sticky, from release 1.4: a solve slot started with ``COMMIT`` pending and no ``REINIT`` pending, the ``CARRIER_BIN`` that it took differed from the active one, and the ``WEIGHTS`` that it took was 1 (see "Carrier fault flag (release 1.4)"). It reads 0 in releases 1.0 to 1.3.
    * - 11:8
      - ``ALIGN_FAULT``
      - partition ``b``'s alignment fault (bit ``8 + b``), read-only until the next core reset
@@ -408,7 +431,7 @@ Status bits
      - ``FIT_OVERRUN``
      - partition ``b``'s fit overrun (bit ``12 + b``), read-only until the next core reset
 
-Writing 1 to a sticky bit clears it. A fault and a clearing write in the same clock leave the bit set. ``OUTPUT_OVERFLOW`` is detected on the write side and is visible in ``STATUS`` within 8 clocks.
+Writing 1 to a sticky bit clears it. A fault and a clearing write in the same clock leave the bit set. Bit 7 and bits 31 to 16 read 0. ``OUTPUT_OVERFLOW`` is detected on the write side and is visible in ``STATUS`` within 8 clocks.
 
 Number formats between units
 ----------------------------
