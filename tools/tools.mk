@@ -6,6 +6,11 @@ VIEWER := openroad
 # $(call synthesize,TOP,FILE_LIST,SDC,OUTPUT_DIR,BLACK_BOXES)
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1
 
+# $(call synthesize_cells,TOP,CELL_LIST,LIBERTY,OUTPUT,LOG,FILES): a small module with the cells named in CELL_LIST
+# barred, for a metal-only fix that can take only what the spare groups hold
+synthesize_cells = $(SYNTH) --top $(1) --lib $(3) --threads 1 --same-polarity $(foreach cell,$(shell cat $(2)),--dont-use $(cell)) \
+	-o $(4) $(6) > $(5) 2>&1
+
 # $(call layout,LEVEL,SCRIPT,LOG)
 layout = LEVEL=$(1) POST_ROUTE_HOOK=tools/post_route.tcl $(PNR) -exit $(2) > $(3) 2>&1
 
