@@ -33,3 +33,56 @@ $(ECO_BUILD)/synth.v: $(ECO_SOURCE)/applied tools/synth.tcl constraints/$(TOP).f
 	$(call synthesize,$(TOP),$(ECO_SOURCE)/files.f,constraints/$(TOP).func.sdc,$(ECO_BUILD),$(PARTITION))
 
 eco-synth: $(ECO_BUILD)/synth.v
+
+# Metal-only stage. The patch's ports are found on the start's routed netlist, the patch is synthesized with the
+# spare groups' cell types alone, and flow/eco_metal.tcl maps its gates and flop onto the start's spares.
+ECO_START := $(BUILD)/$(TOP)
+ECO_LIBERTY := $(BUILD)/grade/slow_1p08V_125C/sg13g2_stdcell.lib
+
+$(ECO_BUILD)/eco_taps.tcl: $(ECO_START)/final.v eco/taps.txt flow/eco_metal.py flow/eco_cones.py $(GRADE)
+	mkdir -p $(ECO_BUILD)/reports
+	python3 flow/eco_metal.py taps --routed $(ECO_START)/final.v --liberty $(ECO_LIBERTY) --taps eco/taps.txt \
+		--wrapper $(ECO_BUILD)/eco_wrapper.sv --output $@ --report $(ECO_BUILD)/reports/eco.taps.txt
+
+$(ECO_BUILD)/eco_barred.txt: $(ECO_START)/spares.txt flow/eco_metal.py $(GRADE)
+	mkdir -p $(ECO_BUILD)
+	python3 flow/eco_metal.py barred --liberty $(ECO_LIBERTY) --spares $(ECO_START)/spares.txt --output $@
+
+$(ECO_BUILD)/eco_gates.tcl: $(ECO_BUILD)/eco_taps.tcl $(ECO_BUILD)/eco_barred.txt eco/patch.sv
+	$(call synthesize_cells,nsb_carrier_fault_eco,$(ECO_BUILD)/eco_barred.txt,$(ECO_LIBERTY),$(ECO_BUILD)/eco_patch.v,$(ECO_BUILD)/eco_patch.log,eco/patch.sv $(ECO_BUILD)/eco_wrapper.sv) \
+		|| { tail -5 $(ECO_BUILD)/eco_patch.log; exit 1; }
+	python3 flow/eco_metal.py cells --netlist $(ECO_BUILD)/eco_patch.v --liberty $(ECO_LIBERTY) \
+		--barred $(ECO_BUILD)/eco_barred.txt --output $@
+
+ECO_FLOW := $(FLOW) flow/eco_check.tcl
+$(ECO_BUILD)/eco_patched.def: $(ECO_BUILD)/eco_gates.tcl $(ECO_START)/final.odb $(call key,$(ECO_BUILD)/eco.key,flow/eco_metal.tcl $(ECO_FLOW))
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) $(call layout,$(TOP),flow/eco_metal.tcl,$(ECO_BUILD)/eco_metal.log) \
+		|| { tail -20 $(ECO_BUILD)/eco_metal.log; rm -f $@; exit 1; }
+
+# Only the changed nets are routed, in a session where every other net holds its wires; their wiring is then
+# spliced into the patched DEF.
+$(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_patched.def $(call key,$(ECO_BUILD)/eco_route.key,flow/eco_route.tcl flow/eco_splice.py $(ECO_FLOW))
+	BUILD_DIR=$(ECO_BUILD) ECO_DEF=$(ECO_BUILD)/eco_patched.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt ECO_OUTPUT=$(ECO_BUILD) \
+		$(call layout,$(TOP),flow/eco_route.tcl,$(ECO_BUILD)/eco_route.log) || { tail -20 $(ECO_BUILD)/eco_route.log; exit 1; }
+	python3 flow/eco_splice.py --patched $(ECO_BUILD)/eco_patched.def --routed $(ECO_BUILD)/eco_scratch.def \
+		--nets $(ECO_BUILD)/eco_nets.txt --output $@
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_routed.def $(call key,$(ECO_BUILD)/final.key,flow/eco_final.tcl flow/extract.tcl flow/final_timing.tcl $(ECO_FLOW))
+	BUILD_DIR=$(ECO_BUILD) $(call layout,$(TOP),flow/eco_final.tcl,$(ECO_BUILD)/final.log) || { tail -20 $(ECO_BUILD)/final.log; rm -f $@; exit 1; }
+	BUILD_DIR=$(ECO_BUILD) $(call extract,$(TOP),flow/extract.tcl,$(ECO_BUILD)/extract.log) || { rm -f $@; exit 1; }
+	BUILD_DIR=$(ECO_BUILD) $(call layout,$(TOP),flow/final_timing.tcl,$(ECO_BUILD)/final_timing.log) || { rm -f $@; exit 1; }
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py $(BUILD)/$(PARTITION)/final.gds
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final.def --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		$(foreach sram,$(SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(sram).lef) --lef $(ABSTRACT) \
+		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),--gds $(KIT)/sg13g2_sram/gds/$(sram).gds) \
+		--gds $(BUILD)/$(PARTITION)/final.gds --output $@ > $(ECO_BUILD)/gds.log 2>&1 || { cat $(ECO_BUILD)/gds.log; rm -f $@; exit 1; }
+
+$(ECO_BUILD)/abstract/$(TOP).lef: $(ECO_BUILD)/final.odb $(ABSTRACT) $(call key,$(ECO_BUILD)/abstract.key,flow/abstract.tcl $(FLOW))
+	for corner in $(CORNERS); do \
+		CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(call layout,$(TOP),flow/abstract.tcl,$(ECO_BUILD)/abstract.$$corner.log) || exit 1; \
+	done
+
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(TOP).lef
+eco-route: $(ECO_BUILD)/final.odb

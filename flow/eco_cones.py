@@ -460,6 +460,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[])
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", help="spare list of the routed netlist, whose cells the new one lacks")
     args = parser.parse_args()
 
     library = Library(args.liberty)
@@ -468,6 +469,9 @@ def main():
         name, value = item.split("=")
         held[name] = int(value)
     routed = Netlist(args.routed, library)
+    spares = set()
+    if args.spares:
+        spares = {line.split()[0] for line in open(args.spares) if line.strip() and not line.startswith("#")}
     new = Netlist(args.new, library)
     new_values = Simulator(new, held, 1).points()
     routed_values = Simulator(routed, held, 1).points()
@@ -475,7 +479,7 @@ def main():
     # registers and clock gates that only the new netlist has, and the nets that depend on them
     added = [name for name in new.instances if new.kind(name) in ("flop", "gate") and name not in routed.instances]
     removed = [name for name in routed.instances
-               if routed.kind(name) in ("flop", "gate") and name not in new.instances]
+               if routed.kind(name) in ("flop", "gate") and name not in new.instances and name not in spares]
     if removed:
         sys.exit("eco_cones: registers or clock gates that the new netlist lacks: " + " ".join(removed[:10]))
     order = []
@@ -513,6 +517,8 @@ def main():
     new_cleared = Simulator(new, {}, 2, cleared=added)
     existing = {}
     for net, driver in routed.drivers.items():
+        if driver[0] == "cell" and driver[1] in spares:
+            continue
         try:
             word = routed_free.net(net)
         except ValueError:

@@ -1,0 +1,459 @@
+source flow/open.tcl
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+set ::clock_tree_built 1
+set start $::env(ECO_START)
+
+# the start, as routed and signed off
+read_views
+read_db $start/final.odb
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+check_spares $start/spares.txt $build/reports/spares.start.txt
+
+source $build/eco_taps.tcl
+source $build/eco_gates.tcl
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    global dbu
+    expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "eco: net [$net getName] has no driving cell"
+}
+
+# free spares by cell
+set free {}
+set spare_lines {}
+foreach spare [read_spare_list $start/spares.txt] {
+    lassign $spare name cell group
+    dict lappend free $cell $name
+    dict set spare_lines $name $spare
+}
+
+# taps
+set tap_nets {}
+set tap_kind {}
+set register_clock ""
+set reset_pattern ""
+foreach tap $eco_taps {
+    lassign $tap port kind source nets
+    set source [lindex $source 0]
+    dict set tap_kind $port $kind
+    switch $kind {
+        register { set register_clock $source; set register_port $port }
+        register_reset { set reset_pattern $source }
+        register_d { set register_d_port $port }
+        d_moved {
+            set moved_port $port
+            set moved_source $source
+            set moved_inst [$block findInst $source]
+            if {$moved_inst eq "NULL"} { error "eco: no register $source" }
+        }
+        default {
+            set found {}
+            foreach name $nets {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { error "eco: no net $name for $port" }
+                lappend found $net
+            }
+            dict set tap_nets $port $found
+        }
+    }
+}
+foreach needed {register_port register_d_port moved_port} {
+    if {![info exists $needed]} { error "eco: the taps name no $needed" }
+}
+
+# gates by name, and the gates on each port or internal net
+set gate_cells {}
+set gate_pins {}
+set net_gates {}
+foreach gate $eco_gates {
+    lassign $gate name cell pins
+    dict set gate_cells $name $cell
+    dict set gate_pins $name $pins
+    foreach pair $pins { dict lappend net_gates [lindex $pair 1] $name }
+}
+
+# The flop: the free spare flop nearest the taps and the reset registers whose clock comes from the named port
+# through buffers and inverters alone, so that it sits on the ungated tree and keeps its clock, scan enable and
+# chain pins.
+set anchor {0 0}
+set count 0
+dict for {port nets} $tap_nets {
+    lassign [center [driver_inst [lindex $nets 0]]] x y
+    set anchor [list [expr {[lindex $anchor 0] + $x}] [expr {[lindex $anchor 1] + $y}]]
+    incr count
+}
+set anchor [list [expr {[lindex $anchor 0] / $count}] [expr {[lindex $anchor 1] / $count}]]
+set reset_registers {}
+foreach inst [$block getInsts] {
+    if {[string match $reset_pattern [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} { lappend reset_registers $inst }
+}
+if {![llength $reset_registers]} { error "eco: no register matches $reset_pattern" }
+proc nearest_register {place} {
+    global reset_registers
+    set best ""
+    set best_gap 1e9
+    foreach inst $reset_registers {
+        set gap [distance [center $inst] $place]
+        if {$gap < $best_gap} { set best $inst; set best_gap $gap }
+    }
+    list $best $best_gap
+}
+set flops {}
+foreach cell [dict keys $free] {
+    if {![string match sg13g2_sdf* $cell]} continue
+    foreach name [dict get $free $cell] {
+        set inst [$block findInst $name]
+        set place [center $inst]
+        lappend flops [list [expr {[distance $place $anchor] + [lindex [nearest_register $place] 1]}] $name]
+    }
+}
+set flop ""
+foreach candidate [lsort -real -index 0 $flops] {
+    set inst [$block findInst [lindex $candidate 1]]
+    set clock [spare_driver [[$inst findITerm CLK] getNet] {sg13g2_buf_* sg13g2_inv_*}]
+    if {$clock eq [list port $register_clock]} { set flop $inst; break }
+}
+if {$flop eq ""} { error "eco: no free spare flop on the $register_clock tree" }
+
+# its reset: the reset net of the nearest register of the pattern
+lassign [nearest_register [center $flop]] inst nearest
+set reset_net [[$inst findITerm RESET_B] getNet]
+set reset_register [$inst getName]
+puts [format "eco: flop %s, %.1f um from the taps, reset from %s (%s, %.1f um)" [$flop getName] \
+    [distance [center $flop] $anchor] [$reset_net getName] $reset_register $nearest]
+
+# where each port stands: input taps at their driver, the flop's Q at the flop, outputs at their sink
+proc port_place {port} {
+    global tap_nets chosen_net register_port flop register_d_port moved_port moved_inst
+    if {$port eq $register_port || $port eq $register_d_port} { return [center $flop] }
+    if {$port eq $moved_port} { return [center $moved_inst] }
+    if {[dict exists $chosen_net $port]} { return [center [driver_inst [dict get $chosen_net $port]]] }
+    return {}
+}
+
+# Each gate takes the free spare of its cell nearest the middle of what it joins. Three rounds let the gates
+# settle against each other; gates in $fixed keep their spare.
+proc place_gates {fixed} {
+    global gate_cells gate_pins net_gates free block tap_nets chosen_net
+    set placed $fixed
+    for {set round 0} {$round < 3} {incr round} {
+        set taken [dict values $fixed]
+        set next $fixed
+        foreach name [dict keys $gate_cells] {
+            if {[dict exists $fixed $name]} continue
+            set points {}
+            foreach pair [dict get $gate_pins $name] {
+                set net [lindex $pair 1]
+                set place [port_place $net]
+                if {[llength $place]} { lappend points $place }
+                if {[dict exists $net_gates $net]} {
+                    foreach other [dict get $net_gates $net] {
+                        if {$other ne $name && [dict exists $placed $other]} {
+                            lappend points [center [$block findInst [dict get $placed $other]]]
+                        }
+                    }
+                }
+            }
+            if {![llength $points]} { error "eco: gate $name joins nothing placed" }
+            set x 0
+            set y 0
+            foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+            set target [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+            set best ""
+            set best_gap 1e9
+            foreach spare [dict get $free [dict get $gate_cells $name]] {
+                if {$spare in $taken} continue
+                set gap [distance [center [$block findInst $spare]] $target]
+                if {$gap < $best_gap} { set best $spare; set best_gap $gap }
+            }
+            if {$best eq ""} { error "eco: no free [dict get $gate_cells $name] left for $name" }
+            lappend taken $best
+            dict set next $name $best
+        }
+        set placed $next
+        # each tap with copies takes the copy nearest the gates that read it
+        dict for {port nets} $tap_nets {
+            if {![dict exists $net_gates $port]} continue
+            set best ""
+            set best_gap 1e9
+            foreach net $nets {
+                set gap 0.0
+                foreach gate [dict get $net_gates $port] {
+                    set gap [expr {$gap + [distance [center [driver_inst $net]] [center [$block findInst [dict get $placed $gate]]]]}]
+                }
+                if {$gap < $best_gap} { set best $net; set best_gap $gap }
+            }
+            dict set chosen_net $port $best
+        }
+    }
+    return $placed
+}
+
+# the connections of a placement: instance, pin and the net it takes (an existing net or a new one's name)
+proc plan_of {placed} {
+    global gate_pins chosen_net register_port register_d_port moved_port moved_inst flop reset_net block
+    set plan {}
+    dict for {name spare} $placed {
+        foreach pair [dict get $gate_pins $name] {
+            lassign $pair pin port
+            if {$port eq $register_port} {
+                set net [[$flop findITerm Q] getNet]
+            } elseif {[dict exists $chosen_net $port]} {
+                set net [dict get $chosen_net $port]
+            } else {
+                set net eco_$port
+            }
+            lappend plan [list $spare $pin $net]
+        }
+    }
+    lappend plan [list [$flop getName] D eco_$register_d_port]
+    lappend plan [list [$flop getName] RESET_B $reset_net]
+    lappend plan [list [$moved_inst getName] D eco_$moved_port]
+    return $plan
+}
+
+# A pin of a dont_touch spare or tie net is moved with the flags lifted, and the flags are put back.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set flags [list [$inst isDoNotTouch] [expr {$old ne "NULL" && [$old isDoNotTouch]}] [expr {$net ne "NULL" && [$net isDoNotTouch]}]]
+    $inst setDoNotTouch 0
+    if {$old ne "NULL"} { $old setDoNotTouch 0 }
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    $iterm disconnect
+    if {$net ne "NULL"} { $iterm connect $net }
+    $inst setDoNotTouch [lindex $flags 0]
+    if {$old ne "NULL"} { $old setDoNotTouch [lindex $flags 1] }
+    if {$net ne "NULL"} { $net setDoNotTouch [lindex $flags 2] }
+}
+
+# Applies a plan and returns what undoes it: each pin's old net, and the nets made.
+proc apply_plan {plan} {
+    global block
+    set undo {}
+    set made {}
+    foreach item $plan {
+        lassign $item inst_name pin net
+        set iterm [[$block findInst $inst_name] findITerm $pin]
+        if {[string match eco_* $net]} {
+            set found [$block findNet $net]
+            if {$found eq "NULL"} {
+                set found [odb::dbNet_create $block $net]
+                lappend made $found
+            }
+            set net $found
+        }
+        lappend undo [list $iterm [$iterm getNet]]
+        move_pin $iterm $net
+    }
+    list $undo $made
+}
+
+proc undo_plan {applied} {
+    lassign $applied undo made
+    foreach item [lreverse $undo] { move_pin {*}$item }
+    foreach net $made { odb::dbNet_destroy $net }
+}
+
+# nets whose pins a plan changes, by name
+proc plan_nets {plan} {
+    global block
+    set nets {}
+    foreach item $plan {
+        lassign $item inst_name pin net
+        set old [[[$block findInst $inst_name] findITerm $pin] getNet]
+        if {$old ne "NULL"} { lappend nets [$old getName] }
+        lappend nets [expr {[string match eco_* $net] ? $net : [$net getName]}]
+    }
+    lsort -unique $nets
+}
+
+# The read path. The gate that takes the old response bit joins the flag into it; its candidates are the free
+# spares of its cell nearest the response register, each timed with the rest of the patch placed around it.
+foreach tap $eco_taps {
+    if {[lindex $tap 1] eq "d" && [lindex [lindex $tap 2] 0] eq $moved_source} { set join_port [lindex $tap 0] }
+}
+set join ""
+dict for {name pins} $gate_pins {
+    foreach pair $pins { if {[lindex $pair 1] eq $join_port} { set join $name } }
+}
+if {$join eq ""} { error "eco: no gate reads $join_port" }
+set join_cell [dict get $gate_cells $join]
+set eco_read_candidates 6
+set eco_read_radius 400.0
+set eco_read_margin 0.2
+set candidates {}
+foreach spare [dict get $free $join_cell] {
+    set gap [distance [center [$block findInst $spare]] [center $moved_inst]]
+    if {$gap <= $eco_read_radius} { lappend candidates [list $gap $spare] }
+}
+set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$eco_read_candidates - 1}]]
+if {![llength $candidates]} { error "eco: no free $join_cell within $eco_read_radius um of [$moved_inst getName]" }
+
+# Nets that any candidate changes are timed from a wire capacitance over their pins' half perimeter; every
+# other net keeps the start's extracted parasitics.
+set chosen_net {}
+dict for {port nets} $tap_nets { dict set chosen_net $port [lindex $nets 0] }
+set changed {}
+foreach candidate $candidates {
+    set placed [place_gates [dict create $join [lindex $candidate 1]]]
+    dict set candidate_placed [lindex $candidate 1] $placed
+    dict set candidate_taps [lindex $candidate 1] $chosen_net
+    lappend changed {*}[plan_nets [plan_of $placed]]
+}
+set changed [lsort -unique $changed]
+set out [open $build/eco_estimated.txt w]
+puts $out [join $changed \n]
+close $out
+foreach corner $corners {
+    exec python3 flow/eco_metal.py spef --spef $start/final.$corner.spef --exclude $build/eco_estimated.txt \
+        --output $build/start.$corner.spef >@ stdout
+    read_spef -corner $corner $build/start.$corner.spef
+    file delete $build/start.$corner.spef
+}
+
+# signal wire capacitance of the kit's estimate, pF/um
+set wire_capacitance 1.73072e-4
+
+proc wire_loads {nets} {
+    global block dbu wire_capacitance
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [center [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set_load [expr {$span * $wire_capacitance}] [get_nets $name]
+    }
+}
+
+proc slack_to {pin delay corner} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner]
+    if {![llength $paths]} { error "eco: no $delay path to $pin" }
+    get_property [lindex $paths 0] slack
+}
+
+set moved_pin "[$moved_inst getName]/D"
+set flop_pin "[$flop getName]/D"
+set table {}
+foreach candidate $candidates {
+    lassign $candidate gap spare
+    set chosen_net [dict get $candidate_taps $spare]
+    set plan [plan_of [dict get $candidate_placed $spare]]
+    set applied [apply_plan $plan]
+    wire_loads [plan_nets $plan]
+    set setup [slack_to $moved_pin max slow_1p08V_125C]
+    set hold [slack_to $moved_pin min fast_1p32V_m40C]
+    lappend table [list $spare $gap $setup $hold]
+    puts [format "eco: read join %s at %.1f um: setup %+.3f ns, hold %+.3f ns" $spare $gap $setup $hold]
+    undo_plan $applied
+}
+
+# the nearest candidate that leaves the margin
+set pick ""
+foreach row $table {
+    if {[lindex $row 2] >= $eco_read_margin && [lindex $row 3] >= 0} { set pick [lindex $row 0]; break }
+}
+if {$pick eq ""} { error "eco: no candidate for $join leaves $eco_read_margin ns of setup" }
+set placed [dict get $candidate_placed $pick]
+set chosen_net [dict get $candidate_taps $pick]
+set plan [plan_of $placed]
+set touched [plan_nets $plan]
+apply_plan $plan
+wire_loads $touched
+set flop_setup [slack_to $flop_pin max slow_1p08V_125C]
+set flop_hold [slack_to $flop_pin min fast_1p32V_m40C]
+set read_setup [slack_to $moved_pin max slow_1p08V_125C]
+set read_hold [slack_to $moved_pin min fast_1p32V_m40C]
+
+# Ties that the used spares emptied stay in place with their output left open.
+set used [list [$flop getName] {*}[dict values $placed]]
+set emptied {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]]} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { error "eco: net $name keeps only [$inst getName]" }
+    lappend emptied [$inst getName]
+    move_pin [lindex $iterms 0] NULL
+    odb::dbNet_destroy $net
+}
+
+# every changed net is routed again, and the rest keep their wires
+set routed_again {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend routed_again $name
+}
+set out [open $build/eco_nets.txt w]
+puts $out [join $routed_again \n]
+close $out
+write_def $build/eco_patched.def
+
+# lists: the used spares with their roles, and the spares left
+set out [open $build/spares_used.txt w]
+puts $out "# generated by flow/eco_metal.tcl: the spares that the ECO of $level took, with the pins it connected"
+puts $out "# name cell group x_um y_um orientation role {pin net} ..."
+set roles [dict create [$flop getName] "register $register_port"]
+dict for {gate spare} $placed { dict set roles $spare "gate $gate" }
+foreach name [lsort -dictionary $used] {
+    set connections {}
+    foreach item $plan {
+        if {[lindex $item 0] eq $name} {
+            set net [lindex $item 2]
+            lappend connections [list [lindex $item 1] [expr {[string match eco_* $net] ? $net : [$net getName]}]]
+        }
+    }
+    puts $out "[dict get $spare_lines $name] [list [dict get $roles $name]] [join $connections { }]"
+}
+close $out
+set out [open $build/spares.txt w]
+puts $out "# generated by flow/eco_metal.tcl from $start/spares.txt: the spares of $level that the ECO left"
+puts $out "# name cell group x_um y_um orientation"
+foreach name [lsort -dictionary [dict keys $spare_lines]] {
+    if {$name in $used || $name in $emptied} continue
+    puts $out [dict get $spare_lines $name]
+}
+close $out
+
+set out [open $build/reports/eco.plan.txt w]
+puts $out "flop [$flop getName] reset [$reset_net getName] from $reset_register"
+foreach row $table {
+    puts $out [format "read_join_candidate %s %.1f um setup %+.3f hold %+.3f%s" {*}$row [expr {[lindex $row 0] eq $pick ? " taken" : ""}]]
+}
+puts $out [format "estimate read_path setup %+.3f hold %+.3f" $read_setup $read_hold]
+puts $out [format "estimate flop_d setup %+.3f hold %+.3f" $flop_setup $flop_hold]
+dict for {gate spare} $placed {
+    puts $out [format "gate %s %s %s %.2f %.2f" $gate [dict get $gate_cells $gate] $spare {*}[lmap v [center [$block findInst $spare]] {expr {$v / double($dbu)}}]]
+}
+dict for {port net} $chosen_net { puts $out "tap $port [$net getName]" }
+puts $out "emptied_ties [llength $emptied] $emptied"
+puts $out "nets_routed_again [llength $routed_again]"
+close $out
+puts "eco: [llength $used] spares used, [llength $emptied] ties emptied, [llength $routed_again] nets to route"
