@@ -142,17 +142,19 @@ clean:
 ci:
 	scripts/ci.sh
 
-# every level from the sources to GDS, the whole sign-off of each, the project's own checks and the hold's
-# mutants; each part runs to its end, and the target fails if any failed
+# every level from the sources to GDS, the metal-only ECO on the top, the whole sign-off of each, the project's
+# own checks and the mutants of the hold and of the ECO's flag; each part runs to its end, and the target fails
+# if any failed
 # The partition's run comes first and judges the very GDS, LEF and Liberty that the top's run then reads, so
-# that the top can take the partition as signed off.
+# that the top can take the partition as signed off. The ECO's run judges release 1.3's top as its start.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
-signoff: route views
+signoff: route views eco
 	@failed=0; \
 	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) checks layout-checks hold-mutants spare-check spare-check-faults || failed=1; \
+	signoff run signoff/nsb_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) checks layout-checks hold-mutants spare-check spare-check-faults eco-checks eco-model eco-mutants || failed=1; \
 	exit $$failed
 
 include scripts/checks/checks.mk

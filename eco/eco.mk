@@ -39,10 +39,10 @@ eco-synth: $(ECO_BUILD)/synth.v
 ECO_START := $(BUILD)/$(TOP)
 ECO_LIBERTY := $(BUILD)/grade/slow_1p08V_125C/sg13g2_stdcell.lib
 
-$(ECO_BUILD)/eco_taps.tcl: $(ECO_START)/final.v eco/taps.txt flow/eco_metal.py flow/eco_cones.py $(GRADE)
+$(ECO_BUILD)/eco_taps.tcl: $(ECO_START)/final.v $(ECO_START)/final.def eco/taps.txt flow/eco_metal.py flow/eco_cones.py $(GRADE)
 	mkdir -p $(ECO_BUILD)/reports
-	python3 flow/eco_metal.py taps --routed $(ECO_START)/final.v --liberty $(ECO_LIBERTY) --taps eco/taps.txt \
-		--wrapper $(ECO_BUILD)/eco_wrapper.sv --output $@ --report $(ECO_BUILD)/reports/eco.taps.txt
+	python3 flow/eco_metal.py taps --routed $(ECO_START)/final.v --def $(ECO_START)/final.def --liberty $(ECO_LIBERTY) \
+		--taps eco/taps.txt --wrapper $(ECO_BUILD)/eco_wrapper.sv --output $@ --report $(ECO_BUILD)/reports/eco.taps.txt
 
 $(ECO_BUILD)/eco_barred.txt: $(ECO_START)/spares.txt flow/eco_metal.py $(GRADE)
 	mkdir -p $(ECO_BUILD)
@@ -86,3 +86,50 @@ $(ECO_BUILD)/abstract/$(TOP).lef: $(ECO_BUILD)/final.odb $(ABSTRACT) $(call key,
 
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(TOP).lef
 eco-route: $(ECO_BUILD)/final.odb
+
+# The ECO's databases hold the spares left to the level's new list and the spares taken to the list of their
+# roles, and the planted faults, with one pin of a taken spare moved off its net, are all found.
+ECO_SPARE_STAGES := eco_patched final
+spare-check-eco: $(ECO_BUILD)/final.odb scripts/spares/check.tcl $(ECO_FLOW)
+	@failed=0; for stage in $(ECO_SPARE_STAGES); do \
+	  STAGE=$$stage BUILD_DIR=$(ECO_BUILD) $(call layout,$(TOP),scripts/spares/check.tcl,$(ECO_BUILD)/spares.check.$$stage.log) || failed=1; \
+	  printf "%s %-16s %s, %s\n" $(ECO) $$stage "$$(grep -h '^spares:' $(ECO_BUILD)/spares.check.$$stage.log | head -1)" \
+	    "$$(grep -h '^used spares:' $(ECO_BUILD)/spares.check.$$stage.log | head -1)"; \
+	  grep -h '^spares: spare_' $(ECO_BUILD)/spares.check.$$stage.log | head -5; \
+	done; exit $$failed
+
+ECO_SPARE_FAULTS := $(BUILD)/spare_faults_eco
+spare-check-faults-eco: $(ECO_BUILD)/final.odb scripts/spares/plant.tcl scripts/spares/check.tcl $(ECO_FLOW)
+	@mkdir -p $(ECO_SPARE_FAULTS)
+	PLANT_FROM=$(ECO_BUILD) BUILD_DIR=$(ECO_SPARE_FAULTS) $(call layout,$(TOP),scripts/spares/plant.tcl,$(ECO_SPARE_FAULTS)/plant.log) \
+		|| { tail $(ECO_SPARE_FAULTS)/plant.log; exit 1; }
+	@grep '^planted' $(ECO_SPARE_FAULTS)/plant.log
+	@if STAGE=final BUILD_DIR=$(ECO_SPARE_FAULTS) SPARE_LIST=$(ECO_BUILD)/spares.txt \
+		$(call layout,$(TOP),scripts/spares/check.tcl,$(ECO_SPARE_FAULTS)/check.log); then \
+		echo "spare check passed a database with planted faults"; exit 1; fi
+	@grep '^spares:\|^used spares:' $(ECO_SPARE_FAULTS)/check.log
+	@test "$$(grep -c '^spares: spare_' $(ECO_SPARE_FAULTS)/check.log)" -eq 5 || { echo "spare check missed a planted fault"; exit 1; }
+	@echo "spare check: every planted fault found, the taken spare's among them"
+
+spare-check: spare-check-eco
+spare-check-faults: spare-check-faults-eco
+
+# the patched model's tests and testbench, and the solver's unit testbench, on the patched copy
+ECO_BENCH_RUNS = $(shell sed -n 's/^BENCH_RUNS := //p' $(ECO_SOURCE)/tb/bench.mk 2>/dev/null)
+
+eco-model: $(ECO_SOURCE)/applied
+	cd $(ECO_SOURCE) && NSB_REQUIRE_BIT_ACCURATE=1 python3 -m model.tests.run > ../model_tests.log 2>&1; \
+		status=$$?; tail -3 ../model_tests.log; exit $$status
+
+eco-bench: $(ECO_SOURCE)/applied
+	cd $(ECO_SOURCE) && $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_BUILD=../tb
+
+eco-unit: $(ECO_SOURCE)/applied
+	cd $(ECO_SOURCE) && sh tests/unit/solver/run.sh
+
+# mutants of the flag, each of which some run of the patched testbench must fail unless the list names it a
+# survivor
+ECO_MUTANTS_WORKERS ?= 4
+eco-mutants: $(ECO_SOURCE)/applied eco/mutants.txt tests/mutants/hold.py
+	python3 tests/mutants/hold.py --source $(ECO_SOURCE) --list eco/mutants.txt --output $(BUILD)/eco/mutants \
+		--runs "$(ECO_BENCH_RUNS)" --workers $(ECO_MUTANTS_WORKERS) --title "carrier fault"

@@ -145,6 +145,21 @@ def taps_command(args):
             resolved.append((port, kind, source, False, []))
             report.append(f"{port} {kind} {source}")
 
+    # nets of the candidates wired on the top signal layer, which the stage leaves where another copy serves
+    on_top_layer = set()
+    if args.def_file:
+        wanted = {net.replace("\\", "") for _, _, _, _, nets in resolved for net in nets}
+        text = open(args.def_file).read()
+        section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+        for match in re.finditer(r"\n\s*- (\S+)(.*?);", section, re.S):
+            name = match.group(1).replace("\\", "")
+            if name in wanted and re.search(r"(?:ROUTED|NEW) " + args.top_layer + r"\b", match.group(2)):
+                on_top_layer.add(name)
+    for port, kind, source, inverted, nets in resolved:
+        for net in nets:
+            if net.replace("\\", "") in on_top_layer:
+                report.append(f"{port} copy {net} is wired on {args.top_layer}")
+
     # the wrapper's inputs are the routed nets, named after the ports with _n where the complement was found
     inputs = [(port, inverted) for port, kind, _, inverted, _ in resolved if kind in INPUT_KINDS]
     outputs = [port for port, kind, _, _, _ in resolved if kind in OUTPUT_KINDS]
@@ -164,6 +179,7 @@ def taps_command(args):
             source = source if kind != "function" else ""
             out.write(f"    {{{tcl(name)} {kind} {{{tcl(source)}}} {{{' '.join(tcl(net) for net in nets)}}}}}\n")
         out.write("}\n")
+        out.write("set eco_top_layer_nets {" + " ".join(tcl(net) for net in sorted(on_top_layer)) + "}\n")
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(f"eco_metal: {line}" for line in report))
@@ -250,6 +266,8 @@ def main():
     taps.add_argument("--wrapper", required=True)
     taps.add_argument("--output", required=True)
     taps.add_argument("--report", required=True)
+    taps.add_argument("--def", dest="def_file", help="the routed DEF, for the layers of each candidate's wires")
+    taps.add_argument("--top-layer", default="TopMetal1")
     cells = commands.add_parser("cells")
     cells.add_argument("--netlist", required=True)
     cells.add_argument("--liberty", required=True)

@@ -63,13 +63,16 @@ foreach tap $eco_taps {
             if {$moved_inst eq "NULL"} { error "eco: no register $source" }
         }
         default {
+            # copies wired on TopMetal1 are left where another serves, so that the fix keeps off that mask
             set found {}
+            set below {}
             foreach name $nets {
                 set net [$block findNet $name]
                 if {$net eq "NULL"} { error "eco: no net $name for $port" }
                 lappend found $net
+                if {$name ni $eco_top_layer_nets} { lappend below $net }
             }
-            dict set tap_nets $port $found
+            dict set tap_nets $port [expr {[llength $below] ? $below : $found}]
         }
     }
 }
@@ -414,6 +417,7 @@ foreach name $touched {
 set out [open $build/eco_nets.txt w]
 puts $out [join $routed_again \n]
 close $out
+write_db $build/eco_patched.odb
 write_def $build/eco_patched.def
 
 # lists: the used spares with their roles, and the spares left

@@ -1,11 +1,13 @@
 source flow/open.tcl
+set source build/$level
+if {[info exists ::env(PLANT_FROM)]} { set source $::env(PLANT_FROM) }
 read_views
-read_db build/$level/final.odb
+read_db $source/final.odb
 
 # one fault of each kind, each on a spare of its own
 set block [ord::get_db_block]
 set db [ord::get_db]
-set spares [lmap line [read_spare_list build/$level/spares.txt] { lindex $line 0 }]
+set spares [lmap line [read_spare_list $source/spares.txt] { lindex $line 0 }]
 set moved [$block findInst [lindex $spares 10]]
 lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
@@ -25,6 +27,18 @@ set removed [$block findInst [lsearch -inline $spares *_antennanp_*]]
 $removed setDoNotTouch 0
 odb::dbInst_destroy $removed
 puts "planted: moved [$moved getName], resized [$resized getName], reset of [$rewired getName] open, antenna diode removed"
+
+# after a metal-only ECO, one pin of a spare that it took is also taken off its net
+if {[file exists $source/spares_used.txt]} {
+    set line [lindex [lsearch -all -inline -not [split [read_file $source/spares_used.txt] \n] #*] 1]
+    set used [$block findInst [lindex $line 0]]
+    set iterm [$used findITerm [lindex $line 7]]
+    set net [$iterm getNet]
+    $used setDoNotTouch 0
+    $iterm disconnect
+    $used setDoNotTouch [expr {![string match sg13g2_sdf* [lindex $line 1]]}]
+    puts "planted: [lindex $line 7] of used spare [$used getName] taken off [$net getName]"
+}
 
 file mkdir $build
 write_db $build/final.odb

@@ -15,6 +15,7 @@ parser.add_argument("--list", default="tests/mutants/hold.txt")
 parser.add_argument("--runs", required=True, help="the testbench's runs, every one of which the bench must report")
 parser.add_argument("--workers", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for each build and each bench")
+parser.add_argument("--title", default="hold", help="what the mutants change, for the verdict lines")
 arguments = parser.parse_args()
 
 source = pathlib.Path(arguments.source).resolve()
@@ -23,8 +24,8 @@ runs = arguments.runs.split()
 
 
 def fail(message):
-    print(f"hold mutants: {message}")
-    print("HOLD MUTANTS FAIL")
+    print(f"{arguments.title} mutants: {message}")
+    print(f"{arguments.title.upper()} MUTANTS FAIL")
     sys.exit(1)
 
 
@@ -153,11 +154,11 @@ for mutant, verdict, detail in results:
     else:
         print(f"mutant {name}: SURVIVES, {detail}, and is not listed as a survivor")
         problems.append(f"{name} survives")
-print(f"hold mutants: {caught} of {len(results)} caught")
+print(f"{arguments.title} mutants: {caught} of {len(results)} caught")
 for mutant, verdict, detail in results:
     if mutant["survives"] and verdict == "pass":
         print(f"known survivor {mutant['name']}: not caught, because {mutant['survives']}")
 for problem in problems:
     print(f"problem: {problem}")
-print("HOLD MUTANTS PASS" if not problems else "HOLD MUTANTS FAIL")
+print(f"{arguments.title.upper()} MUTANTS {'PASS' if not problems else 'FAIL'}")
 sys.exit(1 if problems else 0)
