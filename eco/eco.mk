@@ -18,7 +18,8 @@ $(ECO_SOURCE)/applied: $(call key,$(BUILD)/eco/source.key,$(ECO_PATCHES) $(ECO_C
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE).new -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(ECO_SOURCE).new/rtl/files.f > $(ECO_SOURCE).new/files.f
 	cd $(ECO_SOURCE).new && python3 tests/gen_cases.py > ../gen_cases.log 2>&1 || { tail ../gen_cases.log; exit 1; }
-	cd $(ECO_SOURCE).new && for run in $(BENCH_RUNS); do python3 -m model.run tests/cases/$$run > ../model.$$run.log 2>&1 \
+	cd $(ECO_SOURCE).new && runs=$$(sed -n 's/^BENCH_RUNS := //p' tb/bench.mk) && test -n "$$runs" && \
+		for run in $$runs; do python3 -m model.run tests/cases/$$run > ../model.$$run.log 2>&1 \
 		|| { tail ../model.$$run.log; exit 1; }; done
 	find $(ECO_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +
 	if [ -f $@ ] && diff -r -q -x applied -x __pycache__ -x build $(ECO_SOURCE).new $(ECO_SOURCE) > /dev/null; then \
@@ -28,7 +29,7 @@ $(ECO_SOURCE)/applied: $(call key,$(BUILD)/eco/source.key,$(ECO_PATCHES) $(ECO_C
 eco-sources: $(ECO_SOURCE)/applied
 
 # the patched RTL, synthesized as the top was: sign-off's synthesis netlist of the ECO's level
-$(ECO_BUILD)/synth.v: $(ECO_SOURCE)/applied tools/synth.tcl constraints/$(TOP).func.sdc $(GRADE)
+$(ECO_BUILD)/synth.v: $(call key,$(BUILD)/eco/synth.key,eco/rtl.patch $(RTL) tools/synth.tcl constraints/$(TOP).func.sdc) $(GRADE) | $(ECO_SOURCE)/applied
 	mkdir -p $(ECO_BUILD)
 	$(call synthesize,$(TOP),$(ECO_SOURCE)/files.f,constraints/$(TOP).func.sdc,$(ECO_BUILD),$(PARTITION))
 
