@@ -56,17 +56,32 @@ $(ECO_BUILD)/eco_gates.tcl: $(ECO_BUILD)/eco_taps.tcl $(ECO_BUILD)/eco_barred.tx
 		--barred $(ECO_BUILD)/eco_barred.txt --output $@
 
 ECO_FLOW := $(FLOW) flow/eco_check.tcl
-$(ECO_BUILD)/eco_patched.def: $(ECO_BUILD)/eco_gates.tcl $(ECO_START)/final.odb $(call key,$(ECO_BUILD)/eco.key,flow/eco_metal.tcl $(ECO_FLOW))
-	BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) $(call layout,$(TOP),flow/eco_metal.tcl,$(ECO_BUILD)/eco_metal.log) \
-		|| { tail -20 $(ECO_BUILD)/eco_metal.log; rm -f $@; exit 1; }
 
-# Only the changed nets are routed, in a session where every other net holds its wires; their wiring is then
-# spliced into the patched DEF.
-$(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_patched.def $(call key,$(ECO_BUILD)/eco_route.key,flow/eco_route.tcl flow/eco_splice.py $(ECO_FLOW))
-	BUILD_DIR=$(ECO_BUILD) ECO_DEF=$(ECO_BUILD)/eco_patched.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt ECO_OUTPUT=$(ECO_BUILD) \
-		$(call layout,$(TOP),flow/eco_route.tcl,$(ECO_BUILD)/eco_route.log) || { tail -20 $(ECO_BUILD)/eco_route.log; exit 1; }
-	python3 flow/eco_splice.py --patched $(ECO_BUILD)/eco_patched.def --routed $(ECO_BUILD)/eco_scratch.def \
-		--nets $(ECO_BUILD)/eco_nets.txt --output $@
+# The changed nets are routed in a session where every other net holds its wires, and their wiring is spliced
+# into the patched DEF. A spare whose pins the held wires shut in, or beside which the router left a violation, is
+# left out and the patch mapped again.
+ECO_TRIES := 6
+$(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_gates.tcl $(ECO_START)/final.odb \
+		$(call key,$(ECO_BUILD)/eco.key,flow/eco_metal.tcl flow/eco_route.tcl flow/eco_splice.py $(ECO_FLOW))
+	rm -f $(ECO_BUILD)/eco_excluded.txt $@
+	mkdir -p $(ECO_BUILD)/route
+	for try in $$(seq $(ECO_TRIES)); do \
+	  BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EXCLUDED=$(ECO_BUILD)/eco_excluded.txt \
+	    $(call layout,$(TOP),flow/eco_metal.tcl,$(ECO_BUILD)/eco_metal.log) || { tail -20 $(ECO_BUILD)/eco_metal.log; exit 1; }; \
+	  grep '^eco:' $(ECO_BUILD)/eco_metal.log; \
+	  if BUILD_DIR=$(ECO_BUILD) ECO_DEF=$(ECO_BUILD)/eco_patched.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt ECO_OUTPUT=$(ECO_BUILD)/route \
+	    $(call layout,$(TOP),flow/eco_route.tcl,$(ECO_BUILD)/route/eco_route.log); then break; fi; \
+	  shut=$$(grep -o 'No access point for spare_[^/ ]*' $(ECO_BUILD)/route/eco_route.log | sed 's/No access point for //' | sort -u); \
+	  if [ -z "$$shut" ] && grep -q 'violation type' $(ECO_BUILD)/route/eco_route.drc.rpt; then \
+	    shut=$$(python3 flow/eco_metal.py near --drc $(ECO_BUILD)/route/eco_route.drc.rpt --used $(ECO_BUILD)/spares_used.txt); fi; \
+	  test -n "$$shut" -a $$try -lt $(ECO_TRIES) || { tail -20 $(ECO_BUILD)/route/eco_route.log; exit 1; }; \
+	  echo "eco: try $$try left out" $$shut; printf "%s\n" $$shut >> $(ECO_BUILD)/eco_excluded.txt; \
+	done
+	grep '^eco_route:' $(ECO_BUILD)/route/eco_route.log | tail -3
+	python3 flow/eco_splice.py --lef $(PLATFORM)/lef/sg13g2_tech.lef --start $(ECO_START)/final.def splice \
+		$(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/route/eco_route.def $(ECO_BUILD)/eco_nets.txt $@ > $(ECO_BUILD)/route/splice.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/route/splice.log; rm -f $@; exit 1; }
+	tail -3 $(ECO_BUILD)/route/splice.log
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_routed.def $(call key,$(ECO_BUILD)/final.key,flow/eco_final.tcl flow/extract.tcl flow/final_timing.tcl $(ECO_FLOW))
 	BUILD_DIR=$(ECO_BUILD) $(call layout,$(TOP),flow/eco_final.tcl,$(ECO_BUILD)/final.log) || { tail -20 $(ECO_BUILD)/final.log; rm -f $@; exit 1; }

@@ -29,7 +29,7 @@ foreach net [$block getNets] {
 }
 set wiring [check_wiring]
 set antennas [check_antennas -report_file $build/reports/final.antenna.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read_file $build/reports/eco_route.drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [read_file $build/route/eco_route.drc.rpt]]
 set out [open $build/reports/final.route.txt w]
 puts $out "router_drc $violations"
 puts $out "unrouted_nets $unrouted"

@@ -228,6 +228,26 @@ def barred_command(args):
     print(f"eco_metal: {len(usable)} spare cells usable: {' '.join(sorted(usable))}")
 
 
+def near_command(args):
+    """The taken spares that stand within a distance of a violation that the router left."""
+    boxes = [tuple(float(v) for v in match) for match in
+             re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(args.drc).read())]
+    if not boxes:
+        sys.exit(f"eco_metal: no violation box in {args.drc}")
+    near = set()
+    for line in open(args.used):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        x, y = float(fields[3]), float(fields[4])
+        for x0, y0, x1, y1 in boxes:
+            if x0 - args.distance - 10 <= x <= x1 + args.distance and y0 - args.distance - 4 <= y <= y1 + args.distance:
+                near.add(fields[0])
+    if not near:
+        sys.exit(f"eco_metal: no taken spare within {args.distance} um of the {len(boxes)} violations")
+    print("\n".join(sorted(near)))
+
+
 def spef_command(args):
     """A copy of a SPEF without the nets named, which the timer then times from its own estimate."""
     excluded = {line.strip().replace("\\", "") for line in open(args.exclude) if line.strip()}
@@ -277,12 +297,16 @@ def main():
     barred.add_argument("--liberty", required=True)
     barred.add_argument("--spares", required=True)
     barred.add_argument("--output", required=True)
+    near = commands.add_parser("near")
+    near.add_argument("--drc", required=True)
+    near.add_argument("--used", required=True)
+    near.add_argument("--distance", type=float, default=5.0)
     spef = commands.add_parser("spef")
     spef.add_argument("--spef", required=True)
     spef.add_argument("--exclude", required=True)
     spef.add_argument("--output", required=True)
     args = parser.parse_args()
-    {"taps": taps_command, "cells": cells_command, "barred": barred_command, "spef": spef_command}[args.command](args)
+    {"taps": taps_command, "cells": cells_command, "barred": barred_command, "near": near_command, "spef": spef_command}[args.command](args)
 
 
 if __name__ == "__main__":

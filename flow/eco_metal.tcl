@@ -34,14 +34,19 @@ proc driver_inst {net} {
     error "eco: net [$net getName] has no driving cell"
 }
 
-# free spares by cell
+# free spares by cell, but for those whose pins an earlier try found shut in by held wiring
+set excluded {}
+if {[info exists ::env(ECO_EXCLUDED)] && [file exists $::env(ECO_EXCLUDED)]} {
+    set excluded [split [string trim [read_file $::env(ECO_EXCLUDED)]] \n]
+}
 set free {}
 set spare_lines {}
 foreach spare [read_spare_list $start/spares.txt] {
     lassign $spare name cell group
-    dict lappend free $cell $name
     dict set spare_lines $name $spare
+    if {$name ni $excluded} { dict lappend free $cell $name }
 }
+if {[llength $excluded]} { puts "eco: [llength $excluded] spares left out, their pins shut in: $excluded" }
 
 # taps
 set tap_nets {}
@@ -117,100 +122,161 @@ proc nearest_register {place} {
     }
     list $best $best_gap
 }
-set flops {}
+set flop_candidates {}
 foreach cell [dict keys $free] {
     if {![string match sg13g2_sdf* $cell]} continue
     foreach name [dict get $free $cell] {
         set inst [$block findInst $name]
-        set place [center $inst]
-        lappend flops [list [expr {[distance $place $anchor] + [lindex [nearest_register $place] 1]}] $name]
+        set clock [spare_driver [[$inst findITerm CLK] getNet] {sg13g2_buf_* sg13g2_inv_*}]
+        if {$clock eq [list port $register_clock]} { lappend flop_candidates $inst }
     }
 }
+if {![llength $flop_candidates]} { error "eco: no free spare flop on the $register_clock tree" }
 set flop ""
-foreach candidate [lsort -real -index 0 $flops] {
-    set inst [$block findInst [lindex $candidate 1]]
-    set clock [spare_driver [[$inst findITerm CLK] getNet] {sg13g2_buf_* sg13g2_inv_*}]
-    if {$clock eq [list port $register_clock]} { set flop $inst; break }
+set best_gap 1e9
+foreach inst $flop_candidates {
+    set gap [expr {[distance [center $inst] $anchor] + [lindex [nearest_register [center $inst]] 1]}]
+    if {$gap < $best_gap} { set flop $inst; set best_gap $gap }
 }
-if {$flop eq ""} { error "eco: no free spare flop on the $register_clock tree" }
-
-# its reset: the reset net of the nearest register of the pattern
-lassign [nearest_register [center $flop]] inst nearest
-set reset_net [[$inst findITerm RESET_B] getNet]
-set reset_register [$inst getName]
-puts [format "eco: flop %s, %.1f um from the taps, reset from %s (%s, %.1f um)" [$flop getName] \
-    [distance [center $flop] $anchor] [$reset_net getName] $reset_register $nearest]
 
 # where each port stands: input taps at their driver, the flop's Q at the flop, outputs at their sink
 proc port_place {port} {
-    global tap_nets chosen_net register_port flop register_d_port moved_port moved_inst
+    global chosen_net register_port flop register_d_port moved_port moved_inst
     if {$port eq $register_port || $port eq $register_d_port} { return [center $flop] }
     if {$port eq $moved_port} { return [center $moved_inst] }
     if {[dict exists $chosen_net $port]} { return [center [driver_inst [dict get $chosen_net $port]]] }
     return {}
 }
 
-# Each gate takes the free spare of its cell nearest the middle of what it joins. Three rounds let the gates
-# settle against each other; gates in $fixed keep their spare.
+# where things stand: spares and the pins of every net that a tap may take
+set spare_place {}
+dict for {cell names} $free {
+    foreach name $names { dict set spare_place $name [center [$block findInst $name]] }
+}
+set net_points {}
+dict for {port nets} $tap_nets {
+    foreach net $nets {
+        dict set net_points $net [lmap iterm [$net getITerms] { center [$iterm getInst] }]
+    }
+}
+
+proc nearest_gap {place points} {
+    set gap 1e9
+    foreach point $points { set gap [expr {min($gap, [distance $place $point])}] }
+    return $gap
+}
+
+proc span {points} {
+    global dbu
+    if {[llength $points] < 2} { return 0.0 }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
+}
+
+# Wire of a placement, in um: the half perimeter of each net that the patch makes, with the flop and the moved
+# register's pin where they join it, and from each gate to the nearest pin of each tap it reads. The flop's
+# reset adds its way to the nearest reset register.
+proc patch_wire {placed flop} {
+    global gate_pins net_gates spare_place chosen_net net_points register_port register_d_port moved_port moved_inst
+    set wire [lindex [nearest_register [center $flop]] 1]
+    set internal {}
+    dict for {name pins} $gate_pins {
+        set place [dict get $spare_place [dict get $placed $name]]
+        foreach pair $pins {
+            set port [lindex $pair 1]
+            if {[dict exists $chosen_net $port]} {
+                set wire [expr {$wire + [nearest_gap $place [dict get $net_points [dict get $chosen_net $port]]]}]
+            } else {
+                dict lappend internal $port $place
+            }
+        }
+    }
+    dict for {port points} $internal {
+        if {$port eq $register_port || $port eq $register_d_port} { lappend points [center $flop] }
+        if {$port eq $moved_port} { lappend points [center $moved_inst] }
+        set wire [expr {$wire + [span $points]}]
+    }
+    return $wire
+}
+
+# each tap with copies takes the copy nearest the gates that read it
+proc choose_copies {placed} {
+    global tap_nets net_gates net_points spare_place chosen_net
+    dict for {port nets} $tap_nets {
+        if {![dict exists $net_gates $port]} continue
+        set best ""
+        set best_gap 1e9
+        foreach net $nets {
+            set gap 0.0
+            foreach gate [dict get $net_gates $port] {
+                set gap [expr {$gap + [nearest_gap [dict get $spare_place [dict get $placed $gate]] [dict get $net_points $net]]}]
+            }
+            if {$gap < $best_gap} { set best $net; set best_gap $gap }
+        }
+        dict set chosen_net $port $best
+    }
+}
+
+# The gates start at the free spare nearest the middle of what each joins, and then each gate and the flop in
+# turn take the spare that makes the least wire, until a round moves nothing. Gates in $fixed keep their spare.
 proc place_gates {fixed} {
-    global gate_cells gate_pins net_gates free block tap_nets chosen_net
+    global gate_cells gate_pins net_gates free spare_place chosen_net flop flop_candidates
     set placed $fixed
-    for {set round 0} {$round < 3} {incr round} {
-        set taken [dict values $fixed]
-        set next $fixed
+    set taken [dict values $fixed]
+    foreach name [dict keys $gate_cells] {
+        if {[dict exists $fixed $name]} continue
+        set points {}
+        foreach pair [dict get $gate_pins $name] {
+            set place [port_place [lindex $pair 1]]
+            if {[llength $place]} { lappend points $place }
+        }
+        if {![llength $points]} { set points [list [center $flop]] }
+        set x 0
+        set y 0
+        foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+        set target [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        set best ""
+        set best_gap 1e9
+        foreach spare [dict get $free [dict get $gate_cells $name]] {
+            if {$spare in $taken} continue
+            set gap [distance [dict get $spare_place $spare] $target]
+            if {$gap < $best_gap} { set best $spare; set best_gap $gap }
+        }
+        if {$best eq ""} { error "eco: no free [dict get $gate_cells $name] left for $name" }
+        lappend taken $best
+        dict set placed $name $best
+    }
+    choose_copies $placed
+    set wire [patch_wire $placed $flop]
+    for {set round 0} {$round < 20} {incr round} {
+        set moved 0
         foreach name [dict keys $gate_cells] {
             if {[dict exists $fixed $name]} continue
-            set points {}
-            foreach pair [dict get $gate_pins $name] {
-                set net [lindex $pair 1]
-                set place [port_place $net]
-                if {[llength $place]} { lappend points $place }
-                if {[dict exists $net_gates $net]} {
-                    foreach other [dict get $net_gates $net] {
-                        if {$other ne $name && [dict exists $placed $other]} {
-                            lappend points [center [$block findInst [dict get $placed $other]]]
-                        }
-                    }
-                }
-            }
-            if {![llength $points]} { error "eco: gate $name joins nothing placed" }
-            set x 0
-            set y 0
-            foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
-            set target [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-            set best ""
-            set best_gap 1e9
+            set others {}
+            dict for {gate spare} $placed { if {$gate ne $name} { lappend others $spare } }
             foreach spare [dict get $free [dict get $gate_cells $name]] {
-                if {$spare in $taken} continue
-                set gap [distance [center [$block findInst $spare]] $target]
-                if {$gap < $best_gap} { set best $spare; set best_gap $gap }
+                if {$spare in $others || $spare eq [dict get $placed $name]} continue
+                set trial [dict replace $placed $name $spare]
+                set trial_wire [patch_wire $trial $flop]
+                if {$trial_wire < $wire - 0.01} { set placed $trial; set wire $trial_wire; set moved 1 }
             }
-            if {$best eq ""} { error "eco: no free [dict get $gate_cells $name] left for $name" }
-            lappend taken $best
-            dict set next $name $best
         }
-        set placed $next
-        # each tap with copies takes the copy nearest the gates that read it
-        dict for {port nets} $tap_nets {
-            if {![dict exists $net_gates $port]} continue
-            set best ""
-            set best_gap 1e9
-            foreach net $nets {
-                set gap 0.0
-                foreach gate [dict get $net_gates $port] {
-                    set gap [expr {$gap + [distance [center [driver_inst $net]] [center [$block findInst [dict get $placed $gate]]]]}]
-                }
-                if {$gap < $best_gap} { set best $net; set best_gap $gap }
-            }
-            dict set chosen_net $port $best
+        foreach inst $flop_candidates {
+            set trial_wire [patch_wire $placed $inst]
+            if {$trial_wire < $wire - 0.01} { set flop $inst; set wire $trial_wire; set moved 1 }
         }
+        choose_copies $placed
+        set wire [patch_wire $placed $flop]
+        if {!$moved} break
     }
     return $placed
 }
 
 # the connections of a placement: instance, pin and the net it takes (an existing net or a new one's name)
 proc plan_of {placed} {
-    global gate_pins chosen_net register_port register_d_port moved_port moved_inst flop reset_net block
+    global gate_pins chosen_net register_port register_d_port moved_port moved_inst flop block
+    set reset_net [[[lindex [nearest_register [center $flop]] 0] findITerm RESET_B] getNet]
     set plan {}
     dict for {name spare} $placed {
         foreach pair [dict get $gate_pins $name] {
@@ -309,15 +375,18 @@ foreach spare [dict get $free $join_cell] {
 set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$eco_read_candidates - 1}]]
 if {![llength $candidates]} { error "eco: no free $join_cell within $eco_read_radius um of [$moved_inst getName]" }
 
-# Nets that any candidate changes are timed from a wire capacitance over their pins' half perimeter; every
-# other net keeps the start's extracted parasitics.
+# Nets that any candidate changes are timed from the placement's estimate, and every other net keeps the
+# start's extracted parasitics.
 set chosen_net {}
 dict for {port nets} $tap_nets { dict set chosen_net $port [lindex $nets 0] }
 set changed {}
+set first_flop $flop
 foreach candidate $candidates {
+    set flop $first_flop
     set placed [place_gates [dict create $join [lindex $candidate 1]]]
     dict set candidate_placed [lindex $candidate 1] $placed
     dict set candidate_taps [lindex $candidate 1] $chosen_net
+    dict set candidate_flop [lindex $candidate 1] $flop
     lappend changed {*}[plan_nets [plan_of $placed]]
 }
 set changed [lsort -unique $changed]
@@ -327,29 +396,13 @@ close $out
 foreach corner $corners {
     exec python3 flow/eco_metal.py spef --spef $start/final.$corner.spef --exclude $build/eco_estimated.txt \
         --output $build/start.$corner.spef >@ stdout
-    read_spef -corner $corner $build/start.$corner.spef
-    file delete $build/start.$corner.spef
 }
 
-# signal wire capacitance of the kit's estimate, pF/um
-set wire_capacitance 1.73072e-4
-
-proc wire_loads {nets} {
-    global block dbu wire_capacitance
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [center [$iterm getInst]] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        if {[llength $xs] < 2} continue
-        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        set_load [expr {$span * $wire_capacitance}] [get_nets $name]
-    }
+# parasitics of a plan: the placement's estimate for the changed nets, the start's extraction for the rest
+proc time_plan {} {
+    global corners build
+    estimate_parasitics -placement
+    foreach corner $corners { read_spef -corner $corner $build/start.$corner.spef }
 }
 
 proc slack_to {pin delay corner} {
@@ -364,9 +417,10 @@ set table {}
 foreach candidate $candidates {
     lassign $candidate gap spare
     set chosen_net [dict get $candidate_taps $spare]
+    set flop [dict get $candidate_flop $spare]
     set plan [plan_of [dict get $candidate_placed $spare]]
     set applied [apply_plan $plan]
-    wire_loads [plan_nets $plan]
+    time_plan
     set setup [slack_to $moved_pin max slow_1p08V_125C]
     set hold [slack_to $moved_pin min fast_1p32V_m40C]
     lappend table [list $spare $gap $setup $hold]
@@ -382,14 +436,21 @@ foreach row $table {
 if {$pick eq ""} { error "eco: no candidate for $join leaves $eco_read_margin ns of setup" }
 set placed [dict get $candidate_placed $pick]
 set chosen_net [dict get $candidate_taps $pick]
+set flop [dict get $candidate_flop $pick]
+lassign [nearest_register [center $flop]] reset_inst reset_gap
+set reset_net [[$reset_inst findITerm RESET_B] getNet]
+set reset_register [$reset_inst getName]
+puts [format "eco: flop %s, reset from %s (%s, %.1f um), patch wire %.0f um" [$flop getName] [$reset_net getName] \
+    $reset_register $reset_gap [patch_wire $placed $flop]]
 set plan [plan_of $placed]
 set touched [plan_nets $plan]
 apply_plan $plan
-wire_loads $touched
+time_plan
 set flop_setup [slack_to $flop_pin max slow_1p08V_125C]
 set flop_hold [slack_to $flop_pin min fast_1p32V_m40C]
 set read_setup [slack_to $moved_pin max slow_1p08V_125C]
 set read_hold [slack_to $moved_pin min fast_1p32V_m40C]
+foreach corner $corners { file delete $build/start.$corner.spef }
 
 # Ties that the used spares emptied stay in place with their output left open.
 set used [list [$flop getName] {*}[dict values $placed]]
@@ -403,6 +464,7 @@ foreach name $touched {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { error "eco: net $name keeps only [$inst getName]" }
     lappend emptied [$inst getName]
     move_pin [lindex $iterms 0] NULL
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
 }
 
@@ -458,6 +520,7 @@ dict for {gate spare} $placed {
 }
 dict for {port net} $chosen_net { puts $out "tap $port [$net getName]" }
 puts $out "emptied_ties [llength $emptied] $emptied"
+puts $out "spares_left_out [llength $excluded] $excluded"
 puts $out "nets_routed_again [llength $routed_again]"
 close $out
 puts "eco: [llength $used] spares used, [llength $emptied] ties emptied, [llength $routed_again] nets to route"
