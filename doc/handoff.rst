@@ -136,105 +136,111 @@ A spare that a fix uses keeps its place and its cell. The level's spare list is 
 Figures
 -------
 
-The tables below give the figures of release 1.0, commit 6f05408, built from a clean clone with an empty build folder (:doc:`../runs/2026-12-23-release-1.0`), beside those of the fourth whole sign-off runs (2b5d53e, :doc:`../runs/2026-12-22-closure`). Those two layouts differ only in the clock trunks' routing layers. The tables were not measured again. Release 1.1 laid the top out again, and its figures against release 1.0's are in :doc:`../runs/2026-12-23-release-1.1`. Release 1.2's top, the ECO of release 1.1's top, has its figures before and after the ECO in :doc:`../runs/2026-12-23-release-1.2`, with its IR drop from the bumps (0.304%), flat timing, skew and chain flush. The partition has not changed since release 1.0.
+The tables below give release 1.3's figures, commit 8da843d, beside release 1.0's (6f05408) for comparison. Release 1.3 was built from a clean clone of be1bb6a, whose layouts the release commit holds unchanged (:doc:`../runs/2026-12-23-release-1.3`). The IR drop from the bumps, the partition's IR drop and the chain flush come from that build's whole sign-off runs and ``make checks``. The risks and the top's IR drop over every strap were measured afterwards on the same build folder at 8da843d, with nothing rebuilt (:doc:`../runs/2026-12-24-release-1.3-measurements`). Release 1.0's figures are those of its record (:doc:`../runs/2026-12-23-release-1.0`). Releases 1.1 and 1.2 laid out the top again, and their figures are in :doc:`../runs/2026-12-23-release-1.1` and :doc:`../runs/2026-12-23-release-1.2`.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The top is fed from the flip-chip bumps that :doc:`integration` assumes, which its sign-off configuration lists as ``[power] sources`` (16 x 10 bumps at 200 um, 80 on each rail, written by ``scripts/risks/supply_sources.py`` from the routed die). Without them sign-off feeds each supply over the whole length of every TopMetal2 strap, which is the block's boundary and not the chip's supply, and that figure is given for comparison. The die did not move for the release, so the bumps were not written again.
+The top is fed from the flip-chip bumps that :doc:`integration` assumes, which its sign-off configuration lists as ``[power] sources`` (16 x 10 bumps at 200 um, 80 on each rail, written by ``scripts/risks/supply_sources.py`` from the routed die). Without them sign-off feeds each supply over the whole length of every TopMetal2 strap, which is the block's boundary and not the chip's supply, and that figure is given for comparison.
+
+Release 1.3 was signed off with bumps written from a die one row taller than its own. Written again from release 1.3's die, the row of eight ``VSS`` bumps at y = 969.74 um feeds the strap 75.6 um further south, and every other bump feeds the same point. The configuration holds the new sources from 25d1d09, and the table gives the top's drop with both. The new row lowers the worst ``VSS`` drop from 3.41 to 3.38 mV, and ``VDD``'s stays at 3.34 mV.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - release 1.3
      - release 1.0
-     - 2b5d53e
      - limit
    * - top, fed over every TopMetal2 strap
+     - 0.182% (2.19 mV)
      - 0.218% (2.62 mV)
-     - 0.224% (2.69 mV)
      -
-   * - top, fed from the bumps
+   * - top, fed from the bumps of the release runs
+     - 0.284% (3.41 mV)
      - 0.357% (4.29 mV)
-     - 0.333% (4.00 mV)
+     - 1.0%
+   * - top, fed from the bumps written from release 1.3's die
+     - 0.282% (3.38 mV)
+     -
      - 1.0%
    * - partition, its own run
+     - 0.120% (1.44 mV)
      - 0.123% (1.47 mV)
-     - 0.102% (1.22 mV)
      - 1.5%
-   * - both levels added, the top fed from the bumps
+   * - both levels added, the top fed from the bumps of the release runs
+     - 0.404%
      - 0.480%
-     - 0.435%
      - 2.5%
 
-The top's figure from the bumps and the partition's come from the whole sign-off runs, and the figure over every strap from ``signoff run`` with ``--only ir -j 2`` on a copy of the top's configuration without the sources. Sign-off counts each partition with the power of the partition's own run (48.0 mW in the release). The resistance of the bumps, the redistribution layer and the package is not included.
+Release 1.3's drop from the bumps of the release runs and the partition's come from the whole sign-off runs of the build of be1bb6a. The other two come from ``signoff run`` with ``--only ir -j 2`` on the same build at 8da843d, with a copy of the top's configuration without the sources and one with the new sources, each with an ``--out`` folder of its own. Sign-off counts each partition with the power of the partition's own run (47.7 mW in release 1.3). The resistance of the bumps, the redistribution layer and the package is not included.
 
 Known risks
 ~~~~~~~~~~~
 
-``make risks`` measures the three known risks on what the build folder holds and writes each one's figures into ``build/risks/``. It starts no flow step. ``make risk-bus``, ``make risk-timing`` and ``make risk-latency`` run one each. Timing is flat across the hierarchy at the slow corner with the graded Liberty and the committed functional SDC, loaded as the layout checks load it.
+``make risks`` measures the three known risks on what the build folder holds and writes each one's figures into ``build/risks/``. It starts no flow step. ``make risk-bus``, ``make risk-timing`` and ``make risk-latency`` run one each. Timing is flat across the hierarchy at the slow corner with the graded Liberty and the committed functional SDC, loaded as the layout checks load it. Release 1.3's figures come from ``make risks`` on its build at 8da843d (3 passed, 0 failed), and release 1.0's from the same target on its own build.
 
 .. list-table::
    :header-rows: 1
 
    * - risk
      - figure
+     - release 1.3
      - release 1.0
-     - 2b5d53e
      - limit
    * - input bus
      - wire of all 160 bits, port to partition pins
+     - 632.4 mm: Metal5 42%, Metal4 23%, Metal3 25%, Metal2 8%, TopMetal1 2%
      - 656.4 mm: Metal5 44%, Metal4 23%, Metal3 25%, Metal2 7%, TopMetal1 2%
-     - 664.6 mm: Metal5 45%, Metal4 23%, Metal3 23%, Metal2 7%, TopMetal1 1%
      -
    * -
      - longest bit, port to input register, to hub register, to the four partitions
+     - 6.64 mm (bit 16: 0.14, 2.83 and 3.68 mm)
      - 6.57 mm (bit 45: 0.12, 2.99 and 3.46 mm)
-     - 6.65 mm (bit 42: 0.26, 3.03 and 3.36 mm)
      -
    * -
      - hub registers west of the band SRAMs' east end
+     - 86 of 160 (median at x = 100 um)
      - 131 of 160 (median at x = 72 um)
-     - 131 of 160 (median at x = 77 um)
      -
    * -
-     - Metal5 and Metal3 tracks taken by the bus past the band SRAMs, of 1,160 each
-     - 660 and 586
-     - 675 and 603
+     - Metal5 and Metal3 tracks taken by the bus past the band SRAMs
+     - 679 and 562, of 1,151 each
+     - 660 and 586, of 1,160 each
      -
    * -
      - supply on Metal5 past the band SRAMs
+     - 20 stripes on 58 tracks, 2,306 via pads and 765 patches on 401 tracks, which 210 of the bus tracks pass
      - 20 stripes on 58 tracks, 2,330 via pads and 777 patches on 404 tracks, which 206 of the bus tracks pass
-     - the same supply, which 216 of the bus tracks pass
      -
    * -
      - bus wire on the track next to a clock trunk wire past the band SRAMs
+     - 24.1 um over 28 bits, at most 2.9 um (bit 23)
      - 37.3 um over 40 bits, at most 4.2 um (bit 21)
-     - 82.7 um over 42 bits, at most 11.4 um (bit 144)
      -
    * -
-     - global-route overflow on gcells that a bus wire crosses, global route and route stages
+     - overflow on gcells that a bus wire crosses, global route and route stages
+     - 17 tracks on 24 gcells and 15 tracks on 17 gcells, at most 2 a gcell
      - 2 tracks on 2 gcells (one bus net, at most 1 a gcell), and none
-     - 1 track on 5 gcells, and 4 tracks on 8 gcells, at most 1
      -
    * -
      - worst setup slack, ``s_axis_tdata`` to the lanes
-     - +0.444 ns from the partition's input register to a lane register, after +1.254, +2.100 and +0.871 ns in the stages to the input register, the hub register and the partition's input register
-     - +0.429 ns, after +0.809, +2.184 and +0.554 ns
+     - +0.285 ns from the partition's input register to a lane register, after +0.897, +3.101 and +0.625 ns in the stages to the input register, the hub register and the partition's input register
+     - +0.444 ns, after +1.254, +2.100 and +0.871 ns
      - 0
    * - lanes under aging
      - worst setup slack, multipliers and adder tree
-     - +0.342 ns (``second_pass`` to a lane product register), +0.415 ns (lane product to accumulator)
-     - +0.293 ns, +0.395 ns
+     - +0.202 ns (``second_pass`` to a lane product register), +0.372 ns (lane product to accumulator)
+     - +0.342 ns, +0.415 ns
      - 0
    * -
      - share of the period that the 8% aging derate takes on the worst lane path
-     - 0.477 ns, 7.2% (0.469 ns, 7.0%, on the adder tree)
-     - 0.480 ns, 7.2%
+     - 0.476 ns, 7.1% (0.465 ns, 7.0%, on the adder tree)
+     - 0.477 ns, 7.2% (0.469 ns, 7.0%)
      -
    * -
      - largest transition on the worst path of each of the 2,152 lane and adder endpoints
-     - 0.605 ns
+     - 0.454 ns
      - 0.605 ns
      - 0.8 ns
    * - latency
@@ -243,7 +249,11 @@ Known risks
      - 11 clocks
      - 13 clocks
 
-The hub registers were planned at the die centre, beside the partitions' pins. The placement leaves most of them at the west end next to the input registers, so the four partitions' copies of the bus, and not one bus, run past the band SRAMs. The figures of the bus and its slack are for that placement. The clock trunks along the band now keep to Metal4 and Metal5 (6,779 um on Metal5 and 3,531 um on Metal4 past the band SRAMs, and 421 um on Metal2 and Metal3). The latency stages are measured by a probe in the testbench that follows each start of frame through the pipeline of ``u_beam0``.
+The hub registers were planned at the die centre, beside the partitions' pins. Release 1.3's placement leaves 86 of the 160 west of the band SRAMs' east end, most of them beside the input registers at the west end, where release 1.0's left 131, so for those bits the four partitions' copies of the bus, and not one bus, run past the band SRAMs. The figures of the bus and its slack are for that placement. The band has one row fewer than release 1.0's, hence 1,151 tracks on each layer in place of 1,160.
+
+The overflow on the bus's gcells grew from release 1.0's. In release 1.3 it lies at the band's centre east of the band SRAMs, beside the partitions' pins (the worst gcells at about x = 1,300 to 1,380 um and y = 980 to 1,030 um), where the top's global route is tightest, and it is most of the die's overflow in both reports (17 of 22 tracks at global route and 15 of 19 at the route stage). The router left no violation there.
+
+The clock trunks along the band keep to Metal4 and Metal5 (6,938 um on Metal5 and 3,729 um on Metal4 past the band SRAMs in release 1.3, and 308 um on Metal2 and Metal3). The latency stages are measured by a probe in the testbench that follows each start of frame through the pipeline of ``u_beam0`` in the RTL of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -278,13 +288,16 @@ Scan chain flush
    :header-rows: 1
 
    * - level
+     - release 1.3
      - release 1.0
    * - partition
+     - ``SCAN PASS``, 8 chains of 590 to 596 flops (4,762), 4 lockup latches
      - ``SCAN PASS``, 8 chains of 584 to 590 flops (4,714), 4 lockup latches
    * - top with the partitions
+     - ``SCAN PASS``, 41 chains (26,959 flops, the longest 970), 39 lockup latches in the top's own chains
      - ``SCAN PASS``, 41 chains (26,687 flops, the longest 960), 38 lockup latches in the top's own chains
 
-The chains are the same as on 2b5d53e, since they are stitched at placement, which the release did not change. The project gives no fault-coverage figure. No ATPG run has been made on either level, and the chain flush shows only that the chains shift.
+Release 1.3's flush ran in ``make checks`` within ``make signoff`` on the build of be1bb6a, and its lockup latches are those that the scan stitching of the same build reported. Its chains are stitched anew on its own placement and carry the spare flops, 48 in the partition's chains and 78 in the top's own. The project gives no fault-coverage figure. No ATPG run has been made on either level, and the chain flush shows only that the chains shift.
 
 Open misses
 ~~~~~~~~~~~
@@ -310,7 +323,7 @@ These were found by reasoning or by probes. No check fails on them.
 Release run
 -----------
 
-Release 1.0 took every figure above on the layout of the release commit, built from a clean clone with an empty build folder, in this order.
+Release 1.0 took its figures on the layout of the release commit, built from a clean clone with an empty build folder, in this order.
 
 #. ``make signoff``, which builds both levels and their views (``make route views``), runs the whole sign-off of the partition and then of the top with ``--record``, and then ``make checks`` and ``make layout-checks``. The top's ``ir_drop_pct`` in ``build/signoff/nsb_top/report.json`` is the drop from the bumps, and the partition's is in ``build/signoff/nsb_beam/report.json``.
 #. Each level with ``--release`` and an ``--out`` folder of its own.
@@ -318,6 +331,6 @@ Release 1.0 took every figure above on the layout of the release commit, built f
 #. ``make risks`` for the risks' figures in ``build/risks/bus_route.txt``, ``congestion.txt``, ``timing.txt`` and ``latency.txt``.
 #. ``make handoff`` and ``make handoff-check``, and ``make equiv``.
 
-Release 1.2 followed the same order, with the ECO applied and its level signed off in ``make signoff`` at d499de9. Release 1.3 took steps 1, 2 and 5. Its ``make signoff`` also runs ``make hold-mutants``, ``make spare-check`` and ``make spare-check-faults``, and ``make spare-pictures`` and ``make route-pictures`` drew the pictures. Steps 3 and 4 were not taken again.
+Release 1.2 followed the same order, with the ECO applied and its level signed off in ``make signoff`` at d499de9. Release 1.3 took steps 1, 2 and 5. Its ``make signoff`` also runs ``make hold-mutants``, ``make spare-check`` and ``make spare-check-faults``, and ``make spare-pictures`` and ``make route-pictures`` drew the pictures. Steps 3 and 4 were taken afterwards on the same build at 8da843d, with nothing rebuilt, together with the stricter antenna deck of the sign-off command's notes on the top's GDS (:doc:`../runs/2026-12-24-release-1.3-measurements`).
 
 If the die moves in a later release, ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml`` writes the bumps of the new die into the top's configuration, which must be committed before the whole runs.
