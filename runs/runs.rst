@@ -546,3 +546,13 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.100
      - :doc:`2026-12-23-release-1.3`
+   * - release 1.3 measurements on the release build (8da843d), nothing rebuilt
+     - ``nsb_top``
+     - ``make risks`` (3 passed), IR drop over every strap and from the bumps of release 1.3's die, stricter antenna deck (no violation)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-24-release-1.3-measurements`
