@@ -331,6 +331,6 @@ Release 1.0 took its figures on the layout of the release commit, built from a c
 #. ``make risks`` for the risks' figures in ``build/risks/bus_route.txt``, ``congestion.txt``, ``timing.txt`` and ``latency.txt``.
 #. ``make handoff`` and ``make handoff-check``, and ``make equiv``.
 
-Release 1.2 followed the same order, with the ECO applied and its level signed off in ``make signoff`` at d499de9. Release 1.3 took steps 1, 2 and 5. Its ``make signoff`` also runs ``make hold-mutants``, ``make spare-check`` and ``make spare-check-faults``, and ``make spare-pictures`` and ``make route-pictures`` drew the pictures. Steps 3 and 4 were taken afterwards on the same build at 8da843d, with nothing rebuilt, together with the stricter antenna deck of the sign-off command's notes on the top's GDS (:doc:`../runs/2026-12-24-release-1.3-measurements`).
+Release 1.2 followed the same order, with the ECO applied and its level signed off in ``make signoff`` at d499de9. Release 1.3 took steps 1, 2 and 5. Its ``make signoff`` also runs ``make hold-mutants``, ``make spare-check`` and ``make spare-check-faults``, and ``make spare-pictures`` and ``make route-pictures`` drew the pictures. Steps 3 and 4 were taken afterwards on the same build at 8da843d, with nothing rebuilt, together with the stricter antenna deck of the sign-off command's notes on the top's GDS, which found no violation and a largest ratio of 199.98 against 200 (:doc:`../runs/2026-12-24-release-1.3-measurements`).
 
 If the die moves in a later release, ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml`` writes the bumps of the new die into the top's configuration, which must be committed before the whole runs.

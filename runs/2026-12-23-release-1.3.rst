@@ -219,7 +219,6 @@ CI
 What was not run
 ----------------
 
-- The kit's stricter antenna deck of the sign-off command's closing notes was not run on release 1.3's GDS.
-- ``make risks`` and the figure over every strap were not taken again. The hand-off notes' tables of them are release 1.0's and say so.
+- The kit's stricter antenna deck of the sign-off command's closing notes, ``make risks`` and the figure over every strap were not run with the release. They were run afterwards on the same build (:doc:`2026-12-24-release-1.3-measurements`), and the hand-off notes' tables give their figures.
 - No ATPG was run. The chain flush shows that the chains shift, not a fault coverage.
 - No metal-only fix was made from the spares. The mapping above is a count, not a fix.

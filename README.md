@@ -19,7 +19,7 @@ The picture is the routed top level of release 1.3, drawn by `make route-picture
 | partition throughput, clocks per bin | 2.0 | 2.000 | whole sign-off runs, bench `workload` |
 | solve time, clocks per pilot | 1,024 | 988 | whole sign-off runs, bench `solver` |
 | null shortfall against the exact per-bin solution | 3 dB | -9.76 dB (bench, bins 0 to 255), -4.7 dB worst of three scenarios (model) | whole sign-off runs, bench `null`, and `make model` |
-| latency, input register to FIFO write | 13 clocks | 11 clocks (release 1.2) | assertion `latency_held` in every bench run; `make risks` was not run on release 1.3 |
+| latency, input register to FIFO write | 13 clocks | 11 clocks | assertion `latency_held` in every bench run, and `make risks` on release 1.3's build ([runs/2026-12-24-release-1.3-measurements.rst](runs/2026-12-24-release-1.3-measurements.rst)) |
 | setup slack, `clk_core` | 0 | +0.202 ns partition, +0.135 ns top | whole sign-off runs |
 | hold slack | 0 | +0.061 ns partition, +0.064 ns top | whole sign-off runs |
 | clock transition at register pins, typical | 150 ps (sign-off) | 106 ps partition, 122 ps top | whole sign-off runs |
