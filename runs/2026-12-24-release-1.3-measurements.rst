@@ -1,5 +1,5 @@
 Release 1.3: the known risks, the IR drop over every strap, the bumps and the stricter antenna deck
-==================================================================================================
+===================================================================================================
 
 These measurements were left open by the release (:doc:`2026-12-23-release-1.3`). They were made on release 1.3's own build folder, the clean-clone build of be1bb6a, from a detached tree at the release commit 8da843d whose ``build`` is a link to that folder. Nothing was rebuilt. ``make -n risks`` was read first and holds no synthesis, layout, extraction or sign-off step, and every new output went to a new folder beside the release's files. The runs used five cores at most.
 
