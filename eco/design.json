@@ -60,18 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=null",
-      "+test=solver",
-      "+test=core_reset",
-      "+test=link_reset",
-      "+test=init_random +verilator+rand+reset+2",
-      "+test=config",
-      "+test=reads",
-      "+test=errors",
-      "+test=overflow",
-      "+test=stall_limit",
-      "+test=carrier_fault"
+      "+cases=build/eco/src/tests/cases +test=workload",
+      "+cases=build/eco/src/tests/cases +test=null",
+      "+cases=build/eco/src/tests/cases +test=solver",
+      "+cases=build/eco/src/tests/cases +test=core_reset",
+      "+cases=build/eco/src/tests/cases +test=link_reset",
+      "+cases=build/eco/src/tests/cases +test=init_random +verilator+rand+reset+2",
+      "+cases=build/eco/src/tests/cases +test=config",
+      "+cases=build/eco/src/tests/cases +test=reads",
+      "+cases=build/eco/src/tests/cases +test=errors",
+      "+cases=build/eco/src/tests/cases +test=overflow",
+      "+cases=build/eco/src/tests/cases +test=stall_limit",
+      "+cases=build/eco/src/tests/cases +test=carrier_fault"
     ]
   },
   "spec": "doc/plan.rst",

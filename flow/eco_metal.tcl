@@ -174,19 +174,32 @@ proc span {points} {
     expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
 }
 
+# A branch added to a tap counts three times, so that gates stand by their taps and the long wires fall on the
+# patch's own nets, which a spare buffer can drive. A tap already at the kit's fanout limit takes no load.
+set tap_weight 3.0
+set max_fanout 8
+dict for {port nets} $tap_nets {
+    set open {}
+    foreach net $nets { if {[llength [$net getITerms]] - 1 < $max_fanout} { lappend open $net } }
+    if {![llength $open]} { error "eco: every copy of $port is at the fanout limit" }
+    dict set tap_nets $port $open
+}
+
 # Wire of a placement, in um: the half perimeter of each net that the patch makes, with the flop and the moved
 # register's pin where they join it, and from each gate to the nearest pin of each tap it reads. The flop's
 # reset adds its way to the nearest reset register.
 proc patch_wire {placed flop} {
-    global gate_pins net_gates spare_place chosen_net net_points register_port register_d_port moved_port moved_inst
+    global gate_pins net_gates spare_place tap_nets net_points register_port register_d_port moved_port moved_inst tap_weight
     set wire [lindex [nearest_register [center $flop]] 1]
     set internal {}
     dict for {name pins} $gate_pins {
         set place [dict get $spare_place [dict get $placed $name]]
         foreach pair $pins {
             set port [lindex $pair 1]
-            if {[dict exists $chosen_net $port]} {
-                set wire [expr {$wire + [nearest_gap $place [dict get $net_points [dict get $chosen_net $port]]]}]
+            if {[dict exists $tap_nets $port]} {
+                set gap 1e9
+                foreach net [dict get $tap_nets $port] { set gap [expr {min($gap, [nearest_gap $place [dict get $net_points $net]])}] }
+                set wire [expr {$wire + $tap_weight * $gap}]
             } else {
                 dict lappend internal $port $place
             }
@@ -221,13 +234,14 @@ proc choose_copies {placed} {
 # The gates start at the free spare nearest the middle of what each joins, and then each gate and the flop in
 # turn take the spare that makes the least wire, until a round moves nothing. Gates in $fixed keep their spare.
 proc place_gates {fixed} {
-    global gate_cells gate_pins net_gates free spare_place chosen_net flop flop_candidates
+    global gate_cells gate_pins net_gates free spare_place chosen_net flop flop_candidates tap_nets
     set placed $fixed
     set taken [dict values $fixed]
     foreach name [dict keys $gate_cells] {
         if {[dict exists $fixed $name]} continue
         set points {}
         foreach pair [dict get $gate_pins $name] {
+            if {[dict exists $tap_nets [lindex $pair 1]]} continue
             set place [port_place [lindex $pair 1]]
             if {[llength $place]} { lappend points $place }
         }
@@ -273,15 +287,59 @@ proc place_gates {fixed} {
     return $placed
 }
 
+# Each net that the patch or its flop drives over more than $buffer_span um is driven through the free spare
+# buffer nearest its driver, which takes all its loads, since a drive-1 spare on a long wire breaks the slew limit.
+# An O21AI on 180 um of routed wire reached 0.83 ns at the slow corner, against 0.8.
+set buffer_span 150.0
+set buffer_cell sg13g2_buf_4
+proc buffers_for {placed} {
+    global gate_pins spare_place chosen_net register_port register_d_port moved_port moved_inst flop free buffer_span buffer_cell block
+    set points {}
+    set driver {}
+    dict for {name pins} $gate_pins {
+        set place [dict get $spare_place [dict get $placed $name]]
+        foreach pair $pins {
+            lassign $pair pin port
+            if {[dict exists $chosen_net $port]} continue
+            dict lappend points $port $place
+            if {[[[$block findInst [dict get $placed $name]] findITerm $pin] isOutputSignal]} { dict set driver $port $place }
+        }
+    }
+    dict set driver $register_port [center $flop]
+    dict lappend points $register_port [center $flop]
+    dict lappend points $register_d_port [center $flop]
+    dict lappend points $moved_port [center $moved_inst]
+    set taken [dict values $placed]
+    set buffers {}
+    dict for {port list} $points {
+        if {[span $list] <= $buffer_span} continue
+        set from [dict get $driver $port]
+        set best ""
+        set best_gap 1e9
+        foreach spare [dict get $free $buffer_cell] {
+            if {$spare in $taken} continue
+            set gap [distance [dict get $spare_place $spare] $from]
+            if {$gap < $best_gap} { set best $spare; set best_gap $gap }
+        }
+        if {$best eq ""} { error "eco: no free $buffer_cell left for $port" }
+        lappend taken $best
+        dict set buffers $port $best
+    }
+    return $buffers
+}
+
 # the connections of a placement: instance, pin and the net it takes (an existing net or a new one's name)
-proc plan_of {placed} {
+proc plan_of {placed buffers} {
     global gate_pins chosen_net register_port register_d_port moved_port moved_inst flop block
     set reset_net [[[lindex [nearest_register [center $flop]] 0] findITerm RESET_B] getNet]
     set plan {}
     dict for {name spare} $placed {
         foreach pair [dict get $gate_pins $name] {
             lassign $pair pin port
-            if {$port eq $register_port} {
+            set load [expr {![[[$block findInst $spare] findITerm $pin] isOutputSignal]}]
+            if {$load && [dict exists $buffers $port]} {
+                set net eco_${port}_buffered
+            } elseif {$port eq $register_port} {
                 set net [[$flop findITerm Q] getNet]
             } elseif {[dict exists $chosen_net $port]} {
                 set net [dict get $chosen_net $port]
@@ -291,9 +349,14 @@ proc plan_of {placed} {
             lappend plan [list $spare $pin $net]
         }
     }
-    lappend plan [list [$flop getName] D eco_$register_d_port]
+    dict for {port spare} $buffers {
+        lappend plan [list $spare A [expr {$port eq $register_port ? [[$flop findITerm Q] getNet] : "eco_$port"}]]
+        lappend plan [list $spare X eco_${port}_buffered]
+    }
+    foreach {inst pin port} [list $flop D $register_d_port $moved_inst D $moved_port] {
+        lappend plan [list [$inst getName] $pin [expr {[dict exists $buffers $port] ? "eco_${port}_buffered" : "eco_$port"}]]
+    }
     lappend plan [list [$flop getName] RESET_B $reset_net]
-    lappend plan [list [$moved_inst getName] D eco_$moved_port]
     return $plan
 }
 
@@ -387,7 +450,9 @@ foreach candidate $candidates {
     dict set candidate_placed [lindex $candidate 1] $placed
     dict set candidate_taps [lindex $candidate 1] $chosen_net
     dict set candidate_flop [lindex $candidate 1] $flop
-    lappend changed {*}[plan_nets [plan_of $placed]]
+    set buffers [buffers_for $placed]
+    dict set candidate_buffers [lindex $candidate 1] $buffers
+    lappend changed {*}[plan_nets [plan_of $placed $buffers]]
 }
 set changed [lsort -unique $changed]
 set out [open $build/eco_estimated.txt w]
@@ -418,7 +483,7 @@ foreach candidate $candidates {
     lassign $candidate gap spare
     set chosen_net [dict get $candidate_taps $spare]
     set flop [dict get $candidate_flop $spare]
-    set plan [plan_of [dict get $candidate_placed $spare]]
+    set plan [plan_of [dict get $candidate_placed $spare] [dict get $candidate_buffers $spare]]
     set applied [apply_plan $plan]
     time_plan
     set setup [slack_to $moved_pin max slow_1p08V_125C]
@@ -437,12 +502,13 @@ if {$pick eq ""} { error "eco: no candidate for $join leaves $eco_read_margin ns
 set placed [dict get $candidate_placed $pick]
 set chosen_net [dict get $candidate_taps $pick]
 set flop [dict get $candidate_flop $pick]
+set buffers [dict get $candidate_buffers $pick]
 lassign [nearest_register [center $flop]] reset_inst reset_gap
 set reset_net [[$reset_inst findITerm RESET_B] getNet]
 set reset_register [$reset_inst getName]
 puts [format "eco: flop %s, reset from %s (%s, %.1f um), patch wire %.0f um" [$flop getName] [$reset_net getName] \
     $reset_register $reset_gap [patch_wire $placed $flop]]
-set plan [plan_of $placed]
+set plan [plan_of $placed $buffers]
 set touched [plan_nets $plan]
 apply_plan $plan
 time_plan
@@ -453,7 +519,7 @@ set read_hold [slack_to $moved_pin min fast_1p32V_m40C]
 foreach corner $corners { file delete $build/start.$corner.spef }
 
 # Ties that the used spares emptied stay in place with their output left open.
-set used [list [$flop getName] {*}[dict values $placed]]
+set used [list [$flop getName] {*}[dict values $placed] {*}[dict values $buffers]]
 set emptied {}
 foreach name $touched {
     set net [$block findNet $name]
@@ -488,6 +554,7 @@ puts $out "# generated by flow/eco_metal.tcl: the spares that the ECO of $level 
 puts $out "# name cell group x_um y_um orientation role {pin net} ..."
 set roles [dict create [$flop getName] "register $register_port"]
 dict for {gate spare} $placed { dict set roles $spare "gate $gate" }
+dict for {port spare} $buffers { dict set roles $spare "buffer of $port" }
 foreach name [lsort -dictionary $used] {
     set connections {}
     foreach item $plan {
@@ -519,6 +586,7 @@ dict for {gate spare} $placed {
     puts $out [format "gate %s %s %s %.2f %.2f" $gate [dict get $gate_cells $gate] $spare {*}[lmap v [center [$block findInst $spare]] {expr {$v / double($dbu)}}]]
 }
 dict for {port net} $chosen_net { puts $out "tap $port [$net getName]" }
+dict for {port spare} $buffers { puts $out "buffer $port $spare" }
 puts $out "emptied_ties [llength $emptied] $emptied"
 puts $out "spares_left_out [llength $excluded] $excluded"
 puts $out "nets_routed_again [llength $routed_again]"

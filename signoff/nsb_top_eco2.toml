@@ -123,7 +123,7 @@ reason = "the core reset, sampled by a two-stage synchronizer whose output stops
 extra_rules = false
 
 [power]
-# written by scripts/risks/supply_sources.py from build/nsb_top/final.def (die 3224.16 x 2143.26 um): flip-chip bumps at 200 um
+# written by scripts/risks/supply_sources.py from build/nsb_top/final.def (die 3224.16 x 2139.48 um): flip-chip bumps at 200 um
 sources.VDD = [
     ["TopMetal2", 112.080, 139.860], ["TopMetal2", 512.080, 139.860], ["TopMetal2", 912.080, 139.860], ["TopMetal2", 1312.080, 139.860],
     ["TopMetal2", 1712.080, 139.860], ["TopMetal2", 2112.080, 139.860], ["TopMetal2", 2512.080, 139.860], ["TopMetal2", 2912.080, 139.860],
@@ -155,8 +155,8 @@ sources.VSS = [
     ["TopMetal2", 1912.080, 555.660], ["TopMetal2", 2312.080, 555.660], ["TopMetal2", 2712.080, 555.660], ["TopMetal2", 3112.080, 555.660],
     ["TopMetal2", 112.080, 782.460], ["TopMetal2", 512.080, 782.460], ["TopMetal2", 912.080, 782.460], ["TopMetal2", 1312.080, 782.460],
     ["TopMetal2", 1712.080, 782.460], ["TopMetal2", 2112.080, 782.460], ["TopMetal2", 2512.080, 782.460], ["TopMetal2", 2912.080, 782.460],
-    ["TopMetal2", 312.080, 1009.260], ["TopMetal2", 712.080, 1009.260], ["TopMetal2", 1112.080, 1009.260], ["TopMetal2", 1512.080, 1009.260],
-    ["TopMetal2", 1912.080, 1009.260], ["TopMetal2", 2312.080, 1009.260], ["TopMetal2", 2712.080, 1009.260], ["TopMetal2", 3112.080, 1009.260],
+    ["TopMetal2", 312.080, 933.660], ["TopMetal2", 712.080, 933.660], ["TopMetal2", 1112.080, 933.660], ["TopMetal2", 1512.080, 933.660],
+    ["TopMetal2", 1912.080, 933.660], ["TopMetal2", 2312.080, 933.660], ["TopMetal2", 2712.080, 933.660], ["TopMetal2", 3112.080, 933.660],
     ["TopMetal2", 112.080, 1160.460], ["TopMetal2", 512.080, 1160.460], ["TopMetal2", 912.080, 1160.460], ["TopMetal2", 1312.080, 1160.460],
     ["TopMetal2", 1712.080, 1160.460], ["TopMetal2", 2112.080, 1160.460], ["TopMetal2", 2512.080, 1160.460], ["TopMetal2", 2912.080, 1160.460],
     ["TopMetal2", 312.080, 1387.260], ["TopMetal2", 712.080, 1387.260], ["TopMetal2", 1112.080, 1387.260], ["TopMetal2", 1512.080, 1387.260],
