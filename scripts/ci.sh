@@ -51,8 +51,16 @@ step signoff-top-function judged build/ci/top_function.log \
 step unit sh tests/unit/solver/run.sh
 step hold-mutants make hold-mutants
 
+# release 1.4's patched copy: its model, testbench and the flag's mutants
+step eco-model make eco-model
+step eco-bench make eco-bench
+step eco-mutants make eco-mutants
+step signoff-eco-function judged build/ci/eco_function.log \
+    signoff run signoff/nsb_top_eco2.toml --only lock,design -j "$jobs" --out build/signoff/ci_eco_function
+
 # layout at full size through detailed routing
 step flow make route pictures route-pictures
+step eco-flow make eco
 step floorplan-check make check-floorplan
 step spare-check make spare-check
 step spare-check-faults make spare-check-faults
