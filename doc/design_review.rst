@@ -278,3 +278,38 @@ The section of the plan on release 1.3 (the weight hold taken into the sources a
      - low
      - The hold logic's mutants run on the main line against its own RTL and testbench, with ``periods_held`` listed as a survivor.
      - ``make hold-mutants``, which fails on an unlisted survivor and on a listed survivor that is caught, in CI step ``hold-mutants`` and in ``make signoff``
+
+Review of the plan for release 1.4
+----------------------------------
+
+The section of the plan on release 1.4 (``CARRIER_FAULT``, a metal-only ECO) was reviewed by a reviewer given the requirements, the whole plan, the project as released at release 1.3 and the sign-off command's notes. It found the set condition, the spare flop's clock, reset and scan connections, and sign-off's handling of a spare that keeps its name sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A flag on every commit of a new carrier without ``REINIT`` would mark a state that the specification defines when the hold is off, and invite a testbench that stops checking frames 33 to 37 of ``config``, where the period-write and phase-digit mutants are caught.
+     - medium
+     - The flag is set only when the commit also takes ``WEIGHTS`` = 1 (:doc:`interface`, "Carrier fault flag (release 1.4)").
+     - the run ``carrier_fault`` and the two ``STATUS`` reads added to ``config``, whose frames 33 to 37 stay checked (:doc:`testbench`, "Release 1.4 runs"); the 13 flag mutants of ``make eco-mutants``, all caught
+   * - M2
+     - The gate that joins the flag into bit 6 of the read response lies on a path from the address decode, and a drive-1 spare 100 to 200 um away adds 0.4 to 0.8 ns.
+     - medium
+     - The join gate's candidates are timed on release 1.3's parasitics at their places before one is taken (:doc:`eco`, "Mapping").
+     - the candidate table of ``build/nsb_top_eco2/reports/eco.plan.txt`` and the worst paths through the used spares at each corner and mode in the release 1.4 record; sign-off's ``slack`` check of ``nsb_top_eco2``
+   * - M3
+     - Holding TopMetal1 whole conflicts with the top's signal routing on TopMetal1, since a touched net loses its TopMetal1 pieces when it is routed again.
+     - medium
+     - TopMetal2 and TopVia2 are held whole, taps are taken on copies wired below TopMetal1 where one serves, every other net keeps its wiring, and the record lists the masks that changed.
+     - sign-off's ``frozen`` check of ``nsb_top_eco2`` with ``layers = ["TopMetal2", "TopVia2"]`` and ``base_layers`` kept; the splice check of ``flow/eco_splice.py``; the change list's layers in the release 1.4 record
+   * - M4
+     - After the fix the used spares no longer match their ties, and release 1.3's spare list would offer the flag's flop to the next fix.
+     - low
+     - The stage writes the level's spare list without the spares it took and the ties it emptied, and a list of the spares it took with their roles and pins.
+     - ``make spare-check`` on the ECO's patched and final databases against both lists, and ``make spare-check-faults`` with a taken spare's pin moved off its net; both hand-off spare lists of ``nsb_top_eco2``

@@ -1,12 +1,74 @@
-Functional ECO
+ECO procedures
 ==============
 
-A functional ECO changes the function of a routed top without laying it out again. The procedure reads the routed top (the start), the netlist that synthesis makes from the changed RTL, and sign-off's parasitics of the start. It writes a new layout in which every cell of the start that the change does not remove keeps its place and size. Two scripts make up the procedure: ``flow/eco_cones.py`` finds the patch, and ``flow/eco.tcl`` is the layout stage that applies it. Neither has a make target. Both are run by hand as described below.
+Two procedures change the function of a routed top without laying it out again. A metal-only ECO connects spare cells that the layout already holds (``flow/spares.tcl``, :doc:`plan`) and changes only the metal and via masks. A functional ECO adds new cells and is used where the spares cannot give the change. Release 1.4 made ``STATUS`` bit 6 ``CARRIER_FAULT`` by the first, and release 1.2 made the weight hold by the second.
 
-The procedure was used once, for the weight hold of release 1.2 (:doc:`interface`, "Weight hold (release 1.2)"). Its layout is the ECO level ``nsb_top_eco1``, which stays buildable from its own commit, d499de9. There, ``make eco``, ``make eco-checks`` and ``make signoff`` build and judge that level as :doc:`../runs/2026-12-23-release-1.2` records. The weight hold has since been applied to the sources, so the main line has no ECO level.
+Metal-only ECO
+--------------
+
+The level ``nsb_top_eco2`` is release 1.3's routed top with ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag (release 1.4)") made from its spares. ``eco/eco.mk`` holds its rules. ``make eco`` builds it with its views, ``make eco-route`` builds it up to the timed database, and ``make signoff`` signs it off after both levels of release 1.3. Release 1.3's sources and scripts stay as they are, so make still rebuilds the start byte for byte. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy in ``build/eco/src``.
 
 Patch
------
+~~~~~
+
+The change is written twice. ``eco/rtl.patch`` changes ``nsb_config.sv``, which the testbench, synthesis and sign-off's ``rtl`` and ``equiv`` checks read. ``eco/patch.sv`` is the same logic written over nets that the start's routed netlist already has, and ``eco/taps.txt`` says how the stage finds each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - net taken
+     - ports
+   * - ``function``
+     - a net whose value, over every assignment of the registers named, is the expression or its complement, with every copy of it behind buffers
+     - slot start, ``COMMIT`` and ``REINIT`` requests, the hold's shadow, data bit 6 of a write, the ``STATUS`` write and address decodes, the read enable
+   * - ``d``
+     - the net on the D pin of the named register
+     - the input of ``carrier_changed``, which at a slot start with ``COMMIT`` pending is the carrier comparison; the old input of bit 6 of the read response register
+   * - ``register``, ``register_reset``, ``register_d``
+     - the spare flop's Q, the reset net of the nearest ``u_config`` sticky register, the spare flop's D
+     - the flag
+   * - ``d_moved``
+     - the named register's D pin, taken off its net
+     - the new input of bit 6 of the read response register
+
+``flow/eco_metal.py`` finds the taps on the start's netlist. A function is evaluated over every assignment of its registers (at most 24) on the nets that those registers reach through logic alone. The patch is then synthesized with every cell barred that no spare group holds. For release 1.4 this gave 11 gates: four inverters, three NAND2, one NOR2, two O21AI and one A21OI.
+
+Mapping
+~~~~~~~
+
+``flow/eco_metal.tcl`` reads the start and holds its spares to the start's list first. The flop is a free spare flop whose clock comes from ``clk_core`` through buffers and inverters alone, so it sits on the ungated tree. Its D takes the patch and its RESET_B the reset net of the nearest sticky register, and its clock, scan enable, scan input and Q stay, so the chains and the tree keep their order.
+
+Each gate first takes the free spare of its cell nearest the middle of what it joins. Then each gate and the flop in turn take the spare that gives the least wire, until a round moves nothing. A branch added to a tap counts three times, so that gates stand by their taps and the long wires fall on the patch's own nets. A tap's copy at the fanout limit of 8 takes no load, and a copy wired on TopMetal1 is left where another serves. A patch net longer than 150 um is driven through the free spare buffer nearest its driver, because a drive-1 spare on a longer wire broke the 0.8 ns slew limit in the trials.
+
+The gate that joins the flag into the read response lies on a path from the address decode. Its candidates are the six free spares of its cell nearest the response register within 400 um. The whole patch is placed and connected around each candidate and timed at the slow corner with aging, on the start's extracted parasitics for every net that no candidate changes and the placement's estimate for the rest. The nearest candidate with 0.2 ns of setup and no hold miss is taken.
+
+Routing
+~~~~~~~
+
+Every net whose pins change loses its wires, and an emptied tie keeps its place with its output open. ``flow/eco_route.tcl`` reads the patched DEF in a session of its own, turns the wiring of every other net into special wires, which the routers take as fixed metal, and routes the listed nets with the flow's layers. Antennas are cured by a change of layer alone, since a metal-only fix adds no diode. ``flow/eco_splice.py`` copies the listed nets' wiring into the patched DEF and checks that every other byte is unchanged, that exactly the listed nets changed and that TopMetal2 and TopVia2 equal the start's. A spare whose pins the held wires shut in, or beside which the router left a violation, is left out, and the patch is mapped again, up to six times. ``flow/eco_final.tcl`` reads the result back, restores the spares' FIRM status and dont_touch, which a DEF does not keep, and holds the spares to both lists.
+
+The router's own incremental route, tried on a patch of 15 nets, changed the wiring of 378 other nets, five of them clock nets.
+
+Lists
+~~~~~
+
+The stage writes the level's spare list without the spares that it took and the ties that it emptied (``spares.txt``), and the list of the spares taken with their roles and the net on each pin it connected (``spares_used.txt``). ``make spare-check`` holds the ECO's patched and final databases to both lists, and ``make spare-check-faults`` plants the four faults of the main levels and one pin of a taken spare moved off its net in a copy of the ECO's final database, and must find all five.
+
+Bounds
+~~~~~~
+
+The level's goals allow no cell added, removed, resized or moved. ``nets_rerouted`` was bounded at 47 from the patch before the first run: the 11 nets that its gates drive, the 12 nets that it joins (10 taps, the flop's Q and the reset net) and at most two tie nets for each of the 12 spares that the gates and the flop take. The three buffers that the first runs showed to be needed add three nets and at most three tie nets, within that bound, since the ties that the spares emptied were far fewer than two each.
+
+Functional ECO
+--------------
+
+A functional ECO reads the routed top (the start), the netlist that synthesis makes from the changed RTL, and sign-off's parasitics of the start. It writes a new layout in which every cell of the start that the change does not remove keeps its place and size. Two scripts make up the procedure: ``flow/eco_cones.py`` finds the patch, and ``flow/eco.tcl`` is the layout stage that applies it. Neither has a make target. Both are run by hand as described below.
+
+The procedure was used once, for the weight hold of release 1.2 (:doc:`interface`, "Weight hold (release 1.2)"). Its layout is the ECO level ``nsb_top_eco1``, which stays buildable from its own commit, d499de9. There, ``make eco``, ``make eco-checks`` and ``make signoff`` build and judge that level as :doc:`../runs/2026-12-23-release-1.2` records. The weight hold has since been applied to the sources.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
 
 No tool gives a functional patch, so ``flow/eco_cones.py`` finds it from the new netlist and the routed netlist of the start. The same synthesis script makes the new netlist from the changed RTL. Both netlists are simulated on 16,384 random values of their register outputs, macro outputs and inputs, with the scan inputs at 0. Registers pair by name. A point is a register's next state or reset, a clock gate's enable, a macro input or an output. A point has changed where its values differ, or where it depends on a register that only the new netlist has, because a change behind a wide decode shows in few random values.
 
@@ -14,8 +76,8 @@ The change enters the routed logic at the first nets on the way from the new reg
 
 The router has a netlist update command of its own. It was tried on release 1.1's routed top and changed far more than the function asked for, as the tools' notes describe ("Tools", section "ECO").
 
-Stage
------
+Layout stage
+~~~~~~~~~~~~
 
 ``flow/eco.tcl`` reads the start with sign-off's parasitics and reports its timing, takes out the fill, and opens an incremental global route. It then
 
@@ -30,7 +92,7 @@ Stage
 The stage writes a change list (``reports/eco.changes.txt``) of the cells added, removed and resized and of the nets whose wire length changed.
 
 Running it by hand
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The start must be a routed top with its database, netlist, DEF and chain list in ``build/nsb_top``, and sign-off's parasitics of that layout in ``build/signoff/nsb_top/parasitics``, which the top's whole sign-off run writes. The steps below write everything into a folder of the ECO's own, here ``build/eco``, and never write into the start's folder.
 
@@ -65,15 +127,15 @@ Steps that run a layout tool are given to make with ``--eval``, so that they tak
 
 Release 1.2's make include of the ECO (``eco/eco.mk``) and its level ``nsb_top_eco1``, both at d499de9, hold these steps as make rules and a sign-off configuration, and can be taken as the pattern for the next ECO.
 
-Sign-off
---------
+Signing it off
+~~~~~~~~~~~~~~
 
 An ECO's layout is signed off as a level of its own. Its configuration has the top's limits, the changed RTL and testbench, the new netlist as its synthesis netlist, and a ``[frozen]`` table on the start that keeps the start's pins, pin order, outline and placement. A frozen placement fails on every start cell that the ECO removes, so the gates that it left dead are listed under ``except`` with that reason.
 
 The goals bound the change. For release 1.2's level ``nsb_top_eco1`` they were taken from the ECO's trials (:doc:`../runs/2026-12-23-release-1.2-trials`). The patch adds the 81 gates of its cones, the two flops and the clock gate (84 cells). The scan splice adds up to two lockup latches and their tie cells for each new flop, and repair of the new nets added about 40 buffers and delay cells. ``cells_added`` was bounded at 176, twice the 88 cells that the patch and the splice add, and ``cells_removed`` at the 32 gates listed, since any other removed cell fails the placement item. No start cell may be resized or moved. ``nets_rerouted`` was bounded at 800 against the 599 of the trial's whole run, which counted the new cells' nets, the start nets that they join and the nets that the router moved around them. The level gave ``SIGNOFF PASS`` in its whole run (31 passed) and with ``--release`` (32 passed), with 134 cells added, 32 removed, none resized or moved, and 622 nets rerouted.
 
 Limits seen in release 1.2
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 1.1's layout held no spare cells, so the two flops, the clock gate and every gate of the patch were new cells. The ECO changed the base layers and every metal from Metal2 to TopMetal1, so it was not a metal-only change. The stage always adds new cells. It does not use the spare cells that ``flow/spares.tcl`` places, so it would change the base layers on a layout with spares as well.
 - Sign-off's frozen check counted 134 cells added. The patch itself accounts for 84 of them (81 gates, the two flops and the clock gate). The other 50 or so were repair buffers and delay cells, two lockup latches with their tie cells, and antenna diodes. The DEF-based change list counted 136 cells other than filler, and the difference of two was not looked into.

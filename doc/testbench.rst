@@ -231,6 +231,88 @@ Figures
      - ``solver``
      - the largest ``SOLVE_CLOCKS`` read
 
+Release 1.4 runs
+----------------
+
+Release 1.4's copy of the testbench (``eco/tb.patch``, applied by ``make eco-sources``) adds the run ``carrier_fault`` and two ``STATUS`` reads to ``config``, and its model sets ``STATUS`` bit 6 (:doc:`interface`, "Carrier fault flag (release 1.4)"). The testbench itself is unchanged, since it compares whole ``STATUS`` words. In the copy, ``stall_limit`` also expects bit 6, because its commit in frame 4 takes a new carrier under the hold, and the other twelve runs expect exactly what they expect on the main line.
+
+``carrier_fault`` runs 26 frames (13,455 cycles) with new carriers of 68,100 to 68,700 and a core reset in frame 19. Because a read is answered only when the one before it came more than 128 clocks earlier, each slot gets one read at its commit edge, and the clock-exact cases are spread over several slots. A clearing write at SOF + 2 and a read one clock before the commit edge fall on cycles that carry bin 1 at the normal pitch, so bins 1 to 255 of frames 11, 12 and 14 come one clock later. Those frames lie in the run's unchecked range (frames 9 to 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - read
+     - expected
+     - case
+   * - 1067
+     - frame 2, commit edge
+     - ``STATUS``
+     - 0
+     - ``COMMIT`` and ``REINIT`` with a new carrier and the hold
+   * - 2093
+     - frame 4, SOF + 5
+     - ``STATUS``
+     - 0
+     - unchanged carrier; a new carrier written on the edge is not taken
+   * - 3117
+     - frame 6, SOF + 5
+     - ``STATUS``
+     - 0
+     - a slot without a commit (``COMMIT`` written on the edge waits)
+   * - 4141
+     - frame 8, SOF + 5
+     - ``STATUS``
+     - 0
+     - the commit takes ``WEIGHTS`` 0 while the active copy is 1
+   * - 5163
+     - frame 10, commit edge
+     - ``STATUS``
+     - 0x40
+     - set by a new carrier under the hold without ``REINIT``, read on the edge
+   * - 5461
+     - frame 10, SOF + 301
+     - ``STATUS``
+     - 0x40
+     - kept after a write of 1 to every other bit
+   * - 5674
+     - frame 11, SOF + 2
+     - ``STATUS``
+     - 0
+     - cleared by a write of 0x40 at SOF + 1, read in the next clock
+   * - 6187
+     - frame 12, SOF + 2
+     - ``STATUS``
+     - 0
+     - one clock before the commit edge that sets it
+   * - 7214
+     - frame 14, SOF + 4
+     - ``STATUS``
+     - 0x40
+     - a clearing write at SOF + 2, which takes effect at the setting edge, leaves it set
+   * - 8024 to 9360
+     - frames 15 to 18
+     - ``STATUS``
+     - 0x40
+     - ``REINIT`` with a new carrier leaves it as it was
+   * - 10080
+     - 3 clocks after the core reset
+     - ``STATUS``
+     - 0
+     - a core reset alone clears it
+   * - 11310, 11920
+     - frames 2 and 3 after the reset
+     - ``STATUS``
+     - 0
+     - ``REINIT`` alone from a clear bit
+
+``config`` reads ``STATUS`` at the commit edge of its carrier change without the hold (cycle 15403, frame 30) and at SOF + 331 of frame 31, and expects 0 both times. Its ``nodata`` settings are unchanged, so frames 33 to 37 are still checked bit for bit.
+
+The copy's runs were built and run with ``make eco-bench`` (Verilator, all 14 pass) and again in the four-state simulator. ``carrier_fault`` fails on release 1.3's RTL at read response 8 (0x40 expected, 0 received), and ``stall_limit`` at read response 7. The bench was also run against expected files from five wrong models, each of which it failed: the bit set one clock late (response 8) or early (response 11), the clearing write winning at the setting edge (response 14), and the write window one clock shorter (response 12) or longer (response 2). The model's own tests of the bit are in ``model/tests/test_carrier_fault.py`` of the copy.
+
+``make eco-mutants`` runs the 13 mutants of ``eco/mutants.txt`` against the copy's 14 runs, as ``make hold-mutants`` runs the weight hold's. All 13 are caught, each by ``carrier_fault`` and some by other runs as well. Sign-off's bench, coverage and mutant checks for the level ``nsb_top_eco2`` take twelve runs, so they run ``carrier_fault`` in place of ``look_window``, whose logic the change does not touch. ``make eco-bench`` runs all 14.
+
 Running
 -------
 
