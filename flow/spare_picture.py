@@ -10,6 +10,8 @@ import klayout.db as db
 from congestion_picture import CHARACTER, Drawing, fail, read_def, read_lefs
 
 COLOURS = {"grid": (0x2166ac, 0x08306b), "unit": (0xd7301f, 0x7f0000)}
+# spares that an ECO took
+TAKEN = (0x1a9850, 0x00441b)
 # the rows' fill, under the group numbers
 ROWS = 0xf4efe2
 # DEF orientations of the list's names
@@ -91,12 +93,13 @@ def main():
     parser.add_argument("--spares", required=True, help="the level's spare list")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--partition", help="partition macro, drawn apart from the SRAMs")
+    parser.add_argument("--used", help="list of the spares that an ECO took, marked over the groups")
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    for path in [args.def_file, args.spares] + args.lef:
+    for path in [args.def_file, args.spares] + args.lef + ([args.used] if args.used else []):
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     macros, sites = read_lefs(args.lef)
@@ -159,6 +162,28 @@ def main():
         taken.append(boxes[free[0]])
         drawing.write(number, *places[free[0]], label_height, "rows")
 
+    # Spares taken by an ECO stand where the start had them, so each is checked against the DEF and marked with
+    # its role over the groups.
+    taken = {}
+    if args.used:
+        with open(args.used) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                words = line.split()
+                role = re.search(r"\{([^}]*)\}", line)
+                if len(words) < 8 or not role:
+                    fail(f"{args.used}:{number}: cannot read '{line.strip()}'")
+                taken[words[0]] = (words[1], words[2], float(words[3]), float(words[4]), words[5], role.group(1))
+        if not taken:
+            fail(f"{args.used}: lists no spare")
+        check_places(args.def_file, {name: value[:5] for name, value in taken.items()})
+        for name, (cell, group, x, y, orientation, role) in sorted(taken.items()):
+            width, height = macros[cell][:2]
+            centre = db.DPoint(x + width / 2, y + height / 2)
+            side = 0.6 * least
+            drawing.shapes("taken").insert(db.DBox(centre.x - side, centre.y - side, centre.x + side, centre.y + side))
+
     # legend
     low, high = min(sizes.values()), max(sizes.values())
     cells = f"{low} cells each" if low == high else f"{low} to {high} cells each"
@@ -173,6 +198,11 @@ def main():
         drawing.shapes(colour).insert(db.DBox(x, y - 0.4 * text_height, x + 1.5 * text_height, y + 0.4 * text_height))
         drawing.write(label, x + 1.7 * text_height, y, text_height, "strip")
         x += (2.7 + CHARACTER * len(label)) * text_height
+    if taken:
+        drawing.shapes("taken").insert(db.DBox(x, y - 0.4 * text_height, x + 1.5 * text_height, y + 0.4 * text_height))
+        label = f"{len(taken)} spares taken by the ECO"
+        drawing.write(label, x + 1.7 * text_height, y, text_height, "strip")
+        x += (2.7 + CHARACTER * len(label)) * text_height
     drawing.write("numbers as in the spare list", x + text_height, y, text_height, "strip")
     if units:
         beside = ", ".join(f"{unit} {span(group_numbers)}" for unit, group_numbers in units.items())
@@ -180,6 +210,8 @@ def main():
                       text_height, "strip")
 
     marks = [("rows cover", ROWS, ROWS)] + [(kind, fill, frame) for kind, (fill, frame) in COLOURS.items()]
+    if taken:
+        marks.append(("taken",) + TAKEN)
     depth = drawing.save(marks, args.output)
     print(f"spare picture: {args.output}, {depth}, {len(groups)} groups ({counts['grid']} on the grid, "
           f"{counts['unit']} beside units), {len(spares)} cells")
