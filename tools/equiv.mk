@@ -11,7 +11,8 @@ EQUIV_FAULT := 1000
 # The flow may rewire the scan outputs when it stitches the chains, so they are taken off both designs, and
 # scan_en and scan_mode are held low. The checker refuses inputs reached through a symbolic link or lying in
 # its working folder, so it runs in the real build folder with the inputs one folder below.
-# $(call equiv_rules,LEVEL,CLOCKS,BLACK_BOXES)
+# $(call equiv_rules,LEVEL,CLOCKS,BLACK_BOXES[,TOP,SOURCES]): an ECO level names the top module that it lays out
+# and the patched sources
 ifndef equiv_rules
 define equiv_rules
 $(BUILD)/$(1)/$(EQUIV_STAGE).v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb ;
@@ -20,10 +21,10 @@ equiv-$(1): $(BUILD)/$(1)/$(EQUIV_STAGE).v tools/equiv_job.py
 	test $$< -nt $(BUILD)/$(1)/$(EQUIV_STAGE).odb || { echo "$$< is older than its layout"; exit 1; }
 	rm -rf $(EQUIV_BUILD)/$(1)
 	mkdir -p $(EQUIV_BUILD)/$(1)/in
-	$(SYNTH) ref --top $(1) $(EQUIV_LIBS:%=--lib %) $(3:%=--blackbox %) --remove-port scan_out \
-		-o $(EQUIV_BUILD)/$(1)/in/ref.v --findings $(EQUIV_BUILD)/$(1)/in/ref.findings $(RTL) \
+	$(SYNTH) ref --top $(or $(4),$(1)) $(EQUIV_LIBS:%=--lib %) $(3:%=--blackbox %) --remove-port scan_out \
+		-o $(EQUIV_BUILD)/$(1)/in/ref.v --findings $(EQUIV_BUILD)/$(1)/in/ref.findings $(or $(5),$(RTL)) \
 		> $(EQUIV_BUILD)/$(1)/ref.log 2>&1 || { cat $(EQUIV_BUILD)/$(1)/ref.log; exit 1; }
-	python3 tools/equiv_job.py --top $(1) --netlist $$< --folder $(EQUIV_BUILD)/$(1) \
+	python3 tools/equiv_job.py --top $(or $(4),$(1)) --netlist $$< --folder $(EQUIV_BUILD)/$(1) \
 		--findings $(EQUIV_BUILD)/$(1)/in/ref.findings --stages $(BUILD)/$(1)/stages $(EQUIV_LIBS:%=--lib %) \
 		$(2:%=--clock %) --hold scan_en=0 --hold scan_mode=0 --remove-port scan_out \
 		--budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS)
