@@ -160,7 +160,7 @@ signoff: route views eco
 include scripts/checks/checks.mk
 include scripts/spares/spares.mk
 include scripts/layout_checks/checks.mk
+include eco/eco.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk
 include flow/pictures.mk
-include eco/eco.mk

@@ -31,3 +31,8 @@ endef
 
 $(eval $(call spare_picture_rules,$(PARTITION),,))
 $(eval $(call spare_picture_rules,$(TOP),$(ABSTRACT),$(TOP_PICTURE_ARGS)))
+
+# release 1.4's top: the spares that the ECO left
+ifdef ECO
+$(eval $(call spare_picture_rules,$(ECO),$(ABSTRACT),$(TOP_PICTURE_ARGS)))
+endif
