@@ -55,7 +55,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make congestion-pictures` | pictures of each level's congestion at global route |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make checks`, `make layout-checks` | the scan chain flush, four-state reset and netlist null checks, and the layout checks across the hierarchy |
-| `make equiv` | equivalence of each level's last netlist with the RTL |
+| `make eco-checks` | the same checks on the layout of release 1.4's metal-only ECO, `nsb_top_eco2` |
+| `make equiv` | equivalence of each level's last netlist with the RTL, and of the ECO's routed netlist with the patched RTL |
 | `make spare-check`, `make spare-check-faults` | every spare cell held to its level's list in each database from the spares' stage to the final one, and the same check on a copy with planted faults, which it must fail |
 | `make spare-pictures` | each level's spare groups over its floorplan |
 | `make ci` | every check of a landing |
