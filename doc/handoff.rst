@@ -42,7 +42,7 @@ Views
 
 From release 1.3 both levels are laid out again from the sources, which hold the weight hold of release 1.2, and the top's files are those of ``nsb_top`` once more. Release 1.2's top, an ECO on release 1.1's routed top, stays buildable from its own commit, d499de9 (:doc:`eco`).
 
-Release 1.4's top is the metal-only ECO of release 1.3's routed top, the level ``nsb_top_eco2``, and the partition is release 1.3's. ``make handoff`` takes the top's files from ``build/nsb_top_eco2``, and ``make handoff-check`` times that layout. ``HANDOFF_TOP=nsb_top`` gathers release 1.3's top from ``build/nsb_top`` instead. A file is copied again only when its source is newer, so each release's hand-off goes into a folder of its own (``HANDOFF=FOLDER``). The ECO keeps the start's scan chains, with the spare flop that it took on its chain, so the top's chain list is the start's. The spare list holds the spares that the ECO left, and the list of spares taken gives each one's role in the fix and the nets that its pins now join. On the ECO's first complete layout the hand-off held 43 files, and ``make handoff-check`` found the slack of every endpoint equal in both modes of both levels (112,818 lines in the top's functional mode and 102,879 in its shift mode).
+Release 1.4's top is the metal-only ECO of release 1.3's routed top, the level ``nsb_top_eco2``, and the partition is release 1.3's. ``make handoff`` takes the top's files from ``build/nsb_top_eco2``, and ``make handoff-check`` times that layout. ``HANDOFF_TOP=nsb_top`` gathers release 1.3's top from ``build/nsb_top`` instead. A file is copied again only when its source is newer, so each release's hand-off goes into a folder of its own (``HANDOFF=FOLDER``). The ECO keeps the start's scan chains, with the spare flop that it took on its chain, so the top's chain list is the start's. The spare list holds the spares that the ECO left, and the list of spares taken gives each one's role in the fix and the nets that its pins now join. On the ECO's layout with 15 spares taken (``final.def`` with SHA-1 ``6a29c166a169``) the hand-off held 43 files, and ``make handoff-check`` found the slack of every endpoint equal in both modes of both levels, with 112,818 lines in the top's functional mode and 102,879 in its shift mode. The top's hand-off SDCs name another reference register than release 1.3's, because on the ECO's layout another register's clock arrival lies nearest the mean. Written from release 1.3's own layout by the same rules, they are byte-equal to release 1.3's.
 
 The LEF and Liberty views are written from the routed layout and its extracted parasitics, one corner a session, because a view written with several corners loaded takes the slow delays. The top's session reads the partition's views of the same corner. Both read the functional SDC without its ``set_driving_cell`` lines, which name the slow library. The LEF is written in the slow corner's session and holds the die outline, every port and the supply straps.
 
