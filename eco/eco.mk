@@ -45,7 +45,7 @@ $(ECO_BUILD)/eco_taps.tcl: $(ECO_START)/final.v $(ECO_START)/final.def eco/taps.
 	python3 flow/eco_metal.py taps --routed $(ECO_START)/final.v --def $(ECO_START)/final.def --liberty $(ECO_LIBERTY) \
 		--taps eco/taps.txt --wrapper $(ECO_BUILD)/eco_wrapper.sv --output $@ --report $(ECO_BUILD)/reports/eco.taps.txt
 
-$(ECO_BUILD)/eco_barred.txt: $(ECO_START)/spares.txt flow/eco_metal.py $(GRADE)
+$(ECO_BUILD)/eco_barred.txt: $(ECO_START)/final.odb flow/eco_metal.py $(GRADE)
 	mkdir -p $(ECO_BUILD)
 	python3 flow/eco_metal.py barred --liberty $(ECO_LIBERTY) --spares $(ECO_START)/spares.txt --output $@
 
@@ -149,3 +149,5 @@ ECO_MUTANTS_WORKERS ?= 4
 eco-mutants: $(ECO_SOURCE)/applied eco/mutants.txt tests/mutants/hold.py
 	python3 tests/mutants/hold.py --source $(ECO_SOURCE) --list eco/mutants.txt --output $(BUILD)/eco/mutants \
 		--runs "$(ECO_BENCH_RUNS)" --workers $(ECO_MUTANTS_WORKERS) --title "carrier fault"
+
+include eco/checks.mk
