@@ -151,3 +151,11 @@ eco-mutants: $(ECO_SOURCE)/applied eco/mutants.txt tests/mutants/hold.py
 		--runs "$(ECO_BENCH_RUNS)" --workers $(ECO_MUTANTS_WORKERS) --title "carrier fault"
 
 include eco/checks.mk
+
+# the worst paths through the spares taken, in each mode at each corner, for the release record
+eco-paths: $(ECO_BUILD)/final.odb flow/eco_paths.tcl
+	@for mode in func shift; do \
+	  MODE=$$mode BUILD_DIR=$(ECO_BUILD) $(call layout,$(TOP),flow/eco_paths.tcl,$(ECO_BUILD)/eco_paths.$$mode.log) \
+	    || { tail $(ECO_BUILD)/eco_paths.$$mode.log; exit 1; }; \
+	  grep '^eco_paths:' $(ECO_BUILD)/eco_paths.$$mode.log; \
+	done
