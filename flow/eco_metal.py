@@ -145,7 +145,8 @@ def taps_command(args):
             resolved.append((port, kind, source, False, []))
             report.append(f"{port} {kind} {source}")
 
-    # nets of the candidates wired on the top signal layer, which the stage leaves where another copy serves
+    # nets of the candidates and of the spare flops' outputs wired on the top signal layer, which the stage
+    # leaves where another serves
     on_top_layer = set()
     if args.def_file:
         wanted = {net.replace("\\", "") for _, _, _, _, nets in resolved for net in nets}
@@ -153,7 +154,8 @@ def taps_command(args):
         section = text[text.index("\nNETS "):text.index("\nEND NETS")]
         for match in re.finditer(r"\n\s*- (\S+)(.*?);", section, re.S):
             name = match.group(1).replace("\\", "")
-            if name in wanted and re.search(r"(?:ROUTED|NEW) " + args.top_layer + r"\b", match.group(2)):
+            spare_output = name.startswith("spare_") and name.endswith("_Q")
+            if (name in wanted or spare_output) and re.search(r"(?:ROUTED|NEW) " + args.top_layer + r"\b", match.group(2)):
                 on_top_layer.add(name)
     for port, kind, source, inverted, nets in resolved:
         for net in nets:

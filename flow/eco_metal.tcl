@@ -96,9 +96,9 @@ foreach gate $eco_gates {
     foreach pair $pins { dict lappend net_gates [lindex $pair 1] $name }
 }
 
-# The flop: the free spare flop nearest the taps and the reset registers whose clock comes from the named port
-# through buffers and inverters alone, so that it sits on the ungated tree and keeps its clock, scan enable and
-# chain pins.
+# The flop: a free spare flop whose clock comes from the named port through buffers and inverters alone, so that
+# it sits on the ungated tree and keeps its clock, scan enable and chain pins, and whose output's chain wire
+# keeps off TopMetal1 where another serves, since that net is routed again.
 set anchor {0 0}
 set count 0
 dict for {port nets} $tap_nets {
@@ -132,6 +132,8 @@ foreach cell [dict keys $free] {
     }
 }
 if {![llength $flop_candidates]} { error "eco: no free spare flop on the $register_clock tree" }
+set below [lmap inst $flop_candidates { expr {[[[$inst findITerm Q] getNet] getName] in $eco_top_layer_nets ? [continue] : $inst} }]
+if {[llength $below]} { set flop_candidates $below }
 set flop ""
 set best_gap 1e9
 foreach inst $flop_candidates {
