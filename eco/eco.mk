@@ -159,3 +159,9 @@ eco-paths: $(ECO_BUILD)/final.odb flow/eco_paths.tcl
 	    || { tail $(ECO_BUILD)/eco_paths.$$mode.log; exit 1; }; \
 	  grep '^eco_paths:' $(ECO_BUILD)/eco_paths.$$mode.log; \
 	done
+
+# the routed ECO's picture
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/picture.tcl
+	STAGE=final BUILD_DIR=$(ECO_BUILD) $(call picture,$(TOP),flow/picture.tcl,$(ECO_BUILD)/picture.final.log)
+
+eco-pictures: $(ECO_BUILD)/final.png $(ECO_BUILD)/spares.png
