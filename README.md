@@ -42,7 +42,7 @@ Equivalence of the last netlist of the flow against the RTL passes at both level
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs the sign-off command's bench, mutant and coverage checks at both levels, takes both levels through the flow to routed GDS, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the weight hold's mutants and the solver's unit testbench, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, outside CI.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs the sign-off command's bench, mutant and coverage checks at both levels, runs release 1.4's patched model, testbench and flag mutants, takes both levels through the flow to routed GDS and the ECO through its held route to its views, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the weight hold's mutants and the solver's unit testbench, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, outside CI.
 
 | command | what it does |
 |---|---|
@@ -61,7 +61,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make spare-pictures` | each level's spare groups over its floorplan |
 | `make ci` | every check of a landing |
 | `make hold-mutants` | the eleven mutants of the weight hold against the testbench; it passes with 10 caught and `periods_held`, which no run can see under the specification, listed as a survivor |
-| `make signoff` | every level rebuilt, the whole sign-off of both levels, the project's own checks and the weight hold's mutants |
+| `make eco` | release 1.4's metal-only ECO on release 1.3's routed top: the patched copy and its synthesis, the taps, the patch on spare cells, the held route of the changed nets, the timed database, GDS and views (doc/eco.rst) |
+| `make eco-model`, `make eco-bench`, `make eco-mutants` | the patched copy's model tests, its 14 testbench runs and the 13 mutants of `CARRIER_FAULT` |
+| `make eco-paths`, `make eco-pictures` | the worst paths through the spares that the ECO took, and pictures of the routed ECO and of its spares |
+| `make signoff` | every level rebuilt and the ECO applied, the whole sign-off of the three levels, the project's own checks and the mutants of the weight hold and of the ECO's flag |
 
 The machine must have the sign-off command `signoff`, which judges every level and is a required tool, the team's synthesis, layout, simulation and equivalence tools (see [tools/README.rst](tools/README.rst)), OpenROAD, Yosys, Verilator and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
@@ -71,6 +74,7 @@ The machine must have the sign-off command `signoff`, which judges every level a
 |---|---|
 | `doc/` | the specification (`plan.rst`, `interface.rst`), the units (`solver.rst`, `beam.rst`, `top.rst`), the model, the testbench, the ECO (`eco.rst`), the releases and the design review |
 | `tests/mutants/` | the mutants of the weight hold and the script that runs them |
+| `eco/` | release 1.4's patches of the RTL, model and testbench, the patch on the routed netlist's nets and how each of its ports is found, the flag's mutants, and the ECO level's make rules and checks |
 | `rtl/` | the SystemVerilog of both levels, listed in `rtl/files.f` |
 | `model/` | the bit-accurate reference model and its tests |
 | `tb/`, `tests/` | the top-level testbench, its cases and the units' own benches |
