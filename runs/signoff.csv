@@ -30,3 +30,19 @@ nsb_top,setup_slack_ns,0.135243
 nsb_top,synth_cells,54938
 nsb_top,timed_endpoints,35826
 nsb_top,wire_length_um,5.13515e+06
+nsb_top_eco2,bench_clocks_per_bin,2
+nsb_top_eco2,bench_null_shortfall_db,-9.76
+nsb_top_eco2,bench_solve_clocks,988
+nsb_top_eco2,cell_area_um2,1.10013e+06
+nsb_top_eco2,core_area_um2,1.55487e+06
+nsb_top_eco2,die_area_um2,6.89803e+06
+nsb_top_eco2,excepted_endpoints,582
+nsb_top_eco2,exceptions,15
+nsb_top_eco2,hold_slack_ns,0.064146
+nsb_top_eco2,max_delays_ns,6.666
+nsb_top_eco2,period_ns,6.666
+nsb_top_eco2,power_mw,267.737
+nsb_top_eco2,setup_slack_ns,0.154503
+nsb_top_eco2,synth_cells,54824
+nsb_top_eco2,timed_endpoints,35829
+nsb_top_eco2,wire_length_um,5.13669e+06
