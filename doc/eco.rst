@@ -60,6 +60,16 @@ Bounds
 
 The level's goals allow no cell added, removed, resized or moved. ``nets_rerouted`` was bounded at 47 from the patch before the first run: the 11 nets that its gates drive, the 12 nets that it joins (10 taps, the flop's Q and the reset net) and at most two tie nets for each of the 12 spares that the gates and the flop take. The three buffers that the first runs showed to be needed add three nets and at most three tie nets, within that bound, since the ties that the spares emptied were far fewer than two each.
 
+Limits of the metal-only procedure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The change is written twice, in the RTL patch and in ``eco/patch.sv``. Only sign-off's ``equiv`` and ``rtl`` checks and ``make equiv`` prove the ECO's layout equal to the patched RTL.
+- A tap found by function must depend on 24 registers or fewer. A wider one must be the input of a register (kind ``d``), as the carrier comparison is.
+- The read path's estimate was 0.11 ns better than the routed layout (+0.280 against +0.167 ns), because the held wires make the new nets detour. The margin of 0.2 ns allows for that.
+- The held nets are special wires in the router's session, so a clock trunk loses its non-default spacing there. Sign-off's DRC passed on release 1.4, but nothing keeps a new wire off a trunk's wider spacing.
+- New wires add coupling to their neighbours. On an early trial the core reset's path into ``u_beam2`` lost 0.07 ns beside them. On release 1.4 it stands at +0.183 ns, against +0.187 ns at the start's own final timing.
+- A spare whose pins the held wires shut in is found only by the router, so a fix can take several tries (two in release 1.4).
+
 Functional ECO
 --------------
 

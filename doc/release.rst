@@ -3,6 +3,71 @@ Releases
 
 Each release of horncastle-nsb is named by its commit. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit **792651e**. It adds ``STATUS`` bit 6 ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag (release 1.4)") to release 1.3's routed top as a metal-only ECO from its spare cells (:doc:`eco`, "Metal-only ECO"), and hands off the ECO's top, the level ``nsb_top_eco2``, as the top view. The ECO takes 15 spares (11 gates, 3 buffers and a scan flop on the ungated ``clk_core`` tree), connects them with new wiring on Metal1 to Metal5 and routes 39 nets again, holding the wiring of every other net. No cell is added, removed, moved or resized, and the base layers, TopMetal1, TopVia1, TopMetal2 and TopVia2 are unchanged. The partition and the start are release 1.3's. The run record is :doc:`../runs/2026-12-24-release-1.4`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record``
+     - run with ``--release`` (792651e)
+   * - ``nsb_beam``
+     - ``SIGNOFF PASS``, 28 passed (c4d72d9)
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``nsb_top``
+     - ``SIGNOFF PASS``, 30 passed (c4d72d9)
+     - ``SIGNOFF PASS``, 31 passed
+   * - ``nsb_top_eco2``
+     - ``SIGNOFF PASS``, 31 passed (b4d3b96)
+     - ``SIGNOFF PASS``, 32 passed
+
+``signoff/pending`` is empty. ``nsb_top_eco2``'s ``frozen`` check kept ``base_layers``, ``pins``, ``pin_order`` and ``outline`` with TopMetal2 and TopVia2 held, and counted 0 cells added, removed, resized or moved and 39 nets rerouted, against 47.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.4 (``nsb_top_eco2``)
+     - release 1.3 (``nsb_top``)
+   * - setup and hold slack
+     - 0
+     - +0.155 and +0.064 ns
+     - +0.135 and +0.064 ns
+   * - worst path through the spares taken, setup (slow) and hold (fast)
+     - 0
+     - +0.167 and +0.285 ns
+     -
+   * - flat skew and insertion, ``clk_core``
+     - 0.7 and 5.1 ns
+     - 0.412 and 2.837 ns
+     - 0.413 and 2.837 ns
+   * - static IR drop, top from the bumps and both levels added
+     - 1.0% and 2.5%
+     - 0.282% and 0.401%
+     - 0.282% and 0.401%
+   * - power, typical corner
+     -
+     - 267.74 mW
+     - 267.73 mW
+   * - wire
+     -
+     - 5,136.7 mm
+     - 5,135.2 mm
+   * - spares
+     -
+     - 1,779 left (22,105 um2), 15 taken
+     - 1,794 (22,290 um2)
+   * - DRC, LVS, stricter antenna deck
+     - no violation
+     - clean, clean, no violation
+     - clean, clean, no violation
+
+The figures of release 1.3's top are those of its whole run in the same build, with the bumps written again from its own die.
+
 Release 1.3
 -----------
 

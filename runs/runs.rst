@@ -556,3 +556,43 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      -
      -
      - :doc:`2026-12-24-release-1.3-measurements`
+   * - release 1.4 trial, working build, ECO with 15 spares (first choice of flop)
+     - ``nsb_top_eco2``
+     - sign-off (29 passed; lvs and levels need the partition's run, record needs --record); an earlier layout failed ``electrical`` on 9 slew pins and a fanout of 9
+     - +0.156
+     - 0
+     - +0.064
+     -
+     - 0
+     - 1.100
+     - :doc:`2026-12-24-release-1.4`
+   * - release 1.4, clean clone of c4d72d9, released as 792651e
+     - ``nsb_beam``
+     - sign-off (28 passed, PASS; with ``--release`` 29 passed, PASS)
+     - +0.202
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.694
+     - :doc:`2026-12-24-release-1.4`
+   * - release 1.4, clean clone of c4d72d9, released as 792651e
+     - ``nsb_top``
+     - sign-off (30 passed, PASS; with ``--release`` 31 passed, PASS)
+     - +0.135
+     - 0
+     - +0.064
+     - 20
+     - 0
+     - 1.100
+     - :doc:`2026-12-24-release-1.4`
+   * - release 1.4, the same clone at b4d3b96, released as 792651e
+     - ``nsb_top_eco2``
+     - metal-only ECO and sign-off (31 passed, PASS; with ``--release`` 32 passed, PASS)
+     - +0.155
+     - 0
+     - +0.064
+     -
+     - 0
+     - 1.100
+     - :doc:`2026-12-24-release-1.4`

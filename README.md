@@ -2,17 +2,18 @@
 
 horncastle-nsb is the frequency-interpolated null-steering beamformer of a multibeam satellite payload chip, on IHP SG13G2 under a 15-year space grade at 150 MHz. One instance serves an eight-element feed cluster and forms four beams from a channelized 160-bit AXI4-Stream of 256-bin frames. A shared solver updates a QR factor at each of the sixteen pilot bins by Givens rotations and solves each beam's unit-gain constraint on it. Four copies of one hardened beam partition interpolate the weights in gain and delay between pilots and form one beamformed bin every two clocks. The beams leave on a 128-bit AXI4-Stream on the link clock.
 
-![Top level of release 1.3](doc/images/nsb_top.png)
+![Top level of release 1.4](doc/images/nsb_top_eco2.png)
 
-The picture is the routed top level of release 1.3, drawn by `make route-pictures`. The partition's layout is in [doc/images/nsb_beam.png](doc/images/nsb_beam.png), the spare groups of each level in [doc/images/nsb_top_spares.png](doc/images/nsb_top_spares.png) and [doc/images/nsb_beam_spares.png](doc/images/nsb_beam_spares.png), drawn by `make spare-pictures`, and the band's congestion at global route of release 1.0 in [doc/images/nsb_top_band_congestion.png](doc/images/nsb_top_band_congestion.png).
+The picture is the routed top level of release 1.4, drawn by `make eco-pictures`. Its spare groups, with the 15 spares that release 1.4's metal-only ECO took marked, are in [doc/images/nsb_top_eco2_spares.png](doc/images/nsb_top_eco2_spares.png). The partition's layout is in [doc/images/nsb_beam.png](doc/images/nsb_beam.png), release 1.3's top and the spare groups of each level of release 1.3 in [doc/images/nsb_top.png](doc/images/nsb_top.png), [doc/images/nsb_top_spares.png](doc/images/nsb_top_spares.png) and [doc/images/nsb_beam_spares.png](doc/images/nsb_beam_spares.png), drawn by `make route-pictures` and `make spare-pictures`, and the band's congestion at global route of release 1.0 in [doc/images/nsb_top_band_congestion.png](doc/images/nsb_top_band_congestion.png).
 
 ## Status
 
-**Release 1.3 is commit 8da843d** (release note [doc/release.rst](doc/release.rst), run record [runs/2026-12-23-release-1.3.rst](runs/2026-12-23-release-1.3.rst)). It is the next base layout of both levels: the weight hold of release 1.2 is in the sources, and both levels hold spare cells for metal-only fixes, on release 1.2's outline, floorplan and pins. Every figure in the table below comes from a clean clone with an empty build folder, built by `make signoff` at be1bb6a. Nothing had to be rebuilt at the release commit, where the `--release` runs and the hand-off were made. Releases are named by commit: 1.0 was 6f05408, 1.1 was 31ad128, and 1.2 was d499de9, whose top was a functional ECO on release 1.1's (`nsb_top_eco1`, buildable from that commit, see [doc/eco.rst](doc/eco.rst)).
+**Release 1.4 is commit 792651e** (release note [doc/release.rst](doc/release.rst), run record [runs/2026-12-24-release-1.4.rst](runs/2026-12-24-release-1.4.rst)). It adds `STATUS` bit 6 `CARRIER_FAULT` to release 1.3's routed top as a metal-only ECO from that top's spare cells (the level `nsb_top_eco2`, [doc/eco.rst](doc/eco.rst)), and hands off the ECO's top. No cell is added, removed, moved or resized: 15 spares are connected by new wiring on Metal1 to Metal5, and 39 nets are routed again while every other net keeps its wiring. The partition and the ECO's start are release 1.3's (commit 8da843d), byte for byte. Every figure in the table below comes from one clean clone with an empty build folder: `make signoff` at c4d72d9 built the three levels and signed off the partition and release 1.3's top, the ECO level's run followed at b4d3b96, which adds the patched copy's synthesis to `make eco` (the ECO's layout was unchanged), and the `--release` runs, the hand-off and `make equiv` ran at 792651e, which adds the recorded figures. Releases are named by commit: 1.0 was 6f05408, 1.1 was 31ad128, 1.2 was d499de9 and 1.3 was 8da843d.
 
 - **Signed off:** the partition `nsb_beam`, with `SIGNOFF PASS` in its whole run (28 checks) and its `--release` run (29 checks).
-- **Signed off:** the top `nsb_top`, with `SIGNOFF PASS` in its whole run (30 checks) and its `--release` run (31 checks).
-- **Open items:** none. `signoff/pending` is empty. The gate-level check's fault that release 1.1 recorded did not show on release 1.3's netlist, and is kept among the weaknesses in [doc/handoff.rst](doc/handoff.rst).
+- **Signed off:** release 1.3's top `nsb_top`, the ECO's start, with `SIGNOFF PASS` in its whole run (30 checks) and its `--release` run (31 checks).
+- **Signed off:** release 1.4's top `nsb_top_eco2`, with `SIGNOFF PASS` in its whole run (31 checks, the `frozen` check with `base_layers` kept among them) and its `--release` run (32 checks).
+- **Open items:** none. `signoff/pending` is empty.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -20,25 +21,25 @@ The picture is the routed top level of release 1.3, drawn by `make route-picture
 | solve time, clocks per pilot | 1,024 | 988 | whole sign-off runs, bench `solver` |
 | null shortfall against the exact per-bin solution | 3 dB | -9.76 dB (bench, bins 0 to 255), -4.7 dB worst of three scenarios (model) | whole sign-off runs, bench `null`, and `make model` |
 | latency, input register to FIFO write | 13 clocks | 11 clocks | assertion `latency_held` in every bench run, and `make risks` on release 1.3's build ([runs/2026-12-24-release-1.3-measurements.rst](runs/2026-12-24-release-1.3-measurements.rst)) |
-| setup slack, `clk_core` | 0 | +0.202 ns partition, +0.135 ns top | whole sign-off runs |
+| setup slack, `clk_core` | 0 | +0.202 ns partition, +0.155 ns top (release 1.3's +0.135 ns) | whole sign-off runs |
 | hold slack | 0 | +0.061 ns partition, +0.064 ns top | whole sign-off runs |
 | clock transition at register pins, typical | 150 ps (sign-off) | 106 ps partition, 122 ps top | whole sign-off runs |
-| skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.413 ns, 2.837 ns (`clk_core`, 26,805 registers) | `make layout-checks` |
-| clock transition, flat, slow corner | 0.4 ns | 0.334 ns | `make layout-checks` |
-| flat setup and hold across the hierarchy | 0 | +0.303 ns setup (slow), +0.061 ns hold (fast), `clk_core` | `make layout-checks` |
+| skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.412 ns, 2.837 ns (`clk_core`, 26,805 registers) | `make eco-checks` |
+| clock transition, flat, slow corner | 0.4 ns | 0.334 ns | `make eco-checks` |
+| flat setup and hold across the hierarchy | 0 | +0.303 ns setup (slow), +0.061 ns hold (fast), `clk_core` | `make eco-checks` |
 | clock trunks on double width and spacing, Metal4 and Metal5 | every trunk | every trunk on the rule and no narrow segment on Metal4 and Metal5; 3.4% of the partition's trunk wire and 4.9% of the top's off those layers, in pieces into pins | `make layout-checks` |
 | hold buffers | under 2% of cell area | 0.49% partition, 0.33% top | `make layout-checks` |
 | partition utilization | 66% | 67.2% of rows without spares, 68.5% with them | `make layout-checks` |
 | channels between partitions | 40 um at most | 39.84 um | `make layout-checks` |
-| outline | under 7 mm2, about 1.5:1 | 6.90 mm2, 3,224.16 x 2,139.48 um, 1.51:1, release 1.2's | top's `goals` check and `make check-floorplan` |
-| spare cells | about 2% of each level's cell area (the plan's rule) | 13,717 um2 in 24 groups (partition), 22,290 um2 in 39 groups (top); every spare as listed at every stage | `make spare-check`, `make spare-check-faults` |
-| static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.120% partition, 0.284% top fed from flip-chip bumps at 200 um, 0.404% added | whole sign-off runs and `make layout-checks` |
+| outline | under 7 mm2, about 1.5:1 | 6.90 mm2, 3,224.16 x 2,139.48 um, 1.51:1, release 1.2's and unchanged by the ECO | top's `goals` check and `make check-floorplan` |
+| spare cells | about 2% of each level's cell area (the plan's rule) | 13,717 um2 in 24 groups (partition), 22,290 um2 in 39 groups (release 1.3's top), of which release 1.4 took 15 cells and left 22,105 um2; every spare as listed at every stage, and the 15 taken as listed with their roles | `make spare-check`, `make spare-check-faults` |
+| static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.120% partition, 0.282% top fed from flip-chip bumps at 200 um, 0.401% added | whole sign-off runs and `make eco-checks` |
 | scan chains | under 1,500 flops | 8 chains a partition (596 the longest), 41 at the top (970 the longest), spare flops included | `make checks` |
-| cells at synthesis | 54,000 and 40,000 (limits) | 36,592 partition, 54,938 top with its buffers | whole sign-off runs (size passes at every level) |
-| DRC, LVS | no violation | clean at every level (the partition with the kit's main and extra rules, the top with the main rules); LVS clean at every level | whole sign-off runs |
-| mutants caught | sign-off's bars | 30 of 30 in the partition, 28 of 30 at the top (18 of 20 in control logic); 10 of 11 of the hold logic | whole sign-off runs, `make hold-mutants` |
+| cells at synthesis | 54,000 and 40,000 (limits) | 36,592 partition, 54,824 top with its buffers (the patched RTL's synthesis; release 1.3's 54,938) | whole sign-off runs (size passes at every level) |
+| DRC, LVS | no violation | clean at every level (the partition with the kit's main and extra rules, the tops with the main rules); LVS clean at every level; the stricter antenna deck of the sign-off notes finds no violation on release 1.3's or release 1.4's top | whole sign-off runs, [runs/2026-12-24-release-1.4.rst](runs/2026-12-24-release-1.4.rst) |
+| mutants caught | sign-off's bars | 30 of 30 in the partition, 28 of 30 at each top (18 of 20 in control logic); 10 of 11 of the hold logic; 13 of 13 of the carrier fault flag | whole sign-off runs, `make hold-mutants`, `make eco-mutants` |
 
-Equivalence of the last netlist of the flow against the RTL passes at both levels (`make equiv`). Sign-off's own RTL and equivalence checks pass at both levels. The four mutants that survive at the top are described in doc/testbench.rst. The weaknesses found by reasoning are listed in doc/handoff.rst.
+Equivalence of the last netlist of the flow against the RTL passes at each level (`make equiv`, the ECO's netlist against the patched RTL). Sign-off's own RTL and equivalence checks pass at each level. The four mutants that survive at the top are described in doc/testbench.rst. The weaknesses found by reasoning are listed in doc/handoff.rst.
 
 ## Use
 
