@@ -252,4 +252,4 @@ Not run
 - The stricter antenna deck's largest ratio on the ECO's GDS was not read, since its run at the real limits lists no violation and the run at half limits was made on release 1.3's GDS only.
 - The kit's extra DRC rules at the top, as in every release (``[decks] extra_rules = false``).
 - The beam unit testbench, which is in no CI step, and whose ``run.sh`` exits 1 on release 1.3 although its bench reports a pass.
-- A whole CI run on the release commit. CI ran on 078a939 in a clean clone (20 passed, 0 failed, 1,748 s beside the release build). The later commits change the stage's choice of flop, buffers and taps, the make rules of ``make eco`` and reports, and documents.
+- CI on the release commit itself. CI ran in clean clones with an empty HOME on 078a939 (20 passed, 0 failed, 1,748 s beside the release build) and on 9393445, the release commit with two notes of the tools added (20 passed, 0 failed, 1,821 s, partly beside the release runs).
