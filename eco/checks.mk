@@ -7,15 +7,7 @@ ECO_CHECK_TARGETS := eco-scan-shift eco-floorplan eco-reset-x eco-flat-timing ec
 .PHONY: eco-checks $(ECO_CHECK_TARGETS)
 
 eco-checks:
-	@passed=0; failed=0; \
-	for check in $(ECO_CHECK_TARGETS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); result=pass; \
-	  else failed=$$((failed + 1)); result=FAIL; fi; \
-	  echo "$$check: $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call run_checks,$(ECO_CHECK_TARGETS))
 
 # chain list
 # The metal-only ECO keeps the start's chains, and the spare flop that it takes stays where the stitching put

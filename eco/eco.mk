@@ -35,8 +35,6 @@ $(ECO_BUILD)/synth.v: $(call key,$(BUILD)/eco/synth.key,eco/rtl.patch $(RTL) too
 
 eco-synth: $(ECO_BUILD)/synth.v
 
-# make eco gives what the level's sign-off reads: the patched copy, its synthesis, and the ECO's layout and views.
-
 # Metal-only stage. The patch's ports are found on the start's routed netlist, the patch is synthesized with the
 # spare groups' cell types alone, and flow/eco_metal.tcl maps its gates and flop onto the start's spares.
 ECO_START := $(BUILD)/$(TOP)
@@ -102,6 +100,7 @@ $(ECO_BUILD)/abstract/$(TOP).lef: $(ECO_BUILD)/final.odb $(ABSTRACT) $(call key,
 		CORNER=$$corner BUILD_DIR=$(ECO_BUILD) $(call layout,$(TOP),flow/abstract.tcl,$(ECO_BUILD)/abstract.$$corner.log) || exit 1; \
 	done
 
+# what the level's sign-off reads: the patched copy, its synthesis, and the ECO's layout and views
 eco: $(ECO_SOURCE)/applied $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/$(TOP).lef
 eco-route: $(ECO_BUILD)/final.odb
 

@@ -132,7 +132,10 @@ foreach cell [dict keys $free] {
     }
 }
 if {![llength $flop_candidates]} { error "eco: no free spare flop on the $register_clock tree" }
-set below [lmap inst $flop_candidates { expr {[[[$inst findITerm Q] getNet] getName] in $eco_top_layer_nets ? [continue] : $inst} }]
+set below {}
+foreach inst $flop_candidates {
+    if {[[[$inst findITerm Q] getNet] getName] ni $eco_top_layer_nets} { lappend below $inst }
+}
 if {[llength $below]} { set flop_candidates $below }
 set flop ""
 set best_gap 1e9

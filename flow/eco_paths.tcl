@@ -19,23 +19,21 @@ set report $build/reports/eco.paths.$mode.txt
 set out [open $report w]
 puts $out "[llength $names] spares taken; the worst path through them at each corner in mode $mode"
 close $out
-foreach mode [list $mode] {
-    read_sdc constraints/$level.$mode.sdc
-    set_propagated_clock [all_clocks]
-    foreach corner $corners { read_spef -corner $corner $build/final.$corner.spef }
-    set cells [get_cells $names]
-    if {[llength $cells] != [llength $names]} { error "[llength $names] used spares listed, [llength $cells] found" }
-    foreach corner $corners {
-        foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -through $cells -path_delay $delay -corner $corner -group_path_count 1]
-            if {![llength $paths]} { error "no $check path through the used spares in $mode at $corner" }
-            set path [lindex $paths 0]
-            puts [format "eco_paths: %s %s %s slack %.3f from %s to %s" $mode $corner $check [get_property $path slack] \
-                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-            set out [open $report a]
-            puts $out "\n==== $mode, $check, $corner"
-            close $out
-            report_checks -through $cells -path_delay $delay -corner $corner -fields {slew cap} -digits 3 >> $report
-        }
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $build/final.$corner.spef }
+set cells [get_cells $names]
+if {[llength $cells] != [llength $names]} { error "[llength $names] used spares listed, [llength $cells] found" }
+foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -through $cells -path_delay $delay -corner $corner -group_path_count 1]
+        if {![llength $paths]} { error "no $check path through the used spares in $mode at $corner" }
+        set path [lindex $paths 0]
+        puts [format "eco_paths: %s %s %s slack %.3f from %s to %s" $mode $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        set out [open $report a]
+        puts $out "\n==== $mode, $check, $corner"
+        close $out
+        report_checks -through $cells -path_delay $delay -corner $corner -fields {slew cap} -digits 3 >> $report
     }
 }

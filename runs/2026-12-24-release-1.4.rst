@@ -241,7 +241,7 @@ Checks
    nsb_top_eco2 final: BENCH PASS (exit 0), null_shortfall_db -9.76 against 3.0: NULL PASS
    8 passed, 0 failed
 
-The floorplan and scan check passed on the ECO's final database. ``make spare-check`` held the ECO's patched and final databases to both lists (1,779 spares left and 15 taken, 0 faults), with the 14 databases of release 1.3's levels. ``make spare-check-faults`` found the four faults planted in a copy of the partition's final database and, in a copy of the ECO's, those four and a taken spare's pin moved off its net. In the same make run the release 1.3 checks passed as in release 1.3 (8 and 41 chains flushed, the reset check and the null run on both netlists, 7 of 7 layout checks) and the hold's mutants passed as listed. ``make eco-model`` passed 55 model tests, and ``make eco-mutants`` caught 13 of 13 mutants of the flag. ``make equiv`` proved each level's last netlist equal to its RTL (exit 0 in 58 s for the partition, 106 s for release 1.3's top and 94 s for the ECO's routed netlist against the patched RTL, where eqcheck paired the spare flop with ``u_config.carrier_fault`` by function).
+The floorplan and scan check passed on the ECO's final database. ``make spare-check`` held the ECO's patched and final databases to both lists (1,779 spares left and 15 taken, 0 faults), with the 14 databases of release 1.3's levels. ``make spare-check-faults`` found the four faults planted in a copy of the partition's final database and, in a copy of the ECO's, those four and a taken spare's pin moved off its net. In the same make run the release 1.3 checks passed as in release 1.3 (8 and 41 chains flushed, the reset check and the null run on both netlists, 7 of 7 layout checks) and the hold's mutants passed as listed. ``make eco-model`` passed 55 model tests, and ``make eco-mutants`` caught 13 of 13 mutants of the flag. ``make equiv`` proved each level's last netlist equal to its RTL (exit 0 in 58 s for the partition, 106 s for release 1.3's top and 94 s for the ECO's routed netlist against the patched RTL, where the equivalence checker paired the spare flop with ``u_config.carrier_fault`` by function).
 
 The stricter antenna deck of the sign-off command's notes ran on the ECO's GDS (SHA-1 e1288547) as on release 1.3's (:doc:`2026-12-24-release-1.3-measurements`): no violation in any of its 31 rules, in 1,998 s with two threads.
 

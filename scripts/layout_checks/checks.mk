@@ -6,8 +6,11 @@ LAYOUT_CHECK_TARGETS := flat-timing flat-clock-tree hold-share flat-clock-slew c
 # These read what the flow left in the build folder and never start a flow step. Each session uses the
 # flow's four threads, so the checks run one after another.
 layout-checks:
-	@passed=0; failed=0; \
-	for check in $(LAYOUT_CHECK_TARGETS); do \
+	@$(call run_checks,$(LAYOUT_CHECK_TARGETS))
+
+# $(call run_checks,TARGETS): each target to its end with its time, then the count; fails if any failed
+run_checks = passed=0; failed=0; \
+	for check in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); result=pass; \
 	  else failed=$$((failed + 1)); result=FAIL; fi; \
