@@ -2,7 +2,7 @@
 # levels' checks they read what the flow left in the build folder and never start a flow step.
 ECO_CHECKS := $(BUILD)/checks_eco
 ECO_CHECK_TARGETS := eco-scan-shift eco-floorplan eco-reset-x eco-flat-timing eco-clock-tree eco-clock-slew \
-	eco-ir-drop eco-null
+	eco-clock-rule eco-ir-drop eco-null
 
 .PHONY: eco-checks $(ECO_CHECK_TARGETS)
 
@@ -94,6 +94,12 @@ eco-clock-tree:
 
 eco-clock-slew:
 	@$(call eco_layout_check,scripts/layout_checks/clock_slew.tcl,$(ECO_CHECKS)/clock_slew.log,clock_slew)
+
+# the clock rule on the ECO's top, with the nets that it routed again counted among any wire near a trunk
+eco-clock-rule:
+	@mkdir -p $(ECO_CHECKS)
+	@export BUILD_DIR=$(ECO_BUILD) LAYOUT_OUTPUT=$(ECO_CHECKS) REROUTED_NETS=$(ECO_BUILD)/eco_nets.txt; \
+	$(call layout_check,$(TOP),scripts/layout_checks/clock_rule.tcl,$(ECO_CHECKS)/clock_rule.log,clock_rule)
 
 # IR drop of both levels added, from the whole sign-off runs of the partition and of the ECO's level
 eco-ir-drop:
