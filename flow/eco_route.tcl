@@ -89,6 +89,30 @@ if {[llength $open]} {
 set before [held_signature $held]
 puts "eco_route: [dict size $listed] nets to route, [llength $held] nets held with $held_shapes shapes"
 
+# keep-outs around the held trunks
+# A held trunk is fixed metal to the router, which keeps only the layer's spacing from it. Each of its wires on
+# Metal4 and Metal5 at the rule's width therefore gets a routing obstruction, so that the layer's spacing from the
+# obstruction makes up the rule's from the trunk. Tapers into pins keep the layer's spacing, as in the main route.
+# The scratch DEF leaves the obstructions out.
+set trunk_layers {Metal4 Metal5}
+set keepouts {}
+foreach net $held {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            set layer [$sbox getTechLayer]
+            if {[$layer getName] ni $trunk_layers} continue
+            if {min([$sbox getDX], [$sbox getDY]) < 2 * [$layer getWidth]} continue
+            set margin [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+            lappend keepouts [odb::dbObstruction_create $block $layer [expr {[$sbox xMin] - $margin}] \
+                [expr {[$sbox yMin] - $margin}] [expr {[$sbox xMax] + $margin}] [expr {[$sbox yMax] + $margin}]]
+        }
+    }
+}
+puts "eco_route: [llength $keepouts] keep-outs on [join $trunk_layers { and }] around the held trunks"
+
 # global route, with the flow's layers and adjustments
 set start [clock milliseconds]
 set_routing_layers -signal $top_signal_layers -clock Metal4-Metal5
@@ -99,12 +123,44 @@ global_route -allow_congestion -congestion_report_file $output/eco_route.congest
 # Antennas are cured by a change of layer alone, since a metal-only ECO adds no cell. The router writes its report
 # empty when no violation is left, so the count that it prints is read as well.
 set report $output/eco_route.drc.rpt
+
+# The router also reports the held trunks' own vias and tapers, and held wiring, against the keep-outs, which
+# the layout does not hold. Those go to a report of their own, and the count is of the rest.
 proc route {report} {
-    tee -variable ::route_log [list detailed_route -output_drc $report -verbose 1 -bridge_antennas]
+    global listed
+    set router_report [file rootname $report].router.rpt
+    tee -variable ::route_log [list detailed_route -output_drc $router_report -verbose 1 -bridge_antennas]
     set counts [regexp -all -inline -line {Number of violations = (\d+)} $::route_log]
     if {![llength $counts]} { error "eco_route: the router printed no violation count" }
-    set violations [regexp -all -line {^\s*violation type:} [read_file $report]]
-    expr {max($violations, [lindex $counts end])}
+    set entries {}
+    foreach line [split [read_file $router_report] \n] {
+        if {[regexp {^\s*violation type:} $line]} {
+            lappend entries $line
+        } elseif {[llength $entries]} {
+            lset entries end "[lindex $entries end]\n$line"
+        }
+    }
+    if {[llength $entries] != [lindex $counts end]} {
+        error "eco_route: the router counted [lindex $counts end] violations and reported [llength $entries]"
+    }
+    set kept {}
+    set keepout {}
+    foreach entry $entries {
+        if {![regexp {srcs:([^\n]*)} $entry - sources]} { error "eco_route: a violation without sources: $entry" }
+        set routed 0
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {[dict exists $listed $name] || [dict exists $listed [string map {\\ {}} $name]]} { set routed 1 }
+        }
+        if {!$routed && [string match *obstruction* $sources]} { lappend keepout $entry } else { lappend kept $entry }
+    }
+    set out [open $report w]
+    foreach entry $kept { puts $out $entry }
+    close $out
+    set out [open [file rootname $report].keepout.rpt w]
+    foreach entry $keepout { puts $out $entry }
+    close $out
+    set ::keepout_violations [llength $keepout]
+    llength $kept
 }
 set violations [route $report]
 for {set call 1} {$call < 3 && $violations > 0} {incr call} { set violations [route $report] }
@@ -148,6 +204,7 @@ foreach net $held {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     $net clearSpecial
 }
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 write_def $output/eco_route.def
 set out [open $output/eco_route.txt w]
 puts $out "listed_nets [dict size $listed]"
@@ -157,13 +214,15 @@ puts $out [string trim "unrouted_nets [llength $unrouted] $unrouted"]
 puts $out "held_nets [llength $held]"
 puts $out "held_shapes [lindex $before 0]"
 puts $out "held_shapes_changed [expr {$before ne $after}]"
+puts $out "trunk_keepouts [llength $keepouts]"
+puts $out "keepout_reports $keepout_violations"
 puts $out "cells_added [expr {[llength [$block getInsts]] - $cells}]"
 puts $out "router_drc $violations"
 puts $out "antenna_violations $antennas"
 puts $out [format "route_seconds %.1f" $seconds]
 close $out
 puts "eco_route: $routed of [dict size $listed] nets routed, [llength $single] with one pin, $violations violations,\
-$antennas antenna violations, [format %.1f $seconds] s"
+$antennas antenna violations, [format %.1f $seconds] s, $keepout_violations reports of held metal against the keep-outs"
 
 if {[llength $unrouted]} { error "eco_route: [llength $unrouted] listed nets left unrouted: $unrouted" }
 if {$violations > 0} { error "eco_route: the router left $violations violations, see $report" }
