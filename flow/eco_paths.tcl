@@ -23,6 +23,7 @@ read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners { read_spef -corner $corner $build/final.$corner.spef }
 set cells [get_cells $names]
+set flops [lsearch -all -inline -glob $names *sdf*]
 if {[llength $cells] != [llength $names]} { error "[llength $names] used spares listed, [llength $cells] found" }
 foreach corner $corners {
     foreach {check delay} {setup max hold min} {
@@ -35,5 +36,23 @@ foreach corner $corners {
         puts $out "\n==== $mode, $check, $corner"
         close $out
         report_checks -through $cells -path_delay $delay -corner $corner -fields {slew cap} -digits 3 >> $report
+    }
+}
+
+# the flag's own register, its data pin at each corner
+foreach flop $flops {
+    set pin [get_pins $flop/D]
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1]
+            if {![llength $paths]} { error "no $check path to $flop/D in $mode at $corner" }
+            set path [lindex $paths 0]
+            puts [format "eco_paths: %s %s %s slack %.3f from %s to %s" $mode $corner $check [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            set out [open $report a]
+            puts $out "\n==== $mode, $check into $flop/D, $corner"
+            close $out
+            report_checks -to $pin -path_delay $delay -corner $corner -fields {slew cap} -digits 3 >> $report
+        }
     }
 }
