@@ -23,7 +23,7 @@ The routed layout of both levels is held to the targets that sign-off does not m
      - transition at most 0.4 ns on every pin of the clock networks, flat, at the slow corner
    * - ``clock-rule``
      - ``clock_rule.tcl``
-     - every clock trunk at both levels on a rule of double width and spacing on Metal4 and Metal5, and its wires there at double width
+     - every clock trunk at both levels on a rule of double width and spacing on Metal4 and Metal5, its wires there at double width, and no signal wire within the rule's spacing of them (``eco-clock-rule`` on the ECO's top)
    * - ``layout-floorplan``
      - ``floorplan.tcl``
      - at least 66% utilization in the partition, and plain channels between partitions at most 40 um wide
@@ -44,7 +44,9 @@ A register's clock arrival is taken midway between its early and late arrival, a
 Clock trunks
 ------------
 
-A trunk is a clock net that drives a buffer, an inverter, a clock gate or a partition's clock pin, from the clock port down to the nets of the last buffers above the registers. Each trunk must carry a non-default rule whose Metal4 and Metal5 width and spacing are at least twice the layer's, and every Metal4 and Metal5 segment of it must be at least twice the layer's width. The router's patches at vias are no wires and are left out, while the router's narrow tapers at pins count.
+A trunk is a clock net that drives a buffer, an inverter, a clock gate or a partition's clock pin, from the clock port down to the nets of the last buffers above the registers. Each trunk must carry a non-default rule whose Metal4 and Metal5 width and spacing are at least twice the layer's, and every Metal4 and Metal5 segment of it must be at least twice the layer's width. The router's patches at vias are no wires and are left out. A narrow piece no longer than a cell row that lands on a pin of its own net is the router's taper into that pin and is counted apart.
+
+No metal of another signal net, another trunk included, may come within the rule's spacing (0.42 um, twice the layer's) of a trunk wire on Metal4 or Metal5. The distance is taken between rectangles, corner to corner where they do not face each other, and every wire and via shape of other nets on the two layers is measured. A taper keeps the layer's spacing alone in the router, so signal wire near one is counted on a line of its own and left to DRC. Supply metal, pins of other nets and obstructions are fixed in the router's view, as ``flow/route.tcl`` takes them, and are also counted on lines of their own. The check prints the count, the closest distance and the first five places, and for the ECO's top how many of the pieces have one of its rerouted nets beside them.
 
 Utilization and channels
 ------------------------
@@ -132,6 +134,8 @@ Each check was seen to fail once. The flat timing and the IR drop failed on earl
      - ``clock_slew: clk_core nets 6755 pins 41075 worst 0.523 at u_beam0/clkbuf_1_0__f_clk_core/A limit 0.4 over 2 FAIL``
    * - ``CASE=tests/cases/layout_checks/trunk_without_rule.tcl make clock-rule``
      - ``clock_rule: nsb_beam trunks 204 of 1336 clock nets, 1 without the rule, 0 rules not double, 22 nets with narrow segments of 1393 on Metal4 and Metal5 (longest 2.72 um on clknet_2_4_0__00162_) FAIL``
+   * - ``CASE=tests/cases/layout_checks/wire_beside_trunk.tcl make clock-rule``, a Metal5 wire of ``scan_en`` 0.30 um beside the partition's clock root
+     - ``clock_rule: nsb_beam spacing: 3 of 2088 trunk pieces on Metal4 and Metal5 with signal wire within the rule's spacing (0.42 um), 0 of them near another trunk, closest 0.000 um`` and ``FAIL``
    * - ``CASE=tests/cases/layout_checks/loose_floorplan.tcl make layout-floorplan``
      - ``floorplan: utilization 54.5% (618141 um2 of cells in 1134172 um2 of rows) target 66% FAIL`` and ``floorplan: gap u_beam0 to u_beam1 49.44 um wide, 0 cells, plain channel of at most 40 um FAIL``
    * - ``hold_share.py --build build/layout_checks/cases/hold nsb_beam``, with ``tests/cases/layout_checks/hold_share.area.txt`` as the partition's area report beside its database
