@@ -673,6 +673,31 @@ Each check was run once on a bad input, made by hand in a build folder of its ow
      - ``make null-netlist NULL_LIMIT_DB=-20 NULL_NETLISTS=synth``
      - ``synth: BENCH PASS (exit 0), null_shortfall_db -13.13 against -20: NULL FAIL``
 
+Unit testbenches
+----------------
+
+The solver and the partition each have a unit testbench of their own, built and run in Verilator by a script that CI runs as a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - CI step
+     - vectors
+     - passes when
+   * - ``tests/unit/solver/run.sh``
+     - ``unit``
+     - ``tests/unit/solver/vectors``, then ``vectors_hold``
+     - both runs end on ``SOLVER UNIT PASS``
+   * - ``tests/unit/beam/run.sh``
+     - ``beam-unit``
+     - written from the model into ``build/beam/vectors``, or read from the folder that ``BEAM_VECTORS`` names
+     - the bench exits 0 and its last line before Verilator's closing report is ``BEAM UNIT PASS``
+
+Before 0271a2a the partition's script judged the last line of the log, which is one of Verilator's closing report lines, and so exited 1 after a pass. It also wrote the vectors over the committed copies, which ``python3 -m tests.unit.beam.gen_vectors`` without ``--output`` still writes.
+
+On 0271a2a the script was run on a copy of the vectors in which expected word 999 (line 1001 of ``expected.hex``) had its lowest bit changed, with ``BEAM_VECTORS=build/beam_fault BEAM_BUILD=build/beam_fault/run sh tests/unit/beam/run.sh``. It printed ``FAIL cycle 3206: output 999 data dc5fa5a2 sof 0, expected dc5fa5a0 sof 0 from input cycle 3198`` and ``BEAM UNIT FAIL``, and exited 1. With a ``PDK_ROOT`` that holds no kit the build failed and the script exited 1, and on the model's vectors it printed ``BEAM UNIT PASS`` and exited 0.
+
 Weight hold
 -----------
 
