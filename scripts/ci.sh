@@ -1,24 +1,44 @@
 #!/usr/bin/env bash
 # Every check of a landing, each run to its end. The last line counts them, and the exit code is 1 if any failed.
 set -u
+set -o pipefail
 cd "$(dirname "$0")/.."
-jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=""
+mkdir -p build/ci
+results=build/ci/results
+planned=build/ci/planned
+rm -f $results $planned
 
+# Both chains append to one results file, whose lines are short enough to be written whole. While planning,
+# a step only gives its name.
 step() {
     local name=$1
     shift
+    if [ -n "${planning:-}" ]; then
+        echo "$name" >> $planned
+        return 0
+    fi
     echo "== $name: $*"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
         echo "-- $name passed in $((SECONDS - start)) s"
+        echo "$name passed in $((SECONDS - start)) s" >> $results
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
         echo "-- $name FAILED in $((SECONDS - start)) s"
+        echo "$name FAILED in $((SECONDS - start)) s" >> $results
+    fi
+}
+
+# a step whose input an earlier step failed to make is not run, and counts as failed
+after() {
+    local needed=$1
+    local name=$2
+    shift 2
+    if [ -n "${planning:-}" ] || grep -q "^$needed passed " $results; then
+        step "$name" "$@"
+    else
+        echo "== $name: not run, since $needed failed"
+        echo "-- $name FAILED in 0 s"
+        echo "$name FAILED in 0 s, not run" >> $results
     fi
 }
 
@@ -32,47 +52,69 @@ judged() {
     return $status
 }
 
-mkdir -p build/ci
+# inputs of both chains
+shared() {
+    step grade make grade
+    step eco-sources make eco-sources
+}
 
-# model and cases
-step model make model
-step cases make cases-check
+# layout, on the flow's four threads
+layout_threads=4
+layout_chain() {
+    step flow make route pictures route-pictures
+    step eco-flow make eco
+    step floorplan-check make check-floorplan
+    step spare-check make spare-check
+    step spare-check-faults make spare-check-faults
+    step flow-gate python3 scripts/flow_gate.py
+    step equivalence make equiv EQUIV_THREADS=$layout_threads
+    step signoff-beam-early judged build/ci/beam_early.log \
+        signoff run signoff/nsb_beam.toml --early build/nsb_beam/7_placed.def -j $layout_threads --out build/signoff/ci_beam_early
+    step signoff-top-early judged build/ci/top_early.log \
+        signoff run signoff/nsb_top.toml --early build/nsb_top/7_placed.def -j $layout_threads --out build/signoff/ci_top_early
+}
 
-# the grade's Liberty, which every sign-off corner reads
-step grade make grade
+# function, on seven threads, so that CI takes eleven of the machine's fifteen cores
+jobs=${CI_JOBS:-7}
+function_chain() {
+    step model make model
+    step cases make cases-check
+    step signoff-beam-function judged build/ci/beam_function.log \
+        signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants,coverage -j $jobs --out build/signoff/ci_beam_function
+    step signoff-top-function judged build/ci/top_function.log \
+        signoff run signoff/nsb_top.toml --only lock,design,bench,mutants,coverage -j $jobs --out build/signoff/ci_top_function
+    step unit sh tests/unit/solver/run.sh
+    step beam-unit sh tests/unit/beam/run.sh
+    step hold-mutants make hold-mutants HOLD_MUTANTS_WORKERS=$jobs
+    after eco-sources eco-model make eco-model
+    after eco-sources eco-bench make eco-bench
+    after eco-sources eco-mutants make eco-mutants ECO_MUTANTS_WORKERS=$jobs
+    after eco-sources signoff-eco-function judged build/ci/eco_function.log \
+        signoff run signoff/nsb_top_eco2.toml --only lock,design -j $jobs --out build/signoff/ci_eco_function
+}
 
-# function, at both levels
-step signoff-beam-function judged build/ci/beam_function.log \
-    signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_beam_function
-step signoff-top-function judged build/ci/top_function.log \
-    signoff run signoff/nsb_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/signoff/ci_top_function
+# The chains share only the grade and the patched sources, which neither writes again. The steps are listed
+# first, so that one that a broken chain never reached still counts as failed.
+planning=1 shared
+planning=1 layout_chain
+planning=1 function_chain
+shared
+start=$SECONDS
+(layout_chain; echo "layout chain ended after $((SECONDS - start)) s") 2>&1 | tee build/ci/layout.log | sed -u 's/^/layout   | /' &
+layout=$!
+(function_chain; echo "function chain ended after $((SECONDS - start)) s") 2>&1 | tee build/ci/function.log | sed -u 's/^/function | /' &
+function=$!
+wait $layout || echo "layout-chain FAILED, the chain ended with status $?" >> $results
+wait $function || echo "function-chain FAILED, the chain ended with status $?" >> $results
 
-# the solver's unit testbench, both vector sets, and the weight hold's mutants against the testbench
-step unit sh tests/unit/solver/run.sh
-step hold-mutants make hold-mutants
-
-# release 1.4's patched copy: its model, testbench and the flag's mutants
-step eco-model make eco-model
-step eco-bench make eco-bench
-step eco-mutants make eco-mutants
-step signoff-eco-function judged build/ci/eco_function.log \
-    signoff run signoff/nsb_top_eco2.toml --only lock,design -j "$jobs" --out build/signoff/ci_eco_function
-
-# layout at full size through detailed routing
-step flow make route pictures route-pictures
-step eco-flow make eco
-step floorplan-check make check-floorplan
-step spare-check make spare-check
-step spare-check-faults make spare-check-faults
-step flow-gate python3 scripts/flow_gate.py
-step equivalence make equiv
-
-# constraints and taps on the placed layouts
-step signoff-beam-early judged build/ci/beam_early.log \
-    signoff run signoff/nsb_beam.toml --early build/nsb_beam/7_placed.def -j "$jobs" --out build/signoff/ci_beam_early
-step signoff-top-early judged build/ci/top_early.log \
-    signoff run signoff/nsb_top.toml --early build/nsb_top/7_placed.def -j "$jobs" --out build/signoff/ci_top_early
-
-if [ -n "$failures" ]; then echo "failed:$failures"; fi
+# verdicts, in the order of the steps
+echo "== steps, $((SECONDS - start)) s after the chains started"
+while read -r name; do
+    grep "^$name \(passed\|FAILED\) " $results || echo "$name FAILED, no result" | tee -a $results
+done < $planned
+grep '^[a-z]*-chain FAILED' $results
+passed=$(grep -c '^[^ ]* passed ' $results)
+failed=$(grep -c '^[^ ]* FAILED' $results)
+if [ "$failed" -gt 0 ]; then echo "failed: $(grep '^[^ ]* FAILED' $results | cut -d ' ' -f 1 | tr '\n' ' ')"; fi
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
