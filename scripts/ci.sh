@@ -63,6 +63,7 @@ layout_threads=4
 layout_chain() {
     step flow make route pictures route-pictures
     step eco-flow make eco
+    step eco-clock-rule make eco-clock-rule
     step floorplan-check make check-floorplan
     step spare-check make spare-check
     step spare-check-faults make spare-check-faults
