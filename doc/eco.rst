@@ -46,7 +46,7 @@ The gate that joins the flag into the read response lies on a path from the addr
 Routing
 ~~~~~~~
 
-Every net whose pins change loses its wires, and an emptied tie keeps its place with its output open. ``flow/eco_route.tcl`` reads the patched DEF in a session of its own, turns the wiring of every other net into special wires, which the routers take as fixed metal, and routes the listed nets with the flow's layers. A held clock trunk is then fixed metal without its rule, and the router would keep only the layer's 0.21 um from it. So each held trunk wire at the rule's width on Metal4 and Metal5 gets a routing obstruction 0.21 um wider on every side, and the router's spacing from the obstruction makes up the rule's 0.42 um. Tapers into pins get none, since the main route keeps only the layer's spacing at them too. The obstructions exist only in that session. The router reports the held trunks' own vias and tapers, and other held metal, against them (3,609 reports on the layout of release 1.4.1). Those reports go to ``route/eco_route.keepout.rpt``, and the stage fails on any other violation, after checking that the router's count equals the entries of its report. Antennas are cured by a change of layer alone, since a metal-only fix adds no diode. ``flow/eco_splice.py`` copies the listed nets' wiring into the patched DEF and checks that every other byte is unchanged, that exactly the listed nets changed and that TopMetal2 and TopVia2 equal the start's. A spare whose pins the held wires shut in, or beside which the router left a violation, is left out, and the patch is mapped again, up to six times. ``flow/eco_final.tcl`` reads the result back, restores the spares' FIRM status and dont_touch, which a DEF does not keep, and holds the spares to both lists.
+Every net whose pins change loses its wires, and an emptied tie keeps its place with its output open. ``flow/eco_route.tcl`` reads the patched DEF in a session of its own, turns the wiring of every other net into special wires, which the routers take as fixed metal, and routes the listed nets with the flow's layers. A held clock trunk is then fixed metal without its rule, and the router would keep only the layer's 0.21 um from it. So each held trunk wire at the rule's width on Metal4 and Metal5 gets a routing obstruction 0.21 um wider on every side, and the router's spacing from the obstruction makes up the rule's 0.42 um. Tapers into pins get none, since the main route keeps only the layer's spacing at them too. The obstructions exist only in that session. The router reports the held trunks' own vias and tapers, and other held metal, against them (3,609 reports on the layout of release 1.4.1, every one naming a net on the clock rule). Those reports go to ``route/eco_route.drc.keepout.rpt``, and the stage fails on any other violation, after checking that the router's count equals the entries of its report. Antennas are cured by a change of layer alone, since a metal-only fix adds no diode. ``flow/eco_splice.py`` copies the listed nets' wiring into the patched DEF and checks that every other byte is unchanged, that exactly the listed nets changed and that TopMetal2 and TopVia2 equal the start's. A spare whose pins the held wires shut in, or beside which the router left a violation, is left out, and the patch is mapped again, up to six times. ``flow/eco_final.tcl`` reads the result back, restores the spares' FIRM status and dont_touch, which a DEF does not keep, and holds the spares to both lists.
 
 The router's own incremental route, tried on a patch of 15 nets, changed the wiring of 378 other nets, five of them clock nets.
 
