@@ -163,4 +163,5 @@ include scripts/layout_checks/checks.mk
 include eco/eco.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk
+include scripts/power/power.mk
 include flow/pictures.mk
