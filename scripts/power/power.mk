@@ -1,4 +1,4 @@
-.PHONY: power-breakdown
+.PHONY: power-breakdown power-breakdown-faults
 
 # Each level's sign-off output folder, with the build that it judged for the Liberty and the spare lists. Give
 # POWER_BUILD and the two folders to read a release build kept elsewhere; the tables go to $(BUILD)/power.
@@ -18,3 +18,8 @@ power-breakdown:
 		--spares $(POWER_TOP_SPARES) > $(POWER)/nsb_top_eco2.txt || { rm -f $(POWER)/nsb_top_eco2.txt; exit 1; }
 	@cat $(POWER)/nsb_beam.txt $(POWER)/nsb_top_eco2.txt
 
+# the breakdown must stop on each damaged copy of the partition's inputs, and on the top given another run as
+# its partition
+power-breakdown-faults:
+	scripts/power/faults.sh $(POWER_BEAM) $(POWER_LIBERTY) $(POWER_BEAM_SPARES) $(POWER)/faults $(POWER_TOP) \
+		$(POWER_TOP_SPARES)
