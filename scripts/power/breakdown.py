@@ -700,7 +700,8 @@ class Level:
             if abs(clock / 2 - self.clock_edges) > 1e-3 * self.clock_edges:
                 fail(f"{instance}: its clock is gated, so its enabled clocks cannot be read from the activity")
             enabled = self.rate(instance, "A_MEN")[1] * edges
-            rows.append((instance, cell, values[3], edges / frames, enabled, enabled / frames,
+            writing = self.rate(instance, "A_WEN")[1] * edges
+            rows.append((instance, cell, values[3], edges / frames, enabled, writing, enabled / frames,
                          self.setup["needed"].get(instance)))
         return frames, slots, sorted(rows, key=lambda row: -row[2])
 
@@ -818,19 +819,32 @@ def report_level(level, rows_shown):
                f"{milliwatts(sum(item[2] for item in candidates))} of the flops' {milliwatts(flop_power)} mW\n")
     out.append(table(["register", "unit", "bits", "flops' mW", "clock", "clock edges, % of the clock's",
                       "changes per 100 edges, mean", "busiest bit", "kept by"], rows))
+    units = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0])
+    for register, group, power in candidates:
+        row = units[group["unit"]]
+        row[0] += 1
+        for instance, rate, flop, gate, enable in group["slow"]:
+            row[1] += 1
+            row[2] += flop
+            row[3 if gate else 4 if enable else 5] += flop
+    rows = [(unit, row[0], f"{row[1]:,}", milliwatts(row[2]), milliwatts(row[3]), milliwatts(row[4]),
+             milliwatts(row[5])) for unit, row in sorted(units.items(), key=lambda item: -item[1][2])]
+    out.append(f"{name}: the same flops by unit, largest power first (mW)\n")
+    out.append(table(["unit", "registers", "flops", "flops' mW", "behind a clock gate", "hold multiplexer only",
+                      "neither"], rows))
     out.append(f"{name}: {len(level.enable_misses)} flops that synthesis gave an enable show no path from Q back to D "
                f"within six cells{': ' + ', '.join(level.enable_misses[:5]) if level.enable_misses else ''}; "
                f"{len(level.stopped)} flops never see a clock edge\n")
 
     frames, slots, srams = level.srams()
     rows = []
-    for instance, cell, power, edges, enabled, per_frame, needed in srams:
+    for instance, cell, power, edges, enabled, writing, per_frame, needed in srams:
         rows.append((instance, cell.replace("RM_IHPSG13_1P_", "").replace("_c2_bm_bist", ""), milliwatts(power),
-                     f"{edges:,.1f}", f"{enabled:,.0f}", f"{per_frame:,.1f}",
+                     f"{edges:,.1f}", f"{enabled:,.0f}", f"{writing:,.0f}", f"{per_frame:,.1f}",
                      f"{needed:,.1f}" if needed is not None else "not derived"))
     out.append(f"{name}: SRAMs over the workload's {frames} frames and {slots} solve slots "
                f"({level.setup['frame_pin']} and {level.setup['slot_pin']}), largest power first\n")
-    out.append(table(["SRAM", "macro", "mW", "clock edges a frame", "enabled clocks", "enabled a frame",
+    out.append(table(["SRAM", "macro", "mW", "clock edges a frame", "enabled clocks", "A_WEN high", "enabled a frame",
                       "needed a frame"], rows))
     return "\n".join(out)
 
