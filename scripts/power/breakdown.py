@@ -334,7 +334,7 @@ LEVELS = {
             (r"g_lane\[3\]\.", "lane 3", "g_lane[3].u_lane"),
             (r"u_combine\.", "combiner", "u_combine"),
             (r"u_weight_gate\.", "input register, alignment, weight gate", "nsb_beam"),
-            (r"scan_lockup_", "scan lockup latches", "scan_lockup_*"),
+            (r"scan_lockup_", "scan lockup latches", "scan_lockup_N"),
         ],
         "own": ("input register, alignment, weight gate", "nsb_beam"),
         "frame_pin": "bin_sof",
@@ -362,7 +362,7 @@ LEVELS = {
             (r"u_config\.", "config", "u_config"),
             (r"u_egress\.", "egress", "u_egress"),
             (r"u_core_reset_sync\.", "core reset", "nsb_top"),
-            (r"scan_lockup_", "scan lockup latches", "scan_lockup_*"),
+            (r"scan_lockup_", "scan lockup latches", "scan_lockup_N"),
         ],
         "own": ("core reset", "nsb_top"),
         "frame_pin": "u_beam0.bin_sof",
@@ -451,7 +451,6 @@ class Level:
             if abs(value - stated) > 1e-3 * abs(stated) and abs(value - stated) > 1e-6:
                 fail(f"{self.folder}: the instances add up to {value:.4f} mW of {name}, "
                      f"the report gives {stated:.4f} mW")
-        self.sums = pairs
 
     def trace_clocks(self):
         netlist = self.netlist
@@ -682,7 +681,6 @@ class Level:
             elif changes / clock < 0.5:
                 group["slow"].append((instance, changes / clock, self.power[instance][1][3],
                                       self.gate_of.get(instance), enable))
-        self.groups = groups
         self.clock_edges = clock_edges
         return groups
 
