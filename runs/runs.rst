@@ -596,3 +596,13 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.100
      - :doc:`2026-12-24-release-1.4`
+   * - release 1.4 power breakdown on the release build (792651e), nothing rebuilt
+     - ``nsb_beam``, ``nsb_top_eco2``
+     - power by unit, class of cell and gating candidate from the ``--release`` runs (47.74 and 267.74 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-24-release-1.4-power`
