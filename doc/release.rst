@@ -3,6 +3,29 @@ Releases
 
 Each release of horncastle-nsb is named by its commit. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit **2d2027d**. It keeps the clock rule's spacing in release 1.4's metal-only ECO. The ECO's route puts routing obstructions around every held clock trunk on Metal4 and Metal5, so that new wires keep 0.42 um from the trunks (:doc:`eco`, "Routing"), and the clock rule check of ``make layout-checks`` and ``make eco-checks`` now fails on signal wire within that spacing (:doc:`checks`, "Clock trunks"). On release 1.4 the check found one trunk piece with a new wire at 0.216 um. In release 1.4.1 that wire's jog on Metal5 lies one track further east and no piece at any level has signal wire within the spacing. Only Metal5 differs from release 1.4's hand-off top, in three shapes. Every timing, power and wire figure is release 1.4's. The partition and release 1.3's top are byte-equal to release 1.4's. The run record is :doc:`../runs/2026-12-24-release-1.4.1`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record`` (d75d062)
+     - run with ``--release`` (2d2027d)
+   * - ``nsb_beam``
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``nsb_top``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - ``nsb_top_eco2``
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 32 passed
+
+``signoff/pending`` is empty. The partition's unit testbench now runs in CI with an exit status that follows its verdict, and CI runs its layout and function steps side by side (:doc:`testbench`).
+
 Release 1.4
 -----------
 

@@ -606,3 +606,23 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      -
      -
      - :doc:`2026-12-24-release-1.4-power`
+   * - release 1.4 ECO with the clock rule check's spacing, dev build of d75d062
+     - ``nsb_top_eco2``
+     - metal-only ECO, 1 trunk piece with signal wire at 0.216 um before the keep-outs, 0 after
+     - +0.155
+     - 0
+     - +0.064
+     -
+     - 0
+     - 1.100
+     - :doc:`2026-12-24-release-1.4.1`
+   * - release 1.4.1, clean clone at d75d062, released as 2d2027d
+     - ``nsb_beam``, ``nsb_top``, ``nsb_top_eco2``
+     - sign-off (28, 30 and 31 passed, PASS; with ``--release`` 29, 31 and 32 passed, PASS)
+     - +0.155
+     - 0
+     - +0.064
+     -
+     - 0
+     - 1.100
+     - :doc:`2026-12-24-release-1.4.1`

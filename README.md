@@ -8,11 +8,13 @@ The picture is the routed top level of release 1.4, drawn by `make eco-pictures`
 
 ## Status
 
+**Release 1.4.1 is commit 2d2027d** (release note [doc/release.rst](doc/release.rst), run record [runs/2026-12-24-release-1.4.1.rst](runs/2026-12-24-release-1.4.1.rst)). It is release 1.4 with the clock rule's spacing kept by the metal-only ECO: the ECO's route keeps 0.42 um from every held clock trunk on Metal4 and Metal5, one new wire of release 1.4 that came 0.216 um from a trunk moved one track, and the clock rule check now measures the spacing at every level. The partition and release 1.3's top are byte-equal to release 1.4's. `make signoff` ran in a clean clone of d75d062 and the `--release` runs at 2d2027d. The power of release 1.4 by unit, cell class and gating candidate is in [runs/2026-12-24-release-1.4-power.rst](runs/2026-12-24-release-1.4-power.rst).
+
 **Release 1.4 is commit 792651e** (release note [doc/release.rst](doc/release.rst), run record [runs/2026-12-24-release-1.4.rst](runs/2026-12-24-release-1.4.rst)). It adds `STATUS` bit 6 `CARRIER_FAULT` to release 1.3's routed top as a metal-only ECO from that top's spare cells (the level `nsb_top_eco2`, [doc/eco.rst](doc/eco.rst)), and hands off the ECO's top. No cell is added, removed, moved or resized: 15 spares are connected by new wiring on Metal1 to Metal5, and 39 nets are routed again while every other net keeps its wiring. The partition and the ECO's start are release 1.3's (commit 8da843d), byte for byte. Every figure in the table below comes from one clean clone with an empty build folder: `make signoff` at c4d72d9 built the three levels and signed off the partition and release 1.3's top, the ECO level's run followed at b4d3b96, which adds the patched copy's synthesis to `make eco` (the ECO's layout was unchanged), and the `--release` runs, the hand-off and `make equiv` ran at 792651e, which adds the recorded figures. Releases are named by commit: 1.0 was 6f05408, 1.1 was 31ad128, 1.2 was d499de9 and 1.3 was 8da843d.
 
-- **Signed off:** the partition `nsb_beam`, with `SIGNOFF PASS` in its whole run (28 checks) and its `--release` run (29 checks).
-- **Signed off:** release 1.3's top `nsb_top`, the ECO's start, with `SIGNOFF PASS` in its whole run (30 checks) and its `--release` run (31 checks).
-- **Signed off:** release 1.4's top `nsb_top_eco2`, with `SIGNOFF PASS` in its whole run (31 checks, the `frozen` check with `base_layers` kept among them) and its `--release` run (32 checks).
+- **Signed off (release 1.4.1):** the partition `nsb_beam`, with `SIGNOFF PASS` in its whole run (28 checks) and its `--release` run (29 checks).
+- **Signed off (release 1.4.1):** release 1.3's top `nsb_top`, the ECO's start, with `SIGNOFF PASS` in its whole run (30 checks) and its `--release` run (31 checks).
+- **Signed off (release 1.4.1):** the hand-off top `nsb_top_eco2`, with `SIGNOFF PASS` in its whole run (31 checks, the `frozen` check with `base_layers` kept among them) and its `--release` run (32 checks).
 - **Open items:** none. `signoff/pending` is empty.
 
 | target (the specification's) | limit | measured | run |
@@ -28,6 +30,7 @@ The picture is the routed top level of release 1.4, drawn by `make eco-pictures`
 | clock transition, flat, slow corner | 0.4 ns | 0.334 ns | `make eco-checks` |
 | flat setup and hold across the hierarchy | 0 | +0.303 ns setup (slow), +0.061 ns hold (fast), `clk_core` | `make eco-checks` |
 | clock trunks on double width and spacing, Metal4 and Metal5 | every trunk | every trunk on the rule and no narrow segment on Metal4 and Metal5; 3.4% of the partition's trunk wire and 4.9% of the top's off those layers, in pieces into pins | `make layout-checks` |
+| clock trunk spacing, Metal4 and Metal5 | twice the layer's (0.42 um) from other signal wire | 0 of 2,088 trunk pieces in the partition, 0 of 3,389 at release 1.3's top and at the ECO's top (release 1.4 had 1, at 0.216 um); tapers into pins keep the layer's spacing and are counted apart (7 and 9 within 0.42 um, closest 0.275 um) | `make layout-checks`, `make eco-checks` (release 1.4.1) |
 | hold buffers | under 2% of cell area | 0.49% partition, 0.33% top | `make layout-checks` |
 | partition utilization | 66% | 67.2% of rows without spares, 68.5% with them | `make layout-checks` |
 | channels between partitions | 40 um at most | 39.84 um | `make layout-checks` |
