@@ -26,6 +26,8 @@ How it was built
 1. A clean clone of d75d062, with ``build`` a link to an empty folder and the locked limits beside it, ran ``make signoff`` with sign-off 1.6d, ``SIGNOFF_FLAGS=--record`` and 6 jobs a level, in 96 min 46 s. It built both levels from the grade to routed GDS and views, applied the ECO, ran the whole sign-off of ``nsb_beam``, ``nsb_top`` and ``nsb_top_eco2`` and then the project's checks, which passed (55 passed, 0 failed, with ``layout-checks`` 7 of 7 and ``eco-checks`` 9 of 9). The recorded figures stayed within the record's tolerance, so ``runs/signoff.csv`` did not change.
 2. The clone moved to 2d2027d, which adds the CI, testbench and document changes of this release and the flag register's paths in ``make eco-paths``. ``make route views eco`` rebuilt the patched source copy alone, whose testbench script changed, and left every layout as it was. Each level then ran with ``--release`` and an ``--out`` folder of its own, and ``make handoff handoff-check``, ``make equiv``, ``make eco-paths`` and ``make eco-pictures`` ran on the same build.
 
+``make handoff`` gathered 43 files and their checksums, ``make handoff-check`` found every slack line equal (59,994 in each mode of the partition, 112,818 and 102,879 in the top's modes), and ``make equiv`` ended with exit 0 for the partition (32 s), release 1.3's top (78 s) and the ECO's top against the patched RTL (71 s). The pictures of the ECO's top and its spares in ``doc/images`` are those of this build.
+
 The three GDS files have SHA-1 ``24c3f238`` (partition), ``6fd7ce8c`` (release 1.3's top) and ``76fb03f2`` (the ECO's top, release 1.4's was ``e1288547``). The first two are release 1.4's.
 
 Sign-off
