@@ -150,3 +150,8 @@ What was not run
 ----------------
 
 The extra DRC rules of the kit were not run at the top, as in release 1.4. The stricter antenna deck of the sign-off notes was not run again, since the change is one Metal5 jog of the same length on a net that the deck passed in release 1.4. ATPG was not run. The 3,609 reports against the keep-outs were sorted by the nets that they name, all of which carry the clock rule, and were not read one by one.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 83ae760 with an empty HOME passed all 23 steps in 13 min 58 s (838 s), with the layout steps on four threads beside the function steps on seven. The steps ``beam-unit`` (the partition's unit testbench, whose script now exits with its verdict) and ``eco-clock-rule`` are new. The same run serial on 9393445 took 1,821 s for 20 steps.

@@ -46,7 +46,7 @@ Equivalence of the last netlist of the flow against the RTL passes at each level
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs the sign-off command's bench, mutant and coverage checks at both levels, runs release 1.4's patched model, testbench and flag mutants, takes both levels through the flow to routed GDS and the ECO through its held route to its views, holds the ECO's top to the clock rule's width and spacing, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the weight hold's mutants and the unit testbenches of the solver and the partition, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. After the grade and the ECO's patched sources, the layout steps run on four threads beside the function steps on seven, each chain in order and each output line headed by its chain's name. On a clean clone of 0c7add6 with an empty HOME, `.ci/run` passed all 22 steps in 1,083 s, against 1,821 s for the 20 steps run one after another on 9393445, and the layout chain set the time. `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, outside CI.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs the sign-off command's bench, mutant and coverage checks at both levels, runs release 1.4's patched model, testbench and flag mutants, takes both levels through the flow to routed GDS and the ECO through its held route to its views, holds the ECO's top to the clock rule's width and spacing, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the weight hold's mutants and the unit testbenches of the solver and the partition, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. After the grade and the ECO's patched sources, the layout steps run on four threads beside the function steps on seven, each chain in order and each output line headed by its chain's name. On a clean clone of 83ae760 with an empty HOME, `.ci/run` passed all 23 steps in 838 s, against 1,821 s for the 20 steps run one after another on 9393445, and the layout chain set the time. `make signoff` rebuilds every level and runs the whole sign-off and the project's own checks, outside CI.
 
 | command | what it does |
 |---|---|
