@@ -729,6 +729,17 @@ def kept_by(bits):
     return " and ".join(parts) if parts else "neither"
 
 
+def sum_by(level, key):
+    """Cell count and internal, switching, leakage and total power of each value of key over the instances."""
+    sums = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for instance, (cell, values) in level.power.items():
+        row = sums[key[instance]]
+        row[0] += 1
+        for index in range(4):
+            row[index + 1] += values[index]
+    return sums
+
+
 def report_level(level, rows_shown):
     out = []
     total = level.total
@@ -744,12 +755,7 @@ def report_level(level, rows_shown):
 
     units = [(unit, instance) for _, unit, instance in level.setup["rules"]]
     units += [level.setup["own"]] + list(EXTRA_UNITS)
-    sums = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
-    for instance, (cell, values) in level.power.items():
-        row = sums[level.unit[instance]]
-        row[0] += 1
-        for index in range(4):
-            row[index + 1] += values[index]
+    sums = sum_by(level, level.unit)
     rows = []
     for unit, instance in dict(units).items():
         if unit not in sums:
@@ -777,12 +783,7 @@ def report_level(level, rows_shown):
     out.append(table(["by", "cells", "mW"], [(method, f"{count:,}", milliwatts(power))
                                              for method, (count, power) in methods.items()]))
 
-    classes = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
-    for instance, (cell, values) in level.power.items():
-        row = classes[level.cell_class[instance]]
-        row[0] += 1
-        for index in range(4):
-            row[index + 1] += values[index]
+    classes = sum_by(level, level.cell_class)
     rows = [(name_, f"{row[0]:,}", milliwatts(row[1]), milliwatts(row[2]), milliwatts(row[3]), milliwatts(row[4]),
              f"{100 * row[4] / total:.1f}%") for name_, row in ((c, classes[c]) for c in CLASSES) if row[0]]
     added = sum(row[4] for row in classes.values())
