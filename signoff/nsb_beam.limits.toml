@@ -34,3 +34,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Power recovery of release 1.5: the partition draws at most 42.0 mW at the typical corner on the
+# testbench's workload run (release 1.4: 47.74 mW).
+[[goal]]
+figure = "power_mw"
+max = 42.0

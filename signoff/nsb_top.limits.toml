@@ -92,3 +92,9 @@ max = 3.0
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
+
+# Power recovery of release 1.5: the top with its four partitions draws at most 235.0 mW at the typical
+# corner on the testbench's workload run (release 1.4: 267.74 mW).
+[[goal]]
+figure = "power_mw"
+max = 235.0
