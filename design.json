@@ -71,7 +71,7 @@
       "+test=errors",
       "+test=overflow",
       "+test=stall_limit",
-      "+test=look_window"
+      "+test=carrier_fault"
     ]
   },
   "spec": "doc/plan.rst",

@@ -56,9 +56,10 @@ PILOT_FAULT = 2
 SPACING_FAULT = 3
 READ_DROPPED = 4
 OUTPUT_OVERFLOW = 5
+CARRIER_FAULT = 6
 ALIGN_FAULT = 8
 FIT_OVERRUN = 12
-STICKY = (FRAME_FAULT, PILOT_FAULT, SPACING_FAULT, READ_DROPPED, OUTPUT_OVERFLOW)
+STICKY = (FRAME_FAULT, PILOT_FAULT, SPACING_FAULT, READ_DROPPED, OUTPUT_OVERFLOW, CARRIER_FAULT)
 
 # reset values of the shadowed registers and their widths
 REGISTERS = {
@@ -133,6 +134,7 @@ class Core:
         self.solve_count = 0
         self.solve_clocks = 0
         self.carrier_changed = False
+        self.carrier_fault_edge = None
         self.look_written = False
 
         self.started = False
@@ -302,6 +304,9 @@ class Stream:
         core.carrier_changed = False
         if core.requests:
             core.carrier_changed = core.shadow[CARRIER_BIN] != core.active[CARRIER_BIN]
+            if core.requests == COMMIT and core.carrier_changed and core.shadow[HOLD]:
+                core.status |= 1 << CARRIER_FAULT
+                core.carrier_fault_edge = n
             core.active = dict(core.shadow)
             if core.look_written:
                 for index in range(32):
@@ -360,6 +365,11 @@ class Stream:
                 core.requests |= value & (COMMIT | REINIT)
             elif address == STATUS:
                 clear = sum(1 << bit for bit in STICKY) & value
+
+                # The slot start runs before the writes at its edge, so a clear that takes effect there would
+                # undo the carrier fault just set. The fault wins, as every other fault does.
+                if core.carrier_fault_edge == edge:
+                    clear &= ~(1 << CARRIER_FAULT)
                 core.status &= ~clear
             elif address in REGISTERS:
                 core.shadow[address] = value & ((1 << REGISTERS[address][2]) - 1)
