@@ -44,8 +44,8 @@ proc macro_rows_area {masters} {
 proc up_to {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # die and rows
-# The partition keeps the plan's width and takes the height that its rows need. The top's band takes the
-# height that the top's own cells need, between the partitions' halos, and the die follows from both.
+# The partition keeps the plan's width and release 1.2's 215 rows, and the top's band its 128 rows, so that the
+# outline stays release 1.2's. Each prints the height that its cells at the plan's utilization would need.
 set srams_placed [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getMaster }]
 if {$level eq "nsb_top"} {
     set master [$db findMaster $partition]
@@ -63,7 +63,10 @@ if {$level eq "nsb_top"} {
 } else {
     set core_width [expr {$beam_width - 2 * $beam_core_margin_x}]
     set rows [expr {$placed / $beam_utilization + [macro_rows_area $srams_placed]}]
-    set core_height [up_to [expr {$rows / $core_width}] $row_height]
+    set needed [up_to [expr {$rows / $core_width}] $row_height]
+    set core_height [expr {$beam_rows * $row_height}]
+    puts [format "floorplan: partition held at %d rows, %.2f um, where the cells at the partition's utilization need %.2f um" \
+        $beam_rows $core_height $needed]
     set height [expr {$core_height + 2 * $beam_core_margin_y}]
     set die [list 0 0 $beam_width $height]
     set core [list $beam_core_margin_x $beam_core_margin_y [expr {$beam_width - $beam_core_margin_x}] [expr {$height - $beam_core_margin_y}]]

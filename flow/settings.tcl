@@ -29,6 +29,9 @@ set beam_core_margin_x 5.28
 set beam_core_margin_y 3.78
 set row_height 3.78
 set beam_utilization 0.66
+# The partition is held at release 1.2's rows from release 1.5 on, whose clock gates and their enables add cells
+# that would otherwise make it, and the die, taller.
+set beam_rows 215
 # The top's die follows from the partition: two of them and the channel across, two and the band high. The
 # band's height follows from the top's own cell count. The channel is the widest multiple of 0.48 um within
 # the specification's 40 um. The partitions stand on the edges of the top's core, which the site and row grid
