@@ -142,25 +142,25 @@ clean:
 ci:
 	scripts/ci.sh
 
-# every level from the sources to GDS, the metal-only ECO on the top, the whole sign-off of each, the project's
-# own checks and the mutants of the hold and of the ECO's flag; each part runs to its end, and the target fails
-# if any failed
+# every level from the sources to GDS, the whole sign-off of each, the project's own checks and the mutants of
+# the hold and of the carrier fault flag; each part runs to its end, and the target fails if any failed
 # The partition's run comes first and judges the very GDS, LEF and Liberty that the top's run then reads, so
-# that the top can take the partition as signed off. The ECO's run judges release 1.3's top as its start.
+# that the top can take the partition as signed off.
+# The sub-make has a line of its own, since make -n runs every line that names $(MAKE) and would otherwise start
+# both sign-off runs. A failed part leaves a mark that the last line reads.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
-signoff: route views eco
-	@failed=0; \
-	signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	signoff run signoff/nsb_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) checks layout-checks hold-mutants spare-check spare-check-faults eco-checks eco-model eco-mutants || failed=1; \
-	exit $$failed
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+signoff: route views
+	@rm -f $(SIGNOFF_FAILED)
+	@signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED); \
+	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	@$(MAKE) checks layout-checks hold-mutants flag-mutants spare-check spare-check-faults || touch $(SIGNOFF_FAILED)
+	@if [ -f $(SIGNOFF_FAILED) ]; then rm -f $(SIGNOFF_FAILED); exit 1; fi
 
 include scripts/checks/checks.mk
 include scripts/spares/spares.mk
 include scripts/layout_checks/checks.mk
-include eco/eco.mk
 include scripts/handoff/handoff.mk
 include scripts/risks/risks.mk
 include scripts/power/power.mk

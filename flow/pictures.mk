@@ -31,8 +31,3 @@ endef
 
 $(eval $(call spare_picture_rules,$(PARTITION),,))
 $(eval $(call spare_picture_rules,$(TOP),$(ABSTRACT),$(TOP_PICTURE_ARGS)))
-
-# release 1.4's top: the spares that the ECO left, with those it took marked
-ifdef ECO
-$(eval $(call spare_picture_rules,$(ECO),$(ABSTRACT) $(BUILD)/$(ECO)/spares_used.txt,$(TOP_PICTURE_ARGS) --used $(BUILD)/$(ECO)/spares_used.txt))
-endif

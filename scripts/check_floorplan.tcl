@@ -108,7 +108,7 @@ set utilization [expr {$area / $free}]
 if {[info exists ::env(CHECK_ROUTED)]} {
     # A routed database also holds the clock tree, repair and antenna cells, which fill the rows past the plan's
     # figure for placement (86.8% on release 1.3's routed top), so the figure is only reported here. The placed
-    # database's check judges the plan, and the ECO's checks hold a metal-only ECO's figure to its start's.
+    # database's check judges the plan, and a metal-only fix, which keeps every cell, has to report its start's.
     puts [format "check utilization reported %.1f%% of %.0f um2 of rows on a routed database, plan %.0f%% when placed" \
         [expr {100 * $utilization}] $free [expr {100 * ($level eq "nsb_beam" ? $beam_utilization : $band_utilization)}]]
 } elseif {$level eq "nsb_beam"} {

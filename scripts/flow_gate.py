@@ -11,7 +11,7 @@ import re
 import sys
 from pathlib import Path
 
-LEVELS = ("nsb_beam", "nsb_top", "nsb_top_eco2")
+LEVELS = ("nsb_beam", "nsb_top")
 ROUTE_ITEMS = ("router_drc", "unrouted_nets", "wiring_faults", "antenna_violations")
 
 

@@ -21,7 +21,7 @@ BENCH_PLUSARGS ?=
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vnsb_tb
 
-.PHONY: bench bench-build bench-sim bench-cases hold-mutants
+.PHONY: bench bench-build bench-sim bench-cases hold-mutants flag-mutants
 
 ifndef simulate
 -include tools/tools.mk
@@ -82,6 +82,13 @@ HOLD_MUTANTS_WORKERS ?= 4
 hold-mutants:
 	python3 tests/mutants/hold.py --list tests/mutants/hold.txt --output $(HOLD_MUTANTS_BUILD) \
 	  --runs "$(BENCH_RUNS)" --workers $(HOLD_MUTANTS_WORKERS)
+
+# mutants of CARRIER_FAULT, judged the same way
+FLAG_MUTANTS_BUILD ?= build/mutants/carrier_fault
+FLAG_MUTANTS_WORKERS ?= 4
+flag-mutants:
+	python3 tests/mutants/hold.py --list tests/mutants/carrier_fault.txt --title "carrier fault" \
+	  --output $(FLAG_MUTANTS_BUILD) --runs "$(BENCH_RUNS)" --workers $(FLAG_MUTANTS_WORKERS)
 
 # stimulus of every run but null, then the expected files of every run from the model
 bench-cases:

@@ -4,10 +4,6 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift
 
-# Release 1.4's top is the metal-only ECO of release 1.3's routed top. HANDOFF_TOP=nsb_top gathers release 1.3's
-# top, into a folder of its own (HANDOFF=...), since a copy is made again only when its source is newer.
-HANDOFF_TOP ?= $(or $(ECO),$(TOP))
-
 define handoff_rules
 $(HANDOFF)/$(1)/final.gds: $(2)/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
@@ -47,17 +43,7 @@ endef
 
 .PHONY: handoff
 $(eval $(call handoff_rules,$(PARTITION),$(BUILD)/$(PARTITION)))
-$(eval $(call handoff_rules,$(TOP),$(BUILD)/$(HANDOFF_TOP)))
-
-# the spares that the ECO took, with their roles, beside the spares left, and the start's chains
-ifeq ($(HANDOFF_TOP),$(ECO))
-$(HANDOFF)/$(TOP)/$(TOP).spares_used.txt: $(ECO_BUILD)/final.odb
-	mkdir -p $(@D) && cp $(ECO_BUILD)/spares_used.txt $@
-
-$(HANDOFF)/$(TOP)/$(TOP).scan_chains.txt: $(ECO_BUILD)/scan_chains.txt
-
-handoff: $(HANDOFF)/$(TOP)/$(TOP).spares_used.txt
-endif
+$(eval $(call handoff_rules,$(TOP),$(BUILD)/$(TOP)))
 
 # grade
 GRADE_VIEWS := $(foreach corner,$(CORNERS),$(foreach view,sg13g2_stdcell $(SRAMS),$(corner)/$(view).lib))
@@ -93,4 +79,4 @@ endef
 
 .PHONY: handoff-check
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(PARTITION),$(mode),$(BUILD)/$(PARTITION))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(TOP),$(mode),$(BUILD)/$(HANDOFF_TOP))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_rules,$(TOP),$(mode),$(BUILD)/$(TOP))))

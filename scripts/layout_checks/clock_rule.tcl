@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set output build/layout_checks
 if {[info exists ::env(LAYOUT_OUTPUT)]} { set output $::env(LAYOUT_OUTPUT) }
-# the ECO's level reads its own build folder, whose name it reports under
+# a metal-only fix's level reads its own build folder, whose name it reports under
 set label [file tail $build]
 file mkdir $output
 

@@ -5,7 +5,7 @@ if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
 set beams {u_beam0 u_beam1 u_beam2 u_beam3}
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
-# the top's layout, which the ECO's checks take from its own folder
+# the top's layout, which a metal-only fix's checks take from its own folder
 set top_build build/nsb_top
 if {[info exists ::env(TOP_BUILD)]} { set top_build $::env(TOP_BUILD) }
 set output build/layout_checks
