@@ -28,20 +28,6 @@ step() {
     fi
 }
 
-# a step whose input an earlier step failed to make is not run, and counts as failed
-after() {
-    local needed=$1
-    local name=$2
-    shift 2
-    if [ -n "${planning:-}" ] || grep -q "^$needed passed " $results; then
-        step "$name" "$@"
-    else
-        echo "== $name: not run, since $needed failed"
-        echo "-- $name FAILED in 0 s"
-        echo "$name FAILED in 0 s, not run" >> $results
-    fi
-}
-
 # a sign-off run passes when its verdict is no FAIL or ERROR
 judged() {
     local log=$1
@@ -55,15 +41,12 @@ judged() {
 # inputs of both chains
 shared() {
     step grade make grade
-    step eco-sources make eco-sources
 }
 
 # layout, on the flow's four threads
 layout_threads=4
 layout_chain() {
     step flow make route pictures route-pictures
-    step eco-flow make eco
-    step eco-clock-rule make eco-clock-rule
     step floorplan-check make check-floorplan
     step spare-check make spare-check
     step spare-check-faults make spare-check-faults
@@ -80,6 +63,7 @@ jobs=${CI_JOBS:-7}
 function_chain() {
     step model make model
     step cases make cases-check
+    step bench make -f tb/bench.mk bench BENCH_JOBS=$jobs
     step signoff-beam-function judged build/ci/beam_function.log \
         signoff run signoff/nsb_beam.toml --only lock,design,bench,mutants,coverage -j $jobs --out build/signoff/ci_beam_function
     step signoff-top-function judged build/ci/top_function.log \
@@ -87,15 +71,11 @@ function_chain() {
     step unit sh tests/unit/solver/run.sh
     step beam-unit sh tests/unit/beam/run.sh
     step hold-mutants make hold-mutants HOLD_MUTANTS_WORKERS=$jobs
-    after eco-sources eco-model make eco-model
-    after eco-sources eco-bench make eco-bench
-    after eco-sources eco-mutants make eco-mutants ECO_MUTANTS_WORKERS=$jobs
-    after eco-sources signoff-eco-function judged build/ci/eco_function.log \
-        signoff run signoff/nsb_top_eco2.toml --only lock,design -j $jobs --out build/signoff/ci_eco_function
+    step flag-mutants make flag-mutants FLAG_MUTANTS_WORKERS=$jobs
 }
 
-# The chains share only the grade and the patched sources, which neither writes again. The steps are listed
-# first, so that one that a broken chain never reached still counts as failed.
+# The chains share only the grade, which neither writes again. The steps are listed first, so that one that a
+# broken chain never reached still counts as failed.
 planning=1 shared
 planning=1 layout_chain
 planning=1 function_chain
