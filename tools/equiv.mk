@@ -11,8 +11,8 @@ EQUIV_FAULT := 1000
 # The flow may rewire the scan outputs when it stitches the chains, so they are taken off both designs, and
 # scan_en and scan_mode are held low. The checker refuses inputs reached through a symbolic link or lying in
 # its working folder, so it runs in the real build folder with the inputs one folder below.
-# $(call equiv_rules,LEVEL,CLOCKS,BLACK_BOXES[,TOP,SOURCES]): an ECO level names the top module that it lays out
-# and the patched sources
+# $(call equiv_rules,LEVEL,CLOCKS,BLACK_BOXES[,TOP,SOURCES]): a level of a metal-only fix names the top module
+# that it lays out and the changed sources
 ifndef equiv_rules
 define equiv_rules
 $(BUILD)/$(1)/$(EQUIV_STAGE).v: $(BUILD)/$(1)/$(EQUIV_STAGE).odb ;
