@@ -23,7 +23,7 @@ The routed layout of both levels is held to the targets that sign-off does not m
      - transition at most 0.4 ns on every pin of the clock networks, flat, at the slow corner
    * - ``clock-rule``
      - ``clock_rule.tcl``
-     - every clock trunk at both levels on a rule of double width and spacing on Metal4 and Metal5, its wires there at double width, and no signal wire within the rule's spacing of them (``eco-clock-rule`` on the ECO's top)
+     - every clock trunk at both levels on a rule of double width and spacing on Metal4 and Metal5, its wires there at double width, and no signal wire within the rule's spacing of them
    * - ``layout-floorplan``
      - ``floorplan.tcl``
      - at least 66% utilization in the partition, and plain channels between partitions at most 40 um wide
@@ -46,7 +46,7 @@ Clock trunks
 
 A trunk is a clock net that drives a buffer, an inverter, a clock gate or a partition's clock pin, from the clock port down to the nets of the last buffers above the registers. Each trunk must carry a non-default rule whose Metal4 and Metal5 width and spacing are at least twice the layer's, and every Metal4 and Metal5 segment of it must be at least twice the layer's width. The router's patches at vias are no wires and are left out. A narrow piece no longer than a cell row that lands on a pin of its own net is the router's taper into that pin and is counted apart.
 
-No metal of another signal net, another trunk included, may come within the rule's spacing (0.42 um, twice the layer's) of a trunk wire on Metal4 or Metal5. The distance is taken between rectangles, corner to corner where they do not face each other, and every wire and via shape of other nets on the two layers is measured. A taper keeps the layer's spacing alone in the router, so signal wire near one is counted on a line of its own and left to DRC. Supply metal, pins of other nets and obstructions are fixed in the router's view, as ``flow/route.tcl`` takes them, and are also counted on lines of their own. The check prints the count, the closest distance and the first five places, and for the ECO's top how many of the pieces have one of its rerouted nets beside them.
+No metal of another signal net, another trunk included, may come within the rule's spacing (0.42 um, twice the layer's) of a trunk wire on Metal4 or Metal5. The distance is taken between rectangles, corner to corner where they do not face each other, and every wire and via shape of other nets on the two layers is measured. A taper keeps the layer's spacing alone in the router, so signal wire near one is counted on a line of its own and left to DRC. Supply metal, pins of other nets and obstructions are fixed in the router's view, as ``flow/route.tcl`` takes them, and are also counted on lines of their own. The check prints the count, the closest distance and the first five places for each level. Given the list of nets that a metal-only fix routed again (``REROUTED_NETS``), it also counts the pieces that have one of those nets beside them.
 
 Utilization and channels
 ------------------------

@@ -1,12 +1,37 @@
 ECO procedures
 ==============
 
+Release 1.5 and the metal-only stage
+------------------------------------
+
+The metal-only stage was last run on release 1.4.1 (commit 2d2027d), where it made ``STATUS`` bit 6 ``CARRIER_FAULT`` from the spares of release 1.3's routed top. Release 1.5 has the flag in its RTL, model and testbench and lays both levels out again, so the level ``nsb_top_eco2``, the patches that built release 1.4 and their make targets (``make eco``, ``make eco-checks``, ``make eco-mutants`` and the rest) have left the main line. The flag's mutants run on the main line with ``make flag-mutants``. Release 1.4.1 still builds from its own commit, 2d2027d, and the section "Metal-only ECO" below describes the stage as that commit runs it.
+
+The stage's scripts stay in the flow for the next metal fix: ``flow/eco_metal.py``, ``flow/eco_metal.tcl``, ``flow/eco_route.tcl``, ``flow/eco_splice.py``, ``flow/eco_final.tcl`` and ``flow/eco_paths.tcl``, with ``flow/eco_check.tcl`` for the spare lists and ``scripts/layout_checks/clock_rule.tcl``, which the main levels' layout checks also run. Besides the change of the RTL, written in a copy of the sources as release 1.4 did, a fix needs three inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - what it holds
+     - release 1.4's, at 2d2027d
+   * - patch module
+     - the new logic written over nets that the start's routed netlist already has, with one port for each net that it reads or drives
+     - ``eco/patch.sv``
+   * - taps list
+     - for each port of the patch, the kind of tap and how the stage finds its net (see "Patch" below)
+     - ``eco/taps.txt``
+   * - level configuration
+     - the level's sign-off configuration and limits, with the top's limits, the changed sources and testbench, the new synthesis netlist, a ``[frozen]`` table on the start that keeps the base layers, and goals that bound the cells changed and the nets rerouted (see "Bounds" below)
+     - ``signoff/nsb_top_eco2.toml``, ``signoff/nsb_top_eco2.limits.toml``, ``eco/design.json``
+
+The scripts run in this order. ``flow/eco_metal.py taps`` finds the taps on the start's netlist and writes the patch's wrapper, ``flow/eco_metal.py barred`` lists the cells that no spare group holds, ``$(call synthesize_cells,...)`` of ``tools/tools.mk`` synthesizes the patch and its wrapper without them, and ``flow/eco_metal.py cells`` turns the netlist into the stage's gate list. ``flow/eco_metal.tcl`` maps the gates and the flop onto the start's spares, ``flow/eco_route.tcl`` routes the changed nets with every other net held, and ``flow/eco_splice.py`` copies their wiring into the patched DEF. ``flow/eco_final.tcl`` reads the result back, and extraction, final timing, the GDS and the views follow as at the main levels. The new level is then held to its spare lists (``scripts/spares/check.tcl`` on its patched and final databases), to the clock rule with its rerouted nets named (``REROUTED_NETS``), to equivalence through ``equiv_rules`` with the top module and the changed sources, and to its own sign-off run. Release 1.4.1's make include of the ECO (``eco/eco.mk`` and ``eco/checks.mk`` at 2d2027d) holds these steps as make rules, with the tries that leave out a shut-in spare, and can be taken as the pattern for the next fix.
+
 Two procedures change the function of a routed top without laying it out again. A metal-only ECO connects spare cells that the layout already holds (``flow/spares.tcl``, :doc:`plan`) and changes only the metal and via masks. A functional ECO adds new cells and is used where the spares cannot give the change. Release 1.4 made ``STATUS`` bit 6 ``CARRIER_FAULT`` by the first, and release 1.2 made the weight hold by the second.
 
 Metal-only ECO
 --------------
 
-The level ``nsb_top_eco2`` is release 1.3's routed top with ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag (release 1.4)") made from its spares. ``eco/eco.mk`` holds its rules. ``make eco`` builds it with its views, ``make eco-route`` builds it up to the timed database, and ``make signoff`` signs it off after both levels of release 1.3. Release 1.3's sources and scripts stay as they are, so make still rebuilds the start byte for byte. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy in ``build/eco/src``.
+The level ``nsb_top_eco2`` is release 1.3's routed top with ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag (release 1.4)") made from its spares. At 2d2027d ``eco/eco.mk`` holds its rules. ``make eco`` builds it with its views, ``make eco-route`` builds it up to the timed database, and ``make signoff`` signs it off after both levels of release 1.3. Release 1.3's sources and scripts stay as they are, so make still rebuilds the start byte for byte. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy in ``build/eco/src``.
 
 Patch
 ~~~~~
@@ -53,7 +78,7 @@ The router's own incremental route, tried on a patch of 15 nets, changed the wir
 Lists
 ~~~~~
 
-The stage writes the level's spare list without the spares that it took and the ties that it emptied (``spares.txt``), and the list of the spares taken with their roles and the net on each pin it connected (``spares_used.txt``). ``make spare-check`` holds the ECO's patched and final databases to both lists, and ``make spare-check-faults`` plants the four faults of the main levels and one pin of a taken spare moved off its net in a copy of the ECO's final database, and must find all five.
+The stage writes the level's spare list without the spares that it took and the ties that it emptied (``spares.txt``), and the list of the spares taken with their roles and the net on each pin it connected (``spares_used.txt``). In release 1.4.1 ``make spare-check`` held the ECO's patched and final databases to both lists, and ``make spare-check-faults`` planted the four faults of the main levels and one pin of a taken spare moved off its net in a copy of the ECO's final database, and had to find all five.
 
 Bounds
 ~~~~~~
@@ -66,7 +91,7 @@ Limits of the metal-only procedure
 - The change is written twice, in the RTL patch and in ``eco/patch.sv``. Only sign-off's ``equiv`` and ``rtl`` checks and ``make equiv`` prove the ECO's layout equal to the patched RTL.
 - A tap found by function must depend on 24 registers or fewer. A wider one must be the input of a register (kind ``d``), as the carrier comparison is.
 - The read path's estimate was 0.11 ns better than the routed layout (+0.280 against +0.167 ns), because the held wires make the new nets detour. The margin of 0.2 ns allows for that.
-- The held nets are special wires in the router's session, so a clock trunk's rule is kept by the obstructions around it, not by the router. ``make eco-clock-rule`` measures the result. Release 1.4, routed before the obstructions, had one trunk piece with a new wire 0.216 um from it (``net6758`` beside ``clknet_0__000367_``). Release 1.4.1 has none.
+- The held nets are special wires in the router's session, so a clock trunk's rule is kept by the obstructions around it, not by the router. In release 1.4.1 ``make eco-clock-rule`` measured the result. Release 1.4, routed before the obstructions, had one trunk piece with a new wire 0.216 um from it (``net6758`` beside ``clknet_0__000367_``). Release 1.4.1 has none.
 - A violation that the router reports between a routed net and an obstruction would be a real one and fails the stage, but one between held metal and an obstruction is written to its own report and not counted. Sign-off's DRC on the final GDS, which holds no obstruction, judges the layout.
 - New wires add coupling to their neighbours. On an early trial the core reset's path into ``u_beam2`` lost 0.07 ns beside them. On release 1.4 it stands at +0.183 ns, against +0.187 ns at the start's own final timing.
 - A spare whose pins the held wires shut in is found only by the router, so a fix can take several tries (two in release 1.4).

@@ -35,14 +35,14 @@ Views
      - ``LEVEL/LEVEL.spares.txt``
    * - picture of the spare groups
      - ``LEVEL/LEVEL.spares.png``
-   * - spare cells that a metal-only ECO took, each with its role and the nets of its pins (release 1.4's top)
-     - ``nsb_top/nsb_top.spares_used.txt``
    * - grade script and the graded Liberty of the cells and SRAMs that it wrote
      - ``grade/grade.py``, ``grade/CORNER/*.lib``
 
 From release 1.3 both levels are laid out again from the sources, which hold the weight hold of release 1.2, and the top's files are those of ``nsb_top`` once more. Release 1.2's top, an ECO on release 1.1's routed top, stays buildable from its own commit, d499de9 (:doc:`eco`).
 
-Release 1.4's top is the metal-only ECO of release 1.3's routed top, the level ``nsb_top_eco2``, and the partition is release 1.3's. ``make handoff`` takes the top's files from ``build/nsb_top_eco2``, and ``make handoff-check`` times that layout. ``HANDOFF_TOP=nsb_top`` gathers release 1.3's top from ``build/nsb_top`` instead. A file is copied again only when its source is newer, so each release's hand-off goes into a folder of its own (``HANDOFF=FOLDER``). The ECO keeps the start's scan chains, with the spare flop that it took on its chain, so the top's chain list is the start's. The spare list holds the spares that the ECO left, and the list of spares taken gives each one's role in the fix and the nets that its pins now join. On release 1.4's build (792651e, the ECO's GDS with SHA-1 ``e1288547``) the hand-off held 43 files and their checksums, and ``make handoff-check`` found the slack of every endpoint equal in both modes of both levels, with 59,994 lines in each mode of the partition, 112,818 in the top's functional mode and 102,879 in its shift mode. On release 1.4.1's build (2d2027d, the ECO's GDS with SHA-1 ``76fb03f2``) the hand-off again held 43 files, and ``make handoff-check`` found the same line counts equal in every mode of both levels. The top's hand-off SDCs name another reference register than release 1.3's, because on the ECO's layout another register's clock arrival lies nearest the mean. Written from release 1.3's own layout by the same rules, they are byte-equal to release 1.3's.
+Release 1.4's top was the metal-only ECO of release 1.3's routed top, the level ``nsb_top_eco2``, with release 1.3's partition. Its hand-off took the top's files from ``build/nsb_top_eco2`` and also held the list of spares that the ECO took (``nsb_top/nsb_top.spares_used.txt``), each with its role and the nets of its pins. Release 1.5 lays both levels out again from sources that hold ``CARRIER_FAULT``, so ``make handoff`` and ``make handoff-check`` take the top from ``build/nsb_top`` once more, and release 1.4.1's hand-off still builds from its own commit, 2d2027d. A file is copied again only when its source is newer, so each release's hand-off goes into a folder of its own (``HANDOFF=FOLDER``).
+
+On release 1.4's build (792651e, the ECO's GDS with SHA-1 ``e1288547``) the hand-off held 43 files and their checksums, and ``make handoff-check`` found the slack of every endpoint equal in both modes of both levels, with 59,994 lines in each mode of the partition, 112,818 in the top's functional mode and 102,879 in its shift mode. On release 1.4.1's build (2d2027d, the ECO's GDS with SHA-1 ``76fb03f2``) the hand-off again held 43 files, and ``make handoff-check`` found the same line counts equal in every mode of both levels. Release 1.4.1's top hand-off SDCs name another reference register than release 1.3's, because on the ECO's layout another register's clock arrival lies nearest the mean. Written from release 1.3's own layout by the same rules, they are byte-equal to release 1.3's.
 
 The LEF and Liberty views are written from the routed layout and its extracted parasitics, one corner a session, because a view written with several corners loaded takes the slow delays. The top's session reads the partition's views of the same corner. Both read the functional SDC without its ``set_driving_cell`` lines, which name the slow library. The LEF is written in the slow corner's session and holds the die outline, every port and the supply straps.
 
@@ -320,7 +320,7 @@ These were found by reasoning or by probes. No check fails on them.
 - 3.4% of the partition's trunk wire and 4.9% of the top's still run off Metal4 and Metal5 in release 1.3, in pieces into pins of at most 24.9 and 115.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
 - On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, on release 1.2's top +0.062 ns and 0.479 ns, and on release 1.3 +0.061 ns and 0.413 ns. The partitions' clock pins are delayed by three buffers each, and the flow sets that number by a placement estimate of the arrivals.
 - Sign-off's gate-level check simulates the partition from its RTL and gives only the netlist's own flops a power-on event. From a random start in which the core reset synchronizer powers up at 0, the partitions' reset is low from the first instant with no edge, and asynchronously reset flops behind clock gates that start closed keep their random values in the two-state simulator, where silicon's level-sensitive reset clears them. On release 1.1's top every run from random start 3 failed so (beam 3 read 0 in the first beat of frame 2). Release 1.3's top passes from every start. It was not probed, and nothing in release 1.3 changed how the check starts the partition, so the same failure can come back from other starts or on another netlist. ``make checks`` runs the testbench's ``null`` run on both levels' final netlists from a defined reset.
-- The functional ECO procedure (:doc:`eco`) adds new cells and does not use the spares. Metal-only fixes are made by the metal-only stage of release 1.4, which keeps the clock rule's spacing from the held trunks from release 1.4.1 on, and whose limits :doc:`eco` lists.
+- The functional ECO procedure (:doc:`eco`) adds new cells and does not use the spares. Metal-only fixes are made by the metal-only stage of release 1.4, which keeps the clock rule's spacing from the held trunks from release 1.4.1 on. From release 1.5 its scripts stay in the flow without make targets, and :doc:`eco` lists its limits and the inputs that a fix gives it.
 - The partition's assertion that the weight generator never waits while a weight is taken (``nsb_beam.sv``) can fire before any reset from some random starts of the synthesized netlist (starts 12, 17 and 23 of a 24-start sweep on an earlier layout). Sign-off's starts did not hit it.
 - ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 
@@ -335,6 +335,8 @@ Release 1.0 took its figures on the layout of the release commit, built from a c
 #. ``make risks`` for the risks' figures in ``build/risks/bus_route.txt``, ``congestion.txt``, ``timing.txt`` and ``latency.txt``.
 #. ``make handoff`` and ``make handoff-check``, and ``make equiv``.
 
-Release 1.2 followed the same order, with the ECO applied and its level signed off in ``make signoff`` at d499de9. Release 1.3 took steps 1, 2 and 5. Its ``make signoff`` also runs ``make hold-mutants``, ``make spare-check`` and ``make spare-check-faults``, and ``make spare-pictures`` and ``make route-pictures`` drew the pictures. Steps 3 and 4 were taken afterwards on the same build at 8da843d, with nothing rebuilt, together with the stricter antenna deck of the sign-off command's notes on the top's GDS, which found no violation and a largest ratio of 199.98 against 200 (:doc:`../runs/2026-12-24-release-1.3-measurements`).
+Release 1.2 followed the same order, with the ECO applied and its level signed off in ``make signoff`` at d499de9. Release 1.3 took steps 1, 2 and 5. Its ``make signoff`` also ran ``make hold-mutants``, ``make spare-check`` and ``make spare-check-faults``, and ``make spare-pictures`` and ``make route-pictures`` drew the pictures. Steps 3 and 4 were taken afterwards on the same build at 8da843d, with nothing rebuilt, together with the stricter antenna deck of the sign-off command's notes on the top's GDS, which found no violation and a largest ratio of 199.98 against 200 (:doc:`../runs/2026-12-24-release-1.3-measurements`).
+
+Releases 1.4 and 1.4.1 also signed off the ECO's level and ran its checks and mutants in ``make signoff``. From release 1.5 ``make signoff`` signs off the two levels again and runs ``make flag-mutants`` beside ``make hold-mutants``.
 
 If the die moves in a later release, ``python3 scripts/risks/supply_sources.py --toml signoff/nsb_top.toml`` writes the bumps of the new die into the top's configuration, which must be committed before the whole runs.

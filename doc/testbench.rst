@@ -151,6 +151,10 @@ Runs
      - ``CARRIER_BIN`` of 122,800 written with the look directions of ``solver`` and ``REINIT`` in frame 0, 8 frames, framer random
      - every beam word at bin frequencies of 122,800 to 123,055, which cross 0x1E000 at bin 80 and so give the upper radix-4 digits of the phase product values that bins near 68,000 never give
      -
+   * - ``carrier_fault``
+     - 26 frames with new carriers of 68,100 to 68,700 committed with and without the hold and ``REINIT``, a core reset in frame 19, one ``STATUS`` read a slot
+     - ``CARRIER_FAULT`` set, kept, cleared and read to the clock (below); every beam and response outside frames 9 to 18
+     -
 
 In ``look_window`` the start of frame 2 is at cycle 1064 and its commit edge at 1067. Because the bins hold every even cycle from a start of frame, an even register can be written only on its last included beat (cycle 1064 + 8b + e + 3) and an odd one only on its first excluded beat (1064 + 8b + e + 4), so the run tests each register on one side of the window. Every beam has registers on both sides. A window one clock longer or shorter changes 31 of bins 0 to 31 in every beam of frames 5 to 7, and a late write that does not mark the next commit changes 46 of bins 1 to 47 in every beam of frame 7.
 
@@ -231,10 +235,10 @@ Figures
      - ``solver``
      - the largest ``SOLVE_CLOCKS`` read
 
-Release 1.4 runs
-----------------
+Carrier fault runs
+------------------
 
-Release 1.4's copy of the testbench (``eco/tb.patch``, applied by ``make eco-sources``) adds the run ``carrier_fault`` and two ``STATUS`` reads to ``config``, and its model sets ``STATUS`` bit 6 (:doc:`interface`, "Carrier fault flag (release 1.4)"). The testbench itself is unchanged, since it compares whole ``STATUS`` words. In the copy, ``stall_limit`` also expects bit 6, because its commit in frame 4 takes a new carrier under the hold, and the other twelve runs expect exactly what they expect on the main line.
+The run ``carrier_fault`` and two ``STATUS`` reads in ``config`` test ``STATUS`` bit 6 (:doc:`interface`, "Carrier fault flag (release 1.4)"), which the model sets. Release 1.4 added them in a patched copy of the testbench, and from 99d5f1e they are part of the main line's cases. The testbench itself is unchanged, since it compares whole ``STATUS`` words. ``stall_limit`` also expects bit 6, because its commit in frame 4 takes a new carrier under the hold.
 
 ``carrier_fault`` runs 26 frames (13,455 cycles) with new carriers of 68,100 to 68,700 and a core reset in frame 19. Because a read is answered only when the one before it came more than 128 clocks earlier, each slot gets one read at its commit edge, and the clock-exact cases are spread over several slots. A clearing write at SOF + 2 and a read one clock before the commit edge fall on cycles that carry bin 1 at the normal pitch, so bins 1 to 255 of frames 11, 12 and 14 come one clock later. Those frames lie in the run's unchecked range (frames 9 to 18).
 
@@ -309,9 +313,11 @@ Release 1.4's copy of the testbench (``eco/tb.patch``, applied by ``make eco-sou
 
 ``config`` reads ``STATUS`` at the commit edge of its carrier change without the hold (cycle 15403, frame 30) and at SOF + 331 of frame 31, and expects 0 both times. Its ``nodata`` settings are unchanged, so frames 33 to 37 are still checked bit for bit.
 
-The copy's runs were built and run with ``make eco-bench`` (Verilator, all 14 pass) and again in the four-state simulator. ``carrier_fault`` fails on release 1.3's RTL at read response 8 (0x40 expected, 0 received), and ``stall_limit`` at read response 7. The bench was also run against expected files from five wrong models, each of which it failed: the bit set one clock late (response 8) or early (response 11), the clearing write winning at the setting edge (response 14), and the write window one clock shorter (response 12) or longer (response 2). The model's own tests of the bit are in ``model/tests/test_carrier_fault.py`` of the copy.
+Release 1.4 built and ran the copy's runs with ``make eco-bench`` (Verilator, all 14 pass) and again in the four-state simulator. ``carrier_fault`` fails on release 1.3's RTL at read response 8 (0x40 expected, 0 received), and ``stall_limit`` at read response 7. The bench was also run against expected files from five wrong models, each of which it failed: the bit set one clock late (response 8) or early (response 11), the clearing write winning at the setting edge (response 14), and the write window one clock shorter (response 12) or longer (response 2). The model's own tests of the bit are in ``model/tests/test_carrier_fault.py``.
 
-``make eco-mutants`` runs the 13 mutants of ``eco/mutants.txt`` against the copy's 14 runs, as ``make hold-mutants`` runs the weight hold's. All 13 are caught, each by ``carrier_fault`` and some by other runs as well. Sign-off's bench, coverage and mutant checks for the level ``nsb_top_eco2`` take twelve runs, so they run ``carrier_fault`` in place of ``look_window``, whose logic the change does not touch. ``make eco-bench`` runs all 14.
+``make -f tb/bench.mk bench`` runs all 14 runs, and CI runs it as the step ``bench``. On the sources of 99d5f1e all 14 passed with ``BENCH_JOBS=3``, in 19 s with the build. Sign-off's bench, coverage and mutant checks take twelve of them: ``workload``, ``null``, ``solver``, ``core_reset``, ``link_reset``, ``init_random``, ``config``, ``reads``, ``errors``, ``overflow``, ``stall_limit`` and ``carrier_fault``. ``look_window`` and ``second_carrier`` run only in the bench target.
+
+``make flag-mutants`` runs the 13 mutants of ``tests/mutants/carrier_fault.txt`` against all 14 runs on the main line's own sources, as ``make hold-mutants`` runs the weight hold's. On the sources of 99d5f1e it caught all 13 with three workers in 186 s, each by ``carrier_fault`` and some by ``config``, ``stall_limit`` and other runs as well. Release 1.4's ``make eco-mutants`` had caught the same 13 on the patched copy. CI runs the target as the step ``flag-mutants``.
 
 Running
 -------
@@ -728,7 +734,7 @@ Mutants of the hold logic
 
 ``make hold-mutants`` builds the testbench on each of the eleven mutants in ``tests/mutants/hold.txt`` and on the unchanged RTL, and runs every run on each. A line of the list names the mutant, its file, the text that it replaces and the new text. A mutant that no run keeping to the specification can see carries a fifth field, ``survives:`` with the reason. The target passes only when the unchanged RTL passes every run, every mutant not listed as a survivor fails at least one run, and every listed survivor passes them all. A listed survivor that is caught fails the target, because the list is then out of date. A line that does not parse, a text that is not found exactly once in its file, a testbench that does not build, a run that the bench does not report and a build or bench that takes longer than 1,800 s fail it as well. The target runs four mutants at a time (``HOLD_MUTANTS_WORKERS``), each testbench built on one thread. CI and ``make signoff`` run it.
 
-On 580b291 the target caught 10 of 11 mutants in 90 s and passed. An earlier run on the same sources took 108 s.
+On 580b291 the target caught 10 of 11 mutants in 90 s and passed. An earlier run on the same sources took 108 s. On the sources of 99d5f1e, with the 14 runs and three workers, it caught 10 of 11 in 230 s, with ``periods_held`` the listed survivor.
 
 .. list-table::
    :header-rows: 1
