@@ -45,6 +45,8 @@ module nsb_beam #(
 
   nsb_pilot_store u_pilot_store (
     .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .write_valid    (pilot_wr_valid),
     .write_address  (pilot_wr_addr),
     .write_data     (pilot_wr_data),
@@ -83,6 +85,7 @@ module nsb_beam #(
   nsb_coef_bank u_coef_bank (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .fit_busy       (fit_busy),
     .fit_write      (fit_write),
     .fit_address    (fit_address),
@@ -165,6 +168,8 @@ module nsb_beam #(
   logic         input_valid;
   logic         input_sof;
   logic [159:0] input_data;
+  logic         input_gate_enable;
+  logic         input_clk;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -176,8 +181,20 @@ module nsb_beam #(
     end
   end
 
-  // held for both passes of the bin
-  always_ff @(posedge clk_core) begin
+  // held for both passes of the bin; the lanes read it in the clock after bin_valid, so the gate takes the
+  // port's valid itself
+  assign input_gate_enable = bin_valid;
+
+  nsb_clock_gate u_input_gate (
+    .clk      (clk_core),
+    .enable   (input_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (input_clk)
+  );
+
+  gate_open_input : assert property (@(posedge clk_core) disable iff (!rst_core_n) bin_valid |-> input_gate_enable);
+
+  always_ff @(posedge input_clk) begin
     if (bin_valid) begin
       input_data <= bin_data;
     end
@@ -273,6 +290,7 @@ module nsb_beam #(
   nsb_combine #(.LANES(LANES)) u_combine (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .first       (first_delay),
     .last        (last_delay),
     .sof         (sof_delay),

@@ -1,6 +1,7 @@
 module nsb_coef_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fit_busy,
   input  logic        fit_write,
@@ -51,8 +52,9 @@ module nsb_coef_bank (
   logic        we1;
   logic [7:0]  address1;
   logic [63:0] data;
+  logic        data_gate_enable;
+  logic        data_clk;
 
-  // one data register between the two macros, since only the inactive bank is written
   always_ff @(posedge clk) begin
     cs0 <= active ? fit_write : read;
     we0 <= active & fit_write;
@@ -60,7 +62,25 @@ module nsb_coef_bank (
     cs1 <= active ? read : fit_write;
     we1 <= ~active & fit_write;
     address1 <= active ? read_address : fit_address;
-    data <= fit_data;
+  end
+
+  // one data register between the two macros, since only the inactive bank is written; it loads only with a
+  // write, as the macros ignore it in a read
+  assign data_gate_enable = fit_write;
+
+  nsb_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (data_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (data_clk)
+  );
+
+  gate_open_data : assert property (@(posedge clk) disable iff (!rst_n) fit_write |-> data_gate_enable);
+
+  always_ff @(posedge data_clk) begin
+    if (fit_write) begin
+      data <= fit_data;
+    end
   end
 
   logic [63:0] rdata0;

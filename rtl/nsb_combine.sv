@@ -4,6 +4,7 @@ module nsb_combine #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                first,
   input  logic                last,
   input  logic                sof,
@@ -70,26 +71,67 @@ module nsb_combine #(
   logic        stage_valid [DELAY + 1];
   logic        stage_sof [DELAY + 1];
   logic [31:0] stage_data [DELAY + 1];
+  logic        stage_load [DELAY + 1];
+  logic        stage_gate_enable [DELAY + 1];
+  logic        stage_clk [DELAY + 1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n <= DELAY; n++) begin
         stage_valid[n] <= 1'b0;
         stage_sof[n] <= 1'b0;
-        stage_data[n] <= '0;
       end
     end else begin
       stage_valid[0] <= sum_done;
       stage_sof[0] <= sum_done & sum_sof;
-      if (sum_done) begin
-        stage_data[0] <= {round_output(sum_imag), round_output(sum_real)};
-      end
       for (int n = 1; n <= DELAY; n++) begin
         stage_valid[n] <= stage_valid[n - 1];
         stage_sof[n] <= stage_sof[n - 1];
-        stage_data[n] <= stage_data[n - 1];
       end
     end
+  end
+
+  // Each later stage loads only when the stage before holds a new word. In any other clock the stage before
+  // has not changed since this stage last copied it, so the words leave as they did with a copy in every clock.
+  assign stage_load[0] = sum_done;
+
+  for (genvar n = 1; n <= DELAY; n++) begin : g_load
+    assign stage_load[n] = stage_valid[n - 1];
+  end
+
+  for (genvar n = 0; n <= DELAY; n++) begin : g_stage
+    assign stage_gate_enable[n] = stage_load[n];
+
+    nsb_clock_gate u_stage_gate (
+      .clk      (clk),
+      .enable   (stage_gate_enable[n]),
+      .scan_en  (scan_en),
+      .gclk     (stage_clk[n])
+    );
+
+    gate_open_stage : assert property (@(posedge clk) disable iff (!rst_n) stage_load[n] |-> stage_gate_enable[n]);
+
+    logic [31:0] data;
+
+    if (n == 0) begin : g_first
+      always_ff @(posedge stage_clk[n] or negedge rst_n) begin
+        if (!rst_n) begin
+          data <= '0;
+        end else if (stage_load[n]) begin
+          data <= {round_output(sum_imag), round_output(sum_real)};
+        end
+      end
+    end else begin : g_copy
+      always_ff @(posedge stage_clk[n] or negedge rst_n) begin
+        if (!rst_n) begin
+          data <= '0;
+        end else if (stage_load[n]) begin
+          data <= stage_data[n - 1];
+        end
+      end
+    end
+
+    assign stage_data[n] = data;
   end
 
   assign beam_valid = stage_valid[DELAY];

@@ -1,5 +1,7 @@
 module nsb_pilot_store (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [8:0]  write_address,
@@ -46,11 +48,28 @@ module nsb_pilot_store (
   logic        period_write;
   logic [3:0]  period_slot;
   logic [20:0] period_data;
+  logic        period_gate_enable;
+  logic        period_clk;
 
   always_ff @(posedge clk) begin
     period_write <= write_valid && write_address[8:4] == 5'b10000;
     period_slot <= write_address[3:0];
     period_data <= write_data[20:0];
+  end
+
+  // period registers
+  assign period_gate_enable = period_write;
+
+  nsb_clock_gate u_period_gate (
+    .clk      (clk),
+    .enable   (period_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (period_clk)
+  );
+
+  gate_open_periods : assert property (@(posedge clk) disable iff (!rst_n) period_write |-> period_gate_enable);
+
+  always_ff @(posedge period_clk) begin
     if (period_write) begin
       periods[period_slot] <= period_data;
     end
