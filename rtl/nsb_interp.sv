@@ -29,9 +29,9 @@ module nsb_interp #(
   // largest scaled gain, in the rotator's LSB of 2^-13, whose rotation stays within the rotator's 15 bits
   localparam int GAIN_LIMIT = 9947;
 
-  // generator position of the state in the engines' current registers, as the bins that remain in the
-  // frame (255 - bin), on the weight path's gated clock; the state of the element's next bin is loaded from
-  // the words when that bin starts a segment
+  // generator position of the state that the engines put out, as the bins that remain in the frame
+  // (255 - bin), on the weight path's gated clock; the state of the element's next bin is loaded from the
+  // words when that bin starts a segment
   logic [7:0]  remaining;
   logic        pass;
   logic        load;
@@ -146,7 +146,7 @@ module nsb_interp #(
     delay_words[ELEMENTS - 1] <= bank_data[59:0];
   end
 
-  // forward differences, each engine holds elements j and j + 4 and takes them in turn
+  // forward differences, each engine holds elements j and j + 4 and serves them in turn
   typedef struct packed {
     logic signed [24:0] gain;
     logic signed [19:0] gain_first;
@@ -178,8 +178,40 @@ module nsb_interp #(
     end
   end
 
-  always_ff @(posedge weight_clk) begin
-    if (pass) begin
+  // Each element's state is written once a bin, in its own pass, on that pass's gate. Elements 0 to 3 take
+  // pass 0 and elements 4 to 7 pass 1, and both gates open only in clocks in which the weight gate opens.
+  logic low_update;
+  logic high_update;
+  logic low_gate_enable;
+  logic high_gate_enable;
+  logic low_clk;
+  logic high_clk;
+
+  assign low_update = enable & ~pass;
+  assign high_update = enable & pass;
+  assign low_gate_enable = low_update;
+  assign high_gate_enable = high_update;
+
+  nsb_clock_gate u_low_gate (
+    .clk      (clk_core),
+    .enable   (low_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (low_clk)
+  );
+
+  gate_open_low : assert property (@(posedge clk_core) disable iff (!rst_n) low_update |-> low_gate_enable);
+
+  nsb_clock_gate u_high_gate (
+    .clk      (clk_core),
+    .enable   (high_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (high_clk)
+  );
+
+  gate_open_high : assert property (@(posedge clk_core) disable iff (!rst_n) high_update |-> high_gate_enable);
+
+  always_ff @(posedge high_clk) begin
+    if (high_update) begin
       if (remaining == 8'd0) begin
         out_frequency <= next_carrier;
       end else begin
@@ -189,8 +221,10 @@ module nsb_interp #(
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_engine
+    state_t state_low;
+    state_t state_high;
     state_t current;
-    state_t other;
+    state_t next;
     state_t loaded;
     state_t advanced;
     logic [49:0] gain_word;
@@ -207,6 +241,9 @@ module nsb_interp #(
     assign loaded.delay_first = 17'(signed'(delay_word[47:32]));
     assign loaded.delay_second = delay_word[59:48];
 
+    // state of the pass's element, put out and advanced in place
+    assign current = pass ? state_high : state_low;
+
     assign advanced.gain = current.gain + 25'(current.gain_first);
     assign advanced.gain_first = current.gain_first + 20'(current.gain_second);
     assign advanced.gain_second = current.gain_second;
@@ -214,9 +251,18 @@ module nsb_interp #(
     assign advanced.delay_first = current.delay_first + 17'(current.delay_second);
     assign advanced.delay_second = current.delay_second;
 
-    always_ff @(posedge weight_clk) begin
-      current <= other;
-      other <= load ? loaded : advanced;
+    assign next = load ? loaded : advanced;
+
+    always_ff @(posedge low_clk) begin
+      if (low_update) begin
+        state_low <= next;
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (high_update) begin
+        state_high <= next;
+      end
     end
 
     // the phase unit registers both outputs
