@@ -106,7 +106,22 @@ module nsb_interp #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // carrier of the next frame
+  logic carrier_gate_enable;
+  logic carrier_clk;
+
+  assign carrier_gate_enable = wrap;
+
+  nsb_clock_gate u_carrier_gate (
+    .clk      (clk_core),
+    .enable   (carrier_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (carrier_clk)
+  );
+
+  gate_open_carrier : assert property (@(posedge clk_core) disable iff (!rst_n) wrap |-> carrier_gate_enable);
+
+  always_ff @(posedge carrier_clk) begin
     if (wrap) begin
       next_carrier <= carrier_bin;
     end

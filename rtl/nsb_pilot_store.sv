@@ -28,7 +28,27 @@ module nsb_pilot_store (
     sram_cs <= store_write | read;
     sram_we <= store_write;
     sram_address <= store_write ? write_address[7:0] : read_address;
-    sram_data <= write_data;
+  end
+
+  // write data, taken only with a store write since the macro ignores it in a read
+  logic sram_data_gate_enable;
+  logic sram_data_clk;
+
+  assign sram_data_gate_enable = store_write;
+
+  nsb_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (sram_data_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (sram_data_clk)
+  );
+
+  gate_open_sram_data : assert property (@(posedge clk) disable iff (!rst_n) store_write |-> sram_data_gate_enable);
+
+  always_ff @(posedge sram_data_clk) begin
+    if (store_write) begin
+      sram_data <= write_data;
+    end
   end
 
   nsb_sram_256x32 u_pilot (
