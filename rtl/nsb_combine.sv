@@ -91,7 +91,7 @@ module nsb_combine #(
     end
   end
 
-  // Each later stage loads only when the stage before holds a new word. In any other clock the stage before
+  // each later stage loads only when the stage before holds a new word. In any other clock the stage before
   // has not changed since this stage last copied it, so the words leave as they did with a copy in every clock.
   assign stage_load[0] = sum_done;
 

@@ -193,7 +193,7 @@ module nsb_interp #(
     end
   end
 
-  // Each element's state is written once a bin, in its own pass, on that pass's gate. Elements 0 to 3 take
+  // each element's state is written once a bin, in its own pass, on that pass's gate. Elements 0 to 3 take
   // pass 0 and elements 4 to 7 pass 1, and both gates open only in clocks in which the weight gate opens.
   logic low_update;
   logic high_update;
