@@ -268,17 +268,48 @@ module nsb_interp #(
 
     assign next = load ? loaded : advanced;
 
+    // The gates alone hold the states: they open only in the clocks of their own pass, so the states need no
+    // hold multiplexers. An ungated copy of each, in simulation alone, checks that in every clock.
     always_ff @(posedge low_clk) begin
-      if (low_update) begin
-        state_low <= next;
-      end
+      state_low <= next;
     end
 
     always_ff @(posedge high_clk) begin
-      if (high_update) begin
-        state_high <= next;
+      state_high <= next;
+    end
+
+`ifndef SYNTHESIS
+    state_t reference_low;
+    state_t reference_high;
+    logic   reference_low_valid;
+    logic   reference_high_valid;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        reference_low_valid <= 1'b0;
+        reference_high_valid <= 1'b0;
+      end else begin
+        if (low_update) begin
+          reference_low_valid <= 1'b1;
+        end
+        if (high_update) begin
+          reference_high_valid <= 1'b1;
+        end
       end
     end
+
+    always_ff @(posedge clk_core) begin
+      if (low_update) begin
+        reference_low <= next;
+      end
+      if (high_update) begin
+        reference_high <= next;
+      end
+    end
+
+    gate_holds_low : assert property (@(posedge clk_core) disable iff (!rst_n) reference_low_valid |-> state_low == reference_low);
+    gate_holds_high : assert property (@(posedge clk_core) disable iff (!rst_n) reference_high_valid |-> state_high == reference_high);
+`endif
 
     // the phase unit registers both outputs
     assign gain_rounded = (26'(current.gain) + 26'sd32) >>> 6;
