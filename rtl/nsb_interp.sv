@@ -29,9 +29,9 @@ module nsb_interp #(
   // largest scaled gain, in the rotator's LSB of 2^-13, whose rotation stays within the rotator's 15 bits
   localparam int GAIN_LIMIT = 9947;
 
-  // generator position of the state in the engines' current registers, as the bins that remain in the
-  // frame (255 - bin), on the weight path's gated clock; the state of the element's next bin is loaded from
-  // the words when that bin starts a segment
+  // generator position of the state that the engines put out, as the bins that remain in the frame
+  // (255 - bin), on the weight path's gated clock; the state of the element's next bin is loaded from the
+  // words when that bin starts a segment
   logic [7:0]  remaining;
   logic        pass;
   logic        load;
@@ -106,7 +106,22 @@ module nsb_interp #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // carrier of the next frame
+  logic carrier_gate_enable;
+  logic carrier_clk;
+
+  assign carrier_gate_enable = wrap;
+
+  nsb_clock_gate u_carrier_gate (
+    .clk      (clk_core),
+    .enable   (carrier_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (carrier_clk)
+  );
+
+  gate_open_carrier : assert property (@(posedge clk_core) disable iff (!rst_n) wrap |-> carrier_gate_enable);
+
+  always_ff @(posedge carrier_clk) begin
     if (wrap) begin
       next_carrier <= carrier_bin;
     end
@@ -146,7 +161,7 @@ module nsb_interp #(
     delay_words[ELEMENTS - 1] <= bank_data[59:0];
   end
 
-  // forward differences, each engine holds elements j and j + 4 and takes them in turn
+  // forward differences, each engine holds elements j and j + 4 and serves them in turn
   typedef struct packed {
     logic signed [24:0] gain;
     logic signed [19:0] gain_first;
@@ -178,8 +193,40 @@ module nsb_interp #(
     end
   end
 
-  always_ff @(posedge weight_clk) begin
-    if (pass) begin
+  // each element's state is written once a bin, in its own pass, on that pass's gate. Elements 0 to 3 take
+  // pass 0 and elements 4 to 7 pass 1, and both gates open only in clocks in which the weight gate opens.
+  logic low_update;
+  logic high_update;
+  logic low_gate_enable;
+  logic high_gate_enable;
+  logic low_clk;
+  logic high_clk;
+
+  assign low_update = enable & ~pass;
+  assign high_update = enable & pass;
+  assign low_gate_enable = low_update;
+  assign high_gate_enable = high_update;
+
+  nsb_clock_gate u_low_gate (
+    .clk      (clk_core),
+    .enable   (low_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (low_clk)
+  );
+
+  gate_open_low : assert property (@(posedge clk_core) disable iff (!rst_n) low_update |-> low_gate_enable);
+
+  nsb_clock_gate u_high_gate (
+    .clk      (clk_core),
+    .enable   (high_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (high_clk)
+  );
+
+  gate_open_high : assert property (@(posedge clk_core) disable iff (!rst_n) high_update |-> high_gate_enable);
+
+  always_ff @(posedge high_clk) begin
+    if (high_update) begin
       if (remaining == 8'd0) begin
         out_frequency <= next_carrier;
       end else begin
@@ -189,8 +236,10 @@ module nsb_interp #(
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_engine
+    state_t state_low;
+    state_t state_high;
     state_t current;
-    state_t other;
+    state_t next;
     state_t loaded;
     state_t advanced;
     logic [49:0] gain_word;
@@ -207,6 +256,9 @@ module nsb_interp #(
     assign loaded.delay_first = 17'(signed'(delay_word[47:32]));
     assign loaded.delay_second = delay_word[59:48];
 
+    // state of the pass's element, put out and advanced in place
+    assign current = pass ? state_high : state_low;
+
     assign advanced.gain = current.gain + 25'(current.gain_first);
     assign advanced.gain_first = current.gain_first + 20'(current.gain_second);
     assign advanced.gain_second = current.gain_second;
@@ -214,10 +266,50 @@ module nsb_interp #(
     assign advanced.delay_first = current.delay_first + 17'(current.delay_second);
     assign advanced.delay_second = current.delay_second;
 
-    always_ff @(posedge weight_clk) begin
-      current <= other;
-      other <= load ? loaded : advanced;
+    assign next = load ? loaded : advanced;
+
+    // The gates alone hold the states: they open only in the clocks of their own pass, so the states need no
+    // hold multiplexers. An ungated copy of each, in simulation alone, checks that in every clock.
+    always_ff @(posedge low_clk) begin
+      state_low <= next;
     end
+
+    always_ff @(posedge high_clk) begin
+      state_high <= next;
+    end
+
+`ifndef SYNTHESIS
+    state_t reference_low;
+    state_t reference_high;
+    logic   reference_low_valid;
+    logic   reference_high_valid;
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        reference_low_valid <= 1'b0;
+        reference_high_valid <= 1'b0;
+      end else begin
+        if (low_update) begin
+          reference_low_valid <= 1'b1;
+        end
+        if (high_update) begin
+          reference_high_valid <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (low_update) begin
+        reference_low <= next;
+      end
+      if (high_update) begin
+        reference_high <= next;
+      end
+    end
+
+    gate_holds_low : assert property (@(posedge clk_core) disable iff (!rst_n) reference_low_valid |-> state_low == reference_low);
+    gate_holds_high : assert property (@(posedge clk_core) disable iff (!rst_n) reference_high_valid |-> state_high == reference_high);
+`endif
 
     // the phase unit registers both outputs
     assign gain_rounded = (26'(current.gain) + 26'sd32) >>> 6;

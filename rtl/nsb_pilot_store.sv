@@ -1,5 +1,7 @@
 module nsb_pilot_store (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [8:0]  write_address,
@@ -26,7 +28,27 @@ module nsb_pilot_store (
     sram_cs <= store_write | read;
     sram_we <= store_write;
     sram_address <= store_write ? write_address[7:0] : read_address;
-    sram_data <= write_data;
+  end
+
+  // write data, taken only with a store write since the macro ignores it in a read
+  logic sram_data_gate_enable;
+  logic sram_data_clk;
+
+  assign sram_data_gate_enable = store_write;
+
+  nsb_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (sram_data_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (sram_data_clk)
+  );
+
+  gate_open_sram_data : assert property (@(posedge clk) disable iff (!rst_n) store_write |-> sram_data_gate_enable);
+
+  always_ff @(posedge sram_data_clk) begin
+    if (store_write) begin
+      sram_data <= write_data;
+    end
   end
 
   nsb_sram_256x32 u_pilot (
@@ -46,11 +68,28 @@ module nsb_pilot_store (
   logic        period_write;
   logic [3:0]  period_slot;
   logic [20:0] period_data;
+  logic        period_gate_enable;
+  logic        period_clk;
 
   always_ff @(posedge clk) begin
     period_write <= write_valid && write_address[8:4] == 5'b10000;
     period_slot <= write_address[3:0];
     period_data <= write_data[20:0];
+  end
+
+  // period registers
+  assign period_gate_enable = period_write;
+
+  nsb_clock_gate u_period_gate (
+    .clk      (clk),
+    .enable   (period_gate_enable),
+    .scan_en  (scan_en),
+    .gclk     (period_clk)
+  );
+
+  gate_open_periods : assert property (@(posedge clk) disable iff (!rst_n) period_write |-> period_gate_enable);
+
+  always_ff @(posedge period_clk) begin
     if (period_write) begin
       periods[period_slot] <= period_data;
     end
