@@ -48,6 +48,33 @@ if {$level eq "nsb_top"} {
 # into the SRAMs' and partitions' clock pins keep the signal layers.
 set_routing_layers -signal [expr {$level eq "nsb_top" ? $top_signal_layers : $beam_signal_layers}] -clock Metal4-Metal5
 
+# no trunk along a clock pin's edge
+# The partition's root trunk once ran 300 um along the die's edge on Metal5, beside its own jog into the clock pin
+# and too close to it to take the clock rule's width. A keep-out on Metal5 along each edge that holds a clock pin
+# keeps the trunks off that edge while the nets are routed, and goes again before the wiring is checked.
+set dbu [$block getDbUnitsPerMicron]
+set edge_depth [expr {round($clock_edge_keep_out * $dbu)}]
+set die [$block getDieArea]
+set metal5 [[$db getTech] findLayer Metal5]
+set edge_keep_outs {}
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {![llength $sources]} continue
+    set port [$block findBTerm [get_full_name $sources]]
+    if {$port eq "NULL"} continue
+    set box [$port getBBox]
+    set edges [list \
+        [expr {[$box yMin] - [$die yMin]}] [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge_depth}]] \
+        [expr {[$die yMax] - [$box yMax]}] [list [$die xMin] [expr {[$die yMax] - $edge_depth}] [$die xMax] [$die yMax]] \
+        [expr {[$box xMin] - [$die xMin]}] [list [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_depth}] [$die yMax]] \
+        [expr {[$die xMax] - [$box xMax]}] [list [expr {[$die xMax] - $edge_depth}] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach {distance strip} $edges {
+        if {$distance != 0} continue
+        lappend edge_keep_outs [odb::dbObstruction_create $block $metal5 {*}$strip]
+        puts "route: Metal5 kept clear within $clock_edge_keep_out um of the edge of [$port getName]"
+    }
+}
+
 # global route, with electrical and timing repair on its wires
 dict for {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -allow_congestion -congestion_report_file $build/reports/10_routed.congestion.rpt
@@ -247,11 +274,19 @@ proc note_near {net layer box fixed} {
     foreach piece $pieces {
         incr index
         lassign $piece piece_net - piece_layer piece_box
-        if {$piece_net eq $net || $piece_layer ne $layer} continue
+        if {$piece_layer ne $layer} continue
         lassign $piece_box x1 y1 x2 y2
         lassign $box u1 v1 u2 v2
         set dx [expr {max(0, $u1 - $x2, $x1 - $u2)}]
         set dy [expr {max(0, $v1 - $y2, $y1 - $v2)}]
+        # Metal of the piece's own net that the wide piece would not touch needs the layer's spacing: the partition's
+        # root trunk ran beside its own jog into the clock pin, 0.02 um from it once widened.
+        if {$piece_net eq $net} {
+            set spacing [$layer getSpacing]
+            if {($dx == 0 && $dy == 0) || $dx * $dx + $dy * $dy >= $spacing * $spacing} continue
+            dict set near $index fixed 1
+            continue
+        }
         set spacing [dict get $spacings $layer]
         if {$dx * $dx + $dy * $dy >= $spacing * $spacing} continue
         if {$fixed || $net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
@@ -379,6 +414,8 @@ if {$trunk_rule eq "NULL"} { error "the clock tree's trunk rule is missing" }
 for {set pass 0} {$pass < 2 && [widen_trunk_tapers $trunk_rule {Metal4 Metal5}] > 0} {incr pass} {
     detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
 }
+foreach keep_out $edge_keep_outs { odb::dbObstruction_destroy $keep_out }
+
 # the edited wires checked, into the report that the final stage counts
 drt::check_drc -output_file $build/reports/10_routed.drc.rpt
 

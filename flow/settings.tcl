@@ -138,6 +138,10 @@ set tree_setup_margin 0.2
 set slew_margin 20
 set cap_margin 10
 set hold_margin 0.03
+# The repair on extracted wires after detailed routing aims this far past zero. The router's extraction once timed
+# the partition 0.03 ns better than sign-off, and from release 1.5 every level keeps 0.10 ns of setup slack at
+# sign-off, so the repair aims 0.15 ns.
+set routed_setup_margin 0.15
 # A delay cell is surplus where its path keeps this much hold slack at the fast corner: a delay cell gives
 # about 0.24 ns there, so removing one leaves 0.1 ns or more.
 set surplus_hold_floor 0.35
@@ -157,6 +161,8 @@ set corner_capacitance {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0
 # since the cells' pins and rails crowd it, and Metal4 least, since it carries most of the vertical demand.
 set route_adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.15 Metal5 0.2}
 set diode_cell sg13g2_antennanp
+# depth of the Metal5 keep-out along an edge that holds a clock pin, in um, while the nets are routed
+set clock_edge_keep_out 2.0
 set antenna_margin 30
 # fill cells only, since the decap cells break M1.b
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
