@@ -38,13 +38,19 @@ for number, line in enumerate(pathlib.Path(arguments.list).read_text().splitline
     if len(fields) not in (4, 5) or not all(fields):
         fail(f"{arguments.list} line {number}: {len(fields)} fields, expected 4, or 5 for a survivor")
     survives = None
+    expects = None
     if len(fields) == 5:
-        if not fields[4].startswith("survives:") or not fields[4][len("survives:"):].strip():
-            fail(f"{arguments.list} line {number}: the fifth field is not 'survives: REASON'")
-        survives = fields[4][len("survives:"):].strip()
+        kind, _, text = fields[4].partition(":")
+        if kind not in ("survives", "expects") or not text.strip():
+            fail(f"{arguments.list} line {number}: the fifth field is neither 'survives: REASON' nor 'expects: TEXT'")
+        if kind == "survives":
+            survives = text.strip()
+        else:
+            expects = text.strip()
     if fields[0] in [mutant["name"] for mutant in mutants]:
         fail(f"{arguments.list} line {number}: mutant {fields[0]} is listed twice")
-    mutants.append(dict(name=fields[0], file=fields[1], text=fields[2], mutated=fields[3], survives=survives))
+    mutants.append(dict(name=fields[0], file=fields[1], text=fields[2], mutated=fields[3], survives=survives,
+                        expects=expects))
 if not mutants:
     fail(f"{arguments.list} lists no mutant")
 if not runs:
@@ -121,6 +127,15 @@ def mutant_run(mutant):
              for file in rtl_files(source / "rtl" / "files.f")]
     (folder / "files.f").write_text("\n".join(files) + "\n")
     verdict, detail = bench(name, folder / "files.f", path)
+    # A planted fault that names the message it expects is caught only when a failing run prints it.
+    if verdict == "fail" and mutant["expects"]:
+        logs = sorted((folder / "tb" / "logs").glob("*.log"))
+        if not logs:
+            return mutant, "ERROR", f"no run logs in {folder}/tb/logs"
+        printing = [log.stem for log in logs if mutant["expects"] in log.read_text(errors="replace")]
+        if not printing:
+            return mutant, "pass", f"runs fail, but none prints '{mutant['expects']}'"
+        detail += "; '" + mutant["expects"] + "' in " + " ".join(printing)
     return mutant, verdict, detail
 
 
