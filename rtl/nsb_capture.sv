@@ -1,6 +1,7 @@
 module nsb_capture (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         capture_valid,
   input  logic [3:0]   capture_pilot,
@@ -30,9 +31,17 @@ module nsb_capture (
   logic         sram_we;
   logic [7:0]   sram_address;
   logic [31:0]  sram_wdata;
+  logic         held_gate_enable;
+  logic         clk_held;
 
   // pilot bin held for its five word writes
-  always_ff @(posedge clk_core) begin
+  assign held_gate_enable = capture_valid;
+
+  nsb_clock_gate u_gate_held (.clk(clk_core), .enable(held_gate_enable), .scan_en(scan_en), .gclk(clk_held));
+
+  gate_open_held : assert property (@(posedge clk_core) disable iff (!rst_n) capture_valid |-> held_gate_enable);
+
+  always_ff @(posedge clk_held) begin
     if (capture_valid) begin
       held_bin <= bin_data;
     end

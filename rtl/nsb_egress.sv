@@ -4,6 +4,7 @@ module nsb_egress (
   input  logic         core_write_enable,
   input  logic         clk_link,
   input  logic         rst_link_n,
+  input  logic         scan_en,
   input  logic         scan_mode,
 
   input  logic         bin_ready,
@@ -61,6 +62,12 @@ module nsb_egress (
   logic [4:0]           write_gray_synced;
   logic                 empty;
   logic                 load_output;
+  logic                 pack_gate_enable;
+  logic                 hold_gate_enable;
+  logic                 output_gate_enable;
+  logic                 clk_pack;
+  logic                 clk_hold;
+  logic                 clk_output;
 
   // link reset, applied at once on both sides and released by each side's synchronizer
   nsb_reset_sync u_link_reset (.clk(clk_link), .rst_n_in(rst_link_n), .scan_mode(scan_mode), .rst_n_out(link_rst_n));
@@ -96,7 +103,13 @@ module nsb_egress (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  assign pack_gate_enable = beam_valid;
+
+  nsb_clock_gate u_gate_pack (.clk(clk_core), .enable(pack_gate_enable), .scan_en(scan_en), .gclk(clk_pack));
+
+  gate_open_pack : assert property (@(posedge clk_core) disable iff (!core_rst_n) beam_valid |-> pack_gate_enable);
+
+  always_ff @(posedge clk_pack) begin
     if (beam_valid) begin
       pack_data <= beam_data;
     end
@@ -113,7 +126,13 @@ module nsb_egress (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  assign hold_gate_enable = response_valid;
+
+  nsb_clock_gate u_gate_hold (.clk(clk_core), .enable(hold_gate_enable), .scan_en(scan_en), .gclk(clk_hold));
+
+  gate_open_hold : assert property (@(posedge clk_core) disable iff (!core_rst_n) response_valid |-> hold_gate_enable);
+
+  always_ff @(posedge clk_hold) begin
     if (response_valid) begin
       hold_address <= response_address;
       hold_value <= response_value;
@@ -172,9 +191,23 @@ module nsb_egress (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (fifo_write) begin
-      fifo_memory[write_pointer[3:0]] <= write_word;
+  // one gate for each entry, open only for the write to it
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic entry_write;
+    logic entry_gate_enable;
+    logic clk_entry;
+
+    assign entry_write = fifo_write && (write_pointer[3:0] == 4'(i));
+    assign entry_gate_enable = entry_write;
+
+    nsb_clock_gate u_gate (.clk(clk_core), .enable(entry_gate_enable), .scan_en(scan_en), .gclk(clk_entry));
+
+    gate_open_entry : assert property (@(posedge clk_core) disable iff (!write_side_rst_n) entry_write |-> entry_gate_enable);
+
+    always_ff @(posedge clk_entry) begin
+      if (entry_write) begin
+        fifo_memory[i] <= write_word;
+      end
     end
   end
 
@@ -191,16 +224,29 @@ module nsb_egress (
       read_pointer <= 5'd0;
       read_gray <= 5'd0;
       m_axis_tvalid <= 1'b0;
-      m_axis_tdata <= 128'd0;
-      m_axis_tuser <= 2'd0;
-      m_axis_tlast <= 1'b0;
     end else if (load_output) begin
       read_pointer <= read_pointer + 5'd1;
       read_gray <= (read_pointer + 5'd1) ^ ((read_pointer + 5'd1) >> 1);
       m_axis_tvalid <= 1'b1;
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= fifo_memory[read_pointer[3:0]];
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
+    end
+  end
+
+  // output word, clocked only when a word is loaded
+  assign output_gate_enable = load_output;
+
+  nsb_clock_gate u_gate_output (.clk(clk_link), .enable(output_gate_enable), .scan_en(scan_en), .gclk(clk_output));
+
+  gate_open_output : assert property (@(posedge clk_link) disable iff (!link_rst_n) load_output |-> output_gate_enable);
+
+  always_ff @(posedge clk_output or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      m_axis_tdata <= 128'd0;
+      m_axis_tuser <= 2'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (load_output) begin
+      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= fifo_memory[read_pointer[3:0]];
     end
   end
 

@@ -1,6 +1,7 @@
 module nsb_ingress (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         s_axis_tvalid,
   input  logic [159:0] s_axis_tdata,
@@ -50,6 +51,8 @@ module nsb_ingress (
   logic         checked;
   logic         next_parity;
   logic [1:0]   next_index;
+  logic         bin_gate_enable;
+  logic         clk_bin;
 
   // input register at the west end
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -148,7 +151,14 @@ module nsb_ingress (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // the partitions take bin_data in the clock after bin_valid, so the gate opens with accept itself
+  assign bin_gate_enable = accept;
+
+  nsb_clock_gate u_gate_bin (.clk(clk_core), .enable(bin_gate_enable), .scan_en(scan_en), .gclk(clk_bin));
+
+  gate_open_bin : assert property (@(posedge clk_core) disable iff (!rst_n) accept |-> bin_gate_enable);
+
+  always_ff @(posedge clk_bin) begin
     if (accept) begin
       bin_data <= in_data;
     end

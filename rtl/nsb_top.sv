@@ -100,6 +100,7 @@ module nsb_top (
   nsb_ingress u_ingress (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
@@ -160,6 +161,7 @@ module nsb_top (
   nsb_capture u_capture (
     .clk_core      (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .capture_valid (capture_valid),
     .capture_pilot (capture_pilot),
     .capture_slot  (capture_slot),
@@ -304,6 +306,7 @@ module nsb_top (
     .core_write_enable (core_write_enable),
     .clk_link          (clk_link),
     .rst_link_n        (rst_link_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bin_ready         (bin_ready),
     .beam_valid        (beam_valid[0]),

@@ -38,7 +38,7 @@ module tb_egress;
   always #5 clk_link = ~clk_link;
 
   nsb_egress dut (
-    .clk_core, .core_rst_n, .core_write_enable, .clk_link, .rst_link_n, .scan_mode(1'b0),
+    .clk_core, .core_rst_n, .core_write_enable, .clk_link, .rst_link_n, .scan_en(1'b0), .scan_mode(1'b0),
     .bin_ready, .beam_valid, .beam_sof, .beam_data,
     .response_valid, .response_address, .response_value, .response_busy,
     .beam_write, .output_overflow,
