@@ -51,7 +51,7 @@ module nsb_egress (
   logic                 response_write;
   logic                 fifo_write;
   logic [WORD_BITS-1:0] write_word;
-  logic [WORD_BITS-1:0] fifo_memory [16];
+  logic [15:0][WORD_BITS-1:0] fifo_memory;
   logic [4:0]           write_pointer;
   logic [4:0]           write_gray;
   logic [4:0]           read_gray_synced;
@@ -191,7 +191,8 @@ module nsb_egress (
     end
   end
 
-  // one gate for each entry, open only for the write to it
+  // One gate for each entry, open only for the write to it. The packed array keeps the entries sixteen plain
+  // registers, where an unpacked one would read as one memory with sixteen write clocks.
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic entry_write;
     logic entry_gate_enable;
