@@ -144,3 +144,69 @@ Beam words arrive at one every two core clocks, 75 million a second, and the fra
      - 10
 
 In simulation with a framer at exactly the minimum rate (8 link clocks low in every 32), the write side saw at most 15 words used and no beam word was lost. At that rate the link has no capacity left for read responses. Each response written then raises the FIFO level for good, and a later stall drops beam words. At 13 beats in every 16 link clocks, with stalls of up to 6 link clocks, the write side saw at most 9 words used with reads every 66 clocks, and every beam word and response was delivered.
+
+Clock gates
+-----------
+
+The ingress, capture and egress registers that take a new value in few clocks run on clocks of their own, each from an ``nsb_clock_gate``. Every gate is enabled by the load of the registers behind it, and those registers keep their own load and hold multiplexer, so a gate removes clock edges and changes no value. ``scan_en`` opens every gate, so that scan shift clocks every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate instance
+     - clock
+     - enable
+     - registers gated
+     - flops
+   * - ``u_ingress.u_gate_bin``
+     - ``clk_core``
+     - ``accept``, a bin beat taken by the input register
+     - ``bin_data``
+     - 160
+   * - ``u_capture.u_gate_held``
+     - ``clk_core``
+     - ``capture_valid``, a pilot bin on the hub register
+     - ``held_bin``
+     - 160
+   * - ``u_egress.u_gate_pack``
+     - ``clk_core``
+     - ``beam_valid`` of ``u_beam0``
+     - ``pack_data``
+     - 128
+   * - ``u_egress.u_gate_hold``
+     - ``clk_core``
+     - ``response_valid`` from the register file
+     - ``hold_address``, ``hold_value``
+     - 48
+   * - ``u_egress.g_entry[0..15].u_gate``
+     - ``clk_core``
+     - ``fifo_write`` with ``write_pointer[3:0]`` equal to the entry's number
+     - ``fifo_memory``, one entry each
+     - 16 × 131
+   * - ``u_egress.u_gate_output``
+     - ``clk_link``
+     - ``load_output``
+     - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
+     - 131
+
+The gates add up to 21 instances in front of 2,723 flops. The enable of ``u_gate_bin`` is ``accept`` itself and not a later copy of it, because the partitions take ``bin_data`` in the clock after ``bin_valid``. The FIFO entries are written on the gated ``clk_core`` and read on ``clk_link`` below the synchronized write pointer as before, so the read side is unchanged. ``fifo_memory`` is a packed array, so that its entries stay sixteen registers and are not read as one memory with sixteen write clocks. The output register keeps its asynchronous clear by ``rst_link_n``, for which its gate need not open.
+
+Every enable comes from registers, or from ``m_axis_tready`` for the output gate, through a few gates in the same clock. In the synthesis of the top at 2525ac5, with ideal clocks, the tightest enable was that of ``u_egress.g_entry[0].u_gate`` with 1.61 ns of slack, from the read pointer's synchronizer through ``full``. The enable of ``u_gate_pack`` comes from ``u_beam0``, which synthesis of the top takes as a black box, so it is timed only in the layout.
+
+Beside each gate an assertion whose label starts with ``gate_open_`` checks on the free-running clock that the gate is never closed in a clock in which its registers load. Every bench run evaluates them.
+
+These registers of the three units stay on the free-running clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reason
+   * - ``u_ingress.in_data``
+     - It has no load of its own and takes the port in every clock. A gate on ``s_axis_tvalid`` would need a new hold multiplexer on all 160 bits and an enable straight from a port.
+   * - ``u_capture.sram_wdata``
+     - Its load is high in every clock without a snapshot read grant. In release 1.4's power record ("Release 1.4: power by unit, by class of cell and by gating candidate", the top's SRAM table), the write enable that follows the grant was high in 8,601 of the workload's 8,632 clocks (539.5 a frame over 16 frames), so a gate would save almost no edges.
+   * - ``u_capture.u_snap`` read register and macro
+     - An SRAM macro and its read register stay on one ungated clock net.
+   * - the FIFO's Gray pointers and the synchronizers
+     - They cross between the clocks and stay as they are.
