@@ -453,7 +453,27 @@ module nsb_solver (
     snapshot_next = {snap_rd_data, snapshot[159:32]};
   end
 
-  always_ff @(posedge gclk) begin
+  logic row_load;
+  logic row_gate_enable;
+  logic row_clock;
+
+  assign row_load = (solving && step == 11'(QR_START - 1)) || (solving && snap_rd_valid)
+                    || (qr_active && column == 4'd7 && column_time == 5'(COLUMN - 1))
+                    || (stage3_valid && stage3_op == OP_SCALE)
+                    || (result_valid && (result_kind == TAG_ROW || result_kind == TAG_REAL
+                                         || result_kind == TAG_IMAGINARY));
+  assign row_gate_enable = row_load;
+
+  nsb_clock_gate u_row_gate (
+    .clk     (gclk),
+    .enable  (row_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (row_clock)
+  );
+
+  gate_open_row : assert property (@(posedge clk_core) disable iff (!rst_n) row_load |-> row_gate_enable);
+
+  always_ff @(posedge row_clock) begin
     if (solving && step == 11'(QR_START - 1)) begin
       for (int e = 0; e < 8; e++) begin
         row_re[e] <= W'($signed(snapshot[20*e+:10])) <<< (9 + FRACTION);
@@ -660,52 +680,96 @@ module nsb_solver (
       endcase
     end
 
+    logic        cs_next;
+    logic        we_next;
+    logic        address_load;
+    logic [7:0]  address_next;
+    logic        wdata_load;
+    logic [31:0] wdata_next;
+    logic        wdata_gate_enable;
+    logic        wdata_clock;
+
+    always_comb begin
+      cs_next = 1'b0;
+      we_next = 1'b0;
+      address_load = 1'b1;
+      address_next = clear_address;
+      wdata_load = 1'b0;
+      wdata_next = write_word;
+      if (init_factor) begin
+        cs_next = !(m != 0 && keep_looks);
+        we_next = 1'b1;
+        wdata_load = 1'b1;
+        wdata_next = diagonal ? init_diagonal : 32'd0;
+      end else if (write_request && write_memory == 2'(m)) begin
+        cs_next = 1'b1;
+        we_next = 1'b1;
+        address_next = {pilot, write_offset};
+        wdata_load = 1'b1;
+      end else if (m != 0 && copy_write) begin
+        cs_next = 1'b1;
+        we_next = 1'b1;
+        address_next = look_address(copy_index);
+        wdata_load = 1'b1;
+        wdata_next = look_delay;
+      end else if (read_request && read_memory == 2'(m)) begin
+        cs_next = 1'b1;
+        address_next = {pilot, read_offset};
+      end else if (m != 0 && vector_write) begin
+        cs_next = 1'b1;
+        we_next = 1'b1;
+        address_next = vector_write_address;
+        wdata_load = 1'b1;
+        wdata_next = 32'($signed(m == 1 ? vector_write_re : vector_write_im));
+      end else if (m != 0 && vector_read[m == 2]) begin
+        cs_next = 1'b1;
+        address_next = vector_read_address[m == 2];
+      end else if (m == 0 && reciprocal_write) begin
+        cs_next = 1'b1;
+        we_next = 1'b1;
+        address_next = reciprocal_write_address;
+        wdata_load = 1'b1;
+        wdata_next = 32'(reciprocal_write_word);
+      end else if (m == 0 && reciprocal_read) begin
+        cs_next = 1'b1;
+        address_next = reciprocal_read_address;
+      end else if (m == 2 && (theta_write || theta_read)) begin
+        cs_next = 1'b1;
+        we_next = theta_write;
+        address_next = theta_address_next;
+        wdata_load = 1'b1;
+        wdata_next = 32'(theta);
+      end else if (m != 0 && look_read && look_memory == 1'(m - 1)) begin
+        cs_next = 1'b1;
+        address_next = look_address(look_read_index);
+      end else begin
+        address_load = 1'b0;
+      end
+    end
+
     // address, data and enable registers without reset
     always_ff @(posedge clk_core) begin
-      memory_cs[m] <= 1'b0;
-      memory_we[m] <= 1'b0;
-      if (init_factor) begin
-        memory_cs[m] <= !(m != 0 && keep_looks);
-        memory_we[m] <= 1'b1;
-        memory_address[m] <= clear_address;
-        memory_wdata[m] <= diagonal ? init_diagonal : 32'd0;
-      end else if (write_request && write_memory == 2'(m)) begin
-        memory_cs[m] <= 1'b1;
-        memory_we[m] <= 1'b1;
-        memory_address[m] <= {pilot, write_offset};
-        memory_wdata[m] <= write_word;
-      end else if (m != 0 && copy_write) begin
-        memory_cs[m] <= 1'b1;
-        memory_we[m] <= 1'b1;
-        memory_address[m] <= look_address(copy_index);
-        memory_wdata[m] <= look_delay;
-      end else if (read_request && read_memory == 2'(m)) begin
-        memory_cs[m] <= 1'b1;
-        memory_address[m] <= {pilot, read_offset};
-      end else if (m != 0 && vector_write) begin
-        memory_cs[m] <= 1'b1;
-        memory_we[m] <= 1'b1;
-        memory_address[m] <= vector_write_address;
-        memory_wdata[m] <= 32'($signed(m == 1 ? vector_write_re : vector_write_im));
-      end else if (m != 0 && vector_read[m == 2]) begin
-        memory_cs[m] <= 1'b1;
-        memory_address[m] <= vector_read_address[m == 2];
-      end else if (m == 0 && reciprocal_write) begin
-        memory_cs[m] <= 1'b1;
-        memory_we[m] <= 1'b1;
-        memory_address[m] <= reciprocal_write_address;
-        memory_wdata[m] <= 32'(reciprocal_write_word);
-      end else if (m == 0 && reciprocal_read) begin
-        memory_cs[m] <= 1'b1;
-        memory_address[m] <= reciprocal_read_address;
-      end else if (m == 2 && (theta_write || theta_read)) begin
-        memory_cs[m] <= 1'b1;
-        memory_we[m] <= theta_write;
-        memory_address[m] <= theta_address_next;
-        memory_wdata[m] <= 32'(theta);
-      end else if (m != 0 && look_read && look_memory == 1'(m - 1)) begin
-        memory_cs[m] <= 1'b1;
-        memory_address[m] <= look_address(look_read_index);
+      memory_cs[m] <= cs_next;
+      memory_we[m] <= we_next;
+      if (address_load) begin
+        memory_address[m] <= address_next;
+      end
+    end
+
+    assign wdata_gate_enable = wdata_load;
+
+    nsb_clock_gate u_wdata_gate (
+      .clk     (clk_core),
+      .enable  (wdata_gate_enable),
+      .scan_en (scan_en),
+      .gclk    (wdata_clock)
+    );
+
+    gate_open_wdata : assert property (@(posedge clk_core) disable iff (!rst_n) wdata_load |-> wdata_gate_enable);
+
+    always_ff @(posedge wdata_clock) begin
+      if (wdata_load) begin
+        memory_wdata[m] <= wdata_next;
       end
     end
   end
@@ -788,7 +852,35 @@ module nsb_solver (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  logic back_load;
+  logic back_gate_enable;
+  logic back_clock;
+  logic pack_gate_enable;
+  logic pack_clock;
+
+  assign back_load = result_valid && (result_kind == TAG_DIAGONAL || result_kind == TAG_REAL
+                                      || result_kind == TAG_IMAGINARY);
+  assign back_gate_enable = back_load;
+  assign pack_gate_enable = back_valid;
+
+  nsb_clock_gate u_back_gate (
+    .clk     (gclk),
+    .enable  (back_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (back_clock)
+  );
+
+  nsb_clock_gate u_pack_gate (
+    .clk     (gclk),
+    .enable  (pack_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (pack_clock)
+  );
+
+  gate_open_back : assert property (@(posedge clk_core) disable iff (!rst_n) back_load |-> back_gate_enable);
+  gate_open_pack : assert property (@(posedge clk_core) disable iff (!rst_n) back_valid |-> pack_gate_enable);
+
+  always_ff @(posedge back_clock) begin
     if (result_valid && result_kind == TAG_DIAGONAL) begin
       back_re <= round_factor(result_x);
       back_im <= '0;
@@ -805,6 +897,9 @@ module nsb_solver (
       back_k <= result_k;
       back_j <= result_j;
     end
+  end
+
+  always_ff @(posedge pack_clock) begin
     if (back_valid) begin
       pack_word <= pack(back_re, back_im);
       pack_k <= back_k;
@@ -1517,42 +1612,129 @@ module nsb_solver (
   assign shifted_re = ACCUMULATOR'(product_re) <<< stage3_shift[4:0];
   assign shifted_im = ACCUMULATOR'(product_im) <<< stage3_shift[4:0];
 
-  always_ff @(posedge gclk) begin
-    if (stage3_valid) begin
-      case (stage3_op)
-        OP_INIT: begin
-          accumulator_re[stage3_beam] <= shifted_re;
-          accumulator_im[stage3_beam] <= shifted_im;
+  logic norm_clear;
+
+  assign norm_clear = solving && step == 11'(FORWARD_START - 1);
+
+  // each beam's accumulator and norm run on a gate of their own, since the walk gives the beams one clock in turn
+  for (genvar b = 0; b < 4; b++) begin : g_beam
+    logic accumulator_load;
+    logic accumulator_gate_enable;
+    logic accumulator_clock;
+    logic norm_load;
+    logic norm_gate_enable;
+    logic norm_clock;
+
+    assign accumulator_load = stage3_valid && (stage3_op == OP_INIT || stage3_op == OP_MAC) && stage3_beam == 2'(b);
+    assign accumulator_gate_enable = accumulator_load;
+    assign norm_load = norm_clear || (stage3_valid && stage3_op == OP_NORM && stage3_beam == 2'(b));
+    assign norm_gate_enable = norm_load;
+
+    nsb_clock_gate u_accumulator_gate (
+      .clk     (gclk),
+      .enable  (accumulator_gate_enable),
+      .scan_en (scan_en),
+      .gclk    (accumulator_clock)
+    );
+
+    nsb_clock_gate u_norm_gate (
+      .clk     (gclk),
+      .enable  (norm_gate_enable),
+      .scan_en (scan_en),
+      .gclk    (norm_clock)
+    );
+
+    gate_open_accumulator : assert property (@(posedge clk_core) disable iff (!rst_n)
+                                             accumulator_load |-> accumulator_gate_enable);
+    gate_open_norm : assert property (@(posedge clk_core) disable iff (!rst_n) norm_load |-> norm_gate_enable);
+
+    always_ff @(posedge accumulator_clock) begin
+      if (accumulator_load) begin
+        if (stage3_op == OP_INIT) begin
+          accumulator_re[b] <= shifted_re;
+          accumulator_im[b] <= shifted_im;
+        end else begin
+          accumulator_re[b] <= accumulator_re[b] - shifted_re;
+          accumulator_im[b] <= accumulator_im[b] - shifted_im;
         end
-        OP_MAC: begin
-          accumulator_re[stage3_beam] <= accumulator_re[stage3_beam] - shifted_re;
-          accumulator_im[stage3_beam] <= accumulator_im[stage3_beam] - shifted_im;
-        end
-        OP_NORM: begin
-          norm[stage3_beam] <= norm[stage3_beam] + 46'(product_re);
-        end
-        OP_GAIN: begin
-          gain_word[stage3_beam] <= gain_of(product_re, stage3_shift);
-        end
-        OP_DELAY: begin
-          delay_step <= 32'(((53'(product_re) <<< 16) + 53'(product_im) + 53'sd131072) >>> 18);
-          delay_beam <= stage3_beam;
-        end
-        OP_FORGET: begin
-          scaled_re <= W'(scale(product_re, stage3_shift[3:0]));
-          scaled_im <= W'(scale(product_im, stage3_shift[3:0]));
-        end
-        OP_PHASE: begin
-          theta <= 18'(((product_re <<< 16) + product_im) >>> 14);
-        end
-        default: begin
-        end
-      endcase
-    end
-    if (solving && step == 11'(FORWARD_START - 1)) begin
-      for (int b = 0; b < 4; b++) begin
-        norm[b] <= '0;
       end
+    end
+
+    // the clear at the start of the substitution takes precedence
+    always_ff @(posedge norm_clock) begin
+      if (norm_clear) begin
+        norm[b] <= '0;
+      end else if (norm_load) begin
+        norm[b] <= norm[b] + 46'(product_re);
+      end
+    end
+  end
+
+  logic gain_load;
+  logic gain_gate_enable;
+  logic gain_clock;
+  logic delay_load;
+  logic delay_gate_enable;
+  logic delay_clock;
+  logic scaled_load;
+  logic scaled_gate_enable;
+  logic scaled_clock;
+
+  assign gain_load = stage3_valid && stage3_op == OP_GAIN;
+  assign gain_gate_enable = gain_load;
+  assign delay_load = stage3_valid && stage3_op == OP_DELAY;
+  assign delay_gate_enable = delay_load;
+  assign scaled_load = stage3_valid && stage3_op == OP_FORGET;
+  assign scaled_gate_enable = scaled_load;
+
+  nsb_clock_gate u_gain_gate (
+    .clk     (gclk),
+    .enable  (gain_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (gain_clock)
+  );
+
+  nsb_clock_gate u_delay_gate (
+    .clk     (gclk),
+    .enable  (delay_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (delay_clock)
+  );
+
+  nsb_clock_gate u_scaled_gate (
+    .clk     (gclk),
+    .enable  (scaled_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (scaled_clock)
+  );
+
+  gate_open_gain : assert property (@(posedge clk_core) disable iff (!rst_n) gain_load |-> gain_gate_enable);
+  gate_open_delay : assert property (@(posedge clk_core) disable iff (!rst_n) delay_load |-> delay_gate_enable);
+  gate_open_scaled : assert property (@(posedge clk_core) disable iff (!rst_n) scaled_load |-> scaled_gate_enable);
+
+  always_ff @(posedge gain_clock) begin
+    if (gain_load) begin
+      gain_word[stage3_beam] <= gain_of(product_re, stage3_shift);
+    end
+  end
+
+  always_ff @(posedge delay_clock) begin
+    if (delay_load) begin
+      delay_step <= 32'(((53'(product_re) <<< 16) + 53'(product_im) + 53'sd131072) >>> 18);
+      delay_beam <= stage3_beam;
+    end
+  end
+
+  always_ff @(posedge scaled_clock) begin
+    if (scaled_load) begin
+      scaled_re <= W'(scale(product_re, stage3_shift[3:0]));
+      scaled_im <= W'(scale(product_im, stage3_shift[3:0]));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (stage3_valid && stage3_op == OP_PHASE) begin
+      theta <= 18'(((product_re <<< 16) + product_im) >>> 14);
     end
   end
 
@@ -1582,8 +1764,24 @@ module nsb_solver (
   logic [31:0] period_value;
   logic [17:0] period_frequency;
 
+  logic divider_load;
+  logic divider_gate_enable;
+  logic divider_clock;
+
+  assign divider_load = divide_start || divide_busy;
+  assign divider_gate_enable = divider_load;
+
+  nsb_clock_gate u_divider_gate (
+    .clk     (gclk),
+    .enable  (divider_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (divider_clock)
+  );
+
+  gate_open_divider : assert property (@(posedge clk_core) disable iff (!rst_n) divider_load |-> divider_gate_enable);
+
   nsb_divider u_divider (
-    .clk      (gclk),
+    .clk      (divider_clock),
     .rst_n    (rst_n),
     .start    (divide_start),
     .dividend (divide_dividend),
@@ -1782,7 +1980,47 @@ module nsb_solver (
   assign init_beam = 2'(init_time - 6'd3);
   assign convert_element = 3'((convert_time - 7'd23) >> 3);
 
+  logic pilot_data_load;
+  logic pilot_data_gate_enable;
+  logic pilot_data_clock;
+
+  assign pilot_data_load = (init_writing && ((init_time >= 6'd3 && init_time <= 6'd6)
+                                             || (init_time >= 6'd22 && init_time <= 6'd38) || init_time == 6'd40))
+                           || (solving && divide_done && divide_use == DIVIDE_PERIOD)
+                           || delay_sum_valid
+                           || (convert_active && convert_time >= 7'd24 && convert_time[2:0] == 3'd0);
+  assign pilot_data_gate_enable = pilot_data_load;
+
+  nsb_clock_gate u_pilot_data_gate (
+    .clk     (clk_core),
+    .enable  (pilot_data_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (pilot_data_clock)
+  );
+
+  gate_open_pilot_data : assert property (@(posedge clk_core) disable iff (!rst_n)
+                                          pilot_data_load |-> pilot_data_gate_enable);
+
   always_ff @(posedge clk_core) begin
+    if (init_writing) begin
+      if (init_time == 6'd22 || init_time == 6'd40) begin
+        pilot_wr_addr <= {5'b10000, init_block, init_time == 6'd40};
+      end else if (init_time >= 6'd6 && init_time <= 6'd38) begin
+        pilot_wr_addr <= {1'b0, init_pilot, init_block, init_time < 6'd22};
+      end
+    end
+    if (solving && divide_done && divide_use == DIVIDE_PERIOD) begin
+      pilot_wr_addr <= {5'b10000, divide_index};
+    end
+    if (convert_active && convert_time >= 7'd23 && convert_time[2:0] == 3'd7) begin
+      pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b1};
+    end
+    if (convert_active && convert_time >= 7'd24 && convert_time[2:0] == 3'd0) begin
+      pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b0};
+    end
+  end
+
+  always_ff @(posedge pilot_data_clock) begin
     if (init_writing) begin
       for (int beam = 0; beam < 4; beam++) begin
         if (init_time >= 6'd3 && init_time <= 6'd6 && init_beam == 2'(beam)) begin
@@ -1790,17 +2028,12 @@ module nsb_solver (
         end
       end
       if (init_time == 6'd22 || init_time == 6'd40) begin
-        pilot_wr_addr <= {5'b10000, init_block, init_time == 6'd40};
         pilot_wr_data <= {4{period_value}};
-      end else if (init_time >= 6'd6 && init_time <= 6'd38) begin
-        pilot_wr_addr <= {1'b0, init_pilot, init_block, init_time < 6'd22};
-        if (init_time >= 6'd23) begin
-          pilot_wr_data <= {4{16'd0, 16'h1000}};
-        end
+      end else if (init_time >= 6'd23 && init_time <= 6'd38) begin
+        pilot_wr_data <= {4{16'd0, 16'h1000}};
       end
     end
     if (solving && divide_done && divide_use == DIVIDE_PERIOD) begin
-      pilot_wr_addr <= {5'b10000, divide_index};
       pilot_wr_data <= {4{period_value}};
     end
     // constant slices per beam, since one elaboration kept only the slice of beam 0 from an indexed write
@@ -1809,11 +2042,7 @@ module nsb_solver (
         pilot_wr_data[32*beam+:32] <= look_word + delay_step;
       end
     end
-    if (convert_active && convert_time >= 7'd23 && convert_time[2:0] == 3'd7) begin
-      pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b1};
-    end
     if (convert_active && convert_time >= 7'd24 && convert_time[2:0] == 3'd0) begin
-      pilot_wr_addr <= {1'b0, pilot, convert_element, 1'b0};
       pilot_wr_data <= {16'd0, gain_word[3], 16'd0, gain_word[2], 16'd0, gain_word[1], 16'd0, gain_word[0]};
     end
   end
