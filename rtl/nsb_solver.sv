@@ -1612,9 +1612,17 @@ module nsb_solver (
   assign shifted_re = ACCUMULATOR'(product_re) <<< stage3_shift[4:0];
   assign shifted_im = ACCUMULATOR'(product_im) <<< stage3_shift[4:0];
 
-  logic norm_clear;
+  logic                          norm_clear;
+  logic signed [ACCUMULATOR-1:0] difference_re;
+  logic signed [ACCUMULATOR-1:0] difference_im;
+  logic [45:0]                   norm_sum;
 
   assign norm_clear = solving && step == 11'(FORWARD_START - 1);
+
+  // one subtractor and one adder serve the four beams
+  assign difference_re = accumulator_re[stage3_beam] - shifted_re;
+  assign difference_im = accumulator_im[stage3_beam] - shifted_im;
+  assign norm_sum = norm[stage3_beam] + 46'(product_re);
 
   // each beam's accumulator and norm run on a gate of their own, since the walk gives the beams one clock in turn
   for (genvar b = 0; b < 4; b++) begin : g_beam
@@ -1654,8 +1662,8 @@ module nsb_solver (
           accumulator_re[b] <= shifted_re;
           accumulator_im[b] <= shifted_im;
         end else begin
-          accumulator_re[b] <= accumulator_re[b] - shifted_re;
-          accumulator_im[b] <= accumulator_im[b] - shifted_im;
+          accumulator_re[b] <= difference_re;
+          accumulator_im[b] <= difference_im;
         end
       end
     end
@@ -1665,7 +1673,7 @@ module nsb_solver (
       if (norm_clear) begin
         norm[b] <= '0;
       end else if (norm_load) begin
-        norm[b] <= norm[b] + 46'(product_re);
+        norm[b] <= norm_sum;
       end
     end
   end
