@@ -253,7 +253,92 @@ Implementation
 
 A micro-rotation is one 28-bit adder per coordinate, which subtracts by inverting its operand and setting its carry in, with the direction taken from the sign of the previous result, so two fit one stage of 6.666 ns. The gain compensation multiplies by 17 in one stage and by 2,341 with rounding in the next. Together with the two plain stages after the micro-rotations this gives the latency of 12 clocks on which the schedule rests. The CORDIC carries no tag: the solver decodes the kind and element of each result from a copy of the column counters that runs 12 clocks behind, and from the conversion count.
 
-The scale step's residual ``sat25(round(acc / 2^n))`` is formed from the accumulator as ``floor((floor(2 acc / 2^n) + 1) / 2)``, which gives the same value for every ``n`` from 0 to 31, so the shift comes first and the rounding adder is only 26 bits wide on this path, which runs from the walk counter through the accumulator select into the multiplier's operand. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The multiplier is idle during the update, so it takes the forgetting products and the look phases there. The row registers hold the update's row, shift in the snapshot through their low ten bits while it is read, and hold the newest vector element of each beam in the substitution. The datapath registers are clocked through one ``nsb_clock_gate`` that is open while an initialization or a solve runs and during reset, so that the registers behind it take their reset in simulation. Every CORDIC and divider operation has finished before the gate closes.
+The scale step's residual ``sat25(round(acc / 2^n))`` is formed from the accumulator as ``floor((floor(2 acc / 2^n) + 1) / 2)``, which gives the same value for every ``n`` from 0 to 31, so the shift comes first and the rounding adder is only 26 bits wide on this path, which runs from the walk counter through the accumulator select into the multiplier's operand. The 18 by 25 products of the complex multiplier are split into two partial products a stage. The multiplier is idle during the update, so it takes the forgetting products and the look phases there. The row registers hold the update's row, shift in the snapshot through their low ten bits while it is read, and hold the newest vector element of each beam in the substitution. The datapath registers are clocked through one ``nsb_clock_gate`` that is open while an initialization or a solve runs and during reset, so that the registers behind it take their reset in simulation. Every CORDIC and divider operation has finished before the gate closes. Registers that load in few of its clocks have second gates of their own, listed under "Clock gates".
+
+Clock gates
+-----------
+
+Every gate of the solver is an ``nsb_clock_gate`` with ``scan_en`` on its test enable, so that scan shift clocks every flop. Its enable is the load that the register's RTL keeps, so each register still has its hold multiplexer and the gate only removes clock edges. Beside each gate a concurrent assertion on ``clk_core``, labelled ``gate_open_``, fails in any clock in which the register's load is high and the gate's enable is low. The flop counts are those of the top's synthesis netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate instance
+     - clock
+     - enable
+     - registers gated
+     - flops
+   * - ``u_gate``
+     - ``clk_core``
+     - ``busy || !rst_n``
+     - the remaining datapath registers
+     - 668
+   * - ``u_row_gate``
+     - ``gclk``
+     - ``row_load``: the snapshot load and shift, the loading row, the scale step and the row, real and imaginary CORDIC results
+     - ``row_re``, ``row_im``
+     - 448
+   * - ``g_beam[b].u_accumulator_gate``, b = 0 to 3
+     - ``gclk``
+     - ``stage3_valid`` with ``OP_INIT`` or ``OP_MAC`` for beam ``b``
+     - ``accumulator_re[b]``, ``accumulator_im[b]``
+     - 4 x 100
+   * - ``g_beam[b].u_norm_gate``, b = 0 to 3
+     - ``gclk``
+     - ``norm_clear``, or ``stage3_valid`` with ``OP_NORM`` for beam ``b``
+     - ``norm[b]``
+     - 4 x 46
+   * - ``u_gain_gate``
+     - ``gclk``
+     - ``stage3_valid`` with ``OP_GAIN``
+     - ``gain_word``
+     - 64
+   * - ``u_delay_gate``
+     - ``gclk``
+     - ``stage3_valid`` with ``OP_DELAY``
+     - ``delay_step``, ``delay_beam``
+     - 34
+   * - ``u_scaled_gate``
+     - ``gclk``
+     - ``stage3_valid`` with ``OP_FORGET``
+     - ``scaled_re``, ``scaled_im``
+     - 56
+   * - ``u_back_gate``
+     - ``gclk``
+     - ``result_valid`` with a diagonal, real or imaginary result
+     - ``back_re``, ``back_im``, ``back_k``, ``back_j``
+     - 52
+   * - ``u_pack_gate``
+     - ``gclk``
+     - ``back_valid``
+     - ``pack_word``, ``pack_k``, ``pack_j``
+     - 38
+   * - ``u_divider_gate``
+     - ``gclk``
+     - ``divide_start || divide_busy``
+     - every register of ``u_divider``
+     - 76
+   * - ``u_cordic.g_gate[i].u_gate``, i = 0 to 11
+     - ``gclk``
+     - ``in_valid`` for stage 0, ``valid[i-1]`` for stage ``i``
+     - ``x[i]``, ``y[i]``, ``z[i]``, with ``mode``, ``set`` and ``bypass`` of the stage, and ``partial_x``, ``partial_y`` in stage 10
+     - 74 to 85 a stage, 929 in all
+   * - ``u_pilot_data_gate``
+     - ``clk_core``
+     - ``pilot_data_load``: the initialization's data words, a period, a delay sum or the gain words
+     - ``pilot_wr_data``
+     - 128
+   * - ``g_port[m].u_wdata_gate``, m = 0 to 2
+     - ``clk_core``
+     - ``wdata_load`` of memory ``m``
+     - ``memory_wdata[m]``
+     - 3 x 32
+
+The second gates behind ``u_gate`` take ``gclk`` and the register's own load, not ``clk_core`` and the AND of both enables. Several loads are decoded from the result counters through ``qr_slot`` and ``steer_slot``, and on ``gclk`` they need no AND with ``u_gate``'s enable. Such a gate's clock pin also comes one gate's delay after ``clk_core``, which gives the enable that time back instead of taking it. ``pilot_wr_data`` and ``memory_wdata`` stay on ``clk_core``, their clock before they were gated.
+
+The CORDIC's stage registers had no enable. Each stage now loads only in the clock after its input was valid, which leaves the results unchanged, since the solver reads ``out_x``, ``out_y`` and ``out_z`` only with ``out_valid``. The stage enables are the valid pipe's own registers, and ``in_valid`` for the input register.
+
+The factor memories keep ``clk_core``, and so do their wrappers' read registers ``g_factor[m].u_factor.rdata``. The multiplier's stages, the CORDIC's valid pipe and direction registers and the other small registers behind ``u_gate`` have no second gate.
 
 Verification
 ------------
