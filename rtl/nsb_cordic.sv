@@ -3,9 +3,7 @@ module nsb_cordic #(
   parameter int ANGLE = 18
 ) (
   input  logic                    clk,
-  input  logic                    clk_core,
   input  logic                    rst_n,
-  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic [1:0]              in_mode,
   input  logic                    in_set,
@@ -62,28 +60,6 @@ module nsb_cordic #(
   logic [2*ROTATION_STAGES-1:0] clockwise_of_stage;
   logic [ROTATION_STAGES-1:0]   vector_of_stage;
 
-  // stage gates
-  // A stage loads only in the clock after its input was valid, which is all that the solver reads of the outputs.
-  // The gate checks sample the free-running clock, since clk is already the solver's gated clock.
-  logic [PIPE-1:0] stage_load;
-  logic [PIPE-1:0] stage_gate_enable;
-  logic [PIPE-1:0] stage_clock;
-
-  assign stage_load = {valid[PIPE-2:0], in_valid};
-  assign stage_gate_enable = stage_load;
-
-  for (genvar i = 0; i < PIPE; i++) begin : g_gate
-    nsb_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (stage_gate_enable[i]),
-      .scan_en (scan_en),
-      .gclk    (stage_clock[i])
-    );
-
-    gate_open_stage : assert property (@(posedge clk_core) disable iff (!rst_n)
-                                       stage_load[i] |-> stage_gate_enable[i]);
-  end
-
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,15 +69,13 @@ module nsb_cordic #(
     end
   end
 
-  always_ff @(posedge stage_clock[0]) begin
-    if (stage_load[0]) begin
-      x[0] <= in_x;
-      y[0] <= in_y;
-      z[0] <= in_z;
-      mode[0] <= in_mode;
-      set[0] <= in_set;
-      bypass[0] <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    x[0] <= in_x;
+    y[0] <= in_y;
+    z[0] <= in_z;
+    mode[0] <= in_mode;
+    set[0] <= in_set;
+    bypass[0] <= 1'b0;
   end
 
   // pre-rotation by half a turn and bypass of a vector already on the x axis
@@ -135,15 +109,13 @@ module nsb_cordic #(
     end
   end
 
-  always_ff @(posedge stage_clock[1]) begin
-    if (stage_load[1]) begin
-      x[1] <= turn ? -x[0] : x[0];
-      y[1] <= turn ? -y[0] : y[0];
-      z[1] <= turn ? z[0] + {1'b1, {(ANGLE-1){1'b0}}} : z[0];
-      mode[1] <= mode[0];
-      set[1] <= set[0];
-      bypass[1] <= skip;
-    end
+  always_ff @(posedge clk) begin
+    x[1] <= turn ? -x[0] : x[0];
+    y[1] <= turn ? -y[0] : y[0];
+    z[1] <= turn ? z[0] + {1'b1, {(ANGLE-1){1'b0}}} : z[0];
+    mode[1] <= mode[0];
+    set[1] <= set[0];
+    bypass[1] <= skip;
   end
 
   // micro-rotations, two a stage
@@ -213,15 +185,13 @@ module nsb_cordic #(
       end
     end
 
-    always_ff @(posedge stage_clock[s+2]) begin
-      if (stage_load[s+2]) begin
-        x[s+2] <= x_next;
-        y[s+2] <= y_next;
-        z[s+2] <= z_next;
-        mode[s+2] <= mode[s+1];
-        set[s+2] <= set[s+1];
-        bypass[s+2] <= bypass[s+1];
-      end
+    always_ff @(posedge clk) begin
+      x[s+2] <= x_next;
+      y[s+2] <= y_next;
+      z[s+2] <= z_next;
+      mode[s+2] <= mode[s+1];
+      set[s+2] <= set[s+1];
+      bypass[s+2] <= bypass[s+1];
     end
   end
 
@@ -253,13 +223,11 @@ module nsb_cordic #(
       end
     end
 
-    always_ff @(posedge stage_clock[s+2]) begin
-      if (stage_load[s+2]) begin
-        x[s+2] <= x[s+1];
-        y[s+2] <= y[s+1];
-        z[s+2] <= z[s+1];
-        bypass[s+2] <= bypass[s+1];
-      end
+    always_ff @(posedge clk) begin
+      x[s+2] <= x[s+1];
+      y[s+2] <= y[s+1];
+      z[s+2] <= z[s+1];
+      bypass[s+2] <= bypass[s+1];
     end
   end
 
@@ -283,29 +251,25 @@ module nsb_cordic #(
   logic signed [WIDTH+16:0] product_x;
   logic signed [WIDTH+16:0] product_y;
 
-  always_ff @(posedge stage_clock[STAGES+2]) begin
-    if (stage_load[STAGES+2]) begin
-      if (bypass[STAGES+1]) begin
-        partial_x <= (WIDTH+5)'(x[STAGES+1]);
-        partial_y <= (WIDTH+5)'(y[STAGES+1]);
-      end else begin
-        partial_x <= x[STAGES+1] * $signed({1'b0, FIRST_FACTOR});
-        partial_y <= y[STAGES+1] * $signed({1'b0, FIRST_FACTOR});
-      end
-      z[STAGES+2] <= z[STAGES+1];
-      bypass[STAGES+2] <= bypass[STAGES+1];
+  always_ff @(posedge clk) begin
+    if (bypass[STAGES+1]) begin
+      partial_x <= (WIDTH+5)'(x[STAGES+1]);
+      partial_y <= (WIDTH+5)'(y[STAGES+1]);
+    end else begin
+      partial_x <= x[STAGES+1] * $signed({1'b0, FIRST_FACTOR});
+      partial_y <= y[STAGES+1] * $signed({1'b0, FIRST_FACTOR});
     end
+    z[STAGES+2] <= z[STAGES+1];
+    bypass[STAGES+2] <= bypass[STAGES+1];
   end
 
   assign product_x = partial_x * $signed({1'b0, SECOND_FACTOR}) + (1 <<< 15);
   assign product_y = partial_y * $signed({1'b0, SECOND_FACTOR}) + (1 <<< 15);
 
-  always_ff @(posedge stage_clock[STAGES+3]) begin
-    if (stage_load[STAGES+3]) begin
-      x[STAGES+3] <= bypass[STAGES+2] ? WIDTH'(partial_x) : WIDTH'(product_x >>> 16);
-      y[STAGES+3] <= bypass[STAGES+2] ? WIDTH'(partial_y) : WIDTH'(product_y >>> 16);
-      z[STAGES+3] <= z[STAGES+2];
-    end
+  always_ff @(posedge clk) begin
+    x[STAGES+3] <= bypass[STAGES+2] ? WIDTH'(partial_x) : WIDTH'(product_x >>> 16);
+    y[STAGES+3] <= bypass[STAGES+2] ? WIDTH'(partial_y) : WIDTH'(product_y >>> 16);
+    z[STAGES+3] <= z[STAGES+2];
   end
 
   assign out_valid = valid[STAGES+3];

@@ -1368,9 +1368,7 @@ module nsb_solver (
     .ANGLE (18)
   ) u_cordic (
     .clk       (gclk),
-    .clk_core  (clk_core),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (cordic_valid),
     .in_mode   (cordic_mode),
     .in_set    (cordic_set),
