@@ -318,11 +318,6 @@ Every gate of the solver is an ``nsb_clock_gate`` with ``scan_en`` on its test e
      - ``divide_start || divide_busy``
      - every register of ``u_divider``
      - 76
-   * - ``u_cordic.g_gate[i].u_gate``, i = 0 to 11
-     - ``gclk``
-     - ``in_valid`` for stage 0, ``valid[i-1]`` for stage ``i``
-     - ``x[i]``, ``y[i]``, ``z[i]``, with ``mode``, ``set`` and ``bypass`` of the stage, and ``partial_x``, ``partial_y`` in stage 10
-     - 74 to 85 a stage, 929 in all
    * - ``u_pilot_data_gate``
      - ``clk_core``
      - ``pilot_data_load``: the initialization's data words, a period, a delay sum or the gain words
@@ -336,9 +331,7 @@ Every gate of the solver is an ``nsb_clock_gate`` with ``scan_en`` on its test e
 
 The second gates behind ``u_gate`` take ``gclk`` and the register's own load, not ``clk_core`` and the AND of both enables. Several loads are decoded from the result counters through ``qr_slot`` and ``steer_slot``, and on ``gclk`` they need no AND with ``u_gate``'s enable. Such a gate's clock pin also comes one gate's delay after ``clk_core``, which gives the enable that time back instead of taking it. ``pilot_wr_data`` and ``memory_wdata`` stay on ``clk_core``, their clock before they were gated.
 
-The CORDIC's stage registers had no enable. Each stage now loads only in the clock after its input was valid, which leaves the results unchanged, since the solver reads ``out_x``, ``out_y`` and ``out_z`` only with ``out_valid``. The stage enables are the valid pipe's own registers, and ``in_valid`` for the input register.
-
-The factor memories keep ``clk_core``, and so do their wrappers' read registers ``g_factor[m].u_factor.rdata``. The multiplier's stages, the CORDIC's valid pipe and direction registers and the other small registers behind ``u_gate`` have no second gate.
+The factor memories keep ``clk_core``, and so do their wrappers' read registers ``g_factor[m].u_factor.rdata``. The multiplier's stages, the CORDIC's stages and the other small registers behind ``u_gate`` have no second gate. The CORDIC's stage registers have no enable, and gating each stage by the valid pipe would have given its 929 flops hold multiplexers: the top's synthesis grew by 5,272 cells (59,422 against 54,150), which the band's rows at the plan's utilization cannot take.
 
 Verification
 ------------
