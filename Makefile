@@ -155,7 +155,7 @@ signoff: route views
 	@rm -f $(SIGNOFF_FAILED)
 	@signoff run signoff/nsb_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED); \
 	signoff run signoff/nsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	@$(MAKE) checks layout-checks hold-mutants flag-mutants spare-check spare-check-faults || touch $(SIGNOFF_FAILED)
+	@$(MAKE) checks layout-checks hold-mutants flag-mutants gate-faults spare-check spare-check-faults || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then rm -f $(SIGNOFF_FAILED); exit 1; fi
 
 include scripts/checks/checks.mk

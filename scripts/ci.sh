@@ -72,6 +72,7 @@ function_chain() {
     step beam-unit sh tests/unit/beam/run.sh
     step hold-mutants make hold-mutants HOLD_MUTANTS_WORKERS=$jobs
     step flag-mutants make flag-mutants FLAG_MUTANTS_WORKERS=$jobs
+    step gate-faults make gate-faults GATE_FAULTS_WORKERS=$jobs
 }
 
 # The chains share only the grade, which neither writes again. The steps are listed first, so that one that a

@@ -21,7 +21,7 @@ BENCH_PLUSARGS ?=
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/Vnsb_tb
 
-.PHONY: bench bench-build bench-sim bench-cases hold-mutants flag-mutants
+.PHONY: bench bench-build bench-sim bench-cases hold-mutants flag-mutants gate-faults
 
 ifndef simulate
 -include tools/tools.mk
@@ -84,6 +84,13 @@ hold-mutants:
 	  --runs "$(BENCH_RUNS)" --workers $(HOLD_MUTANTS_WORKERS)
 
 # mutants of CARRIER_FAULT, judged the same way
+# Planted faults of the clock gates, each of which must make a run fail, most with the gate's own assertion
+GATE_FAULTS_BUILD ?= build/mutants/gates
+GATE_FAULTS_WORKERS ?= 4
+gate-faults:
+	python3 tests/mutants/hold.py --list tests/mutants/gates.txt --title "gate fault" \
+	  --output $(GATE_FAULTS_BUILD) --runs "$(BENCH_RUNS)" --workers $(GATE_FAULTS_WORKERS)
+
 FLAG_MUTANTS_BUILD ?= build/mutants/carrier_fault
 FLAG_MUTANTS_WORKERS ?= 4
 flag-mutants:
