@@ -142,6 +142,11 @@ set hold_margin 0.03
 # the partition 0.03 ns better than sign-off, and from release 1.5 every level keeps 0.10 ns of setup slack at
 # sign-off, so the repair aims 0.15 ns.
 set routed_setup_margin 0.15
+# After that repair, cells on paths with setup slack above this floor are downsized for power. The floor is read in
+# the downsizing session's extraction, which times setup about 0.13 ns better than the repair's, and the repair
+# that follows takes back what the new wires cost: on release 1.5's partition this saved 0.09 mW and left sign-off's
+# setup slack at +0.165 ns against +0.148 ns without the step.
+set downsize_floor 0.12
 # A delay cell is surplus where its path keeps this much hold slack at the fast corner: a delay cell gives
 # about 0.24 ns there, so removing one leaves 0.1 ns or more.
 set surplus_hold_floor 0.35
