@@ -1,7 +1,7 @@
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 LAYOUT_CHECK_TARGETS := flat-timing flat-clock-tree hold-share flat-clock-slew clock-rule layout-floorplan ir-drop
 
-.PHONY: layout-checks $(LAYOUT_CHECK_TARGETS)
+.PHONY: layout-checks $(LAYOUT_CHECK_TARGETS) clock-gates
 
 # These read what the flow left in the build folder and never start a flow step. Each session uses the
 # flow's four threads, so the checks run one after another.
@@ -58,3 +58,11 @@ layout-floorplan:
 ir-drop:
 	@python3 scripts/layout_checks/ir_drop.py --reports $(BUILD)/signoff --build $(BUILD) \
 		--level $(PARTITION) 1.5 --level $(TOP) 1.0
+
+# each clock gate's branch: the tree cells above and below it and the levels that its sinks need
+clock-gates:
+	@failed=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  $(call layout_check,$$level,scripts/layout_checks/clock_gates.tcl,$(LAYOUT_CHECKS)/clock_gates.$$level.log,clock_gates) || failed=1; \
+	done; \
+	exit $$failed
