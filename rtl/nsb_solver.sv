@@ -573,7 +573,7 @@ module nsb_solver (
   logic        memory_cs [3];
   logic        memory_we [3];
   logic [7:0]  memory_address [3];
-  logic [31:0] memory_wdata [3];
+  logic [2:0][31:0] memory_wdata;
   logic [31:0] memory_rdata [3];
 
   logic        read_request;
@@ -1442,8 +1442,11 @@ module nsb_solver (
   logic signed [24:0] issue_b_re;
   logic signed [24:0] issue_b_im;
 
-  logic signed [ACCUMULATOR-1:0] accumulator_re [4];
-  logic signed [ACCUMULATOR-1:0] accumulator_im [4];
+  // Registers that per-element gates write are packed, since an unpacked array written on several clocks reads as
+  // one memory with several write clocks, which the equivalence and sign-off netlist readers cannot map.
+  typedef logic signed [ACCUMULATOR-1:0] accumulator_t;
+  accumulator_t [3:0] accumulator_re;
+  accumulator_t [3:0] accumulator_im;
   logic [31:0]        pilot_period;
   logic signed [24:0] magnitude;
   logic [1:0]         convert_beam;
@@ -1602,7 +1605,7 @@ module nsb_solver (
   // accumulate stage
   logic signed [ACCUMULATOR-1:0] shifted_re;
   logic signed [ACCUMULATOR-1:0] shifted_im;
-  logic [45:0]        norm [4];
+  logic [3:0][45:0]   norm;
   logic [15:0]        gain_word [4];
   logic signed [31:0] delay_step;
   logic [1:0]         delay_beam;
