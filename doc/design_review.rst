@@ -296,7 +296,7 @@ The section of the plan on release 1.4 (``CARRIER_FAULT``, a metal-only ECO) was
    * - M1
      - A flag on every commit of a new carrier without ``REINIT`` would mark a state that the specification defines when the hold is off, and invite a testbench that stops checking frames 33 to 37 of ``config``, where the period-write and phase-digit mutants are caught.
      - medium
-     - The flag is set only when the commit also takes ``WEIGHTS`` = 1 (:doc:`interface`, "Carrier fault flag (release 1.4)").
+     - The flag is set only when the commit also takes ``WEIGHTS`` = 1 (:doc:`interface`, "Carrier fault flag").
      - the run ``carrier_fault`` and the two ``STATUS`` reads added to ``config``, whose frames 33 to 37 stay checked (:doc:`testbench`, "Carrier fault runs"); the 13 flag mutants, all caught by ``make eco-mutants`` in release 1.4 and by ``make flag-mutants`` on the main line
    * - M2
      - The gate that joins the flag into bit 6 of the read response lies on a path from the address decode, and a drive-1 spare 100 to 200 um away adds 0.4 to 0.8 ns.

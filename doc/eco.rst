@@ -31,7 +31,7 @@ Two procedures change the function of a routed top without laying it out again. 
 Metal-only ECO
 --------------
 
-The level ``nsb_top_eco2`` is release 1.3's routed top with ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag (release 1.4)") made from its spares. At 2d2027d ``eco/eco.mk`` holds its rules. ``make eco`` builds it with its views, ``make eco-route`` builds it up to the timed database, and ``make signoff`` signs it off after both levels of release 1.3. Release 1.3's sources and scripts stay as they are, so make still rebuilds the start byte for byte. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy in ``build/eco/src``.
+The level ``nsb_top_eco2`` is release 1.3's routed top with ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag") made from its spares. At 2d2027d ``eco/eco.mk`` holds its rules. ``make eco`` builds it with its views, ``make eco-route`` builds it up to the timed database, and ``make signoff`` signs it off after both levels of release 1.3. Release 1.3's sources and scripts stay as they are, so make still rebuilds the start byte for byte. The RTL, model and testbench changes are patches in ``eco/`` that make applies to a copy in ``build/eco/src``.
 
 Patch
 ~~~~~

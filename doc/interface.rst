@@ -368,13 +368,13 @@ What is seen at the ports, for a commit that starts solve slot ``F`` (an even fr
      - clears both copies of ``HOLD``. The initialization after the reset runs as always, and a read of ``HOLD`` in the first clock after the core leaves reset returns 0.
    * - read of ``HOLD``
      - returns the shadow copy in ``[0]`` and 0 in ``[31:1]``, as any RW register's read does
-   * - ``STATUS`` bit 6, ``CARRIER_FAULT`` (release 1.4)
-     - set at the commit edge of slot ``F`` in the row "commit of a new ``CARRIER_BIN`` without ``REINIT`` under the hold", where the commit takes ``WEIGHTS`` = 1; left as it was in every other row (see "Carrier fault flag (release 1.4)")
+   * - ``STATUS`` bit 6, ``CARRIER_FAULT``
+     - set at the commit edge of slot ``F`` in the row "commit of a new ``CARRIER_BIN`` without ``REINIT`` under the hold", where the commit takes ``WEIGHTS`` = 1; left as it was in every other row (see "Carrier fault flag")
 
-Carrier fault flag (release 1.4)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Carrier fault flag
+~~~~~~~~~~~~~~~~~~
 
-From release 1.4 bit 6 of ``STATUS`` is ``CARRIER_FAULT``. It tells the host that a commit left the beams unspecified under the weight hold: the one case, in the table above, whose beams stay unspecified until a ``REINIT``'s weights arrive. Nothing else changes: the commit, the pilot period writes, the hold and ``REINIT`` act as before, and so does every beam word.
+Bit 6 of ``STATUS`` is ``CARRIER_FAULT``. It tells the host that a commit left the beams unspecified under the weight hold, which is the one case in the table above whose beams stay unspecified until a ``REINIT``'s weights arrive. The flag changes nothing else. The commit, the pilot period writes, the hold and ``REINIT`` act as they would without it, and every beam word is the same. Release 1.4 first made the flag as a metal-only ECO of release 1.3's routed top.
 
 The solve slot of an even frame ``F`` starts at the commit edge, the third ``clk_core`` edge after the edge at which the start-of-frame beat of frame ``F`` is taken (beat at edge ``t``, commit edge ``t + 3``). ``CARRIER_FAULT`` is set at the commit edge of a slot that starts with ``COMMIT`` pending and ``REINIT`` not pending, in which the ``CARRIER_BIN`` that the commit takes (its shadow copy) differs from the active one, and the ``WEIGHTS`` that the commit takes (the shadow copy of ``HOLD``) is 1. The comparison is the one that decides whether that slot's solve writes the 16 new pilot periods, made at the same edge, and the shadow values are those that the slot takes, so writes whose beats come no later than one clock after the start-of-frame beat count and later ones do not.
 
@@ -423,7 +423,7 @@ Status bits
      - sticky: beam words dropped at a full FIFO
    * - 6
      - ``CARRIER_FAULT``
-     - sticky, from release 1.4: a solve slot started with ``COMMIT`` pending and no ``REINIT`` pending, the ``CARRIER_BIN`` that it took differed from the active one, and the ``WEIGHTS`` that it took was 1 (see "Carrier fault flag (release 1.4)"). It reads 0 in releases 1.0 to 1.3.
+     - sticky: a solve slot started with ``COMMIT`` pending and no ``REINIT`` pending, the ``CARRIER_BIN`` that it took differed from the active one, and the ``WEIGHTS`` that it took was 1 (see "Carrier fault flag"). It reads 0 in releases 1.0 to 1.3.
    * - 11:8
      - ``ALIGN_FAULT``
      - partition ``b``'s alignment fault (bit ``8 + b``), read-only until the next core reset

@@ -238,7 +238,7 @@ Figures
 Carrier fault runs
 ------------------
 
-The run ``carrier_fault`` and two ``STATUS`` reads in ``config`` test ``STATUS`` bit 6 (:doc:`interface`, "Carrier fault flag (release 1.4)"), which the model sets. Release 1.4 added them in a patched copy of the testbench, and from 99d5f1e they are part of the main line's cases. The testbench itself is unchanged, since it compares whole ``STATUS`` words. ``stall_limit`` also expects bit 6, because its commit in frame 4 takes a new carrier under the hold.
+The run ``carrier_fault`` and two ``STATUS`` reads in ``config`` test ``STATUS`` bit 6 (:doc:`interface`, "Carrier fault flag"), which the model sets. Release 1.4 added them in a patched copy of the testbench, and from 99d5f1e they are part of the main line's cases. The testbench itself is unchanged, since it compares whole ``STATUS`` words. ``stall_limit`` also expects bit 6, because its commit in frame 4 takes a new carrier under the hold.
 
 ``carrier_fault`` runs 26 frames (13,455 cycles) with new carriers of 68,100 to 68,700 and a core reset in frame 19. Because a read is answered only when the one before it came more than 128 clocks earlier, each slot gets one read at its commit edge, and the clock-exact cases are spread over several slots. A clearing write at SOF + 2 and a read one clock before the commit edge fall on cycles that carry bin 1 at the normal pitch, so bins 1 to 255 of frames 11, 12 and 14 come one clock later. Those frames lie in the run's unchecked range (frames 9 to 18).
 
