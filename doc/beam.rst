@@ -36,7 +36,7 @@ Units
      - ``clk_core`` and gated
      - sum over the lanes and passes, rounding, output stages
 
-The weight path (the position count of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``, and the engines run on two gates that open in the same clocks, each in one of the two passes. The gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock and the engines do not wait for the next segment's words. It is also open for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
+The weight path (the position count of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The engines' states run on ``u_low_gate`` and ``u_high_gate``, which open only in clocks in which ``u_weight_gate`` opens, the first in pass 0 and the second in pass 1. The weight gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock and the engines do not wait for the next segment's words. It is also open for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
 
 Number formats
 --------------
@@ -172,7 +172,7 @@ Weight path
 
 The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 50 bits and eight of 60. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
 
-Each engine holds the forward differences of element ``j`` in one register and those of element ``j + 4`` in another, and serves them in turn, one per clock. ``pass`` selects the register of the pass's element, whose state is the bin that is put out, and the phase unit takes gain and delay from that selection. In the same clock the element's register takes its next state in place. When the element's next bin starts a segment, that state is loaded from the words instead of advanced. The gain accumulator has 3 fraction bits (25, 20 and 15 bits for value and differences), the delay accumulator 3 (35, 17 and 12 bits, the value modulo ``2^35``). The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
+Each engine holds the forward differences of element ``j`` in ``state_low`` and those of element ``j + 4`` in ``state_high``, and serves them in turn, one per clock. A multiplexer on ``pass`` selects the register of the pass's element, whose state is the bin that is put out, and the phase unit takes gain and delay from that selection. The same selection, advanced by its differences, is the element's next state, and the register takes it in place at the end of the clock through its pass's gate. Neither register has a hold multiplexer, since its gate opens only in the clocks of its own pass in which the weight path moves. When the element's next bin starts a segment, the next state is loaded from the words instead of advanced. The gain accumulator has 3 fraction bits (25, 20 and 15 bits for value and differences), the delay accumulator 3 (35, 17 and 12 bits, the value modulo ``2^35``). The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
 
 ``nsb_phase`` forms the phase in one clock from the nine radix-4 digits ``d_j`` of the frequency (``-2 f[2j+1] + f[2j] + f[2j-1]``). Digit ``j`` selects 0, 1 or 2 times the delay, and its row keeps bits 31 to 16 of that multiple shifted left by ``2j``, inverted for a negative digit. The nine rows and a bias of 3 are summed modulo ``2^16``. The bits below 16 are left out, so the phase lies between 4 LSB below and 3 LSB above the exact product, with a mean error under 0.2 LSB. The next clock folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the ten micro-rotations cover the rest, and makes the first micro-rotation. Since that one starts from y = 0, it only negates the gain, into x by the fold and into y by phase bit 15, both at once. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81) towards the remaining angle, with x and y in 15 bits of the weight's LSB ``2^-13`` and an angle that loses a bit with each micro-rotation. The four stages after the first make 2, 2, 2 and 3 micro-rotations, and the last one writes x and y into the weight register as they are. The rotation's error is within 6 LSB, from the truncating shifts, plus ``2.1e-3`` of its magnitude, from the residual angle of ``atan(2^-9)``.
 
@@ -254,7 +254,7 @@ Status
 Size
 ----
 
-Synthesis of the partition gives 40,790 cells, of which 4,714 are registers, and 0.589 mm2 of cells besides the three SRAMs, with the clock met by the layout estimate. That is 4,198 cells more than release 1.4, which had no gate on the input register, the period registers, the bank's data register, the output stages or the engine states. The registers are shared as follows.
+Synthesis of the partition at 7953a52 gives 38,651 cells and about 0.57 mm2 of cells besides the three SRAMs. That is 2,059 cells more than release 1.4 (36,592), which had no gate on the input register, the period registers, the bank's data register, the output stages or the engine states. The synthesis recorded at fd2f61f, with hold multiplexers on the engine states, gave 40,790 cells and 0.589 mm2 with the clock met by the layout estimate, and dropping the multiplexers took 2,139 cells and about 19,000 um2 off. The 4,714 registers are those of that synthesis, since dropping the multiplexers leaves every flop as it was. They are shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -282,10 +282,16 @@ Synthesis of the partition gives 40,790 cells, of which 4,714 are registers, and
 
 The next-segment words cannot be replaced by loading each element's words when it needs them, staggered over the bins before a segment boundary. Every element starts segment 0 at bin 0, and the line of segment 15 keeps every engine's state in use up to bin 255, so the sixteen words of segment 0 must be held in registers at the wrap, whatever happens at the other boundaries.
 
+The partition keeps release 1.2's 215 rows (1,586.88 by 820.26 um), as the band keeps its 128, so the clock gates and their enables leave the outline and the die as they were (:doc:`plan`, "Floorplan"). Its rows are therefore fuller than the plan's 66%, and the floorplan prints the height that the cells at 66% would need.
+
 Clock gates
 -----------
 
-Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test enable. The gates of release 1.5 repeat an enable that each register behind them keeps in its RTL, and a ``gate_open_`` assertion beside each gate checks that it is open in every clock in which the register loads. The registers behind ``u_fit_gate``, ``u_weight_gate``, ``u_gain_gate`` and ``u_delay_gate``, which are older, have no enable of their own, and these four gates have no such assertion.
+Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test enable, so that scan shift clocks every flop. The gates are of three kinds.
+
+- A default gate, of release 1.5, repeats an enable that each register behind it keeps in its RTL. The register keeps its hold multiplexer, so the gate removes clock edges and changes no value. A ``gate_open_`` assertion beside the gate checks on ``clk_core`` that the gate is open in every clock in which the register loads.
+- The engines' gates ``u_low_gate`` and ``u_high_gate`` alone hold the element states, which have no hold multiplexers. Each has a ``gate_open_`` assertion on its enable net like a default gate. In simulation alone (``ifndef SYNTHESIS``) an ungated copy of each state on ``clk_core`` takes the next state in the clocks of its pass's update, and ``gate_holds_low`` and ``gate_holds_high`` compare the gated state with the copy in every clock once the copy has been written. ``out_frequency`` behind ``u_high_gate`` keeps its own load, as behind a default gate.
+- ``u_fit_gate``, ``u_weight_gate``, ``u_gain_gate`` and ``u_delay_gate`` are older. Their registers have no enable of their own, and these four gates have no assertion.
 
 .. list-table::
    :header-rows: 1
@@ -294,64 +300,78 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - enable
      - registers
      - flops
+     - assertion
    * - ``u_pilot_store.u_period_gate``
      - ``period_write``
      - ``periods``
      - 336
+     - ``gate_open_periods``
    * - ``u_pilot_store.u_data_gate``
      - ``store_write``
      - ``sram_data``
      - 32
+     - ``gate_open_sram_data``
    * - ``u_fit.u_fit_gate``
-     - from ``pilot_done`` to the end of the fit
+     - ``busy | pilot_done``, from ``pilot_done`` to the end of the fit
      - the fitter
      - 594
+     -
    * - ``u_coef_bank.u_data_gate``
      - ``fit_write``
      - ``data``
      - 64
+     - ``gate_open_data``
    * - ``u_input_gate``
      - ``bin_valid``
      - ``input_data``
      - 160
+     - ``gate_open_input``
    * - ``u_weight_gate``
      - ``weight_enable``
-     - ``phase_valid``, the position count, the four ``nsb_phase``
+     - ``phase_valid``, the position count with ``pass`` and ``out_valid``, the four ``nsb_phase``
      - 960
+     -
    * - ``u_interp.u_gain_gate``
      - a gain word in the fetch's read register
      - ``gain_words``
      - 400
+     -
    * - ``u_interp.u_delay_gate``
      - a delay word in the fetch's read register
      - ``delay_words``
      - 480
+     -
    * - ``u_interp.u_carrier_gate``
      - ``wrap``
      - ``next_carrier``
      - 17
+     - ``gate_open_carrier``
    * - ``u_interp.u_low_gate``
-     - ``weight_enable`` in pass 0
+     - ``low_update``, ``weight_enable`` in pass 0
      - ``state_low`` of the four engines
      - 496
+     - ``gate_open_low``, ``gate_holds_low``
    * - ``u_interp.u_high_gate``
-     - ``weight_enable`` in pass 1
+     - ``high_update``, ``weight_enable`` in pass 1
      - ``state_high`` of the four engines, ``out_frequency``
      - 513
+     - ``gate_open_high``, ``gate_holds_high``
    * - ``u_combine.g_stage[0].u_stage_gate``
      - ``sum_done``
      - ``stage_data[0]``
      - 32
+     - ``gate_open_stage``
    * - ``u_combine.g_stage[n].u_stage_gate``, n = 1 to 3
      - ``stage_valid[n-1]``
      - ``stage_data[n]``
      - 32 each
+     - ``gate_open_stage``
 
-The flop counts are those of the synthesized netlist. 4,180 of the 4,714 flops are behind a gate. The SRAM macros and the read registers of their wrappers stay on ``clk_core``.
+The flop counts are those of the synthesized netlist recorded at fd2f61f. 4,180 of the 4,714 flops are behind a gate. The SRAM macros and the read registers of their wrappers stay on ``clk_core``, so that each macro and its read register share one ungated clock net.
 
-The engines update each element's state in place, once a bin, in the clock of its own pass. The engine takes gain and delay for the phase unit from the register that ``pass`` selects, so the weights are the same as with two registers swapped in every clock, while each state register takes half of the weight path's edges.
+The engines update each element's state in place, once a bin, in the clock of its own pass. The multiplexer on ``pass`` gives the phase unit the state of the pass's element, so the weights are the same as with two registers swapped in every clock, while each state register takes half of the weight path's edges. A state is written in every clock in which its gate opens, so the gate alone holds it, and the ungated copies check in every clock that it holds the value that a register with a hold multiplexer would hold. Held open, such a gate would write the state in the other pass's clocks and change the beams, so no proof can set that fault aside, and ``make gate-faults`` plants it with the gate's other faults (:doc:`testbench`, "Clock gate faults").
 
-Each later output stage loads only when the stage before holds a new word, since in any other clock that stage has not changed since the last copy. The beam words leave in the same clocks as before.
+Each later output stage loads only when the stage before holds a new word, since in any other clock that stage has not changed since the last copy. Stage 0 loads on ``sum_done`` and stage ``n`` on ``stage_valid[n-1]``, each behind a gate of its own, so the beam words leave in the same clocks as before.
 
 Reference model and testbench
 -----------------------------
