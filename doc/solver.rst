@@ -258,7 +258,7 @@ The scale step's residual ``sat25(round(acc / 2^n))`` is formed from the accumul
 Clock gates
 -----------
 
-Every gate of the solver is an ``nsb_clock_gate`` with ``scan_en`` on its test enable, so that scan shift clocks every flop. Its enable is the load that the register's RTL keeps, so each register still has its hold multiplexer and the gate only removes clock edges. Beside each gate a concurrent assertion on ``clk_core``, labelled ``gate_open_``, fails in any clock in which the register's load is high and the gate's enable is low. The flop counts are those of the top's synthesis netlist.
+Every gate of the solver is an ``nsb_clock_gate`` with ``scan_en`` on its test enable, so that scan shift clocks every flop. ``u_gate`` is the older gate of the datapath, open while an initialization or a solve runs and during reset, and has no assertion. Every other gate's enable is the load that the register's RTL keeps, so each register behind it still has its hold multiplexer and the gate only removes clock edges. Beside each of these gates a concurrent assertion on ``clk_core``, labelled ``gate_open_``, fails in any clock in which the register's load is high and the gate's enable is low. The flop counts are those of the top's synthesis netlist.
 
 .. list-table::
    :header-rows: 1

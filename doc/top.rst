@@ -79,7 +79,7 @@ Configuration beats are decoded from the input register. A write reaches the reg
 Register file
 -------------
 
-Each shadow register is clocked through its own clock gate, enabled by a write to its address. The active copies share one gate, enabled by a commit. Only the defined bits are kept, so a read of ``FORGET`` returns 0 in bits 31:16.
+Each shadow register is clocked through its own clock gate, enabled by a write to its address. The active copies share one gate, enabled by a commit. These registers take their input at every edge of their gate and keep no enable of their own, so their gates, older than release 1.5's, carry no ``gate_open_`` assertion. Only the defined bits are kept, so a read of ``FORGET`` returns 0 in bits 31:16.
 
 The solver raises ``slot_start`` two edges after the hub's ``sof_pulse``. A pending ``COMMIT`` or ``REINIT`` then copies every shadow register into its active copy at the next edge, which is edge ``t + 3`` for a start-of-frame beat taken at edge ``t``. A shadow write taken up to ``t + 1`` is included. ``CONTROL`` requests are cleared at the same edge, and a request written in that clock stays pending for the next slot. ``carrier_changed`` is loaded at every slot start and holds until the next one. ``look_delay`` is registered one clock after ``look_index``.
 
@@ -101,8 +101,13 @@ The solver raises ``slot_start`` two edges after the hub's ``sof_pulse``. A pend
    * - ``OUTPUT_OVERFLOW``
      - beam word dropped at the write edge ``t``
      - ``t + 1``
+   * - ``CARRIER_FAULT``
+     - commit edge ``t`` of a slot that takes ``COMMIT`` without ``REINIT``, a new ``CARRIER_BIN`` and the ``HOLD`` shadow at 1
+     - ``t``
 
 A sticky bit that is set and cleared at the same edge stays set.
+
+``CARRIER_FAULT``, ``STATUS`` bit 6, is a register of its own on ``clk_core`` beside the sticky bits 1 to 5. It is set in the clock of ``slot_start`` with ``COMMIT`` pending, ``REINIT`` not pending, the ``HOLD`` shadow at 1 and the ``CARRIER_BIN`` shadow unequal to the active copy, which is the comparison that also loads ``carrier_changed``. A write of 1 to bit 6 clears it, and a core reset clears it too.
 
 A read beat taken at edge ``t`` loads the response register at ``t + 1``, and the egress holds the response from ``t + 2`` until it is written. A read beat is dropped while either of the two holds a response, which covers every clock from the read beat to the FIFO write of its response.
 
