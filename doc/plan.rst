@@ -90,7 +90,7 @@ Clocking
 
 The ``clk_core`` pin is on the west edge in the band. Its trunk runs along the band to the partitions' clock pins near the die centre, and its trunks from the root to the last buffer level above the leaves use a non-default rule of double width and spacing on Metal4 and Metal5, at both levels. The ``clk_link`` pin is on the east edge in the band and feeds only the link side of the FIFO. The limits are 0.7 ns of skew across the hierarchy and 5.1 ns of insertion delay, from the ``clk_core`` port to every register of both levels.
 
-Clock gates are the kit's ``sg13g2_slgcp_1``, held open by ``scan_en``. They gate the configuration registers, the solver between solves, the fitter, and the weight path while it waits for the data.
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper ``nsb_clock_gate``, held open by ``scan_en``. Up to release 1.4 they gated the configuration registers, the solver between solves, the fitter, and the weight path while it waits for the data. Release 1.5 adds gates to save power, as given under "Clock gating" below.
 
 Each SRAM is clocked from the lowest clock net that all its read-data registers share, through a buffer of its own beside its clock pin, so that the macro and the registers that take its read data see nearly the same clock. The tree's leaves take eight sinks, the kit's fanout limit. The tree builder takes a partition's clock pin as one sink, although the partition's registers lie 0.8 to 1.1 ns behind it, so the top's flow puts buffers ahead of each partition's clock pin until the middle of the partition's register arrivals meets the middle of the top's own (three on release 1.1's top).
 
@@ -177,7 +177,7 @@ Sizes
    * - two partitions and the band up the die
      - 2 x 820.26 + 487.62 + 2 x 7.56 edge gaps = 2,143.26 um
 
-The partition's width sets the die's at about 1.5:1, and the partition's height and the band's follow from the cell counts at every synthesis, so the die shrinks as the logic does. Both levels are about twice the plan's cell estimates (27,000 and 20,000). Three rounds of area cuts at each took the partition from 0.91 to 0.62 mm2 and the solver from 0.78 to 0.51 mm2, and a fourth took the partition to 0.548 mm2 by narrowing its rotators, weights and forward differences. The floorplan check holds the die between 1.4:1 and 1.6:1.
+The partition's width sets the die's at about 1.5:1. Up to release 1.4 the partition's height and the band's followed from the cell counts at every synthesis, so the die shrank as the logic did. From release 1.5 the partition keeps release 1.2's 215 rows and the band its 128, so that the outline stays as it is (see "Clock gating"). Both levels are about twice the plan's cell estimates (27,000 and 20,000). Three rounds of area cuts at each took the partition from 0.91 to 0.62 mm2 and the solver from 0.78 to 0.51 mm2, and a fourth took the partition to 0.548 mm2 by narrowing its rotators, weights and forward differences. The floorplan check holds the die between 1.4:1 and 1.6:1.
 
 The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,221 um of its 1,587. The band's two SRAM rows take 238 um of its height.
 
@@ -198,6 +198,43 @@ Power
 
 Partitions use Metal1 rails with Metal5 and TopMetal1 straps, and Metal5 stripes across the SRAMs' Metal4 supply pins. The top adds TopMetal2 straps over the whole die and joins them to the partitions' TopMetal1 by ``add_pdn_connect``. The static IR-drop limit of 2.5% per rail is shared between the levels, since their drops add: 1.5% inside a partition and 1.0% at the top.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.5 lowers the power with the same function by clock gates written in the RTL. Each is an instance of ``nsb_clock_gate`` with ``scan_en`` on its test enable, so that scan shift clocks every flop. Its enable comes from registers through a few gates in the same clock and is timed by the gating check. An enable is never taken a clock later to meet that check, and a register whose gate cannot meet it stays ungated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - registers
+     - check
+   * - default
+     - every gated register but the engines' states. The register keeps its own load and hold multiplexer, and the gate repeats that load, so it removes clock edges and changes no value.
+     - an assertion labelled ``gate_open_`` beside the gate, that the gate is open in every clock in which the register loads
+   * - engines
+     - the interpolator's element states, one gate for each pass. The gates alone hold the states, which have no hold multiplexers.
+     - ungated copies of the states in simulation alone, compared in every clock by ``gate_holds_low`` and ``gate_holds_high``
+
+The SRAM macros are never gated, nor the read registers of their wrappers, so each macro and its read register stay on one ungated clock net. The read path has about 0.5 ns after the derated clock-to-output (see "SRAM read margin"), and on the first route a 256x64 macro on a branch apart from most of its read registers missed by 0.42 ns (record "First route of both levels", "SRAM clocks"). The gates are listed in :doc:`beam`, :doc:`solver` and :doc:`top`, each under "Clock gates".
+
+The power goals are locked in the sign-off limits of both levels. They hold at the typical corner (``typ_1p20V_25C``, mode ``func``) on the testbench's ``workload`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - goal
+     - release 1.4
+   * - partition ``nsb_beam``
+     - at most 42.0 mW
+     - 47.74 mW
+   * - top with its four partitions
+     - at most 235.0 mW
+     - 267.74 mW
+
+The release 1.4 figures are those of its ``--release`` sign-off runs (record "Release 1.4: power by unit, by class of cell and by gating candidate"). The gates and their enables add cells, and the partition keeps release 1.2's 215 rows and the band its 128, so the die stays 3,224.16 by 2,143.26 um and the partition's rows are fuller than 66%.
+
 Scan
 ----
 
@@ -214,3 +251,5 @@ RTL freeze
 The RTL is frozen at commit 491605b. The freeze at d08c681 was reopened once, for the outline: the partition's rotators, weights and forward differences were narrowed in cc87ce2, c90a803 and 491605b (:doc:`design_review`, A1 to A3), each with the model changed bit for bit, and both levels were laid out and signed off again. Any later change of the RTL reopens the review of its unit and a whole sign-off run of both levels.
 
 Release 1.3 lifts the freeze for one change alone: the weight hold (register ``HOLD``, :doc:`interface`), which release 1.2 added to the routed top as a functional ECO from patches of the RTL, model and testbench. Those patches are now applied to the sources, because the next base layout has to hold the change that the hand-off top already has; a layout that left it out would take the function back. The RTL after the change is byte-equal to release 1.2's patched RTL, and its netlist is proved equal to it (release 1.3's record in ``runs/``). No other RTL change is taken with it, and the freeze stands again at the commit that applied the patches.
+
+Release 1.5 lifts the freeze for two changes. ``CARRIER_FAULT``, which release 1.4 made as a metal-only ECO, is applied to the sources with its model and testbench changes, and clock gates recover power with the same function (see "Clock gating"). The review of both is in :doc:`design_review`, P1 to P5.
