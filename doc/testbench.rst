@@ -767,3 +767,91 @@ On 580b291 the target caught 10 of 11 mutants in 90 s and passed. An earlier run
 The survivor ``periods_held`` holds only a solve's period writes after a carrier change by commit alone. The specification leaves the beams unspecified after such a commit until a ``REINIT``, whose initialization writes the periods again, so no run that keeps to it can see that mutant.
 
 The check was seen to fail on a copy of the list without the survivor's fifth field, run with the script of 2cbad95 and an output folder of its own. It printed ``mutant periods_held: SURVIVES, every run passes, and is not listed as a survivor``, ``hold mutants: 10 of 11 caught`` and ``HOLD MUTANTS FAIL``, and exited 1. A list of ``factor_written_back`` alone, marked as a survivor, failed with ``listed as a survivor, so the list is stale``, and a line of two fields failed before any build.
+
+Clock gates
+-----------
+
+The clock gates of release 1.5 are checked in every bench run by assertions in the RTL, and ``make gate-faults`` shows that those assertions and the bench catch a gate that closes when it must not. The gates themselves are listed in :doc:`beam`, :doc:`solver` and :doc:`top`, each under "Clock gates".
+
+Assertions of the gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench is built with ``--assert``, and a failed assertion fails the run, in the bench target and in sign-off's bench check alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - where
+     - fails when
+   * - ``gate_open_`` and the gate's name, such as ``gate_open_input``
+     - beside every default gate of release 1.5 and beside the engines' two gates, eleven gates in each partition and forty at the top
+     - in a clock of the free-running clock (``clk_link`` for the output register, else ``clk_core``) in which the register's own load is high, the gate's enable is low. It is off while the unit is in reset.
+   * - ``gate_holds_low``, ``gate_holds_high``
+     - in each of the four engines of ``nsb_interp``, in simulation alone (``ifndef SYNTHESIS``)
+     - the gated element state differs from its ungated copy in any clock after the copy was first written. The copy is on ``clk_core`` and takes the next state in the clocks of its pass's update, as a register with a hold multiplexer would.
+
+A default gate's enable is its register's load itself, so ``gate_open_`` cannot fail on the RTL as it stands. It fails as soon as an enable is changed to differ from the load, which the planted faults below show for each kind of unit. The engines' ``gate_open_low`` and ``gate_open_high`` watch the enable net and not the gate's pin, so a gate that closes past that net is caught only by ``gate_holds_``. The older gates of the register file, the solver's datapath, the fitter, the weight path and the fetch have no assertion, since their registers keep no load of their own.
+
+Clock gate faults
+~~~~~~~~~~~~~~~~~
+
+``make gate-faults`` plants the 13 faults of ``tests/mutants/gates.txt``, one at a time, in copies of the RTL, builds the testbench on each and on the unchanged RTL, and runs all 14 runs on each, with the runner of the hold's mutants (``tests/mutants/hold.py``). A line whose fifth field is ``expects: TEXT`` counts as caught only when a failing run prints TEXT, so that an early close counts only when its own assertion fires. The other lines need any run to fail. The target passes only when the unchanged RTL passes every run and every fault is caught, and it fails on the same broken inputs as ``make hold-mutants``. It runs ``GATE_FAULTS_WORKERS`` faults at a time (4 by default). CI runs it as the step ``gate-faults`` after ``flag-mutants``, and ``make signoff`` runs it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it plants
+     - caught by
+   * - ``input_closes_early``
+     - ``u_input_gate`` closed on a bin with ``bin_sof``, so ``input_data`` misses bin 0
+     - ``gate_open_input``
+   * - ``stage_closes_early``
+     - the gate of output stage 2 also needs ``stage_valid[0]``, which is low whenever stage 2 loads
+     - ``gate_open_stage``
+   * - ``periods_close_early``
+     - ``u_period_gate`` closed on a write of period 5
+     - ``gate_open_periods``
+   * - ``entry_closes_early``
+     - the gate of output FIFO entry 5 closed while ``write_pointer[4]`` is low
+     - ``gate_open_entry``
+   * - ``bin_closes_early``
+     - the ingress gate of ``bin_data`` closed on a start-of-frame bin
+     - ``gate_open_bin``
+   * - ``held_closes_early``
+     - the capture gate of ``held_bin`` open only when bit 0 of the bin already held is 1
+     - ``gate_open_held``
+   * - ``pilot_data_closes_early``
+     - the solver's gate of ``pilot_wr_data`` closed at ``init_time`` 38 of the initialization's writes
+     - ``gate_open_pilot_data``
+   * - ``low_closes_early``, ``high_closes_early``
+     - the engines' gate of pass 0 or pass 1 closed at its pin in the clocks in which a state is loaded from the words, past the enable net that ``gate_open_`` sees
+     - ``gate_holds_low``, ``gate_holds_high``
+   * - ``low_stuck_open``, ``high_stuck_open``
+     - the engines' gate enable of pass 0 or pass 1 tied to 1, so the state is written in every clock
+     - a failing run
+   * - ``low_stuck_shut``, ``high_stuck_shut``
+     - the engines' gate enable of pass 0 or pass 1 tied to 0, so the state is never written
+     - a failing run
+
+On 6eacbd2 the target caught 13 of 13. The early closes of seven default gates each failed with their own ``gate_open_`` assertion, the two closes at the engines' pins with ``gate_holds_``, and the four stuck enables of the engines' gates failed the bench.
+
+Mutants of the gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check draws its mutants from the RTL without the assertions, and replaces a mutant by its proof where the proof shows that it changes no output under any inputs. A mutant that holds a default gate's enable high is one of these. The register keeps its own load and hold multiplexer, so the extra clock edges load nothing, and the proof replaces the mutant, which keeps the check's bars as they were before the gates. The engines' gates are functional. Held high, such a gate writes its state in the other pass's clocks, and held low, it never writes it, so both change the beams and no proof replaces them. Their stuck mutants are therefore planted in every run of ``make gate-faults`` and not left to sign-off's draw.
+
+Survivors of release 1.5's sign-off runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - place
+     - why it survives
+   * -
+     -
+     -
+     -
