@@ -227,7 +227,7 @@ The section of the plan on release 1.1 and the weight hold of release 1.2 was re
      - The new flops of the hold come out of synthesis as plain flops, and the routed top's chains were stitched before, so the ECO's layout would hold flops on no chain.
      - medium
      - The ECO makes each new flop a scan flop on a clock leaf of its own clock and splices it into the nearest chain of that clock, with a lockup latch where the chain changes branch, and writes the chain list again.
-     - release 1.2's ``make eco-checks`` (d499de9) on the ECO's layout: the floorplan and scan check, the chain flush, the flat clock tree's skew and insertion; all passed in the clean-clone build of release 1.2 (runs/2026-12-23-release-1.2.rst), 41 chains flushed with the two new flops in them
+     - ``make scan-shift`` (the chain flush of every chain at both levels) and ``make check-floorplan`` on the main line, where the hold's flops are in the sources from release 1.3 and are stitched like any flop. In release 1.2 the ECO's own checks (d499de9) passed on the ECO's layout in the clean-clone build, 41 chains flushed with the two new flops in them (release 1.2's record)
    * - E4
      - A ``[frozen]`` table that keeps placement fails on every start cell that the ECO removes.
      - medium
@@ -297,7 +297,7 @@ The section of the plan on release 1.4 (``CARRIER_FAULT``, a metal-only ECO) was
      - A flag on every commit of a new carrier without ``REINIT`` would mark a state that the specification defines when the hold is off, and invite a testbench that stops checking frames 33 to 37 of ``config``, where the period-write and phase-digit mutants are caught.
      - medium
      - The flag is set only when the commit also takes ``WEIGHTS`` = 1 (:doc:`interface`, "Carrier fault flag").
-     - the run ``carrier_fault`` and the two ``STATUS`` reads added to ``config``, whose frames 33 to 37 stay checked (:doc:`testbench`, "Carrier fault runs"); the 13 flag mutants, all caught by ``make eco-mutants`` in release 1.4 and by ``make flag-mutants`` on the main line
+     - the run ``carrier_fault`` and the two ``STATUS`` reads added to ``config``, whose frames 33 to 37 stay checked (:doc:`testbench`, "Carrier fault runs"); the 13 flag mutants of ``make flag-mutants`` on the main line, 13 of 13 caught (CI step ``flag-mutants``), which release 1.4 had caught on its patched copy
    * - M2
      - The gate that joins the flag into bit 6 of the read response lies on a path from the address decode, and a drive-1 spare 100 to 200 um away adds 0.4 to 0.8 ns.
      - medium
@@ -313,3 +313,43 @@ The section of the plan on release 1.4 (``CARRIER_FAULT``, a metal-only ECO) was
      - low
      - The stage writes the level's spare list without the spares it took and the ties it emptied, and a list of the spares it took with their roles and pins.
      - ``make spare-check`` on the ECO's patched and final databases against both lists, and ``make spare-check-faults`` with a taken spare's pin moved off its net; both hand-off spare lists of ``nsb_top_eco2``
+
+Review of the plan for release 1.5
+----------------------------------
+
+The section of the plan on release 1.5 (``CARRIER_FAULT`` in the sources and power recovered by clock gates with the same function) was reviewed before the gates were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Gating each SRAM's clock, or the coefficient banks' read registers, puts a macro and its read register on different branches. The read path has about 0.5 ns after the derated clock-to-output of 5.92 to 5.98 ns, and on the first route a macro apart from its read registers missed by 0.42 ns, while the saving would be only the edges of idle macros.
+     - high
+     - The SRAMs keep their clocks, and each macro and its read register stay on one ungated clock net.
+     - sign-off's ``slack`` check at the slow corner, and each SRAM's worst read path in the release record
+   * - P2
+     - A gate whose gating check fails was to take its enable a clock later. The lanes read ``input_data`` in the clock after ``bin_valid``, so a late load multiplies the previous bin in pass 0, and a late ``pack_data`` writes the previous bin's word.
+     - high
+     - An enable is never delayed. Such a register stays on its hold multiplexer without a gate, or its gate is placed beside its flops.
+     - every bench run against the model bit for bit, and the gating check of every gate at every corner in both modes (sign-off's ``slack``)
+   * - P3
+     - The combiner's ``stage_data`` is four stages, and only stage 0 loads on ``sum_done``. One gate on all four would shift stages 1 to 3 only when stage 0 loads, and every beam word would leave two bins old.
+     - medium
+     - Stage ``n`` is gated by ``stage_valid[n-1]``, each stage behind a gate and an assertion of its own.
+     - the ``workload`` run against its locked expected output, and each stage's ``gate_open_stage`` assertion, which ``stage_closes_early`` of ``make gate-faults`` sees fail
+   * - P4
+     - For registers that the gate alone holds, the planned assertion (enable low, next value equal to the present one) fails in almost every clock, and a stuck-high enable changes the beams, so sign-off's proof cannot replace those mutants.
+     - medium
+     - A default gate repeats an enable that the RTL keeps, with an assertion that the gate is never closed while that enable is high. Where the gate alone holds a register, an ungated copy in simulation is compared with it in every clock, and its stuck-high and stuck-low mutants must be caught.
+     - the ``gate_open_`` and ``gate_holds_`` assertions in every bench run, and ``make gate-faults``, 13 of 13 caught on 6eacbd2 (CI step ``gate-faults`` and ``make signoff``)
+   * - P5
+     - Savings measured on a placed level leave out the clock tree, the gates' own power and the buffers under each gate.
+     - low
+     - Each saving comes from sign-off's power check on a routed level with its tree. Anything less is marked as an estimate.
+     - the release 1.5 record's table of savings, each naming its routed run
