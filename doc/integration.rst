@@ -119,7 +119,7 @@ Power
 
 The supplies ``VDD`` and ``VSS`` are on the block's TopMetal2 straps, 4 um wide and alternating every 37.8 um across the whole die, which the supply pin file lists. The specification's static IR-drop limit of 2.5% per rail is shared as 1.0% for the top level and 1.5% for the partitions, since their drops add.
 
-The block assumes a flip-chip supply: an area array of bumps at 200 um pitch over the block, ``VDD`` and ``VSS`` in a checkerboard, each bump joined by the redistribution layer to the nearest TopMetal2 strap of its net. The payload chip carries one block for each feed cluster, and each block draws about 268 mW at the typical corner (48.0 mW in each partition and the rest in the top's own cells, whole sign-off runs of release 1.0), so the chip draws several amperes at 1.2 V. Pads along the die edge could feed a block near the die centre only through a wide chip grid whose drop comes before the block's own. Bumps over the block put the supply on its straps directly. A pitch of 200 um is a usual C4 pitch for a 130 nm process, and it gives this die 16 by 10 bumps, 80 on each rail, about 2.8 mA per ``VDD`` bump.
+The block assumes a flip-chip supply: an area array of bumps at 200 um pitch over the block, ``VDD`` and ``VSS`` in a checkerboard, each bump joined by the redistribution layer to the nearest TopMetal2 strap of its net. The payload chip carries one block for each feed cluster, and each block draws about 268 mW at the typical corner (48.0 mW in each partition and the rest in the top's own cells, whole sign-off runs of release 1.0), so the chip draws several amperes at 1.2 V. Release 1.5 adds clock gates, and sign-off's power check holds the block to a goal of at most 235.0 mW and each partition to 42.0 mW, at the typical corner on the testbench's ``workload`` run. The release record gives the measured figures. Pads along the die edge could feed a block near the die centre only through a wide chip grid whose drop comes before the block's own. Bumps over the block put the supply on its straps directly. A pitch of 200 um is a usual C4 pitch for a 130 nm process, and it gives this die 16 by 10 bumps, 80 on each rail, about 2.8 mA per ``VDD`` bump.
 
 ``scripts/risks/supply_sources.py`` places the bumps from the die and straps of the routed DEF and writes them as ``[power] sources`` into the top's sign-off configuration, so that sign-off feeds the top from the bumps rather than along every strap. The resistance of the bumps, the redistribution layer and the package comes on top of the figures in :doc:`handoff`. A chip with another supply must give its own feed points in the same way and take the drop again.
 
@@ -136,7 +136,7 @@ SRAMs
    * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - ``u_coef_bank.u_coef0`` and ``u_coef1`` in each partition
 
-Every SRAM is on ``clk_core``, clocked from the lowest clock net that all its read-data registers share, through a buffer of its own beside its clock pin. Its read data goes into a register beside the macro with no logic between, because the slow-corner clock-to-output of 5.92 to 5.98 ns with the late derate leaves about 0.5 ns of the period. The chip has no connection to the SRAMs.
+Every SRAM is on ``clk_core``, never behind a clock gate, clocked from the lowest clock net that all its read-data registers share, through a buffer of its own beside its clock pin. Its read data goes into a register beside the macro with no logic between, because the slow-corner clock-to-output of 5.92 to 5.98 ns with the late derate leaves about 0.5 ns of the period. The chip has no connection to the SRAMs.
 
 The wrappers ``nsb_sram_256x32`` and ``nsb_sram_256x64`` tie the macros' other pins.
 
@@ -159,7 +159,7 @@ The wrappers ``nsb_sram_256x32`` and ``nsb_sram_256x64`` tie the macros' other p
 Configuration
 -------------
 
-After reset the beams are conventional, steered by the ``LOOK_DELAY`` registers' reset values of 0. A host writes the look delays, ``FORGET``, ``LOAD_INIT``, ``LOAD_STEP`` and ``CARRIER_BIN``, then ``CONTROL.REINIT``. The new weights reach the beams three frames after the next even frame. ``STATUS.SOLVED`` rises once all sixteen pilots have been solved.
+After reset the beams are conventional, steered by the ``LOOK_DELAY`` registers' reset values of 0. A host writes the look delays, ``FORGET``, ``LOAD_INIT``, ``LOAD_STEP`` and ``CARRIER_BIN``, then ``CONTROL.REINIT``. The new weights reach the beams three frames after the next even frame. ``STATUS.SOLVED`` rises once all sixteen pilots have been solved. ``STATUS.CARRIER_FAULT`` (bit 6) tells the host that a commit of a new ``CARRIER_BIN`` under the weight hold, without ``REINIT``, left the beams unspecified, and the host answers it with ``COMMIT`` and ``REINIT``.
 
 Test
 ----
@@ -181,6 +181,8 @@ Scan is full, with mux-D flops, and every chain stays in one clock domain.
    * - 1
      - 0
      - capture: the flops take the logic, with the resets straight from their ports
+
+Every clock gate of the block, the release 1.5 gates included, has ``scan_en`` on its test enable, so shift clocks every flop. In capture ``scan_en`` is low and each gate follows its functional enable, so a flop behind a closed gate takes no capture edge, and a pattern generator must model the gates, the kit's ``sg13g2_slgcp_1``, as gates.
 
 The shift SDC times shift at 25 MHz on both clocks, with ``scan_en``, ``scan_mode`` and both resets held high. No SDC times capture. Its data paths are those of the functional mode, which is timed at 6.666 ns, but the resets then come from their ports through the synchronizers' bypass, which no mode times, so capture must run at the shift rate or be timed by the chip.
 
