@@ -210,7 +210,7 @@ Release 1.5 lowers the power with the same function by clock gates written in th
      - registers
      - check
    * - default
-     - every gated register but the engines' states. The register keeps its own load and hold multiplexer, and the gate repeats that load, so it removes clock edges and changes no value.
+     - every register that release 1.5 gates but the engines' states. The register keeps its own load and hold multiplexer, and the gate repeats that load, so it removes clock edges and changes no value.
      - an assertion labelled ``gate_open_`` beside the gate, that the gate is open in every clock in which the register loads
    * - engines
      - the interpolator's element states, one gate for each pass. The gates alone hold the states, which have no hold multiplexers.
