@@ -279,14 +279,7 @@ proc note_near {net layer box fixed} {
         lassign $box u1 v1 u2 v2
         set dx [expr {max(0, $u1 - $x2, $x1 - $u2)}]
         set dy [expr {max(0, $v1 - $y2, $y1 - $v2)}]
-        # Metal of the piece's own net that the wide piece would not touch needs the layer's spacing: the partition's
-        # root trunk ran beside its own jog into the clock pin, 0.02 um from it once widened.
-        if {$piece_net eq $net} {
-            set spacing [$layer getSpacing]
-            if {($dx == 0 && $dy == 0) || $dx * $dx + $dy * $dy >= $spacing * $spacing} continue
-            dict set near $index fixed 1
-            continue
-        }
+        if {$piece_net eq $net} continue
         set spacing [dict get $spacings $layer]
         if {$dx * $dx + $dy * $dy >= $spacing * $spacing} continue
         if {$fixed || $net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
@@ -360,6 +353,8 @@ proc metal_near {pieces rule} {
         }
     }
     foreach obstruction [$block getObstructions] {
+        # the edge keep-outs hold only while the nets are routed
+        if {$obstruction in $::edge_keep_outs} continue
         set box [$obstruction getBBox]
         if {[$box getTechLayer] in $layers} { note_near NULL [$box getTechLayer] [box_list $box] 1 }
     }
@@ -368,6 +363,7 @@ proc metal_near {pieces rule} {
 
 # widens the pieces clear of fixed metal and takes up the signal wires in their way, whose count it returns
 proc widen_trunk_tapers {rule layers} {
+    set ::blocked_pieces {}
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set pieces [narrow_trunk_pieces $rule $layers]
     set near [metal_near $pieces $rule]
@@ -381,6 +377,7 @@ proc widen_trunk_tapers {rule layers} {
         set place [format "%s %s (%.3f %.3f) (%.3f %.3f)" [$net getName] [$layer getName] {*}$microns]
         if {[dict exists $near $index fixed]} {
             puts "route: $place stays narrow, within the rule's spacing of fixed metal"
+            lappend ::blocked_pieces [list $net $layer $box]
             continue
         }
         set others {}
@@ -408,21 +405,45 @@ widened, [dict size $taken] signal nets routed again"
     return [dict size $taken]
 }
 
+# repair on the extracted layout, where the router's tool has its own step for it
+# It extracts once for both corners, with the slow corner's capacitance, so setup reads as at sign-off and
+# hold at the fast corner a little better. It comes ahead of the trunks' widening, since its routing of resized
+# cells narrowed leaf trunks into their clock pins again.
+set repair_rules [corner_rules slow_1p08V_125C]
+if {[info exists ::env(POST_ROUTE_HOOK)]} { source $::env(POST_ROUTE_HOOK) }
+
 # A second pass widens what the router narrowed again while it routed the wires taken up.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} { error "the clock tree's trunk rule is missing" }
-for {set pass 0} {$pass < 2 && [widen_trunk_tapers $trunk_rule {Metal4 Metal5}] > 0} {incr pass} {
+proc widen_all {} {
+    global trunk_rule build
+    for {set pass 0} {$pass < 2 && [widen_trunk_tapers $trunk_rule {Metal4 Metal5}] > 0} {incr pass} {
+        detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
+    }
+}
+widen_all
+
+# trunk pieces beside fixed metal
+# A piece that the rule's width would bring within the spacing of supply metal, a pin or another trunk has its net
+# routed again with a keep-out over that place, so that the router takes another way, and the trunks are widened
+# then. On release 1.5's top a Metal5 jog of 1.9 um lay 0.2 um from a VSS via stack.
+if {[llength $blocked_pieces]} {
+    set blocks {}
+    set rerouted {}
+    foreach piece $blocked_pieces {
+        lassign $piece net layer box
+        lappend blocks [odb::dbObstruction_create $block $layer {*}$box]
+        dict set rerouted $net 1
+    }
+    dict for {net -} $rerouted { odb::dbWire_destroy [$net getWire] }
+    puts "route: [dict size $rerouted] trunk nets routed again away from fixed metal"
     detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
+    foreach keep_out $blocks { odb::dbObstruction_destroy $keep_out }
+    widen_all
 }
 foreach keep_out $edge_keep_outs { odb::dbObstruction_destroy $keep_out }
 
 # the edited wires checked, into the report that the final stage counts
 drt::check_drc -output_file $build/reports/10_routed.drc.rpt
-
-# repair on the extracted layout, where the router's tool has its own step for it
-# It extracts once for both corners, with the slow corner's capacitance, so setup reads as at sign-off and
-# hold at the fast corner a little better.
-set repair_rules [corner_rules slow_1p08V_125C]
-if {[info exists ::env(POST_ROUTE_HOOK)]} { source $::env(POST_ROUTE_HOOK) }
 
 save_stage 10_routed

@@ -122,6 +122,7 @@ set top_density 0.80
 set cts_cluster_size 8
 set cts_buffer_distance 1000
 set cts_max_skew 0.5
+set cts_clock_slew 0.3
 set sram_clock_buffer sg13g2_buf_8
 # buffers ahead of each partition's clock pin at the top, each about this delay at the slow corner, in ns
 set partition_clock_buffer sg13g2_buf_4
@@ -138,15 +139,19 @@ set tree_setup_margin 0.2
 set slew_margin 20
 set cap_margin 10
 set hold_margin 0.03
-# The repair on extracted wires after detailed routing aims this far past zero. The router's extraction once timed
-# the partition 0.03 ns better than sign-off, and from release 1.5 every level keeps 0.10 ns of setup slack at
-# sign-off, so the repair aims 0.15 ns.
-set routed_setup_margin 0.15
+# The repair on extracted wires after detailed routing aims this far past zero. From release 1.5 every level keeps
+# 0.10 ns of setup slack at sign-off. The partition's repair aims 0.15 ns, since at 0.05 ns a scan input's path
+# came to +0.061 ns at sign-off. The top's aims 0.05 ns: its extraction reads the top 0.1 to 0.2 ns worse than
+# sign-off, and aiming at 0.15 ns ran every round on one divider path and left sign-off's slack at +0.102 ns,
+# against +0.192 ns with 0.05 ns.
+set routed_setup_margin [expr {$level eq "nsb_top" ? 0.05 : 0.15}]
 # After that repair, cells on paths with setup slack above this floor are downsized for power. The floor is read in
 # the downsizing session's extraction, which times setup about 0.13 ns better than the repair's, and the repair
 # that follows takes back what the new wires cost: on release 1.5's partition this saved 0.09 mW and left sign-off's
-# setup slack at +0.165 ns against +0.148 ns without the step.
+# setup slack at +0.165 ns against +0.148 ns without the step. The partition counts four times at the top, and
+# the top, whose repair does not reach its margin, is not downsized.
 set downsize_floor 0.12
+set downsize [expr {$level eq "nsb_beam"}]
 # A delay cell is surplus where its path keeps this much hold slack at the fast corner: a delay cell gives
 # about 0.24 ns there, so removing one leaves 0.1 ns or more.
 set surplus_hold_floor 0.35
