@@ -29,7 +29,7 @@ Release 1.4.1 is commit **2d2027d**. It keeps the clock rule's spacing in releas
 Release 1.4
 -----------
 
-Release 1.4 is commit **792651e**. It adds ``STATUS`` bit 6 ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag (release 1.4)") to release 1.3's routed top as a metal-only ECO from its spare cells (:doc:`eco`, "Metal-only ECO"), and hands off the ECO's top, the level ``nsb_top_eco2``, as the top view. The ECO takes 15 spares (11 gates, 3 buffers and a scan flop on the ungated ``clk_core`` tree), connects them with new wiring on Metal1 to Metal5 and routes 39 nets again, holding the wiring of every other net. No cell is added, removed, moved or resized, and the base layers, TopMetal1, TopVia1, TopMetal2 and TopVia2 are unchanged. The partition and the start are release 1.3's. The run record is :doc:`../runs/2026-12-24-release-1.4`.
+Release 1.4 is commit **792651e**. It adds ``STATUS`` bit 6 ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag") to release 1.3's routed top as a metal-only ECO from its spare cells (:doc:`eco`, "Metal-only ECO"), and hands off the ECO's top, the level ``nsb_top_eco2``, as the top view. The ECO takes 15 spares (11 gates, 3 buffers and a scan flop on the ungated ``clk_core`` tree), connects them with new wiring on Metal1 to Metal5 and routes 39 nets again, holding the wiring of every other net. No cell is added, removed, moved or resized, and the base layers, TopMetal1, TopVia1, TopMetal2 and TopVia2 are unchanged. The partition and the start are release 1.3's. The run record is :doc:`../runs/2026-12-24-release-1.4`.
 
 .. list-table::
    :header-rows: 1

@@ -59,16 +59,16 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make congestion-pictures` | pictures of each level's congestion at global route |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 | `make checks`, `make layout-checks` | the scan chain flush, four-state reset and netlist null checks, and the layout checks across the hierarchy |
-| `make eco-checks` | the same checks on the layout of release 1.4's metal-only ECO, `nsb_top_eco2` |
-| `make equiv` | equivalence of each level's last netlist with the RTL, and of the ECO's routed netlist with the patched RTL |
+| `make equiv` | equivalence of each level's last netlist with the RTL |
 | `make spare-check`, `make spare-check-faults` | every spare cell held to its level's list in each database from the spares' stage to the final one, and the same check on a copy with planted faults, which it must fail |
 | `make spare-pictures` | each level's spare groups over its floorplan |
 | `make ci` | every check of a landing |
 | `make hold-mutants` | the eleven mutants of the weight hold against the testbench; it passes with 10 caught and `periods_held`, which no run can see under the specification, listed as a survivor |
-| `make eco` | release 1.4's metal-only ECO on release 1.3's routed top: the patched copy and its synthesis, the taps, the patch on spare cells, the held route of the changed nets, the timed database, GDS and views (doc/eco.rst) |
-| `make eco-model`, `make eco-bench`, `make eco-mutants` | the patched copy's model tests, its 14 testbench runs and the 13 mutants of `CARRIER_FAULT` |
-| `make eco-paths`, `make eco-pictures` | the worst paths through the spares that the ECO took, and pictures of the routed ECO and of its spares |
-| `make signoff` | every level rebuilt and the ECO applied, the whole sign-off of the three levels, the project's own checks and the mutants of the weight hold and of the ECO's flag |
+| `make flag-mutants` | the 13 mutants of `CARRIER_FAULT` against the testbench, each of which must be caught |
+| `make gate-faults` | 13 planted faults of the clock gates: gates closed in a clock in which their register loads, each caught by its own assertion, and the interpolator's gates stuck open or shut |
+| `make clock-gates` | each clock gate's branch at each level: the tree cells above it, and the buffers, sinks and levels below it |
+| `make power-breakdown` | the power of each level's sign-off run by unit, class of cell and register, with each SRAM's enabled clocks |
+| `make signoff` | both levels rebuilt, the whole sign-off of each, the project's own checks, the mutants of the weight hold and of `CARRIER_FAULT`, and the planted gate faults |
 
 The machine must have the sign-off command `signoff`, which judges every level and is a required tool, the team's synthesis, layout, simulation and equivalence tools (see [tools/README.rst](tools/README.rst)), OpenROAD, Yosys, Verilator and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
@@ -76,9 +76,8 @@ The machine must have the sign-off command `signoff`, which judges every level a
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`, `interface.rst`), the units (`solver.rst`, `beam.rst`, `top.rst`), the model, the testbench, the ECO (`eco.rst`), the releases and the design review |
-| `tests/mutants/` | the mutants of the weight hold and the script that runs them |
-| `eco/` | release 1.4's patches of the RTL, model and testbench, the patch on the routed netlist's nets and how each of its ports is found, the flag's mutants, and the ECO level's make rules and checks |
+| `doc/` | the specification (`plan.rst`, `interface.rst`), the units (`solver.rst`, `beam.rst`, `top.rst`), the model, the testbench, the ECO procedures (`eco.rst`), the releases and the design review |
+| `tests/mutants/` | the mutants of the weight hold and of `CARRIER_FAULT`, the planted gate faults, and the script that runs them |
 | `rtl/` | the SystemVerilog of both levels, listed in `rtl/files.f` |
 | `model/` | the bit-accurate reference model and its tests |
 | `tb/`, `tests/` | the top-level testbench, its cases and the units' own benches |
