@@ -34,9 +34,7 @@ foreach inst [$block getInsts] {
 # tree
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters take 8 sinks at most. The trunks get
 # their own rule below, so the builder adds none.
-# The tree is built to a clock slew below the constraints' 0.4 ns, since with release 1.5's gates the top's
-# trunk nets into gates and buffers came within 0.01 to 0.02 ns of it at the slow corner, flat; the port budgets
-# below read the constraints again.
+# The tree is built to the settings' clock slew, and the port budgets below read the constraints again.
 set_cts_config -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
 set_max_transition -clock_path $cts_clock_slew [all_clocks]
 clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none

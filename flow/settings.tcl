@@ -122,7 +122,11 @@ set top_density 0.80
 set cts_cluster_size 8
 set cts_buffer_distance 1000
 set cts_max_skew 0.5
-set cts_clock_slew 0.3
+# The trees are built to a clock slew below the constraints' 0.4 ns, since with release 1.5's gates the top's trunk
+# nets came to 0.409 and 0.421 ns at the slow corner, flat. The top's is built to 0.35 ns: at 0.3 ns it took 0.55 ns
+# of skew into a solver path and setup fell to +0.068 ns. The partition's is built to 0.3 ns: with the constraints'
+# figure there, the top balanced against it came to a flat skew of 0.791 ns, over the 0.7 ns limit.
+set cts_clock_slew [expr {$level eq "nsb_top" ? 0.35 : 0.3}]
 set sram_clock_buffer sg13g2_buf_8
 # buffers ahead of each partition's clock pin at the top, each about this delay at the slow corner, in ns
 set partition_clock_buffer sg13g2_buf_4

@@ -62,7 +62,10 @@ Route and clock trunks
      - the routed repair aims 0.15 ns (``routed_setup_margin``); +0.148 ns, then +0.169 ns with the downsizing
    * - top, 6214971's flow
      - flat clock slew 0.421 ns at ``clkbuf_4_0_0_clk_core/A``, over the 0.4 ns limit, on a 1,200 um trunk net; later builds read 0.391 and 0.409 ns
-     - the tree is built to a clock slew of 0.3 ns (``cts_clock_slew``); the constraints' 0.4 ns is read again for the port budgets
+     - the tree is built to a tighter clock slew (``cts_clock_slew``); the constraints' 0.4 ns is read again for the port budgets
+   * - both levels, the tree at 0.3 ns (425dbd5)
+     - flat clock slew 0.279 ns, but the top's tree took 0.55 ns of skew into a solver path and the flow's setup fell to +0.068 ns (flat skew 0.604 ns); the partition's power rose to 41.636 mW and its hold to +0.055 ns at sign-off (``pw11_beam``)
+     - two trials of the top from its placement: the tree at 0.35 ns gave the flow's setup +0.200 ns, hold +0.096 ns, flat skew 0.468 ns and flat clock slew 0.376 ns; the tree at 0.3 ns with the repair aiming 0.10 ns gave +0.129 ns. With the top's tree at 0.35 ns and the partition's back at the constraints' 0.4 ns, the flat skew came to 0.791 ns, over the 0.7 ns limit, between a phase unit register of ``u_beam1`` (2.268 ns) and the capture's SRAM read register (3.058 ns), while the partition alone read 41.601 mW and setup +0.148 ns (``pw12_beam``). The release builds the top's tree to 0.35 ns and the partition's to 0.3 ns, the pair of the first trial
    * - top
      - the clock rule check found short narrow trunk pieces: a 1.9 um Metal5 jog 0.2 um from a VSS via stack, and leaf pieces that the routed repair's routing narrowed again after the widening
      - the routed repair runs ahead of the widening, a piece that fixed metal keeps narrow has its net routed again with a keep-out over its place, and the edge keep-outs no longer count as fixed metal; 0 narrow pieces at both levels
