@@ -441,6 +441,99 @@ if {[llength $blocked_pieces]} {
     foreach keep_out $blocks { odb::dbObstruction_destroy $keep_out }
     widen_all
 }
+# signal wire beside the trunks
+# The router keeps only the layer's spacing between a signal wire and a wide trunk that another call routed, and
+# on release 1.5's top a repair buffer's net came 0.28 um from one. A signal net within the rule's spacing of a
+# trunk piece on Metal4 or Metal5 is routed again with thin fences at the layer's spacing along both sides of that
+# piece, found through 10 um bins, and the fences go once it is routed.
+proc trunk_pieces {rule} {
+    set pieces {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne $rule || [$net getWire] eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal4 Metal5}} continue
+            lassign [box_list $shape] x1 y1 x2 y2
+            # tapers at the layer's width keep the layer's spacing alone
+            if {min($x2 - $x1, $y2 - $y1) < [[$rule getLayerRule [$shape getTechLayer]] getWidth]} continue
+            lappend pieces [list $net [$shape getTechLayer] $x1 $y1 $x2 $y2]
+        }
+    }
+    return $pieces
+}
+
+proc signal_near_trunks {rule} {
+    set bin [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set pieces [trunk_pieces $rule]
+    array set bins {}
+    set index 0
+    foreach piece $pieces {
+        lassign $piece net layer x1 y1 x2 y2
+        set spacing [[$rule getLayerRule $layer] getSpacing]
+        for {set i [expr {($x1 - $spacing) / $bin}]} {$i <= ($x2 + $spacing) / $bin} {incr i} {
+            for {set j [expr {($y1 - $spacing) / $bin}]} {$j <= ($y2 + $spacing) / $bin} {incr j} {
+                lappend bins([$layer getName],$i,$j) $index
+            }
+        }
+        incr index
+    }
+    set near {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set name [[$shape getTechLayer] getName]
+            if {$name ni {Metal4 Metal5}} continue
+            lassign [box_list $shape] x1 y1 x2 y2
+            for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+                for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                    if {![info exists bins($name,$i,$j)]} continue
+                    foreach index $bins($name,$i,$j) {
+                        lassign [lindex $pieces $index] - layer u1 v1 u2 v2
+                        set dx [expr {max(0, $x1 - $u2, $u1 - $x2)}]
+                        set dy [expr {max(0, $y1 - $v2, $v1 - $y2)}]
+                        set spacing [[$rule getLayerRule $layer] getSpacing]
+                        if {$dx * $dx + $dy * $dy >= $spacing * $spacing} continue
+                        dict set near $net $index 1
+                    }
+                }
+            }
+        }
+    }
+    return [list $pieces $near]
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    lassign [signal_near_trunks $trunk_rule] pieces near
+    puts "route: [dict size $near] signal nets within the rule's spacing of a trunk"
+    if {![dict size $near]} break
+    set fences {}
+    set fenced {}
+    dict for {net indices} $near {
+        foreach index [dict keys $indices] {
+            if {[dict exists $fenced $index]} continue
+            dict set fenced $index 1
+            lassign [lindex $pieces $index] - layer x1 y1 x2 y2
+            set gap [$layer getSpacing]
+            set width 10
+            if {$x2 - $x1 < $y2 - $y1} {
+                lappend fences [odb::dbObstruction_create $block $layer [expr {$x1 - $gap - $width}] $y1 [expr {$x1 - $gap}] $y2]
+                lappend fences [odb::dbObstruction_create $block $layer [expr {$x2 + $gap}] $y1 [expr {$x2 + $gap + $width}] $y2]
+            } else {
+                lappend fences [odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $gap - $width}] $x2 [expr {$y1 - $gap}]]
+                lappend fences [odb::dbObstruction_create $block $layer $x1 [expr {$y2 + $gap}] $x2 [expr {$y2 + $gap + $width}]]
+            }
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
+    foreach fence $fences { odb::dbObstruction_destroy $fence }
+}
 foreach keep_out $edge_keep_outs { odb::dbObstruction_destroy $keep_out }
 
 # the edited wires checked, into the report that the final stage counts

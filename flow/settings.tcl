@@ -142,7 +142,10 @@ set tree_setup_margin 0.2
 # strung 1x buffers onto late solver paths, which then missed by 0.36 ns.
 set slew_margin 20
 set cap_margin 10
-set hold_margin 0.03
+# From release 1.5 every level keeps 0.05 ns of hold slack at the fast corner at sign-off. The top repairs hold to
+# 0.08 ns, since at 0.03 ns an input port's path into the ingress register came to +0.037 ns at sign-off, where
+# the port's budget follows the earliest branch of the tree.
+set hold_margin [expr {$level eq "nsb_top" ? 0.08 : 0.03}]
 # The repair on extracted wires after detailed routing aims this far past zero. From release 1.5 every level keeps
 # 0.10 ns of setup slack at sign-off. The partition's repair aims 0.15 ns, since at 0.05 ns a scan input's path
 # came to +0.061 ns at sign-off. The top's aims 0.05 ns: its extraction reads the top 0.1 to 0.2 ns worse than
