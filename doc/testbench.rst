@@ -842,7 +842,7 @@ Mutants of the gate enables
 
 Sign-off's mutant check draws its mutants from the RTL without the assertions, and replaces a mutant by its proof where the proof shows that it changes no output under any inputs. A mutant that holds a default gate's enable high is one of these. The register keeps its own load and hold multiplexer, so the extra clock edges load nothing, and the proof replaces the mutant, which keeps the check's bars as they were before the gates. The engines' gates are functional. Held high, such a gate writes its state in the other pass's clocks, and held low, it never writes it, so both change the beams and no proof replaces them. Their stuck mutants are therefore planted in every run of ``make gate-faults`` and not left to sign-off's draw.
 
-Survivors of release 1.5's sign-off runs are listed below.
+The whole runs of release 1.5's candidate (abf012c, in a clean clone) caught 30 of 30 mutants over all modules and 20 of 20 in control logic in the partition, and 28 of 30 and 18 of 20 at the top. The partition left no survivor. The top's four survivors are the kinds of the table above, which holds what was tried on each.
 
 .. list-table::
    :header-rows: 1
@@ -851,7 +851,19 @@ Survivors of release 1.5's sign-off runs are listed below.
      - mutant
      - place
      - why it survives
-   * -
-     -
-     -
-     -
+   * - ``nsb_top``
+     - 20
+     - ``rtl/nsb_sram_256x64.sv:13``, ``~we`` stuck at 1 at ``A_REN`` of ``u_beam1``'s coefficient memory 0
+     - the kit's model puts the written word on its output, which no read takes
+   * - ``nsb_top``
+     - 30
+     - ``rtl/nsb_solver.sv:1804``, ``divide_busy_last`` never reset
+     - the mutant runs start from all ones, the value that a reset during a division leaves
+   * - ``nsb_top``
+     - 97
+     - ``rtl/nsb_cordic.sv:98``, ``u_cordic.valid[1]`` stuck at 1
+     - it adds a CORDIC result whose slot no later step reads
+   * - ``nsb_top``
+     - 105
+     - ``rtl/nsb_solver.sv:1262``, the reciprocal read's group compare stuck at 1
+     - it adds an issue slot whose result no later step reads

@@ -284,8 +284,13 @@ module nsb_interp #(
     logic   reference_low_valid;
     logic   reference_high_valid;
 
+    // The copies are compared only once a reset has acted, since a simulation from a random start can hold
+    // random valid flags with the reset input high before the first reset arrives.
+    logic   reset_seen = 1'b0;
+
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
+        reset_seen <= 1'b1;
         reference_low_valid <= 1'b0;
         reference_high_valid <= 1'b0;
       end else begin
@@ -307,8 +312,10 @@ module nsb_interp #(
       end
     end
 
-    gate_holds_low : assert property (@(posedge clk_core) disable iff (!rst_n) reference_low_valid |-> state_low == reference_low);
-    gate_holds_high : assert property (@(posedge clk_core) disable iff (!rst_n) reference_high_valid |-> state_high == reference_high);
+    gate_holds_low : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+                                       reference_low_valid |-> state_low == reference_low);
+    gate_holds_high : assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+                                        reference_high_valid |-> state_high == reference_high);
 `endif
 
     // the phase unit registers both outputs
