@@ -42,7 +42,7 @@ From release 1.3 both levels are laid out again from the sources, which hold the
 
 Release 1.4's top was the metal-only ECO of release 1.3's routed top, the level ``nsb_top_eco2``, with release 1.3's partition. Its hand-off took the top's files from ``build/nsb_top_eco2`` and also held the list of spares that the ECO took (``nsb_top/nsb_top.spares_used.txt``), each with its role and the nets of its pins. Release 1.5 lays both levels out again from sources that hold ``CARRIER_FAULT``, so ``make handoff`` and ``make handoff-check`` take the top from ``build/nsb_top`` once more, and release 1.4.1's hand-off still builds from its own commit, 2d2027d. A file is copied again only when its source is newer, so each release's hand-off goes into a folder of its own (``HANDOFF=FOLDER``).
 
-On release 1.4's build (792651e, the ECO's GDS with SHA-1 ``e1288547``) the hand-off held 43 files and their checksums, and ``make handoff-check`` found the slack of every endpoint equal in both modes of both levels, with 59,994 lines in each mode of the partition, 112,818 in the top's functional mode and 102,879 in its shift mode. On release 1.4.1's build (2d2027d, the ECO's GDS with SHA-1 ``76fb03f2``) the hand-off again held 43 files, and ``make handoff-check`` found the same line counts equal in every mode of both levels. Release 1.4.1's top hand-off SDCs name another reference register than release 1.3's, because on the ECO's layout another register's clock arrival lies nearest the mean. Written from release 1.3's own layout by the same rules, they are byte-equal to release 1.3's.
+On release 1.4's build (792651e, the ECO's GDS with SHA-1 ``e1288547``) the hand-off held 43 files and their checksums, and ``make handoff-check`` found the slack of every endpoint equal in both modes of both levels, with 59,994 lines in each mode of the partition, 112,818 in the top's functional mode and 102,879 in its shift mode. On release 1.4.1's build (2d2027d, the ECO's GDS with SHA-1 ``76fb03f2``) the hand-off again held 43 files, and ``make handoff-check`` found the same line counts equal in every mode of both levels. On release 1.5's candidate (abf012c, in its release clone) the hand-off held 43 files, and ``make handoff-check`` found every slack line equal: 60,162 in each mode of the partition, and 113,304 and 103,365 in the top's modes. That hand-off is of a candidate that is not signed off (:doc:`release`). Release 1.4.1's top hand-off SDCs name another reference register than release 1.3's, because on the ECO's layout another register's clock arrival lies nearest the mean. Written from release 1.3's own layout by the same rules, they are byte-equal to release 1.3's.
 
 The LEF and Liberty views are written from the routed layout and its extracted parasitics, one corner a session, because a view written with several corners loaded takes the slow delays. The top's session reads the partition's views of the same corner. Both read the functional SDC without its ``set_driving_cell`` lines, which name the slow library. The LEF is written in the slow corner's session and holds the die outline, every port and the supply straps.
 

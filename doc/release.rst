@@ -3,6 +3,26 @@ Releases
 
 Each release of horncastle-nsb is named by its commit. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``.
 
+Release 1.5
+-----------
+
+Release 1.5 is not signed off. Its candidate, commit **abf012c**, lays both levels out again to draw less power with the same function, clocks, grade, outline, pin order and macro places. Clock gates written in the RTL take the output FIFO's entries, the registers written at initialization, a carrier change or a fit, the registers loaded once a bin, the interpolator's engines, now updated in place, and the solver's registers that change in few of its clocks (:doc:`plan`, "Clock gating"). ``STATUS`` bit 6 ``CARRIER_FAULT`` (:doc:`interface`, "Carrier fault flag") is part of the sources, so ``nsb_top`` is again the hand-off top, and the level ``nsb_top_eco2`` and release 1.4's patches have left the main line. The partition draws 41.64 mW against the goal of 42.0 mW, and the top with its four partitions 218.75 mW against 235.0 mW. The run record is :doc:`../runs/2026-12-24-release-1.5`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record`` (abf012c)
+     - run with ``--release`` (abf012c)
+   * - ``nsb_beam``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``nsb_top``
+     - ``SIGNOFF FAIL``, 28 passed, ``gatesim`` and ``parasitics`` failed
+     - not run
+
+``signoff/pending`` holds the top's two failed checks with their figures. Commit 8ab4907 changes only the interpolator's simulation-only copies, whose assertions fired before any reset in the top's gate-level runs, and leaves every netlist as it was. Its whole runs were not made. Release 1.4.1 stays the last signed-off release.
+
 Release 1.4.1
 -------------
 

@@ -626,3 +626,33 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.100
      - :doc:`2026-12-24-release-1.4.1`
+   * - release 1.5 trials, partition gates on the working build (p1_beam)
+     - ``nsb_beam``
+     - routed, ``--only power,slack``: 41.644 mW
+     - +0.120
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.709
+     - :doc:`2026-12-24-release-1.5-trials`
+   * - release 1.5 trials, top with the repair at 0.15 ns and downsizing
+     - ``nsb_top``
+     - routed, ``--only slack,electrical``: ``port_buffers`` failed
+     - +0.102
+     - 0
+     - +0.062
+     -
+     - 0
+     -
+     - :doc:`2026-12-24-release-1.5-trials`
+   * - release 1.5 candidate, clean clone of abf012c
+     - ``nsb_beam``, ``nsb_top``
+     - sign-off: partition PASS (29 passed, with ``--release`` 30); top FAIL (28 passed, ``gatesim`` and ``parasitics`` failed); 41.64 and 218.75 mW
+     - +0.163
+     - 0
+     - +0.055
+     - 16
+     - 0
+     - 1.093
+     - :doc:`2026-12-24-release-1.5`
