@@ -468,10 +468,12 @@ proc signal_near_trunks {rule} {
     set bin [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set pieces [trunk_pieces $rule]
     array set bins {}
+    set reach {}
     set index 0
     foreach piece $pieces {
         lassign $piece net layer x1 y1 x2 y2
         set spacing [[$rule getLayerRule $layer] getSpacing]
+        lappend reach $spacing
         for {set i [expr {($x1 - $spacing) / $bin}]} {$i <= ($x2 + $spacing) / $bin} {incr i} {
             for {set j [expr {($y1 - $spacing) / $bin}]} {$j <= ($y2 + $spacing) / $bin} {incr j} {
                 lappend bins([$layer getName],$i,$j) $index
@@ -494,10 +496,10 @@ proc signal_near_trunks {rule} {
                 for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
                     if {![info exists bins($name,$i,$j)]} continue
                     foreach index $bins($name,$i,$j) {
-                        lassign [lindex $pieces $index] - layer u1 v1 u2 v2
+                        lassign [lindex $pieces $index] - - u1 v1 u2 v2
                         set dx [expr {max(0, $x1 - $u2, $u1 - $x2)}]
                         set dy [expr {max(0, $y1 - $v2, $v1 - $y2)}]
-                        set spacing [[$rule getLayerRule $layer] getSpacing]
+                        set spacing [lindex $reach $index]
                         if {$dx * $dx + $dy * $dy >= $spacing * $spacing} continue
                         dict set near $net $index 1
                     }
@@ -520,7 +522,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
             dict set fenced $index 1
             lassign [lindex $pieces $index] - layer x1 y1 x2 y2
             set gap [$layer getSpacing]
-            set width 10
+            set width [expr {[$block getDbUnitsPerMicron] / 100}]
             if {$x2 - $x1 < $y2 - $y1} {
                 lappend fences [odb::dbObstruction_create $block $layer [expr {$x1 - $gap - $width}] $y1 [expr {$x1 - $gap}] $y2]
                 lappend fences [odb::dbObstruction_create $block $layer [expr {$x2 + $gap}] $y1 [expr {$x2 + $gap + $width}] $y2]
