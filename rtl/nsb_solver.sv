@@ -1443,7 +1443,7 @@ module nsb_solver (
   logic signed [24:0] issue_b_im;
 
   // Registers that per-element gates write are packed, since an unpacked array written on several clocks reads as
-  // one memory with several write clocks, which the equivalence and sign-off netlist readers cannot map.
+  // one memory with several write clocks, which sign-off's RTL reader cannot map.
   typedef logic signed [ACCUMULATOR-1:0] accumulator_t;
   accumulator_t [3:0] accumulator_re;
   accumulator_t [3:0] accumulator_im;
