@@ -1,7 +1,7 @@
 Layout checks
 =============
 
-The routed layout of both levels is held to the targets that sign-off does not measure across the hierarchy. Sign-off times each level alone, with the partition as a macro at the top, so the flat timing of the whole block and the clock tree from the top's clock ports to the partitions' registers are checked here. The checks read what the flow leaves in ``build/nsb_beam`` and ``build/nsb_top`` (``final.odb``, ``final.v``, ``final.spef`` and the final stage's reports) and never start a flow step. ``make layout-checks`` runs them one after another, prints the result of each and ends with a line ``N passed, N failed``. Their own outputs go to ``build/layout_checks``.
+The routed layout of both levels is held to the targets that sign-off does not measure across the hierarchy. Sign-off times each level alone, with the partition as a macro at the top, so the flat timing of the whole block and the clock tree from the top's clock ports to the partitions' registers are checked here. The checks read what the flow leaves in ``build/nsb_beam`` and ``build/nsb_top`` (``final.odb``, ``final.v``, ``final.CORNER.spef`` and the final stage's reports) and never start a flow step. ``make layout-checks`` runs them one after another, prints the result of each and ends with a line ``N passed, N failed``. Their own outputs go to ``build/layout_checks``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The routed layout of both levels is held to the targets that sign-off does not m
 Flat timing
 -----------
 
-Both levels' routed netlists are read and linked under ``nsb_top`` with its hierarchy kept, so that each partition's parasitics can be read onto its instance. The top's SPEF is read for the top, and the partition's SPEF once for each of ``u_beam0`` to ``u_beam3`` with ``-path``. The graded Liberty of the slow and fast corners is loaded, the committed SDC of the top is read for the mode after the clock tree is marked as built (so that the port budgets count from the registers' mean clock arrival, as in sign-off), and every clock is propagated. Slack is grouped by the endpoint's clock, so the recovery and removal checks and the bounded crossings count with the clock that captures them. The check reads each level's nominal ``final.spef``, so both corners read the same parasitics, where sign-off and the flow's own final timing use the slow corner's capacitance times 1.12 and the fast corner's times 0.88 (``final.CORNER.spef``). Its slow setup is therefore a little better than sign-off's.
+Both levels' routed netlists are read and linked under ``nsb_top`` with its hierarchy kept, so that each partition's parasitics can be read onto its instance. The top's SPEF is read for the top, and the partition's SPEF once for each of ``u_beam0`` to ``u_beam3`` with ``-path``. The graded Liberty of the slow and fast corners is loaded, the committed SDC of the top is read for the mode after the clock tree is marked as built (so that the port budgets count from the registers' mean clock arrival, as in sign-off), and every clock is propagated. Slack is grouped by the endpoint's clock, so the recovery and removal checks and the bounded crossings count with the clock that captures them. Each corner reads each level's parasitics extracted for that corner (``final.CORNER.spef``, the capacitance times 1.12 at the slow corner and 0.88 at the fast one), as sign-off and the flow's own final timing do.
 
 Clock tree and clock transition
 -------------------------------

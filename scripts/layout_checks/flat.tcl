@@ -27,10 +27,10 @@ read_verilog build/$partition/final.v
 read_verilog $top_build/final.v
 link_design -hier nsb_top
 
-# parasitics of each level
+# parasitics of each level, extracted for each corner
 foreach corner $corners {
-    read_spef -corner $corner $top_build/final.spef
-    foreach beam $beams { read_spef -corner $corner -path $beam build/$partition/final.spef }
+    read_spef -corner $corner $top_build/final.$corner.spef
+    foreach beam $beams { read_spef -corner $corner -path $beam build/$partition/final.$corner.spef }
 }
 
 # committed constraints of the mode, behind the built tree
