@@ -531,6 +531,8 @@ Fit and banks
 
 After each ``pilot_done`` the partition unwraps the delays of pilots 1 to 15 of every element, each onto the branch within half a period of its lower neighbour, fits the quadratics and rewrites its inactive bank. The fit ends between 256 and 400 clocks after ``pilot_done``, which leaves more than 100 clocks to the specification's bound of 512, and the weight generator runs at most 64 clocks ahead of the data. The unwrap moves a delay by one period at most, so a step of more than one and a half periods between neighbouring pilots stays partly wrapped. A bank becomes active at the first wrap of the weight generator from bin 255 to bin 0 after its fit has ended. With a bin every two clocks, that wrap comes 38 clocks before the ``bin_valid`` of the frame's bin 0. A ``pilot_done`` that arrives while a fit runs restarts the fit and sets the fit overrun bit, and no incomplete bank is ever used.
 
+Segment 15 (bins 240 to 255) is the line through pilots 14 and 15, carried on past pilot 15.
+
 Alignment
 ~~~~~~~~~
 

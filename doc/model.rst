@@ -89,7 +89,7 @@ The criterion is met when the shortfall is at most 3 dB.
 Floating-point pipeline
 -----------------------
 
-``model/nsb/interp_float.py`` follows the design's steps in floating point. The exact weight is computed at the 16 pilots and converted to a gain and a delay, the delay on the branch nearest the look delay. Each later pilot's delay is moved onto the branch within half a period of its lower neighbour. Gain and delay are then fitted by a quadratic per segment of 16 bins, and the weight at every bin is ``g exp(-j 2 pi f tau)``. As in the partition (:doc:`beam`), segments 1 to 13 take the mean of the quadratics through the pilots on either side, and segments 0 and 14 the quadratic through their three nearest pilots. Bins 241 to 255 lie beyond the last pilot, and three fits of the last segment are compared: the partition's quadratic through pilots 14 and 15 and a virtual pilot at bin 256 placed on the cubic through pilots 12 to 15 (``virtual``), the quadratic through pilots 13 to 15 carried on past pilot 15 (``quadratic``), and the line through pilots 14 and 15 carried on (``linear``).
+``model/nsb/interp_float.py`` follows the design's steps in floating point. The exact weight is computed at the 16 pilots and converted to a gain and a delay, the delay on the branch nearest the look delay. Each later pilot's delay is moved onto the branch within half a period of its lower neighbour. Gain and delay are then fitted by a quadratic per segment of 16 bins, and the weight at every bin is ``g exp(-j 2 pi f tau)``. As in the partition (:doc:`beam`), segments 1 to 13 take the mean of the quadratics through the pilots on either side, and segments 0 and 14 the quadratic through their three nearest pilots. Bins 241 to 255 lie beyond the last pilot, and three fits of the last segment are compared: the quadratic through pilots 14 and 15 and a virtual pilot at bin 256 placed on the cubic through pilots 12 to 15 (``virtual``), the quadratic through pilots 13 to 15 carried on past pilot 15 (``quadratic``), and the partition's line through pilots 14 and 15 carried on (``linear``).
 
 Bit-accurate check
 ------------------
