@@ -166,7 +166,7 @@ The changes above were reviewed in the same way, by a reviewer given only the re
    * - C6
      - A link reset that reached the write side through a plain synchronizer let the write side sample a read pointer already cleared, and see a false full.
      - medium
-     - The write side's reset asserts asynchronously with the link side's. A response that meets a link reset is lost and its read counts as answered. A link reset never sets ``OUTPUT_OVERFLOW``.
+     - The write side's reset asserts asynchronously with the link side's. A link reset loses a response already in the FIFO, and a response still held in the egress is written after the reset. A link reset never sets ``OUTPUT_OVERFLOW``.
      - bench run ``link_reset``
    * - C7
      - With only the core reset pulsed at power-on, the write pointer stayed unknown.

@@ -270,7 +270,7 @@ Registers are 32 bits wide and addressed by word. A write goes to the register's
      - ``CONTROL``
      - W
      - 0
-     - bit 0 ``COMMIT``, bit 1 ``REINIT``. Writing 1 requests the action. Reads show the requests still pending.
+     - bit 0 ``COMMIT``, bit 1 ``REINIT``. Writing 1 requests the action, and writing 0 leaves a pending request as it is. Reads show the requests still pending.
    * - 0x0001
      - ``STATUS``
      - R, W1C
@@ -392,7 +392,7 @@ The flag does not say that the beams are wrong, only that the interface no longe
 Reads
 ~~~~~
 
-One read may be outstanding, from the clock its beat is taken until its response is written into the FIFO. A read that arrives while one is outstanding is dropped and sets ``READ_DROPPED``. A host therefore waits for each response, or spaces its reads by more than 128 clocks. A response that meets a link reset is lost, and its read counts as answered.
+One read may be outstanding, from the clock its beat is taken until its response is written into the FIFO. A read that arrives while one is outstanding is dropped and sets ``READ_DROPPED``. A read whose beat is taken at the edge that writes the previous response into the FIFO is not dropped. A host therefore waits for each response, or spaces its reads by more than 128 clocks. A response written into the FIFO and not yet accepted when a link reset starts is lost, and its read counts as answered. A response not yet written is written once the write side is out of reset, and its read stays outstanding until then.
 
 Status bits
 ~~~~~~~~~~~
