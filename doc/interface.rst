@@ -162,7 +162,7 @@ The ingress counts bins from each start of frame. Its faults set sticky bits in 
      - the second beat is dropped and not counted
      - ``SPACING_FAULT``
 
-Bins before the first start of frame after a reset are passed on and never captured. The partitions ignore them, because they are not aligned.
+Bins before the first start of frame after a reset are passed on and never captured. They get the spacing check but not the frame and pilot checks. The partitions ignore them, because they are not aligned.
 
 Frames and schedule
 ~~~~~~~~~~~~~~~~~~~

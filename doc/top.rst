@@ -70,7 +70,7 @@ Every clock gate of the register file is held open during reset, so that its reg
 Ingress
 -------
 
-A bin beat is dropped for spacing when the previous clock took a bin beat. A dropped beat is not counted, and the beat after it is compared with the last bin taken. The counter starts at the first start of frame after reset. Before that bins are passed on with ``bin_sof`` low and without checks, and are not captured. The position of a bin is 0 at a start of frame and counts on from the previous bin. It stops at 256, and a bin at 256 or beyond sets ``FRAME_FAULT``, as does a start of frame below 256. A pilot position is below 256 and a multiple of 16. ``bin_pilot`` and capture follow the position, never the beat type.
+A bin beat is dropped for spacing when the previous clock took a bin beat. A dropped beat is not counted, and the beat after it is compared with the last bin taken. The counter starts at the first start of frame after reset. Before that bins are passed on with ``bin_sof`` low, with the spacing check but without the frame and pilot checks, and are not captured. The position of a bin is 0 at a start of frame and counts on from the previous bin. It stops at 256, and a bin at 256 or beyond sets ``FRAME_FAULT``, as does a start of frame below 256. A pilot position is below 256 and a multiple of 16. ``bin_pilot`` and capture follow the position, never the beat type.
 
 The frame number is kept as its parity and a count that saturates at 2. At each start of frame the hub register raises ``sof_pulse`` for one clock with ``frame_parity`` and ``frame_ready``, and ``bin_ready`` follows every bin of a frame numbered 2 or more.
 
