@@ -216,7 +216,7 @@ The link side sends every word of the output FIFO as one beat, in the order writ
      - 0
      - ``[31:0]`` register value, ``[47:32]`` register address, the rest 0
 
-A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. For the look direction ``w^H a = 1``, so a plane wave from that direction leaves at 64 times its input amplitude.
+A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. For the look direction ``w^H a = 1``, so a plane wave from that direction leaves at 64 times its input amplitude. Against the exact solution on the same factor, the element weights are bound only by this unit look gain and by the null criterion (:doc:`model`, "Exact solution and null depth"), and the bit-accurate model gives them exactly.
 
 Beam beats keep bin order within a frame. Read responses are not ordered against beam beats: a response takes a FIFO slot in a cycle without a beam word and leaves between two beam beats or after them. A response is written within 128 clocks of its request while the output is drained at the rate below.
 
@@ -444,7 +444,7 @@ Number formats between units
    * - sample
      - signed 10 bits, I and Q
    * - pilot gain
-     - unsigned, ``[15:0]`` with LSB ``2^-15`` (0 to just under 2), upper bits 0
+     - unsigned, ``[15:0]`` with LSB ``2^-15`` (0 to just under 2), upper bits 0. A larger gain is written as 0xFFFF, and the beam then no longer meets ``w^H a = 1``.
    * - delay
      - signed 32 bits, LSB ``2^-32`` (the delay times the bin spacing times ``2^32``)
    * - pilot period

@@ -84,7 +84,7 @@ The loading ``delta'`` is the design's ``delta`` as it appears against one snaps
 
 ``shortfall = max over bins, beams and interferers of (min(exact depth, 40 dB) - depth)``
 
-The criterion is met when the shortfall is at most 3 dB.
+The criterion is met when the shortfall is at most 3 dB. It applies at a loading ``delta (1 - lambda)`` of at least the noise power of one element.
 
 Floating-point pipeline
 -----------------------
