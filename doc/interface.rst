@@ -162,7 +162,7 @@ The ingress counts bins from each start of frame. Its faults set sticky bits in 
      - the second beat is dropped and not counted
      - ``SPACING_FAULT``
 
-Bins before the first start of frame after a reset are passed on and never captured. The partitions ignore them, because they are not aligned.
+Bins before the first start of frame after a reset are passed on and never captured. They get the spacing check but not the frame and pilot checks. The partitions ignore them, because they are not aligned.
 
 Frames and schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -216,7 +216,7 @@ The link side sends every word of the output FIFO as one beat, in the order writ
      - 0
      - ``[31:0]`` register value, ``[47:32]`` register address, the rest 0
 
-A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. For the look direction ``w^H a = 1``, so a plane wave from that direction leaves at 64 times its input amplitude.
+A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. For the look direction ``w^H a = 1``, so a plane wave from that direction leaves at 64 times its input amplitude. Against the exact solution on the same factor, the element weights are bound only by this unit look gain and by the null criterion (:doc:`model`, "Exact solution and null depth"), and the bit-accurate model gives them exactly.
 
 Beam beats keep bin order within a frame. Read responses are not ordered against beam beats: a response takes a FIFO slot in a cycle without a beam word and leaves between two beam beats or after them. A response is written within 128 clocks of its request while the output is drained at the rate below.
 
@@ -270,7 +270,7 @@ Registers are 32 bits wide and addressed by word. A write goes to the register's
      - ``CONTROL``
      - W
      - 0
-     - bit 0 ``COMMIT``, bit 1 ``REINIT``. Writing 1 requests the action. Reads show the requests still pending.
+     - bit 0 ``COMMIT``, bit 1 ``REINIT``. Writing 1 requests the action, and writing 0 leaves a pending request as it is. Reads show the requests still pending.
    * - 0x0001
      - ``STATUS``
      - R, W1C
@@ -392,7 +392,7 @@ The flag does not say that the beams are wrong, only that the interface no longe
 Reads
 ~~~~~
 
-One read may be outstanding, from the clock its beat is taken until its response is written into the FIFO. A read that arrives while one is outstanding is dropped and sets ``READ_DROPPED``. A host therefore waits for each response, or spaces its reads by more than 128 clocks. A response that meets a link reset is lost, and its read counts as answered.
+One read may be outstanding, from the clock its beat is taken until its response is written into the FIFO. A read that arrives while one is outstanding is dropped and sets ``READ_DROPPED``. A read whose beat is taken at the edge that writes the previous response into the FIFO is not dropped. A host therefore waits for each response, or spaces its reads by more than 128 clocks. A response written into the FIFO and not yet accepted when a link reset starts is lost, and its read counts as answered. A response not yet written is written once the write side is out of reset, and its read stays outstanding until then.
 
 Status bits
 ~~~~~~~~~~~
@@ -444,7 +444,7 @@ Number formats between units
    * - sample
      - signed 10 bits, I and Q
    * - pilot gain
-     - unsigned, ``[15:0]`` with LSB ``2^-15`` (0 to just under 2), upper bits 0
+     - unsigned, ``[15:0]`` with LSB ``2^-15`` (0 to just under 2), upper bits 0. A larger gain is written as 0xFFFF, and the beam then no longer meets ``w^H a = 1``.
    * - delay
      - signed 32 bits, LSB ``2^-32`` (the delay times the bin spacing times ``2^32``)
    * - pilot period
@@ -530,6 +530,8 @@ Fit and banks
 ~~~~~~~~~~~~~
 
 After each ``pilot_done`` the partition unwraps the delays of pilots 1 to 15 of every element, each onto the branch within half a period of its lower neighbour, fits the quadratics and rewrites its inactive bank. The fit ends between 256 and 400 clocks after ``pilot_done``, which leaves more than 100 clocks to the specification's bound of 512, and the weight generator runs at most 64 clocks ahead of the data. The unwrap moves a delay by one period at most, so a step of more than one and a half periods between neighbouring pilots stays partly wrapped. A bank becomes active at the first wrap of the weight generator from bin 255 to bin 0 after its fit has ended. With a bin every two clocks, that wrap comes 38 clocks before the ``bin_valid`` of the frame's bin 0. A ``pilot_done`` that arrives while a fit runs restarts the fit and sets the fit overrun bit, and no incomplete bank is ever used.
+
+Segment 15 (bins 240 to 255) is the line through pilots 14 and 15, carried on past pilot 15.
 
 Alignment
 ~~~~~~~~~
