@@ -42,7 +42,7 @@ A factor unit is ``2^-9`` of an input LSB. ``LOAD_INIT`` and ``LOAD_STEP`` are g
    * - steering vector ``a``
      - ``2^20 exp(-j 2 pi theta)``, ``theta`` the bits ``[31:14]`` of ``f_p * tau_look mod 2^32``
    * - ``y``
-     - signed 24 bits each of I and Q, LSB ``2^-(21 + L)``, ``L = floor(log2 LOAD_INIT)``
+     - signed 24 bits each of I and Q, LSB ``2^-(21 + L)``, ``L`` the scale of the solve (below)
    * - ``z``
      - signed 24 bits each of I and Q, LSB ``2^-(21 + 2L)``
    * - accumulator
@@ -62,9 +62,21 @@ A factor entry is packed with ``E = max(0, B - 13)``, where ``B`` is the bit len
 
 The CORDIC runs twelve micro-rotations after a pre-rotation by half a turn, when ``x < 0`` (vectoring) or when the angle lies outside a quarter turn (rotation). Its gain is compensated by ``39797 / 2^16`` with rounding, taken as a product by 17 and then a rounded product by 2,341. The last angle step is ``atan(2^-11)``, about 20 LSB of the angle, and the accuracy checks below are met with it. Shifts inside the CORDIC round towards minus infinity. Every other shift in the solver rounds half up, ``round(v / 2^n) = (v + 2^(n-1)) >> n``.
 
-A term of a row is at most ``2 * 2^13 * 2^23 * 2^9 = 2^46``, because a mantissa has 14 bits, ``y`` and ``z`` have 24 and the exponent is at most 9. A row has at most seven terms and a start of at most ``2^38``, so the accumulator's 50 bits never overflow.
+A term of a row is at most ``2 * 2^13 * 2^23 * 2^9 = 2^46``, because a mantissa has 14 bits, ``y`` and ``z`` have 24 and the exponent is at most 9. A row has at most seven terms and a start of at most ``2^43``, since ``L`` is at most 20, so the accumulator's 50 bits never overflow.
 
-The fixed formats of ``y`` and ``z`` rest on the loading. The factor always holds at least ``delta lambda^7`` on every element, so ``|y| <= sqrt(8) / (LOAD_INIT lambda^3.5)`` and ``|z| <= |y| / (LOAD_INIT lambda^3.5)``. With ``lambda^7 >= 0.5`` both fit their 24 bits. A smaller ``lambda`` saturates large weights.
+Scale of the substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed formats of ``y`` and ``z`` rest on the loading that the solved factor holds. Its covariance ``U^H U`` is at least the loading ``D``, the diagonal matrix that the loading rows and the forgetting leave, so the smallest singular value of ``U`` is at least ``sqrt(d)``, with ``d`` the smallest element of ``D``. With ``2^L <= sqrt(d)``, ``|y| <= sqrt(8) 2^(21 + L) / sqrt(d) <= 2^22.5`` and ``|z| <= sqrt(8) 2^(21 + 2L) / d <= 2^22.5`` in their LSBs, so neither saturates, whatever ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` are. This holds while the rounding of the stored factor stays well below the loading.
+
+Each pilot keeps two lower bounds on its loading in spare word 11 of ``u_factor2``. The loading element runs through 0 to 7 over eight updates of a pilot, a cycle. ``[31:16]`` bounds the elements not yet loaded in the current cycle and ``[15:0]`` those loaded in it. Each bound is a float of an 11-bit mantissa ``m`` in ``[10:0]`` and an exponent ``e`` in ``[15:11]``, of value ``m 2^e``, with ``m >= 1024`` whenever ``e > 0``, so that the codes compare as unsigned numbers. Every step rounds down: ``LOAD_INIT`` and ``LOAD_STEP`` are squared from their floats, each product is cut to 11 bits, and a sum cuts the term of the smaller exponent to the larger one's. An initialization sets the open bound to ``LOAD_INIT^2`` and the loaded bound to ``0xFFFF``, which stands for no element. A solve that is not held
+
+#. multiplies both bounds twice by ``FORGET / 2^16``,
+#. takes as the loaded bound the smaller of itself and the open bound plus ``LOAD_STEP^2``, since the loading element has held at least the open bound until this update.
+
+A held solve changes neither bound and marks the cycle as having skipped an element, in a flag of the pilot. At the update of element 7, the open bound becomes the loaded one (or the smaller of the two, if the cycle skipped an element) and the loaded bound is cleared to ``0xFFFF``. The scale ``L`` is half the bit length of the smaller bound less one, rounded down, and 0 for a bound of 0. With constant settings the bounds follow the loading exactly apart from their rounding, and reach ``LOAD_STEP^2 lambda^7 / (1 - lambda^8)``. A commit of ``LOAD_INIT`` without ``REINIT`` changes no bound.
+
+The bounds are read at clock 34 and written back at clock 45, where ``u_factor2`` has no other access. A 16 by 16 multiplier and a normalizer of their own take ``LOAD_STEP`` and its square at clocks 34 to 37 and the four products by ``FORGET`` at clocks 38 to 42, and ``L`` is registered at clock 45, long before the first row start at clock 490. An initialization squares ``LOAD_INIT`` in its first four clocks, before the clear reaches word 11.
 
 Each row step uses the complex multiplier for one of four kinds of product:
 
@@ -105,7 +117,7 @@ Accuracy
    * - loading on the wrong element
      - 3.1%, detected
 
-The null test of the model (``python3 -m model.tests.run test_null``) runs the bit-accurate chain of solver and partition on three scenarios. Its worst bit-accurate shortfall against the floating-point prediction is -5.0 dB, within the limit of 3 dB.
+The null test of the model (``python3 -m model.tests.run test_null``) runs the bit-accurate chain of solver and partition on three scenarios. Its worst bit-accurate shortfall against the floating-point prediction is -4.7 dB, within the limit of 3 dB.
 
 The remaining weight error comes from the rounding of the stored factor at every update, which adds up over the window of about 100 updates in the noise subspace. It moves the weights along the noise directions and not the nulls.
 
@@ -123,6 +135,8 @@ Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve
      - snapshot read of five words from the slot that capture completed last, with time for the capture writes that have priority on the port (an assertion checks that all five arrived)
    * - 0 to 33
      - copy of the 32 ``LOOK_DELAY`` shadows into the factor memories, when ``look_changed`` is set
+   * - 34 to 45
+     - the pilot's loading bounds read, updated and written back, and the scale ``L`` registered
    * - 24 to 487
      - factor update, 16 columns of 29 clocks (8 for the data row, 8 for the loading row)
    * - 48 to 481
@@ -175,7 +189,7 @@ The partition writes of a solve fall between clocks 524 and 987. The previous so
 Initialization
 --------------
 
-After every core reset the solver writes every factor as ``sqrt(delta) I`` and every partition's pilot store with the conventional weights, then pulses ``pilot_done``. The three factor memories are written in parallel at clocks 0 to 255 (spare words are written with 0). The pilot store is written in eight blocks of 42 clocks, one per element ``e``. A block reads the four look delays of ``e`` at its clocks 0 to 3 into the output register and then writes, from clock 7:
+After every core reset the solver writes every factor as ``sqrt(delta) I`` and every partition's pilot store with the conventional weights, then pulses ``pilot_done``. The three factor memories are written in parallel at clocks 0 to 255 (spare words are written with 0, except the loading bounds of each pilot). The pilot store is written in eight blocks of 42 clocks, one per element ``e``. A block reads the four look delays of ``e`` at its clocks 0 to 3 into the output register and then writes, from clock 7:
 
 #. for pilots 0 to 15, the delay word (``LOOK_DELAY[b][e]``),
 #. the period of pilot ``2e``,
@@ -209,7 +223,7 @@ Row ``k`` of the factor is held in ``u_factor(k mod 3)``, so that a column reads
    * - ``u_factor2``
      - 2 (0), 5 (6)
      - 9 to 15
-     - theta of index ``i`` at ``16 (i div 2) + 9 + (i mod 2)``, offset 11 unused, the look delays and Q of the vectors at offsets 12 to 15 as in ``u_factor1``
+     - theta of index ``i`` at ``16 (i div 2) + 9 + (i mod 2)``, the loading bounds at offset 11, the look delays and Q of the vectors at offsets 12 to 15 as in ``u_factor1``
 
 The vector words hold the steering vector ``a`` from the update, are overwritten by ``y`` in the forward pass and by ``z`` in the backward pass, and are read by the conversion. Every port takes at most one access a clock, and an assertion checks this for each memory. A look-delay read takes ``u_factor2``, or ``u_factor1`` when another access has ``u_factor2`` in that clock, and an assertion checks that one of the two is free.
 
@@ -336,7 +350,7 @@ The factor memories keep ``clk_core``, and so do their wrappers' read registers 
 Verification
 ------------
 
-``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``. The solver's assertions check that no memory port takes two accesses in a clock, that every steering vector finds its CORDIC slot and that the look phase never meets a forgetting product in the multiplier. The testbench runs in Verilator and in the team's four-state simulator alike.
+``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. Two more vector sets follow: ``vectors_hold`` with held solves, a carrier change and a reinitialization under the hold, and ``vectors_cycle`` with 135 solves at ``lambda`` = 0.5 (``FORGET`` 0xB505, ``LOAD_INIT`` 0x0800, ``LOAD_STEP`` 0x07FC), in which every pilot ends its first loading cycle and solves 20, 119 and 120 are held, 119 being the end of pilot 7's cycle. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``. The solver's assertions check that no memory port takes two accesses in a clock, that every steering vector finds its CORDIC slot and that the look phase never meets a forgetting product in the multiplier. The testbench runs in Verilator and in the team's four-state simulator alike.
 
 Coding rules
 ------------

@@ -693,7 +693,7 @@ The solver and the partition each have a unit testbench of their own, built and 
      - passes when
    * - ``tests/unit/solver/run.sh``
      - ``unit``
-     - ``tests/unit/solver/vectors``, then ``vectors_hold``
+     - ``tests/unit/solver/vectors``, then ``vectors_hold`` and ``vectors_cycle``
      - both runs end on ``SOLVER UNIT PASS``
    * - ``tests/unit/beam/run.sh``
      - ``beam-unit``
@@ -727,7 +727,7 @@ The weight hold (:doc:`interface`, "Weight hold (release 1.2)") is part of the r
    * - every run
      - a read of ``HOLD`` in the first clock that the core takes after each reset
 
-The solver's unit testbench runs a second vector set (``tests/unit/solver/vectors_hold``) after the first, with held solves, a carrier change and a reinitialization under the hold. CI runs it as the step ``unit``.
+The solver's unit testbench runs a second vector set (``tests/unit/solver/vectors_hold``) after the first, with held solves, a carrier change and a reinitialization under the hold, and a third (``vectors_cycle``) of 135 solves at ``lambda`` = 0.5 that ends every pilot's first loading cycle, with held solves at the end of one. CI runs it as the step ``unit``.
 
 Mutants of the hold logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -249,7 +249,6 @@ module nsb_solver (
   logic [2:0]  loading_element;
   logic        write_periods;
   logic [17:0] frequency;
-  logic [3:0]  load_exponent;
 
   logic gclk;
 
@@ -265,15 +264,6 @@ module nsb_solver (
   assign pilot = count[3:0];
   assign loading_element = count[6:4];
   assign frequency = {1'b0, carrier_bin} + {10'd0, pilot, 4'd0};
-
-  always_comb begin
-    load_exponent = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (load_init[i]) begin
-        load_exponent = 4'(i);
-      end
-    end
-  end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -641,7 +631,7 @@ module nsb_solver (
     for (int m = 1; m < 3; m++) begin
       if (init_factor || copy_write || (write_request && write_memory == 2'(m))
           || (read_request && read_memory == 2'(m)) || vector_write || vector_read[m-1]
-          || (m == 2 && (theta_write || theta_read))) begin
+          || (m == 2 && (theta_write || theta_read || bound_read || bound_write))) begin
         memory_busy[m-1] = 1'b1;
       end
     end
@@ -655,6 +645,180 @@ module nsb_solver (
     end
   end
 
+  // Loading bound of each pilot's factor, in spare word 11 of u_factor2: two floats, [31:16] a lower bound on
+  // the loading of the elements not yet loaded in the current cycle of eight updates and [15:0] one on those
+  // loaded in it. A float is {exponent[4:0], mantissa[10:0]}, value mantissa * 2^exponent, with the mantissa's
+  // top bit set whenever the exponent is not 0, so that codes compare as numbers. Every step rounds down, so
+  // the words stay lower bounds. The substitution's scale is half the bit length of the smaller one.
+  localparam int BOUND_READ = 34;
+  localparam int BOUND_DATA = BOUND_READ + SRAM_LATENCY;
+  localparam int BOUND_SUM = BOUND_DATA + 6;
+  localparam int BOUND_LAST = BOUND_DATA + 7;
+  localparam int BOUND_WRITE = BOUND_DATA + 8;
+  localparam logic [15:0] BOUND_EMPTY = 16'hFFFF;
+
+  // mantissa * 2^shift rounded down, as a float
+  function automatic logic [15:0] bound_normal(input logic [31:0] mantissa, input logic signed [6:0] shift);
+    logic [5:0] length;
+    logic signed [7:0] total;
+    length = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (mantissa[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+    total = 8'(length) + 8'(shift);
+    if (length == 6'd0) begin
+      return '0;
+    end
+    if (total > 8'sd42) begin
+      return BOUND_EMPTY;
+    end
+    if (total > 8'sd11) begin
+      return {5'(total - 8'sd11), length >= 6'd11 ? 11'(mantissa >> (length - 6'd11)) : 11'(mantissa << (6'd11 - length))};
+    end
+    return {5'd0, shift >= 0 ? 11'(mantissa << shift) : 11'(mantissa >> (-shift))};
+  endfunction
+
+  logic        bound_read;
+  logic        bound_write;
+  logic [15:0] bound_open;
+  logic [15:0] bound_loaded;
+  logic [15:0] bound_step;
+  logic [15:0] init_bound;
+  logic [15:0] bound_skipped;
+  logic [15:0] multiplier_a;
+  logic [15:0] multiplier_b;
+  logic signed [6:0] multiplier_shift;
+  logic [31:0] bound_product;
+  logic signed [6:0] product_shift;
+  logic [15:0] product_float;
+  logic [15:0] bound_big;
+  logic [15:0] bound_small;
+  logic [11:0] sum_mantissa;
+  logic [15:0] sum_float;
+  logic [15:0] bound_sum;
+  logic [15:0] loaded_last;
+  logic [15:0] open_next;
+  logic [15:0] loaded_next;
+  logic [15:0] bound_low;
+  logic        cycle_end;
+  logic [5:0]  low_length;
+  logic [4:0]  scale_exponent;
+
+  assign bound_read = solving && step == 11'(BOUND_READ);
+  assign bound_write = solving && step == 11'(BOUND_WRITE);
+  // One product a clock, each rounded down to a float by one normalizer: LOAD_STEP as a float and then its
+  // square, while the bounds are read, and each bound twice by FORGET, in turn. An initialization takes
+  // LOAD_INIT and its square the same way.
+  always_comb begin
+    multiplier_a = 16'(bound_open[10:0]);
+    multiplier_b = forget;
+    multiplier_shift = 7'(bound_open[15:11]) - 7'sd16;
+    if (step == 11'(BOUND_DATA + 2) || step == 11'(BOUND_DATA + 4)) begin
+      multiplier_a = 16'(bound_loaded[10:0]);
+      multiplier_shift = 7'(bound_loaded[15:11]) - 7'sd16;
+    end
+    if (step == 11'(BOUND_READ)) begin
+      multiplier_a = load_step;
+      multiplier_b = 16'd1;
+      multiplier_shift = '0;
+    end
+    if (step == 11'(BOUND_READ + 2)) begin
+      multiplier_a = 16'(bound_step[10:0]);
+      multiplier_b = 16'(bound_step[10:0]);
+      multiplier_shift = 7'({bound_step[15:11], 1'b0});
+    end
+    if (initializing) begin
+      multiplier_a = step == 11'd3 ? 16'(init_bound[10:0]) : load_init;
+      multiplier_b = step == 11'd3 ? 16'(init_bound[10:0]) : 16'd1;
+      multiplier_shift = step == 11'd3 ? 7'({init_bound[15:11], 1'b0}) : 7'sd0;
+    end
+  end
+
+  assign product_float = bound_normal(bound_product, product_shift);
+
+  // the open bound plus LOAD_STEP squared, the smaller term cut to the larger one's exponent
+  always_comb begin
+    if (bound_open[15:11] >= bound_step[15:11]) begin
+      bound_big = bound_open;
+      bound_small = bound_step;
+    end else begin
+      bound_big = bound_step;
+      bound_small = bound_open;
+    end
+    sum_mantissa = 12'(bound_big[10:0]) + 12'(bound_small[10:0] >> (bound_big[15:11] - bound_small[15:11]));
+    if (!sum_mantissa[11]) begin
+      sum_float = {bound_big[15:11], sum_mantissa[10:0]};
+    end else if (bound_big[15:11] == 5'd31) begin
+      sum_float = BOUND_EMPTY;
+    end else begin
+      sum_float = {bound_big[15:11] + 5'd1, sum_mantissa[11:1]};
+    end
+  end
+
+  // the eighth update of a cycle leaves every element loaded in it, unless a held solve skipped one
+  assign loaded_last = !hold && bound_sum < bound_loaded ? bound_sum : bound_loaded;
+  assign cycle_end = loading_element == 3'd7;
+  assign open_next = !cycle_end ? bound_open
+                     : ((bound_skipped[pilot] || hold) && bound_open < loaded_last ? bound_open : loaded_last);
+  assign loaded_next = cycle_end ? BOUND_EMPTY : loaded_last;
+  assign bound_low = bound_open < bound_loaded ? bound_open : bound_loaded;
+
+  // bit length of the smaller bound, from its exponent and mantissa
+  always_comb begin
+    low_length = '0;
+    for (int i = 0; i < 11; i++) begin
+      if (bound_low[i]) begin
+        low_length = 6'(i + 1);
+      end
+    end
+    low_length = low_length + 6'(bound_low[15:11]);
+  end
+
+  always_ff @(posedge gclk) begin
+    bound_product <= multiplier_a * multiplier_b;
+    product_shift <= multiplier_shift;
+    if (initializing && (step == 11'd2 || step == 11'd4)) begin
+      init_bound <= product_float;
+    end
+    if (solving) begin
+      if (step == 11'(BOUND_DATA)) begin
+        bound_open <= memory_rdata[2][31:16];
+        bound_loaded <= memory_rdata[2][15:0];
+      end
+      if (!hold && (step == 11'(BOUND_DATA + 2) || step == 11'(BOUND_DATA + 4))) begin
+        bound_open <= product_float;
+      end
+      if (!hold && (step == 11'(BOUND_DATA + 3) || step == 11'(BOUND_DATA + 5))) begin
+        bound_loaded <= product_float;
+      end
+      if (step == 11'(BOUND_READ + 1) || step == 11'(BOUND_READ + 3)) begin
+        bound_step <= product_float;
+      end
+      if (step == 11'(BOUND_SUM)) begin
+        bound_sum <= sum_float;
+      end
+      if (step == 11'(BOUND_LAST)) begin
+        bound_open <= open_next;
+        bound_loaded <= loaded_next;
+      end
+      if (step == 11'(BOUND_WRITE)) begin
+        scale_exponent <= low_length == 6'd0 ? 5'd0 : 5'((low_length - 6'd1) >> 1);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_skipped <= '0;
+    end else if (initializing) begin
+      bound_skipped <= '0;
+    end else if (solving && step == 11'(BOUND_LAST)) begin
+      bound_skipped[pilot] <= !cycle_end && (hold || bound_skipped[pilot]);
+    end
+  end
+
   // the schedule gives every port at most one access a clock
   always_ff @(posedge clk_core) begin
     if (checks_on) begin
@@ -662,7 +826,8 @@ module nsb_solver (
         assert (int'(write_request && write_memory == 2'(m)) + int'(read_request && read_memory == 2'(m))
                 + int'(m != 0 && (copy_write || vector_write)) + int'(m != 0 && vector_read[m == 2])
                 + int'(m == 2 && theta_write) + int'(m == 2 && theta_read) + int'(init_factor)
-                + int'(m == 0 && reciprocal_write) + int'(m == 0 && reciprocal_read) <= 1)
+                + int'(m == 0 && reciprocal_write) + int'(m == 0 && reciprocal_read)
+                + int'(m == 2 && (bound_read || bound_write)) <= 1)
           else $error("factor memory %0d has two accesses in one clock", m);
       end
       assert (!(copy_write && vector_write))
@@ -700,7 +865,7 @@ module nsb_solver (
         cs_next = !(m != 0 && keep_looks);
         we_next = 1'b1;
         wdata_load = 1'b1;
-        wdata_next = diagonal ? init_diagonal : 32'd0;
+        wdata_next = diagonal ? init_diagonal : (m == 2 && init_offset == 4'd11 ? {init_bound, BOUND_EMPTY} : 32'd0);
       end else if (write_request && write_memory == 2'(m)) begin
         cs_next = 1'b1;
         we_next = 1'b1;
@@ -715,6 +880,12 @@ module nsb_solver (
       end else if (read_request && read_memory == 2'(m)) begin
         cs_next = 1'b1;
         address_next = {pilot, read_offset};
+      end else if (m == 2 && (bound_read || bound_write)) begin
+        cs_next = 1'b1;
+        we_next = bound_write;
+        address_next = {pilot, 4'd11};
+        wdata_load = bound_write;
+        wdata_next = {bound_open, bound_loaded};
       end else if (m != 0 && vector_write) begin
         cs_next = 1'b1;
         we_next = 1'b1;
@@ -1471,7 +1642,7 @@ module nsb_solver (
       if (walk_group == 4'd0) begin
         issue_op = OP_INIT;
         issue_a_re = 18'sd1;
-        issue_shift = {2'b0, load_exponent} + 6'(!walk_backward);
+        issue_shift = {1'b0, scale_exponent} + 6'(!walk_backward);
         issue_b_re = 25'(read_re);
         issue_b_im = 25'(read_im);
       end else if (walk_group <= {1'b0, walk_macs}) begin

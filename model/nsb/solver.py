@@ -79,10 +79,41 @@ def unpack(entry):
     return re << exponent, im << exponent
 
 
-def load_exponent(load_init):
-    if load_init <= 0:
-        return 0
-    return min(load_init.bit_length() - 1, 15)
+# loading bounds: floats (exponent, mantissa) of value mantissa * 2^exponent, 11-bit mantissas, rounded down
+BOUND_MANTISSA = 11
+BOUND_EMPTY = (31, (1 << BOUND_MANTISSA) - 1)
+
+
+def bound_encode(value):
+    length = value.bit_length()
+    if length <= BOUND_MANTISSA:
+        return (0, value)
+    if length > 31 + BOUND_MANTISSA:
+        return BOUND_EMPTY
+    exponent = length - BOUND_MANTISSA
+    return (exponent, value >> exponent)
+
+
+def bound_value(code):
+    exponent, mantissa = code
+    return mantissa << exponent
+
+
+def bound_scaled(code, factor):
+    exponent, mantissa = code
+    return bound_encode(((mantissa * factor) << exponent) >> 16)
+
+
+def bound_square(value):
+    """value^2 from value's float, rounded down."""
+    exponent, mantissa = bound_encode(value)
+    return bound_encode((mantissa * mantissa) << (2 * exponent))
+
+
+def bound_sum(first, second):
+    """first + second, the term of the smaller exponent cut to the other's exponent."""
+    big, small = (first, second) if first[0] >= second[0] else (second, first)
+    return bound_encode((big[1] + (small[1] >> (big[0] - small[0]))) << big[0])
 
 
 class Solver:
@@ -91,6 +122,8 @@ class Solver:
     def __init__(self):
         self.cordic = Cordic()
         self.factors = [self.identity(0) for _ in range(PILOTS)]
+        self.bounds = [((0, 0), BOUND_EMPTY) for _ in range(PILOTS)]
+        self.skipped = [False] * PILOTS
 
     @staticmethod
     def identity(diagonal):
@@ -101,6 +134,8 @@ class Solver:
     def initialize(self, cfg):
         diagonal = cfg['LOAD_INIT'] & 0xFFFF
         self.factors = [self.identity(diagonal) for _ in range(PILOTS)]
+        self.bounds = [(bound_square(diagonal), BOUND_EMPTY) for _ in range(PILOTS)]
+        self.skipped = [False] * PILOTS
         look = [d & 0xFFFFFFFF for d in cfg['LOOK_DELAY']]
         writes = []
         for e in range(ELEMENTS):
@@ -149,8 +184,27 @@ class Solver:
         x, y, _ = self.cordic.run(ROTATE, STEER_AMPLITUDE, 0, -theta, 0)
         return x, y
 
-    def solve_factor(self, factor, frequency, look, load_init):
-        exponent = load_exponent(load_init)
+    def update_bound(self, p, loading, cfg, held):
+        """Lower bounds on the loading of pilot p's elements not yet loaded in this cycle of eight updates
+        and of those loaded in it; returns the substitution's scale, half the bit length of the smaller."""
+        open_bound, loaded = self.bounds[p]
+        forget = cfg['FORGET'] & 0xFFFF
+        step = cfg['LOAD_STEP'] & 0xFFFF
+        if not held:
+            open_bound = bound_scaled(bound_scaled(open_bound, forget), forget)
+            loaded = bound_scaled(bound_scaled(loaded, forget), forget)
+            loaded = min(loaded, bound_sum(open_bound, bound_square(step)))
+        skipped = self.skipped[p] or held
+        if loading == ELEMENTS - 1:
+            open_bound = min(open_bound, loaded) if skipped else loaded
+            loaded = BOUND_EMPTY
+            skipped = False
+        self.bounds[p] = (open_bound, loaded)
+        self.skipped[p] = skipped
+        length = bound_value(min(open_bound, loaded)).bit_length()
+        return (length - 1) >> 1 if length else 0
+
+    def solve_factor(self, factor, frequency, look, exponent):
         recips = [reciprocal(unpack(factor[k][k])[0]) for k in range(ELEMENTS)]
         pilot_period = period(frequency)
         gains = [[0] * BEAMS for _ in range(ELEMENTS)]
@@ -220,7 +274,8 @@ class Solver:
         row = [((cfg['LOAD_STEP'] & 0xFFFF) << FRACTION if e == loading else 0, 0) for e in range(ELEMENTS)]
         self.update(factor, row, None)
 
-        gains, delays = self.solve_factor(factor, frequency, look, cfg['LOAD_INIT'] & 0xFFFF)
+        exponent = self.update_bound(p, loading, cfg, held)
+        gains, delays = self.solve_factor(factor, frequency, look, exponent)
 
         writes = []
         if carrier_changed:

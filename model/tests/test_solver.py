@@ -156,6 +156,73 @@ def test_wrong_loading_fails():
     assert error >= 0.01
 
 
+class WatchedSolver(Solver):
+    """Records the largest word of y and z, and of the scale step before it, in every substitution."""
+    largest = 0
+
+    def divide_row(self, re, im, recip):
+        mantissa, shift = recip
+        before = max(abs((re + (1 << (shift - 1))) >> shift), abs((im + (1 << (shift - 1))) >> shift)) if shift else max(abs(re), abs(im))
+        result = Solver.divide_row(re, im, recip)
+        self.largest = max(self.largest, before >> 1, abs(result[0]), abs(result[1]))
+        return result
+
+
+class LoadInitScale(WatchedSolver):
+    """The scale taken from LOAD_INIT, as a broken reference for the check below."""
+
+    def update_bound(self, p, loading, cfg, held):
+        Solver.update_bound(self, p, loading, cfg, held)
+        return max(cfg['LOAD_INIT'].bit_length() - 1, 0)
+
+
+# (FORGET, LOAD_INIT, LOAD_STEP): lambda from 1 to 0.25, loading from far below the noise to far above it
+SCALE_SETTINGS = [(0xFFFF, 0x1400, 0x058E), (0xFEB8, 0x0400, 0x0100), (0xDDB4, 0x1400, 0x12F9),
+                  (0xB505, 0x0800, 0x07FC), (0xB505, 0x1400, 0x1400), (0x8000, 0x1400, 0x1400)]
+
+
+def substitution_extremes(settings, solver_class, seeds=3, updates=32):
+    forget, load_init, load_step = settings
+    largest = 0
+    worst = 0.0
+    frequency = pilot_frequency(CARRIER_BIN, 0)
+    for seed in range(seeds):
+        look, interferers, amplitudes, noise, rng = case(seed)
+        cfg = {'FORGET': forget, 'LOAD_INIT': load_init, 'LOAD_STEP': load_step, 'CARRIER_BIN': CARRIER_BIN,
+               'LOOK_DELAY': look}
+        solver = solver_class()
+        solver.initialize(cfg)
+        for n, x in enumerate(snapshots(interferers, amplitudes, noise, rng, updates)):
+            writes = solver.solve(16 * n, [(int(v.real), int(v.imag)) for v in x], cfg, False)
+        words = {address: values for address, values in writes}
+        for b in range(4):
+            g = np.array([words[e << 1][b] for e in range(8)]) / 2**15
+            t = np.array([words[(e << 1) | 1][b] for e in range(8)], dtype=float)
+            t = np.where(t >= 2**31, t - 2**32, t)
+            w = g * np.exp(-2j * np.pi * frequency * t / 2**32)
+            worst = max(worst, abs(abs(np.vdot(w, vector(look[8 * b:8 * b + 8], frequency))) - 1))
+        largest = max(largest, solver.largest)
+    return largest, worst
+
+
+def test_scale_follows_loading():
+    for settings in SCALE_SETTINGS:
+        largest, worst = substitution_extremes(settings, WatchedSolver)
+        forget, load_init, load_step = settings
+        print(f"FORGET 0x{forget:04X} LOAD_INIT 0x{load_init:04X} LOAD_STEP 0x{load_step:04X}: largest y or z word "
+              f"2^{np.log2(largest):.2f} of 2^23, look gain within {worst:.5f} of 1")
+        assert largest < (1 << 23) - 1
+        if forget >= 0xB505:
+            assert worst < 0.002
+
+
+def test_scale_from_load_init_saturates():
+    # the same check must catch the scale of the initial loading where lambda^7 is below 0.5
+    largest, worst = substitution_extremes((0xB505, 0x0800, 0x07FC), LoadInitScale)
+    print(f"scale from LOAD_INIT at lambda 0.5: largest word 2^{np.log2(largest):.2f}, look gain within {worst:.5f} of 1")
+    assert largest >= (1 << 23) - 1
+
+
 def test_initialization_writes():
     look = list(range(-16, 16))
     writes = Solver().initialize(config(look))

@@ -1,6 +1,5 @@
 """Writes the solver unit vectors into tests/unit/solver/vectors and vectors_hold from the bit-accurate model."""
 
-import copy
 import os
 import sys
 
@@ -19,6 +18,12 @@ HOLD_SOLVES = 40
 HOLD_REINIT_AFTER = 38
 HOLD_CARRIER_CHANGED = 19
 HOLD_SLOTS = (18, 19, 20, 21, 38, 39)
+
+# eight updates of every pilot at lambda 0.5, so that each loading cycle ends, with solves 20, 119 and 120 held
+# (119 is pilot 7's last update of its first cycle) and the reinitialization at the end
+CYCLE_SOLVES = 136
+CYCLE_SETTINGS = {'FORGET': 0xB505, 'LOAD_INIT': 0x0800, 'LOAD_STEP': 0x07FC}
+CYCLE_SLOTS = (20, 119, 120)
 PERIOD_ADDRESS = 0x100
 
 
@@ -29,10 +34,11 @@ def snapshot_words(samples):
     return [(bits >> (32 * w)) & 0xFFFFFFFF for w in range(5)]
 
 
-def main(folder, solves=SOLVES, reinit_after=REINIT_AFTER, carrier_changed=CARRIER_CHANGED, held=()):
+def main(folder, solves=SOLVES, reinit_after=REINIT_AFTER, carrier_changed=CARRIER_CHANGED, held=(), settings=None):
     rng = np.random.default_rng(SEED)
     look = [int(v) for v in rng.integers(-2**31, 2**31, 32)]
     cfg = {'FORGET': 0xFEB8, 'LOAD_INIT': 0x1400, 'LOAD_STEP': 0x058E, 'CARRIER_BIN': 68000, 'LOOK_DELAY': look}
+    cfg.update(settings or {})
     solver = Solver()
     # the look delays are 0 after reset and change at the first slot and at the reinitialization
     writes = [solver.initialize(dict(cfg, LOOK_DELAY=[0] * 32))]
@@ -54,8 +60,7 @@ def main(folder, solves=SOLVES, reinit_after=REINIT_AFTER, carrier_changed=CARRI
         flag = int(slot == carrier_changed)
         if slot in held:
             # a held solve keeps the factor and writes only the periods
-            block = copy.deepcopy(solver).solve(s, samples, cfg, bool(flag))
-            writes.append([(address, words) for address, words in block if address >= PERIOD_ADDRESS])
+            writes.append(solver.solve(s, samples, dict(cfg, HOLD=1), bool(flag)))
         else:
             writes.append(solver.solve(s, samples, cfg, bool(flag)))
         snapshots.append(snapshot_words(samples))
@@ -93,3 +98,5 @@ if __name__ == '__main__':
     main(sys.argv[1] if len(sys.argv) > 1 else 'tests/unit/solver/vectors')
     main(sys.argv[2] if len(sys.argv) > 2 else 'tests/unit/solver/vectors_hold', HOLD_SOLVES, HOLD_REINIT_AFTER,
          HOLD_CARRIER_CHANGED, HOLD_SLOTS)
+    main(sys.argv[3] if len(sys.argv) > 3 else 'tests/unit/solver/vectors_cycle', CYCLE_SOLVES, CYCLE_SOLVES - 1,
+         CARRIER_CHANGED, CYCLE_SLOTS, CYCLE_SETTINGS)

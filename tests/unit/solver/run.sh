@@ -19,3 +19,6 @@ grep -v '^- ' $build/sim.log | tail -1 | grep -q '^SOLVER UNIT PASS$'
 $build/obj/Vtb_solver +vectors=tests/unit/solver/vectors_hold "$@" > $build/sim_hold.log 2>&1 || true
 grep -v '^- ' $build/sim_hold.log | tail -20
 grep -v '^- ' $build/sim_hold.log | tail -1 | grep -q '^SOLVER UNIT PASS$'
+$build/obj/Vtb_solver +vectors=tests/unit/solver/vectors_cycle "$@" > $build/sim_cycle.log 2>&1 || true
+grep -v '^- ' $build/sim_cycle.log | tail -20
+grep -v '^- ' $build/sim_cycle.log | tail -1 | grep -q '^SOLVER UNIT PASS$'

@@ -1,6 +1,6 @@
 module tb_solver;
 
-  localparam int MAX_SLOTS = 64;
+  localparam int MAX_SLOTS = 160;
   localparam int SOLVE_CLOCKS = 988;
   localparam int MAX_WRITES = 4096;
   localparam int FACTOR_WRITES = 72;
