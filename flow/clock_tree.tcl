@@ -100,7 +100,15 @@ dict for {name registers} $read_registers {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [string map {\\ {}} $name]/A_CLK] -location [list $x $y] \
         -buffer_name sram_clock -net_name sram_clock
-    puts "clock: $name on [$chosen getName], [lsearch $shared $chosen] nets above the lowest shared one"
+
+    # The chosen net takes the wire to the SRAM after the builder sized its driver, up to a millimetre of it at
+    # the top, where an 8x driver left 0.41 ns of transition at the SRAM's buffer with the slow corner's wire, so
+    # the driver takes the kit's 16x cell.
+    set driver [[$chosen getFirstOutput] getInst]
+    if {[regexp {^(sg13g2_(buf|inv))_([0-9]+)$} [[$driver getMaster] getName] -> kind type size] && $size < 16} {
+        replace_cell [$driver getName] ${kind}_16
+    }
+    puts "clock: $name on [$chosen getName] from [[$driver getMaster] getName], [lsearch $shared $chosen] nets above the lowest shared one"
 }
 
 # partitions' clock pins against the top's registers
