@@ -779,6 +779,151 @@ def carrier_fault():
     return case
 
 
+LOOK_AMPLITUDE = 400
+
+
+class Steady:
+    """I = 400 on every element of each data bin, pilot bins zero."""
+
+    def bin(self, index):
+        if index % 16 == 0:
+            return 0
+        return sum(signed(LOOK_AMPLITUDE, 10) << (20 * e) for e in range(8))
+
+
+class Lone:
+    """I = 400 on element (k + F) mod 8 of data bin k in frame F, the others zero.
+
+    Pilot bins carry noise of the given deviation, rounded to 10 bits."""
+
+    def __init__(self, number, noise=0.0, rng=None):
+        self.number = number
+        self.noise = noise
+        self.rng = rng
+
+    def bin(self, index):
+        if index % 16 == 0:
+            word = 0
+            for e in range(8):
+                if self.noise:
+                    i = int(round(self.rng.gauss(0, self.noise)))
+                    q = int(round(self.rng.gauss(0, self.noise)))
+                    word |= (signed(q, 10) << (20 * e + 10)) | (signed(i, 10) << (20 * e))
+            return word
+        return signed(LOOK_AMPLITUDE, 10) << (20 * ((index + self.number) % 8))
+
+
+def lone_frames(case, start, count, noise=0.0):
+    """Frames 0 to count - 1 from start, after the part of frame -1 that the reset leaves."""
+    case.frame(start - FRAME, Lone(-1))
+    for number in range(count):
+        start = case.frame(start, Lone(number, noise, case.rng))
+    return start
+
+
+def unit_gain(name, seed, frames, settings):
+    """Zero pilots and a plane wave from the look direction at every data bin, with settings and REINIT in
+    frame 1."""
+    case = Case(name, seed, (frames + 1) * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, POWER_ON)
+    first = 40
+    sc = Steady()
+    case.frame(first - FRAME, sc)
+    end = case.frames(first, frames, sc)
+    sofs = case.frame_starts[1:]
+    case.read_hold_after_resets()
+    cycle = case.writes(sofs[1] + 3, settings)
+    case.write(cycle, CONTROL, REINIT)
+    case.reads(sofs[3] + 101, [FORGET, LOAD_INIT, LOAD_STEP, SOLVE_COUNT])
+    return case, sofs, end
+
+
+def forget_low():
+    # at lambda = 0.5 the third update of each pilot, from solve 32 in frame 68, reaches the beams from frame 71
+    case, sofs, end = unit_gain("forget_low", 24, 76, [(FORGET, 0xB505), (LOAD_INIT, 0x0800), (LOAD_STEP, 0x07FC)])
+    case.reads(sofs[72] + 101, [SOLVE_COUNT, STATUS])
+    tail(case, end)
+    return case
+
+
+def forget_window():
+    # Lambda = 0.75 through the seventh update of every pilot, whose solves reach the beams in frames 199 to
+    # 229, and the eighth of pilots 0 to 13. The run ends with frame 257, because the testbench holds at most
+    # 65,536 expected beam beats, the output of frames 2 to 257.
+    case, sofs, end = unit_gain("forget_window", 25, 258,
+                                [(FORGET, 0xDDB4), (LOAD_INIT, 0x1400), (LOAD_STEP, 0x12F9)])
+    case.reads(sofs[250] + 101, [SOLVE_COUNT, STATUS])
+    tail(case, end)
+    return case
+
+
+def load_commit():
+    # a new LOAD_INIT committed without REINIT in frame 5 leaves every factor as the reinitialization made it
+    case, sofs, end = unit_gain("load_commit", 26, 15, [(LOAD_INIT, 0x0E76), (LOAD_STEP, 0x18F5)])
+    cycle = case.write(sofs[5] + 101, LOAD_INIT, 0x278E)
+    case.write(cycle + 2, CONTROL, COMMIT)
+    case.reads(sofs[7] + 101, [LOAD_INIT, CONTROL, SOLVE_COUNT])
+    tail(case, end)
+    return case
+
+
+LOW_CARRIER = 8192
+
+
+def low_carrier():
+    # At 8,192 bins a period is about 524,288 LSB. Without loading steps and with lambda next to 1, every
+    # solve writes the conventional weights, so the pilot solved in frame 8 puts element 3 a quarter period
+    # from its neighbours.
+    frames = 15
+    case = Case("low_carrier", 27, (frames + 1) * FRAME + 200)
+    case.setting("tready", "random")
+    case.setting("nodata", 3, 4)
+    case.reset(0, POWER_ON)
+    first = 40
+    end = lone_frames(case, first, frames)
+    sofs = case.frame_starts[1:]
+    case.read_hold_after_resets()
+    cycle = case.writes(sofs[1] + 3, [(FORGET, 0xFFFF), (LOAD_STEP, 0), (CARRIER_BIN, LOW_CARRIER)])
+    case.write(cycle, CONTROL, REINIT)
+
+    quarter = (1 << 32) // LOW_CARRIER // 4
+    cycle = case.writes(sofs[7] + 101, [(LOOK_DELAY + 8 * b + 3, signed(quarter if b % 2 == 0 else -quarter, 32))
+                                        for b in range(4)])
+    case.write(cycle, CONTROL, COMMIT)
+    case.reads(sofs[9] + 101, [CARRIER_BIN, LOOK_DELAY + 3, LOOK_DELAY + 11, SOLVE_COUNT])
+    tail(case, end)
+    return case
+
+
+def look_jump():
+    # A plain commit in frame 5 moves one look delay of each beam by about two periods, and the solve of
+    # frame 6 (pilot 1) takes them. The raw steps at pilots 1 and 2 are 1.9 or 2.1 periods until pilot 2 is
+    # solved in frame 8, and the weights of both solves reach the beams in frames 9 to 14.
+    frames = 15
+    case = Case("look_jump", 28, (frames + 1) * FRAME + 200)
+    case.setting("tready", "random")
+    case.reset(0, POWER_ON)
+    first = 40
+    end = lone_frames(case, first, frames, noise=3.0)
+    sofs = case.frame_starts[1:]
+    case.read_hold_after_resets()
+    old = look_writes(BEAMS_A)
+    cycle = case.writes(sofs[1] + 3, old)
+    case.write(cycle, CONTROL, REINIT)
+
+    moves = {(0, 2): 1.9, (1, 5): -2.1, (2, 6): 2.1, (3, 1): -1.9}
+    pairs = []
+    for (b, e), periods in moves.items():
+        address, value = old[8 * b + e]
+        pairs.append((address, signed(value + turns(periods), 32)))
+    cycle = case.writes(sofs[5] + 101, pairs)
+    case.write(cycle, CONTROL, COMMIT)
+    case.reads(sofs[7] + 101, [LOOK_DELAY + 2, LOOK_DELAY + 13, SOLVE_COUNT])
+    tail(case, end)
+    return case
+
+
 def null(root):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     from model import gen_null_case
@@ -797,7 +942,7 @@ def main():
 
 
 RUNS = [workload, solver, core_reset, link_reset, init_random, config, reads, errors, overflow, stall_limit,
-        look_window, second_carrier, carrier_fault]
+        look_window, second_carrier, carrier_fault, forget_low, forget_window, load_commit, low_carrier, look_jump]
 
 if __name__ == "__main__":
     main()
