@@ -41,7 +41,7 @@ Clocks and stimulus
    * - ``m_axis_tready``
      - changed 1 ns after a ``clk_link`` edge, by the framer below
 
-The input stream never stops for a reset, as a channelizer's would not. Every generated run but ``reads`` has plane waves from two interferers (110 and 80 LSB) and a source at broadside, each with a new random complex envelope in every bin, so the pilot bins change from frame to frame. The broadside source has 30 LSB, and 300 LSB in ``overflow`` and ``stall_limit``, where one LSB of weight phase moves the beams by several output LSBs. In ``reads`` a single source of 300 LSB lies at (u, v) = (0.01, 0), just off broadside, where every beam of that run looks, so the solver sees it as an interferer in the main lobe and gives weights that reach the interpolator's gain limit. The stream ends with a whole frame and 100 idle cycles.
+The input stream never stops for a reset, as a channelizer's would not. Every generated run but ``reads`` and the five runs of fixed bins described after the table has plane waves from two interferers (110 and 80 LSB) and a source at broadside, each with a new random complex envelope in every bin, so the pilot bins change from frame to frame. The broadside source has 30 LSB, and 300 LSB in ``overflow`` and ``stall_limit``, where one LSB of weight phase moves the beams by several output LSBs. In ``reads`` a single source of 300 LSB lies at (u, v) = (0.01, 0), just off broadside, where every beam of that run looks, so the solver sees it as an interferer in the main lobe and gives weights that reach the interpolator's gain limit. The stream ends with a whole frame and 100 idle cycles.
 
 Framer
 ~~~~~~
@@ -155,12 +155,38 @@ Runs
      - 26 frames with new carriers of 68,100 to 68,700 committed with and without the hold and ``REINIT``, a core reset in frame 19, one ``STATUS`` read a slot
      - ``CARRIER_FAULT`` set, kept, cleared and read to the clock (below); every beam and response outside frames 9 to 18
      -
+   * - ``forget_low``
+     - 76 frames of a plane wave from every look direction (below), ``FORGET`` for ``lambda`` = 0.5 (0xB505), ``LOAD_INIT`` 0x0800 and ``LOAD_STEP`` 0x07FC with ``REINIT`` in frame 1
+     - every beam and response, up to the third update of every pilot, whose weights reach the beams from frame 71
+     -
+   * - ``forget_window``
+     - as ``forget_low``, 258 frames with ``lambda`` = 0.75 (0xDDB4), ``LOAD_INIT`` 0x1400 and ``LOAD_STEP`` 0x12F9
+     - every beam and response through the seventh update of every pilot (frames 199 to 229) and the eighth of pilots 0 to 13, up to frame 257, the last that the testbench's 65,536 expected beam beats can hold
+     -
+   * - ``load_commit``
+     - as ``forget_low``, 15 frames at the reset ``FORGET`` with ``LOAD_INIT`` 0x0E76 and ``LOAD_STEP`` 0x18F5 and ``REINIT`` in frame 1, then ``LOAD_INIT`` 0x278E committed by ``COMMIT`` alone in frame 5
+     - every beam and response; the solves from frame 6 on, on factors that keep the loading of the reinitialization
+     -
+   * - ``low_carrier``
+     - 15 frames of one element a bin (below), ``CARRIER_BIN`` of 8,192, ``FORGET`` 0xFFFF and ``LOAD_STEP`` 0 with ``REINIT`` in frame 1, then element 3 of every beam a quarter period (131,072) from its look delay, committed by ``COMMIT`` alone in frame 7
+     - every beam and response outside frames 3 and 4; the fit of pilot 2 a quarter period from its neighbours on element 3, in frames 11 to 14
+     -
+   * - ``look_jump``
+     - 15 frames of one element a bin with pilot bins of 3 LSB noise, four look directions with ``REINIT`` in frame 1, then one look delay of each beam moved by 1.9 or 2.1 periods, committed by ``COMMIT`` alone in frame 5
+     - every beam and response; the unwrap and fit of raw pilot delay steps of 1.9 and 2.1 periods in frames 9 to 14
+     -
 
 In ``look_window`` the start of frame 2 is at cycle 1064 and its commit edge at 1067. Because the bins hold every even cycle from a start of frame, an even register can be written only on its last included beat (cycle 1064 + 8b + e + 3) and an odd one only on its first excluded beat (1064 + 8b + e + 4), so the run tests each register on one side of the window. Every beam has registers on both sides. A window one clock longer or shorter changes 31 of bins 0 to 31 in every beam of frames 5 to 7, and a late write that does not mark the next commit changes 46 of bins 1 to 47 in every beam of frame 7.
 
 The carrier of 122,800 in ``config`` sets frequency bits 9 to 7 in bins 0 to 79 and bit 13 from bin 80 on, so the upper radix-4 digits of the phase product take values that carriers near 68,000 never give. The commit in frame 29 changes the carrier without ``REINIT`` and moves every look delay by 0.7 turn at the new carrier, which lies between half a period of the new carrier (0.5 turn) and half a period of the old one (0.9 turn). The pilot solved in frame 30 then lies more than half a new period from its neighbours, whose delays are still near the old look delays, and the unwrap moves it by a period only when that solve has written the new periods. The weights of that solve reach the beams in frames 33 and 34.
 
 The model knows nothing of ``m_axis_tready`` or the link reset, so the ``overflow`` run marks the ``STATUS`` read after the stall (``overflow_read``) as expecting ``OUTPUT_OVERFLOW`` in addition to the model's value.
+
+In ``forget_low``, ``forget_window`` and ``load_commit`` the pilot bins are zero and every data bin carries I = 400 on all eight elements. Every look delay keeps its reset value 0, so that is a plane wave from the look direction of every beam. With zero snapshots every factor stays real and diagonal, every weight has the look phase and the gains of each solve sum to 1, so every data bin of every beam must leave as 25,600 (64 times 400).
+
+In ``low_carrier`` and ``look_jump`` data bin ``k`` of frame ``F`` carries I = 400 on element ``(k + F) mod 8`` alone, so that each beam sample is 25,600 times the conjugate of one weight. ``low_carrier`` has zero pilot bins, and with no loading steps at a ``lambda`` next to 1 every solve writes the conventional weights (gain 0x1000 and the look delay). Its carrier of 8,192 gives a period of about 524,288, and the solve of frame 8, pilot 2, is the first with the new look delay of element 3. In ``look_jump`` the solve of frame 6 takes the moved look delays for pilot 1 and that of frame 8 for pilot 2, so that pilots solved with new and old look delays lie 1.9 or 2.1 periods apart before the unwrap.
+
+The bench compares the RTL with the model alone, so the model's tests of these five runs (``python3 -m model.tests.run test_look_gain test_fit_rule``) check the model's output for each run's stimulus against the specification. In the first three, every data bin's beam sample must lie within 1.03% of 25,600, the sum of the rotator's error, the rounding of the gains and the solver's look gain over eight weights. The gains of every solve must lie within -33.9 dB of the exact weights on the diagonal factor that the run's reinitialization and updates give. In the other two, every delay that the weight generator evaluates must lie within 8.5 LSB (the differences' rounding and the truncation) of the quadratic of "Segments" (:doc:`beam`) through the pilot delays unwrapped as "Fit and banks" (:doc:`interface`) gives. Every beam sample must lie within the error of the rotator, the gain's rounding and fit, the phase product and that delay error, from a floating-point weight on those quadratics.
 
 Run settings
 ~~~~~~~~~~~~
@@ -315,9 +341,9 @@ The run ``carrier_fault`` and two ``STATUS`` reads in ``config`` test ``STATUS``
 
 Release 1.4 built and ran the copy's runs with ``make eco-bench`` (Verilator, all 14 pass) and again in the four-state simulator. ``carrier_fault`` fails on release 1.3's RTL at read response 8 (0x40 expected, 0 received), and ``stall_limit`` at read response 7. The bench was also run against expected files from five wrong models, each of which it failed: the bit set one clock late (response 8) or early (response 11), the clearing write winning at the setting edge (response 14), and the write window one clock shorter (response 12) or longer (response 2). The model's own tests of the bit are in ``model/tests/test_carrier_fault.py``.
 
-``make -f tb/bench.mk bench`` runs all 14 runs, and CI runs it as the step ``bench``. On the sources of 99d5f1e all 14 passed with ``BENCH_JOBS=3``, in 19 s with the build. Sign-off's bench, coverage and mutant checks take twelve of them: ``workload``, ``null``, ``solver``, ``core_reset``, ``link_reset``, ``init_random``, ``config``, ``reads``, ``errors``, ``overflow``, ``stall_limit`` and ``carrier_fault``. ``look_window`` and ``second_carrier`` run only in the bench target.
+``make -f tb/bench.mk bench`` runs all 19 runs, and CI runs it as the step ``bench``. On the sources of 99d5f1e all 14 passed with ``BENCH_JOBS=3``, in 19 s with the build. Sign-off's bench, coverage and mutant checks take twelve of them: ``workload``, ``null``, ``solver``, ``core_reset``, ``link_reset``, ``init_random``, ``config``, ``reads``, ``errors``, ``overflow``, ``stall_limit`` and ``carrier_fault``. ``look_window``, ``second_carrier``, ``forget_low``, ``forget_window``, ``load_commit``, ``low_carrier`` and ``look_jump`` run only in the bench target.
 
-``make flag-mutants`` runs the 13 mutants of ``tests/mutants/carrier_fault.txt`` against all 14 runs on the main line's own sources, as ``make hold-mutants`` runs the weight hold's. On the sources of 99d5f1e it caught all 13 with three workers in 186 s, each by ``carrier_fault`` and some by ``config``, ``stall_limit`` and other runs as well. Release 1.4's ``make eco-mutants`` had caught the same 13 on the patched copy. CI runs the target as the step ``flag-mutants``.
+``make flag-mutants`` runs the 13 mutants of ``tests/mutants/carrier_fault.txt`` against every bench run on the main line's own sources, as ``make hold-mutants`` runs the weight hold's. On the sources of 99d5f1e it caught all 13 with three workers in 186 s, each by ``carrier_fault`` and some by ``config``, ``stall_limit`` and other runs as well. Release 1.4's ``make eco-mutants`` had caught the same 13 on the patched copy. CI runs the target as the step ``flag-mutants``.
 
 Running
 -------
@@ -796,7 +822,7 @@ A default gate's enable is its register's load itself, so ``gate_open_`` cannot 
 Clock gate faults
 ~~~~~~~~~~~~~~~~~
 
-``make gate-faults`` plants the 13 faults of ``tests/mutants/gates.txt``, one at a time, in copies of the RTL, builds the testbench on each and on the unchanged RTL, and runs all 14 runs on each, with the runner of the hold's mutants (``tests/mutants/hold.py``). A line whose fifth field is ``expects: TEXT`` counts as caught only when a failing run prints TEXT, so that an early close counts only when its own assertion fires. The other lines need any run to fail. The target passes only when the unchanged RTL passes every run and every fault is caught, and it fails on the same broken inputs as ``make hold-mutants``. It runs ``GATE_FAULTS_WORKERS`` faults at a time (4 by default). CI runs it as the step ``gate-faults`` after ``flag-mutants``, and ``make signoff`` runs it too.
+``make gate-faults`` plants the 13 faults of ``tests/mutants/gates.txt``, one at a time, in copies of the RTL, builds the testbench on each and on the unchanged RTL, and runs every bench run on each, with the runner of the hold's mutants (``tests/mutants/hold.py``). A line whose fifth field is ``expects: TEXT`` counts as caught only when a failing run prints TEXT, so that an early close counts only when its own assertion fires. The other lines need any run to fail. The target passes only when the unchanged RTL passes every run and every fault is caught, and it fails on the same broken inputs as ``make hold-mutants``. It runs ``GATE_FAULTS_WORKERS`` faults at a time (4 by default). CI runs it as the step ``gate-faults`` after ``flag-mutants``, and ``make signoff`` runs it too.
 
 .. list-table::
    :header-rows: 1
