@@ -9,8 +9,8 @@ BEAMS = 4
 
 # The sum of eight weights at unit look gain may be off by the rotator's 6 LSB of 2^-13 and 2.1e-3 of the
 # magnitude, the gain's rounding to 2^-13 and the pilot gain's to 2^-15, the fit's 1.6 LSB of gain, and the
-# solver's 0.00015 of look gain.
-LOOK_GAIN_ERROR = 8 * (6 + 0.5 + 1.6 + 0.125) / 2 ** 13 + 2.1e-3 + 0.00015
+# solver's 0.002 of look gain for lambda down to 0.5.
+LOOK_GAIN_ERROR = 8 * (6 + 0.5 + 1.6 + 0.125) / 2 ** 13 + 2.1e-3 + 0.002
 
 
 def case_stream(name, solver_class=None, beam_class=None):
