@@ -14,7 +14,8 @@ KIT_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 BENCH_RTL ?= -f rtl/files.f
 BENCH_RTL_DEPS ?= rtl/files.f $(wildcard rtl/*.sv)
 BENCH_TB := tb/nsb_tb_monitor.sv tb/nsb_tb.sv
-BENCH_RUNS := workload null solver core_reset link_reset init_random config reads errors overflow stall_limit look_window second_carrier carrier_fault
+BENCH_RUNS := workload null solver core_reset link_reset init_random config reads errors overflow stall_limit look_window second_carrier carrier_fault \
+              forget_low forget_window load_commit
 BENCH_PLUSARGS_init_random := +verilator+rand+reset+2
 # plusargs of every run, such as the folder of another set of cases
 BENCH_PLUSARGS ?=
