@@ -76,7 +76,7 @@ Each pilot keeps two lower bounds on its loading in spare word 11 of ``u_factor2
 
 A held solve changes neither bound and marks the cycle as having skipped an element, in a flag of the pilot. At the update of element 7, the open bound becomes the loaded one (or the smaller of the two, if the cycle skipped an element) and the loaded bound is cleared to ``0xFFFF``. The scale ``L`` is half the bit length of the smaller bound less one, rounded down, and 0 for a bound of 0. With constant settings the bounds follow the loading exactly apart from their rounding, and reach ``LOAD_STEP^2 lambda^7 / (1 - lambda^8)``. A commit of ``LOAD_INIT`` without ``REINIT`` changes no bound.
 
-The bounds are read at clock 34 and written back at clock 45, where ``u_factor2`` has no other access. A 16 by 16 multiplier and a normalizer of their own take ``LOAD_STEP`` and its square at clocks 34 to 37 and the four products by ``FORGET`` at clocks 38 to 42, and ``L`` is registered at clock 45, long before the first row start at clock 490. An initialization squares ``LOAD_INIT`` in its first four clocks, before the clear reaches word 11.
+The bounds are read at clock 34 and written back at clock 47, where ``u_factor2`` has no other access. A 16 by 16 multiplier and a normalizer of their own take each product two clocks after its operands are chosen: ``LOAD_STEP`` and its square from clock 34, and the four products by ``FORGET`` from clock 38. ``L`` is registered at clock 47, long before the first row start at clock 490. An initialization squares ``LOAD_INIT`` in its first six clocks, before the clear reaches word 11.
 
 Each row step uses the complex multiplier for one of four kinds of product:
 
@@ -135,7 +135,7 @@ Clock 0 is the clock after ``slot_start``. The schedule is fixed, so every solve
      - snapshot read of five words from the slot that capture completed last, with time for the capture writes that have priority on the port (an assertion checks that all five arrived)
    * - 0 to 33
      - copy of the 32 ``LOOK_DELAY`` shadows into the factor memories, when ``look_changed`` is set
-   * - 34 to 45
+   * - 34 to 47
      - the pilot's loading bounds read, updated and written back, and the scale ``L`` registered
    * - 24 to 487
      - factor update, 16 columns of 29 clocks (8 for the data row, 8 for the loading row)

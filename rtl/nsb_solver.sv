@@ -652,9 +652,9 @@ module nsb_solver (
   // the words stay lower bounds. The substitution's scale is half the bit length of the smaller one.
   localparam int BOUND_READ = 34;
   localparam int BOUND_DATA = BOUND_READ + SRAM_LATENCY;
-  localparam int BOUND_SUM = BOUND_DATA + 6;
-  localparam int BOUND_LAST = BOUND_DATA + 7;
-  localparam int BOUND_WRITE = BOUND_DATA + 8;
+  localparam int BOUND_SUM = BOUND_DATA + 8;
+  localparam int BOUND_LAST = BOUND_DATA + 9;
+  localparam int BOUND_WRITE = BOUND_DATA + 10;
   localparam logic [15:0] BOUND_EMPTY = 16'hFFFF;
 
   // mantissa * 2^shift rounded down, as a float
@@ -690,6 +690,9 @@ module nsb_solver (
   logic [15:0] multiplier_a;
   logic [15:0] multiplier_b;
   logic signed [6:0] multiplier_shift;
+  logic [15:0] operand_a;
+  logic [15:0] operand_b;
+  logic signed [6:0] operand_shift;
   logic [31:0] bound_product;
   logic signed [6:0] product_shift;
   logic [15:0] product_float;
@@ -708,14 +711,14 @@ module nsb_solver (
 
   assign bound_read = solving && step == 11'(BOUND_READ);
   assign bound_write = solving && step == 11'(BOUND_WRITE);
-  // One product a clock, each rounded down to a float by one normalizer: LOAD_STEP as a float and then its
-  // square, while the bounds are read, and each bound twice by FORGET, in turn. An initialization takes
-  // LOAD_INIT and its square the same way.
+  // One product a clock, each rounded down to a float by one normalizer, two clocks after its operands are
+  // chosen: LOAD_STEP as a float and then its square, while the bounds are read, and each bound twice by FORGET,
+  // in turn. An initialization takes LOAD_INIT and its square the same way, before the clear reaches word 11.
   always_comb begin
     multiplier_a = 16'(bound_open[10:0]);
     multiplier_b = forget;
     multiplier_shift = 7'(bound_open[15:11]) - 7'sd16;
-    if (step == 11'(BOUND_DATA + 2) || step == 11'(BOUND_DATA + 4)) begin
+    if (step == 11'(BOUND_DATA + 2) || step == 11'(BOUND_DATA + 5)) begin
       multiplier_a = 16'(bound_loaded[10:0]);
       multiplier_shift = 7'(bound_loaded[15:11]) - 7'sd16;
     end
@@ -724,15 +727,15 @@ module nsb_solver (
       multiplier_b = 16'd1;
       multiplier_shift = '0;
     end
-    if (step == 11'(BOUND_READ + 2)) begin
+    if (step == 11'(BOUND_DATA)) begin
       multiplier_a = 16'(bound_step[10:0]);
       multiplier_b = 16'(bound_step[10:0]);
       multiplier_shift = 7'({bound_step[15:11], 1'b0});
     end
     if (initializing) begin
-      multiplier_a = step == 11'd3 ? 16'(init_bound[10:0]) : load_init;
-      multiplier_b = step == 11'd3 ? 16'(init_bound[10:0]) : 16'd1;
-      multiplier_shift = step == 11'd3 ? 7'({init_bound[15:11], 1'b0}) : 7'sd0;
+      multiplier_a = step == 11'd4 ? 16'(init_bound[10:0]) : load_init;
+      multiplier_b = step == 11'd4 ? 16'(init_bound[10:0]) : 16'd1;
+      multiplier_shift = step == 11'd4 ? 7'({init_bound[15:11], 1'b0}) : 7'sd0;
     end
   end
 
@@ -777,9 +780,12 @@ module nsb_solver (
   end
 
   always_ff @(posedge gclk) begin
-    bound_product <= multiplier_a * multiplier_b;
-    product_shift <= multiplier_shift;
-    if (initializing && (step == 11'd2 || step == 11'd4)) begin
+    operand_a <= multiplier_a;
+    operand_b <= multiplier_b;
+    operand_shift <= multiplier_shift;
+    bound_product <= operand_a * operand_b;
+    product_shift <= operand_shift;
+    if (initializing && (step == 11'd3 || step == 11'd6)) begin
       init_bound <= product_float;
     end
     if (solving) begin
@@ -787,13 +793,13 @@ module nsb_solver (
         bound_open <= memory_rdata[2][31:16];
         bound_loaded <= memory_rdata[2][15:0];
       end
-      if (!hold && (step == 11'(BOUND_DATA + 2) || step == 11'(BOUND_DATA + 4))) begin
+      if (!hold && (step == 11'(BOUND_DATA + 3) || step == 11'(BOUND_DATA + 6))) begin
         bound_open <= product_float;
       end
-      if (!hold && (step == 11'(BOUND_DATA + 3) || step == 11'(BOUND_DATA + 5))) begin
+      if (!hold && (step == 11'(BOUND_DATA + 4) || step == 11'(BOUND_DATA + 7))) begin
         bound_loaded <= product_float;
       end
-      if (step == 11'(BOUND_READ + 1) || step == 11'(BOUND_READ + 3)) begin
+      if (step == 11'(BOUND_READ + 2) || step == 11'(BOUND_DATA + 2)) begin
         bound_step <= product_float;
       end
       if (step == 11'(BOUND_SUM)) begin
