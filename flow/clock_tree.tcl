@@ -37,7 +37,11 @@ foreach inst [$block getInsts] {
 # The tree is built to the settings' clock slew, and the port budgets below read the constraints again.
 set_cts_config -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
 set_max_transition -clock_path $cts_clock_slew [all_clocks]
-clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
+if {[llength $cts_buffers]} {
+    clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none -buf_list $cts_buffers
+} else {
+    clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
+}
 
 # full leaves on 2x buffers
 # The builder drives some full leaves of 8 flops from 1x buffers, whose edge at the top reached 154 ps at

@@ -127,6 +127,10 @@ set cts_max_skew 0.5
 # of skew into a solver path and setup fell to +0.068 ns. The partition's is built to 0.3 ns: with the constraints'
 # figure there, the top balanced against it came to a flat skew of 0.791 ns, over the 0.7 ns limit.
 set cts_clock_slew [expr {$level eq "nsb_top" ? 0.35 : 0.3}]
+# The top's tree takes no 1x buffer: in the layout of the loading bound's first trial a 1x buffer halfway down the
+# solver's gated branch took 0.37 ns alone and left 0.66 ns of skew between two of the multiplier's registers, and
+# setup at -0.79 ns. The partition keeps every size, since its clock power is held to the goal.
+set cts_buffers [expr {$level eq "nsb_top" ? {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {}}]
 set sram_clock_buffer sg13g2_buf_8
 # buffers ahead of each partition's clock pin at the top, each about this delay at the slow corner, in ns
 set partition_clock_buffer sg13g2_buf_4
