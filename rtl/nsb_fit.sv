@@ -30,7 +30,8 @@ module nsb_fit (
     .gclk     (fit_clk)
   );
 
-  // slots: 36 per element, 32 reads of (pilot, quantity) then 4 for the last two segments
+  // slots: 36 per element, 32 reads of (pilot, quantity) then 4 for the last two segments. Each pilot's delay
+  // is read before its gain, so that a segment's gain word can take bit 4 of its delay word's exponent.
   logic       slot_valid;
   logic [2:0] element;
   logic [5:0] phase;
@@ -78,7 +79,7 @@ module nsb_fit (
   end
 
   assign store_read = slot_valid & ~phase[5];
-  assign store_address = {phase[4:1], element, phase[0]};
+  assign store_address = {phase[4:1], element, ~phase[0]};
 
   // tags beside the store's address register, macro and read register
   typedef struct packed {
@@ -116,7 +117,7 @@ module nsb_fit (
   logic [16:0] gain_values [3];
   logic [17:0] gain_steps [3];
   logic [31:0] delay_values [3];
-  logic [19:0] delay_steps [3];
+  logic [31:0] delay_steps [3];
 
   logic [32:0] scaled_product;
   logic [16:0] a2_gain;
@@ -136,6 +137,7 @@ module nsb_fit (
 
   // a3: unwrap and push into the windows of the latest three values and steps
   logic        a2_arrival;
+  logic        a2_delay_read;
   logic        a2_first_pilot;
   logic signed [33:0] twice_difference;
   logic signed [33:0] period_wide;
@@ -143,10 +145,10 @@ module nsb_fit (
   logic        branch_down;
   logic [31:0] branch_offset;
   logic [31:0] unwrapped;
-  logic signed [31:0] unwrapped_step;
-  logic [19:0] held_step;
+  logic [31:0] unwrapped_step;
 
   assign a2_arrival = a2_tag.valid & ~a2_tag.phase[5];
+  assign a2_delay_read = ~a2_tag.phase[0];
   assign a2_first_pilot = (a2_tag.phase[4:1] == 4'd0);
   assign twice_difference = {a2_difference[31], a2_difference, 1'b0};
   assign period_wide = 34'(a2_period);
@@ -156,19 +158,8 @@ module nsb_fit (
   assign unwrapped = a2_delay + branch_offset;
   assign unwrapped_step = branch_offset - a2_difference;
 
-  // a step of more than half a period of a 4,096-bin carrier is held to 20 bits
-  always_comb begin
-    if (unwrapped_step > 32'sd524287) begin
-      held_step = 20'h7FFFF;
-    end else if (unwrapped_step < -32'sd524288) begin
-      held_step = 20'h80000;
-    end else begin
-      held_step = unwrapped_step[19:0];
-    end
-  end
-
   always_ff @(posedge fit_clk) begin
-    if (a2_arrival && !a2_tag.phase[0]) begin
+    if (a2_arrival && !a2_delay_read) begin
       gain_values[0] <= a2_gain;
       gain_values[1] <= gain_values[0];
       gain_values[2] <= gain_values[1];
@@ -176,11 +167,11 @@ module nsb_fit (
       gain_steps[1] <= gain_steps[0];
       gain_steps[2] <= gain_steps[1];
     end
-    if (a2_arrival && a2_tag.phase[0]) begin
+    if (a2_arrival && a2_delay_read) begin
       delay_values[0] <= unwrapped;
       delay_values[1] <= delay_values[0];
       delay_values[2] <= delay_values[1];
-      delay_steps[0] <= held_step;
+      delay_steps[0] <= unwrapped_step;
       delay_steps[1] <= delay_steps[0];
       delay_steps[2] <= delay_steps[1];
     end
@@ -216,7 +207,7 @@ module nsb_fit (
       a3_tag <= '0;
     end else begin
       a3_tag.valid <= a2_tag.valid & (a2_tag.phase[5] | (a2_pilot >= 4'd2));
-      a3_tag.quantity <= a2_tag.phase[0];
+      a3_tag.quantity <= ~a2_tag.phase[0];
       a3_tag.element <= a2_tag.element;
       if (a2_tag.phase[5]) begin
         a3_tag.segment <= a2_tag.phase[1] ? 4'd15 : 4'd14;
@@ -229,38 +220,38 @@ module nsb_fit (
   end
 
   // w1: slope a and curvature c of the segment y[s] + a t + (c / 4) t (t - 1)
-  logic signed [23:0] step0;
-  logic signed [23:0] step1;
-  logic signed [23:0] step2;
+  logic signed [31:0] step0;
+  logic signed [31:0] step1;
+  logic signed [31:0] step2;
   logic [31:0] value;
-  logic signed [23:0] slope;
-  logic signed [24:0] curvature;
-  logic signed [23:0] w1_slope;
-  logic signed [24:0] w1_curvature;
+  logic signed [31:0] slope;
+  logic signed [33:0] curvature;
+  logic signed [31:0] w1_slope;
+  logic signed [33:0] w1_curvature;
   logic [31:0] w1_value;
 
   always_comb begin
     if (a3_tag.quantity) begin
-      step0 = 24'(signed'(delay_steps[2]));
-      step1 = 24'(signed'(delay_steps[1]));
-      step2 = 24'(signed'(delay_steps[0]));
+      step0 = delay_steps[2];
+      step1 = delay_steps[1];
+      step2 = delay_steps[0];
     end else begin
-      step0 = 24'(signed'(gain_steps[2]));
-      step1 = 24'(signed'(gain_steps[1]));
-      step2 = 24'(signed'(gain_steps[0]));
+      step0 = 32'(signed'(gain_steps[2]));
+      step1 = 32'(signed'(gain_steps[1]));
+      step2 = 32'(signed'(gain_steps[0]));
     end
     case (a3_tag.mode)
       FIRST_SEGMENT: begin
         slope = step1;
-        curvature = 25'(step2 - step1) <<< 1;
+        curvature = (34'(step2) - 34'(step1)) <<< 1;
       end
       INNER_SEGMENT: begin
         slope = step1;
-        curvature = 25'(step2) - 25'(step0);
+        curvature = 34'(step2) - 34'(step0);
       end
       SEGMENT_14: begin
         slope = step2;
-        curvature = 25'(step2 - step1) <<< 1;
+        curvature = (34'(step2) - 34'(step1)) <<< 1;
       end
       default: begin
         slope = step2;
@@ -298,7 +289,8 @@ module nsb_fit (
     w1_value <= value;
   end
 
-  // w2: first and second differences with 3 fraction bits, saturated to the fields of the word's quantity
+  // w2: first and second differences with 3 fraction bits. The gain's are saturated to their fields, and the
+  // delay's are both shifted right by the least exponent that fits each into its own.
   function automatic logic [31:0] clip(input logic signed [31:0] x, input int bits);
     logic signed [31:0] high;
     logic signed [31:0] low;
@@ -313,16 +305,35 @@ module nsb_fit (
     return x;
   endfunction
 
-  logic signed [31:0] first_exact;
+  function automatic logic fits(input logic signed [31:0] x, input int bits);
+    logic signed [31:0] top;
+    top = x >>> (bits - 1);
+    return (top == 32'sd0) || (top == -32'sd1);
+  endfunction
+
+  logic signed [38:0] first_exact;
   logic signed [31:0] first_rounded;
   logic signed [31:0] second_rounded;
+  logic [4:0]  shift;
   logic [17:0] w2_first;
   logic [14:0] w2_second;
   logic [31:0] w2_value;
+  logic [4:0]  w2_shift;
+  logic        shift_high;
 
-  assign first_exact = (32'(w1_slope) <<< 6) - 32'(15) * 32'(w1_curvature);
-  assign first_rounded = (first_exact + 32'sd64) >>> 7;
-  assign second_rounded = 32'((26'(w1_curvature) + 26'sd32) >>> 6);
+  assign first_exact = (39'(w1_slope) <<< 6) - 39'sd15 * 39'(w1_curvature);
+  assign first_rounded = 32'((first_exact + 39'sd64) >>> 7);
+  assign second_rounded = 32'((35'(w1_curvature) + 35'sd32) >>> 6);
+
+  // 17 needs a period register under 8, which no carrier gives
+  always_comb begin
+    shift = 5'd17;
+    for (int n = 16; n >= 0; n--) begin
+      if (fits(first_rounded, 16 + n) && fits(second_rounded, 12 + n)) begin
+        shift = 5'(n);
+      end
+    end
+  end
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,11 +345,14 @@ module nsb_fit (
     end
   end
 
+  // the gain word follows its segment's delay word by one clock and takes bit 4 of its exponent from shift_high
   always_ff @(posedge fit_clk) begin
     w2_value <= w1_value;
+    w2_shift <= shift;
+    shift_high <= w2_shift[4];
     if (w1_tag.quantity) begin
-      w2_first <= 18'(clip(first_rounded, 16));
-      w2_second <= 15'(clip(second_rounded, 12));
+      w2_first <= 18'(first_rounded >>> shift);
+      w2_second <= 15'(second_rounded >>> shift);
     end else begin
       w2_first <= 18'(clip(first_rounded, 18));
       w2_second <= 15'(clip(second_rounded, 15));
@@ -348,7 +362,7 @@ module nsb_fit (
   // the bank's input register takes the packed word
   assign write = w2_tag.valid;
   assign write_address = {w2_tag.segment, w2_tag.element, w2_tag.quantity};
-  assign write_data = w2_tag.quantity ? {4'd0, w2_second[11:0], w2_first[15:0], w2_value}
-                                      : {14'd0, w2_second, w2_first, w2_value[16:0]};
+  assign write_data = w2_tag.quantity ? {w2_shift[3:0], w2_second[11:0], w2_first[15:0], w2_value}
+                                      : {13'd0, shift_high, w2_second, w2_first, w2_value[16:0]};
 
 endmodule

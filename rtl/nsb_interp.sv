@@ -44,8 +44,8 @@ module nsb_interp #(
   logic [3:0]  fetch_segment;
   logic        next_ready;
   logic [16:0] next_carrier;
-  logic [49:0] gain_words [ELEMENTS];
-  logic [59:0] delay_words [ELEMENTS];
+  logic [50:0] gain_words [ELEMENTS];
+  logic [63:0] delay_words [ELEMENTS];
   logic        consumed;
   logic        first_start;
   logic        start;
@@ -128,8 +128,8 @@ module nsb_interp #(
   end
 
   // the words arrive in order, gain and delay in turn, and each kind shifts down its own registers, so a
-  // fetch ends with the words of element e in gain_words[e] and delay_words[e]; a gain word has 50 bits and
-  // a delay word 60
+  // fetch ends with the words of element e in gain_words[e] and delay_words[e]; a gain word has 51 bits and
+  // a delay word 64
   logic gain_clk;
   logic delay_clk;
 
@@ -151,14 +151,14 @@ module nsb_interp #(
     for (int e = 0; e < ELEMENTS - 1; e++) begin
       gain_words[e] <= gain_words[e + 1];
     end
-    gain_words[ELEMENTS - 1] <= bank_data[49:0];
+    gain_words[ELEMENTS - 1] <= bank_data[50:0];
   end
 
   always_ff @(posedge delay_clk) begin
     for (int e = 0; e < ELEMENTS - 1; e++) begin
       delay_words[e] <= delay_words[e + 1];
     end
-    delay_words[ELEMENTS - 1] <= bank_data[59:0];
+    delay_words[ELEMENTS - 1] <= bank_data;
   end
 
   // forward differences, each engine holds elements j and j + 4 and serves them in turn
@@ -169,6 +169,7 @@ module nsb_interp #(
     logic [34:0]        delay;
     logic signed [16:0] delay_first;
     logic signed [11:0] delay_second;
+    logic [4:0]         delay_shift;
   } state_t;
 
   // a restart goes back to bin 255, whose two passes only load the states of bin 0; bin 255 is the zero
@@ -242,8 +243,8 @@ module nsb_interp #(
     state_t next;
     state_t loaded;
     state_t advanced;
-    logic [49:0] gain_word;
-    logic [59:0] delay_word;
+    logic [50:0] gain_word;
+    logic [63:0] delay_word;
     logic signed [25:0] gain_rounded;
 
     assign gain_word = pass ? gain_words[j + LANES] : gain_words[j];
@@ -255,6 +256,7 @@ module nsb_interp #(
     assign loaded.delay = {delay_word[31:0], 3'd0};
     assign loaded.delay_first = 17'(signed'(delay_word[47:32]));
     assign loaded.delay_second = delay_word[59:48];
+    assign loaded.delay_shift = {gain_word[50], delay_word[63:60]};
 
     // state of the pass's element, put out and advanced in place
     assign current = pass ? state_high : state_low;
@@ -262,9 +264,10 @@ module nsb_interp #(
     assign advanced.gain = current.gain + 25'(current.gain_first);
     assign advanced.gain_first = current.gain_first + 20'(current.gain_second);
     assign advanced.gain_second = current.gain_second;
-    assign advanced.delay = current.delay + 35'(current.delay_first);
+    assign advanced.delay = current.delay + (35'(current.delay_first) << current.delay_shift);
     assign advanced.delay_first = current.delay_first + 17'(current.delay_second);
     assign advanced.delay_second = current.delay_second;
+    assign advanced.delay_shift = current.delay_shift;
 
     assign next = load ? loaded : advanced;
 

@@ -19,11 +19,14 @@ GAIN_SECOND_BITS = 15
 # pilot periods: at most 2^20 for a carrier of 4,096 bins or more, so the partition keeps 21 bits
 PERIOD_BITS = 21
 
-# delay path: values in the delay format, steps between pilots held to 20 bits, coefficients with 3 fraction bits
-STEP_BITS = 20
+# delay path: values in the delay format, steps between pilots the whole signed 32-bit difference, coefficients
+# with 3 fraction bits shifted right by an exponent that both differences of a word share, whose bit 4 the
+# segment's gain word carries
 DELAY_FRACTION = 3
 DELAY_FIRST_BITS = 16
 DELAY_SECOND_BITS = 12
+DELAY_SHIFT_BITS = 5
+GAIN_SHIFT_BIT = 50
 
 # rotation: atan(2^-i) in units of 2^-18 turn, 10 micro-rotations whose gain 1/K the fit takes out, on
 # values of LSB 2^-13 that are the weight; the gain is rounded from the generator's 2^-16 to that LSB, and
@@ -62,6 +65,11 @@ def signed(value, bits):
 def saturate(value, bits):
     limit = 1 << (bits - 1)
     return max(-limit, min(limit - 1, value))
+
+
+def length(value):
+    """Smallest N such that value fits a signed N-bit field."""
+    return (value if value >= 0 else ~value).bit_length() + 1
 
 
 def address(p, e, quantity):
@@ -122,18 +130,32 @@ def scaled_gain(gain):
     return (gain * GAIN_SCALE + (1 << 14)) >> 15
 
 
-def gain_word(value, a, c):
+def gain_word(value, a, c, delay_shift=0):
     first = saturate((64 * a - 15 * c + 64) >> 7, GAIN_FIRST_BITS)
     second = saturate((c + 32) >> 6, GAIN_SECOND_BITS)
     return (value | (first & ((1 << GAIN_FIRST_BITS) - 1)) << GAIN_BITS
-            | (second & ((1 << GAIN_SECOND_BITS) - 1)) << (GAIN_BITS + GAIN_FIRST_BITS))
+            | (second & ((1 << GAIN_SECOND_BITS) - 1)) << (GAIN_BITS + GAIN_FIRST_BITS)
+            | (delay_shift >> 4) << GAIN_SHIFT_BIT)
+
+
+def delay_terms(a, c):
+    """(d1, d2, s) of a delay word: both rounded differences shifted right by the least s that fits them."""
+    first = (64 * a - 15 * c + 64) >> 7
+    second = (c + 32) >> 6
+    shift = max(0, length(first) - DELAY_FIRST_BITS, length(second) - DELAY_SECOND_BITS)
+    return first >> shift, second >> shift, shift
 
 
 def delay_word(value, a, c):
-    first = saturate((64 * a - 15 * c + 64) >> 7, DELAY_FIRST_BITS)
-    second = saturate((c + 32) >> 6, DELAY_SECOND_BITS)
+    first, second, shift = delay_terms(a, c)
     return (value | (first & ((1 << DELAY_FIRST_BITS) - 1)) << 32
-            | (second & ((1 << DELAY_SECOND_BITS) - 1)) << (32 + DELAY_FIRST_BITS))
+            | (second & ((1 << DELAY_SECOND_BITS) - 1)) << (32 + DELAY_FIRST_BITS)
+            | (shift & 15) << (32 + DELAY_FIRST_BITS + DELAY_SECOND_BITS))
+
+
+def word_shift(gain, delay):
+    """The delay word's exponent, bits 3 to 0 from the delay word and bit 4 from the gain word."""
+    return (delay >> (32 + DELAY_FIRST_BITS + DELAY_SECOND_BITS)) & 15 | ((gain >> GAIN_SHIFT_BIT) & 1) << 4
 
 
 def phase_of(frequency, delay):
@@ -190,12 +212,13 @@ class Beam:
         for e in range(ELEMENTS):
             gains, delays = self.pilot_values(e, unwrapped)
             gain_steps = [0] + [gains[p] - gains[p - 1] for p in range(1, PILOTS)]
-            delay_steps = [0] + [saturate(signed(delays[p] - delays[p - 1], 32), STEP_BITS) for p in range(1, PILOTS)]
+            delay_steps = [0] + [signed(delays[p] - delays[p - 1], 32) for p in range(1, PILOTS)]
             for s in range(PILOTS):
-                a, c = segment_terms(gain_steps, s)
-                bank[address(s, e, 0)] = gain_word(gains[s], a, c)
                 a, c = segment_terms(delay_steps, s)
                 bank[address(s, e, 1)] = delay_word(delays[s], a, c)
+                delay_shift = delay_terms(a, c)[2]
+                a, c = segment_terms(gain_steps, s)
+                bank[address(s, e, 0)] = gain_word(gains[s], a, c, delay_shift)
         return bank
 
     def evaluate(self, bank):
@@ -204,6 +227,7 @@ class Beam:
         for s in range(PILOTS):
             for e in range(ELEMENTS):
                 word = bank[address(s, e, 0)]
+                delay_shift = word_shift(word, bank[address(s, e, 1)])
                 gain = (word & ((1 << GAIN_BITS) - 1)) << GAIN_FRACTION
                 gain_first = signed(word >> GAIN_BITS, GAIN_FIRST_BITS)
                 gain_second = signed(word >> (GAIN_BITS + GAIN_FIRST_BITS), GAIN_SECOND_BITS)
@@ -217,7 +241,7 @@ class Beam:
                     result[s * SEGMENT + k][e] = (rounded, (delay >> DELAY_FRACTION) & MASK32)
                     gain = signed(gain + gain_first, 25)
                     gain_first = signed(gain_first + gain_second, 20)
-                    delay = (delay + delay_first) & MASK35
+                    delay = (delay + (delay_first << delay_shift)) & MASK35
                     delay_first = signed(delay_first + delay_second, 17)
         return result
 

@@ -72,6 +72,22 @@ def scenario_pilots():
     return words
 
 
+def large_steps(rng):
+    """Delays of every element whose steps between pilots range from a few thousand LSB to several periods,
+    and arbitrary delays for elements 6 and 7, so that the fit's delay words take every exponent from 0 to 16."""
+    words = {}
+    for e in range(beam.ELEMENTS):
+        delay = rng.randrange(1 << 32)
+        for p in range(beam.PILOTS):
+            if e >= 6:
+                delay = rng.randrange(1 << 32)
+            else:
+                bits = 13 + (3 * e + p) % 20
+                delay = (delay + rng.randrange(-(1 << bits), 1 << bits)) & 0xFFFFFFFF
+            words[beam.address(p, e, 1)] = delay
+    return words
+
+
 def main(folder):
     rng = random.Random(7)
     cycles = FIRST_SOF + FRAMES * FRAME + 40
@@ -125,6 +141,13 @@ def main(folder):
     stim.done(cycle + 1)
     stim.carrier(starts[10] + 30, 66000)
 
+    # new delays of every pilot in frame 6, swapped in at the wrap of frame 7
+    cycle = starts[6] + 20
+    for address, data in sorted(large_steps(random.Random(11)).items()):
+        stim.write(cycle, address, data)
+        cycle += 1
+    stim.done(cycle + 1)
+
     # fits in order; a fit restarted by a later pilot_done never completes
     model = beam.Beam()
     fits = []
@@ -137,6 +160,9 @@ def main(folder):
         end = done + beam.FIT_CLOCKS + 1
         if following is None or following >= end:
             fits.append((end, model.fit()))
+    shifts = {beam.word_shift(bank[beam.address(s, e, 0)], bank[beam.address(s, e, 1)])
+              for _, bank in fits for s in range(beam.PILOTS) for e in range(beam.ELEMENTS)}
+    assert shifts == set(range(17)), f"delay exponents {sorted(shifts)}"
 
     def decision(cycle):
         bank = None
