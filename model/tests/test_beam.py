@@ -153,6 +153,108 @@ def test_interpolation_error():
     assert worst_delay <= 8.5
 
 
+def large_step_cases():
+    """(carrier, raw pilot delays of the eight elements) with steps far beyond the fields of a plain word."""
+    rng = random.Random(8)
+    cases = []
+
+    # a quarter period a pilot at carrier 8,192
+    carrier = 8192
+    delays = []
+    for e in range(beam.ELEMENTS):
+        start = rng.randrange(1 << 32)
+        delays.append([start + p * round(2 ** 32 / (carrier + 16 * p)) // 4 * (1 if e % 2 else -1)
+                       for p in range(beam.PILOTS)])
+    cases.append((carrier, delays))
+
+    # new look delays between pilots 5 and 6 and between 10 and 11 that the unwrap leaves as steps of about
+    # 1.9 and -2.1 periods
+    carrier = 68000
+    period = 2 ** 32 / carrier
+    delays = []
+    for e in range(beam.ELEMENTS):
+        look = rng.randrange(-200000, 200000)
+        row = []
+        for p in range(beam.PILOTS):
+            jump = 2.9 * (p > 5) - 4.1 * (p > 10)
+            row.append(round(look + (jump + rng.uniform(-0.05, 0.05)) * period))
+        delays.append(row)
+    cases.append((carrier, delays))
+
+    # random steps up to four periods
+    for _ in range(4):
+        carrier = rng.randrange(4096, 130816)
+        delays = []
+        for e in range(beam.ELEMENTS):
+            delay = rng.randrange(1 << 32)
+            row = []
+            for p in range(beam.PILOTS):
+                delay += round(rng.uniform(-4, 4) * 2 ** 32 / (carrier + 16 * p))
+                row.append(delay)
+            delays.append(row)
+        cases.append((carrier, delays))
+
+    # arbitrary delays at both ends of the carrier range
+    for carrier in (4096, 130815):
+        for _ in range(3):
+            cases.append((carrier, [[rng.randrange(1 << 32) for _ in range(beam.PILOTS)] for _ in range(beam.ELEMENTS)]))
+    return cases
+
+
+def delay_bound(shift):
+    """Error of the evaluated delay against the quadratic, in LSB, for a word of exponent shift: the rounded
+    differences are within 1/2 of the exact ones in units of 2^-3, the shift takes up to 2^shift - 1 more off
+    each, at most 15 first and 105 second differences are summed, and the integer part takes up to 7/8."""
+    return -(15 * 2 ** shift - 6.625), 7.5
+
+
+def test_large_delay_steps():
+    """Every delay step that the unwrap leaves is followed by the quadratic through the unwrapped pilots within
+    the bound of its word's exponent, at carriers from 4,096 to 130,815 bins."""
+    worst = 0.0
+    shifts = set()
+    for carrier, delays in large_step_cases():
+        model = beam.Beam()
+        for p in range(beam.PILOTS):
+            model.write(beam.PERIOD_BASE + p, round(2 ** 32 / (carrier + 16 * p)))
+            for e in range(beam.ELEMENTS):
+                model.write(beam.address(p, e, 0), 0x1000)
+                model.write(beam.address(p, e, 1), delays[e][p])
+        bank = model.fit()
+        values = model.evaluate(bank)
+        for e in range(beam.ELEMENTS):
+            unwrapped = model.pilot_values(e)[1]
+            steps = [beam.signed(unwrapped[p] - unwrapped[p - 1], 32) for p in range(1, beam.PILOTS)]
+            pilots = [float(beam.signed(unwrapped[0], 32))]
+            for step in steps:
+                pilots.append(pilots[-1] + step)
+            expected = beam.curve(pilots)
+            for k in range(beam.BINS):
+                s = k // beam.SEGMENT
+                shift = beam.word_shift(bank[beam.address(s, e, 0)], bank[beam.address(s, e, 1)])
+                shifts.add(shift)
+                error = (values[k][e][1] - expected[k] + 2 ** 31) % 2 ** 32 - 2 ** 31
+                low, high = delay_bound(shift)
+                assert low < error <= high, (carrier, e, k, shift, error)
+                worst = max(worst, error / low if error < 0 else error / high)
+    print(f"large delay steps: exponents {sorted(shifts)}, worst error {worst:.2f} of the bound")
+    assert max(shifts) <= 16
+
+
+def test_delay_steps_reach():
+    """The 1.9 and 2.1 periods of the look delay case are left by the unwrap as they are meant to be."""
+    carrier, delays = large_step_cases()[1]
+    model = beam.Beam()
+    for p in range(beam.PILOTS):
+        model.write(beam.PERIOD_BASE + p, round(2 ** 32 / (carrier + 16 * p)))
+        for e in range(beam.ELEMENTS):
+            model.write(beam.address(p, e, 1), delays[e][p])
+    for e in range(beam.ELEMENTS):
+        unwrapped = model.pilot_values(e)[1]
+        periods = [beam.signed(unwrapped[p] - unwrapped[p - 1], 32) / model.periods[p] for p in (6, 11)]
+        assert 1.8 < periods[0] < 2.0 and -2.2 < periods[1] < -2.0, periods
+
+
 def test_last_segment_methods():
     """The line through pilots 14 and 15 enlarges independent errors of the pilot values least past pilot 15."""
     x = np.arange(beam.BINS) / 16.0
