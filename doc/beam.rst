@@ -53,7 +53,7 @@ Number formats
    * - pilot period
      - bits 20 to 0 of the written period, which is at most ``2^20`` for a carrier of 4,096 bins or more
    * - delay step between two pilots
-     - signed, held to 20 bits (``-2^19`` to ``2^19 - 1``)
+     - signed 32 bits, the difference of the unwrapped delays modulo ``2^32``
    * - frequency
      - unsigned 17 bits, ``(carrier + k) mod 2^17`` for bin ``k``
    * - phase
@@ -85,15 +85,23 @@ A bank holds 256 words of 64 bits, one per segment ``s``, element ``e`` and quan
      - ``[49:35]``, signed 15 bits, 3 fraction bits
    * - delay
      - ``[31:0]``, unwrapped delay at pilot ``s``
-     - ``[47:32]``, signed 16 bits, 3 fraction bits
-     - ``[59:48]``, signed 12 bits, 3 fraction bits
+     - ``[47:32]``, signed 16 bits, LSB ``2^(x-3)``
+     - ``[59:48]``, signed 12 bits, LSB ``2^(x-3)``
 
-Bits 63 to 50 of a gain word and 63 to 60 of a delay word are 0. The differences of both quantities are rounded to 3 fraction bits, and the error they add over a segment is at most ``15 * 2^-4 + 105 * 2^-4``, under 8 LSB. For the delay that is about 8 phase LSB at bin 68,000, and for the gain under 1.6 weight LSB, since a scaled-gain LSB is 0.2 of one. ``d1`` and ``d2`` are saturated to their fields. No inner segment saturates while the delay steps between pilots stay within half a period of a carrier of 65,536 bins or more.
+The delay word's exponent ``x`` has 5 bits. Bits 3 to 0 are bits 63 to 60 of the delay word, and bit 4 is bit 50 of the gain word of the same segment and element. Bits 63 to 51 of a gain word are 0.
+
+Both differences are first rounded to 3 fraction bits as ``r1`` and ``r2`` (see Segments). The gain word takes them saturated to its fields, which a scaled gain below ``2^17`` never reaches. The delay word takes ``d1 = r1 >> x`` and ``d2 = r2 >> x``, arithmetic shifts, with the least ``x`` for which both fit their fields::
+
+    x = max(0, L(r1) - 16, L(r2) - 12),    L(v) = the least N for which v fits a signed N-bit field
+
+The unwrap leaves steps of at most ``2^31 - P`` in magnitude, so ``x`` is at most 16 for every period ``P`` of 8 LSB or more. While the steps between pilots stay below 16,384 LSB, ``x`` is 0.
+
+The rounding to 3 fraction bits leaves each difference within half an LSB ``2^-3``, and the shift takes up to ``2^x - 1`` of those LSBs more off, never adding to it. At bin ``k`` of a segment the generator has summed ``k`` first differences and ``k (k - 1) / 2`` second ones, at most 15 and 105, and the delay put out is the integer part of its 3-fraction-bit accumulator. The delay put out therefore lies above the quadratic by at most 7.5 LSB and below it by less than ``15 * 2^x - 6.625`` LSB, which is 8.375 LSB for ``x = 0``. For the gain the error is at most 7.5 scaled-gain LSB either way before the rotator's rounding, under 1.6 weight LSB, since a scaled-gain LSB is 0.2 of one.
 
 Fit
 ---
 
-After each ``pilot_done`` the fitter reads the whole store and writes the whole inactive bank, element by element.
+After each ``pilot_done`` the fitter reads the whole store and writes the whole inactive bank, element by element. Each pilot's delay is read before its gain, so that a segment's delay word is written one clock before its gain word, which takes bit 4 of the delay word's exponent from a one-bit register.
 
 Unwrap
 ~~~~~~
@@ -137,14 +145,14 @@ With the steps ``D_p = y_p - y_{p-1}`` of the scaled gains or unwrapped delays, 
      - 0
      - the line through pilots 14 and 15, carried on
 
-In units of ``2^-10`` the exact differences at ``k = 0`` are ``64 a - 15 c`` and ``2 c``. The words take ``d1 = (64 a - 15 c + 64) >> 7`` and ``d2 = (c + 32) >> 6``, in units of ``2^-3``.
+In units of ``2^-10`` the exact differences at ``k = 0`` are ``64 a - 15 c`` and ``2 c``. They are rounded to ``r1 = (64 a - 15 c + 64) >> 7`` and ``r2 = (c + 32) >> 6``, in units of ``2^-3``. For the delay, ``a`` is a 32-bit step and ``c`` has up to 34 bits for segments 0 and 14.
 
 For a cubic course of error term ``f''' h^3`` (``h`` the pilot spacing), the inner segments' mean curvature leaves at most ``0.008 f''' h^3``, and segments 0 and 14 leave ``0.064 f''' h^3``. Segment 15 lies beyond the last pilot, where an extrapolation enlarges the small independent errors of the solver's pilot values. At bin 255 the line multiplies them by 2.2 in rms, the quadratic through pilots 13 to 15 by 4.1 and a quadratic to a virtual pilot on the cubic through pilots 12 to 15 by 7.6. The two quadratics follow a smooth course more closely (2.9 and 12 times the inner error at bins 241 to 255 in the model's test, against 36 for the line), but with the solver's pilot values only the line meets the null criterion on the last segment in every scenario.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-Each element takes 36 slots of one clock: 32 reads (gain and delay of pilots 0 to 15) and 4 slots for segments 14 and 15, whose words follow pilot 15. A read is in the store's read register three clocks after its slot, and the fitter takes it from there through the gain scaling and the difference to the lower neighbour (one clock), the unwrap (one clock), the segment terms and the differences (two clocks), and the saturation and packing into the bank's input register (one clock). The last word is written nine clocks after its slot. The fit therefore takes ``1 + 8 x 36 + 8 = 297`` clocks from the clock of ``pilot_done`` to the fall of its busy flag, which leaves 215 of the 512 allowed. An assertion in ``nsb_fit`` and the unit testbench check it.
+Each element takes 36 slots of one clock: 32 reads (delay and gain of pilots 0 to 15) and 4 slots for segments 14 and 15, whose words follow pilot 15. A read is in the store's read register three clocks after its slot, and the fitter takes it from there through the gain scaling and the difference to the lower neighbour (one clock), the unwrap (one clock), the segment terms and the differences (two clocks), and the exponent, the shift or saturation and the packing into the bank's input register (one clock). The last word is written nine clocks after its slot. The fit therefore takes ``1 + 8 x 36 + 8 = 297`` clocks from the clock of ``pilot_done`` to the fall of its busy flag, which leaves 215 of the 512 allowed. An assertion in ``nsb_fit`` and the unit testbench check it.
 
 A ``pilot_done`` during a fit restarts the fit and sets the fit overrun bit. The bank it writes is never swapped in incomplete.
 
@@ -170,9 +178,9 @@ With solves starting at even frames, taking at most 1,024 clocks and a fit of 29
 Weight path
 -----------
 
-The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 50 bits and eight of 60. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
+The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 51 bits and eight of 64. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
 
-Each engine holds the forward differences of element ``j`` in ``state_low`` and those of element ``j + 4`` in ``state_high``, and serves them in turn, one per clock. A multiplexer on ``pass`` selects the register of the pass's element, whose state is the bin that is put out, and the phase unit takes gain and delay from that selection. The same selection, advanced by its differences, is the element's next state, and the register takes it in place at the end of the clock through its pass's gate. Neither register has a hold multiplexer, since its gate opens only in the clocks of its own pass in which the weight path moves. When the element's next bin starts a segment, the next state is loaded from the words instead of advanced. The gain accumulator has 3 fraction bits (25, 20 and 15 bits for value and differences), the delay accumulator 3 (35, 17 and 12 bits, the value modulo ``2^35``). The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
+Each engine holds the forward differences of element ``j`` in ``state_low`` and those of element ``j + 4`` in ``state_high``, and serves them in turn, one per clock. A multiplexer on ``pass`` selects the register of the pass's element, whose state is the bin that is put out, and the phase unit takes gain and delay from that selection. The same selection, advanced by its differences, is the element's next state, and the register takes it in place at the end of the clock through its pass's gate. Neither register has a hold multiplexer, since its gate opens only in the clocks of its own pass in which the weight path moves. When the element's next bin starts a segment, the next state is loaded from the words instead of advanced. The gain accumulator has 3 fraction bits (25, 20 and 15 bits for value and differences). The delay's value has 3 fraction bits in 35 bits modulo ``2^35``, and its differences have 17 and 12 bits in units of ``2^(x-3)``, beside the word's 5-bit exponent ``x``. The value advances by the first difference shifted left by ``x``, one shifter per engine, so the accumulators keep their widths. The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
 
 ``nsb_phase`` forms the phase in one clock from the nine radix-4 digits ``d_j`` of the frequency (``-2 f[2j+1] + f[2j] + f[2j-1]``). Digit ``j`` selects 0, 1 or 2 times the delay, and its row keeps bits 31 to 16 of that multiple shifted left by ``2j``, inverted for a negative digit. The nine rows and a bias of 3 are summed modulo ``2^16``. The bits below 16 are left out, so the phase lies between 4 LSB below and 3 LSB above the exact product, with a mean error under 0.2 LSB. The next clock folds the phase by half a turn when it lies between a quarter and three quarters of a turn, so that the ten micro-rotations cover the rest, and makes the first micro-rotation. Since that one starts from y = 0, it only negates the gain, into x by the fold and into y by phase bit 15, both at once. Each micro-rotation turns by ``-atan(2^-i)`` (angles in ``2^-18`` turn, 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81) towards the remaining angle, with x and y in 15 bits of the weight's LSB ``2^-13`` and an angle that loses a bit with each micro-rotation. The four stages after the first make 2, 2, 2 and 3 micro-rotations, and the last one writes x and y into the weight register as they are. The rotation's error is within 6 LSB, from the truncating shifts, plus ``2.1e-3`` of its magnitude, from the residual angle of ``atan(2^-9)``.
 
@@ -378,4 +386,4 @@ Reference model and testbench
 
 ``model/nsb/beam.py`` gives the fit (``Beam.fit``), the weights of every bin (``Beam.weights``) and the beam samples of a frame (``Beam.frame``) in the same integer arithmetic, and ``curve`` gives the floating-point quadratics with each method for the last segment. ``phase_of`` gives the phase product. ``model/tests/test_beam.py`` checks the rotator, the phase product against the exact one, the forward differences against floating point, the last-segment methods, the null depth of the scenarios on the fixed-point weights, and that the main-lobe case fails the null criterion by 30.8 dB with the unwrap turned off.
 
-The unit testbench in ``tests/unit/beam`` drives ``nsb_beam`` with the initialization writes, fourteen frames of random bins, a solve, a carrier change, a fit overrun and two short frames, and compares every beam output and its latency with the model. After the first short frame a start of frame arrives 28 clocks after the fault and must be ignored, and after the second the next frame starts 29 clocks after the fault and must be taken. ``tests/unit/beam/run.sh`` builds and runs it in Verilator.
+The unit testbench in ``tests/unit/beam`` drives ``nsb_beam`` with the initialization writes, fourteen frames of random bins, a solve, a carrier change, a fit overrun, new delays of every pilot whose words take every exponent from 0 to 16, and two short frames, and compares every beam output and its latency with the model. After the first short frame a start of frame arrives 28 clocks after the fault and must be ignored, and after the second the next frame starts 29 clocks after the fault and must be taken. ``tests/unit/beam/run.sh`` builds and runs it in Verilator.
