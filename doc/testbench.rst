@@ -186,7 +186,7 @@ In ``forget_low``, ``forget_window`` and ``load_commit`` the pilot bins are zero
 
 In ``low_carrier`` and ``look_jump`` data bin ``k`` of frame ``F`` carries I = 400 on element ``(k + F) mod 8`` alone, so that each beam sample is 25,600 times the conjugate of one weight. ``low_carrier`` has zero pilot bins, and with no loading steps at a ``lambda`` next to 1 every solve writes the conventional weights (gain 0x1000 and the look delay). Its carrier of 8,192 gives a period of about 524,288, and the solve of frame 8, pilot 2, is the first with the new look delay of element 3. In ``look_jump`` the solve of frame 6 takes the moved look delays for pilot 1 and that of frame 8 for pilot 2, so that pilots solved with new and old look delays lie 1.9 or 2.1 periods apart before the unwrap.
 
-The bench compares the RTL with the model alone, so the model's tests of these five runs (``python3 -m model.tests.run test_look_gain test_fit_rule``) check the model's output for each run's stimulus against the specification. In the first three, every data bin's beam sample must lie within 1.21% of 25,600, the sum of the rotator's error, the rounding of the gains and the solver's look gain (within 0.002 of 1 for ``lambda`` down to 0.5) over eight weights. In the other two, every delay that the weight generator evaluates must lie within 8.5 LSB (the differences' rounding and the truncation) of the quadratic of "Segments" (:doc:`beam`) through the pilot delays unwrapped as "Fit and banks" (:doc:`interface`) gives. Every beam sample must lie within the error of the rotator, the gain's rounding and fit, the phase product and that delay error, from a floating-point weight on those quadratics.
+The bench compares the RTL with the model alone, so the model's tests of these five runs (``python3 -m model.tests.run test_look_gain test_fit_rule``) check the model's output for each run's stimulus against the specification. In the first three, every data bin's beam sample must lie within 1.21% of 25,600, the sum of the rotator's error, the rounding of the gains and the solver's look gain (within 0.002 of 1 for ``lambda`` down to 0.5) over eight weights. In the other two, every delay that the weight generator evaluates must lie within its coefficient word's bound, +7.5 to -(15 * 2^x - 6.625) LSB for the word's exponent ``x`` ("Coefficient words", :doc:`beam`), of the quadratic of "Segments" through the pilot delays unwrapped as "Fit and banks" (:doc:`interface`) gives. Every beam sample must lie within the error of the rotator, the gain's rounding and fit, the phase product and that delay error, from a floating-point weight on those quadratics.
 
 Run settings
 ~~~~~~~~~~~~

@@ -15,7 +15,7 @@ BENCH_RTL ?= -f rtl/files.f
 BENCH_RTL_DEPS ?= rtl/files.f $(wildcard rtl/*.sv)
 BENCH_TB := tb/nsb_tb_monitor.sv tb/nsb_tb.sv
 BENCH_RUNS := workload null solver core_reset link_reset init_random config reads errors overflow stall_limit look_window second_carrier carrier_fault \
-              forget_low forget_window load_commit
+              forget_low forget_window load_commit low_carrier look_jump
 BENCH_PLUSARGS_init_random := +verilator+rand+reset+2
 # plusargs of every run, such as the folder of another set of cases
 BENCH_PLUSARGS ?=

@@ -4,9 +4,12 @@ from model.nsb import beam
 from model.nsb.stream import samples_of
 from model.tests.test_look_gain import OUTPUT_SCALE, beam_samples, case_stream, unchecked_frames
 
-# The differences' rounding adds under 8 LSB to a delay over a segment, and the delay is the accumulator's
-# integer part.
-DELAY_ERROR = 8.5
+# A delay word's differences share an exponent x, and the evaluated delay lies within -(15 * 2^x - 6.625) and
+# +7.5 LSB of the quadratic (the partition document, "Coefficient words").
+def delay_bounds(bank, e, k):
+    segment = k // beam.SEGMENT
+    x = (bank[beam.address(segment, e, 1)] >> 60) | (((bank[beam.address(segment, e, 0)] >> 50) & 1) << 4)
+    return -(15 * 2 ** x - 6.625), 7.5
 
 # A weight may be off by the rotator's 6 LSB of 2^-13 and 2.1e-3 of its magnitude, the gain's rounding to
 # 2^-13 and the fit's 1.6 LSB of gain, and in phase by the phase product's 4 LSB of 2^-16 turn and the delay
@@ -18,15 +21,12 @@ PHASE_ERROR = 4 / 2 ** 16
 
 
 def unwrapped(delays, periods):
-    """Pilot delays on the branch within half a period of pilot 0's, each then moved by at most one period onto
-    the branch nearest its unwrapped lower neighbour."""
-    first = beam.signed(delays[0], 32)
-    result = [first]
+    """Pilot delays, each moved by at most one period onto the branch within half a period of its unwrapped lower
+    neighbour, joined by their steps as signed 32-bit differences."""
+    wrapped = beam.unwrap(delays, periods)
+    result = [beam.signed(wrapped[0], 32)]
     for p in range(1, beam.PILOTS):
-        period = periods[p]
-        offset = beam.signed(delays[p] - delays[0], 32)
-        value = first + offset - math.floor(offset / period + 0.5) * period
-        result.append(min((value + n * period for n in (-1, 0, 1)), key=lambda v: abs(v - result[-1])))
+        result.append(result[-1] + beam.signed(wrapped[p] - wrapped[p - 1], 32))
     return result
 
 
@@ -50,7 +50,8 @@ def recording_beam():
 
 
 def delay_error(fits):
-    """Largest distance of an evaluated delay from the quadratic through the unwrapped pilot delays."""
+    """Largest distance of an evaluated delay from the quadratic through the unwrapped pilot delays, as a fraction
+    of its word's bound."""
     worst = 0.0
     where = None
     for number, (store, periods, bank) in enumerate(fits.values()):
@@ -58,10 +59,12 @@ def delay_error(fits):
         for e in range(beam.ELEMENTS):
             _, curve = fitted_curves(store, periods, e)
             for k in range(beam.BINS):
-                error = abs(beam.signed(values[k][e][1] - round(curve[k]), 32) - (curve[k] - round(curve[k])))
-                if error > worst:
-                    worst = error
-                    where = (number // 4, number % 4, e, k, beam.signed(values[k][e][1], 32), round(curve[k]))
+                error = beam.signed(values[k][e][1] - round(curve[k]), 32) - (curve[k] - round(curve[k]))
+                low, high = delay_bounds(bank, e, k)
+                ratio = error / high if error >= 0 else error / low
+                if ratio > worst:
+                    worst = ratio
+                    where = (number // 4, number % 4, e, k, beam.signed(values[k][e][1], 32), round(curve[k]), error)
     return worst, where
 
 
@@ -82,11 +85,12 @@ def beam_error(result, fits, skipped):
                 weights[key] = [fitted_curves(store, periods, e) for e in range(beam.ELEMENTS)]
             expected = 0j
             bound = 0.5
+            bank = fits[id(frame.banks[b])][2]
             for e, (gains, delays) in enumerate(weights[key]):
                 turns = (frequency * delays[k] / 2 ** 32) % 1.0
                 w = gains[k] * complex(math.cos(2 * math.pi * turns), -math.sin(2 * math.pi * turns))
                 expected += OUTPUT_SCALE * w.conjugate() * x[e]
-                phase = PHASE_ERROR + frequency * DELAY_ERROR / 2 ** 32
+                phase = PHASE_ERROR + frequency * max(-delay_bounds(bank, e, k)[0], 7.5) / 2 ** 32
                 error = ABSOLUTE_ERROR + abs(w) * (RELATIVE_ERROR + 2 * math.pi * phase)
                 bound += OUTPUT_SCALE * abs(x[e]) * error
             ratio = abs(sample - expected) / bound
@@ -100,15 +104,15 @@ def check_fit_rule(name):
     beam_class, fits = recording_beam()
     result = case_stream(name, beam_class=beam_class)
     error, where = delay_error(fits)
-    fit, b, e, k, value, expected = where
-    print(f"{name}: {len(fits) // 4} fits, evaluated delays within {error:.2f} LSB of the quadratic through the "
-          f"unwrapped pilots (bound {DELAY_ERROR}), worst in fit {fit} of beam {b}, element {e} bin {k}, "
-          f"{value} against {expected}")
+    fit, b, e, k, value, expected, lsb = where
+    print(f"{name}: {len(fits) // 4} fits, evaluated delays within {error:.2f} of their words' bounds of the "
+          f"quadratic through the unwrapped pilots, worst in fit {fit} of beam {b}, element {e} bin {k}, "
+          f"{value} against {expected} ({lsb:+.2f} LSB)")
     ratio, place = beam_error(result, fits, unchecked_frames(name))
     frame, k, b, sample, expected = place
     print(f"{name}: beam samples within {ratio:.2f} of their bound, worst frame {frame} bin {k} beam {b}, "
           f"{sample.real:.0f}{sample.imag:+.0f}j against {expected.real:.1f}{expected.imag:+.1f}j")
-    assert error <= DELAY_ERROR, where
+    assert error <= 1.0, where
     assert ratio <= 1.0, place
 
 
