@@ -11,10 +11,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# A miss that signoff/pending lists as floorplan-NAME-LEVEL is reported as a failure and not counted.
+set pending {}
+if {[file exists signoff/pending]} {
+    foreach line [split [read_file signoff/pending] \n] {
+        if {[regexp {^(\S+)} $line -> key] && ![string match "#*" $key]} { lappend pending $key }
+    }
+}
+
 proc check {name ok detail} {
-    global failures
+    global failures pending level
     if {$ok} {
         puts "check $name pass $detail"
+    } elseif {"floorplan-$name-$level" in $pending} {
+        puts "check $name FAIL $detail, listed in signoff/pending as floorplan-$name-$level"
     } else {
         puts "check $name FAIL $detail"
         incr failures
