@@ -128,7 +128,7 @@ The slow-corner clock-to-output of both SRAMs is 5.13 ns with a sharp clock and 
 Floorplan
 ---------
 
-A horizontal solver band runs from the west edge to the east edge through the middle of the die. P0 and P1 sit north of it and P2 and P3 south of it, so that the 160-bit input runs along the band on the whole layer stack and never through a channel between partitions. The plan's die was about 3,000 by 2,000 um (6.0 mm2, 1.5:1) with a band 350 um tall. The first synthesis counts set a die of 3,000 by 2,609 um (7.83 mm2, 1.15:1), over the specification's 7 mm2. The partition was then widened for the 1.5:1 outline, the band packed to 80%, the SRAMs' halos counted on their inner side only, and the partition's logic narrowed (:doc:`design_review`, A1 to A3 and C1). The die is now 3,224.16 by 2,139.48 um, 6.90 mm2 at 1.51:1.
+A horizontal solver band runs from the west edge to the east edge through the middle of the die. P0 and P1 sit north of it and P2 and P3 south of it, so that the 160-bit input runs along the band on the whole layer stack and never through a channel between partitions. The plan's die was about 3,000 by 2,000 um (6.0 mm2, 1.5:1) with a band 350 um tall. The first synthesis counts set a die of 3,000 by 2,609 um (7.83 mm2, 1.15:1), over the specification's 7 mm2. The partition was then widened for the 1.5:1 outline, the band packed to 80%, the SRAMs' halos counted on their inner side only, and the partition's logic narrowed (:doc:`design_review`, A1 to A3 and C1). The die is now 3,224.16 by 2,147.04 um, 6.92 mm2 at 1.50:1.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ A horizontal solver band runs from the west edge to the east edge through the mi
      - 39.84
      - plain vertical channels, on the 0.48 um grid within the specification's 40 um
    * - solver band
-     - 3,224 x 484
+     - 3,224 x 491
      - input register at the west end, hub at the centre, egress and FIFO towards the east end, two 256x32 along each edge of the west part with pins facing the middle
 
 Inside a partition, in its own coordinates, ``u_coef0`` and ``u_pilot`` sit side by side along the north edge with their pins facing south. ``u_coef1`` sits in MX at the west end of the south edge with its pins facing north. The partition's pins take the east part of the south edge, clear of the band SRAMs, which end 953 um from the die's west edge. The lanes sit near the pins, and the interpolator and phase units between the two banks, so the 160-bit bus reaches the lanes without crossing an SRAM strip.
@@ -170,21 +170,21 @@ Sizes
      - 1,586.88 x 820.26 um, 1.30 mm2, on the 0.48 um track grid
    * - top cells with scan, the tree and repair
      - about 1.09 mm2, with the solver at 0.51 mm2 at synthesis
-   * - band, 128 rows of 3.78 um
-     - 3,224.16 x 483.84 um
+   * - band, 130 rows of 3.78 um
+     - 3,224.16 x 491.40 um
    * - two partitions and a channel across the die
      - 2 x 1,586.88 + 39.84 + 2 x 5.28 edge gaps = 3,224.16 um
    * - two partitions and the band up the die
-     - 2 x 820.26 + 483.84 + 2 x 7.56 edge gaps = 2,139.48 um
+     - 2 x 820.26 + 491.40 + 2 x 7.56 edge gaps = 2,147.04 um
 
-The partition's width sets the die's at about 1.5:1. Up to release 1.4 the partition's height and the band's followed from the cell counts at every synthesis, so the die shrank as the logic did. From release 1.5 the partition keeps release 1.2's 215 rows and the band its 128, so that the outline stays as it is (see "Clock gating"). Both levels are about twice the plan's cell estimates (27,000 and 20,000). Three rounds of area cuts at each took the partition from 0.91 to 0.62 mm2 and the solver from 0.78 to 0.51 mm2, and a fourth took the partition to 0.548 mm2 by narrowing its rotators, weights and forward differences. The floorplan check holds the die between 1.4:1 and 1.6:1.
+The partition's width sets the die's at about 1.5:1. Up to release 1.4 the partition's height and the band's followed from the cell counts at every synthesis, so the die shrank as the logic did. From release 1.5 the partition keeps release 1.2's 215 rows (see "Clock gating"), and the band has the 130 rows that the top's cells need at its utilization. Both levels are about twice the plan's cell estimates (27,000 and 20,000). Three rounds of area cuts at each took the partition from 0.91 to 0.62 mm2 and the solver from 0.78 to 0.51 mm2, and a fourth took the partition to 0.548 mm2 by narrowing its rotators, weights and forward differences. The floorplan check holds the die between 1.4:1 and 1.6:1.
 
 The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,221 um of its 1,587. The band's two SRAM rows take 238 um of its height.
 
 Routing resources
 ~~~~~~~~~~~~~~~~~
 
-Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, 484 um tall, Metal3 and Metal5 give about 1,150 tracks each. The top's SRAMs block Metal1 to Metal4 in their rows, and each has about 110 signal pins on its edge facing the middle, so the 246 um between the rows (about 540 Metal3 tracks clear of the halos) carries about 430 nets of those SRAMs, mostly vertical within their own length, and the bus (165 nets) beside them. The bus can also take Metal5 above the SRAM rows, where the band's grid takes one strap in every 30 or so tracks. The plan's 350 um band left only 112 um between the rows, which is why the bus was first planned on Metal5. The pilot write buses (170 nets) and the beam buses (152 nets) run vertically from the hub into the partitions' pin regions on Metal2 and Metal4. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
+Metal1, Metal3 and Metal5 are horizontal at a 0.42 um pitch, Metal2 and Metal4 vertical at 0.48 um, and TopMetal1 vertical at 3.28 um. Along the band, 491 um tall, Metal3 and Metal5 give about 1,170 tracks each. The top's SRAMs block Metal1 to Metal4 in their rows, and each has about 110 signal pins on its edge facing the middle, so the 254 um between the rows (about 560 Metal3 tracks clear of the halos) carries about 430 nets of those SRAMs, mostly vertical within their own length, and the bus (165 nets) beside them. The bus can also take Metal5 above the SRAM rows, where the band's grid takes one strap in every 30 or so tracks. The plan's 350 um band left only 112 um between the rows, which is why the bus was first planned on Metal5. The pilot write buses (170 nets) and the beam buses (152 nets) run vertically from the hub into the partitions' pin regions on Metal2 and Metal4. A 40 um channel gives 83 tracks on each vertical layer, which only supplies and a few control nets use.
 
 Utilization is 66% of the rows in the partitions, for die cost, and 80% in the band.
 
@@ -233,7 +233,7 @@ The power goals are locked in the sign-off limits of both levels. They hold at t
      - at most 235.0 mW
      - 267.74 mW
 
-The release 1.4 figures are those of its ``--release`` sign-off runs (record "Release 1.4: power by unit, by class of cell and by gating candidate"). The gates and their enables add cells, and the partition keeps release 1.2's 215 rows and the band its 128, so the die stays 3,224.16 by 2,139.48 um and the partition's rows are fuller than 66%.
+The release 1.4 figures are those of its ``--release`` sign-off runs (record "Release 1.4: power by unit, by class of cell and by gating candidate"). The gates and their enables add cells, and the partition keeps release 1.2's 215 rows, so its rows are fuller than 66%.
 
 Scan
 ----

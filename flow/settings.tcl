@@ -38,9 +38,8 @@ set beam_rows 215
 # puts 5.28 um and 7.56 um inside the die.
 set channel 39.84
 set band_utilization 0.80
-# The outline is held at release 1.2's from release 1.3 on, so the band keeps its 128 rows, 483.84 um, although
-# the weight hold's cells alone would ask for one row more at the band's utilization.
-set band_rows 128
+# The band's 130 rows, 491.40 um, hold the top's cells at the band's utilization.
+set band_rows 130
 set edge_gap_x 5.28
 set edge_gap_y 7.56
 set top_core_margin 5.04
