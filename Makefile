@@ -78,9 +78,16 @@ $(BUILD)/$(1)/9_clock_tree.odb: $(BUILD)/$(1)/8_global_route.odb $(call key,$(BU
 $(BUILD)/$(1)/10_routed.odb: $(BUILD)/$(1)/9_clock_tree.odb $(call key,$(BUILD)/$(1)/route.key,flow/route.tcl tools/post_route.tcl $(FLOW))
 	$$(call layout,$(1),flow/route.tcl,$(BUILD)/$(1)/10_routed.log)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/10_routed.odb $(call key,$(BUILD)/$(1)/final.key,flow/final.tcl flow/extract.tcl flow/final_timing.tcl $(FLOW))
+# A net whose extracted resistances leave its pins apart has its wiring written again in the DEF, in another
+# order of the same shapes, and the level is extracted again.
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/10_routed.odb $(call key,$(BUILD)/$(1)/final.key,flow/final.tcl flow/extract.tcl flow/def_paths.py flow/final_timing.tcl $(FLOW))
 	$$(call layout,$(1),flow/final.tcl,$(BUILD)/$(1)/final.log)
 	$$(call extract,$(1),flow/extract.tcl,$(BUILD)/$(1)/extract.log) || { rm -f $$@; exit 1; }
+	python3 flow/def_paths.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef > $(BUILD)/$(1)/def_paths.log 2>&1 || \
+		{ $$(call extract,$(1),flow/extract.tcl,$(BUILD)/$(1)/extract.again.log) && \
+		  python3 flow/def_paths.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef >> $(BUILD)/$(1)/def_paths.log 2>&1; } || \
+		{ cat $(BUILD)/$(1)/def_paths.log; rm -f $$@; exit 1; }
+	cat $(BUILD)/$(1)/def_paths.log
 	$$(call layout,$(1),flow/final_timing.tcl,$(BUILD)/$(1)/final_timing.log) || { rm -f $$@; exit 1; }
 
 # The GDS is written again only when the content of its DEF, its script or the partition's GDS changed, and
