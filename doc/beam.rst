@@ -36,7 +36,7 @@ Units
      - ``clk_core`` and gated
      - sum over the lanes and passes, rounding, output stages
 
-The weight path (the position count of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The engines' states run on ``u_low_gate`` and ``u_high_gate``, which open only in clocks in which ``u_weight_gate`` opens, the first in pass 0 and the second in pass 1. The weight gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock and the engines do not wait for the next segment's words. It is also open for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open, and so does the partition's reset, so that the registers behind a gate clock their reset values in even when the reset is already low as simulation starts.
+The weight path (the position count of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The engines' states run on ``u_low_gate`` and ``u_high_gate``, which open only in clocks in which ``u_weight_gate`` opens, the first in pass 0 and the second in pass 1. The weight gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock and the engines do not wait for the next segment's words. It is also open for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
 
 Number formats
 --------------

@@ -118,7 +118,7 @@ module nsb_beam #(
 
   nsb_clock_gate u_weight_gate (
     .clk      (clk_core),
-    .enable   (weight_enable || !rst_core_n),
+    .enable   (weight_enable),
     .scan_en  (scan_en),
     .gclk     (weight_clk)
   );
@@ -187,7 +187,7 @@ module nsb_beam #(
 
   nsb_clock_gate u_input_gate (
     .clk      (clk_core),
-    .enable   (input_gate_enable || !rst_core_n),
+    .enable   (input_gate_enable),
     .scan_en  (scan_en),
     .gclk     (input_clk)
   );

@@ -70,7 +70,7 @@ module nsb_coef_bank (
 
   nsb_clock_gate u_data_gate (
     .clk      (clk),
-    .enable   (data_gate_enable || !rst_n),
+    .enable   (data_gate_enable),
     .scan_en  (scan_en),
     .gclk     (data_clk)
   );

@@ -114,7 +114,7 @@ module nsb_interp #(
 
   nsb_clock_gate u_carrier_gate (
     .clk      (clk_core),
-    .enable   (carrier_gate_enable || !rst_n),
+    .enable   (carrier_gate_enable),
     .scan_en  (scan_en),
     .gclk     (carrier_clk)
   );
@@ -135,14 +135,14 @@ module nsb_interp #(
 
   nsb_clock_gate u_gain_gate (
     .clk      (clk_core),
-    .enable   ((fetch_tags[2].valid & ~fetch_tags[2].word[0]) || !rst_n),
+    .enable   (fetch_tags[2].valid & ~fetch_tags[2].word[0]),
     .scan_en  (scan_en),
     .gclk     (gain_clk)
   );
 
   nsb_clock_gate u_delay_gate (
     .clk      (clk_core),
-    .enable   ((fetch_tags[2].valid & fetch_tags[2].word[0]) || !rst_n),
+    .enable   (fetch_tags[2].valid & fetch_tags[2].word[0]),
     .scan_en  (scan_en),
     .gclk     (delay_clk)
   );
@@ -210,7 +210,7 @@ module nsb_interp #(
 
   nsb_clock_gate u_low_gate (
     .clk      (clk_core),
-    .enable   (low_gate_enable || !rst_n),
+    .enable   (low_gate_enable),
     .scan_en  (scan_en),
     .gclk     (low_clk)
   );
@@ -219,7 +219,7 @@ module nsb_interp #(
 
   nsb_clock_gate u_high_gate (
     .clk      (clk_core),
-    .enable   (high_gate_enable || !rst_n),
+    .enable   (high_gate_enable),
     .scan_en  (scan_en),
     .gclk     (high_clk)
   );

@@ -38,7 +38,7 @@ module nsb_pilot_store (
 
   nsb_clock_gate u_data_gate (
     .clk      (clk),
-    .enable   (sram_data_gate_enable || !rst_n),
+    .enable   (sram_data_gate_enable),
     .scan_en  (scan_en),
     .gclk     (sram_data_clk)
   );
@@ -82,7 +82,7 @@ module nsb_pilot_store (
 
   nsb_clock_gate u_period_gate (
     .clk      (clk),
-    .enable   (period_gate_enable || !rst_n),
+    .enable   (period_gate_enable),
     .scan_en  (scan_en),
     .gclk     (period_clk)
   );
