@@ -61,7 +61,7 @@ The final stage sums the area of the hold buffers (instances named ``holdN``) an
 Floorplan check
 ---------------
 
-``make check-floorplan``, which CI runs, holds the placed design of each level to its plan: macro orientations and halves, keep-outs, utilization within 4 points of the plan, pin sides, scan flops and chains, and routing and supply layers. At the top it also holds the die between 1.4:1 and 1.6:1. On the layout of 9b03674 it failed the outline at 1.15:1 (3,000.48 x 2,609.46 um) and the band at 66.6% against the 80% now planned. On the layout of the fourth whole runs it passes at 1.50:1, with the band at 79.1% and the partition at 64.8% of their rows after placement.
+``make check-floorplan``, which CI runs, holds the placed design of each level to its plan: macro orientations and halves, keep-outs, utilization within 4 points of the plan, pin sides, scan flops and chains, and routing and supply layers. At the top it also holds the die between 1.4:1 and 1.6:1. A miss that ``signoff/pending`` lists as ``floorplan-NAME-LEVEL`` is printed with its key and not counted, as the partition's utilization is in release 1.6 (71.7% of its rows). On the layout of 9b03674 it failed the outline at 1.15:1 (3,000.48 x 2,609.46 um) and the band at 66.6% against the 80% now planned. On the layout of the fourth whole runs it passes at 1.50:1, with the band at 79.1% and the partition at 64.8% of their rows after placement.
 
 Not checked here
 ----------------

@@ -893,3 +893,19 @@ The whole runs of release 1.5's candidate (abf012c, in a clean clone) caught 30 
      - 105
      - ``rtl/nsb_solver.sv:1262``, the reciprocal read's group compare stuck at 1
      - it adds an issue slot whose result no later step reads
+
+The whole runs of release 1.6's candidate caught 30 of 30 mutants over all modules and 20 of 20 in control logic in the partition, and 26 of 30 and 17 of 20 at the top, within sign-off's bars of 85% and 70%. Three of the top's survivors lie in the new logic and are caught by the project's own runs, which sign-off's list of twelve runs leaves out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor at the top
+     - what catches it
+   * - ``fits`` of ``nsb_fit`` with its test for zero inverted, in ``u_beam3.u_fit.shift``
+     - every run of ``make -f tb/bench.mk bench`` fails the same change made in every partition (``beam beat 2305 differs from the model`` in ``workload``)
+   * - ``step[3]`` stuck at 0 in the bound's clock for ``LOAD_STEP`` squared (``bound_step``)
+     - the solver's unit bench fails it in ``vectors_cycle`` with 304 errors
+   * - the clock of the bound's cycle flag stuck at 0 (``bound_skipped``)
+     - the solver's unit bench fails it in ``vectors_cycle`` with 29 errors
+
+The others are the coefficient memory's read enable held high, the CORDIC's ``valid[1]`` stuck at 1 and a term count of the reciprocal read (kinds of the table above), and ``divide_busy_last`` left without a reset, whose only effect, a division end in the first clock after a reset, finds no solve running.

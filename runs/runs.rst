@@ -656,3 +656,63 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.093
      - :doc:`2026-12-24-release-1.5`
+   * - release 1.6 trial, the restoring reduction in the partition
+     - ``nsb_beam``, ``nsb_top``
+     - final; partition placed at 79.9%, 41.64 mW
+     - -0.790 (top), +0.212 (partition)
+     -
+     - +0.060
+     -
+     - 0
+     - 0.905 (partition at synthesis)
+     - :doc:`2026-12-25-release-1.6`
+   * - release 1.6 trial, the top's tree without 1x buffers
+     - ``nsb_top``
+     - final
+     - -0.083
+     - -0.455
+     - +0.114
+     -
+     - 0
+     -
+     - :doc:`2026-12-25-release-1.6`
+   * - release 1.6 trial, registered operands of the loading bound
+     - ``nsb_top``
+     - final
+     - -0.210
+     - -4.395
+     - +0.130
+     -
+     - 0
+     -
+     - :doc:`2026-12-25-release-1.6`
+   * - release 1.6 trial, skew bound 0.3 ns at the top
+     - ``nsb_top``
+     - final
+     - -0.559
+     - -39.101
+     - +0.137
+     -
+     - 0
+     -
+     - :doc:`2026-12-25-release-1.6`
+   * - release 1.6 trial, shared exponent, band of 128 rows
+     - ``nsb_beam``, ``nsb_top``
+     - final; the top placed at 85.0% of the band
+     - -0.134 (top), +0.203 (partition)
+     - -0.918
+     - +0.058
+     -
+     - 0
+     - 0.824 (partition at synthesis)
+     - :doc:`2026-12-25-release-1.6`
+   * - release 1.6 trial, band of 130 rows
+     - ``nsb_beam``, ``nsb_top``
+     - final; layout checks 6 passed, ir-drop not judged
+     - +0.168 (top), +0.203 (partition)
+     - 0
+     - +0.058
+     -
+     - 0
+     -
+     - :doc:`2026-12-25-release-1.6`
