@@ -716,3 +716,13 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      -
      - :doc:`2026-12-25-release-1.6`
+   * - release 1.6 candidate, clean clone of 69173fd
+     - ``nsb_beam``, ``nsb_top``
+     - sign-off: partition PASS (29 passed, with ``--release`` 30); top OPEN (29 passed, ``gatesim`` open); 41.27 and 218.58 mW
+     - +0.169
+     - 0
+     - +0.083
+     -
+     - 0
+     - 1.127 (top), 0.743 (partition)
+     - :doc:`2026-12-25-release-1.6`
