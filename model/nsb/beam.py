@@ -146,8 +146,8 @@ def delay_terms(a, c):
     return first >> shift, second >> shift, shift
 
 
-def delay_word(value, a, c):
-    first, second, shift = delay_terms(a, c)
+def delay_word(value, first, second, shift):
+    """A delay word from its value and the terms that delay_terms gives."""
     return (value | (first & ((1 << DELAY_FIRST_BITS) - 1)) << 32
             | (second & ((1 << DELAY_SECOND_BITS) - 1)) << (32 + DELAY_FIRST_BITS)
             | (shift & 15) << (32 + DELAY_FIRST_BITS + DELAY_SECOND_BITS))
@@ -214,9 +214,8 @@ class Beam:
             gain_steps = [0] + [gains[p] - gains[p - 1] for p in range(1, PILOTS)]
             delay_steps = [0] + [signed(delays[p] - delays[p - 1], 32) for p in range(1, PILOTS)]
             for s in range(PILOTS):
-                a, c = segment_terms(delay_steps, s)
-                bank[address(s, e, 1)] = delay_word(delays[s], a, c)
-                delay_shift = delay_terms(a, c)[2]
+                first, second, delay_shift = delay_terms(*segment_terms(delay_steps, s))
+                bank[address(s, e, 1)] = delay_word(delays[s], first, second, delay_shift)
                 a, c = segment_terms(gain_steps, s)
                 bank[address(s, e, 0)] = gain_word(gains[s], a, c, delay_shift)
         return bank
