@@ -2,6 +2,7 @@ import math
 
 from model.nsb import beam
 from model.nsb.stream import samples_of
+from model.tests.test_beam import delay_bound
 from model.tests.test_look_gain import OUTPUT_SCALE, beam_samples, case_stream, unchecked_frames
 
 # A delay word's differences share an exponent x, and the evaluated delay lies within -(15 * 2^x - 6.625) and
@@ -9,7 +10,7 @@ from model.tests.test_look_gain import OUTPUT_SCALE, beam_samples, case_stream, 
 def delay_bounds(bank, e, k):
     segment = k // beam.SEGMENT
     x = (bank[beam.address(segment, e, 1)] >> 60) | (((bank[beam.address(segment, e, 0)] >> 50) & 1) << 4)
-    return -(15 * 2 ** x - 6.625), 7.5
+    return delay_bound(x)
 
 # A weight may be off by the rotator's 6 LSB of 2^-13 and 2.1e-3 of its magnitude, the gain's rounding to
 # 2^-13 and the fit's 1.6 LSB of gain, and in phase by the phase product's 4 LSB of 2^-16 turn and the delay

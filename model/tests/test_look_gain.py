@@ -1,6 +1,6 @@
 import os
 
-from model.nsb.stream import PILOT_SPACING, Stream, parse_stim
+from model.nsb.stream import PILOT_SPACING, Stream, parse_stim, signed
 
 CASES = os.path.join("tests", "cases")
 AMPLITUDE = 400
@@ -30,17 +30,12 @@ def unchecked_frames(name):
     return frames
 
 
-def signed16(value):
-    value &= 0xFFFF
-    return value - 0x10000 if value & 0x8000 else value
-
-
 def beam_samples(result, skipped=()):
     """(beam word, the four beam samples) of every word that the model writes, outside the skipped frames."""
     for word, line in zip(result.beam_words, result.beam_lines()):
         if word.frame.number in skipped:
             continue
-        yield word, [complex(signed16(line >> (32 * b)), signed16(line >> (32 * b + 16))) for b in range(BEAMS)]
+        yield word, [complex(signed(line >> (32 * b), 16), signed(line >> (32 * b + 16), 16)) for b in range(BEAMS)]
 
 
 def look_gain_error(result, skipped=()):
