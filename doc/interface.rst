@@ -216,7 +216,7 @@ The link side sends every word of the output FIFO as one beat, in the order writ
      - 0
      - ``[31:0]`` register value, ``[47:32]`` register address, the rest 0
 
-A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. For the look direction ``w^H a = 1``, so a plane wave from that direction leaves at 64 times its input amplitude. Against the exact solution on the same factor, the element weights are bound only by this unit look gain and by the null criterion (:doc:`model`, "Exact solution and null depth"), and the bit-accurate model gives them exactly. The solver's fixed-point substitution takes its scale from the loading that each factor holds, so no setting of ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` saturates it. The weights then keep fewer bits where ``lambda`` is small and the interference lies far above the loading: in the model's solver tests the look gain lies within 0.002 of 1 for ``lambda`` from 1 down to 0.5, and within 0.0023 at ``lambda`` = 0.25.
+A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. At the pilot bins the solver's weights give ``w^H a = 1`` for the look direction, within 0.5% for ``lambda`` of 0.25 or more, so that a plane wave from that direction leaves at 64 times its input amplitude. Below ``lambda`` = 0.25 the look gain is not specified. Between pilots the fitted gains and delays add their own error, under 0.5% in the null criterion's scenarios (:doc:`model`, "Exact solution and null depth") and more where neighbouring pilots' weights differ widely, as at a small ``lambda`` or after a weight hold over the end of a loading cycle. Against the exact solution on the same factor, the element weights are bound only by this look gain and by the null criterion, and the bit-accurate model gives them exactly. The solver's fixed-point substitution takes its scale from the loading that each factor holds, so no setting of ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` saturates it.
 
 Beam beats keep bin order within a frame. Read responses are not ordered against beam beats: a response takes a FIFO slot in a cycle without a beam word and leaves between two beam beats or after them. A response is written within 128 clocks of its request while the output is drained at the rate below.
 

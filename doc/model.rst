@@ -84,7 +84,7 @@ The loading ``delta'`` is the design's ``delta`` as it appears against one snaps
 
 ``shortfall = max over bins, beams and interferers of (min(exact depth, 40 dB) - depth)``
 
-The criterion is met when the shortfall is at most 3 dB. It applies at a loading ``delta (1 - lambda)`` of at least the noise power of one element.
+The criterion is met when the shortfall is at most 3 dB. It is shown, and promised, for the scenarios above at the reset ``FORGET`` and for the null run ("Null run"). A smaller ``lambda`` spreads the loading over the elements by up to ``1 / lambda^7`` ("Loading bounds"), and the weights can then change between pilots faster than the fit follows.
 
 Floating-point pipeline
 -----------------------

@@ -6,7 +6,7 @@ Each release of horncastle-nsb is named by its commit. Its layout, views and fig
 Release 1.6
 -----------
 
-Release 1.6 is not signed off. Its candidate, commit **69173fd**, mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from lower bounds on the loading that each pilot's factor holds, kept beside the factor (:doc:`solver`, "Scale of the substitution"), so that the unit look gain holds for every ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` and a commit of ``LOAD_INIT`` without ``REINIT`` changes no solve. The partition's delay words give their differences a shared exponent (:doc:`beam`, "Coefficient words"), so that no fitted delay is clipped for any step that the unwrap leaves at any carrier from 4,096 to 130,815 bins. The flat checks across the hierarchy read each level's parasitics for their corner. The band takes the 130 rows that the top's cells need, so the die is 3,224.16 by 2,147.04 um (6.92 mm2). A net whose extracted resistances leave its pins apart has its DEF wiring written in another order of the same shapes. The partition draws 41.27 mW and the top with its four partitions 218.58 mW. The run record is :doc:`../runs/2026-12-25-release-1.6`.
+Release 1.6 is not signed off. Its candidate, commit **69173fd**, mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from lower bounds on the loading that each pilot's factor holds, kept beside the factor (:doc:`solver`, "Scale of the substitution"), so that no setting of ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` saturates it and a commit of ``LOAD_INIT`` without ``REINIT`` changes no solve. The partition's delay words give their differences a shared exponent (:doc:`beam`, "Coefficient words"), so that no fitted delay is clipped for any step that the unwrap leaves at any carrier from 4,096 to 130,815 bins. The flat checks across the hierarchy read each level's parasitics for their corner. The band takes the 130 rows that the top's cells need, so the die is 3,224.16 by 2,147.04 um (6.92 mm2). A net whose extracted resistances leave its pins apart has its DEF wiring written in another order of the same shapes. The partition draws 41.27 mW and the top with its four partitions 218.58 mW. The run record is :doc:`../runs/2026-12-25-release-1.6`.
 
 .. list-table::
    :header-rows: 1
