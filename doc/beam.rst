@@ -36,7 +36,7 @@ Units
      - ``clk_core`` and gated
      - sum over the lanes and passes, rounding, output stages
 
-The weight path (the position count of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The engines' states run on ``u_low_gate`` and ``u_high_gate``, which open only in clocks in which ``u_weight_gate`` opens, the first in pass 0 and the second in pass 1. The weight gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock and the engines do not wait for the next segment's words. It is also open for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open.
+The weight path (the position count of ``nsb_interp``, the four ``nsb_phase`` and the valid bits beside them) runs on the clock of ``u_weight_gate``. The engines' states run on ``u_low_gate`` and ``u_high_gate``, which open only in clocks in which ``u_weight_gate`` opens, the first in pass 0 and the second in pass 1. The weight gate is open while a complete bank is in use, the last stage holds no weight or its weight is taken in that clock and the engines do not wait for the next segment's words. It is also open for a restart. The fitter's gate is open from ``pilot_done`` to the end of the fit. ``scan_en`` holds every gate open. The weight gate, the fitter's gate and the output stages' gates are also open while the partition's reset is low, since these three hold the partition's asynchronously reset registers that sit behind a gate. Silicon's reset clears such a register by its level, but a simulation whose reset is already low when it starts gives no reset edge, and the register then takes its reset value only at a clock edge.
 
 Number formats
 --------------
@@ -320,7 +320,7 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - 32
      - ``gate_open_sram_data``
    * - ``u_fit.u_fit_gate``
-     - ``busy | pilot_done``, from ``pilot_done`` to the end of the fit
+     - ``busy | pilot_done``, from ``pilot_done`` to the end of the fit, or the reset
      - the fitter
      - 594
      -
@@ -335,7 +335,7 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - 160
      - ``gate_open_input``
    * - ``u_weight_gate``
-     - ``weight_enable``
+     - ``weight_enable``, or the reset
      - ``phase_valid``, the position count with ``pass`` and ``out_valid``, the four ``nsb_phase``
      - 960
      -
@@ -365,12 +365,12 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - 513
      - ``gate_open_high``, ``gate_holds_high``
    * - ``u_combine.g_stage[0].u_stage_gate``
-     - ``sum_done``
+     - ``sum_done``, or the reset
      - ``stage_data[0]``
      - 32
      - ``gate_open_stage``
    * - ``u_combine.g_stage[n].u_stage_gate``, n = 1 to 3
-     - ``stage_valid[n-1]``
+     - ``stage_valid[n-1]``, or the reset
      - ``stage_data[n]``
      - 32 each
      - ``gate_open_stage``

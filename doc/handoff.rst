@@ -319,9 +319,7 @@ These were found by reasoning or by probes. No check fails on them.
 - The writer of the top's Liberty views leaves out the SDC's path exceptions with ``-to`` or ``-through`` and warns that the model may then be too tight. Which of the top's paths through its ports this changes was not examined.
 - 3.4% of the partition's trunk wire and 4.9% of the top's still run off Metal4 and Metal5 in release 1.3, in pieces into pins of at most 24.9 and 115.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
 - On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, on release 1.2's top +0.062 ns and 0.479 ns, and on release 1.3 +0.061 ns and 0.413 ns. The partitions' clock pins are delayed by three buffers each, and the flow sets that number by a placement estimate of the arrivals.
-- Sign-off's gate-level check simulates the partition from its RTL and gives only the netlist's own flops a power-on event. From a random start in which the core reset synchronizer powers up at 0, the partitions' reset is low from the first instant with no edge, and asynchronously reset flops behind clock gates that start closed keep their random values in the two-state simulator, where silicon's level-sensitive reset clears them. On release 1.1's top every run from random start 3 failed so (beam 3 read 0 in the first beat of frame 2). Release 1.3's top passes from every start. It was not probed, and nothing in release 1.3 changed how the check starts the partition, so the same failure can come back from other starts or on another netlist. ``make checks`` runs the testbench's ``null`` run on both levels' final netlists from a defined reset.
 - The functional ECO procedure (:doc:`eco`) adds new cells and does not use the spares. Metal-only fixes are made by the metal-only stage of release 1.4, which keeps the clock rule's spacing from the held trunks from release 1.4.1 on. From release 1.5 its scripts stay in the flow without make targets, and :doc:`eco` lists its limits and the inputs that a fix gives it.
-- The partition's assertion that the weight generator never waits while a weight is taken (``nsb_beam.sv``) can fire before any reset from some random starts of the synthesized netlist (starts 12, 17 and 23 of a 24-start sweep on an earlier layout). Sign-off's starts did not hit it.
 - ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 
 Release run

@@ -118,7 +118,7 @@ module nsb_beam #(
 
   nsb_clock_gate u_weight_gate (
     .clk      (clk_core),
-    .enable   (weight_enable),
+    .enable   (weight_enable || !rst_core_n),
     .scan_en  (scan_en),
     .gclk     (weight_clk)
   );
@@ -248,11 +248,23 @@ module nsb_beam #(
 
   // the generator never waits for its words while the data side takes weights, since a fetch ends long
   // before the next segment; a wait would hold a weight that was taken
+`ifndef SYNTHESIS
+  // checked only once a reset has acted, since a simulation from a random start can hold random state with the
+  // reset input high before the first reset arrives
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    if (rst_core_n && weight_pop) begin
+    if (rst_core_n && reset_seen && weight_pop) begin
       assert (!generator_waiting);
     end
   end
+`endif
 
   // lanes, pass 0 takes elements 0 to 3 and pass 1 elements 4 to 7
   logic [LANES*26-1:0] lane_real;

@@ -104,7 +104,7 @@ module nsb_combine #(
 
     nsb_clock_gate u_stage_gate (
       .clk      (clk),
-      .enable   (stage_gate_enable[n]),
+      .enable   (stage_gate_enable[n] || !rst_n),
       .scan_en  (scan_en),
       .gclk     (stage_clk[n])
     );

@@ -25,7 +25,7 @@ module nsb_fit (
 
   nsb_clock_gate u_fit_gate (
     .clk      (clk_core),
-    .enable   (busy | pilot_done),
+    .enable   (busy | pilot_done || !rst_n),
     .scan_en  (scan_en),
     .gclk     (fit_clk)
   );
