@@ -201,9 +201,10 @@ proc read_file {name} {
 
 # The constraints that repair works to once the tree is built: port budgets against the tree, shift paths
 # repaired for hold too (scan_en and scan_mode left free, while sign-off holds them in each mode), and the SRAMs'
-# extra hold margin as a hold uncertainty on their clock pins, so that other paths are not padded for it.
+# extra hold margin as a hold uncertainty on their clock pins, so that other paths are not padded for it. The top's
+# inputs on clk_core are repaired for hold against the earlier budget that the flat checks give them.
 proc read_built_constraints {} {
-    global sdc srams hold_uncertainty sram_hold_margin
+    global sdc srams hold_uncertainty sram_hold_margin level port_hold_margin
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
@@ -227,6 +228,11 @@ proc read_built_constraints {} {
         if {[[$inst getMaster] getName] in $srams} { lappend sram_clocks [get_pins [string map {\\ ""} [$inst getName]]/A_CLK] }
     }
     if {[llength $sram_clocks]} { set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clocks }
+    if {$level eq "nsb_top"} {
+        set core_inputs [get_ports {s_axis_*}]
+        for {set chain 0} {$chain < 40} {incr chain} { lappend core_inputs [get_ports scan_in[$chain]] }
+        set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$port_hold_margin}] -add_delay $core_inputs
+    }
 }
 
 # worst and total negative hold slack at each corner, in ns

@@ -168,6 +168,12 @@ set surplus_hold_floor 0.35
 # The SRAMs' address and data inputs need about 0.1 ns more hold margin, added to the clock's hold uncertainty.
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
+# The flat checks across the hierarchy take the input ports' budgets against the mean clock arrival of every
+# register, the partitions' included, which fell 0.151 ns before the top's own mean at the fast corner on release
+# 1.6's layouts, and the input bus's path into the ingress register came to -0.023 ns there while the top's own
+# timing gave +0.128 ns. The top therefore repairs the hold of its inputs on clk_core, the input bus and the scan
+# inputs, against a budget this much earlier; with the input bus alone, a scan input's path came to -0.018 ns.
+set port_hold_margin 0.15
 
 # extraction
 # Sign-off extracts the slow corner with the rules' capacitance times 1.12 and the fast one times 0.88. The
