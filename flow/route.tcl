@@ -420,6 +420,17 @@ proc widen_all {} {
     for {set pass 0} {$pass < 2 && [widen_trunk_tapers $trunk_rule {Metal4 Metal5}] > 0} {incr pass} {
         detailed_route -output_drc $build/reports/10_routed.drc.rpt -verbose 1
     }
+    # A piece that the router narrows again after the second pass is taken as blocked, so that its trunk is routed
+    # again with a keep-out there. On release 1.6's top the router narrowed a 0.62 um Metal4 piece again once it
+    # had routed again the signal net that the piece's widening took up.
+    foreach piece [narrow_trunk_pieces $trunk_rule {Metal4 Metal5}] {
+        lassign $piece net - layer box
+        set blocked [list $net $layer $box]
+        if {$blocked ni $::blocked_pieces} {
+            puts "route: [$net getName] [$layer getName] narrowed again by the router, routed again away from it"
+            lappend ::blocked_pieces $blocked
+        }
+    }
 }
 widen_all
 
