@@ -299,7 +299,8 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
 
 - A default gate, of release 1.5, repeats an enable that each register behind it keeps in its RTL. The register keeps its hold multiplexer, so the gate removes clock edges and changes no value. A ``gate_open_`` assertion beside the gate checks on ``clk_core`` that the gate is open in every clock in which the register loads.
 - The engines' gates ``u_low_gate`` and ``u_high_gate`` alone hold the element states, which have no hold multiplexers. Each has a ``gate_open_`` assertion on its enable net like a default gate. In simulation alone (``ifndef SYNTHESIS``) an ungated copy of each state on ``clk_core`` takes the next state in the clocks of its pass's update, and ``gate_holds_low`` and ``gate_holds_high`` compare the gated state with the copy in every clock once the copy has been written. ``out_frequency`` behind ``u_high_gate`` keeps its own load, as behind a default gate.
-- ``u_fit_gate``, ``u_weight_gate``, ``u_gain_gate`` and ``u_delay_gate`` are older. Their registers have no enable of their own, and these four gates have no assertion.
+- ``u_fit_gate``, ``u_weight_gate``, ``u_gain_gate`` and ``u_delay_gate`` are older. Their registers have no enable of their own, and these four gates have no ``gate_open_`` assertion.
+- The gates that also open during the partition's reset have a ``gate_reset_`` assertion, in simulation alone, that the gate's enable pin is high in every clock of the reset, and the fitter's gate has ``gate_shut_fit``, that its enable pin is low while the fitter is idle out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +324,7 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - ``busy | pilot_done``, from ``pilot_done`` to the end of the fit, or the reset
      - the fitter
      - 594
-     -
+     - ``gate_reset_fit``, ``gate_shut_fit``
    * - ``u_coef_bank.u_data_gate``
      - ``fit_write``
      - ``data``
@@ -338,7 +339,7 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - ``weight_enable``, or the reset
      - ``phase_valid``, the position count with ``pass`` and ``out_valid``, the four ``nsb_phase``
      - 960
-     -
+     - ``gate_reset_weight``
    * - ``u_interp.u_gain_gate``
      - a gain word in the fetch's read register
      - ``gain_words``
@@ -368,12 +369,12 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - ``sum_done``, or the reset
      - ``stage_data[0]``
      - 32
-     - ``gate_open_stage``
+     - ``gate_open_stage``, ``gate_reset_stage``
    * - ``u_combine.g_stage[n].u_stage_gate``, n = 1 to 3
      - ``stage_valid[n-1]``, or the reset
      - ``stage_data[n]``
      - 32 each
-     - ``gate_open_stage``
+     - ``gate_open_stage``, ``gate_reset_stage``
 
 The flop counts are those of the synthesized netlist recorded at fd2f61f. 4,180 of the 4,714 flops are behind a gate. The SRAM macros and the read registers of their wrappers stay on ``clk_core``, so that each macro and its read register share one ungated clock net.
 

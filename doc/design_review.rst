@@ -177,7 +177,7 @@ The changes above were reviewed in the same way, by a reviewer given only the re
      - Sign-off's gate-level runs of the top take the partition from its RTL. From random start 3 of the top's final netlist, the three registers of the core reset synchronizer all powered up at 0, so the partitions' reset was low from the first instant and gave no edge. Flops behind a clock gate that started closed (``phase_valid`` in ``u_beam3``, ``u_fit.overrun`` in ``u_beam0`` and ``u_beam1``) kept their random values in the two-state simulator, and beam 3 stayed at zero. Sign-off gives the netlist's own flops a power-on event that makes such a reset act, but not a macro's RTL. In silicon the cells' level-sensitive reset clears these flops.
      - low
      - From release 1.6 the partition's weight gate, fitter's gate and output stages' gates, which hold all of its asynchronously reset registers that sit behind a gate, are also open while its reset is low, so that these registers take their reset values at the clock edges of the reset. The partition's assertion on the weight generator waits for a reset to have acted, as the interpolator's copies do. Up to release 1.5 the design was left as it was and the item stood on the pending list as a fault of the check.
-     - the testbench on the RTL from 40 random starts of each of sign-off's twelve runs (70 of the 480 failed before the change and none after), sign-off's ``gatesim`` check of the top, and ``make checks`` (``null-netlist``)
+     - the testbench on the RTL from 40 random starts of each of sign-off's twelve runs (70 of the 480 failed before the change and none after), sign-off's ``gatesim`` check of the top, the ``gate_reset_`` assertions with their planted faults in ``make gate-faults``, and ``make checks`` (``null-netlist``)
    * - C9
      - Every other class had to stay met on the new outline: setup and hold at every corner and mode, transition and capacitance, clock transition, IR drop, antennas, DRC, LVS, levels, crossings, scan chains under 1,500 flops, and the flat checks across the hierarchy.
      - medium

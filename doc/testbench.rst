@@ -817,12 +817,12 @@ The bench is built with ``--assert``, and a failed assertion fails the run, in t
      - in each of the four engines of ``nsb_interp``, in simulation alone (``ifndef SYNTHESIS``)
      - the gated element state differs from its ungated copy in any clock after the copy was first written. The copy is on ``clk_core`` and takes the next state in the clocks of its pass's update, as a register with a hold multiplexer would.
 
-A default gate's enable is its register's load itself, so ``gate_open_`` cannot fail on the RTL as it stands. It fails as soon as an enable is changed to differ from the load, which the planted faults below show for each kind of unit. The engines' ``gate_open_low`` and ``gate_open_high`` watch the enable net and not the gate's pin, so a gate that closes past that net is caught only by ``gate_holds_``. The older gates of the register file, the solver's datapath, the fitter, the weight path and the fetch have no assertion, since their registers keep no load of their own.
+A default gate's enable is its register's load itself, so ``gate_open_`` cannot fail on the RTL as it stands. It fails as soon as an enable is changed to differ from the load, which the planted faults below show for each kind of unit. The engines' ``gate_open_low`` and ``gate_open_high`` watch the enable net and not the gate's pin, so a gate that closes past that net is caught only by ``gate_holds_``. The older gates of the register file, the solver's datapath, the fitter, the weight path and the fetch have no ``gate_open_`` assertion, since their registers keep no load of their own. The three kinds of gate that also open while the partition's reset is low, the weight gate, the fitter's gate and the output stages' gates, each have a ``gate_reset_`` assertion that the gate's enable pin is high in every clock of the reset, and ``gate_shut_fit`` checks that the fitter's gate is shut while the fitter is idle out of reset. These assertions are in simulation alone (``ifndef SYNTHESIS``) and name the gate's enable pin.
 
 Clock gate faults
 ~~~~~~~~~~~~~~~~~
 
-``make gate-faults`` plants the 13 faults of ``tests/mutants/gates.txt``, one at a time, in copies of the RTL, builds the testbench on each and on the unchanged RTL, and runs every bench run on each, with the runner of the hold's mutants (``tests/mutants/hold.py``). A line whose fifth field is ``expects: TEXT`` counts as caught only when a failing run prints TEXT, so that an early close counts only when its own assertion fires. The other lines need any run to fail. The target passes only when the unchanged RTL passes every run and every fault is caught, and it fails on the same broken inputs as ``make hold-mutants``. It runs ``GATE_FAULTS_WORKERS`` faults at a time (4 by default). CI runs it as the step ``gate-faults`` after ``flag-mutants``, and ``make signoff`` runs it too.
+``make gate-faults`` plants the 17 faults of ``tests/mutants/gates.txt``, one at a time, in copies of the RTL, builds the testbench on each and on the unchanged RTL, and runs every bench run on each, with the runner of the hold's mutants (``tests/mutants/hold.py``). A line whose fifth field is ``expects: TEXT`` counts as caught only when a failing run prints TEXT, so that an early close counts only when its own assertion fires. The other lines need any run to fail. The target passes only when the unchanged RTL passes every run and every fault is caught, and it fails on the same broken inputs as ``make hold-mutants``. It runs ``GATE_FAULTS_WORKERS`` faults at a time (4 by default). CI runs it as the step ``gate-faults`` after ``flag-mutants``, and ``make signoff`` runs it too.
 
 .. list-table::
    :header-rows: 1
@@ -860,8 +860,14 @@ Clock gate faults
    * - ``low_stuck_shut``, ``high_stuck_shut``
      - the engines' gate enable of pass 0 or pass 1 tied to 0, so the state is never written
      - a failing run
+   * - ``fit_shut_in_reset``, ``weight_shut_in_reset``, ``stage_shut_in_reset``
+     - the fitter's gate, the weight gate or the output stages' gates without the reset in their enable
+     - ``gate_reset_fit``, ``gate_reset_weight``, ``gate_reset_stage``
+   * - ``fit_open_idle``
+     - the fitter's gate open whenever the reset is high, the inverted reset of sign-off's surviving mutant 106 on the layouts of 4e04414
+     - ``gate_shut_fit``
 
-On 6eacbd2 the target caught 13 of 13. The early closes of seven default gates each failed with their own ``gate_open_`` assertion, the two closes at the engines' pins with ``gate_holds_``, and the four stuck enables of the engines' gates failed the bench.
+On 6eacbd2 the target caught 13 of 13. The early closes of seven default gates each failed with their own ``gate_open_`` assertion, the two closes at the engines' pins with ``gate_holds_``, and the four stuck enables of the engines' gates failed the bench. On the sources of release 1.6's second candidate it caught 17 of 17 with four workers in 2 min 29 s, each of the four new faults in every bench run and with its own assertion.
 
 Mutants of the gate enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

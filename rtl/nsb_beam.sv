@@ -123,6 +123,10 @@ module nsb_beam #(
     .gclk     (weight_clk)
   );
 
+`ifndef SYNTHESIS
+  gate_reset_weight : assert property (@(posedge clk_core) !rst_core_n |-> u_weight_gate.enable);
+`endif
+
   nsb_interp #(.LANES(LANES)) u_interp (
     .clk_core       (clk_core),
     .weight_clk     (weight_clk),

@@ -110,6 +110,9 @@ module nsb_combine #(
     );
 
     gate_open_stage : assert property (@(posedge clk) disable iff (!rst_n) stage_load[n] |-> stage_gate_enable[n]);
+`ifndef SYNTHESIS
+    gate_reset_stage : assert property (@(posedge clk) !rst_n |-> u_stage_gate.enable);
+`endif
 
     logic [31:0] data;
 

@@ -30,6 +30,12 @@ module nsb_fit (
     .gclk     (fit_clk)
   );
 
+`ifndef SYNTHESIS
+  // the gate is shut while the fitter is idle out of reset, and open during reset
+  gate_shut_fit : assert property (@(posedge clk_core) disable iff (!rst_n) !(busy | pilot_done) |-> !u_fit_gate.enable);
+  gate_reset_fit : assert property (@(posedge clk_core) !rst_n |-> u_fit_gate.enable);
+`endif
+
   // slots: 36 per element, 32 reads of (pilot, quantity) then 4 for the last two segments. Each pilot's delay
   // is read before its gain, so that a segment's gain word can take bit 4 of its delay word's exponent.
   logic       slot_valid;

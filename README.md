@@ -69,7 +69,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make ci` | every check of a landing |
 | `make hold-mutants` | the eleven mutants of the weight hold against the testbench; it passes with 10 caught and `periods_held`, which no run can see under the specification, listed as a survivor |
 | `make flag-mutants` | the 13 mutants of `CARRIER_FAULT` against the testbench, each of which must be caught |
-| `make gate-faults` | 13 planted faults of the clock gates: gates closed in a clock in which their register loads, each caught by its own assertion, and the interpolator's gates stuck open or shut |
+| `make gate-faults` | 17 planted faults of the clock gates: gates closed in a clock in which their register loads, each caught by its own assertion, the interpolator's gates stuck open or shut, the gates that open during reset shut in reset, and the fitter's gate open while idle |
 | `make clock-gates` | each clock gate's branch at each level: the tree cells above it, and the buffers, sinks and levels below it |
 | `make power-breakdown` | the power of each level's sign-off run by unit, class of cell and register, with each SRAM's enabled clocks |
 | `make signoff` | both levels rebuilt, the whole sign-off of each, the project's own checks, the mutants of the weight hold and of `CARRIER_FAULT`, and the planted gate faults |
