@@ -31,8 +31,9 @@ module nsb_fit (
   );
 
 `ifndef SYNTHESIS
-  // the gate is shut while the fitter is idle out of reset, and open during reset
-  gate_shut_fit : assert property (@(posedge clk_core) disable iff (!rst_n) !(busy | pilot_done) |-> !u_fit_gate.enable);
+  // the gate is shut while the fitter is idle out of reset, and open during reset; the sampled reset in the first
+  // check leaves out the clock whose edge releases the reset, where the gate was still open for the reset
+  gate_shut_fit : assert property (@(posedge clk_core) disable iff (!rst_n) rst_n && !(busy | pilot_done) |-> !u_fit_gate.enable);
   gate_reset_fit : assert property (@(posedge clk_core) !rst_n |-> u_fit_gate.enable);
 `endif
 
