@@ -306,9 +306,9 @@ Release 1.3's flush ran in ``make checks`` within ``make signoff`` on the build 
 Open misses
 ~~~~~~~~~~~
 
-Every miss stands in ``signoff/pending`` with its figure and cause. Release 1.3 has none, and the file is empty. Its one row up to release 1.2, ``nsb_top:gatesim``, was removed, because sign-off's gate-level check passes all 24 runs of release 1.3's top from every start, and sign-off's rules remove a row under which nothing fails. The fault of the check that the row described still stands and is listed under the weaknesses below.
+Every miss stands in ``signoff/pending`` with its figure and cause. In release 1.6's second candidate it holds one row, ``floorplan-utilization-nsb_beam``: the partition places 71.8% of its rows against the specification's 66%. The delay words' shared exponent grew the partition's logic, and each further row of the partition would add 7.56 um to the die, which already takes 6.92 of the outline's 7 mm2. Both levels give ``SIGNOFF PASS``. The top's gate-level row, which stood in several earlier releases, went when the partition's gated registers took the clock during reset (:doc:`design_review`, C8).
 
-The top's mutant check passes sign-off's bars with 28 of 30 mutants caught and 18 of 20 in control logic. The four survivors are described in :doc:`testbench`.
+The top's mutant check passes sign-off's bars with 26 of 30 mutants caught and 16 of 20 in control logic. The survivors are described in :doc:`testbench`.
 
 Weaknesses
 ~~~~~~~~~~

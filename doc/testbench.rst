@@ -915,3 +915,5 @@ The whole runs of release 1.6's candidate caught 30 of 30 mutants over all modul
      - the solver's unit bench fails it in ``vectors_cycle`` with 29 errors
 
 The others are the coefficient memory's read enable held high, the CORDIC's ``valid[1]`` stuck at 1 and a term count of the reciprocal read (kinds of the table above), and ``divide_busy_last`` left without a reset, whose only effect, a division end in the first clock after a reset, finds no solve running.
+
+The whole runs of release 1.6's second candidate caught 30 of 30 and 20 of 20 in the partition, and 26 of 30 and 16 of 20 at the top. The top keeps the survivors above and adds one in control logic, mutant 106: the reset term of the fitter's gate enable inverted (``rtl/nsb_fit.sv:28``), so that the gate is open whenever the reset is high. The fitter's registers then take their values in clocks that nothing reads, and no output changes. Sign-off takes its mutants from the RTL as Yosys reads it, without the simulation-only code that holds ``gate_shut_fit``, and none of its runs failed. ``make gate-faults`` plants the same change as ``fit_open_idle``, and every bench run fails it by that assertion.

@@ -726,3 +726,63 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.127 (top), 0.743 (partition)
      - :doc:`2026-12-25-release-1.6`
+   * - release 1.6 trial, 61455af, the partition's gates open during reset
+     - ``nsb_beam``, ``nsb_top``
+     - final; top ``gatesim`` 24 of 24 (``--only``); flat hold failed, -0.023 ns on the input bus
+     - +0.160 (top), +0.180 (partition)
+     - 0
+     - +0.048
+     -
+     - 0
+     - 0.744 (partition)
+     - :doc:`2026-12-25-release-1.6-second-candidate`
+   * - release 1.6 trial, da51532, the top's input ports against the flat budget
+     - ``nsb_top``
+     - final; flat hold +0.084 ns; clock trunk check failed on one narrow piece
+     - +0.152
+     - 0
+     - +0.124
+     -
+     - 0
+     -
+     - :doc:`2026-12-25-release-1.6-second-candidate`
+   * - release 1.6 trial, the partition's inputs 0.03 ns earlier
+     - ``nsb_beam``, ``nsb_top``
+     - final; not kept
+     - -0.675 (top), +0.183 (partition)
+     - -34.492 (top)
+     - +0.069 (partition)
+     -
+     - 0
+     -
+     - :doc:`2026-12-25-release-1.6-second-candidate`
+   * - release 1.6 second candidate, clean clone of 4e04414
+     - ``nsb_beam``, ``nsb_top``
+     - sign-off: partition PASS (29 passed), top PASS (30 passed); the project's checks passed; 41.70 and 220.49 mW
+     - +0.154
+     - 0
+     - +0.040
+     -
+     - 0
+     - 1.128 (top), 0.744 (partition)
+     - :doc:`2026-12-25-release-1.6-second-candidate`
+   * - release 1.6 second candidate, clean clone of 6f87eaa
+     - ``nsb_beam``, ``nsb_top``
+     - sign-off: partition PASS (29 passed), top PASS (30 passed); the four-state reset check failed on ``gate_shut_fit``
+     - +0.154
+     - 0
+     - +0.040
+     -
+     - 0
+     - 1.128 (top), 0.744 (partition)
+     - :doc:`2026-12-25-release-1.6-second-candidate`
+   * - release 1.6 second candidate, clean clone of c5b49db
+     - ``nsb_beam``, ``nsb_top``
+     - sign-off: partition PASS (29 passed), top PASS (30 passed); the project's checks passed; 41.70 and 220.49 mW
+     - +0.154
+     - 0
+     - +0.040
+     -
+     - 0
+     - 1.128 (top), 0.744 (partition)
+     - :doc:`2026-12-25-release-1.6-second-candidate`

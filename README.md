@@ -2,55 +2,55 @@
 
 horncastle-nsb is the frequency-interpolated null-steering beamformer of a multibeam satellite payload chip, on IHP SG13G2 under a 15-year space grade at 150 MHz. One instance serves an eight-element feed cluster and forms four beams from a channelized 160-bit AXI4-Stream of 256-bin frames. A shared solver updates a QR factor at each of the sixteen pilot bins by Givens rotations and solves each beam's unit-gain constraint on it. Four copies of one hardened beam partition interpolate the weights in gain and delay between pilots and form one beamformed bin every two clocks. The beams leave on a 128-bit AXI4-Stream on the link clock.
 
-![Top level of release 1.6's candidate](doc/images/nsb_top.png)
+![Top level of release 1.6's second candidate](doc/images/nsb_top.png)
 
-The picture is the routed top level of release 1.6's candidate (69173fd), drawn by `make route-pictures` in its release clone. The partition's layout is in [doc/images/nsb_beam.png](doc/images/nsb_beam.png), the spare groups of each level in [doc/images/nsb_top_spares.png](doc/images/nsb_top_spares.png) and [doc/images/nsb_beam_spares.png](doc/images/nsb_beam_spares.png) (`make spare-pictures`, release 1.5), and the band's congestion at global route of release 1.0 in [doc/images/nsb_top_band_congestion.png](doc/images/nsb_top_band_congestion.png).
+The picture is the routed top level of release 1.6's second candidate (c5b49db), drawn by `make route-pictures` in its release clone. The partition's layout is in [doc/images/nsb_beam.png](doc/images/nsb_beam.png), the spare groups of each level in [doc/images/nsb_top_spares.png](doc/images/nsb_top_spares.png) and [doc/images/nsb_beam_spares.png](doc/images/nsb_beam_spares.png) (`make spare-pictures`, release 1.5), and the band's congestion at global route of release 1.0 in [doc/images/nsb_top_band_congestion.png](doc/images/nsb_top_band_congestion.png).
 
 ## Status
 
 **Release 1.6 is not signed off. Release 1.4.1 (commit 2d2027d) is the last signed-off release**, and it still builds from its own commit ([doc/release.rst](doc/release.rst)).
 
-Release 1.6's candidate is commit 69173fd (run record [runs/2026-12-25-release-1.6.rst](runs/2026-12-25-release-1.6.rst)). It mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from the loading that each factor holds, so no `FORGET`, `LOAD_INIT` or `LOAD_STEP` saturates it and a commit of `LOAD_INIT` without `REINIT` changes no solve ([doc/solver.rst](doc/solver.rst), "Scale of the substitution"). Each delay word of the partition's fit gives its differences a shared exponent, so no fitted delay is clipped for any step that the unwrap leaves ([doc/beam.rst](doc/beam.rst), "Coefficient words"). The flat checks across the hierarchy read each level's parasitics extracted for their corner. The band takes 130 rows, so the die is 3,224.16 by 2,147.04 um. In one clean clone the partition gave `SIGNOFF PASS` in its whole run (29 checks) and with `--release` (30 checks). The top's whole run gave `SIGNOFF OPEN`: 29 checks passed, and `gatesim`, which stands in `signoff/pending`, is open, so its `--release` run was not made. The partition's placed utilization misses the specification's 66% and stands in `signoff/pending` too.
+Release 1.6's second candidate is commit c5b49db (run records [runs/2026-12-25-release-1.6-second-candidate.rst](runs/2026-12-25-release-1.6-second-candidate.rst) and, for the first candidate 69173fd, [runs/2026-12-25-release-1.6.rst](runs/2026-12-25-release-1.6.rst)). Release 1.6 mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from the loading that each factor holds, so no `FORGET`, `LOAD_INIT` or `LOAD_STEP` saturates it and a commit of `LOAD_INIT` without `REINIT` changes no solve ([doc/solver.rst](doc/solver.rst), "Scale of the substitution"). Each delay word of the partition's fit gives its differences a shared exponent, so no fitted delay is clipped for any step that the unwrap leaves ([doc/beam.rst](doc/beam.rst), "Coefficient words"). The flat checks across the hierarchy read each level's parasitics extracted for their corner. The band takes 130 rows, so the die is 3,224.16 by 2,147.04 um. The second candidate opens the partition's gated registers that have an asynchronous reset to the clock during reset, so that sign-off's gate-level runs of the top pass from every start ([doc/design_review.rst](doc/design_review.rst), C8), and repairs the top's input ports against the budget that the flat checks give them. In one clean clone both levels gave `SIGNOFF PASS` in their whole runs (29 checks in the partition, 30 at the top), and the project's checks passed. The partition's placed utilization misses the specification's 66% and stands in `signoff/pending`, so release 1.6 is not signed off.
 
-- **Signed off by the sign-off command (release 1.6's candidate):** the partition `nsb_beam`.
-- **Open:** `nsb_top:gatesim` (every synthesis-netlist run from random start 1 fails in the first beat of frame 2) and the partition's utilization (71.7% of its rows placed, against 66%), with their figures in `signoff/pending`.
+- **Signed off by the sign-off command (release 1.6's second candidate):** the partition `nsb_beam` and the top `nsb_top`, each in its whole run.
+- **Open:** the partition's utilization (71.8% of its rows placed, against 66%), with its figure and cause in `signoff/pending`. The partition's sign-off hold slack of +0.040 ns lies under the 0.05 ns that the project has kept from release 1.5 on.
 
 The ECO scripts of release 1.4's metal-only fix (`flow/eco*.tcl`, `flow/eco_*.py`, [doc/eco.rst](doc/eco.rst)) stay in the tree outside the build and CI; they run at commit 2d2027d, release 1.4.1, on release 1.3's routed top.
 
-Figures below are those of the candidate's clean-clone runs unless the row says otherwise.
+Figures below are those of the second candidate's clean-clone run (c5b49db) unless the row says otherwise.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| power, partition | 42.0 mW (release 1.4: 47.74 mW) | 41.27 mW | whole run of the partition, workload at the typical corner |
-| power, top with its four partitions | 235.0 mW (release 1.4: 267.74 mW) | 218.58 mW | whole run of the top, workload at the typical corner |
+| power, partition | 42.0 mW (release 1.4: 47.74 mW) | 41.70 mW | whole run of the partition, workload at the typical corner |
+| power, top with its four partitions | 235.0 mW (release 1.4: 267.74 mW) | 220.49 mW | whole run of the top, workload at the typical corner |
 | partition throughput, clocks per bin | 2.0 | 2.000 | whole sign-off runs, bench `workload` |
 | solve time, clocks per pilot | 1,024 | 988 | whole sign-off runs, bench `solver` |
 | null shortfall against the exact per-bin solution | 3 dB | -9.69 dB (bench, bins 0 to 255), -4.7 dB worst of three scenarios (model) | whole sign-off runs, bench `null`, and `make model` |
 | latency, input register to FIFO write | 13 clocks | 11 clocks | assertion `latency_held` in every bench run |
-| setup slack, `clk_core` | 0, and +0.10 ns kept from release 1.5 on | +0.171 ns partition, +0.169 ns top | whole sign-off runs |
-| hold slack, fast corner | 0, and +0.05 ns kept from release 1.5 on | +0.083 ns partition, +0.095 ns top | whole sign-off runs |
-| clock transition at register pins, typical | 150 ps (sign-off) | 102 ps partition, 120 ps top | whole sign-off runs |
-| skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.661 ns, 3.515 ns (`clk_core`, 27,617 registers), on each corner's parasitics | `make layout-checks` |
-| clock transition, flat, slow corner | 0.4 ns | 0.281 ns | `make layout-checks` |
-| flat setup and hold across the hierarchy | 0 | +0.168 ns setup (slow), +0.095 ns hold (fast), `clk_core`, on each corner's parasitics | `make layout-checks` |
-| clock trunks on double width and spacing, Metal4 and Metal5 | every trunk | every trunk on the rule and no narrow segment; 3.5% of the partition's trunk wire and 4.5% of the top's off those layers, in pieces into pins | `make layout-checks` |
-| clock trunk spacing, Metal4 and Metal5 | twice the layer's (0.42 um) from other signal wire | 0 of 2,344 trunk pieces in the partition, 0 of 5,416 at the top; tapers into pins keep the layer's spacing and are counted apart (0 and 23 within 0.42 um, closest 0.275 um) | `make layout-checks` |
-| hold buffers | under 2% of cell area | 0.82% partition, 0.64% top | `make layout-checks` |
-| partition utilization | 66% | **missed:** 71.7% of rows placed (the floorplan check allows 62% to 70%), 73.4% with spares after routing, at release 1.2's 215 rows; in `signoff/pending` | `make check-floorplan`, `make layout-checks` |
+| setup slack, `clk_core` | 0, and +0.10 ns kept from release 1.5 on | +0.207 ns partition, +0.154 ns top | whole sign-off runs |
+| hold slack, fast corner | 0, and +0.05 ns kept from release 1.5 on | +0.040 ns partition (**under** the 0.05 ns kept; input bus into the input register), +0.107 ns top | whole sign-off runs |
+| clock transition at register pins, typical | 150 ps (sign-off) | 119 ps partition, 131 ps top | whole sign-off runs |
+| skew and insertion across the hierarchy | 0.7 ns, 5.1 ns | 0.554 ns, 3.382 ns (`clk_core`, 27,617 registers), on each corner's parasitics | `make layout-checks` |
+| clock transition, flat, slow corner | 0.4 ns | 0.283 ns | `make layout-checks` |
+| flat setup and hold across the hierarchy | 0 | +0.152 ns setup (slow), +0.084 ns hold (fast), `clk_core`, on each corner's parasitics | `make layout-checks` |
+| clock trunks on double width and spacing, Metal4 and Metal5 | every trunk | every trunk on the rule and no narrow segment; 2.1% of the partition's trunk wire and 4.6% of the top's off those layers, in pieces into pins | `make layout-checks` |
+| clock trunk spacing, Metal4 and Metal5 | twice the layer's (0.42 um) from other signal wire | 0 of 2,301 trunk pieces in the partition, 0 of 5,232 at the top; tapers into pins keep the layer's spacing and are counted apart (7 and 18 within 0.42 um, closest 0.275 um) | `make layout-checks` |
+| hold buffers | under 2% of cell area | 0.84% partition, 0.61% top | `make layout-checks` |
+| partition utilization | 66% | **missed:** 71.8% of rows placed (the floorplan check allows 62% to 70%), 73.5% with spares after routing, at release 1.2's 215 rows; in `signoff/pending` | `make check-floorplan`, `make layout-checks` |
 | channels between partitions | 40 um at most | 39.84 um | `make layout-checks` |
 | outline | under 7 mm2, about 1.5:1 | 6.92 mm2, 3,224.16 x 2,147.04 um, 1.50:1, with a band of 130 rows | top's `goals` check and `make check-floorplan` |
 | spare cells | about 2% of each level's cell area (the plan's rule) | 16,575 um2 (partition, 1,334 cells), 23,433 um2 (top, 1,886 cells); every spare as listed at every stage | `make spare-check`, `make spare-check-faults` |
-| static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.107% partition, 0.269% top fed from flip-chip bumps at 200 um, 0.376% added | whole sign-off runs and `make layout-checks` |
+| static IR drop | 1.5% partition, 1.0% top, 2.5% added | 0.096% partition, 0.278% top fed from flip-chip bumps at 200 um, 0.374% added | whole sign-off runs and `make layout-checks` |
 | scan chains | under 1,500 flops | 8 chains a partition (615 the longest), 41 at the top (993 the longest), spare flops included | `make checks`, `make check-floorplan` |
-| cells at synthesis | 54,000 (limit) | 40,291 partition, 57,406 top with its buffers | whole sign-off runs (size passes at every level) |
+| cells at synthesis | 54,000 (limit) | 40,870 partition, 57,406 top with its buffers | whole sign-off runs (size passes at every level) |
 | DRC, LVS | no violation | clean at both levels (the partition with the kit's main and extra rules, the top with the main rules); LVS clean at both levels | whole sign-off runs |
-| mutants caught | sign-off's bars | 30 of 30 in the partition, 26 of 30 at the top (17 of 20 in control logic); 10 of 11 of the hold logic; 13 of 13 of the carrier fault flag; 13 of 13 planted gate faults | whole sign-off runs, `make hold-mutants`, `make flag-mutants`, `make gate-faults` |
+| mutants caught | sign-off's bars | 30 of 30 in the partition, 26 of 30 at the top (16 of 20 in control logic); 10 of 11 of the hold logic; 13 of 13 of the carrier fault flag; 17 of 17 planted gate faults | whole sign-off runs, `make hold-mutants`, `make flag-mutants`, `make gate-faults` |
 
-Equivalence of the last netlist of the flow against the RTL passes at each level (`make equiv`). Sign-off's own RTL and equivalence checks pass at each level. The four mutants that survive at the top are described in doc/testbench.rst. The weaknesses found by reasoning are listed in doc/handoff.rst.
+Equivalence of the last netlist of the flow against the RTL passes at each level (`make equiv`). Sign-off's own RTL and equivalence checks pass at each level. The mutants that survive at the top are described in doc/testbench.rst. The weaknesses found by reasoning are listed in doc/handoff.rst.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs every testbench run, runs the sign-off command's bench, mutant and coverage checks at both levels, takes both levels through the flow to routed GDS, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the unit testbenches of the solver and the partition, the mutants of the weight hold and of `CARRIER_FAULT` and the planted gate faults, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. After the grade, the layout steps run on four threads beside the function steps on seven, each chain in order and each output line headed by its chain's name. On a clean clone of 5d8b1f8, whose sources and checks 69173fd keeps apart from the extraction's net order and the pending list, with an empty HOME, `.ci/run` passed all 19 steps in 930 s. `make signoff` rebuilds both levels and runs the whole sign-off and the project's own checks, outside CI.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs every testbench run, runs the sign-off command's bench, mutant and coverage checks at both levels, takes both levels through the flow to routed GDS, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the unit testbenches of the solver and the partition, the mutants of the weight hold and of `CARRIER_FAULT` and the planted gate faults, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. After the grade, the layout steps run on four threads beside the function steps on seven, each chain in order and each output line headed by its chain's name. On a clean clone of c5b49db, release 1.6's second candidate, with an empty HOME, `.ci/run` passed all 19 steps in 910 s. `make signoff` rebuilds both levels and runs the whole sign-off and the project's own checks, outside CI.
 
 | command | what it does |
 |---|---|
