@@ -320,6 +320,7 @@ These were found by reasoning or by probes. No check fails on them.
 - 3.4% of the partition's trunk wire and 4.9% of the top's still run off Metal4 and Metal5 in release 1.3, in pieces into pins of at most 24.9 and 115.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
 - On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, on release 1.2's top +0.062 ns and 0.479 ns, and on release 1.3 +0.061 ns and 0.413 ns. The partitions' clock pins are delayed by three buffers each, and the flow sets that number by a placement estimate of the arrivals.
 - The functional ECO procedure (:doc:`eco`) adds new cells and does not use the spares. Metal-only fixes are made by the metal-only stage of release 1.4, which keeps the clock rule's spacing from the held trunks from release 1.4.1 on. From release 1.5 its scripts stay in the flow without make targets, and :doc:`eco` lists its limits and the inputs that a fix gives it.
+- The partition's sign-off hold slack in release 1.6's second candidate is +0.040 ns, on the input bus into ``input_data``, under the 0.05 ns that the project keeps from release 1.5 on. Repairing the partition's inputs 0.03 ns further gave +0.069 ns in the flow's timing, but the new partition views moved the top's tree below the solver's gate, and the top ended at -0.675 ns of setup on a solver multiplier path whose launching branch ran through two ``sg13g2_buf_2`` (:doc:`../runs/2026-12-25-release-1.6-second-candidate`, "Partition hold"). The top's tree on that branch answers strongly to small changes of the partition's views.
 - ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 
 Release run

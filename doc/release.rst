@@ -6,22 +6,26 @@ Each release of horncastle-nsb is named by its commit. Its layout, views and fig
 Release 1.6
 -----------
 
-Release 1.6 is not signed off. Its candidate, commit **69173fd**, mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from lower bounds on the loading that each pilot's factor holds, kept beside the factor (:doc:`solver`, "Scale of the substitution"), so that no setting of ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` saturates it and a commit of ``LOAD_INIT`` without ``REINIT`` changes no solve. The partition's delay words give their differences a shared exponent (:doc:`beam`, "Coefficient words"), so that no fitted delay is clipped for any step that the unwrap leaves at any carrier from 4,096 to 130,815 bins. The flat checks across the hierarchy read each level's parasitics for their corner. The band takes the 130 rows that the top's cells need, so the die is 3,224.16 by 2,147.04 um (6.92 mm2). A net whose extracted resistances leave its pins apart has its DEF wiring written in another order of the same shapes. The partition draws 41.27 mW and the top with its four partitions 218.58 mW. The run record is :doc:`../runs/2026-12-25-release-1.6`.
+Release 1.6 is not signed off. Its second candidate, commit **c5b49db**, gives ``SIGNOFF PASS`` at both levels in their whole runs, and the project's own checks pass, but the partition's placed utilization of 71.8% misses the specification's 66% and stands in ``signoff/pending``. Release 1.4.1 stays the last signed-off release.
+
+Release 1.6 mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from lower bounds on the loading that each pilot's factor holds, kept beside the factor (:doc:`solver`, "Scale of the substitution"), so that no setting of ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` saturates it and a commit of ``LOAD_INIT`` without ``REINIT`` changes no solve. The partition's delay words give their differences a shared exponent (:doc:`beam`, "Coefficient words"), so that no fitted delay is clipped for any step that the unwrap leaves at any carrier from 4,096 to 130,815 bins. The flat checks across the hierarchy read each level's parasitics for their corner. The band takes the 130 rows that the top's cells need, so the die is 3,224.16 by 2,147.04 um (6.92 mm2). A net whose extracted resistances leave its pins apart has its DEF wiring written in another order of the same shapes.
+
+The first candidate, 69173fd, left the top's gate-level check open (:doc:`../runs/2026-12-25-release-1.6`). The second opens the partition's weight gate, fitter's gate and output stages' gates during its reset, so that their asynchronously reset registers take their reset values even when a simulation starts with the reset low (:doc:`design_review`, C8), with assertions and planted faults for these gates. The top repairs its input ports' hold against the earlier budget that the flat checks give them, and the route takes a clock trunk piece that the router narrowed again onto another way. The partition draws 41.70 mW and the top with its four partitions 220.49 mW. The run record is :doc:`../runs/2026-12-25-release-1.6-second-candidate`.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - whole run with ``--record`` (69173fd)
-     - run with ``--release`` (69173fd)
+     - whole run with ``--record`` (c5b49db)
+     - run with ``--release`` (c5b49db)
    * - ``nsb_beam``
      - ``SIGNOFF PASS``, 29 passed
      - ``SIGNOFF PASS``, 30 passed
    * - ``nsb_top``
-     - ``SIGNOFF OPEN``, 29 passed, ``gatesim`` open
-     - not run
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
 
-``signoff/pending`` holds the top's gate-level check, whose synthesis-netlist runs from random start 1 fail, and the partition's placed utilization of 71.7% against 66%. Release 1.4.1 stays the last signed-off release.
+The first candidate's runs (69173fd) gave ``SIGNOFF PASS`` in the partition's whole run (29 passed) and with ``--release`` (30 passed), and ``SIGNOFF OPEN`` in the top's whole run, with ``gatesim`` open.
 
 Release 1.5
 -----------

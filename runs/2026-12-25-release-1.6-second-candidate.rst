@@ -17,6 +17,10 @@ A clean clone of **c5b49db**, with ``build`` a link to an empty folder, ran ``ma
      - ``SIGNOFF PASS nsb_beam: 29 passed``
    * - ``nsb_top``, whole, ``--record`` (c5b49db)
      - ``SIGNOFF PASS nsb_top: 30 passed``
+   * - ``nsb_beam``, ``--release`` (c5b49db, own ``--out``)
+     - ``SIGNOFF PASS nsb_beam: 30 passed``
+   * - ``nsb_top``, ``--release`` (c5b49db, own ``--out``)
+     - ``SIGNOFF PASS nsb_top: 31 passed``. A first ``--release`` run of the top failed only ``levels``, which took a stray copy of 4e04414's partition report (``says PASS, but changed since: rtl/nsb_fit.sv, rtl/nsb_combine.sv, rtl/nsb_beam.sv``) that had been left under the build folder's parent; with the copy removed it passed
    * - the project's checks of ``make signoff`` (c5b49db)
      - the scan flush passed 8 chains (615 flops the longest) and 41 (993); the four-state reset check passed on RTL and synthesis; the netlist null check passed on both netlists (-9.69 dB); ``layout-checks`` 7 passed, 0 failed. The disk filled during ``hold-mutants``, which stopped with ``No space left on device``, and ``make signoff`` stopped there after 52 min 10 s. Once old build folders were removed, ``make hold-mutants flag-mutants gate-faults spare-check spare-check-faults`` ran in the same clone in 7 min 51 s and passed: ``hold-mutants`` 10 of 11 with the listed survivor, ``flag-mutants`` 13 of 13, ``gate-faults`` 17 of 17, ``spare-check`` every spare as listed at every stage (1,334 and 1,886) and ``spare-check-faults`` every planted fault
    * - ``.ci/run`` on a clean clone of c5b49db with an empty HOME

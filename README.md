@@ -10,9 +10,9 @@ The picture is the routed top level of release 1.6's second candidate (c5b49db),
 
 **Release 1.6 is not signed off. Release 1.4.1 (commit 2d2027d) is the last signed-off release**, and it still builds from its own commit ([doc/release.rst](doc/release.rst)).
 
-Release 1.6's second candidate is commit c5b49db (run records [runs/2026-12-25-release-1.6-second-candidate.rst](runs/2026-12-25-release-1.6-second-candidate.rst) and, for the first candidate 69173fd, [runs/2026-12-25-release-1.6.rst](runs/2026-12-25-release-1.6.rst)). Release 1.6 mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from the loading that each factor holds, so no `FORGET`, `LOAD_INIT` or `LOAD_STEP` saturates it and a commit of `LOAD_INIT` without `REINIT` changes no solve ([doc/solver.rst](doc/solver.rst), "Scale of the substitution"). Each delay word of the partition's fit gives its differences a shared exponent, so no fitted delay is clipped for any step that the unwrap leaves ([doc/beam.rst](doc/beam.rst), "Coefficient words"). The flat checks across the hierarchy read each level's parasitics extracted for their corner. The band takes 130 rows, so the die is 3,224.16 by 2,147.04 um. The second candidate opens the partition's gated registers that have an asynchronous reset to the clock during reset, so that sign-off's gate-level runs of the top pass from every start ([doc/design_review.rst](doc/design_review.rst), C8), and repairs the top's input ports against the budget that the flat checks give them. In one clean clone both levels gave `SIGNOFF PASS` in their whole runs (29 checks in the partition, 30 at the top), and the project's checks passed. The partition's placed utilization misses the specification's 66% and stands in `signoff/pending`, so release 1.6 is not signed off.
+Release 1.6's second candidate is commit c5b49db (run records [runs/2026-12-25-release-1.6-second-candidate.rst](runs/2026-12-25-release-1.6-second-candidate.rst) and, for the first candidate 69173fd, [runs/2026-12-25-release-1.6.rst](runs/2026-12-25-release-1.6.rst)). Release 1.6 mends two faults in the function and lays both levels out again. The solver's substitution takes its scale from the loading that each factor holds, so no `FORGET`, `LOAD_INIT` or `LOAD_STEP` saturates it and a commit of `LOAD_INIT` without `REINIT` changes no solve ([doc/solver.rst](doc/solver.rst), "Scale of the substitution"). Each delay word of the partition's fit gives its differences a shared exponent, so no fitted delay is clipped for any step that the unwrap leaves ([doc/beam.rst](doc/beam.rst), "Coefficient words"). The flat checks across the hierarchy read each level's parasitics extracted for their corner. The band takes 130 rows, so the die is 3,224.16 by 2,147.04 um. The second candidate opens the partition's gated registers that have an asynchronous reset to the clock during reset, so that sign-off's gate-level runs of the top pass from every start ([doc/design_review.rst](doc/design_review.rst), C8), and repairs the top's input ports against the budget that the flat checks give them. In one clean clone both levels gave `SIGNOFF PASS` in their whole runs (29 checks in the partition, 30 at the top) and with `--release` (30 and 31), and the project's checks passed. The partition's placed utilization misses the specification's 66% and stands in `signoff/pending`, so release 1.6 is not signed off.
 
-- **Signed off by the sign-off command (release 1.6's second candidate):** the partition `nsb_beam` and the top `nsb_top`, each in its whole run.
+- **Signed off by the sign-off command (release 1.6's second candidate):** the partition `nsb_beam` and the top `nsb_top`, each in its whole run and with `--release`.
 - **Open:** the partition's utilization (71.8% of its rows placed, against 66%), with its figure and cause in `signoff/pending`. The partition's sign-off hold slack of +0.040 ns lies under the 0.05 ns that the project has kept from release 1.5 on.
 
 The ECO scripts of release 1.4's metal-only fix (`flow/eco*.tcl`, `flow/eco_*.py`, [doc/eco.rst](doc/eco.rst)) stay in the tree outside the build and CI; they run at commit 2d2027d, release 1.4.1, on release 1.3's routed top.
