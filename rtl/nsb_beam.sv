@@ -106,7 +106,8 @@ module nsb_beam #(
   logic                  generator_waiting;
   logic                  generated_valid;
   logic [16:0]           generated_frequency;
-  logic [LANES*14-1:0]   generated_gain;
+  logic [LANES-1:0]      generated_cartesian;
+  logic [LANES*15-1:0]   generated_gain;
   logic [LANES*32-1:0]   generated_delay;
   logic [PHASE_LATENCY-1:0] phase_valid;
   logic [LANES*30-1:0]   weight;
@@ -144,6 +145,7 @@ module nsb_beam #(
     .waiting        (generator_waiting),
     .out_valid      (generated_valid),
     .out_frequency  (generated_frequency),
+    .out_cartesian  (generated_cartesian),
     .out_gain       (generated_gain),
     .out_delay      (generated_delay)
   );
@@ -152,7 +154,8 @@ module nsb_beam #(
     nsb_phase u_phase (
       .clk        (weight_clk),
       .frequency  (generated_frequency),
-      .gain       (generated_gain[14*j +: 14]),
+      .cartesian  (generated_cartesian[j]),
+      .gain       (generated_gain[15*j +: 15]),
       .delay      (generated_delay[32*j +: 32]),
       .weight     (weight[30*j +: 30])
     );

@@ -18,7 +18,7 @@ module nsb_fit (
 );
 
   localparam int LAST_PHASE = 35;
-  localparam int DRAIN = 8;
+  localparam int DRAIN = 9;
   localparam logic [16:0] GAIN_SCALE = 17'd39797;
 
   logic fit_clk;
@@ -125,12 +125,20 @@ module nsb_fit (
   logic [17:0] gain_steps [3];
   logic [31:0] delay_values [3];
   logic [31:0] delay_steps [3];
+  logic [3:0]  small_gains;
+  logic [7:0]  real_values [3];
+  logic [8:0]  real_steps [3];
+  logic [7:0]  imaginary_values [3];
+  logic [8:0]  imaginary_steps [3];
 
   logic [32:0] scaled_product;
   logic [16:0] a2_gain;
   logic [31:0] a2_difference;
   logic [31:0] a2_delay;
   logic [20:0] a2_period;
+  logic        a2_small_gain;
+  logic [7:0]  a2_real;
+  logic [7:0]  a2_imaginary;
 
   assign period_index = tag3.phase[4:1];
   assign scaled_product = store_data[15:0] * GAIN_SCALE + 33'd16384;
@@ -140,9 +148,13 @@ module nsb_fit (
     a2_difference <= delay_values[0] - store_data;
     a2_delay <= store_data;
     a2_period <= period;
+    a2_small_gain <= (store_data[15:10] == 6'd0);
+    a2_real <= store_data[23:16];
+    a2_imaginary <= store_data[31:24];
   end
 
-  // a3: unwrap and push into the windows of the latest three values and steps
+  // a3: unwrap and push into the windows of the latest three values and steps. I and Q stay in their LSB of
+  // 2^-12 there and are scaled to the gain's 2^-16 where they are read.
   logic        a2_arrival;
   logic        a2_delay_read;
   logic        a2_first_pilot;
@@ -173,6 +185,19 @@ module nsb_fit (
       gain_steps[0] <= {1'b0, a2_gain} - {1'b0, gain_values[0]};
       gain_steps[1] <= gain_steps[0];
       gain_steps[2] <= gain_steps[1];
+      small_gains <= {small_gains[2:0], a2_small_gain};
+      real_values[0] <= a2_real;
+      real_values[1] <= real_values[0];
+      real_values[2] <= real_values[1];
+      real_steps[0] <= {a2_real[7], a2_real} - {real_values[0][7], real_values[0]};
+      real_steps[1] <= real_steps[0];
+      real_steps[2] <= real_steps[1];
+      imaginary_values[0] <= a2_imaginary;
+      imaginary_values[1] <= imaginary_values[0];
+      imaginary_values[2] <= imaginary_values[1];
+      imaginary_steps[0] <= {a2_imaginary[7], a2_imaginary} - {imaginary_values[0][7], imaginary_values[0]};
+      imaginary_steps[1] <= imaginary_steps[0];
+      imaginary_steps[2] <= imaginary_steps[1];
     end
     if (a2_arrival && a2_delay_read) begin
       delay_values[0] <= unwrapped;
@@ -201,17 +226,22 @@ module nsb_fit (
   } word_tag_t;
 
   word_tag_t a3_tag;
+  word_tag_t a4_tag;
   word_tag_t w1_tag;
   word_tag_t w2_tag;
   logic [3:0] a2_pilot;
 
   assign a2_pilot = a2_tag.phase[4:1];
 
+  // A request waits a clock in a4_tag, so that the delay word of a segment is formed after the gain of its
+  // highest pilot has arrived: whether the segment is fitted on I and Q, and its Q, come with that gain.
   always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       a3_tag <= '0;
+      a4_tag <= '0;
     end else if (pilot_done) begin
       a3_tag <= '0;
+      a4_tag <= '0;
     end else begin
       a3_tag.valid <= a2_tag.valid & (a2_tag.phase[5] | (a2_pilot >= 4'd2));
       a3_tag.quantity <= ~a2_tag.phase[0];
@@ -223,61 +253,88 @@ module nsb_fit (
         a3_tag.segment <= a2_pilot - 4'd2;
         a3_tag.mode <= (a2_pilot == 4'd2) ? FIRST_SEGMENT : INNER_SEGMENT;
       end
+      a4_tag <= a3_tag;
     end
   end
+
+  // segment on I and Q, when every pilot it is fitted on has a small gain
+  logic cartesian;
+
+  assign cartesian = small_gains[0] & small_gains[1] & (small_gains[2] | (a4_tag.mode == SEGMENT_15))
+                     & (small_gains[3] | (a4_tag.mode != INNER_SEGMENT));
 
   // w1: slope a and curvature c of the segment y[s] + a t + (c / 4) t (t - 1)
   logic signed [31:0] step0;
   logic signed [31:0] step1;
   logic signed [31:0] step2;
+  logic [31:0] value0;
+  logic [31:0] value1;
+  logic [31:0] value2;
   logic [31:0] value;
   logic signed [31:0] slope;
   logic signed [33:0] curvature;
   logic signed [31:0] w1_slope;
   logic signed [33:0] w1_curvature;
   logic [31:0] w1_value;
+  logic        w1_cartesian;
 
   always_comb begin
-    if (a3_tag.quantity) begin
-      step0 = delay_steps[2];
-      step1 = delay_steps[1];
-      step2 = delay_steps[0];
-    end else begin
-      step0 = 32'(signed'(gain_steps[2]));
-      step1 = 32'(signed'(gain_steps[1]));
-      step2 = 32'(signed'(gain_steps[0]));
-    end
-    case (a3_tag.mode)
+    case ({a4_tag.quantity, cartesian})
+      2'b11: begin
+        step0 = 32'(signed'({imaginary_steps[2], 4'd0}));
+        step1 = 32'(signed'({imaginary_steps[1], 4'd0}));
+        step2 = 32'(signed'({imaginary_steps[0], 4'd0}));
+        value0 = 32'(signed'({imaginary_values[2], 4'd0}));
+        value1 = 32'(signed'({imaginary_values[1], 4'd0}));
+        value2 = 32'(signed'({imaginary_values[0], 4'd0}));
+      end
+      2'b10: begin
+        step0 = delay_steps[2];
+        step1 = delay_steps[1];
+        step2 = delay_steps[0];
+        value0 = delay_values[2];
+        value1 = delay_values[1];
+        value2 = delay_values[0];
+      end
+      2'b01: begin
+        step0 = 32'(signed'({real_steps[2], 4'd0}));
+        step1 = 32'(signed'({real_steps[1], 4'd0}));
+        step2 = 32'(signed'({real_steps[0], 4'd0}));
+        value0 = 32'(signed'({real_values[2], 4'd0}));
+        value1 = 32'(signed'({real_values[1], 4'd0}));
+        value2 = 32'(signed'({real_values[0], 4'd0}));
+      end
+      default: begin
+        step0 = 32'(signed'(gain_steps[2]));
+        step1 = 32'(signed'(gain_steps[1]));
+        step2 = 32'(signed'(gain_steps[0]));
+        value0 = 32'(gain_values[2]);
+        value1 = 32'(gain_values[1]);
+        value2 = 32'(gain_values[0]);
+      end
+    endcase
+    case (a4_tag.mode)
       FIRST_SEGMENT: begin
         slope = step1;
         curvature = (34'(step2) - 34'(step1)) <<< 1;
+        value = value0;
       end
       INNER_SEGMENT: begin
         slope = step1;
         curvature = 34'(step2) - 34'(step0);
+        value = value0;
       end
       SEGMENT_14: begin
         slope = step2;
         curvature = (34'(step2) - 34'(step1)) <<< 1;
+        value = value1;
       end
       default: begin
         slope = step2;
         curvature = '0;
+        value = value2;
       end
     endcase
-    if (a3_tag.quantity) begin
-      case (a3_tag.mode)
-        SEGMENT_15: value = delay_values[0];
-        SEGMENT_14: value = delay_values[1];
-        default: value = delay_values[2];
-      endcase
-    end else begin
-      case (a3_tag.mode)
-        SEGMENT_15: value = 32'(gain_values[0]);
-        SEGMENT_14: value = 32'(gain_values[1]);
-        default: value = 32'(gain_values[2]);
-      endcase
-    end
   end
 
   always_ff @(posedge fit_clk or negedge rst_n) begin
@@ -286,7 +343,7 @@ module nsb_fit (
     end else if (pilot_done) begin
       w1_tag <= '0;
     end else begin
-      w1_tag <= a3_tag;
+      w1_tag <= a4_tag;
     end
   end
 
@@ -294,6 +351,7 @@ module nsb_fit (
     w1_slope <= slope;
     w1_curvature <= curvature;
     w1_value <= value;
+    w1_cartesian <= cartesian;
   end
 
   // w2: first and second differences with 3 fraction bits. The gain's are saturated to their fields, and the
@@ -326,6 +384,7 @@ module nsb_fit (
   logic [14:0] w2_second;
   logic [31:0] w2_value;
   logic [4:0]  w2_shift;
+  logic        w2_cartesian;
   logic        shift_high;
 
   assign first_exact = (39'(w1_slope) <<< 6) - 39'sd15 * 39'(w1_curvature);
@@ -356,6 +415,7 @@ module nsb_fit (
   always_ff @(posedge fit_clk) begin
     w2_value <= w1_value;
     w2_shift <= shift;
+    w2_cartesian <= w1_cartesian;
     shift_high <= w2_shift[4];
     if (w1_tag.quantity) begin
       w2_first <= 18'(first_rounded >>> shift);
@@ -370,6 +430,6 @@ module nsb_fit (
   assign write = w2_tag.valid;
   assign write_address = {w2_tag.segment, w2_tag.element, w2_tag.quantity};
   assign write_data = w2_tag.quantity ? {w2_shift[3:0], w2_second[11:0], w2_first[15:0], w2_value}
-                                      : {13'd0, shift_high, w2_second, w2_first, w2_value[16:0]};
+                                      : {12'd0, w2_cartesian, shift_high, w2_second, w2_first, w2_value[16:0]};
 
 endmodule

@@ -19,14 +19,16 @@ module nsb_interp #(
   output logic                waiting,
   output logic                out_valid,
   output logic [16:0]         out_frequency,
-  output logic [LANES*14-1:0] out_gain,
+  output logic [LANES-1:0]    out_cartesian,
+  output logic [LANES*15-1:0] out_gain,
   output logic [LANES*32-1:0] out_delay
 );
 
   localparam int ELEMENTS = 2 * LANES;
   localparam int WORDS = 2 * ELEMENTS;
 
-  // largest scaled gain, in the rotator's LSB of 2^-13, whose rotation stays within the rotator's 15 bits
+  // largest scaled gain, in the rotator's LSB of 2^-13, whose rotation stays within the rotator's 15 bits;
+  // I is limited to it in either sign
   localparam int GAIN_LIMIT = 9947;
 
   // generator position of the state that the engines put out, as the bins that remain in the frame
@@ -44,7 +46,7 @@ module nsb_interp #(
   logic [3:0]  fetch_segment;
   logic        next_ready;
   logic [16:0] next_carrier;
-  logic [50:0] gain_words [ELEMENTS];
+  logic [51:0] gain_words [ELEMENTS];
   logic [63:0] delay_words [ELEMENTS];
   logic        consumed;
   logic        first_start;
@@ -128,7 +130,7 @@ module nsb_interp #(
   end
 
   // the words arrive in order, gain and delay in turn, and each kind shifts down its own registers, so a
-  // fetch ends with the words of element e in gain_words[e] and delay_words[e]; a gain word has 51 bits and
+  // fetch ends with the words of element e in gain_words[e] and delay_words[e]; a gain word has 52 bits and
   // a delay word 64
   logic gain_clk;
   logic delay_clk;
@@ -151,7 +153,7 @@ module nsb_interp #(
     for (int e = 0; e < ELEMENTS - 1; e++) begin
       gain_words[e] <= gain_words[e + 1];
     end
-    gain_words[ELEMENTS - 1] <= bank_data[50:0];
+    gain_words[ELEMENTS - 1] <= bank_data[51:0];
   end
 
   always_ff @(posedge delay_clk) begin
@@ -163,6 +165,7 @@ module nsb_interp #(
 
   // forward differences, each engine holds elements j and j + 4 and serves them in turn
   typedef struct packed {
+    logic               cartesian;
     logic signed [24:0] gain;
     logic signed [19:0] gain_first;
     logic signed [14:0] gain_second;
@@ -243,14 +246,16 @@ module nsb_interp #(
     state_t next;
     state_t loaded;
     state_t advanced;
-    logic [50:0] gain_word;
+    logic [51:0] gain_word;
     logic [63:0] delay_word;
     logic signed [25:0] gain_rounded;
 
     assign gain_word = pass ? gain_words[j + LANES] : gain_words[j];
     assign delay_word = pass ? delay_words[j + LANES] : delay_words[j];
 
-    assign loaded.gain = {5'd0, gain_word[16:0], 3'd0};
+    // I and Q in place of gain and delay, I signed
+    assign loaded.cartesian = gain_word[51];
+    assign loaded.gain = {{5{gain_word[51] & gain_word[16]}}, gain_word[16:0], 3'd0};
     assign loaded.gain_first = 20'(signed'(gain_word[34:17]));
     assign loaded.gain_second = gain_word[49:35];
     assign loaded.delay = {delay_word[31:0], 3'd0};
@@ -261,6 +266,7 @@ module nsb_interp #(
     // state of the pass's element, put out and advanced in place
     assign current = pass ? state_high : state_low;
 
+    assign advanced.cartesian = current.cartesian;
     assign advanced.gain = current.gain + 25'(current.gain_first);
     assign advanced.gain_first = current.gain_first + 20'(current.gain_second);
     assign advanced.gain_second = current.gain_second;
@@ -321,17 +327,21 @@ module nsb_interp #(
                                         reference_high_valid |-> state_high == reference_high);
 `endif
 
-    // the phase unit registers both outputs
+    // The phase unit registers these outputs. It rounds Q from the delay's integer part, since the fraction
+    // bits below that cannot carry into Q, so the delay bus serves both.
     assign gain_rounded = (26'(current.gain) + 26'sd32) >>> 6;
+    assign out_cartesian[j] = current.cartesian;
     assign out_delay[32*j +: 32] = current.delay[34:3];
 
     always_comb begin
-      if (gain_rounded < 0) begin
-        out_gain[14*j +: 14] = '0;
+      if (current.cartesian && gain_rounded < -26'(GAIN_LIMIT)) begin
+        out_gain[15*j +: 15] = -15'(GAIN_LIMIT);
+      end else if (!current.cartesian && gain_rounded < 0) begin
+        out_gain[15*j +: 15] = '0;
       end else if (gain_rounded > 26'(GAIN_LIMIT)) begin
-        out_gain[14*j +: 14] = 14'(GAIN_LIMIT);
+        out_gain[15*j +: 15] = 15'(GAIN_LIMIT);
       end else begin
-        out_gain[14*j +: 14] = gain_rounded[13:0];
+        out_gain[15*j +: 15] = gain_rounded[14:0];
       end
     end
   end

@@ -1,7 +1,8 @@
 module nsb_phase (
   input  logic        clk,
   input  logic [16:0] frequency,
-  input  logic [13:0] gain,
+  input  logic        cartesian,
+  input  logic [14:0] gain,
   input  logic [31:0] delay,
   output logic [29:0] weight
 );
@@ -12,6 +13,7 @@ module nsb_phase (
   localparam int COUNT [STAGES] = '{0, 2, 2, 2, 3};
   localparam int FIRSTS [STAGES] = '{1, 1, 3, 5, 7};
   localparam logic [15:0] PRODUCT_BIAS = 16'd3;
+  localparam int GAIN_LIMIT = 9947;
   localparam logic [17:0] ATAN [STEPS] = '{
     18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303,
     18'd652, 18'd326, 18'd163, 18'd81
@@ -22,7 +24,7 @@ module nsb_phase (
   // stands in for the mean of what is left out
   logic [15:0] product_sum;
   logic [15:0] phase;
-  logic [13:0] gain1;
+  logic signed [WIDTH-1:0] gain1;
   logic [18:0] frequency_extended;
 
   assign frequency_extended = {2'b00, frequency};
@@ -52,26 +54,57 @@ module nsb_phase (
     end
   end
 
+  // Q of a weight on I and Q, rounded to the weight's LSB from the delay's integer part and limited as I
+  logic signed [32:0] quadrature_sum;
+  logic signed [29:0] quadrature_rounded;
+  logic signed [WIDTH-1:0] quadrature;
+  logic signed [WIDTH-1:0] quadrature1;
+  logic                    cartesian1;
+
+  assign quadrature_sum = 33'(signed'(delay)) + 33'sd4;
+  assign quadrature_rounded = 30'(quadrature_sum >>> 3);
+
+  always_comb begin
+    if (quadrature_rounded < -30'(GAIN_LIMIT)) begin
+      quadrature = -WIDTH'(GAIN_LIMIT);
+    end else if (quadrature_rounded > 30'(GAIN_LIMIT)) begin
+      quadrature = WIDTH'(GAIN_LIMIT);
+    end else begin
+      quadrature = quadrature_rounded[WIDTH-1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     phase <= product_sum;
     gain1 <= gain;
+    quadrature1 <= quadrature;
+    cartesian1 <= cartesian;
   end
 
   // phase, folded by half a turn when it lies between a quarter and three quarters of a turn, so that the
-  // micro-rotations cover the rest
+  // micro-rotations cover the rest; a weight on I and Q takes the phase 0
   logic                    fold;
   logic signed [17:0]      z0;
   logic signed [WIDTH-1:0] x1;
   logic signed [WIDTH-1:0] y1;
   logic signed [16:0]      z1;
 
-  assign fold = phase[15] ^ phase[14];
-  assign z0 = 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
+  assign fold = ~cartesian1 & (phase[15] ^ phase[14]);
+  assign z0 = cartesian1 ? 18'sd0 : 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
 
-  // The first micro-rotation starts from y = 0, so it is written out: x keeps the folded gain and y takes
-  // the gain negated by phase bit 15. Both negations then run side by side instead of one after the other.
-  assign x1 = fold ? -WIDTH'(gain1) : WIDTH'(gain1);
-  assign y1 = phase[15] ? WIDTH'(gain1) : -WIDTH'(gain1);
+  // The first micro-rotation of a gain starts from y = 0, so it is written out: x keeps the folded gain and
+  // y takes the gain negated by phase bit 15. Both negations then run side by side instead of one after the
+  // other. From (I, Q) at angle 0 it gives I + Q and Q - I.
+  always_comb begin
+    if (cartesian1) begin
+      x1 = gain1 + quadrature1;
+      y1 = quadrature1 - gain1;
+    end else begin
+      x1 = fold ? -gain1 : gain1;
+      y1 = phase[15] ? gain1 : -gain1;
+    end
+  end
+
   assign z1 = 17'(z0[17] ? z0 + 18'(ATAN[0]) : z0 - 18'(ATAN[0]));
 
   // micro-rotations, each turning by -atan(2^-i) towards the remaining angle, which gives g exp(-j 2 pi phase);

@@ -1926,6 +1926,91 @@ module nsb_solver (
     end
   end
 
+  // A gain below SMALL_GAIN also carries its weight in bits 31 to 16 of the gain word, as signed 8-bit Q and I
+  // of LSB 2^-12 of the gain times the cordic's gain K. Each beam takes its table values at its conversion result,
+  // and one pair of multipliers forms I and Q in the clock after each gain word.
+  localparam logic [15:0] SMALL_GAIN = 16'h0400;
+
+  // round(256 K sin(2 pi i / 256)) for i = 0 to 64, K = 39797 / 2^16 the cordic's gain
+  localparam logic [7:0] QUARTER_SINE [65] = '{8'd0, 8'd4, 8'd8, 8'd11, 8'd15, 8'd19, 8'd23, 8'd27, 8'd30, 8'd34,
+    8'd38, 8'd41, 8'd45, 8'd49, 8'd52, 8'd56, 8'd59, 8'd63, 8'd66, 8'd70, 8'd73, 8'd77, 8'd80, 8'd83, 8'd86, 8'd90,
+    8'd93, 8'd96, 8'd99, 8'd102, 8'd104, 8'd107, 8'd110, 8'd113, 8'd115, 8'd118, 8'd120, 8'd123, 8'd125, 8'd127,
+    8'd129, 8'd131, 8'd133, 8'd135, 8'd137, 8'd139, 8'd141, 8'd142, 8'd144, 8'd145, 8'd146, 8'd148, 8'd149, 8'd150,
+    8'd151, 8'd152, 8'd152, 8'd153, 8'd154, 8'd154, 8'd155, 8'd155, 8'd155, 8'd155, 8'd155};
+
+  function automatic logic signed [8:0] sine_of(input logic [7:0] index);
+    logic [7:0] value;
+    value = index[6] ? QUARTER_SINE[7'd64 - 7'(index[5:0])] : QUARTER_SINE[7'(index[5:0])];
+    return index[7] ? -$signed({1'b0, value}) : $signed({1'b0, value});
+  endfunction
+
+  typedef logic signed [8:0] rotation_t;
+  rotation_t [3:0]    rotation_re;
+  rotation_t [3:0]    rotation_im;
+  logic [7:0]         angle_index;
+  logic               rotation_load;
+  logic               cartesian_load;
+  logic [1:0]         cartesian_beam;
+  logic [15:0]        cartesian_gain;
+  logic signed [19:0] cartesian_re;
+  logic signed [19:0] cartesian_im;
+  logic [3:0][15:0]   cartesian_word;
+  logic               cartesian_gate_enable;
+  logic               cartesian_clock;
+
+  // the angle rounded to 1/256 turn
+  assign angle_index = 8'((result_z + 18'sd512) >>> 10);
+  assign rotation_load = result_valid && result_kind == TAG_CONVERT;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      cartesian_load <= 1'b0;
+    end else begin
+      cartesian_load <= gain_load;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (gain_load) begin
+      cartesian_beam <= stage3_beam;
+    end
+  end
+
+  always_comb begin
+    cartesian_gain = gain_word[cartesian_beam];
+    cartesian_re = $signed({1'b0, cartesian_gain[9:0]}) * $signed(rotation_re[cartesian_beam]);
+    cartesian_im = $signed({1'b0, cartesian_gain[9:0]}) * $signed(rotation_im[cartesian_beam]);
+  end
+
+  assign cartesian_gate_enable = rotation_load || cartesian_load;
+
+  nsb_clock_gate u_cartesian_gate (
+    .clk     (gclk),
+    .enable  (cartesian_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (cartesian_clock)
+  );
+
+  gate_open_cartesian : assert property (@(posedge clk_core) disable iff (!rst_n)
+                                         (rotation_load || cartesian_load) |-> cartesian_gate_enable);
+
+  // 256 K exp(-j 2 pi angle), with -sin as the sine half a turn on
+  always_ff @(posedge cartesian_clock) begin
+    for (int beam = 0; beam < 4; beam++) begin
+      if (rotation_load && result_k[1:0] == 2'(beam)) begin
+        rotation_re[beam] <= sine_of(angle_index + 8'd64);
+        rotation_im[beam] <= sine_of(angle_index + 8'd128);
+      end
+      if (cartesian_load && cartesian_beam == 2'(beam)) begin
+        if (cartesian_gain < SMALL_GAIN) begin
+          cartesian_word[beam] <= {8'((cartesian_im + 20'sd1024) >>> 11), 8'((cartesian_re + 20'sd1024) >>> 11)};
+        end else begin
+          cartesian_word[beam] <= '0;
+        end
+      end
+    end
+  end
+
   // the delay sum waits a clock more for its look delay
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -2231,7 +2316,8 @@ module nsb_solver (
       end
     end
     if (convert_active && convert_time >= 7'd24 && convert_time[2:0] == 3'd0) begin
-      pilot_wr_data <= {16'd0, gain_word[3], 16'd0, gain_word[2], 16'd0, gain_word[1], 16'd0, gain_word[0]};
+      pilot_wr_data <= {cartesian_word[3], gain_word[3], cartesian_word[2], gain_word[2], cartesian_word[1],
+                        gain_word[1], cartesian_word[0], gain_word[0]};
     end
   end
 

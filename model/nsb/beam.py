@@ -48,8 +48,16 @@ OUTPUT_SHIFT = 7
 
 LAST_SEGMENT_METHODS = ("linear", "virtual", "quadratic")
 
+# A segment whose pilots all have a gain below SMALL_GAIN is fitted on the weight's I and Q, which the solver
+# gives with such a gain in bits 23 to 16 and 31 to 24 of the gain word, signed 8 bits of LSB 2^-12 of the
+# scaled gain. Its gain word carries CARTESIAN_BIT, I takes the place of the scaled gain and Q that of the delay,
+# and the rotator starts from (I, Q) at angle 0.
+SMALL_GAIN = 0x400
+IQ_SHIFT = 4
+CARTESIAN_BIT = 51
+
 # clocks, from the RTL (checked by the partition's unit testbench)
-FIT_CLOCKS = 297
+FIT_CLOCKS = 298
 WRAP_LEAD = 38
 
 # after an alignment fault, a start of frame that arrives fewer than REFILL clocks after the bin that
@@ -93,6 +101,17 @@ def unwrap(delays, periods, enabled=True):
     return result
 
 
+def segment_pilots(s):
+    """The pilots whose values segment s is fitted on."""
+    if s == 0:
+        return [0, 1, 2]
+    if s < PILOTS - 2:
+        return [s - 1, s, s + 1, s + 2]
+    if s == PILOTS - 2:
+        return [13, 14, 15]
+    return [14, 15]
+
+
 def segment_terms(steps, s, last="linear"):
     """(a, c) of segment s from the pilot steps, steps[p] = y[p] - y[p - 1].
 
@@ -130,12 +149,12 @@ def scaled_gain(gain):
     return (gain * GAIN_SCALE + (1 << 14)) >> 15
 
 
-def gain_word(value, a, c, delay_shift=0):
+def gain_word(value, a, c, delay_shift=0, cartesian=False):
     first = saturate((64 * a - 15 * c + 64) >> 7, GAIN_FIRST_BITS)
     second = saturate((c + 32) >> 6, GAIN_SECOND_BITS)
-    return (value | (first & ((1 << GAIN_FIRST_BITS) - 1)) << GAIN_BITS
+    return ((value & ((1 << GAIN_BITS) - 1)) | (first & ((1 << GAIN_FIRST_BITS) - 1)) << GAIN_BITS
             | (second & ((1 << GAIN_SECOND_BITS) - 1)) << (GAIN_BITS + GAIN_FIRST_BITS)
-            | (delay_shift >> 4) << GAIN_SHIFT_BIT)
+            | (delay_shift >> 4) << GAIN_SHIFT_BIT | int(cartesian) << CARTESIAN_BIT)
 
 
 def delay_terms(a, c):
@@ -148,7 +167,7 @@ def delay_terms(a, c):
 
 def delay_word(value, first, second, shift):
     """A delay word from its value and the terms that delay_terms gives."""
-    return (value | (first & ((1 << DELAY_FIRST_BITS) - 1)) << 32
+    return ((value & MASK32) | (first & ((1 << DELAY_FIRST_BITS) - 1)) << 32
             | (second & ((1 << DELAY_SECOND_BITS) - 1)) << (32 + DELAY_FIRST_BITS)
             | (shift & 15) << (32 + DELAY_FIRST_BITS + DELAY_SECOND_BITS))
 
@@ -169,15 +188,20 @@ def phase_of(frequency, delay):
     return total & 0xFFFF
 
 
-def rotate(gain, phase):
-    """CORDIC rotation of (gain, 0) by -2 pi phase / 2^16, gain and weight g exp(-j 2 pi phase) of LSB 2^-13."""
+def rotate(gain, phase, cartesian=False, quadrature=0):
+    """CORDIC rotation of (gain, 0) by -2 pi phase / 2^16, gain and weight g exp(-j 2 pi phase) of LSB 2^-13.
+
+    A Cartesian weight starts from (I, Q) = (gain, quadrature) at angle 0."""
     x = gain
+    y = 0
     z = phase
-    if ((phase >> 15) ^ (phase >> 14)) & 1:
+    if cartesian:
+        y = quadrature
+        z = 0
+    elif ((phase >> 15) ^ (phase >> 14)) & 1:
         x = -gain
         z = phase ^ 0x8000
     z = signed(z, 16) << 2
-    y = 0
     for i, angle in enumerate(ATAN):
         if z >= 0:
             x, y, z = x + (y >> i), y - (x >> i), z - angle
@@ -207,13 +231,30 @@ class Beam:
         delays = unwrap([self.store[address(p, e, 1)] for p in range(PILOTS)], self.periods, unwrapped)
         return gains, delays
 
-    def fit(self, unwrapped=True):
+    def cartesian_values(self, e):
+        """Small-gain flags and the scaled I and Q (LSB 2^-16) of element e at the 16 pilots."""
+        words = [self.store[address(p, e, 0)] for p in range(PILOTS)]
+        small = [(word & 0xFFFF) < SMALL_GAIN for word in words]
+        real = [signed(word >> 16, 8) << IQ_SHIFT for word in words]
+        imaginary = [signed(word >> 24, 8) << IQ_SHIFT for word in words]
+        return small, real, imaginary
+
+    def fit(self, unwrapped=True, cartesian=True):
         bank = [0] * BINS
         for e in range(ELEMENTS):
             gains, delays = self.pilot_values(e, unwrapped)
+            small, real, imaginary = self.cartesian_values(e)
             gain_steps = [0] + [gains[p] - gains[p - 1] for p in range(1, PILOTS)]
             delay_steps = [0] + [signed(delays[p] - delays[p - 1], 32) for p in range(1, PILOTS)]
+            real_steps = [0] + [real[p] - real[p - 1] for p in range(1, PILOTS)]
+            imaginary_steps = [0] + [imaginary[p] - imaginary[p - 1] for p in range(1, PILOTS)]
             for s in range(PILOTS):
+                if cartesian and all(small[p] for p in segment_pilots(s)):
+                    first, second, delay_shift = delay_terms(*segment_terms(imaginary_steps, s))
+                    bank[address(s, e, 1)] = delay_word(imaginary[s], first, second, delay_shift)
+                    a, c = segment_terms(real_steps, s)
+                    bank[address(s, e, 0)] = gain_word(real[s], a, c, delay_shift, True)
+                    continue
                 first, second, delay_shift = delay_terms(*segment_terms(delay_steps, s))
                 bank[address(s, e, 1)] = delay_word(delays[s], first, second, delay_shift)
                 a, c = segment_terms(gain_steps, s)
@@ -221,13 +262,16 @@ class Beam:
         return bank
 
     def evaluate(self, bank):
-        """(scaled gain, delay) of every bin and element, as the generator's forward differences give them."""
+        """(Cartesian, rounded gain or I, delay or Q) of every bin and element, as the generator's forward
+        differences give them."""
         result = [[None] * ELEMENTS for _ in range(BINS)]
         for s in range(PILOTS):
             for e in range(ELEMENTS):
                 word = bank[address(s, e, 0)]
+                cartesian = bool((word >> CARTESIAN_BIT) & 1)
                 delay_shift = word_shift(word, bank[address(s, e, 1)])
-                gain = (word & ((1 << GAIN_BITS) - 1)) << GAIN_FRACTION
+                value = word & ((1 << GAIN_BITS) - 1)
+                gain = (signed(value, GAIN_BITS) if cartesian else value) << GAIN_FRACTION
                 gain_first = signed(word >> GAIN_BITS, GAIN_FIRST_BITS)
                 gain_second = signed(word >> (GAIN_BITS + GAIN_FIRST_BITS), GAIN_SECOND_BITS)
                 word = bank[address(s, e, 1)]
@@ -236,8 +280,13 @@ class Beam:
                 delay_second = signed(word >> (32 + DELAY_FIRST_BITS), DELAY_SECOND_BITS)
                 for k in range(SEGMENT):
                     shift = GAIN_FRACTION + ROTATOR_SHIFT
-                    rounded = max(0, min(GAIN_LIMIT, (gain + (1 << (shift - 1))) >> shift))
-                    result[s * SEGMENT + k][e] = (rounded, (delay >> DELAY_FRACTION) & MASK32)
+                    rounded = min(GAIN_LIMIT, (gain + (1 << (shift - 1))) >> shift)
+                    if cartesian:
+                        quadrature = (signed(delay, 35) + (1 << (shift - 1))) >> shift
+                        result[s * SEGMENT + k][e] = (True, max(-GAIN_LIMIT, rounded),
+                                                      max(-GAIN_LIMIT, min(GAIN_LIMIT, quadrature)))
+                    else:
+                        result[s * SEGMENT + k][e] = (False, max(0, rounded), (delay >> DELAY_FRACTION) & MASK32)
                     gain = signed(gain + gain_first, 25)
                     gain_first = signed(gain_first + gain_second, 20)
                     delay = (delay + (delay_first << delay_shift)) & MASK35
@@ -245,17 +294,19 @@ class Beam:
         return result
 
     def phases(self, bank, carrier_bin):
-        """(scaled gain, phase) of every bin and element, the phase in units of 2^-16 turn."""
+        """(Cartesian, gain or I, phase or Q) of every bin and element, the phase in units of 2^-16 turn."""
         values = self.evaluate(bank)
         result = []
         for k in range(BINS):
             frequency = (carrier_bin + k) & ((1 << FREQUENCY_BITS) - 1)
-            result.append([(gain, phase_of(frequency, delay)) for gain, delay in values[k]])
+            result.append([(cartesian, gain, other if cartesian else phase_of(frequency, other))
+                           for cartesian, gain, other in values[k]])
         return result
 
     def weights(self, bank, carrier_bin):
         """The lane operands w (I + jQ, LSB 2^-13) of every bin and element; the lanes use conj(w)."""
-        return [[complex(*rotate(gain, phase)) for gain, phase in row] for row in self.phases(bank, carrier_bin)]
+        return [[complex(*(rotate(gain, 0, True, other) if cartesian else rotate(gain, other)))
+                 for cartesian, gain, other in row] for row in self.phases(bank, carrier_bin)]
 
     def frame(self, bank, carrier_bin, bins):
         weights = self.weights(bank, carrier_bin)

@@ -6,6 +6,9 @@ from .scenario import BINS
 SEGMENT = 16
 LAST_SEGMENT_METHODS = ("virtual", "quadratic", "linear")
 
+# segments whose pilots all have a gain below this are fitted on I and Q, as in the partition
+SMALL_GAIN = 0x400 / 2 ** 15
+
 
 def gain_delay(weights, frequency, look_delay):
     """Gain and delay of every weight, the delay on the branch nearest the look delay."""
@@ -71,25 +74,47 @@ def evaluate(coefficients):
     return np.concatenate([c[0] + c[1] * offset + c[2] * offset ** 2 for c in coefficients])
 
 
-def interpolate(pilot_weights, pilot_frequency, frequency, look_delay, last="linear", unwrapped=True):
-    """Per-bin weights of one beam from its exact weights at the pilots, through gain and delay."""
+def interpolate(pilot_weights, pilot_frequency, frequency, look_delay, last="linear", unwrapped=True,
+                cartesian=True):
+    """Per-bin weights of one beam from its exact weights at the pilots, through gain and delay, and through
+    I and Q on the segments whose pilots all have a small gain."""
     gain, delay = gain_delay(pilot_weights, pilot_frequency, look_delay)
     if unwrapped:
         delay = unwrap(delay, pilot_frequency)
-    return weights_from(gain, delay, frequency, last)
+    return weights_from(gain, delay, frequency, last, pilot_weights if cartesian else None)
 
 
-def weights_from(gain, delay, frequency, last="linear"):
-    """Per-bin weights from the pilot gains and unwrapped delays."""
+def segment_pilots(segment, count):
+    if segment == 0:
+        return [0, 1, 2]
+    if segment < count - 2:
+        return [segment - 1, segment, segment + 1, segment + 2]
+    if segment == count - 2:
+        return [count - 3, count - 2, count - 1]
+    return [count - 2, count - 1]
+
+
+def weights_from(gain, delay, frequency, last="linear", pilot_weights=None):
+    """Per-bin weights from the pilot gains and unwrapped delays, and from the pilot weights' I and Q where
+    a segment's pilots all have a small gain."""
     gains = np.stack([evaluate(fit(gain[:, e], last)) for e in range(gain.shape[1])], axis=1)
     delays = np.stack([evaluate(fit(delay[:, e], last)) for e in range(delay.shape[1])], axis=1)
-    return gains * np.exp(-2j * np.pi * frequency[:, None] * delays)
+    result = gains * np.exp(-2j * np.pi * frequency[:, None] * delays)
+    if pilot_weights is None:
+        return result
+    count = gain.shape[0]
+    for e in range(gain.shape[1]):
+        plane = evaluate(fit(pilot_weights[:, e].real, last)) + 1j * evaluate(fit(pilot_weights[:, e].imag, last))
+        for segment in range(count):
+            if np.all(gain[segment_pilots(segment, count), e] < SMALL_GAIN):
+                result[segment * SEGMENT:(segment + 1) * SEGMENT, e] = plane[segment * SEGMENT:(segment + 1) * SEGMENT]
+    return result
 
 
-def interpolated_weights(scenario, last="linear", unwrapped=True, loading=None):
+def interpolated_weights(scenario, last="linear", unwrapped=True, loading=None, cartesian=True):
     pilots = exact.exact_weights(scenario, scenario.pilot_frequencies, loading)
     looks = scenario.look_delays()
-    return [interpolate(w, scenario.pilot_frequencies, scenario.frequencies, looks[b], last, unwrapped)
+    return [interpolate(w, scenario.pilot_frequencies, scenario.frequencies, looks[b], last, unwrapped, cartesian)
             for b, w in enumerate(pilots)]
 
 

@@ -154,8 +154,9 @@ def principal_snapshots(scenario, frequency):
     """Vectors that rebuild the interferers' covariance at one frequency, one principal component each.
 
     Fed in turn, each once every K updates and at a new random phase each time, they give a factor whose
-    data part is the true interferer covariance over (1 - lambda), with the rounding to 10 bits averaged
-    over the window, so the noise enters only as loading."""
+    data part is the true interferer covariance over (1 - lambda), so the noise enters only as loading. The
+    rounding to 10 bits adds a random matrix of about 1/6 LSB squared per snapshot, which differs from pilot
+    to pilot."""
     vectors = scenario.interferer_vectors(frequency)
     covariance = sum(scenario.interferer_power(s) * a[0][:, None] * a[0][None, :].conj()
                      for s, a in zip(scenario.interferers, vectors))

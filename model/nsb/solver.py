@@ -5,6 +5,8 @@ matter for the result, so the model runs them loop by loop, while the RTL
 interleaves them on a fixed schedule of SOLVE_CLOCKS clocks.
 """
 
+import math
+
 from model.nsb.cordic import Cordic, VECTOR, FOLLOW, ROTATE, wrap
 
 ELEMENTS = 8
@@ -21,6 +23,12 @@ GAIN_CONVENTIONAL = 0x1000
 PERIOD_DIVIDEND = 1 << 32
 NORM_DIVIDEND = (1 << 33) - 1
 QUOTIENT_MAX = (1 << 34) - 1
+
+# pilots of a gain below SMALL_GAIN also carry their weight as I and Q, in bits 23 to 16 and 31 to 24 of the
+# gain word, signed 8 bits of LSB 2^-12 of the gain times the rotator's gain K = 39797 / 2^16; the quarter-wave
+# table holds round(256 K sin(2 pi i / 256)) and is indexed by the angle rounded to 1/256 turn
+SMALL_GAIN = 0x400
+QUARTER_SINE = [round(256 * 39797 / 2 ** 16 * math.sin(2 * math.pi * i / 256)) for i in range(65)]
 
 
 def round_shift(value, n):
@@ -64,6 +72,25 @@ def reciprocal(diagonal):
     else:
         normal = u << (16 - n)
     return divide((1 << 32) + (normal >> 1), normal), n
+
+
+def sine(index):
+    """round(256 K sin(2 pi index / 256)) from the quarter-wave table, index modulo 256."""
+    quadrant = (index >> 6) & 3
+    offset = index & 63
+    value = QUARTER_SINE[64 - offset] if quadrant & 1 else QUARTER_SINE[offset]
+    return -value if quadrant & 2 else value
+
+
+def cartesian(gain, angle):
+    """Bits 31 to 16 of the gain word: for a gain below SMALL_GAIN, the weight g exp(-j 2 pi angle) as signed
+    8-bit I and Q of LSB 2^-12 of the scaled gain, angle in units of 2^-18 turn; 0 otherwise."""
+    if gain >= SMALL_GAIN:
+        return 0
+    index = ((angle + (1 << 9)) >> 10) & 0xFF
+    i = (gain * sine(index + 64) + (1 << 10)) >> 11
+    q = (-gain * sine(index) + (1 << 10)) >> 11
+    return ((q & 0xFF) << 24) | ((i & 0xFF) << 16)
 
 
 def pack(re, im):
@@ -247,6 +274,7 @@ class Solver:
                                                       -round_shift(z[e][1], CONVERT_SHIFT), 0, 0)
                 gain = round_shift((magnitude * inverse) << 16, norm_shift + 19 - CONVERT_SHIFT)
                 gains[e][b] = max(0, min(0xFFFF, gain))
+                gains[e][b] |= cartesian(gains[e][b], phase)
                 difference = wrap(phase - look_phase(frequency, look[8 * b + e]), 18)
                 delay = look[8 * b + e] + round_shift(pilot_period * difference, 18)
                 delays[e][b] = delay & 0xFFFFFFFF

@@ -3,7 +3,7 @@ import random
 
 import numpy as np
 
-from model.nsb import beam, exact, interp_float
+from model.nsb import beam, exact, interp_float, solver
 from model.nsb.exact import DEPTH_MARGIN_DB
 from model.nsb.scenario import MAIN_LOBE, SCENARIOS
 
@@ -16,7 +16,9 @@ def loaded(scenario, b):
     model = beam.Beam()
     for p in range(beam.PILOTS):
         for e in range(beam.ELEMENTS):
-            model.write(beam.address(p, e, 0), int(round(gain[p, e] * 2 ** 15)))
+            code = int(round(gain[p, e] * 2 ** 15))
+            angle = int(round(-np.angle(weights[p, e]) / (2 * np.pi) * 2 ** 18))
+            model.write(beam.address(p, e, 0), code | solver.cartesian(code, angle))
             model.write(beam.address(p, e, 1), int(round(delay[p, e] * 2 ** 32)))
         model.write(beam.PERIOD_BASE + p, int(round(2 ** 32 / frequency[p])))
     return model
@@ -145,7 +147,7 @@ def test_interpolation_error():
         values = model.evaluate(model.fit())
         for k in range(beam.BINS):
             for e in range(beam.ELEMENTS):
-                gain, delay = values[k][e]
+                _, gain, delay = values[k][e]
                 worst_gain = max(worst_gain, abs(gain - element_curves[e][0][k] / 2 ** beam.ROTATOR_SHIFT))
                 worst_delay = max(worst_delay, abs(beam.signed(delay, 32) - element_curves[e][1][k]))
     print(f"forward differences: worst gain error {worst_gain:.2f} rotator LSB, worst delay error {worst_delay:.2f} LSB")
@@ -233,7 +235,7 @@ def test_large_delay_steps():
                 s = k // beam.SEGMENT
                 shift = beam.word_shift(bank[beam.address(s, e, 0)], bank[beam.address(s, e, 1)])
                 shifts.add(shift)
-                error = (values[k][e][1] - expected[k] + 2 ** 31) % 2 ** 32 - 2 ** 31
+                error = (values[k][e][2] - expected[k] + 2 ** 31) % 2 ** 32 - 2 ** 31
                 low, high = delay_bound(shift)
                 assert low < error <= high, (carrier, e, k, shift, error)
                 worst = max(worst, error / low if error < 0 else error / high)

@@ -60,12 +60,14 @@ def delay_error(fits):
         for e in range(beam.ELEMENTS):
             _, curve = fitted_curves(store, periods, e)
             for k in range(beam.BINS):
-                error = beam.signed(values[k][e][1] - round(curve[k]), 32) - (curve[k] - round(curve[k]))
+                if values[k][e][0]:
+                    continue
+                error = beam.signed(values[k][e][2] - round(curve[k]), 32) - (curve[k] - round(curve[k]))
                 low, high = delay_bounds(bank, e, k)
                 ratio = error / high if error >= 0 else error / low
                 if ratio > worst:
                     worst = ratio
-                    where = (number // 4, number % 4, e, k, beam.signed(values[k][e][1], 32), round(curve[k]), error)
+                    where = (number // 4, number % 4, e, k, beam.signed(values[k][e][2], 32), round(curve[k]), error)
     return worst, where
 
 

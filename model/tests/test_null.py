@@ -1,5 +1,6 @@
 import importlib.util
 import math
+import multiprocessing
 import os
 import tempfile
 import unittest
@@ -116,6 +117,12 @@ def test_loading_float_fails_with_element_per_solve():
 BIT_LAMBDA = 0.99
 BIT_ROUNDS = 300
 
+# every scenario is run with the snapshots' phases drawn from each of these seeds
+BIT_SEEDS = range(1, 23)
+FAILING_SEEDS = (3, 4, 14, 16)
+LOOK_GAIN_LIMIT = 0.005
+JOBS = int(os.environ.get("NSB_MODEL_JOBS", "8"))
+
 
 def configuration(scenario, lam, delta):
     """Registers for forgetting factor lam and loading delta in input LSB squared."""
@@ -126,7 +133,7 @@ def configuration(scenario, lam, delta):
             "LOOK_DELAY": scenario.look_registers()}
 
 
-def bit_accurate_weights(scenario, lam=BIT_LAMBDA, rounds=BIT_ROUNDS, unwrapped=True, seed=1):
+def bit_accurate_weights(scenario, lam=BIT_LAMBDA, rounds=BIT_ROUNDS, unwrapped=True, seed=1, cartesian=True):
     """Per-bin weights of the four partitions after the solver has taken the principal snapshots of every pilot.
 
     Returns the weights and the loading, in input LSB squared, that the exact solution must use."""
@@ -150,50 +157,100 @@ def bit_accurate_weights(scenario, lam=BIT_LAMBDA, rounds=BIT_ROUNDS, unwrapped=
         p = s % len(PILOT_BINS)
         vector = components[p][(s // len(PILOT_BINS)) % len(components[p])]
         deliver(engine.solve(s, quantize(vector * np.exp(2j * np.pi * rng.uniform())), cfg, False))
-    weights = [np.array(partition.weights(partition.fit(unwrapped), scenario.carrier_bin)) / 2 ** beam.WEIGHT_FRACTION
-               for partition in partitions]
+    weights = [np.array(partition.weights(partition.fit(unwrapped, cartesian), scenario.carrier_bin))
+               / 2 ** beam.WEIGHT_FRACTION for partition in partitions]
     return weights, delta * (1.0 - actual) - scenario.noise_power, partitions
 
 
-def stored_pilots(partition):
-    """Pilot gains and unwrapped delays that a partition holds, in floating point."""
+def stored_pilots(partition, frequency):
+    """Pilot gains, unwrapped delays and weights that a partition holds, in floating point, the weights of
+    small-gain pilots from their I and Q."""
     from model.nsb import beam
-    gain = np.array([[partition.store[beam.address(p, e, 0)] / 2 ** 15 for e in range(8)] for p in range(16)])
+    gain = np.array([[(partition.store[beam.address(p, e, 0)] & 0xFFFF) / 2 ** 15 for e in range(8)]
+                     for p in range(16)])
     delay = np.array([[beam.signed(partition.store[beam.address(p, e, 1)], 32) / 2 ** 32 for e in range(8)]
                       for p in range(16)])
-    return gain, delay
+    weights = gain * np.exp(-2j * np.pi * frequency[:, None] * delay)
+    scale = 2 ** beam.IQ_SHIFT / 2 ** 16 / (beam.GAIN_SCALE / 2 ** 16)
+    for e in range(8):
+        small, real, imaginary = partition.cartesian_values(e)
+        for p in range(16):
+            if small[p]:
+                weights[p, e] = complex(real[p], imaginary[p]) / 2 ** beam.IQ_SHIFT * scale
+    return gain, delay, weights
 
 
-def bit_accurate_shortfall(scenario, **options):
-    weights, loading, partitions = bit_accurate_weights(scenario, **options)
+def look_gain_errors(scenario, weights):
+    """Largest |w^H a - 1| toward the beams' look directions, at the pilots and between them."""
+    pilots = np.zeros(len(scenario.frequencies), dtype=bool)
+    pilots[PILOT_BINS] = True
+    errors = np.array([np.abs(np.sum(w.conj() * a, axis=1) - 1.0)
+                       for w, a in zip(weights, scenario.look_vectors(scenario.frequencies))])
+    return errors[:, pilots].max(), errors[:, ~pilots].max()
+
+
+def refitted_shortfalls(scenario, partitions, loading):
+    """Shortfall on bins 240 to 255 of the partitions' pilot values refitted in floating point, by last-segment fit."""
     last = np.arange(240, 256)
-    refits = []
+    result = []
     for method in interp_float.LAST_SEGMENT_METHODS:
         refit = []
         for partition in partitions:
-            gain, delay = stored_pilots(partition)
+            gain, delay, weights = stored_pilots(partition, scenario.pilot_frequencies)
             delay = interp_float.unwrap(delay, scenario.pilot_frequencies)
-            refit.append(interp_float.weights_from(gain, delay, scenario.frequencies, method))
-        refits.append(f"{method} {interp_float.shortfall(scenario, refit, bins=last, loading=loading)[0]:.1f}")
-    print(f"{scenario.name}: the partitions' pilot values refitted in floating point, shortfall on bins 240-255 "
-          f"by last-segment fit: " + ", ".join(refits) + " dB")
-    pilots = interp_float.shortfall(scenario, weights, bins=PILOT_BINS, loading=loading)[0]
-    inner = interp_float.shortfall(scenario, weights, bins=np.arange(240), loading=loading)[0]
-    outer = interp_float.shortfall(scenario, weights, bins=last, loading=loading)[0]
-    print(f"{scenario.name}: bit-accurate shortfall {pilots:.1f} dB at the pilots, {inner:.1f} dB on bins 0-239, "
-          f"{outer:.1f} dB on bins 240-255")
-    return interp_float.shortfall(scenario, weights, loading=loading)
+            refit.append(interp_float.weights_from(gain, delay, scenario.frequencies, method, weights))
+        result.append((method, interp_float.shortfall(scenario, refit, bins=last, loading=loading)[0]))
+    return result
+
+
+def bit_accurate_figures(job):
+    """Shortfalls at the pilots, on bins 0 to 239, on bins 240 to 255 and over all bins, and the look gain errors
+    at the pilots and between them, of one scenario and seed."""
+    name, seed, cartesian = job
+    scenario = {s.name: s for s in SCENARIOS}[name]
+    weights, loading, partitions = bit_accurate_weights(scenario, seed=seed, cartesian=cartesian)
+    figures = [interp_float.shortfall(scenario, weights, bins=bins, loading=loading)[0]
+               for bins in (PILOT_BINS, np.arange(240), np.arange(240, 256), np.arange(256))]
+    figures.extend(look_gain_errors(scenario, weights))
+    refits = refitted_shortfalls(scenario, partitions, loading) if seed == BIT_SEEDS[0] and cartesian else None
+    return name, seed, figures, refits
+
+
+def run_jobs(jobs):
+    with multiprocessing.get_context("fork").Pool(JOBS) as pool:
+        return pool.map(bit_accurate_figures, jobs)
 
 
 def test_null_bit_accurate():
     bit_accurate_modules()
+    results = run_jobs([(scenario.name, seed, True) for scenario in SCENARIOS for seed in BIT_SEEDS])
     failing = []
     for scenario in SCENARIOS:
-        worst, per_beam = bit_accurate_shortfall(scenario)
-        print(f"{scenario.name}: bit-accurate shortfall {worst:.1f} dB, beams " + " ".join(f"{s:.1f}" for s in per_beam))
-        if worst > DEPTH_MARGIN_DB:
-            failing.append(scenario.name)
+        rows = [(seed, figures) for name, seed, figures, _ in results if name == scenario.name]
+        for name, seed, figures, refits in results:
+            if name == scenario.name and refits:
+                print(f"{name}: the partitions' pilot values of seed {seed} refitted in floating point, shortfall "
+                      f"on bins 240-255 by last-segment fit: " + ", ".join(f"{m} {v:.1f}" for m, v in refits) + " dB")
+        low = [min(figures[i] for _, figures in rows) for i in range(6)]
+        high = [max(figures[i] for _, figures in rows) for i in range(6)]
+        print(f"{scenario.name}, seeds {BIT_SEEDS[0]} to {BIT_SEEDS[-1]}: bit-accurate shortfall "
+              f"{low[0]:.1f} to {high[0]:.1f} dB at the pilots, {low[1]:.1f} to {high[1]:.1f} dB on bins 0-239, "
+              f"{low[2]:.1f} to {high[2]:.1f} dB on bins 240-255, worst {high[3]:.1f} dB; look gain off by "
+              f"{100 * high[4]:.2f} % at the pilots and {100 * high[5]:.2f} % between them")
+        for seed, figures in rows:
+            if figures[3] > DEPTH_MARGIN_DB or figures[5] > LOOK_GAIN_LIMIT or figures[4] > LOOK_GAIN_LIMIT:
+                failing.append((scenario.name, seed, round(figures[3], 2), round(100 * figures[5], 2)))
     assert not failing, failing
+
+
+def test_null_bit_accurate_fails_on_gain_and_delay():
+    """The seeds that broke the criterion before small-gain segments were fitted on I and Q, with that fit off."""
+    bit_accurate_modules()
+    results = run_jobs([(MAIN_LOBE.name, seed, False) for seed in FAILING_SEEDS])
+    for name, seed, figures, _ in results:
+        print(f"{name}, seed {seed}, gain and delay only: shortfall {figures[3]:.1f} dB, "
+              f"look gain off by {100 * figures[5]:.2f} % between pilots")
+        assert figures[3] > DEPTH_MARGIN_DB, seed
 
 
 def test_null_case_bit_accurate():

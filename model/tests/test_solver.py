@@ -81,7 +81,7 @@ def model_weights(data, look, frequency):
             gains[e] = words
     weights = []
     for b in range(4):
-        g = np.array([gains[e][b] for e in range(8)]) / 2**15
+        g = np.array([gains[e][b] & 0xFFFF for e in range(8)]) / 2**15
         t = np.array([taus[e][b] for e in range(8)], dtype=float)
         weights.append(g * np.exp(-2j * np.pi * frequency * t / 2**32))
     return weights
@@ -196,7 +196,7 @@ def substitution_extremes(settings, solver_class, seeds=3, updates=32):
             writes = solver.solve(16 * n, [(int(v.real), int(v.imag)) for v in x], cfg, False)
         words = {address: values for address, values in writes}
         for b in range(4):
-            g = np.array([words[e << 1][b] for e in range(8)]) / 2**15
+            g = np.array([words[e << 1][b] & 0xFFFF for e in range(8)]) / 2**15
             t = np.array([words[(e << 1) | 1][b] for e in range(8)], dtype=float)
             t = np.where(t >= 2**31, t - 2**32, t)
             w = g * np.exp(-2j * np.pi * frequency * t / 2**32)
@@ -250,3 +250,47 @@ if __name__ == "__main__":
                 failures += 1
                 print(f"{name}: FAILED")
     raise SystemExit(1 if failures else 0)
+
+
+# I and Q of small gains
+
+def cartesian_error(function):
+    """Largest distance, in LSB of the 8-bit fields, of the I and Q that function writes from the weight
+    g exp(-j 2 pi angle), over gains below SMALL_GAIN and angles all round the turn."""
+    from model.nsb import solver
+    unit = 2 ** 12 * solver.QUARTER_SINE[64] / 256 / 2 ** 15
+    worst = 0.0
+    for gain in range(0, solver.SMALL_GAIN, 7):
+        for angle in range(-(1 << 17), 1 << 17, 997):
+            word = function(gain, angle)
+            field = complex(signed_byte(word >> 16), signed_byte(word >> 24))
+            exact = gain * np.exp(-2j * np.pi * angle / 2 ** 18) * unit
+            worst = max(worst, abs(field - exact))
+    return worst
+
+
+def signed_byte(value):
+    value &= 0xFF
+    return value - 0x100 if value & 0x80 else value
+
+
+def test_cartesian_fields():
+    from model.nsb import solver
+    worst = cartesian_error(solver.cartesian)
+    print(f"I and Q of gains below 0x{solver.SMALL_GAIN:X}: within {worst:.2f} LSB of the weight")
+    assert worst < 2.0
+    assert solver.cartesian(solver.SMALL_GAIN, 12345) == 0
+
+
+def test_cartesian_fields_fail_with_sine_for_cosine():
+    from model.nsb import solver
+
+    def swapped(gain, angle):
+        index = ((angle + (1 << 9)) >> 10) & 0xFF
+        i = (gain * solver.sine(index) + (1 << 10)) >> 11
+        q = (-gain * solver.sine(index + 64) + (1 << 10)) >> 11
+        return ((q & 0xFF) << 24) | ((i & 0xFF) << 16)
+
+    worst = cartesian_error(swapped)
+    print(f"sine and cosine swapped: {worst:.2f} LSB")
+    assert worst >= 2.0

@@ -26,7 +26,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
 
 # run settings
 settings=""
-for key in cycles beams status; do
+for key in cycles beams status fit_clocks; do
   value=$(awk -v key=$key '$1 == key { print $2 }' $vectors/case.txt)
   case "$value" in
     ''|*[!0-9]*) echo "beam unit: no number for $key in $vectors/case.txt"; exit 1;;

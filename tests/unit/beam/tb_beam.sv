@@ -54,6 +54,8 @@ module tb_beam;
   int failed = 0;
   int fit_start = -1;
   int fit_clocks = 0;
+  int fit_clocks_expected;
+  int fits = 0;
   string folder;
 
   initial begin
@@ -61,8 +63,8 @@ module tb_beam;
       folder = "tests/unit/beam";
     end
     if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("beams=%d", beams)
-        || !$value$plusargs("status=%d", status)) begin
-      $fatal(1, "cycles, beams and status plusargs are required");
+        || !$value$plusargs("status=%d", status) || !$value$plusargs("fit_clocks=%d", fit_clocks_expected)) begin
+      $fatal(1, "cycles, beams, status and fit_clocks plusargs are required");
     end
     $readmemh({folder, "/stim.hex"}, stim, 0, cycles - 1);
     $readmemh({folder, "/expected.hex"}, expected, 0, beams - 1);
@@ -83,6 +85,10 @@ module tb_beam;
       passed++;
     end
     if (scan_out != 8'd0) begin
+      failed++;
+    end
+    if (fits == 0) begin
+      $display("FAIL: no fit ended");
       failed++;
     end
     $display("FIGURE fit_clocks %0d", fit_clocks);
@@ -114,15 +120,18 @@ module tb_beam;
     end
   end
 
-  // fit length, from the clock that takes pilot_done to the fall of busy
+  // fit length, from the clock that takes pilot_done to the fall of busy, as the model's FIT_CLOCKS
   always @(posedge clk_core) begin
     if (pilot_done === 1'b1) begin
       fit_start = cycle;
     end else if (fit_start >= 0 && dut.fit_busy === 1'b0) begin
       fit_clocks = cycle - fit_start;
-      if (fit_clocks > 512) begin
-        $display("FAIL: fit took %0d clocks", fit_clocks);
+      fits++;
+      if (fit_clocks > 512 || fit_clocks != fit_clocks_expected) begin
+        $display("FAIL: fit took %0d clocks, expected %0d", fit_clocks, fit_clocks_expected);
         failed++;
+      end else begin
+        passed++;
       end
       fit_start = -1;
     end
