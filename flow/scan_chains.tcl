@@ -131,9 +131,9 @@ dict for {clock count} $chains {
         dict lappend branches [[net_of $inst CLK] getName] $unit
     }
 
-    # branches in serpentine order of their first unit, each in its own serpentine
+    # branches in serpentine order of the first flop of their first unit, each in its own serpentine
     set ordered {}
-    foreach branch [dict keys $branches] { lappend ordered [list [lindex [serpentine [dict get $branches $branch]] 0] $branch] }
+    foreach branch [dict keys $branches] { lappend ordered [list [lindex [serpentine [dict get $branches $branch]] 0 0] $branch] }
     set sequence {}
     set total 0
     foreach pair [serpentine $ordered] {
