@@ -143,7 +143,7 @@ A horizontal solver band runs from the west edge to the east edge through the mi
      - 39.84
      - plain vertical channels, on the 0.48 um grid within the specification's 40 um
    * - solver band
-     - 3,224 x 491
+     - 3,224 x 510
      - input register at the west end, hub at the centre, egress and FIFO towards the east end, two 256x32 along each edge of the west part with pins facing the middle
 
 Inside a partition, in its own coordinates, ``u_coef0`` and ``u_pilot`` sit side by side along the north edge with their pins facing south. ``u_coef1`` sits in MX at the west end of the south edge with its pins facing north. The partition's pins take the east part of the south edge, clear of the band SRAMs, which end 953 um from the die's west edge. The lanes sit near the pins, and the interpolator and phase units between the two banks, so the 160-bit bus reaches the lanes without crossing an SRAM strip.
@@ -170,14 +170,14 @@ Sizes
      - 1,586.88 x 820.26 um, 1.30 mm2, on the 0.48 um track grid
    * - top cells with scan, the tree and repair
      - about 1.09 mm2, with the solver at 0.51 mm2 at synthesis
-   * - band, 130 rows of 3.78 um
-     - 3,224.16 x 491.40 um
+   * - band, 135 rows of 3.78 um
+     - 3,224.16 x 510.30 um
    * - two partitions and a channel across the die
      - 2 x 1,586.88 + 39.84 + 2 x 5.28 edge gaps = 3,224.16 um
    * - two partitions and the band up the die
-     - 2 x 820.26 + 491.40 + 2 x 7.56 edge gaps = 2,147.04 um
+     - 2 x 820.26 + 510.30 + 2 x 7.56 edge gaps = 2,165.94 um
 
-The partition's width sets the die's at about 1.5:1. Up to release 1.4 the partition's height and the band's followed from the cell counts at every synthesis, so the die shrank as the logic did. From release 1.5 the partition keeps release 1.2's 215 rows (see "Clock gating"), and the band has the 130 rows that the top's cells need at its utilization. Both levels are about twice the plan's cell estimates (27,000 and 20,000). Three rounds of area cuts at each took the partition from 0.91 to 0.62 mm2 and the solver from 0.78 to 0.51 mm2, and a fourth took the partition to 0.548 mm2 by narrowing its rotators, weights and forward differences. The floorplan check holds the die between 1.4:1 and 1.6:1.
+The partition's width sets the die's at about 1.5:1. Up to release 1.4 the partition's height and the band's followed from the cell counts at every synthesis, so the die shrank as the logic did. From release 1.5 the partition keeps release 1.2's 215 rows (see "Clock gating"), and the band has the 135 rows that the top's cells need at its utilization. Both levels are about twice the plan's cell estimates (27,000 and 20,000). Three rounds of area cuts at each took the partition from 0.91 to 0.62 mm2 and the solver from 0.78 to 0.51 mm2, and a fourth took the partition to 0.548 mm2 by narrowing its rotators, weights and forward differences. The floorplan check holds the die between 1.4:1 and 1.6:1.
 
 The north edge of a partition holds ``u_coef0`` and ``u_pilot`` in 1,221 um of its 1,587. The band's two SRAM rows take 238 um of its height.
 

@@ -44,7 +44,7 @@ proc macro_rows_area {masters} {
 proc up_to {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # die and rows
-# The partition keeps the plan's width and release 1.2's 215 rows, and the top's band has 130 rows. Each prints
+# The partition keeps the plan's width and release 1.2's 215 rows, and the top's band has 135 rows. Each prints
 # the height that its cells at the plan's utilization would need.
 set srams_placed [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getMaster }]
 if {$level eq "nsb_top"} {

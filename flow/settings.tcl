@@ -38,8 +38,8 @@ set beam_rows 215
 # puts 5.28 um and 7.56 um inside the die.
 set channel 39.84
 set band_utilization 0.80
-# The band's 130 rows, 491.40 um, hold the top's cells at the band's utilization.
-set band_rows 130
+# The band's 135 rows, 510.30 um, hold the top's cells at the band's utilization.
+set band_rows 135
 set edge_gap_x 5.28
 set edge_gap_y 7.56
 set top_core_margin 5.04
