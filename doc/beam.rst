@@ -1,7 +1,7 @@
 Beam partition
 ==============
 
-``nsb_beam`` forms one beam from the eight element samples of every bin. It keeps the solver's gain and delay of each element at the sixteen pilots, fits piecewise quadratics through them after every solve, evaluates them at every bin by forward differences, turns gain and phase into a complex weight and sums the eight weighted samples in four lanes. The weight path runs ahead of the data and holds the weights of the next bin in its last two stages, so the data path is only the multiply and the sum. The partition is placed four times in ``nsb_top``. Its ports are given in :doc:`interface` and are not repeated here.
+``nsb_beam`` forms one beam from the eight element samples of every bin. It keeps the solver's gain and delay of each element at the sixteen pilots, fits piecewise quadratics through them after every solve, evaluates them at every bin by forward differences, turns gain and phase into a complex weight and sums the eight weighted samples in four lanes. Where every pilot of a segment has a small gain, the segment is fitted on the weight's I and Q instead (see "Small gains"). The weight path runs ahead of the data and holds the weights of the next bin in its last two stages, so the data path is only the multiply and the sum. The partition is placed four times in ``nsb_top``. Its ports are given in :doc:`interface` and are not repeated here.
 
 ``LANES`` is a parameter of ``nsb_beam``, but only 4 is supported. Each lane takes two elements a bin (pass 0 takes elements 0 to 3, pass 1 elements 4 to 7), and the weight path makes four weights a clock.
 
@@ -88,7 +88,7 @@ A bank holds 256 words of 64 bits, one per segment ``s``, element ``e`` and quan
      - ``[47:32]``, signed 16 bits, LSB ``2^(x-3)``
      - ``[59:48]``, signed 12 bits, LSB ``2^(x-3)``
 
-The delay word's exponent ``x`` has 5 bits. Bits 3 to 0 are bits 63 to 60 of the delay word, and bit 4 is bit 50 of the gain word of the same segment and element. Bits 63 to 51 of a gain word are 0.
+The delay word's exponent ``x`` has 5 bits. Bits 3 to 0 are bits 63 to 60 of the delay word, and bit 4 is bit 50 of the gain word of the same segment and element. Bit 51 of a gain word marks a segment fitted on I and Q (see "Small gains"), and bits 63 to 52 are 0.
 
 Both differences are first rounded to 3 fraction bits as ``r1`` and ``r2`` (see Segments). The gain word takes them saturated to its fields, which a scaled gain below ``2^17`` never reaches. The delay word takes ``d1 = r1 >> x`` and ``d2 = r2 >> x``, arithmetic shifts, with the least ``x`` for which both fit their fields::
 
@@ -149,10 +149,30 @@ In units of ``2^-10`` the exact differences at ``k = 0`` are ``64 a - 15 c`` and
 
 For a cubic course of error term ``f''' h^3`` (``h`` the pilot spacing), the inner segments' mean curvature leaves at most ``0.008 f''' h^3``, and segments 0 and 14 leave ``0.064 f''' h^3``. Segment 15 lies beyond the last pilot, where an extrapolation enlarges the small independent errors of the solver's pilot values. At bin 255 the line multiplies them by 2.2 in rms, the quadratic through pilots 13 to 15 by 4.1 and a quadratic to a virtual pilot on the cubic through pilots 12 to 15 by 7.6. The two quadratics follow a smooth course more closely (2.9 and 12 times the inner error at bins 241 to 255 in the model's test, against 36 for the line), but with the solver's pilot values only the line meets the null criterion on the last segment in every scenario.
 
+Small gains
+~~~~~~~~~~~
+
+A gain below 0x400 (1/32) is set by the small errors of the solver's pilot solution rather than by the interferers, and its phase then turns freely from pilot to pilot. Between two such pilots a quadratic in gain and delay runs along an arc instead of the chord between the two weights and puts the error into the nulls. The solver therefore writes the weight of such a pilot as I and Q beside its gain (:doc:`solver`), and a segment whose pilots all have a small gain is fitted on I and Q by the same rules. The pilots of a segment are 0 to 2 for segment 0, ``s - 1`` to ``s + 2`` for segments 1 to 13, 13 to 15 for segment 14 and 14 and 15 for segment 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - source
+     - format in the fit
+   * - small gain
+     - ``[15:10]`` of the pilot gain word all 0
+     - one flag a pilot, the latest four kept
+   * - I and Q
+     - ``[23:16]`` and ``[31:24]`` of the pilot gain word, signed 8 bits of LSB ``2^-12`` of the scaled gain
+     - shifted left by 4 into the scaled gain's LSB of ``2^-16``
+
+Such a segment's gain word holds I in place of the scaled gain, as a signed 17-bit value, and sets bit 51. Its delay word holds Q in place of the delay, sign-extended to 32 bits, with the exponent formed as for a delay. The generator then starts the gain engine from the signed value, limits I to -9,947 and 9,947 instead of 0 and 9,947, and rounds Q from the delay engine as ``(accumulator + 32) >> 6`` with the same limits. The rotator takes the phase as 0 and starts from ``(I, Q)``, so its first micro-rotation gives ``I + Q`` and ``Q - I``, and the weight is ``I + jQ`` within the rotator's error. The weight of a small gain turns by the element's delay only, 0.028 turn a segment for the chain delays of the model's array, which a quadratic in I and Q follows to within the weight's LSB.
+
 Cycle budget
 ~~~~~~~~~~~~
 
-Each element takes 36 slots of one clock: 32 reads (delay and gain of pilots 0 to 15) and 4 slots for segments 14 and 15, whose words follow pilot 15. A read is in the store's read register three clocks after its slot, and the fitter takes it from there through the gain scaling and the difference to the lower neighbour (one clock), the unwrap (one clock), the segment terms and the differences (two clocks), and the exponent, the shift or saturation and the packing into the bank's input register (one clock). The last word is written nine clocks after its slot. The fit therefore takes ``1 + 8 x 36 + 8 = 297`` clocks from the clock of ``pilot_done`` to the fall of its busy flag, which leaves 215 of the 512 allowed. An assertion in ``nsb_fit`` and the unit testbench check it.
+Each element takes 36 slots of one clock: 32 reads (delay and gain of pilots 0 to 15) and 4 slots for segments 14 and 15, whose words follow pilot 15. A read is in the store's read register three clocks after its slot, and the fitter takes it from there through the gain scaling and the difference to the lower neighbour (one clock), the unwrap (one clock), the segment terms and the differences (two clocks), and the exponent, the shift or saturation and the packing into the bank's input register (one clock). The word requests wait one more clock, so that a segment's delay word is formed after the gain word of its highest pilot has arrived, since that word says whether the segment is fitted on I and Q and holds its Q. The last word is therefore written ten clocks after its slot, and the fit takes ``1 + 8 x 36 + 9 = 298`` clocks from the clock of ``pilot_done`` to the fall of its busy flag, which leaves 214 of the 512 allowed. An assertion in ``nsb_fit`` and the unit testbench check it.
 
 A ``pilot_done`` during a fit restarts the fit and sets the fit overrun bit. The bank it writes is never swapped in incomplete.
 
@@ -167,18 +187,18 @@ The fitter writes the bank that is not in use. A fit that ends marks that bank r
    * - figure
      - clocks
    * - ``pilot_done`` to the first wrap that can swap the bank in
-     - 298
+     - 299
    * - wrap to the ``bin_valid`` of the frame's bin 0, bins every two clocks
      - 38
    * - restart to its wrap
      - 0 (the clock after the fault is seen)
 
-With solves starting at even frames, taking at most 1,024 clocks and a fit of 297, a bank is ready well before the wrap of frame ``F + 3`` and after that of ``F + 2``.
+With solves starting at even frames, taking at most 1,024 clocks and a fit of 298, a bank is ready well before the wrap of frame ``F + 3`` and after that of ``F + 2``.
 
 Weight path
 -----------
 
-The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 51 bits and eight of 64. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
+The fetch reads the sixteen words of the next segment (gain and delay of elements 0 to 7) from the active bank while the engines work on the current one. Gain and delay words shift into registers of their own, eight of 52 bits and eight of 64. The fetch starts when both passes of a segment's last bin have loaded the next segment's words, and ends within 20 clocks, while the engines need the words 31 clocks after it starts at the earliest.
 
 Each engine holds the forward differences of element ``j`` in ``state_low`` and those of element ``j + 4`` in ``state_high``, and serves them in turn, one per clock. A multiplexer on ``pass`` selects the register of the pass's element, whose state is the bin that is put out, and the phase unit takes gain and delay from that selection. The same selection, advanced by its differences, is the element's next state, and the register takes it in place at the end of the clock through its pass's gate. Neither register has a hold multiplexer, since its gate opens only in the clocks of its own pass in which the weight path moves. When the element's next bin starts a segment, the next state is loaded from the words instead of advanced. The gain accumulator has 3 fraction bits (25, 20 and 15 bits for value and differences). The delay's value has 3 fraction bits in 35 bits modulo ``2^35``, and its differences have 17 and 12 bits in units of ``2^(x-3)``, beside the word's 5-bit exponent ``x``. The value advances by the first difference shifted left by ``x``, one shifter per engine, so the accumulators keep their widths. The gain is rounded to 14 bits of LSB ``2^-13`` and limited to 0 and 9,947, and the delay is the accumulator's integer part. The position is counted as the bins that remain in the frame, so that bin 255 is the reset value, and a restart returns to it. The two passes of bin 255 then only load the states of bin 0, and the first valid pass is bin 0. The frequency is counted in 17 bits and loaded at bin 0 with the carrier latched at the wrap.
 
@@ -387,4 +407,4 @@ Reference model and testbench
 
 ``model/nsb/beam.py`` gives the fit (``Beam.fit``), the weights of every bin (``Beam.weights``) and the beam samples of a frame (``Beam.frame``) in the same integer arithmetic, and ``curve`` gives the floating-point quadratics with each method for the last segment. ``phase_of`` gives the phase product. ``model/tests/test_beam.py`` checks the rotator, the phase product against the exact one, the forward differences against floating point, the last-segment methods, the null depth of the scenarios on the fixed-point weights, and that the main-lobe case fails the null criterion by 30.8 dB with the unwrap turned off.
 
-The unit testbench in ``tests/unit/beam`` drives ``nsb_beam`` with the initialization writes, fourteen frames of random bins, a solve, a carrier change, a fit overrun, new delays of every pilot whose words take every exponent from 0 to 16, and two short frames, and compares every beam output and its latency with the model. After the first short frame a start of frame arrives 28 clocks after the fault and must be ignored, and after the second the next frame starts 29 clocks after the fault and must be taken. ``tests/unit/beam/run.sh`` builds and runs it in Verilator.
+The unit testbench in ``tests/unit/beam`` drives ``nsb_beam`` with the initialization writes, sixteen frames of random bins, a solve, a carrier change, a fit overrun, new delays of every pilot whose words take every exponent from 0 to 16, two stores of small gains, and two short frames, and compares every beam output and its latency with the model. The first store of small gains sets fixed patterns of small pilots with the solver's I and Q, gains of 0x3FF and 0x400 among them, and the second random patterns with any I and Q, so that every segment is fitted on I and Q in some bank and on gain and delay beside small pilots in another. The vectors hold 161 segment words on I and Q, and 5,680 of the 27,776 compared weights come from them. Every fit must take exactly 298 clocks. After the first short frame a start of frame arrives 28 clocks after the fault and must be ignored, and after the second the next frame starts 29 clocks after the fault and must be taken. ``tests/unit/beam/run.sh`` builds and runs it in Verilator.

@@ -216,7 +216,7 @@ The link side sends every word of the output FIFO as one beat, in the order writ
      - 0
      - ``[31:0]`` register value, ``[47:32]`` register address, the rest 0
 
-A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. At the pilot bins the solver's weights give ``w^H a = 1`` for the look direction, within 0.5% for ``lambda`` of 0.25 or more, so that a plane wave from that direction leaves at 64 times its input amplitude. Below ``lambda`` = 0.25 the look gain is not specified. Between pilots the fitted gains and delays add their own error, under 0.5% in the null criterion's scenarios (:doc:`model`, "Exact solution and null depth") and more where neighbouring pilots' weights differ widely, as at a small ``lambda`` or after a weight hold over the end of a loading cycle. Against the exact solution on the same factor, the element weights are bound only by this look gain and by the null criterion, and the bit-accurate model gives them exactly. The solver's fixed-point substitution takes its scale from the loading that each factor holds, so no setting of ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` saturates it.
+A beam sample is ``y = sum over e of conj(w_e) x_e``, scaled so that one input LSB is 64 output LSBs, rounded half up and saturated to 16 bits. At the pilot bins the solver's weights give ``w^H a = 1`` for the look direction, within 0.5% for ``lambda`` of 0.25 or more, so that a plane wave from that direction leaves at 64 times its input amplitude. Below ``lambda`` = 0.25 the look gain is not specified. Between pilots the fitted weights add their own error, under 0.5% in the null criterion's scenarios (:doc:`model`, "Exact solution and null depth"), where the bit-accurate model gives at most 0.43% over 22 phase sequences of the snapshots, and more where neighbouring pilots' weights differ widely, as at a small ``lambda`` or after a weight hold over the end of a loading cycle. Against the exact solution on the same factor, the element weights are bound only by this look gain and by the null criterion, and the bit-accurate model gives them exactly. The solver's fixed-point substitution takes its scale from the loading that each factor holds, so no setting of ``FORGET``, ``LOAD_INIT`` and ``LOAD_STEP`` saturates it.
 
 Beam beats keep bin order within a frame. Read responses are not ordered against beam beats: a response takes a FIFO slot in a cycle without a beam word and leaves between two beam beats or after them. A response is written within 128 clocks of its request while the output is drained at the rate below.
 
@@ -444,7 +444,7 @@ Number formats between units
    * - sample
      - signed 10 bits, I and Q
    * - pilot gain
-     - unsigned, ``[15:0]`` with LSB ``2^-15`` (0 to just under 2), upper bits 0. A larger gain is written as 0xFFFF, and the beam then no longer meets ``w^H a = 1``.
+     - unsigned, ``[15:0]`` with LSB ``2^-15`` (0 to just under 2). A larger gain is written as 0xFFFF, and the beam then no longer meets ``w^H a = 1``. For a gain below 0x400, ``[23:16]`` and ``[31:24]`` hold the weight's I and Q, signed 8 bits of LSB ``2^-12 / K`` with ``K = 39797 / 2^16``, and otherwise 0.
    * - delay
      - signed 32 bits, LSB ``2^-32`` (the delay times the bin spacing times ``2^32``)
    * - pilot period
@@ -452,7 +452,7 @@ Number formats between units
    * - phase
      - unsigned 16 bits of a turn, the bits of ``f * tau`` below one turn
 
-A weight is ``w = g exp(-j 2 pi f tau)`` for gain ``g`` and delay ``tau`` at bin frequency ``f``.
+A weight is ``w = g exp(-j 2 pi f tau)`` for gain ``g`` and delay ``tau`` at bin frequency ``f``, except on a segment whose pilots all have a gain below 0x400, where the partition fits I and Q (:doc:`beam`).
 
 Partition ports (``nsb_beam``)
 ------------------------------

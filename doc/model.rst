@@ -91,10 +91,12 @@ Floating-point pipeline
 
 ``model/nsb/interp_float.py`` follows the design's steps in floating point. The exact weight is computed at the 16 pilots and converted to a gain and a delay, the delay on the branch nearest the look delay. Each later pilot's delay is moved onto the branch within half a period of its lower neighbour. Gain and delay are then fitted by a quadratic per segment of 16 bins, and the weight at every bin is ``g exp(-j 2 pi f tau)``. As in the partition (:doc:`beam`), segments 1 to 13 take the mean of the quadratics through the pilots on either side, and segments 0 and 14 the quadratic through their three nearest pilots. Bins 241 to 255 lie beyond the last pilot, and three fits of the last segment are compared: the quadratic through pilots 14 and 15 and a virtual pilot at bin 256 placed on the cubic through pilots 12 to 15 (``virtual``), the quadratic through pilots 13 to 15 carried on past pilot 15 (``quadratic``), and the partition's line through pilots 14 and 15 carried on (``linear``).
 
+An element whose gain lies below 1/32 (0x400 in the gain's LSB of ``2^-15``) at every pilot that a segment is fitted on is fitted on the real and imaginary parts of its pilot weights instead, by the same quadratics, as in the partition. Such a gain is set by the small errors of the pilot solution rather than by the interferers, so its delay turns freely from pilot to pilot, and a fit of gain and delay then leaves the weight between pilots far from both neighbours. The weights are small, so the chain delay turns them by only 0.028 turn per segment, and a quadratic in I and Q follows them closely.
+
 Bit-accurate check
 ------------------
 
-The bit-accurate check drives the solver and partition models of ``model/nsb/solver.py`` and ``model/nsb/beam.py`` as the top does, through ``initialize``, ``solve`` and the partitions' ``write``, ``fit`` and ``weights``. The solver sees, at each pilot, the principal components of the interferers' covariance at that frequency in turn, each scaled by the square root of K times its eigenvalue for K interferers, rotated by a new random phase and rounded to 10 bits. Over the window of ``1 / (1 - lambda)`` updates these give a factor whose data part is the true interferer covariance, with the rounding averaged out, and the noise enters as the loading. The check thus measures the fixed point and the interpolation, and not the estimation loss of a finite window, which no per-bin solution from the true covariance could show. It runs 300 updates of every pilot at the reset value of ``FORGET`` (``lambda`` = 0.99), with ``delta (1 - lambda)`` equal to twice the noise power, and compares with the exact solution at the same loading.
+The bit-accurate check drives the solver and partition models of ``model/nsb/solver.py`` and ``model/nsb/beam.py`` as the top does, through ``initialize``, ``solve`` and the partitions' ``write``, ``fit`` and ``weights``. The solver sees, at each pilot, the principal components of the interferers' covariance at that frequency in turn, each scaled by the square root of K times its eigenvalue for K interferers, rotated by a new random phase and rounded to 10 bits. Over the window of ``1 / (1 - lambda)`` updates these give a factor whose data part is the true interferer covariance, and the noise enters as the loading. The rounding is not averaged out. It leaves about 1/6 LSB squared per element and snapshot, and its sum over the window is a random matrix that differs from pilot to pilot, beside the white part that adds to the loading. It moves every pilot's solution by about 0.01 per element, along the noise directions of that pilot, so that the pilots keep their nulls but the errors of neighbouring pilots are independent. The check runs 300 updates of every pilot at the reset value of ``FORGET`` (``lambda`` = 0.99), with ``delta (1 - lambda)`` equal to twice the noise power, and compares with the exact solution at the same loading. It is run for every scenario with the snapshots' phases drawn from each of the seeds 1 to 22, eight seeds at a time (``NSB_MODEL_JOBS``).
 
 The factor unit is ``2^-SAMPLE_SHIFT`` input LSB, so ``LOAD_INIT = sqrt(delta) 2^SAMPLE_SHIFT`` and ``LOAD_STEP = sqrt(delta (1 - lambda^8)) 2^SAMPLE_SHIFT`` for ``delta`` in input LSB squared.
 
@@ -127,7 +129,7 @@ The bench's ``null`` run (``tests/cases/null``, written by ``python3 -m model.ge
 Results
 -------
 
-``make model`` runs every test of ``model/tests``, and with it the null and loading tests. The figures below are the shortfalls in dB (negative is margin), from that run.
+``make model`` runs every test of ``model/tests``, and with it the null and loading tests. The figures below are the shortfalls in dB (negative is margin), from that run. The bit-accurate rows give the range over the seeds 1 to 22, and the refitted rows are from seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -157,41 +159,47 @@ Results
      - 34.2
      - 31.9
    * - bit-accurate, at the pilots
-     - -10.3
-     - -9.0
-     - -14.0
+     - -12.4 to -7.5
+     - -13.2 to -9.0
+     - -14.0 to -11.2
    * - bit-accurate, bins 0 to 239
-     - -6.7
-     - -8.4
-     - -10.6
+     - -9.6 to -6.2
+     - -10.6 to -7.0
+     - -11.5 to -9.2
    * - bit-accurate, bins 240 to 255
-     - -4.7
-     - -11.2
-     - -8.0
+     - -13.9 to -5.0
+     - -12.8 to -8.3
+     - -14.2 to -8.0
+   * - bit-accurate, small-gain segments on gain and delay, seeds 3, 4, 14 and 16
+     - 3.4 to 6.9
+     -
+     -
    * - partitions' pilot values refitted in floating point, bins 240 to 255, ``virtual``
-     - 17.2
+     - -2.5
      - 9.7
      - -0.4
    * - the same, ``quadratic``
-     - 8.3
+     - -10.2
      - -1.3
      - -5.3
    * - the same, ``linear``
-     - -4.8
+     - -15.0
      - -14.3
      - -11.1
 
 The floating-point pipeline meets the criterion in every scenario, with at least 21 dB to spare, and it fails by 30.8 dB on ``main_lobe`` when the delays are not unwrapped. Holding one weight per segment fails, so the quadratic fit is needed. With exact pilot weights all three fits of the last segment meet the criterion by the same margin, because the interior bins set the shortfall. On bins 241 to 255 the largest weight error of the carried-on quadratic is 11 to 14 times the largest interior error, that of the virtual pilot 0.9 to 4.6 times, and that of the line up to 1.3e-5, which still leaves a null of about 98 dB.
 
-The bit-accurate chain meets the criterion in every scenario, with the line on the last segment, and its worst bins are those of ``main_lobe`` past pilot 15, at -4.7 dB. The pilot weights of the solver differ slightly from pilot to pilot, and extrapolation past pilot 15 enlarges those differences: at bin 255 the virtual pilot multiplies independent errors of the pilot values by 7.6 (in rms), the carried-on quadratic by 4.1 and the line by 2.2, against about 1 between pilots. Refitted in floating point from the pilot values that the partitions hold, only the line meets the criterion in every scenario.
+The bit-accurate chain meets the criterion in every scenario and with every seed, with the line on the last segment and the small-gain segments fitted on I and Q. The worst figure is -5.0 dB, on bins 240 to 255 of ``main_lobe``. There elements 1 and 6 of beam 0 have exact gains of 0.0007 to 0.0019, and the solver's pilot errors of about 0.01 set their delays. Fitted on gain and delay, these elements miss the criterion by up to 6.9 dB with four of the seeds, at bin 255. The pilot weights of the solver differ slightly from pilot to pilot, and extrapolation past pilot 15 enlarges those differences: at bin 255 the virtual pilot multiplies independent errors of the pilot values by 7.6 (in rms), the carried-on quadratic by 4.1 and the line by 2.2, against about 1 between pilots. Refitted in floating point from the pilot values that the partitions hold, only the line meets the criterion in every scenario.
+
+The look gain ``|w^H a - 1|`` of the bit-accurate weights stays within 0.33% at the pilots and 0.43% between them, over the three scenarios and the 22 seeds.
 
 The partition's rotator was first narrowed to 16-bit values of the weight's LSB with ten micro-rotations. Against the 18-bit rotator of twelve micro-rotations that it replaced, the worst bit-accurate shortfall moved from -5.0 to -4.8 dB (``main_lobe``), and the others from -14.4 to -10.0 dB (``wideband``) and from -10.6 to -8.2 dB (``several``). With the exact pilot weights of ``test_null_fixed_point`` the partition alone leaves -11.8, -12.1 and -15.1 dB, against -17.1, -22.6 and -25.5 before.
 
 The weight then went from 16 to 15 bits, of LSB ``2^-13``, with the rotator on 15-bit values. The worst bit-accurate shortfall moved from -4.8 to -4.7 dB (``main_lobe``), and the others from -10.0 to -9.0 dB (``wideband``) and from -8.2 to -8.1 dB (``several``). The partition alone now leaves -9.1, -10.8 and -12.0 dB with the exact pilot weights.
 
-The forward differences then went from 5 to 3 fraction bits. The worst bit-accurate shortfall stayed at -4.7 dB (``main_lobe``), and the others moved from -9.0 to -8.4 dB (``wideband``) and from -8.1 to -8.0 dB (``several``). With the exact pilot weights the partition leaves the same -9.1, -10.8 and -12.0 dB. The table above is from this design.
+The forward differences then went from 5 to 3 fraction bits. The worst bit-accurate shortfall stayed at -4.7 dB (``main_lobe``), and the others moved from -9.0 to -8.4 dB (``wideband``) and from -8.1 to -8.0 dB (``several``). With the exact pilot weights the partition leaves the same -9.1, -10.8 and -12.0 dB, and it still does with the small-gain segments fitted on I and Q, from which the table above comes.
 
-The stream model's beams for the ``null`` run give a shortfall of -9.8 dB over its 512 measured bins (the bench prints the same figure as ``null_shortfall_db`` for the RTL). The loading stays between 0.932 and 1.067 ``delta`` at ``lambda`` = 0.99 and between 0.0078 and 1.496 ``delta`` at ``lambda`` = 0.5, in the float model and in the solver model alike.
+The stream model's beams for the ``null`` run give a shortfall of -9.7 dB over its 512 measured bins (the bench prints the same figure as ``null_shortfall_db`` for the RTL). The loading stays between 0.932 and 1.067 ``delta`` at ``lambda`` = 0.99 and between 0.0078 and 1.496 ``delta`` at ``lambda`` = 0.5, in the float model and in the solver model alike.
 
 Checks seen to fail
 -------------------
@@ -213,3 +221,9 @@ Each check has a twin that must fail, so that the check is known to detect the f
    * - ``test_loading_float_fails_with_element_per_solve``
      - loading element ``s mod 8``, so that a pilot is always loaded on the same element
      - 240 of 256 updates outside the bounds
+   * - ``test_null_bit_accurate_fails_on_gain_and_delay``
+     - ``main_lobe`` with seeds 3, 4, 14 and 16 and every segment fitted on gain and delay
+     - shortfall 3.4 to 6.9 dB, look gain off by up to 1.87% between pilots
+   * - ``test_cartesian_fields_fail_with_sine_for_cosine``
+     - the solver's I and Q of small gains formed with sine and cosine swapped
+     - 155 LSB from the weight, against 1.71 LSB

@@ -94,7 +94,7 @@ Each row step uses the complex multiplier for one of four kinds of product:
    * - norm (forward only)
      - ``S = S + Re(conj(Y_k >> 6) Y_k)``
 
-The weight is ``w = Z 2^15 / S``, because the exponents of ``y`` and ``z`` cancel. ``S`` is normalized to a 17-bit mantissa in ``[2^16, 2^17)`` and its reciprocal is ``R = floor((2^33 - 1) / mantissa)``. With ``T`` the bit length of ``S``, the gain is ``g = sat16(round(|Z / 4| R 2^16 / 2^T))`` with LSB ``2^-15``, where ``|Z / 4|`` is the magnitude output of the conversion CORDIC. The delay is ``tau = tau_look + round(P_p * d / 2^18)`` modulo ``2^32``, with ``d = phi - theta`` in 18 bits. The look phase is taken as ``theta = ((f_p L_H 2^16 + f_p L_L) mod 2^32) >> 14`` from the upper and lower halves ``L_H`` and ``L_L`` of the look delay, one complex product with the frequency. Divisions use one sequential divider (34-bit dividend, 18-bit divisor, two quotient bits a clock, 17 clocks).
+The weight is ``w = Z 2^15 / S``, because the exponents of ``y`` and ``z`` cancel. ``S`` is normalized to a 17-bit mantissa in ``[2^16, 2^17)`` and its reciprocal is ``R = floor((2^33 - 1) / mantissa)``. With ``T`` the bit length of ``S``, the gain is ``g = sat16(round(|Z / 4| R 2^16 / 2^T))`` with LSB ``2^-15``, where ``|Z / 4|`` is the magnitude output of the conversion CORDIC. The delay is ``tau = tau_look + round(P_p * d / 2^18)`` modulo ``2^32``, with ``d = phi - theta`` in 18 bits. A gain below 0x400 also carries the weight ``g exp(-j 2 pi phi)`` as I and Q in bits 23 to 16 and 31 to 24 of its gain word, which the partitions use to fit small weights (:doc:`beam`). With ``i`` the angle rounded to 1/256 turn, ``i = ((phi + 2^9) >> 10) mod 256``, they are ``I = (g S(i + 64) + 2^10) >> 11`` and ``Q = (-g S(i) + 2^10) >> 11``, where ``S`` is a quarter-wave table of ``round(256 K sin(2 pi i / 256))`` with ``K = 39797 / 2^16``. Each is a signed 8-bit value of LSB ``2^-12 / K``, within 2 LSB of the weight. The table values of a beam are taken at its conversion result, and one pair of 11 by 9 multipliers forms I and Q in the clock after each gain word, so that beam 3's are ready at the write of the element's gain words. A larger gain leaves bits 31 to 16 at 0. The look phase is taken as ``theta = ((f_p L_H 2^16 + f_p L_L) mod 2^32) >> 14`` from the upper and lower halves ``L_H`` and ``L_L`` of the look delay, one complex product with the frequency. Divisions use one sequential divider (34-bit dividend, 18-bit divisor, two quotient bits a clock, 17 clocks).
 
 Accuracy
 --------
@@ -117,7 +117,7 @@ Accuracy
    * - loading on the wrong element
      - 3.1%, detected
 
-The null test of the model (``python3 -m model.tests.run test_null``) runs the bit-accurate chain of solver and partition on three scenarios. Its worst bit-accurate shortfall against the floating-point prediction is -4.7 dB, within the limit of 3 dB.
+The null test of the model (``python3 -m model.tests.run test_null``) runs the bit-accurate chain of solver and partition on three scenarios, each with 22 phase sequences of the snapshots. Its worst bit-accurate shortfall against the exact solution is -5.0 dB, within the limit of 3 dB (:doc:`model`, "Results").
 
 The remaining weight error comes from the rounding of the stored factor at every update, which adds up over the window of about 100 updates in the noise subspace. It moves the weights along the noise directions and not the nulls.
 
@@ -286,7 +286,7 @@ Every gate of the solver is an ``nsb_clock_gate`` with ``scan_en`` on its test e
      - ``clk_core``
      - ``busy || !rst_n``
      - the remaining datapath registers
-     - 668
+     - 671
    * - ``u_row_gate``
      - ``gclk``
      - ``row_load``: the snapshot load and shift, the loading row, the scale step and the row, real and imaginary CORDIC results
@@ -307,6 +307,11 @@ Every gate of the solver is an ``nsb_clock_gate`` with ``scan_en`` on its test e
      - ``stage3_valid`` with ``OP_GAIN``
      - ``gain_word``
      - 64
+   * - ``u_cartesian_gate``
+     - ``gclk``
+     - a conversion result, or a gain word of the clock before
+     - ``rotation_re``, ``rotation_im``, ``cartesian_word``
+     - 136
    * - ``u_delay_gate``
      - ``gclk``
      - ``stage3_valid`` with ``OP_DELAY``
@@ -350,7 +355,7 @@ The factor memories keep ``clk_core``, and so do their wrappers' read registers 
 Verification
 ------------
 
-``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. Two more vector sets follow: ``vectors_hold`` with held solves, a carrier change and a reinitialization under the hold, and ``vectors_cycle`` with 135 solves at ``lambda`` = 0.5 (``FORGET`` 0xB505, ``LOAD_INIT`` 0x0800, ``LOAD_STEP`` 0x07FC), in which every pilot ends its first loading cycle and solves 20, 119 and 120 are held, 119 being the end of pilot 7's cycle. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``. The solver's assertions check that no memory port takes two accesses in a clock, that every steering vector finds its CORDIC slot and that the look phase never meets a forgetting product in the multiplier. The testbench runs in Verilator and in the team's four-state simulator alike.
+``tests/unit/solver/run.sh`` runs the model test, builds the unit testbench in Verilator and drives ``nsb_solver`` with a configuration stub, a capture stub whose port is busy 5 clocks in every 32, and frames of 512 clocks. It checks every partition write of the reset initialization, 18 solves (one with ``carrier_changed``), a ``REINIT`` and two more solves against ``tests/unit/solver/vectors/``, which ``tests/unit/solver/gen_vectors.py`` writes from the model. The look delays are 0 after reset, the first slot copies one set and the ``REINIT`` slot a second one. Two more vector sets follow: ``vectors_hold`` with held solves, a carrier change and a reinitialization under the hold, and ``vectors_cycle`` with 135 solves at ``lambda`` = 0.5 (``FORGET`` 0xB505, ``LOAD_INIT`` 0x0800, ``LOAD_STEP`` 0x07FC), in which every pilot ends its first loading cycle and solves 20, 119 and 120 are held, 119 being the end of pilot 7's cycle. Its gain words hold 211 gains below 0x400 with their I and Q, over all four beams and all four quadrants of the angle, and ``vectors_hold`` holds two more. The testbench also checks the number of ``pilot_done`` pulses, the 988 clocks of every slot (the ``REINIT`` slot included), ``SOLVE_CLOCKS``, ``SOLVE_COUNT`` and ``SOLVED``. The solver's assertions check that no memory port takes two accesses in a clock, that every steering vector finds its CORDIC slot and that the look phase never meets a forgetting product in the multiplier. The testbench runs in Verilator and in the team's four-state simulator alike.
 
 Coding rules
 ------------
