@@ -151,13 +151,30 @@ module nsb_beam #(
   );
 
   for (genvar j = 0; j < LANES; j++) begin : g_phase
+    logic quadrature_enable;
+    logic quadrature_clk;
+
+    // the weight path's clock in the clocks that put out a weight on I and Q
+    assign quadrature_enable = weight_enable & generated_cartesian[j];
+
+    nsb_clock_gate u_quadrature_gate (
+      .clk      (clk_core),
+      .enable   (quadrature_enable),
+      .scan_en  (scan_en),
+      .gclk     (quadrature_clk)
+    );
+
+    gate_open_quadrature : assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                                            weight_enable && generated_cartesian[j] |-> u_quadrature_gate.enable);
+
     nsb_phase u_phase (
-      .clk        (weight_clk),
-      .frequency  (generated_frequency),
-      .cartesian  (generated_cartesian[j]),
-      .gain       (generated_gain[15*j +: 15]),
-      .delay      (generated_delay[32*j +: 32]),
-      .weight     (weight[30*j +: 30])
+      .clk            (weight_clk),
+      .quadrature_clk (quadrature_clk),
+      .frequency      (generated_frequency),
+      .cartesian      (generated_cartesian[j]),
+      .gain           (generated_gain[15*j +: 15]),
+      .delay          (generated_delay[32*j +: 32]),
+      .weight         (weight[30*j +: 30])
     );
   end
 

@@ -177,7 +177,35 @@ module nsb_fit (
   assign unwrapped = a2_delay + branch_offset;
   assign unwrapped_step = branch_offset - a2_difference;
 
-  always_ff @(posedge fit_clk) begin
+  // the windows of each kind on a gate of their own, since each loads in fewer than half of the fit's clocks
+  logic gain_window_load;
+  logic delay_window_load;
+  logic gain_window_clk;
+  logic delay_window_clk;
+
+  assign gain_window_load = a2_arrival & ~a2_delay_read;
+  assign delay_window_load = a2_arrival & a2_delay_read;
+
+  nsb_clock_gate u_gain_window_gate (
+    .clk      (clk_core),
+    .enable   (gain_window_load),
+    .scan_en  (scan_en),
+    .gclk     (gain_window_clk)
+  );
+
+  nsb_clock_gate u_delay_window_gate (
+    .clk      (clk_core),
+    .enable   (delay_window_load),
+    .scan_en  (scan_en),
+    .gclk     (delay_window_clk)
+  );
+
+  gate_open_gain_window : assert property (@(posedge clk_core) disable iff (!rst_n)
+                                           a2_arrival && !a2_delay_read |-> u_gain_window_gate.enable);
+  gate_open_delay_window : assert property (@(posedge clk_core) disable iff (!rst_n)
+                                            a2_arrival && a2_delay_read |-> u_delay_window_gate.enable);
+
+  always_ff @(posedge gain_window_clk) begin
     if (a2_arrival && !a2_delay_read) begin
       gain_values[0] <= a2_gain;
       gain_values[1] <= gain_values[0];
@@ -199,6 +227,9 @@ module nsb_fit (
       imaginary_steps[1] <= imaginary_steps[0];
       imaginary_steps[2] <= imaginary_steps[1];
     end
+  end
+
+  always_ff @(posedge delay_window_clk) begin
     if (a2_arrival && a2_delay_read) begin
       delay_values[0] <= unwrapped;
       delay_values[1] <= delay_values[0];

@@ -1,5 +1,6 @@
 module nsb_phase (
   input  logic        clk,
+  input  logic        quadrature_clk,
   input  logic [16:0] frequency,
   input  logic        cartesian,
   input  logic [14:0] gain,
@@ -54,14 +55,17 @@ module nsb_phase (
     end
   end
 
-  // Q of a weight on I and Q, rounded to the weight's LSB from the delay's integer part and limited as I
+  // Q of a weight on I and Q, rounded to the weight's LSB from the delay's integer part and limited as I. The
+  // delay is held at 0 for a gain and delay weight, so that the rounding and its register do not toggle.
+  logic [31:0]        quadrature_delay;
   logic signed [32:0] quadrature_sum;
   logic signed [29:0] quadrature_rounded;
   logic signed [WIDTH-1:0] quadrature;
   logic signed [WIDTH-1:0] quadrature1;
   logic                    cartesian1;
 
-  assign quadrature_sum = 33'(signed'(delay)) + 33'sd4;
+  assign quadrature_delay = cartesian ? delay : 32'd0;
+  assign quadrature_sum = 33'(signed'(quadrature_delay)) + 33'sd4;
   assign quadrature_rounded = 30'(quadrature_sum >>> 3);
 
   always_comb begin
@@ -77,8 +81,12 @@ module nsb_phase (
   always_ff @(posedge clk) begin
     phase <= product_sum;
     gain1 <= gain;
-    quadrature1 <= quadrature;
     cartesian1 <= cartesian;
+  end
+
+  // Q is taken only with a weight on I and Q, on a clock of its own
+  always_ff @(posedge quadrature_clk) begin
+    quadrature1 <= quadrature;
   end
 
   // phase, folded by half a turn when it lies between a quarter and three quarters of a turn, so that the
@@ -88,7 +96,10 @@ module nsb_phase (
   logic signed [WIDTH-1:0] x1;
   logic signed [WIDTH-1:0] y1;
   logic signed [16:0]      z1;
+  logic signed [WIDTH-1:0] in_phase;
 
+  // I reaches the adders only for a weight on I and Q, so that they stay still for a gain
+  assign in_phase = cartesian1 ? gain1 : '0;
   assign fold = ~cartesian1 & (phase[15] ^ phase[14]);
   assign z0 = cartesian1 ? 18'sd0 : 18'(signed'(phase ^ {fold, 15'd0})) <<< 2;
 
@@ -97,8 +108,8 @@ module nsb_phase (
   // other. From (I, Q) at angle 0 it gives I + Q and Q - I.
   always_comb begin
     if (cartesian1) begin
-      x1 = gain1 + quadrature1;
-      y1 = quadrature1 - gain1;
+      x1 = in_phase + quadrature1;
+      y1 = quadrature1 - in_phase;
     end else begin
       x1 = fold ? -gain1 : gain1;
       y1 = phase[15] ? gain1 : -gain1;
