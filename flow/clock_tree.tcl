@@ -120,6 +120,8 @@ dict for {name registers} $read_registers {
 # On the top of release 1.1 they came 0.5 ns ahead of the top's own registers, which took the flat skew to 0.93
 # ns and the input ports' flat hold to -0.1 ns. Buffers ahead of each clock pin bring the middle of a partition's
 # registers to the middle of the top's, a stage at a time, by the spread that the partition's own report gives.
+# The routed top's registers come about 0.3 ns later against the partitions' pins than this estimate gives, so the
+# partitions' middle is brought a stage later than the top's.
 if {$level eq "nsb_top"} {
     read_built_constraints
     estimate_parasitics -placement
@@ -144,7 +146,7 @@ if {$level eq "nsb_top"} {
         set stages 0
         while {$stages < 12} {
             set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 + $inside_middle}]
-            if {$middle >= $top_middle - $partition_clock_stage / 2} break
+            if {$middle >= $top_middle + $partition_clock_lateness - $partition_clock_stage / 2} break
             insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin -location $location \
                 -buffer_name partition_clock -net_name partition_clock
             estimate_parasitics -placement

@@ -134,6 +134,7 @@ set sram_clock_buffer sg13g2_buf_8
 # buffers ahead of each partition's clock pin at the top, each about this delay at the slow corner, in ns
 set partition_clock_buffer sg13g2_buf_4
 set partition_clock_stage 0.1
+set partition_clock_lateness 0.1
 
 # repair
 set setup_margin 0.0
