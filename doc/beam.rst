@@ -167,7 +167,7 @@ A gain below 0x400 (1/32) is set by the small errors of the solver's pilot solut
      - ``[23:16]`` and ``[31:24]`` of the pilot gain word, signed 8 bits of LSB ``2^-12`` of the scaled gain
      - shifted left by 4 into the scaled gain's LSB of ``2^-16``
 
-Such a segment's gain word holds I in place of the scaled gain, as a signed 17-bit value, and sets bit 51. Its delay word holds Q in place of the delay, sign-extended to 32 bits, with the exponent formed as for a delay. The generator then starts the gain engine from the signed value, limits I to -9,947 and 9,947 instead of 0 and 9,947, and rounds Q from the delay engine as ``(accumulator + 32) >> 6`` with the same limits. The rotator takes the phase as 0 and starts from ``(I, Q)``, so its first micro-rotation gives ``I + Q`` and ``Q - I``, and the weight is ``I + jQ`` within the rotator's error. The weight of a small gain turns by the element's delay only, 0.028 turn a segment for the chain delays of the model's array, which a quadratic in I and Q follows to within the weight's LSB.
+Such a segment's gain word holds I in place of the scaled gain, as a signed 17-bit value, and sets bit 51. Its delay word holds Q in place of the delay, sign-extended to 32 bits, with the exponent formed as for a delay. The generator then starts the gain engine from the signed value, limits I to -9,947 and 9,947 instead of 0 and 9,947, and rounds Q from the delay engine as ``(accumulator + 32) >> 6`` with the same limits. The rotator registers Q on a gate that opens only for such a weight, and its rounding sees a delay of 0 for any other weight, so that neither toggles in the usual case. The rotator takes the phase as 0 and starts from ``(I, Q)``, so its first micro-rotation gives ``I + Q`` and ``Q - I``, and the weight is ``I + jQ`` within the rotator's error. The weight of a small gain turns by the element's delay only, 0.028 turn a segment for the chain delays of the model's array, which a quadratic in I and Q follows to within the weight's LSB.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -318,7 +318,7 @@ Clock gates
 Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test enable, so that scan shift clocks every flop. The gates are of three kinds.
 
 - A default gate, of release 1.5, repeats an enable that each register behind it keeps in its RTL. The register keeps its hold multiplexer, so the gate removes clock edges and changes no value. A ``gate_open_`` assertion beside the gate checks on ``clk_core`` that the gate is open in every clock in which the register loads.
-- The engines' gates ``u_low_gate`` and ``u_high_gate`` alone hold the element states, which have no hold multiplexers. Each has a ``gate_open_`` assertion on its enable net like a default gate. In simulation alone (``ifndef SYNTHESIS``) an ungated copy of each state on ``clk_core`` takes the next state in the clocks of its pass's update, and ``gate_holds_low`` and ``gate_holds_high`` compare the gated state with the copy in every clock once the copy has been written. ``out_frequency`` behind ``u_high_gate`` keeps its own load, as behind a default gate.
+- The engines' gates ``u_low_gate`` and ``u_high_gate`` alone hold the element states, which have no hold multiplexers, and so does each rotator's ``u_quadrature_gate`` for its register of Q. Each has a ``gate_open_`` assertion on its enable net like a default gate. In simulation alone (``ifndef SYNTHESIS``) an ungated copy of each state on ``clk_core`` takes the next state in the clocks of its pass's update, and ``gate_holds_low`` and ``gate_holds_high`` compare the gated state with the copy in every clock once the copy has been written. ``out_frequency`` behind ``u_high_gate`` keeps its own load, as behind a default gate.
 - ``u_fit_gate``, ``u_weight_gate``, ``u_gain_gate`` and ``u_delay_gate`` are older. Their registers have no enable of their own, and these four gates have no ``gate_open_`` assertion.
 - The gates that also open during the partition's reset have a ``gate_reset_`` assertion, in simulation alone, that the gate's enable pin is high in every clock of the reset, and the fitter's gate has ``gate_shut_fit``, that its enable pin is low while the fitter is idle out of reset.
 
@@ -342,9 +342,19 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - ``gate_open_sram_data``
    * - ``u_fit.u_fit_gate``
      - ``busy | pilot_done``, from ``pilot_done`` to the end of the fit, or the reset
-     - the fitter
-     - 594
+     - the fitter but its windows
+     - 386
      - ``gate_reset_fit``, ``gate_shut_fit``
+   * - ``u_fit.u_gain_window_gate``
+     - a gain word's arrival
+     - ``gain_values``, ``gain_steps``, the small flags, I and Q with their steps
+     - 211
+     - ``gate_open_gain_window``
+   * - ``u_fit.u_delay_window_gate``
+     - a delay word's arrival
+     - ``delay_values``, ``delay_steps``
+     - 192
+     - ``gate_open_delay_window``
    * - ``u_coef_bank.u_data_gate``
      - ``fit_write``
      - ``data``
@@ -360,6 +370,11 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - ``phase_valid``, the position count with ``pass`` and ``out_valid``, the four ``nsb_phase``
      - 960
      - ``gate_reset_weight``
+   * - ``g_phase[j].u_quadrature_gate``, j = 0 to 3
+     - ``weight_enable`` with a weight on I and Q in lane ``j``
+     - ``quadrature1`` of the lane's ``nsb_phase``
+     - 15 each
+     - ``gate_open_quadrature``
    * - ``u_interp.u_gain_gate``
      - a gain word in the fetch's read register
      - ``gain_words``
@@ -396,7 +411,7 @@ Every gate is an ``nsb_clock_gate`` on ``clk_core`` with ``scan_en`` on its test
      - 32 each
      - ``gate_open_stage``, ``gate_reset_stage``
 
-The flop counts are those of the synthesized netlist recorded at fd2f61f. 4,180 of the 4,714 flops are behind a gate. The SRAM macros and the read registers of their wrappers stay on ``clk_core``, so that each macro and its read register share one ungated clock net.
+The flop counts of the fitter's gates and the rotators' Q gates are those of the synthesized netlist of 97135b1, and the others those recorded at fd2f61f. The partition has 5,081 flops at 97135b1. The SRAM macros and the read registers of their wrappers stay on ``clk_core``, so that each macro and its read register share one ungated clock net.
 
 The engines update each element's state in place, once a bin, in the clock of its own pass. The multiplexer on ``pass`` gives the phase unit the state of the pass's element, so the weights are the same as with two registers swapped in every clock, while each state register takes half of the weight path's edges. A state is written in every clock in which its gate opens, so the gate alone holds it, and the ungated copies check in every clock that it holds the value that a register with a hold multiplexer would hold. Held open, such a gate would write the state in the other pass's clocks and change the beams, so no proof can set that fault aside, and ``make gate-faults`` plants it with the gate's other faults (:doc:`testbench`, "Clock gate faults").
 

@@ -92,7 +92,7 @@ The ``clk_core`` pin is on the west edge in the band. Its trunk runs along the b
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper ``nsb_clock_gate``, held open by ``scan_en``. Up to release 1.4 they gated the configuration registers, the solver between solves, the fitter, and the weight path while it waits for the data. Release 1.5 adds gates to save power, as given under "Clock gating" below.
 
-Each SRAM is clocked from the lowest clock net that all its read-data registers share, through a buffer of its own beside its clock pin, so that the macro and the registers that take its read data see nearly the same clock. The tree's leaves take eight sinks, the kit's fanout limit. The tree builder takes a partition's clock pin as one sink, although the partition's registers lie 0.8 to 1.1 ns behind it, so the top's flow puts buffers ahead of each partition's clock pin until the middle of the partition's register arrivals meets the middle of the top's own (three on release 1.1's top).
+Each SRAM is clocked from the lowest clock net that all its read-data registers share, through a buffer of its own beside its clock pin, so that the macro and the registers that take its read data see nearly the same clock. The tree's leaves take eight sinks, the kit's fanout limit. The tree builder takes a partition's clock pin as one sink, although the partition's registers lie 0.8 to 1.1 ns behind it, so the top's flow puts buffers ahead of each partition's clock pin until the middle of the partition's register arrivals meets the middle of the top's own, plus one stage of 0.1 ns (three on release 1.1's top, four from release 1.7). The placement estimate at that step gives the top's registers about 0.3 ns less than the routed top does, against the partitions' clock pins, so the partitions' middle would otherwise end that much early (0.31 ns on c5b49db and on 97135b1), and at 97135b1 the flat skew reached 0.72 ns.
 
 Modes and corners
 -----------------

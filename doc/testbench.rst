@@ -822,7 +822,7 @@ A default gate's enable is its register's load itself, so ``gate_open_`` cannot 
 Clock gate faults
 ~~~~~~~~~~~~~~~~~
 
-``make gate-faults`` plants the 17 faults of ``tests/mutants/gates.txt``, one at a time, in copies of the RTL, builds the testbench on each and on the unchanged RTL, and runs every bench run on each, with the runner of the hold's mutants (``tests/mutants/hold.py``). A line whose fifth field is ``expects: TEXT`` counts as caught only when a failing run prints TEXT, so that an early close counts only when its own assertion fires. The other lines need any run to fail. The target passes only when the unchanged RTL passes every run and every fault is caught, and it fails on the same broken inputs as ``make hold-mutants``. It runs ``GATE_FAULTS_WORKERS`` faults at a time (4 by default). CI runs it as the step ``gate-faults`` after ``flag-mutants``, and ``make signoff`` runs it too.
+``make gate-faults`` plants the 20 faults of ``tests/mutants/gates.txt``, one at a time, in copies of the RTL, builds the testbench on each and on the unchanged RTL, and runs every bench run on each, with the runner of the hold's mutants (``tests/mutants/hold.py``). A line whose fifth field is ``expects: TEXT`` counts as caught only when a failing run prints TEXT, so that an early close counts only when its own assertion fires. The other lines need any run to fail. The target passes only when the unchanged RTL passes every run and every fault is caught, and it fails on the same broken inputs as ``make hold-mutants``. It runs ``GATE_FAULTS_WORKERS`` faults at a time (4 by default). CI runs it as the step ``gate-faults`` after ``flag-mutants``, and ``make signoff`` runs it too.
 
 .. list-table::
    :header-rows: 1
@@ -866,8 +866,14 @@ Clock gate faults
    * - ``fit_open_idle``
      - the fitter's gate open whenever the reset is high, the inverted reset of sign-off's surviving mutant 106 on the layouts of 4e04414
      - ``gate_shut_fit``
+   * - ``gain_window_closes_early``, ``delay_window_closes_early``
+     - the gate of the fitter's gain windows closed on a small gain, or that of its delay windows on pilot 0
+     - ``gate_open_gain_window``, ``gate_open_delay_window``
+   * - ``quadrature_stuck_shut``
+     - the gate of the rotators' Q registers tied shut, so a weight on I and Q keeps a stale Q
+     - a failing run (``forget_low`` and ``init_random``)
 
-On 6eacbd2 the target caught 13 of 13. The early closes of seven default gates each failed with their own ``gate_open_`` assertion, the two closes at the engines' pins with ``gate_holds_``, and the four stuck enables of the engines' gates failed the bench. On the sources of release 1.6's second candidate it caught 17 of 17 with four workers in 2 min 29 s, each of the four new faults in every bench run and with its own assertion.
+On 6eacbd2 the target caught 13 of 13. The early closes of seven default gates each failed with their own ``gate_open_`` assertion, the two closes at the engines' pins with ``gate_holds_``, and the four stuck enables of the engines' gates failed the bench. On the sources of release 1.6's second candidate it caught 17 of 17 with four workers in 2 min 29 s, each of the four new faults in every bench run and with its own assertion. On 97135b1 it caught 20 of 20.
 
 Mutants of the gate enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
