@@ -2,34 +2,34 @@ name,figure,value
 nsb_beam,bench_clocks_per_bin,2
 nsb_beam,bench_null_shortfall_db,-9.69
 nsb_beam,bench_solve_clocks,988
-nsb_beam,cell_area_um2,744016
+nsb_beam,cell_area_um2,775944
 nsb_beam,core_area_um2,1.28108e+06
 nsb_beam,die_area_um2,1.30165e+06
 nsb_beam,excepted_endpoints,0
 nsb_beam,exceptions,4
-nsb_beam,hold_slack_ns,0.040188
+nsb_beam,hold_slack_ns,0.059793
 nsb_beam,period_ns,6.666
-nsb_beam,power_mw,41.698
-nsb_beam,setup_slack_ns,0.206728
-nsb_beam,synth_cells,40870
-nsb_beam,timed_endpoints,20654
-nsb_beam,wire_length_um,2.206e+06
+nsb_beam,power_mw,41.8447
+nsb_beam,setup_slack_ns,0.054147
+nsb_beam,synth_cells,42254
+nsb_beam,timed_endpoints,21576
+nsb_beam,wire_length_um,2.25453e+06
 nsb_top,bench_clocks_per_bin,2
 nsb_top,bench_null_shortfall_db,-9.69
 nsb_top,bench_solve_clocks,988
-nsb_top,cell_area_um2,1.12765e+06
-nsb_top,core_area_um2,1.57916e+06
-nsb_top,die_area_um2,6.9224e+06
-nsb_top,excepted_endpoints,582
+nsb_top,cell_area_um2,1.17097e+06
+nsb_top,core_area_um2,1.6399e+06
+nsb_top,die_area_um2,6.98334e+06
+nsb_top,excepted_endpoints,584
 nsb_top,exceptions,15
-nsb_top,hold_slack_ns,0.107488
+nsb_top,hold_slack_ns,0.111702
 nsb_top,max_delays_ns,6.666
 nsb_top,period_ns,6.666
-nsb_top,power_mw,220.491
-nsb_top,setup_slack_ns,0.154168
-nsb_top,synth_cells,57406
-nsb_top,timed_endpoints,36731
-nsb_top,wire_length_um,4.86993e+06
+nsb_top,power_mw,222.168
+nsb_top,setup_slack_ns,0.062458
+nsb_top,synth_cells,59372
+nsb_top,timed_endpoints,37285
+nsb_top,wire_length_um,4.93771e+06
 nsb_top_eco2,bench_clocks_per_bin,2
 nsb_top_eco2,bench_null_shortfall_db,-9.76
 nsb_top_eco2,bench_solve_clocks,988
