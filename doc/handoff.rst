@@ -318,9 +318,12 @@ These were found by reasoning or by probes. No check fails on them.
 - The hand-off SDCs hold their port budgets as numbers against one register's clock pin of the delivered netlist. They hold for that netlist and layout only.
 - The writer of the top's Liberty views leaves out the SDC's path exceptions with ``-to`` or ``-through`` and warns that the model may then be too tight. Which of the top's paths through its ports this changes was not examined.
 - 3.4% of the partition's trunk wire and 4.9% of the top's still run off Metal4 and Metal5 in release 1.3, in pieces into pins of at most 24.9 and 115.5 um, at the layer's default width. The clock rule of the specification names Metal4 and Metal5 only.
-- On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, on release 1.2's top +0.062 ns and 0.479 ns, and on release 1.3 +0.061 ns and 0.413 ns. The partitions' clock pins are delayed by three buffers each, and the flow sets that number by a placement estimate of the arrivals.
+- On release 1.0 the flat hold at the fast corner was +0.004 ns and the flat skew 0.677 ns against 0.7 ns. On release 1.1 they are +0.062 ns and 0.475 ns, on release 1.2's top +0.062 ns and 0.479 ns, and on release 1.3 +0.061 ns and 0.413 ns. The partitions' clock pins are delayed by three buffers each up to release 1.6 and by four from release 1.7, and the flow sets that number by a placement estimate of the arrivals, which gives the top's registers about 0.3 ns less than the routed top. Release 1.7's flat skew is 0.521 ns and its flat hold +0.060 ns.
 - The functional ECO procedure (:doc:`eco`) adds new cells and does not use the spares. Metal-only fixes are made by the metal-only stage of release 1.4, which keeps the clock rule's spacing from the held trunks from release 1.4.1 on. From release 1.5 its scripts stay in the flow without make targets, and :doc:`eco` lists its limits and the inputs that a fix gives it.
+- In release 1.7's candidate the partition's sign-off setup slack is +0.054 ns, on ``carrier_bin[5]`` into ``next_carrier`` through two hold buffers, and the top's +0.062 ns, both under the +0.10 ns that the project keeps from release 1.5 on. The partition's hold slack is +0.060 ns.
 - The partition's sign-off hold slack in release 1.6's second candidate is +0.040 ns, on the input bus into ``input_data``, under the 0.05 ns that the project keeps from release 1.5 on. Repairing the partition's inputs 0.03 ns further gave +0.069 ns in the flow's timing, but the new partition views moved the top's tree below the solver's gate, and the top ended at -0.675 ns of setup on a solver multiplier path whose launching branch ran through two ``sg13g2_buf_2`` (:doc:`../runs/2026-12-25-release-1.6-second-candidate`, "Partition hold"). The top's tree on that branch answers strongly to small changes of the partition's views.
+- The partition's workload power is 41.85 mW against the specification's 42.0 mW in release 1.7's candidate. Two layouts of nearly the same netlist before its last clock gates drew 42.06 and 43.94 mW, since the timing repair after the clock tree remaps logic differently from one layout to the next, so the margin is within the spread of a new layout.
+- Pilot gains below 0x400 are fitted on I and Q without a reference phase, so such a weight turns between pilots by the element's whole delay. For the model's chain delays that is 0.028 turn a segment. A delay of about 0.03 reciprocal bin spacings (100 ns at the model's bin spacing) turns it half a turn a segment, and the fit of such weights was not examined there.
 - ``edge_gap_x`` and ``edge_gap_y`` in ``flow/settings.tcl`` are typed as numbers that follow from the core margin and the site and row grid. They must be changed by hand with them.
 
 Release run

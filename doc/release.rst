@@ -3,6 +3,26 @@ Releases
 
 Each release of horncastle-nsb is named by its commit. Its layout, views and figures come from that commit, built from a clean clone with an empty build folder by ``make signoff``.
 
+Release 1.7
+-----------
+
+Release 1.7 is not signed off. Its candidate, commit **6de4bd3** (the design of 8d23c1d), gives ``SIGNOFF PASS`` at both levels in their whole runs, and with ``--release`` once its record is added (a29fdbb), but the partition's placed utilization of 73.6% misses the specification's 66% and stands in ``signoff/pending``. Release 1.4.1 stays the last signed-off release.
+
+Release 1.7 mends the null criterion for every phase sequence of the snapshots. A pilot gain below 0x400 is set by the errors of the pilot solution rather than by the interferers, and the fit of gain and delay carried those independent errors into the nulls between pilots. The solver now also writes such a weight as I and Q, and the partition fits a segment whose pilots all have small gains on I and Q (:doc:`beam`, "Small gains"). The model's check over 22 seeds gives a worst shortfall of -5.0 dB and a look gain within 0.43% between pilots, against up to +6.9 dB and 1.87% before (:doc:`model`, "Results"). The band takes 135 rows and the die is 3,224.16 by 2,165.94 um (6.98 mm2). The fitter's windows and the rotators' Q registers have clock gates of their own, and the partitions' clock pins are balanced one stage after the top's registers (:doc:`../runs/2026-12-25-release-1.7-small-gains`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run with ``--record`` (6de4bd3)
+     - run with ``--release`` (a29fdbb)
+   * - ``nsb_beam``
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``nsb_top``
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed
+
 Release 1.6
 -----------
 

@@ -923,3 +923,17 @@ The whole runs of release 1.6's candidate caught 30 of 30 mutants over all modul
 The others are the coefficient memory's read enable held high, the CORDIC's ``valid[1]`` stuck at 1 and a term count of the reciprocal read (kinds of the table above), and ``divide_busy_last`` left without a reset, whose only effect, a division end in the first clock after a reset, finds no solve running.
 
 The whole runs of release 1.6's second candidate caught 30 of 30 and 20 of 20 in the partition, and 26 of 30 and 16 of 20 at the top. The top keeps the survivors above and adds one in control logic, mutant 106: the reset term of the fitter's gate enable inverted (``rtl/nsb_fit.sv:28``), so that the gate is open whenever the reset is high. The fitter's registers then take their values in clocks that nothing reads, and no output changes. Sign-off takes its mutants from the RTL as Yosys reads it, without the simulation-only code that holds ``gate_shut_fit``, and none of its runs failed. ``make gate-faults`` plants the same change as ``fit_open_idle``, and every bench run fails it by that assertion.
+
+The whole runs of release 1.7's candidate (6de4bd3) caught 26 of 30 and 20 of 20 in the partition, and 26 of 30 and 16 of 20 at the top. The partition's four survivors lie on the path of small gains, which none of sign-off's twelve runs reaches. ``forget_low`` reaches it, but the sign-off command's design check takes at most twelve runs (``13 runs (at most 12)``). A one-off mutant check of the partition on the same layout, with ``forget_low`` added to the twelve, caught 30 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor in the partition
+     - what catches it
+   * - mutant 10, the clock of lane 2's ``u_quadrature_gate`` stuck at 0
+     - ``forget_low``, and ``quadrature_stuck_shut`` of ``make gate-faults``, which shuts the gates of every lane
+   * - mutant 11, lane 2's select of I for the first micro-rotation inverted (``in_phase``)
+     - ``forget_low``
+   * - mutants 13 and 17, bit 5 of the fitter's I step stuck at 1, and bit 7 of ``real_values[0]`` inverted into the I steps
+     - ``forget_low``

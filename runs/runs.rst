@@ -786,3 +786,43 @@ Each row is a run that decided something. Slacks are at the slow corner with the
      - 0
      - 1.128 (top), 0.744 (partition)
      - :doc:`2026-12-25-release-1.6-second-candidate`
+   * - release 1.7, 274a391 with the band at 130 rows
+     - ``nsb_top``
+     - final; not kept, the band's rows 88.0% full
+     - -0.227
+     - -5.174
+     - +0.147
+     -
+     -
+     - 1.158 (top)
+     - :doc:`2026-12-25-release-1.7-small-gains`
+   * - release 1.7, 720802b, the band at 135 rows
+     - ``nsb_beam``, ``nsb_top``
+     - final; partition power 42.06 mW over the goal
+     - +0.068 (top), +0.089 (partition)
+     - 0
+     - +0.113 (top), +0.070 (partition)
+     -
+     -
+     - 1.172 (top), 0.766 (partition)
+     - :doc:`2026-12-25-release-1.7-small-gains`
+   * - release 1.7, clean clone of 97135b1
+     - ``nsb_beam``, ``nsb_top``
+     - sign-off: partition PASS (29 passed), top PASS (30 passed), 41.85 and 222.38 mW; flat skew 0.719 ns failed ``layout-checks``
+     - +0.090 (top), +0.054 (partition)
+     - 0
+     - +0.110 (top), +0.060 (partition)
+     -
+     - 0
+     - 1.178 (top), 0.776 (partition)
+     - :doc:`2026-12-25-release-1.7-small-gains`
+   * - release 1.7 candidate, clean clone of 6de4bd3
+     - ``nsb_beam``, ``nsb_top``
+     - sign-off: partition PASS (29 passed), top PASS (30 passed), 41.85 and 222.17 mW; the project's checks passed (flat skew 0.521 ns)
+     - +0.062 (top), +0.054 (partition)
+     - 0
+     - +0.112 (top), +0.060 (partition)
+     -
+     - 0
+     - 1.171 (top), 0.776 (partition)
+     - :doc:`2026-12-25-release-1.7-small-gains`
