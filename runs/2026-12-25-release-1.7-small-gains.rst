@@ -58,8 +58,8 @@ A clean clone of **6de4bd3** (8d23c1d and documents), with ``build`` a link to a
      - ``SIGNOFF PASS nsb_top: 31 passed``
    * - the project's checks of ``make signoff`` (6de4bd3)
      - scan flush 8 chains (643 flops the longest) and 41 (1,010); four-state reset check clean on RTL and synthesis; netlist null check -9.69 dB on both netlists; ``layout-checks`` 7 passed, 0 failed (flat skew 0.521 ns); ``hold-mutants`` 10 of 11 (the listed survivor); ``flag-mutants`` 13 of 13; ``gate-faults`` 20 of 20; ``spare-check`` and ``spare-check-faults`` passed
-   * - ``.ci/run`` on a clean clone of the head with an empty HOME
-     - CI_RESULT
+   * - ``.ci/run`` on a clean clone of 7955141 (the candidate, its record and documents) with an empty HOME
+     - 19 passed, 0 failed, in 1,017 s
    * - ``nsb_beam`` and ``nsb_top``, whole, ``--record`` (97135b1)
      - ``SIGNOFF PASS``, 29 and 30 passed (the partition with the same figures, the top at 222.38 mW and +0.090 ns of setup); ``layout-checks`` 6 passed, 1 failed: ``clock_tree: clk_core registers 28624 insertion 3.945 limit 5.1 skew 0.719 limit 0.7 FAIL``
    * - ``nsb_beam``, ``--only mutants`` on 6de4bd3's layout with ``forget_low`` added to the bench's twelve runs (one-off)

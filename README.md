@@ -50,7 +50,7 @@ Equivalence of the last netlist of the flow against the RTL passes at each level
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs every testbench run, runs the sign-off command's bench, mutant and coverage checks at both levels, takes both levels through the flow to routed GDS, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the unit testbenches of the solver and the partition, the mutants of the weight hold and of `CARRIER_FAULT` and the planted gate faults, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. After the grade, the layout steps run on four threads beside the function steps on seven, each chain in order and each output line headed by its chain's name. On a clean clone of c5b49db, release 1.6's second candidate, with an empty HOME, `.ci/run` passed all 19 steps in 910 s. `make signoff` rebuilds both levels and runs the whole sign-off and the project's own checks, outside CI.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's tests, checks the committed expected files against the model, runs every testbench run, runs the sign-off command's bench, mutant and coverage checks at both levels, takes both levels through the flow to routed GDS, holds the routed layouts to their slack, routing and the pending list, holds the placed design to the floorplan and scan targets, holds every spare cell to its list at every stage and sees that check fail on planted faults, runs the unit testbenches of the solver and the partition, the mutants of the weight hold and of `CARRIER_FAULT` and the planted gate faults, proves the last netlists equal to the RTL, and runs the early sign-off on the placed layouts. Its last line counts the checks that passed and failed. After the grade, the layout steps run on four threads beside the function steps on seven, each chain in order and each output line headed by its chain's name. On a clean clone of 7955141, which holds release 1.7's candidate and its record, with an empty HOME, `.ci/run` passed all 19 steps in 1,017 s. `make signoff` rebuilds both levels and runs the whole sign-off and the project's own checks, outside CI.
 
 | command | what it does |
 |---|---|
